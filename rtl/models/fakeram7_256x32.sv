@@ -1,0 +1,24 @@
+// Behavioral model of the fakeram7_256x32 macro, from the pins of its LEF.
+// The Liberty gives no polarity for ce_in and we_in, so both are taken as active high.
+module fakeram7_256x32 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [31:0] wd_in,
+    output logic [31:0] rd_out
+);
+
+    logic [31:0] mem [256];
+
+    // A write cycle leaves rd_out as it was, and so does a disabled cycle
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
