@@ -256,3 +256,199 @@ The slice's 16 cycles:
 The stitch's 5 cycles: input register; sum of four partial sums; two stages
 of rotation by the correction, with the bank read issued during the second;
 the saturating add, written at the next edge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - where
+     - use
+   * - ``fakeram7_256x32`` (1RW)
+     - 16
+     - one for each slice channel
+     - sample window, ``{Q, I}`` at the sample index
+   * - ``fakeregfile_128x64`` (1R1W)
+     - 16
+     - stitch
+     - two zone buffers of eight banks; voxel ``v`` of buffer ``b`` is in
+       bank ``8b + v[9:7]`` at address ``v[6:0]``
+   * - ``fakeram7_256x32``
+     - 2
+     - stitch
+     - overlap values of this tile and the previous one, swapped each tile
+
+Each macro sits behind a wrapper (``bf_sram_256x32``, ``bf_regfile_128x64``),
+and the project has its own behavioral models of both macros, written from
+their LEF pins. The models behave as follows, and the RTL relies on nothing
+else:
+
+- A read returns the word one cycle later, at the macro's output, and the
+  output then holds until the next read.
+- A write leaves the output unchanged.
+- A read and a write of one register-file address at the same edge return
+  the old word.
+- With the enable low the macro does nothing and its output holds.
+
+A window SRAM is either written (load) or read (voxel pass), never both in
+one cycle, because tile control never overlaps the two. A bank serves either
+the accumulating or the draining buffer, so bank conflicts cannot occur. Each
+voxel's bank word is read once and written once per tile, more than 1,500
+cycles apart from the next tile's access, so there is no read-after-write
+hazard.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.943 ns (1.0604 GHz)
+     - everything but the ring's shift segment
+   * - ``ring_clk``
+     - 10 ns
+     - the ring's shift register, response and request, asynchronous to
+       ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.943 ns, ``ring_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+   * - ``capture``
+     - 0
+     - 1
+     - both 10 ns
+
+The only signals that cross between the clocks are the ring's request (with
+its held command, address and data) and the core's acknowledge (with its held
+read data). Each handshake signal passes two flops, and the held data is
+sampled only once the handshake says it is stable. The crossing paths are
+bounded to one core period.
+
+Both resets are asserted asynchronously and released through a synchronizer
+of two flops with asynchronous clear, followed by two plain flops. The plain
+flops make the assertion synchronous too, so that the port flops and the reset
+tree never see a reset edge that is unrelated to their clock. The core reset
+then runs through a pipelined tree to the partitions and the top's units. The
+port flops (``ch_tready``, ``sync_ready``, ``vox_tvalid`` and the ring's
+accept) close on the first edge of the synchronized reset, before the tree
+reaches the logic behind them, and they open last. In ``test_mode`` the reset
+pins drive the domain resets directly, so a scan test controls them. Resets
+are synchronous everywhere else, since ASAP7's scan flops have no
+asynchronous reset. Datapath registers have none.
+
+Clock gating uses the kit's integrated clock-gate cell behind the wrapper
+``bf_clock_gate``, with its test enable on ``scan_en``. The slices' channel
+pipelines are gated between voxel passes, the correlator outside overlap
+voxels, and the CORDIC units while idle. Window SRAMs idle with their enable
+low rather than on a gated clock.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - planned cells
+     - macros
+   * - ``bf_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 21,000 each
+     - 4
+   * - ``bf_stitch``
+     - ``u_stitch``
+     - 22,000
+     - 18
+   * - ``bf_top``
+     - the top's own logic
+     - 10,000
+     - the five partitions
+
+The slice and the stitch are hardened once and placed as blocks at the top.
+Their port budgets come from the plan's split of a cycle between levels: 15%
+of the period from a partition's port to its flop at each end, 50% for the
+top's wire, and 20% for uncertainty, on-chip variation on the unshared clock
+path and skew between the ends. With 943 ps this is 141 ps inside each
+partition and 472 ps for the top, which the top's port-to-port paths must
+meet. The partition constraints therefore set an input and an output delay of
+85% of the period (802 ps) at every partition port.
+
+Sizes and margins
+-----------------
+
+Zone time. With the streams never stalling, one firing takes 512 load
+cycles, at most 4 cycles from the last beat to the first voxel, 1,024 voxel
+cycles and 23 cycles of pipeline to the last accumulator write: at most
+1,562 cycles against the limit of 1,600. Each channel per slice adds 128 load
+cycles, so five channels would need 1,690 and miss the limit. Four channels
+per slice give the 34 macros (16 window SRAMs, 16 banks and 2 overlap
+SRAMs).
+
+Number widths. The largest channel contribution is ``32,640 x 2,047 x
+sqrt(2) / 2,048``, about 46,140, so four channels fit the 20-bit partial sum
+with room to spare, and the sum of 16 channels (738,000) fits 21 bits. The
+correction rotation keeps the magnitude, so the rotated value stays under
+2^21 and the 32-bit accumulator cannot saturate within one acquisition of 16
+tiles. After the overlap value's shift by five a full-scale sum is about
+32,600, and with the clamp at 32,767 the 256 products of a tile add up to at
+most 2 x 32,767^2 x 256, just under 2^39, so the 40-bit sum cannot wrap.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from east to west: channel data enter at
+the east, spread to the four slices, converge on the stitch at the west end
+and leave at the north above it. A spine along the south carries the top's
+cells, the clock trunk and all of the top's horizontal wiring, because over a
+partition the top routes only on M7, which is vertical. The outline, the
+partitions' sizes and the east reserve for the second revision are derived
+in the floorplan document.
+
+Clock tree and power
+--------------------
+
+``clk`` enters at the southwest corner. A buffered trunk runs east along the
+spine and taps up to each partition's clock pin on its south edge. The budget
+at the slow corner is at most 300 ps to a partition pin, 250 ps inside a
+partition and 550 ps to any flop, against the limit of 590 ps, with the
+arrivals at all flops of both levels within 60 ps (the limit is 100 ps).
+Registers on port paths are held within 30 ps of their level's mean
+arrival, since sign-off allows 47 ps at every corner.
+
+The partitions route and strap power on M1 to M6 with their supply pins on
+M6. The top adds M8 and M9 straps over the whole outline, joined to the
+partitions' M6 through stacked vias, and keeps M7 for signals. The static
+drop limit of 3% is shared as 2.5% at the top, from its feed points, and
+0.5% inside each partition, from its pins. The macros count 1.2 mW for each
+256x32 SRAM and 2.0 mW for each register file at full activity, 53.6 mW for
+all 34.
+
+Test
+----
+
+Full scan uses the kit's SDFH flops, swapped in after the floorplan and
+stitched by location after global placement, in chains of at most 2,000
+flops: four chains in each partition and three in the top, the last of them
+for the ring domain alone. No chain ends on a synchronizer's first stage, and
+the reset synchronizers' own flops are not scanned. At the top, each
+partition's chains go straight to the top's ``scan_in`` and ``scan_out``.

@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, with only the requirements and the plan to go on. Each finding came with
+a failing case and was fixed in the plan before the specification was
+written. A second set of cases, found later by reading the plan against the
+requirements, was settled in the specification before the RTL. The last
+column names the testbench run, assertion or check that covers each one;
+runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The stitch had no control input, so the new-acquisition flag never
+       reached the correction table, and the tile index arrived with voxel
+       0, 17 cycles before the combiner needed a cosine that takes a
+       16-iteration CORDIC.
+     - serious
+     - ``fire_*`` from tile control to the stitch at the start of each load.
+     - ``test=correction`` (applied corrections against the model over
+       several acquisitions); assertion in the correction table that the
+       pending cosine and sine are ready before the tile's first voxel.
+   * - R2
+     - Swapping the table at the new acquisition's sync lost the last tile's
+       estimate, which lands about 45 cycles after the last issue while the
+       next load starts about 11 cycles after it.
+     - serious
+     - Double-buffered table, swapped in the first load of the new
+       acquisition once the estimator is idle.
+     - ``test=correction``, with the overlap set at the end of the zone
+       (OVL_BASE = 768) and the tables read back after each acquisition.
+   * - R3
+     - The first tile of a zone correlated against an overlap buffer that
+       was never written, or held another zone's voxels, and the filter
+       spread the result into every entry.
+     - serious
+     - The first tile is the reference (store only, angle zero); a tile is
+       correlated only with the previous tile of its zone and acquisition;
+       the buffer is marked empty at reset.
+     - ``test=one_tile`` and the first acquisition of ``test=correction``;
+       the four-state simulation from reset.
+   * - R4
+     - Closing ``ch_tready`` asynchronously at reset changed it inside the
+       channel store's setup window for about 45% of assertion times.
+     - serious
+     - Port flops close on a clock edge from the synchronized reset, as
+       timed outputs.
+     - ``test=core_reset`` with resets at random phases and stream
+       checkers on both handshakes; ``func`` timing of the port flops.
+   * - R5
+     - A core reset alone broke the pairing of syncs with firings: the tail
+       of an interrupted firing, or a lost sync, shifted every later tile.
+     - serious
+     - The ingress discards beats through the next ``ch_tlast``; tile
+       control discards syncs until a new acquisition (extended by S1).
+     - ``test=core_reset``, ``test=pairing``.
+   * - R6
+     - The ring could answer "not accepted" for a write that the core then
+       performed, because it withdrew its request on a late view of a core
+       reset.
+     - serious
+     - Requests are never withdrawn; a write waiting through a core reset is
+       performed after it and acknowledged; frames that arrive while a
+       request is pending are answered busy.
+     - ``test=ring_reset`` and ``test=core_reset`` (ring writes across each
+       reset, read back after both).
+   * - R7
+     - The 40-bit correlation sum wrapped at negative full scale: 256 voxels
+       of 2 x 32,768^2 give 2^39.
+     - minor
+     - Stored and current overlap values saturate to plus or minus 32,767.
+     - ``test=saturation``.
+   * - R8
+     - A 30/40/30 split of the cycle between partition, top wire and
+       partition left nothing for uncertainty, variation and skew, about
+       160 ps short on the longest path.
+     - minor
+     - 15% in each partition, 50% for the top wire, 20% reserve.
+     - Flat timing across the levels at the slow corner (not yet run).
+   * - R9
+     - A 60 ps skew target was looser than sign-off's window for port
+       registers on ASAP7 (47 ps from the level's mean at every corner).
+     - minor
+     - Port registers within 30 ps of their level's mean.
+     - Sign-off's clocks check at each level (not yet run).
+   * - R10
+     - An IR split of 2% at the top and 1% in the partitions could not hold
+       the stitch's macros, about 2.1 W/mm2, which read 1.7% or more at the
+       top alone.
+     - minor
+     - 2.5% at the top and 0.5% in each partition; feed pitch chosen for the
+       stitch.
+     - Sign-off's ir check at each level (not yet run).
+   * - R11
+     - An outline of 360 x 180 um could not hold the partition row and a
+       spine for about 650 wires plus the top's cells.
+     - minor
+     - Outline near 390 x 195 um, derived from synthesis, the spine and the
+       channels; small macro halos.
+     - First floorplan and placement of the top, with the second revision's
+       outline tried too.
+   * - R12
+     - The five-channel zone time was miscounted.
+     - minor
+     - Corrected in the plan; the choice of four channels stands.
+     - None needed.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset between firings: after release, sync N (new acquisition)
+       is kept but firing N is discarded as the tail of an interrupted
+       firing, so sync N pairs with firing N+1 and every later tile slips.
+       The reverse happens when sync N was queued before a reset during
+       firing N-1.
+     - serious
+     - A firing number on ``sync_seq`` and ``ch_tuser``. After a reset, and
+       on any mismatch, syncs are dropped until a new acquisition, and
+       firings until the one whose number matches it.
+     - ``test=pairing``.
+   * - S2
+     - The correlator measures the residual left after the current
+       correction, but the filter treated it as the whole error. A constant
+       40 degree error with a shift of 1 settled at 20 degrees, and with a
+       shift of 0 it alternated.
+     - serious
+     - The next entry is the current correction less the residual (shifted),
+       so a constant error is removed geometrically.
+     - ``test=correction`` (40 degrees, SHIFT = 1, residual checked to
+       converge to zero).
+   * - S3
+     - The slices had one set of element positions for every tile, so a
+       tile 4 mm from tile 0 was focused with the wrong path, about half a
+       wavelength at 3 MHz, which no single phase correction removes.
+     - serious
+     - ``geo_*`` is relative to the firing tile's origin, subtracted in the
+       sequencer from a table of tile origins; element positions are
+       relative to the tile.
+     - ``test=tiles`` (tiles at different origins against the model).
+   * - S4
+     - Overlap values were saturated to 16 bits without scaling, so strong
+       echoes from 16 channels clipped to the same corner and the measured
+       angle came out 0 instead of 40 degrees.
+     - serious
+     - The rotated value is shifted right by five with rounding before the
+       clamp.
+     - ``test=strong_echo``.
+   * - S5
+     - The synchronizer's output changed asynchronously at reset assertion
+       and went straight into the port flops, so they could go metastable.
+     - serious
+     - Two plain flops after the asynchronously cleared pair; the port flops
+       and the reset tree take the last one.
+     - Sign-off's crossings check (reset scheme) and ``func`` timing of the
+       port flops.
+   * - S6
+     - With the renderer stalled, both zone buffers full and one tile per
+       zone, the sync queue filled and the next sync was lost, because
+       ``sync_*`` had no back-pressure; every later firing took the wrong
+       sync.
+     - serious
+     - A registered ``sync_ready``, with room kept for two syncs in flight;
+       the sequencer holds new firings while it is low.
+     - ``test=stall``.
