@@ -21,38 +21,38 @@ module bf_delay_unit (
   output logic [7:0]  phase_index
 );
 
-  // differences, register 1
-  logic signed [14:0] dx;
-  logic signed [14:0] dy;
+  // differences and square parts, register 1
+  // Each difference is taken as 256 h + l from a high part h = x[13:8] -
+  // ex[13:8] and a low part l = x[7:0] - ex[7:0], both signed. This keeps
+  // the carry chain of the subtraction out of the products, and the square
+  // is h*h * 2^16 + h*l * 2^9 + l*l.
+  logic signed [6:0] dx_high;
+  logic signed [8:0] dx_low;
+  logic signed [6:0] dy_high;
+  logic signed [8:0] dy_low;
 
-  assign dx = 15'(signed'(x)) - 15'(signed'(elem_x));
-  assign dy = 15'(signed'(y)) - 15'(signed'(elem_y));
+  assign dx_high = 7'(signed'(x[13:8])) - 7'(signed'(elem_x[13:8]));
+  assign dx_low = signed'({1'b0, x[7:0]}) - signed'({1'b0, elem_x[7:0]});
+  assign dy_high = 7'(signed'(y[13:8])) - 7'(signed'(elem_y[13:8]));
+  assign dy_low = signed'({1'b0, y[7:0]}) - signed'({1'b0, elem_y[7:0]});
 
-  // Each square is (256 h + l)^2 with a signed high part h and an unsigned
-  // low byte l. Register 1 holds h*h, h*l and l*l.
-  logic [12:0]        dx_hh_q;
+  logic [11:0]        dx_hh_q;
   logic signed [14:0] dx_hl_q;
   logic [15:0]        dx_ll_q;
-  logic [12:0]        dy_hh_q;
+  logic [11:0]        dy_hh_q;
   logic signed [14:0] dy_hl_q;
   logic [15:0]        dy_ll_q;
   logic [11:0]        dz_hh_q;
   logic [13:0]        dz_hl_q;
   logic [15:0]        dz_ll_q;
 
-  logic signed [6:0] dx_high;
-  logic signed [6:0] dy_high;
-
-  assign dx_high = dx[14:8];
-  assign dy_high = dy[14:8];
-
   always_ff @(posedge clk) begin
-    dx_hh_q <= 13'(dx_high * dx_high);
-    dx_hl_q <= dx_high * signed'({1'b0, dx[7:0]});
-    dx_ll_q <= dx[7:0] * dx[7:0];
-    dy_hh_q <= 13'(dy_high * dy_high);
-    dy_hl_q <= dy_high * signed'({1'b0, dy[7:0]});
-    dy_ll_q <= dy[7:0] * dy[7:0];
+    dx_hh_q <= 12'(dx_high * dx_high);
+    dx_hl_q <= 15'(dx_high * dx_low);
+    dx_ll_q <= 16'(dx_low * dx_low);
+    dy_hh_q <= 12'(dy_high * dy_high);
+    dy_hl_q <= 15'(dy_high * dy_low);
+    dy_ll_q <= 16'(dy_low * dy_low);
   end
 
   always_ff @(posedge clk) begin

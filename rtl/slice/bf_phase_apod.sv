@@ -1,8 +1,9 @@
 // Apodization, phase rotation and aperture gate of one channel.
 // The aperture product runs in registers 3 and 4 beside the square root, and
 // its flag waits for the in-window flag of register 10. The sample arrives
-// from the window SRAM after register 11, is weighted in register 13 while the
-// cosine and sine are looked up, and is rotated in registers 14 and 15.
+// from the window SRAM after register 11 and is weighted in register 13. The
+// cosine and sine are looked up in register 12 and take their signs in
+// register 13, and the rotation fills registers 14 and 15.
 module bf_phase_apod (
   input  logic               clk,
   input  logic [28:0]        lateral_square,
@@ -118,25 +119,25 @@ module bf_phase_apod (
     endcase
   endfunction
 
-  logic [7:0]         phase_index_q;
-  logic [1:0]         quadrant;
-  logic [5:0]         step;
+  logic [1:0]         quadrant_q;
+  logic [10:0]        sine_base_q;
+  logic [10:0]        cosine_base_q;
   logic signed [11:0] sine_base;
   logic signed [11:0] cosine_base;
   logic signed [11:0] cosine_q;
   logic signed [11:0] sine_q;
 
   always_ff @(posedge clk) begin
-    phase_index_q <= phase_index;
+    quadrant_q <= phase_index[7:6];
+    sine_base_q <= quarter_sine({1'b0, phase_index[5:0]});
+    cosine_base_q <= quarter_sine(7'd64 - {1'b0, phase_index[5:0]});
   end
 
-  assign quadrant = phase_index_q[7:6];
-  assign step = phase_index_q[5:0];
-  assign sine_base = {1'b0, quarter_sine({1'b0, step})};
-  assign cosine_base = {1'b0, quarter_sine(7'd64 - {1'b0, step})};
+  assign sine_base = {1'b0, sine_base_q};
+  assign cosine_base = {1'b0, cosine_base_q};
 
   always_ff @(posedge clk) begin
-    case (quadrant)
+    case (quadrant_q)
       2'd0: begin
         cosine_q <= cosine_base;
         sine_q <= sine_base;
