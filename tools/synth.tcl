@@ -51,6 +51,11 @@ read_rtl {*}$read_options {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The port delays count from the mean clock arrival at the registers, as
+# at_mean_arrival sets them after the tree. A zero latency keeps synthesis
+# from adding an estimated tree depth on top.
+set_clock_latency 0 [all_clocks]
+
 # Clock gates written into the RTL stay, also those held open. They are
 # found by the instance name in bf_clock_gate, since cells have no
 # reference name before mapping.

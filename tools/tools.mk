@@ -2,6 +2,7 @@
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TOOL_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
 
 # place and route
 PNR ?= laypnr
@@ -20,17 +21,13 @@ SYNTH_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_LEF_DIR=$(SYNTH_LEF_DIR) \
 	$(SYNTH) $(SYNTH_SCRIPT)
 
-# reference for the equivalence check, from the RTL
-# $(call synth_reference,TOP,OUT,FILES,EXTRA)
-synth_reference = $(SYNTH) ref --top $(1) --lib $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	$(foreach macro,$(SYNTH_MACROS),--blackbox $(macro)) --threads $(TOOL_THREADS) $(4) -o $(2) $(3)
-SYNTH_MACROS := fakeram7_256x32 fakeregfile_128x64
-
 # simulation
 SIM ?= poppy
 SIM_FLAGS ?= --threads $(TOOL_THREADS)
 
-# equivalence
+# equivalence of a netlist with the RTL
+# tools/equiv.sh TOP NETLIST STAGES WORK RTL..
 EQUIV ?= eqcheck
 EQUIV_WALL_S ?= 1500
-EQUIV_RUN = $(EQUIV) --config
+EQUIV_RUN = EQUIV=$(EQUIV) SYNTH=$(SYNTH) TOOL_THREADS=$(TOOL_THREADS) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(TOOLS_DIR)/equiv.sh
