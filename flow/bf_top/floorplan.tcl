@@ -1,0 +1,147 @@
+# bf_top floorplan: stitch at the west end, four slices east of it, the
+# spine along the south and the ingress column at the east edge
+
+set db [ord::get_db]
+set stitch_master [$db findMaster bf_stitch]
+set slice_master [$db findMaster bf_slice]
+set stitch_width [ord::dbu_to_microns [$stitch_master getWidth]]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set partition_row [ord::dbu_to_microns [$stitch_master getHeight]]
+
+# Outline
+# The first revision is twice as wide as tall. The second gives the east
+# strip to the neighbor and keeps the height, and every west, north and
+# south pin keeps its place, because all of them are placed from the west.
+set die_height [expr {$spine_height + $partition_row + $north_margin}]
+set full_width [snap [expr {2 * $die_height}] [expr {2 * $site_width}]]
+set strip_x [snap_down [expr {(1.0 - $east_strip_share) * $full_width}] [expr {2 * $site_width}]]
+set die_width [env_or TOP_DIE_WIDTH [expr {$revision == 2 ? $strip_x : $full_width}]]
+set core_margin 1.08
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Partitions
+set stitch [block_instances bf_stitch]
+set slices [block_instances bf_slice]
+if {[llength $stitch] != 1 || [llength $slices] != 4} {
+  error "bf_top: expected one stitch and four slices"
+}
+set stitch_x $west_margin
+place_macro -macro_name [$stitch getName] -location [list $stitch_x $spine_height] -orientation R0
+set x [expr {$stitch_x + $stitch_width + $channel_width}]
+foreach slice $slices {
+  place_macro -macro_name [$slice getName] -location [list $x $spine_height] -orientation R0
+  set x [expr {$x + $slice_width + $channel_width}]
+}
+set partitions_east [expr {$x - $channel_width}]
+
+set ingress_room [expr {$strip_x - $partitions_east - $channel_width}]
+puts [format "outline %.3f x %.3f um, east strip from x = %.3f, ingress room in the second revision %.3f um" \
+  $die_width $die_height $strip_x $ingress_room]
+if {$ingress_room < $ingress_width} {
+  error "bf_top: the second revision leaves $ingress_room um for the ingress"
+}
+
+# West pins
+# clk takes the southwest corner, next to the clock generator, and the
+# other west pins stand in the spine's height.
+place_pin -pin_name clk -layer M4 -location [list 0 1.5] -force_to_die_boundary
+set west {rst_n ring_clk ring_rst_n ring_frame ring_sdi ring_sdo scan_en test_mode}
+for {set bit 0} {$bit < 23} {incr bit} {
+  lappend west "scan_in\[$bit\]"
+}
+for {set bit 0} {$bit < 23} {incr bit} {
+  lappend west "scan_out\[$bit\]"
+}
+set y 3.0
+foreach pin $west {
+  place_pin -pin_name $pin -layer M4 -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y + 0.384}]
+}
+
+# North pins, each above the stitch's pin of the same name
+set stitch_x_dbu [lindex [$stitch getLocation] 0]
+foreach port [get_ports vox_*] {
+  set name [get_property $port name]
+  set mterm [$stitch_master findMTerm $name]
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {$stitch_x_dbu + ([$box xMin] + [$box xMax]) / 2}]]
+  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+}
+
+# South pins, under the second slice, where tile control sits in the spine
+set south {sync_valid sync_first sync_last sync_newacq sync_ready}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend south "sync_tile\[$bit\]" "sync_seq\[$bit\]"
+}
+set x [expr {[ord::dbu_to_microns [lindex [[lindex $slices 1] getLocation] 0]] + 2.0}]
+foreach pin [lsort -dictionary $south] {
+  place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + 0.768}]
+}
+
+# East pins, in bus order up the edge; the second revision moves them west
+# with the edge and keeps their heights.
+set east {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend east "ch_tdata\[$bit\]"
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend east "ch_tuser\[$bit\]"
+}
+lappend east ch_tvalid ch_tlast ch_tready
+set pitch [snap_down [expr {($die_height - 6.0) / ([llength $east] - 1)}] 0.048]
+set y 3.0
+foreach pin $east {
+  place_pin -pin_name $pin -layer M4 -location [list $die_width $y] -force_to_die_boundary
+  set y [expr {$y + $pitch}]
+}
+
+# The channels and the north margin stay free of the top's cells: rows
+# there would be too short for taps.
+proc top_taps {} {
+  tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x [expr {$::channel_width / 2.0 + 0.054}] \
+    -halo_width_y [expr {$::north_margin}]
+}
+
+# Rails and M5 and M6 straps feed the top's own rows, and M8 and M9 straps
+# cover the outline. The partitions' M6 pins join the M9 straps through
+# stacked vias where they cross. M6 and the M8 straps run alike, so the top
+# keeps the partitions' M6 phase and lays each M8 strap between two M6 pairs.
+proc top_grid {} {
+  supply_connections
+  set partition_m6 [expr {$::spine_height + $::partition_margin + $::m6_offset}]
+  set pair [expr {2 * $::m6_width + $::m6_spacing}]
+  set m6_phase [expr {fmod($partition_m6 - 1.08, $::strap_pitch)}]
+  set m8_width 1.6
+  set m8_start [expr {$partition_m6 + $pair + ($::strap_pitch - $pair - $m8_width) / 2.0 - 1.08}]
+  set m8_phase [expr {fmod($m8_start, 2 * $::strap_pitch)}]
+
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::strap_pitch -offset $::m5_offset
+  add_pdn_stripe -grid core -layer M6 -width $::m6_width -spacing $::m6_spacing -pitch $::strap_pitch -offset $m6_phase
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$::strap_pitch - $m8_width}] \
+    -pitch [expr {2 * $::strap_pitch}] -offset $m8_phase
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Cut pitches that keep V6 and V7 cuts 45 nm apart, and V8 within the
+  # deck's spacing
+  add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  define_pdn_grid -name partitions -macro -cells {bf_slice bf_stitch} -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+
+  pdngen
+}

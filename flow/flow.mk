@@ -1,0 +1,110 @@
+# Layout flow: make pnr-<stage>-<level>, e.g. make pnr-place-bf_slice
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR ?= openroad
+PNR_FLAGS ?= -no_init -no_splash -exit -threads 4
+PICTURE ?= openroad
+PNR_DIR := build/pnr
+PYTHON ?= python3
+
+PNR_LEVELS := bf_slice bf_stitch bf_top bf_top_rev2
+PNR_PARTITIONS := bf_slice bf_stitch
+PNR_STAGES := floorplan place cts route
+
+# Stage whose database gives the partitions' views to the top
+ABSTRACT_STAGE ?= place
+
+NETLIST_bf_slice ?= build/synth/bf_slice/synth.v
+NETLIST_bf_stitch ?= build/synth/bf_stitch/synth.v
+NETLIST_bf_top ?= build/synth/bf_top/synth.v
+NETLIST_bf_top_rev2 ?= $(NETLIST_bf_top)
+SDC_bf_slice ?= constraints/bf_slice.func.sdc
+SDC_bf_stitch ?= constraints/bf_stitch.func.sdc
+SDC_bf_top ?= constraints/bf_top.func.sdc
+SDC_bf_top_rev2 ?= $(SDC_bf_top)
+
+# The second revision's trial floorplan gives the east 5% of the width away.
+LEVEL_DIR_bf_top_rev2 := flow/bf_top
+DESIGN_bf_top_rev2 := bf_top
+VARS_bf_top_rev2 := TOP_REVISION=2
+
+pnr_design = $(or $(DESIGN_$(1)),$(1))
+pnr_level_dir = $(or $(LEVEL_DIR_$(1)),flow/$(1))
+
+PNR_LIB := $(wildcard flow/lib/*.tcl)
+
+# Content stamps: a stamp is rewritten only when the sum of its inputs
+# changes, so a stage reruns on new content and never on a new date.
+define pnr_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+define pnr_run
+	@echo "pnr: $(1) $(2)"
+	@cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL=$(call pnr_design,$(1)) LEVEL_DIR=$(call pnr_level_dir,$(1)) \
+	  RUN_DIR=$(PNR_DIR)/$(1) PARTITION_DIR=$(PNR_DIR) \
+	  NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) $(VARS_$(1)) $(3) \
+	  $(PNR) $(PNR_FLAGS) flow/stages/$(2).tcl \
+	  > $(PNR_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
+endef
+
+define pnr_level_rules
+$(PNR_DIR)/$(1)/floorplan.stamp: FORCE
+	$$(call pnr_stamp,$(NETLIST_$(1)) $(SDC_$(1)) $(PNR_LIB) flow/stages/floorplan.tcl \
+	  $(call pnr_level_dir,$(1))/setup.tcl $(call pnr_level_dir,$(1))/floorplan.tcl \
+	  $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp)),$(VARS_$(1)))
+
+$(PNR_DIR)/$(1)/floorplan.odb: $(PNR_DIR)/$(1)/floorplan.stamp
+	$$(call pnr_run,$(1),floorplan)
+
+$(PNR_DIR)/$(1)/place.stamp: FORCE
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/floorplan.stamp flow/stages/place.tcl)
+
+$(PNR_DIR)/$(1)/place.odb: $(PNR_DIR)/$(1)/place.stamp $(PNR_DIR)/$(1)/floorplan.odb
+	$$(call pnr_run,$(1),place)
+	@cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL=$(call pnr_design,$(1)) RUN_DIR=$(PNR_DIR)/$(1) PARTITION_DIR=$(PNR_DIR) STAGE=place \
+	  $(PICTURE) -no_init -no_splash -exit flow/stages/picture.tcl > $(PNR_DIR)/$(1)/picture.log 2>&1
+
+$(PNR_DIR)/$(1)/cts.stamp: FORCE
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/place.stamp flow/stages/cts.tcl $(call pnr_level_dir,$(1))/clock.tcl)
+
+$(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/cts.stamp $(PNR_DIR)/$(1)/place.odb
+	$$(call pnr_run,$(1),cts)
+
+$(PNR_DIR)/$(1)/route.stamp: FORCE
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/cts.stamp flow/stages/route.tcl $(call pnr_level_dir,$(1))/eco.tcl)
+
+$(PNR_DIR)/$(1)/route.odb: $(PNR_DIR)/$(1)/route.stamp $(PNR_DIR)/$(1)/cts.odb
+	$$(call pnr_run,$(1),route)
+
+$(PNR_DIR)/$(1)/views.stamp: FORCE
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).stamp flow/stages/views.tcl,$(ABSTRACT_STAGE))
+
+$(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views.stamp $(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).odb
+	@mkdir -p $$(dir $$@)
+	@grep -v set_driving_cell $(SDC_$(1)) > $(PNR_DIR)/$(1)/views/abstract.sdc
+	$$(call pnr_run,$(1),views,STAGE=$(ABSTRACT_STAGE) CORNER=SS)
+	$$(call pnr_run,$(1),views,STAGE=$(ABSTRACT_STAGE) CORNER=FF)
+
+$(foreach stage,$(PNR_STAGES),pnr-$(stage)-$(1)): pnr-%-$(1): $(PNR_DIR)/$(1)/%.odb
+pnr-views-$(1): $(PNR_DIR)/$(1)/views/$(1).lef
+.PHONY: $(foreach stage,$(PNR_STAGES) views,pnr-$(stage)-$(1))
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
+
+# The top reads the partitions' views.
+$(PNR_DIR)/bf_top/floorplan.odb $(PNR_DIR)/bf_top_rev2/floorplan.odb: \
+  $(PNR_PARTITIONS:%=$(PNR_DIR)/%/views/%.lef)
+
+pnr-check: pnr-place-bf_slice pnr-place-bf_stitch pnr-floorplan-bf_top pnr-floorplan-bf_top_rev2
+	$(PYTHON) scripts/check_floorplan.py --flow flow --pnr $(PNR_DIR)
+
+.PHONY: pnr-check FORCE
+FORCE:

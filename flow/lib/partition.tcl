@@ -1,0 +1,104 @@
+# Outline and power grid of a hardened partition
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap {value step {offset 0.0}} {
+  return [expr {$offset + round(($value - $offset) / $step) * $step}]
+}
+
+# Standard cell and macro area of the linked netlist, in um2
+proc netlist_area {} {
+  set block [ord::get_db_block]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# Width at the shared partition height that gives the planned utilization
+proc partition_outline {} {
+  lassign [netlist_area] cells macros
+  set margin $::partition_margin
+  set core_height [expr {$::partition_height - 2 * $margin}]
+  set core_area [expr {($cells + $macros) / $::partition_utilization}]
+  set core_width [snap_up [expr {$core_area / $core_height}] [expr {2 * $::site_width}]]
+  set die_width [expr {$core_width + 2 * $margin}]
+  puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
+    $die_width $::partition_height $cells $macros]
+
+  initialize_floorplan \
+    -die_area [list 0 0 $die_width $::partition_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$::partition_height - $margin}]] \
+    -site asap7sc7p5t
+  source $::platform_dir/openRoad/make_tracks.tcl
+  return [list $die_width $::partition_height]
+}
+
+proc block_instances {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_pattern [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  set block [ord::get_db_block]
+  set sorted {}
+  foreach name [lsort -dictionary [lmap inst $found {$inst getName}]] {
+    lappend sorted [$block findInst $name]
+  }
+  return $sorted
+}
+
+proc supply_connections {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
+# Rails on M1 and M2, straps on M5 and M6, block pins on M6. The memories'
+# supply pins are M4 bars across their width, so a macro grid puts denser
+# M5 straps over them.
+proc partition_grid {} {
+  supply_connections
+
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::strap_pitch -offset $::m5_offset
+  add_pdn_stripe -grid core -layer M6 -width $::m6_width -spacing $::m6_spacing -pitch $::strap_pitch -offset $::m6_offset
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  define_pdn_grid -name memories -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+    -halo $::macro_halo -voltage_domains CORE
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
+
+  pdngen
+}
+
+proc partition_taps {} {
+  tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $::macro_halo \
+    -halo_width_y $::macro_halo
+}
