@@ -421,7 +421,8 @@ def pairing():
     acquisition(case, 1, [2, 3], 0x7100, resume=True)
 
     # Core reset in the load of firing c with the next sync queued.
-    c = case.issue(0, True, False, True, random_data(0x7200))
+    c = case.issue(0, True, False, True, random_data(0x7200),
+                   set_before=case.checkpoint([2, 3]))
     case.issue(1, False, True, False, random_data(0x7201))
     case.core_reset()
     case.replay(config)
