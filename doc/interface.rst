@@ -222,14 +222,17 @@ Tile control pairs the sync at the head of the queue with the next firing,
 starting the load only when a sync is queued. The pairing is checked on the
 first beat: ``ch_tuser`` must equal the head's ``sync_seq``. On a mismatch
 the sync is dropped, the block enters the resync state and STATUS.PAIR_ERROR
-is set.
+is set. The firing that did not match is not taken, and is judged again under
+the resync rules.
 
 In the resync state, which also follows every core reset and every rise of
 CTRL.ENABLE, syncs at the head of the queue are dropped until one is marked
 new acquisition. Firings whose ``ch_tuser`` differs from that sync's
 ``sync_seq`` are then accepted and discarded beat by beat through
 ``ch_tlast``. The first firing whose number matches is loaded, and the resync
-state ends. A sync marked new acquisition is taken as first tile of its zone
+state ends. Discards in the resync state do not set PAIR_ERROR. A firing cut
+short by a core reset needs no rule of its own: its number differs from that
+of the next new-acquisition sync, so it is discarded. A sync marked new acquisition is taken as first tile of its zone
 whether or not ``sync_first`` is set.
 
 Zones and the voxel stream
@@ -274,7 +277,8 @@ Core reset (``rst_n``):
 
 - ``ch_tready``, ``sync_ready`` and ``vox_tvalid`` are low from the fourth
   ``clk`` edge after ``rst_n`` falls, and stay low until at least 8 and at
-  most 16 cycles after ``rst_n`` rises. No beat or sync is accepted in that
+  most 16 cycles after ``rst_n`` rises. In this design they reopen at the
+  tenth edge, so ``sync_ready`` is high from the eleventh. No beat or sync is accepted in that
   time, and syncs that arrive are ignored.
 - All core registers, the configuration included, return to their reset
   values. The sync queue, both zone buffers, the overlap buffers' valid flags
@@ -337,7 +341,11 @@ The response word is ``{status[1:0], addr[13:0], data[31:0]}``:
        was not performed; ``addr`` is that frame's
 
 The response changes when a request completes or a busy frame is decoded; the
-later event wins. A host that waits 16 ``ring_clk`` cycles after a frame ends
+later event wins, and at the same edge busy wins. A busy response carries
+data zero. A frame is answered busy until the core has dropped its
+acknowledge. A frame with ``cmd`` 00 or 11 leaves the response unchanged, so
+the host can use one to fetch the last response. With status 00 only the
+status bits are defined. A host that waits 16 ``ring_clk`` cycles after a frame ends
 before starting the next one never sees busy while the core is out of reset.
 
 The crossing into ``clk`` is a four-phase handshake. The ring raises its
@@ -356,8 +364,11 @@ Addresses are 14-bit word addresses. Bits 13 and 12 select the region: 0 the
 top, 1 the slices, 2 the stitch, 3 unused. In the slice region, bit 10 set
 makes a write go to all four slices (a read then returns slice 0's value);
 otherwise bits 9 and 8 select the slice. The register offset is bits 7 to 0.
-Unused addresses read as zero and ignore writes. Every register field resets
-to zero unless the table says otherwise.
+In the top and stitch regions bits 11 to 8 must be zero, and in the slice
+region bit 11, for an address to hit a register. Unused addresses read as
+zero and ignore writes, and reserved bits read as zero. Every register field
+resets to zero unless the table says otherwise. A W1C bit whose event comes
+in the same cycle as the clear stays set.
 
 Configuration that the datapath reads may be written at any time. A write
 takes effect within 4 cycles of its acknowledge, and which voxels of a voxel
@@ -383,14 +394,16 @@ Top (region 0):
      - CTRL
      - 0
      - RW
-     - ENABLE, reset 1. While low, ``ch_tready`` and ``sync_ready`` are low
-       once the firing in progress has finished its voxel pass, and syncs are
-       ignored
+     - ENABLE, reset 1. While low, ``sync_ready`` is low and syncs are
+       ignored; the firing in progress, and a discard in progress, finish,
+       and no new load starts. The sync queue is kept, and the resync state
+       that follows a rise of ENABLE cleans it up
    * - 0x002
      - STATUS
      - 0
      - RO
-     - IDLE: no load, voxel pass, accumulation or drain in progress
+     - IDLE: no load, discard or voxel pass in progress, at least 23 cycles
+       since the last voxel issue, and no zone waiting to drain or draining
    * -
      -
      - 1

@@ -30,8 +30,10 @@ Voxel geometry
 
 A zone holds 8 x 8 x 16 voxels. Voxel ``v`` (0 to 1,023) has ``ix = v[2:0]``,
 ``iy = v[5:3]`` and ``iz = v[9:6]``, so X varies fastest. The zone index
-``k`` counts the firings marked last tile since the most recent firing marked
-new acquisition, modulo 16, so zones stack in depth.
+``k`` counts the loaded firings marked last tile since the most recent firing
+marked new acquisition, modulo 16, so zones stack in depth. Discarded firings
+do not count. The geometry registers are captured when a load starts and hold
+for the whole firing.
 
 ::
 
@@ -227,7 +229,7 @@ accumulator write, with the slices in lockstep.
    * - spare
      - 1
 
-The slice's 16 cycles:
+The slice's 16 cycles, counted from its input register:
 
 .. list-table::
    :header-rows: 1
@@ -237,21 +239,33 @@ The slice's 16 cycles:
    * - 0
      - ``geo_*`` input register
    * - 1
-     - differences and the first half of the squares
+     - coordinate differences, split into high and low parts, with their
+       partial products
    * - 2
-     - ``dx^2 + dy^2 + dz^2``; the aperture product starts
-   * - 3 to 10
-     - square root, two result bits a stage
+     - ``dx^2 + dy^2 + dz^2`` and the first square-root stage; lateral and
+       depth squares
+   * - 3, 4
+     - aperture product, then the open flag
+   * - 3 to 9
+     - the other square-root stages, two result bits each; ``rx`` in 9
+   * - 10
+     - window address and in-window flag into the SRAM; first half of
+       ``rx * FDEMOD``
    * - 11
-     - ``total`` and the window address into the SRAM; phase product, first half
+     - SRAM output; phase index ``p``
    * - 12
-     - sample from the SRAM; ``phase``
+     - sample register; table magnitudes
    * - 13
-     - weighted sample; cosine and sine
+     - weighted sample; cosine and sine with their signs
    * - 14, 15
-     - complex rotation and the aperture gate
+     - complex rotation; the aperture gate in 15
    * - 16
      - channel sum, the ``psum`` output register
+
+Only bits 19 to 12 of ``total * FDEMOD`` are used, so the phase is formed as
+``(tx * FDEMOD + rx * FDEMOD) mod 2^20``, with the transmit term computed once
+for the slice. The last window read of a firing happens 12 cycles after the
+voxel issue, which the 14-cycle rule for ``ch_tready`` covers.
 
 The stitch's 5 cycles: input register; sum of four partial sums; two stages
 of rotation by the correction, with the bank read issued during the second;
