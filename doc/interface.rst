@@ -278,8 +278,8 @@ Core reset (``rst_n``):
 - ``ch_tready``, ``sync_ready`` and ``vox_tvalid`` are low from the fourth
   ``clk`` edge after ``rst_n`` falls, and stay low until at least 8 and at
   most 16 cycles after ``rst_n`` rises. In this design they reopen at the
-  tenth edge, so ``sync_ready`` is high from the eleventh. No beat or sync is accepted in that
-  time, and syncs that arrive are ignored.
+  tenth edge, so ``sync_ready`` is high from the eleventh. No beat or sync
+  is accepted in that time, and syncs that arrive are ignored.
 - All core registers, the configuration included, return to their reset
   values. The sync queue, both zone buffers, the overlap buffers' valid flags
   and both correction tables are cleared. A zone being drained is lost.
