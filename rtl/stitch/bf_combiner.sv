@@ -1,8 +1,8 @@
 // Adds the four slices' partial sums and rotates the sum by the tile's
 // correction. The correction moves from the pending to the current register
 // as the tile's voxel 0 passes the adder, so the last voxels of the previous
-// tile keep their own. The rotation is split over two stages on 8-bit halves
-// of the cosine and sine, then shifted down by 14.
+// tile keep their own. The rotation takes two stages: eight products on
+// 8-bit halves of the cosine and sine, then their sum shifted down by 14.
 module bf_combiner (
     input  logic               clk,
     input  logic               rst,
@@ -41,15 +41,19 @@ module bf_combiner (
         end
     end
 
-    // rotation, high and low halves of the coefficients
+    // rotation, products on the high and low halves of the coefficients
     logic signed [7:0]  cosine_high;
     logic signed [7:0]  sine_high;
     logic signed [8:0]  cosine_low;
     logic signed [8:0]  sine_low;
-    logic signed [31:0] high_i;
-    logic signed [31:0] low_i;
-    logic signed [31:0] high_q;
-    logic signed [31:0] low_q;
+    logic signed [30:0] i_cosine_high;
+    logic signed [30:0] q_sine_high;
+    logic signed [30:0] i_sine_high;
+    logic signed [30:0] q_cosine_high;
+    logic signed [30:0] i_cosine_low;
+    logic signed [30:0] q_sine_low;
+    logic signed [30:0] i_sine_low;
+    logic signed [30:0] q_cosine_low;
 
     assign cosine_high = cosine[15:8];
     assign sine_high = sine[15:8];
@@ -57,10 +61,14 @@ module bf_combiner (
     assign sine_low = {1'b0, sine[7:0]};
 
     always_ff @(posedge clk) begin
-        high_i <= 32'(sum_i * cosine_high) - 32'(sum_q * sine_high);
-        low_i <= 32'(sum_i * cosine_low) - 32'(sum_q * sine_low);
-        high_q <= 32'(sum_i * sine_high) + 32'(sum_q * cosine_high);
-        low_q <= 32'(sum_i * sine_low) + 32'(sum_q * cosine_low);
+        i_cosine_high <= 31'(sum_i * cosine_high);
+        q_sine_high <= 31'(sum_q * sine_high);
+        i_sine_high <= 31'(sum_i * sine_high);
+        q_cosine_high <= 31'(sum_q * cosine_high);
+        i_cosine_low <= 31'(sum_i * cosine_low);
+        q_sine_low <= 31'(sum_q * sine_low);
+        i_sine_low <= 31'(sum_i * sine_low);
+        q_cosine_low <= 31'(sum_q * cosine_low);
     end
 
     // recombine and scale, dropping 14 fraction bits
@@ -69,8 +77,8 @@ module bf_combiner (
     logic signed [39:0] full_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign full_i = (40'(high_i) <<< 8) + 40'(low_i);
-    assign full_q = (40'(high_q) <<< 8) + 40'(low_q);
+    assign full_i = ((40'(i_cosine_high) - 40'(q_sine_high)) <<< 8) + 40'(i_cosine_low) - 40'(q_sine_low);
+    assign full_q = ((40'(i_sine_high) + 40'(q_cosine_high)) <<< 8) + 40'(i_sine_low) + 40'(q_cosine_low);
 
     always_ff @(posedge clk) begin
         rotated_i <= full_i[39:14];

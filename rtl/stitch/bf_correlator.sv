@@ -176,10 +176,14 @@ module bf_correlator (
     logic signed [7:0]  previous_q_high;
     logic signed [8:0]  previous_i_low;
     logic signed [8:0]  previous_q_low;
-    logic signed [25:0] real_high;
-    logic signed [25:0] real_low;
-    logic signed [25:0] imag_high;
-    logic signed [25:0] imag_low;
+    logic signed [24:0] ii_high;
+    logic signed [24:0] qq_high;
+    logic signed [24:0] qi_high;
+    logic signed [24:0] iq_high;
+    logic signed [24:0] ii_low;
+    logic signed [24:0] qq_low;
+    logic signed [24:0] qi_low;
+    logic signed [24:0] iq_low;
 
     assign previous_i_high = previous_i[15:8];
     assign previous_q_high = previous_q[15:8];
@@ -187,18 +191,22 @@ module bf_correlator (
     assign previous_q_low = {1'b0, previous_q[7:0]};
 
     always_ff @(posedge gclk) begin
-        real_high <= 26'(current_i * previous_i_high) + 26'(current_q * previous_q_high);
-        real_low <= 26'(current_i * previous_i_low) + 26'(current_q * previous_q_low);
-        imag_high <= 26'(current_q * previous_i_high) - 26'(current_i * previous_q_high);
-        imag_low <= 26'(current_q * previous_i_low) - 26'(current_i * previous_q_low);
+        ii_high <= 25'(current_i * previous_i_high);
+        qq_high <= 25'(current_q * previous_q_high);
+        qi_high <= 25'(current_q * previous_i_high);
+        iq_high <= 25'(current_i * previous_q_high);
+        ii_low <= 25'(current_i * previous_i_low);
+        qq_low <= 25'(current_q * previous_q_low);
+        qi_low <= 25'(current_q * previous_i_low);
+        iq_low <= 25'(current_i * previous_q_low);
     end
 
     logic signed [33:0] term_real;
     logic signed [33:0] term_imag;
 
     always_ff @(posedge gclk) begin
-        term_real <= (34'(real_high) <<< 8) + 34'(real_low);
-        term_imag <= (34'(imag_high) <<< 8) + 34'(imag_low);
+        term_real <= ((34'(ii_high) + 34'(qq_high)) <<< 8) + 34'(ii_low) + 34'(qq_low);
+        term_imag <= ((34'(qi_high) - 34'(iq_high)) <<< 8) + 34'(qi_low) - 34'(iq_low);
     end
 
     // complex sum, restarted at voxel 0 of every tile

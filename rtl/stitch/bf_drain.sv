@@ -1,8 +1,8 @@
 // Streams a completed zone, voxels 0 to 1,023, onto the voxel port.
 // Reads are issued only while the skid buffer has room for every word in
 // flight, so the two-cycle bank read never has to be stopped. The output
-// register takes the head of the skid buffer whenever the port is empty or
-// its beat is taken, and the zone is released when voxel 1,023 is taken.
+// register takes the next skid entry whenever the port is empty or its beat
+// is taken, and the zone is released when voxel 1,023 is taken.
 module bf_drain (
     input  logic              clk,
     input  logic              rst,
@@ -41,8 +41,9 @@ module bf_drain (
     logic [9:0] issue_voxel;
 
     // A word can land in the skid buffer for each read in flight, so these
-    // count against the room as well.
-    assign room = 3'(skid_count) + 3'(issue_valid) + 3'(fetch_valid) < 3'(DEPTH);
+    // count against the room as well. skid_count still holds the entry
+    // taken at the last edge, which consumed takes off.
+    assign room = skid_count - 3'(consumed) + 3'(issue_valid) + 3'(fetch_valid) < 3'(DEPTH);
     assign drain_start = !active && drain_ready != 2'b00 && room;
     assign drain_start_buffer = !drain_ready[0];
     assign issue = (active || drain_start) && room;
@@ -112,37 +113,52 @@ module bf_drain (
         fetch_zone <= issue_zone;
     end
 
-    // skid buffer
+    // Skid buffer. The port register reads the entry at the read pointer,
+    // and everything else learns of a taken beat one cycle later from
+    // consumed, so vox_tready only steers the port register and the pointer.
     logic [63:0] skid_data [DEPTH];
     logic        skid_last [DEPTH];
     logic        skid_zone [DEPTH];
+    logic [DEPTH-1:0] skid_valid;
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
-    logic        load;
-    logic        pop;
+    logic        take;
+    logic        advance;
+    logic        consumed;
+    logic [1:0]  consumed_entry;
 
-    // The port register must change at the very edge its beat is taken, so
-    // vox_tready steers it directly.
-    assign load = !vox_tvalid || vox_tready;
-    assign pop = load && skid_count != 3'd0;
+    assign take = !vox_tvalid || vox_tready;
+    assign advance = take && skid_valid[read_pointer];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             write_pointer <= '0;
             read_pointer <= '0;
+            consumed <= 1'b0;
+            skid_valid <= '0;
             skid_count <= '0;
         end else begin
             if (fetch_valid) begin
                 write_pointer <= write_pointer + 2'd1;
             end
-            if (pop) begin
+            if (advance) begin
                 read_pointer <= read_pointer + 2'd1;
             end
-            skid_count <= skid_count + 3'(fetch_valid) - 3'(pop);
+            consumed <= advance;
+            for (int e = 0; e < DEPTH; e++) begin
+                if (consumed && consumed_entry == 2'(e)) begin
+                    skid_valid[e] <= 1'b0;
+                end
+                if (fetch_valid && write_pointer == 2'(e)) begin
+                    skid_valid[e] <= 1'b1;
+                end
+            end
+            skid_count <= skid_count + 3'(fetch_valid) - 3'(consumed);
         end
     end
 
     always_ff @(posedge clk) begin
+        consumed_entry <= read_pointer;
         if (fetch_valid) begin
             skid_data[write_pointer] <= bank_rdata[fetch_bank];
             skid_last[write_pointer] <= fetch_last;
@@ -157,14 +173,14 @@ module bf_drain (
         if (rst) begin
             vox_tvalid <= 1'b0;
             vox_tlast <= 1'b0;
-        end else if (load) begin
-            vox_tvalid <= skid_count != 3'd0;
-            vox_tlast <= skid_count != 3'd0 && skid_last[read_pointer];
+        end else if (take) begin
+            vox_tvalid <= skid_valid[read_pointer];
+            vox_tlast <= skid_valid[read_pointer] && skid_last[read_pointer];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pop) begin
+        if (take) begin
             vox_tdata <= skid_data[read_pointer];
             vox_zone <= skid_zone[read_pointer];
         end

@@ -59,13 +59,21 @@ module bf_stitch (
 
     assign scan_out = 4'b0000;
 
+    // The reset pin is registered like every other port, so the partition
+    // leaves reset one cycle after its pin does.
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        reset <= rst;
+    end
+
     // partial sum registers
     logic [3:0]         psum_valid;
     logic signed [19:0] psum_i [4];
     logic signed [19:0] psum_q [4];
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             psum_valid <= '0;
         end else begin
             psum_valid <= {psum3_valid, psum2_valid, psum1_valid, psum0_valid};
@@ -96,7 +104,7 @@ module bf_stitch (
     logic       tag_line_buffer [TAG_DELAY+1];
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             for (int d = 0; d <= TAG_DELAY; d++) begin
                 tag_line_valid[d] <= 1'b0;
             end
@@ -141,7 +149,7 @@ module bf_stitch (
 
     // The slices run in lockstep with the tag.
     partial_sums_meet_tag : assert property (
-        @(posedge clk) disable iff (rst) psum_valid == {4{tag_line_valid[TAG_DELAY]}}
+        @(posedge clk) disable iff (reset) psum_valid == {4{tag_line_valid[TAG_DELAY]}}
     );
 
     // firing registers
@@ -153,7 +161,7 @@ module bf_stitch (
     logic       fire_start_buffer;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset) begin
             fire_start <= 1'b0;
         end else begin
             fire_start <= fire_valid;
@@ -180,7 +188,7 @@ module bf_stitch (
 
     bf_stitch_regs u_regs (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (reset),
         .cfg_valid       (cfg_valid),
         .cfg_write       (cfg_write),
         .cfg_addr        (cfg_addr),
@@ -206,7 +214,7 @@ module bf_stitch (
 
     bf_correction_table u_correction_table (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (reset),
         .scan_en          (scan_en),
         .ring_write       (corr_write),
         .ring_write_pair  (corr_write_pair),
@@ -231,7 +239,7 @@ module bf_stitch (
 
     bf_combiner u_combiner (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (reset),
         .voxel_valid    (voxel_valid),
         .voxel_index    (voxel_index),
         .psum0_i        (psum_i[0]),
@@ -269,7 +277,7 @@ module bf_stitch (
 
     bf_accumulator u_accumulator (
         .clk                  (clk),
-        .rst                  (rst),
+        .rst                  (reset),
         .voxel_valid          (voxel_valid),
         .voxel_index          (voxel_index),
         .voxel_first          (voxel_first),
@@ -301,7 +309,7 @@ module bf_stitch (
     // drain
     bf_drain u_drain (
         .clk                  (clk),
-        .rst                  (rst),
+        .rst                  (reset),
         .drain_ready          (drain_ready),
         .drain_start          (drain_start),
         .drain_start_buffer   (drain_start_buffer),
@@ -327,7 +335,7 @@ module bf_stitch (
     end
 
     one_reader_per_bank : assert property (
-        @(posedge clk) disable iff (rst) (accumulate_read_enable & drain_read_enable) == 16'd0
+        @(posedge clk) disable iff (reset) (accumulate_read_enable & drain_read_enable) == 16'd0
     );
 
     // banks
@@ -504,7 +512,7 @@ module bf_stitch (
 
     bf_correlator u_correlator (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst                 (reset),
         .scan_en             (scan_en),
         .overlap_base        (overlap_base),
         .voxel_valid         (voxel_valid),
@@ -547,7 +555,7 @@ module bf_stitch (
 
     bf_angle_estimator u_angle_estimator (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst                 (reset),
         .scan_en             (scan_en),
         .shift               (shift),
         .tile_done           (tile_done),
