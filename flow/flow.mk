@@ -101,7 +101,7 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
 
 # The top reads the partitions' views.
 $(PNR_DIR)/bf_top/floorplan.odb $(PNR_DIR)/bf_top_rev2/floorplan.odb: \
-  $(PNR_PARTITIONS:%=$(PNR_DIR)/%/views/%.lef)
+  $(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/views/$(cell).lef)
 
 pnr-check: pnr-place-bf_slice pnr-place-bf_stitch pnr-floorplan-bf_top pnr-floorplan-bf_top_rev2
 	$(PYTHON) scripts/check_floorplan.py --flow flow --pnr $(PNR_DIR)
