@@ -244,6 +244,9 @@ core reset). Its load starts only when that buffer is free, so
 ``ch_tready`` stays low while both buffers hold zones that have not drained.
 After the voxel pass of a firing marked last tile, the buffer is full and
 waits for the drain, which streams zones in the order they were completed.
+A zone whose last tile never comes (the sequencer started a new zone, or a
+new acquisition, early) is dropped when a first tile opens the other buffer,
+so that its buffer cannot block.
 
 The drain sends voxels 0 to 1,023 of a zone in order, one per beat, as
 ``{Q[31:0], I[31:0]}`` with ``vox_tlast`` on voxel 1,023. It follows the
@@ -697,7 +700,8 @@ register 16 cycles after the voxel entered its input register.
    * - ``zone_free``
      - out
      - 2
-     - buffer holds no zone that is accumulating or waiting to drain
+     - buffer holds no zone that is accumulating, waiting to drain or
+       draining; 11 after reset
    * - ``vox_tdata``, ``vox_tvalid``, ``vox_tlast``, ``vox_tready``
      - out, out, out, in
      - 64, 1, 1, 1

@@ -111,7 +111,7 @@ Combiner and accumulator
 
 ::
 
-    SI = psum0_i + psum1_i + psum2_i + psum3_i      (and SQ alike, 21 bits)
+    SI = psum0_i + psum1_i + psum2_i + psum3_i      (and SQ alike, 22 bits)
     (cc, cs) = cordic_rotate(CORR[t])               (signed 16 bits)
     RI = (SI * cc - SQ * cs) >> 14
     RQ = (SI * cs + SQ * cc) >> 14
@@ -163,7 +163,9 @@ same address and accumulates, over its 256 overlap voxels from zero:
 
 A tile is correlated only if the previous tile stored its values in the same
 zone and acquisition; otherwise, and after a core reset, it is treated as a
-reference. After the tile's last overlap voxel, the residual angle is
+reference. The sums restart at voxel 0 of every tile, and the estimator
+starts after voxel 1,023. With OVL_BASE above 768 only the overlap voxels
+below 1,024 count. After the tile's last overlap voxel, the residual angle is
 
 ::
 
@@ -198,7 +200,10 @@ The active table (CORR) is read by the combiner and the next table (NEXT) is
 written by the estimator. At the load of a firing marked new acquisition, once
 the estimator has finished, the tables swap: every NEXT entry that was not
 written during the acquisition first takes the CORR value, and then NEXT
-becomes CORR. Both tables are zero after a core reset.
+becomes CORR. Both tables are zero after a core reset. The swap waits until every tile
+whose voxel 0 has entered the stitch has written its NEXT entry, and after
+the swap NEXT equals the new CORR. A ring write to CORR does not mark the
+entry as written.
 
 Drain
 ~~~~~
@@ -268,8 +273,10 @@ for the slice. The last window read of a firing happens 12 cycles after the
 voxel issue, which the 14-cycle rule for ``ch_tready`` covers.
 
 The stitch's 5 cycles: input register; sum of four partial sums; two stages
-of rotation by the correction, with the bank read issued during the second;
-the saturating add, written at the next edge.
+of rotation by the correction, with the bank read issued during the first and
+the bank word registered before the add; the saturating add, written at the
+next edge. A voxel is valid when the delayed tag and all four partial sums
+are valid, and an assertion checks that they agree.
 
 Memories
 --------
