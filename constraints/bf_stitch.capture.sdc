@@ -1,0 +1,39 @@
+# bf_stitch, capture mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# clk
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The overlap SRAMs and the bank register files have a typical view only,
+# so they get twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+
+# test controls
+# Capture mode holds test mode on and scan enable off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Partition ports. Each is registered inside and gets 15% of the period
+# between the port and its flop, so the rest is the delay outside.
+set outside [at_mean_arrival clk]
+set budget [expr {0.85 * $period}]
+set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode}]]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
