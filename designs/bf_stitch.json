@@ -1,0 +1,58 @@
+{
+  "top": "bf_stitch",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/models/*.sv",
+    "rtl/stitch/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "bf_tb",
+    "files": [
+      "rtl/slice/*.sv",
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_stitch",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/bf_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/bf_stitch.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,38 @@
+include = "signoff/bf_slice.limits.toml"
+design = "designs/bf_slice.json"
+
+[files]
+synth = "build/synth/bf_slice/synth.v"
+def = "build/pnr/bf_slice/route.def"
+gds = "build/pnr/bf_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bf_slice.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bf_slice.capture.sdc"]
+
+# Partition port budgets: 15% of the period between each port and its flop.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 85.0]
+output_pct = [0.0, 85.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"

@@ -1,0 +1,67 @@
+include = "signoff/bf_top.limits.toml"
+design = "designs/bf_top.json"
+
+[files]
+synth = "build/synth/bf_top/synth.v"
+def = "build/pnr/bf_top/route.def"
+gds = "build/pnr/bf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bf_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bf_top.capture.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "bf_slice"
+lef = "build/pnr/bf_slice/views/bf_slice.lef"
+gds = "build/pnr/bf_slice/final.gds"
+lib = { slow = "build/pnr/bf_slice/views/bf_slice.ss.lib", fast = "build/pnr/bf_slice/views/bf_slice.ff.lib" }
+
+[[macro]]
+name = "bf_stitch"
+lef = "build/pnr/bf_stitch/views/bf_stitch.lef"
+gds = "build/pnr/bf_stitch/final.gds"
+lib = { slow = "build/pnr/bf_stitch/views/bf_stitch.ss.lib", fast = "build/pnr/bf_stitch/views/bf_stitch.ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through two flops with asynchronous clear and two plain flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset pins drive the domain resets directly, so that the tester controls them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.req", "*.ack"]
+reason = "the ring's request into clk and the core's acknowledge into ring_clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.req_write", "*.req_addr", "*.req_wdata", "*.ack_rdata"]
+reason = "the ring's frame and the core's read data are held stable while the handshake is up and sampled only behind the synchronized request or acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
