@@ -1,0 +1,94 @@
+# reefing-bf: synthesis, layout, checks and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+LEVELS := bf_slice bf_stitch bf_top
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all synth $(LEVELS:%=synth-%) eqcheck-bf_slice eqcheck-bf_slice-placed \
+	check-vt $(LEVELS:%=early-%) bench signoff lock ci FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# RTL of each level; the macros' models stand in for simulation only
+RTL_bf_slice = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+RTL_bf_stitch = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/stitch/*.sv))
+RTL_bf_top = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+	$(sort $(wildcard rtl/stitch/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# the top is synthesized with its partitions as black boxes
+BOXES_bf_slice = -
+BOXES_bf_stitch = -
+BOXES_bf_top = bf_slice,bf_stitch
+
+# synthesis
+SYNTH_DIR := build/synth
+.PRECIOUS: $(SYNTH_DIR)/%/inputs.sha
+
+synth: $(LEVELS:%=synth-%)
+
+$(LEVELS:%=synth-%): synth-%: $(SYNTH_DIR)/%/synth.v
+
+# The stamp holds a hash of the inputs, so only a change of content redoes
+# the synthesis.
+$(SYNTH_DIR)/%/inputs.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_$*) constraints/$*.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
+	@echo "synthesis of $*"
+	@$(SYNTH_RUN) $* $(SYNTH_DIR)/$* constraints/$*.func.sdc $(BOXES_$*) $(RTL_$*) \
+		> $(SYNTH_DIR)/$*/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$*/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/$*/synth.log || true
+
+# equivalence of the slice's netlists with its RTL
+PLACED_NETLIST_bf_slice ?= build/pnr/bf_slice/placed.v
+
+eqcheck-bf_slice: $(SYNTH_DIR)/bf_slice/synth.v
+	$(EQUIV_RUN) bf_slice $< $(SYNTH_DIR)/bf_slice/stages build/eqcheck/bf_slice-synth $(RTL_bf_slice)
+
+eqcheck-bf_slice-placed: $(SYNTH_DIR)/bf_slice/synth.v
+	$(EQUIV_RUN) bf_slice $(PLACED_NETLIST_bf_slice) $(SYNTH_DIR)/bf_slice/stages build/eqcheck/bf_slice-placed $(RTL_bf_slice)
+
+# own checks
+check-vt: synth
+	$(PYTHON) scripts/check_vt.py $(LEVELS:%=$(SYNTH_DIR)/%/synth.v)
+
+# Constraints and taps before routing: on the placed DEF where the flow
+# has one, else on the synthesized netlist.
+EARLY_bf_slice ?= $(or $(wildcard build/pnr/bf_slice/place.def),$(SYNTH_DIR)/bf_slice/synth.v)
+EARLY_bf_stitch ?= $(or $(wildcard build/pnr/bf_stitch/place.def),$(SYNTH_DIR)/bf_stitch/synth.v)
+EARLY_bf_top ?= $(SYNTH_DIR)/bf_top/synth.v
+
+$(LEVELS:%=early-%): early-%: $(SYNTH_DIR)/%/synth.v
+	signoff run -j $(TOOL_THREADS) signoff/$*.toml --early $(EARLY_$*)
+
+bench:
+	signoff run -j $(TOOL_THREADS) signoff/bf_top.toml --only lock,design,bench --out build/signoff/ci-bench
+
+lock:
+	signoff lock
+
+signoff:
+	for level in $(LEVELS); do signoff run -j $(TOOL_THREADS) signoff/$$level.toml || exit 1; done
+
+# The landing checks. Each step runs even if an earlier one failed, and the
+# last line counts them.
+CI_LOG := build/ci
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@$(PYTHON) scripts/run_steps.py --log $(CI_LOG) \
+		"bench=$(MAKE) --no-print-directory bench" \
+		"synth=$(MAKE) --no-print-directory synth" \
+		"vt=$(MAKE) --no-print-directory check-vt" \
+		"place-bf_slice=$(MAKE) --no-print-directory pnr-place-bf_slice" \
+		"eqcheck-bf_slice=$(MAKE) --no-print-directory eqcheck-bf_slice-placed" \
+		"early-bf_slice=$(MAKE) --no-print-directory early-bf_slice" \
+		"early-bf_stitch=$(MAKE) --no-print-directory early-bf_stitch" \
+		"early-bf_top=$(MAKE) --no-print-directory early-bf_top" \
+		"floorplan=$(PYTHON) scripts/check_floorplan.py --flow flow --pnr build/pnr"
+
+FORCE:
