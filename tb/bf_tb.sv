@@ -290,14 +290,6 @@ module bf_tb;
     endtask
 
     always @(negedge clk) begin
-        if (!rst_n && rst_low_edges == 4 && !reset_seen) begin
-            reset_seen = 1'b1;
-            if (checks_on)
-                renderer_reset();
-        end
-        if (rst_n)
-            reset_seen = 1'b0;
-
         if (checks_on && vox_taken_snap) begin
             logic [63:0] word;
             word = vox_beat_snap[63:0];
@@ -324,6 +316,16 @@ module bf_tb;
                 end
             end
         end
+
+        // A beat taken at the fourth edge of a reset still belongs to the
+        // lost zone, so the expected list moves on only after it is counted.
+        if (!rst_n && rst_low_edges == 4 && !reset_seen) begin
+            reset_seen = 1'b1;
+            if (checks_on)
+                renderer_reset();
+        end
+        if (rst_n)
+            reset_seen = 1'b0;
 
         if (checks_on && vox_hold_snap && !core_closed() && rst_n
             && (!vox_tvalid || {vox_tlast, vox_tdata} !== vox_beat_snap))
