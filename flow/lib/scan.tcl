@@ -132,18 +132,77 @@ proc inst_location {inst} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Order flops along horizontal bands, east and west in turn
-proc serpentine {insts band} {
+proc port_location {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Die edge nearest to a point
+proc nearest_edge {x y} {
+  set die [[ord::get_db_block] getDieArea]
+  set distances [list \
+    west [expr {$x - [ord::dbu_to_microns [$die xMin]]}] \
+    east [expr {[ord::dbu_to_microns [$die xMax]] - $x}] \
+    south [expr {$y - [ord::dbu_to_microns [$die yMin]]}] \
+    north [expr {[ord::dbu_to_microns [$die yMax]] - $y}]]
+  set best ""
+  foreach {edge distance} $distances {
+    if {$best eq "" || $distance < $best_distance} {
+      set best $edge
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A flop's place as {depth across}: depth grows away from the edge that
+# holds the scan pins, across runs along it.
+proc edge_coordinates {inst edge} {
+  lassign [inst_location $inst] x y
+  return [edge_coordinates_xy $x $y $edge]
+}
+
+proc edge_coordinates_xy {x y edge} {
+  switch $edge {
+    south { return [list $y $x] }
+    north { return [list [expr {-$y}] $x] }
+    west  { return [list $x $y] }
+    east  { return [list [expr {-$x}] $y] }
+  }
+}
+
+# Flops of one strip, ordered out from the pin edge and back: the half
+# nearer the chain's scan_in goes out, the other half comes back, so both
+# ends of the chain lie at the edge.
+proc out_and_back {insts edge band in_across} {
   set keyed {}
   foreach inst $insts {
-    lassign [inst_location $inst] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list {*}[edge_coordinates $inst $edge] $inst]
   }
+  set keyed [lsort -real -index 1 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set near [lrange $keyed 0 [expr {$half - 1}]]
+  set far [lrange $keyed $half end]
+  set far_across [lindex $keyed end 1]
+  set near_across [lindex $keyed 0 1]
+  if {abs($in_across - $far_across) < abs($in_across - $near_across)} {
+    lassign [list $far $near] near far
+  }
+
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach part [list $near $far] direction {1 -1} {
+    set banded {}
+    foreach item $part {
+      lassign $item depth across inst
+      set row [expr {int($depth / $band)}]
+      set along [expr {$row % 2 ? -$across : $across}]
+      lappend banded [list [expr {$direction * $row}] $along $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $banded]] {
+      lappend ordered [lindex $item 2]
+    }
   }
   return $ordered
 }
@@ -171,23 +230,61 @@ proc scan_stitch {chains {band 10.0} {longest 2000} {sync_pattern *meta*}} {
     if {![dict exists $flops $clock]} {
       error "scan: no flops on clock $clock"
     }
-    set ordered [serpentine [dict get $flops $clock] $band]
-    set total [llength $ordered]
+    set members_all [dict get $flops $clock]
+    set total [llength $members_all]
     set length [expr {($total + $count - 1) / $count}]
     if {$length > $longest} {
       error "scan: $total flops on $clock need chains longer than $longest"
     }
 
+    # Strips across the pin edge, one a chain, taken in the order of the
+    # chains' scan_out pins along that edge
+    lassign [port_location "scan_out\[$first\]"] pin_x pin_y
+    set edge [nearest_edge $pin_x $pin_y]
+    set keyed {}
+    foreach inst $members_all {
+      lappend keyed [list [lindex [edge_coordinates $inst $edge] 1] $inst]
+    }
+    set by_across [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+    set pins {}
     for {set chain 0} {$chain < $count} {incr chain} {
-      set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+      set index [expr {$first + $chain}]
+      lassign [port_location "scan_out\[$index\]"] x y
+      lappend pins [list [lindex [edge_coordinates_xy $x $y $edge] 1] $chain]
+    }
+    set strip_of {}
+    set strip 0
+    foreach item [lsort -real -index 0 $pins] {
+      dict set strip_of [lindex $item 1] $strip
+      incr strip
+    }
 
-      # A chain must not end on a synchronizer's first stage, because
-      # scan_out would then carry a metastable value in capture, nor on a
-      # flop that already drives a port.
-      set last [expr {[llength $members] - 1}]
-      for {set k $last} {$k > 0 && [bad_chain_end [lindex $members $k] $sync_pattern]} {incr k -1} {}
-      if {$k != $last} {
-        set members [concat [lreplace $members $k $k] [list [lindex $members $k]]]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set index [expr {$first + $chain}]
+      set strip [dict get $strip_of $chain]
+      set strip_members [lrange $by_across [expr {$strip * $length}] [expr {($strip + 1) * $length - 1}]]
+      lassign [port_location "scan_in\[$index\]"] in_x in_y
+      set in_across [lindex [edge_coordinates_xy $in_x $in_y $edge] 1]
+      set members [out_and_back $strip_members $edge $band $in_across]
+
+      # The chain ends on the flop nearest its scan_out pin, so that the
+      # path to the port stays short.
+      lassign [port_location "scan_out\[$index\]"] out_x out_y
+      set best -1
+      for {set k [expr {[llength $members] - 1}]} {$k >= [expr {[llength $members] / 2}]} {incr k -1} {
+        set inst [lindex $members $k]
+        if {[bad_chain_end $inst $sync_pattern]} {
+          continue
+        }
+        lassign [inst_location $inst] x y
+        set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      if {$best >= 0 && $best != [llength $members] - 1} {
+        set members [concat [lreplace $members $best $best] [list [lindex $members $best]]]
       }
 
       set index [expr {$first + $chain}]
