@@ -208,6 +208,8 @@ class Beamformer:
 
     def _write_top(self, offset, data):
         if offset == 0x01:
+            if data & 1 and not self.ctrl:
+                self.resync = True
             self.ctrl = data & 1
         elif offset == 0x02:
             self.status_sticky &= ~(data & 0x700)
@@ -298,6 +300,10 @@ class Beamformer:
 
     # Stream behaviour
 
+    def sync_drop(self):
+        """A sync that found the queue full."""
+        self.status_sticky |= 0x200
+
     def sync(self, seq, tile, first, last, newacq):
         self.queue.append(dict(seq=seq & 15, tile=tile, first=first,
                                last=last, newacq=newacq))
@@ -309,18 +315,22 @@ class Beamformer:
         None when the firing was discarded.
         """
         seq &= 15
-        if self.resync:
-            while self.queue and not self.queue[0]['newacq']:
-                self.queue.pop(0)
-        if not self.queue:
-            raise ValueError('firing offered with no sync queued')
-        head = self.queue[0]
-        if head['seq'] != seq:
-            if not self.resync:
-                self.queue.pop(0)
-                self.resync = True
-                self.status_sticky |= 0x100
-            return None
+        while True:
+            if self.resync:
+                while self.queue and not self.queue[0]['newacq']:
+                    self.queue.pop(0)
+            if not self.queue:
+                raise ValueError('firing offered with no sync queued')
+            head = self.queue[0]
+            if head['seq'] == seq:
+                break
+            if self.resync:
+                return None
+            # The mismatched sync is dropped and the same firing is judged
+            # again under the resync rules.
+            self.queue.pop(0)
+            self.resync = True
+            self.status_sticky |= 0x100
         self.queue.pop(0)
         self.resync = False
         return self.load(head['tile'], head['first'], head['last'],

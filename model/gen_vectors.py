@@ -116,21 +116,35 @@ class Case:
     # Firings
 
     def issue(self, tile, first, last, newacq, data, set_before=0,
-              resume=False):
+              resume=False, length=bf.BEATS, sync_only=False,
+              firing_only=False, burst=False, dropped=False, set_during=0):
+        """Add an entry for the sequencer: a sync and its firing.
+
+        A sync-only entry has no firing, a firing-only entry no sync. Burst
+        entries go out one a cycle regardless of sync_ready; a dropped one
+        is expected to find the queue full. The set set_during is sent
+        while the firing loads.
+        """
         kind, seed, constant, ca, sa = data
         self.firings.append(dict(tile=tile, first=first, last=last,
                                  newacq=newacq, resume=resume, kind=kind,
                                  seed=seed, constant=constant, ca=ca, sa=sa,
                                  set_before=set_before,
-                                 zones_before=len(self.zones)))
+                                 zones_before=len(self.zones),
+                                 length=length, sync_only=sync_only,
+                                 firing_only=firing_only, burst=burst,
+                                 set_during=set_during))
         index = len(self.firings) - 1
-        self.model.sync(index, tile, first, last, newacq)
+        if dropped:
+            self.model.sync_drop()
+        elif not firing_only:
+            self.model.sync(index, tile, first, last, newacq)
         return index
 
     def beats(self, index):
         f = self.firings[index]
         return bf.firing_beats(f['kind'], f['seed'], f['constant'], f['ca'],
-                               f['sa'])
+                               f['sa'], f['length'])
 
     def deliver(self, index, beats=None):
         if beats is None:
@@ -180,7 +194,7 @@ class Case:
 
         with open(path('firings'), 'w') as handle:
             handle.write(HEADER)
-            handle.write('%032x\n' % ((self.final_set << 8)
+            handle.write('%040x\n' % ((self.final_set << 8)
                                       | len(self.firings)))
             for f in self.firings:
                 word = (f['sa'] & 0xFFFF) | ((f['ca'] & 0xFFFF) << 16)
@@ -194,7 +208,12 @@ class Case:
                 word |= f['kind'] << 104
                 word |= f['set_before'] << 112
                 word |= f['zones_before'] << 120
-                handle.write('%032x\n' % word)
+                word |= (f['length'] & 0x3FF) << 128
+                word |= int(f['sync_only']) << 138
+                word |= int(f['firing_only']) << 139
+                word |= int(f['burst']) << 140
+                word |= f['set_during'] << 144
+                handle.write('%040x\n' % word)
 
         with open(path('zones'), 'w') as handle:
             handle.write(HEADER)
@@ -489,8 +508,92 @@ def stall():
     return case
 
 
+def errors():
+    case = Case('errors')
+    start(case)
+    no_data = random_data(0)
+
+    # CORR written while tiles 0 and 2 load, and a firing cut short
+    tiles23 = case.new_set()
+    tiles01 = case.new_set()
+    a0 = case.issue(0, True, False, True, random_data(0xA000),
+                    set_during=tiles23)
+    a1 = case.issue(1, False, False, False, random_data(0xA001), length=300)
+    a2 = case.issue(2, False, True, False, random_data(0xA002),
+                    set_during=tiles01)
+    assert case.deliver(a0)
+    case.write(tiles23, STITCH | 1, 0xE0001800)
+    assert case.deliver(a1)
+    assert case.deliver(a2)
+    case.write(tiles01, STITCH | 0, 0xF0000400)
+
+    # LENGTH_ERROR is set; W1C clears only the bits written
+    check = case.checkpoint(USED_TILES)
+    assert case.model.status_sticky == 0x400
+    case.write(check, STATUS, 0x300)
+    case.read(check, STATUS, 0x001 | case.model.status_sticky)
+    case.write(check, STATUS, 0x400)
+    case.read(check, STATUS, 0x001 | case.model.status_sticky)
+
+    # A sync with no firing meets firing b0: PAIR_ERROR, and b0 is judged
+    # again in the resync state, where its own sync pairs with it. Firing b1
+    # misses its ch_tlast. ENABLE falls while b2 loads, so b3 waits and is
+    # discarded after ENABLE rises again.
+    enable_off = case.new_set()
+    enable_on = case.new_set()
+    case.issue(3, False, False, False, no_data, set_before=check,
+               sync_only=True)
+    b0 = case.issue(0, True, False, True, random_data(0xB000))
+    b1 = case.issue(1, False, False, False, random_data(0xB001), length=530)
+    b2 = case.issue(2, False, True, False, random_data(0xB002),
+                    set_during=enable_off)
+    b3 = case.issue(3, True, False, False, random_data(0xB003))
+    for index in (b0, b1, b2):
+        assert case.deliver(index)
+    case.write(enable_off, CTRL, 0)
+    case.write(enable_on, CTRL, 1)
+    case.read(enable_on, CTRL)
+    case.read(enable_on, STATUS, 0x003 | case.model.status_sticky)
+    c0 = case.issue(0, True, False, True, random_data(0xC000),
+                    set_before=enable_on)
+    c1 = case.issue(1, False, True, False, random_data(0xC001))
+    assert not case.deliver(b3)
+    for index in (c0, c1):
+        assert case.deliver(index)
+
+    # A firing with no sync takes the next sync down with it, and the
+    # following firings are discarded up to the next new acquisition.
+    orphan = case.issue(2, True, True, True, random_data(0xD000),
+                        firing_only=True)
+    lost = [case.issue(2, True, False, True, random_data(0xD001)),
+            case.issue(3, False, True, False, random_data(0xD002))]
+    d0 = case.issue(0, True, False, True, random_data(0xD003))
+    d1 = case.issue(1, False, True, False, random_data(0xD004))
+    for index in [orphan] + lost:
+        assert not case.deliver(index)
+    for index in (d0, d1):
+        assert case.deliver(index)
+
+    # Six syncs in six cycles while d1 runs its voxel pass: the last two
+    # find the queue full and are dropped. Had they been queued, they would
+    # not pair with f0.
+    burst = [case.issue(n, n % 2 == 0, n % 2 == 1, n == 0,
+                        random_data(0xE000 + n), burst=True)
+             for n in range(4)]
+    for _ in range(2):
+        case.issue(3, True, True, True, no_data, sync_only=True, burst=True,
+                   dropped=True)
+    f0 = case.issue(0, True, False, True, random_data(0xF000))
+    f1 = case.issue(1, False, True, False, random_data(0xF001))
+    for index in burst + [f0, f1]:
+        assert case.deliver(index)
+    assert case.model.status_sticky == 0x700
+    finish(case)
+    return case
+
+
 RUNS = [workload, backpressure, core_reset, ring_reset, correction,
-        one_tile, saturation, pairing, tiles, strong_echo, stall]
+        one_tile, saturation, pairing, tiles, strong_echo, stall, errors]
 
 
 def main():

@@ -70,7 +70,7 @@ module bf_tb;
     // Vectors
 
     logic [63:0]  ring_mem   [0:255];
-    logic [127:0] firing_mem [0:63];
+    logic [159:0] firing_mem [0:63];
     logic [63:0]  zone_mem   [0:127];
     logic [63:0]  voxel_mem  [0:1023];
 
@@ -79,8 +79,12 @@ module bf_tb;
     int final_set    = 0;
     int zone_count   = 0;
 
-    function automatic logic [127:0] firing(int index);
+    function automatic logic [159:0] firing(int index);
         return firing_mem[index + 1];
+    endfunction
+
+    function automatic int firing_length(int index);
+        return firing(index)[137:128] == 10'd0 ? 512 : int'(firing(index)[137:128]);
     endfunction
 
     function automatic logic [63:0] zone_flags(int index);
@@ -189,13 +193,16 @@ module bf_tb;
     logic [31:0] store_state  = 32'd1;
     bit          store_taken_snap = 1'b0;
     int          store_gap_percent = 0;
+    int          store_length = 512;
     int          beats_accepted[0:63];
     longint      first_beat_cycle[0:63];
+    bit          store_queued[0:63];
 
     initial
         for (int i = 0; i < 64; i++) begin
             beats_accepted[i]   = 0;
             first_beat_cycle[i] = -1;
+            store_queued[i]     = 1'b0;
         end
 
     function automatic logic [31:0] rotate_word(logic [31:0] word, logic [15:0] ca, logic [15:0] sa);
@@ -209,7 +216,7 @@ module bf_tb;
     endfunction
 
     task automatic store_next_beat();
-        logic [127:0] desc = firing(store_index);
+        logic [159:0] desc = firing(store_index);
         logic [1:0]   kind = desc[105:104];
         for (int lane = 0; lane < 8; lane++) begin
             logic [31:0] word;
@@ -226,7 +233,7 @@ module bf_tb;
             ch_tdata[32 * lane +: 32] = word;
         end
         ch_tuser  = store_index[3:0];
-        ch_tlast  = store_beat == 511;
+        ch_tlast  = store_beat == store_length - 1;
         ch_tvalid = 1'b1;
     endtask
 
@@ -238,17 +245,18 @@ module bf_tb;
                 first_beat_cycle[store_index] = cycle;
             beats_accepted[store_index]++;
             store_beat++;
-            if (store_beat == 512)
+            if (store_beat == store_length)
                 store_active = 1'b0;
         end
         if (taken || !ch_tvalid) begin
             ch_tvalid = 1'b0;
             ch_tlast  = 1'b0;
             if (!store_active && store_queue.size() > 0) begin
-                logic [127:0] desc;
+                logic [159:0] desc;
                 store_index  = store_queue.pop_front();
                 desc         = firing(store_index);
                 store_state  = desc[95:64] == 32'd0 ? 32'd1 : desc[95:64];
+                store_length = firing_length(store_index);
                 store_beat   = 0;
                 store_active = 1'b1;
             end
@@ -348,6 +356,7 @@ module bf_tb;
     // request comes out during the next frame.
 
     bit          ring_busy = 1'b0;
+    bit          set_finished[0:255];
     logic [47:0] ring_expect = '0;
     logic [47:0] ring_expect_mask = '0;
 
@@ -397,8 +406,26 @@ module bf_tb;
             if (ring_mem[i][63:56] == set_id[7:0])
                 ring_shift(ring_mem[i][47:0], ring_mem[i][49]);
         ring_shift(48'd0, 1'b0);
+        set_finished[set_id] = 1'b1;
         ring_unlock();
     endtask
+
+    // A set tied to a firing is sent once 100 of its beats are in, so that
+    // its writes land while the firing loads or runs its voxel pass.
+    task automatic ring_during_loads();
+        for (int i = 0; i < firing_count; i++)
+            if (firing(i)[151:144] != 0) begin
+                wait_beat(i, 100);
+                ring_set(int'(firing(i)[151:144]));
+            end
+    endtask
+
+    function automatic int ring_set_writing(logic [13:0] addr, logic [31:0] data);
+        for (int i = 1; i <= ring_count; i++)
+            if (ring_mem[i][47:46] == 2'b01 && ring_mem[i][45:32] == addr && ring_mem[i][31:0] == data)
+                return int'(ring_mem[i][63:56]);
+        return 0;
+    endfunction
 
     function automatic logic [63:0] ring_entry(int set_id, int n);
         int seen = 0;
@@ -422,7 +449,10 @@ module bf_tb;
     // Sends each firing's sync as soon as sync_ready allows, or with a fixed
     // cadence, and hands the firing to the channel store. It waits at a
     // firing that carries a set of ring frames until the zones before it
-    // have drained, and at a resume point until the test releases it.
+    // have drained, and at a resume point until the test releases it. An
+    // entry may be a sync with no firing, or a firing with no sync. A burst
+    // of syncs goes out one a cycle, regardless of sync_ready, once the
+    // firing before it has loaded.
 
     int     seq_index   = 0;
     bit     seq_hold    = 1'b0;
@@ -437,7 +467,7 @@ module bf_tb;
 
     task automatic sequencer();
         forever begin
-            logic [127:0] desc;
+            logic [159:0] desc;
             @(negedge clk);
             sync_valid = 1'b0;
             if (seq_hold || seq_index >= firing_count || !rst_n)
@@ -453,9 +483,22 @@ module bf_tb;
                 set_done[seq_index] = 1'b1;
                 continue;
             end
+            if (desc[139]) begin
+                store_queue.push_back(seq_index);
+                store_queued[seq_index] = 1'b1;
+                seq_index++;
+                continue;
+            end
+            if (desc[140] && seq_index > 0 && !firing(seq_index - 1)[140]) begin
+                int previous = seq_index - 1;
+                while (previous > 0 && firing(previous)[138])
+                    previous--;
+                wait_beat(previous, firing_length(previous));
+                @(negedge clk);
+            end
             if (cadence > 0 && cycle < last_sync_cycle + cadence)
                 continue;
-            if (!sync_ready) begin
+            if (!sync_ready && !desc[140]) begin
                 sync_waits++;
                 continue;
             end
@@ -465,7 +508,10 @@ module bf_tb;
             sync_newacq = desc[102];
             sync_seq    = seq_index[3:0];
             sync_valid  = 1'b1;
-            store_queue.push_back(seq_index);
+            if (!desc[138]) begin
+                store_queue.push_back(seq_index);
+                store_queued[seq_index] = 1'b1;
+            end
             last_sync_cycle = cycle;
             syncs_sent++;
             seq_index++;
@@ -625,6 +671,84 @@ module bf_tb;
         join_none
     endtask
 
+    // Error run
+    //
+    // The generator ties the CTRL.ENABLE writes to firings: ENABLE falls
+    // while one firing loads and rises again, with a STATUS read, once the
+    // zones before the next acquisition have drained. In between, the next
+    // firing must wait and a sync must be ignored, even one that would pair.
+
+    task automatic run_errors();
+        store_gap_percent = 30;
+        fork
+            begin
+                int off_set = ring_set_writing(14'h0001, 32'd0);
+                int waiting = 0;
+                for (int i = 0; i < firing_count; i++)
+                    if (firing(i)[151:144] == off_set[7:0])
+                        waiting = i + 1;
+                if (off_set == 0 || waiting == 0 || waiting + 1 >= firing_count) begin
+                    fail("no CTRL.ENABLE write in this run");
+                end else begin
+                    while (!set_finished[off_set])
+                        @(negedge clk);
+                    if (seq_index != waiting + 1 || zone_pointer >= int'(firing(waiting + 1)[127:120]))
+                        fail("CTRL.ENABLE fell too late for the check");
+                    // The sequencer waits for the drain here, so it leaves the sync lines alone.
+                    @(negedge clk);
+                    sync_tile   = firing(waiting)[99:96];
+                    sync_first  = 1'b1;
+                    sync_last   = 1'b1;
+                    sync_newacq = 1'b1;
+                    sync_seq    = waiting[3:0];
+                    sync_valid  = 1'b1;
+                    @(negedge clk);
+                    sync_valid  = 1'b0;
+                    repeat (300) begin
+                        @(negedge clk);
+                        if (sync_ready)
+                            fail("sync_ready high while CTRL.ENABLE is low");
+                    end
+                    if (beats_accepted[waiting] != 0)
+                        fail("a firing was taken while CTRL.ENABLE was low");
+                end
+            end
+        join_none
+    endtask
+
+    // A frame that arrives while a request waits out a core reset is
+    // answered busy and not performed; the waiting write is performed once
+    // the reset ends.
+    task automatic ring_busy_check();
+        ring_lock();
+        core_reset_begin();
+        repeat (10) @(negedge clk);
+        ring_shift({2'b01, 14'h001F, 32'h0555_0666}, 1'b0);
+        ring_expect_mask = '0;
+        ring_shift({2'b01, 14'h0003, 32'h0000_0123}, 1'b0);
+        ring_expect      = {2'b11, 14'h0003, 32'd0};
+        ring_expect_mask = '1;
+        ring_shift(48'd0, 1'b0);
+        repeat (20) @(negedge clk);
+        core_reset_end();
+        repeat (40) @(negedge ring_clk);
+        ring_expect      = {2'b01, 14'h001F, 32'd0};
+        ring_expect_mask = '1;
+        ring_shift({2'b10, 14'h001F, 32'h0555_0666}, 1'b1);
+        ring_shift({2'b10, 14'h0003, 32'h0000_0000}, 1'b1);
+        ring_shift(48'd0, 1'b0);
+        ring_unlock();
+    endtask
+
+    // Every firing handed to the channel store must be taken whole, loaded
+    // or discarded.
+    task automatic check_beats();
+        for (int i = 0; i < firing_count; i++)
+            if (store_queued[i] && beats_accepted[i] != firing_length(i))
+                fail($sformatf("firing %0d: %0d beats taken of %0d", i, beats_accepted[i],
+                               firing_length(i)));
+    endtask
+
     // Zone time
     //
     // Measured at the ports in the workload run, where the channel stream is
@@ -682,6 +806,7 @@ module bf_tb;
 
         fork
             sequencer();
+            ring_during_loads();
         join_none
         $display("FIGURE traffic_start_ns %0d", longint'($realtime));
 
@@ -692,6 +817,7 @@ module bf_tb;
             "ring_reset":   run_ring_reset();
             "pairing":      run_pairing();
             "stall":        run_stall();
+            "errors":       run_errors();
             default: ;
         endcase
 
@@ -704,6 +830,9 @@ module bf_tb;
         repeat (100) @(negedge clk);
         if (final_set != 0)
             ring_set(final_set);
+        check_beats();
+        if (test_name == "errors")
+            ring_busy_check();
 
         $display("checked %0d zones, %0d voxels, %0d ring responses; %0d syncs sent, %0d cycles held by sync_ready",
                  zones_checked, voxels_checked, responses_checked, syncs_sent, sync_waits);
