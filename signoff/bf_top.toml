@@ -30,13 +30,13 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "bf_slice"
 lef = "build/pnr/bf_slice/views/bf_slice.lef"
 gds = "build/pnr/bf_slice/final.gds"
-lib = { slow = "build/pnr/bf_slice/views/bf_slice.ss.lib", fast = "build/pnr/bf_slice/views/bf_slice.ff.lib" }
+lib = { slow = "build/pnr/bf_slice/views/bf_slice.ss.lib", typical = "build/pnr/bf_slice/views/bf_slice.tt.lib", fast = "build/pnr/bf_slice/views/bf_slice.ff.lib" }
 
 [[macro]]
 name = "bf_stitch"
 lef = "build/pnr/bf_stitch/views/bf_stitch.lef"
 gds = "build/pnr/bf_stitch/final.gds"
-lib = { slow = "build/pnr/bf_stitch/views/bf_stitch.ss.lib", fast = "build/pnr/bf_stitch/views/bf_stitch.ff.lib" }
+lib = { slow = "build/pnr/bf_stitch/views/bf_stitch.ss.lib", typical = "build/pnr/bf_stitch/views/bf_stitch.tt.lib", fast = "build/pnr/bf_stitch/views/bf_stitch.ff.lib" }
 
 [[crossing]]
 scheme = "reset"
