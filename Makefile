@@ -62,8 +62,11 @@ EARLY_bf_slice ?= $(or $(wildcard build/pnr/bf_slice/place.def),$(SYNTH_DIR)/bf_
 EARLY_bf_stitch ?= $(or $(wildcard build/pnr/bf_stitch/place.def),$(SYNTH_DIR)/bf_stitch/synth.v)
 EARLY_bf_top ?= $(SYNTH_DIR)/bf_top/synth.v
 
+# Before the partitions have views the top is judged on their RTL ports.
+EARLY_VARS_bf_top ?= $(if $(wildcard build/pnr/bf_slice/views/bf_slice.tt.lib),,-D views=none)
+
 $(LEVELS:%=early-%): early-%: $(SYNTH_DIR)/%/synth.v
-	signoff run -j $(TOOL_THREADS) signoff/$*.toml --early $(EARLY_$*)
+	signoff run -j $(TOOL_THREADS) $(EARLY_VARS_$*) signoff/$*.toml --early $(EARLY_$*)
 
 bench:
 	signoff run -j $(TOOL_THREADS) signoff/bf_top.toml --only lock,design,bench --out build/signoff/ci-bench

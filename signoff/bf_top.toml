@@ -1,5 +1,10 @@
-include = "signoff/bf_top.limits.toml"
+include = ["signoff/bf_top.limits.toml", "signoff/bf_top.views-$views.toml"]
 design = "designs/bf_top.json"
+
+# The partitions' views: "built" from the layout, or "none" before they
+# exist (signoff run -D views=none, for the early checks).
+[vars]
+views = "built"
 
 [files]
 synth = "build/synth/bf_top/synth.v"
@@ -25,18 +30,6 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "bf_slice"
-lef = "build/pnr/bf_slice/views/bf_slice.lef"
-gds = "build/pnr/bf_slice/final.gds"
-lib = { slow = "build/pnr/bf_slice/views/bf_slice.ss.lib", typical = "build/pnr/bf_slice/views/bf_slice.tt.lib", fast = "build/pnr/bf_slice/views/bf_slice.ff.lib" }
-
-[[macro]]
-name = "bf_stitch"
-lef = "build/pnr/bf_stitch/views/bf_stitch.lef"
-gds = "build/pnr/bf_stitch/final.gds"
-lib = { slow = "build/pnr/bf_stitch/views/bf_stitch.ss.lib", typical = "build/pnr/bf_stitch/views/bf_stitch.tt.lib", fast = "build/pnr/bf_stitch/views/bf_stitch.ff.lib" }
 
 [[crossing]]
 scheme = "reset"
