@@ -394,16 +394,21 @@ Levels
      - macros
    * - ``bf_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 21,000 each
+     - 28,700 each
      - 4
    * - ``bf_stitch``
      - ``u_stitch``
-     - 22,000
+     - 17,300
      - 18
    * - ``bf_top``
      - the top's own logic
      - 10,000
      - the five partitions
+
+The planned cells are the first synthesis's counts (about 142,000 in all,
+against the first estimate of 116,000 with 21,000 in each slice and 22,000 in
+the stitch). The slice's complex rotation and weighting took more than
+estimated, and the stitch's iterative CORDIC units less.
 
 The slice and the stitch are hardened once and placed as blocks at the top.
 Their port budgets come from the plan's split of a cycle between levels: 15%
