@@ -45,12 +45,12 @@ reason = "in test mode the reset pins drive the domain resets directly, so that 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.req", "*.ack"]
+from = ["u_register_ring.req", "u_ring_core.ack"]
 reason = "the ring's request into clk and the core's acknowledge into ring_clk, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*.req_write", "*.req_addr", "*.req_wdata", "*.ack_rdata"]
+from = ["u_register_ring.req_write", "u_register_ring.req_addr", "u_register_ring.req_wdata", "u_ring_core.ack_rdata"]
 reason = "the ring's frame and the core's read data are held stable while the handshake is up and sampled only behind the synchronized request or acknowledge"
 
 [[inserted]]
