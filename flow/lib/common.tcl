@@ -31,7 +31,7 @@ proc liberty_files {corner} {
   return $files
 }
 
-proc read_libraries {{corner SS}} {
+proc read_cell_lefs {} {
   set lef_dir $::platform_dir/lef
   read_lef $lef_dir/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -40,23 +40,45 @@ proc read_libraries {{corner SS}} {
   foreach macro {fakeram7_256x32 fakeregfile_128x64} {
     read_lef $lef_dir/$macro.lef
   }
+  if {$::level eq "bf_top"} {
+    foreach cell $::partition_cells {
+      read_lef $::partition_dir/$cell/views/$cell.lef
+    }
+  }
+}
+
+# Liberty of one corner, or of several as named scenes (SS slow, FF fast)
+proc read_corner_liberty {corner {scene ""}} {
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach file [liberty_files $corner] {
-    read_liberty $file
+    read_liberty {*}$option $file
   }
 
   # Macro views have one corner only, so each corner reads the same file.
   foreach macro {fakeram7_256x32 fakeregfile_128x64} {
-    read_liberty $::platform_dir/lib/NLDM/$macro.lib
+    read_liberty {*}$option $::platform_dir/lib/NLDM/$macro.lib
   }
 
   if {$::level eq "bf_top"} {
     foreach cell $::partition_cells {
-      read_lef $::partition_dir/$cell/views/$cell.lef
       set view $::partition_dir/$cell/views/$cell.[string tolower $corner].lib
       if {[file exists $view]} {
-        read_liberty $view
+        read_liberty {*}$option $view
       }
     }
+  }
+}
+
+proc read_libraries {{corners SS}} {
+  read_cell_lefs
+  if {[llength $corners] == 1} {
+    read_corner_liberty $corners
+    return
+  }
+  set scenes [lmap corner $corners {dict get {SS slow FF fast} $corner}]
+  define_corners {*}$scenes
+  foreach corner $corners scene $scenes {
+    read_corner_liberty $corner $scene
   }
 }
 
@@ -73,8 +95,8 @@ proc read_constraints {} {
   set_layout_rc
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners SS}} {
+  read_libraries $corners
   read_db $::run_dir/$stage.odb
   read_constraints
 }
@@ -88,13 +110,15 @@ proc save_stage {stage} {
 proc report_stage {stage} {
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set area [sta::format_area [rsz::design_area] 0]
   set cells [llength [[ord::get_db_block] getInsts]]
-  set line [format "%s %s wns_ps %.1f tns_ps %.1f area_um2 %s instances %d" \
-    $::level $stage $wns $tns $area $cells]
+  set line [format "%s %s wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f area_um2 %s instances %d" \
+    $::level $stage $wns $tns $hold $area $cells]
   puts $line
   set file [open $::run_dir/$stage.summary w]
   puts $file $line
   close $file
   report_checks -path_delay max -group_path_count 5 > $::run_dir/$stage.timing.rpt
+  report_checks -path_delay min -group_path_count 5 > $::run_dir/$stage.hold.rpt
 }

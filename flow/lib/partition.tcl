@@ -12,13 +12,19 @@ proc snap {value step {offset 0.0}} {
   return [expr {$offset + round(($value - $offset) / $step) * $step}]
 }
 
-# Standard cell and macro area of the linked netlist, in um2
+# Standard cell and macro area of the linked netlist, in um2. Flops count
+# at the size of the scan twin that replaces them after the floorplan.
 proc netlist_area {} {
+  set db [ord::get_db]
   set block [ord::get_db_block]
   set cells 0.0
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix]
+        && [dict exists $::scan_twins $base]} {
+      set master [$db findMaster [lindex [dict get $::scan_twins $base] 0]$suffix]
+    }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]

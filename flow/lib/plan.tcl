@@ -6,7 +6,7 @@ set row_height 0.270
 
 # Partitions
 set partition_utilization 0.52
-set partition_height 177.12
+set partition_height 180.36
 set partition_margin 1.08
 set macro_halo 2.0
 set macro_channel 6.48

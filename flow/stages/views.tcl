@@ -9,7 +9,7 @@ read_libraries $corner
 read_db $run_dir/$::env(STAGE).odb
 read_sdc $run_dir/views/abstract.sdc
 set_layout_rc
-if {[file exists $run_dir/$::env(STAGE).clock_tree]} {
+if {$::env(STAGE) in {cts route}} {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
