@@ -5,15 +5,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR ?= openroad
 PNR_FLAGS ?= -no_init -no_splash -exit -threads 4
 PICTURE ?= openroad
+KLAYOUT ?= klayout
 PNR_DIR := build/pnr
 PYTHON ?= python3
 
 PNR_LEVELS := bf_slice bf_stitch bf_top bf_top_rev2
 PNR_PARTITIONS := bf_slice bf_stitch
-PNR_STAGES := floorplan place cts route
+PNR_STAGES := floorplan place cts grt route
 
-# Stage whose database gives the partitions' views to the top
-ABSTRACT_STAGE ?= place
+# Stage whose database gives the partitions' views to the top; place lets
+# the top start early, route gives the views it is signed off with.
+ABSTRACT_STAGE ?= route
 
 NETLIST_bf_slice ?= build/synth/bf_slice/synth.v
 NETLIST_bf_stitch ?= build/synth/bf_stitch/synth.v
@@ -32,7 +34,9 @@ VARS_bf_top_rev2 := TOP_REVISION=2
 pnr_design = $(or $(DESIGN_$(1)),$(1))
 pnr_level_dir = $(or $(LEVEL_DIR_$(1)),flow/$(1))
 
-PNR_LIB := $(wildcard flow/lib/*.tcl)
+# Libraries of the floorplan and placement; the clock library counts from
+# the tree on.
+PNR_LIB := $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl))
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs
 # changes, so a stage reruns on new content and never on a new date.
@@ -53,8 +57,19 @@ define pnr_run
 	  || { tail -n 20 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
 endef
 
+define pnr_picture
+	@cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL=$(call pnr_design,$(1)) RUN_DIR=$(PNR_DIR)/$(1) PARTITION_DIR=$(PNR_DIR) STAGE=$(2) \
+	  $(PICTURE) -no_init -no_splash -exit flow/stages/picture.tcl > $(PNR_DIR)/$(1)/picture.log 2>&1
+endef
+
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 define pnr_level_rules
-$(PNR_DIR)/$(1)/floorplan.stamp: FORCE
+$(PNR_DIR)/$(1)/floorplan.stamp: FORCE $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp))
 	$$(call pnr_stamp,$(NETLIST_$(1)) $(SDC_$(1)) $(PNR_LIB) flow/stages/floorplan.tcl \
 	  $(call pnr_level_dir,$(1))/setup.tcl $(call pnr_level_dir,$(1))/floorplan.tcl \
 	  $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp)),$(VARS_$(1)))
@@ -62,28 +77,44 @@ $(PNR_DIR)/$(1)/floorplan.stamp: FORCE
 $(PNR_DIR)/$(1)/floorplan.odb: $(PNR_DIR)/$(1)/floorplan.stamp
 	$$(call pnr_run,$(1),floorplan)
 
-$(PNR_DIR)/$(1)/place.stamp: FORCE
+$(PNR_DIR)/$(1)/place.stamp: FORCE $(PNR_DIR)/$(1)/floorplan.stamp
 	$$(call pnr_stamp,$(PNR_DIR)/$(1)/floorplan.stamp flow/stages/place.tcl)
 
 $(PNR_DIR)/$(1)/place.odb: $(PNR_DIR)/$(1)/place.stamp $(PNR_DIR)/$(1)/floorplan.odb
 	$$(call pnr_run,$(1),place)
-	@cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LEVEL=$(call pnr_design,$(1)) RUN_DIR=$(PNR_DIR)/$(1) PARTITION_DIR=$(PNR_DIR) STAGE=place \
-	  $(PICTURE) -no_init -no_splash -exit flow/stages/picture.tcl > $(PNR_DIR)/$(1)/picture.log 2>&1
+	$$(call pnr_picture,$(1),place)
 
-$(PNR_DIR)/$(1)/cts.stamp: FORCE
-	$$(call pnr_stamp,$(PNR_DIR)/$(1)/place.stamp flow/stages/cts.tcl $(call pnr_level_dir,$(1))/clock.tcl)
+$(PNR_DIR)/$(1)/cts.stamp: FORCE $(PNR_DIR)/$(1)/place.stamp
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/place.stamp flow/lib/clock.tcl flow/stages/cts.tcl $(call pnr_level_dir,$(1))/clock.tcl)
 
 $(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/cts.stamp $(PNR_DIR)/$(1)/place.odb
 	$$(call pnr_run,$(1),cts)
 
-$(PNR_DIR)/$(1)/route.stamp: FORCE
-	$$(call pnr_stamp,$(PNR_DIR)/$(1)/cts.stamp flow/stages/route.tcl $(call pnr_level_dir,$(1))/eco.tcl)
+$(PNR_DIR)/$(1)/grt.stamp: FORCE $(PNR_DIR)/$(1)/cts.stamp
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/cts.stamp flow/lib/clock.tcl flow/stages/grt.tcl $(call pnr_level_dir,$(1))/eco.tcl)
 
-$(PNR_DIR)/$(1)/route.odb: $(PNR_DIR)/$(1)/route.stamp $(PNR_DIR)/$(1)/cts.odb
+$(PNR_DIR)/$(1)/grt.odb: $(PNR_DIR)/$(1)/grt.stamp $(PNR_DIR)/$(1)/cts.odb
+	$$(call pnr_run,$(1),grt)
+
+$(PNR_DIR)/$(1)/route.stamp: FORCE $(PNR_DIR)/$(1)/grt.stamp
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/grt.stamp flow/stages/route.tcl $(call pnr_level_dir,$(1))/eco.tcl)
+
+$(PNR_DIR)/$(1)/route.odb: $(PNR_DIR)/$(1)/route.stamp $(PNR_DIR)/$(1)/grt.odb
 	$$(call pnr_run,$(1),route)
+	$$(call pnr_picture,$(1),route)
 
-$(PNR_DIR)/$(1)/views.stamp: FORCE
+# The top's GDS takes in the partitions' own.
+$(PNR_DIR)/$(1)/$(1).gds: $(PNR_DIR)/$(1)/route.odb flow/stages/gds.py \
+  $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/$(cell).gds))
+	@echo "pnr: $(1) gds"
+	@cd $(CURDIR) && $(KLAYOUT) -zz -r flow/stages/gds.py \
+	  -rd def_file=$(PNR_DIR)/$(1)/route.def -rd out=$$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(GDS_LEFS) $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/views/$(cell).lef))" \
+	  -rd cells="$(GDS_CELLS) $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/$(cell).gds))" \
+	  -rd allow_empty='fake.*' > $(PNR_DIR)/$(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/$(1)/gds.log; exit 1; }
+
+$(PNR_DIR)/$(1)/views.stamp: FORCE $(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).stamp
 	$$(call pnr_stamp,$(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).stamp flow/stages/views.tcl,$(ABSTRACT_STAGE))
 
 $(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views.stamp $(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).odb
@@ -94,7 +125,8 @@ $(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views.stamp $(PNR_DIR)/$(1)/$(AB
 
 $(foreach stage,$(PNR_STAGES),pnr-$(stage)-$(1)): pnr-%-$(1): $(PNR_DIR)/$(1)/%.odb
 pnr-views-$(1): $(PNR_DIR)/$(1)/views/$(1).lef
-.PHONY: $(foreach stage,$(PNR_STAGES) views,pnr-$(stage)-$(1))
+pnr-gds-$(1): $(PNR_DIR)/$(1)/$(1).gds
+.PHONY: $(foreach stage,$(PNR_STAGES) views gds,pnr-$(stage)-$(1))
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
@@ -103,7 +135,7 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
 $(PNR_DIR)/bf_top/floorplan.odb $(PNR_DIR)/bf_top_rev2/floorplan.odb: \
   $(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/views/$(cell).lef)
 
-pnr-check: pnr-place-bf_slice pnr-place-bf_stitch pnr-floorplan-bf_top pnr-floorplan-bf_top_rev2
+pnr-check: pnr-place-bf_slice pnr-place-bf_stitch pnr-place-bf_top pnr-floorplan-bf_top_rev2
 	$(PYTHON) scripts/check_floorplan.py --flow flow --pnr $(PNR_DIR)
 
 .PHONY: pnr-check FORCE

@@ -1,0 +1,32 @@
+# Detailed route, fill and the final database
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $flow_dir/lib/clock.tcl
+source $level_dir/setup.tcl
+source $level_dir/eco.tcl
+load_stage grt {SS FF}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_layout_rc
+
+# Detailed route
+detailed_route -output_drc $run_dir/route.drc.rpt -verbose 1
+level_routed_eco
+
+# Fill
+# Each threshold flavor has its own fillers, so that implants stay whole.
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+global_connect
+check_placement
+
+save_stage route
+write_verilog $run_dir/routed.v
+write_sdc $run_dir/route.sdc
+
+# Timing on extracted wires; the database is saved before extraction,
+# which drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage route
+report_clock_tree route
