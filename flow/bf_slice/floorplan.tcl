@@ -21,9 +21,9 @@ foreach inst $windows {
   set column [expr {$index / 2}]
   set y [expr {$core_top - ($index % 2 + 1) * $pitch}]
   if {$column == 0} {
-    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+    place_macro -macro_name [$inst getName] -location [list [memory_x $core_left MY] $y] -orientation MY
   } else {
-    place_macro -macro_name [$inst getName] -location [list [snap_down [expr {$core_right - $width}] $site_width] $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [memory_x [expr {$core_right - $width}] R0] $y] -orientation R0
   }
   incr index
 }

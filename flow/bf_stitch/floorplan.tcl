@@ -33,8 +33,8 @@ if {$channel < 2 * $macro_halo + 4.0} {
 
 for {set column 0} {$column < 6} {incr column} {
   set x [expr {$core_left + $column * $macro_width + (($column + 1) / 2) * $channel}]
-  set x [snap_down $x $site_width]
   set orientation [expr {$column % 2 ? "R0" : "MY"}]
+  set x [memory_x $x $orientation]
   set top $core_top
   foreach inst [lindex $columns $column] {
     set height [snap_up [ord::dbu_to_microns [[$inst getMaster] getHeight]] $row_height]

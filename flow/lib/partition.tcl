@@ -54,6 +54,18 @@ proc partition_outline {} {
   return [list $die_width $::partition_height]
 }
 
+# Memory x on the site grid and in the phase of the M5 tracks that reaches
+# its M4 pins. Columns off this phase left some 300 spacing faults along
+# each column's pins in detailed routing; every column on it routed clean.
+proc memory_x {x orientation} {
+  set phase [expr {$orientation eq "MY" ? 0.024 : 0.042}]
+  set k [expr {int(floor($x / $::site_width + 1e-9))}]
+  while {abs(fmod($k * $::site_width, 0.048) - $phase) > 1e-6} {
+    incr k -1
+  }
+  return [expr {$k * $::site_width}]
+}
+
 proc block_instances {master_pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
