@@ -282,11 +282,9 @@ class Beamformer:
         return 0
 
     def next_value(self, tile):
-        # An entry not written in this acquisition holds either the active
-        # or the previous active value, depending on how the swap is built.
-        if self.next_written[tile] or self.corr[tile] == self.old_corr[tile]:
-            return self.next[tile]
-        return None
+        # The swap leaves NEXT equal to the new CORR, so an entry not written
+        # since then reads the active value.
+        return self.next[tile]
 
     # Geometry fields
 

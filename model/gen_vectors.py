@@ -233,12 +233,12 @@ USED_TILES = [0, 1, 2, 3]
 
 
 def standard_config(case, set_id, tiles=USED_TILES, overlap=(384, 2),
-                    origins=None):
+                    origins=None, origin=(-56, -56), step=(16, 16, 12)):
     """Geometry of a 4 x 4 element tile over a zone below it."""
     case.write(set_id, VSRC, 200)
-    case.write(set_id, ORIGIN_XY, xy(-56, -56))
+    case.write(set_id, ORIGIN_XY, xy(*origin))
     case.write(set_id, ORIGIN_Z, 320)
-    case.write(set_id, STEP, (12 << 16) | (16 << 8) | 16)
+    case.write(set_id, STEP, (step[2] << 16) | (step[1] << 8) | step[0])
     for t in tiles:
         if origins is None:
             origin = ((t & 1) * 48 - 24, (t >> 1) * 48 - 24)
@@ -457,10 +457,21 @@ def pairing():
 
 def tiles():
     case = Case('tiles')
-    origins = {0: (-200, -120), 1: (160, -40), 2: (-40, 200)}
-    start(case, tiles=[0, 1, 2], origins=origins)
-    for a in range(2):
-        acquisition(case, 1, [0, 1, 2], 0x8000 + a)
+    all_tiles = list(range(bf.TILES))
+    origins = {t: ((t & 3) * 53 - 81, (t >> 2) * 47 - 73) for t in all_tiles}
+    config = start(case, tiles=all_tiles, origins=origins)
+    for k in range(8):
+        low, high = [(4099 * t + 291) & 0xFFFF for t in (2 * k, 2 * k + 1)]
+        case.write(config, STITCH | k, (high << 16) | low)
+
+    # One zone of every tile, tile 0 twice, so that every NEXT entry is
+    # written by a correlated tile; the next acquisition swaps them all in.
+    order = all_tiles + [0]
+    for n, tile in enumerate(order):
+        case.fire(tile, n == 0, n == len(order) - 1, n == 0,
+                  random_data(0x8000 + n))
+    pending = case.checkpoint(all_tiles)
+    acquisition(case, 1, [3, 7], 0x8100, set_before=pending)
 
     # The same zone with the origins ignored must differ.
     probe = bf.Beamformer()
@@ -468,11 +479,11 @@ def tiles():
                        for f in case.frames if f[0] == 1 and f[2] >> 46 == 1]:
         if not TILE_ORIGIN <= addr < TILE_ORIGIN + 16:
             probe.write(addr, data)
-    for n, tile in enumerate([0, 1, 2]):
-        zone = probe.load(tile, n == 0, n == 2, n == 0,
+    for n, tile in enumerate(order):
+        zone = probe.load(tile, n == 0, n == len(order) - 1, n == 0,
                           bf.firing_beats(*random_data(0x8000 + n)[:2]))
     assert zone[0].words() != case.zones[0][2]
-    finish(case, [0, 1, 2])
+    finish(case, all_tiles)
     return case
 
 
@@ -510,25 +521,30 @@ def stall():
 
 def errors():
     case = Case('errors')
-    start(case)
+    start(case, origin=(-53, -57), step=(15, 17, 11))
     no_data = random_data(0)
 
-    # CORR written while tiles 0 and 2 load, and a firing cut short
+    # CORR written while tiles 0 and 2 load, with angles in every quadrant,
+    # and a firing cut short before the transmit queue is primed
     tiles23 = case.new_set()
     tiles01 = case.new_set()
     a0 = case.issue(0, True, False, True, random_data(0xA000),
                     set_during=tiles23)
-    a1 = case.issue(1, False, False, False, random_data(0xA001), length=300)
+    a1 = case.issue(1, False, False, False, random_data(0xA001), length=8)
     a2 = case.issue(2, False, True, False, random_data(0xA002),
                     set_during=tiles01)
     assert case.deliver(a0)
-    case.write(tiles23, STITCH | 1, 0xE0001800)
+    case.write(tiles23, STITCH | 1, 0x8C004800)
     assert case.deliver(a1)
     assert case.deliver(a2)
-    case.write(tiles01, STITCH | 0, 0xF0000400)
+    case.write(tiles01, STITCH | 0, 0x0400C400)
 
-    # LENGTH_ERROR is set; W1C clears only the bits written
+    # LENGTH_ERROR is set; W1C clears only the bits written. A slice offset
+    # with no register ignores writes.
     check = case.checkpoint(USED_TILES)
+    case.write(check, slice_addr(2, 0x07), 0xFFFFFFFF)
+    case.read(check, slice_addr(2, 0x07))
+    case.read(check, slice_addr(2, APOD))
     assert case.model.status_sticky == 0x400
     case.write(check, STATUS, 0x300)
     case.read(check, STATUS, 0x001 | case.model.status_sticky)
@@ -554,12 +570,16 @@ def errors():
     case.write(enable_on, CTRL, 1)
     case.read(enable_on, CTRL)
     case.read(enable_on, STATUS, 0x003 | case.model.status_sticky)
+    # ORIGIN_XY written while c0 loads: the geometry was captured when the
+    # load started, so only c1 sees the new origin.
+    origin_moved = case.new_set()
     c0 = case.issue(0, True, False, True, random_data(0xC000),
-                    set_before=enable_on)
+                    set_before=enable_on, set_during=origin_moved)
     c1 = case.issue(1, False, True, False, random_data(0xC001))
     assert not case.deliver(b3)
-    for index in (c0, c1):
-        assert case.deliver(index)
+    assert case.deliver(c0)
+    case.write(origin_moved, ORIGIN_XY, xy(-47, -61))
+    assert case.deliver(c1)
 
     # A firing with no sync takes the next sync down with it, and the
     # following firings are discarded up to the next new acquisition.
@@ -574,7 +594,14 @@ def errors():
     for index in (d0, d1):
         assert case.deliver(index)
 
-    # Six syncs in six cycles while d1 runs its voxel pass: the last two
+    # The zone of g0 never gets its last tile and is dropped when g1 opens
+    # the other buffer.
+    g0 = case.issue(2, True, False, True, random_data(0xD100))
+    g1 = case.issue(3, True, True, False, random_data(0xD101))
+    for index in (g0, g1):
+        assert case.deliver(index)
+
+    # Six syncs in six cycles while g1 runs its voxel pass: the last two
     # find the queue full and are dropped. Had they been queued, they would
     # not pair with f0.
     burst = [case.issue(n, n % 2 == 0, n % 2 == 1, n == 0,
@@ -583,8 +610,12 @@ def errors():
     for _ in range(2):
         case.issue(3, True, True, True, no_data, sync_only=True, burst=True,
                    dropped=True)
-    f0 = case.issue(0, True, False, True, random_data(0xF000))
-    f1 = case.issue(1, False, True, False, random_data(0xF001))
+    # A faint pair keeps the correlation sums small, where the low bits of
+    # the angle estimator count.
+    f0 = case.issue(0, True, False, True,
+                    (bf.KIND_CONSTANT, 0, constant_word(10.0, 100), 0, 0))
+    f1 = case.issue(1, False, True, False,
+                    (bf.KIND_CONSTANT, 0, constant_word(75.0, 100), 0, 0))
     for index in burst + [f0, f1]:
         assert case.deliver(index)
     assert case.model.status_sticky == 0x700

@@ -19,6 +19,7 @@ module bf_tb;
     logic         ring_frame  = 1'b0;
     logic         ring_sdi    = 1'b0;
     logic         ring_sdo;
+    logic         test_mode   = 1'b0;
     logic [22:0]  scan_out;
     logic [255:0] ch_tdata    = '0;
     logic [3:0]   ch_tuser    = '0;
@@ -46,7 +47,7 @@ module bf_tb;
         .ring_sdi    (ring_sdi),
         .ring_sdo    (ring_sdo),
         .scan_en     (1'b0),
-        .test_mode   (1'b0),
+        .test_mode   (test_mode),
         .scan_in     (23'd0),
         .scan_out    (scan_out),
         .ch_tdata    (ch_tdata),
@@ -360,12 +361,17 @@ module bf_tb;
     logic [47:0] ring_expect = '0;
     logic [47:0] ring_expect_mask = '0;
 
+    // A read frame carries its expected data, and sends the complement in
+    // the data field instead, so that a read taken for a write shows.
     task automatic ring_shift(input logic [47:0] frame, input logic check_data, input int gap = 15);
         logic [47:0] response;
+        logic [47:0] sent = frame;
+        if (frame[47:46] == 2'b10)
+            sent[31:0] = ~frame[31:0];
         for (int b = 47; b >= 0; b--) begin
             @(negedge ring_clk);
             ring_frame  = 1'b1;
-            ring_sdi    = frame[b];
+            ring_sdi    = sent[b];
             response[b] = ring_sdo;
         end
         @(negedge ring_clk);
@@ -718,11 +724,17 @@ module bf_tb;
 
     // A frame that arrives while a request waits out a core reset is
     // answered busy and not performed; the waiting write is performed once
-    // the reset ends.
+    // the reset ends. In the reset, test_mode hands the domain resets to
+    // the pins for a few cycles, which must change nothing.
     task automatic ring_busy_check();
         ring_lock();
+        ring_shift({2'b01, 14'h2007, 32'h5A5A_A5A5}, 1'b0);
+        ring_shift(48'd0, 1'b0);
         core_reset_begin();
         repeat (10) @(negedge clk);
+        test_mode = 1'b1;
+        repeat (5) @(negedge clk);
+        test_mode = 1'b0;
         ring_shift({2'b01, 14'h001F, 32'h0555_0666}, 1'b0);
         ring_expect_mask = '0;
         ring_shift({2'b01, 14'h0003, 32'h0000_0123}, 1'b0);
@@ -736,6 +748,7 @@ module bf_tb;
         ring_expect_mask = '1;
         ring_shift({2'b10, 14'h001F, 32'h0555_0666}, 1'b1);
         ring_shift({2'b10, 14'h0003, 32'h0000_0000}, 1'b1);
+        ring_shift({2'b10, 14'h2007, 32'h0000_0000}, 1'b1);
         ring_shift(48'd0, 1'b0);
         ring_unlock();
     endtask
