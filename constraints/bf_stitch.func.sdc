@@ -37,3 +37,11 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Voxel stream. These pins lie right under the top's north pins, which hold
+# the renderer's 380 ps, so they take that budget plus 60 ps of top wire in
+# place of the partition share. vox_tready must steer the port register in
+# the cycle it arrives, which the partition share would not leave room for.
+set voxel_budget [expr {380 + 60}]
+set_input_delay {*}$outside -max $voxel_budget [get_ports vox_tready]
+set_output_delay {*}$outside -max $voxel_budget [get_ports {vox_tdata[*] vox_tvalid vox_tlast}]

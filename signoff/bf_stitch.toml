@@ -18,6 +18,17 @@ sdc = ["constraints/bf_stitch.shift.sdc"]
 name = "capture"
 sdc = ["constraints/bf_stitch.capture.sdc"]
 
+# The voxel stream goes straight to the top's north pins, so it takes the
+# top's budget plus 60 ps of wire.
+[[timing.port]]
+name = "vox_*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
+
 # Partition port budgets: 15% of the period between each port and its flop.
 [[timing.port]]
 name = "*"
