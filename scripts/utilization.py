@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+"""Utilization of each partition and of the top's spine and east column, from the placed DEFs."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+LIMIT = 0.52
+LIMIT_RESHAPED = 0.56
+PHYSICAL = ("FILLER", "DECAP")
+PARTITIONS = ("bf_slice", "bf_stitch")
+STAGES = ("route", "grt", "cts", "place")
+
+
+class ReadError(Exception):
+    pass
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        if not path.is_file():
+            raise ReadError(f"{path}: missing")
+        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                              path.read_text(), re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def read_def(path, sizes):
+    text = path.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
+        rows.append((int(x) / units, int(y) / units, int(count) * int(step) / units))
+    site_height = min((b[1] - a[1] for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:])
+                       if b[1] > a[1]), default=0.27)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ReadError(f"{path}: no components")
+    cells = []
+    macros = []
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", section.group(1), re.M | re.S):
+        if master not in sizes:
+            raise ReadError(f"{path}: no LEF size of {master}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+        if master in PARTITIONS or master.startswith("fake"):
+            macros.append((master, box))
+        elif not master.startswith(PHYSICAL):
+            cells.append((master, box))
+    placed = len(cells)
+    total = len(re.findall(r"^\s*- \S+ \S+", section.group(1), re.M))
+    return rows, site_height, cells, macros, total - placed - len(macros)
+
+
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+def capacity(rows, site_height, macros, region):
+    area = 0.0
+    for x, y, length in rows:
+        row = (x, y, x + length, y + site_height)
+        free = overlap(row, region)
+        for _, box in macros:
+            free -= overlap((max(row[0], region[0]), max(row[1], region[1]),
+                             min(row[2], region[2]), min(row[3], region[3])), box)
+        area += max(free, 0.0)
+    return area
+
+
+def used(cells, region):
+    return sum(overlap(box, region) for _, box in cells)
+
+
+def latest_def(folder):
+    for stage in STAGES:
+        path = folder / f"{stage}.def"
+        if path.is_file():
+            return path, stage
+    return None, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pnr", type=Path, default=Path("build/pnr"))
+    parser.add_argument("--platform", type=Path,
+                        default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
+    parser.add_argument("--reshaped", action="append", default=[], help="a partition allowed up to 56%%")
+    parser.add_argument("--top", default="bf_top", help="folder of the top under --pnr")
+    args = parser.parse_args()
+
+    lefs = [args.platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+    lefs += [args.platform / "lef" / f"{macro}.lef" for macro in ("fakeram7_256x32", "fakeregfile_128x64")]
+    failures = []
+    dry = []
+    try:
+        sizes = read_lef_sizes(lefs)
+        for cell in PARTITIONS:
+            path, stage = latest_def(args.pnr / cell)
+            if path is None:
+                failures.append(f"{cell} has no placed DEF")
+                continue
+            rows, site_height, cells, macros, _ = read_def(path, sizes)
+            core = (min(r[0] for r in rows), min(r[1] for r in rows),
+                    max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + site_height)
+            share = used(cells, core) / capacity(rows, site_height, macros, core)
+            limit = LIMIT_RESHAPED if cell in args.reshaped else LIMIT
+            print(f"utilization: {cell} {100 * share:.1f}% at {stage} ({len(cells)} cells, limit {100 * limit:.0f}%)")
+            if share > limit:
+                failures.append(f"{cell} {100 * share:.1f}%")
+
+        top_folder = args.pnr / args.top
+        path, stage = latest_def(top_folder)
+        if path is None:
+            path, stage = top_folder / "floorplan.def", "floorplan"
+            if not path.is_file():
+                raise ReadError(f"{top_folder}: no DEF")
+            dry.append(f"{args.top} is not placed, only its floorplan")
+        sizes.update(read_lef_sizes([args.pnr / cell / "views" / f"{cell}.lef" for cell in PARTITIONS]))
+        rows, site_height, cells, macros, _ = read_def(path, sizes)
+        blocks = [box for master, box in macros if master in PARTITIONS]
+        if not blocks:
+            raise ReadError(f"{path}: no partition placed")
+        core = (min(r[0] for r in rows), min(r[1] for r in rows),
+                max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + site_height)
+        spine_top = min(box[1] for box in blocks)
+        partitions_east = max(box[2] for box in blocks)
+        regions = {
+            "spine": (core[0], core[1], core[2], spine_top),
+            "east column": (partitions_east, spine_top, core[2], core[3]),
+        }
+        for name, region in regions.items():
+            room = capacity(rows, site_height, macros, region)
+            share = used(cells, region) / room if room else 0.0
+            print(f"utilization: {args.top} {name} {100 * share:.1f}% at {stage} of {room:.0f} um2 "
+                  f"(x {region[0]:.2f} to {region[2]:.2f}, y {region[1]:.2f} to {region[3]:.2f} um, limit {100 * LIMIT:.0f}%)")
+            if share > LIMIT:
+                failures.append(f"{args.top} {name} {100 * share:.1f}%")
+    except (ReadError, OSError, ValueError, AttributeError) as error:
+        print(f"UTILIZATION FAIL: {error}")
+        return 1
+
+    if failures:
+        print(f"UTILIZATION FAIL: {', '.join(failures)}")
+        return 1
+    if dry:
+        print(f"UTILIZATION DRY RUN: {', '.join(dry)}, so its regions hold no cells yet")
+        return 3
+    print("UTILIZATION PASS: every partition and the top's spine and east column within their limits")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
