@@ -23,9 +23,9 @@ def read_lef_sizes(paths):
     for path in paths:
         if not path.is_file():
             raise ReadError(f"{path}: missing")
-        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
-                                              path.read_text(), re.M | re.S):
-            sizes[name] = (float(width), float(height))
+        for kind, name, width, height in re.findall(
+                r"^(MACRO|SITE)\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", path.read_text(), re.M | re.S):
+            sizes[name if kind == "MACRO" else f"site {name}"] = (float(width), float(height))
     return sizes
 
 
@@ -33,10 +33,15 @@ def read_def(path, sizes):
     text = path.read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     rows = []
-    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
+    site_height = None
+    for site, x, y, count, step in re.findall(
+            r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
+        if f"site {site}" not in sizes:
+            raise ReadError(f"{path}: no LEF size of site {site}")
+        site_height = sizes[f"site {site}"][1]
         rows.append((int(x) / units, int(y) / units, int(count) * int(step) / units))
-    site_height = min((b[1] - a[1] for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:])
-                       if b[1] > a[1]), default=0.27)
+    if not rows:
+        raise ReadError(f"{path}: no rows")
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise ReadError(f"{path}: no components")
@@ -146,7 +151,7 @@ def main():
             if share > LIMIT:
                 failures.append(f"{args.top} {name} {100 * share:.1f}%")
     except (ReadError, OSError, ValueError, AttributeError) as error:
-        print(f"UTILIZATION FAIL: {error}")
+        print(f"UTILIZATION FAIL: {', '.join(failures + [str(error)])}")
         return 1
 
     if failures:
