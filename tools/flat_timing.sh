@@ -1,0 +1,61 @@
+#!/bin/bash
+# Flat timing across the levels in laypnr, every corner and mode: tools/flat_timing.sh [OUT_DIR]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${1:-$root/build/checks/flat}
+signoff_dir=${SIGNOFF_DIR:-$root/build/signoff}
+pnr_dir=${PNR_DIR:-$root/build/pnr}
+python=${PYTHON:-python3}
+cd "$root"
+rm -rf "$out"
+mkdir -p "$out"
+
+# Sign-off's final netlists and parasitics of every level, else a dry run
+# on the latest netlists without parasitics.
+dry=0
+for level in bf_top bf_slice bf_stitch; do
+    for corner in SS FF; do
+        [ -f "$signoff_dir/$level/layout/final.v" ] && [ -f "$signoff_dir/$level/parasitics/$corner.spef" ] || dry=1
+    done
+done
+
+netlist_of() {
+    if [ $dry = 0 ]; then
+        echo "$signoff_dir/$1/layout/final.v"
+        return
+    fi
+    for candidate in "$pnr_dir/$1/routed.v" "$pnr_dir/$1/placed.v" "$root/build/synth/$1/synth.v"; do
+        if [ -f "$candidate" ]; then
+            echo "$candidate"
+            return
+        fi
+    done
+}
+
+top_netlist=$(netlist_of bf_top)
+partitions="bf_slice=$(netlist_of bf_slice) bf_stitch=$(netlist_of bf_stitch)"
+echo "flat: top $top_netlist, $partitions$([ $dry = 1 ] && echo ', no parasitics (dry run)')"
+echo "dry $dry" > "$out/inputs"
+echo "top $top_netlist" >> "$out/inputs"
+echo "partitions $partitions" >> "$out/inputs"
+
+for corner in SS FF; do
+    if [ $dry = 0 ]; then
+        top_spef=$signoff_dir/bf_top/parasitics/$corner.spef
+        spefs="bf_slice=$signoff_dir/bf_slice/parasitics/$corner.spef bf_stitch=$signoff_dir/bf_stitch/parasitics/$corner.spef"
+    else
+        top_spef=""
+        spefs=""
+    fi
+    for mode in func shift capture; do
+        run=$out/$mode/$corner
+        mkdir -p "$run"
+        env CORNER=$corner MODE=$mode OUT_DIR="$run" PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 \
+            TOP_NETLIST="$top_netlist" PARTITION_NETLISTS="$partitions" TOP_SPEF="$top_spef" PARTITION_SPEFS="$spefs" \
+            timeout ${FLAT_TIMEOUT_S:-1800} ${PNR:-laypnr} -no_init -no_splash -exit -threads ${TOOL_THREADS:-4} \
+            scripts/flat_timing.tcl > "$run/timing.log" 2>&1 || echo "flat: timer failed in $mode $corner"
+    done
+done
+
+$python scripts/flat_timing.py "$out"
