@@ -77,6 +77,39 @@ lock:
 signoff:
 	for level in $(LEVELS); do signoff run -j $(TOOL_THREADS) signoff/$$level.toml || exit 1; done
 
+# scan shift through every chain, clock arrival across the levels, flat
+# timing across the hierarchy, utilization of partitions and top regions
+.PHONY: $(LEVELS:%=check-scan-%) check-clock check-flat check-utilization own-checks
+
+$(filter-out check-scan-bf_top,$(LEVELS:%=check-scan-%)): check-scan-%:
+	tools/scan_shift.sh $* build/checks/scan/$* $(or $(wildcard build/pnr/$*/routed.v),build/pnr/$*/placed.v)
+
+check-scan-bf_top:
+	tools/scan_shift.sh bf_top build/checks/scan/bf_top $(or $(wildcard build/pnr/bf_top/routed.v),build/pnr/bf_top/placed.v) \
+		$(or $(wildcard build/pnr/bf_slice/routed.v),build/pnr/bf_slice/placed.v) \
+		$(or $(wildcard build/pnr/bf_stitch/routed.v),build/pnr/bf_stitch/placed.v)
+
+check-clock:
+	tools/clock_tree.sh build/checks/clock
+
+check-flat:
+	tools/flat_timing.sh build/checks/flat
+
+check-utilization:
+	$(PYTHON) scripts/utilization.py --pnr build/pnr
+
+own-checks:
+	@$(PYTHON) scripts/run_steps.py --log build/checks/steps \
+		"vt=$(MAKE) --no-print-directory check-vt" \
+		"scan-bf_slice=$(MAKE) --no-print-directory check-scan-bf_slice" \
+		"scan-bf_stitch=$(MAKE) --no-print-directory check-scan-bf_stitch" \
+		"scan-bf_top=$(MAKE) --no-print-directory check-scan-bf_top" \
+		"clock=$(MAKE) --no-print-directory check-clock" \
+		"flat=$(MAKE) --no-print-directory check-flat" \
+		"utilization=$(MAKE) --no-print-directory check-utilization" \
+		"xcheck=tools/xcheck.sh" \
+		"floorplan=$(PYTHON) scripts/check_floorplan.py --flow flow --pnr build/pnr"
+
 # The landing checks. Each step runs even if an earlier one failed, and the
 # last line counts them.
 CI_LOG := build/ci
