@@ -9,6 +9,7 @@ from pathlib import Path
 
 LIMIT = 0.52
 LIMIT_RESHAPED = 0.56
+TOLERANCE = 0.01
 PHYSICAL = ("FILLER", "DECAP")
 PARTITIONS = ("bf_slice", "bf_stitch")
 STAGES = ("route", "grt", "cts", "place")
@@ -86,6 +87,21 @@ def used(cells, region):
     return sum(overlap(box, region) for _, box in cells)
 
 
+def netlist_area(path, sizes):
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", path.read_text(), re.M | re.S)
+    if not section:
+        raise ReadError(f"{path}: no components")
+    area = 0.0
+    for master in re.findall(r"^\s*- \S+ (\S+)", section.group(1), re.M):
+        if master not in sizes:
+            raise ReadError(f"{path}: no LEF size of {master}")
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = sizes[master]
+        area += width * height
+    return area
+
+
 def latest_def(folder):
     for stage in STAGES:
         path = folder / f"{stage}.def"
@@ -109,18 +125,28 @@ def main():
     dry = []
     try:
         sizes = read_lef_sizes(lefs)
+        # A partition starts at 52%: judge its floorplan, where the netlist is
+        # the synthesized one with its scan flops, before the tree and repair.
         for cell in PARTITIONS:
-            path, stage = latest_def(args.pnr / cell)
+            path, stage = args.pnr / cell / "floorplan.def", "floorplan"
+            if not path.is_file():
+                path = None
             if path is None:
                 failures.append(f"{cell} has no placed DEF")
                 continue
             rows, site_height, cells, macros, _ = read_def(path, sizes)
             core = (min(r[0] for r in rows), min(r[1] for r in rows),
                     max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + site_height)
-            share = used(cells, core) / capacity(rows, site_height, macros, core)
+            # Counted as the sign-off placement check does (cells, taps and
+            # macros over the core), with the cells not yet placed included.
+            core_area = (core[2] - core[0]) * (core[3] - core[1])
+            share = netlist_area(path, sizes) / core_area
             limit = LIMIT_RESHAPED if cell in args.reshaped else LIMIT
             print(f"utilization: {cell} {100 * share:.1f}% at {stage} ({len(cells)} cells, limit {100 * limit:.0f}%)")
-            if share > limit:
+            # The outline snaps to rows and sites, so a start within a point
+            # of the aim is taken as on it; a reshaped partition may go up to
+            # its limit.
+            if share > limit + TOLERANCE or (cell not in args.reshaped and share < LIMIT - TOLERANCE):
                 failures.append(f"{cell} {100 * share:.1f}%")
 
         top_folder = args.pnr / args.top
