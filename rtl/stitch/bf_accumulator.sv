@@ -215,7 +215,7 @@ module bf_accumulator (
 
     // A zone opens only on a free buffer.
     zone_opens_on_free_buffer : assert property (
-        @(posedge clk) disable iff (rst) fire_opens |-> state[fire_buffer] == FREE
+        @(posedge clk) disable iff (rst !== 1'b0) fire_opens |-> state[fire_buffer] == FREE
     );
 
 endmodule

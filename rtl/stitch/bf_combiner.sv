@@ -88,7 +88,7 @@ module bf_combiner (
     // The cosine and sine of a tile must be ready when its voxel 0 reaches
     // the adder, or the tile is rotated by the previous tile's correction.
     correction_ready_at_first_voxel : assert property (
-        @(posedge clk) disable iff (rst) first_voxel |-> pending_ready
+        @(posedge clk) disable iff (rst !== 1'b0) first_voxel |-> pending_ready
     );
 
 endmodule

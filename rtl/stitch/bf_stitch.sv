@@ -149,7 +149,7 @@ module bf_stitch (
 
     // The slices run in lockstep with the tag.
     partial_sums_meet_tag : assert property (
-        @(posedge clk) disable iff (reset) psum_valid == {4{tag_line_valid[TAG_DELAY]}}
+        @(posedge clk) disable iff (reset !== 1'b0) psum_valid == {4{tag_line_valid[TAG_DELAY]}}
     );
 
     // firing registers
@@ -335,7 +335,7 @@ module bf_stitch (
     end
 
     one_reader_per_bank : assert property (
-        @(posedge clk) disable iff (reset) (accumulate_read_enable & drain_read_enable) == 16'd0
+        @(posedge clk) disable iff (reset !== 1'b0) (accumulate_read_enable & drain_read_enable) == 16'd0
     );
 
     // banks
