@@ -68,8 +68,10 @@ EARLY_VARS_bf_top ?= $(if $(wildcard build/pnr/bf_slice/views/bf_slice.tt.lib),,
 $(LEVELS:%=early-%): early-%: $(SYNTH_DIR)/%/synth.v
 	signoff run -j $(TOOL_THREADS) $(EARLY_VARS_$*) signoff/$*.toml --early $(EARLY_$*)
 
+# The bench with its coverage and mutants. Mutants repeat the twelve runs for
+# each of 50 drawn mutants, so this step gets twice the usual threads.
 bench:
-	signoff run -j $(TOOL_THREADS) signoff/bf_top.toml --only lock,design,bench --out build/signoff/ci-bench
+	signoff run -j $$(( 2 * $(TOOL_THREADS) )) signoff/bf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 lock:
 	signoff lock

@@ -58,3 +58,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "bf_phase_apod"
+text = ["default: quarter_sine = 11'd0;"]
+reason = "the quarter-wave index is i or 64 - i with i below 64, so it never exceeds 64"
+
+[[coverage.exclude]]
+module = "bf_correlator"
+text = ["if (scaled_i > 22'sd32767) begin", "end else if (scaled_i < -22'sd32767) begin", "if (scaled_q > 22'sd32767) begin", "end else if (scaled_q < -22'sd32767) begin"]
+reason = "each channel's contribution is at most about 46,340 in magnitude, so 16 channels give at most about 741,000, the correction rotation keeps the magnitude, and after the shift by five the overlap value stays within about 23,200, where the clamp at 32,767 cannot act"
