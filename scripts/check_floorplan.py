@@ -434,8 +434,7 @@ def run(level, def_path, flow_dir, pnr_dir, reference_path, results):
         check_top_partitions(results, layout)
         check_east_strip(results, level, layout, masters, plan, full_width)
     if placed:
-        chains = sum(int(chain.split()[1]) for chain in re.findall(r"\{(\w+ \d+ \d+)\}", settings["scan_chains"])) \
-            if "{" in settings["scan_chains"] else int(settings["scan_chains"].split()[1])
+        chains = sum(int(count) for _, count, _ in re.findall(r"(\w+)\s+(\d+)\s+(\d+)", settings["scan_chains"]))
         check_chains(results, layout, chains)
     check_layers(results, level, layout, settings, flow_dir)
 

@@ -9,12 +9,48 @@ set clock_cluster_diameter 30
 set setup_margin 0
 set hold_margin 10
 
-# The partitions' clk pins are sinks that carry their own insertion delay
-# in their views, which the tree builder balances against. Report what
-# each pin sees so the balance can be read off the log.
+# Partition latency at the slow corner, {min max} over its registers, from
+# the partition's own routed clock report
+proc partition_latency {cell} {
+  set file [open $::partition_dir/$cell/route.clock.rpt]
+  set line [gets $file]
+  close $file
+  regexp {latency_min_ps (\S+) latency_max_ps (\S+)} $line -> low high
+  return [list $low $high]
+}
+
+proc pin_arrival {pin scene} {
+  set text [with_output_to_variable report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late
+  return [expr {($early + $late) / 2}]
+}
+
+# The partitions' clk pins are sinks that carry their insertion delay in
+# their views, and the tree builder balances against it. Arrival at every
+# flop of both levels then spans the top's own registers and each
+# partition's pin plus its internal range.
 proc level_clock_tree {} {
-  foreach inst [concat [block_instances bf_stitch] [block_instances bf_slice]] {
-    set pin [get_pins [$inst getName]/clk]
-    report_arrival $pin
+  set sinks [dict get [::clock_arrival::sinks clk] slow]
+  set times [lsort -real [dict values $sinks]]
+  set low [lindex $times 0]
+  set high [lindex $times end]
+  set file [open $::run_dir/cts.partitions.rpt w]
+  foreach cell {bf_stitch bf_slice} {
+    lassign [partition_latency $cell] inside_low inside_high
+    foreach inst [block_instances $cell] {
+      set name [$inst getName]
+      set arrival [pin_arrival $name/clk slow]
+      set first [expr {$arrival + $inside_low}]
+      set last [expr {$arrival + $inside_high}]
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, $last)}]
+      set line [format "%s clk pin %.1f ps, flops %.1f to %.1f ps" $name $arrival $first $last]
+      puts $line
+      puts $file $line
+    }
   }
+  set line [format "all flops of both levels %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
+  puts $line
+  puts $file $line
+  close $file
 }
