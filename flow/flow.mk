@@ -6,6 +6,7 @@ PNR ?= openroad
 PNR_FLAGS ?= -no_init -no_splash -exit -threads 4
 PICTURE ?= openroad
 KLAYOUT ?= klayout
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_DIR := build/pnr
 PYTHON ?= python3
 
@@ -61,6 +62,8 @@ define pnr_picture
 	@cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LEVEL=$(call pnr_design,$(1)) RUN_DIR=$(PNR_DIR)/$(1) PARTITION_DIR=$(PNR_DIR) STAGE=$(2) \
 	  $(PICTURE) -no_init -no_splash -exit flow/stages/picture.tcl > $(PNR_DIR)/$(1)/picture.log 2>&1
+	@$(PICTURE_PYTHON) flow/stages/shrink_picture.py $(PNR_DIR)/$(1)/$(2).full.png $(PNR_DIR)/$(1)/$(2).png \
+	  && rm -f $(PNR_DIR)/$(1)/$(2).full.png
 endef
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -20,7 +20,7 @@ proc partition_latency {cell} {
 }
 
 proc pin_arrival {pin scene} {
-  set text [with_output_to_variable report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
   regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late
   return [expr {($early + $late) / 2}]
 }

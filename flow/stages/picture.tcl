@@ -23,7 +23,8 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-# About 1,000 pixels along the longer side keeps the file near 100 KB.
+# Cells are drawn only from about 0.25 um a pixel on; the flow halves the
+# picture afterwards.
 set die [[ord::get_db_block] getDieArea]
 set longer [ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]]
-save_image -resolution [expr {$longer / 1000.0}] {*}$options [file normalize $run_dir/$stage.png]
+save_image -resolution [expr {$longer / 1700.0}] {*}$options [file normalize $run_dir/$stage.full.png]
