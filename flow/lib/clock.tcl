@@ -1,31 +1,41 @@
 # Clock tree report
 
-# Registers with a port on the far side of their data pin; clock, test
-# and scan ports left out
+# Registers whose data pin or output reaches a port through buffers
+# alone; clock, test and scan ports left out
 proc port_register_pins {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {![regexp {^(clk|ring_clk|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
   set pins {}
-  set cells [concat \
-    [get_fanout -from $inputs -endpoints_only -only_cells] \
-    [get_fanin -to $outputs -startpoints_only -only_cells]]
-  foreach inst $cells {
-    set name [get_full_name $inst]
-    if {$name ne "" && [regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
-      lappend pins $name/CLK
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(clk|ring_clk|scan_en|test_mode|scan_in.*|scan_out.*)$} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$input == [$iterm isOutputSignal]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && $pin in {D Q QN}} {
+          lappend pins [string map {\\ {}} [$inst getName]]/CLK
+        } elseif {[is_buffer $inst]} {
+          foreach other [$inst getITerms] {
+            if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
+              set next [$other getNet]
+            }
+          }
+        }
+      }
+      set net $next
     }
   }
   return [lsort -unique $pins]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Arrival at every register clock pin, per corner: range, mean, and the
@@ -37,7 +47,7 @@ proc report_clock_tree {stage} {
   dict for {corner pins} $sinks {
     set by_name {}
     dict for {sink time} $pins {
-      dict set by_name [get_full_name $sink] $time
+      dict set by_name [string map {\\ {}} [get_full_name $sink]] $time
     }
     set times [dict values $pins]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

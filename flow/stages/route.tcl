@@ -13,7 +13,6 @@ set_layout_rc
 
 # Detailed route
 detailed_route -output_drc $run_dir/route.drc.rpt -verbose 1
-level_routed_eco
 
 # Fill
 # Each threshold flavor has its own fillers, so that implants stay whole.
