@@ -127,6 +127,6 @@ ci:
 		"early-bf_slice=$(MAKE) --no-print-directory early-bf_slice" \
 		"early-bf_stitch=$(MAKE) --no-print-directory early-bf_stitch" \
 		"early-bf_top=$(MAKE) --no-print-directory early-bf_top" \
-		"floorplan=$(PYTHON) scripts/check_floorplan.py --flow flow --pnr build/pnr"
+		"floorplan=$(PYTHON) scripts/check_floorplan.py bf_slice build/pnr/bf_slice/place.def"
 
 FORCE:
