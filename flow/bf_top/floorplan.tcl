@@ -100,14 +100,16 @@ foreach pin $east {
   set y [expr {$y + $pitch}]
 }
 
-# The channels and the north margin stay free of the top's cells: rows
-# there would be too short for taps.
+# The channels stay free of the top's cells, because rows that short get no
+# taps. The north margin keeps three rows above the partitions: the hold
+# buffers of the vox_* outputs belong next to the north pins, and with no
+# rows there they went to the spine and took 360 um of wire.
 proc top_taps {} {
   tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x [expr {$::channel_width / 2.0 + 0.054}] \
-    -halo_width_y [expr {$::north_margin}]
+    -halo_width_y $::row_height
 }
 
 # Rails and M5 and M6 straps feed the top's own rows, and M8 and M9 straps
