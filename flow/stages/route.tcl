@@ -25,7 +25,12 @@ write_verilog $run_dir/routed.v
 write_sdc $run_dir/route.sdc
 
 # Timing on extracted wires; the database is saved before extraction,
-# which drops the router's patches.
+# which drops the router's patches. Each corner reads the SPEF itself, or
+# the fast corner's hold comes out a few ps off.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $run_dir/route.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $run_dir/route.spef
+}
 report_stage route
 report_clock_tree route

@@ -12,7 +12,11 @@ set_layout_rc
 if {$::env(STAGE) in {cts route}} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(STAGE) eq "route"} {
+  read_spef $run_dir/route.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_[string tolower $corner] $run_dir/views/$level.[string tolower $corner].lib
 if {$corner eq "SS"} {
