@@ -28,12 +28,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Partition ports. Each is registered inside and gets 15% of the period
-# between the port and its flop, so the rest is the delay outside.
+# Partition ports. Each is registered inside and gets 20% of the period
+# between the port and its flop, so the rest is the delay outside. The top
+# guarantees 5% of the period before an input may change, so hold padding
+# for a short top branch is added in the top, not in every slice.
 set outside [at_mean_arrival clk]
-set budget [expr {0.85 * $period}]
+set budget [expr {0.80 * $period}]
+set hold_budget [expr {0.05 * 943}]
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode}]]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $hold_budget $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

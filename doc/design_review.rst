@@ -183,3 +183,44 @@ Second review
      - A registered ``sync_ready``, with room kept for two syncs in flight;
        the sequencer holds new firings while it is low.
      - ``test=stall``.
+
+Later changes
+-------------
+
+Two changes made during implementation were reviewed in the same way, by a
+reviewer who had not worked on them and read only the requirements and the
+specification: the split of the voxel latency between the slice (16 cycles)
+and the stitch (5 cycles), and the partition port budgets. The reviewer
+recomputed the stage maps, the memory read timing, the widths and the top's
+longest wires and found them holding, apart from the two faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The zone time was counted two ways: 512 + 4 + 1,024 + 23 in the plan
+       (which adds up to 1,563, not the 1,562 stated) and 512 + 4 + 1,023 + 23
+       in the interface. Counted from the first beat's edge the bound is
+       1,561. No decision changes.
+     - minor
+     - One count, from the first beat's edge, in both documents.
+     - ``test=workload`` (``FIGURE zone_cycles``).
+   * - L2
+     - The port budgets charged the reserve twice and left hold out. A
+       partition's own sign-off takes the setup uncertainty, the derate on
+       its clock path and the offset of its port registers from the mean
+       arrival out of its 15% share, and hold repair at the fast corner then
+       put two buffers between pin and register. The routed slice missed
+       ``geo_valid`` to its port register by 36 ps.
+     - serious
+     - 20% of the period in each partition and 40% for the top's wire, a
+       hold budget of 5% at partition inputs that the top provides, and port
+       registers within 30 ps of their level's mean arrival.
+     - Sign-off slack and clocks checks at each level; flat timing across
+       the levels.

@@ -264,8 +264,10 @@ sync queued, a firing's load takes 512 cycles. The first voxel is issued at
 most 4 cycles after the last beat is accepted, and the voxels 0 to 1,023
 follow one per cycle with no gap. A voxel's accumulator write comes 23 cycles
 after its issue. The zone time, from the first accepted beat of a tile to its
-last accumulator write, is therefore at most 512 + 4 + 1,023 + 23 = 1,562
-cycles, against the limit of 1,600.
+last accumulator write, is therefore at most 511 + 4 + 1,023 + 23 = 1,561
+cycles, against the limit of 1,600. A firing that ends early has its first
+voxel later than 4 cycles after its last beat, since the transmit lengths are
+computed during the load.
 
 Resets
 ------

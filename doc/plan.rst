@@ -411,24 +411,35 @@ the stitch). The slice's complex rotation and weighting took more than
 estimated, and the stitch's iterative CORDIC units less.
 
 The slice and the stitch are hardened once and placed as blocks at the top.
-Their port budgets come from the plan's split of a cycle between levels: 15%
-of the period from a partition's port to its flop at each end, 50% for the
-top's wire, and 20% for uncertainty, on-chip variation on the unshared clock
-path and skew between the ends. With 943 ps this is 141 ps inside each
-partition and 472 ps for the top, which the top's port-to-port paths must
-meet. The partition constraints therefore set an input and an output delay of
-85% of the period (802 ps) at every partition port.
+Their port budgets split a cycle between the levels: 20% of the period from
+a partition's port to its register at each end, 40% for the top's wire and
+20% for uncertainty, on-chip variation on the unshared clock path and skew
+between the ends. With 943 ps this is 189 ps inside each partition and 377 ps
+for the top, against about 220 ps of buffered wire on the longest top path
+(slice 3's partial sums to the stitch, about 400 um at 0.5 ps/um). The
+partition constraints therefore set an input and an output delay of 80% of
+the period (754 ps) at every partition port. The top also guarantees that an
+input of a partition holds for 5% of the period (47 ps) after the clock, so
+hold padding for a short top branch goes into the top once rather than into
+every slice. The stitch's voxel-stream pins are the exception: they lie right
+under the top's north pins and take the top's budget of 380 ps plus 60 ps of
+wire.
+
+The first split (15% in each partition, 50% for the top's wire) left each
+partition's share to carry the setup uncertainty, the derate on its own
+clock path and two hold buffers, and the routed slice missed its input paths
+by 36 ps (runs/003).
 
 Sizes and margins
 -----------------
 
-Zone time. With the streams never stalling, one firing takes 512 load
-cycles, at most 4 cycles from the last beat to the first voxel, 1,024 voxel
-cycles and 23 cycles of pipeline to the last accumulator write: at most
-1,562 cycles against the limit of 1,600. Each channel per slice adds 128 load
-cycles, so five channels would need 1,690 and miss the limit. Four channels
-per slice give the 34 macros (16 window SRAMs, 16 banks and 2 overlap
-SRAMs).
+Zone time. With the streams never stalling, a firing's first beat is taken
+at edge 0 and its last at edge 511. The first voxel issues at most 4 cycles
+later (edge 515), the last at edge 1,538, and its accumulator write comes 23
+cycles after that, at edge 1,561: at most 1,561 cycles against the limit of
+1,600. Each channel per slice adds 128 load cycles, so five channels would
+need 1,689 and miss the limit. Four channels per slice give the 34 macros
+(16 window SRAMs, 16 banks and 2 overlap SRAMs).
 
 Number widths. The largest channel contribution is ``32,640 x 2,047 x
 sqrt(2) / 2,048``, about 46,140, so four channels fit the 20-bit partial sum

@@ -18,11 +18,23 @@ sdc = ["constraints/bf_slice.shift.sdc"]
 name = "capture"
 sdc = ["constraints/bf_slice.capture.sdc"]
 
-# Partition port budgets: 15% of the period between each port and its flop.
+# Partition port budgets: 20% of the period between each port and its
+# flop, and 5% of the core period (47 ps) guaranteed by the top before an
+# input changes.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 85.0]
-output_pct = [0.0, 85.0]
+modes = ["func"]
+input_ns = [0.047, 0.754]
+output_ns = [0.0, 0.754]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.047, 8.0]
+output_ns = [0.0, 8.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 against = "mean"
