@@ -39,12 +39,14 @@ foreach slice $slices {
 set partitions_east [expr {$x - $channel_width}]
 
 # The top's wires reach the partitions' south pins through a band of the
-# spine kept free of cells.
+# spine kept free of cells. The blockage is soft, because the taps that
+# stand in the band must stay.
 set pin_band 2.16
 set block [ord::get_db_block]
-odb::dbBlockage_create $block \
+set band [odb::dbBlockage_create $block \
   [ord::microns_to_dbu $stitch_x] [ord::microns_to_dbu [expr {$spine_height - $pin_band}]] \
-  [ord::microns_to_dbu $partitions_east] [ord::microns_to_dbu $spine_height]
+  [ord::microns_to_dbu $partitions_east] [ord::microns_to_dbu $spine_height]]
+$band setSoft
 
 set ingress_room [expr {$strip_x - $partitions_east - $channel_width}]
 puts [format "outline %.3f x %.3f um, east strip from x = %.3f, ingress room in the second revision %.3f um" \
