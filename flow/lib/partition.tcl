@@ -55,13 +55,16 @@ proc partition_outline {} {
 }
 
 # Memory x on the site grid and in the phase of the M5 tracks that reaches
-# its M4 pins. Columns off this phase left some 300 spacing faults along
-# each column's pins in detailed routing; every column on it routed clean.
+# its M4 pins. Columns off this phase left some 1,300 spacing faults along
+# their pins in detailed routing; the columns on it routed clean. Mirrored
+# memories move east and the others west, so that columns standing back to
+# back only move apart.
 proc memory_x {x orientation} {
   set phase [expr {$orientation eq "MY" ? 0.024 : 0.042}]
-  set k [expr {int(floor($x / $::site_width + 1e-9))}]
+  set step [expr {$orientation eq "MY" ? 1 : -1}]
+  set k [expr {$orientation eq "MY" ? int(ceil($x / $::site_width - 1e-9)) : int(floor($x / $::site_width + 1e-9))}]
   while {abs(fmod($k * $::site_width, 0.048) - $phase) > 1e-6} {
-    incr k -1
+    incr k $step
   }
   return [expr {$k * $::site_width}]
 }
