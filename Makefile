@@ -7,7 +7,7 @@ LEVELS := bf_slice bf_stitch bf_top
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all synth $(LEVELS:%=synth-%) eqcheck-bf_slice eqcheck-bf_slice-placed \
+.PHONY: all synth $(LEVELS:%=synth-%) equiv-bf_slice equiv-bf_slice-placed \
 	check-vt $(LEVELS:%=early-%) bench signoff lock ci FORCE
 .DELETE_ON_ERROR:
 
@@ -46,11 +46,11 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
 # equivalence of the slice's netlists with its RTL
 PLACED_NETLIST_bf_slice ?= build/pnr/bf_slice/placed.v
 
-eqcheck-bf_slice: $(SYNTH_DIR)/bf_slice/synth.v
-	$(EQUIV_RUN) bf_slice $< $(SYNTH_DIR)/bf_slice/stages build/eqcheck/bf_slice-synth $(RTL_bf_slice)
+equiv-bf_slice: $(SYNTH_DIR)/bf_slice/synth.v
+	$(EQUIV_RUN) bf_slice $< $(SYNTH_DIR)/bf_slice/stages build/equiv/bf_slice-synth $(RTL_bf_slice)
 
-eqcheck-bf_slice-placed: $(SYNTH_DIR)/bf_slice/synth.v
-	$(EQUIV_RUN) bf_slice $(PLACED_NETLIST_bf_slice) $(SYNTH_DIR)/bf_slice/stages build/eqcheck/bf_slice-placed $(RTL_bf_slice)
+equiv-bf_slice-placed: $(SYNTH_DIR)/bf_slice/synth.v
+	$(EQUIV_RUN) bf_slice $(PLACED_NETLIST_bf_slice) $(SYNTH_DIR)/bf_slice/stages build/equiv/bf_slice-placed $(RTL_bf_slice)
 
 # own checks
 check-vt: synth
@@ -123,7 +123,7 @@ ci:
 		"synth=$(MAKE) --no-print-directory synth" \
 		"vt=$(MAKE) --no-print-directory check-vt" \
 		"place-bf_slice=$(MAKE) --no-print-directory pnr-place-bf_slice" \
-		"eqcheck-bf_slice=$(MAKE) --no-print-directory eqcheck-bf_slice-placed" \
+		"equiv-bf_slice=$(MAKE) --no-print-directory equiv-bf_slice-placed" \
 		"early-bf_slice=$(MAKE) --no-print-directory early-bf_slice" \
 		"early-bf_stitch=$(MAKE) --no-print-directory early-bf_stitch" \
 		"early-bf_top=$(MAKE) --no-print-directory early-bf_top" \
