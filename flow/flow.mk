@@ -106,16 +106,18 @@ $(PNR_DIR)/$(1)/route.odb: $(PNR_DIR)/$(1)/route.stamp $(PNR_DIR)/$(1)/grt.odb
 	$$(call pnr_run,$(1),route)
 	$$(call pnr_picture,$(1),route)
 
-# The top's GDS takes in the partitions' own.
-$(PNR_DIR)/$(1)/$(1).gds: $(PNR_DIR)/$(1)/route.odb flow/stages/gds.py \
-  $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/$(cell).gds))
+# The GDS streams the routed DEF, which is written after fill, so it comes
+# after the route stage and is redone with it. The top's takes in the
+# partitions' own.
+$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/route.stamp $(PNR_DIR)/$(1)/route.odb flow/stages/gds.py \
+  $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/final.gds))
 	@echo "pnr: $(1) gds"
 	@cd $(CURDIR) && $(KLAYOUT) -zz -r flow/stages/gds.py \
 	  -rd def_file=$(PNR_DIR)/$(1)/route.def -rd out=$$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd lefs="$(GDS_LEFS) $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/views/$(cell).lef))" \
-	  -rd cells="$(GDS_CELLS) $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/$(cell).gds))" \
+	  -rd cells="$(GDS_CELLS) $(if $(filter bf_top,$(call pnr_design,$(1))),$(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/final.gds))" \
 	  -rd allow_empty='fake.*' > $(PNR_DIR)/$(1)/gds.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/$(1)/gds.log; exit 1; }
+	  || { rm -f $$@; tail -n 20 $(PNR_DIR)/$(1)/gds.log; exit 1; }
 
 $(PNR_DIR)/$(1)/views.stamp: FORCE $(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).stamp
 	$$(call pnr_stamp,$(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).stamp flow/stages/views.tcl,$(ABSTRACT_STAGE))
@@ -124,11 +126,15 @@ $(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views.stamp $(PNR_DIR)/$(1)/$(AB
 	@mkdir -p $$(dir $$@)
 	@grep -v set_driving_cell $(SDC_$(1)) > $(PNR_DIR)/$(1)/views/abstract.sdc
 	$$(call pnr_run,$(1),views,STAGE=$(ABSTRACT_STAGE) CORNER=SS)
+	@mv $(PNR_DIR)/$(1)/views.log $(PNR_DIR)/$(1)/views.ss.log
+	$$(call pnr_run,$(1),views,STAGE=$(ABSTRACT_STAGE) CORNER=TT)
+	@mv $(PNR_DIR)/$(1)/views.log $(PNR_DIR)/$(1)/views.tt.log
 	$$(call pnr_run,$(1),views,STAGE=$(ABSTRACT_STAGE) CORNER=FF)
+	@mv $(PNR_DIR)/$(1)/views.log $(PNR_DIR)/$(1)/views.ff.log
 
 $(foreach stage,$(PNR_STAGES),pnr-$(stage)-$(1)): pnr-%-$(1): $(PNR_DIR)/$(1)/%.odb
 pnr-views-$(1): $(PNR_DIR)/$(1)/views/$(1).lef
-pnr-gds-$(1): $(PNR_DIR)/$(1)/$(1).gds
+pnr-gds-$(1): $(PNR_DIR)/$(1)/final.gds
 .PHONY: $(foreach stage,$(PNR_STAGES) views gds,pnr-$(stage)-$(1))
 endef
 
