@@ -7,7 +7,7 @@ LEVELS := bf_slice bf_stitch bf_top
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all synth $(LEVELS:%=synth-%) equiv-bf_slice equiv-bf_slice-placed \
+.PHONY: all layout synth $(LEVELS:%=synth-%) equiv-bf_slice equiv-bf_slice-placed \
 	check-vt $(LEVELS:%=early-%) bench signoff lock ci FORCE
 .DELETE_ON_ERROR:
 
@@ -76,8 +76,18 @@ bench:
 lock:
 	signoff lock
 
-signoff:
-	for level in $(LEVELS); do signoff run -j $(TOOL_THREADS) signoff/$$level.toml || exit 1; done
+# Every level to GDS, the second revision's trial floorplan, then one whole
+# sign-off at a time (partitions first, since the top's levels check reads
+# their runs) and the own checks.
+layout: synth pnr-gds-bf_slice pnr-gds-bf_stitch pnr-gds-bf_top pnr-floorplan-bf_top_rev2
+
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do \
+		signoff run -j $(TOOL_THREADS) signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # scan shift through every chain, clock arrival across the levels, flat
 # timing across the hierarchy, utilization of partitions and top regions
