@@ -31,7 +31,18 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=correction",
+      "+test=one_tile",
+      "+test=saturation",
+      "+test=pairing",
+      "+test=tiles",
+      "+test=strong_echo",
+      "+test=stall",
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",
