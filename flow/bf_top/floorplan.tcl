@@ -38,15 +38,44 @@ foreach slice $slices {
 }
 set partitions_east [expr {$x - $channel_width}]
 
+# Rows cleared from the core's west edge to the last slice's channel, kept
+# east of it for the ingress
+proc clear_rows {low high east} {
+  set block [ord::get_db_block]
+  set low [ord::microns_to_dbu $low]
+  set high [ord::microns_to_dbu $high]
+  set east [ord::microns_to_dbu $east]
+  foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y < $low || $y >= $high} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    set row_x [lindex [$row getOrigin] 0]
+    set skipped [expr {($east - $row_x + $spacing - 1) / $spacing}]
+    set count [expr {[$row getSiteCount] - $skipped}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$row_x + $skipped * $spacing}] $y $orient $direction $count $spacing
+  }
+}
+
 # The top's wires reach the partitions' south pins through a band of the
-# spine kept free of cells. The blockage is soft, because the taps that
-# stand in the band must stay.
+# spine with no rows. A placement blockage does not keep repair buffers
+# out: with a soft one, the band's top row came out the densest of the
+# spine. Without rows the band also has no rails, which leaves M2 to the
+# wires. Above the partitions one row is cleared as a halo, and the three
+# rows over it hold the vox_* hold buffers next to their pins. The rows
+# kept east of the slices start where the row cutting's halo ends, because
+# rows that run up to the last slice's corners put their rails onto it.
 set pin_band 2.16
-set block [ord::get_db_block]
-set band [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu $stitch_x] [ord::microns_to_dbu [expr {$spine_height - $pin_band}]] \
-  [ord::microns_to_dbu $partitions_east] [ord::microns_to_dbu $spine_height]]
-$band setSoft
+set partitions_north [expr {$spine_height + $partition_row}]
+set rows_east [expr {$partitions_east + $channel_width / 2.0 + $site_width}]
+clear_rows [expr {$spine_height - $pin_band}] $spine_height $rows_east
+clear_rows $partitions_north [expr {$partitions_north + $row_height}] $rows_east
 
 set ingress_room [expr {$strip_x - $partitions_east - $channel_width}]
 puts [format "outline %.3f x %.3f um, east strip from x = %.3f, ingress room in the second revision %.3f um" \
@@ -111,15 +140,16 @@ foreach pin $east {
 }
 
 # The channels stay free of the top's cells, because rows that short get no
-# taps. The north margin keeps three rows above the partitions: the hold
-# buffers of the vox_* outputs belong next to the north pins, and with no
-# rows there they went to the spine and took 360 um of wire.
+# taps. The vertical halo is 0 because the rows above and below the
+# partitions are cleared in the floorplan: with any halo the row cutting
+# also dropped every row above the partitions, so the vox_* hold buffers
+# went to the spine and took 360 um of M7 over the stitch.
 proc top_taps {} {
   tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x [expr {$::channel_width / 2.0 + 0.054}] \
-    -halo_width_y $::row_height
+    -halo_width_y 0
 }
 
 # Rails and M5 and M6 straps feed the top's own rows, and M8 and M9 straps
