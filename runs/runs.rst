@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off. Slack is at the slow
+corner (setup) and the worse of the two corners (hold), in ps, from the
+flow's own timing unless the run is a sign-off run. Overflow is global
+routing's final figure; violations are the router's. Area is the cell area
+in um2 (macros included for the stitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - violations
+     - area
+   * - 001
+     - 5a6eb34
+     - all
+     - synthesis
+     - -188.6 (estimate before repair)
+     -
+     -
+     -
+     -
+     - 5,421 / 7,545 / 1,469
+   * - 002
+     - 76edc4f
+     - ``bf_slice``
+     - placement
+     - -10.7
+     - -122
+     - -10.4
+     -
+     -
+     - 5,910
+   * - 002
+     - 76edc4f
+     - ``bf_stitch``
+     - placement
+     - +3.5
+     - 0
+     - -6.8
+     -
+     -
+     - 8,122
+   * - 002
+     - 4e8d3bd
+     - ``bf_top``
+     - placement
+     - +53.6
+     - 0
+     - -6.7
+     -
+     -
+     -
+   * - 003
+     - 026a5bf
+     - ``bf_slice``
+     - sign-off timing of the route (15% budgets)
+     - -35.8
+     - 365 endpoints
+     - -4.4
+     - 0
+     - 0
+     - 6,032
+   * - 004
+     - 2aeb666
+     - ``bf_slice``
+     - route, GDS and views (20% budgets)
+     - +2.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 6,013
+   * - 004
+     - 2aeb666
+     - ``bf_stitch``
+     - route, GDS and views (20% budgets)
+     - +12.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 8,175
+   * - 004
+     - 81076b6
+     - ``bf_top``
+     - detailed route, not closed
+     - +1.1 at global route
+     - 0
+     - +10.1
+     - 0
+     - 29
+     -
