@@ -47,19 +47,20 @@ of placement at 56.4%, over the limit of 56%. The core keeps a margin of
      - core width
      - die
    * - ``bf_slice``
-     - 4,344.0
+     - 4,361.4
      - 1,404.5
-     - 11,055
-     - 62.10
-     - 64.26 x 180.36
+     - 11,088
+     - 62.32
+     - 64.48 x 180.36
    * - ``bf_stitch``
-     - 2,659.4
+     - 2,622.3
      - 5,196.6
-     - 15,108
-     - 84.78
-     - 86.94 x 180.36
+     - 15,036
+     - 84.46
+     - 86.62 x 180.36
 
-The core width is rounded up to two sites (0.108 um).
+The core width is rounded up to two sites (0.108 um). The areas are those
+of the netlists synthesized with the port budgets of 20% at each end.
 
 Shared height
 ~~~~~~~~~~~~~
@@ -80,22 +81,22 @@ wide, and the room left for the ingress in the second revision is:
      - top outline
      - ingress room in the second revision
    * - 177.12
-     - 65.45
-     - 88.56
+     - 65.56
+     - 88.13
      - 408.78 x 204.39
      - 8.75
    * - 178.20
-     - 65.02
-     - 88.02
+     - 65.23
+     - 87.59
      - 410.94 x 205.47
-     - 13.07
+     - 12.64
    * - 180.36
-     - 64.26
-     - 86.94
+     - 64.48
+     - 86.62
      - 415.26 x 207.63
-     - 21.28
+     - 20.74
 
-We chose 180.36 um (668 rows). The 8 um of room over the ingress's need
+We chose 180.36 um (668 rows). The 7.8 um of room over the ingress's need
 carry a few percent of growth in the partitions' netlists without a new
 height.
 
@@ -151,10 +152,16 @@ Top
    * - west margin
      - 2.16
      - room for the west pins' wires to turn north
+   * - pin band
+     - 2.16
+     - eight rows of the spine under the partitions, from the west edge of
+       the core to the last slice's channel, taken out so that the wires
+       to the south pins have room free of cells and rails
    * - north margin
      - 2.16
-     - three rows above the partitions, where the hold buffers of the
-       ``vox_*`` outputs sit next to their pins
+     - one row above the partitions taken out as a halo, then three rows
+       where the hold buffers of the ``vox_*`` outputs sit next to their
+       pins
    * - outline
      - 415.26 x 207.63
      - height 25.11 + 180.36 + 2.16, width twice the height
@@ -172,7 +179,7 @@ The second revision gives the east strip to the neighbor: its outline ends
 at x = 394.42, at the same height. The partitions are placed from the west
 and keep their places, and so do every west, north and south pin. Only the
 ``ch_*`` pins move west with the edge, in the same order and at the same
-heights. The ingress then has 21.28 um between the last channel and the new
+heights. The ingress then has 20.74 um between the last channel and the new
 edge. ``make pnr-floorplan-bf_top_rev2`` builds this trial floorplan, and
 the floorplan check compares its pins with the first revision's.
 
@@ -269,121 +276,176 @@ the stitch four of about 705.
 Results
 -------
 
-All figures are from the runs of 2026-12-22 on the netlists of
-``make synth`` (slow corner SS, with the SDCs of the functional mode),
-each made by ``make pnr-<stage>-<level>``. Setup and hold are the worst
-over the slow and the fast corner from the clock tree on; at placement
-only the slow corner is loaded. Routed timing is on extracted wires.
+All figures are from the runs of 2026-12-22 on the netlists of ``make
+synth-bf_slice synth-bf_stitch`` (06:43, with the port budgets of 20% at
+each end and the 47 ps hold budget at inputs) and the top's netlist of
+``make synth``. Each stage was made by ``make pnr-<stage>-<level>``, and the
+time is that of its summary. WNS and hold are the worst over the slow (SS)
+and the fast (FF) corner from the clock tree on. At placement only the slow
+corner is loaded. Routed timing is on extracted wires.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - stage
+     - time
      - WNS (ps)
      - TNS (ps)
      - hold WNS (ps)
    * - ``bf_slice``
      - place
-     - 5.4
+     - 06:44
+     - 9.8
      - 0
-     - 26.4
+     - 33.3
    * -
      - cts
-     - -3.1
-     - -3
+     - 06:45
+     - -11.6
+     - -37
      - 10.0
    * -
      - grt
-     - 1.0
-     - 0
-     - 9.5
+     - 06:46
+     - -3.2
+     - -6
+     - 9.2
    * -
      - route
-     - 7.7
+     - 06:47
+     - 2.7
      - 0
-     - 9.2
+     - 8.9
    * - ``bf_stitch``
      - place
-     - 32.0
+     - 06:44
+     - 31.9
      - 0
-     - 30.1
+     - 33.0
    * -
      - cts
-     - -3.1
-     - -3
-     - 10.1
+     - 06:44
+     - 4.5
+     - 0
+     - 10.3
    * -
      - grt
-     - 10.9
+     - 06:45
+     - 11.0
      - 0
-     - 10.9
+     - 11.6
    * -
      - route
-     - 11.6
+     - 06:45
+     - 12.4
      - 0
      - 10.7
    * - ``bf_top``
      - place
-     - 53.6
+     - 07:17
+     - 34.9
      - 0
-     - -6.7
+     - -6.2
    * -
      - cts
-     - 39.0
+     - 07:18
+     - 24.5
      - 0
-     - -0.2
+     - 10.7
    * -
      - grt
-     - 1.1
+     - 07:18
+     - 29.7
      - 0
-     - 10.1
+     - 6.6
+   * -
+     - route
+     - 07:21
+     - 44.6
+     - 0
+     - 2.6
 
-Global routing ended without overflow at every level, and detailed
-routing of both partitions ended with no violations. The top's detailed
-routing is not closed yet (see below), so it has no routed timing and no
-GDS. These runs use the
-partition budgets of 20% at each end with a 47 ps hold budget at inputs.
-Under the earlier 15% and a zero minimum input delay, hold repair put two or
-three buffers on each input and the routed slice missed by 36 ps.
-
-Clock arrival at the slow corner, in ps:
+Each routed database was also timed at each corner on its own, with the
+same libraries, constraints and SPEF as the route stage. The figures are
+in ps, and TNS is 0 for setup and hold at both corners on every level.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - stage
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+     - router violations
+     - utilization
+   * - ``bf_slice``
+     - 2.7
+     - 69.4
+     - 28.5
+     - 8.9
+     - 0
+     - 54.1% of the core
+   * - ``bf_stitch``
+     - 12.4
+     - 87.6
+     - 18.2
+     - 10.7
+     - 0
+     - 54.3% of the core
+   * - ``bf_top``
+     - 44.6
+     - 175.5
+     - 10.9
+     - 2.6
+     - 0
+     - 22.2% of the spine
+
+Global routing ended without overflow at every level. The partitions'
+GDS (``build/pnr/<level>/final.gds``, by ``make pnr-gds-<level>``) is
+streamed from the routed DEF, which is written after fill, and the GDS
+target depends on the route stage, so a GDS can never be older than its
+route. ``make pnr-views-<level>`` writes the abstract LEF and a Liberty
+view for each of SS, TT and FF, each corner in a session of its own, from
+the SDC without ``set_driving_cell``. The top's GDS (07:26) takes in both
+partitions' GDS.
+
+Clock arrival at the slow corner after routing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
      - registers
      - earliest
      - latest
      - spread
      - port registers from the mean
    * - ``bf_slice``
-     - route
      - 4,105
-     - 201.2
-     - 211.7
-     - 10.4
-     - 3.8
+     - 201.5
+     - 214.3
+     - 12.8
+     - 8.1
    * - ``bf_stitch``
-     - route
      - 2,835
-     - 174.6
-     - 200.7
-     - 26.1
-     - 11.5
+     - 174.3
+     - 198.5
+     - 24.1
+     - 5.2
    * - ``bf_top``
-     - cts
      - 2,500
-     - 396.9
-     - 409.8
-     - 12.9
-     - 2.9
+     - 360.8
+     - 370.3
+     - 9.5
+     - 4.3
 
-At the top, the partitions' clock pins see 197.2 to 210.0 ps, so their
-flops arrive between 383.7 and 421.7 ps, and the flops of both levels
-together lie within 37.9 ps (``build/pnr/bf_top/cts.partitions.rpt``).
+At the routed top, the partitions' clock pins see 177.9 ps (slice 0) to
+193.3 ps (the stitch), the mean of the early and the late arrival. Their
+flops then arrive between 367.6 and 400.0 ps, and the flops of both levels
+together lie within 39.2 ps. After the clock tree the same sum gave 34.7 ps
+(``build/pnr/bf_top/cts.partitions.rpt``).
 
 Top routing
 ~~~~~~~~~~~
@@ -391,25 +453,90 @@ Top routing
 The first routed top (no rows above the partitions, a halo of 2.16 um all
 round them) closed detailed routing with no violations, but setup fell from
 15.5 ps at global route to -79.3 ps. Every failing path ran from the
-stitch's ``vox_tdata`` pins to the top's north pins through three hold
-buffers, which had no row near the north edge and stood in the spine, some
-180 um away:
+stitch's ``vox_tdata`` pins to the top's north pins through hold buffers
+that stood in the spine, some 180 um away. Three rows were then planned
+above the partitions for those buffers, and a soft blockage 2.16 um deep
+under the partitions' south edges stood in for the old halo.
+
+That top still left 29 violations after detailed routing, so extraction
+stopped and the route stage failed. They had two causes:
+
+- A soft blockage only steers global placement. Repair and hold buffers
+  were legalized into the band, and its top row held 465 cells, the
+  densest row of the spine. Most violations were end-of-line spacing on M2
+  and M4 between such buffers' wires, at y = 21.4 to 24.7 um.
+- The row cutting around the partitions, with a vertical halo of one row,
+  dropped every row above them, not only the halo row. The ``vox_*`` hold
+  buffers went back to the spine, and their wires ran 180 um up and down
+  over the stitch on M7, where three of them shorted:
 
 ::
 
-    u_stitch/vox_tdata[4] (bf_stitch)   594.93   827.36
-    hold6465/Y (BUFx3_ASAP7_75t_SL)      97.43   924.80
-    ...
-    vox_tdata[4] (out)                   46.95  1011.16
-    slack (VIOLATED)                            -79.29
+    violation type: Short
+        srcs: net:vox_tdata[36] net:net6319
+        bbox = (17.0240, 24.9490) - (17.0560, 205.6110) on Layer M7
 
-The top now keeps three rows above the partitions for those buffers and a
-soft blockage 2.16 um deep under the partitions' south edges, which stands
-in for the old halo. With rows right under the pins and no blockage,
-detailed routing left 26,955 violations there. With the soft blockage it
-left 29 (shorts and end-of-line spacing on M2 and M4 at the band's edge,
-between y = 21.4 and 24.7 um), so extraction stopped and the route stage
-failed. This is open.
+The floorplan now takes the rows themselves out instead: those of the
+band, from the core's west edge to the last slice's channel, and one row
+above the partitions. No cell can then stand in the band, which also loses
+its rails and leaves M2 to the wires. We got there in three runs on the new
+partitions:
 
-The floorplan check (``scripts/check_floorplan.py``) passed on the placed
-slice, stitch and top and on the second revision's trial floorplan.
+1. Band rows taken out, row cutting as before. Eleven violations were
+   left: nine end-of-line faults on M2 in the two rows under the band,
+   between buffers that feed the slices' pins, and two M7 shorts over the
+   stitch.
+2. The row cutting with no vertical halo, and one row above the
+   partitions taken out by hand. The three rows above the partitions stay,
+   63 of the 67 ``vox_*`` outputs are driven from them, and every signal
+   fault was gone. The final check still found four shorts of VDD rails on
+   M1 and M2 with slice 3, because the band's rows east of the slices
+   started at x = 368.28, right at its corner.
+3. The rows kept east of the slices start where the row cutting's halo
+   ends (x = 371.09). Detailed routing closed with no violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - soft blockage (old partitions)
+     - run 1
+     - run 2
+     - run 3
+   * - setup WNS at global route (ps)
+     - 1.1
+     - 13.3
+     - 35.5
+     - 29.7
+   * - detailed routing violations
+     - 29
+     - 11
+     - 4
+     - 0
+   * - setup WNS after routing (ps)
+     - not extracted
+     - not extracted
+     - 27.8
+     - 44.6
+   * - hold WNS after routing (ps)
+     - not extracted
+     - not extracted
+     - 6.8
+     - 2.6
+   * - M7 wire (um)
+     - 33,936
+     - not kept
+     - 10,132
+     - 9,459
+
+A band of 4.32 um was also tried on the settings of run 2, up to global
+route. Its tightest spot was as full as with 2.16 um (117% of what
+detailed routing can fill, with 2.6% of the die above 100%), so the band
+kept its depth. Global routing of run 3 still reports 2.9% of the top
+above what detailed routing can fill, along the spine, although the router
+closed it.
+
+The floorplan check (``scripts/check_floorplan.py``) passed on the routed
+slice, stitch and top and on the second revision's trial floorplan
+(``make pnr-floorplan-bf_top_rev2``, 07:18), whose west, north and south
+pins all match the routed top's.
