@@ -386,7 +386,7 @@ in ps, and TNS is 0 for setup and hold at both corners on every level.
      - 28.5
      - 8.9
      - 0
-     - 54.1% of the core
+     - 54.2% of the core
    * - ``bf_stitch``
      - 12.4
      - 87.6
