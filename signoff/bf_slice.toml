@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the same test ports; the slice has no reset or clock that test mode must take over, so it reads none, and scan_en alone drives its clock gate's test enable"
