@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # place and route
 PNR ?= laypnr
 PNR_EXE := $(shell command -v $(PNR))
-PNR_FLAGS ?= -no_init -no_splash -exit -threads $(TOOL_THREADS)
+PNR_FLAGS ?= -no_init -no_splash -exit
 OPENROAD_EXE ?= $(PNR_EXE)
 
 # synthesis
