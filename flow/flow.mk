@@ -3,7 +3,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR ?= openroad
-PNR_FLAGS ?= -no_init -no_splash -exit -threads 4
+PNR_FLAGS ?= -no_init -no_splash -exit
+# Threads are pinned per level, since a run repeats exactly only at a fixed
+# count: the slice and the stitch are built side by side on 12 cores.
+PNR_THREADS_bf_slice ?= 8
+PNR_THREADS_bf_stitch ?= 4
+PNR_THREADS_bf_top ?= 8
+PNR_THREADS_bf_top_rev2 ?= 4
 PICTURE ?= openroad
 KLAYOUT ?= klayout
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -53,7 +59,7 @@ define pnr_run
 	  LEVEL=$(call pnr_design,$(1)) LEVEL_DIR=$(call pnr_level_dir,$(1)) \
 	  RUN_DIR=$(PNR_DIR)/$(1) PARTITION_DIR=$(PNR_DIR) \
 	  NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) $(VARS_$(1)) $(3) \
-	  $(PNR) $(PNR_FLAGS) flow/stages/$(2).tcl \
+	  $(PNR) $(PNR_FLAGS) -threads $(PNR_THREADS_$(1)) flow/stages/$(2).tcl \
 	  > $(PNR_DIR)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
 endef

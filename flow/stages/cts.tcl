@@ -4,10 +4,13 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/partition.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/ports.tcl
 source $level_dir/setup.tcl
 source $level_dir/clock.tcl
 load_stage place {SS FF}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}
+# Repair never makes a flop, a latch or a gate; it may size a rising-edge
+# scan flop within its own kind (drive, threshold flavor).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers
 
 # The platform's clock wire value is twice M5's resistance; the trunks will
@@ -35,9 +38,10 @@ estimate_parasitics -placement
 report_clock_tree cts_tree
 level_clock_tree
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
+check_port_buffers cts
 check_placement -verbose
 
 estimate_parasitics -placement

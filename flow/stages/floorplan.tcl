@@ -13,7 +13,9 @@ read_constraints
 source $level_dir/floorplan.tcl
 
 scan_swap
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}
+# Repair never makes a flop, a latch or a gate; it may size a rising-edge
+# scan flop within its own kind (drive, threshold flavor).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 
 if {$level eq "bf_top"} {
   top_taps

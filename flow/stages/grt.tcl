@@ -3,10 +3,13 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/partition.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/ports.tcl
 source $level_dir/setup.tcl
 source $level_dir/eco.tcl
 load_stage cts {SS FF}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}
+# Repair never makes a flop, a latch or a gate; it may size a rising-edge
+# scan flop within its own kind (drive, threshold flavor).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -26,9 +29,10 @@ report_stage global_route
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
 detailed_placement
+check_port_buffers grt
 global_route -end_incremental
 estimate_parasitics -global_routing
 save_stage grt

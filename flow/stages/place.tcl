@@ -2,14 +2,22 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/ports.tcl
 source $level_dir/setup.tcl
 load_stage floorplan
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}
+# Repair never makes a flop, a latch or a gate; it may size a rising-edge
+# scan flop within its own kind (drive, threshold flavor).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers
 
 # A first placement gives the flops their places for the chain order.
 global_placement -density $place_density
 scan_stitch $scan_chains
+
+# Ports meet buffers only, so that the partition's edge timing is set by a
+# known cell and not by the logic behind it. Later repairs keep them.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+puts "place: [buffer_bare_ports] more ports buffered by hand"
 
 # scan_en reaches every flop: give it a tree before timing repair.
 set_max_fanout 24 [current_design]
@@ -17,10 +25,11 @@ set_max_fanout 24 [current_design]
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_port_buffers place
 
 estimate_parasitics -placement
 save_stage place

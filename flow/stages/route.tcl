@@ -2,10 +2,13 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/ports.tcl
 source $level_dir/setup.tcl
 source $level_dir/eco.tcl
 load_stage grt {SS FF}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}
+# Repair never makes a flop, a latch or a gate; it may size a rising-edge
+# scan flop within its own kind (drive, threshold flavor).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -19,6 +22,7 @@ detailed_route -output_drc $run_dir/route.drc.rpt -verbose 1
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement
+check_port_buffers route
 
 save_stage route
 write_verilog $run_dir/routed.v
