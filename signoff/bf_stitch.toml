@@ -23,7 +23,7 @@ sdc = ["constraints/bf_stitch.capture.sdc"]
 [[timing.port]]
 name = "vox_*"
 modes = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.047, 0.440]
 output_ns = [0.0, 0.440]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
