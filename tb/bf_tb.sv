@@ -793,6 +793,10 @@ module bf_tb;
     longint watchdog_cycles = 400000;
 
     initial begin
+        // The design's assertions hold from the first reset on: before it,
+        // registers start in any state, as a gate-level run with a random
+        // start shows.
+        $assertoff;
         void'($value$plusargs("test=%s", test_name));
         case_path = {"tests/cases/", test_name};
         $readmemh({case_path, ".ring.hex"}, ring_mem);
@@ -809,6 +813,7 @@ module bf_tb;
         // Power-on reset of both domains
         repeat (20) @(negedge clk);
         checks_on = 1'b1;
+        $asserton;
         #0.3;
         rst_n = 1'b1;
         #2.1;

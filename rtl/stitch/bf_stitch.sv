@@ -147,6 +147,11 @@ module bf_stitch (
     assign voxel_buffer = tag_line_buffer[TAG_DELAY];
     assign tile_enter = tag_line_valid[0] && tag_line_index[0] == 10'd0;
 
+    // The slices run in lockstep with the tag.
+    partial_sums_meet_tag : assert property (
+        @(posedge clk) disable iff (reset !== 1'b0) psum_valid == {4{tag_line_valid[TAG_DELAY]}}
+    );
+
     // firing registers
     logic       fire_start;
     logic [3:0] fire_start_tile;
@@ -328,6 +333,10 @@ module bf_stitch (
         assign bank_read_enable[n] = accumulate_read_enable[n] || drain_read_enable[n];
         assign bank_read_address[n] = drain_read_enable[n] ? drain_read_address : accumulate_read_address;
     end
+
+    one_reader_per_bank : assert property (
+        @(posedge clk) disable iff (reset !== 1'b0) (accumulate_read_enable & drain_read_enable) == 16'd0
+    );
 
     // banks
     bf_regfile_128x64 u_bank0 (
