@@ -90,8 +90,17 @@ proc set_layout_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc read_constraints {} {
+# The flow times the functional SDC with scan_en left free, so that repair
+# sees the enable's own nets (slew, fanout) and the shift paths' hold, both
+# of which sign-off judges in the shift mode. The enable has no input delay
+# in that SDC, so no setup path starts there.
+proc read_flow_sdc {} {
   read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc read_constraints {} {
+  read_flow_sdc
   set_layout_rc
 }
 

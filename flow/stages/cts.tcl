@@ -31,7 +31,7 @@ clock_tree_synthesis \
 # Port budgets count from the registers' mean arrival, so the SDC is read
 # again once the tree stands.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_layout_rc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

@@ -11,7 +11,7 @@ load_stage grt {SS FF}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_layout_rc
 
 # Detailed route
