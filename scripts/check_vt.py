@@ -28,13 +28,13 @@ def main():
     failed = False
     for netlist in args.netlists:
         if not netlist.is_file():
-            print(f"{netlist}: missing")
+            print(f"{netlist}: missing: FAIL")
             failed = True
             continue
         flavors = count(netlist.read_text())
         total = sum(flavors.values())
         if not total:
-            print(f"{netlist}: no standard cells")
+            print(f"{netlist}: no standard cells: FAIL")
             failed = True
             continue
         share = 100.0 * flavors["SL"] / total
