@@ -113,14 +113,18 @@ def main():
                 totals[f"{instance}/{inner}"] = value + arrival - partition_ports[CLOCK]
         else:
             totals[pin] = value
-    if instances:
-        worst_pin = max(instances, key=instances.get)
-        print(f"clock: top arrival at partition pins {min(instances.values()):.1f} to "
-              f"{max(instances.values()):.1f} ps (latest {worst_pin})")
-        if max(instances.values()) > TARGET_TOP_TO_PIN_PS:
-            notes.append(f"top arrival at a partition pin over the target of {TARGET_TOP_TO_PIN_PS:.0f} ps")
-    else:
-        notes.append("the top places no partition")
+    # A partition missing from the top's arrivals would drop all its flops
+    # from the figure, so it fails rather than judge the rest.
+    placed = {ref for kind, ref, _, _ in sinks.values() if kind == "partition"}
+    unplaced = sorted(set(partitions) - placed)
+    if not instances or unplaced:
+        print(f"CLOCK FAIL: no arrival at the clk pin of {', '.join(unplaced) or 'any partition'} in the top")
+        return 1
+    worst_pin = max(instances, key=instances.get)
+    print(f"clock: top arrival at partition pins {min(instances.values()):.1f} to "
+          f"{max(instances.values()):.1f} ps (latest {worst_pin})")
+    if max(instances.values()) > TARGET_TOP_TO_PIN_PS:
+        notes.append(f"top arrival at a partition pin over the target of {TARGET_TOP_TO_PIN_PS:.0f} ps")
     own = {pin: value for pin, value in sinks.items() if value[0] != "partition"}
     if own:
         mean, offset, count = port_offset(own)
