@@ -171,7 +171,10 @@ def main():
         }
         for name, region in regions.items():
             room = capacity(rows, site_height, macros, region)
-            share = used(cells, region) / room if room else 0.0
+            if room <= 0:
+                failures.append(f"{args.top} {name} has no rows")
+                continue
+            share = used(cells, region) / room
             print(f"utilization: {args.top} {name} {100 * share:.1f}% at {stage} of {room:.0f} um2 "
                   f"(x {region[0]:.2f} to {region[2]:.2f}, y {region[1]:.2f} to {region[3]:.2f} um, limit {100 * LIMIT:.0f}%)")
             if share > LIMIT:
