@@ -300,6 +300,11 @@ def check_macros(results, layout, masters):
     core_x1 = max(x + sites * step for x, _, sites, step in layout.rows)
     blocked = []
     for name, component, master, x, y, width, height in macros:
+        # A macro turned by a quarter has its pin edge to the north or south,
+        # away from the logic beside it.
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            blocked.append(f"{name} turned {component['orient']}")
+            continue
         side = pin_side_of(master, component["orient"])
         if side == "east":
             room = (x + width, x + width + FACING_ROOM)
