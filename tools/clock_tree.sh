@@ -39,7 +39,13 @@ for level in bf_slice bf_stitch bf_top; do
     env LEVEL=$level DATABASE="$database" SDC_FILE=constraints/$level.func.sdc OUT_FILE="$out/$level.arrivals" \
         IDEAL=$ideal PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 PARTITION_DIR="$pnr_dir" \
         timeout ${CLOCK_TIMEOUT_S:-1200} ${PNR:-laypnr} -no_init -no_splash -exit -threads ${TOOL_THREADS:-4} \
-        scripts/clock_tree.tcl > "$out/$level.log" 2>&1 || { tail -5 "$out/$level.log"; echo "clock: timer failed on $level"; }
+        scripts/clock_tree.tcl > "$out/$level.log" 2>&1 || {
+        # A failed run can leave its arrivals behind. They are removed, so
+        # the level counts as missing.
+        tail -5 "$out/$level.log"
+        echo "clock: timer failed on $level"
+        rm -f "$out/$level.arrivals"
+    }
     if [ $level = bf_top ]; then
         arrivals+=(--top "$out/$level.arrivals")
     else
