@@ -54,7 +54,13 @@ for corner in SS FF; do
         env CORNER=$corner MODE=$mode OUT_DIR="$run" PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 \
             TOP_NETLIST="$top_netlist" PARTITION_NETLISTS="$partitions" TOP_SPEF="$top_spef" PARTITION_SPEFS="$spefs" \
             timeout ${FLAT_TIMEOUT_S:-1800} ${PNR:-laypnr} -no_init -no_splash -exit -threads ${TOOL_THREADS:-4} \
-            scripts/flat_timing.tcl > "$run/timing.log" 2>&1 || echo "flat: timer failed in $mode $corner"
+            scripts/flat_timing.tcl > "$run/timing.log" 2>&1 || {
+            # The slacks are written before the reports, so a run that fails
+            # later can leave them behind. They are removed and the run counts
+            # as not run.
+            echo "flat: timer failed in $mode $corner"
+            rm -f "$run/slack.txt"
+        }
     done
 done
 
