@@ -53,8 +53,12 @@ equiv-bf_slice-placed: $(SYNTH_DIR)/bf_slice/synth.v
 	$(EQUIV_RUN) bf_slice $(PLACED_NETLIST_bf_slice) $(SYNTH_DIR)/bf_slice/stages build/equiv/bf_slice-placed $(RTL_bf_slice)
 
 # own checks
+# The SLVT share is judged on the routed netlists once they exist, since
+# repair adds fast cells, and overall with the slice counted four times.
+vt_netlist = $(or $(wildcard build/pnr/$(1)/routed.v),$(SYNTH_DIR)/$(1)/synth.v)
+
 check-vt: synth
-	$(PYTHON) scripts/check_vt.py $(LEVELS:%=$(SYNTH_DIR)/%/synth.v)
+	$(PYTHON) scripts/check_vt.py "$(call vt_netlist,bf_slice)*4" $(call vt_netlist,bf_stitch) $(call vt_netlist,bf_top)
 
 # Constraints and taps before routing: on the placed DEF where the flow
 # has one, else on the synthesized netlist.

@@ -21,12 +21,15 @@ def count(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlists", nargs="+", type=Path)
+    parser.add_argument("netlists", nargs="+", help="NETLIST, or NETLIST*COPIES for a level placed several times")
     parser.add_argument("--max-percent", type=float, default=35.0)
     args = parser.parse_args()
 
     failed = False
-    for netlist in args.netlists:
+    overall = collections.Counter()
+    for argument in args.netlists:
+        name, _, copies = argument.partition("*")
+        netlist = Path(name)
         if not netlist.is_file():
             print(f"{netlist}: missing: FAIL")
             failed = True
@@ -42,6 +45,15 @@ def main():
         failed |= verdict != "pass"
         print(f"{netlist}: {total} cells, LVT {flavors['L']}, RVT {flavors['R']}, SLVT {flavors['SL']} "
               f"({share:.1f}%, at most {args.max_percent:g}%): {verdict}")
+        for flavor, cells in flavors.items():
+            overall[flavor] += cells * int(copies or 1)
+
+    if len(args.netlists) > 1 and sum(overall.values()):
+        total = sum(overall.values())
+        share = 100.0 * overall["SL"] / total
+        verdict = "pass" if share <= args.max_percent else "FAIL"
+        failed |= verdict != "pass"
+        print(f"overall: {total} cells, SLVT {overall['SL']} ({share:.1f}%, at most {args.max_percent:g}%): {verdict}")
     sys.exit(1 if failed else 0)
 
 
