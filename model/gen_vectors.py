@@ -258,6 +258,29 @@ def standard_config(case, set_id, tiles=USED_TILES, overlap=(384, 2),
     case.write(set_id, OVERLAP, (overlap[1] << 16) | overlap[0])
 
 
+def varied_slices(case, set_id):
+    """Elements off the grid, and each slice with its own window, aperture
+    and demodulation step, read back slice by slice."""
+    # The apertures close part of every zone, and the window of slice 3
+    # starts late enough to drop its nearest voxels. The steps other than
+    # slice 0's are picked so that many voxels have their phase within four
+    # counts of a carry into the phase index, where the low bits of the
+    # transmit term decide it.
+    windows = [(0x00, 12), (0x24, 9), (0x3B, 15), (0x6A, 44)]
+    steps = [0x3C00, 0x3A51, 0x483D, 0x28CD]
+    for s in range(bf.SLICES):
+        for c in range(bf.CHANNELS):
+            k = 4 * s + c
+            case.write(set_id, slice_addr(s, c),
+                       xy((k * 83 + 29) % 361 - 180, (k * 59 + 71) % 335 - 167))
+        aperture, win_start = windows[s]
+        case.write(set_id, slice_addr(s, WINDOW), (aperture << 16) | win_start)
+        case.write(set_id, slice_addr(s, FDEMOD), steps[s])
+    for s in range(bf.SLICES):
+        for offset in (0, 1, 2, 3, WINDOW, FDEMOD):
+            case.read(set_id, slice_addr(s, offset))
+
+
 def readback(case, set_id, status=0x003):
     for addr in (ID, CTRL, VSRC, ORIGIN_XY, ORIGIN_Z, STEP, TILE_ORIGIN + 1,
                  slice_addr(2, 3), slice_addr(3, APOD), slice_addr(1, WINDOW),
@@ -460,6 +483,7 @@ def tiles():
     all_tiles = list(range(bf.TILES))
     origins = {t: ((t & 3) * 53 - 81, (t >> 2) * 47 - 73) for t in all_tiles}
     config = start(case, tiles=all_tiles, origins=origins)
+    varied_slices(case, config)
     for k in range(8):
         low, high = [(4099 * t + 291) & 0xFFFF for t in (2 * k, 2 * k + 1)]
         case.write(config, STITCH | k, (high << 16) | low)
