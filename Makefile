@@ -95,7 +95,7 @@ signoff: layout
 
 # scan shift through every chain, clock arrival across the levels, flat
 # timing across the hierarchy, utilization of partitions and top regions
-.PHONY: $(LEVELS:%=check-scan-%) check-clock check-flat check-utilization own-checks
+.PHONY: $(LEVELS:%=check-scan-%) check-clock check-flat check-utilization own-checks check-negatives
 
 $(filter-out check-scan-bf_top,$(LEVELS:%=check-scan-%)): check-scan-%:
 	tools/scan_shift.sh $* build/checks/scan/$* $(or $(wildcard build/pnr/$*/routed.v),build/pnr/$*/placed.v)
@@ -125,6 +125,11 @@ own-checks:
 		"utilization=$(MAKE) --no-print-directory check-utilization" \
 		"xcheck=tools/xcheck.sh" \
 		"floorplan=$(PYTHON) scripts/check_floorplan.py --flow flow --pnr build/pnr"
+
+# Each own check on bad inputs made from build/ into build/negatives. Every
+# case must end in FAIL and exit 1 for its own reason.
+check-negatives:
+	@$(PYTHON) tests/negatives/negatives.py --build build --out build/negatives
 
 # The landing checks. Each step runs even if an earlier one failed, and the
 # last line counts them.
