@@ -489,11 +489,23 @@ def tiles():
         case.write(config, STITCH | k, (high << 16) | low)
 
     # One zone of every tile, tile 0 twice, so that every NEXT entry is
-    # written by a correlated tile; the next acquisition swaps them all in.
+    # written by a correlated tile. The status reads land in the first
+    # tile's voxel pass, while its zone is the only one open.
+    busy = case.new_set()
     order = all_tiles + [0]
     for n, tile in enumerate(order):
-        case.fire(tile, n == 0, n == len(order) - 1, n == 0,
-                  random_data(0x8000 + n))
+        index = case.issue(tile, n == 0, n == len(order) - 1, n == 0,
+                           random_data(0x8000 + n),
+                           set_during=busy if n == 0 else 0)
+        assert case.deliver(index)
+    case.read(busy, STITCH_STATUS, 0x01)
+    case.read(busy, STATUS, 0x000)
+
+    # In a second zone of the acquisition tile 5 is the reference, so
+    # NEXT[5] goes back to CORR[5] and tile 6 takes a new estimate. The next
+    # acquisition swaps them all in.
+    case.fire(5, True, False, False, random_data(0x8011))
+    case.fire(6, False, True, False, random_data(0x8012))
     pending = case.checkpoint(all_tiles)
     acquisition(case, 1, [3, 7], 0x8100, set_before=pending)
 
