@@ -289,26 +289,35 @@ def rtl_copy(context, path, old, new):
 
 # SLVT share
 
+def vt_netlist(context, level):
+    routed = context.build / "pnr" / level / "routed.v"
+    return routed if routed.is_file() else context.build / "synth" / level / "synth.v"
+
+
+def vt_run(context, slice_netlist, **more):
+    return Run([PYTHON, "scripts/check_vt.py", f"{slice_netlist}*4", str(vt_netlist(context, "bf_stitch")),
+                str(vt_netlist(context, "bf_top"))], **more)
+
+
 @case("vt", "as-built", control=True)
 def vt_control(context):
-    return Run([PYTHON, "scripts/check_vt.py"] + [str(context.build / "synth" / level / "synth.v") for level in LEVELS],
-               codes=(0,))
+    return vt_run(context, vt_netlist(context, "bf_slice"), codes=(0,))
 
 
 @case("vt", "rvt-to-slvt")
 def vt_slvt(context):
-    text = read(context.build / "synth" / "bf_slice" / "synth.v")
-    text, count = re.subn(r"^(\s*\w+_ASAP7_75t_)R(\s)", r"\1SL\2", text, flags=re.M)
+    source = vt_netlist(context, "bf_slice")
+    text, count = re.subn(r"^(\s*\w+_ASAP7_75t_)R(\s)", r"\1SL\2", read(source), flags=re.M)
     if not count:
         raise NoInput("no RVT cell in the slice's netlist")
-    netlist = context.folder / "synth.v"
+    netlist = context.folder / source.name
     netlist.write_text(text)
-    return Run([PYTHON, "scripts/check_vt.py", str(netlist)], expect=r"SLVT \d+ \(\d+\.\d%, at most 35%\): FAIL")
+    return vt_run(context, netlist, expect=rf"^{re.escape(str(netlist))}: .*SLVT \d+ \(\d+\.\d%, at most 35%\): FAIL")
 
 
 @case("vt", "missing")
 def vt_missing(context):
-    return Run([PYTHON, "scripts/check_vt.py", str(context.folder / "synth.v")], expect=r"synth\.v: missing: FAIL")
+    return vt_run(context, context.folder / "routed.v", expect=r"routed\.v: missing: FAIL")
 
 
 # Scan shift
