@@ -383,10 +383,13 @@ def core_reset():
     for index in range(resume, resume + 4):
         assert case.deliver(index)
 
+    # Everything but APOD is back at its reset value.
     set_id = case.new_set()
     case.read(set_id, SLICE_ALL | APOD)
-    case.read(set_id, VSRC)
-    case.read(set_id, TILE_ORIGIN + 1)
+    for addr in (CTRL, VSRC, ORIGIN_XY, ORIGIN_Z, STEP, TILE_ORIGIN + 1,
+                 slice_addr(1, 2), slice_addr(2, WINDOW),
+                 slice_addr(3, FDEMOD), OVERLAP):
+        case.read(set_id, addr)
     case.read(set_id, STATUS, 0x001)
     case.final_set = set_id
     return case
