@@ -282,6 +282,8 @@ module bf_tb;
     logic [64:0] vox_beat_snap  = '0;
     int          ready_percent  = 100;
     bit          ready_forced_low = 1'b0;
+    int          end_pause      = 0;
+    int          end_pause_cycles = 0;
     longint      first_valid_cycle[0:63];
     bit          reset_seen = 1'b0;
 
@@ -344,7 +346,15 @@ module bf_tb;
             && first_valid_cycle[zone_pointer] < 0)
             first_valid_cycle[zone_pointer] = cycle;
 
-        vox_tready     = !ready_forced_low && (ready_percent >= 100 || next_random() % 100 < ready_percent);
+        // A pause with voxel 1,022 on the port lets the next zone's first
+        // words queue up behind voxel 1,023 when that zone is waiting.
+        if (vox_tvalid && voxel_index == 1022)
+            end_pause_cycles++;
+        else
+            end_pause_cycles = 0;
+
+        vox_tready     = !ready_forced_low && !(end_pause_cycles > 0 && end_pause_cycles <= end_pause)
+                         && (ready_percent >= 100 || next_random() % 100 < ready_percent);
         vox_taken_snap = vox_tvalid && vox_tready;
         vox_hold_snap  = vox_tvalid && !vox_tready;
         vox_beat_snap  = {vox_tlast, vox_tdata};
@@ -665,7 +675,8 @@ module bf_tb;
     endtask
 
     task automatic run_stall();
-        cadence = 1600;
+        cadence   = 1600;
+        end_pause = 12;
         fork
             begin
                 while (!vox_tvalid)
