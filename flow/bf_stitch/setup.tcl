@@ -4,3 +4,8 @@ set scan_chains {{clk 4 0}}
 set place_density 0.62
 set pin_layers_vertical {M3 M5}
 set routing_layers M2-M6
+
+# Rows end at the memory columns' halos, and a rail end up to a strap pitch
+# from the nearest M5 strap fed the memories' clock buffers there with
+# 8 mV of drop. Straps at half the pitch shorten those rail ends.
+set m5_pitch 2.7

@@ -101,7 +101,7 @@ proc partition_grid {} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::strap_pitch -offset $::m5_offset
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::m5_pitch -offset $::m5_offset
   add_pdn_stripe -grid core -layer M6 -width $::m6_width -spacing $::m6_spacing -pitch $::strap_pitch -offset $::m6_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}

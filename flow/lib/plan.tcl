@@ -26,3 +26,4 @@ set m5_offset 0.300
 set m6_offset 0.513
 set m6_width 0.288
 set m6_spacing 0.096
+set m5_pitch $strap_pitch
