@@ -87,5 +87,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(out)
+# No time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print("gds: wrote %s, top cell %s" % (out, top.name))
