@@ -124,7 +124,8 @@ own-checks:
 		"flat=$(MAKE) --no-print-directory check-flat" \
 		"utilization=$(MAKE) --no-print-directory check-utilization" \
 		"xcheck=tools/xcheck.sh" \
-		"floorplan=$(PYTHON) scripts/check_floorplan.py --flow flow --pnr build/pnr"
+		"floorplan=$(PYTHON) scripts/check_floorplan.py --flow flow --pnr build/pnr" \
+		"negatives=$(MAKE) --no-print-directory check-negatives"
 
 # Each own check on bad inputs made from build/ into build/negatives. Every
 # case must end in FAIL and exit 1 for its own reason.
