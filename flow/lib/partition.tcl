@@ -106,6 +106,7 @@ proc partition_grid {} {
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
+  memory_edge_straps
 
   define_pdn_grid -name memories -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
     -halo $::macro_halo -voltage_domains CORE
@@ -114,6 +115,53 @@ proc partition_grid {} {
   add_pdn_connect -grid memories -layers {M5 M6}
 
   pdngen
+}
+
+# Rows that end at a memory column's halo end where the memories' clock
+# pins and their leaf buffers are. A rail end up to a strap pitch from the
+# nearest M5 strap dropped 3.8 mV there (0.54%), so each such row end gets
+# a strap pair of its own, unless a regular pair is already close.
+proc memory_edge_straps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_left [expr {double([$core xMin]) / $dbu}]
+  set core_right [expr {double([$core xMax]) / $dbu}]
+  set pair 0.312
+  set inset 0.3
+  set half 0.06
+  set near 0.7
+
+  # Row ends away from the core's sides, as the centre of the pair's first
+  # strap and the side the row lies on. The pair stands a little inside the
+  # row, since the memories' own straps in the halo cut a strap too close.
+  set edges {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    if {$left > $core_left + 0.5} {
+      dict set edges [format %.3f [expr {$left + $inset + $half}]] 1
+    }
+    if {$right < $core_right - 0.5} {
+      dict set edges [format %.3f [expr {$right - $inset - $pair + $half}]] -1
+    }
+  }
+
+  # A pair is left out where a regular pair already lies close inside the
+  # row, or between it and the row end.
+  dict for {start inward} $edges {
+    set offset [expr {$start - $core_left}]
+    set before [expr {fmod($offset - $::m5_offset, $::m5_pitch)}]
+    set after [expr {$::m5_pitch - $before}]
+    set inside [expr {$inward > 0 ? $after : $before}]
+    set outside [expr {$inward > 0 ? $before : $after}]
+    if {$inside < $near || $outside < $inset + $pair} {
+      continue
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -offset $offset \
+      -pitch $::m5_pitch -number_of_straps 1 -starts_with GROUND
+  }
 }
 
 proc partition_taps {} {
