@@ -28,9 +28,15 @@ report_stage global_route
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+set slew_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
+
+# Hold buffers can land on long nets: a BUFx2 driving six memories' data
+# pins across the stitch reached 0.33 ns at sign-off (limit 0.32), so slew
+# is repaired again after them, with a margin for the extracted wires.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 check_port_buffers grt
 global_route -end_incremental
