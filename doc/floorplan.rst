@@ -215,6 +215,19 @@ In each partition, M1 and M2 rails follow the rows, and straps on M5
 the partition's supply pins. Over the memories, whose supply pins are M4
 bars across their width, a macro grid adds M5 straps every 1.08 um.
 
+The rails are thin (0.018 um), so a cell's drop is set mostly by its
+distance along the rail to the nearest M5 strap and by the one via stack
+there. Rows that end at a memory halo are the worst case, because the
+memories' clock pins face those row ends and their leaf buffers (BUFx12f)
+are placed right there. In the stitch such a row end lay up to 2.1 um from
+a strap, and sign-off read 8.3 mV of ground bounce (1.18%, against 0.5%)
+at two memory clock buffers. We therefore put the stitch's M5 straps at
+2.7 um and add a strap pair 0.3 um inside every row end beside a memory
+halo, unless a regular pair is already within 0.7 um. The pair stays
+0.3 um off the halo, because the macro grid's own straps cut a core strap
+that comes closer. Both partitions get the row-end pairs, and the slice
+keeps the 5.4 um pitch.
+
 The top repeats the partitions' rails and M5 and M6 straps in the spine and
 the ingress column, keeping the partitions' M6 phase. M8 straps (1.6 um,
 every 10.8 um) fall between the partitions' M6 pairs, and M9 straps (1.6
