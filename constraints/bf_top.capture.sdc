@@ -42,13 +42,13 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # resets
-set core_period 943
-
-# rst_n and ring_rst_n change at any time and enter through the reset
-# synchronizers, so they have no input delay. Their paths are bounded to one
-# core period instead, and hold does not apply to an asynchronous input.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# With test mode on, the reset pins bypass the synchronizers and drive each
+# domain's reset tree directly, so the tester times them like its other
+# inputs.
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # ring crossing
 # The ring's request and held frame, and the core's acknowledge and held
@@ -56,6 +56,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # handshake, where each handshake signal passes two flops and the held words
 # are sampled only once stable. Their paths are bounded to one core period,
 # and hold does not apply across the crossing.
+set core_period 943
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
