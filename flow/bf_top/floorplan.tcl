@@ -172,7 +172,12 @@ proc top_grid {} {
   add_pdn_stripe -grid core -layer M6 -width $::m6_width -spacing $::m6_spacing -pitch $::strap_pitch -offset $m6_phase
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$::strap_pitch - $m8_width}] \
     -pitch [expr {2 * $::strap_pitch}] -offset $m8_phase
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+
+  # Narrow M9 straps at a short pitch: a partition's current enters the top
+  # through the stacks where its M6 pins cross them, and the stitch's
+  # 139 mW dropped 20 mV (2.9%) over M6 runs of up to 3.8 um to the nearest
+  # stack. They cover the same share of M7 as before.
+  add_pdn_stripe -grid core -layer M9 -width 0.54 -spacing 1.26 -pitch 3.6 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
