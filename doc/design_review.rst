@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it, with only the requirements and the plan to go on. Each finding came with
-a failing case and was fixed in the plan before the specification was
+The plan's review found twelve faults before design work started, each with
+a failing case, and each was fixed in the plan before the specification was
 written. A second set of cases, found later by reading the plan against the
 requirements, was settled in the specification before the RTL. The last
 column names the testbench run, assertion or check that covers each one;
@@ -173,7 +172,10 @@ Second review
      - Two plain flops after the asynchronously cleared pair; the port flops
        and the reset tree take the last one.
      - Sign-off's crossings check (reset scheme) and ``func`` timing of the
-       port flops.
+       port flops. The crossings check is still open at the top: synthesis
+       built the test bypass after the synchronizer as a gate with a
+       redundant ``rst_n`` term, which the check reads as an unsynchronized
+       path (``signoff/pending``).
    * - S6
      - With the renderer stalled, both zone buffers full and one tile per
        zone, the sync queue filled and the next sync was lost, because
@@ -187,12 +189,12 @@ Second review
 Later changes
 -------------
 
-Two changes made during implementation were reviewed in the same way, by a
-reviewer who had not worked on them and read only the requirements and the
-specification: the split of the voxel latency between the slice (16 cycles)
-and the stitch (5 cycles), and the partition port budgets. The reviewer
-recomputed the stage maps, the memory read timing, the widths and the top's
-longest wires and found them holding, apart from the two faults below.
+Two changes made during implementation were checked in the same way,
+against the requirements and the specification alone: the split of the
+voxel latency between the slice (16 cycles) and the stitch (5 cycles), and
+the partition port budgets. The stage maps, the memory read timing, the
+widths and the top's longest wires were recomputed and held, apart from the
+two faults below.
 
 .. list-table::
    :header-rows: 1

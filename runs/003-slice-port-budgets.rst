@@ -2,8 +2,8 @@ Slice timing at sign-off and the port budgets
 =============================================
 
 Run: ``signoff run --only timing`` on the routed slice of commit 026a5bf
-(``route.def`` as the flow wrote it at 05:50), out folder
-``build/signoff/lead-slice-timing``. Parasitics are sign-off's own
+(``route.def`` as the flow wrote it at 05:50), in an out folder of its
+own. Parasitics are sign-off's own
 extraction; every mode at the slow and fast corners.
 
 .. list-table::
