@@ -289,142 +289,92 @@ the stitch four of about 705.
 Results
 -------
 
-All figures are from the runs of 2026-12-22 on the netlists of ``make
-synth-bf_slice synth-bf_stitch`` (06:43, with the port budgets of 20% at
-each end and the 47 ps hold budget at inputs) and the top's netlist of
-``make synth``. Each stage was made by ``make pnr-<stage>-<level>``, and the
-time is that of its summary. WNS and hold are the worst over the slow (SS)
-and the fast (FF) corner from the clock tree on. At placement only the slow
-corner is loaded. Routed timing is on extracted wires.
+The figures below are the flow's own, from ``make layout`` at commit
+a7647a2 (``build/pnr/<level>/<stage>.summary``). WNS and hold are the worst
+over the slow (SS) and the fast (FF) corner from the clock tree on; at
+placement only the slow corner is loaded. Routed timing is on extracted
+wires, each corner reading the SPEF itself. Sign-off's own figures for the
+same layout are in ``runs/006-first-signoff.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - stage
-     - time
      - WNS (ps)
      - TNS (ps)
      - hold WNS (ps)
    * - ``bf_slice``
      - place
-     - 06:44
-     - 9.8
+     - +19.6
      - 0
-     - 33.3
-   * -
+     - +24.2
+   * - 
      - cts
-     - 06:45
-     - -11.6
-     - -37
-     - 10.0
-   * -
-     - grt
-     - 06:46
-     - -3.2
-     - -6
-     - 9.2
-   * -
-     - route
-     - 06:47
-     - 2.7
+     - +8.6
      - 0
-     - 8.9
+     - +10.0
+   * - 
+     - grt
+     - +7.1
+     - 0
+     - +9.9
+   * - 
+     - route
+     - +13.9
+     - 0
+     - +9.9
    * - ``bf_stitch``
      - place
-     - 06:44
-     - 31.9
+     - +22.8
      - 0
-     - 33.0
-   * -
+     - +24.3
+   * - 
      - cts
-     - 06:44
-     - 4.5
+     - +18.9
      - 0
-     - 10.3
-   * -
+     - +10.2
+   * - 
      - grt
-     - 06:45
-     - 11.0
+     - +15.0
      - 0
-     - 11.6
-   * -
+     - +9.2
+   * - 
      - route
-     - 06:45
-     - 12.4
+     - +17.7
      - 0
-     - 10.7
+     - +9.9
    * - ``bf_top``
      - place
-     - 07:17
-     - 34.9
+     - +48.3
      - 0
-     - -6.2
-   * -
+     - +28.6
+   * - 
      - cts
-     - 07:18
-     - 24.5
+     - +37.3
      - 0
-     - 10.7
-   * -
+     - +10.1
+   * - 
      - grt
-     - 07:18
-     - 29.7
+     - +19.9
      - 0
-     - 6.6
-   * -
+     - +10.6
+   * - 
      - route
-     - 07:21
-     - 44.6
+     - +24.7
      - 0
-     - 2.6
+     - +7.0
 
-Each routed database was also timed at each corner on its own, with the
-same libraries, constraints and SPEF as the route stage. The figures are
-in ps, and TNS is 0 for setup and hold at both corners on every level.
+Global routing ended without overflow and detailed routing without
+violations at every level. The partitions' GDS (``build/pnr/<level>/
+final.gds``) is streamed from the routed DEF, which is written after fill,
+without time stamps, so the same layout always gives the same file. ``make
+pnr-views-<level>`` writes the abstract LEF and a Liberty view for each of
+SS, TT and FF, each corner in a session of its own, from the SDC without
+``set_driving_cell``. The top's GDS takes in both partitions' GDS.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - setup SS
-     - setup FF
-     - hold SS
-     - hold FF
-     - router violations
-     - utilization
-   * - ``bf_slice``
-     - 2.7
-     - 69.4
-     - 28.5
-     - 8.9
-     - 0
-     - 54.2% of the core
-   * - ``bf_stitch``
-     - 12.4
-     - 87.6
-     - 18.2
-     - 10.7
-     - 0
-     - 54.3% of the core
-   * - ``bf_top``
-     - 44.6
-     - 175.5
-     - 10.9
-     - 2.6
-     - 0
-     - 22.2% of the spine
-
-Global routing ended without overflow at every level. The partitions'
-GDS (``build/pnr/<level>/final.gds``, by ``make pnr-gds-<level>``) is
-streamed from the routed DEF, which is written after fill, and the GDS
-target depends on the route stage, so a GDS can never be older than its
-route. ``make pnr-views-<level>`` writes the abstract LEF and a Liberty
-view for each of SS, TT and FF, each corner in a session of its own, from
-the SDC without ``set_driving_cell``. The top's GDS (07:26) takes in both
-partitions' GDS.
-
-Clock arrival at the slow corner after routing, in ps:
+Clock arrival at the slow corner after routing, in ps, from the route
+stage's log:
 
 .. list-table::
    :header-rows: 1
@@ -437,28 +387,29 @@ Clock arrival at the slow corner after routing, in ps:
      - port registers from the mean
    * - ``bf_slice``
      - 4,105
-     - 201.5
-     - 214.3
-     - 12.8
-     - 8.1
+     - 195.4
+     - 206.3
+     - 10.9
+     - 5.0
    * - ``bf_stitch``
      - 2,835
-     - 174.3
-     - 198.5
-     - 24.1
-     - 5.2
+     - 190.7
+     - 209.0
+     - 18.3
+     - 4.6
    * - ``bf_top``
      - 2,500
-     - 360.8
-     - 370.3
-     - 9.5
-     - 4.3
+     - 347.6
+     - 364.6
+     - 17.0
+     - 4.7
 
-At the routed top, the partitions' clock pins see 177.9 ps (slice 0) to
-193.3 ps (the stitch), the mean of the early and the late arrival. Their
-flops then arrive between 367.6 and 400.0 ps, and the flops of both levels
-together lie within 39.2 ps. After the clock tree the same sum gave 34.7 ps
-(``build/pnr/bf_top/cts.partitions.rpt``).
+After the top's clock tree, the partitions' clock pins see 204.3 ps
+(slice 2) to 215.3 ps (slice 3), and the flops of both levels together lie
+between 398.7 and 421.6 ps, a spread of 22.9 ps
+(``build/pnr/bf_top/cts.partitions.rpt``). The clock check across the
+routed levels (``make check-clock``) reads 441.8 ps of insertion and
+49.2 ps of skew over all 21,755 sinks (limits 590 and 100 ps).
 
 Top routing
 ~~~~~~~~~~~

@@ -100,3 +100,33 @@ in um2 (macros included for the stitch).
      - 0
      - 29
      -
+   * - 006
+     - c670ee0
+     - ``bf_slice``
+     - sign-off, SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 4,584
+   * - 006
+     - c670ee0
+     - ``bf_stitch``
+     - sign-off, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,898 (cells only)
+   * - 006
+     - c670ee0
+     - ``bf_top``
+     - sign-off, SIGNOFF OPEN (reset crossing)
+     - +50.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,187 (own cells)
