@@ -64,6 +64,24 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# So do the reset synchronizers' test bypasses (bf_reset_bypass): merged
+# into the logic around them, the bypass gained a redundant term through
+# which the reset pin reached the core reset with test_mode at 0.
+set bypasses [get_cells -hierarchical -quiet *u_rst_bypass]
+if {[llength $bypasses]} {
+    set_dont_touch $bypasses
+}
+
+# Synthesis does not carry test_mode's case analysis through the kept
+# bypass, and its estimate times the reset pins' one-period bound against
+# the ring clock's figures, so it would give the whole clock up for a path
+# that is cut in the functional mode. The pins only reach the synchronizers'
+# clears there; test mode times them in layout and sign-off.
+set reset_pins [get_ports -quiet {rst_n ring_rst_n}]
+if {[llength $reset_pins]} {
+    set_false_path -from $reset_pins
+}
+
 synthesize -stages $out/stages
 
 write_netlist $out/synth.v
