@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 86.616 x 180.36 um, the core at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 15623

@@ -88,3 +88,9 @@ against = "mean"
 [[goal]]
 figure = "bench_zone_cycles"
 max = 1600
+
+# Outline at RTL freeze: 415.26 x 207.63 um, twice as wide as tall, set by
+# the partitions' height at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 86221

@@ -22,7 +22,14 @@ module bf_reset_sync (
     end
 
     // In scan tests the reset pin drives the reset directly, because the
-    // synchronizer flops are not on a chain.
-    assign rst = test_mode ? !rst_n_async : !settle[1];
+    // synchronizer flops are not on a chain. The bypass is one kit cell that
+    // synthesis and repair keep, so that test_mode alone gates the pin and
+    // the functional mode sees only the synchronized reset.
+    bf_reset_bypass u_bypass (
+        .test_mode  (test_mode),
+        .pin_rst    (!rst_n_async),
+        .synced_rst (!settle[1]),
+        .rst        (rst)
+    );
 
 endmodule
