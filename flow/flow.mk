@@ -27,16 +27,18 @@ ABSTRACT_STAGE ?= route
 NETLIST_bf_slice ?= build/synth/bf_slice/synth.v
 NETLIST_bf_stitch ?= build/synth/bf_stitch/synth.v
 NETLIST_bf_top ?= build/synth/bf_top/synth.v
-NETLIST_bf_top_rev2 ?= $(NETLIST_bf_top)
+NETLIST_bf_top_rev2 ?= $(PNR_DIR)/bf_top/placed.v
 SDC_bf_slice ?= constraints/bf_slice.func.sdc
 SDC_bf_stitch ?= constraints/bf_stitch.func.sdc
 SDC_bf_top ?= constraints/bf_top.func.sdc
 SDC_bf_top_rev2 ?= $(SDC_bf_top)
 
-# The second revision's trial floorplan gives the east 5% of the width away.
+# The second revision gives the east 5% of the width away. It starts from
+# the netlist that the first revision's placement wrote, with its scan
+# chains and port buffers, and lays it out again in the new outline.
 LEVEL_DIR_bf_top_rev2 := flow/bf_top
 DESIGN_bf_top_rev2 := bf_top
-VARS_bf_top_rev2 := TOP_REVISION=2
+VARS_bf_top_rev2 := TOP_REVISION=2 SCAN_STITCHED=1
 
 pnr_design = $(or $(DESIGN_$(1)),$(1))
 pnr_level_dir = $(or $(LEVEL_DIR_$(1)),flow/$(1))
@@ -146,6 +148,10 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
 
+# The second revision's start is written by the first's placement.
+$(PNR_DIR)/bf_top/placed.v: $(PNR_DIR)/bf_top/place.odb
+$(PNR_DIR)/bf_top_rev2/floorplan.stamp: $(PNR_DIR)/bf_top/placed.v
+
 # The top reads the partitions' views.
 $(PNR_DIR)/bf_top/floorplan.odb $(PNR_DIR)/bf_top_rev2/floorplan.odb: \
   $(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/views/$(cell).lef)
@@ -155,3 +161,13 @@ pnr-check: pnr-place-bf_slice pnr-place-bf_stitch pnr-place-bf_top pnr-floorplan
 
 .PHONY: pnr-check FORCE
 FORCE:
+
+# Pictures of the tops' merged GDS, with the partitions' wires, for the
+# README and the run records
+$(PNR_DIR)/%/final.png: $(PNR_DIR)/%/final.gds flow/stages/gds_picture.py
+	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/stages/gds_picture.py -rd gds=$< \
+	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -rd width=1000 > $(PNR_DIR)/$*/final.png.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(PNR_DIR)/$*/final.png.log; exit 1; }
+
+pictures: $(PNR_DIR)/bf_top/final.png $(PNR_DIR)/bf_top_rev2/final.png
+.PHONY: pictures

@@ -1,5 +1,8 @@
-include = ["signoff/bf_top.limits.toml", "signoff/bf_top.views-$views.toml"]
-design = "designs/bf_top.json"
+include = [
+  "signoff/bf_top.limits.toml",
+  "signoff/bf_top.views-$views.toml",
+  "signoff/bf_top.common.toml",
+]
 
 # The partitions' views: "built" from the layout, or "none" before they
 # exist (signoff run -D views=none, for the early checks).
@@ -10,61 +13,3 @@ views = "built"
 synth = "build/synth/bf_top/synth.v"
 def = "build/pnr/bf_top/route.def"
 gds = "build/pnr/bf_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bf_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bf_top.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/bf_top.capture.sdc"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["rtl/models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each released through two flops with asynchronous clear and two plain flops"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset pins drive the domain resets directly, so that the tester controls them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_ring.req", "u_ring_core.ack"]
-reason = "the ring's request into clk and the core's acknowledge into ring_clk, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_ring.req_write", "u_register_ring.req_addr", "u_register_ring.req_wdata", "u_ring_core.ack_rdata"]
-reason = "the ring's frame and the core's read data are held stable while the handshake is up and sampled only behind the synchronized request or acknowledge"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
-
-[[coverage.exclude]]
-module = "bf_phase_apod"
-text = ["default: quarter_sine = 11'd0;"]
-reason = "the quarter-wave index is i or 64 - i with i below 64, so it never exceeds 64"
-
-[[coverage.exclude]]
-module = "bf_correlator"
-text = ["if (scaled_i > 22'sd32767) begin", "end else if (scaled_i < -22'sd32767) begin", "if (scaled_q > 22'sd32767) begin", "end else if (scaled_q < -22'sd32767) begin"]
-reason = "each channel's contribution is at most about 46,340 in magnitude, so 16 channels give at most about 741,000, the correction rotation keeps the magnitude, and after the shift by five the overlap value stays within about 23,200, where the clamp at 32,767 cannot act"

@@ -12,7 +12,11 @@ read_constraints
 
 source $level_dir/floorplan.tcl
 
-scan_swap
+# A netlist that a placed database wrote (the second revision's start) has
+# its scan flops and chains already.
+if {![env_or SCAN_STITCHED 0]} {
+  scan_swap
+}
 # Repair never makes a flop, a latch or a gate; it may size a rising-edge
 # scan flop within its own kind (drive, threshold flavor).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}

@@ -10,13 +10,17 @@ load_stage floorplan
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers
 
-# A first placement gives the flops their places for the chain order.
-global_placement -density $place_density
-scan_stitch $scan_chains
+# A first placement gives the flops their places for the chain order. The
+# second revision keeps the first's chains, since a new order by location
+# would change the netlist, and its port buffers.
+if {![env_or SCAN_STITCHED 0]} {
+  global_placement -density $place_density
+  scan_stitch $scan_chains
 
-# Ports meet buffers only, so that the partition's edge timing is set by a
-# known cell and not by the logic behind it. Later repairs keep them.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  # Ports meet buffers only, so that the partition's edge timing is set by a
+  # known cell and not by the logic behind it. Later repairs keep them.
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+}
 puts "place: [buffer_bare_ports] more ports buffered by hand"
 
 # scan_en reaches every flop: give it a tree before timing repair.
