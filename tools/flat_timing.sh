@@ -6,26 +6,30 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/checks/flat}
 signoff_dir=${SIGNOFF_DIR:-$root/build/signoff}
 pnr_dir=${PNR_DIR:-$root/build/pnr}
+top=${TOP:-bf_top}
+signoff_top=${SIGNOFF_TOP:-$top}
 python=${PYTHON:-python3}
 cd "$root"
 rm -rf "$out"
 mkdir -p "$out"
 
 # Sign-off's final netlists and parasitics of every level, else a dry run
-# on the latest netlists without parasitics.
+# on the latest netlists without parasitics. TOP and SIGNOFF_TOP name the
+# top's run folders, which for the second revision differ from bf_top.
 dry=0
-for level in bf_top bf_slice bf_stitch; do
+for level in $signoff_top bf_slice bf_stitch; do
     for corner in SS FF; do
         [ -f "$signoff_dir/$level/layout/final.v" ] && [ -f "$signoff_dir/$level/parasitics/$corner.spef" ] || dry=1
     done
 done
 
+# netlist_of SIGNOFF_FOLDER PNR_FOLDER
 netlist_of() {
     if [ $dry = 0 ]; then
         echo "$signoff_dir/$1/layout/final.v"
         return
     fi
-    for candidate in "$pnr_dir/$1/routed.v" "$pnr_dir/$1/placed.v" "$root/build/synth/$1/synth.v"; do
+    for candidate in "$pnr_dir/$2/routed.v" "$pnr_dir/$2/placed.v" "$root/build/synth/$2/synth.v"; do
         if [ -f "$candidate" ]; then
             echo "$candidate"
             return
@@ -33,8 +37,8 @@ netlist_of() {
     done
 }
 
-top_netlist=$(netlist_of bf_top)
-partitions="bf_slice=$(netlist_of bf_slice) bf_stitch=$(netlist_of bf_stitch)"
+top_netlist=$(netlist_of $signoff_top $top)
+partitions="bf_slice=$(netlist_of bf_slice bf_slice) bf_stitch=$(netlist_of bf_stitch bf_stitch)"
 echo "flat: top $top_netlist, $partitions$([ $dry = 1 ] && echo ', no parasitics (dry run)')"
 echo "dry $dry" > "$out/inputs"
 echo "top $top_netlist" >> "$out/inputs"
@@ -42,7 +46,7 @@ echo "partitions $partitions" >> "$out/inputs"
 
 for corner in SS FF; do
     if [ $dry = 0 ]; then
-        top_spef=$signoff_dir/bf_top/parasitics/$corner.spef
+        top_spef=$signoff_dir/$signoff_top/parasitics/$corner.spef
         spefs="bf_slice=$signoff_dir/bf_slice/parasitics/$corner.spef bf_stitch=$signoff_dir/bf_stitch/parasitics/$corner.spef"
     else
         top_spef=""

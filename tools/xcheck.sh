@@ -8,12 +8,15 @@ out=${2:-$root/build/verif/xcheck}
 mkdir -p "$out"
 log=$out/sim.log
 
-# The kit's model of the clock-gate cell, read in place
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The kit's models of the cells the RTL names (the clock gate and the reset
+# bypass), read in place
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 {
     ls "$rtl"/common/*.sv "$rtl"/models/*.sv "$rtl"/slice/*.sv "$rtl"/stitch/*.sv "$rtl"/top/*.sv
-    echo "-v $cells"
+    for model in asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v; do
+        echo "-v $cells/$model"
+    done
     echo "$root/tests/xcheck/xcheck_tb.sv"
 } > "$out/files.f"
 
