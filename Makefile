@@ -6,6 +6,7 @@ LEVELS := bf_slice bf_stitch bf_top
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 .PHONY: all layout synth $(LEVELS:%=synth-%) equiv-bf_slice equiv-bf_slice-placed \
 	check-vt $(LEVELS:%=early-%) bench signoff lock ci FORCE
@@ -80,22 +81,30 @@ bench:
 lock:
 	signoff lock
 
-# Every level to GDS, the second revision's trial floorplan, then one whole
-# sign-off at a time (partitions first, since the top's levels check reads
-# their runs) and the own checks.
-layout: synth pnr-gds-bf_slice pnr-gds-bf_stitch pnr-gds-bf_top pnr-floorplan-bf_top_rev2
+# Every level to GDS, both revisions of the top, then one whole sign-off
+# at a time (partitions first, since each top's levels check reads their
+# runs), the own checks of both revisions and the hand-off views. The
+# release bars fail any open item; RECORD=1 renews runs/signoff.csv.
+SIGNOFF_CONFIGS := bf_slice bf_stitch bf_top bf_top_rev2
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?= --release $(if $(RECORD),--record)
+
+layout: synth pnr-gds-bf_slice pnr-gds-bf_stitch pnr-gds-bf_top pnr-gds-bf_top_rev2
 
 signoff: layout
 	@status=0; \
-	for level in $(LEVELS); do \
-		signoff run -j $(TOOL_THREADS) signoff/$$level.toml || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$$config.toml || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
 	exit $$status
 
 # scan shift through every chain, clock arrival across the levels, flat
-# timing across the hierarchy, utilization of partitions and top regions
-.PHONY: $(LEVELS:%=check-scan-%) check-clock check-flat check-utilization own-checks check-negatives
+# timing across the hierarchy, utilization of partitions and top regions,
+# clock gating
+.PHONY: $(LEVELS:%=check-scan-%) check-clock check-flat check-utilization check-gating own-checks check-negatives
 
 $(filter-out check-scan-bf_top,$(LEVELS:%=check-scan-%)): check-scan-%:
 	tools/scan_shift.sh $* build/checks/scan/$* $(or $(wildcard build/pnr/$*/routed.v),build/pnr/$*/placed.v)
@@ -114,6 +123,11 @@ check-flat:
 check-utilization:
 	$(PYTHON) scripts/utilization.py --pnr build/pnr
 
+# Gated flops in the routed netlists, with each gate's enable in the workload
+# of the level's last whole sign-off run
+check-gating:
+	$(PYTHON) scripts/clock_gating.py --pnr build/pnr --signoff build/signoff --out build/checks/gating
+
 own-checks:
 	@$(PYTHON) scripts/run_steps.py --log build/checks/steps \
 		"vt=$(MAKE) --no-print-directory check-vt" \
@@ -123,9 +137,54 @@ own-checks:
 		"clock=$(MAKE) --no-print-directory check-clock" \
 		"flat=$(MAKE) --no-print-directory check-flat" \
 		"utilization=$(MAKE) --no-print-directory check-utilization" \
+		"gating=$(MAKE) --no-print-directory check-gating" \
 		"xcheck=tools/xcheck.sh" \
 		"floorplan=$(PYTHON) scripts/check_floorplan.py --flow flow --pnr build/pnr" \
 		"negatives=$(MAKE) --no-print-directory check-negatives"
+
+# The same checks on the second revision's top, with the partitions of the
+# first. The four-state check runs on the RTL, which both revisions share.
+REV2_CHECKS := build/checks-rev2
+rev2_netlist = $(or $(wildcard $(PNR_DIR)/$(1)/routed.v),$(PNR_DIR)/$(1)/placed.v)
+rev2_def = $(or $(firstword $(foreach stage,route cts place floorplan,$(wildcard $(PNR_DIR)/$(1)/$(stage).def))),$(PNR_DIR)/$(1)/route.def)
+
+.PHONY: own-checks-rev2 check-vt-rev2 check-scan-bf_top_rev2 check-clock-rev2 check-flat-rev2 \
+	check-utilization-rev2 check-floorplan-rev2 check-pins-rev2
+
+check-vt-rev2:
+	$(PYTHON) scripts/check_vt.py "$(call rev2_netlist,bf_slice)*4" $(call rev2_netlist,bf_stitch) $(call rev2_netlist,bf_top_rev2)
+
+check-scan-bf_top_rev2:
+	tools/scan_shift.sh bf_top $(REV2_CHECKS)/scan/bf_top_rev2 $(call rev2_netlist,bf_top_rev2) \
+		$(call rev2_netlist,bf_slice) $(call rev2_netlist,bf_stitch)
+
+check-clock-rev2:
+	PNR_DIR=$(PNR_DIR) TOP=bf_top_rev2 tools/clock_tree.sh $(REV2_CHECKS)/clock
+
+check-flat-rev2:
+	PNR_DIR=$(PNR_DIR) TOP=bf_top_rev2 SIGNOFF_TOP=bf_top-rev2 tools/flat_timing.sh $(REV2_CHECKS)/flat
+
+check-utilization-rev2:
+	$(PYTHON) scripts/utilization.py --pnr $(PNR_DIR) --top bf_top_rev2 --plan flow/lib/plan.tcl
+
+check-floorplan-rev2:
+	$(PYTHON) scripts/check_floorplan.py bf_top_rev2 $(call rev2_def,bf_top_rev2) --reference $(call rev2_def,bf_top) \
+		--flow flow --pnr $(PNR_DIR)
+
+check-pins-rev2:
+	$(PYTHON) scripts/compare_pins.py $(PNR_DIR)/bf_top/route.def $(PNR_DIR)/bf_top_rev2/route.def --table runs/pins-rev2.rst
+
+own-checks-rev2:
+	@$(PYTHON) scripts/run_steps.py --log $(REV2_CHECKS)/steps \
+		"vt=$(MAKE) --no-print-directory check-vt-rev2" \
+		"scan-bf_top_rev2=$(MAKE) --no-print-directory check-scan-bf_top_rev2" \
+		"clock=$(MAKE) --no-print-directory check-clock-rev2" \
+		"flat=$(MAKE) --no-print-directory check-flat-rev2" \
+		"utilization=$(MAKE) --no-print-directory check-utilization-rev2" \
+		"xcheck=tools/xcheck.sh rtl $(REV2_CHECKS)/xcheck" \
+		"floorplan=$(MAKE) --no-print-directory check-floorplan-rev2" \
+		"pins=$(MAKE) --no-print-directory check-pins-rev2" \
+		"negatives=$(PYTHON) tests/negatives/negatives.py --build build --out $(REV2_CHECKS)/negatives --only pins"
 
 # Each own check on bad inputs made from build/ into build/negatives. Every
 # case must end in FAIL and exit 1 for its own reason.

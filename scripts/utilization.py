@@ -102,6 +102,27 @@ def netlist_area(path, sizes):
     return area
 
 
+def read_plan(path):
+    values = {}
+    if not path.is_file():
+        raise ReadError(f"{path}: missing")
+    for name, value in re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", path.read_text(), re.M):
+        values[name] = value
+    try:
+        return float(values["channel_width"]), float(values["ingress_width"])
+    except (KeyError, ValueError):
+        raise ReadError(f"{path}: no channel_width or ingress_width") from None
+
+
+def die_east(path):
+    text = path.read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) -?\d+ \)", text, re.M)
+    if not units or not die:
+        raise ReadError(f"{path}: no DIEAREA")
+    return int(die.group(1)) / int(units.group(1))
+
+
 def latest_def(folder):
     for stage in STAGES:
         path = folder / f"{stage}.def"
@@ -117,6 +138,8 @@ def main():
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
     parser.add_argument("--reshaped", action="append", default=[], help="a partition allowed up to 56%%")
     parser.add_argument("--top", default="bf_top", help="folder of the top under --pnr")
+    parser.add_argument("--plan", type=Path,
+                        help="the floorplan sizes (flow/lib/plan.tcl); with it the ingress room is checked too")
     args = parser.parse_args()
 
     lefs = [args.platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -179,6 +202,18 @@ def main():
                   f"(x {region[0]:.2f} to {region[2]:.2f}, y {region[1]:.2f} to {region[3]:.2f} um, limit {100 * LIMIT:.0f}%)")
             if share > LIMIT:
                 failures.append(f"{args.top} {name} {100 * share:.1f}%")
+
+        # The ingress needs its width between the last slice's channel and
+        # the die's east edge, which the second revision moves west.
+        if args.plan:
+            channel_width, ingress_width = read_plan(args.plan)
+            ingress_west = partitions_east + channel_width
+            east = die_east(path)
+            ingress_room = east - ingress_west
+            print(f"utilization: {args.top} ingress room {ingress_room:.2f} um east of the last slice's channel "
+                  f"(x {ingress_west:.2f} to {east:.2f} um, at least {ingress_width:.2f} um)")
+            if ingress_room < ingress_width:
+                failures.append(f"{args.top} ingress room {ingress_room:.2f} um")
     except (ReadError, OSError, ValueError, AttributeError) as error:
         print(f"UTILIZATION FAIL: {', '.join(failures + [str(error)])}")
         return 1
@@ -189,7 +224,8 @@ def main():
     if dry:
         print(f"UTILIZATION DRY RUN: {', '.join(dry)}, so its regions hold no cells yet")
         return 3
-    print("UTILIZATION PASS: every partition and the top's spine and east column within their limits")
+    ingress = f", ingress room {ingress_room:.2f} um" if args.plan else ""
+    print(f"UTILIZATION PASS: every partition and the top's spine and east column within their limits{ingress}")
     return 0
 
 

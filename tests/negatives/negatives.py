@@ -535,6 +535,86 @@ def utilization_missing(context):
                expect=r"bf_slice has no placed DEF")
 
 
+# Clock gating
+
+def gating_tree(context, damage):
+    """Run folders that link each level's routed netlist and each partition's activity; damage[(level, name)] edits one into a file of its own."""
+    sources = {(level, "routed.v"): Path("pnr") / level / "routed.v" for level in LEVELS}
+    sources.update({(level, "activity.tcl"): Path("signoff") / level / "activity" / "activity.tcl" for level in PARTITIONS})
+    for key, path in sources.items():
+        source = context.build / path
+        if not source.is_file():
+            raise NoInput(f"{source} is missing")
+        target = context.folder / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if key in damage:
+            target.write_text(damage[key](read(source)))
+        else:
+            target.symlink_to(source.resolve())
+    return context.folder
+
+
+def gating_run(context, tree, **more):
+    return Run([PYTHON, "scripts/clock_gating.py", "--pnr", str(tree / "pnr"), "--signoff", str(tree / "signoff"),
+                "--out", str(context.folder / "out")], **more)
+
+
+@case("gating", "as-built", control=True)
+def gating_control(context):
+    return gating_run(context, context.build, codes=(0,))
+
+
+@case("gating", "slice-gate-bypassed")
+def gating_bypassed(context):
+    # The slice's one clock gate becomes a buffer from CLK to GCLK, so its
+    # flops trace back to the clock port.
+    def bypass(text):
+        return substitute_once(r"(?s)^ *ICGx\w+ +(\\\S+|\w+) *\(.*?\.GCLK\((\S+?)\).*?\.CLK\((\S+?)\)\);",
+                               lambda match: f" BUFx2_ASAP7_75t_R {match.group(1)} (.A({match.group(3)}), .Y({match.group(2)}));",
+                               text, "bf_slice")
+    tree = gating_tree(context, {("bf_slice", "routed.v"): bypass})
+    return gating_run(context, tree, expect=r"GATING FAIL bf_slice: no flop behind a clock gate$")
+
+
+@case("gating", "stitch-clock-cut")
+def gating_cut(context):
+    def cut(text):
+        return substitute_once(r"^( *SDFH\w+ +\S+ +\(\.CLK\()[^()]*\)", r"\1gating_cut)", text, "bf_stitch")
+    tree = gating_tree(context, {("bf_stitch", "routed.v"): cut})
+    return gating_run(context, tree, expect=r"GATING FAIL bf_stitch: \S+routed\.v: clock net gating_cut has no driver$")
+
+
+@case("gating", "stitch-netlist-garbled")
+def gating_garbled(context):
+    # A flop loses its closing ");", so it swallows the instance after it.
+    def garble(text):
+        return substitute_once(r"(?s)(^ *SDFH\w+ +\S+ +\(.*?\))\);", r"\1)", text, "bf_stitch")
+    tree = gating_tree(context, {("bf_stitch", "routed.v"): garble})
+    return gating_run(context, tree, expect=r"GATING FAIL bf_stitch: \S+routed\.v: 1 instances unread$")
+
+
+@case("gating", "activity-unread-line")
+def gating_unread(context):
+    def garble(text):
+        return substitute_once(r'^(set "::so::activity\(u_correlator\.u_clock_gate\.u_icg\.GCLK\)" \{)\S+ ', r"\1",
+                               text, "bf_stitch activity")
+    tree = gating_tree(context, {("bf_stitch", "activity.tcl"): garble})
+    return gating_run(context, tree, expect=r"GATING FAIL bf_stitch: \S+activity\.tcl:\d+: unread line$")
+
+
+@case("gating", "activity-no-gate")
+def gating_no_activity(context):
+    def drop(text):
+        return substitute_once(r'^set "::so::activity\(u_pipe_gate\.u_icg\.GCLK\)" .*\n', "", text, "bf_slice activity")
+    tree = gating_tree(context, {("bf_slice", "activity.tcl"): drop})
+    return gating_run(context, tree, expect=r"GATING FAIL bf_slice: \S+activity\.tcl: no activity of u_pipe_gate\.u_icg\.GCLK$")
+
+
+@case("gating", "missing")
+def gating_missing(context):
+    return gating_run(context, context.folder, expect=r"GATING FAIL bf_slice: \S+routed\.v missing$")
+
+
 # Four states after reset
 
 @case("xcheck", "as-built", control=True)
@@ -646,6 +726,63 @@ def floorplan_missing(context):
 def floorplan_missing_folder(context):
     return Run([PYTHON, "scripts/check_floorplan.py", "--flow", "flow", "--pnr", str(context.folder / "pnr")],
                expect=r"bf_slice: no DEF under the run folder")
+
+
+# Kept-edge pins of the second revision
+
+def routed_def(context, level):
+    path = context.build / "pnr" / level / "route.def"
+    if not path.is_file():
+        raise NoInput(f"{path} is missing")
+    return path
+
+
+def shift_pin(text, name_pattern, dy):
+    """DEF text with the first signal pin matching name_pattern moved north by dy DEF units; the text and the pin."""
+    pin = re.compile(rf"^( *- ({name_pattern}) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL[^;]*?\+ (?:PLACED|FIXED) )"
+                     r"\( (-?\d+) (-?\d+) \)", re.M)
+    match = pin.search(text)
+    if not match:
+        raise NoInput(f"no signal pin {name_pattern}")
+    moved = f"{match.group(1)}( {match.group(3)} {int(match.group(4)) + dy} )"
+    return text[:match.start()] + moved + text[match.end():], match.group(2).replace("\\", "")
+
+
+def pins_run(context, second, **more):
+    return Run([PYTHON, "scripts/compare_pins.py", str(routed_def(context, "bf_top")), str(second),
+                "--table", str(context.folder / "pins.rst")], **more)
+
+
+def pins_copy(context, name_pattern, dy):
+    text, pin = shift_pin(read(routed_def(context, "bf_top_rev2")), name_pattern, dy)
+    layout = context.folder / "route.def"
+    layout.write_text(text)
+    return layout, pin
+
+
+@case("pins", "as-built", control=True)
+def pins_control(context):
+    return pins_run(context, routed_def(context, "bf_top_rev2"), codes=(0,))
+
+
+@case("pins", "west-pin-moved")
+def pins_west(context):
+    # Two M4 tracks north, still on the west edge
+    layout, pin = pins_copy(context, r"rst_n", 96)
+    return pins_run(context, layout, expect=rf"^FAIL {re.escape(pin)}: moved to \(")
+
+
+@case("pins", "ch-pin-height")
+def pins_height(context):
+    # A quarter of the pin pitch, so the order up the edge holds and only
+    # the height is wrong.
+    layout, pin = pins_copy(context, r"ch_tvalid", 192)
+    return pins_run(context, layout, expect=rf"^FAIL {re.escape(pin)}: height [\d.]+ -> [\d.]+ um$")
+
+
+@case("pins", "missing")
+def pins_missing(context):
+    return pins_run(context, context.folder / "route.def", expect=r"route\.def: No such file or directory$")
 
 
 # Runner
