@@ -2,6 +2,7 @@ include = [
   "signoff/bf_top.limits.toml",
   "signoff/bf_top.views-$views.toml",
   "signoff/bf_top.common.toml",
+  "signoff/bf_top.views-rebuilt.toml",
 ]
 
 # The partitions' views: "built" from the layout, or "none" before they

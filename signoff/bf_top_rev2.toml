@@ -5,6 +5,7 @@ include = [
   "signoff/bf_top.limits.toml",
   "signoff/bf_top.views-$views.toml",
   "signoff/bf_top.common.toml",
+  "signoff/bf_top_rev2.views-rebuilt.toml",
 ]
 
 [vars]

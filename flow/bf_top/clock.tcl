@@ -7,7 +7,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 
 set setup_margin 0
-set hold_margin 10
+set hold_margin 16
 
 # Partition latency at the slow corner, {min max} over its registers, from
 # the partition's own routed clock report

@@ -8,6 +8,9 @@ set run_dir $::env(RUN_DIR)
 
 source $flow_dir/lib/plan.tcl
 
+# Setup repair may rebuild logic cones unless a level says otherwise
+set repair_logic {}
+
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)

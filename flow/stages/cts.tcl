@@ -38,7 +38,7 @@ estimate_parasitics -placement
 report_clock_tree cts_tree
 level_clock_tree
 
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$repair_logic
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
 check_port_buffers cts

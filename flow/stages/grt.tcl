@@ -30,7 +30,7 @@ report_stage global_route
 global_route -start_incremental
 set slew_margin 10
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal {*}$repair_logic
 repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
 
 # Hold buffers can land on long nets: a BUFx2 driving six memories' data

@@ -29,7 +29,7 @@ set_max_fanout 24 [current_design]
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$repair_logic
 detailed_placement
 optimize_mirroring
 check_placement -verbose
