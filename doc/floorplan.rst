@@ -230,10 +230,18 @@ keeps the 5.4 um pitch.
 
 The top repeats the partitions' rails and M5 and M6 straps in the spine and
 the ingress column, keeping the partitions' M6 phase. M8 straps (1.6 um,
-every 10.8 um) fall between the partitions' M6 pairs, and M9 straps (1.6
-um, every 10.8 um) cross the whole outline. Stacked vias join the
-partitions' M6 pins to M9. Cut pitches of 0.078 um (M6 to M9) and 0.114 um
-(M8 to M9) keep the vias within the deck's spacing.
+every 10.8 um) fall between the partitions' M6 pairs where the top has
+rows, and M9 straps (0.54 um, every 3.6 um) cross the whole outline. The
+narrow, dense M9 straps keep each partition's M6 runs to the nearest stack
+short: at 1.6 um every 10.8 um the stitch dropped 20 mV (2.9%) on its way
+into the top. Stacked vias join the partitions' M6 pins to M9. Cut pitches
+of 0.078 um (M6 to M9) and 0.114 um (M8 to M9) keep the vias within the
+deck's spacing.
+
+Every M9 strap is a pin of its rail, and sign-off's drop analysis feeds each
+rail over all of them. That stands for a bump array much finer than any
+real one, so the top's drop figure is a lower bound until the chip's bump
+map is known and given to the analysis as feed points.
 
 Clock tree
 ----------

@@ -487,5 +487,8 @@ Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after global placement, in chains of at most 2,000
 flops: four chains in each partition and three in the top, the last of them
 for the ring domain alone. No chain ends on a synchronizer's first stage, and
-the reset synchronizers' own flops are not scanned. At the top, each
+the asynchronously cleared flops of the reset synchronizers are not scanned.
+The two plain flops after them are on the chains. The flow means to keep
+them off as well, but synthesis puts an inverter between the cleared pair
+and the first plain flop, which the flow's search does not follow. At the top, each
 partition's chains go straight to the top's ``scan_in`` and ``scan_out``.
