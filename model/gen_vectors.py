@@ -5,6 +5,7 @@ Usage: python3 model/gen_vectors.py [--out DIR] [--dump TEST ZONE]
 """
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -64,6 +65,15 @@ def constant_word(degrees, amplitude):
     return bf.pack_iq(i_value, q_value)
 
 
+def quadrant_mix(old, new):
+    """Cosine and sine from the fine rotation of one angle and the quarter
+    turns of another."""
+    quadrant = ((new + 0x2000) >> 14) & 3
+    fine = bf.wrap_signed(old - 16384 * (((old + 0x2000) >> 14) & 3), 16)
+    x, y = bf.cordic_rotate(fine & 0xFFFF)
+    return [(x, y), (-y, x), (-x, -y), (y, -x)][quadrant]
+
+
 def angle_units(value):
     """Signed distance of a 16-bit angle from zero."""
     return bf.wrap_signed(value, 16)
@@ -117,13 +127,20 @@ class Case:
 
     def issue(self, tile, first, last, newacq, data, set_before=0,
               resume=False, length=bf.BEATS, sync_only=False,
-              firing_only=False, burst=False, dropped=False, set_during=0):
+              firing_only=False, burst=False, dropped=False, set_during=0,
+              held=None):
         """Add an entry for the sequencer: a sync and its firing.
 
         A sync-only entry has no firing, a firing-only entry no sync. Burst
         entries go out one a cycle regardless of sync_ready; a dropped one
         is expected to find the queue full. The set set_during is sent
         while the firing loads.
+
+        A held firing waits in the channel store until the zones before it
+        have drained, and the bench then starts its load at a chosen cycle.
+        held is (event, delay, set_id): for HELD_WRITE the set's frame ends
+        delay cycles before the first beat is offered, and for the resets
+        the reset pin falls delay cycles after it (before it if negative).
         """
         kind, seed, constant, ca, sa = data
         self.firings.append(dict(tile=tile, first=first, last=last,
@@ -133,7 +150,8 @@ class Case:
                                  zones_before=len(self.zones),
                                  length=length, sync_only=sync_only,
                                  firing_only=firing_only, burst=burst,
-                                 set_during=set_during))
+                                 set_during=set_during,
+                                 held=held or (HELD_NONE, 0, 0)))
         index = len(self.firings) - 1
         if dropped:
             self.model.sync_drop()
@@ -161,6 +179,30 @@ class Case:
                 flags |= 2
             self.zones.append((flags, signature(words), words))
         return True
+
+    def deliver_either(self, index, set_id, writes):
+        """Deliver a firing whose load meets the set's CORR write, so that
+        the tile may take the old or the new angle. The zone gets both
+        signatures, the old one first, and the writes then go to the model.
+        """
+        other = copy.deepcopy(self.model)
+        for addr, data in writes:
+            other.write(addr, data)
+        beats = self.beats(index)
+        zones_new = other.firing(index, beats)
+        zones_old = self.model.firing(index, beats)
+        assert len(zones_old) == len(zones_new) == 1
+        for addr, data in writes:
+            self.write(set_id, addr, data)
+        assert self.model.tables() == other.tables()
+        old_words = zones_old[0].words()
+        new_words = zones_new[0].words()
+        assert old_words != new_words
+        flags = 1 if self.segment_start else 0
+        self.segment_start = False
+        assert self.full_zone is not None
+        self.zones.append((flags | 4, signature(old_words), old_words))
+        self.zones.append((8, signature(new_words), new_words))
 
     def fire(self, tile, first, last, newacq, data, set_before=0,
              resume=False):
@@ -194,7 +236,7 @@ class Case:
 
         with open(path('firings'), 'w') as handle:
             handle.write(HEADER)
-            handle.write('%040x\n' % ((self.final_set << 8)
+            handle.write('%048x\n' % ((self.final_set << 8)
                                       | len(self.firings)))
             for f in self.firings:
                 word = (f['sa'] & 0xFFFF) | ((f['ca'] & 0xFFFF) << 16)
@@ -213,7 +255,13 @@ class Case:
                 word |= int(f['firing_only']) << 139
                 word |= int(f['burst']) << 140
                 word |= f['set_during'] << 144
-                handle.write('%040x\n' % word)
+                event, delay, held_set = f['held']
+                if event != HELD_NONE:
+                    word |= 1 << 141
+                    word |= (event - 1) << 142
+                    word |= held_set << 152
+                    word |= (delay & 0xFF) << 160
+                handle.write('%048x\n' % word)
 
         with open(path('zones'), 'w') as handle:
             handle.write(HEADER)
@@ -225,6 +273,14 @@ class Case:
             handle.write(HEADER)
             for word in self.full_zone or [0]:
                 handle.write('%016x\n' % word)
+
+
+# Events at the load of a held firing
+HELD_NONE = 0
+HELD_WRITE = 1
+HELD_CORE_RESET = 2
+HELD_PIN_RESET = 3
+HELD_RING_RESET = 4
 
 
 # Configurations
@@ -383,6 +439,41 @@ def core_reset():
     for index in range(resume, resume + 4):
         assert case.deliver(index)
 
+    # Resets at the load of a first tile in buffer 1, a few cycles before and
+    # after its first beat is offered. Each functional reset carries an APOD
+    # write that waits for the reset's end. A pin reset in test mode lasts
+    # one cycle, and the status is read before the next zone opens.
+    episodes = [(HELD_CORE_RESET, -3), (HELD_CORE_RESET, 0),
+                (HELD_CORE_RESET, 3), (HELD_CORE_RESET, 8),
+                (HELD_PIN_RESET, 1), (HELD_PIN_RESET, 2),
+                (HELD_PIN_RESET, 3)]
+    set_before = 0
+    lost = None
+    for n, (event, delay) in enumerate(episodes + [(HELD_NONE, 0)]):
+        opening = case.issue(n % 4, True, True, True,
+                             random_data(0x3200 + n), set_before=set_before,
+                             resume=lost is not None)
+        if lost is not None:
+            assert not case.model.firing(lost, case.beats(lost))
+        assert case.deliver(opening)
+        if event == HELD_NONE:
+            break
+
+        during = case.new_set() if event == HELD_CORE_RESET else 0
+        lost = case.issue((n + 1) % 4, True, True, False,
+                          random_data(0x3280 + n), held=(event, delay, during))
+        case.core_reset()
+        apod = 0x80FF40C0 ^ (0x01030507 * (n + 1))
+        if event == HELD_CORE_RESET:
+            case.write(during, SLICE_ALL | APOD, apod)
+            set_before = 0
+        else:
+            set_before = case.new_set()
+            case.read(set_before, STITCH_STATUS, 0)
+            case.read(set_before, STATUS, 0x003)
+            case.read(set_before, STITCH | 0)
+            case.write(set_before, SLICE_ALL | APOD, apod)
+
     # Everything but APOD is back at its reset value.
     set_id = case.new_set()
     case.read(set_id, SLICE_ALL | APOD)
@@ -405,6 +496,16 @@ def ring_reset():
     case.read(after, TILE_ORIGIN + 15)
     case.read(after, ID)
     acquisition(case, 2, [0, 2], 0x4000)
+
+    # Ring resets around the load starts of three more zones, each followed
+    # at once by reads.
+    for n, delay in enumerate([-8, 0, 8]):
+        reads = case.new_set()
+        case.read(reads, TILE_ORIGIN + 15)
+        case.read(reads, slice_addr(n, APOD))
+        index = case.issue(n, True, True, False, random_data(0x4100 + n),
+                           held=(HELD_RING_RESET, delay, reads))
+        assert case.deliver(index)
     finish(case)
     return case
 
@@ -440,6 +541,28 @@ def one_tile():
                       random_data(0x6000 + 7 * tile + a))
     corr, next_table = case.model.tables()
     assert corr == [0] * 16 and next_table[:4] == [0] * 4
+
+    # CORR of tiles 1 to 3 written as each loads: the frame ends 0 to 12
+    # cycles before the first beat is offered, so the write lands shortly
+    # after the load starts or just before it. Either angle may serve the
+    # tile. Every new angle has other quarter turns and another fine part
+    # than the old one, so a mix of the two matches neither.
+    case.fire(0, True, True, True, random_data(0x6100))
+    angles = [0x7000, 0xA400, 0x5C80, 0x1800, 0xE300, 0x9A40]
+    for n, delay in enumerate([0, 2, 4, 6, 9, 12]):
+        tile = 1 + n % 3
+        old = case.model.corr[tile]
+        new = angles[n]
+        results = {bf.cordic_rotate(old), bf.cordic_rotate(new),
+                   quadrant_mix(old, new)}
+        assert len(results) == 3, (tile, old, new)
+        pair = list(case.model.corr[tile & ~1:(tile & ~1) + 2])
+        pair[tile & 1] = new
+        write = case.new_set()
+        index = case.issue(tile, True, True, False, random_data(0x6200 + n),
+                           held=(HELD_WRITE, delay, write))
+        case.deliver_either(index, write,
+                            [(STITCH | (tile >> 1), pair[0] | (pair[1] << 16))])
     finish(case)
     return case
 

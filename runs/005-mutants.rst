@@ -108,7 +108,8 @@ What is left:
      - The slice's ``cfg_rdata`` follows the addressed register instead of
        holding. The top keeps ``cfg_addr`` between accesses, takes
        ``cfg_rdata`` at a fixed step of each read and cannot write in
-       between, so no top port changes. The bench drives the top only.
+       between, so no top port changes. The bench drives the top only
+       (see the last section).
    * - ``bf_stitch``
      - 19: reset value of ``stage_first_voxel[5]``
      - One false tile start after the reset clears the correlation sums,
@@ -122,12 +123,13 @@ What is left:
    * - ``bf_stitch``
      - 93: the rotating CORDIC loads its quadrant while busy
      - It differs only if CORR of the loading tile changes in the 17 cycles
-       after the load starts. A ring write would have to be timed to that
-       window from internal latencies, which was not tried.
+       after the load starts. Caught since by ``test=one_tile`` (last
+       section).
    * - ``bf_stitch``
      - 94: zone state 1 opens during a reset
-     - It needs a core reset whose first cycle at the stitch meets a first
-       tile's load start in buffer 1, one exact cycle. Not tried.
+     - It needs a one-cycle reset at the stitch that meets a first tile's
+       load start in buffer 1. Caught since by ``test=core_reset`` (last
+       section).
    * - ``bf_top``
      - 11: ``pass_buffer`` loaded every cycle
      - Tile control holds ``fire_buffer`` between load starts, so the
@@ -149,3 +151,119 @@ zone_cycles`` is still 1,559. Both draws of the slice and the stitch now
 pass their bars, so the slice's run fails only on its row in
 ``signoff/pending``, which has nothing left to excuse. Coverage and the
 gate-level runs of the changed bench were not run.
+
+Directed cases at load starts
+-----------------------------
+
+Runs: ``signoff run -j 4 signoff/<level>.toml --only
+lock,design,bench,coverage,mutants`` on the RTL of 26534a3 and the bench of
+this change, in ``build/signoff/mut7-slice``, ``build/signoff/mut7-stitch``
+and ``build/signoff/mut7-top``. The figures before are those of the whole
+sign-off runs of runs/006 for the slice and the stitch, and of
+``build/signoff/top7a`` for the top, whose draw moved with the reset bypass
+of 26534a3. The draws are the same before and after at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before
+     - after
+   * - ``bf_slice``
+     - all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - ``bf_slice``
+     - control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - ``bf_stitch``
+     - all
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - ``bf_stitch``
+     - control
+     - 17 of 20 (85%)
+     - 19 of 20 (95%)
+   * - ``bf_top``
+     - all
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+   * - ``bf_top``
+     - control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+
+The stitch's 93 and 94 are caught now, and so is the top's 20 (the test
+bypass's pin input stuck, so that a reset pin in test mode does nothing).
+Coverage stays at 99.6% of lines and 99.2% of branches in the slice, 97.4%
+and 94.9% in the stitch and 99.5% and 98.6% at the top. The slice and the
+stitch each count one line and two branches fewer than in runs/006, which is
+the reset synchronizer's test mux that 26534a3 moved into a kit cell. The
+twelve runs take 4.3 s in the stitch's bench item (3.7 s in ``verif-4``)
+and 3.3 s at the top (2.6 s in ``top7a``).
+
+Mutant 93 loads the CORDIC's quadrant on every busy cycle instead of at the
+start, so a tile whose CORR entry changes during the 17 cycles of rotation
+gets the fine rotation of the old angle with the quarter turns of the new
+one. The one_tile run now has a third acquisition in which six one-tile
+zones each meet a ring write to their own CORR entry. The bench holds each
+firing's first beat until the write frame has ended, then offers it 0, 2,
+4, 6, 9 or 12 cycles later. How close to the load start a write still
+counts is not specified, so we give each of these zones both signatures and
+accept either. Tiles offered 0 to 6 cycles after the frame kept the old
+angle, and those at 9 and 12 took the new one. Each new angle differs from
+the old one in both its quarter turns and its fine part, so the mutant's mix
+matches neither and fails the first four of these zones.
+
+Mutant 94 lets a first tile's load start open zone buffer 1 in a reset
+cycle, and the next reset cycle clears the state again. It therefore shows
+only when the stitch's reset lasts one cycle, which the synchronizer never
+gives in functional mode. Outside sign-off, a core reset stepped over 60
+cycles around such a load start, on the draw's ``mutated.v``, changed no
+port and no read. In test mode the reset pin drives the domain resets
+directly, so a pulse on ``rst_n`` across one clock edge gives a one-cycle
+reset. The core_reset run now ends with seven resets at the load of a first
+tile in buffer 1. ``rst_n`` falls 3 cycles before the first beat is offered
+and 0, 3 and 8 cycles after it, and one-cycle pulses in test mode come 1, 2
+and 3 cycles after it. Each functional reset meets an APOD write that
+waits for the reset's end and is performed in its first cycles, and the
+next sync goes out in the first cycle that ``sync_ready`` allows. After
+each pulse the bench reads the stitch's STATUS and the top's STATUS before
+the next zone opens. They must read 0x00 and 0x003, and with the mutant the
+pulse at 2 cycles leaves buffer 1 accumulating, so they read 0x01 and 0x002.
+The pulse needs ``test_mode`` held for 8 cycles after it, since the pin also
+clears the synchronizer's first flops, whose reset would otherwise follow
+once ``test_mode`` falls. The specification gives no port timing for a reset
+in test mode, so the bench checks no port window for these pulses and
+pauses its stream checks for 16 cycles after each.
+
+A one-cycle reset with voxels still in the slices trips the stitch's
+assertion ``partial_sums_meet_tag`` on the RTL (seen in a trial outside
+sign-off), since the slices take the reset a cycle after the stitch. The
+pulses therefore come only at load starts after the zones before have
+drained.
+
+The ring_reset run has three more ring resets, 8 cycles before, at and 8
+cycles after the offer of a first beat, each followed in the first ring
+cycle that takes frames again by reads of TILE_ORIGIN[15] and a slice's
+APOD.
+
+The slice's 105 still survives. The interface specifies that the slice's
+``cfg_rdata`` holds until the next read, and the mutant breaks that at the
+partition port, but no port of the top can show it. The ring core takes
+``cfg_rdata`` only at step 4 of a read, the slice's ``cfg_addr`` then still
+holds the read's offset, and no write can come between the read and that
+step, so the value taken is the same. Sign-off does not let a bench reach
+inside the design, so the top's bench cannot watch the partition port. Only
+a bench of the slice alone could catch it.
+
+The held firings use three new fields of the firing descriptor, which is
+now 192 bits wide, and a zone flag for a second signature. The files in
+``tests/cases`` are written again by ``model/gen_vectors.py``, and those of
+the other nine runs hold the same values. The changed runs also pass from
+all ones and from two random starts on the top's final netlist of
+``build/signoff/top7a``, run outside sign-off. The partitions' netlists
+were not run with the new bench.
+

@@ -71,7 +71,7 @@ module bf_tb;
     // Vectors
 
     logic [63:0]  ring_mem   [0:255];
-    logic [159:0] firing_mem [0:63];
+    logic [191:0] firing_mem [0:63];
     logic [63:0]  zone_mem   [0:127];
     logic [63:0]  voxel_mem  [0:1023];
 
@@ -80,7 +80,7 @@ module bf_tb;
     int final_set    = 0;
     int zone_count   = 0;
 
-    function automatic logic [159:0] firing(int index);
+    function automatic logic [191:0] firing(int index);
         return firing_mem[index + 1];
     endfunction
 
@@ -152,9 +152,12 @@ module bf_tb;
 
     int rst_low_edges  = 0;
     int rst_high_edges = 1000;
+    bit rst_in_test    = 1'b0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            if (rst_low_edges == 0)
+                rst_in_test <= test_mode;
             rst_low_edges  <= rst_low_edges + 1;
             rst_high_edges <= 0;
         end else begin
@@ -164,8 +167,15 @@ module bf_tb;
         end
     end
 
+    // In test mode the reset pin bypasses the synchronizer, and the
+    // specification gives no port timing for that case. We check no port
+    // window for such a reset and pause the stream checks for 16 cycles.
     function automatic bit core_closed();
-        return (!rst_n && rst_low_edges >= 4) || (rst_n && rst_high_edges < 8);
+        return !rst_in_test && ((!rst_n && rst_low_edges >= 4) || (rst_n && rst_high_edges < 8));
+    endfunction
+
+    function automatic bit pin_reset_window();
+        return rst_in_test && (!rst_n || rst_high_edges < 16);
     endfunction
 
     bit sync_ready_back = 1'b1;
@@ -195,6 +205,7 @@ module bf_tb;
     bit          store_taken_snap = 1'b0;
     int          store_gap_percent = 0;
     int          store_length = 512;
+    int          store_release = -1;
     int          beats_accepted[0:63];
     longint      first_beat_cycle[0:63];
     bit          store_queued[0:63];
@@ -217,7 +228,7 @@ module bf_tb;
     endfunction
 
     task automatic store_next_beat();
-        logic [159:0] desc = firing(store_index);
+        logic [191:0] desc = firing(store_index);
         logic [1:0]   kind = desc[105:104];
         for (int lane = 0; lane < 8; lane++) begin
             logic [31:0] word;
@@ -252,8 +263,9 @@ module bf_tb;
         if (taken || !ch_tvalid) begin
             ch_tvalid = 1'b0;
             ch_tlast  = 1'b0;
-            if (!store_active && store_queue.size() > 0) begin
-                logic [159:0] desc;
+            if (!store_active && store_queue.size() > 0
+                && (!firing(store_queue[0])[141] || store_release == store_queue[0])) begin
+                logic [191:0] desc;
                 store_index  = store_queue.pop_front();
                 desc         = firing(store_index);
                 store_state  = desc[95:64] == 32'd0 ? 32'd1 : desc[95:64];
@@ -272,7 +284,9 @@ module bf_tb;
     // Every accepted voxel goes into the zone's signature, and the first
     // zone of a run is also compared voxel by voxel. A core reset drops the
     // zone in the drain, and the expected list moves on to the first zone
-    // loaded after the reset.
+    // loaded after the reset. A zone whose load met a CORR write has a
+    // second signature in the entry after it (flag bit 2), and may match
+    // either.
 
     int          zone_pointer = 0;
     int          voxel_index  = 0;
@@ -293,7 +307,7 @@ module bf_tb;
 
     task automatic renderer_reset();
         if (voxel_index != 0 && zone_pointer < zone_count && zone_flags(zone_pointer)[0])
-            zone_pointer++;
+            zone_pointer += zone_flags(zone_pointer)[2] ? 2 : 1;
         while (zone_pointer < zone_count && !zone_flags(zone_pointer)[0])
             zone_pointer++;
         voxel_index = 0;
@@ -317,11 +331,15 @@ module bf_tb;
                 voxels_checked++;
                 voxel_index++;
                 if (voxel_index == 1024) begin
-                    if (signature !== zone_signature(zone_pointer))
-                        fail($sformatf("zone %0d: signature %h, expected %h", zone_pointer,
-                                       signature, zone_signature(zone_pointer)));
+                    bit either;
+                    either = zone_flags(zone_pointer)[2];
+                    if (signature !== zone_signature(zone_pointer)
+                        && !(either && signature === zone_signature(zone_pointer + 1)))
+                        fail($sformatf("zone %0d: signature %h, expected %h%s", zone_pointer,
+                                       signature, zone_signature(zone_pointer),
+                                       either ? $sformatf(" or %h", zone_signature(zone_pointer + 1)) : ""));
                     zones_checked++;
-                    zone_pointer++;
+                    zone_pointer += either ? 2 : 1;
                     voxel_index = 0;
                     signature   = 64'hCBF29CE484222325;
                 end
@@ -330,15 +348,17 @@ module bf_tb;
 
         // A beat taken at the fourth edge of a reset still belongs to the
         // lost zone, so the expected list moves on only after it is counted.
-        if (!rst_n && rst_low_edges == 4 && !reset_seen) begin
+        // A pin reset reaches the drain one edge after the pin.
+        if (!reset_seen && ((!rst_n && rst_low_edges == 4)
+                            || (rst_in_test && rst_n && rst_high_edges == 1))) begin
             reset_seen = 1'b1;
             if (checks_on)
                 renderer_reset();
         end
-        if (rst_n)
+        if (rst_n && !(rst_in_test && rst_high_edges <= 1))
             reset_seen = 1'b0;
 
-        if (checks_on && vox_hold_snap && !core_closed() && rst_n
+        if (checks_on && vox_hold_snap && !core_closed() && !pin_reset_window() && rst_n
             && (!vox_tvalid || {vox_tlast, vox_tdata} !== vox_beat_snap))
             fail("vox_* changed while vox_tvalid was high and vox_tready low");
 
@@ -367,6 +387,7 @@ module bf_tb;
     // request comes out during the next frame.
 
     bit          ring_busy = 1'b0;
+    event        ring_frame_done;
     bit          set_finished[0:255];
     logic [47:0] ring_expect = '0;
     logic [47:0] ring_expect_mask = '0;
@@ -387,6 +408,7 @@ module bf_tb;
         @(negedge ring_clk);
         ring_frame = 1'b0;
         ring_sdi   = 1'b0;
+        -> ring_frame_done;
         if ((response & ring_expect_mask) !== (ring_expect & ring_expect_mask))
             fail($sformatf("ring response %h, expected %h under mask %h", response, ring_expect,
                            ring_expect_mask));
@@ -416,13 +438,23 @@ module bf_tb;
         ring_busy = 1'b0;
     endtask
 
-    task automatic ring_set(int set_id);
-        ring_lock();
+    // The set's frames from the n-th on, then an empty frame for the last
+    // response
+    task automatic send_set(int set_id, int from = 0);
+        int seen = 0;
         for (int i = 1; i <= ring_count; i++)
-            if (ring_mem[i][63:56] == set_id[7:0])
-                ring_shift(ring_mem[i][47:0], ring_mem[i][49]);
+            if (ring_mem[i][63:56] == set_id[7:0]) begin
+                if (seen >= from)
+                    ring_shift(ring_mem[i][47:0], ring_mem[i][49]);
+                seen++;
+            end
         ring_shift(48'd0, 1'b0);
         set_finished[set_id] = 1'b1;
+    endtask
+
+    task automatic ring_set(int set_id);
+        ring_lock();
+        send_set(set_id);
         ring_unlock();
     endtask
 
@@ -460,6 +492,23 @@ module bf_tb;
         ring_expect_mask = {2'b11, 46'd0};
     endtask
 
+    // Frames are taken again from the fifth ring_clk edge after the pin
+    // rises, which is where the next frame starts.
+    task automatic ring_reset_pulse();
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        @(negedge ring_clk);
+        repeat (3) begin
+            if (ring_sdo !== 1'b0)
+                fail("ring_sdo high in ring reset");
+            @(negedge ring_clk);
+        end
+        #1.1;
+        ring_rst_n = 1'b1;
+        repeat (4) @(posedge ring_clk);
+        ring_expect_reset();
+    endtask
+
     // Sequencer
     //
     // Sends each firing's sync as soon as sync_ready allows, or with a fixed
@@ -483,7 +532,7 @@ module bf_tb;
 
     task automatic sequencer();
         forever begin
-            logic [159:0] desc;
+            logic [191:0] desc;
             @(negedge clk);
             sync_valid = 1'b0;
             if (seq_hold || seq_index >= firing_count || !rst_n)
@@ -543,14 +592,18 @@ module bf_tb;
 
     // Resets
 
+    function automatic real reset_skew();
+        return period_ns * (0.05 + 0.4 * real'(next_random() % 100) / 100.0);
+    endfunction
+
     task automatic core_reset_begin();
         @(negedge clk);
-        #(period_ns * (0.05 + 0.4 * real'(next_random() % 100) / 100.0));
+        #(reset_skew());
         rst_n = 1'b0;
     endtask
 
     task automatic core_reset_end();
-        #(period_ns * (0.05 + 0.4 * real'(next_random() % 100) / 100.0));
+        #(reset_skew());
         rst_n = 1'b1;
     endtask
 
@@ -562,6 +615,121 @@ module bf_tb;
     task automatic wait_beat(int index, int beat);
         while (beats_accepted[index] < beat)
             @(negedge clk);
+    endtask
+
+    // Held firings
+    //
+    // A held firing waits in the channel store until the zones before it
+    // have drained, so nothing but the bench decides when its load starts,
+    // and its first beat is taken at the third edge after it is offered.
+    // The firing's event is timed in cycles from that offer:
+    //   0: the set's CORR write frame ends the given number of cycles before
+    //      it, so the write lands around the load start
+    //   1: rst_n falls that many cycles after it, with the set's frame
+    //      arriving during the reset; the next firing resumes
+    //   2: a one-cycle pin reset in test mode that many cycles after it; the
+    //      next firing resumes
+    //   3: ring_rst_n falls that many cycles after it, and the set's frames
+    //      follow at once
+
+    task automatic offer_at(int index, int lead);
+        if (lead > 0) begin
+            repeat (lead) @(negedge clk);
+            @(posedge clk);
+        end
+        store_release = index;
+    endtask
+
+    task automatic held_load(int index);
+        logic [191:0] desc = firing(index);
+        int delay  = int'($signed(desc[167:160]));
+        int set_id = int'(desc[159:152]);
+        int lead   = delay < 0 ? -delay : 0;
+        int resume = next_resume(index + 1);
+
+        while (!(store_queue.size() > 0 && store_queue[0] == index && !store_active))
+            @(negedge clk);
+        wait_zones(int'(desc[127:120]));
+        repeat (100) @(negedge clk);
+        ring_lock();
+
+        // The pin pulse also clears the synchronizer's first flops, so
+        // test_mode stays high until they have filled again; otherwise the
+        // synchronized reset would follow the pulse.
+        if (desc[143:142] == 2'd2) begin
+            @(negedge clk);
+            test_mode = 1'b1;
+        end
+
+        // Counting the negedges after this edge from 0, the first beat is
+        // offered at negedge lead and a reset comes at negedge lead + delay.
+        @(posedge clk);
+        case (desc[143:142])
+            2'd0: begin
+                fork
+                    ring_shift(ring_entry(set_id, 0)[47:0], ring_entry(set_id, 0)[49]);
+                    begin
+                        @(ring_frame_done);
+                        repeat (delay) @(negedge clk);
+                        @(posedge clk);
+                        store_release = index;
+                    end
+                join
+                send_set(set_id, 1);
+            end
+            2'd1: begin
+                fork
+                    offer_at(index, lead);
+                    begin
+                        repeat (lead + delay + 1) @(negedge clk);
+                        #(reset_skew());
+                        rst_n = 1'b0;
+                    end
+                join
+                ring_shift(ring_entry(set_id, 0)[47:0], 1'b0);
+                repeat (20) @(negedge clk);
+                core_reset_end();
+                seq_index   = resume;
+                seq_release = resume;
+                repeat (40) @(negedge ring_clk);
+                ring_shift(48'd0, 1'b0);
+                set_finished[set_id] = 1'b1;
+            end
+            2'd2: begin
+                fork
+                    offer_at(index, lead);
+                    begin
+                        repeat (lead + delay + 1) @(negedge clk);
+                        #(period_ns * 0.3);
+                        rst_n = 1'b0;
+                        @(negedge clk);
+                        #(period_ns * 0.3);
+                        rst_n = 1'b1;
+                    end
+                join
+                repeat (8) @(negedge clk);
+                test_mode   = 1'b0;
+                seq_index   = resume;
+                seq_release = resume;
+            end
+            default: begin
+                fork
+                    offer_at(index, lead);
+                    begin
+                        repeat (lead + delay + 1) @(negedge clk);
+                        ring_reset_pulse();
+                    end
+                join
+                send_set(set_id);
+            end
+        endcase
+        ring_unlock();
+    endtask
+
+    task automatic held_loads();
+        for (int i = 0; i < firing_count; i++)
+            if (firing(i)[141])
+                held_load(i);
     endtask
 
     // Runs
@@ -622,18 +790,7 @@ module bf_tb;
 
         // The write is in flight when the ring reset comes.
         #2.3;
-        ring_rst_n = 1'b0;
-        repeat (4) @(posedge ring_clk);
-        @(negedge ring_clk);
-        repeat (3) begin
-            if (ring_sdo !== 1'b0)
-                fail("ring_sdo high in ring reset");
-            @(negedge ring_clk);
-        end
-        #1.1;
-        ring_rst_n = 1'b1;
-        repeat (4) @(posedge ring_clk);
-        ring_expect_reset();
+        ring_reset_pulse();
         for (int n = 0; n < 3; n++)
             ring_shift(ring_entry(3, n)[47:0], ring_entry(3, n)[49]);
         ring_shift(48'd0, 1'b0);
@@ -836,6 +993,7 @@ module bf_tb;
         fork
             sequencer();
             ring_during_loads();
+            held_loads();
         join_none
         $display("FIGURE traffic_start_ns %0d", longint'($realtime));
 
