@@ -65,4 +65,15 @@ close $file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold.rpt
 report_parasitic_annotation > $out_dir/annotation.rpt
+
+# Hold into the partitions through their input pins, which their own
+# sign-off budgets at 47 ps after the mean clock arrival
+set entries {}
+foreach copy $copies {
+  lappend entries {*}[get_pins -quiet -filter "direction == input" $copy/*]
+}
+if {[llength $entries]} {
+  report_checks -path_delay min -through $entries -group_path_count 3 -format full_clock_expanded \
+    > $out_dir/hold_into_partitions.rpt
+}
 puts "flat_timing: $mode $corner done"
