@@ -32,16 +32,32 @@ bf_stitch,wire_length_um,220000
 bf_top,bench_traffic_end_ns,48693
 bf_top,bench_traffic_start_ns,30142
 bf_top,bench_zone_cycles,1559
-bf_top,cell_area_um2,2186.64
+bf_top,cell_area_um2,2148.81
 bf_top,core_area_um2,84879.7
 bf_top,die_area_um2,86220.4
-bf_top,excepted_endpoints,532
+bf_top,excepted_endpoints,498
 bf_top,exceptions,20
-bf_top,hold_slack_ns,0.008803
+bf_top,hold_slack_ns,0.011786
 bf_top,max_delays_ns,0.943
 bf_top,period_ns,0.943
-bf_top,power_mw,229.005
-bf_top,setup_slack_ns,0.050451
-bf_top,synth_cells,9965
-bf_top,timed_endpoints,21240
-bf_top,wire_length_um,290968
+bf_top,power_mw,229.131
+bf_top,setup_slack_ns,0.047315
+bf_top,synth_cells,9467
+bf_top,timed_endpoints,21239
+bf_top,wire_length_um,280300
+bf_top-rev2,bench_traffic_end_ns,48693
+bf_top-rev2,bench_traffic_start_ns,30142
+bf_top-rev2,bench_zone_cycles,1559
+bf_top-rev2,cell_area_um2,2158.19
+bf_top-rev2,core_area_um2,80596.8
+bf_top-rev2,die_area_um2,81892.6
+bf_top-rev2,excepted_endpoints,498
+bf_top-rev2,exceptions,20
+bf_top-rev2,hold_slack_ns,0.008988
+bf_top-rev2,max_delays_ns,0.943
+bf_top-rev2,period_ns,0.943
+bf_top-rev2,power_mw,229.117
+bf_top-rev2,setup_slack_ns,0.037339
+bf_top-rev2,synth_cells,9467
+bf_top-rev2,timed_endpoints,21239
+bf_top-rev2,wire_length_um,272580
