@@ -130,3 +130,53 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - 2,187 (own cells)
+   * - 007
+     - 26534a3
+     - ``bf_stitch``
+     - GDS, two builds byte-identical
+     - +17.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,193
+   * - 009
+     - 009bc53
+     - ``bf_slice``
+     - sign-off, SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 4,584
+   * - 009
+     - 009bc53
+     - ``bf_stitch``
+     - sign-off, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 2,898 (cells only)
+   * - 009
+     - 009bc53
+     - ``bf_top``
+     - sign-off without drc (drc apart: pass), every item passes
+     - +47.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,149 (own cells)
+   * - 009
+     - 009bc53
+     - ``bf_top`` second revision
+     - sign-off without drc, every item passes
+     - +37.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,158 (own cells)

@@ -1,0 +1,619 @@
+Integration of reefing-bf
+=========================
+
+``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
+processor, a hard block in ASAP7 that runs at 1.06 GHz. For each firing it
+takes one tile's channel samples from the channel store at its east edge,
+adds the voxels of a zone coherently across tiles, and streams each finished
+zone to the renderer at its north edge. The sequencer announces firings on
+the south edge, and the west edge holds the clocks, the resets, the register
+ring and scan.
+
+Inside, the stitch and four slices stand in a row above a spine of the top's
+own cells, and the 34 SRAM macros sit in those partitions. The protocols
+behind the ports are specified in the interface document (Interface of
+reefing-bf). The figures on this page are those of the release run
+(``make signoff`` at commit 009bc53), whose parts are listed at the end.
+They were read from the sign-off runs of that commit's layout in the working
+build, and the release run reproduces them.
+
+Ports
+-----
+
+The budgets below are the delays allowed outside the block in ``func`` mode,
+as the constraints set them (``constraints/bf_top.func.sdc``). They do not
+count from the ``clk`` pin. They count from the moment the clock reaches the
+block's registers, taken at the register whose arrival lies nearest the mean
+of all of them (the ``-reference_pin`` of each delay). An input must be at
+its pin within its budget after that moment, and an output leaves its budget
+to the logic behind the pin. Every minimum delay is 0, so the block meets
+hold for inputs that change no earlier than that moment, and its outputs
+change no earlier than it.
+
+The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load
+every output with 5 fF. Clock uncertainty is 28 ps for setup and 8 ps for
+hold, and cell and wire delays are derated by 5% either way.
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget in ``func``
+   * - ``clk``
+     - in
+     - 1
+     -
+     - clock (see Clocks)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - none (see Resets)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - clock (see Clocks)
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - none (see Resets)
+   * - ``ring_frame``, ``ring_sdi``
+     - in
+     - 1
+     - ``ring_clk``
+     - 4,000 ps (40%)
+   * - ``ring_sdo``
+     - out
+     - 1
+     - ``ring_clk``
+     - 4,000 ps (40%)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - constant in each mode, not timed
+   * - ``scan_in[21:0]``
+     - in
+     - 22
+     - ``clk``
+     - 471.5 ps (50%)
+   * - ``scan_out[21:0]``
+     - out
+     - 22
+     - ``clk``
+     - 471.5 ps (50%)
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - in, out
+     - 1
+     - ``ring_clk``
+     - 5,000 ps (50%)
+
+All west pins are on M4. ``clk`` is at y = 1.5 um, next to the southwest
+corner. The others follow from y = 3.0 um upwards at a pitch of 0.384 um in
+this order: ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_frame``,
+``ring_sdi``, ``ring_sdo``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to
+``scan_in[22]`` and ``scan_out[0]`` to ``scan_out[22]``.
+
+North edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget in ``func``
+   * - ``vox_tdata``
+     - out
+     - 64
+     - ``clk``
+     - 380 ps (40%)
+   * - ``vox_tvalid``, ``vox_tlast``
+     - out
+     - 1
+     - ``clk``
+     - 380 ps (40%)
+   * - ``vox_tready``
+     - in
+     - 1
+     - ``clk``
+     - 380 ps (40%)
+
+The north pins are on M5 over the stitch, each straight above the stitch's
+pin of the same name. They therefore come in the stitch's pin order rather
+than in bit order.
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget in ``func``
+   * - ``sync_valid``, ``sync_first``, ``sync_last``, ``sync_newacq``
+     - in
+     - 1
+     - ``clk``
+     - 500 ps (53%)
+   * - ``sync_tile``, ``sync_seq``
+     - in
+     - 4
+     - ``clk``
+     - 500 ps (53%)
+   * - ``sync_ready``
+     - out
+     - 1
+     - ``clk``
+     - 500 ps (53%)
+
+The south pins are on M5 under slice 1, where tile control sits in the
+spine. They start 2 um east of the slice's west edge and follow at a pitch
+of 0.768 um in name order (``sync_first``, ``sync_last``, ``sync_newacq``,
+``sync_ready``, ``sync_seq[0]`` to ``[3]``, ``sync_tile[0]`` to ``[3]``,
+``sync_valid``).
+
+East edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget in ``func``
+   * - ``ch_tdata``
+     - in
+     - 256
+     - ``clk``
+     - 425 ps (45%)
+   * - ``ch_tuser``
+     - in
+     - 4
+     - ``clk``
+     - 425 ps (45%)
+   * - ``ch_tvalid``, ``ch_tlast``
+     - in
+     - 1
+     - ``clk``
+     - 425 ps (45%)
+   * - ``ch_tready``
+     - out
+     - 1
+     - ``clk``
+     - 425 ps (45%)
+
+The east pins are on M4 in bus order, from y = 3.0 um upwards at a pitch of
+0.768 um: ``ch_tdata[0]`` to ``[255]``, ``ch_tuser[0]`` to ``[3]``,
+``ch_tvalid``, ``ch_tlast`` and ``ch_tready``.
+
+Test modes and pin files
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` and ``capture`` both clocks run at 10 ns, and every port other
+than the clocks, ``scan_en`` and ``test_mode`` has 4,000 ps in or out against
+its own clock. ``ring_frame``, ``ring_sdi``, ``ring_sdo``, ``ring_rst_n``,
+``scan_in[22]`` and ``scan_out[22]`` belong to ``ring_clk``, and the rest to
+``clk``.
+
+The floorplan script (``flow/bf_top/floorplan.tcl``) places the pins. Their
+shapes are in the abstract, ``views/<revision>/bf_top.lef``, and in the pin
+table ``views/<revision>/bf_top.pins.tsv``, which gives one row for each
+shape with its name, direction, edge, layer, lower left corner, width and
+height in um. Both are written by ``make views`` from the routed layout.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``, ``capture``
+     - domain
+   * - ``clk``
+     - 0.943 ns (1.0604 GHz)
+     - 10 ns
+     - everything but the ring's shift segment
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the ring's shift register, response and request
+
+``ring_clk`` is asynchronous to ``clk``. Only the ring's request and the
+core's acknowledge cross between them, through a four-phase handshake inside
+the block, so the chip needs no phase relation between the two.
+
+The block buffers ``clk`` from its pin at the southwest corner along the
+spine to its own registers and to the partitions. The table gives the mean
+arrival at the top's own registers at each corner, which is the reference of
+the port budgets, and the largest distance of a port register from that
+mean, both from each revision's sign-off with extracted wires. Sign-off
+allows 47 ps (5% of the period) at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - revision
+     - ``clk`` mean arrival (ps)
+     - ``clk`` port registers from the mean (ps)
+     - ``ring_clk`` mean arrival (ps)
+   * - SS, 0.63 V, 100 C
+     - ``bf_top``
+     - 359.3
+     - 6.2
+     - 122.0
+   * -
+     - ``bf_top_rev2``
+     - 357.1
+     - 6.6
+     - 116.9
+   * - TT, 0.70 V, 25 C
+     - ``bf_top``
+     - 267.7
+     - 4.2
+     - 91.7
+   * -
+     - ``bf_top_rev2``
+     - 267.1
+     - 5.1
+     - 87.9
+   * - FF, 0.77 V, 0 C
+     - ``bf_top``
+     - 215.9
+     - 3.4
+     - 74.9
+   * -
+     - ``bf_top_rev2``
+     - 216.0
+     - 4.1
+     - 71.6
+
+Inside the partitions the clock arrives later. The project's clock check
+times every sink of ``clk`` across the levels at SS, with wires estimated
+from placement rather than extracted, and finds the latest at 452.5 ps in
+the first revision and 439.7 ps in the second. The skew over all 21,755
+sinks is 58.6 ps and 55.3 ps. The specification allows 590 ps and 100 ps.
+
+The channel store, the renderer and the sequencer that drives ``sync_*`` run
+on ``clk`` synchronously with the block. Their port registers must see the
+clock when the block's registers do, so the chip's tree has to reach the
+block's ``clk`` pin earlier than those registers by the insertion above, at
+each corner. Any difference that remains comes out of the port budgets. The
+Liberty views carry the insertion as min and max clock tree path arcs
+on ``clk`` and ``ring_clk``, so a tree builder that reads them balances the
+block without these numbers.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
+active low and may be asserted and released at any time. Each passes a
+synchronizer of two flops with asynchronous clear, followed by two plain
+flops, so its domain sees a synchronous reset. In ``func`` mode the reset
+pins have no input delay. Their paths from the pins are bounded to one
+core period, and hold is not checked on them. At the ports a reset looks as
+follows (interface document, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - core reset (``rst_n``)
+     - ring reset (``ring_rst_n``)
+   * - ``ch_tready``, ``sync_ready``, ``vox_tvalid``
+     - low from the fourth ``clk`` edge after ``rst_n`` falls until the
+       tenth edge after it rises (the interface allows 8 to 16 cycles), so
+       ``sync_ready`` is high again from the eleventh
+     - not affected
+   * - ``ch_*``, ``sync_*`` inputs
+     - no beat or sync is accepted while the ports above are low, and syncs
+       that arrive are ignored
+     - not affected
+   * - ``ring_sdo``, ``ring_frame``
+     - the ring keeps shifting, and a request waits for the end of the reset
+     - ``ring_sdo`` is low, and frames are ignored from the fourth
+       ``ring_clk`` edge after ``ring_rst_n`` falls until 4 cycles after it
+       rises
+
+A core reset returns every core register to its reset value, the
+configuration included. It clears the sync queue, both zone buffers and both
+correction tables, and a zone that was draining is lost. The block then
+stays in the resync state until a sync marked new acquisition arrives, so the
+sequencer must start again with one. A ring request that is pending, or that
+arrives during the reset, is performed and acknowledged after it.
+
+A ring reset leaves the core running with its configuration. A request that
+was in flight may or may not be performed, and its response is lost.
+
+With ``test_mode`` high, each reset pin bypasses its synchronizer through a
+single AND-OR cell and drives its domain's reset tree directly, so the
+tester controls the resets like any other input. The ``shift`` and
+``capture`` constraints time ``rst_n`` against ``clk`` and ``ring_rst_n``
+against ``ring_clk``, with 4,000 ps like the other ports. In ``func``
+mode ``scan_en`` and ``test_mode`` are held low.
+
+Power
+-----
+
+The block has one supply (``VDD`` and ``VSS``). Its supply pins are the M9
+straps, which run over the whole height of the block. The partitions' M6
+supply pins join the M9 straps through stacked vias where they cross, and
+the top's own rows in the spine and the ingress column repeat the
+partitions' rails and M5 and M6 straps. The straps of the top, as the
+floorplan script sets them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+     - where
+   * - M9
+     - vertical
+     - 0.54
+     - 3.6, with ``VDD`` and ``VSS`` 1.8 apart
+     - the whole outline, as the block's supply pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8, with ``VDD`` and ``VSS`` 5.4 apart
+     - the spine, the ingress column and the channel between slices 0
+       and 1, in both revisions
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so
+the chip routes nothing across the block and reaches it only at its pins.
+
+Every M9 strap is a supply pin, and the drop analysis feeds each rail over
+all of them at once (131 pin shapes for ``VDD`` and 132 for ``VSS`` in the
+first revision, 125 and 126 in the second). That stands for a bump array
+finer than any real one. The top's drop figures below are therefore lower
+bounds until the chip's bump map is given to the analysis as feed points,
+and any drop in the chip's grid on the way to the straps comes on top. The
+specification's static drop limit of 3% is split into 2.5% for the top, from
+its feed points, and 0.5% inside each partition, from its M6 pins.
+
+The workload is the bench run ``test=workload`` (53.3 us) in ``func`` mode
+at the TT corner. Each revision's sign-off gives the power and drop of the
+top, counting each partition at the power of that partition's own run. The
+drop inside a partition comes from the partition's run. The current is
+computed here as the power over the 0.70 V supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bf_top``
+     - ``bf_top_rev2``
+     - limit
+   * - power at the workload
+     - 229.1 mW
+     - 229.1 mW
+     -
+   * - of which ``bf_stitch``
+     - 139.4 mW
+     - 139.4 mW
+     -
+   * - of which each ``bf_slice``
+     - 21.0 mW
+     - 21.0 mW
+     -
+   * - of which the top's own cells (the rest)
+     - 5.8 mW
+     - 5.7 mW
+     -
+   * - current in ``VDD`` and out of ``VSS`` (computed)
+     - 327 mA
+     - 327 mA
+     -
+   * - static drop of ``VDD`` at the top
+     - 1.58% (11.0 mV), worst in the ingress column at (371.8, 38.6) um
+     - 1.44% (10.1 mV), worst in the ingress column at (371.9, 48.3) um
+     - 2.5%
+   * - static drop of ``VSS`` at the top
+     - 1.13% (7.88 mV), worst at ``u_stitch``, (45.5, 113.1) um
+     - 1.13% (7.88 mV), at the same place
+     - 2.5%
+   * - static drop inside ``bf_slice``
+     - 0.18% (``VSS``, 1.27 mV)
+     - the same partition
+     - 0.5%
+   * - static drop inside ``bf_stitch``
+     - 0.30% (``VSS``, 2.13 mV)
+     - the same partition
+     - 0.5%
+
+Scan
+----
+
+The block has 23 scan chains, each between ``scan_in[i]`` and
+``scan_out[i]``. The partitions' chains are wired straight to the top's scan
+pins. Both revisions have the same chains, and the scan shift check of the
+release run shifted every chain of each revision at 10 ns without a
+mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - where
+     - clock
+     - flops in each chain
+   * - 0 to 15
+     - the slices, four each, slice 0 first
+     - ``clk``
+     - 1,023, 1,026, 1,026, 1,026
+   * - 16 to 19
+     - the stitch
+     - ``clk``
+     - 705, 705, 705, 702
+   * - 20, 21
+     - the top's ``clk`` domain
+     - ``clk``
+     - 1,249
+   * - 22
+     - the ring domain
+     - ``ring_clk``
+     - 149
+
+``shift`` holds ``scan_en`` and ``test_mode`` high, and ``capture`` holds
+``scan_en`` low and ``test_mode`` high. Both modes clock ``clk`` and
+``ring_clk`` at 10 ns, and the longest chain needs 1,249 shift cycles. The
+clock gates take ``scan_en`` as their test enable, so every gated clock runs
+during shift. Each reset synchronizer has its two plain flops (``settle``)
+on a chain, and only its asynchronously cleared pair is on none.
+
+The chains are inserted during layout, and the RTL ties ``scan_out`` low.
+Scan patterns must therefore be made on the routed netlists
+(``views/<revision>/*.v``), not on the RTL.
+
+Second revision
+---------------
+
+The second revision, ``bf_top_rev2``, gives the east strip of the outline to
+the channel store. It uses the first revision's netlist and partitions, and
+every partition keeps its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - outline (um)
+     - east edge (um)
+   * - ``bf_top``
+     - 415.26 x 207.63
+     - 415.26
+   * - ``bf_top_rev2``
+     - 394.42 x 207.63
+     - 394.42
+
+Only the ``ch_*`` pins move. They go west with the east edge by 20.84 um and
+keep their heights, layer and order, while every west, north and south pin
+keeps its shape and place. The run record Kept-edge pin comparison lists
+each of the 398 signal pins in both revisions (135 kept, 263 moved with the
+edge, no misses). The channel store can therefore use the same pin heights
+for either revision. The release run covers both revisions, and where their
+figures differ this page gives both.
+
+Views
+-----
+
+``make views`` writes a set of views for each revision into
+``build/views/<revision>/`` from the routed layout, and the small files of
+each set are kept in ``views/<revision>/``. Both revisions use the same file
+names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+   * - ``bf_top.lef``
+     - abstract for placing and routing the block, with the outline, the
+       signal pins, the ``VDD`` and ``VSS`` pins on M9 and the obstructions
+   * - ``bf_top.ss.lib``, ``bf_top.tt.lib``, ``bf_top.ff.lib``
+     - timing model of the whole block at each corner, with the clock tree
+       path arcs
+   * - ``bf_top.func.sdc``, ``bf_top.shift.sdc``, ``bf_top.capture.sdc``
+     - the block's constraints in each mode with every delay and reference
+       pin written out, read back at every corner on the hand-off netlist
+       and Liberty before they are kept
+   * - ``bf_top.pins.tsv``
+     - pin table, one row for each pin shape
+   * - ``bf_top.v``, ``bf_slice.v``, ``bf_stitch.v``
+     - routed netlists of the top and of both partitions, with the scan
+       chains
+   * - ``bf_slice.lef``, ``bf_stitch.lef`` and their ``.ss``, ``.tt`` and
+       ``.ff`` Liberty
+     - the partitions' abstracts and models as the top's layout used them,
+       for timing the top's netlist with its partitions as blocks
+   * - ``MANIFEST.tsv``
+     - size and sha256 of the files that stay in ``build/views/<revision>/``
+       rather than the repository: the merged GDS (``bf_top.gds``), the SPEF
+       of each level at each corner (``<level>.<corner>.spef``) and any
+       netlist over 6 MB
+
+The GDS holds the standard cells and both partitions' layouts. The memories
+are empty cells in it, because the flow merges no layout for them, so the
+chip must merge real memories under the names ``fakeram7_256x32`` and
+``fakeregfile_128x64``. The sign-off report lists the sha256 of the GDS it
+read, so the manifest shows which run a set of views belongs to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - use
+   * - SS
+     - 0.63 V, 100 C
+     - setup
+   * - TT
+     - 0.70 V, 25 C
+     - power and clock slew
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+differ very little. The corner is set by the cells' Liberty.
+
+Estimates
+---------
+
+The kit's Liberty for ``fakeram7_256x32`` and ``fakeregfile_128x64`` has a
+single typical corner (0.7 V, 25 C), and every corner reads that same file.
+The figures that rest on it are estimates:
+
+- the power at the workload, the current per rail and every static drop
+  figure, since the memories' power is only what that Liberty and the
+  specification's fixed figure for each memory give (the stitch's 18
+  memories take most of its 139.4 mW),
+- the timing of the paths into and out of the 34 memories at SS and FF,
+  which sits inside the partitions' Liberty and the top's own.
+
+The activity behind the power comes from a simulation without cell delays,
+so glitch power is left out.
+
+Runs behind the figures
+-----------------------
+
+The release run (``make signoff`` at commit 009bc53) builds every level and
+both revisions of the top from a clean checkout. Its parts give the figures
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - folder
+     - figures
+   * - sign-off of ``bf_slice`` and ``bf_stitch``
+     - ``build/signoff/bf_slice``, ``build/signoff/bf_stitch``
+     - each partition's power and drop
+   * - sign-off of the top in each revision
+     - ``build/signoff/bf_top``, ``build/signoff/bf_top-rev2``
+     - clock arrivals, power and drop of the top
+   * - own checks of each revision (``make own-checks``, ``make
+       own-checks-rev2``)
+     - ``build/checks``, ``build/checks-rev2``
+     - clock across the levels, scan chains
