@@ -15,7 +15,7 @@ behind the ports are specified in the interface document (Interface of
 reefing-bf). The figures on this page are those of the release run
 (``make signoff`` at commit 009bc53), whose parts are listed at the end.
 They were read from the sign-off runs of that commit's layout in the working
-build, and the release run reproduces them.
+build, and the release run gave the same figures.
 
 Ports
 -----

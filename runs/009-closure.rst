@@ -1,7 +1,8 @@
 Closure of both revisions
 =========================
 
-Runs: ``make layout`` and ``make views`` at commit bf8e35b, then
+Runs: ``make layout`` and ``make views`` at commit bf8e35b (the layout
+flow is the same at 009bc53), then
 ``signoff run -j 8 --record signoff/<config>.toml`` for the slice and the
 stitch (whole runs) and for the two tops without ``drc``, which ran apart
 (``--only drc``, folder ``build/signoff/drc-top8``); then ``make own-checks``
@@ -185,3 +186,32 @@ Not done
   at the top's ports, or port delays that count from the top's own
   registers in flat timing too, would widen it. Neither was tried, since
   either needs the tops laid out and signed off again.
+
+Release run
+-----------
+
+``make signoff`` ran from a clean clone of commit 009bc53 with ``build/``
+empty (``/var/cache/reefing-bf/release``), from 23:10 to 00:54 UTC, 6,250 s
+of wall time, and exited 0. It synthesized, laid out both revisions, wrote
+the views, signed off each configuration under the release bars, compared
+every figure with ``runs/signoff.csv`` and ran the own checks of both
+revisions. Its verdict lines::
+
+    SIGNOFF PASS bf_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bf_stitch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bf_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS bf_top-rev2: 31 passed; not applicable: lock, antenna, faults
+    11 passed, 0 failed        (make own-checks)
+    9 passed, 0 failed         (make own-checks-rev2)
+    make signoff exit 0
+
+Each run's record check passed (17 or 18 of 18 figures within 2%), and every
+figure in the table above came out the same to the last digit. The routed
+DEFs of the slice, the stitch and the top equal the working build's, and the
+committed views, whose manifest holds the GDS and SPEF checksums, equal the
+clean build's (rebuilt check, and ``cmp`` on every file). The lock check is
+not applicable in a clone outside the project's tree; it passed in the
+working runs. ``runs/signoff.csv`` was recorded from the working runs of the
+same layout, and the release run compared against it instead of renewing
+it, so that it shows the figures reproduce.
+

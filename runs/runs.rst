@@ -180,3 +180,13 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - 2,158 (own cells)
+   * - 009
+     - 009bc53
+     - all four configurations
+     - release run from a clean checkout, SIGNOFF PASS each
+     - +20.4 / +32.6 / +47.3 / +37.3
+     - 0
+     - +9.8 / +9.3 / +11.8 / +9.0
+     - 0
+     - 0
+     - as above
