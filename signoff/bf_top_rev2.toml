@@ -1,27 +1,28 @@
-# Release 1.2 of the second revision: the first revision's metal-only ECO,
-# on the same spares, on the second revision's routed base. Its check
-# against the first revision stands in signoff/bf_top_rev2_kept.toml.
-name = "bf_top-rev2"
+# The base of release 1.2's second revision: the east 5% of the outline
+# goes to the channel store, on the first revision's netlist and partitions
+name = "bf_top-rev2-base"
 include = [
   "signoff/bf_top.limits.toml",
   "signoff/bf_top.views-$views.toml",
   "signoff/bf_top.common.toml",
-  "signoff/bf_top_rev2.views-rebuilt.toml",
 ]
-design = "designs/eco/bf_top.json"
+design = "designs/bf_top.json"
 
 [vars]
-views = "eco"
+views = "built"
 
 [files]
-synth = "build/eco/synth/bf_top/synth.v"
-def = "build/eco/pnr/bf_top_rev2/route.def"
-gds = "build/eco/pnr/bf_top_rev2/final.gds"
+synth = "build/synth/bf_top/synth.v"
+def = "build/pnr/bf_top_rev2/route.def"
+gds = "build/pnr/bf_top_rev2/final.gds"
 
+# The ch_* pins stand on the east edge, which moves west by the strip given
+# to the channel store; every other pin keeps its shape and place.
 [frozen]
-start = "build/pnr/bf_top_rev2/route.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.2 changes the base's metal only: its cells, fill, pins and outline stay, and the change is wired on spare cells placed in the base"
+start = "build/pnr/bf_top/route.def"
+keep = ["logic", "pin_order", "pins"]
+except = ["ch_*"]
+reason = "the ch_* pins stand on the east edge, which moves west by the strip given to the channel store"
 
 # Outline of the second revision: 394.42 x 207.63 um
 [[goal]]
