@@ -10,7 +10,7 @@ include tools/tools.mk
 -include flow/eco.mk
 
 .PHONY: all layout synth $(LEVELS:%=synth-%) equiv-bf_slice equiv-bf_slice-placed \
-	check-vt $(LEVELS:%=early-%) bench signoff signoff-base lock ci FORCE
+	check-vt $(LEVELS:%=early-%) bench signoff signoff-eco lock ci FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -37,7 +37,7 @@ $(LEVELS:%=synth-%): synth-%: $(SYNTH_DIR)/%/synth.v
 # The stamp holds a hash of the inputs, so only a change of content redoes
 # the synthesis.
 $(SYNTH_DIR)/%/inputs.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_$*) constraints/$*.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_$*) constraints/$*.func.sdc constraints/core_clock.tcl $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
 	@echo "synthesis of $*"
@@ -72,24 +72,24 @@ EARLY_bf_top ?= $(SYNTH_DIR)/bf_top/synth.v
 EARLY_VARS_bf_top ?= $(if $(wildcard build/pnr/bf_slice/views/bf_slice.tt.lib),,-D views=none)
 
 $(LEVELS:%=early-%): early-%: $(SYNTH_DIR)/%/synth.v
-	signoff run -j $(TOOL_THREADS) $(EARLY_VARS_$*) signoff/$*_base.toml --early $(EARLY_$*)
+	signoff run -j $(TOOL_THREADS) $(EARLY_VARS_$*) signoff/$*.toml --early $(EARLY_$*)
 
 # The bench with its coverage and mutants. Mutants repeat the twelve runs for
 # each of 50 drawn mutants, so this step gets twice the usual threads.
-bench: eco-src
+bench:
 	signoff run -j $$(( 2 * $(TOOL_THREADS) )) signoff/bf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 lock:
 	signoff lock
 
-# Every level to GDS, both revisions of the top, the ECO of release 1.2 on
-# that base, then one whole sign-off at a time (partitions first, since
-# each top's levels check reads their runs), the own checks of both
-# revisions on the ECO's layouts and the hand-off views. The release bars
-# fail any open item; RECORD=1 renews runs/signoff.csv. make signoff-base
-# signs off the base the same way.
-SIGNOFF_CONFIGS := bf_slice bf_stitch bf_top bf_top_rev2 bf_top_rev2_kept
-SIGNOFF_BASE_CONFIGS := bf_slice_base bf_stitch_base bf_top_base bf_top_rev2_base
+# Every level to GDS, both revisions of the top, then one whole sign-off at
+# a time (partitions first, since each top's levels check reads their
+# runs), the own checks of both revisions and the hand-off views. The
+# release bars fail any open item; RECORD=1 renews runs/signoff.csv.
+# make signoff-eco signs off a metal-only ECO of the patches in eco/ on
+# these layouts the same way, with its runs named LEVEL-eco.
+SIGNOFF_CONFIGS := bf_slice bf_stitch bf_top bf_top_rev2
+SIGNOFF_ECO_CONFIGS := bf_slice_eco bf_stitch_eco bf_top_eco bf_top_rev2_eco
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= $(if $(RECORD),--record,--release)
 
@@ -106,15 +106,16 @@ define signoff_all
 	exit $$status
 endef
 
-signoff: layout eco
-	@$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR)
-	$(call signoff_all,$(SIGNOFF_CONFIGS),$(ECO_PNR),build/checks,XCHECK_RTL=$(ECO_SRC)/rtl SPARES_FLAGS='--used $(ECO_DIR)/patch')
+signoff: layout
+	@$(MAKE) --no-print-directory views
+	$(call signoff_all,$(SIGNOFF_CONFIGS),$(PNR_DIR),build/checks)
 
-signoff-base: layout
-	$(call signoff_all,$(SIGNOFF_BASE_CONFIGS),$(PNR_DIR),build/checks-base,SIGNOFF_SUFFIX=-base)
+signoff-eco: layout eco
+	@$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR)
+	$(call signoff_all,$(SIGNOFF_ECO_CONFIGS),$(ECO_PNR),build/checks-eco,SIGNOFF_SUFFIX=-eco XCHECK_RTL=$(ECO_SRC)/rtl SPARES_FLAGS='--used $(ECO_DIR)/patch')
 
 CHECKS_DIR ?= build/checks
-# sign-off runs of the base are named LEVEL-base, those of release 1.2 LEVEL
+# sign-off runs of an ECO are named LEVEL-eco
 SIGNOFF_SUFFIX ?=
 XCHECK_RTL ?= rtl
 # a metal-only change's spares, for the spare check on its layouts

@@ -1,6 +1,7 @@
 # bf_slice, capture mode (ps, fF)
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] core_clock.tcl]
 
 # clk
 set period 10000
@@ -40,7 +41,7 @@ set_load 5 [all_outputs]
 # for a short top branch is added in the top, not in every slice.
 set outside [at_mean_arrival clk]
 set budget [expr {0.80 * $period}]
-set hold_budget [expr {0.05 * 943}]
+set hold_budget [expr {0.05 * $core_period}]
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode}]]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min $hold_budget $inputs

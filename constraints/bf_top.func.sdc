@@ -1,9 +1,10 @@
 # bf_top, functional mode (ps, fF)
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] core_clock.tcl]
 
 # clk and ring_clk
-set period 943
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -64,7 +65,6 @@ set_output_delay {*}$ring -max 5000 [get_ports {scan_out[22]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[22]}]
 
 # resets
-set core_period 943
 
 # rst_n and ring_rst_n change at any time and enter through the reset
 # synchronizers, so they have no input delay. Their paths are bounded to one

@@ -1,6 +1,7 @@
 # bf_top, shift mode (ps, fF)
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] core_clock.tcl]
 
 # clk and ring_clk
 set period 10000
@@ -56,7 +57,6 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 # handshake, where each handshake signal passes two flops and the held words
 # are sampled only once stable. Their paths are bounded to one core period,
 # and hold does not apply across the crossing.
-set core_period 943
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

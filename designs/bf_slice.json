@@ -9,8 +9,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {
@@ -31,18 +31,18 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=correction",
-      "+test=one_tile",
-      "+test=saturation",
-      "+test=pairing",
-      "+test=tiles",
-      "+test=strong_echo",
-      "+test=stall",
-      "+test=errors"
+      "+test=workload +period_ns=0.833",
+      "+test=backpressure +period_ns=0.833",
+      "+test=core_reset +period_ns=0.833",
+      "+test=ring_reset +period_ns=0.833",
+      "+test=correction +period_ns=0.833",
+      "+test=one_tile +period_ns=0.833",
+      "+test=saturation +period_ns=0.833",
+      "+test=pairing +period_ns=0.833",
+      "+test=tiles +period_ns=0.833",
+      "+test=strong_echo +period_ns=0.833",
+      "+test=stall +period_ns=0.833",
+      "+test=errors +period_ns=0.833"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,6 +22,7 @@ $(ECO_SRC)/inputs.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_SOURCES) $(ECO_PATCHES)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/ holds no patch"; exit 1; }
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
 	@cp -a rtl tb model tests $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
@@ -134,6 +135,7 @@ $(ECO_PNR)/bf_slice/final.gds: $(ECO_PNR)/bf_slice
 $(ECO_PNR)/bf_stitch/views/bf_stitch.lef: $(ECO_PNR)/bf_stitch/route.odb
 	@mkdir -p $(dir $@)
 	@grep -v set_driving_cell $(SDC_bf_stitch) > $(ECO_PNR)/bf_stitch/views/abstract.sdc
+	@cp $(CORE_CLOCK) $(ECO_PNR)/bf_stitch/views/
 	$(call eco_views_run,SS)
 	$(call eco_views_run,TT)
 	$(call eco_views_run,FF)

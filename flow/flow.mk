@@ -32,6 +32,8 @@ SDC_bf_slice ?= constraints/bf_slice.func.sdc
 SDC_bf_stitch ?= constraints/bf_stitch.func.sdc
 SDC_bf_top ?= constraints/bf_top.func.sdc
 SDC_bf_top_rev2 ?= $(SDC_bf_top)
+# the core period, which every SDC reads from beside itself
+CORE_CLOCK := constraints/core_clock.tcl
 
 # The second revision gives the east 5% of the width away. It starts from
 # the netlist that the first revision's placement wrote, with its scan
@@ -105,7 +107,7 @@ endef
 
 define pnr_level_rules
 $(PNR_DIR)/$(1)/floorplan.stamp: FORCE $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp))
-	$$(call pnr_stamp,$(NETLIST_$(1)) $(SDC_$(1)) $(PNR_LIB) $(PIN_INPUTS_$(1)) flow/stages/floorplan.tcl \
+	$$(call pnr_stamp,$(NETLIST_$(1)) $(SDC_$(1)) $(CORE_CLOCK) $(PNR_LIB) $(PIN_INPUTS_$(1)) flow/stages/floorplan.tcl \
 	  $(call pnr_level_dir,$(1))/setup.tcl $(call pnr_level_dir,$(1))/floorplan.tcl \
 	  $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp)),$(VARS_$(1)))
 
@@ -151,6 +153,7 @@ $(PNR_DIR)/$(1)/views.stamp: FORCE $(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).stamp
 $(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views.stamp $(PNR_DIR)/$(1)/$(ABSTRACT_STAGE).odb
 	@mkdir -p $$(dir $$@)
 	@grep -v set_driving_cell $(SDC_$(1)) > $(PNR_DIR)/$(1)/views/abstract.sdc
+	@cp $(CORE_CLOCK) $(PNR_DIR)/$(1)/views/
 	$$(call pnr_run,$(1),views,STAGE=$(ABSTRACT_STAGE) CORNER=SS)
 	@mv $(PNR_DIR)/$(1)/views.log $(PNR_DIR)/$(1)/views.ss.log
 	$$(call pnr_run,$(1),views,STAGE=$(ABSTRACT_STAGE) CORNER=TT)

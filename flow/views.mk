@@ -15,7 +15,7 @@ views_note = Written by make views-$(1) from the routed layout
 views_inputs = $(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/route.def $(PNR_DIR)/$(1)/final.gds \
   $(foreach cell,$(PNR_PARTITIONS),$(PNR_DIR)/$(cell)/route.odb $(PNR_DIR)/$(cell)/views/$(cell).lef \
     $(foreach corner,$(VIEWS_CORNERS),$(PNR_DIR)/$(cell)/views/$(cell).$(corner).lib)) \
-  $(foreach mode,$(VIEWS_MODES),constraints/$(call pnr_design,$(1)).$(mode).sdc) \
+  $(foreach mode,$(VIEWS_MODES),constraints/$(call pnr_design,$(1)).$(mode).sdc) $(CORE_CLOCK) \
   flow/lib/common.tcl flow/lib/plan.tcl $(wildcard flow/stages/views_*.tcl) $(wildcard scripts/views_*.py) flow/views.mk
 
 # $(call views_session,REVISION,LEVEL,SCRIPT,LOG[,ENV]): one layout tool
@@ -59,6 +59,7 @@ $(VIEWS_DIR)/$(1)/$(call pnr_design,$(1)).gds: $(VIEWS_DIR)/$(1)/inputs.stamp
 $(VIEWS_DIR)/$(1)/work/abstract.sdc: $(VIEWS_DIR)/$(1)/inputs.stamp
 	@mkdir -p $$(dir $$@)
 	@grep -v set_driving_cell $(SDC_$(1)) > $$@
+	@cp $(CORE_CLOCK) $$(dir $$@)
 
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/work/$(call pnr_design,$(1)).$(corner).lib): \
   $(VIEWS_DIR)/$(1)/work/$(call pnr_design,$(1)).%.lib: $(VIEWS_DIR)/$(1)/work/abstract.sdc $(VIEWS_DIR)/$(1)/$(call pnr_design,$(1)).%.spef

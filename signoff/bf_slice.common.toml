@@ -13,13 +13,13 @@ name = "capture"
 sdc = ["constraints/bf_slice.capture.sdc"]
 
 # Partition port budgets: 20% of the period between each port and its
-# flop, and 5% of the core period (47 ps) guaranteed by the top before an
+# flop, and 5% of the core period (42 ps) guaranteed by the top before an
 # input changes.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.047, 0.754]
-output_ns = [0.0, 0.754]
+input_ns = [0.042, 0.666]
+output_ns = [0.0, 0.666]
 driver = "BUFx5_ASAP7_75t_L"
 load_ff = 5.0
 against = "mean"
@@ -27,7 +27,7 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
-input_ns = [0.047, 8.0]
+input_ns = [0.042, 8.0]
 output_ns = [0.0, 8.0]
 driver = "BUFx5_ASAP7_75t_L"
 load_ff = 5.0
@@ -61,3 +61,10 @@ to_ns = "traffic_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 24.0
+
+# The block's second speed grade, 1.2 GHz, is an own bar below the
+# specification's 0.943 ns, so that the chip can bin a faster part in the
+# same slot.
+[[goal]]
+figure = "period_ns"
+max = 0.833

@@ -1,6 +1,4 @@
-# The base of release 1.2: release 1.1's sources, laid out with spare
-# cells, the release 1.0 pins and the top's grid to M9
-name = "bf_slice-base"
+# The slice at the speed grade of 0.833 ns
 include = ["signoff/bf_slice.limits.toml", "signoff/bf_slice.common.toml"]
 design = "designs/bf_slice.json"
 

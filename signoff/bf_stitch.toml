@@ -1,6 +1,4 @@
-# The base of release 1.2: release 1.1's sources, laid out with spare
-# cells, the release 1.0 pins and the top's grid to M9
-name = "bf_stitch-base"
+# The stitch at the speed grade of 0.833 ns
 include = ["signoff/bf_stitch.limits.toml", "signoff/bf_stitch.common.toml"]
 design = "designs/bf_stitch.json"
 

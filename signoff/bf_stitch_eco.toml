@@ -1,4 +1,6 @@
-# Release 1.2 of the stitch: the metal-only ECO on the routed base
+# A metal-only ECO of the stitch on its routed layout (make signoff-eco),
+# for a late change that stands in eco/ as patches
+name = "bf_stitch-eco"
 include = ["signoff/bf_stitch.limits.toml", "signoff/bf_stitch.common.toml"]
 design = "designs/eco/bf_stitch.json"
 
@@ -10,4 +12,4 @@ gds = "build/eco/pnr/bf_stitch/final.gds"
 [frozen]
 start = "build/pnr/bf_stitch/route.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "release 1.2 changes the base's metal only: its cells, fill, pins and outline stay, and the change is wired on spare cells placed in the base"
+reason = "a metal-only change keeps the routed layout's cells, fill, pins and outline, and wires the change on spare cells placed in it"

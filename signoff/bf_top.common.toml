@@ -72,3 +72,10 @@ to_ns = "traffic_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 177.4
+
+# The block's second speed grade, 1.2 GHz, is an own bar below the
+# specification's 0.943 ns, so that the chip can bin a faster part in the
+# same slot.
+[[goal]]
+figure = "period_ns"
+max = 0.833

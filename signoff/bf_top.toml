@@ -1,13 +1,14 @@
-# The base of release 1.2: release 1.1's sources, laid out with spare
-# cells, the release 1.0 pins and the top's grid to M9
-name = "bf_top-base"
+# The top at the speed grade of 0.833 ns, with the partitions' views
 include = [
   "signoff/bf_top.limits.toml",
   "signoff/bf_top.views-$views.toml",
   "signoff/bf_top.common.toml",
+  "signoff/bf_top.views-rebuilt.toml",
 ]
 design = "designs/bf_top.json"
 
+# The partitions' views: "built" from their layouts, or "none" before
+# they exist (signoff run -D views=none, for the early checks).
 [vars]
 views = "built"
 

@@ -1,5 +1,5 @@
-# Hardened partitions of release 1.2: the stitch's views from its ECO, the
-# slice's from its base
+# Hardened partitions after a metal-only ECO: the stitch's views from its
+# ECO, the slice's from its routed layout
 
 [[macro]]
 name = "bf_slice"

@@ -1,4 +1,6 @@
-# Release 1.2 of the top: the metal-only ECO on the routed base
+# A metal-only ECO of the top on its routed layout (make signoff-eco),
+# for a late change that stands in eco/ as patches
+name = "bf_top-eco"
 include = [
   "signoff/bf_top.limits.toml",
   "signoff/bf_top.views-$views.toml",
@@ -7,7 +9,7 @@ include = [
 ]
 design = "designs/eco/bf_top.json"
 
-# The partitions' views: "eco" from release 1.2's layouts, or "none"
+# The partitions' views: "eco" from the ECO's layouts, or "none"
 # before they exist (signoff run -D views=none, for the early checks).
 [vars]
 views = "eco"
@@ -20,4 +22,4 @@ gds = "build/eco/pnr/bf_top/final.gds"
 [frozen]
 start = "build/pnr/bf_top/route.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "release 1.2 changes the base's metal only: its cells, fill, pins and outline stay, and the change is wired on spare cells placed in the base"
+reason = "a metal-only change keeps the routed layout's cells, fill, pins and outline, and wires the change on spare cells placed in it"

@@ -1,10 +1,11 @@
-# The base of release 1.2's second revision: the east 5% of the outline
-# goes to the channel store, on the first revision's netlist and partitions
-name = "bf_top-rev2-base"
+# The second revision: the east 5% of the outline goes to the channel
+# store, on the first revision's netlist and partitions
+name = "bf_top-rev2"
 include = [
   "signoff/bf_top.limits.toml",
   "signoff/bf_top.views-$views.toml",
   "signoff/bf_top.common.toml",
+  "signoff/bf_top_rev2.views-rebuilt.toml",
 ]
 design = "designs/bf_top.json"
 

@@ -1,7 +1,6 @@
-# Release 1.2 of the second revision: the first revision's metal-only ECO,
-# on the same spares, on the second revision's routed base. Its check
-# against the first revision stands in signoff/bf_top_rev2_kept.toml.
-name = "bf_top-rev2"
+# A metal-only ECO of the second revision on its routed layout (make
+# signoff-eco), with the first revision's patch on its own spares
+name = "bf_top-rev2-eco"
 include = [
   "signoff/bf_top.limits.toml",
   "signoff/bf_top.views-$views.toml",
@@ -21,7 +20,7 @@ gds = "build/eco/pnr/bf_top_rev2/final.gds"
 [frozen]
 start = "build/pnr/bf_top_rev2/route.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "release 1.2 changes the base's metal only: its cells, fill, pins and outline stay, and the change is wired on spare cells placed in the base"
+reason = "a metal-only change keeps the routed layout's cells, fill, pins and outline, and wires the change on spare cells placed in it"
 
 # Outline of the second revision: 394.42 x 207.63 um
 [[goal]]

@@ -9,8 +9,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {
@@ -31,18 +31,18 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases",
-      "+test=backpressure +cases=build/eco/src/tests/cases",
-      "+test=core_reset +cases=build/eco/src/tests/cases",
-      "+test=ring_reset +cases=build/eco/src/tests/cases",
-      "+test=correction +cases=build/eco/src/tests/cases",
-      "+test=one_tile +cases=build/eco/src/tests/cases",
-      "+test=saturation +cases=build/eco/src/tests/cases",
-      "+test=pairing +cases=build/eco/src/tests/cases",
-      "+test=tiles +cases=build/eco/src/tests/cases",
-      "+test=strong_echo +cases=build/eco/src/tests/cases",
-      "+test=stall +cases=build/eco/src/tests/cases",
-      "+test=errors +cases=build/eco/src/tests/cases"
+      "+test=workload +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=backpressure +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=core_reset +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=ring_reset +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=correction +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=one_tile +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=saturation +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=pairing +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=tiles +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=strong_echo +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=stall +period_ns=0.833 +cases=build/eco/src/tests/cases",
+      "+test=errors +period_ns=0.833 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
