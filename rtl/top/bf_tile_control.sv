@@ -161,6 +161,25 @@ module bf_tile_control (
     assign window_clear = (since_pass >= WINDOW_HOLD);
     assign accumulate_clear = (since_pass >= ACCUMULATE_HOLD);
 
+    // Port state, registered once more beside tile control. The stream's
+    // control flops stand at the northeast corner by their pins, 400 um from
+    // here, so the decision reads copies a cycle old. A waiting beat stays
+    // on the port until it is taken, so the copies still describe it.
+    logic [3:0] near_user;
+    logic       near_waiting;
+    logic       near_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            near_waiting <= 1'b0;
+            near_ready <= 1'b0;
+        end else begin
+            near_waiting <= beat_waiting;
+            near_ready <= ch_tready;
+        end
+        near_user <= beat_user;
+    end
+
     // pairing decision
     logic seq_match;
     logic head_zone_first;
@@ -173,12 +192,12 @@ module bf_tile_control (
     logic mismatch;
     logic zone_buffer;
 
-    assign seq_match = (beat_user == head.seq);
+    assign seq_match = (near_user == head.seq);
     assign head_zone_first = head.first || head.newacq;
     assign next_buffer = head_zone_first ? !zone_buffer : zone_buffer;
     assign buffer_ready = !head_zone_first || zone_free[next_buffer];
     assign drop_stale = (state == WAIT) && resync && head_valid && !head.newacq;
-    assign can_decide = (state == WAIT) && ctrl_enable && enable_seen && ingress_idle && beat_waiting && !ch_tready && window_clear && head_valid && !drop_stale;
+    assign can_decide = (state == WAIT) && ctrl_enable && enable_seen && ingress_idle && near_waiting && !near_ready && window_clear && head_valid && !drop_stale;
     assign take_load = can_decide && seq_match && buffer_ready;
     assign take_discard = can_decide && resync && !seq_match;
     assign mismatch = can_decide && !resync && !seq_match;
@@ -223,22 +242,11 @@ module bf_tile_control (
                     end
                 end
                 default: begin
-                    if (!ch_tready && ingress_idle) begin
+                    if (!near_ready && ingress_idle) begin
                         state <= WAIT;
                     end
                 end
             endcase
-        end
-    end
-
-    // Channel handshake. ch_tready drops at the edge that takes a beat with
-    // ch_tlast, so the next firing's first beat always waits on the port
-    // where its ch_tuser can be checked before it is taken.
-    always_ff @(posedge clk) begin
-        if (port_rst) begin
-            ch_tready <= 1'b0;
-        end else begin
-            ch_tready <= port_open && ((ch_tready && !(ch_tvalid && ch_tlast)) || take_load || take_discard);
         end
     end
 
@@ -249,6 +257,19 @@ module bf_tile_control (
         end else begin
             start_load <= take_load;
             start_discard <= take_discard;
+        end
+    end
+
+    // Channel handshake. ch_tready drops at the edge that takes a beat with
+    // ch_tlast, so the next firing's first beat always waits on the port
+    // where its ch_tuser can be checked before it is taken. It rises from
+    // the registered decision, a cycle after it, so that the flop can stand
+    // by the stream's pins with only port terms and registers in its cone.
+    always_ff @(posedge clk) begin
+        if (port_rst) begin
+            ch_tready <= 1'b0;
+        end else begin
+            ch_tready <= port_open && ((ch_tready && !(ch_tvalid && ch_tlast)) || start_load || start_discard);
         end
     end
 
@@ -302,7 +323,7 @@ module bf_tile_control (
             pair_error <= 1'b0;
             sync_drop <= 1'b0;
         end else begin
-            status_idle <= (state == WAIT) && ingress_idle && !ch_tready && accumulate_clear && !drain_pending;
+            status_idle <= (state == WAIT) && ingress_idle && !near_ready && accumulate_clear && !drain_pending;
             pair_error <= mismatch;
             sync_drop <= overflow;
         end
