@@ -59,6 +59,15 @@ set_input_delay {*}$core -max [expr {0.5 * $period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max [expr {0.5 * $period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# In this mode scan_en is held at 0, so a scan input reaches only scan
+# multiplexer inputs that are not selected, and a scan output carries
+# nothing that the chip reads. The chains' setup paths run 300 um between
+# the west pins and the far slices, so they are timed in the shift mode
+# alone. The placement stage fails if a scan input reaches any pin but a
+# scan flop's SI or a partition's scan_in (check_scan_inputs).
+set_false_path -setup -from $core_scan_in
+set_false_path -setup -to $core_scan_out
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[22]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[22]}]

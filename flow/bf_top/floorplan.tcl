@@ -162,3 +162,33 @@ proc top_grid {} {
 
   pdngen
 }
+
+# Stream control region
+# The channel stream's control pins (ch_tvalid, ch_tlast, ch_tuser,
+# ch_tready) stand together at the northeast corner, and their registers are
+# kept in a box beside them. Placed freely, the placer pulled these flops
+# 190 um west towards tile control, which left the 425 ps port budgets up
+# to 130 ps short at 0.833 ns. The beat's data flops stay free, since each
+# one settles by its own pin. Members are found after the scan swap, which
+# replaces the flops.
+proc level_regions {} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block stream_control]
+  $region setRegionType INCLUSIVE
+  set top [expr {$::die_height - $::core_margin}]
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu $::rows_east] [ord::microns_to_dbu [expr {$top - $::stream_control_height}]] \
+    [ord::microns_to_dbu [expr {$::die_width - $::core_margin}]] [ord::microns_to_dbu $top]
+  set group [odb::dbGroup_create $region stream_control]
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_ingress\.beat_(user|last|valid)|^u_tile_control\.ch_tready} $name]} {
+      $group addInst $inst
+      lappend members $name
+    }
+  }
+  puts [format "stream control region from x = %.3f um, y = %.3f um: %s" $::rows_east \
+    [expr {$top - $::stream_control_height}] [join $members]]
+}
+set stream_control_height 16.2

@@ -327,3 +327,38 @@ proc connect_scan_out {port net} {
   }
   $bterm connect $net
 }
+
+# Every scan input must reach only scan flops' SI pins and partitions'
+# scan_in pins, through buffers. The functional SDC's false path on the
+# scan inputs rests on this.
+proc check_scan_inputs {} {
+  set block [ord::get_db_block]
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          lappend nets [inst_pin_net $inst Y]
+        } elseif {([string match SDFH* $master] && $pin eq "SI")
+                  || ([string match {bf_s*} $master] && [string match {scan_in*} $pin])} {
+          incr checked
+        } else {
+          error "scan: [$bterm getName] reaches $master [$inst getName]/$pin"
+        }
+      }
+    }
+  }
+  puts "scan: the scan inputs reach $checked scan pins and nothing else"
+}

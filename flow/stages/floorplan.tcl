@@ -17,6 +17,9 @@ source $level_dir/floorplan.tcl
 if {![env_or SCAN_STITCHED 0]} {
   scan_swap
 }
+if {[llength [info procs level_regions]]} {
+  level_regions
+}
 # Repair never makes a flop, a latch or a gate; it may size a rising-edge
 # scan flop within its own kind (drive, threshold flavor).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}

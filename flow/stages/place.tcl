@@ -24,6 +24,7 @@ if {![env_or SCAN_STITCHED 0]} {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 }
 puts "place: [buffer_bare_ports] more ports buffered by hand"
+check_scan_inputs
 
 # scan_en reaches every flop: give it a tree before timing repair.
 set_max_fanout 24 [current_design]
