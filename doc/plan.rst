@@ -296,6 +296,90 @@ the bank word registered before the add; the saturating add, written at the
 next edge. A voxel is valid when the delayed tag and all four partial sums
 are valid, and an assertion checks that they agree.
 
+At 0.833 ns the stage split above stands. The slices and the stitch keep
+their cycles, and the latency from issue to the accumulator write stays at
+23 of the 24 cycles. Placed at 0.833 ns with release 1.2's RTL, each unit's
+worst path at SS read as below (placement with ideal clocks, so these are
+estimates that routing and the tree move by tens of picoseconds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst path
+     - slack placed
+     - logic levels
+     - full-adder and majority cells on it
+   * - slice phase and apodization
+     - apodization weight to the weighted sample
+     - +13.1 ps
+     - 15
+     - 7
+   * - slice delay unit
+     - coordinate difference, high by low part
+     - +15.8 ps
+     - 19
+     - 10
+   * - slice channel adder
+     - channel contributions to ``psum``
+     - +41.4 ps
+     - 16
+     - 13
+   * - stitch correlator products
+     - overlap value to a partial product
+     - -16.0 ps
+     - 17
+     - 7
+   * - stitch correlator accumulate
+     - 40-bit complex sum, one cycle
+     - +27.3 ps
+     - 22
+     - 7 in a row, then carry look-ahead gates
+   * - stitch combiner
+     - sine to the rotated partial sum
+     - +12.4 ps
+     - 15
+     - 5
+   * - stitch vectoring CORDIC
+     - step count to the 40-bit ``y``
+     - +14.6 ps
+     - 18
+     - 3
+   * - top geometry sequencer
+     - square root stage, squares, cross product
+     - -107 to +30 ps, varying from placement to placement
+     - 15 to 23
+     - 9, ripple chains of up to 25
+   * - top ingress and tile control
+     - ``ch_*`` pins to the beat and ``ch_tready`` flops
+     - -130.1 ps
+     - 1
+     - none (200 um of wire)
+   * - top scan ports
+     - ``scan_in`` to slice 3 in the functional mode
+     - -45.9 ps
+     - 0
+     - none (300 um of wire)
+
+Three things change at the new period. The channel stream's control flops
+(the beat's number, last and valid flags, and ``ch_tready``) are kept in a
+region by their pins at the northeast corner, because placed freely they
+went 190 um west towards tile control and the 425 ps port budget left no
+time for the wire. Tile control therefore reads the beat's number, its
+waiting flag and ``ch_tready`` through copies registered beside it, and
+``ch_tready`` rises from the registered load or discard decision, one
+cycle after it. A firing now waits two cycles longer on the port before its
+first beat is taken, which the zone time does not count (Sizes and
+margins). In the functional mode the scan ports are not timed for setup,
+because ``scan_en`` is 0 and a scan input reaches only unselected scan
+multiplexer inputs (the placement stage checks that it reaches nothing
+else).
+
+Inside the block the ports keep what the specification's budgets leave of
+the period after the 28 ps setup uncertainty: 380 ps for ``ch_*``, 425 ps
+for ``vox_*`` and 305 ps for ``sync_*``. The pins stay at release 1.0's
+places.
+
 Memories
 --------
 
@@ -350,7 +434,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk``
-     - 0.943 ns (1.0604 GHz)
+     - 0.833 ns (1.2 GHz)
      - everything but the ring's shift segment
    * - ``ring_clk``
      - 10 ns
@@ -367,7 +451,7 @@ Clocks, resets and modes
    * - ``func``
      - 0
      - 0
-     - ``clk`` 0.943 ns, ``ring_clk`` 10 ns
+     - ``clk`` 0.833 ns, ``ring_clk`` 10 ns
    * - ``shift``
      - 1
      - 1
@@ -376,6 +460,15 @@ Clocks, resets and modes
      - 0
      - 1
      - both 10 ns
+
+The specification's core clock is 0.943 ns (1.06 GHz). Release 2.0 closes
+the same design at 0.833 ns (1.2 GHz), the block's second speed grade, so
+that the chip can bin a faster part in the same slot. Every mode's
+constraints read the period from one file (``constraints/core_clock.tcl``),
+and each level's sign-off holds the grade as its own goal on ``period_ns``.
+A layout closed at 0.833 ns meets the specification's 0.943 ns as well,
+because every other budget of the specification is in nanoseconds and stays
+as it was (Levels, and Pipeline and latency at 0.833 ns).
 
 The only signals that cross between the clocks are the ring's request (with
 its held command, address and data) and the core's acknowledge (with its held
@@ -495,12 +588,12 @@ The slice and the stitch are hardened once and placed as blocks at the top.
 Their port budgets split a cycle between the levels: 20% of the period from
 a partition's port to its register at each end, 40% for the top's wire and
 20% for uncertainty, on-chip variation on the unshared clock path and skew
-between the ends. With 943 ps this is 189 ps inside each partition and 377 ps
+between the ends. With 833 ps this is 167 ps inside each partition and 333 ps
 for the top, against about 220 ps of buffered wire on the longest top path
 (slice 3's partial sums to the stitch, about 400 um at 0.5 ps/um). The
 partition constraints therefore set an input and an output delay of 80% of
-the period (754 ps) at every partition port. The top also guarantees that an
-input of a partition holds for 5% of the period (47 ps) after the clock, so
+the period (666 ps) at every partition port. The top also guarantees that an
+input of a partition holds for 5% of the period (42 ps) after the clock, so
 hold padding for a short top branch goes into the top once rather than into
 every slice. The stitch's voxel-stream pins are the exception: they lie right
 under the top's north pins and take the top's budget of 380 ps plus 60 ps of
@@ -551,7 +644,7 @@ at the slow corner is at most 300 ps to a partition pin, 250 ps inside a
 partition and 550 ps to any flop, against the limit of 590 ps, with the
 arrivals at all flops of both levels within 60 ps (the limit is 100 ps).
 Registers on port paths are held within 30 ps of their level's mean
-arrival, since sign-off allows 47 ps at every corner.
+arrival, since sign-off allows 5% of the period (42 ps) at every corner.
 
 The top guarantees the edge at each partition's clock pin, and the
 partitions are constrained with it. Their constraints drive ``clk`` from a
@@ -705,33 +798,35 @@ chain.
 Releases and the metal-only change
 ----------------------------------
 
-Release 1.2 is built the way a functional change is made once the base
-layers are fixed for tape-out. Its base is release 1.1's RTL, laid out with
+Each release is named in the README by the commit of its release run, and
+builds from a checkout of that commit with ``make signoff``.
+
+Release 1.2 was built the way a functional change is made once the base
+layers are fixed for tape-out. Its base was release 1.1's RTL, laid out with
 the spare cells, release 1.0's pins and the top's grid to M9 (Floorplan,
-and the floorplan document). The change of release 1.2, the zero
-correlation rule and the new ID, is then wired onto spares in metal only.
+and the floorplan document), and its change, the zero correlation rule and
+the new ID, was wired onto spares in metal only. Its checkout holds the
+change as patches in ``eco/``, so ``make signoff`` there rebuilds the base,
+applies the patches and signs off the ECO's layouts.
 
-The repository keeps the base's sources in ``rtl/``, ``tb/``, ``model/`` and
-``tests/``, so ``make layout`` rebuilds the base from them, and there is no
-second copy of the RTL. The change stands in ``eco/`` as patches to those
-sources: the model and its vectors, the testbench case, and the RTL. ``make
-eco`` applies them in order to a copy in ``build/eco/src`` and synthesizes
-the copy. For each level that the change touches (the stitch and both
-revisions of the top) it then finds the patch against the routed base,
-maps it onto the kinds of spare cell that the base holds in several ways,
-binds each gate to the nearest free spare of its kind, keeps the mapping
-whose longest path (wire plus a fixed length a gate) is shortest and wires
-it in. Only the nets whose pins changed
-are routed again. No cell is added, removed or moved. The slice keeps its
-base. The second revision takes the first revision's patch, so that both
-revisions carry the same logic, and binds it to its own spares, since its
-placement moved them. The spare flops are for a change that must move a
-signal by a cycle. Such a change costs more than metal: the flop's clock pin
-has to be taken off its tie onto a leaf of the tree, and the flop stays off
-the scan chains. The mapping therefore uses only the spare gates.
-
-Sign-off of release 1.2 reads the patched copy (``designs/eco``) and the
-ECO's layouts, and its ``[frozen]`` checks hold the base's cells, fill,
-pins and outline to the routed base. ``make signoff-base`` signs off the
-base itself from the same checkout. A later change is made the same way,
-as a further patch in ``eco/`` on the same base.
+Release 2.0 starts a new base. The sources in ``rtl/``, ``tb/``, ``model/``
+and ``tests/`` hold release 1.2's function with the patches folded in, and
+``eco/`` is empty. The metal-only stage stays for the next late change.
+Such a change stands in ``eco/`` as patches to the sources (the model and
+its vectors, the testbench case, the RTL), and ``make eco`` applies them in
+order to a copy in ``build/eco/src`` and synthesizes the copy. For each
+level that the change touches it then finds the patch against the routed
+layout, maps it onto the kinds of spare cell that the layout holds in
+several ways, binds each gate to the nearest free spare of its kind, keeps
+the mapping whose longest path (wire plus a fixed length a gate) is
+shortest and wires it in. Only the nets whose pins changed are routed
+again. No cell is added, removed or moved. The second revision takes the
+first revision's patch, so that both revisions carry the same logic, and
+binds it to its own spares. The spare flops are for a change that must move
+a signal by a cycle. Such a change costs more than metal, since the flop's
+clock pin has to be taken off its tie onto a leaf of the tree and the flop
+stays off the scan chains, so the mapping uses only the spare gates.
+``make signoff-eco`` signs off the patched copy (``designs/eco``) on the
+ECO's layouts, whose ``[frozen]`` checks hold the cells, fill, pins and
+outline to the routed layouts, with its runs named ``LEVEL-eco``. With
+``eco/`` empty, ``make eco`` stops at once.
