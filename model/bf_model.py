@@ -17,7 +17,7 @@ TILES = 16
 SLICES = 4
 CHANNELS = 4
 
-ID_VALUE = 0x42460001
+ID_VALUE = 0x42460002
 
 
 def wrap_signed(value, bits):
@@ -463,7 +463,9 @@ class Beamformer:
             self.residual = 0
             theta = None
         else:
-            theta = cordic_vector(cr, ci)
+            # Zero sums keep the previous residual, because cordic_vector(0, 0)
+            # returns the sum of the ATAN table (18,182, about 100 degrees).
+            theta = 0 if cr == 0 and ci == 0 else cordic_vector(cr, ci)
             self.residual = (self.residual + theta) & 0xFFFF
         self.prev_overlap = current
         self.next[tile] = (self.corr[tile]

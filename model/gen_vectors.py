@@ -486,27 +486,140 @@ def core_reset():
     return case
 
 
+def measured(residual, cr, ci):
+    return (residual + bf.cordic_vector(cr, ci)) & 0xFFFF, True
+
+
+def vector_y(x, y):
+    """The vectoring CORDIC's y after its last micro-rotation."""
+    if x < 0:
+        x, y = -x, -y
+    for i in range(16):
+        if y >= 0:
+            x, y = x + (y >> i), y - (x >> i)
+        else:
+            x, y = x - (y >> i), y + (x >> i)
+    return y
+
+
+# Rules for a correlated tile's sums, each giving the new residual and
+# whether the tile writes NEXT. The first is the specification's, and
+# ring_reset must tell every other from it. Taking the tile as a reference
+# needs no rule of its own, since it gives the entries of 'reset to 0'.
+ZERO_SUM_RULES = {
+    'specification': lambda r, cr, ci: ((r, True) if cr == ci == 0
+                                        else measured(r, cr, ci)),
+    'release 1.1': measured,
+    'reset to 0': lambda r, cr, ci: ((0, True) if cr == ci == 0
+                                     else measured(r, cr, ci)),
+    'no NEXT write': lambda r, cr, ci: ((r, False) if cr == ci == 0
+                                        else measured(r, cr, ci)),
+    'CR = 0 alone': lambda r, cr, ci: ((r, True) if cr == 0
+                                       else measured(r, cr, ci)),
+    'CI = 0 alone': lambda r, cr, ci: ((r, True) if ci == 0
+                                       else measured(r, cr, ci)),
+    'y = 0 at the end': lambda r, cr, ci: ((r, True) if vector_y(cr, ci) == 0
+                                           else measured(r, cr, ci)),
+}
+
+
+def zone_next(rule, tiles, sums, corr, table, shift):
+    """NEXT after one zone whose first tile is its reference."""
+    table = list(table)
+    residual = 0
+    for n, (tile, (cr, ci)) in enumerate(zip(tiles, sums)):
+        write = True
+        if n:
+            residual, write = rule(residual, cr, ci)
+        if write:
+            table[tile] = (corr[tile]
+                           - (bf.wrap_signed(residual, 16) >> shift)) & 0xFFFF
+    return table
+
+
 def ring_reset():
     case = Case('ring_reset')
-    start(case)
+
+    # Tile 1 lies 520 units aside, so the aperture gate closes all 16
+    # channels over the overlap (the zone's top four layers) while its
+    # deeper voxels still get data.
+    origins = {0: (-24, -24), 1: (-520, 0), 2: (-24, 24), 3: (24, 24),
+               4: (24, -24), 5: (24, -24), 6: (24, -24), 7: (24, -24),
+               8: (24, -24)}
+    used = sorted(origins)
+    start(case, tiles=used, overlap=(0, 2), origins=origins)
     before = case.new_set()
     case.write(before, TILE_ORIGIN + 15, 0x00110022)
     after = case.new_set()
     case.write(after, TILE_ORIGIN + 15, 0x03330444)
     case.read(after, TILE_ORIGIN + 15)
     case.read(after, ID)
-    acquisition(case, 2, [0, 2], 0x4000)
+    acquisition(case, 1, [0, 2], 0x4000)
+
+    # Tiles 5 and 6 take tile 4's data with CORR a quarter and three
+    # quarters further on. The quarter turns are exact, so tile 5 gives
+    # CR = 0 and tile 6 CI = 0. Rounding after the rotation could break
+    # this in a few voxels, hence the check on the sums.
+    turns = case.new_set()
+    case.write(turns, STITCH | 2, 0x52341234)
+    case.write(turns, STITCH | 3, 0x0000D234)
+
+    # The ring core holds the last address and data on the cfg bus, so this
+    # read leaves CORR pair 6 addressed, with the data field all ones, while
+    # the zone's estimates write NEXT. A pair decode that ignored the write
+    # strobe would load tiles 12 and 13 then, which the last reads show.
+    case.read(turns, STITCH | 6)
+
+    # zone: reference, a measured residual, two zero sums that keep it,
+    # then tiles 4 to 8 measured
+    zone = [0, 3, 1, 2, 4, 5, 6, 7, 8]
+    data = [random_data(0x4002 + min(n, 4)) for n in range(7)]
+
+    # Tiles 7 and 8 carry faint echoes (1/250 of full scale), so tile 8's
+    # sums are a few thousand. At that size the CORDIC's y often ends at
+    # exactly 0 (seed 0x400A gives CR = 6,979 and CI = 3,844), which tells
+    # a zero test on y from one on the sums.
+    faint = angle_pair(0, 0.004)
+    data += [(bf.KIND_ROTATED, seed, 0) + faint for seed in (0x4007, 0x400A)]
+
+    table = list(case.model.next)
+    sums = []
+    for n, tile in enumerate(zone):
+        case.fire(tile, n == 0, n == len(zone) - 1, False, data[n],
+                  set_before=turns if n == 0 else 0)
+        sums.append((case.model.last_tile['cr'], case.model.last_tile['ci']))
+    assert sums[2] == sums[3] == (0, 0) and 0 not in sums[1], sums
+    assert sums[5][0] == 0 != sums[5][1], sums
+    assert sums[6][1] == 0 != sums[6][0], sums
+    assert 0 not in sums[8] and vector_y(*sums[8]) == 0, sums
+
+    # every wrong rule changes an entry read below
+    shift = (case.model.overlap >> 16) & 7
+    entries = {name: zone_next(rule, zone, sums, case.model.corr, table,
+                               shift)
+               for name, rule in ZERO_SUM_RULES.items()}
+    assert entries['specification'] == case.model.next
+    for name, wrong in entries.items():
+        assert name == 'specification' or wrong != case.model.next, name
+    tables = case.checkpoint(used)
 
     # Ring resets around the load starts of three more zones, each followed
-    # at once by reads.
+    # at once by reads, ID first. The zones open the next acquisition with
+    # tiles 3, 2 and 1, and tile 1 comes last, in the deepest zone, because
+    # the aperture gate closes the whole of its shallowest one.
     for n, delay in enumerate([-8, 0, 8]):
         reads = case.new_set()
+        case.read(reads, ID)
         case.read(reads, TILE_ORIGIN + 15)
         case.read(reads, slice_addr(n, APOD))
-        index = case.issue(n, True, True, False, random_data(0x4100 + n),
+        index = case.issue(3 - n, True, True, n == 0,
+                           random_data(0x4100 + n),
+                           set_before=tables if n == 0 else 0,
                            held=(HELD_RING_RESET, delay, reads))
         assert case.deliver(index)
-    finish(case)
+
+    # every entry, used or not
+    finish(case, range(bf.TILES))
     return case
 
 

@@ -832,16 +832,21 @@ module bf_tb;
         seq_hold    = 1'b0;
     endtask
 
+    // Renderer stalls at the first voxel of zones 0 and 1, so that zone 1
+    // waits full in buffer 1 and then zone 2 in buffer 0 until the drain
+    // takes it.
     task automatic run_stall();
         cadence   = 1600;
         end_pause = 12;
         fork
             begin
-                while (!vox_tvalid)
-                    @(negedge clk);
-                ready_forced_low = 1'b1;
-                repeat (10000) @(negedge clk);
-                ready_forced_low = 1'b0;
+                for (int zone = 0; zone < 2; zone++) begin
+                    while (!(vox_tvalid && zone_pointer == zone))
+                        @(negedge clk);
+                    ready_forced_low = 1'b1;
+                    repeat (zone == 0 ? 10000 : 4000) @(negedge clk);
+                    ready_forced_low = 1'b0;
+                end
             end
         join_none
     endtask

@@ -2,7 +2,8 @@
 // table. The vectoring CORDIC gives the angle by which the tile leads the
 // previous one, the running residual adds it up from the zone's reference
 // tile, and NEXT[t] = CORR[t] - (residual >> SHIFT) is written one cycle
-// later. A reference tile skips the CORDIC and writes with a zero residual.
+// later. A reference tile skips the CORDIC and writes with a zero residual,
+// and a tile whose sums are both zero keeps the previous tile's residual.
 module bf_angle_estimator (
     input  logic               clk,
     input  logic               rst,
@@ -37,6 +38,7 @@ module bf_angle_estimator (
     logic             vector_start;
     logic             vector_busy;
     logic             vector_done;
+    logic             vector_zero;
     logic [15:0]      theta;
 
     assign vector_start = tile_done && !tile_done_reference;
@@ -50,6 +52,7 @@ module bf_angle_estimator (
         .y_in    (correlation_imag),
         .busy    (vector_busy),
         .done    (vector_done),
+        .zero    (vector_zero),
         .angle   (theta)
     );
 
@@ -82,7 +85,7 @@ module bf_angle_estimator (
             if (tile_done_reference) begin
                 residual <= '0;
             end
-        end else if (state == VECTOR && vector_done) begin
+        end else if (state == VECTOR && vector_done && !vector_zero) begin
             residual <= residual + theta;
         end
     end

@@ -12,6 +12,7 @@ module bf_cordic_vector (
     input  logic signed [39:0] y_in,
     output logic               busy,
     output logic               done,
+    output logic               zero,
     output logic [15:0]        angle
 );
 
@@ -86,5 +87,9 @@ module bf_cordic_vector (
     end
 
     assign angle = z;
+
+    // After a start, x is |x_in| and every micro-rotation adds |y| >> step
+    // to it, so x is still zero at done only when both inputs were zero.
+    assign zero = x == '0;
 
 endmodule

@@ -44,7 +44,7 @@ module bf_ring_core (
     output logic [15:0][13:0]  tile_y
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h4246_0001;
+    localparam logic [31:0] ID_VALUE = 32'h4246_0002;
 
     logic req_seen;
 
