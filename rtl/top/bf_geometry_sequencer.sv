@@ -183,7 +183,7 @@ module bf_geometry_sequencer (
         radicand <= {2'd0, square[0]} + {2'd0, square[1]} + {2'd0, square[2]};
     end
 
-    bf_isqrt #(.RADICAND_BITS(32)) u_isqrt (
+    bf_isqrt_radix4 #(.RADICAND_BITS(32)) u_isqrt (
         .clk      (clk),
         .radicand (radicand),
         .root     (root)
