@@ -4,7 +4,7 @@
 // queue is full long before the load ends. When the load ends, an issue
 // walker produces x, y and z in step with the queue, one voxel per cycle,
 // while the lead walker refills the queue. The queue is deeper than the
-// 13-cycle refill loop, so a pass runs without gaps.
+// 14-cycle refill loop, so a pass runs without gaps.
 module bf_geometry_sequencer (
     input  logic               clk,
     input  logic               rst,
@@ -148,39 +148,101 @@ module bf_geometry_sequencer (
         magnitude_z <= {1'b0, lead_z} + {1'b0, pass_vsrc};
     end
 
-    // Squares in two steps: partial products of the 8-bit high and 7-bit
-    // low halves, then their sum.
+    // Squares and their sum stay in carry-save rows, since synthesis gave
+    // every product and sum a ripple carry. Prefix adders resolve the
+    // radicand over two stages.
     logic [2:0][14:0] magnitude;
-    logic [2:0][15:0] product_high;
-    logic [2:0][14:0] product_cross;
-    logic [2:0][13:0] product_low;
-    logic [2:0][29:0] square;
+    logic [2:0][29:0] square_sum;
+    logic [2:0][29:0] square_carry;
     logic             product_valid;
     logic             square_valid;
 
     assign magnitude = {magnitude_z, magnitude_y, magnitude_x};
 
-    always_ff @(posedge clk) begin
-        for (int axis = 0; axis < 3; axis++) begin
-            product_high[axis] <= magnitude[axis][14:7] * magnitude[axis][14:7];
-            product_cross[axis] <= magnitude[axis][14:7] * magnitude[axis][6:0];
-            product_low[axis] <= magnitude[axis][6:0] * magnitude[axis][6:0];
+    for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+        logic [29:0] sum_row;
+        logic [29:0] carry_row;
+
+        bf_square_rows u_square (
+            .value     (magnitude[axis]),
+            .sum_row   (sum_row),
+            .carry_row (carry_row)
+        );
+
+        always_ff @(posedge clk) begin
+            square_sum[axis] <= sum_row;
+            square_carry[axis] <= carry_row;
         end
     end
 
-    always_ff @(posedge clk) begin
+    // six rows to two
+    logic [31:0] row [6];
+    logic [31:0] four [4];
+    logic [31:0] three [3];
+
+    always_comb begin
         for (int axis = 0; axis < 3; axis++) begin
-            square[axis] <= {product_high[axis], 14'd0} + {7'd0, product_cross[axis], 8'd0} + {16'd0, product_low[axis]};
+            row[2 * axis] = {2'd0, square_sum[axis]};
+            row[2 * axis + 1] = {2'd0, square_carry[axis]};
         end
+
+        four[0] = row[0] ^ row[1] ^ row[2];
+        four[1] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+        four[2] = row[3] ^ row[4] ^ row[5];
+        four[3] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+
+        three[0] = four[0] ^ four[1] ^ four[2];
+        three[1] = ((four[0] & four[1]) | (four[0] & four[2]) | (four[1] & four[2])) << 1;
+        three[2] = four[3];
+    end
+
+    logic [31:0] radicand_sum;
+    logic [31:0] radicand_carry;
+
+    always_ff @(posedge clk) begin
+        radicand_sum <= three[0] ^ three[1] ^ three[2];
+        radicand_carry <= ((three[0] & three[1]) | (three[0] & three[2]) | (three[1] & three[2])) << 1;
+    end
+
+    // The radicand is added in two halves over two stages, since one adder
+    // of 32 bits left too little margin.
+    logic [16:0] low_half;
+    logic        half_valid;
+
+    bf_prefix_adder #(.WIDTH(17)) u_low_half (
+        .a        ({1'b0, radicand_sum[15:0]}),
+        .b        ({1'b0, radicand_carry[15:0]}),
+        .carry_in (1'b0),
+        .sum      (low_half)
+    );
+
+    logic [15:0] radicand_high_sum;
+    logic [15:0] radicand_high_carry;
+    logic [15:0] radicand_low;
+    logic        radicand_low_carry;
+
+    always_ff @(posedge clk) begin
+        radicand_high_sum <= radicand_sum[31:16];
+        radicand_high_carry <= radicand_carry[31:16];
+        radicand_low <= low_half[15:0];
+        radicand_low_carry <= low_half[16];
     end
 
     // radicand and root
+    logic [15:0] high_half;
     logic [31:0] radicand;
     logic        radicand_valid;
     logic [15:0] root;
 
+    bf_prefix_adder #(.WIDTH(16)) u_high_half (
+        .a        (radicand_high_sum),
+        .b        (radicand_high_carry),
+        .carry_in (radicand_low_carry),
+        .sum      (high_half)
+    );
+
     always_ff @(posedge clk) begin
-        radicand <= {2'd0, square[0]} + {2'd0, square[1]} + {2'd0, square[2]};
+        radicand <= {high_half, radicand_low};
     end
 
     bf_isqrt_radix4 #(.RADICAND_BITS(32)) u_isqrt (
@@ -197,13 +259,15 @@ module bf_geometry_sequencer (
             magnitude_valid <= 1'b0;
             product_valid <= 1'b0;
             square_valid <= 1'b0;
+            half_valid <= 1'b0;
             radicand_valid <= 1'b0;
             root_valid <= '0;
         end else begin
             magnitude_valid <= feed;
             product_valid <= magnitude_valid;
             square_valid <= product_valid;
-            radicand_valid <= square_valid;
+            half_valid <= square_valid;
+            radicand_valid <= half_valid;
             root_valid <= {root_valid[ROOT_STAGES-2:0], radicand_valid};
         end
     end

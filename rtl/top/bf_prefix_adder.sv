@@ -12,8 +12,10 @@ module bf_prefix_adder #(
     localparam int BITS = WIDTH + 1;
     localparam int LEVELS = $clog2(BITS);
 
-    logic [BITS-1:0] group_generate  [LEVELS+1];
-    logic [BITS-1:0] group_propagate [LEVELS+1];
+    // The levels are kept, because synthesis otherwise folds the written-out
+    // tree back into ripple chains of full adders.
+    (* keep *) logic [BITS-1:0] group_generate  [LEVELS+1];
+    (* keep *) logic [BITS-1:0] group_propagate [LEVELS+1];
 
     always_comb begin
         group_generate[0] = {a & b, carry_in};
