@@ -48,13 +48,14 @@ module bf_geometry_sequencer (
     localparam int ROOT_STAGES = 8;
 
     // firing setup
-    logic [1:0]  setup;
+    logic [2:0]  setup;
     logic [3:0]  pass_tile;
     logic        pass_first;
     logic        pass_last;
     logic        pass_buffer;
     logic [13:0] selected_tile_x;
     logic [13:0] selected_tile_y;
+    logic [3:0]  pass_zone;
     logic [9:0]  zone_depth;
     logic [13:0] x_start;
     logic [13:0] y_start;
@@ -68,9 +69,62 @@ module bf_geometry_sequencer (
         if (rst) begin
             setup <= '0;
         end else begin
-            setup <= {setup[0], fire_valid};
+            setup <= {setup[1:0], fire_valid};
         end
     end
+
+    // origin of the firing
+    logic [13:0] x_start_next;
+    logic [13:0] y_start_next;
+    logic [13:0] z_start_next;
+
+    bf_prefix_adder #(.WIDTH(14)) u_x_start (
+        .a        (origin_x),
+        .b        (~selected_tile_x),
+        .carry_in (1'b1),
+        .sum      (x_start_next)
+    );
+
+    bf_prefix_adder #(.WIDTH(14)) u_y_start (
+        .a        (origin_y),
+        .b        (~selected_tile_y),
+        .carry_in (1'b1),
+        .sum      (y_start_next)
+    );
+
+    // Zone depth (k STEP_Z) from registered inputs in the first setup cycle,
+    // as four rows, two full-adder levels and a prefix adder, and the start
+    // of Z in the second. Both in one cycle left too little margin.
+    logic [9:0] depth_row [4];
+    logic [9:0] depth_sum;
+    logic [9:0] depth_carry;
+    logic [9:0] depth_last_sum;
+    logic [9:0] depth_last_carry;
+    logic [9:0] zone_depth_next;
+
+    always_comb begin
+        for (int index = 0; index < 4; index++) begin
+            depth_row[index] = pass_zone[index] ? (10'(pass_step_z) << index) : 10'd0;
+        end
+        depth_sum = depth_row[0] ^ depth_row[1] ^ depth_row[2];
+        depth_carry = ((depth_row[0] & depth_row[1]) | (depth_row[0] & depth_row[2]) | (depth_row[1] & depth_row[2])) << 1;
+        depth_last_sum = depth_sum ^ depth_carry ^ depth_row[3];
+        depth_last_carry = ((depth_sum & depth_carry) | (depth_sum & depth_row[3]) | (depth_carry & depth_row[3])) << 1;
+    end
+
+    bf_prefix_adder #(.WIDTH(10)) u_zone_depth (
+        .a        (depth_last_sum),
+        .b        (depth_last_carry),
+        .carry_in (1'b0),
+        .sum      (zone_depth_next)
+    );
+
+    bf_prefix_adder #(.WIDTH(14)) u_z_start (
+        .a        (origin_z),
+        .b        ({zone_depth, 4'd0}),
+        .carry_in (1'b0),
+        .sum      (z_start_next)
+    );
 
     always_ff @(posedge clk) begin
         if (fire_valid) begin
@@ -80,16 +134,19 @@ module bf_geometry_sequencer (
             pass_buffer <= fire_buffer;
             selected_tile_x <= tile_x[fire_tile];
             selected_tile_y <= tile_y[fire_tile];
-            zone_depth <= 10'(fire_zone * step_z);
+            pass_zone <= fire_zone;
             pass_step_x <= step_x;
             pass_step_y <= step_y;
             pass_step_z <= step_z;
             pass_vsrc <= vsrc;
         end
         if (setup[0]) begin
-            x_start <= origin_x - selected_tile_x;
-            y_start <= origin_y - selected_tile_y;
-            z_start <= origin_z + {zone_depth, 4'd0};
+            x_start <= x_start_next;
+            y_start <= y_start_next;
+            zone_depth <= zone_depth_next;
+        end
+        if (setup[1]) begin
+            z_start <= z_start_next;
         end
     end
 
@@ -108,7 +165,7 @@ module bf_geometry_sequencer (
     bf_voxel_walker u_lead_walker (
         .clk     (clk),
         .rst     (rst),
-        .start   (setup[1]),
+        .start   (setup[2]),
         .advance (feed),
         .x_start (x_start),
         .y_start (y_start),
@@ -127,7 +184,7 @@ module bf_geometry_sequencer (
             lead_active <= 1'b0;
             credit_used <= '0;
         end else begin
-            if (setup[1]) begin
+            if (setup[2]) begin
                 lead_active <= 1'b1;
             end else if (feed && (lead_index == 10'd1023)) begin
                 lead_active <= 1'b0;
@@ -335,7 +392,7 @@ module bf_geometry_sequencer (
     bf_voxel_walker u_issue_walker (
         .clk     (clk),
         .rst     (rst),
-        .start   (setup[1]),
+        .start   (setup[2]),
         .advance (pop),
         .x_start (x_start),
         .y_start (y_start),

@@ -27,6 +27,32 @@ module bf_voxel_walker (
         end
     end
 
+    // steps in prefix adders, since synthesis gave them ripple carries
+    logic [13:0] x_next;
+    logic [13:0] y_next;
+    logic [13:0] z_next;
+
+    bf_prefix_adder #(.WIDTH(14)) u_x_step (
+        .a        (x),
+        .b        ({6'd0, step_x}),
+        .carry_in (1'b0),
+        .sum      (x_next)
+    );
+
+    bf_prefix_adder #(.WIDTH(14)) u_y_step (
+        .a        (y),
+        .b        ({6'd0, step_y}),
+        .carry_in (1'b0),
+        .sum      (y_next)
+    );
+
+    bf_prefix_adder #(.WIDTH(14)) u_z_step (
+        .a        (z),
+        .b        ({6'd0, step_z}),
+        .carry_in (1'b0),
+        .sum      (z_next)
+    );
+
     always_ff @(posedge clk) begin
         if (start) begin
             x <= x_start;
@@ -34,14 +60,14 @@ module bf_voxel_walker (
             z <= z_start;
         end else if (advance) begin
             if (index[2:0] != 3'd7) begin
-                x <= x + {6'd0, step_x};
+                x <= x_next;
             end else begin
                 x <= x_start;
                 if (index[5:3] != 3'd7) begin
-                    y <= y + {6'd0, step_y};
+                    y <= y_next;
                 end else begin
                     y <= y_start;
-                    z <= z + {6'd0, step_z};
+                    z <= z_next;
                 end
             end
         end
