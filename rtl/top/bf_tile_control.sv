@@ -52,8 +52,9 @@ module bf_tile_control (
     output logic       sync_drop
 );
 
-    // Cycles from the last voxel issue until a new load may start: the
-    // window-clear rule asks for 14 and the decision adds two edges.
+    // Cycles from the last voxel issue until a new load may start. The
+    // window-clear rule asks for 14, and the decision and the registered
+    // ch_tready add three edges, so ch_tready rises 15 cycles after it.
     localparam logic [4:0] WINDOW_HOLD = 5'd12;
     // cycles from the last voxel issue to its accumulator write
     localparam logic [4:0] ACCUMULATE_HOLD = 5'd23;
@@ -242,7 +243,9 @@ module bf_tile_control (
                     end
                 end
                 default: begin
-                    if (!near_ready && ingress_idle) begin
+                    // The copy of ch_tready is still low in the cycle after
+                    // the decision, so the discard is held until it opens.
+                    if (!near_ready && !start_discard && ingress_idle) begin
                         state <= WAIT;
                     end
                 end
