@@ -55,12 +55,13 @@ reason = "every partition has the same test ports; the slice has no reset or clo
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
-# Power over the traffic window with every memory clock gated: release 1.0
-# gave 26.27 mW, 11.40 mW of it the window SRAMs' clock pins, which a voxel
-# pass keeps enabled about two thirds of the time.
+# Power over the traffic window at 1.2 GHz, the slice's share of the
+# block's 177.4 mW: four slices at 28 mW, the stitch at 55 mW and the top's
+# own 10 mW. Release 1.2 gave 23.75 mW at 1.06 GHz, and the same layout
+# gives 26.55 mW at 1.2 GHz, since its power follows the clock.
 [[goal]]
 figure = "power_mw"
-max = 24.0
+max = 28.0
 
 # The block's second speed grade, 1.2 GHz, is an own bar below the
 # specification's 0.943 ns, so that the chip can bin a faster part in the

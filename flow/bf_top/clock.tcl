@@ -12,7 +12,9 @@ set trunk_reach 90
 set trunk_y 18.9
 set register_trunk_y 10.8
 set register_delay_stages 4
-set gate_delay_stages 3
+# The ingress clock gate hangs after the whole delay: after three stages its
+# 256 flops arrived 40 ps ahead of the registers' mean at SS.
+set gate_delay_stages 4
 set tap_min_registers 200
 
 set setup_margin 0
