@@ -439,3 +439,77 @@ tile followed by the tables' swap at a new acquisition; the ID read in the
 first cycle after each reset; the spares in ``shift`` and ``capture``
 (they are on no chain and their inputs are tied); and the second
 revision's frozen check.
+
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+The new stage split was reviewed before it was laid out for closure, by
+working concrete cases through the requirements, the plan at 0.833 ns and
+the change (the period, tile control's registered port copies and the
+delayed ``ch_tready``, the stream control region, the functional-mode scan
+exceptions). Faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z13
+     - Tile control left DISCARD one cycle after entering it: the exit
+       reads the copy of ``ch_tready``, which is still low in the cycle
+       after the decision, while the port went on discarding beats. No
+       output was wrong, since the next decision also waits for the
+       ingress to be idle, but the state no longer described a discard.
+     - minor
+     - The exit also waits for ``start_discard`` to fall.
+     - Not covered. The ports show the same values either way, so the
+       testbench cannot see it; it was shown on a directed bench of tile
+       control alone, which is not kept.
+   * - Z14
+     - The slice's own power goal of 24 mW cannot hold at 1.2 GHz: release
+       1.2's slice drew 23.75 mW at 1.06 GHz, and its dynamic power scales
+       by 943/833, to about 26.9 mW. Every slice sign-off would fail.
+     - serious
+     - The block's 177.4 mW is shared as four slices at 28 mW, the stitch
+       at 55 mW and the top's own 10 mW (Clock tree and power in the plan).
+     - Power check of each level's sign-off at 0.833 ns, with the bench at
+       ``+period_ns=0.833``.
+   * - Z15
+     - ``u_ingress.beat_taken`` samples ``ch_tvalid`` and ``ch_tready``
+       but stands outside the stream control region; placed 367 um from
+       ``ch_tvalid`` it read -48.5 ps after the tree, which repair then
+       recovered.
+     - minor
+     - None. In the region it fed the broadcast clock gate's enable from
+       the northeast corner, and that enable missed by 98 ps in the second
+       revision. The flop stays free and its path is in the path table.
+     - Sign-off slack of both revisions.
+   * - Z16
+     - The plan's and the RTL's figures disagreed with the data: the
+       decision and the registered ``ch_tready`` add three edges, not two
+       (``ch_tready`` rises 15 cycles after the last voxel issue); the
+       correlator's accumulate runs through look-ahead gates, seven
+       full-adder and majority cells in a row and look-ahead gates again;
+       the broadcast gate's leaf tree is 183 ps, not within 70 to 170 ps.
+     - minor
+     - Corrected in the plan, the floorplan document and tile control.
+     - Text only.
+
+Cases that were worked through and held: the 23 of 24 cycles from issue to
+the accumulator write, stage by stage, with no stage of the slice or the
+stitch changed; the last window read at edge 12 after issue against
+``ch_tready`` at edge 15; the registered copies around a load's end, a
+discard's end, a core reset and CTRL.ENABLE rising; the correlator's 40-bit
+accumulate (+41.1 and +34.2 ps routed at SS); no bank address repeats within
+1,024 cycles; the ring crossings' bound of 833 ps (+559.6 and +553.8 ps
+routed) and the reset bound; the clock gates' enables (about 570 to 600 ps
+of room); the port budgets inside the block (380, 425 and 305 ps); insertion
+and skew (132 ps and 57 ps of margin at the tree); whole-block power at
+1.2 GHz at most about 169 mW; the stream control region in the second
+revision's narrower column; and the scan exceptions, which cover
+``scan_in[0..21]`` and ``scan_out[0..21]`` for setup alone. Static IR drop at
+1.2 GHz was not worked through.

@@ -334,7 +334,7 @@ estimates that routing and the tree move by tens of picoseconds).
      - 40-bit complex sum, one cycle
      - +27.3 ps
      - 22
-     - 7 in a row, then carry look-ahead gates
+     - look-ahead gates, 7 in a row, look-ahead gates again
    * - stitch combiner
      - sine to the rotated partial sum
      - +12.4 ps
@@ -361,19 +361,28 @@ estimates that routing and the tree move by tens of picoseconds).
      - 0
      - none (300 um of wire)
 
-Three things change at the new period. The channel stream's control flops
+Four things change at the new period. The channel stream's control flops
 (the beat's number, last and valid flags, and ``ch_tready``) are kept in a
 region by their pins at the northeast corner, because placed freely they
 went 190 um west towards tile control and the 425 ps port budget left no
 time for the wire. Tile control therefore reads the beat's number, its
 waiting flag and ``ch_tready`` through copies registered beside it, and
 ``ch_tready`` rises from the registered load or discard decision, one
-cycle after it. A firing now waits two cycles longer on the port before its
-first beat is taken, which the zone time does not count (Sizes and
-margins). In the functional mode the scan ports are not timed for setup,
+cycle after it. A firing now waits one or two cycles longer on the port
+before its first beat is taken (two when the beat arrives just as the
+decision could be made), which the zone time does not count (Sizes and
+margins). ``ch_tready`` rises 15 cycles after the last voxel issue, against
+the 14 that the window rule asks for. In the functional mode the scan ports are not timed for setup,
 because ``scan_en`` is 0 and a scan input reaches only unselected scan
 multiplexer inputs (the placement stage checks that it reaches nothing
-else).
+else). The geometry sequencer's lead path takes one more stage: the squares
+are kept as carry-save rows and added in two 16-bit halves, and the square
+root takes one base-4 digit a stage, trying the digits 1, 2 and 3 side by
+side in prefix adders. Its refill loop grows from 13 to 14 cycles, still
+inside the 16-entry queue, and its setup after a firing takes one more
+cycle, long before a 512-beat load ends, so the voxel issue is unchanged.
+The sequencer's worst path placed went from -106.8 to +51.5 ps, for 2,260
+more cells at the top.
 
 Inside the block the ports keep what the specification's budgets leave of
 the period after the 28 ps setup uncertainty: 380 ps for ``ch_*``, 425 ps
@@ -493,8 +502,9 @@ Clock gating uses the kit's integrated clock-gate cell behind the wrapper
 enable while the clock is low, so the enable must settle before the rising
 edge at the gate's own clock pin. That edge comes ahead of the edge at the
 registers or the memory behind it by the gate and the buffers after it,
-about 70 ps for a memory's gate at SS and up to about 170 ps for the
-slice's pipeline gate, which drives 3,480 flops.
+about 70 ps for a memory's gate at SS, up to about 170 ps for the slice's
+pipeline gate, which drives 3,480 flops, and about 190 ps for the ingress
+broadcast gate at the top, whose leaf tree alone is 183 ps.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +682,11 @@ run would dilute it. The memories' clock pins draw their Liberty energy on
 every edge, so each is gated on its own enable (Clocks, resets and modes).
 The specification's fixed 53.6 mW of memory power stays whatever the
 enables do. The whole block's power in that window is at most 70% of
-release 1.0's, which was 253.4 mW.
+release 1.0's, which was 253.4 mW, so 177.4 mW, and release 2.0 holds it at
+1.2 GHz. Everything but leakage scales with the clock (943/833, or 13%), so
+release 1.2's 149.25 mW becomes about 169 mW. The levels' own goals share
+the 177.4 mW as four slices at 28 mW, the stitch at 55 mW and the top's own
+logic at 10 mW.
 
 Test
 ----
