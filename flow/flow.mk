@@ -106,7 +106,7 @@ define pnr_gds
 endef
 
 define pnr_level_rules
-$(PNR_DIR)/$(1)/floorplan.stamp: FORCE $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp))
+$(PNR_DIR)/$(1)/floorplan.stamp: FORCE $(NETLIST_$(1)) $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp))
 	$$(call pnr_stamp,$(NETLIST_$(1)) $(SDC_$(1)) $(CORE_CLOCK) $(PNR_LIB) $(PIN_INPUTS_$(1)) flow/stages/floorplan.tcl \
 	  $(call pnr_level_dir,$(1))/setup.tcl $(call pnr_level_dir,$(1))/floorplan.tcl \
 	  $(if $(filter bf_top,$(call pnr_design,$(1))),$(PNR_PARTITIONS:%=$(PNR_DIR)/%/views.stamp)),$(VARS_$(1)))
