@@ -319,126 +319,13 @@ The stitch's gated groups spread its arrivals over 25.1 ps at SS, against
 18.3 ps in release 1.0: the correction tables come earliest and the
 correlator's products latest.
 
-The top's tree is a trunk of BUFx12f buffers that the clock stage places
-by script (``flow/bf_top/trunk.tcl``), so that it has the same shape and
-depth in both revisions. Every point is found from the layout: the
-partitions' clock pins by their master, the middle and the ends of the
-register trunk from the core's width, and the registers by their clock
-net. A feeder runs from the clk pin along the spine to slice 1's pin,
-where the trunk splits into two arms, one west to slice 0 and the stitch
-and one east to slices 2 and 3. Each partition pin is driven by its own
-BUFx12f, 3.2 um below the pin. No two trunk buffers along the spine are
-more than 90 um apart.
-
-The partition pins must be early by the partitions' own insertion (about
-190 to 215 ps at SS) against the top's registers. The registers therefore
-hang on a second trunk, which leaves the split through four delay stages
-at the middle of the outline and then forms an H: two stages out to each
-quarter point, and one tap at each eighth point. A register joins the
-nearest end of the H. An end with fewer than 200 registers gets no tap,
-and its registers go to the next end, because the tree builder would give
-it a shallower leaf tree than the rest. The tree builder is called on the
-taps' nets only (and on ``ring_clk`` and the ingress's gated net), so it
-makes nothing but the leaves, three levels under each tap.
-
-Stages at the points of the first revision, in um (the trunk runs at
-y = 18.9, the register trunk at y = 10.8):
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - x
-     - buffers
-     - feeds
-   * - root
-     - 1.1, at the clk pin
-     - 1
-     - the feeder
-   * - feeder
-     - 66.6, 132.2, 197.7
-     - 3
-     - the split at slice 1's pin
-   * - west arm
-     - 126.2, 41.7
-     - 1 at each
-     - slice 0 and the stitch
-   * - east arm
-     - 269.1, 340.7
-     - 1 at each
-     - slices 2 and 3
-   * - pads
-     - at the pin
-     - 3 for slice 1, 1 each for slices 0 and 2
-     - the pin's own tap
-   * - pin taps
-     - under each pin, y = 21.9
-     - 5
-     - one partition clock pin each
-   * - register delay
-     - 207.6 (middle of the outline)
-     - 1, then 4
-     - the H; the ingress's clock gate hangs after the third
-   * - H halves
-     - 104.4 and 310.9
-     - 2 to each
-     - the taps
-   * - register taps
-     - 156.0, 259.3, 362.5 (52.7 dropped, 34 registers)
-     - 3
-     - 679, 978 and 587 registers, three leaf levels
-
-A pad stage at one point delays about half as much as a trunk stage over
-70 um, so a pin one arm stage nearer the split gets one pad, and the split's
-own pin three. The second revision has the same stages, with the register
-trunk at 197.2 and its taps at 148.2, 246.2 and 344.3 um (841, 918 and 485
-registers). A partition pin is reached through 7 buffers (8 for slice 1),
-a register of the top through 15 (12 of the trunk and 3 leaf levels) and a
-register behind the ingress's gate through 8, the gate and 4 leaf levels.
-
-The clock gate of the ingress's broadcast word drives 256 flops spread
-along the slices, and their leaf tree takes about 183 ps at SS. The tree
-builder does not balance a gated net against the taps, so the gate is
-clocked from the delay, one stage before its end and the H.
-
-Arrival at SS with 5% OCV, the mean of early and late, in ps, from the
-clock stage (``cts.partitions.rpt`` and ``cts.clock.rpt``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - first revision
-     - second revision
-   * - partition clock pins
-     - 220.3 to 242.5
-     - 220.7 to 242.9
-   * - the top's registers
-     - 425.2 to 442.8
-     - 430.1 to 453.9
-   * - port registers from the top's mean
-     - 5.9
-     - 6.5
-   * - all flops of both levels
-     - 423.2 to 457.7
-     - 423.6 to 458.1
-   * - spread of all flops
-     - 34.5
-     - 34.5
-
-On global routes the top's registers arrive 455.5 to 482.1 ps (spread
-26.6) in the first revision and 467.3 to 532.4 ps (65.1) in the second,
-where the gated broadcast word comes out about 60 ps later than the taps'
-registers. Setup at global route is -92.7 ps (first) and -121.6 ps
-(second), against -83.5 and -82.2 ps with the stock tree, on the scan
-ports into and out of slices 2 and 3 in both. The gate's place on the
-delay and those port paths still have to be settled on routed wires.
-
-The latest flop of both revisions is the stitch's, which clocks 34 ps of
-its own spread. The insertion of 458.1 ps leaves 131.9 ps to the
-specification's 590 ps, and the spread of 34.5 ps leaves 65.5 ps to its
-100 ps. The stock tree of the same placement spread them over 38.0 ps
-(first revision) and 42.7 ps (second), with 10 levels of its own.
+The top's tree runs from the clk pin east along the spine and taps up to
+each partition's clock pin on its south edge. The partitions' views carry
+their measured insertion delay (``max_clock_tree_path``), and the tree
+builder balances each partition pin against the top's own flops with it.
+After the tree, the buffer that drives each partition pin is sized to a
+BUFx12f, so that the edge at the pin stays within what the partitions'
+constraints assume (the plan, Clock tree and power).
 
 .. list-table::
    :header-rows: 1

@@ -6,17 +6,6 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 
-# Trunk
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_reach 90
-set trunk_y 18.9
-set register_trunk_y 10.8
-set register_delay_stages 4
-# The ingress clock gate hangs after the whole delay: after three stages its
-# 256 flops arrived 40 ps ahead of the registers' mean at SS.
-set gate_delay_stages 4
-set tap_min_registers 200
-
 set setup_margin 0
 set hold_margin 16
 
@@ -81,17 +70,4 @@ proc level_clock_tree {} {
   puts $line
   puts $file $line
   close $file
-}
-
-# The stage script is shared with the partitions, whose layouts must not
-# change, so the top puts its trunk in front of the builder here. The
-# builder then makes only the leaves under the trunk's taps.
-source $level_dir/trunk.tcl
-rename clock_tree_synthesis build_leaf_trees
-proc clock_tree_synthesis {args} {
-  set taps [build_clock_trunk]
-  build_leaf_trees {*}$args -clk_nets [concat $taps ring_clk]
-  foreach inst $::trunk_instances {
-    $inst setDoNotTouch 1
-  }
 }
