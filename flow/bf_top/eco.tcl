@@ -15,8 +15,7 @@ set route_slew_margin 20
 set route_max_wire_length 60
 
 # Hold on global routes counts the scan inputs read inside a partition from
-# 30 ps before the top's mean clock arrival, as the stream inputs are
-# counted in every stage (setup.tcl). On global routes the top's tree comes
+# 30 ps before the top's mean clock arrival. On global routes the top's tree comes
 # out about a quarter slower at FF than extracted, while a partition's
 # insertion is its view's and does not move, so this repair saw those ports
 # up to 34 ps better than the routed layout gave them (the second

@@ -37,6 +37,9 @@ repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$repair_logic
 # Spares go in once the chains and repairs are done, so that none is on a
 # chain, and are legal and fixed before the other cells are legalized.
 place_spares $spare_clusters $spare_regions
+# Repair can leave a port on logic again when it rebuffers a port's net (the
+# second revision's ch_tvalid), so bare ports are buffered once more.
+puts "place: [buffer_bare_ports] ports buffered again after repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
