@@ -348,18 +348,19 @@ Once the tree stands, the flow reads the SDC again with
 mean arrival, and repairs setup and then hold, at the slow and the fast
 corner together.
 
-The top's hold repair counts some inputs from an earlier reference than
-the committed constraints, which sign-off reads unchanged. The stream
-inputs count from 30 ps before the top's mean in every stage, for flat
-timing's reference (runs/010). On global routes the scan inputs read inside
-a partition count from 30 ps earlier as well. There the top's tree comes
-out about a quarter slower at FF than extracted, while a partition's
-insertion is the one in its view and does not scale with it, so the repair
-saw a partition's scan flops clocked earlier against the top's registers
-than they are. Those ports lost up to 34 ps of hold to detailed routing
-(24 ps on the median), and the top's own chain inputs at most 4 ps
-(runs/012). The offset stays out of the clock tree stage, where the same
-offset on every core input had gone with a tree of 15 levels.
+The top's hold repair on global routes counts the scan inputs read inside
+a partition from 30 ps before the top's mean clock arrival, while
+sign-off reads the committed constraints unchanged. There the top's tree
+comes out about a quarter slower at FF than extracted, while a
+partition's insertion is the one in its view and does not scale with it,
+so the repair saw a partition's scan flops clocked earlier against the
+top's registers than they are. Those ports lost up to 34 ps of hold to
+detailed routing (24 ps on the median) before the offset (runs/012). The
+stream inputs had the same offset in every stage until release 2.0, for
+flat timing's reference (runs/010). At 0.833 ns it padded the sync inputs
+with 200 ps of their 305 ps, so the stream inputs are now repaired
+against the committed constraints, and flat timing across both levels
+(``make check-flat``) judges their hold against its own reference.
 
 Scan chains
 -----------
