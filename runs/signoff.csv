@@ -14,21 +14,6 @@ bf_slice,setup_slack_ns,0.020839
 bf_slice,synth_cells,28736
 bf_slice,timed_endpoints,25260
 bf_slice,wire_length_um,160326
-bf_slice-base,bench_traffic_end_ns,48693
-bf_slice-base,bench_traffic_start_ns,30142
-bf_slice-base,bench_zone_cycles,1559
-bf_slice-base,cell_area_um2,4597.07
-bf_slice-base,core_area_um2,11047
-bf_slice-base,die_area_um2,11570.5
-bf_slice-base,excepted_endpoints,0
-bf_slice-base,exceptions,6
-bf_slice-base,hold_slack_ns,0.008562
-bf_slice-base,period_ns,0.943
-bf_slice-base,power_mw,23.7529
-bf_slice-base,setup_slack_ns,0.020839
-bf_slice-base,synth_cells,28736
-bf_slice-base,timed_endpoints,25260
-bf_slice-base,wire_length_um,160326
 bf_stitch,bench_traffic_end_ns,48693
 bf_stitch,bench_traffic_start_ns,30142
 bf_stitch,bench_zone_cycles,1559
@@ -44,21 +29,6 @@ bf_stitch,setup_slack_ns,0.016133
 bf_stitch,synth_cells,16395
 bf_stitch,timed_endpoints,21432
 bf_stitch,wire_length_um,219285
-bf_stitch-base,bench_traffic_end_ns,48693
-bf_stitch-base,bench_traffic_start_ns,30142
-bf_stitch-base,bench_zone_cycles,1559
-bf_stitch-base,cell_area_um2,2909.56
-bf_stitch-base,core_area_um2,14992.3
-bf_stitch-base,die_area_um2,15563.6
-bf_stitch-base,excepted_endpoints,0
-bf_stitch-base,exceptions,6
-bf_stitch-base,hold_slack_ns,0.009057
-bf_stitch-base,period_ns,0.943
-bf_stitch-base,power_mw,46.6942
-bf_stitch-base,setup_slack_ns,0.026365
-bf_stitch-base,synth_cells,16524
-bf_stitch-base,timed_endpoints,21432
-bf_stitch-base,wire_length_um,218566
 bf_top,bench_traffic_end_ns,48693
 bf_top,bench_traffic_start_ns,30142
 bf_top,bench_zone_cycles,1559
@@ -75,22 +45,6 @@ bf_top,setup_slack_ns,0.010083
 bf_top,synth_cells,9181
 bf_top,timed_endpoints,21242
 bf_top,wire_length_um,292057
-bf_top-base,bench_traffic_end_ns,48693
-bf_top-base,bench_traffic_start_ns,30142
-bf_top-base,bench_zone_cycles,1559
-bf_top-base,cell_area_um2,2353.59
-bf_top-base,core_area_um2,84879.7
-bf_top-base,die_area_um2,86220.4
-bf_top-base,excepted_endpoints,498
-bf_top-base,exceptions,20
-bf_top-base,hold_slack_ns,0.014756
-bf_top-base,max_delays_ns,0.943
-bf_top-base,period_ns,0.943
-bf_top-base,power_mw,149.249
-bf_top-base,setup_slack_ns,0.010194
-bf_top-base,synth_cells,9200
-bf_top-base,timed_endpoints,21242
-bf_top-base,wire_length_um,291927
 bf_top-rev2,bench_traffic_end_ns,48693
 bf_top-rev2,bench_traffic_start_ns,30142
 bf_top-rev2,bench_zone_cycles,1559
@@ -107,35 +61,3 @@ bf_top-rev2,setup_slack_ns,0.032688
 bf_top-rev2,synth_cells,9181
 bf_top-rev2,timed_endpoints,21242
 bf_top-rev2,wire_length_um,286470
-bf_top-rev2-base,bench_traffic_end_ns,48693
-bf_top-rev2-base,bench_traffic_start_ns,30142
-bf_top-rev2-base,bench_zone_cycles,1559
-bf_top-rev2-base,cell_area_um2,2244.42
-bf_top-rev2-base,core_area_um2,80596.8
-bf_top-rev2-base,die_area_um2,81892.6
-bf_top-rev2-base,excepted_endpoints,498
-bf_top-rev2-base,exceptions,20
-bf_top-rev2-base,hold_slack_ns,0.012971
-bf_top-rev2-base,max_delays_ns,0.943
-bf_top-rev2-base,period_ns,0.943
-bf_top-rev2-base,power_mw,148.846
-bf_top-rev2-base,setup_slack_ns,0.032688
-bf_top-rev2-base,synth_cells,9200
-bf_top-rev2-base,timed_endpoints,21242
-bf_top-rev2-base,wire_length_um,286318
-bf_top-rev2-kept,bench_traffic_end_ns,48693
-bf_top-rev2-kept,bench_traffic_start_ns,30142
-bf_top-rev2-kept,bench_zone_cycles,1559
-bf_top-rev2-kept,cell_area_um2,2244.42
-bf_top-rev2-kept,core_area_um2,80596.8
-bf_top-rev2-kept,die_area_um2,81892.6
-bf_top-rev2-kept,excepted_endpoints,498
-bf_top-rev2-kept,exceptions,20
-bf_top-rev2-kept,hold_slack_ns,0.012977
-bf_top-rev2-kept,max_delays_ns,0.943
-bf_top-rev2-kept,period_ns,0.943
-bf_top-rev2-kept,power_mw,148.846
-bf_top-rev2-kept,setup_slack_ns,0.032688
-bf_top-rev2-kept,synth_cells,9181
-bf_top-rev2-kept,timed_endpoints,21242
-bf_top-rev2-kept,wire_length_um,286470
