@@ -40,11 +40,12 @@ proc partition_outline {} {
   lassign [netlist_area] cells macros
   set margin $::partition_margin
   set core_height [expr {$::partition_height - 2 * $margin}]
-  set core_area [expr {($cells + $macros) / $::partition_utilization}]
-  set core_width [snap_up [expr {$core_area / $core_height}] [expr {2 * $::site_width}]]
-  set die_width [expr {$core_width + 2 * $margin}]
-  puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
-    $die_width $::partition_height $cells $macros]
+  set die_width [dict get $::partition_widths $::level]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set utilization [expr {($cells + $macros) / ($core_width * $core_height)}]
+  set planned [expr {($cells + $macros) / $::partition_utilization / $core_height + 2 * $margin}]
+  puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%% (%.3f um wide at %.0f%%)" \
+    $die_width $::partition_height $cells $macros [expr {100 * $utilization}] $planned [expr {100 * $::partition_utilization}]]
 
   initialize_floorplan \
     -die_area [list 0 0 $die_width $::partition_height] \

@@ -6,6 +6,9 @@ set row_height 0.270
 
 # Partitions
 set partition_utilization 0.52
+# Outlines kept at release 1.2's widths, inside the specification's outline
+# goals, so a larger netlist fills them further
+set partition_widths {bf_slice 64.152 bf_stitch 86.292}
 set partition_height 180.36
 set partition_margin 1.08
 set macro_halo 2.0
