@@ -2,7 +2,8 @@ Integration of reefing-bf
 =========================
 
 ``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
-processor, a hard block in ASAP7 that runs at 1.06 GHz. For each firing it
+processor, a hard block in ASAP7. Release 2.0 runs at 1.2 GHz, the block's
+second speed grade, and meets the specification's 1.06 GHz as well. For each firing it
 takes one tile's channel samples from the channel store at its east edge,
 adds the voxels of a zone coherently across tiles, and streams each finished
 zone to the renderer at its north edge. The sequencer announces firings on
@@ -12,11 +13,44 @@ ring and scan.
 Inside, the stitch and four slices stand in a row above a spine of the top's
 own cells, and the 34 SRAM macros sit in those partitions. The protocols
 behind the ports are specified in the interface document (Interface of
-reefing-bf). What release 1.2 changes for the chip is in the next section.
+reefing-bf). What releases 2.0 and 1.2 change for the chip is in the next
+sections.
 The figures in the later sections are those of release 1.1's release run
 (``make signoff`` at commit 009bc53), whose parts are listed at the end.
 They were not read again for release 1.2, whose sign-off figures are in the
 README and in run records 014 and 015.
+
+Release 2.0
+-----------
+
+Release 2.0 closes the same function at 0.833 ns (1.2 GHz) at SS 0.63 V
+100 C with 5% OCV, in the same outline and on the same pins, so that the
+chip can bin a faster part in the same slot. The function, the ID
+(``0x42460002``), the registers, the outline of both revisions and every
+pin (release 1.0's, from the block's pin definition) are those of release
+1.2. The port budgets in nanoseconds are unchanged (``ch_*`` 425 ps,
+``vox_*`` 380 ps, ``sync_*`` 500 ps, the ring 4 ns), and the ring and scan
+still shift at 100 MHz.
+
+What the chip sees change:
+
+- ``ch_tready`` rises one or two cycles later after a firing is paired
+  with its sync, since it now comes from a registered decision. It still
+  falls on the edge that takes the beat with ``ch_tlast``.
+- The timing views (``views/``) are written at the grade's constraints:
+  the Liberty of each corner times ``clk`` at 0.833 ns, and the SDCs give
+  0.833 ns. A chip that runs the block at 1.06 GHz reads the same views
+  with more slack.
+- Power in the traffic window rises with the clock (run record 018 and the
+  README).
+- The top's own logic is larger (the geometry sequencer's square root and
+  squares, about 2,300 cells).
+
+Release 2.0 is not yet signed off (README, Status). Its record runs gave
+whole-block power of 162.94 mW (first revision) and 162.72 mW (second) at TT
+over the traffic window at 1.2 GHz, against 149.25 mW at 1.06 GHz in
+release 1.2, and setup slack at SS of +36.2 and +42.2 ps at the top
+(run record 018).
 
 Release 1.2
 -----------
@@ -264,7 +298,7 @@ Clocks
      - ``shift``, ``capture``
      - domain
    * - ``clk``
-     - 0.943 ns (1.0604 GHz)
+     - 0.833 ns (1.2 GHz), 0.943 ns (1.06 GHz) in the specification
      - 10 ns
      - everything but the ring's shift segment
    * - ``ring_clk``
@@ -281,7 +315,7 @@ spine to its own registers and to the partitions. The table gives the mean
 arrival at the top's own registers at each corner, which is the reference of
 the port budgets, and the largest distance of a port register from that
 mean, both from each revision's sign-off with extracted wires. Sign-off
-allows 47 ps (5% of the period) at every corner.
+allows 5% of the period at every corner (42 ps at 0.833 ns).
 
 .. list-table::
    :header-rows: 1

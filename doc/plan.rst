@@ -621,7 +621,7 @@ Zone time. With the streams never stalling, a firing's first beat is taken
 at edge 0 and its last at edge 511. The first voxel issues at most 4 cycles
 later (edge 515), the last at edge 1,538, and its accumulator write comes 23
 cycles after that, at edge 1,561: at most 1,561 cycles against the limit of
-1,600. Each channel per slice adds 128 load cycles, so five channels would
+1,600. At the 1.2 GHz grade 1,561 cycles are 1,300 ns. Each channel per slice adds 128 load cycles, so five channels would
 need 1,689 and miss the limit. Four channels per slice give the 34 macros
 (16 window SRAMs, 16 banks and 2 overlap SRAMs).
 
