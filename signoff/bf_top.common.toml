@@ -34,6 +34,12 @@ modes = ["shift", "capture"]
 reason = "in test mode the reset pins drive the domain resets directly, so that the tester controls them"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the functional mode holds scan_en at 0, so the scan inputs reach only the unselected scan inputs of the scan flops and partitions; their setup is timed in shift, and the placement stage's scan input check shows that no scan input reaches any other pin"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_register_ring.req", "u_ring_core.ack"]
 reason = "the ring's request into clk and the core's acknowledge into ring_clk, each through two flops"
