@@ -62,6 +62,31 @@ of placement at 56.4%, over the limit of 56%. The core keeps a margin of
 The core width is rounded up to two sites (0.108 um). The areas are those
 of the netlists synthesized with the port budgets of 20% at each end.
 
+At the 0.833 ns grade the partitions keep release 1.2's outlines (64.152 um
+for the slice, 86.292 um for the stitch, ``partition_widths`` in the plan
+file), because a wider slice would miss the specification's outline goal.
+The grade's netlists are larger, so they fill these outlines further than
+the 52% that the outlines started at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - floorplan, with spares
+     - placed, with taps and spares
+   * - ``bf_slice``
+     - 54.4%
+     - 55.6%
+   * - ``bf_stitch``
+     - 53.1%
+     - 54.5%
+
+The own utilization checks therefore take a kept outline up to 56%, the
+figure that the specification allows a partition whose netlist no longer
+matches its start, and they still hold every other partition to 52%. The
+floorplan check reads the placed design. The routed slice reads 56.6%,
+since the clock tree and hold buffers come after placement.
+
 Shared height
 ~~~~~~~~~~~~~
 

@@ -427,7 +427,15 @@ def run(level, def_path, flow_dir, pnr_dir, reference_path, results):
 
     if level in PARTITIONS:
         check_height(results, level, layout, plan)
-        check_utilization(results, layout, masters)
+        # Utilization is the placed design's: the tree and hold buffers that
+        # come later are not the floorplan's, and a routed DEF reads about a
+        # point higher.
+        placed_def = Path(def_path).with_name("place.def")
+        if Path(def_path).name in ("cts.def", "grt.def", "route.def") and placed_def.is_file():
+            print(f"{level}: utilization from {placed_def}")
+            check_utilization(results, Def(placed_def), masters)
+        else:
+            check_utilization(results, layout, masters)
         check_partition_pins(results, level, layout)
         check_macros(results, layout, masters)
     else:

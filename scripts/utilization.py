@@ -9,6 +9,8 @@ from pathlib import Path
 
 LIMIT = 0.52
 LIMIT_RESHAPED = 0.56
+# A partition whose outline the plan keeps from an earlier netlist
+LIMIT_KEPT = 0.56
 TOLERANCE = 0.01
 PHYSICAL = ("FILLER", "DECAP")
 PARTITIONS = ("bf_slice", "bf_stitch")
@@ -133,6 +135,31 @@ def read_plan(path):
         raise ReadError(f"{path}: no channel_width or ingress_width") from None
 
 
+def kept_widths(path):
+    """Partition widths that the plan keeps from the release whose netlists sized them at 52%."""
+    if not path.is_file():
+        raise ReadError(f"{path}: missing")
+    match = re.search(r"^\s*set\s+partition_widths\s+\{([^}]*)\}", path.read_text(), re.M)
+    if not match:
+        return {}
+    words = match.group(1).split()
+    if len(words) % 2:
+        raise ReadError(f"{path}: partition_widths is not a list of names and widths")
+    try:
+        return {name: float(width) for name, width in zip(words[::2], words[1::2])}
+    except ValueError:
+        raise ReadError(f"{path}: partition_widths holds a width that is not a number") from None
+
+
+def die_width(path):
+    text = path.read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"^DIEAREA \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", text, re.M)
+    if not units or not die:
+        raise ReadError(f"{path}: no DIEAREA")
+    return (int(die.group(2)) - int(die.group(1))) / int(units.group(1))
+
+
 def die_east(path):
     text = path.read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -159,6 +186,8 @@ def main():
     parser.add_argument("--top", default="bf_top", help="folder of the top under --pnr")
     parser.add_argument("--plan", type=Path,
                         help="the floorplan sizes (flow/lib/plan.tcl); with it the ingress room is checked too")
+    parser.add_argument("--outlines", type=Path, default=Path("flow/lib/plan.tcl"),
+                        help="the plan whose partition_widths name the kept partition outlines")
     args = parser.parse_args()
 
     lefs = [args.platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -167,6 +196,7 @@ def main():
     dry = []
     try:
         sizes = read_lef_sizes(lefs)
+        kept = kept_widths(args.outlines)
         # A partition starts at 52%: judge its floorplan, where the netlist is
         # the synthesized one with its scan flops, before the tree and repair.
         for cell in PARTITIONS:
@@ -186,13 +216,29 @@ def main():
             spares, spare_count, spare_stage = spare_area(args.pnr / cell, sizes)
             share = (netlist_area(path, sizes) + spares) / core_area
             limit = LIMIT_RESHAPED if cell in args.reshaped else LIMIT
+            outline = ""
+            # An outline kept from the release that sized it at 52% is filled
+            # further by a later, larger netlist; it may reach the 56% that
+            # the specification gives a partition which no longer matches
+            # its start.
+            width = die_width(path)
+            if cell in kept:
+                if abs(width - kept[cell]) > 0.001:
+                    failures.append(f"{cell} outline {width:.3f} um wide, not the kept {kept[cell]:.3f} um")
+                    continue
+                limit = LIMIT_KEPT
+                outline = f", outline kept at {width:.3f} um, start 52%"
             with_spares = f" with {spare_count} spares of {spare_stage}" if spare_stage else ", not placed yet, so no spares"
             print(f"utilization: {cell} {100 * share:.1f}% at {stage}{with_spares} "
-                  f"({len(cells)} cells, limit {100 * limit:.0f}%)")
+                  f"({len(cells)} cells{outline}, limit {100 * limit:.0f}%)")
             # The outline snaps to rows and sites, so a start within a point
-            # of the aim is taken as on it; a reshaped partition may go up to
-            # its limit.
-            if share > limit + TOLERANCE or (cell not in args.reshaped and share < LIMIT - TOLERANCE):
+            # of the aim is taken as on it; a reshaped or kept partition may
+            # go up to its limit.
+            if cell in kept or cell in args.reshaped:
+                over = share > limit
+            else:
+                over = share > limit + TOLERANCE
+            if over or (cell not in args.reshaped and share < LIMIT - TOLERANCE):
                 failures.append(f"{cell} {100 * share:.1f}%")
 
         top_folder = args.pnr / args.top

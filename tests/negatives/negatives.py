@@ -511,6 +511,19 @@ def utilization_slice(context):
     return Run([PYTHON, "scripts/utilization.py", "--pnr", str(pnr)], expect=r"UTILIZATION FAIL: bf_slice \d+\.\d%$")
 
 
+@case("utilization", "slice-outline-not-kept")
+def utilization_outline(context):
+    # The plan keeps a slice 2 um wider than the one laid out.
+    plan = read(Path("flow/lib/plan.tcl"))
+    match = re.search(r"(partition_widths \{bf_slice )([\d.]+)", plan)
+    if not match:
+        raise NoInput("flow/lib/plan.tcl has no kept slice width")
+    outlines = context.folder / "plan.tcl"
+    outlines.write_text(plan.replace(match.group(0), f"{match.group(1)}{float(match.group(2)) + 2:.3f}"))
+    return Run([PYTHON, "scripts/utilization.py", "--pnr", str(context.build / "pnr"), "--outlines", str(outlines)],
+               expect=r"UTILIZATION FAIL: bf_slice outline [\d.]+ um wide, not the kept [\d.]+ um$")
+
+
 @case("utilization", "spine-rows-thinned")
 def utilization_spine(context):
     def thin(text):
@@ -716,6 +729,15 @@ def floorplan_copy(context, level, edit):
     layout.write_text(text)
     return Run([PYTHON, "scripts/check_floorplan.py", level, str(layout), "--pnr", str(context.build / "pnr")],
                expect=expect)
+
+
+@case("floorplan", "slice-core-cut")
+def floorplan_slice_core(context):
+    # The north 15% of the rows go, so the placed cells share a smaller core.
+    def edit(text):
+        text = drop_rows(text, lambda y, rank, rows: rank >= int(0.85 * len(rows)))
+        return text, r"FAIL utilization: \d+\.\d% of the core with \d+ spare cells"
+    return floorplan_copy(context, "bf_slice", edit)
 
 
 @case("floorplan", "slice-pin-east")
