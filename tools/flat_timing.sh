@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flat timing across the levels in laypnr, every corner and mode: tools/flat_timing.sh [OUT_DIR]
+# Flat timing across the levels in OpenSTA, every corner and mode: tools/flat_timing.sh [OUT_DIR]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -53,20 +53,26 @@ for corner in SS FF; do
         top_spef=""
         spefs=""
     fi
+    # laypnr's timer gave an FAx1 SN arc inside the slice -6.4 ps where
+    # sign-off's OpenSTA gives +9.0 ps on the same netlist and parasitics,
+    # so flat timing runs in OpenSTA, the three modes of a corner side by side.
     for mode in func shift capture; do
         run=$out/$mode/$corner
         mkdir -p "$run"
-        env CORNER=$corner MODE=$mode OUT_DIR="$run" PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 \
-            TOP_NETLIST="$top_netlist" PARTITION_NETLISTS="$partitions" TOP_SPEF="$top_spef" PARTITION_SPEFS="$spefs" \
-            timeout ${FLAT_TIMEOUT_S:-1800} ${PNR:-laypnr} -no_init -no_splash -exit -threads ${TOOL_THREADS:-4} \
-            scripts/flat_timing.tcl > "$run/timing.log" 2>&1 || {
-            # The slacks are written before the reports, so a run that fails
-            # later can leave them behind. They are removed and the run counts
-            # as not run.
-            echo "flat: timer failed in $mode $corner"
-            rm -f "$run/slack.txt"
-        }
+        (
+            env CORNER=$corner MODE=$mode OUT_DIR="$run" PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 \
+                TOP_NETLIST="$top_netlist" PARTITION_NETLISTS="$partitions" TOP_SPEF="$top_spef" PARTITION_SPEFS="$spefs" \
+                timeout ${FLAT_TIMEOUT_S:-1800} ${FLAT_TIMER:-sta} -no_init -no_splash -exit -threads ${TOOL_THREADS:-4} \
+                scripts/flat_timing.tcl > "$run/timing.log" 2>&1 || {
+                # The slacks are written before the reports, so a run that
+                # fails later can leave them behind. They are removed and the
+                # run counts as not run.
+                echo "flat: timer failed in $mode $corner"
+                rm -f "$run/slack.txt"
+            }
+        ) &
     done
+    wait
 done
 
 $python scripts/flat_timing.py "$out"
