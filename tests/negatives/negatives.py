@@ -492,7 +492,7 @@ def flat_crash(context):
     flat_source(context)
     return Run(["tools/flat_timing.sh", str(context.folder / "run")], expect=r"func SS did not run",
                detail=r"timer failed in func SS",
-               env=pnr_env(context, PNR=str(CRASH), CRASH_SOURCE=str(context.check_folder / "as-built")))
+               env=pnr_env(context, FLAT_TIMER=str(CRASH), CRASH_SOURCE=str(context.check_folder / "as-built")))
 
 
 # Utilization
