@@ -66,7 +66,8 @@ At the 0.833 ns grade the partitions keep release 1.2's outlines (64.152 um
 for the slice, 86.292 um for the stitch, ``partition_widths`` in the plan
 file), because a wider slice would miss the specification's outline goal.
 The grade's netlists are larger, so they fill these outlines further than
-the 52% that the outlines started at:
+the 52% that the outlines started at (own checks on the layouts of run
+record 018, given in run record 019):
 
 .. list-table::
    :header-rows: 1

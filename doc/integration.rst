@@ -46,11 +46,19 @@ What the chip sees change:
 - The top's own logic is larger (the geometry sequencer's square root and
   squares, about 2,300 cells).
 
-Release 2.0 is not yet signed off (README, Status). Its record runs gave
-whole-block power of 162.94 mW (first revision) and 162.72 mW (second) at TT
-over the traffic window at 1.2 GHz, against 149.25 mW at 1.06 GHz in
-release 1.2, and setup slack at SS of +36.2 and +42.2 ps at the top
-(run record 018).
+Release 2.0 is signed off by its release run (commit 6117d82, run record
+019). It gave whole-block power of 162.94 mW (first revision) and 162.72 mW
+(second) at TT over the traffic window at 1.2 GHz, against 149.25 mW at
+1.06 GHz in release 1.2, setup slack at SS of +36.2 and +42.2 ps at the top,
+and clock insertion of 502.5 and 461.3 ps with 41.1 and 43.0 ps of skew
+across both levels.
+
+Flat timing across the levels reads hold at the channel stream's data
+inputs (``ch_tdata``) +0.3 ps at FF in the first revision, where the top's
+own sign-off reads +7.6 ps. Flat timing counts the input delays from the
+mean clock arrival over the flops of both levels, which is earlier than the
+top's own mean, so the chip should time the ``ch_*`` hold with its own
+clock arrival at the block's pin.
 
 Release 1.2
 -----------

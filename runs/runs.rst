@@ -420,3 +420,73 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - as above
+   * - 016
+     - ae9810b
+     - all
+     - placement at 0.833 ns, release 1.2's RTL, before any change
+     - -130.1 (top, ch_* ports)
+     -
+     -
+     -
+     -
+     -
+   * - 017
+     - c534169 (withdrawal)
+     - ``bf_top``, both revisions
+     - placed clock trunk, withdrawn
+     - +27.7; -76.2 (second revision, stopped at global route)
+     -
+     -
+     -
+     -
+     -
+   * - 018
+     - 051def7
+     - all four configurations
+     - record runs at 0.833 ns; SIGNOFF PASS slice and stitch, FAIL tops (crossings)
+     - +8.1 / +20.5 / +36.2 / +42.2
+     - 0
+     - +6.7 / +7.3 / +7.6 / +11.7
+     - 0
+     - 0
+     -
+   * - 019
+     - working tree
+     - ``bf_top``
+     - trial A: slice hold margin 12 ps, global route (withdrawn)
+     - -74.5
+     - -86.5
+     - +20.0
+     -
+     -
+     -
+   * - 019
+     - working tree
+     - ``bf_top``, both revisions
+     - trial B: trial A with ``beat_taken`` in a box, routed (withdrawn)
+     - +29.0; +16.9
+     - 0
+     - +10.7; +13.5
+     - 0
+     - 0
+     -
+   * - 019
+     - working tree
+     - ``bf_top`` second revision
+     - trial C: slice margin 5 ps with the box, global route (withdrawn)
+     - -219.8
+     -
+     -
+     -
+     -
+     -
+   * - 019
+     - 6117d82
+     - all four configurations
+     - release run from a clean checkout, SIGNOFF PASS each
+     - +8.1 / +20.5 / +36.2 / +42.2
+     - 0
+     - +6.7 / +7.3 / +7.6 / +11.7
+     - 0
+     - 0
+     - as 018
