@@ -90,10 +90,35 @@ Both changes were withdrawn once the flat miss was found to be the timer,
 and the layouts are those of run record 018. The trials show that the
 top's closure at 0.833 ns depends on where the placer puts the ingress
 control, ``beat_taken`` and the logic in front of ``ch_tready``: a change
-to a partition's views moved them and cost 75 to 220 ps. A fix would put
-that logic into the stream control region by its fan-in, with
-``beat_taken`` between the ports and the clock gate. It was not made,
-because any layout change needs record and release runs again.
+to a partition's views moved them and cost 75 to 220 ps.
+
+After the release run, one fix was tried on the branch ``stream-region``
+(commit b15988a, not merged): the gates between ``ch_tvalid``,
+``ch_tlast`` and the ``ch_tready`` flop (two cells, found by walking the
+netlist from the ports and back from the flop) join the stream control
+region. Flow figures after routing, setup and hold in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice hold margin
+     - ``bf_top``
+     - ``bf_top`` second revision
+   * - 5 ps (as released)
+     - +27.8, +11.3
+     - -3.4, -5.4
+   * - 12 ps (trial A's slice)
+     - +25.1, +8.1
+     - -0.5, +1.5
+
+No path missed by more than 6 ps in either sample. What was left is the
+kind that moves from run to run: ``u_slice3`` into
+``u_ring_core.ack_rdata`` (-3.4 and -0.5 ps) and hold from
+``scan_in[17..19]`` into the stitch (-5.4 ps). Two samples show no more
+than that the large misses went away. The change is not in the release,
+since it needs record and release runs of its own. A first version of the
+walk went back from the flop without the ports' cone, took in the reset
+synchronizer's bypass cells and left the second revision at -17.7 ps.
 
 Release run
 -----------
@@ -170,4 +195,5 @@ arrival at the pin.
 
 Open after this run: the top's clock tree as a placed structure (run
 record 017), and the placement sensitivity of the stream control logic
-shown by the trials above.
+shown by the trials above, for which the branch's change is the first
+candidate.

@@ -490,3 +490,23 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - as 018
+   * - 019
+     - b15988a (branch)
+     - ``bf_top``, both revisions
+     - after the release: ch_tready's next-state gates in the region, slice margin 5 ps
+     - +27.8; -3.4
+     - 0; -3.4
+     - +11.3; -5.4
+     - 0
+     -
+     -
+   * - 019
+     - b15988a (branch)
+     - ``bf_top``, both revisions
+     - the same with trial A's slice (margin 12 ps)
+     - +25.1; -0.5
+     - 0; -0.5
+     - +8.1; +1.5
+     - 0
+     -
+     -
