@@ -122,7 +122,7 @@ $(PNR_DIR)/$(1)/place.odb: $(PNR_DIR)/$(1)/place.stamp $(PNR_DIR)/$(1)/floorplan
 	$$(call pnr_picture,$(1),place)
 
 $(PNR_DIR)/$(1)/cts.stamp: FORCE $(PNR_DIR)/$(1)/place.stamp
-	$$(call pnr_stamp,$(PNR_DIR)/$(1)/place.stamp flow/lib/clock.tcl flow/stages/cts.tcl $(call pnr_level_dir,$(1))/clock.tcl)
+	$$(call pnr_stamp,$(PNR_DIR)/$(1)/place.stamp flow/lib/clock.tcl flow/stages/cts.tcl $(call pnr_level_dir,$(1))/clock.tcl $(wildcard $(call pnr_level_dir,$(1))/trunk.tcl))
 
 $(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/cts.stamp $(PNR_DIR)/$(1)/place.odb
 	$$(call pnr_run,$(1),cts)

@@ -71,3 +71,42 @@ proc level_clock_tree {} {
   puts $file $line
   close $file
 }
+
+# Tree of clk, placed by script (trunk.tcl): cells and points
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set leaf_buffer BUFx8_ASAP7_75t_L
+set gate_master ICGx4_ASAP7_75t_R
+set gate_stages 2
+# leaf sizes against the registers' arrivals: the target is the arrival
+# that this share of the registers reach
+set leaf_target_share 0.8
+set leaf_tolerance 3
+set leaf_slower {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set leaf_faster {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_y 18.9
+set feed_stages 3
+set register_delay_stages 3
+set register_tree_depth 7
+set leaf_registers 20
+set split_gap 5
+set island_link 15
+set island_max 60
+set island_reach 45
+set island_runs 6
+# the obstacle to tree cells around the partitions, in um beyond them
+set obstacle_south 2.5
+set obstacle_north 0.6
+set obstacle_east 3.5
+
+# The stage script is shared with the partitions, whose layouts must not
+# change, so the top builds its tree of clk in front of the builder here;
+# the builder then makes only the ring clock's tree.
+source $level_dir/trunk.tcl
+rename clock_tree_synthesis build_ring_tree
+proc clock_tree_synthesis {args} {
+  build_clock_trunk
+  tune_leaves
+  hold_tree
+  build_ring_tree {*}$args -clk_nets ring_clk
+  report_tree_depth $::run_dir/cts.depth.rpt
+}
