@@ -188,7 +188,7 @@ rev2_netlist = $(or $(wildcard $(PNR_DIR)/$(1)/routed.v),$(PNR_DIR)/$(1)/placed.
 rev2_def = $(or $(firstword $(foreach stage,route cts place floorplan,$(wildcard $(PNR_DIR)/$(1)/$(stage).def))),$(PNR_DIR)/$(1)/route.def)
 
 .PHONY: own-checks-rev2 check-vt-rev2 check-scan-bf_top_rev2 check-clock-rev2 check-flat-rev2 \
-	check-utilization-rev2 check-floorplan-rev2 check-pins-rev2 check-pin-definition-rev2
+	check-utilization-rev2 check-floorplan-rev2 check-pins-rev2 check-pin-definition-rev2 check-tree-depth-rev2
 
 check-vt-rev2:
 	$(PYTHON) scripts/check_vt.py "$(call rev2_netlist,bf_slice)*4" $(call rev2_netlist,bf_stitch) $(call rev2_netlist,bf_top_rev2)
@@ -216,6 +216,11 @@ check-pins-rev2:
 check-pin-definition-rev2:
 	$(PYTHON) scripts/compare_pins.py --definition $(PIN_DEFINITION) $(PNR_DIR)/bf_top_rev2/route.def
 
+# The top's clk tree has the same depth in both revisions (floorplan
+# document, Clock tree)
+check-tree-depth-rev2:
+	$(PYTHON) scripts/tree_depth.py bf_top=$(call rev2_netlist,bf_top) bf_top_rev2=$(call rev2_netlist,bf_top_rev2)
+
 own-checks-rev2:
 	@$(PYTHON) scripts/run_steps.py --log $(REV2_CHECKS)/steps \
 		"vt=$(MAKE) --no-print-directory check-vt-rev2" \
@@ -228,7 +233,8 @@ own-checks-rev2:
 		"floorplan=$(MAKE) --no-print-directory check-floorplan-rev2" \
 		"pins=$(MAKE) --no-print-directory check-pins-rev2" \
 		"pin-definition=$(MAKE) --no-print-directory check-pin-definition-rev2" \
-		"negatives=$(PYTHON) tests/negatives/negatives.py --build build --out $(REV2_CHECKS)/negatives --only pins --only pin-definition"
+		"tree-depth=$(MAKE) --no-print-directory check-tree-depth-rev2" \
+		"negatives=$(PYTHON) tests/negatives/negatives.py --build build --out $(REV2_CHECKS)/negatives --only pins --only pin-definition --only tree-depth"
 
 # Each own check on bad inputs made from build/ into build/negatives. Every
 # case must end in FAIL and exit 1 for its own reason.

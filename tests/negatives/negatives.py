@@ -925,6 +925,60 @@ def pins_missing(context):
     return pins_run(context, context.folder / "route.def", expect=r"route\.def: No such file or directory$")
 
 
+# The top's clk tree: the same depth in both revisions
+
+def routed_netlist(context, level):
+    path = context.build / "pnr" / level / "routed.v"
+    if not path.is_file():
+        raise NoInput(f"{path} is missing")
+    return path
+
+
+def depth_run(context, second, **more):
+    return Run([PYTHON, "scripts/tree_depth.py", f"bf_top={routed_netlist(context, 'bf_top')}",
+                f"bf_top_rev2={second}"], **more)
+
+
+@case("tree-depth", "as-built", control=True)
+def depth_control(context):
+    return depth_run(context, routed_netlist(context, "bf_top_rev2"), codes=(0,))
+
+
+@case("tree-depth", "leaf-buffer-added")
+def depth_leaf(context):
+    # One more buffer between a leaf of the second revision and its
+    # registers: those registers sit one cell deeper than in the first.
+    text = read(routed_netlist(context, "bf_top_rev2"))
+    match = re.search(r"^ (BUF\w+_ASAP7_75t_L) (clk_tree_\d+) \(\.A\((\S+)\),\n\s+\.Y\((\S+)\)\);", text, re.M)
+    if not match:
+        raise NoInput("no leaf of the register tree in the second revision's netlist")
+    cell, name, source, leaf_net = match.groups()
+    extra = f" {cell} {name}_extra (.A({leaf_net}_extra),\n    .Y({leaf_net}));\n"
+    text = text.replace(match.group(0), f" {cell} {name} (.A({source}),\n    .Y({leaf_net}_extra));\n{extra}", 1)
+    netlist = context.folder / "routed.v"
+    netlist.write_text(text)
+    return depth_run(context, netlist, expect=r"^TREE DEPTH FAIL: the revisions' depth tables differ$")
+
+
+@case("tree-depth", "partition-pin-moved")
+def depth_partition(context):
+    # Slice 3's pin moved onto the split's pad: one partition pin sits a cell
+    # nearer the clk pin than the others.
+    text = read(routed_netlist(context, "bf_top_rev2"))
+    match = re.search(r"(\bu_slice3 \([^;]*?\.clk\()(\S+)\)", text, re.S)
+    if not match:
+        raise NoInput("no clk pin of u_slice3 in the second revision's netlist")
+    text = text[:match.start(2)] + "clk_trunk_split_pad_2_net" + text[match.end(2):]
+    netlist = context.folder / "routed.v"
+    netlist.write_text(text)
+    return depth_run(context, netlist, expect=r"partition pins lie at different depths")
+
+
+@case("tree-depth", "missing")
+def depth_missing(context):
+    return depth_run(context, context.folder / "routed.v", expect=r"^TREE DEPTH FAIL: bf_top_rev2 has no netlist")
+
+
 # Each revision's pins against the block's pin definition
 
 PIN_DEFINITION = ROOT / "constraints" / "bf_top.pins.tsv"
