@@ -345,13 +345,99 @@ The stitch's gated groups spread its arrivals over 25.1 ps at SS, against
 18.3 ps in release 1.0: the correction tables come earliest and the
 correlator's products latest.
 
-The top's tree runs from the clk pin east along the spine and taps up to
-each partition's clock pin on its south edge. The partitions' views carry
-their measured insertion delay (``max_clock_tree_path``), and the tree
-builder balances each partition pin against the top's own flops with it.
-After the tree, the buffer that drives each partition pin is sized to a
-BUFx12f, so that the edge at the pin stays within what the partitions'
-constraints assume (the plan, Clock tree and power).
+The top's tree of ``clk`` is placed by script (``flow/bf_top/trunk.tcl``,
+run at the top's tree stage ahead of the tree builder, which then builds
+only the ring clock's tree). Its stages are fixed by the plan, not by the
+placement or the outline, so both revisions have the same tree. Every cell
+is a BUFx12f of the LVT flavor except the leaves, and every cell is
+``dont_touch`` once the tree stands.
+
+- Feeder: a stage at the clk pin in the southwest corner, then three stages
+  evenly spaced along the spine (y = 18.9 um) to the split under slice 1's
+  clock pin, the middle one of the five partition pins.
+- Partition arms: from the split, one stage to each neighbouring slice's
+  pin and one more to the outer pins (the stitch, slice 3); a pad at the
+  split (two stages) and one at each nearer pin, set off from its pin by
+  half the wire that its way lacks against the outer ways (76.1 um at the
+  split, 41.4 um at the nearer pins), so that every way carries about
+  152 um of wire; then a tap under each pin, 12 rows below the spine's top.
+  Every partition pin is 7 cells from the clk pin.
+- Register trunk: from the split, one stage to the middle of the top's
+  registers and three delay stages there, which put the top's registers
+  among the partitions' (release 2.0's tree builder had them there too).
+- Register tree: seven levels of bisection over the top's registers. Each
+  node splits its registers into two halves of equal count across the
+  longer side of their box, at the widest gap over 5 um within the middle
+  half of the count if there is one, and stands at the middle between its
+  two children, so that both wires out of it are equally long. The 128
+  leaves (BUFx8 before sizing) stand at the middle of about 20 registers.
+  Every register is 16 cells from the clk pin.
+- Islands: groups of fewer than 60 registers that lie more than 15 um from
+  any other register get a tree of their own: the stream's control flops
+  by the northeast pins, ``beat_taken`` on the strip above the slices and
+  two groups at the spine's west end. A run of stages, one for each 45 um
+  of way, reaches the island from the nearest node at the depth that keeps
+  its registers 16 cells from the clk pin. A way from the spine to the
+  strip above the slices runs up the free column east of them.
+- Clock gate: the ingress window's gate moves to the middle of its 256
+  registers, becomes an ICGx4, and stands in for the root of their own
+  four-level bisection tree. It hangs on the node where its registers are
+  15 cells from the clk pin: the gate's delay at SS (54 ps) is that of
+  about two tree buffers, and counted as one it left its registers 50 ps
+  late.
+- No tree cell stands in a partition, a channel between partitions (too
+  narrow for rows), the spine's pin band or the cleared row above the
+  partitions. A point there moves to the nearest edge outside, and the
+  legaliser then moves a cell by less than a row.
+- Leaf sizes: once the tree stands, the flow times the registers at SS on
+  placement parasitics. Leaves of registers that no port path reaches are
+  sized (BUFx4f, BUFx6f, BUFx8, BUFx12f or BUFx16f) to the arrival that 80%
+  of the registers reach, within 3 ps; then each leaf with a register on a
+  port path is sized to the registers' mean, from which the port budgets
+  count. Sizes change, the stages do not. Branches with long wires (the
+  east column, the islands, the gated word) come out later than the spine,
+  and the sizes take up part of that.
+
+The tree stage writes ``cts.depth.rpt``, the cells from the clk pin to
+every sink by kind: 7 to each partition pin, 16 to each register (15
+behind the gate) in both revisions.
+
+Figures of the record runs of run record 020 (own clock check, ``make
+check-clock``, on the routed layouts at SS with placement wires, and
+sign-off's clocks check with extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first revision
+     - second revision
+   * - cells from the clk pin to a partition pin, to a register
+     - 7, 16 (15 behind the gate)
+     - 7, 16 (15 behind the gate)
+   * - arrival at the partition pins
+     - 239.4 to 248.4 ps
+     - 238.7 to 247.6 ps
+   * - the top's registers, mean (own check; sign-off at SS)
+     - 451.8 ps (425.1 ps)
+     - 453.7 ps (423.4 ps)
+   * - port registers from the top's mean (own check; sign-off, limit 41.65)
+     - 32.8 ps (30.1 ps)
+     - 25.2 ps (22.9 ps)
+   * - insertion and skew across both levels
+     - 491.3 ps, 51.5 ps
+     - 491.3 ps, 51.3 ps
+   * - margin from the specification's 590 ps and 100 ps
+     - 98.7 ps, 48.5 ps
+     - 98.7 ps, 48.7 ps
+
+The latest sink is in the stitch (its own tree ends at 248.3 ps behind a
+pin at about 243 ps), the earliest are the top's ring registers on the
+spine. The port registers come out over the plan's 30 ps in the own check
+(the islands and the east column's beat word are the late ones, see run
+record 020); sign-off's limit of 5% holds with 11.5 and 18.7 ps to spare.
+
+The plan's budgets at the slow corner:
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Integration of reefing-bf
 =========================
 
 ``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
-processor, a hard block in ASAP7. Release 2.0 runs at 1.2 GHz, the block's
+processor, a hard block in ASAP7. Releases 2.0 and 2.1 run at 1.2 GHz, the block's
 second speed grade, and meets the specification's 1.06 GHz as well. For each firing it
 takes one tile's channel samples from the channel store at its east edge,
 adds the voxels of a zone coherently across tiles, and streams each finished
@@ -13,12 +13,32 @@ ring and scan.
 Inside, the stitch and four slices stand in a row above a spine of the top's
 own cells, and the 34 SRAM macros sit in those partitions. The protocols
 behind the ports are specified in the interface document (Interface of
-reefing-bf). What releases 2.0 and 1.2 change for the chip is in the next
-sections.
+reefing-bf). What releases 2.1, 2.0 and 1.2 change for the chip is in the
+next sections.
 The figures in the later sections are those of release 1.1's release run
-(``make signoff`` at commit 009bc53), whose parts are listed at the end.
+(``make signoff`` at commit 009bc53), whose parts are listed at the end,
+except the clock arrivals under Clocks, which are release 2.1's.
 They were not read again for release 1.2, whose sign-off figures are in the
 README and in run records 014 and 015.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the top's clock tree placed by script
+instead of by the tree builder: the same function, grade, outline, pins
+and partitions, with the top laid out again from the tree on. What the chip
+sees change:
+
+- The clock's arrival at the top's registers, the reference of the port
+  budgets, is new (mean 425.1 ps at SS in the first revision); the table
+  under Clocks and the Liberty views give it at each corner.
+- Setup slack at the top is thinner (+9.1 and +15.3 ps at SS against +36.2
+  and +42.2 ps), at the ``sync_*`` inputs; hold at the channel stream's
+  inputs in flat timing is +23.2 ps (release 2.0: +0.3 ps).
+- Whole-block power at TT over the traffic window is 164.15 mW (first
+  revision) and 164.11 mW (second), 1.2 mW over release 2.0.
+
+Run record 020 gives the figures of its record runs and of its release run.
 
 Release 2.0
 -----------
@@ -322,7 +342,8 @@ The block buffers ``clk`` from its pin at the southwest corner along the
 spine to its own registers and to the partitions. The table gives the mean
 arrival at the top's own registers at each corner, which is the reference of
 the port budgets, and the largest distance of a port register from that
-mean, both from each revision's sign-off with extracted wires. Sign-off
+mean, both from each revision's sign-off with extracted wires (release
+2.1's record runs, run record 020). Sign-off
 allows 5% of the period at every corner (42 ps at 0.833 ns).
 
 .. list-table::
@@ -335,40 +356,42 @@ allows 5% of the period at every corner (42 ps at 0.833 ns).
      - ``ring_clk`` mean arrival (ps)
    * - SS, 0.63 V, 100 C
      - ``bf_top``
-     - 416.4
-     - 16.2
-     - 186.4
+     - 425.1
+     - 30.1
+     - 119.9
    * -
      - ``bf_top_rev2``
-     - 376.8
-     - 4.3
-     - 179.6
+     - 423.4
+     - 22.9
+     - 109.0
    * - TT, 0.70 V, 25 C
      - ``bf_top``
-     - 313.1
-     - 9.8
-     - 140.4
+     - 323.8
+     - 26.1
+     - 89.7
    * -
      - ``bf_top_rev2``
-     - 282.0
-     - 4.5
-     - 135.6
+     - 321.0
+     - 20.3
+     - 81.0
    * - FF, 0.77 V, 0 C
      - ``bf_top``
-     - 254.7
-     - 6.9
-     - 114.6
+     - 266.7
+     - 26.0
+     - 72.9
    * -
      - ``bf_top_rev2``
-     - 229.0
-     - 5.0
-     - 110.9
+     - 263.6
+     - 19.0
+     - 65.5
 
 Inside the partitions the clock arrives later. The project's clock check
 times every sink of ``clk`` across the levels at SS, with wires estimated
-from placement rather than extracted, and finds the latest at 495.6 ps in
-the first revision and 436.7 ps in the second. The skew over all 21,755
-sinks is 39.2 ps in both. The specification allows 590 ps and 100 ps.
+from placement rather than extracted, and finds the latest at 491.3 ps in
+both revisions. The skew over all 22,013 sinks is 51.5 ps in the first
+revision and 51.3 ps in the second. The specification allows 590 ps and
+100 ps. The top's tree is placed by script with the same stages in both
+revisions (the floorplan document, Clock tree).
 
 The channel store, the renderer and the sequencer that drives ``sync_*`` run
 on ``clk`` synchronously with the block. Their port registers must see the

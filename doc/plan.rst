@@ -649,7 +649,10 @@ Clock tree and power
 --------------------
 
 ``clk`` enters at the southwest corner. A buffered trunk runs east along the
-spine and taps up to each partition's clock pin on its south edge. The budget
+spine and taps up to each partition's clock pin on its south edge. The
+top's tree is placed by script, stage by stage, so that its depth is the
+same in both revisions: 7 cells to each partition pin and 16 to each of the
+top's registers (the floorplan document, Clock tree). The budget
 at the slow corner is at most 300 ps to a partition pin, 250 ps inside a
 partition and 550 ps to any flop, against the limit of 590 ps, with the
 arrivals at all flops of both levels within 60 ps (the limit is 100 ps).

@@ -510,3 +510,13 @@ in um2 (macros included for the stitch).
      - 0
      -
      -
+   * - 020
+     - be966b5
+     - ``bf_top``, both revisions
+     - the top's tree placed by script, sign-off record runs (SIGNOFF PASS at all four)
+     - +9.1; +15.3
+     - 0
+     - +13.0; +7.6
+     - 0
+     - 0
+     - 2,514.7; 2,515.7 (cell area of the top's own cells in sign-off)

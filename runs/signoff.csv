@@ -32,32 +32,32 @@ bf_stitch,wire_length_um,216699
 bf_top,bench_traffic_end_ns,46542
 bf_top,bench_traffic_start_ns,30142
 bf_top,bench_zone_cycles,1559
-bf_top,cell_area_um2,2468.73
+bf_top,cell_area_um2,2514.73
 bf_top,core_area_um2,84879.7
 bf_top,die_area_um2,86220.4
 bf_top,excepted_endpoints,542
 bf_top,exceptions,22
-bf_top,hold_slack_ns,0.007625
+bf_top,hold_slack_ns,0.012998
 bf_top,max_delays_ns,0.833
 bf_top,period_ns,0.833
-bf_top,power_mw,162.935
-bf_top,setup_slack_ns,0.036224
+bf_top,power_mw,164.147
+bf_top,setup_slack_ns,0.009144
 bf_top,synth_cells,11658
 bf_top,timed_endpoints,22665
-bf_top,wire_length_um,288187
+bf_top,wire_length_um,289824
 bf_top-rev2,bench_traffic_end_ns,46542
 bf_top-rev2,bench_traffic_start_ns,30142
 bf_top-rev2,bench_zone_cycles,1559
-bf_top-rev2,cell_area_um2,2461.06
+bf_top-rev2,cell_area_um2,2515.68
 bf_top-rev2,core_area_um2,80596.8
 bf_top-rev2,die_area_um2,81892.6
 bf_top-rev2,excepted_endpoints,542
 bf_top-rev2,exceptions,22
-bf_top-rev2,hold_slack_ns,0.011711
+bf_top-rev2,hold_slack_ns,0.007581
 bf_top-rev2,max_delays_ns,0.833
 bf_top-rev2,period_ns,0.833
-bf_top-rev2,power_mw,162.719
-bf_top-rev2,setup_slack_ns,0.042236
+bf_top-rev2,power_mw,164.109
+bf_top-rev2,setup_slack_ns,0.015285
 bf_top-rev2,synth_cells,11658
 bf_top-rev2,timed_endpoints,22665
-bf_top-rev2,wire_length_um,287097
+bf_top-rev2,wire_length_um,287252
