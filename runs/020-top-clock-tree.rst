@@ -160,4 +160,22 @@ hold worst is inside the slice (+6.7 ps, the slice's own figure); the
 ``ch_tdata`` inputs read +23.2 ps. The tree costs 1.2 mW (more and larger
 buffers than the builder's, 46 um2 of cell area).
 
-RELEASE_RUN
+Release run
+-----------
+
+``make signoff`` from a clean clone of commit d55a63b with ``build/`` empty
+(``/var/cache/reefing-bf/release``), 09:49 to 12:05 UTC (8,140 s), exit 0;
+every run's record check passed (17, 17, 18 and 18 items):
+
+- ``SIGNOFF PASS bf_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS bf_stitch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS bf_top: 30 passed; not applicable: lock, frozen, antenna, faults``
+- ``SIGNOFF PASS bf_top-rev2: 31 passed; not applicable: lock, antenna, faults``
+- own checks ``14 passed, 0 failed`` and ``12 passed, 0 failed``
+
+Lock is not applicable in a clone outside the project tree; it passed in
+the record runs. Every figure equals the record runs'. ``.ci/run`` on a
+fresh clone of d55a63b with an empty environment passed 9 of 9 (713 s).
+
+Open: the hold padding of the ``sync_*`` inputs (What it costs), and the
+port registers over the plan's 30 ps in the own clock check.

@@ -520,3 +520,13 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - 2,514.7; 2,515.7 (cell area of the top's own cells in sign-off)
+   * - 020
+     - d55a63b
+     - all four configurations
+     - release 2.1's run from a clean checkout, SIGNOFF PASS each
+     - +8.1 / +20.5 / +9.1 / +15.3
+     - 0
+     - +6.7 / +7.3 / +13.0 / +7.6
+     - 0
+     - 0
+     - as the record runs
