@@ -126,7 +126,7 @@ SPARES_FLAGS ?=
 # spare cells,
 # clock gating
 .PHONY: $(LEVELS:%=check-scan-%) check-clock check-flat check-utilization check-spares check-gating check-power \
-	check-pin-definition own-checks check-negatives
+	check-pin-definition own-checks check-negatives check-docs
 
 $(filter-out check-scan-bf_top,$(LEVELS:%=check-scan-%)): check-scan-%:
 	tools/scan_shift.sh $* $(CHECKS_DIR)/scan/$* $(or $(wildcard $(PNR_DIR)/$*/routed.v),$(PNR_DIR)/$*/placed.v)
@@ -241,6 +241,10 @@ own-checks-rev2:
 check-negatives:
 	@$(PYTHON) tests/negatives/negatives.py --build build --out build/negatives
 
+# Every warning docutils gives on the README, the documents and the run records
+check-docs:
+	$(PYTHON) scripts/check_docs.py
+
 # The landing checks. Each step runs even if an earlier one failed, and the
 # last line counts them.
 CI_LOG := build/ci
@@ -256,6 +260,8 @@ ci:
 		"early-bf_slice=$(MAKE) --no-print-directory early-bf_slice" \
 		"early-bf_stitch=$(MAKE) --no-print-directory early-bf_stitch" \
 		"early-bf_top=$(MAKE) --no-print-directory early-bf_top" \
-		"floorplan=$(PYTHON) scripts/check_floorplan.py bf_slice build/pnr/bf_slice/place.def"
+		"floorplan=$(PYTHON) scripts/check_floorplan.py bf_slice build/pnr/bf_slice/place.def" \
+		"docs=$(PYTHON) scripts/check_docs.py" \
+		"docs-negative=PYTHON=$(PYTHON) tests/negatives/docs_negative.sh"
 
 FORCE:

@@ -1,5 +1,5 @@
 Release 2.0: a placed clock trunk at the top, tried and withdrawn
-================================================================
+=================================================================
 
 The top's tree comes from the tree builder over the whole top, with the
 partitions' clock pins as sinks that carry their insertion in their views.
