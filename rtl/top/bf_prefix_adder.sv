@@ -8,20 +8,22 @@ module bf_prefix_adder #(
     output logic [WIDTH-1:0] sum
 );
 
-    // The carry in sits below bit 0 as a group that always generates.
-    localparam int BITS = WIDTH + 1;
-    localparam int LEVELS = $clog2(BITS);
+    // Position 0 holds the carry in, as a group that always generates, and
+    // position p the bits below bit p, so the tree ends in each bit's carry.
+    // No carry out is formed, and a group that reaches the carry in needs no
+    // propagate term.
+    localparam int LEVELS = $clog2(WIDTH);
 
-    // The levels are kept, because synthesis otherwise folds the written-out
-    // tree back into ripple chains of full adders.
-    (* keep *) logic [BITS-1:0] group_generate  [LEVELS+1];
-    (* keep *) logic [BITS-1:0] group_propagate [LEVELS+1];
+    // The generate terms are kept, because synthesis otherwise folds the
+    // written-out tree back into ripple chains of full adders.
+    (* keep *) logic [WIDTH-1:0] group_generate [LEVELS+1];
+    logic [WIDTH-1:0] group_propagate [LEVELS+1];
 
     always_comb begin
-        group_generate[0] = {a & b, carry_in};
-        group_propagate[0] = {a ^ b, 1'b0};
+        group_generate[0] = {a[WIDTH-2:0] & b[WIDTH-2:0], carry_in};
+        group_propagate[0] = {a[WIDTH-2:0] ^ b[WIDTH-2:0], 1'b0};
         for (int level = 0; level < LEVELS; level++) begin
-            for (int position = 0; position < BITS; position++) begin
+            for (int position = 0; position < WIDTH; position++) begin
                 if (((position >> level) & 1) != 0) begin
                     group_generate[level+1][position] = group_generate[level][position]
                         | (group_propagate[level][position] & group_generate[level][((position >> level) << level) - 1]);
@@ -35,6 +37,6 @@ module bf_prefix_adder #(
         end
     end
 
-    assign sum = group_propagate[0][BITS-1:1] ^ group_generate[LEVELS][BITS-2:0];
+    assign sum = a ^ b ^ group_generate[LEVELS];
 
 endmodule
