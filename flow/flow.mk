@@ -202,3 +202,21 @@ $(PNR_DIR)/bf_top/floorplan.png: $(PNR_DIR)/bf_top/route.def flow/stages/floorpl
 	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/stages/floorplan_picture.py \
 	  -rd top_def=$< -rd partition_dir=$(PNR_DIR) -rd lefs="$(FLOORPLAN_LEFS)" -rd out=$@ -rd width=800 \
 	  > $(PNR_DIR)/bf_top/floorplan.png.log 2>&1 || { rm -f $@; tail -n 20 $(PNR_DIR)/bf_top/floorplan.png.log; exit 1; }
+
+# Worst port paths and the stream control cone of each top on sign-off's own
+# extraction, one corner a session as sign-off times them, for comparison
+# with the flow's two-corner figures (route.ports.rpt, route.stream.rpt).
+# Run after the tops' sign-off.
+SIGNOFF_NAME_bf_top := bf_top
+SIGNOFF_NAME_bf_top_rev2 := bf_top-rev2
+
+port-paths: $(foreach top,bf_top bf_top_rev2,$(foreach corner,SS FF,port-paths-$(top)-$(corner)))
+	$(PYTHON) scripts/port_table.py --pnr $(PNR_DIR) bf_top bf_top_rev2
+
+port-paths-%:
+	@mkdir -p $(PNR_DIR)/$(word 1,$(subst -, ,$*))/signoff-ports
+	$(call pnr_run,$(word 1,$(subst -, ,$*)),port_paths,CORNER=$(word 2,$(subst -, ,$*)) \
+	  SPEF=build/signoff/$(SIGNOFF_NAME_$(word 1,$(subst -, ,$*)))/parasitics/$(word 2,$(subst -, ,$*)).spef \
+	  OUT_DIR=$(PNR_DIR)/$(word 1,$(subst -, ,$*))/signoff-ports)
+
+.PHONY: port-paths

@@ -28,7 +28,7 @@ rename read_flow_sdc read_stream_sdc
 proc read_flow_sdc {} {
   read_stream_sdc
   if {![info exists ::extracted_wires]} {
-    set_input_delay {*}$::core -min [expr {-$::partition_hold_offset}] [partition_scan_inputs]
+    corner_port_delay set_input_delay [list {*}$::core -min [expr {-$::partition_hold_offset}] [partition_scan_inputs]]
   }
 }
 

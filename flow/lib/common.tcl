@@ -98,8 +98,66 @@ proc set_layout_rc {} {
 # of which sign-off judges in the shift mode. The enable has no input delay
 # in that SDC, so no setup path starts there.
 proc read_flow_sdc {} {
-  read_sdc $::env(SDC_FILE)
+  set by_corner [expr {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [sta::scenes]] > 1}]
+  unset -nocomplain ::corner_references
+  if {$by_corner} {
+    set ::corner_references {}
+    rename ::set_input_delay ::flow_set_input_delay
+    rename ::set_output_delay ::flow_set_output_delay
+    proc ::set_input_delay {args} { tailcall corner_port_delay ::flow_set_input_delay $args }
+    proc ::set_output_delay {args} { tailcall corner_port_delay ::flow_set_output_delay $args }
+  }
+  set failed [catch {read_sdc $::env(SDC_FILE)} message options]
+  if {$by_corner} {
+    rename ::set_input_delay {}
+    rename ::set_output_delay {}
+    rename ::flow_set_input_delay ::set_input_delay
+    rename ::flow_set_output_delay ::set_output_delay
+  }
+  if {$failed} {
+    return -options $options $message
+  }
   unset_case_analysis [get_ports scan_en]
+}
+
+# Port delays by corner
+# With both corners loaded, at_mean_arrival names one register for both.
+# Sign-off times one corner at a time and takes the register nearest that
+# corner's own mean, so here a hold (-min) delay counts from the register
+# nearest the fast corner's mean and a setup (-max) delay from the slow
+# corner's. The SDC must be read once the tree's wires are estimated or
+# extracted, or the means are those of unloaded wires.
+proc corner_port_delay {command words} {
+  set at [lsearch -exact $words -reference_pin]
+  set side [expr {"-min" in $words ? "fast" : ("-max" in $words ? "slow" : "")}]
+  set clock_at [lsearch -exact $words -clock]
+  if {$at < 0 || $side eq "" || $clock_at < 0 || ![info exists ::corner_references]} {
+    return [uplevel 1 [list $command {*}$words]]
+  }
+  set clock [get_name [lindex [get_clocks [lindex $words $clock_at+1]] 0]]
+  if {![dict exists $::corner_references $clock]} {
+    dict set ::corner_references $clock [nearest_to_mean $clock]
+  }
+  set pins [dict get $::corner_references $clock]
+  if {![dict exists $pins $side]} {
+    error "port delays: no $side corner among the scenes for $clock"
+  }
+  lset words $at+1 [dict get $pins $side]
+  uplevel 1 [list $command {*}$words]
+}
+
+# {corner pin}: the register nearest each corner's mean clock arrival
+proc nearest_to_mean {clock} {
+  set found {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    dict set found $corner [lindex $nearest 2]
+    puts [format "port delays: %s at %s count from %s, %.1f ps from the mean" $clock $corner \
+      [lindex $nearest 1] [lindex $nearest 0]]
+  }
+  return $found
 }
 
 proc read_constraints {} {
@@ -133,4 +191,77 @@ proc report_stage {stage} {
   close $file
   report_checks -path_delay max -group_path_count 5 > $::run_dir/$stage.timing.rpt
   report_checks -path_delay min -group_path_count 5 > $::run_dir/$stage.hold.rpt
+}
+
+# Worst port path of each port group (the name up to its first '_'), hold
+# at the fast corner and setup at the slow one, and the buffers that stand
+# between each input and its first gate or flop
+proc report_port_paths {stage} {
+  set groups {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $::clock_ports} {
+      continue
+    }
+    set direction [expr {[lsearch -exact [all_inputs] $port] >= 0 ? "in" : "out"}]
+    dict lappend groups [list [lindex [split $name _] 0] $direction] $port
+  }
+
+  # one corner alone stands for both checks
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  set checks [expr {[llength $scenes] > 1 ? {min fast max slow} : [list min $scenes max $scenes]}]
+
+  set file [open $::run_dir/$stage.ports.rpt w]
+  puts $file "group direction check corner slack_ps endpoint startpoint"
+  dict for {key ports} $groups {
+    lassign $key group direction
+    set through [expr {$direction eq "in" ? "-from" : "-to"}]
+    foreach {check corner} $checks {
+      set worst ""
+      foreach path [find_timing_paths $through $ports -path_delay $check -corner $corner -group_path_count 1] {
+        if {$worst eq "" || [$path slack] < [$worst slack]} {
+          set worst $path
+        }
+      }
+      if {$worst eq ""} {
+        puts $file [format "%s %s %s %s unconstrained - -" $group $direction $check $corner]
+        continue
+      }
+      puts $file [format "%s %s %s %s %.1f %s %s" $group $direction $check $corner \
+        [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]] [get_full_name [$worst startpoint]]]
+    }
+  }
+
+  puts $file "input buffers hold_buffers first_load"
+  set block [ord::get_db_block]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $::clock_ports} {
+      continue
+    }
+    set net [[$block findBTerm $name] getNet]
+    set buffers 0
+    set holds 0
+    set load "-"
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+      set net "NULL"
+      if {[llength $loads] != 1 || ![is_buffer_master [[lindex $loads 0] getMaster]]} {
+        set load [join [lmap inst $loads { $inst getName }] ,]
+        break
+      }
+      set inst [lindex $loads 0]
+      incr buffers
+      if {[string match hold* [$inst getName]]} {
+        incr holds
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          set net [$output getNet]
+        }
+      }
+    }
+    puts $file "$name $buffers $holds $load"
+  }
+  close $file
 }

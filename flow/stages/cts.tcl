@@ -31,12 +31,12 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Port budgets count from the registers' mean arrival, so the SDC is read
-# again once the tree stands.
+# again once the tree stands and its wires are estimated.
 set ::clock_tree_built 1
-read_flow_sdc
 set_layout_rc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_flow_sdc
 report_clock_tree cts_tree
 level_clock_tree
 

@@ -12,8 +12,6 @@ load_stage cts {SS FF}
 # scan flop within its own kind (drive, threshold flavor).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set ::clock_tree_built 1
-read_flow_sdc
 set_layout_rc
 
 # Global route
@@ -25,6 +23,8 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
   error $message
 }
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_flow_sdc
 report_stage global_route
 
 # Repair on global routes

@@ -11,8 +11,6 @@ load_stage grt {SS FF}
 # scan flop within its own kind (drive, threshold flavor).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set ::clock_tree_built 1
-read_flow_sdc
 set_layout_rc
 
 # Detailed route
@@ -27,7 +25,6 @@ check_port_buffers route
 
 save_stage route
 write_verilog $run_dir/routed.v
-write_sdc $run_dir/route.sdc
 
 # Timing on extracted wires; the database is saved before extraction,
 # which drops the router's patches. Each corner reads the SPEF itself, or
@@ -37,6 +34,16 @@ write_spef $run_dir/route.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $run_dir/route.spef
 }
+# On extracted wires the constraints stand as sign-off reads them, without
+# the offsets that a level's repair applies on global routes.
+set ::clock_tree_built 1
+set ::extracted_wires 1
+read_flow_sdc
+write_sdc $run_dir/route.sdc
 report_stage route
+report_port_paths route
+if {[llength [info procs report_level]]} {
+  report_level route
+}
 report_clock_tree route
 report_spares route
