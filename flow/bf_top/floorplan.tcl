@@ -171,6 +171,12 @@ proc top_grid {} {
 # to 130 ps short at 0.833 ns. The beat's data flops stay free, since each
 # one settles by its own pin. Members are found after the scan swap, which
 # replaces the flops.
+#
+# The logic between them goes into the box too: the gates from ch_tvalid
+# and ch_tlast to the ch_tready flop, and those from beat_taken to the
+# broadcast clock gate's enable. Left to the placer, a change of the
+# partitions' views once put the first 200 um west of their flop and the
+# second beside the gate, 176 um south, and cost the top 75 to 220 ps.
 proc level_regions {} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block stream_control]
@@ -182,13 +188,22 @@ proc level_regions {} {
   set group [odb::dbGroup_create $region stream_control]
   set members {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^u_ingress\.beat_(user|last|valid)|^u_tile_control\.ch_tready} $name]} {
-      $group addInst $inst
-      lappend members $name
+    if {[regexp {^u_ingress\.beat_(user|last|valid|taken)|^u_tile_control\.ch_tready} [$inst getName]]} {
+      lappend members $inst
     }
   }
-  puts [format "stream control region from x = %.3f um, y = %.3f um: %s" $::rows_east \
-    [expr {$top - $::stream_control_height}] [join $members]]
+  set flops [llength $members]
+
+  set members [lsort -unique [concat $members [stream_control_cone]]]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set gates [expr {[llength $members] - $flops}]
+  if {$gates == 0} {
+    error "stream control: no gate found between the stream's pins, its flops and the clock gate"
+  }
+  puts [format "stream control region from x = %.3f um, y = %.3f um: %d flops and %d gates: %s" $::rows_east \
+    [expr {$top - $::stream_control_height}] $flops $gates [join [lmap inst $members { $inst getName }]]]
 }
+
 set stream_control_height 16.2
