@@ -35,10 +35,12 @@ read_lef $lef_dir/fakeram7_256x32.lef $lef_dir/fakeregfile_128x64.lef
 # asynchronous clear, and those flops are not on a chain.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF*}
 
-# Registers keep their names, places and polarity, for the RTL comparison
+# Registers keep their names, places and polarity, for the RTL comparison.
+# Kept wires that no output reads go: the prefix adders' kept carry terms
+# of sum bits that nothing uses had left 110 dead cells at the top.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -keep_macros
+set_design_rules -same_polarity -keep_macros -drop_unread_keeps
 
 # sources
 set read_options [list -top $top]
@@ -82,7 +84,11 @@ if {[llength $reset_pins]} {
     set_false_path -from $reset_pins
 }
 
-synthesize -stages $out/stages
+# The highest effort also builds at the lower ones and keeps the best by
+# period and area: at 0.833 ns it gave the slice 152 um2 less (the delay
+# and phase units' adders) and the stitch 32 um2 less, for the same slack
+# after placement.
+synthesize -effort max -stages $out/stages
 
 write_netlist $out/synth.v
 write_register_record $out/registers.tsv
