@@ -53,6 +53,10 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # the renderer's 380 ps, so they take that budget plus 60 ps of top wire in
 # place of the partition share. vox_tready must steer the port register in
 # the cycle it arrives, which the partition share would not leave room for.
+# It comes from the top's pin through one buffer, so the top cannot pad its
+# hold without eating that budget: the stitch pads it against a change at
+# the clock edge itself.
 set voxel_budget [expr {380 + 60}]
 set_input_delay {*}$outside -max $voxel_budget [get_ports vox_tready]
+set_input_delay {*}$outside -min 0 [get_ports vox_tready]
 set_output_delay {*}$outside -max $voxel_budget [get_ports {vox_tdata[*] vox_tvalid vox_tlast}]

@@ -46,5 +46,8 @@ set hold_budget [expr {0.05 * $core_period}]
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode}]]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min $hold_budget $inputs
+# vox_tready comes from the top's pin through one buffer and is padded
+# here, as in the functional mode.
+set_input_delay {*}$outside -min 0 [get_ports vox_tready]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -607,7 +607,10 @@ input of a partition holds for 5% of the period (42 ps) after the clock, so
 hold padding for a short top branch goes into the top once rather than into
 every slice. The stitch's voxel-stream pins are the exception: they lie right
 under the top's north pins and take the top's budget of 380 ps plus 60 ps of
-wire.
+wire. ``vox_tready`` reaches the stitch from the top's pin through one
+buffer, and padding its hold in the top would eat that budget (a buffer costs
+about 44 ps of setup at SS for 21 ps of hold at FF), so the stitch pads it
+against a change at the clock edge itself (a minimum input delay of 0).
 
 The first split (15% in each partition, 50% for the top's wire) left each
 partition's share to carry the setup uncertainty, the derate on its own
