@@ -65,28 +65,32 @@ of the netlists synthesized with the port budgets of 20% at each end.
 At the 0.833 ns grade the partitions keep release 1.2's outlines (64.152 um
 for the slice, 86.292 um for the stitch, ``partition_widths`` in the plan
 file), because a wider slice would miss the specification's outline goal.
-The grade's netlists are larger, so they fill these outlines further than
-the 52% that the outlines started at (own checks on the layouts of run
-record 018, given in run record 019):
+Their netlists must still start these outlines at 52%, with the one point
+that the utilization check allows for row and site snapping, as in releases
+1.0 to 1.2. Synthesis at its highest effort brought the grade's netlists
+back under that bar in release 2.2 (run record 021):
 
 .. list-table::
    :header-rows: 1
 
    * - partition
-     - floorplan, with spares
-     - placed, with taps and spares
+     - release 1.2, floorplan with spares
+     - release 2.1
+     - release 2.2
+     - release 2.2, placed with taps and spares
    * - ``bf_slice``
+     - 52.7%
      - 54.4%
-     - 55.6%
+     - 53.0%
+     - 54.4%
    * - ``bf_stitch``
+     - 52.8%
      - 53.1%
-     - 54.5%
+     - 52.9%
+     - 54.3%
 
-The own utilization checks therefore take a kept outline up to 56%, the
-figure that the specification allows a partition whose netlist no longer
-matches its start, and they still hold every other partition to 52%. The
-floorplan check reads the placed design. The routed slice reads 56.6%,
-since the clock tree and hold buffers come after placement.
+The floorplan check reads the placed design, whose band is 48% to 56%,
+since placement adds the port buffers and the first repairs.
 
 Shared height
 ~~~~~~~~~~~~~

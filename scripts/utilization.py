@@ -9,8 +9,6 @@ from pathlib import Path
 
 LIMIT = 0.52
 LIMIT_RESHAPED = 0.56
-# A partition whose outline the plan keeps from an earlier netlist
-LIMIT_KEPT = 0.56
 TOLERANCE = 0.01
 PHYSICAL = ("FILLER", "DECAP")
 PARTITIONS = ("bf_slice", "bf_stitch")
@@ -217,24 +215,22 @@ def main():
             share = (netlist_area(path, sizes) + spares) / core_area
             limit = LIMIT_RESHAPED if cell in args.reshaped else LIMIT
             outline = ""
-            # An outline kept from the release that sized it at 52% is filled
-            # further by a later, larger netlist; it may reach the 56% that
-            # the specification gives a partition which no longer matches
-            # its start.
+            # An outline kept from an earlier release must still be the one
+            # laid out, and its netlist must still start it at 52%.
             width = die_width(path)
             if cell in kept:
                 if abs(width - kept[cell]) > 0.001:
                     failures.append(f"{cell} outline {width:.3f} um wide, not the kept {kept[cell]:.3f} um")
                     continue
-                limit = LIMIT_KEPT
-                outline = f", outline kept at {width:.3f} um, start 52%"
+                outline = f", outline kept at {width:.3f} um"
             with_spares = f" with {spare_count} spares of {spare_stage}" if spare_stage else ", not placed yet, so no spares"
             print(f"utilization: {cell} {100 * share:.1f}% at {stage}{with_spares} "
-                  f"({len(cells)} cells{outline}, limit {100 * limit:.0f}%)")
+                  f"({len(cells)} cells{outline}, limit {100 * limit:.0f}%"
+                  f"{'' if cell in args.reshaped else f' and {100 * TOLERANCE:.0f} point for row and site snapping'})")
             # The outline snaps to rows and sites, so a start within a point
-            # of the aim is taken as on it; a reshaped or kept partition may
-            # go up to its limit.
-            if cell in kept or cell in args.reshaped:
+            # of the aim is taken as on it; a reshaped partition may go up
+            # to its limit.
+            if cell in args.reshaped:
                 over = share > limit
             else:
                 over = share > limit + TOLERANCE
