@@ -2,8 +2,8 @@ Integration of reefing-bf
 =========================
 
 ``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
-processor, a hard block in ASAP7. Releases 2.0 and 2.1 run at 1.2 GHz, the block's
-second speed grade, and meets the specification's 1.06 GHz as well. For each firing it
+processor, a hard block in ASAP7. Releases 2.0 to 2.2 run at 1.2 GHz, the block's
+second speed grade, and meet the specification's 1.06 GHz as well. For each firing it
 takes one tile's channel samples from the channel store at its east edge,
 adds the voxels of a zone coherently across tiles, and streams each finished
 zone to the renderer at its north edge. The sequencer announces firings on
@@ -13,13 +13,38 @@ ring and scan.
 Inside, the stitch and four slices stand in a row above a spine of the top's
 own cells, and the 34 SRAM macros sit in those partitions. The protocols
 behind the ports are specified in the interface document (Interface of
-reefing-bf). What releases 2.1, 2.0 and 1.2 change for the chip is in the
+reefing-bf). What releases 2.2, 2.1, 2.0 and 1.2 change for the chip is in the
 next sections.
 The figures in the later sections are those of release 1.1's release run
 (``make signoff`` at commit 009bc53), whose parts are listed at the end,
-except the clock arrivals under Clocks, which are release 2.1's.
+except the clock arrivals under Clocks, which are release 2.2's.
 They were not read again for release 1.2, whose sign-off figures are in the
 README and in run records 014 and 015.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with its area recovered: the same function,
+grade (0.833 ns), outline, partitions' outlines and pins in both revisions,
+laid out again from synthesis. What the chip sees change:
+
+- Standard-cell area falls from 4,790.3 to 4,638.8 um2 in each slice, from
+  2,977.5 to 2,969.3 um2 in the stitch and from 2,514.7 / 2,515.7 to
+  2,487.7 / 2,475.9 um2 in the top's own cells (first / second revision).
+  The slice and the stitch start their outlines at 53.0% and 52.9% again.
+- Whole-block power at TT over the traffic window is 163.49 mW (first
+  revision) and 163.48 mW (second), 0.7 mW under release 2.1.
+- The timing views (``views/``) are new. The top's mean clock arrival, the
+  reference of the port budgets, is 426.5, 323.4 and 265.7 ps at SS, TT and
+  FF in the first revision and 421.9, 319.0 and 261.4 ps in the second. The
+  worst setup at the top is ``vox_tready`` (+22.7 / +13.7 ps at SS), and
+  hold at the channel data inputs is +11.0 ps at the top (+6.8 ps in flat
+  timing, first revision), since the top now pads those inputs' hold 6 ps
+  short of its margin.
+- The stitch pads ``vox_tready``'s hold itself, so its view asks 81.7 ps of
+  hold and 60.7 ps of setup at that pin at FF.
+
+Run record 021 gives the figures of its record runs and of its release run.
 
 Release 2.1
 -----------
@@ -343,7 +368,7 @@ spine to its own registers and to the partitions. The table gives the mean
 arrival at the top's own registers at each corner, which is the reference of
 the port budgets, and the largest distance of a port register from that
 mean, both from each revision's sign-off with extracted wires (release
-2.1's record runs, run record 020). Sign-off
+2.2's record runs, run record 021). Sign-off
 allows 5% of the period at every corner (42 ps at 0.833 ns).
 
 .. list-table::
@@ -356,40 +381,40 @@ allows 5% of the period at every corner (42 ps at 0.833 ns).
      - ``ring_clk`` mean arrival (ps)
    * - SS, 0.63 V, 100 C
      - ``bf_top``
-     - 425.1
-     - 30.1
-     - 119.9
+     - 426.5
+     - 18.3
+     - 108.1
    * -
      - ``bf_top_rev2``
-     - 423.4
-     - 22.9
+     - 421.9
+     - 21.9
      - 109.0
    * - TT, 0.70 V, 25 C
      - ``bf_top``
-     - 323.8
-     - 26.1
-     - 89.7
+     - 323.4
+     - 16.5
+     - 80.8
    * -
      - ``bf_top_rev2``
-     - 321.0
-     - 20.3
-     - 81.0
+     - 319.0
+     - 17.5
+     - 80.9
    * - FF, 0.77 V, 0 C
      - ``bf_top``
-     - 266.7
-     - 26.0
-     - 72.9
+     - 265.7
+     - 15.4
+     - 65.4
    * -
      - ``bf_top_rev2``
-     - 263.6
-     - 19.0
-     - 65.5
+     - 261.4
+     - 15.6
+     - 65.0
 
 Inside the partitions the clock arrives later. The project's clock check
 times every sink of ``clk`` across the levels at SS, with wires estimated
-from placement rather than extracted, and finds the latest at 491.3 ps in
-both revisions. The skew over all 22,013 sinks is 51.5 ps in the first
-revision and 51.3 ps in the second. The specification allows 590 ps and
+from placement rather than extracted, and finds the latest at 487.6 ps
+(487.4 ps in the second revision). The skew over all 22,013 sinks is 48.2
+ps in the first revision and 50.5 ps in the second (release 2.2). The specification allows 590 ps and
 100 ps. The top's tree is placed by script with the same stages in both
 revisions (the floorplan document, Clock tree).
 

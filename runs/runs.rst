@@ -530,3 +530,53 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - as the record runs
+   * - 021
+     - 0f3f854 (working tree, port hold relief 12 ps)
+     - ``bf_top``, both revisions, against release 2.1's partitions
+     - routed, flow only
+     - +32.2; +8.6
+     - 0
+     - +9.5; -1.5 (``sync_tile[2]``, withdrawn)
+     - 0
+     - 0
+     -
+   * - 021
+     - a6d30c4
+     - ``bf_top``, both revisions, against release 2.1's partitions
+     - routed, flow only (stream control in its region, relief 6 ps)
+     - +28.7; +21.6
+     - 0
+     - +13.2; +8.5
+     - 0
+     - 0
+     -
+   * - 021
+     - 697405e
+     - ``bf_slice``
+     - routed, synthesis at its highest effort
+     - +8.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,096 (placement's figure, macros included)
+   * - 021
+     - 7c7f185 (trial before it)
+     - ``bf_top_rev2``
+     - global route, a buffer before ``u_stitch/vox_tready``
+     - -24.0 at that pin
+     -
+     - +24.5 at that pin
+     - 0
+     -
+     - withdrawn
+   * - 021
+     - 7cb1d12
+     - all four configurations
+     - release 2.2's record runs, SIGNOFF PASS each
+     - +21.3 / +31.7 / +22.7 / +13.7
+     - 0
+     - +9.3 / +10.1 / +11.0 / +8.8
+     - 0
+     - 0
+     - 4,638.8 / 2,969.3 / 2,487.7 / 2,475.9 (cell area in sign-off)
