@@ -398,6 +398,23 @@ ideal driver of its own constraints. Coverage and mutant scores are those of
 release 2.1 (slice 93.3% / 85%, stitch 96.7% / 95%, top 93.3% / 95%), and
 the survivors are the same three at the top as before.
 
+Release run
+-----------
+
+``make signoff`` from a clean clone of commit e4c4af2 with ``build/``
+empty, 18:10:36 to 20:45:51 UTC (9,315 s), exit 0. Every level's record
+check passed, so each figure equals ``runs/signoff.csv``:
+
+- ``SIGNOFF PASS bf_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS bf_stitch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS bf_top: 30 passed; not applicable: lock, frozen, antenna, faults``
+- ``SIGNOFF PASS bf_top-rev2: 31 passed; not applicable: lock, antenna, faults``
+- own checks ``14 passed, 0 failed`` and ``12 passed, 0 failed``; 59 of 59
+  and 9 of 9 negative cases failed as they should.
+
+The lock check is not applicable in a clone outside the project tree;
+``signoff lock`` gave LOCK PASS in the project tree.
+
 Open
 ----
 

@@ -580,3 +580,13 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - 4,638.8 / 2,969.3 / 2,487.7 / 2,475.9 (cell area in sign-off)
+   * - 021
+     - e4c4af2
+     - all four configurations
+     - release 2.2's run from a clean checkout, SIGNOFF PASS each
+     - +21.3 / +31.7 / +22.7 / +13.7
+     - 0
+     - +9.3 / +10.1 / +11.0 / +8.8
+     - 0
+     - 0
+     - as the record runs
