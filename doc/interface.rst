@@ -203,8 +203,10 @@ beat still ends the load, STATUS.LENGTH_ERROR is set, and further beats are
 accepted and discarded up to and including the next ``ch_tlast``.
 
 ``ch_tready`` is high only while tile control is loading a firing or
-discarding beats. It falls after the 512th beat of a load and stays low
-through the voxel pass. It rises again no earlier than 14 cycles after the
+discarding beats. It falls at the beat that carries ``ch_tlast`` and stays
+low through the voxel pass, so after a load that beat 511 ended without
+``ch_tlast`` it stays high until the tail's ``ch_tlast``. It rises again no
+earlier than 14 cycles after the
 firing's last voxel issue, so that the next load cannot overwrite a window
 sample still to be read.
 
@@ -230,7 +232,8 @@ CTRL.ENABLE, syncs at the head of the queue are dropped until one is marked
 new acquisition. Firings whose ``ch_tuser`` differs from that sync's
 ``sync_seq`` are then accepted and discarded beat by beat through
 ``ch_tlast``. The first firing whose number matches is loaded, and the resync
-state ends. Discards in the resync state do not set PAIR_ERROR. A firing cut
+state ends. Discards in the resync state set neither PAIR_ERROR nor
+LENGTH_ERROR, whatever beat carries ``ch_tlast``. A firing cut
 short by a core reset needs no rule of its own: its number differs from that
 of the next new-acquisition sync, so it is discarded. A sync marked new acquisition is taken as first tile of its zone
 whether or not ``sync_first`` is set.
@@ -276,7 +279,9 @@ Resets
 time relative to the clocks. Each passes through a synchronizer of two flops
 that clear asynchronously, followed by two plain flops, so the domain sees a
 fully synchronous reset. The domain is in reset from the clock edge at which
-the fourth flop's output is asserted.
+the fourth flop's output is asserted. Each domain's logic is reset on the
+edges of its own clock, so both clocks must run while their resets are
+asserted.
 
 Core reset (``rst_n``):
 
@@ -323,8 +328,10 @@ bit first.
 On each ``ring_clk`` edge with ``ring_frame`` high, the shift register moves
 one place towards its most significant bit and takes ``ring_sdi`` into bit 0.
 ``ring_sdo`` is bit 47 of the shift register. On each edge with ``ring_frame``
-low, the shift register loads the response word, so the response of the last
-request leaves on ``ring_sdo`` during the next frame, bit 47 first. On the
+low, the shift register loads the response word as it stood before that
+edge, so the response of the last request leaves on ``ring_sdo`` during the
+next frame, bit 47 first, and a frame's own busy response leaves in the next
+frame only if at least two low edges separate the two frames. On the
 first edge with ``ring_frame`` low after a frame, the frame just received is
 decoded.
 
@@ -400,8 +407,10 @@ Top (region 0):
      - 0
      - RW
      - ENABLE, reset 1. While low, ``sync_ready`` is low and syncs are
-       ignored; the firing in progress, and a discard in progress, finish,
-       and no new load starts. The sync queue is kept, and the resync state
+       ignored from the edge at which ENABLE reads low, the two cycles after
+       ``sync_ready`` falls included; the firing in progress, and a discard
+       in progress, finish, and no new load or discard starts. The sync
+       queue is kept, and the resync state
        that follows a rise of ENABLE cleans it up
    * - 0x002
      - STATUS
@@ -510,7 +519,11 @@ Stitch (region 2):
      - STATUS
      - 4:0
      - RO
-     - accumulating, draining, buffer 0 full, buffer 1 full, estimator busy
+     - accumulating (a zone is open, from the load of its first tile until
+       its last accumulator write or its drop, between voxel passes too),
+       draining, buffer 0 full, buffer 1 full (a completed zone waits in
+       buffer N and its drain has not started; a draining buffer shows
+       draining), estimator busy
    * - 0x10 + k
      - NEXT[2k], NEXT[2k+1]
      - 15:0, 31:16

@@ -32,7 +32,8 @@ A zone holds 8 x 8 x 16 voxels. Voxel ``v`` (0 to 1,023) has ``ix = v[2:0]``,
 ``iy = v[5:3]`` and ``iz = v[9:6]``, so X varies fastest. The zone index
 ``k`` counts the loaded firings marked last tile since the most recent firing
 marked new acquisition, modulo 16, so zones stack in depth. Discarded firings
-do not count. The geometry registers are captured when a load starts and hold
+do not count, and neither does the firing itself, so every tile of a zone,
+its last tile included, has the same ``k``. The geometry registers are captured when a load starts and hold
 for the whole firing.
 
 ::
@@ -190,7 +191,9 @@ reference. The entry for the next acquisition is
     NEXT[t] = CORR[t] - (R >> SHIFT)                (R signed 16 bits, result mod 2^16)
 
 so that a constant error is removed in one acquisition with SHIFT = 0 and
-approached geometrically with a larger SHIFT. Every tile writes its NEXT
+approached geometrically with a larger SHIFT. ``CORR[t]`` is the active
+table's entry when the estimator writes ``NEXT[t]``, so a ring write to
+``CORR[t]`` during the tile's firing is used. Every tile writes its NEXT
 entry, the reference too (with ``R = 0``). When several zones of one
 acquisition contain the same tile, the last one written is kept.
 
@@ -634,7 +637,7 @@ with room to spare, and the sum of 16 channels (738,000) fits 21 bits. The
 correction rotation keeps the magnitude, so the rotated value stays under
 2^21 and the 32-bit accumulator cannot saturate within one acquisition of 16
 tiles. After the overlap value's shift by five a full-scale sum is about
-32,600, and with the clamp at 32,767 the 256 products of a tile add up to at
+23,070, and with the clamp at 32,767 the 256 products of a tile add up to at
 most 2 x 32,767^2 x 256, just under 2^39, so the 40-bit sum cannot wrap.
 
 Floorplan
