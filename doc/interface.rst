@@ -231,8 +231,10 @@ In the resync state, which also follows every core reset and every rise of
 CTRL.ENABLE, syncs at the head of the queue are dropped until one is marked
 new acquisition. Firings whose ``ch_tuser`` differs from that sync's
 ``sync_seq`` are then accepted and discarded beat by beat through
-``ch_tlast``. The first firing whose number matches is loaded, and the resync
-state ends. Discards in the resync state set neither PAIR_ERROR nor
+``ch_tlast``, except that a firing numbered as the sync queued behind that one
+shows that the head's own firing was lost, so the head is dropped instead and
+the firing is judged again. The first firing whose number matches is loaded,
+and the resync state ends. Discards in the resync state set neither PAIR_ERROR nor
 LENGTH_ERROR, whatever beat carries ``ch_tlast``. A firing cut
 short by a core reset needs no rule of its own: its number differs from that
 of the next new-acquisition sync, so it is discarded. A sync marked new acquisition is taken as first tile of its zone
@@ -296,11 +298,17 @@ Core reset (``rst_n``):
 - The block then starts in the resync state.
 - A ring request that is pending, or that arrives during the reset, waits.
   It is performed after the reset ends and is acknowledged then.
+- A ring access that the core acknowledged before the reset took hold, with
+  the request still up, keeps its acknowledge until the ring drops the
+  request. A write is performed again after the reset, so it holds, and a
+  read returns the word that the register held before the reset.
 
 Ring reset (``ring_rst_n``):
 
 - The ring's shift register, response and its half of the crossing return
-  to reset. ``ring_sdo`` is low. Frames are ignored from the fourth
+  to reset. A second synchronizer of ``ring_rst_n`` in ``clk`` drops the
+  core's acknowledge and any write still to be performed again after a core
+  reset. ``ring_sdo`` is low. Frames are ignored from the fourth
   ``ring_clk`` edge after ``ring_rst_n`` falls until 4 cycles after it rises.
 - The core keeps running and keeps its configuration. A request that was in
   flight may or may not be performed, and its response is lost. The ring
@@ -357,8 +365,9 @@ later event wins, and at the same edge busy wins. A busy response carries
 data zero. A frame is answered busy until the core has dropped its
 acknowledge. A frame with ``cmd`` 00 or 11 leaves the response unchanged, so
 the host can use one to fetch the last response. With status 00 only the
-status bits are defined. A host that waits 16 ``ring_clk`` cycles after a frame ends
-before starting the next one never sees busy while the core is out of reset.
+status bits are defined. A host that waits 16 ``ring_clk`` cycles after a frame ends,
+and after ``rst_n`` rises, before starting the next one, and sends none while
+``rst_n`` is low, never sees busy.
 
 The crossing into ``clk`` is a four-phase handshake. The ring raises its
 request with the command, address and data held stable; the core samples the
@@ -366,8 +375,11 @@ request through two flops, performs the access once, holds the read data and
 raises its acknowledge; the ring samples the acknowledge through two flops,
 takes the read data and sets the response, then drops its request; the core
 drops its acknowledge. A request is never withdrawn while the ring is out of
-reset. Register writes are idempotent, so a request that the core performs
-again after its own reset does no harm.
+reset, and outside a ring reset the acknowledge never falls while the
+request is up, a core reset included, so the held read word is stable
+whenever the ring samples it.
+Register writes are idempotent, so a request that the core performs again
+after its own reset does no harm.
 
 Registers
 ---------
@@ -560,7 +572,9 @@ Requests that meet
    * - ring frame against a pending request
      - answered busy, not performed
    * - core reset against a pending ring request
-     - performed after the reset ends
+     - performed after the reset ends; if already acknowledged, a write is
+       performed again after the reset and a read returns the value from
+       before it
    * - ring reset against a pending ring request
      - may or may not be performed; the response is lost
 

@@ -323,6 +323,12 @@ class Beamformer:
             if head['seq'] == seq:
                 break
             if self.resync:
+                # A firing numbered as the sync behind the head shows that
+                # the head's own firing was lost, so the head is dropped and
+                # the firing judged again.
+                if len(self.queue) > 1 and self.queue[1]['seq'] == seq:
+                    self.queue.pop(0)
+                    continue
                 return None
             # The mismatched sync is dropped and the same firing is judged
             # again under the resync rules.

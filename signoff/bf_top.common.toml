@@ -25,7 +25,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through two flops with asynchronous clear and two plain flops"
+reason = "asynchronous reset pins, each released in every domain that it resets through two flops with asynchronous clear and two plain flops"
 
 [[crossing]]
 scheme = "other"
@@ -47,7 +47,7 @@ reason = "the ring's request into clk and the core's acknowledge into ring_clk, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_ring.req_write", "u_register_ring.req_addr", "u_register_ring.req_wdata", "u_ring_core.ack_rdata"]
-reason = "the ring's frame and the core's read data are held stable while the handshake is up and sampled only behind the synchronized request or acknowledge"
+reason = "the ring's frame and the core's read data are held stable while the handshake is up, across a core reset too, and sampled only behind the synchronized request or acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,6 +8,7 @@ module bf_reset_clock (
     output logic       port_rst,
     output logic       port_open,
     output logic       ring_rst,
+    output logic       crossing_rst,
     output logic [3:0] slice_rst,
     output logic       stitch_rst,
     output logic       ingress_rst,
@@ -32,6 +33,15 @@ module bf_reset_clock (
         .rst_n_async (ring_rst_n),
         .test_mode   (test_mode),
         .rst         (ring_rst)
+    );
+
+    // The core's half of the ring crossing outlives a core reset, so the
+    // ring reset clears it at power-up through a synchronizer of its own.
+    bf_reset_sync u_crossing_sync (
+        .clk         (clk),
+        .rst_n_async (ring_rst_n),
+        .test_mode   (test_mode),
+        .rst         (crossing_rst)
     );
 
     // The port flops close on the first edge of the synchronized reset.

@@ -2,10 +2,14 @@
 // two flops, performed once on the top registers or as a cfg access to a
 // partition, and answered with an acknowledge that holds the read data until
 // the request falls. Partition reads wait out the partitions' two-cycle
-// read latency plus a cycle of margin before the data is taken.
+// read latency plus a cycle of margin before the data is taken. A core reset
+// leaves the handshake alone: the acknowledge stays up while the request
+// does, and a write acknowledged before the reset is performed again after
+// it, since the reset has cleared the register it wrote.
 module bf_ring_core (
     input  logic               clk,
     input  logic               rst,
+    input  logic               crossing_rst,
 
     // crossing from the ring
     input  logic               req,
@@ -57,12 +61,15 @@ module bf_ring_core (
     // access sequence
     logic        busy;
     logic [2:0]  step;
+    logic        replay;
+    logic        start;
     logic        access_write;
     logic [13:0] access_addr;
     logic [31:0] access_wdata;
     logic        issue;
     logic        capture;
 
+    assign start = !busy && !replay && !ack && req_seen;
     assign issue = busy && (step == 3'd0);
     assign capture = busy && (step == 3'd4);
 
@@ -70,9 +77,8 @@ module bf_ring_core (
         if (rst) begin
             busy <= 1'b0;
             step <= '0;
-            ack <= 1'b0;
         end else begin
-            if (!busy && !ack && req_seen) begin
+            if (start || (!busy && replay)) begin
                 busy <= 1'b1;
                 step <= '0;
             end else if (busy) begin
@@ -80,16 +86,42 @@ module bf_ring_core (
             end
             if (capture) begin
                 busy <= 1'b0;
-                ack <= 1'b1;
-            end else if (ack && !req_seen) begin
-                ack <= 1'b0;
             end
+        end
+    end
+
+    // The acknowledge drops only once the ring's request has, even in a core
+    // reset, so the ring never completes on a word that is being rewritten.
+    always_ff @(posedge clk) begin
+        if (crossing_rst) begin
+            ack <= 1'b0;
+        end else if (rst) begin
+            ack <= ack && req_seen;
+        end else if (capture) begin
+            ack <= ack || !replay;
+        end else if (ack && !req_seen) begin
+            ack <= 1'b0;
+        end
+    end
+
+    // A write acknowledged before a core reset, with the request still up,
+    // is performed again after it. The ring may complete meanwhile, so the
+    // flag outlives the core reset, and only the ring reset clears it.
+    always_ff @(posedge clk) begin
+        if (crossing_rst) begin
+            replay <= 1'b0;
+        end else if (rst) begin
+            if (ack && req_seen && access_write) begin
+                replay <= 1'b1;
+            end
+        end else if (capture) begin
+            replay <= 1'b0;
         end
     end
 
     // The ring holds these stable while its request is high.
     always_ff @(posedge clk) begin
-        if (!busy && !ack && req_seen) begin
+        if (start) begin
             access_write <= req_write;
             access_addr <= req_addr;
             access_wdata <= req_wdata;
@@ -248,7 +280,7 @@ module bf_ring_core (
     end
 
     always_ff @(posedge clk) begin
-        if (capture) begin
+        if (capture && !replay) begin
             ack_rdata <= top_read_held | partition_read;
         end
     end

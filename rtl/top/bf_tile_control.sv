@@ -4,7 +4,8 @@
 // (ch_tready is low between firings). A matching pair starts a load, once
 // the zone buffer is free for a first tile. In the resync state, syncs are
 // dropped until one is marked new acquisition, and firings that do not match
-// it are discarded.
+// it are discarded. A firing numbered as the sync behind that one shows that
+// its own firing was lost, so the head is dropped then instead.
 module bf_tile_control (
     input  logic       clk,
     input  logic       rst,
@@ -106,8 +107,13 @@ module bf_tile_control (
     sync_entry_t head;
     logic        head_valid;
 
+    sync_entry_t behind;
+    logic        behind_valid;
+
     assign head = queue[read_pointer];
     assign head_valid = (queue_count != 3'd0);
+    assign behind = queue[read_pointer + 2'd1];
+    assign behind_valid = (queue_count >= 3'd2);
     assign push = capture_valid && ((queue_count != 3'd4) || pop);
     assign overflow = capture_valid && (queue_count == 3'd4) && !pop;
     assign queue_count_next = queue_count + {2'd0, push} - {2'd0, pop};
@@ -190,6 +196,7 @@ module bf_tile_control (
     logic drop_stale;
     logic take_load;
     logic take_discard;
+    logic drop_lost;
     logic mismatch;
     logic zone_buffer;
 
@@ -200,9 +207,10 @@ module bf_tile_control (
     assign drop_stale = (state == WAIT) && resync && head_valid && !head.newacq;
     assign can_decide = (state == WAIT) && ctrl_enable && enable_seen && ingress_idle && near_waiting && !near_ready && window_clear && head_valid && !drop_stale;
     assign take_load = can_decide && seq_match && buffer_ready;
-    assign take_discard = can_decide && resync && !seq_match;
+    assign drop_lost = can_decide && resync && !seq_match && behind_valid && (near_user == behind.seq);
+    assign take_discard = can_decide && resync && !seq_match && !drop_lost;
     assign mismatch = can_decide && !resync && !seq_match;
-    assign pop = drop_stale || take_load || mismatch;
+    assign pop = drop_stale || drop_lost || take_load || mismatch;
 
     always_ff @(posedge clk) begin
         if (rst) begin

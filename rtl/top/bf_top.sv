@@ -35,6 +35,7 @@ module bf_top (
     logic       port_rst;
     logic       port_open;
     logic       ring_rst;
+    logic       crossing_rst;
     logic [3:0] slice_rst;
     logic       stitch_rst;
     logic       ingress_rst;
@@ -51,6 +52,7 @@ module bf_top (
         .port_rst      (port_rst),
         .port_open     (port_open),
         .ring_rst      (ring_rst),
+        .crossing_rst  (crossing_rst),
         .slice_rst     (slice_rst),
         .stitch_rst    (stitch_rst),
         .ingress_rst   (ingress_rst),
@@ -107,6 +109,7 @@ module bf_top (
     bf_ring_core u_ring_core (
         .clk              (clk),
         .rst              (ring_core_rst),
+        .crossing_rst     (crossing_rst),
         .req              (ring_req),
         .req_write        (ring_req_write),
         .req_addr         (ring_req_addr),
