@@ -111,7 +111,7 @@ module bf_tb;
     task automatic fail(string message);
         errors++;
         if (errors <= 20)
-            $display("BENCH FAIL %0t ns cycle %0d: %s", $realtime, cycle, message);
+            $display("BENCH FAIL %0t ps cycle %0d: %s", $realtime, cycle, message);
     endtask
 
     // Bench pseudo-random source, separate from $urandom so that runs repeat
@@ -207,6 +207,7 @@ module bf_tb;
     int          store_gap_percent = 0;
     int          store_length = 512;
     int          store_release = -1;
+    bit          store_hold = 1'b0;
     int          beats_accepted[0:63];
     longint      first_beat_cycle[0:63];
     bit          store_queued[0:63];
@@ -264,7 +265,7 @@ module bf_tb;
         if (taken || !ch_tvalid) begin
             ch_tvalid = 1'b0;
             ch_tlast  = 1'b0;
-            if (!store_active && store_queue.size() > 0
+            if (!store_active && !store_hold && store_queue.size() > 0
                 && (!firing(store_queue[0])[141] || store_release == store_queue[0])) begin
                 logic [191:0] desc;
                 store_index  = store_queue.pop_front();
@@ -392,6 +393,7 @@ module bf_tb;
     bit          set_finished[0:255];
     logic [47:0] ring_expect = '0;
     logic [47:0] ring_expect_mask = '0;
+    logic [47:0] ring_response = '0;
 
     // A read frame carries its expected data, and sends the complement in
     // the data field instead, so that a read taken for a write shows.
@@ -409,6 +411,7 @@ module bf_tb;
         @(negedge ring_clk);
         ring_frame = 1'b0;
         ring_sdi   = 1'b0;
+        ring_response = response;
         -> ring_frame_done;
         if ((response & ring_expect_mask) !== (ring_expect & ring_expect_mask))
             fail($sformatf("ring response %h, expected %h under mask %h", response, ring_expect,
@@ -927,6 +930,235 @@ module bf_tb;
         ring_unlock();
     endtask
 
+    // Lost firing in the resync state
+    //
+    // The first firing is a stray one, held back until the two syncs after
+    // it are queued, so that it meets a head with a sync behind it. Later,
+    // firing B, numbered as the sync behind sync A, drops A, and B itself
+    // goes as a stale sync. Firing B must then wait until the next new
+    // acquisition's sync is queued, and is discarded against it.
+    task automatic run_resync_lost();
+        int head = 0;
+        for (int i = firing_count - 1; i >= 0; i--)
+            if (firing(i)[138] && firing(i)[102])
+                head = i;
+        store_hold = 1'b1;
+        fork
+            begin
+                while (seq_index < 3)
+                    @(negedge clk);
+                repeat (4) @(negedge clk);
+                store_hold = 1'b0;
+            end
+            begin
+                wait_beat(head + 1, 1);
+                if (seq_index < head + 5)
+                    fail($sformatf("firing %0d taken before sync %0d was sent", head + 1, head + 4));
+            end
+        join_none
+    endtask
+
+    // Core reset against a ring access
+    //
+    // A trial resets the core a set time after the decode edge of a frame.
+    // Between frames the ring loads its response into the shift register on
+    // every edge, so ring_sdo shows the response's bit 47 there, and the
+    // edge at which it changes tells when the ring completed the access.
+
+    real clk_rises[0:63];
+    int  clk_rise_count = 0;
+
+    always @(posedge clk) begin
+        clk_rises[clk_rise_count % 64] = $realtime;
+        clk_rise_count++;
+    end
+
+    function automatic real clk_period();
+        return clk_rises[(clk_rise_count - 1) % 64] - clk_rises[(clk_rise_count - 2) % 64];
+    endfunction
+
+    function automatic real clk_rise_after(real t, int n);
+        for (int k = clk_rise_count - 64; k < clk_rise_count; k++)
+            if (k >= 0 && clk_rises[k % 64] > t) begin
+                if (n == 1)
+                    return clk_rises[k % 64];
+                n--;
+            end
+        return -1.0;
+    endfunction
+
+    // A reset pin edge is moved 0.2 ns on when it would come within 0.1 ns
+    // of a clk rise, so that a zero-delay netlist sees no race there.
+    function automatic real clear_of_clk(real t);
+        real last   = clk_rises[(clk_rise_count - 1) % 64];
+        real period = clk_period();
+        real phase  = (t - last) - period * $floor((t - last) / period);
+        return (phase < 0.1 || phase > period - 0.1) ? t + 0.2 : t;
+    endfunction
+
+    real   trial_decode;
+    real   trial_fall;
+    real   trial_hold;
+    real   trial_rise;
+    real   trial_done;
+    real   trial_seen;
+    real   trial_request;
+    string trial_name;
+
+    int    done_cycles[2][$];
+    bit    done_after_reset[2][$];
+    bit    word_kept[2][$];
+    string trial_names[2][$];
+
+    // Called at the edge where ring_frame falls. The reset takes hold at the
+    // fourth clk rise after rst_n falls. The core sees the request rise at
+    // the second clk rise after the decode edge, and fall at the second
+    // after the completion edge.
+    task automatic reset_during_access(int sweep, real offset, real low, logic done_bit);
+        trial_decode = $realtime + 5.0;
+        trial_done   = -1.0;
+        fork
+            begin
+                #(clear_of_clk(trial_decode + offset) - $realtime);
+                rst_n = 1'b0;
+                trial_fall = $realtime;
+                repeat (4) @(posedge clk);
+                trial_hold = $realtime;
+                #(clear_of_clk(trial_fall + low) - $realtime);
+                rst_n = 1'b1;
+                trial_rise = $realtime;
+            end
+            begin
+                @(negedge ring_clk);
+                trial_request = clk_rise_after(trial_decode, 2);
+                for (int n = 0; n < 100 && ring_sdo !== done_bit; n++)
+                    @(negedge ring_clk);
+                if (ring_sdo === done_bit) begin
+                    trial_done = $realtime - 15.0;
+                    trial_seen = clk_rise_after(trial_done, 2);
+                end
+            end
+        join
+        trial_name = $sformatf("%s trial, rst_n %.1f ns after decode, low %.0f ns, done %0d ring cycles after it",
+                               sweep == 0 ? "write" : "read", offset, low,
+                               int'((trial_done - trial_decode) / 10.0));
+        if (trial_done < 0.0)
+            fail($sformatf("%s: never completed", trial_name));
+        done_cycles[sweep].push_back(int'((trial_done - trial_decode) / 10.0));
+        done_after_reset[sweep].push_back(trial_done > trial_rise);
+        word_kept[sweep].push_back(1'b0);
+        trial_names[sweep].push_back(trial_name);
+
+        // The next frame starts 16 ring_clk cycles after this one ends, and
+        // as long after rst_n rises.
+        while ($realtime < trial_decode + 145.0 || $realtime < trial_rise + 160.0)
+            @(negedge ring_clk);
+    endtask
+
+    // The data of a write trial's read-back, judged once the next frame has
+    // shifted its response out
+    bit          readback_due = 1'b0;
+    logic [31:0] readback_word;
+    bit          readback_may_keep;
+    bit          readback_may_lose;
+    string       readback_name;
+
+    task automatic judge_readback();
+        logic [31:0] data = ring_response[31:0];
+        if (!readback_due)
+            return;
+        readback_due = 1'b0;
+        $display("%s: read back %h", readback_name, data);
+        if (!(data === readback_word && readback_may_keep) && !(data === 32'd0 && readback_may_lose))
+            fail($sformatf("%s: read back %h", readback_name, data));
+    endtask
+
+    // A write is kept when the reset takes hold while the core still sees
+    // the request, and lost once the core has seen it fall. Within two clk
+    // cycles of that point either may happen.
+    task automatic ring_write_trial(real offset, real low);
+        logic [47:0] write_frame = ring_entry(2, 0)[47:0];
+        logic [47:0] read_frame  = ring_entry(2, 1)[47:0];
+        int          lag;
+
+        ring_shift(write_frame, 1'b0, 0);
+        judge_readback();
+        reset_during_access(0, offset, low, 1'b0);
+        ring_shift(read_frame, 1'b0);
+
+        lag               = int'((trial_hold - trial_seen) / clk_period());
+        readback_due      = 1'b1;
+        readback_word     = write_frame[31:0];
+        readback_may_keep = lag <= 2;
+        readback_may_lose = lag >= -2;
+        readback_name     = trial_name;
+    endtask
+
+    // A read acknowledged before the reset returns the word from before it,
+    // and the ring completes as it would without the reset. Otherwise the
+    // read is performed after the reset and returns 0.
+    task automatic ring_read_trial(real offset, real low);
+        logic [47:0] write_frame = ring_entry(3, 0)[47:0];
+        logic [47:0] read_frame  = ring_entry(3, 1)[47:0];
+        logic [31:0] data;
+        bit          may_keep;
+        bit          may_lose;
+
+        ring_shift(write_frame, 1'b0);
+        judge_readback();
+        ring_shift(read_frame, 1'b0, 0);
+        reset_during_access(1, offset, low, 1'b1);
+        ring_shift({read_frame[47:32], 32'd0}, 1'b1);
+
+        data     = ring_response[31:0];
+        may_keep = trial_hold > trial_request;
+        may_lose = trial_fall < trial_done;
+        $display("%s: read %h", trial_name, data);
+        if (!(data === read_frame[31:0] && may_keep) && !(data === 32'd0 && may_lose))
+            fail($sformatf("%s: read %h", trial_name, data));
+        if (data === 32'd0 && trial_done <= trial_rise)
+            fail($sformatf("%s: reset value read before the reset ended", trial_name));
+        word_kept[1][$] = data === read_frame[31:0];
+    endtask
+
+    // An access completes at the edge it takes without a reset, which is
+    // the earliest of the sweep, or after the reset has ended.
+    task automatic check_done_edges(int sweep);
+        int normal = done_cycles[sweep].min()[0];
+        for (int n = 0; n < done_cycles[sweep].size(); n++)
+            if (done_cycles[sweep][n] != normal) begin
+                if (!done_after_reset[sweep][n])
+                    fail($sformatf("%s: completed late, in the reset", trial_names[sweep][n]));
+                if (word_kept[sweep][n])
+                    fail($sformatf("%s: completed late with the word from before the reset",
+                                   trial_names[sweep][n]));
+            end
+    endtask
+
+    task automatic run_ring_core_reset();
+        real lows[10]       = '{25.0, 13.0, 128.0, 40.0, 17.0, 300.0, 21.0, 14.0, 64.0, 200.0};
+        real write_extra[][2] = '{'{10.7, 128.0}, '{17.9, 128.0}, '{10.7, 25.0}, '{17.9, 300.0},
+                                  '{29.0, 40.0}, '{31.0, 13.0}};
+        real read_trials[][2] = '{'{-4.0, 25.0}, '{-2.0, 300.0}, '{0.0, 13.0}, '{2.0, 128.0},
+                                  '{3.0, 14.0}, '{4.0, 40.0}, '{5.0, 25.0}, '{6.0, 17.0},
+                                  '{8.0, 200.0}, '{10.0, 21.0}, '{12.9, 128.0}, '{12.9, 13.0},
+                                  '{12.9, 14.0}, '{16.0, 64.0}, '{20.0, 13.0}, '{24.0, 128.0},
+                                  '{28.0, 25.0}, '{32.0, 300.0}, '{36.0, 40.0}, '{44.0, 14.0}};
+
+        // Sets 2 and 3 hold the sweeps' frames. The response before the
+        // first write trial is the STATUS read of set 1.
+        ring_lock();
+        for (int n = 0; n <= 32; n++)
+            ring_write_trial(-4.0 + 2.0 * n, lows[n % 10]);
+        foreach (write_extra[n])
+            ring_write_trial(write_extra[n][0], write_extra[n][1]);
+        foreach (read_trials[n])
+            ring_read_trial(read_trials[n][0], read_trials[n][1]);
+        ring_unlock();
+        check_done_edges(0);
+        check_done_edges(1);
+    endtask
+
     // Every firing handed to the channel store must be taken whole, loaded
     // or discarded.
     task automatic check_beats();
@@ -1016,6 +1248,8 @@ module bf_tb;
             "pairing":      run_pairing();
             "stall":        run_stall();
             "errors":       run_errors();
+            "resync_lost":  run_resync_lost();
+            "ring_core_reset": run_ring_core_reset();
             default: ;
         endcase
 
@@ -1034,7 +1268,7 @@ module bf_tb;
 
         $display("checked %0d zones, %0d voxels, %0d ring responses; %0d syncs sent, %0d cycles held by sync_ready",
                  zones_checked, voxels_checked, responses_checked, syncs_sent, sync_waits);
-        if (zones_checked == 0)
+        if (zones_checked == 0 && test_name != "ring_core_reset")
             fail("no zone was checked");
         if (errors == 0)
             $display("BENCH PASS");
