@@ -10,7 +10,7 @@ include tools/tools.mk
 -include flow/eco.mk
 
 .PHONY: all layout synth $(LEVELS:%=synth-%) equiv-bf_slice equiv-bf_slice-placed \
-	check-vt $(LEVELS:%=early-%) bench signoff signoff-eco lock ci FORCE
+	check-vt $(LEVELS:%=early-%) bench signoff signoff-eco lock ci memory-paths FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -53,6 +53,29 @@ equiv-bf_slice: $(SYNTH_DIR)/bf_slice/synth.v
 
 equiv-bf_slice-placed: $(SYNTH_DIR)/bf_slice/synth.v
 	$(EQUIV_RUN) bf_slice $(PLACED_NETLIST_bf_slice) $(SYNTH_DIR)/bf_slice/stages build/equiv/bf_slice-placed $(RTL_bf_slice)
+
+# Paths into and out of the SRAM macros on sign-off's netlists and
+# parasitics, for the estimates in the run record: each partition alone, and
+# both tops from their flat timing. The macros' views are typical only.
+SIGNOFF_OUT ?= build/signoff
+MEMORY_DIR ?= build/checks/memory
+MEMORY_TIMER ?= sta
+
+memory-paths:
+	@for level in bf_slice bf_stitch; do \
+		for mode in func shift capture; do \
+			for corner in SS FF; do \
+				run=$(MEMORY_DIR)/$$level/$$mode/$$corner; rm -rf $$run; mkdir -p $$run; \
+				CORNER=$$corner MODE=$$mode OUT_DIR=$$run PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+					MEMORY_LEVEL=$$level NETLIST=$(SIGNOFF_OUT)/$$level/layout/final.v \
+					SPEF=$(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef \
+					$(MEMORY_TIMER) -no_init -no_splash -exit -threads 2 scripts/memory_paths.tcl > $$run/timing.log 2>&1 & \
+			done; \
+		done; \
+		wait; \
+	done
+	$(PYTHON) scripts/memory_table.py bf_slice=$(MEMORY_DIR)/bf_slice=4 bf_stitch=$(MEMORY_DIR)/bf_stitch=18 \
+		bf_top=$(CHECKS_DIR)/flat=34 bf_top-rev2=$(REV2_CHECKS)/flat=34
 
 # own checks
 # The SLVT share is judged on the routed netlists once they exist, since
@@ -109,6 +132,7 @@ endef
 signoff: layout
 	@$(MAKE) --no-print-directory views
 	$(call signoff_all,$(SIGNOFF_CONFIGS),$(PNR_DIR),build/checks)
+	@$(MAKE) --no-print-directory memory-paths
 
 signoff-eco: layout eco
 	@$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR)

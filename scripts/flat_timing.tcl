@@ -82,4 +82,6 @@ report_checks -path_delay min -from [get_ports {ch_* sync_* vox_tready}] -group_
   -format full_clock_expanded > $out_dir/hold_from_ports.rpt
 report_checks -path_delay min -to [get_ports {ch_tready sync_ready vox_t*}] -group_path_count 3 \
   -format full_clock_expanded > $out_dir/hold_to_ports.rpt
+source scripts/memory_paths.tcl
+report_memory_paths $out_dir
 puts "flat_timing: $mode $corner done"

@@ -495,6 +495,48 @@ def flat_crash(context):
                env=pnr_env(context, FLAT_TIMER=str(CRASH), CRASH_SOURCE=str(context.check_folder / "as-built")))
 
 
+# Paths into and out of the SRAM macros, from the flat timing's runs
+
+def memory_copy(context):
+    source = context.check_folder.parent / "flat" / "as-built"
+    for mode in ("func", "shift", "capture"):
+        for corner in ("SS", "FF"):
+            read(source / mode / corner / "memory.txt")
+    copy = context.folder / "run"
+    shutil.copytree(source, copy, ignore=shutil.ignore_patterns("*.rpt", "*.log"))
+    return copy
+
+
+def memory_command(copy):
+    return [PYTHON, "scripts/memory_table.py", f"bf_top={copy}=34"]
+
+
+@case("memory", "as-built", control=True)
+def memory_control(context):
+    return Run(memory_command(memory_copy(context)), codes=(0,))
+
+
+@case("memory", "unread-line")
+def memory_unread(context):
+    run = memory_copy(context)
+    replace_line(run / "func" / "SS" / "memory.txt", "memories", "memories\tmany")
+    return Run(memory_command(run), expect=r"func/SS/memory\.txt: unread line 'memories")
+
+
+@case("memory", "run-missing")
+def memory_run_missing(context):
+    run = memory_copy(context)
+    (run / "capture" / "FF" / "memory.txt").unlink()
+    return Run(memory_command(run), expect=r"bf_top capture FF did not run")
+
+
+@case("memory", "macro-count")
+def memory_count(context):
+    run = memory_copy(context)
+    replace_line(run / "shift" / "FF" / "memory.txt", "memories", "memories\t33")
+    return Run(memory_command(run), expect=r"bf_top shift FF: 33 macros, not 34")
+
+
 # Utilization
 
 @case("utilization", "as-built", control=True)
