@@ -53,9 +53,7 @@
       "+test=tiles +period_ns=0.833",
       "+test=strong_echo +period_ns=0.833",
       "+test=stall +period_ns=0.833",
-      "+test=errors +period_ns=0.833",
-      "+test=resync_lost +period_ns=0.833",
-      "+test=ring_core_reset +period_ns=0.833"
+      "+test=errors +period_ns=0.833"
     ]
   },
   "spec": "doc/plan.rst",

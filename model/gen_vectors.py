@@ -483,6 +483,22 @@ def core_reset():
         case.read(set_id, addr)
     case.read(set_id, STATUS, 0x001)
     case.final_set = set_id
+
+    # Core resets against ring accesses, after the final set. The bench
+    # takes the sweeps' frames from the next two sets, times the resets
+    # itself and ends with the third.
+    written = case.new_set()
+    case.write(written, TILE_ORIGIN + 13, 0x29363D77)
+    case.read(written, TILE_ORIGIN + 13)
+    held = case.new_set()
+    case.write(held, TILE_ORIGIN + 1, 0x3E032D25)
+    case.read(held, TILE_ORIGIN + 1)
+    case.core_reset()
+    after = case.new_set()
+    for addr in (TILE_ORIGIN + 13, TILE_ORIGIN + 1, CTRL, ID):
+        case.read(after, addr)
+    case.read(after, STATUS, 0x003)
+    assert [written, held, after] == [set_id + 1, set_id + 2, set_id + 3]
     return case
 
 
@@ -713,6 +729,50 @@ def pairing():
     assert not case.model.firing(c + 1, case.beats(c + 1))
     for index in (resume, resume + 1):
         assert case.deliver(index)
+
+    # Once the zone has drained, the tables and status are read and
+    # CTRL.ENABLE falls and rises, which brings back the resync state. There
+    # a stray firing is discarded, and the new acquisition's sync keeps
+    # waiting for its own firing.
+    toggle = case.checkpoint(USED_TILES)
+    case.write(toggle, CTRL, 0)
+    case.write(toggle, CTRL, 1)
+    case.read(toggle, STATUS, 0x003)
+    stray = case.issue(2, True, True, True, random_data(0xF000),
+                       set_before=toggle, firing_only=True)
+    opening = case.issue(0, True, False, True, random_data(0xF001))
+    closing = case.issue(1, False, True, False, random_data(0xF002))
+    assert not case.deliver(stray)
+    assert case.deliver(opening)
+    assert case.deliver(closing)
+
+    # The firing of sync A never comes, and a misnumbered one takes its
+    # place. Firing B then shows the loss: A is dropped, B goes as a stale
+    # sync, and firing B waits for the next new acquisition, which it does
+    # not match.
+    toggle = case.new_set()
+    case.write(toggle, CTRL, 0)
+    case.write(toggle, CTRL, 1)
+    case.read(toggle, STATUS, 0x003)
+    no_data = random_data(0)
+    misnumbered = case.issue(0, True, False, True, random_data(0xF100),
+                             set_before=toggle, firing_only=True)
+    head = case.issue(0, True, False, True, no_data, sync_only=True)
+    behind = case.issue(1, False, False, False, random_data(0xF102))
+    assert head == misnumbered + 1 and behind == head + 1
+    assert not case.deliver(misnumbered)
+
+    # Firing B waits on the port until the new acquisition's sync is
+    # queued, so the model takes the syncs up to that one first.
+    rest = [case.issue(2, False, False, False, random_data(0xF103)),
+            case.issue(3, False, True, False, random_data(0xF104))]
+    opening = case.issue(0, True, False, True, random_data(0xF105))
+    closing = case.issue(1, False, True, False, random_data(0xF106))
+    for index in [behind] + rest:
+        assert not case.deliver(index)
+    assert case.deliver(opening)
+    assert case.deliver(closing)
+    assert case.model.status_sticky == 0
     finish(case)
     return case
 
@@ -898,76 +958,8 @@ def errors():
     return case
 
 
-def resync_lost():
-    case = Case('resync_lost')
-    start(case)
-    no_data = random_data(0)
-
-    # In the resync state a stray firing is discarded, and the new
-    # acquisition's sync keeps waiting for its own firing.
-    stray = case.issue(2, True, True, True, random_data(0xF000),
-                       firing_only=True)
-    opening = case.issue(0, True, False, True, random_data(0xF001))
-    closing = case.issue(1, False, True, False, random_data(0xF002))
-    assert not case.deliver(stray)
-    assert case.deliver(opening)
-    assert case.deliver(closing)
-
-    # The firing of sync A never comes, and a misnumbered one takes its
-    # place. Firing B then shows the loss: A is dropped, B goes as a stale
-    # sync, and firing B waits for the next new acquisition, which it does
-    # not match.
-    toggle = case.new_set()
-    case.write(toggle, CTRL, 0)
-    case.write(toggle, CTRL, 1)
-    case.read(toggle, STATUS, 0x003)
-    misnumbered = case.issue(0, True, False, True, random_data(0xF100),
-                             set_before=toggle, firing_only=True)
-    head = case.issue(0, True, False, True, no_data, sync_only=True)
-    behind = case.issue(1, False, False, False, random_data(0xF102))
-    assert head == misnumbered + 1 and behind == head + 1
-    assert not case.deliver(misnumbered)
-    # Firing B waits on the port until the new acquisition's sync is
-    # queued, so the model takes the syncs up to that one first.
-    rest = [case.issue(2, False, False, False, random_data(0xF103)),
-            case.issue(3, False, True, False, random_data(0xF104))]
-    opening = case.issue(0, True, False, True, random_data(0xF105))
-    closing = case.issue(1, False, True, False, random_data(0xF106))
-    for index in [behind] + rest:
-        assert not case.deliver(index)
-    assert case.deliver(opening)
-    assert case.deliver(closing)
-    assert case.model.status_sticky == 0
-    finish(case)
-    return case
-
-
-def ring_core_reset():
-    case = Case('ring_core_reset')
-    probe = case.new_set()
-    case.read(probe, ID)
-    case.read(probe, STATUS, 0x003)
-
-    # The bench takes the sweeps' frames from these two sets and times the
-    # core resets itself.
-    written = case.new_set()
-    case.write(written, TILE_ORIGIN + 13, 0x29363D77)
-    case.read(written, TILE_ORIGIN + 13)
-    held = case.new_set()
-    case.write(held, TILE_ORIGIN + 1, 0x3E032D25)
-    case.read(held, TILE_ORIGIN + 1)
-
-    case.core_reset()
-    case.final_set = case.new_set()
-    for addr in (TILE_ORIGIN + 13, TILE_ORIGIN + 1, CTRL, ID):
-        case.read(case.final_set, addr)
-    case.read(case.final_set, STATUS, 0x003)
-    return case
-
-
 RUNS = [workload, backpressure, core_reset, ring_reset, correction,
-        one_tile, saturation, pairing, tiles, strong_echo, stall, errors,
-        resync_lost, ring_core_reset]
+        one_tile, saturation, pairing, tiles, strong_echo, stall, errors]
 
 
 def main():

@@ -803,6 +803,8 @@ module bf_tb;
 
     task automatic run_pairing();
         int resume = next_resume(0);
+        int stray;
+        int head;
 
         // Idle reset between acquisitions
         wait_zones(1);
@@ -833,6 +835,36 @@ module bf_tb;
         seq_index   = resume;
         seq_release = resume;
         seq_hold    = 1'b0;
+
+        // Lost firing in the resync state
+        //
+        // After CTRL.ENABLE falls and rises, a stray firing is held back
+        // until the two syncs after it are queued, so that it meets a head
+        // with a sync behind it. Later, firing B, numbered as the sync behind
+        // sync A, drops A, and B itself goes as a stale sync. Firing B must
+        // then wait until the next new acquisition's sync is queued, and is
+        // discarded against it.
+        stray = firing_count;
+        head  = firing_count;
+        for (int i = firing_count - 1; i > resume; i--)
+            if (firing(i)[139])
+                stray = i;
+        for (int i = firing_count - 1; i > stray; i--)
+            if (firing(i)[138] && firing(i)[102])
+                head = i;
+        if (head + 5 >= firing_count) begin
+            fail("no lost firing in this run");
+            return;
+        end
+        wait_zones(int'(firing(stray)[127:120]));
+        store_hold = 1'b1;
+        while (seq_index < stray + 3)
+            @(negedge clk);
+        repeat (4) @(negedge clk);
+        store_hold = 1'b0;
+        wait_beat(head + 1, 1);
+        if (seq_index < head + 5)
+            fail($sformatf("firing %0d taken before sync %0d was sent", head + 1, head + 4));
     endtask
 
     // Renderer stalls at the first voxel of zones 0 and 1, so that zone 1
@@ -928,34 +960,6 @@ module bf_tb;
         ring_shift({2'b10, 14'h2007, 32'h0000_0000}, 1'b1);
         ring_shift(48'd0, 1'b0);
         ring_unlock();
-    endtask
-
-    // Lost firing in the resync state
-    //
-    // The first firing is a stray one, held back until the two syncs after
-    // it are queued, so that it meets a head with a sync behind it. Later,
-    // firing B, numbered as the sync behind sync A, drops A, and B itself
-    // goes as a stale sync. Firing B must then wait until the next new
-    // acquisition's sync is queued, and is discarded against it.
-    task automatic run_resync_lost();
-        int head = 0;
-        for (int i = firing_count - 1; i >= 0; i--)
-            if (firing(i)[138] && firing(i)[102])
-                head = i;
-        store_hold = 1'b1;
-        fork
-            begin
-                while (seq_index < 3)
-                    @(negedge clk);
-                repeat (4) @(negedge clk);
-                store_hold = 1'b0;
-            end
-            begin
-                wait_beat(head + 1, 1);
-                if (seq_index < head + 5)
-                    fail($sformatf("firing %0d taken before sync %0d was sent", head + 1, head + 4));
-            end
-        join_none
     endtask
 
     // Core reset against a ring access
@@ -1077,8 +1081,8 @@ module bf_tb;
     // the request, and lost once the core has seen it fall. Within two clk
     // cycles of that point either may happen.
     task automatic ring_write_trial(real offset, real low);
-        logic [47:0] write_frame = ring_entry(2, 0)[47:0];
-        logic [47:0] read_frame  = ring_entry(2, 1)[47:0];
+        logic [47:0] write_frame = ring_entry(final_set + 1, 0)[47:0];
+        logic [47:0] read_frame  = ring_entry(final_set + 1, 1)[47:0];
         int          lag;
 
         ring_shift(write_frame, 1'b0, 0);
@@ -1098,8 +1102,8 @@ module bf_tb;
     // and the ring completes as it would without the reset. Otherwise the
     // read is performed after the reset and returns 0.
     task automatic ring_read_trial(real offset, real low);
-        logic [47:0] write_frame = ring_entry(3, 0)[47:0];
-        logic [47:0] read_frame  = ring_entry(3, 1)[47:0];
+        logic [47:0] write_frame = ring_entry(final_set + 2, 0)[47:0];
+        logic [47:0] read_frame  = ring_entry(final_set + 2, 1)[47:0];
         logic [31:0] data;
         bit          may_keep;
         bit          may_lose;
@@ -1135,7 +1139,7 @@ module bf_tb;
             end
     endtask
 
-    task automatic run_ring_core_reset();
+    task automatic ring_access_resets();
         real lows[10]       = '{25.0, 13.0, 128.0, 40.0, 17.0, 300.0, 21.0, 14.0, 64.0, 200.0};
         real write_extra[][2] = '{'{10.7, 128.0}, '{17.9, 128.0}, '{10.7, 25.0}, '{17.9, 300.0},
                                   '{29.0, 40.0}, '{31.0, 13.0}};
@@ -1145,8 +1149,9 @@ module bf_tb;
                                   '{12.9, 14.0}, '{16.0, 64.0}, '{20.0, 13.0}, '{24.0, 128.0},
                                   '{28.0, 25.0}, '{32.0, 300.0}, '{36.0, 40.0}, '{44.0, 14.0}};
 
-        // Sets 2 and 3 hold the sweeps' frames. The response before the
-        // first write trial is the STATUS read of set 1.
+        // The two sets after the final one hold the sweeps' frames, and the
+        // third is read at the end. The response before the first write
+        // trial is the final set's STATUS read.
         ring_lock();
         for (int n = 0; n <= 32; n++)
             ring_write_trial(-4.0 + 2.0 * n, lows[n % 10]);
@@ -1157,6 +1162,7 @@ module bf_tb;
         ring_unlock();
         check_done_edges(0);
         check_done_edges(1);
+        ring_set(final_set + 3);
     endtask
 
     // Every firing handed to the channel store must be taken whole, loaded
@@ -1248,8 +1254,6 @@ module bf_tb;
             "pairing":      run_pairing();
             "stall":        run_stall();
             "errors":       run_errors();
-            "resync_lost":  run_resync_lost();
-            "ring_core_reset": run_ring_core_reset();
             default: ;
         endcase
 
@@ -1265,10 +1269,12 @@ module bf_tb;
         check_beats();
         if (test_name == "errors")
             ring_busy_check();
+        if (test_name == "core_reset")
+            ring_access_resets();
 
         $display("checked %0d zones, %0d voxels, %0d ring responses; %0d syncs sent, %0d cycles held by sync_ready",
                  zones_checked, voxels_checked, responses_checked, syncs_sent, sync_waits);
-        if (zones_checked == 0 && test_name != "ring_core_reset")
+        if (zones_checked == 0)
             fail("no zone was checked");
         if (errors == 0)
             $display("BENCH PASS");
