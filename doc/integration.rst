@@ -430,10 +430,12 @@ block without these numbers.
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
-active low and may be asserted and released at any time. Each passes a
-synchronizer of two flops with asynchronous clear, followed by two plain
-flops, so its domain sees a synchronous reset. In ``func`` mode the reset
+``rst_n`` resets the core and ``ring_rst_n`` the register ring and the
+core's half of the ring crossing. Both are active low and may be asserted
+and released at any time, but both clocks must run while their resets are
+asserted. Each passes a synchronizer of two flops with asynchronous clear,
+followed by two plain flops, in every domain that it resets, so the domain
+sees a synchronous reset. In ``func`` mode the reset
 pins have no input delay. Their paths from the pins are bounded to one
 core period, and hold is not checked on them. At the ports a reset looks as
 follows (interface document, section Resets).
@@ -464,7 +466,10 @@ configuration included. It clears the sync queue, both zone buffers and both
 correction tables, and a zone that was draining is lost. The block then
 stays in the resync state until a sync marked new acquisition arrives, so the
 sequencer must start again with one. A ring request that is pending, or that
-arrives during the reset, is performed and acknowledged after it.
+arrives during the reset, is performed and acknowledged after it. One that
+the core had already acknowledged, with the request still up, keeps its
+acknowledge until the ring drops the request; a write is performed again
+after the reset, so it holds, and a read returns the value from before it.
 
 A ring reset leaves the core running with its configuration. A request that
 was in flight may or may not be performed, and its response is lost.
