@@ -37,9 +37,16 @@ module bf_reset_clock (
 
     // The core's half of the ring crossing outlives a core reset, so the
     // ring reset clears it at power-up through a synchronizer of its own.
+    // Test mode holds that synchronizer out of reset, because the tester
+    // times ring_rst_n against ring_clk only, and the crossing's flops are
+    // reached by scan.
+    logic crossing_rst_n;
+
+    assign crossing_rst_n = ring_rst_n || test_mode;
+
     bf_reset_sync u_crossing_sync (
         .clk         (clk),
-        .rst_n_async (ring_rst_n),
+        .rst_n_async (crossing_rst_n),
         .test_mode   (test_mode),
         .rst         (crossing_rst)
     );
