@@ -2,7 +2,7 @@ Integration of reefing-bf
 =========================
 
 ``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
-processor, a hard block in ASAP7. Releases 2.0 to 2.2 run at 1.2 GHz, the block's
+processor, a hard block in ASAP7. Releases 2.0 to 2.3 run at 1.2 GHz, the block's
 second speed grade, and meet the specification's 1.06 GHz as well. For each firing it
 takes one tile's channel samples from the channel store at its east edge,
 adds the voxels of a zone coherently across tiles, and streams each finished
@@ -13,13 +13,39 @@ ring and scan.
 Inside, the stitch and four slices stand in a row above a spine of the top's
 own cells, and the 34 SRAM macros sit in those partitions. The protocols
 behind the ports are specified in the interface document (Interface of
-reefing-bf). What releases 2.2, 2.1, 2.0 and 1.2 change for the chip is in the
-next sections.
+reefing-bf). What releases 2.3, 2.2, 2.1, 2.0 and 1.2 change for the chip is in
+the next sections.
 The figures in the later sections are those of release 1.1's release run
 (``make signoff`` at commit 009bc53), whose parts are listed at the end,
 except the clock arrivals under Clocks, which are release 2.2's.
 They were not read again for release 1.2, whose sign-off figures are in the
 README and in run records 014 and 015.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with two faults of the top's logic mended. The
+slice and the stitch are release 2.2's layouts; both revisions of the top
+are laid out again in the same outline and on the same pins. What the chip
+sees change:
+
+- In the resync state a firing numbered as the sync queued behind the
+  new-acquisition head drops that head, so a lost first firing no longer
+  holds ``sync_ready`` low until a core reset. The sequencer still restarts
+  with a new-acquisition sync.
+- A core reset keeps the ring's acknowledge up while the request is, so a
+  write the core had acknowledged is performed again after the reset, and
+  such a read returns the value from before it (Resets).
+- ``ring_rst_n`` also resets the core's half of the ring crossing, through
+  a synchronizer in ``clk`` that test mode holds out of reset.
+- The timing views are new. The worst setup at the top is ``vox_tready``
+  (+18.0 ps at SS) in the first revision and ``ch_tdata[83]`` (+22.6 ps) in
+  the second; hold at the channel data inputs is +11.3 / +7.0 ps at the top
+  (+5.3 / +6.3 ps in flat timing). Port registers sit within 33.9 / 36.4 ps
+  of the top's mean clock arrival at SS.
+- Whole-block power at TT over the traffic window is 163.53 / 163.44 mW.
+
+Run record 022 gives the figures of its record runs.
 
 Release 2.2
 -----------
@@ -730,7 +756,8 @@ The figures that rest on it are estimates:
   specification's fixed figure for each memory give (the stitch's 18
   memories take 41.1 of its 46.8 mW in the traffic window),
 - the timing of the paths into and out of the 34 memories at SS and FF,
-  which sits inside the partitions' Liberty and the top's own.
+  which sits inside the partitions' Liberty and the top's own (in release
+  2.3 at least +154.9 ps of setup and +15.3 ps of hold, run record 022).
 
 The activity behind the power comes from a simulation without cell delays,
 so glitch power is left out.

@@ -590,3 +590,49 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - as the record runs
+   * - 022
+     - e5e63f1
+     - all four configurations
+     - release 2.3's first record run from a clean checkout; SIGNOFF PASS
+       at the slice and the stitch, the top stopped after failing slack in
+       ``shift`` and ``capture``
+     - -3774 (``ring_rst_n`` into ``replay``, shift SS)
+     -
+     -
+     - 0
+     - 0
+     -
+   * - 022
+     - dcc25f5
+     - all four configurations
+     - record run from a clean checkout; SIGNOFF PASS at the slice, the
+       stitch and the top, the second revision failing port register skew
+       (42.5 ps, bar 41.65)
+     - +21.3 / +31.7 / +18.0 / +23.3
+     - 0
+     - +9.3 / +10.1 / +11.3 / +10.1
+     - 0
+     - 0
+     - 4,638.8 / 2,969.3 / 2,493.2 / 2,468.3
+   * - 022
+     - ac005e0 (trials before it)
+     - ``bf_top_rev2``
+     - tree stage: low-threshold gate, leaf target share 1.0, low-threshold
+       leaves; port registers 42.8, 40.2, 36.9 ps off the mean (flow)
+     -
+     -
+     -
+     -
+     -
+     - the third kept
+   * - 022
+     - 5868452
+     - ``bf_top_rev2``
+     - record run in the same clone after rebuilding from the tree stage,
+       SIGNOFF PASS
+     - +22.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,465.3 (cell area in sign-off)
