@@ -75,8 +75,8 @@ were folded into ``pairing`` and ``core_reset`` with every check kept; the
 twelve runs take 17.8 s of wall time on the RTL together (966 us
 simulated, 847 us before).
 
-The first record run (commit e5e63f1) failed the top's slack check in ``shift`` and
-``capture`` only::
+The first record run (commit e5e63f1) failed the top's slack check in
+``shift`` and ``capture`` only::
 
     fail recovery/shift/SS: -3.5126 ns (at least 0), ring_rst_n to u_reset_clock.u_crossing_sync.capture[1]$_DFF_PN0_/RESETN
     fail setup/shift/SS: -3.7741 ns (at least 0), ring_rst_n to u_ring_core.replay$_DFFE_PP_/D
@@ -134,8 +134,7 @@ GDS are the same files before and after), and sign-off reads its port
 registers within 33.9 ps of the mean. Both are inside sign-off's 41.65 ps
 but over the plan's 30 ps, where release 2.2 had 20.0 and 24.7 ps.
 
-The top's worst setup is ``vox_tready`` into the stitch in both revisions.
-The new ``drop_lost`` term puts the queue's pop, and so ``sync_ready``,
+The first revision's worst setup is ``vox_tready`` into the stitch. The new ``drop_lost`` term puts the queue's pop, and so ``sync_ready``,
 behind a compare of ``near_user`` with the second queue entry; the first
 layout of the mended RTL read that path at +6.4 ps, and the layout after the
 test-mode change no longer has it as the worst.
