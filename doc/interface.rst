@@ -174,7 +174,8 @@ Top ports
      - 4
      - ``clk``
      - south
-     - firing number, equal to ``ch_tuser`` of the firing it announces
+     - firing number, equal to ``ch_tuser`` of the firing it announces,
+       one more than the previous sync's (modulo 16)
    * - ``sync_ready``
      - out
      - 1
@@ -230,15 +231,32 @@ the resync rules.
 In the resync state, which also follows every core reset and every rise of
 CTRL.ENABLE, syncs at the head of the queue are dropped until one is marked
 new acquisition. Firings whose ``ch_tuser`` differs from that sync's
-``sync_seq`` are then accepted and discarded beat by beat through
-``ch_tlast``, except that a firing numbered as the sync queued behind that one
-shows that the head's own firing was lost, so the head is dropped instead and
-the firing is judged again. The first firing whose number matches is loaded,
-and the resync state ends. Discards in the resync state set neither PAIR_ERROR nor
-LENGTH_ERROR, whatever beat carries ``ch_tlast``. A firing cut
-short by a core reset needs no rule of its own: its number differs from that
-of the next new-acquisition sync, so it is discarded. A sync marked new acquisition is taken as first tile of its zone
-whether or not ``sync_first`` is set.
+``sync_seq`` (s) are then accepted and discarded beat by beat through
+``ch_tlast``. The first firing whose number matches is loaded, and the
+resync state ends. Discards in the resync state set neither PAIR_ERROR nor
+LENGTH_ERROR, whatever beat carries ``ch_tlast``.
+
+Three cases show that the head's own firing was lost, and the head is then
+dropped instead. A firing numbered as the sync queued behind the head drops
+it and is judged again. A sync that joins the queue behind the head with the
+number of the last firing discarded under that head drops it (that firing
+came before its sync). A firing whose number is neither s nor
+one of s - 1 to s - 4 (modulo 16) is misnumbered, and the second misnumbered
+firing under the head, arriving while a sync is queued behind it, drops the
+head and is judged again. A sync counts as queued from the second ``clk``
+edge after the edge that samples its ``sync_valid``.
+
+The sequencer numbers its syncs in order, modulo 16, so numbers s - 1 to
+s - 4 belong to syncs sent before the head, whose firings may still be in
+the channel store. They are discarded without counting. A firing cut short
+by a core reset, and firings whose syncs the reset cleared, are discarded
+in this way, and the new acquisition's first firing is then loaded (a
+single firing is discarded whatever its number). Two firings misnumbered
+as one of s - 1 to s - 4 cannot be told from late firings, so with no
+further firing they leave the head waiting until a core reset.
+
+A sync marked new acquisition is taken as first tile of its zone whether or
+not ``sync_first`` is set.
 
 Zones and the voxel stream
 --------------------------

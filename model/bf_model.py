@@ -189,6 +189,7 @@ class Beamformer:
         self.residual = 0
         self.resync = True
         self.queue = []
+        self.clear_discards()
 
     def write(self, addr, data):
         region = (addr >> 12) & 3
@@ -210,6 +211,7 @@ class Beamformer:
         if offset == 0x01:
             if data & 1 and not self.ctrl:
                 self.resync = True
+                self.clear_discards()
             self.ctrl = data & 1
         elif offset == 0x02:
             self.status_sticky &= ~(data & 0x700)
@@ -302,9 +304,24 @@ class Beamformer:
         """A sync that found the queue full."""
         self.status_sticky |= 0x200
 
+    def clear_discards(self):
+        """Forget the firings discarded under the head of the queue."""
+        self.discarded_seq = None
+        self.misnumbered = False
+
+    def pop_head(self):
+        self.queue.pop(0)
+        self.clear_discards()
+
     def sync(self, seq, tile, first, last, newacq):
         self.queue.append(dict(seq=seq & 15, tile=tile, first=first,
                                last=last, newacq=newacq))
+        # A sync that joins behind a new-acquisition head with the number of
+        # a firing already discarded under that head shows that the head's
+        # own firing was lost, so the head is dropped.
+        if (self.resync and len(self.queue) == 2 and self.queue[0]['newacq']
+                and self.queue[1]['seq'] == self.discarded_seq):
+            self.pop_head()
 
     def firing(self, seq, beats):
         """Offer one firing on the channel stream.
@@ -316,7 +333,7 @@ class Beamformer:
         while True:
             if self.resync:
                 while self.queue and not self.queue[0]['newacq']:
-                    self.queue.pop(0)
+                    self.pop_head()
             if not self.queue:
                 raise ValueError('firing offered with no sync queued')
             head = self.queue[0]
@@ -326,16 +343,29 @@ class Beamformer:
                 # A firing numbered as the sync behind the head shows that
                 # the head's own firing was lost, so the head is dropped and
                 # the firing judged again.
-                if len(self.queue) > 1 and self.queue[1]['seq'] == seq:
-                    self.queue.pop(0)
+                behind = len(self.queue) > 1
+                if behind and self.queue[1]['seq'] == seq:
+                    self.pop_head()
                     continue
+
+                # Firings numbered as one of the four syncs before the head
+                # may be late firings of dropped syncs. Any other number is
+                # a misnumbered firing, and the second one under the head,
+                # with a sync behind it, drops the head.
+                late = 1 <= (head['seq'] - seq) % 16 <= 4
+                if not late:
+                    if self.misnumbered and behind:
+                        self.pop_head()
+                        continue
+                    self.misnumbered = True
+                self.discarded_seq = seq
                 return None
             # The mismatched sync is dropped and the same firing is judged
             # again under the resync rules.
-            self.queue.pop(0)
+            self.pop_head()
             self.resync = True
             self.status_sticky |= 0x100
-        self.queue.pop(0)
+        self.pop_head()
         self.resync = False
         return self.load(head['tile'], head['first'], head['last'],
                          head['newacq'], beats)
