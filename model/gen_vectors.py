@@ -128,13 +128,19 @@ class Case:
     def issue(self, tile, first, last, newacq, data, set_before=0,
               resume=False, length=bf.BEATS, sync_only=False,
               firing_only=False, burst=False, dropped=False, set_during=0,
-              held=None):
+              held=None, renumber=0, early=0, trial=0):
         """Add an entry for the sequencer: a sync and its firing.
 
         A sync-only entry has no firing, a firing-only entry no sync. Burst
         entries go out one a cycle regardless of sync_ready; a dropped one
         is expected to find the queue full. The set set_during is sent
         while the firing loads.
+
+        The firing carries the number index + renumber. An early firing is
+        offered 6 cycles after the sync before it, and its own sync follows
+        early cycles after the firing. The model takes that sync only when
+        the caller calls sync(), once the firing has been judged. trial
+        marks the first entry of a pairing trial for the bench.
 
         A held firing waits in the channel store until the zones before it
         have drained, and the bench then starts its load at a chosen cycle.
@@ -151,13 +157,19 @@ class Case:
                                  length=length, sync_only=sync_only,
                                  firing_only=firing_only, burst=burst,
                                  set_during=set_during,
-                                 held=held or (HELD_NONE, 0, 0)))
+                                 held=held or (HELD_NONE, 0, 0),
+                                 renumber=renumber, early=early,
+                                 trial=trial))
         index = len(self.firings) - 1
         if dropped:
             self.model.sync_drop()
-        elif not firing_only:
-            self.model.sync(index, tile, first, last, newacq)
+        elif not firing_only and not early:
+            self.sync(index)
         return index
+
+    def sync(self, index):
+        f = self.firings[index]
+        self.model.sync(index, f['tile'], f['first'], f['last'], f['newacq'])
 
     def beats(self, index):
         f = self.firings[index]
@@ -167,7 +179,8 @@ class Case:
     def deliver(self, index, beats=None):
         if beats is None:
             beats = self.beats(index)
-        zones = self.model.firing(index, beats)
+        zones = self.model.firing(index + self.firings[index]['renumber'],
+                                  beats)
         if zones is None:
             return False
         for zone in zones:
@@ -261,6 +274,9 @@ class Case:
                     word |= (event - 1) << 142
                     word |= held_set << 152
                     word |= (delay & 0xFF) << 160
+                word |= (f['renumber'] & 0xF) << 168
+                word |= f['early'] << 172
+                word |= f['trial'] << 176
                 handle.write('%048x\n' % word)
 
         with open(path('zones'), 'w') as handle:
@@ -281,6 +297,10 @@ HELD_WRITE = 1
 HELD_CORE_RESET = 2
 HELD_PIN_RESET = 3
 HELD_RING_RESET = 4
+
+# Pairing trials, named in the bench's messages
+TRIAL_LOST_FIRST_EARLY = 1
+TRIAL_MISNUMBERED_PAIR = 2
 
 
 # Configurations
@@ -746,10 +766,10 @@ def pairing():
     assert case.deliver(opening)
     assert case.deliver(closing)
 
-    # The firing of sync A never comes, and a misnumbered one takes its
-    # place. Firing B then shows the loss: A is dropped, B goes as a stale
-    # sync, and firing B waits for the next new acquisition, which it does
-    # not match.
+    # The firing of sync A never comes, and a late one, numbered as the sync
+    # before A, takes its place. Firing B then shows the loss: A is dropped,
+    # B goes as a stale sync, and firing B waits for the next new
+    # acquisition, which it does not match.
     toggle = case.new_set()
     case.write(toggle, CTRL, 0)
     case.write(toggle, CTRL, 1)
@@ -772,6 +792,56 @@ def pairing():
         assert not case.deliver(index)
     assert case.deliver(opening)
     assert case.deliver(closing)
+    assert case.model.status_sticky == 0
+    toggle = case.checkpoint(USED_TILES)
+
+    # Trials in the resync state that must end with the next acquisition
+    # taken: syncs A + 2 and A + 3 go as stale syncs, their firings are
+    # late ones under sync A + 4, and A + 4 opens a one-tile zone. STATUS is
+    # read in that tile's voxel pass.
+    def next_acquisition(seed, late):
+        rest = [case.issue(2, False, False, False, random_data(seed + 2)),
+                case.issue(3, False, True, False, random_data(seed + 3))]
+        busy = case.new_set()
+        opening = case.issue(2, True, True, True, random_data(seed + 4),
+                             set_during=busy)
+        for index in late + rest:
+            assert not case.deliver(index)
+        assert case.deliver(opening)
+        case.read(busy, STATUS, case.model.status_sticky)
+
+    def enter_resync(set_id):
+        case.write(set_id, CTRL, 0)
+        case.write(set_id, CTRL, 1)
+        case.read(set_id, STATUS, 0x003 | case.model.status_sticky)
+
+    # lost_first_early: the firing of sync A is lost, and firing B comes 6
+    # cycles after sync A, before sync B. It is discarded under A, so sync
+    # B, sent 1 to 8 cycles after it, must drop A when it is queued.
+    for delay in range(1, 9):
+        enter_resync(toggle)
+        seed = 0xF200 + 16 * delay
+        head = case.issue(2, True, False, True, no_data, set_before=toggle,
+                          sync_only=True, trial=TRIAL_LOST_FIRST_EARLY)
+        early = case.issue(3, False, False, False, random_data(seed + 1),
+                           early=delay)
+        assert early == head + 1 and not case.deliver(early)
+        case.sync(early)
+        next_acquisition(seed, [])
+        toggle = case.new_set()
+
+    # misnumbered_pair: syncs A and B are queued, and their firings carry
+    # numbers 9 too high. The first is discarded, and the second, with B
+    # queued behind A, drops A; B goes as a stale sync, and the firing
+    # waits for sync A + 4, under which it is discarded.
+    enter_resync(toggle)
+    head = case.issue(2, True, False, True, random_data(0xF300),
+                      set_before=toggle, renumber=9,
+                      trial=TRIAL_MISNUMBERED_PAIR)
+    assert not case.deliver(head)
+    behind = case.issue(3, False, False, False, random_data(0xF301),
+                        renumber=9)
+    next_acquisition(0xF300, [behind])
     assert case.model.status_sticky == 0
     finish(case)
     return case

@@ -72,7 +72,7 @@ module bf_tb;
     // Vectors
 
     logic [63:0]  ring_mem   [0:255];
-    logic [191:0] firing_mem [0:63];
+    logic [191:0] firing_mem [0:127];
     logic [63:0]  zone_mem   [0:127];
     logic [63:0]  voxel_mem  [0:1023];
 
@@ -87,6 +87,15 @@ module bf_tb;
 
     function automatic int firing_length(int index);
         return firing(index)[137:128] == 10'd0 ? 512 : int'(firing(index)[137:128]);
+    endfunction
+
+    // Name of the pairing trial that starts at an entry
+    function automatic string pairing_trial_name(int index);
+        case (firing(index)[177:176])
+            2'd1:    return $sformatf("lost_first_early d=%0d", firing(index + 1)[175:172]);
+            2'd2:    return "misnumbered_pair";
+            default: return "";
+        endcase
     endfunction
 
     function automatic logic [63:0] zone_flags(int index);
@@ -112,6 +121,12 @@ module bf_tb;
         errors++;
         if (errors <= 20)
             $display("BENCH FAIL %0t ps cycle %0d: %s", $realtime, cycle, message);
+    endtask
+
+    task automatic stop_run(string message);
+        fail(message);
+        $display("BENCH FAIL: %0d errors", errors);
+        $finish;
     endtask
 
     // Bench pseudo-random source, separate from $urandom so that runs repeat
@@ -208,12 +223,16 @@ module bf_tb;
     int          store_length = 512;
     int          store_release = -1;
     bit          store_hold = 1'b0;
-    int          beats_accepted[0:63];
-    longint      first_beat_cycle[0:63];
-    bit          store_queued[0:63];
+    int          beats_accepted[0:127];
+    longint      first_beat_cycle[0:127];
+    bit          store_queued[0:127];
+    int          store_spare = -1;
+    logic [3:0]  store_spare_user;
+    bit          store_spare_active = 1'b0;
+    logic [3:0]  store_user;
 
     initial
-        for (int i = 0; i < 64; i++) begin
+        for (int i = 0; i < 128; i++) begin
             beats_accepted[i]   = 0;
             first_beat_cycle[i] = -1;
             store_queued[i]     = 1'b0;
@@ -246,18 +265,32 @@ module bf_tb;
                 word = rotate_word(word, desc[31:16], desc[15:0]);
             ch_tdata[32 * lane +: 32] = word;
         end
-        ch_tuser  = store_index[3:0];
+        ch_tuser  = store_user;
         ch_tlast  = store_beat == store_length - 1;
         ch_tvalid = 1'b1;
     endtask
 
+    task automatic store_start(int index, logic [3:0] user, bit spare);
+        logic [191:0] desc = firing(index);
+        store_index  = index;
+        store_user   = user;
+        store_spare_active = spare;
+        store_state  = desc[95:64] == 32'd0 ? 32'd1 : desc[95:64];
+        store_length = firing_length(index);
+        store_beat   = 0;
+        store_active = 1'b1;
+    endtask
+
+    // A spare firing goes ahead of the queue with a number chosen by the
+    // bench. It takes the data of an entry but is not counted as its firing.
     always @(negedge clk) begin
         bit taken;
         taken = store_taken_snap;
         if (taken) begin
-            if (store_beat == 0)
+            if (store_beat == 0 && !store_spare_active)
                 first_beat_cycle[store_index] = cycle;
-            beats_accepted[store_index]++;
+            if (!store_spare_active)
+                beats_accepted[store_index]++;
             store_beat++;
             if (store_beat == store_length)
                 store_active = 1'b0;
@@ -265,15 +298,13 @@ module bf_tb;
         if (taken || !ch_tvalid) begin
             ch_tvalid = 1'b0;
             ch_tlast  = 1'b0;
-            if (!store_active && !store_hold && store_queue.size() > 0
-                && (!firing(store_queue[0])[141] || store_release == store_queue[0])) begin
-                logic [191:0] desc;
-                store_index  = store_queue.pop_front();
-                desc         = firing(store_index);
-                store_state  = desc[95:64] == 32'd0 ? 32'd1 : desc[95:64];
-                store_length = firing_length(store_index);
-                store_beat   = 0;
-                store_active = 1'b1;
+            if (!store_active && !store_hold && store_spare >= 0) begin
+                store_start(store_spare, store_spare_user, 1'b1);
+                store_spare = -1;
+            end else if (!store_active && !store_hold && store_queue.size() > 0
+                         && (!firing(store_queue[0])[141] || store_release == store_queue[0])) begin
+                int index = store_queue.pop_front();
+                store_start(index, index[3:0] + firing(index)[171:168], 1'b0);
             end
             if (store_active && (store_gap_percent == 0 || next_random() % 100 >= store_gap_percent))
                 store_next_beat();
@@ -301,11 +332,17 @@ module bf_tb;
     int          end_pause      = 0;
     int          end_pause_cycles = 0;
     longint      first_valid_cycle[0:63];
+    string       zone_label[0:63];
     bit          reset_seen = 1'b0;
 
     initial
         for (int i = 0; i < 64; i++)
             first_valid_cycle[i] = -1;
+
+    function automatic string zone_name(int zone);
+        return zone_label[zone] == "" ? $sformatf("zone %0d", zone)
+                                      : $sformatf("zone %0d (%s)", zone, zone_label[zone]);
+    endfunction
 
     task automatic renderer_reset();
         if (voxel_index != 0 && zone_pointer < zone_count && zone_flags(zone_pointer)[0])
@@ -324,10 +361,10 @@ module bf_tb;
                 fail($sformatf("voxel %0d beyond the %0d expected zones", voxel_index, zone_count));
             end else begin
                 if (zone_flags(zone_pointer)[1] && word !== voxel_mem[voxel_index])
-                    fail($sformatf("zone %0d voxel %0d: %h, expected %h",
-                                   zone_pointer, voxel_index, word, voxel_mem[voxel_index]));
+                    fail($sformatf("%s voxel %0d: %h, expected %h",
+                                   zone_name(zone_pointer), voxel_index, word, voxel_mem[voxel_index]));
                 if (vox_beat_snap[64] !== (voxel_index == 1023))
-                    fail($sformatf("zone %0d voxel %0d: vox_tlast %b", zone_pointer, voxel_index,
+                    fail($sformatf("%s voxel %0d: vox_tlast %b", zone_name(zone_pointer), voxel_index,
                                    vox_beat_snap[64]));
                 signature = signature * 64'h100000001B3 + word;
                 voxels_checked++;
@@ -337,7 +374,7 @@ module bf_tb;
                     either = zone_flags(zone_pointer)[2];
                     if (signature !== zone_signature(zone_pointer)
                         && !(either && signature === zone_signature(zone_pointer + 1)))
-                        fail($sformatf("zone %0d: signature %h, expected %h%s", zone_pointer,
+                        fail($sformatf("%s: signature %h, expected %h%s", zone_name(zone_pointer),
                                        signature, zone_signature(zone_pointer),
                                        either ? $sformatf(" or %h", zone_signature(zone_pointer + 1)) : ""));
                     zones_checked++;
@@ -394,6 +431,7 @@ module bf_tb;
     logic [47:0] ring_expect = '0;
     logic [47:0] ring_expect_mask = '0;
     logic [47:0] ring_response = '0;
+    string       ring_label = "";
 
     // A read frame carries its expected data, and sends the complement in
     // the data field instead, so that a read taken for a write shows.
@@ -414,7 +452,8 @@ module bf_tb;
         ring_response = response;
         -> ring_frame_done;
         if ((response & ring_expect_mask) !== (ring_expect & ring_expect_mask))
-            fail($sformatf("ring response %h, expected %h under mask %h", response, ring_expect,
+            fail($sformatf("%sring response %h, expected %h under mask %h",
+                           ring_label == "" ? "" : {ring_label, ": "}, response, ring_expect,
                            ring_expect_mask));
         if (ring_expect_mask != '0)
             responses_checked++;
@@ -521,17 +560,20 @@ module bf_tb;
     // have drained, and at a resume point until the test releases it. An
     // entry may be a sync with no firing, or a firing with no sync. A burst
     // of syncs goes out one a cycle, regardless of sync_ready, once the
-    // firing before it has loaded.
+    // firing before it has loaded. An early entry's firing is offered at the
+    // sixth edge after the sync before it, and its own sync follows a set
+    // number of cycles later.
 
     int     seq_index   = 0;
     bit     seq_hold    = 1'b0;
     int     seq_release = -1;
     int     cadence     = 0;
     longint last_sync_cycle = -100000;
-    bit     set_done[0:63];
+    bit     set_done[0:127];
+    longint sync_cycle[0:127];
 
     initial
-        for (int i = 0; i < 64; i++)
+        for (int i = 0; i < 128; i++)
             set_done[i] = 1'b0;
 
     task automatic sequencer();
@@ -565,22 +607,43 @@ module bf_tb;
                 wait_beat(previous, firing_length(previous));
                 @(negedge clk);
             end
+
+            // The early firing is pushed at a rising edge, so that an idle
+            // store offers its first beat at exactly the next falling edge.
+            if (desc[175:172] != 0 && !store_queued[seq_index]) begin
+                while (cycle < last_sync_cycle + 5)
+                    @(negedge clk);
+                if (store_active || store_queue.size() > 0)
+                    fail($sformatf("%s: channel store busy when firing %0d was due",
+                                   pairing_trial_name(seq_index - 1), seq_index));
+                @(posedge clk);
+                store_queue.push_back(seq_index);
+                store_queued[seq_index] = 1'b1;
+                continue;
+            end
+            if (desc[175:172] != 0 && cycle < last_sync_cycle + 6 + desc[175:172])
+                continue;
+
             if (cadence > 0 && cycle < last_sync_cycle + cadence)
                 continue;
             if (!sync_ready && !desc[140]) begin
                 sync_waits++;
                 continue;
             end
+            if (desc[175:172] != 0 && cycle != last_sync_cycle + 6 + desc[175:172])
+                fail($sformatf("%s: sync %0d held by sync_ready for %0d cycles", pairing_trial_name(seq_index - 1),
+                               seq_index, cycle - last_sync_cycle - 6 - desc[175:172]));
             sync_tile   = desc[99:96];
             sync_first  = desc[100];
             sync_last   = desc[101];
             sync_newacq = desc[102];
             sync_seq    = seq_index[3:0];
             sync_valid  = 1'b1;
-            if (!desc[138]) begin
+            if (!desc[138] && !store_queued[seq_index]) begin
                 store_queue.push_back(seq_index);
                 store_queued[seq_index] = 1'b1;
             end
+            sync_cycle[seq_index] = cycle;
             last_sync_cycle = cycle;
             syncs_sent++;
             seq_index++;
@@ -865,6 +928,64 @@ module bf_tb;
         wait_beat(head + 1, 1);
         if (seq_index < head + 5)
             fail($sformatf("firing %0d taken before sync %0d was sent", head + 1, head + 4));
+
+        for (int i = head + 5; i < firing_count; i++)
+            if (firing(i)[177:176] != 0)
+                pairing_trial(i);
+    endtask
+
+    // Pairing trials
+    //
+    // A trial starts in the resync state with sync A, the entry that names
+    // it, and must end with the next acquisition taken: sync A + 4 sent,
+    // and firing A + 4 loaded with its zone drained. If sync A + 4 has not
+    // gone within SYNC_CYCLES of sync A, the trial fails, and the bench
+    // offers a spare firing numbered as sync A + 1. The release 2.3 rules
+    // take it for the late firing of the sync queued behind A and drop A,
+    // so the run can go on to the next trial.
+
+    localparam int SYNC_CYCLES = 2000;
+    localparam int ZONE_CYCLES = 6000;
+
+    task automatic pairing_trial(int head);
+        string  name    = pairing_trial_name(head);
+        int     opening = head + 4;
+        int     zone    = int'(firing(opening)[127:120]);
+        longint start;
+        int     ready_low = 0;
+
+        while (seq_index <= head)
+            @(negedge clk);
+        ring_label       = name;
+        zone_label[zone] = name;
+        start            = sync_cycle[head];
+
+        while (!store_queued[opening] && cycle < start + SYNC_CYCLES) begin
+            ready_low = sync_ready ? 0 : ready_low + 1;
+            @(negedge clk);
+        end
+        if (!store_queued[opening]) begin
+            fail($sformatf("%s: sync %0d not sent %0d cycles after sync %0d, sync_ready low for %0d cycles",
+                           name, opening, SYNC_CYCLES, head, ready_low));
+            store_spare_user = head[3:0] + 4'd1;
+            store_spare      = head;
+            start            = cycle;
+            while (!store_queued[opening] && cycle < start + SYNC_CYCLES)
+                @(negedge clk);
+            if (!store_queued[opening])
+                stop_run($sformatf("%s: sync %0d still not sent after a spare firing", name, opening));
+        end
+
+        start = sync_cycle[opening];
+        while (zone_pointer <= zone && cycle < start + ZONE_CYCLES)
+            @(negedge clk);
+        if (zone_pointer <= zone)
+            stop_run($sformatf("%s: %s not drained %0d cycles after sync %0d", name, zone_name(zone),
+                               ZONE_CYCLES, opening));
+        $display("%s: sync %0d at cycle %0d, sync %0d %0d cycles later, its first beat taken at %0d, %s drained at %0d",
+                 name, head, sync_cycle[head], opening, sync_cycle[opening] - sync_cycle[head],
+                 first_beat_cycle[opening], zone_name(zone), cycle);
+        ring_label = "";
     endtask
 
     // Renderer stalls at the first voxel of zones 0 and 1, so that zone 1
