@@ -398,9 +398,17 @@ is a BUFx12f of the LVT flavor except the leaves, and every cell is
   sized (BUFx4f, BUFx6f, BUFx8, BUFx12f or BUFx16f) to the arrival that 80%
   of the registers reach, within 3 ps; then each leaf with a register on a
   port path is sized to the registers' mean, from which the port budgets
-  count. Sizes change, the stages do not. Branches with long wires (the
-  east column, the islands, the gated word) come out later than the spine,
-  and the sizes take up part of that.
+  count, with the SLVT BUFx12f and BUFx16f as its fastest sizes. Sizes
+  change, the stages do not. Branches with long wires (the east column, the
+  islands, the gated word) come out later than the spine, and the sizes
+  take up part of that.
+- Port branches: a port leaf still more than 3 ps after the mean then has
+  the tree cells above it, nearest first and up to four levels, swapped to
+  their SLVT twins while each swap brings it nearer. The east column's
+  nodes stand at the middle of their halves, so the wire to the channel
+  data's registers at its south end runs up and back down the column, and
+  the standard sizes left those registers 34 to 36 ps after the mean at
+  sign-off in release 2.3.
 
 The tree stage writes ``cts.depth.rpt``, the cells from the clk pin to
 every sink by kind: 7 to each partition pin, 16 to each register (15

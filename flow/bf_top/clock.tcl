@@ -82,14 +82,13 @@ set gate_stages 2
 set leaf_target_share 0.8
 set leaf_tolerance 3
 set leaf_slower {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set leaf_faster {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# In the second revision the ingress gate hangs 72 um from its tap (58 um in
-# the first), and its window registers, port registers of ch_tdata, stay
-# 40 ps after the mean at SS with the fastest of these leaves, so low
-# threshold leaves join the choice there.
-if {$revision == 2} {
-  lappend leaf_faster BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-}
+# The channel data's port registers stand in the east column, whose branch
+# reached them 35 to 40 ps after the mean at SS with the fastest standard
+# threshold leaves, so low threshold leaves join the choice, and the
+# branch cells of a port leaf still late take their low threshold twins
+# up to this many levels above it.
+set leaf_faster {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set port_branch_levels 4
 set trunk_y 18.9
 set feed_stages 3
 set register_delay_stages 3

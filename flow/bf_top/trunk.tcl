@@ -566,6 +566,53 @@ proc leaf_spread {leaves} {
   return [lsort -real $times]
 }
 
+# A leaf's tree cells upstream, nearest first, up to a number of levels;
+# a clock gate or a cell outside the tree ends the chain
+proc leaf_ancestors {inst levels} {
+  set chain {}
+  set cell $inst
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $::trunk_instances $driver] < 0 || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    lappend chain $driver
+    set cell $driver
+  }
+  return $chain
+}
+
+# A port leaf still late after sizing waits on its branch's wires, which in
+# the east column run up and down the column from node to node. The
+# branch's cells then take their low-threshold twins, nearest first, while
+# the leaf stays late and each swap brings it closer.
+proc speed_port_branch {inst target} {
+  set swapped 0
+  foreach cell [leaf_ancestors $inst $::port_branch_levels] {
+    set late [expr {[leaf_arrival $inst] - $target}]
+    if {$late <= $::leaf_tolerance} {
+      break
+    }
+    set name [[$cell getMaster] getName]
+    set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $name]]
+    if {$twin eq "NULL" || [string match *_SL $name]} {
+      continue
+    }
+    $cell swapMaster $twin
+    if {[leaf_arrival $inst] - $target < $late} {
+      incr swapped
+    } else {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+    }
+  }
+  return $swapped
+}
+
 proc tune_leaves {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -596,7 +643,15 @@ proc tune_leaves {} {
   foreach inst $io_leaves {
     incr sized [tune_leaf $inst $mean]
   }
+  set branch_cells 0
+  foreach inst $io_leaves {
+    set swapped [speed_port_branch $inst $mean]
+    if {$swapped > 0} {
+      incr branch_cells $swapped
+      tune_leaf $inst $mean
+    }
+  }
   set after [leaf_spread $leaves]
-  puts [format "clock trunk: %d of %d leaves sized, to %.1f ps at SS, %d leaves with port registers to the mean %.1f ps; registers %.1f to %.1f ps before, %.1f to %.1f ps after" \
-    $sized [llength $leaves] $target [llength $io_leaves] $mean [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
+  puts [format "clock trunk: %d of %d leaves sized, to %.1f ps at SS, %d leaves with port registers to the mean %.1f ps, %d branch cells of theirs in low threshold; registers %.1f to %.1f ps before, %.1f to %.1f ps after" \
+    $sized [llength $leaves] $target [llength $io_leaves] $mean $branch_cells [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
 }
