@@ -303,7 +303,8 @@ module bf_tb;
                 store_spare = -1;
             end else if (!store_active && !store_hold && store_queue.size() > 0
                          && (!firing(store_queue[0])[141] || store_release == store_queue[0])) begin
-                int index = store_queue.pop_front();
+                int index;
+                index = store_queue.pop_front();
                 store_start(index, index[3:0] + firing(index)[171:168], 1'b0);
             end
             if (store_active && (store_gap_percent == 0 || next_random() % 100 >= store_gap_percent))
