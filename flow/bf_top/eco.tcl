@@ -24,11 +24,22 @@ set route_max_wire_length 60
 # applied to every core input from the floorplan on, it went with a tree of
 # 15 levels (runs/010).
 set partition_hold_offset 30
+
+# Hold on global routes also counts the stream inputs from the mean clock
+# arrival over the flops of both levels, as flat timing does, rather than
+# from the top's own mean. The top's registers sit after the partitions',
+# and the register nearest the mean of both levels came 13.2 ps before the
+# top's at FF (ch_tdata[217]: +12.9 ps in the top's sign-off, -0.2 ps in
+# flat timing, shift mode).
+set stream_hold_offset 13
+set stream_inputs {ch_tdata* ch_tuser* ch_tvalid ch_tlast vox_tready sync_valid sync_tile* sync_first sync_last sync_newacq sync_seq*}
+
 rename read_flow_sdc read_stream_sdc
 proc read_flow_sdc {} {
   read_stream_sdc
   if {![info exists ::extracted_wires]} {
     corner_port_delay set_input_delay [list {*}$::core -min [expr {-$::partition_hold_offset}] [partition_scan_inputs]]
+    corner_port_delay set_input_delay [list {*}$::core -min [expr {-$::stream_hold_offset}] [get_ports $::stream_inputs]]
   }
 }
 
