@@ -18896,9 +18896,6 @@ module bf_top (ch_tlast,
  wire net6943;
  wire net6944;
  wire net6945;
- wire net6946;
- wire net6947;
- wire net6948;
  wire net6949;
  wire net6950;
  wire net6951;
@@ -19468,6 +19465,413 @@ module bf_top (ch_tlast,
  wire net7515;
  wire net7516;
  wire net7517;
+ wire net7518;
+ wire net7519;
+ wire net7520;
+ wire net7521;
+ wire net7522;
+ wire net7523;
+ wire net7524;
+ wire net7525;
+ wire net7526;
+ wire net7527;
+ wire net7528;
+ wire net7529;
+ wire net7530;
+ wire net7531;
+ wire net7532;
+ wire net7533;
+ wire net7534;
+ wire net7535;
+ wire net7536;
+ wire net7537;
+ wire net7538;
+ wire net7539;
+ wire net7540;
+ wire net7541;
+ wire net7542;
+ wire net7543;
+ wire net7544;
+ wire net7545;
+ wire net7546;
+ wire net7547;
+ wire net7548;
+ wire net7549;
+ wire net7550;
+ wire net7551;
+ wire net7552;
+ wire net7553;
+ wire net7554;
+ wire net7555;
+ wire net7556;
+ wire net7557;
+ wire net7558;
+ wire net7559;
+ wire net7560;
+ wire net7561;
+ wire net7562;
+ wire net7563;
+ wire net7564;
+ wire net7565;
+ wire net7566;
+ wire net7567;
+ wire net7568;
+ wire net7569;
+ wire net7570;
+ wire net7571;
+ wire net7572;
+ wire net7573;
+ wire net7574;
+ wire net7575;
+ wire net7576;
+ wire net7577;
+ wire net7578;
+ wire net7579;
+ wire net7580;
+ wire net7581;
+ wire net7582;
+ wire net7583;
+ wire net7584;
+ wire net7585;
+ wire net7586;
+ wire net7587;
+ wire net7588;
+ wire net7589;
+ wire net7590;
+ wire net7591;
+ wire net7592;
+ wire net7593;
+ wire net7594;
+ wire net7595;
+ wire net7596;
+ wire net7597;
+ wire net7598;
+ wire net7599;
+ wire net7600;
+ wire net7601;
+ wire net7602;
+ wire net7603;
+ wire net7604;
+ wire net7605;
+ wire net7606;
+ wire net7607;
+ wire net7608;
+ wire net7609;
+ wire net7610;
+ wire net7611;
+ wire net7612;
+ wire net7613;
+ wire net7614;
+ wire net7615;
+ wire net7616;
+ wire net7617;
+ wire net7618;
+ wire net7619;
+ wire net7620;
+ wire net7621;
+ wire net7622;
+ wire net7623;
+ wire net7624;
+ wire net7625;
+ wire net7626;
+ wire net7627;
+ wire net7628;
+ wire net7629;
+ wire net7630;
+ wire net7631;
+ wire net7632;
+ wire net7633;
+ wire net7634;
+ wire net7635;
+ wire net7636;
+ wire net7637;
+ wire net7638;
+ wire net7639;
+ wire net7640;
+ wire net7641;
+ wire net7642;
+ wire net7643;
+ wire net7644;
+ wire net7645;
+ wire net7646;
+ wire net7647;
+ wire net7648;
+ wire net7649;
+ wire net7650;
+ wire net7651;
+ wire net7652;
+ wire net7653;
+ wire net7654;
+ wire net7655;
+ wire net7656;
+ wire net7657;
+ wire net7658;
+ wire net7659;
+ wire net7660;
+ wire net7661;
+ wire net7662;
+ wire net7663;
+ wire net7664;
+ wire net7665;
+ wire net7666;
+ wire net7667;
+ wire net7668;
+ wire net7669;
+ wire net7670;
+ wire net7671;
+ wire net7672;
+ wire net7673;
+ wire net7674;
+ wire net7675;
+ wire net7676;
+ wire net7677;
+ wire net7678;
+ wire net7679;
+ wire net7680;
+ wire net7681;
+ wire net7682;
+ wire net7683;
+ wire net7684;
+ wire net7685;
+ wire net7686;
+ wire net7687;
+ wire net7688;
+ wire net7689;
+ wire net7690;
+ wire net7691;
+ wire net7692;
+ wire net7693;
+ wire net7694;
+ wire net7695;
+ wire net7696;
+ wire net7697;
+ wire net7698;
+ wire net7699;
+ wire net7700;
+ wire net7701;
+ wire net7702;
+ wire net7703;
+ wire net7704;
+ wire net7705;
+ wire net7706;
+ wire net7707;
+ wire net7708;
+ wire net7709;
+ wire net7710;
+ wire net7711;
+ wire net7712;
+ wire net7713;
+ wire net7714;
+ wire net7715;
+ wire net7716;
+ wire net7717;
+ wire net7718;
+ wire net7719;
+ wire net7720;
+ wire net7721;
+ wire net7722;
+ wire net7723;
+ wire net7724;
+ wire net7725;
+ wire net7726;
+ wire net7727;
+ wire net7728;
+ wire net7729;
+ wire net7730;
+ wire net7731;
+ wire net7732;
+ wire net7733;
+ wire net7734;
+ wire net7735;
+ wire net7736;
+ wire net7737;
+ wire net7738;
+ wire net7739;
+ wire net7740;
+ wire net7741;
+ wire net7742;
+ wire net7743;
+ wire net7744;
+ wire net7745;
+ wire net7746;
+ wire net7747;
+ wire net7748;
+ wire net7749;
+ wire net7750;
+ wire net7751;
+ wire net7752;
+ wire net7753;
+ wire net7754;
+ wire net7755;
+ wire net7756;
+ wire net7757;
+ wire net7758;
+ wire net7759;
+ wire net7760;
+ wire net7761;
+ wire net7762;
+ wire net7763;
+ wire net7764;
+ wire net7765;
+ wire net7766;
+ wire net7767;
+ wire net7768;
+ wire net7769;
+ wire net7770;
+ wire net7771;
+ wire net7772;
+ wire net7773;
+ wire net7774;
+ wire net7775;
+ wire net7776;
+ wire net7777;
+ wire net7778;
+ wire net7779;
+ wire net7780;
+ wire net7781;
+ wire net7782;
+ wire net7783;
+ wire net7784;
+ wire net7785;
+ wire net7786;
+ wire net7787;
+ wire net7788;
+ wire net7789;
+ wire net7790;
+ wire net7791;
+ wire net7792;
+ wire net7793;
+ wire net7794;
+ wire net7795;
+ wire net7796;
+ wire net7797;
+ wire net7798;
+ wire net7799;
+ wire net7800;
+ wire net7801;
+ wire net7802;
+ wire net7803;
+ wire net7804;
+ wire net7805;
+ wire net7806;
+ wire net7807;
+ wire net7808;
+ wire net7809;
+ wire net7810;
+ wire net7811;
+ wire net7812;
+ wire net7813;
+ wire net7814;
+ wire net7815;
+ wire net7816;
+ wire net7817;
+ wire net7818;
+ wire net7819;
+ wire net7820;
+ wire net7821;
+ wire net7822;
+ wire net7823;
+ wire net7824;
+ wire net7825;
+ wire net7826;
+ wire net7827;
+ wire net7828;
+ wire net7829;
+ wire net7830;
+ wire net7831;
+ wire net7832;
+ wire net7833;
+ wire net7834;
+ wire net7835;
+ wire net7836;
+ wire net7837;
+ wire net7838;
+ wire net7839;
+ wire net7840;
+ wire net7841;
+ wire net7842;
+ wire net7843;
+ wire net7844;
+ wire net7845;
+ wire net7846;
+ wire net7847;
+ wire net7848;
+ wire net7849;
+ wire net7850;
+ wire net7851;
+ wire net7852;
+ wire net7853;
+ wire net7854;
+ wire net7855;
+ wire net7856;
+ wire net7857;
+ wire net7858;
+ wire net7859;
+ wire net7860;
+ wire net7861;
+ wire net7862;
+ wire net7863;
+ wire net7864;
+ wire net7865;
+ wire net7866;
+ wire net7867;
+ wire net7868;
+ wire net7869;
+ wire net7870;
+ wire net7871;
+ wire net7872;
+ wire net7873;
+ wire net7874;
+ wire net7875;
+ wire net7876;
+ wire net7877;
+ wire net7878;
+ wire net7879;
+ wire net7880;
+ wire net7881;
+ wire net7882;
+ wire net7883;
+ wire net7884;
+ wire net7885;
+ wire net7886;
+ wire net7887;
+ wire net7888;
+ wire net7889;
+ wire net7890;
+ wire net7891;
+ wire net7892;
+ wire net7893;
+ wire net7894;
+ wire net7895;
+ wire net7896;
+ wire net7897;
+ wire net7898;
+ wire net7899;
+ wire net7900;
+ wire net7901;
+ wire net7902;
+ wire net7903;
+ wire net7904;
+ wire net7905;
+ wire net7906;
+ wire net7907;
+ wire net7908;
+ wire net7909;
+ wire net7910;
+ wire net7911;
+ wire net7912;
+ wire net7913;
+ wire net7914;
+ wire net7915;
+ wire net7916;
+ wire net7917;
+ wire net7918;
+ wire net7919;
+ wire net7920;
+ wire net7921;
+ wire net7922;
+ wire net7923;
+ wire net7924;
 
  INVx1_ASAP7_75t_L _11131_ (.A(_01249_),
     .Y(net305));
@@ -20426,7 +20830,7 @@ module bf_top (ch_tlast,
     .Y(_03687_));
  INVx1_ASAP7_75t_R _11572_ (.A(_03687_),
     .Y(_03688_));
- AND2x2_ASAP7_75t_SL _11573_ (.A(net4013),
+ AND2x4_ASAP7_75t_SL _11573_ (.A(net4013),
     .B(net3918),
     .Y(_03689_));
  AND2x4_ASAP7_75t_SL _11574_ (.A(net1506),
@@ -20534,7 +20938,7 @@ module bf_top (ch_tlast,
     .Y(_03715_));
  INVx1_ASAP7_75t_L _11600_ (.A(_03715_),
     .Y(_03716_));
- FAx1_ASAP7_75t_SL _11601_ (.SN(_03718_),
+ FAx1_ASAP7_75t_L _11601_ (.SN(_03718_),
     .A(net6759),
     .B(_03716_),
     .CI(_03707_),
@@ -20566,7 +20970,7 @@ module bf_top (ch_tlast,
     .Y(_03725_));
  INVx1_ASAP7_75t_SL _11608_ (.A(_03725_),
     .Y(_03726_));
- AO221x1_ASAP7_75t_SL _11609_ (.A1(_03721_),
+ AO221x1_ASAP7_75t_L _11609_ (.A1(_03721_),
     .A2(_03721_),
     .B1(_03723_),
     .B2(_03720_),
@@ -21667,11 +22071,11 @@ module bf_top (ch_tlast,
     .B1(_03962_),
     .B2(_00498_),
     .Y(_03973_));
- AND3x2_ASAP7_75t_SL _11892_ (.A(_03946_),
+ AND3x1_ASAP7_75t_SL _11892_ (.A(_03946_),
     .B(_03932_),
     .C(_03960_),
     .Y(_03974_));
- INVx2_ASAP7_75t_SL _11893_ (.A(_03974_),
+ INVx1_ASAP7_75t_SL _11893_ (.A(_03974_),
     .Y(_03975_));
  OAI22x1_ASAP7_75t_L _11894_ (.A1(net2589),
     .A2(_00092_),
@@ -24188,7 +24592,7 @@ module bf_top (ch_tlast,
     .B1(_03904_),
     .B2(net3688),
     .Y(_04637_));
- AND2x2_ASAP7_75t_SL _12561_ (.A(_04628_),
+ AND2x2_ASAP7_75t_R _12561_ (.A(_04628_),
     .B(_03906_),
     .Y(_04638_));
  INVx1_ASAP7_75t_SL _12562_ (.A(_04638_),
@@ -24338,7 +24742,7 @@ module bf_top (ch_tlast,
     .B(_04670_),
     .C(net1548),
     .Y(_04671_));
- AO32x1_ASAP7_75t_SL _12602_ (.A1(_03914_),
+ AO32x1_ASAP7_75t_R _12602_ (.A1(_03914_),
     .A2(net6907),
     .A3(net6907),
     .B1(net6939),
@@ -27190,7 +27594,7 @@ module bf_top (ch_tlast,
     .C1(net2481),
     .C2(_04170_),
     .Y(_05370_));
- AO21x2_ASAP7_75t_SL _13319_ (.A1(net6927),
+ AO21x1_ASAP7_75t_R _13319_ (.A1(net6927),
     .A2(net2439),
     .B(net1513),
     .Y(_05371_));
@@ -29912,7 +30316,7 @@ module bf_top (ch_tlast,
     .B1(_01481_),
     .B2(_02735_),
     .Y(_05872_));
- AND2x2_ASAP7_75t_L _14025_ (.A(_05869_),
+ AND2x2_ASAP7_75t_R _14025_ (.A(_05869_),
     .B(_05872_),
     .Y(_05873_));
  INVx1_ASAP7_75t_R _14026_ (.A(_02733_),
@@ -29942,7 +30346,7 @@ module bf_top (ch_tlast,
     .Y(_05881_));
  INVx1_ASAP7_75t_R _14034_ (.A(_01477_),
     .Y(_05882_));
- AO32x1_ASAP7_75t_L _14035_ (.A1(_05881_),
+ AO32x1_ASAP7_75t_R _14035_ (.A1(_05881_),
     .A2(_05882_),
     .A3(_05882_),
     .B1(_01477_),
@@ -31764,7 +32168,7 @@ module bf_top (ch_tlast,
     .A2(_02910_),
     .A3(_02910_),
     .B1(net6901),
-    .B2(net7103),
+    .B2(net7357),
     .B3(net4120),
     .C(net6903),
     .Y(_06227_));
@@ -35178,7 +35582,7 @@ module bf_top (ch_tlast,
     .A2(\u_geometry_sequencer.u_isqrt.g_stage[5].u_two.group_generate[2][11] ),
     .B(\u_geometry_sequencer.u_isqrt.g_stage[5].u_two.group_generate[2][15] ),
     .Y(\u_geometry_sequencer.u_isqrt.g_stage[5].u_two.group_generate[3][15] ));
- AO32x1_ASAP7_75t_SL _15175_ (.A1(\u_geometry_sequencer.u_isqrt.g_stage[5].u_two.group_generate[3][7] ),
+ AO32x1_ASAP7_75t_L _15175_ (.A1(\u_geometry_sequencer.u_isqrt.g_stage[5].u_two.group_generate[3][7] ),
     .A2(_06821_),
     .A3(_06825_),
     .B1(\u_geometry_sequencer.u_isqrt.g_stage[5].u_two.group_generate[3][15] ),
@@ -35377,7 +35781,7 @@ module bf_top (ch_tlast,
     .A2(\u_geometry_sequencer.u_isqrt.g_stage[5].u_three.group_generate[2][11] ),
     .B(\u_geometry_sequencer.u_isqrt.g_stage[5].u_three.group_generate[2][15] ),
     .Y(\u_geometry_sequencer.u_isqrt.g_stage[5].u_three.group_generate[3][15] ));
- AO32x1_ASAP7_75t_SL _15233_ (.A1(_06836_),
+ AO32x1_ASAP7_75t_L _15233_ (.A1(_06836_),
     .A2(\u_geometry_sequencer.u_isqrt.g_stage[5].u_three.group_generate[3][7] ),
     .A3(_06856_),
     .B1(\u_geometry_sequencer.u_isqrt.g_stage[5].u_three.group_generate[3][15] ),
@@ -40689,7 +41093,7 @@ module bf_top (ch_tlast,
     .A2(\u_geometry_sequencer.u_isqrt.g_stage[4].u_two.group_generate[2][11] ),
     .B(\u_geometry_sequencer.u_isqrt.g_stage[4].u_two.group_generate[1][13] ),
     .Y(\u_geometry_sequencer.u_isqrt.g_stage[4].u_two.group_generate[3][13] ));
- AO21x1_ASAP7_75t_SL _16529_ (.A1(_08097_),
+ AO21x1_ASAP7_75t_L _16529_ (.A1(_08097_),
     .A2(\u_geometry_sequencer.u_isqrt.g_stage[4].u_two.group_generate[3][7] ),
     .B(\u_geometry_sequencer.u_isqrt.g_stage[4].u_two.group_generate[3][13] ),
     .Y(\u_geometry_sequencer.u_isqrt.g_stage[4].u_two.group_generate[4][13] ));
@@ -41023,7 +41427,7 @@ module bf_top (ch_tlast,
     .A2(_08166_),
     .B(_08170_),
     .Y(_08171_));
- OA22x2_ASAP7_75t_L _16621_ (.A1(_08167_),
+ OA22x2_ASAP7_75t_R _16621_ (.A1(_08167_),
     .A2(_02075_),
     .B1(_08169_),
     .B2(_02065_),
@@ -41032,7 +41436,7 @@ module bf_top (ch_tlast,
     .A2(_08166_),
     .B(_08172_),
     .Y(_08173_));
- OA22x2_ASAP7_75t_L _16623_ (.A1(_08167_),
+ OA22x2_ASAP7_75t_R _16623_ (.A1(_08167_),
     .A2(_02076_),
     .B1(_08169_),
     .B2(_02066_),
@@ -41041,7 +41445,7 @@ module bf_top (ch_tlast,
     .A2(_08166_),
     .B(_08174_),
     .Y(_08175_));
- OA22x2_ASAP7_75t_L _16625_ (.A1(_08167_),
+ OA22x2_ASAP7_75t_R _16625_ (.A1(_08167_),
     .A2(_02077_),
     .B1(_08169_),
     .B2(_02067_),
@@ -41050,7 +41454,7 @@ module bf_top (ch_tlast,
     .A2(_08166_),
     .B(_08176_),
     .Y(_08177_));
- OA22x2_ASAP7_75t_L _16627_ (.A1(_08167_),
+ OA22x2_ASAP7_75t_R _16627_ (.A1(_08167_),
     .A2(_02078_),
     .B1(_08169_),
     .B2(_02068_),
@@ -41059,7 +41463,7 @@ module bf_top (ch_tlast,
     .A2(_08166_),
     .B(_08178_),
     .Y(_08179_));
- OA22x2_ASAP7_75t_L _16629_ (.A1(_08167_),
+ OA22x2_ASAP7_75t_R _16629_ (.A1(_08167_),
     .A2(_02079_),
     .B1(_08169_),
     .B2(_02069_),
@@ -41077,7 +41481,7 @@ module bf_top (ch_tlast,
     .A2(_08166_),
     .B(_08182_),
     .Y(_08183_));
- OA22x2_ASAP7_75t_L _16633_ (.A1(_08167_),
+ OA22x2_ASAP7_75t_R _16633_ (.A1(_08167_),
     .A2(_02081_),
     .B1(_08169_),
     .B2(_02071_),
@@ -43298,7 +43702,7 @@ module bf_top (ch_tlast,
     .Y(_08534_));
  INVx1_ASAP7_75t_R _16990_ (.A(_02125_),
     .Y(_08535_));
- AO32x1_ASAP7_75t_L _16991_ (.A1(_08534_),
+ AO32x1_ASAP7_75t_R _16991_ (.A1(_08534_),
     .A2(_08535_),
     .A3(_08535_),
     .B1(_02125_),
@@ -43493,7 +43897,7 @@ module bf_top (ch_tlast,
     .A2(_08557_),
     .B(\u_geometry_sequencer.u_isqrt.g_stage[3].u_one.group_generate[0][7] ),
     .Y(\u_geometry_sequencer.u_isqrt.g_stage[3].u_one.group_generate[1][7] ));
- AO32x1_ASAP7_75t_R _17045_ (.A1(\u_geometry_sequencer.u_isqrt.g_stage[3].u_one.group_generate[1][5] ),
+ AO32x1_ASAP7_75t_L _17045_ (.A1(\u_geometry_sequencer.u_isqrt.g_stage[3].u_one.group_generate[1][5] ),
     .A2(_08557_),
     .A3(_08559_),
     .B1(\u_geometry_sequencer.u_isqrt.g_stage[3].u_one.group_generate[1][7] ),
@@ -46720,7 +47124,7 @@ module bf_top (ch_tlast,
  AND2x2_ASAP7_75t_R _17889_ (.A(_09218_),
     .B(_09192_),
     .Y(_09384_));
- FAx1_ASAP7_75t_R _17890_ (.SN(_09386_),
+ FAx1_ASAP7_75t_L _17890_ (.SN(_09386_),
     .A(_09382_),
     .B(_09383_),
     .CI(_09384_),
@@ -48642,7 +49046,7 @@ module bf_top (ch_tlast,
     .B(_09889_),
     .CI(_10012_),
     .CON(_10013_));
- FAx1_ASAP7_75t_L _18403_ (.SN(_10016_),
+ FAx1_ASAP7_75t_R _18403_ (.SN(_10016_),
     .A(_10010_),
     .B(_09989_),
     .CI(_10014_),
@@ -48679,7 +49083,7 @@ module bf_top (ch_tlast,
  AND2x2_ASAP7_75t_R _18412_ (.A(_09664_),
     .B(_09844_),
     .Y(_10028_));
- FAx1_ASAP7_75t_R _18413_ (.SN(_10030_),
+ FAx1_ASAP7_75t_L _18413_ (.SN(_10030_),
     .A(_10026_),
     .B(_10027_),
     .CI(_10028_),
@@ -52967,7 +53371,7 @@ module bf_top (ch_tlast,
     .Y(_10895_));
  INVx1_ASAP7_75t_R _19473_ (.A(net2798),
     .Y(_10896_));
- OA331x2_ASAP7_75t_R _19474_ (.A1(net3461),
+ OA331x1_ASAP7_75t_R _19474_ (.A1(net3461),
     .A2(_10896_),
     .A3(net3138),
     .B1(net3918),
@@ -52991,7 +53395,7 @@ module bf_top (ch_tlast,
     .B(net3947),
     .C(_03931_),
     .Y(_10901_));
- INVx2_ASAP7_75t_SL _19479_ (.A(net6945),
+ INVx1_ASAP7_75t_SL _19479_ (.A(net6945),
     .Y(_10902_));
  AO32x2_ASAP7_75t_SL _19480_ (.A1(net3139),
     .A2(_10902_),
@@ -53901,7 +54305,7 @@ module bf_top (ch_tlast,
  OR4x1_ASAP7_75t_L _19693_ (.A(_11031_),
     .B(_11021_),
     .C(_11033_),
-    .D(_11084_),
+    .D(net7258),
     .Y(_11124_));
  INVx1_ASAP7_75t_SL _19694_ (.A(_11124_),
     .Y(_11125_));
@@ -54632,7 +55036,7 @@ module bf_top (ch_tlast,
     .Y(net4056));
  BUFx2_ASAP7_75t_R hold4060 (.A(net4056),
     .Y(net4057));
- BUFx4_ASAP7_75t_R hold4061 (.A(net4057),
+ BUFx2_ASAP7_75t_R hold4061 (.A(net4057),
     .Y(net4058));
  BUFx4_ASAP7_75t_R hold4062 (.A(net4058),
     .Y(net4059));
@@ -54640,7 +55044,7 @@ module bf_top (ch_tlast,
     .Y(net4060));
  BUFx2_ASAP7_75t_R hold4064 (.A(net4060),
     .Y(net4061));
- BUFx4_ASAP7_75t_R hold4065 (.A(net4061),
+ BUFx2_ASAP7_75t_R hold4065 (.A(net4061),
     .Y(net4062));
  BUFx4_ASAP7_75t_R hold4066 (.A(net4062),
     .Y(net4063));
@@ -54648,7 +55052,7 @@ module bf_top (ch_tlast,
     .Y(net4064));
  BUFx2_ASAP7_75t_R hold4068 (.A(net4064),
     .Y(net4065));
- BUFx4_ASAP7_75t_R hold4069 (.A(net4065),
+ BUFx2_ASAP7_75t_R hold4069 (.A(net4065),
     .Y(net4066));
  BUFx4_ASAP7_75t_R hold4070 (.A(net4066),
     .Y(net4067));
@@ -54656,7 +55060,7 @@ module bf_top (ch_tlast,
     .Y(net4068));
  BUFx2_ASAP7_75t_R hold4072 (.A(net4068),
     .Y(net4069));
- BUFx4_ASAP7_75t_R hold4073 (.A(net4069),
+ BUFx2_ASAP7_75t_R hold4073 (.A(net4069),
     .Y(net4070));
  BUFx4_ASAP7_75t_R hold4074 (.A(net4070),
     .Y(net4071));
@@ -54664,7 +55068,7 @@ module bf_top (ch_tlast,
     .Y(net4072));
  BUFx2_ASAP7_75t_R hold4076 (.A(net4072),
     .Y(net4073));
- BUFx4_ASAP7_75t_R hold4077 (.A(net4073),
+ BUFx2_ASAP7_75t_R hold4077 (.A(net4073),
     .Y(net4074));
  BUFx4_ASAP7_75t_R hold4078 (.A(net4074),
     .Y(net4075));
@@ -54672,7 +55076,7 @@ module bf_top (ch_tlast,
     .Y(net4076));
  BUFx2_ASAP7_75t_R hold4080 (.A(net4076),
     .Y(net4077));
- BUFx4_ASAP7_75t_R hold4081 (.A(net4077),
+ BUFx2_ASAP7_75t_R hold4081 (.A(net4077),
     .Y(net4078));
  BUFx4_ASAP7_75t_R hold4082 (.A(net4078),
     .Y(net4079));
@@ -54680,7 +55084,7 @@ module bf_top (ch_tlast,
     .Y(net4080));
  BUFx2_ASAP7_75t_R hold4084 (.A(net4080),
     .Y(net4081));
- BUFx4_ASAP7_75t_R hold4085 (.A(net4081),
+ BUFx2_ASAP7_75t_R hold4085 (.A(net4081),
     .Y(net4082));
  BUFx4_ASAP7_75t_R hold4086 (.A(net4082),
     .Y(net4083));
@@ -54688,7 +55092,7 @@ module bf_top (ch_tlast,
     .Y(net4084));
  BUFx2_ASAP7_75t_R hold4088 (.A(net4084),
     .Y(net4085));
- BUFx4_ASAP7_75t_R hold4089 (.A(net4085),
+ BUFx2_ASAP7_75t_R hold4089 (.A(net4085),
     .Y(net4086));
  BUFx4_ASAP7_75t_R hold4090 (.A(net4086),
     .Y(net4087));
@@ -54696,7 +55100,7 @@ module bf_top (ch_tlast,
     .Y(net4088));
  BUFx2_ASAP7_75t_R hold4092 (.A(net4088),
     .Y(net4089));
- BUFx4_ASAP7_75t_R hold4093 (.A(net4089),
+ BUFx2_ASAP7_75t_R hold4093 (.A(net4089),
     .Y(net4090));
  BUFx4_ASAP7_75t_R hold4094 (.A(net4090),
     .Y(net4091));
@@ -54704,7 +55108,7 @@ module bf_top (ch_tlast,
     .Y(net4092));
  BUFx2_ASAP7_75t_R hold4096 (.A(net4092),
     .Y(net4093));
- BUFx4_ASAP7_75t_R hold4097 (.A(net4093),
+ BUFx2_ASAP7_75t_R hold4097 (.A(net4093),
     .Y(net4094));
  BUFx4_ASAP7_75t_R hold4098 (.A(net4094),
     .Y(net4095));
@@ -54714,7 +55118,7 @@ module bf_top (ch_tlast,
     .Y(net4097));
  BUFx4_ASAP7_75t_R hold4101 (.A(net4097),
     .Y(net4098));
- BUFx4_ASAP7_75t_R hold4102 (.A(net196),
+ BUFx4_ASAP7_75t_R hold4102 (.A(net7310),
     .Y(net4099));
  BUFx4_ASAP7_75t_R hold4103 (.A(net4099),
     .Y(net4100));
@@ -54810,7 +55214,7 @@ module bf_top (ch_tlast,
     .Y(net4145));
  BUFx2_ASAP7_75t_R hold4149 (.A(net4145),
     .Y(net4146));
- BUFx2_ASAP7_75t_R hold4150 (.A(net4146),
+ BUFx4_ASAP7_75t_R hold4150 (.A(net4146),
     .Y(net4147));
  BUFx4_ASAP7_75t_R hold4151 (.A(net4147),
     .Y(net4148));
@@ -54820,7 +55224,7 @@ module bf_top (ch_tlast,
     .Y(net4150));
  BUFx2_ASAP7_75t_R hold4154 (.A(net4150),
     .Y(net4151));
- BUFx4_ASAP7_75t_R hold4155 (.A(net4151),
+ BUFx2_ASAP7_75t_R hold4155 (.A(net4151),
     .Y(net4152));
  BUFx2_ASAP7_75t_R hold4156 (.A(net175),
     .Y(net4153));
@@ -54828,7 +55232,7 @@ module bf_top (ch_tlast,
     .Y(net4154));
  BUFx2_ASAP7_75t_R hold4158 (.A(net4154),
     .Y(net4155));
- BUFx4_ASAP7_75t_R hold4159 (.A(net4155),
+ BUFx2_ASAP7_75t_R hold4159 (.A(net4155),
     .Y(net4156));
  BUFx2_ASAP7_75t_R hold4160 (.A(net23),
     .Y(net4157));
@@ -54836,7 +55240,7 @@ module bf_top (ch_tlast,
     .Y(net4158));
  BUFx2_ASAP7_75t_R hold4162 (.A(net4158),
     .Y(net4159));
- BUFx4_ASAP7_75t_R hold4163 (.A(net4159),
+ BUFx2_ASAP7_75t_R hold4163 (.A(net4159),
     .Y(net4160));
  BUFx2_ASAP7_75t_R hold4164 (.A(net56),
     .Y(net4161));
@@ -54844,7 +55248,7 @@ module bf_top (ch_tlast,
     .Y(net4162));
  BUFx2_ASAP7_75t_R hold4166 (.A(net4162),
     .Y(net4163));
- BUFx4_ASAP7_75t_R hold4167 (.A(net4163),
+ BUFx2_ASAP7_75t_R hold4167 (.A(net4163),
     .Y(net4164));
  BUFx2_ASAP7_75t_R hold4168 (.A(net34),
     .Y(net4165));
@@ -54852,7 +55256,7 @@ module bf_top (ch_tlast,
     .Y(net4166));
  BUFx2_ASAP7_75t_R hold4170 (.A(net4166),
     .Y(net4167));
- BUFx4_ASAP7_75t_R hold4171 (.A(net4167),
+ BUFx2_ASAP7_75t_R hold4171 (.A(net4167),
     .Y(net4168));
  BUFx2_ASAP7_75t_R hold4172 (.A(net89),
     .Y(net4169));
@@ -54860,15 +55264,15 @@ module bf_top (ch_tlast,
     .Y(net4170));
  BUFx2_ASAP7_75t_R hold4174 (.A(net4170),
     .Y(net4171));
- BUFx4_ASAP7_75t_R hold4175 (.A(net4171),
+ BUFx2_ASAP7_75t_R hold4175 (.A(net4171),
     .Y(net4172));
  BUFx2_ASAP7_75t_R hold4176 (.A(net111),
     .Y(net4173));
- BUFx4_ASAP7_75t_R hold4177 (.A(net4173),
+ BUFx2_ASAP7_75t_R hold4177 (.A(net4173),
     .Y(net4174));
- BUFx4_ASAP7_75t_R hold4178 (.A(net4174),
+ BUFx2_ASAP7_75t_R hold4178 (.A(net4174),
     .Y(net4175));
- BUFx4_ASAP7_75t_R hold4179 (.A(net4175),
+ BUFx2_ASAP7_75t_R hold4179 (.A(net4175),
     .Y(net4176));
  BUFx2_ASAP7_75t_R hold4180 (.A(net67),
     .Y(net4177));
@@ -54876,109 +55280,109 @@ module bf_top (ch_tlast,
     .Y(net4178));
  BUFx2_ASAP7_75t_R hold4182 (.A(net4178),
     .Y(net4179));
- BUFx4_ASAP7_75t_R hold4183 (.A(net4179),
+ BUFx2_ASAP7_75t_R hold4183 (.A(net4179),
     .Y(net4180));
  BUFx4_ASAP7_75t_R hold4184 (.A(net100),
     .Y(net4181));
  BUFx4_ASAP7_75t_R hold4185 (.A(net4181),
     .Y(net4182));
- BUFx4_ASAP7_75t_R hold4186 (.A(net4182),
+ BUFx2_ASAP7_75t_R hold4186 (.A(net4182),
     .Y(net4183));
  BUFx4_ASAP7_75t_R hold4187 (.A(net123),
     .Y(net4184));
  BUFx4_ASAP7_75t_R hold4188 (.A(net4184),
     .Y(net4185));
- BUFx4_ASAP7_75t_R hold4189 (.A(net4185),
+ BUFx2_ASAP7_75t_R hold4189 (.A(net4185),
     .Y(net4186));
  BUFx4_ASAP7_75t_R hold4190 (.A(net256),
     .Y(net4187));
  BUFx4_ASAP7_75t_R hold4191 (.A(net4187),
     .Y(net4188));
- BUFx4_ASAP7_75t_R hold4192 (.A(net4188),
+ BUFx2_ASAP7_75t_R hold4192 (.A(net4188),
     .Y(net4189));
  BUFx4_ASAP7_75t_R hold4193 (.A(net12),
     .Y(net4190));
  BUFx4_ASAP7_75t_R hold4194 (.A(net4190),
     .Y(net4191));
- BUFx4_ASAP7_75t_R hold4195 (.A(net4191),
+ BUFx2_ASAP7_75t_R hold4195 (.A(net4191),
     .Y(net4192));
  BUFx4_ASAP7_75t_R hold4196 (.A(net179),
     .Y(net4193));
  BUFx4_ASAP7_75t_R hold4197 (.A(net4193),
     .Y(net4194));
- BUFx4_ASAP7_75t_R hold4198 (.A(net4194),
+ BUFx2_ASAP7_75t_R hold4198 (.A(net4194),
     .Y(net4195));
  BUFx4_ASAP7_75t_R hold4199 (.A(net190),
     .Y(net4196));
  BUFx4_ASAP7_75t_R hold4200 (.A(net4196),
     .Y(net4197));
- BUFx4_ASAP7_75t_R hold4201 (.A(net4197),
+ BUFx2_ASAP7_75t_R hold4201 (.A(net4197),
     .Y(net4198));
  BUFx4_ASAP7_75t_R hold4202 (.A(net234),
     .Y(net4199));
  BUFx4_ASAP7_75t_R hold4203 (.A(net4199),
     .Y(net4200));
- BUFx4_ASAP7_75t_R hold4204 (.A(net4200),
+ BUFx2_ASAP7_75t_R hold4204 (.A(net4200),
     .Y(net4201));
  BUFx4_ASAP7_75t_R hold4205 (.A(net212),
     .Y(net4202));
  BUFx4_ASAP7_75t_R hold4206 (.A(net4202),
     .Y(net4203));
- BUFx4_ASAP7_75t_R hold4207 (.A(net4203),
+ BUFx2_ASAP7_75t_R hold4207 (.A(net4203),
     .Y(net4204));
  BUFx4_ASAP7_75t_R hold4208 (.A(net112),
     .Y(net4205));
  BUFx4_ASAP7_75t_R hold4209 (.A(net4205),
     .Y(net4206));
- BUFx4_ASAP7_75t_R hold4210 (.A(net4206),
+ BUFx2_ASAP7_75t_R hold4210 (.A(net4206),
     .Y(net4207));
  BUFx4_ASAP7_75t_R hold4211 (.A(net245),
     .Y(net4208));
  BUFx4_ASAP7_75t_R hold4212 (.A(net4208),
     .Y(net4209));
- BUFx4_ASAP7_75t_R hold4213 (.A(net4209),
+ BUFx2_ASAP7_75t_R hold4213 (.A(net4209),
     .Y(net4210));
  BUFx4_ASAP7_75t_R hold4214 (.A(net201),
     .Y(net4211));
  BUFx4_ASAP7_75t_R hold4215 (.A(net4211),
     .Y(net4212));
- BUFx4_ASAP7_75t_R hold4216 (.A(net4212),
+ BUFx2_ASAP7_75t_R hold4216 (.A(net4212),
     .Y(net4213));
  BUFx4_ASAP7_75t_R hold4217 (.A(net1),
     .Y(net4214));
  BUFx4_ASAP7_75t_R hold4218 (.A(net4214),
     .Y(net4215));
- BUFx4_ASAP7_75t_R hold4219 (.A(net4215),
+ BUFx2_ASAP7_75t_R hold4219 (.A(net4215),
     .Y(net4216));
  BUFx4_ASAP7_75t_R hold4220 (.A(net223),
     .Y(net4217));
  BUFx4_ASAP7_75t_R hold4221 (.A(net4217),
     .Y(net4218));
- BUFx4_ASAP7_75t_R hold4222 (.A(net4218),
+ BUFx2_ASAP7_75t_R hold4222 (.A(net4218),
     .Y(net4219));
- BUFx4_ASAP7_75t_R hold4223 (.A(net261),
+ BUFx4_ASAP7_75t_R hold4223 (.A(net7169),
     .Y(net4220));
  BUFx4_ASAP7_75t_R hold4224 (.A(net4220),
     .Y(net4221));
- BUFx2_ASAP7_75t_R hold4225 (.A(net4221),
+ BUFx4_ASAP7_75t_R hold4225 (.A(net4221),
     .Y(net4222));
  BUFx4_ASAP7_75t_R hold4226 (.A(net259),
     .Y(net4223));
  BUFx4_ASAP7_75t_R hold4227 (.A(net4223),
     .Y(net4224));
- BUFx4_ASAP7_75t_R hold4228 (.A(net4224),
+ BUFx2_ASAP7_75t_R hold4228 (.A(net4224),
     .Y(net4225));
  BUFx4_ASAP7_75t_R hold4229 (.A(net260),
     .Y(net4226));
  BUFx4_ASAP7_75t_R hold4230 (.A(net4226),
     .Y(net4227));
- BUFx4_ASAP7_75t_R hold4231 (.A(net4227),
+ BUFx2_ASAP7_75t_R hold4231 (.A(net4227),
     .Y(net4228));
  BUFx4_ASAP7_75t_R hold4232 (.A(net258),
     .Y(net4229));
  BUFx4_ASAP7_75t_R hold4233 (.A(net4229),
     .Y(net4230));
- BUFx4_ASAP7_75t_R hold4234 (.A(net4230),
+ BUFx2_ASAP7_75t_R hold4234 (.A(net4230),
     .Y(net4231));
  BUFx4_ASAP7_75t_R hold4235 (.A(net197),
     .Y(net4232));
@@ -55020,7 +55424,7 @@ module bf_top (ch_tlast,
     .Y(net4250));
  BUFx4_ASAP7_75t_R hold4254 (.A(net4250),
     .Y(net4251));
- BUFx4_ASAP7_75t_R hold4255 (.A(net4251),
+ BUFx2_ASAP7_75t_R hold4255 (.A(net7316),
     .Y(net4252));
  BUFx4_ASAP7_75t_R hold4256 (.A(net219),
     .Y(net4253));
@@ -55028,49 +55432,49 @@ module bf_top (ch_tlast,
     .Y(net4254));
  BUFx4_ASAP7_75t_R hold4258 (.A(net4254),
     .Y(net4255));
- BUFx2_ASAP7_75t_R hold4259 (.A(net203),
+ BUFx4_ASAP7_75t_R hold4259 (.A(net203),
     .Y(net4256));
- BUFx2_ASAP7_75t_R hold4260 (.A(net4256),
+ BUFx4_ASAP7_75t_R hold4260 (.A(net4256),
     .Y(net4257));
  BUFx4_ASAP7_75t_R hold4261 (.A(net4257),
     .Y(net4258));
- BUFx2_ASAP7_75t_R hold4262 (.A(net222),
+ BUFx4_ASAP7_75t_R hold4262 (.A(net222),
     .Y(net4259));
- BUFx2_ASAP7_75t_R hold4263 (.A(net4259),
+ BUFx4_ASAP7_75t_R hold4263 (.A(net4259),
     .Y(net4260));
  BUFx4_ASAP7_75t_R hold4264 (.A(net4260),
     .Y(net4261));
- BUFx4_ASAP7_75t_R hold4265 (.A(net221),
+ BUFx4_ASAP7_75t_R hold4265 (.A(net7297),
     .Y(net4262));
  BUFx4_ASAP7_75t_R hold4266 (.A(net4262),
     .Y(net4263));
  BUFx4_ASAP7_75t_R hold4267 (.A(net4263),
     .Y(net4264));
- BUFx4_ASAP7_75t_R hold4268 (.A(net226),
+ BUFx4_ASAP7_75t_R hold4268 (.A(net7304),
     .Y(net4265));
  BUFx4_ASAP7_75t_R hold4269 (.A(net4265),
     .Y(net4266));
  BUFx4_ASAP7_75t_R hold4270 (.A(net4266),
     .Y(net4267));
- BUFx2_ASAP7_75t_R hold4271 (.A(net204),
+ BUFx4_ASAP7_75t_R hold4271 (.A(net204),
     .Y(net4268));
- BUFx2_ASAP7_75t_R hold4272 (.A(net4268),
+ BUFx4_ASAP7_75t_R hold4272 (.A(net4268),
     .Y(net4269));
  BUFx4_ASAP7_75t_R hold4273 (.A(net4269),
     .Y(net4270));
- BUFx4_ASAP7_75t_R hold4274 (.A(net220),
+ BUFx4_ASAP7_75t_R hold4274 (.A(net7294),
     .Y(net4271));
  BUFx4_ASAP7_75t_R hold4275 (.A(net4271),
     .Y(net4272));
  BUFx4_ASAP7_75t_R hold4276 (.A(net4272),
     .Y(net4273));
- BUFx2_ASAP7_75t_R hold4277 (.A(net205),
+ BUFx4_ASAP7_75t_R hold4277 (.A(net205),
     .Y(net4274));
- BUFx2_ASAP7_75t_R hold4278 (.A(net4274),
+ BUFx4_ASAP7_75t_R hold4278 (.A(net4274),
     .Y(net4275));
  BUFx4_ASAP7_75t_R hold4279 (.A(net4275),
     .Y(net4276));
- BUFx4_ASAP7_75t_R hold4280 (.A(net41),
+ BUFx2_ASAP7_75t_R hold4280 (.A(net41),
     .Y(net4277));
  BUFx4_ASAP7_75t_R hold4281 (.A(net4277),
     .Y(net4278));
@@ -55082,7 +55486,7 @@ module bf_top (ch_tlast,
     .Y(net4281));
  BUFx4_ASAP7_75t_R hold4285 (.A(net4281),
     .Y(net4282));
- BUFx4_ASAP7_75t_R hold4286 (.A(net209),
+ BUFx4_ASAP7_75t_R hold4286 (.A(net7301),
     .Y(net4283));
  BUFx4_ASAP7_75t_R hold4287 (.A(net4283),
     .Y(net4284));
@@ -55094,33 +55498,33 @@ module bf_top (ch_tlast,
     .Y(net4287));
  BUFx4_ASAP7_75t_R hold4291 (.A(net4287),
     .Y(net4288));
- BUFx4_ASAP7_75t_R hold4292 (.A(net225),
+ BUFx4_ASAP7_75t_R hold4292 (.A(net7295),
     .Y(net4289));
  BUFx4_ASAP7_75t_R hold4293 (.A(net4289),
     .Y(net4290));
  BUFx4_ASAP7_75t_R hold4294 (.A(net4290),
     .Y(net4291));
- BUFx4_ASAP7_75t_R hold4295 (.A(net224),
+ BUFx2_ASAP7_75t_R hold4295 (.A(net224),
     .Y(net4292));
  BUFx4_ASAP7_75t_R hold4296 (.A(net4292),
     .Y(net4293));
  BUFx4_ASAP7_75t_R hold4297 (.A(net4293),
     .Y(net4294));
- BUFx4_ASAP7_75t_R hold4298 (.A(net207),
+ BUFx2_ASAP7_75t_R hold4298 (.A(net207),
     .Y(net4295));
- BUFx4_ASAP7_75t_R hold4299 (.A(net4295),
+ BUFx2_ASAP7_75t_R hold4299 (.A(net4295),
     .Y(net4296));
  BUFx4_ASAP7_75t_R hold4300 (.A(net4296),
     .Y(net4297));
- BUFx4_ASAP7_75t_R hold4301 (.A(net227),
+ BUFx4_ASAP7_75t_R hold4301 (.A(net7296),
     .Y(net4298));
  BUFx4_ASAP7_75t_R hold4302 (.A(net4298),
     .Y(net4299));
  BUFx4_ASAP7_75t_R hold4303 (.A(net4299),
     .Y(net4300));
- BUFx2_ASAP7_75t_R hold4304 (.A(net231),
+ BUFx4_ASAP7_75t_R hold4304 (.A(net231),
     .Y(net4301));
- BUFx2_ASAP7_75t_R hold4305 (.A(net4301),
+ BUFx4_ASAP7_75t_R hold4305 (.A(net4301),
     .Y(net4302));
  BUFx4_ASAP7_75t_R hold4306 (.A(net4302),
     .Y(net4303));
@@ -55130,31 +55534,31 @@ module bf_top (ch_tlast,
     .Y(net4305));
  BUFx4_ASAP7_75t_R hold4309 (.A(net4305),
     .Y(net4306));
- BUFx4_ASAP7_75t_R hold4310 (.A(net228),
+ BUFx4_ASAP7_75t_R hold4310 (.A(net7298),
     .Y(net4307));
  BUFx4_ASAP7_75t_R hold4311 (.A(net4307),
     .Y(net4308));
  BUFx4_ASAP7_75t_R hold4312 (.A(net4308),
     .Y(net4309));
- BUFx4_ASAP7_75t_R hold4313 (.A(net229),
+ BUFx2_ASAP7_75t_R hold4313 (.A(net229),
     .Y(net4310));
- BUFx4_ASAP7_75t_R hold4314 (.A(net4310),
+ BUFx2_ASAP7_75t_R hold4314 (.A(net4310),
     .Y(net4311));
  BUFx4_ASAP7_75t_R hold4315 (.A(net4311),
     .Y(net4312));
- BUFx2_ASAP7_75t_R hold4316 (.A(net208),
+ BUFx4_ASAP7_75t_R hold4316 (.A(net208),
     .Y(net4313));
- BUFx2_ASAP7_75t_R hold4317 (.A(net4313),
+ BUFx4_ASAP7_75t_R hold4317 (.A(net4313),
     .Y(net4314));
  BUFx4_ASAP7_75t_R hold4318 (.A(net4314),
     .Y(net4315));
- BUFx2_ASAP7_75t_R hold4319 (.A(net233),
+ BUFx4_ASAP7_75t_R hold4319 (.A(net233),
     .Y(net4316));
- BUFx2_ASAP7_75t_R hold4320 (.A(net4316),
+ BUFx4_ASAP7_75t_R hold4320 (.A(net4316),
     .Y(net4317));
  BUFx4_ASAP7_75t_R hold4321 (.A(net4317),
     .Y(net4318));
- BUFx4_ASAP7_75t_R hold4322 (.A(net235),
+ BUFx4_ASAP7_75t_R hold4322 (.A(net7299),
     .Y(net4319));
  BUFx4_ASAP7_75t_R hold4323 (.A(net4319),
     .Y(net4320));
@@ -55166,33 +55570,33 @@ module bf_top (ch_tlast,
     .Y(net4323));
  BUFx4_ASAP7_75t_R hold4327 (.A(net4323),
     .Y(net4324));
- BUFx4_ASAP7_75t_R hold4328 (.A(net211),
+ BUFx2_ASAP7_75t_R hold4328 (.A(net211),
     .Y(net4325));
- BUFx4_ASAP7_75t_R hold4329 (.A(net4325),
+ BUFx2_ASAP7_75t_R hold4329 (.A(net4325),
     .Y(net4326));
  BUFx4_ASAP7_75t_R hold4330 (.A(net4326),
     .Y(net4327));
- BUFx2_ASAP7_75t_R hold4331 (.A(net232),
+ BUFx4_ASAP7_75t_R hold4331 (.A(net232),
     .Y(net4328));
- BUFx2_ASAP7_75t_R hold4332 (.A(net4328),
+ BUFx4_ASAP7_75t_R hold4332 (.A(net4328),
     .Y(net4329));
  BUFx4_ASAP7_75t_R hold4333 (.A(net4329),
     .Y(net4330));
- BUFx4_ASAP7_75t_R hold4334 (.A(net236),
+ BUFx2_ASAP7_75t_R hold4334 (.A(net236),
     .Y(net4331));
  BUFx4_ASAP7_75t_R hold4335 (.A(net4331),
     .Y(net4332));
  BUFx4_ASAP7_75t_R hold4336 (.A(net4332),
     .Y(net4333));
- BUFx2_ASAP7_75t_R hold4337 (.A(net293),
+ BUFx4_ASAP7_75t_R hold4337 (.A(net293),
     .Y(net4334));
  BUFx4_ASAP7_75t_R hold4338 (.A(net4334),
     .Y(net4335));
  BUFx4_ASAP7_75t_R hold4339 (.A(net4335),
     .Y(net4336));
- BUFx2_ASAP7_75t_R hold4340 (.A(net237),
+ BUFx4_ASAP7_75t_R hold4340 (.A(net237),
     .Y(net4337));
- BUFx2_ASAP7_75t_R hold4341 (.A(net4337),
+ BUFx4_ASAP7_75t_R hold4341 (.A(net4337),
     .Y(net4338));
  BUFx4_ASAP7_75t_R hold4342 (.A(net4338),
     .Y(net4339));
@@ -55202,19 +55606,19 @@ module bf_top (ch_tlast,
     .Y(net4341));
  BUFx4_ASAP7_75t_R hold4345 (.A(net4341),
     .Y(net4342));
- BUFx4_ASAP7_75t_R hold4346 (.A(net214),
+ BUFx2_ASAP7_75t_R hold4346 (.A(net214),
     .Y(net4343));
  BUFx4_ASAP7_75t_R hold4347 (.A(net4343),
     .Y(net4344));
  BUFx4_ASAP7_75t_R hold4348 (.A(net4344),
     .Y(net4345));
- BUFx2_ASAP7_75t_R hold4349 (.A(net295),
+ BUFx4_ASAP7_75t_R hold4349 (.A(net295),
     .Y(net4346));
  BUFx4_ASAP7_75t_R hold4350 (.A(net4346),
     .Y(net4347));
  BUFx4_ASAP7_75t_R hold4351 (.A(net4347),
     .Y(net4348));
- BUFx4_ASAP7_75t_R hold4352 (.A(net238),
+ BUFx4_ASAP7_75t_R hold4352 (.A(net7308),
     .Y(net4349));
  BUFx4_ASAP7_75t_R hold4353 (.A(net4349),
     .Y(net4350));
@@ -55226,37 +55630,37 @@ module bf_top (ch_tlast,
     .Y(net4353));
  BUFx4_ASAP7_75t_R hold4357 (.A(net4353),
     .Y(net4354));
- BUFx4_ASAP7_75t_R hold4358 (.A(net46),
+ BUFx4_ASAP7_75t_R hold4358 (.A(net7303),
     .Y(net4355));
  BUFx4_ASAP7_75t_R hold4359 (.A(net4355),
     .Y(net4356));
  BUFx4_ASAP7_75t_R hold4360 (.A(net4356),
     .Y(net4357));
- BUFx2_ASAP7_75t_R hold4361 (.A(net239),
+ BUFx4_ASAP7_75t_R hold4361 (.A(net239),
     .Y(net4358));
- BUFx2_ASAP7_75t_R hold4362 (.A(net4358),
+ BUFx4_ASAP7_75t_R hold4362 (.A(net4358),
     .Y(net4359));
  BUFx4_ASAP7_75t_R hold4363 (.A(net4359),
     .Y(net4360));
- BUFx4_ASAP7_75t_R hold4364 (.A(net215),
+ BUFx4_ASAP7_75t_R hold4364 (.A(net7307),
     .Y(net4361));
  BUFx4_ASAP7_75t_R hold4365 (.A(net4361),
     .Y(net4362));
  BUFx4_ASAP7_75t_R hold4366 (.A(net4362),
     .Y(net4363));
- BUFx4_ASAP7_75t_R hold4367 (.A(net38),
+ BUFx2_ASAP7_75t_R hold4367 (.A(net38),
     .Y(net4364));
- BUFx4_ASAP7_75t_R hold4368 (.A(net4364),
+ BUFx2_ASAP7_75t_R hold4368 (.A(net4364),
     .Y(net4365));
  BUFx4_ASAP7_75t_R hold4369 (.A(net4365),
     .Y(net4366));
- BUFx4_ASAP7_75t_R hold4370 (.A(net240),
+ BUFx4_ASAP7_75t_R hold4370 (.A(net7305),
     .Y(net4367));
  BUFx4_ASAP7_75t_R hold4371 (.A(net4367),
     .Y(net4368));
  BUFx4_ASAP7_75t_R hold4372 (.A(net4368),
     .Y(net4369));
- BUFx4_ASAP7_75t_R hold4373 (.A(net48),
+ BUFx2_ASAP7_75t_R hold4373 (.A(net7309),
     .Y(net4370));
  BUFx4_ASAP7_75t_R hold4374 (.A(net4370),
     .Y(net4371));
@@ -55274,121 +55678,121 @@ module bf_top (ch_tlast,
     .Y(net4377));
  BUFx4_ASAP7_75t_R hold4381 (.A(net4377),
     .Y(net4378));
- BUFx4_ASAP7_75t_R hold4382 (.A(net40),
+ BUFx2_ASAP7_75t_R hold4382 (.A(net40),
     .Y(net4379));
- BUFx4_ASAP7_75t_R hold4383 (.A(net4379),
+ BUFx2_ASAP7_75t_R hold4383 (.A(net4379),
     .Y(net4380));
  BUFx4_ASAP7_75t_R hold4384 (.A(net4380),
     .Y(net4381));
- BUFx4_ASAP7_75t_R hold4385 (.A(net241),
+ BUFx2_ASAP7_75t_R hold4385 (.A(net241),
     .Y(net4382));
- BUFx4_ASAP7_75t_R hold4386 (.A(net4382),
+ BUFx2_ASAP7_75t_R hold4386 (.A(net4382),
     .Y(net4383));
  BUFx4_ASAP7_75t_R hold4387 (.A(net4383),
     .Y(net4384));
  BUFx2_ASAP7_75t_R hold4388 (.A(net242),
     .Y(net4385));
- BUFx4_ASAP7_75t_R hold4389 (.A(net4385),
+ BUFx2_ASAP7_75t_R hold4389 (.A(net4385),
     .Y(net4386));
  BUFx4_ASAP7_75t_R hold4390 (.A(net4386),
     .Y(net4387));
- BUFx4_ASAP7_75t_R hold4391 (.A(net50),
+ BUFx2_ASAP7_75t_R hold4391 (.A(net50),
     .Y(net4388));
- BUFx4_ASAP7_75t_R hold4392 (.A(net4388),
+ BUFx2_ASAP7_75t_R hold4392 (.A(net4388),
     .Y(net4389));
  BUFx4_ASAP7_75t_R hold4393 (.A(net4389),
     .Y(net4390));
- BUFx4_ASAP7_75t_R hold4394 (.A(net247),
+ BUFx2_ASAP7_75t_R hold4394 (.A(net247),
     .Y(net4391));
- BUFx4_ASAP7_75t_R hold4395 (.A(net4391),
+ BUFx2_ASAP7_75t_R hold4395 (.A(net4391),
     .Y(net4392));
  BUFx4_ASAP7_75t_R hold4396 (.A(net4392),
     .Y(net4393));
- BUFx4_ASAP7_75t_R hold4397 (.A(net31),
+ BUFx2_ASAP7_75t_R hold4397 (.A(net31),
     .Y(net4394));
- BUFx4_ASAP7_75t_R hold4398 (.A(net4394),
+ BUFx2_ASAP7_75t_R hold4398 (.A(net4394),
     .Y(net4395));
  BUFx4_ASAP7_75t_R hold4399 (.A(net4395),
     .Y(net4396));
- BUFx4_ASAP7_75t_R hold4400 (.A(net243),
+ BUFx2_ASAP7_75t_R hold4400 (.A(net243),
     .Y(net4397));
- BUFx4_ASAP7_75t_R hold4401 (.A(net4397),
+ BUFx2_ASAP7_75t_R hold4401 (.A(net4397),
     .Y(net4398));
  BUFx4_ASAP7_75t_R hold4402 (.A(net4398),
     .Y(net4399));
- BUFx4_ASAP7_75t_R hold4403 (.A(net30),
+ BUFx2_ASAP7_75t_R hold4403 (.A(net30),
     .Y(net4400));
- BUFx4_ASAP7_75t_R hold4404 (.A(net4400),
+ BUFx2_ASAP7_75t_R hold4404 (.A(net4400),
     .Y(net4401));
  BUFx4_ASAP7_75t_R hold4405 (.A(net4401),
     .Y(net4402));
- BUFx4_ASAP7_75t_R hold4406 (.A(net248),
+ BUFx4_ASAP7_75t_R hold4406 (.A(net7300),
     .Y(net4403));
  BUFx4_ASAP7_75t_R hold4407 (.A(net4403),
     .Y(net4404));
  BUFx4_ASAP7_75t_R hold4408 (.A(net4404),
     .Y(net4405));
- BUFx4_ASAP7_75t_R hold4409 (.A(net246),
+ BUFx2_ASAP7_75t_R hold4409 (.A(net246),
     .Y(net4406));
- BUFx4_ASAP7_75t_R hold4410 (.A(net4406),
+ BUFx2_ASAP7_75t_R hold4410 (.A(net4406),
     .Y(net4407));
  BUFx4_ASAP7_75t_R hold4411 (.A(net4407),
     .Y(net4408));
- BUFx4_ASAP7_75t_R hold4412 (.A(net244),
+ BUFx2_ASAP7_75t_R hold4412 (.A(net244),
     .Y(net4409));
- BUFx4_ASAP7_75t_R hold4413 (.A(net4409),
+ BUFx2_ASAP7_75t_R hold4413 (.A(net4409),
     .Y(net4410));
  BUFx4_ASAP7_75t_R hold4414 (.A(net4410),
     .Y(net4411));
- BUFx4_ASAP7_75t_R hold4415 (.A(net252),
+ BUFx2_ASAP7_75t_R hold4415 (.A(net252),
     .Y(net4412));
- BUFx4_ASAP7_75t_R hold4416 (.A(net4412),
+ BUFx2_ASAP7_75t_R hold4416 (.A(net4412),
     .Y(net4413));
  BUFx4_ASAP7_75t_R hold4417 (.A(net4413),
     .Y(net4414));
- BUFx4_ASAP7_75t_R hold4418 (.A(net47),
+ BUFx2_ASAP7_75t_R hold4418 (.A(net47),
     .Y(net4415));
- BUFx4_ASAP7_75t_R hold4419 (.A(net4415),
+ BUFx2_ASAP7_75t_R hold4419 (.A(net4415),
     .Y(net4416));
  BUFx4_ASAP7_75t_R hold4420 (.A(net4416),
     .Y(net4417));
  BUFx2_ASAP7_75t_R hold4421 (.A(net43),
     .Y(net4418));
- BUFx4_ASAP7_75t_R hold4422 (.A(net4418),
+ BUFx2_ASAP7_75t_R hold4422 (.A(net4418),
     .Y(net4419));
  BUFx4_ASAP7_75t_R hold4423 (.A(net4419),
     .Y(net4420));
- BUFx4_ASAP7_75t_R hold4424 (.A(net249),
+ BUFx2_ASAP7_75t_R hold4424 (.A(net249),
     .Y(net4421));
- BUFx4_ASAP7_75t_R hold4425 (.A(net4421),
+ BUFx2_ASAP7_75t_R hold4425 (.A(net4421),
     .Y(net4422));
  BUFx4_ASAP7_75t_R hold4426 (.A(net4422),
     .Y(net4423));
- BUFx4_ASAP7_75t_R hold4427 (.A(net250),
+ BUFx2_ASAP7_75t_R hold4427 (.A(net250),
     .Y(net4424));
- BUFx4_ASAP7_75t_R hold4428 (.A(net4424),
+ BUFx2_ASAP7_75t_R hold4428 (.A(net4424),
     .Y(net4425));
  BUFx4_ASAP7_75t_R hold4429 (.A(net4425),
     .Y(net4426));
- BUFx4_ASAP7_75t_R hold4430 (.A(net254),
+ BUFx2_ASAP7_75t_R hold4430 (.A(net254),
     .Y(net4427));
- BUFx4_ASAP7_75t_R hold4431 (.A(net4427),
+ BUFx2_ASAP7_75t_R hold4431 (.A(net4427),
     .Y(net4428));
  BUFx4_ASAP7_75t_R hold4432 (.A(net4428),
     .Y(net4429));
- BUFx4_ASAP7_75t_R hold4433 (.A(net3),
+ BUFx2_ASAP7_75t_R hold4433 (.A(net3),
     .Y(net4430));
- BUFx4_ASAP7_75t_R hold4434 (.A(net4430),
+ BUFx2_ASAP7_75t_R hold4434 (.A(net4430),
     .Y(net4431));
  BUFx4_ASAP7_75t_R hold4435 (.A(net4431),
     .Y(net4432));
- BUFx4_ASAP7_75t_R hold4436 (.A(net251),
+ BUFx2_ASAP7_75t_R hold4436 (.A(net7167),
     .Y(net4433));
- BUFx4_ASAP7_75t_R hold4437 (.A(net4433),
+ BUFx2_ASAP7_75t_R hold4437 (.A(net4433),
     .Y(net4434));
  BUFx4_ASAP7_75t_R hold4438 (.A(net4434),
     .Y(net4435));
- BUFx4_ASAP7_75t_R hold4439 (.A(net2),
+ BUFx2_ASAP7_75t_R hold4439 (.A(net2),
     .Y(net4436));
  BUFx4_ASAP7_75t_R hold4440 (.A(net4436),
     .Y(net4437));
@@ -55396,71 +55800,71 @@ module bf_top (ch_tlast,
     .Y(net4438));
  BUFx2_ASAP7_75t_R hold4442 (.A(net292),
     .Y(net4439));
- BUFx4_ASAP7_75t_R hold4443 (.A(net4439),
+ BUFx2_ASAP7_75t_R hold4443 (.A(net4439),
     .Y(net4440));
  BUFx4_ASAP7_75t_R hold4444 (.A(net4440),
     .Y(net4441));
  BUFx2_ASAP7_75t_R hold4445 (.A(net253),
     .Y(net4442));
- BUFx4_ASAP7_75t_R hold4446 (.A(net4442),
+ BUFx2_ASAP7_75t_R hold4446 (.A(net4442),
     .Y(net4443));
  BUFx4_ASAP7_75t_R hold4447 (.A(net4443),
     .Y(net4444));
  BUFx2_ASAP7_75t_R hold4448 (.A(net255),
     .Y(net4445));
- BUFx4_ASAP7_75t_R hold4449 (.A(net4445),
+ BUFx2_ASAP7_75t_R hold4449 (.A(net4445),
     .Y(net4446));
  BUFx4_ASAP7_75t_R hold4450 (.A(net4446),
     .Y(net4447));
- BUFx4_ASAP7_75t_R hold4451 (.A(net28),
+ BUFx2_ASAP7_75t_R hold4451 (.A(net28),
     .Y(net4448));
- BUFx4_ASAP7_75t_R hold4452 (.A(net4448),
+ BUFx2_ASAP7_75t_R hold4452 (.A(net4448),
     .Y(net4449));
  BUFx4_ASAP7_75t_R hold4453 (.A(net4449),
     .Y(net4450));
  BUFx2_ASAP7_75t_R hold4454 (.A(net29),
     .Y(net4451));
- BUFx4_ASAP7_75t_R hold4455 (.A(net4451),
+ BUFx2_ASAP7_75t_R hold4455 (.A(net4451),
     .Y(net4452));
  BUFx4_ASAP7_75t_R hold4456 (.A(net4452),
     .Y(net4453));
- BUFx4_ASAP7_75t_R hold4457 (.A(net49),
+ BUFx2_ASAP7_75t_R hold4457 (.A(net49),
     .Y(net4454));
- BUFx4_ASAP7_75t_R hold4458 (.A(net4454),
+ BUFx2_ASAP7_75t_R hold4458 (.A(net4454),
     .Y(net4455));
  BUFx4_ASAP7_75t_R hold4459 (.A(net4455),
     .Y(net4456));
- BUFx4_ASAP7_75t_R hold4460 (.A(net32),
+ BUFx2_ASAP7_75t_R hold4460 (.A(net32),
     .Y(net4457));
- BUFx4_ASAP7_75t_R hold4461 (.A(net4457),
+ BUFx2_ASAP7_75t_R hold4461 (.A(net4457),
     .Y(net4458));
  BUFx4_ASAP7_75t_R hold4462 (.A(net4458),
     .Y(net4459));
- BUFx4_ASAP7_75t_R hold4463 (.A(net4),
+ BUFx2_ASAP7_75t_R hold4463 (.A(net4),
     .Y(net4460));
- BUFx4_ASAP7_75t_R hold4464 (.A(net4460),
+ BUFx2_ASAP7_75t_R hold4464 (.A(net4460),
     .Y(net4461));
  BUFx4_ASAP7_75t_R hold4465 (.A(net4461),
     .Y(net4462));
  BUFx2_ASAP7_75t_R hold4466 (.A(net27),
     .Y(net4463));
- BUFx4_ASAP7_75t_R hold4467 (.A(net4463),
+ BUFx2_ASAP7_75t_R hold4467 (.A(net4463),
     .Y(net4464));
  BUFx4_ASAP7_75t_R hold4468 (.A(net4464),
     .Y(net4465));
  BUFx2_ASAP7_75t_R hold4469 (.A(net291),
     .Y(net4466));
- BUFx4_ASAP7_75t_R hold4470 (.A(net4466),
+ BUFx2_ASAP7_75t_R hold4470 (.A(net4466),
     .Y(net4467));
  BUFx4_ASAP7_75t_R hold4471 (.A(net4467),
     .Y(net4468));
  BUFx2_ASAP7_75t_R hold4472 (.A(net24),
     .Y(net4469));
- BUFx4_ASAP7_75t_R hold4473 (.A(net4469),
+ BUFx2_ASAP7_75t_R hold4473 (.A(net4469),
     .Y(net4470));
  BUFx4_ASAP7_75t_R hold4474 (.A(net4470),
     .Y(net4471));
- BUFx2_ASAP7_75t_R hold4475 (.A(net26),
+ BUFx4_ASAP7_75t_R hold4475 (.A(net26),
     .Y(net4472));
  BUFx4_ASAP7_75t_R hold4476 (.A(net4472),
     .Y(net4473));
@@ -55468,13 +55872,13 @@ module bf_top (ch_tlast,
     .Y(net4474));
  BUFx2_ASAP7_75t_R hold4478 (.A(net25),
     .Y(net4475));
- BUFx4_ASAP7_75t_R hold4479 (.A(net4475),
+ BUFx2_ASAP7_75t_R hold4479 (.A(net4475),
     .Y(net4476));
  BUFx4_ASAP7_75t_R hold4480 (.A(net4476),
     .Y(net4477));
- BUFx4_ASAP7_75t_R hold4481 (.A(net5),
+ BUFx2_ASAP7_75t_R hold4481 (.A(net5),
     .Y(net4478));
- BUFx4_ASAP7_75t_R hold4482 (.A(net4478),
+ BUFx2_ASAP7_75t_R hold4482 (.A(net4478),
     .Y(net4479));
  BUFx4_ASAP7_75t_R hold4483 (.A(net4479),
     .Y(net4480));
@@ -55490,7 +55894,7 @@ module bf_top (ch_tlast,
     .Y(net4485));
  BUFx4_ASAP7_75t_R hold4489 (.A(net4485),
     .Y(net4486));
- BUFx2_ASAP7_75t_R hold4490 (.A(net22),
+ BUFx4_ASAP7_75t_R hold4490 (.A(net22),
     .Y(net4487));
  BUFx4_ASAP7_75t_R hold4491 (.A(net4487),
     .Y(net4488));
@@ -55498,29 +55902,29 @@ module bf_top (ch_tlast,
     .Y(net4489));
  BUFx2_ASAP7_75t_R hold4493 (.A(net300),
     .Y(net4490));
- BUFx4_ASAP7_75t_R hold4494 (.A(net4490),
+ BUFx2_ASAP7_75t_R hold4494 (.A(net4490),
     .Y(net4491));
  BUFx4_ASAP7_75t_R hold4495 (.A(net4491),
     .Y(net4492));
  BUFx2_ASAP7_75t_R hold4496 (.A(net294),
     .Y(net4493));
- BUFx4_ASAP7_75t_R hold4497 (.A(net4493),
+ BUFx2_ASAP7_75t_R hold4497 (.A(net4493),
     .Y(net4494));
  BUFx4_ASAP7_75t_R hold4498 (.A(net4494),
     .Y(net4495));
  BUFx2_ASAP7_75t_R hold4499 (.A(net14),
     .Y(net4496));
- BUFx4_ASAP7_75t_R hold4500 (.A(net4496),
+ BUFx2_ASAP7_75t_R hold4500 (.A(net4496),
     .Y(net4497));
  BUFx4_ASAP7_75t_R hold4501 (.A(net4497),
     .Y(net4498));
- BUFx2_ASAP7_75t_R hold4502 (.A(net21),
+ BUFx4_ASAP7_75t_R hold4502 (.A(net21),
     .Y(net4499));
  BUFx4_ASAP7_75t_R hold4503 (.A(net4499),
     .Y(net4500));
  BUFx4_ASAP7_75t_R hold4504 (.A(net4500),
     .Y(net4501));
- BUFx2_ASAP7_75t_R hold4505 (.A(net55),
+ BUFx4_ASAP7_75t_R hold4505 (.A(net55),
     .Y(net4502));
  BUFx4_ASAP7_75t_R hold4506 (.A(net4502),
     .Y(net4503));
@@ -55528,11 +55932,11 @@ module bf_top (ch_tlast,
     .Y(net4504));
  BUFx2_ASAP7_75t_R hold4508 (.A(net6),
     .Y(net4505));
- BUFx4_ASAP7_75t_R hold4509 (.A(net4505),
+ BUFx2_ASAP7_75t_R hold4509 (.A(net4505),
     .Y(net4506));
  BUFx4_ASAP7_75t_R hold4510 (.A(net4506),
     .Y(net4507));
- BUFx2_ASAP7_75t_R hold4511 (.A(net44),
+ BUFx4_ASAP7_75t_R hold4511 (.A(net44),
     .Y(net4508));
  BUFx4_ASAP7_75t_R hold4512 (.A(net4508),
     .Y(net4509));
@@ -55540,81 +55944,81 @@ module bf_top (ch_tlast,
     .Y(net4510));
  BUFx2_ASAP7_75t_R hold4514 (.A(net13),
     .Y(net4511));
- BUFx4_ASAP7_75t_R hold4515 (.A(net4511),
+ BUFx2_ASAP7_75t_R hold4515 (.A(net4511),
     .Y(net4512));
  BUFx4_ASAP7_75t_R hold4516 (.A(net4512),
     .Y(net4513));
  BUFx2_ASAP7_75t_R hold4517 (.A(net20),
     .Y(net4514));
- BUFx4_ASAP7_75t_R hold4518 (.A(net4514),
+ BUFx2_ASAP7_75t_R hold4518 (.A(net4514),
     .Y(net4515));
  BUFx4_ASAP7_75t_R hold4519 (.A(net4515),
     .Y(net4516));
  BUFx2_ASAP7_75t_R hold4520 (.A(net16),
     .Y(net4517));
- BUFx4_ASAP7_75t_R hold4521 (.A(net4517),
+ BUFx2_ASAP7_75t_R hold4521 (.A(net4517),
     .Y(net4518));
  BUFx4_ASAP7_75t_R hold4522 (.A(net4518),
     .Y(net4519));
- BUFx4_ASAP7_75t_R hold4523 (.A(net11),
+ BUFx2_ASAP7_75t_R hold4523 (.A(net11),
     .Y(net4520));
- BUFx4_ASAP7_75t_R hold4524 (.A(net4520),
+ BUFx2_ASAP7_75t_R hold4524 (.A(net4520),
     .Y(net4521));
  BUFx4_ASAP7_75t_R hold4525 (.A(net4521),
     .Y(net4522));
  BUFx2_ASAP7_75t_R hold4526 (.A(net8),
     .Y(net4523));
- BUFx4_ASAP7_75t_R hold4527 (.A(net4523),
+ BUFx2_ASAP7_75t_R hold4527 (.A(net4523),
     .Y(net4524));
  BUFx4_ASAP7_75t_R hold4528 (.A(net4524),
     .Y(net4525));
- BUFx4_ASAP7_75t_R hold4529 (.A(net17),
+ BUFx2_ASAP7_75t_R hold4529 (.A(net17),
     .Y(net4526));
- BUFx4_ASAP7_75t_R hold4530 (.A(net4526),
+ BUFx2_ASAP7_75t_R hold4530 (.A(net4526),
     .Y(net4527));
  BUFx4_ASAP7_75t_R hold4531 (.A(net4527),
     .Y(net4528));
- BUFx2_ASAP7_75t_R hold4532 (.A(net9),
+ BUFx4_ASAP7_75t_R hold4532 (.A(net9),
     .Y(net4529));
  BUFx4_ASAP7_75t_R hold4533 (.A(net4529),
     .Y(net4530));
  BUFx4_ASAP7_75t_R hold4534 (.A(net4530),
     .Y(net4531));
- BUFx2_ASAP7_75t_R hold4535 (.A(net7),
+ BUFx2_ASAP7_75t_R hold4535 (.A(net7147),
     .Y(net4532));
  BUFx2_ASAP7_75t_R hold4536 (.A(net4532),
     .Y(net4533));
- BUFx2_ASAP7_75t_R hold4537 (.A(net4533),
+ BUFx4_ASAP7_75t_R hold4537 (.A(net4533),
     .Y(net4534));
- BUFx2_ASAP7_75t_R hold4538 (.A(net19),
+ BUFx4_ASAP7_75t_R hold4538 (.A(net19),
     .Y(net4535));
- BUFx2_ASAP7_75t_R hold4539 (.A(net4535),
+ BUFx4_ASAP7_75t_R hold4539 (.A(net4535),
     .Y(net4536));
- BUFx2_ASAP7_75t_R hold4540 (.A(net4536),
+ BUFx4_ASAP7_75t_R hold4540 (.A(net4536),
     .Y(net4537));
  BUFx2_ASAP7_75t_R hold4541 (.A(net18),
     .Y(net4538));
- BUFx4_ASAP7_75t_R hold4542 (.A(net4538),
+ BUFx2_ASAP7_75t_R hold4542 (.A(net4538),
     .Y(net4539));
  BUFx4_ASAP7_75t_R hold4543 (.A(net4539),
     .Y(net4540));
- BUFx2_ASAP7_75t_R hold4544 (.A(net15),
+ BUFx2_ASAP7_75t_R hold4544 (.A(net7146),
     .Y(net4541));
  BUFx2_ASAP7_75t_R hold4545 (.A(net4541),
     .Y(net4542));
- BUFx2_ASAP7_75t_R hold4546 (.A(net4542),
+ BUFx4_ASAP7_75t_R hold4546 (.A(net4542),
     .Y(net4543));
  BUFx2_ASAP7_75t_R hold4547 (.A(net10),
     .Y(net4544));
- BUFx4_ASAP7_75t_R hold4548 (.A(net4544),
+ BUFx2_ASAP7_75t_R hold4548 (.A(net4544),
     .Y(net4545));
- BUFx4_ASAP7_75t_R hold4549 (.A(net4545),
+ BUFx2_ASAP7_75t_R hold4549 (.A(net4545),
     .Y(net4546));
- BUFx2_ASAP7_75t_R hold4550 (.A(net53),
+ BUFx4_ASAP7_75t_R hold4550 (.A(net53),
     .Y(net4547));
- BUFx2_ASAP7_75t_R hold4551 (.A(net4547),
+ BUFx4_ASAP7_75t_R hold4551 (.A(net4547),
     .Y(net4548));
- BUFx2_ASAP7_75t_R hold4552 (.A(net4548),
+ BUFx4_ASAP7_75t_R hold4552 (.A(net4548),
     .Y(net4549));
  BUFx2_ASAP7_75t_R hold4553 (.A(net298),
     .Y(net4550));
@@ -55622,11 +56026,11 @@ module bf_top (ch_tlast,
     .Y(net4551));
  BUFx4_ASAP7_75t_R hold4555 (.A(net4551),
     .Y(net4552));
- BUFx2_ASAP7_75t_R hold4556 (.A(net35),
+ BUFx4_ASAP7_75t_R hold4556 (.A(net35),
     .Y(net4553));
- BUFx2_ASAP7_75t_R hold4557 (.A(net4553),
+ BUFx4_ASAP7_75t_R hold4557 (.A(net4553),
     .Y(net4554));
- BUFx2_ASAP7_75t_R hold4558 (.A(net4554),
+ BUFx4_ASAP7_75t_R hold4558 (.A(net4554),
     .Y(net4555));
  BUFx2_ASAP7_75t_R hold4559 (.A(sync_seq[3]),
     .Y(net4556));
@@ -55642,9 +56046,9 @@ module bf_top (ch_tlast,
     .Y(net4561));
  BUFx2_ASAP7_75t_R hold4565 (.A(net52),
     .Y(net4562));
- BUFx4_ASAP7_75t_R hold4566 (.A(net4562),
+ BUFx2_ASAP7_75t_R hold4566 (.A(net4562),
     .Y(net4563));
- BUFx4_ASAP7_75t_R hold4567 (.A(net4563),
+ BUFx2_ASAP7_75t_R hold4567 (.A(net4563),
     .Y(net4564));
  BUFx2_ASAP7_75t_R hold4568 (.A(net301),
     .Y(net4565));
@@ -55658,13 +56062,13 @@ module bf_top (ch_tlast,
     .Y(net4569));
  BUFx4_ASAP7_75t_R hold4573 (.A(net4569),
     .Y(net4570));
- BUFx2_ASAP7_75t_R hold4574 (.A(net51),
+ BUFx4_ASAP7_75t_R hold4574 (.A(net7284),
     .Y(net4571));
  BUFx4_ASAP7_75t_R hold4575 (.A(net4571),
     .Y(net4572));
  BUFx4_ASAP7_75t_R hold4576 (.A(net4572),
     .Y(net4573));
- BUFx2_ASAP7_75t_R hold4577 (.A(net60),
+ BUFx4_ASAP7_75t_R hold4577 (.A(net7291),
     .Y(net4574));
  BUFx4_ASAP7_75t_R hold4578 (.A(net4574),
     .Y(net4575));
@@ -55674,9 +56078,9 @@ module bf_top (ch_tlast,
     .Y(net4577));
  BUFx2_ASAP7_75t_R hold4581 (.A(net4577),
     .Y(net4578));
- BUFx4_ASAP7_75t_R hold4582 (.A(net4578),
+ BUFx2_ASAP7_75t_R hold4582 (.A(net4578),
     .Y(net4579));
- BUFx2_ASAP7_75t_R hold4583 (.A(net68),
+ BUFx4_ASAP7_75t_R hold4583 (.A(net7290),
     .Y(net4580));
  BUFx4_ASAP7_75t_R hold4584 (.A(net4580),
     .Y(net4581));
@@ -55726,7 +56130,7 @@ module bf_top (ch_tlast,
     .Y(net4603));
  BUFx2_ASAP7_75t_R hold4607 (.A(net4603),
     .Y(net4604));
- BUFx4_ASAP7_75t_R hold4608 (.A(net59),
+ BUFx4_ASAP7_75t_R hold4608 (.A(net7148),
     .Y(net4605));
  BUFx4_ASAP7_75t_R hold4609 (.A(net4605),
     .Y(net4606));
@@ -55792,7 +56196,7 @@ module bf_top (ch_tlast,
     .Y(net4636));
  BUFx4_ASAP7_75t_R hold4640 (.A(net82),
     .Y(net4637));
- BUFx4_ASAP7_75t_R hold4641 (.A(net4637),
+ BUFx2_ASAP7_75t_R hold4641 (.A(net4637),
     .Y(net4638));
  BUFx4_ASAP7_75t_R hold4642 (.A(net65),
     .Y(net4639));
@@ -55808,15 +56212,15 @@ module bf_top (ch_tlast,
     .Y(net4644));
  BUFx4_ASAP7_75t_R hold4648 (.A(net84),
     .Y(net4645));
- BUFx4_ASAP7_75t_R hold4649 (.A(net4645),
+ BUFx2_ASAP7_75t_R hold4649 (.A(net4645),
     .Y(net4646));
  BUFx4_ASAP7_75t_R hold4650 (.A(net83),
     .Y(net4647));
- BUFx4_ASAP7_75t_R hold4651 (.A(net4647),
+ BUFx2_ASAP7_75t_R hold4651 (.A(net4647),
     .Y(net4648));
  BUFx4_ASAP7_75t_R hold4652 (.A(net81),
     .Y(net4649));
- BUFx4_ASAP7_75t_R hold4653 (.A(net4649),
+ BUFx2_ASAP7_75t_R hold4653 (.A(net4649),
     .Y(net4650));
  BUFx4_ASAP7_75t_R hold4654 (.A(_02055_),
     .Y(net4651));
@@ -55824,7 +56228,7 @@ module bf_top (ch_tlast,
     .Y(net4652));
  BUFx4_ASAP7_75t_R hold4656 (.A(net5059),
     .Y(net4653));
- BUFx4_ASAP7_75t_R hold4657 (.A(net4653),
+ BUFx2_ASAP7_75t_R hold4657 (.A(net4653),
     .Y(net4654));
  BUFx4_ASAP7_75t_R hold4658 (.A(_02405_),
     .Y(net4655));
@@ -55836,21 +56240,21 @@ module bf_top (ch_tlast,
     .Y(net4658));
  BUFx4_ASAP7_75t_R hold4662 (.A(net39),
     .Y(net4659));
- BUFx4_ASAP7_75t_R hold4663 (.A(net4659),
+ BUFx2_ASAP7_75t_R hold4663 (.A(net4659),
     .Y(net4660));
  BUFx4_ASAP7_75t_R hold4664 (.A(net63),
     .Y(net4661));
- BUFx2_ASAP7_75t_R hold4665 (.A(net4661),
+ BUFx4_ASAP7_75t_R hold4665 (.A(net4661),
     .Y(net4662));
- BUFx2_ASAP7_75t_R hold4666 (.A(net93),
+ BUFx4_ASAP7_75t_R hold4666 (.A(net93),
     .Y(net4663));
  BUFx4_ASAP7_75t_R hold4667 (.A(net4663),
     .Y(net4664));
- BUFx4_ASAP7_75t_R hold4668 (.A(net96),
+ BUFx2_ASAP7_75t_R hold4668 (.A(net96),
     .Y(net4665));
  BUFx4_ASAP7_75t_R hold4669 (.A(net4665),
     .Y(net4666));
- BUFx2_ASAP7_75t_R hold4670 (.A(net98),
+ BUFx4_ASAP7_75t_R hold4670 (.A(net98),
     .Y(net4667));
  BUFx4_ASAP7_75t_R hold4671 (.A(net4667),
     .Y(net4668));
@@ -55862,7 +56266,7 @@ module bf_top (ch_tlast,
     .Y(net4671));
  BUFx4_ASAP7_75t_R hold4675 (.A(net4671),
     .Y(net4672));
- BUFx4_ASAP7_75t_R hold4676 (.A(net86),
+ BUFx4_ASAP7_75t_R hold4676 (.A(net7292),
     .Y(net4673));
  BUFx4_ASAP7_75t_R hold4677 (.A(net4673),
     .Y(net4674));
@@ -55882,7 +56286,7 @@ module bf_top (ch_tlast,
     .Y(net4681));
  BUFx4_ASAP7_75t_R hold4685 (.A(net4681),
     .Y(net4682));
- BUFx4_ASAP7_75t_R hold4686 (.A(net107),
+ BUFx2_ASAP7_75t_R hold4686 (.A(net107),
     .Y(net4683));
  BUFx4_ASAP7_75t_R hold4687 (.A(net4683),
     .Y(net4684));
@@ -55890,7 +56294,7 @@ module bf_top (ch_tlast,
     .Y(net4685));
  BUFx4_ASAP7_75t_R hold4689 (.A(net4685),
     .Y(net4686));
- BUFx4_ASAP7_75t_R hold4690 (.A(net104),
+ BUFx4_ASAP7_75t_R hold4690 (.A(net7302),
     .Y(net4687));
  BUFx4_ASAP7_75t_R hold4691 (.A(net4687),
     .Y(net4688));
@@ -55902,11 +56306,11 @@ module bf_top (ch_tlast,
     .Y(net4691));
  BUFx4_ASAP7_75t_R hold4695 (.A(net4691),
     .Y(net4692));
- BUFx2_ASAP7_75t_R hold4696 (.A(net5049),
+ BUFx4_ASAP7_75t_R hold4696 (.A(net5049),
     .Y(net4693));
  BUFx4_ASAP7_75t_R hold4697 (.A(net4693),
     .Y(net4694));
- BUFx2_ASAP7_75t_R hold4698 (.A(net105),
+ BUFx4_ASAP7_75t_R hold4698 (.A(net7145),
     .Y(net4695));
  BUFx4_ASAP7_75t_R hold4699 (.A(net4695),
     .Y(net4696));
@@ -55914,15 +56318,15 @@ module bf_top (ch_tlast,
     .Y(net4697));
  BUFx4_ASAP7_75t_R hold4701 (.A(net4697),
     .Y(net4698));
- BUFx4_ASAP7_75t_R hold4702 (.A(net108),
+ BUFx4_ASAP7_75t_R hold4702 (.A(net7143),
     .Y(net4699));
  BUFx4_ASAP7_75t_R hold4703 (.A(net4699),
     .Y(net4700));
- BUFx2_ASAP7_75t_R hold4704 (.A(net99),
+ BUFx4_ASAP7_75t_R hold4704 (.A(net99),
     .Y(net4701));
  BUFx4_ASAP7_75t_R hold4705 (.A(net4701),
     .Y(net4702));
- BUFx2_ASAP7_75t_R hold4706 (.A(net106),
+ BUFx4_ASAP7_75t_R hold4706 (.A(net106),
     .Y(net4703));
  BUFx4_ASAP7_75t_R hold4707 (.A(net4703),
     .Y(net4704));
@@ -55930,7 +56334,7 @@ module bf_top (ch_tlast,
     .Y(net4705));
  BUFx4_ASAP7_75t_R hold4709 (.A(net4705),
     .Y(net4706));
- BUFx2_ASAP7_75t_R hold4710 (.A(net110),
+ BUFx4_ASAP7_75t_R hold4710 (.A(net110),
     .Y(net4707));
  BUFx4_ASAP7_75t_R hold4711 (.A(net4707),
     .Y(net4708));
@@ -55938,19 +56342,19 @@ module bf_top (ch_tlast,
     .Y(net4709));
  BUFx4_ASAP7_75t_R hold4713 (.A(net4709),
     .Y(net4710));
- BUFx4_ASAP7_75t_R hold4714 (.A(net109),
+ BUFx2_ASAP7_75t_R hold4714 (.A(net109),
     .Y(net4711));
  BUFx4_ASAP7_75t_R hold4715 (.A(net4711),
     .Y(net4712));
- BUFx2_ASAP7_75t_R hold4716 (.A(net136),
+ BUFx4_ASAP7_75t_R hold4716 (.A(net136),
     .Y(net4713));
  BUFx4_ASAP7_75t_R hold4717 (.A(net4713),
     .Y(net4714));
- BUFx4_ASAP7_75t_R hold4718 (.A(net113),
+ BUFx2_ASAP7_75t_R hold4718 (.A(net113),
     .Y(net4715));
  BUFx4_ASAP7_75t_R hold4719 (.A(net4715),
     .Y(net4716));
- BUFx2_ASAP7_75t_R hold4720 (.A(net116),
+ BUFx4_ASAP7_75t_R hold4720 (.A(net116),
     .Y(net4717));
  BUFx4_ASAP7_75t_R hold4721 (.A(net4717),
     .Y(net4718));
@@ -55958,15 +56362,15 @@ module bf_top (ch_tlast,
     .Y(net4719));
  BUFx4_ASAP7_75t_R hold4723 (.A(net4719),
     .Y(net4720));
- BUFx4_ASAP7_75t_R hold4724 (.A(net137),
+ BUFx2_ASAP7_75t_R hold4724 (.A(net137),
     .Y(net4721));
  BUFx4_ASAP7_75t_R hold4725 (.A(net4721),
     .Y(net4722));
- BUFx2_ASAP7_75t_R hold4726 (.A(net138),
+ BUFx4_ASAP7_75t_R hold4726 (.A(net138),
     .Y(net4723));
  BUFx4_ASAP7_75t_R hold4727 (.A(net4723),
     .Y(net4724));
- BUFx4_ASAP7_75t_R hold4728 (.A(net140),
+ BUFx2_ASAP7_75t_R hold4728 (.A(net140),
     .Y(net4725));
  BUFx4_ASAP7_75t_R hold4729 (.A(net4725),
     .Y(net4726));
@@ -55978,39 +56382,39 @@ module bf_top (ch_tlast,
     .Y(net4729));
  BUFx4_ASAP7_75t_R hold4733 (.A(net4729),
     .Y(net4730));
- BUFx2_ASAP7_75t_R hold4734 (.A(net139),
+ BUFx4_ASAP7_75t_R hold4734 (.A(net139),
     .Y(net4731));
  BUFx4_ASAP7_75t_R hold4735 (.A(net4731),
     .Y(net4732));
- BUFx2_ASAP7_75t_R hold4736 (.A(net115),
+ BUFx4_ASAP7_75t_R hold4736 (.A(net115),
     .Y(net4733));
  BUFx4_ASAP7_75t_R hold4737 (.A(net4733),
     .Y(net4734));
- BUFx4_ASAP7_75t_R hold4738 (.A(net118),
+ BUFx2_ASAP7_75t_R hold4738 (.A(net118),
     .Y(net4735));
  BUFx4_ASAP7_75t_R hold4739 (.A(net4735),
     .Y(net4736));
- BUFx4_ASAP7_75t_R hold4740 (.A(net141),
+ BUFx2_ASAP7_75t_R hold4740 (.A(net141),
     .Y(net4737));
  BUFx4_ASAP7_75t_R hold4741 (.A(net4737),
     .Y(net4738));
- BUFx2_ASAP7_75t_R hold4742 (.A(net5082),
+ BUFx4_ASAP7_75t_R hold4742 (.A(net5082),
     .Y(net4739));
  BUFx4_ASAP7_75t_R hold4743 (.A(net4739),
     .Y(net4740));
- BUFx4_ASAP7_75t_R hold4744 (.A(net121),
+ BUFx2_ASAP7_75t_R hold4744 (.A(net121),
     .Y(net4741));
  BUFx4_ASAP7_75t_R hold4745 (.A(net4741),
     .Y(net4742));
- BUFx4_ASAP7_75t_R hold4746 (.A(net119),
+ BUFx2_ASAP7_75t_R hold4746 (.A(net119),
     .Y(net4743));
  BUFx4_ASAP7_75t_R hold4747 (.A(net4743),
     .Y(net4744));
- BUFx2_ASAP7_75t_R hold4748 (.A(net120),
+ BUFx4_ASAP7_75t_R hold4748 (.A(net7144),
     .Y(net4745));
  BUFx4_ASAP7_75t_R hold4749 (.A(net4745),
     .Y(net4746));
- BUFx2_ASAP7_75t_R hold4750 (.A(net5071),
+ BUFx4_ASAP7_75t_R hold4750 (.A(net5071),
     .Y(net4747));
  BUFx4_ASAP7_75t_R hold4751 (.A(net4747),
     .Y(net4748));
@@ -56018,7 +56422,7 @@ module bf_top (ch_tlast,
     .Y(net4749));
  BUFx4_ASAP7_75t_R hold4753 (.A(net4749),
     .Y(net4750));
- BUFx2_ASAP7_75t_R hold4754 (.A(net142),
+ BUFx4_ASAP7_75t_R hold4754 (.A(net142),
     .Y(net4751));
  BUFx4_ASAP7_75t_R hold4755 (.A(net4751),
     .Y(net4752));
@@ -56026,15 +56430,15 @@ module bf_top (ch_tlast,
     .Y(net4753));
  BUFx4_ASAP7_75t_R hold4757 (.A(net4753),
     .Y(net4754));
- BUFx2_ASAP7_75t_R hold4758 (.A(net122),
+ BUFx4_ASAP7_75t_R hold4758 (.A(net122),
     .Y(net4755));
  BUFx4_ASAP7_75t_R hold4759 (.A(net4755),
     .Y(net4756));
- BUFx2_ASAP7_75t_R hold4760 (.A(net5072),
+ BUFx4_ASAP7_75t_R hold4760 (.A(net5072),
     .Y(net4757));
  BUFx4_ASAP7_75t_R hold4761 (.A(net4757),
     .Y(net4758));
- BUFx2_ASAP7_75t_R hold4762 (.A(net143),
+ BUFx4_ASAP7_75t_R hold4762 (.A(net143),
     .Y(net4759));
  BUFx4_ASAP7_75t_R hold4763 (.A(net4759),
     .Y(net4760));
@@ -56054,27 +56458,27 @@ module bf_top (ch_tlast,
     .Y(net4767));
  BUFx4_ASAP7_75t_R hold4771 (.A(net4767),
     .Y(net4768));
- BUFx4_ASAP7_75t_R hold4772 (.A(net125),
+ BUFx2_ASAP7_75t_R hold4772 (.A(net125),
     .Y(net4769));
  BUFx4_ASAP7_75t_R hold4773 (.A(net4769),
     .Y(net4770));
- BUFx4_ASAP7_75t_R hold4774 (.A(net5068),
+ BUFx2_ASAP7_75t_R hold4774 (.A(net5068),
     .Y(net4771));
  BUFx4_ASAP7_75t_R hold4775 (.A(net4771),
     .Y(net4772));
- BUFx4_ASAP7_75t_R hold4776 (.A(net5077),
+ BUFx2_ASAP7_75t_R hold4776 (.A(net5077),
     .Y(net4773));
  BUFx4_ASAP7_75t_R hold4777 (.A(net4773),
     .Y(net4774));
- BUFx4_ASAP7_75t_R hold4778 (.A(net127),
+ BUFx4_ASAP7_75t_R hold4778 (.A(net7306),
     .Y(net4775));
  BUFx4_ASAP7_75t_R hold4779 (.A(net4775),
     .Y(net4776));
- BUFx2_ASAP7_75t_R hold4780 (.A(net5076),
+ BUFx4_ASAP7_75t_R hold4780 (.A(net5076),
     .Y(net4777));
  BUFx4_ASAP7_75t_R hold4781 (.A(net4777),
     .Y(net4778));
- BUFx2_ASAP7_75t_R hold4782 (.A(net5073),
+ BUFx4_ASAP7_75t_R hold4782 (.A(net5073),
     .Y(net4779));
  BUFx4_ASAP7_75t_R hold4783 (.A(net4779),
     .Y(net4780));
@@ -56094,7 +56498,7 @@ module bf_top (ch_tlast,
     .Y(net4787));
  BUFx4_ASAP7_75t_R hold4791 (.A(net4787),
     .Y(net4788));
- BUFx2_ASAP7_75t_R hold4792 (.A(net5069),
+ BUFx4_ASAP7_75t_R hold4792 (.A(net5069),
     .Y(net4789));
  BUFx4_ASAP7_75t_R hold4793 (.A(net4789),
     .Y(net4790));
@@ -56102,7 +56506,7 @@ module bf_top (ch_tlast,
     .Y(net4791));
  BUFx4_ASAP7_75t_R hold4795 (.A(net4791),
     .Y(net4792));
- BUFx2_ASAP7_75t_R hold4796 (.A(net5074),
+ BUFx4_ASAP7_75t_R hold4796 (.A(net5074),
     .Y(net4793));
  BUFx4_ASAP7_75t_R hold4797 (.A(net4793),
     .Y(net4794));
@@ -56110,7 +56514,7 @@ module bf_top (ch_tlast,
     .Y(net4795));
  BUFx4_ASAP7_75t_R hold4799 (.A(net4795),
     .Y(net4796));
- BUFx4_ASAP7_75t_R hold4800 (.A(net131),
+ BUFx2_ASAP7_75t_R hold4800 (.A(net131),
     .Y(net4797));
  BUFx4_ASAP7_75t_R hold4801 (.A(net4797),
     .Y(net4798));
@@ -56122,15 +56526,15 @@ module bf_top (ch_tlast,
     .Y(net4801));
  BUFx4_ASAP7_75t_R hold4805 (.A(net4801),
     .Y(net4802));
- BUFx2_ASAP7_75t_R hold4806 (.A(net5075),
+ BUFx4_ASAP7_75t_R hold4806 (.A(net5075),
     .Y(net4803));
  BUFx4_ASAP7_75t_R hold4807 (.A(net4803),
     .Y(net4804));
- BUFx4_ASAP7_75t_R hold4808 (.A(net5057),
+ BUFx2_ASAP7_75t_R hold4808 (.A(net5057),
     .Y(net4805));
  BUFx4_ASAP7_75t_R hold4809 (.A(net4805),
     .Y(net4806));
- BUFx2_ASAP7_75t_R hold4810 (.A(net5051),
+ BUFx4_ASAP7_75t_R hold4810 (.A(net5051),
     .Y(net4807));
  BUFx4_ASAP7_75t_R hold4811 (.A(net4807),
     .Y(net4808));
@@ -56152,7 +56556,7 @@ module bf_top (ch_tlast,
     .Y(net4816));
  BUFx2_ASAP7_75t_R hold4820 (.A(net5081),
     .Y(net4817));
- BUFx4_ASAP7_75t_R hold4821 (.A(net4817),
+ BUFx2_ASAP7_75t_R hold4821 (.A(net4817),
     .Y(net4818));
  BUFx2_ASAP7_75t_R hold4822 (.A(scan_in[16]),
     .Y(net4819));
@@ -56200,9 +56604,9 @@ module bf_top (ch_tlast,
     .Y(net4840));
  BUFx4_ASAP7_75t_R hold4844 (.A(_08802_),
     .Y(net4841));
- BUFx2_ASAP7_75t_R hold4845 (.A(net7012),
+ BUFx2_ASAP7_75t_R hold4845 (.A(net7022),
     .Y(net4842));
- BUFx2_ASAP7_75t_R hold4846 (.A(ch_tdata[191]),
+ BUFx4_ASAP7_75t_R hold4846 (.A(ch_tdata[191]),
     .Y(net4843));
  BUFx4_ASAP7_75t_R hold4847 (.A(_04250_),
     .Y(net4844));
@@ -56578,1157 +56982,1965 @@ module bf_top (ch_tlast,
     .Y(net5029));
  BUFx2_ASAP7_75t_R hold5033 (.A(net4044),
     .Y(net5030));
- BUFx4_ASAP7_75t_R hold6949 (.A(net404),
-    .Y(net6946));
- BUFx4_ASAP7_75t_R hold6950 (.A(_00384_),
-    .Y(net6947));
- BUFx4_ASAP7_75t_R hold6951 (.A(_02792_),
-    .Y(net6948));
- BUFx2_ASAP7_75t_R hold6952 (.A(_00319_),
+ BUFx4_ASAP7_75t_R hold6952 (.A(net404),
     .Y(net6949));
- BUFx2_ASAP7_75t_R hold6953 (.A(_00372_),
+ BUFx4_ASAP7_75t_R hold6953 (.A(_00384_),
     .Y(net6950));
- BUFx2_ASAP7_75t_R hold6954 (.A(_00154_),
+ BUFx4_ASAP7_75t_R hold6954 (.A(_02792_),
     .Y(net6951));
- BUFx4_ASAP7_75t_R hold6955 (.A(net4830),
+ BUFx2_ASAP7_75t_R hold6955 (.A(_00319_),
     .Y(net6952));
- BUFx2_ASAP7_75t_R hold6956 (.A(_00271_),
+ BUFx2_ASAP7_75t_R hold6956 (.A(_00372_),
     .Y(net6953));
- BUFx2_ASAP7_75t_R hold6957 (.A(_00284_),
+ BUFx2_ASAP7_75t_R hold6957 (.A(_00154_),
     .Y(net6954));
- BUFx2_ASAP7_75t_R hold6958 (.A(_00394_),
+ BUFx4_ASAP7_75t_R hold6958 (.A(net4830),
     .Y(net6955));
- BUFx2_ASAP7_75t_R hold6959 (.A(_00385_),
+ BUFx2_ASAP7_75t_R hold6959 (.A(_00271_),
     .Y(net6956));
- BUFx2_ASAP7_75t_R hold6960 (.A(_00248_),
+ BUFx2_ASAP7_75t_R hold6960 (.A(_00284_),
     .Y(net6957));
- BUFx2_ASAP7_75t_R hold6961 (.A(_00218_),
+ BUFx2_ASAP7_75t_R hold6961 (.A(_00394_),
     .Y(net6958));
- BUFx2_ASAP7_75t_R hold6962 (.A(_00204_),
+ BUFx2_ASAP7_75t_R hold6962 (.A(_00385_),
     .Y(net6959));
- BUFx2_ASAP7_75t_R hold6963 (.A(_00484_),
+ BUFx2_ASAP7_75t_R hold6963 (.A(_00248_),
     .Y(net6960));
- BUFx2_ASAP7_75t_R hold6964 (.A(_00337_),
+ BUFx2_ASAP7_75t_R hold6964 (.A(_00218_),
     .Y(net6961));
- BUFx2_ASAP7_75t_R hold6965 (.A(_00315_),
+ BUFx2_ASAP7_75t_R hold6965 (.A(_00204_),
     .Y(net6962));
- BUFx2_ASAP7_75t_R hold6966 (.A(_00240_),
+ BUFx2_ASAP7_75t_R hold6966 (.A(_00484_),
     .Y(net6963));
- BUFx2_ASAP7_75t_R hold6967 (.A(_00356_),
+ BUFx2_ASAP7_75t_R hold6967 (.A(_00337_),
     .Y(net6964));
- BUFx2_ASAP7_75t_R hold6968 (.A(_00367_),
+ BUFx2_ASAP7_75t_R hold6968 (.A(_00315_),
     .Y(net6965));
- BUFx2_ASAP7_75t_R hold6969 (.A(_00343_),
+ BUFx2_ASAP7_75t_R hold6969 (.A(_00240_),
     .Y(net6966));
- BUFx2_ASAP7_75t_R hold6970 (.A(_00375_),
+ BUFx2_ASAP7_75t_R hold6970 (.A(_00356_),
     .Y(net6967));
- BUFx2_ASAP7_75t_R hold6971 (.A(_00270_),
+ BUFx2_ASAP7_75t_R hold6971 (.A(_00367_),
     .Y(net6968));
- BUFx2_ASAP7_75t_R hold6972 (.A(_00351_),
+ BUFx2_ASAP7_75t_R hold6972 (.A(_00343_),
     .Y(net6969));
- BUFx2_ASAP7_75t_R hold6973 (.A(_00321_),
+ BUFx2_ASAP7_75t_R hold6973 (.A(_00375_),
     .Y(net6970));
- BUFx2_ASAP7_75t_R hold6974 (.A(_00294_),
+ BUFx2_ASAP7_75t_R hold6974 (.A(_00270_),
     .Y(net6971));
- BUFx2_ASAP7_75t_R hold6975 (.A(_00353_),
+ BUFx2_ASAP7_75t_R hold6975 (.A(_00351_),
     .Y(net6972));
- BUFx2_ASAP7_75t_R hold6976 (.A(_00347_),
+ BUFx2_ASAP7_75t_R hold6976 (.A(_00321_),
     .Y(net6973));
- BUFx2_ASAP7_75t_R hold6977 (.A(_00254_),
+ BUFx2_ASAP7_75t_R hold6977 (.A(_00294_),
     .Y(net6974));
- BUFx2_ASAP7_75t_R hold6978 (.A(_00357_),
+ BUFx2_ASAP7_75t_R hold6978 (.A(_00353_),
     .Y(net6975));
- BUFx2_ASAP7_75t_R hold6979 (.A(_02795_),
+ BUFx2_ASAP7_75t_R hold6979 (.A(_00347_),
     .Y(net6976));
- BUFx2_ASAP7_75t_R hold6980 (.A(_00380_),
+ BUFx2_ASAP7_75t_R hold6980 (.A(_00254_),
     .Y(net6977));
- BUFx2_ASAP7_75t_R hold6981 (.A(_00376_),
+ BUFx2_ASAP7_75t_R hold6981 (.A(_00357_),
     .Y(net6978));
- BUFx2_ASAP7_75t_R hold6982 (.A(_00037_),
+ BUFx2_ASAP7_75t_R hold6982 (.A(_02795_),
     .Y(net6979));
- BUFx2_ASAP7_75t_R hold6983 (.A(_00259_),
+ BUFx2_ASAP7_75t_R hold6983 (.A(_00380_),
     .Y(net6980));
- BUFx2_ASAP7_75t_R hold6984 (.A(_00387_),
+ BUFx2_ASAP7_75t_R hold6984 (.A(_00376_),
     .Y(net6981));
- BUFx2_ASAP7_75t_R hold6985 (.A(net2985),
+ BUFx2_ASAP7_75t_R hold6985 (.A(_00037_),
     .Y(net6982));
- BUFx4_ASAP7_75t_R hold6986 (.A(net4135),
+ BUFx2_ASAP7_75t_R hold6986 (.A(_00259_),
     .Y(net6983));
- BUFx2_ASAP7_75t_R hold6987 (.A(_00203_),
+ BUFx2_ASAP7_75t_R hold6987 (.A(_00387_),
     .Y(net6984));
- BUFx4_ASAP7_75t_R hold6988 (.A(net4138),
+ BUFx2_ASAP7_75t_R hold6988 (.A(net2985),
     .Y(net6985));
- BUFx4_ASAP7_75t_R hold6989 (.A(net4141),
+ BUFx2_ASAP7_75t_R hold6989 (.A(_00203_),
     .Y(net6986));
  BUFx2_ASAP7_75t_R hold6990 (.A(_02853_),
     .Y(net6987));
  BUFx2_ASAP7_75t_R hold6991 (.A(_00365_),
     .Y(net6988));
- BUFx2_ASAP7_75t_R hold6992 (.A(_00482_),
+ BUFx2_ASAP7_75t_R hold6992 (.A(_00234_),
     .Y(net6989));
- BUFx2_ASAP7_75t_R hold6993 (.A(_00234_),
+ BUFx2_ASAP7_75t_R hold6993 (.A(_00358_),
     .Y(net6990));
- BUFx2_ASAP7_75t_R hold6994 (.A(_00358_),
+ BUFx2_ASAP7_75t_R hold6994 (.A(_00360_),
     .Y(net6991));
- BUFx4_ASAP7_75t_R hold6995 (.A(net4129),
+ BUFx2_ASAP7_75t_R hold6995 (.A(_00225_),
     .Y(net6992));
- BUFx2_ASAP7_75t_R hold6996 (.A(_00360_),
+ BUFx2_ASAP7_75t_R hold6996 (.A(_00205_),
     .Y(net6993));
- BUFx2_ASAP7_75t_R hold6997 (.A(_00225_),
+ BUFx2_ASAP7_75t_R hold6997 (.A(_00241_),
     .Y(net6994));
- BUFx2_ASAP7_75t_R hold6998 (.A(_00205_),
+ BUFx2_ASAP7_75t_R hold6998 (.A(_00206_),
     .Y(net6995));
- BUFx2_ASAP7_75t_R hold6999 (.A(_00241_),
+ BUFx4_ASAP7_75t_R hold6999 (.A(_09191_),
     .Y(net6996));
- BUFx2_ASAP7_75t_R hold7000 (.A(_00206_),
+ BUFx2_ASAP7_75t_R hold7000 (.A(_00392_),
     .Y(net6997));
- BUFx4_ASAP7_75t_R hold7001 (.A(_09191_),
+ BUFx2_ASAP7_75t_R hold7001 (.A(_00257_),
     .Y(net6998));
- BUFx4_ASAP7_75t_R hold7002 (.A(net4113),
+ BUFx2_ASAP7_75t_R hold7002 (.A(_00212_),
     .Y(net6999));
- BUFx2_ASAP7_75t_R hold7003 (.A(_00392_),
+ BUFx2_ASAP7_75t_R hold7003 (.A(_00237_),
     .Y(net7000));
- BUFx2_ASAP7_75t_R hold7004 (.A(_00257_),
+ BUFx2_ASAP7_75t_R hold7004 (.A(_00303_),
     .Y(net7001));
- BUFx2_ASAP7_75t_R hold7005 (.A(_00212_),
+ BUFx2_ASAP7_75t_R hold7005 (.A(_00220_),
     .Y(net7002));
- BUFx2_ASAP7_75t_R hold7006 (.A(_00237_),
+ BUFx2_ASAP7_75t_R hold7006 (.A(_00359_),
     .Y(net7003));
- BUFx2_ASAP7_75t_R hold7007 (.A(_00303_),
+ BUFx2_ASAP7_75t_R hold7007 (.A(_00011_),
     .Y(net7004));
- BUFx2_ASAP7_75t_R hold7008 (.A(_00220_),
+ BUFx2_ASAP7_75t_R hold7008 (.A(net3094),
     .Y(net7005));
- BUFx2_ASAP7_75t_R hold7009 (.A(_00359_),
+ BUFx4_ASAP7_75t_R hold7009 (.A(net4595),
     .Y(net7006));
- BUFx2_ASAP7_75t_R hold7010 (.A(_00011_),
+ BUFx4_ASAP7_75t_R hold7010 (.A(net4601),
     .Y(net7007));
- BUFx2_ASAP7_75t_R hold7011 (.A(net3094),
+ BUFx4_ASAP7_75t_R hold7011 (.A(net4593),
     .Y(net7008));
- BUFx4_ASAP7_75t_R hold7012 (.A(net275),
+ BUFx2_ASAP7_75t_R hold7012 (.A(net4597),
     .Y(net7009));
- BUFx4_ASAP7_75t_R hold7013 (.A(net7009),
+ BUFx4_ASAP7_75t_R hold7013 (.A(_11117_),
     .Y(net7010));
- BUFx4_ASAP7_75t_R hold7014 (.A(net278),
+ BUFx2_ASAP7_75t_R hold7014 (.A(net4626),
     .Y(net7011));
- BUFx4_ASAP7_75t_R hold7015 (.A(net7011),
+ BUFx4_ASAP7_75t_R hold7015 (.A(net4599),
     .Y(net7012));
- BUFx2_ASAP7_75t_R hold7016 (.A(net5028),
+ BUFx2_ASAP7_75t_R hold7016 (.A(net5030),
     .Y(net7013));
  BUFx2_ASAP7_75t_R hold7017 (.A(net7013),
     .Y(net7014));
- BUFx2_ASAP7_75t_R hold7018 (.A(net5030),
+ BUFx2_ASAP7_75t_R hold7018 (.A(net4156),
     .Y(net7015));
  BUFx2_ASAP7_75t_R hold7019 (.A(net7015),
     .Y(net7016));
- BUFx2_ASAP7_75t_R hold7020 (.A(_00324_),
+ BUFx2_ASAP7_75t_R hold7020 (.A(net4144),
     .Y(net7017));
- BUFx4_ASAP7_75t_R hold7021 (.A(net4183),
+ BUFx2_ASAP7_75t_R hold7021 (.A(net7017),
     .Y(net7018));
- BUFx4_ASAP7_75t_R hold7022 (.A(net4107),
+ BUFx4_ASAP7_75t_R hold7022 (.A(net275),
     .Y(net7019));
- BUFx4_ASAP7_75t_R hold7023 (.A(net4132),
+ BUFx4_ASAP7_75t_R hold7023 (.A(net7019),
     .Y(net7020));
- BUFx2_ASAP7_75t_R hold7024 (.A(_11117_),
+ BUFx4_ASAP7_75t_R hold7024 (.A(net278),
     .Y(net7021));
- BUFx4_ASAP7_75t_R hold7025 (.A(net4098),
+ BUFx4_ASAP7_75t_R hold7025 (.A(net7021),
     .Y(net7022));
- BUFx4_ASAP7_75t_R hold7026 (.A(net4110),
+ BUFx2_ASAP7_75t_R hold7026 (.A(net4183),
     .Y(net7023));
- BUFx4_ASAP7_75t_R hold7027 (.A(net4116),
+ BUFx4_ASAP7_75t_R hold7027 (.A(net7023),
     .Y(net7024));
- BUFx2_ASAP7_75t_R hold7028 (.A(_02586_),
+ BUFx2_ASAP7_75t_R hold7028 (.A(net4107),
     .Y(net7025));
- BUFx4_ASAP7_75t_R hold7029 (.A(net4123),
+ BUFx4_ASAP7_75t_R hold7029 (.A(net7025),
     .Y(net7026));
- BUFx4_ASAP7_75t_R hold7030 (.A(net4104),
+ BUFx2_ASAP7_75t_R hold7030 (.A(net4132),
     .Y(net7027));
- BUFx4_ASAP7_75t_R hold7031 (.A(net4126),
+ BUFx2_ASAP7_75t_R hold7031 (.A(net7027),
     .Y(net7028));
- BUFx2_ASAP7_75t_R hold7032 (.A(_01170_),
+ BUFx2_ASAP7_75t_R hold7032 (.A(net4189),
     .Y(net7029));
- BUFx2_ASAP7_75t_R hold7033 (.A(_02887_),
+ BUFx4_ASAP7_75t_R hold7033 (.A(net7029),
     .Y(net7030));
- BUFx2_ASAP7_75t_R hold7034 (.A(_02020_),
+ BUFx2_ASAP7_75t_R hold7034 (.A(net4186),
     .Y(net7031));
- BUFx2_ASAP7_75t_R hold7035 (.A(_00398_),
+ BUFx4_ASAP7_75t_R hold7035 (.A(net7031),
     .Y(net7032));
- BUFx2_ASAP7_75t_R hold7036 (.A(_02895_),
+ BUFx2_ASAP7_75t_R hold7036 (.A(net4098),
     .Y(net7033));
- BUFx2_ASAP7_75t_R hold7037 (.A(_00370_),
+ BUFx2_ASAP7_75t_R hold7037 (.A(net7033),
     .Y(net7034));
- BUFx2_ASAP7_75t_R hold7038 (.A(_02583_),
+ BUFx2_ASAP7_75t_R hold7038 (.A(net4160),
     .Y(net7035));
- BUFx2_ASAP7_75t_R hold7039 (.A(_02579_),
+ BUFx4_ASAP7_75t_R hold7039 (.A(net7035),
     .Y(net7036));
- BUFx2_ASAP7_75t_R hold7040 (.A(_00221_),
+ BUFx2_ASAP7_75t_R hold7040 (.A(net4075),
     .Y(net7037));
- BUFx4_ASAP7_75t_R hold7041 (.A(_09968_),
+ BUFx2_ASAP7_75t_R hold7041 (.A(net7037),
     .Y(net7038));
- BUFx4_ASAP7_75t_R hold7042 (.A(_04688_),
+ BUFx2_ASAP7_75t_R hold7042 (.A(net4650),
     .Y(net7039));
- BUFx4_ASAP7_75t_R hold7043 (.A(net4144),
+ BUFx2_ASAP7_75t_R hold7043 (.A(net7039),
     .Y(net7040));
- BUFx4_ASAP7_75t_R hold7044 (.A(net4063),
+ BUFx2_ASAP7_75t_R hold7044 (.A(net4110),
     .Y(net7041));
- BUFx4_ASAP7_75t_R hold7045 (.A(net4067),
+ BUFx2_ASAP7_75t_R hold7045 (.A(net7041),
     .Y(net7042));
- BUFx4_ASAP7_75t_R hold7046 (.A(net4071),
+ BUFx2_ASAP7_75t_R hold7046 (.A(net4063),
     .Y(net7043));
- BUFx4_ASAP7_75t_R hold7047 (.A(net4075),
+ BUFx2_ASAP7_75t_R hold7047 (.A(net7043),
     .Y(net7044));
- BUFx4_ASAP7_75t_R hold7048 (.A(net4207),
+ BUFx2_ASAP7_75t_R hold7048 (.A(net4067),
     .Y(net7045));
- BUFx4_ASAP7_75t_R hold7049 (.A(net4059),
+ BUFx2_ASAP7_75t_R hold7049 (.A(net7045),
     .Y(net7046));
- BUFx4_ASAP7_75t_R hold7050 (.A(net4354),
+ BUFx2_ASAP7_75t_R hold7050 (.A(net4071),
     .Y(net7047));
- BUFx4_ASAP7_75t_R hold7051 (.A(net4195),
+ BUFx2_ASAP7_75t_R hold7051 (.A(net7047),
     .Y(net7048));
- BUFx4_ASAP7_75t_R hold7052 (.A(net4095),
+ BUFx2_ASAP7_75t_R hold7052 (.A(net4172),
     .Y(net7049));
- BUFx4_ASAP7_75t_R hold7053 (.A(net4083),
+ BUFx4_ASAP7_75t_R hold7053 (.A(net7049),
     .Y(net7050));
- BUFx4_ASAP7_75t_R hold7054 (.A(net4087),
+ BUFx2_ASAP7_75t_R hold7054 (.A(net5028),
     .Y(net7051));
- BUFx4_ASAP7_75t_R hold7055 (.A(net4192),
+ BUFx2_ASAP7_75t_R hold7055 (.A(net7051),
     .Y(net7052));
- BUFx4_ASAP7_75t_R hold7056 (.A(net4204),
+ BUFx2_ASAP7_75t_R hold7056 (.A(net4116),
     .Y(net7053));
- BUFx4_ASAP7_75t_R hold7057 (.A(net4216),
+ BUFx2_ASAP7_75t_R hold7057 (.A(net7053),
     .Y(net7054));
- BUFx4_ASAP7_75t_R hold7058 (.A(net4198),
+ BUFx2_ASAP7_75t_R hold7058 (.A(net4079),
     .Y(net7055));
- BUFx4_ASAP7_75t_R hold7059 (.A(net4091),
+ BUFx2_ASAP7_75t_R hold7059 (.A(net7055),
     .Y(net7056));
- BUFx4_ASAP7_75t_R hold7060 (.A(net4156),
+ BUFx2_ASAP7_75t_R hold7060 (.A(net4210),
     .Y(net7057));
- BUFx4_ASAP7_75t_R hold7061 (.A(_09520_),
+ BUFx4_ASAP7_75t_R hold7061 (.A(net7057),
     .Y(net7058));
- BUFx2_ASAP7_75t_R hold7062 (.A(_05139_),
+ BUFx2_ASAP7_75t_R hold7062 (.A(net4219),
     .Y(net7059));
- BUFx2_ASAP7_75t_R hold7063 (.A(_08994_),
+ BUFx4_ASAP7_75t_R hold7063 (.A(net7059),
     .Y(net7060));
- BUFx2_ASAP7_75t_R hold7064 (.A(_08940_),
+ BUFx2_ASAP7_75t_R hold7064 (.A(net4168),
     .Y(net7061));
- BUFx2_ASAP7_75t_R hold7065 (.A(_08949_),
+ BUFx4_ASAP7_75t_R hold7065 (.A(net7061),
     .Y(net7062));
- BUFx2_ASAP7_75t_R hold7066 (.A(_08922_),
+ BUFx2_ASAP7_75t_R hold7066 (.A(net4152),
     .Y(net7063));
- BUFx2_ASAP7_75t_R hold7067 (.A(_04055_),
+ BUFx4_ASAP7_75t_R hold7067 (.A(net7063),
     .Y(net7064));
- BUFx4_ASAP7_75t_R hold7068 (.A(net4120),
+ BUFx2_ASAP7_75t_R hold7068 (.A(net4059),
     .Y(net7065));
- BUFx4_ASAP7_75t_R hold7069 (.A(net4189),
+ BUFx2_ASAP7_75t_R hold7069 (.A(net7065),
     .Y(net7066));
- BUFx4_ASAP7_75t_R hold7070 (.A(net4561),
+ BUFx2_ASAP7_75t_R hold7070 (.A(net4164),
     .Y(net7067));
- BUFx4_ASAP7_75t_R hold7071 (.A(net4656),
+ BUFx4_ASAP7_75t_R hold7071 (.A(net7067),
     .Y(net7068));
- BUFx4_ASAP7_75t_R hold7072 (.A(_09179_),
+ BUFx2_ASAP7_75t_R hold7072 (.A(net4213),
     .Y(net7069));
- BUFx4_ASAP7_75t_R hold7073 (.A(net4186),
+ BUFx4_ASAP7_75t_R hold7073 (.A(net7069),
     .Y(net7070));
- BUFx4_ASAP7_75t_R hold7074 (.A(net4160),
+ BUFx2_ASAP7_75t_R hold7074 (.A(net4123),
     .Y(net7071));
- BUFx4_ASAP7_75t_R hold7075 (.A(net4148),
+ BUFx2_ASAP7_75t_R hold7075 (.A(net7071),
     .Y(net7072));
- BUFx2_ASAP7_75t_R hold7076 (.A(net4030),
+ BUFx2_ASAP7_75t_R hold7076 (.A(net4207),
     .Y(net7073));
- BUFx2_ASAP7_75t_R hold7077 (.A(net4042),
+ BUFx2_ASAP7_75t_R hold7077 (.A(net7073),
     .Y(net7074));
- BUFx2_ASAP7_75t_R hold7078 (.A(net4698),
+ BUFx2_ASAP7_75t_R hold7078 (.A(net4180),
     .Y(net7075));
- BUFx2_ASAP7_75t_R hold7079 (.A(net4588),
+ BUFx2_ASAP7_75t_R hold7079 (.A(net7075),
     .Y(net7076));
- BUFx4_ASAP7_75t_R hold7080 (.A(_10796_),
+ BUFx2_ASAP7_75t_R hold7080 (.A(net4104),
     .Y(net7077));
- BUFx2_ASAP7_75t_R hold7081 (.A(net4676),
+ BUFx2_ASAP7_75t_R hold7081 (.A(net7077),
     .Y(net7078));
- BUFx2_ASAP7_75t_R hold7082 (.A(net4172),
+ BUFx2_ASAP7_75t_R hold7082 (.A(net4201),
     .Y(net7079));
- BUFx2_ASAP7_75t_R hold7083 (.A(net4210),
+ BUFx4_ASAP7_75t_R hold7083 (.A(net7079),
     .Y(net7080));
- BUFx2_ASAP7_75t_R hold7084 (.A(net4219),
+ BUFx2_ASAP7_75t_R hold7084 (.A(net4031),
     .Y(net7081));
- BUFx2_ASAP7_75t_R hold7085 (.A(net4591),
+ BUFx4_ASAP7_75t_R hold7085 (.A(net7081),
     .Y(net7082));
- BUFx2_ASAP7_75t_R hold7086 (.A(net5107),
+ BUFx2_ASAP7_75t_R hold7086 (.A(net4083),
     .Y(net7083));
- BUFx2_ASAP7_75t_R hold7087 (.A(net4836),
+ BUFx2_ASAP7_75t_R hold7087 (.A(net7083),
     .Y(net7084));
- BUFx2_ASAP7_75t_R hold7088 (.A(net4079),
+ BUFx2_ASAP7_75t_R hold7088 (.A(net4095),
     .Y(net7085));
- BUFx2_ASAP7_75t_R hold7089 (.A(net4168),
+ BUFx2_ASAP7_75t_R hold7089 (.A(net7085),
     .Y(net7086));
- BUFx2_ASAP7_75t_R hold7090 (.A(net4213),
+ BUFx4_ASAP7_75t_R hold7090 (.A(net4195),
     .Y(net7087));
- BUFx2_ASAP7_75t_R hold7091 (.A(net4152),
+ BUFx2_ASAP7_75t_R hold7091 (.A(net7087),
     .Y(net7088));
- BUFx2_ASAP7_75t_R hold7092 (.A(net4180),
+ BUFx2_ASAP7_75t_R hold7092 (.A(net4126),
     .Y(net7089));
- BUFx2_ASAP7_75t_R hold7093 (.A(net4164),
+ BUFx2_ASAP7_75t_R hold7093 (.A(net7089),
     .Y(net7090));
- BUFx2_ASAP7_75t_R hold7094 (.A(net4201),
+ BUFx2_ASAP7_75t_R hold7094 (.A(net4087),
     .Y(net7091));
- BUFx2_ASAP7_75t_R hold7095 (.A(net4041),
+ BUFx2_ASAP7_75t_R hold7095 (.A(net7091),
     .Y(net7092));
- BUFx2_ASAP7_75t_R hold7096 (.A(net7016),
+ BUFx4_ASAP7_75t_R hold7096 (.A(net4712),
     .Y(net7093));
- BUFx2_ASAP7_75t_R hold7097 (.A(net4222),
+ BUFx4_ASAP7_75t_R hold7097 (.A(net7093),
     .Y(net7094));
- BUFx2_ASAP7_75t_R hold7098 (.A(net4604),
+ BUFx2_ASAP7_75t_R hold7098 (.A(net4135),
     .Y(net7095));
- BUFx2_ASAP7_75t_R hold7099 (.A(net4612),
+ BUFx4_ASAP7_75t_R hold7099 (.A(net7095),
     .Y(net7096));
- BUFx2_ASAP7_75t_R hold7100 (.A(net4841),
+ BUFx2_ASAP7_75t_R hold7100 (.A(net4138),
     .Y(net7097));
- BUFx2_ASAP7_75t_R hold7101 (.A(net4616),
+ BUFx2_ASAP7_75t_R hold7101 (.A(net7097),
     .Y(net7098));
- BUFx2_ASAP7_75t_R hold7102 (.A(net4027),
+ BUFx2_ASAP7_75t_R hold7102 (.A(net4638),
     .Y(net7099));
- BUFx2_ASAP7_75t_R hold7103 (.A(net4835),
+ BUFx2_ASAP7_75t_R hold7103 (.A(net7099),
     .Y(net7100));
- BUFx2_ASAP7_75t_R hold7104 (.A(_10823_),
+ BUFx2_ASAP7_75t_R hold7104 (.A(net4032),
     .Y(net7101));
- BUFx2_ASAP7_75t_R hold7105 (.A(net4636),
+ BUFx4_ASAP7_75t_R hold7105 (.A(net7101),
     .Y(net7102));
- BUFx2_ASAP7_75t_R hold7106 (.A(net262),
+ BUFx2_ASAP7_75t_R hold7106 (.A(net4141),
     .Y(net7103));
- BUFx2_ASAP7_75t_R hold7107 (.A(net4746),
+ BUFx2_ASAP7_75t_R hold7107 (.A(net7103),
     .Y(net7104));
- BUFx2_ASAP7_75t_R hold7108 (.A(net4668),
+ BUFx2_ASAP7_75t_R hold7108 (.A(net4788),
     .Y(net7105));
- BUFx2_ASAP7_75t_R hold7109 (.A(net4724),
+ BUFx2_ASAP7_75t_R hold7109 (.A(net7105),
     .Y(net7106));
- BUFx2_ASAP7_75t_R hold7110 (.A(net4696),
+ BUFx2_ASAP7_75t_R hold7110 (.A(net4091),
     .Y(net7107));
- BUFx2_ASAP7_75t_R hold7111 (.A(net4704),
+ BUFx2_ASAP7_75t_R hold7111 (.A(net7107),
     .Y(net7108));
- BUFx2_ASAP7_75t_R hold7112 (.A(net7010),
+ BUFx2_ASAP7_75t_R hold7112 (.A(net4648),
     .Y(net7109));
- BUFx2_ASAP7_75t_R hold7113 (.A(net4714),
+ BUFx2_ASAP7_75t_R hold7113 (.A(net7109),
     .Y(net7110));
- BUFx2_ASAP7_75t_R hold7114 (.A(net4662),
+ BUFx2_ASAP7_75t_R hold7114 (.A(net4129),
     .Y(net7111));
- BUFx2_ASAP7_75t_R hold7115 (.A(net4732),
+ BUFx2_ASAP7_75t_R hold7115 (.A(net7111),
     .Y(net7112));
- BUFx2_ASAP7_75t_R hold7116 (.A(net4543),
+ BUFx2_ASAP7_75t_R hold7116 (.A(net4192),
     .Y(net7113));
- BUFx2_ASAP7_75t_R hold7117 (.A(net4534),
+ BUFx2_ASAP7_75t_R hold7117 (.A(net7113),
     .Y(net7114));
- BUFx2_ASAP7_75t_R hold7118 (.A(net4718),
+ BUFx2_ASAP7_75t_R hold7118 (.A(net4204),
     .Y(net7115));
- BUFx2_ASAP7_75t_R hold7119 (.A(net4702),
+ BUFx2_ASAP7_75t_R hold7119 (.A(net7115),
     .Y(net7116));
- BUFx2_ASAP7_75t_R hold7120 (.A(net4664),
+ BUFx2_ASAP7_75t_R hold7120 (.A(net4216),
     .Y(net7117));
- BUFx2_ASAP7_75t_R hold7121 (.A(net4031),
+ BUFx2_ASAP7_75t_R hold7121 (.A(net7117),
     .Y(net7118));
- BUFx2_ASAP7_75t_R hold7122 (.A(net4606),
+ BUFx2_ASAP7_75t_R hold7122 (.A(net4198),
     .Y(net7119));
- BUFx2_ASAP7_75t_R hold7123 (.A(net4595),
+ BUFx2_ASAP7_75t_R hold7123 (.A(net7119),
     .Y(net7120));
- BUFx2_ASAP7_75t_R hold7124 (.A(net4601),
+ BUFx2_ASAP7_75t_R hold7124 (.A(net4738),
     .Y(net7121));
- BUFx2_ASAP7_75t_R hold7125 (.A(net4708),
+ BUFx2_ASAP7_75t_R hold7125 (.A(net7121),
     .Y(net7122));
- BUFx2_ASAP7_75t_R hold7126 (.A(net4734),
+ BUFx2_ASAP7_75t_R hold7126 (.A(net4040),
     .Y(net7123));
- BUFx2_ASAP7_75t_R hold7127 (.A(net4760),
+ BUFx4_ASAP7_75t_R hold7127 (.A(net7123),
     .Y(net7124));
- BUFx2_ASAP7_75t_R hold7128 (.A(net4752),
+ BUFx2_ASAP7_75t_R hold7128 (.A(net4113),
     .Y(net7125));
- BUFx2_ASAP7_75t_R hold7129 (.A(net7014),
+ BUFx2_ASAP7_75t_R hold7129 (.A(net7125),
     .Y(net7126));
- BUFx2_ASAP7_75t_R hold7130 (.A(net4537),
+ BUFx4_ASAP7_75t_R hold7130 (.A(net4684),
     .Y(net7127));
- BUFx2_ASAP7_75t_R hold7131 (.A(net4339),
+ BUFx4_ASAP7_75t_R hold7131 (.A(net7127),
     .Y(net7128));
- BUFx2_ASAP7_75t_R hold7132 (.A(net4360),
+ BUFx4_ASAP7_75t_R hold7132 (.A(net4660),
     .Y(net7129));
- BUFx2_ASAP7_75t_R hold7133 (.A(net4549),
+ BUFx4_ASAP7_75t_R hold7133 (.A(net7129),
     .Y(net7130));
- BUFx2_ASAP7_75t_R hold7134 (.A(net4756),
+ BUFx2_ASAP7_75t_R hold7134 (.A(net4176),
     .Y(net7131));
- BUFx2_ASAP7_75t_R hold7135 (.A(net4682),
+ BUFx2_ASAP7_75t_R hold7135 (.A(net7131),
     .Y(net7132));
- BUFx2_ASAP7_75t_R hold7136 (.A(net4593),
+ BUFx4_ASAP7_75t_R hold7136 (.A(net4666),
     .Y(net7133));
- BUFx2_ASAP7_75t_R hold7137 (.A(_04239_),
+ BUFx4_ASAP7_75t_R hold7137 (.A(net7133),
     .Y(net7134));
- BUFx2_ASAP7_75t_R hold7138 (.A(net4330),
+ BUFx4_ASAP7_75t_R hold7138 (.A(net4646),
     .Y(net7135));
- BUFx2_ASAP7_75t_R hold7139 (.A(net4597),
+ BUFx4_ASAP7_75t_R hold7139 (.A(net7135),
     .Y(net7136));
- BUFx2_ASAP7_75t_R hold7140 (.A(net4842),
+ BUFx4_ASAP7_75t_R hold7140 (.A(net4033),
     .Y(net7137));
- BUFx2_ASAP7_75t_R hold7141 (.A(net4303),
+ BUFx4_ASAP7_75t_R hold7141 (.A(net7137),
     .Y(net7138));
- BUFx2_ASAP7_75t_R hold7142 (.A(net4276),
+ BUFx4_ASAP7_75t_R hold7142 (.A(net4546),
     .Y(net7139));
- BUFx2_ASAP7_75t_R hold7143 (.A(net4650),
+ BUFx4_ASAP7_75t_R hold7143 (.A(net7139),
     .Y(net7140));
- BUFx2_ASAP7_75t_R hold7144 (.A(net4258),
+ BUFx4_ASAP7_75t_R hold7144 (.A(net4722),
     .Y(net7141));
- BUFx2_ASAP7_75t_R hold7145 (.A(net4270),
+ BUFx4_ASAP7_75t_R hold7145 (.A(net7141),
     .Y(net7142));
- BUFx2_ASAP7_75t_R hold7146 (.A(_08679_),
+ BUFx4_ASAP7_75t_R hold7146 (.A(net108),
     .Y(net7143));
- BUFx2_ASAP7_75t_R hold7147 (.A(net4032),
+ BUFx4_ASAP7_75t_R hold7147 (.A(net120),
     .Y(net7144));
- BUFx2_ASAP7_75t_R hold7148 (.A(net4315),
+ BUFx4_ASAP7_75t_R hold7148 (.A(net105),
     .Y(net7145));
- BUFx2_ASAP7_75t_R hold7149 (.A(net4318),
+ BUFx4_ASAP7_75t_R hold7149 (.A(net15),
     .Y(net7146));
- BUFx2_ASAP7_75t_R hold7150 (.A(net4555),
+ BUFx4_ASAP7_75t_R hold7150 (.A(net7),
     .Y(net7147));
- BUFx2_ASAP7_75t_R hold7151 (.A(net4261),
+ BUFx4_ASAP7_75t_R hold7151 (.A(net59),
     .Y(net7148));
- BUFx2_ASAP7_75t_R hold7152 (.A(net4670),
+ BUFx4_ASAP7_75t_R hold7152 (.A(net4339),
     .Y(net7149));
- BUFx2_ASAP7_75t_R hold7153 (.A(net4040),
+ BUFx4_ASAP7_75t_R hold7153 (.A(net4360),
     .Y(net7150));
- BUFx2_ASAP7_75t_R hold7154 (.A(net4626),
+ BUFx4_ASAP7_75t_R hold7154 (.A(net4330),
     .Y(net7151));
- BUFx2_ASAP7_75t_R hold7155 (.A(net4033),
+ BUFx4_ASAP7_75t_R hold7155 (.A(net4303),
     .Y(net7152));
- BUFx2_ASAP7_75t_R hold7156 (.A(_04227_),
+ BUFx4_ASAP7_75t_R hold7156 (.A(net4276),
     .Y(net7153));
- BUFx2_ASAP7_75t_R hold7157 (.A(net4599),
+ BUFx4_ASAP7_75t_R hold7157 (.A(net4258),
     .Y(net7154));
- BUFx2_ASAP7_75t_R hold7158 (.A(_04312_),
+ BUFx4_ASAP7_75t_R hold7158 (.A(net4270),
     .Y(net7155));
- BUFx2_ASAP7_75t_R hold7159 (.A(_04224_),
+ BUFx4_ASAP7_75t_R hold7159 (.A(net4315),
     .Y(net7156));
- BUFx2_ASAP7_75t_R hold7160 (.A(_04318_),
+ BUFx4_ASAP7_75t_R hold7160 (.A(net4348),
     .Y(net7157));
- BUFx2_ASAP7_75t_R hold7161 (.A(_04324_),
+ BUFx4_ASAP7_75t_R hold7161 (.A(net4336),
     .Y(net7158));
- BUFx2_ASAP7_75t_R hold7162 (.A(net4638),
+ BUFx4_ASAP7_75t_R hold7162 (.A(net4868),
     .Y(net7159));
- BUFx2_ASAP7_75t_R hold7163 (.A(net4712),
+ BUFx4_ASAP7_75t_R hold7163 (.A(net4567),
     .Y(net7160));
- BUFx2_ASAP7_75t_R hold7164 (.A(net4648),
+ BUFx4_ASAP7_75t_R hold7164 (.A(net4570),
     .Y(net7161));
- BUFx2_ASAP7_75t_R hold7165 (.A(net4614),
+ BUFx2_ASAP7_75t_R hold7165 (.A(net4579),
     .Y(net7162));
- BUFx2_ASAP7_75t_R hold7166 (.A(net4630),
+ BUFx2_ASAP7_75t_R hold7166 (.A(net4492),
     .Y(net7163));
- BUFx2_ASAP7_75t_R hold7167 (.A(_04349_),
+ BUFx2_ASAP7_75t_R hold7167 (.A(net4495),
     .Y(net7164));
- BUFx2_ASAP7_75t_R hold7168 (.A(_04222_),
+ BUFx2_ASAP7_75t_R hold7168 (.A(net4441),
     .Y(net7165));
- BUFx2_ASAP7_75t_R hold7169 (.A(_04325_),
+ BUFx2_ASAP7_75t_R hold7169 (.A(net4468),
     .Y(net7166));
- BUFx2_ASAP7_75t_R hold7170 (.A(_04306_),
+ BUFx4_ASAP7_75t_R hold7170 (.A(net251),
     .Y(net7167));
- BUFx2_ASAP7_75t_R hold7171 (.A(_04355_),
+ BUFx4_ASAP7_75t_R hold7171 (.A(net297),
     .Y(net7168));
- BUFx2_ASAP7_75t_R hold7172 (.A(net4738),
+ BUFx4_ASAP7_75t_R hold7172 (.A(net261),
     .Y(net7169));
- BUFx2_ASAP7_75t_R hold7173 (.A(net4660),
+ BUFx4_ASAP7_75t_R hold7173 (.A(net4744),
     .Y(net7170));
- BUFx2_ASAP7_75t_R hold7174 (.A(net4624),
+ BUFx4_ASAP7_75t_R hold7174 (.A(net4381),
     .Y(net7171));
- BUFx2_ASAP7_75t_R hold7175 (.A(net4646),
+ BUFx4_ASAP7_75t_R hold7175 (.A(net4297),
     .Y(net7172));
- BUFx2_ASAP7_75t_R hold7176 (.A(_04330_),
+ BUFx4_ASAP7_75t_R hold7176 (.A(net4432),
     .Y(net7173));
- BUFx2_ASAP7_75t_R hold7177 (.A(_04328_),
+ BUFx4_ASAP7_75t_R hold7177 (.A(net4393),
     .Y(net7174));
- BUFx2_ASAP7_75t_R hold7178 (.A(net4640),
+ BUFx4_ASAP7_75t_R hold7178 (.A(net4742),
     .Y(net7175));
- BUFx2_ASAP7_75t_R hold7179 (.A(net4684),
+ BUFx4_ASAP7_75t_R hold7179 (.A(net4736),
     .Y(net7176));
- BUFx2_ASAP7_75t_R hold7180 (.A(_04344_),
+ BUFx4_ASAP7_75t_R hold7180 (.A(net4716),
     .Y(net7177));
- BUFx2_ASAP7_75t_R hold7181 (.A(net4642),
+ BUFx4_ASAP7_75t_R hold7181 (.A(net4390),
     .Y(net7178));
- BUFx2_ASAP7_75t_R hold7182 (.A(_04362_),
+ BUFx4_ASAP7_75t_R hold7182 (.A(net4426),
     .Y(net7179));
- BUFx2_ASAP7_75t_R hold7183 (.A(_04348_),
+ BUFx4_ASAP7_75t_R hold7183 (.A(net4770),
     .Y(net7180));
- BUFx2_ASAP7_75t_R hold7184 (.A(_04313_),
+ BUFx4_ASAP7_75t_R hold7184 (.A(net4312),
     .Y(net7181));
- BUFx2_ASAP7_75t_R hold7185 (.A(net4666),
+ BUFx4_ASAP7_75t_R hold7185 (.A(net4384),
     .Y(net7182));
- BUFx2_ASAP7_75t_R hold7186 (.A(net4620),
+ BUFx4_ASAP7_75t_R hold7186 (.A(net4399),
     .Y(net7183));
- BUFx2_ASAP7_75t_R hold7187 (.A(_02504_),
+ BUFx4_ASAP7_75t_R hold7187 (.A(net4029),
     .Y(net7184));
- BUFx2_ASAP7_75t_R hold7188 (.A(net4700),
+ BUFx4_ASAP7_75t_R hold7188 (.A(net4408),
     .Y(net7185));
- BUFx2_ASAP7_75t_R hold7189 (.A(net4722),
+ BUFx4_ASAP7_75t_R hold7189 (.A(net4564),
     .Y(net7186));
- BUFx2_ASAP7_75t_R hold7190 (.A(_04353_),
+ BUFx4_ASAP7_75t_R hold7190 (.A(net4402),
     .Y(net7187));
- BUFx2_ASAP7_75t_R hold7191 (.A(_04314_),
+ BUFx4_ASAP7_75t_R hold7191 (.A(net4429),
     .Y(net7188));
- BUFx2_ASAP7_75t_R hold7192 (.A(_02842_),
+ BUFx4_ASAP7_75t_R hold7192 (.A(net4327),
     .Y(net7189));
- BUFx2_ASAP7_75t_R hold7193 (.A(net4618),
+ BUFx4_ASAP7_75t_R hold7193 (.A(net4462),
     .Y(net7190));
- BUFx2_ASAP7_75t_R hold7194 (.A(net4610),
+ BUFx4_ASAP7_75t_R hold7194 (.A(net4798),
     .Y(net7191));
- BUFx2_ASAP7_75t_R hold7195 (.A(net4628),
+ BUFx4_ASAP7_75t_R hold7195 (.A(net4726),
     .Y(net7192));
- BUFx2_ASAP7_75t_R hold7196 (.A(_04345_),
+ BUFx4_ASAP7_75t_R hold7196 (.A(net4456),
     .Y(net7193));
- BUFx2_ASAP7_75t_R hold7197 (.A(net7194),
-    .Y(vox_tdata[16]));
- BUFx2_ASAP7_75t_R hold7198 (.A(net7195),
-    .Y(net7266));
- BUFx2_ASAP7_75t_R hold7199 (.A(net7196),
-    .Y(net7258));
- BUFx2_ASAP7_75t_R hold7200 (.A(net7197),
-    .Y(scan_out[18]));
- BUFx2_ASAP7_75t_R hold7201 (.A(net7198),
-    .Y(net7267));
- BUFx2_ASAP7_75t_R hold7202 (.A(net7199),
-    .Y(net7269));
- BUFx2_ASAP7_75t_R hold7203 (.A(net7200),
-    .Y(net7276));
- BUFx2_ASAP7_75t_R hold7204 (.A(net7201),
-    .Y(net7277));
- BUFx2_ASAP7_75t_R hold7205 (.A(net7202),
-    .Y(net7275));
- BUFx2_ASAP7_75t_R hold7206 (.A(net7203),
-    .Y(vox_tdata[37]));
- BUFx2_ASAP7_75t_R hold7207 (.A(net7204),
-    .Y(vox_tdata[17]));
- BUFx2_ASAP7_75t_R hold7208 (.A(net7205),
-    .Y(vox_tdata[47]));
- BUFx4_ASAP7_75t_R hold7209 (.A(_08053_),
+ BUFx4_ASAP7_75t_R hold7197 (.A(net4034),
+    .Y(net7194));
+ BUFx4_ASAP7_75t_R hold7198 (.A(net4614),
+    .Y(net7195));
+ BUFx4_ASAP7_75t_R hold7199 (.A(net4480),
+    .Y(net7196));
+ BUFx4_ASAP7_75t_R hold7200 (.A(net4552),
+    .Y(net7197));
+ BUFx4_ASAP7_75t_R hold7201 (.A(net4450),
+    .Y(net7198));
+ BUFx4_ASAP7_75t_R hold7202 (.A(net4366),
+    .Y(net7199));
+ BUFx4_ASAP7_75t_R hold7203 (.A(net4414),
+    .Y(net7200));
+ BUFx4_ASAP7_75t_R hold7204 (.A(net4678),
+    .Y(net7201));
+ BUFx4_ASAP7_75t_R hold7205 (.A(net4528),
+    .Y(net7202));
+ BUFx4_ASAP7_75t_R hold7206 (.A(net4411),
+    .Y(net7203));
+ BUFx4_ASAP7_75t_R hold7207 (.A(net4802),
+    .Y(net7204));
+ BUFx4_ASAP7_75t_R hold7208 (.A(net4522),
+    .Y(net7205));
+ BUFx4_ASAP7_75t_R hold7209 (.A(net4038),
     .Y(net7206));
- BUFx2_ASAP7_75t_R hold7210 (.A(net7207),
-    .Y(vox_tdata[25]));
- BUFx2_ASAP7_75t_R hold7211 (.A(net7208),
-    .Y(scan_out[19]));
- BUFx4_ASAP7_75t_R hold7212 (.A(_05043_),
+ BUFx4_ASAP7_75t_R hold7210 (.A(net4036),
+    .Y(net7207));
+ BUFx4_ASAP7_75t_R hold7211 (.A(net4839),
+    .Y(net7208));
+ BUFx4_ASAP7_75t_R hold7212 (.A(net4417),
     .Y(net7209));
- BUFx2_ASAP7_75t_R hold7213 (.A(net4048),
+ BUFx4_ASAP7_75t_R hold7213 (.A(net4396),
     .Y(net7210));
- BUFx2_ASAP7_75t_R hold7214 (.A(_09003_),
+ BUFx4_ASAP7_75t_R hold7214 (.A(net4423),
     .Y(net7211));
- BUFx2_ASAP7_75t_R hold7215 (.A(_04095_),
+ BUFx4_ASAP7_75t_R hold7215 (.A(net4459),
     .Y(net7212));
- BUFx2_ASAP7_75t_R hold7216 (.A(_08993_),
+ BUFx4_ASAP7_75t_R hold7216 (.A(net4624),
     .Y(net7213));
- BUFx2_ASAP7_75t_R hold7217 (.A(_08948_),
+ BUFx4_ASAP7_75t_R hold7217 (.A(net4420),
     .Y(net7214));
- BUFx2_ASAP7_75t_R hold7218 (.A(net4246),
+ BUFx4_ASAP7_75t_R hold7218 (.A(net4228),
     .Y(net7215));
- BUFx2_ASAP7_75t_R hold7219 (.A(net4730),
+ BUFx4_ASAP7_75t_R hold7219 (.A(net4766),
     .Y(net7216));
- BUFx2_ASAP7_75t_R hold7220 (.A(net7019),
+ BUFx4_ASAP7_75t_R hold7220 (.A(net4225),
     .Y(net7217));
- BUFx2_ASAP7_75t_R hold7221 (.A(_08939_),
+ BUFx4_ASAP7_75t_R hold7221 (.A(net4784),
     .Y(net7218));
- BUFx2_ASAP7_75t_R hold7222 (.A(net5029),
+ BUFx4_ASAP7_75t_R hold7222 (.A(net4030),
     .Y(net7219));
- BUFx2_ASAP7_75t_R hold7223 (.A(net7020),
+ BUFx4_ASAP7_75t_R hold7223 (.A(net4525),
     .Y(net7220));
- BUFx2_ASAP7_75t_R hold7224 (.A(_08976_),
+ BUFx4_ASAP7_75t_R hold7224 (.A(net4640),
     .Y(net7221));
- BUFx2_ASAP7_75t_R hold7225 (.A(_04047_),
+ BUFx4_ASAP7_75t_R hold7225 (.A(net4042),
     .Y(net7222));
- BUFx2_ASAP7_75t_R hold7226 (.A(_10832_),
+ BUFx4_ASAP7_75t_R hold7226 (.A(net4642),
     .Y(net7223));
- BUFx2_ASAP7_75t_R hold7227 (.A(_10828_),
+ BUFx4_ASAP7_75t_R hold7227 (.A(net4507),
     .Y(net7224));
- BUFx2_ASAP7_75t_R hold7228 (.A(net7022),
+ BUFx4_ASAP7_75t_R hold7228 (.A(net4471),
     .Y(net7225));
- BUFx2_ASAP7_75t_R hold7229 (.A(_09039_),
+ BUFx4_ASAP7_75t_R hold7229 (.A(net4728),
     .Y(net7226));
- BUFx2_ASAP7_75t_R hold7230 (.A(_08921_),
+ BUFx4_ASAP7_75t_R hold7230 (.A(net4513),
     .Y(net7227));
- BUFx2_ASAP7_75t_R hold7231 (.A(_09002_),
+ BUFx4_ASAP7_75t_R hold7231 (.A(net4028),
     .Y(net7228));
- BUFx2_ASAP7_75t_R hold7232 (.A(net4608),
+ BUFx4_ASAP7_75t_R hold7232 (.A(net4519),
     .Y(net7229));
- BUFx2_ASAP7_75t_R hold7233 (.A(net4941),
+ BUFx4_ASAP7_75t_R hold7233 (.A(net4447),
     .Y(net7230));
- BUFx2_ASAP7_75t_R hold7234 (.A(net4034),
+ BUFx4_ASAP7_75t_R hold7234 (.A(net4387),
     .Y(net7231));
- BUFx2_ASAP7_75t_R hold7235 (.A(net4225),
+ BUFx4_ASAP7_75t_R hold7235 (.A(net4477),
     .Y(net7232));
- BUFx2_ASAP7_75t_R hold7236 (.A(net4228),
+ BUFx4_ASAP7_75t_R hold7236 (.A(net4453),
     .Y(net7233));
- BUFx2_ASAP7_75t_R hold7237 (.A(net4839),
+ BUFx4_ASAP7_75t_R hold7237 (.A(net4444),
     .Y(net7234));
- BUFx2_ASAP7_75t_R hold7238 (.A(net4483),
+ BUFx4_ASAP7_75t_R hold7238 (.A(net4662),
     .Y(net7235));
- BUFx2_ASAP7_75t_R hold7239 (.A(net4231),
+ BUFx4_ASAP7_75t_R hold7239 (.A(net4516),
     .Y(net7236));
- BUFx2_ASAP7_75t_R hold7240 (.A(net4036),
+ BUFx4_ASAP7_75t_R hold7240 (.A(net5125),
     .Y(net7237));
- BUFx2_ASAP7_75t_R hold7241 (.A(_04337_),
+ BUFx4_ASAP7_75t_R hold7241 (.A(net4620),
     .Y(net7238));
- BUFx2_ASAP7_75t_R hold7242 (.A(_04339_),
+ BUFx4_ASAP7_75t_R hold7242 (.A(net4035),
     .Y(net7239));
- BUFx2_ASAP7_75t_R hold7243 (.A(net4038),
+ BUFx4_ASAP7_75t_R hold7243 (.A(net4231),
     .Y(net7240));
- BUFx2_ASAP7_75t_R hold7244 (.A(_04319_),
+ BUFx4_ASAP7_75t_R hold7244 (.A(net4465),
     .Y(net7241));
- BUFx2_ASAP7_75t_R hold7245 (.A(_04350_),
+ BUFx4_ASAP7_75t_R hold7245 (.A(net4498),
     .Y(net7242));
- BUFx2_ASAP7_75t_R hold7246 (.A(_04333_),
+ BUFx4_ASAP7_75t_R hold7246 (.A(net4037),
     .Y(net7243));
- BUFx2_ASAP7_75t_R hold7247 (.A(net4674),
+ BUFx4_ASAP7_75t_R hold7247 (.A(net5107),
     .Y(net7244));
- BUFx2_ASAP7_75t_R hold7248 (.A(net4688),
+ BUFx4_ASAP7_75t_R hold7248 (.A(net4668),
     .Y(net7245));
- BUFx2_ASAP7_75t_R hold7249 (.A(net4776),
+ BUFx4_ASAP7_75t_R hold7249 (.A(net4704),
     .Y(net7246));
- BUFx2_ASAP7_75t_R hold7250 (.A(net4846),
+ BUFx4_ASAP7_75t_R hold7250 (.A(net4618),
     .Y(net7247));
- BUFx2_ASAP7_75t_R hold7251 (.A(net4706),
+ BUFx4_ASAP7_75t_R hold7251 (.A(net4786),
     .Y(net7248));
- BUFx2_ASAP7_75t_R hold7252 (.A(net4710),
+ BUFx4_ASAP7_75t_R hold7252 (.A(net4610),
     .Y(net7249));
- BUFx2_ASAP7_75t_R hold7253 (.A(net4658),
+ BUFx4_ASAP7_75t_R hold7253 (.A(net4724),
     .Y(net7250));
- BUFx2_ASAP7_75t_R hold7254 (.A(net4720),
+ BUFx4_ASAP7_75t_R hold7254 (.A(net4474),
     .Y(net7251));
- BUFx2_ASAP7_75t_R hold7255 (.A(net4028),
+ BUFx4_ASAP7_75t_R hold7255 (.A(net4510),
     .Y(net7252));
- BUFx2_ASAP7_75t_R hold7256 (.A(net348),
+ BUFx4_ASAP7_75t_R hold7256 (.A(net4501),
     .Y(net7253));
- BUFx2_ASAP7_75t_R hold7257 (.A(net5294),
+ BUFx4_ASAP7_75t_R hold7257 (.A(net4714),
     .Y(net7254));
- BUFx2_ASAP7_75t_R hold7258 (.A(net334),
+ BUFx4_ASAP7_75t_R hold7258 (.A(net4732),
     .Y(net7255));
- BUFx2_ASAP7_75t_R hold7259 (.A(net7256),
-    .Y(vox_tdata[26]));
- BUFx2_ASAP7_75t_R hold7260 (.A(net327),
+ BUFx4_ASAP7_75t_R hold7259 (.A(net4531),
+    .Y(net7256));
+ BUFx4_ASAP7_75t_R hold7260 (.A(net4702),
     .Y(net7257));
- BUFx2_ASAP7_75t_R hold7261 (.A(net7258),
-    .Y(vox_tdata[48]));
- BUFx2_ASAP7_75t_R hold7262 (.A(net7259),
-    .Y(vox_tdata[33]));
- BUFx2_ASAP7_75t_R hold7263 (.A(net7260),
-    .Y(scan_out[17]));
- BUFx2_ASAP7_75t_R hold7264 (.A(net7261),
-    .Y(vox_tdata[7]));
- BUFx2_ASAP7_75t_R hold7265 (.A(net7262),
-    .Y(vox_tdata[6]));
- BUFx2_ASAP7_75t_R hold7266 (.A(net7263),
-    .Y(vox_tdata[53]));
- BUFx2_ASAP7_75t_R hold7267 (.A(net7264),
-    .Y(vox_tdata[11]));
- BUFx2_ASAP7_75t_R hold7268 (.A(net7265),
-    .Y(vox_tdata[1]));
- BUFx2_ASAP7_75t_R hold7269 (.A(net7266),
-    .Y(vox_tdata[46]));
- BUFx2_ASAP7_75t_R hold7270 (.A(net7267),
-    .Y(vox_tdata[18]));
- BUFx2_ASAP7_75t_R hold7271 (.A(net7268),
-    .Y(vox_tdata[22]));
- BUFx2_ASAP7_75t_R hold7272 (.A(net7269),
-    .Y(vox_tdata[14]));
- BUFx2_ASAP7_75t_R hold7273 (.A(net7270),
-    .Y(vox_tdata[61]));
- BUFx2_ASAP7_75t_R hold7274 (.A(net7271),
-    .Y(vox_tdata[63]));
- BUFx2_ASAP7_75t_R hold7275 (.A(net7272),
-    .Y(vox_tdata[42]));
- BUFx2_ASAP7_75t_R hold7276 (.A(net7273),
-    .Y(vox_tdata[35]));
- BUFx2_ASAP7_75t_R hold7277 (.A(net7274),
-    .Y(vox_tdata[59]));
- BUFx2_ASAP7_75t_R hold7278 (.A(net7275),
-    .Y(vox_tdata[20]));
- BUFx2_ASAP7_75t_R hold7279 (.A(net7276),
-    .Y(vox_tdata[30]));
- BUFx2_ASAP7_75t_R hold7280 (.A(net7277),
-    .Y(vox_tdata[12]));
- BUFx2_ASAP7_75t_R hold7281 (.A(net7278),
-    .Y(vox_tdata[44]));
- BUFx2_ASAP7_75t_R hold7282 (.A(net7279),
-    .Y(vox_tdata[28]));
- BUFx2_ASAP7_75t_R hold7283 (.A(net7280),
-    .Y(vox_tdata[2]));
- BUFx2_ASAP7_75t_R hold7284 (.A(net7281),
-    .Y(vox_tdata[5]));
- BUFx2_ASAP7_75t_R hold7285 (.A(net7282),
-    .Y(vox_tdata[27]));
- BUFx2_ASAP7_75t_R hold7286 (.A(net7283),
-    .Y(vox_tdata[21]));
- BUFx2_ASAP7_75t_R hold7287 (.A(net7284),
-    .Y(vox_tdata[34]));
- BUFx2_ASAP7_75t_R hold7288 (.A(net7285),
-    .Y(vox_tdata[40]));
- BUFx2_ASAP7_75t_R hold7289 (.A(net7286),
-    .Y(vox_tdata[39]));
- BUFx2_ASAP7_75t_R hold7290 (.A(net7287),
-    .Y(vox_tdata[13]));
- BUFx2_ASAP7_75t_R hold7291 (.A(net4050),
+ BUFx4_ASAP7_75t_R hold7261 (.A(_11084_),
+    .Y(net7258));
+ BUFx4_ASAP7_75t_R hold7262 (.A(net4240),
+    .Y(net7259));
+ BUFx4_ASAP7_75t_R hold7263 (.A(net4234),
+    .Y(net7260));
+ BUFx4_ASAP7_75t_R hold7264 (.A(net4718),
+    .Y(net7261));
+ BUFx4_ASAP7_75t_R hold7265 (.A(net4489),
+    .Y(net7262));
+ BUFx4_ASAP7_75t_R hold7266 (.A(net4537),
+    .Y(net7263));
+ BUFx4_ASAP7_75t_R hold7267 (.A(net4664),
+    .Y(net7264));
+ BUFx4_ASAP7_75t_R hold7268 (.A(net4041),
+    .Y(net7265));
+ BUFx4_ASAP7_75t_R hold7269 (.A(net4549),
+    .Y(net7266));
+ BUFx4_ASAP7_75t_R hold7270 (.A(net4504),
+    .Y(net7267));
+ BUFx4_ASAP7_75t_R hold7271 (.A(net4039),
+    .Y(net7268));
+ BUFx4_ASAP7_75t_R hold7272 (.A(net4752),
+    .Y(net7269));
+ BUFx4_ASAP7_75t_R hold7273 (.A(net4120),
+    .Y(net7270));
+ BUFx4_ASAP7_75t_R hold7274 (.A(net4734),
+    .Y(net7271));
+ BUFx4_ASAP7_75t_R hold7275 (.A(net4760),
+    .Y(net7272));
+ BUFx4_ASAP7_75t_R hold7276 (.A(net4043),
+    .Y(net7273));
+ BUFx4_ASAP7_75t_R hold7277 (.A(net4255),
+    .Y(net7274));
+ BUFx4_ASAP7_75t_R hold7278 (.A(net4708),
+    .Y(net7275));
+ BUFx4_ASAP7_75t_R hold7279 (.A(net4555),
+    .Y(net7276));
+ BUFx4_ASAP7_75t_R hold7280 (.A(net4148),
+    .Y(net7277));
+ BUFx4_ASAP7_75t_R hold7281 (.A(net4756),
+    .Y(net7278));
+ BUFx4_ASAP7_75t_R hold7282 (.A(net4243),
+    .Y(net7279));
+ BUFx4_ASAP7_75t_R hold7283 (.A(net4318),
+    .Y(net7280));
+ BUFx4_ASAP7_75t_R hold7284 (.A(net4249),
+    .Y(net7281));
+ BUFx4_ASAP7_75t_R hold7285 (.A(net4237),
+    .Y(net7282));
+ BUFx4_ASAP7_75t_R hold7286 (.A(net4261),
+    .Y(net7283));
+ BUFx4_ASAP7_75t_R hold7287 (.A(net51),
+    .Y(net7284));
+ BUFx4_ASAP7_75t_R hold7288 (.A(net4324),
+    .Y(net7285));
+ BUFx4_ASAP7_75t_R hold7289 (.A(net4342),
+    .Y(net7286));
+ BUFx4_ASAP7_75t_R hold7290 (.A(net4306),
+    .Y(net7287));
+ BUFx4_ASAP7_75t_R hold7291 (.A(net4378),
     .Y(net7288));
- BUFx2_ASAP7_75t_R hold7292 (.A(_04903_),
+ BUFx4_ASAP7_75t_R hold7292 (.A(net4375),
     .Y(net7289));
- BUFx2_ASAP7_75t_R hold7293 (.A(_04876_),
+ BUFx4_ASAP7_75t_R hold7293 (.A(net68),
     .Y(net7290));
- BUFx2_ASAP7_75t_R hold7294 (.A(net4045),
+ BUFx4_ASAP7_75t_R hold7294 (.A(net60),
     .Y(net7291));
- BUFx2_ASAP7_75t_R hold7295 (.A(net7023),
+ BUFx4_ASAP7_75t_R hold7295 (.A(net86),
     .Y(net7292));
- BUFx2_ASAP7_75t_R hold7296 (.A(_08931_),
+ BUFx4_ASAP7_75t_R hold7296 (.A(net4288),
     .Y(net7293));
- BUFx2_ASAP7_75t_R hold7297 (.A(net7024),
+ BUFx4_ASAP7_75t_R hold7297 (.A(net220),
     .Y(net7294));
- BUFx2_ASAP7_75t_R hold7298 (.A(net7026),
+ BUFx4_ASAP7_75t_R hold7298 (.A(net225),
     .Y(net7295));
- BUFx2_ASAP7_75t_R hold7299 (.A(net7027),
+ BUFx4_ASAP7_75t_R hold7299 (.A(net227),
     .Y(net7296));
- BUFx2_ASAP7_75t_R hold7300 (.A(_04981_),
+ BUFx4_ASAP7_75t_R hold7300 (.A(net221),
     .Y(net7297));
- BUFx2_ASAP7_75t_R hold7301 (.A(net6983),
+ BUFx4_ASAP7_75t_R hold7301 (.A(net228),
     .Y(net7298));
- BUFx2_ASAP7_75t_R hold7302 (.A(net7028),
+ BUFx4_ASAP7_75t_R hold7302 (.A(net235),
     .Y(net7299));
- BUFx2_ASAP7_75t_R hold7303 (.A(net6986),
+ BUFx4_ASAP7_75t_R hold7303 (.A(net248),
     .Y(net7300));
- BUFx2_ASAP7_75t_R hold7304 (.A(_04063_),
+ BUFx4_ASAP7_75t_R hold7304 (.A(net209),
     .Y(net7301));
- BUFx2_ASAP7_75t_R hold7305 (.A(net6992),
+ BUFx4_ASAP7_75t_R hold7305 (.A(net104),
     .Y(net7302));
- BUFx2_ASAP7_75t_R hold7306 (.A(net6985),
+ BUFx4_ASAP7_75t_R hold7306 (.A(net46),
     .Y(net7303));
- BUFx2_ASAP7_75t_R hold7307 (.A(net6999),
+ BUFx4_ASAP7_75t_R hold7307 (.A(net226),
     .Y(net7304));
- BUFx2_ASAP7_75t_R hold7308 (.A(_08985_),
+ BUFx4_ASAP7_75t_R hold7308 (.A(net240),
     .Y(net7305));
- BUFx2_ASAP7_75t_R hold7309 (.A(net7040),
+ BUFx4_ASAP7_75t_R hold7309 (.A(net127),
     .Y(net7306));
- BUFx2_ASAP7_75t_R hold7310 (.A(_08975_),
+ BUFx4_ASAP7_75t_R hold7310 (.A(net215),
     .Y(net7307));
- BUFx2_ASAP7_75t_R hold7311 (.A(net4053),
+ BUFx4_ASAP7_75t_R hold7311 (.A(net238),
     .Y(net7308));
- BUFx2_ASAP7_75t_R hold7312 (.A(net423),
+ BUFx2_ASAP7_75t_R hold7312 (.A(net48),
     .Y(net7309));
- BUFx2_ASAP7_75t_R hold7313 (.A(net4043),
+ BUFx2_ASAP7_75t_R hold7313 (.A(net196),
     .Y(net7310));
- BUFx2_ASAP7_75t_R hold7314 (.A(net4054),
+ BUFx2_ASAP7_75t_R hold7314 (.A(net4540),
     .Y(net7311));
- BUFx2_ASAP7_75t_R hold7315 (.A(net4051),
+ BUFx2_ASAP7_75t_R hold7315 (.A(net4345),
     .Y(net7312));
- BUFx2_ASAP7_75t_R hold7316 (.A(net4849),
+ BUFx2_ASAP7_75t_R hold7316 (.A(net4279),
     .Y(net7313));
- BUFx2_ASAP7_75t_R hold7317 (.A(net4622),
+ BUFx2_ASAP7_75t_R hold7317 (.A(net4294),
     .Y(net7314));
- BUFx2_ASAP7_75t_R hold7318 (.A(net4644),
+ BUFx2_ASAP7_75t_R hold7318 (.A(net4706),
     .Y(net7315));
- BUFx2_ASAP7_75t_R hold7319 (.A(net4652),
+ BUFx2_ASAP7_75t_R hold7319 (.A(net4251),
     .Y(net7316));
- BUFx2_ASAP7_75t_R hold7320 (.A(net4035),
+ BUFx2_ASAP7_75t_R hold7320 (.A(net4774),
     .Y(net7317));
- BUFx2_ASAP7_75t_R hold7321 (.A(net4744),
+ BUFx2_ASAP7_75t_R hold7321 (.A(net4710),
     .Y(net7318));
- BUFx2_ASAP7_75t_R hold7322 (.A(net4788),
+ BUFx2_ASAP7_75t_R hold7322 (.A(net4720),
     .Y(net7319));
- BUFx2_ASAP7_75t_R hold7323 (.A(net4754),
+ BUFx2_ASAP7_75t_R hold7323 (.A(net4438),
     .Y(net7320));
- BUFx2_ASAP7_75t_R hold7324 (.A(net4736),
+ BUFx2_ASAP7_75t_R hold7324 (.A(net4333),
     .Y(net7321));
- BUFx2_ASAP7_75t_R hold7325 (.A(net4742),
+ BUFx2_ASAP7_75t_R hold7325 (.A(net4622),
     .Y(net7322));
- BUFx2_ASAP7_75t_R hold7326 (.A(net4716),
+ BUFx2_ASAP7_75t_R hold7326 (.A(net4818),
     .Y(net7323));
- BUFx2_ASAP7_75t_R hold7327 (.A(net4770),
+ BUFx2_ASAP7_75t_R hold7327 (.A(net4754),
     .Y(net7324));
- BUFx2_ASAP7_75t_R hold7328 (.A(net4844),
+ BUFx2_ASAP7_75t_R hold7328 (.A(net4654),
     .Y(net7325));
- BUFx2_ASAP7_75t_R hold7329 (.A(_10848_),
+ BUFx2_ASAP7_75t_R hold7329 (.A(net4806),
     .Y(net7326));
- BUFx2_ASAP7_75t_R hold7330 (.A(net4678),
+ BUFx4_ASAP7_75t_R hold7330 (.A(net4792),
     .Y(net7327));
- BUFx2_ASAP7_75t_R hold7331 (.A(net4922),
+ BUFx4_ASAP7_75t_R hold7331 (.A(net4750),
     .Y(net7328));
- BUFx2_ASAP7_75t_R hold7332 (.A(net4029),
+ BUFx4_ASAP7_75t_R hold7332 (.A(net4800),
     .Y(net7329));
- BUFx2_ASAP7_75t_R hold7333 (.A(_00391_),
+ BUFx4_ASAP7_75t_R hold7333 (.A(net4686),
     .Y(net7330));
- BUFx2_ASAP7_75t_R hold7334 (.A(_00010_),
+ BUFx4_ASAP7_75t_R hold7334 (.A(net4772),
     .Y(net7331));
- BUFx2_ASAP7_75t_R hold7335 (.A(_00390_),
+ BUFx4_ASAP7_75t_R hold7335 (.A(net4692),
     .Y(net7332));
- BUFx2_ASAP7_75t_R hold7336 (.A(_02193_),
+ BUFx4_ASAP7_75t_R hold7336 (.A(net4680),
     .Y(net7333));
- BUFx2_ASAP7_75t_R hold7337 (.A(_01739_),
+ BUFx4_ASAP7_75t_R hold7337 (.A(net4672),
     .Y(net7334));
- BUFx2_ASAP7_75t_R hold7338 (.A(_00263_),
+ BUFx4_ASAP7_75t_R hold7338 (.A(net4780),
     .Y(net7335));
- BUFx2_ASAP7_75t_R hold7339 (.A(_00216_),
+ BUFx4_ASAP7_75t_R hold7339 (.A(net4764),
     .Y(net7336));
- BUFx2_ASAP7_75t_R hold7340 (.A(_00209_),
+ BUFx4_ASAP7_75t_R hold7340 (.A(net4762),
     .Y(net7337));
- BUFx2_ASAP7_75t_R hold7341 (.A(_00364_),
+ BUFx4_ASAP7_75t_R hold7341 (.A(net4740),
     .Y(net7338));
- BUFx2_ASAP7_75t_R hold7342 (.A(_00386_),
+ BUFx4_ASAP7_75t_R hold7342 (.A(net4778),
     .Y(net7339));
- BUFx2_ASAP7_75t_R hold7343 (.A(_01436_),
+ BUFx4_ASAP7_75t_R hold7343 (.A(net4804),
     .Y(net7340));
- BUFx2_ASAP7_75t_R hold7344 (.A(_00361_),
+ BUFx4_ASAP7_75t_R hold7344 (.A(net4694),
     .Y(net7341));
- BUFx2_ASAP7_75t_R hold7345 (.A(_02105_),
+ BUFx4_ASAP7_75t_R hold7345 (.A(net4794),
     .Y(net7342));
- BUFx2_ASAP7_75t_R hold7346 (.A(_00224_),
+ BUFx4_ASAP7_75t_R hold7346 (.A(net4748),
     .Y(net7343));
- BUFx2_ASAP7_75t_R hold7347 (.A(_00455_),
+ BUFx4_ASAP7_75t_R hold7347 (.A(net4758),
     .Y(net7344));
- BUFx2_ASAP7_75t_R hold7348 (.A(_02103_),
+ BUFx4_ASAP7_75t_R hold7348 (.A(net4808),
     .Y(net7345));
- BUFx2_ASAP7_75t_R hold7349 (.A(_00267_),
+ BUFx4_ASAP7_75t_R hold7349 (.A(net4790),
     .Y(net7346));
- BUFx2_ASAP7_75t_R hold7350 (.A(_01370_),
+ BUFx4_ASAP7_75t_R hold7350 (.A(net7007),
     .Y(net7347));
- BUFx2_ASAP7_75t_R hold7351 (.A(_00036_),
+ BUFx4_ASAP7_75t_R hold7351 (.A(net7006),
     .Y(net7348));
- BUFx2_ASAP7_75t_R hold7352 (.A(_02101_),
+ BUFx4_ASAP7_75t_R hold7352 (.A(net4810),
     .Y(net7349));
- BUFx2_ASAP7_75t_R hold7353 (.A(_00208_),
+ BUFx2_ASAP7_75t_R hold7353 (.A(net7162),
     .Y(net7350));
- BUFx2_ASAP7_75t_R hold7354 (.A(_00238_),
+ BUFx4_ASAP7_75t_R hold7354 (.A(net7008),
     .Y(net7351));
- BUFx2_ASAP7_75t_R hold7355 (.A(_00134_),
+ BUFx4_ASAP7_75t_R hold7355 (.A(net4812),
     .Y(net7352));
- BUFx2_ASAP7_75t_R hold7356 (.A(_02906_),
+ BUFx4_ASAP7_75t_R hold7356 (.A(net4632),
     .Y(net7353));
- BUFx2_ASAP7_75t_R hold7357 (.A(_02231_),
+ BUFx4_ASAP7_75t_R hold7357 (.A(net7009),
     .Y(net7354));
- BUFx2_ASAP7_75t_R hold7358 (.A(_00431_),
+ BUFx2_ASAP7_75t_R hold7358 (.A(net7163),
     .Y(net7355));
- BUFx2_ASAP7_75t_R hold7359 (.A(_00207_),
+ BUFx2_ASAP7_75t_R hold7359 (.A(net7164),
     .Y(net7356));
- BUFx2_ASAP7_75t_R hold7360 (.A(_00334_),
+ BUFx4_ASAP7_75t_R hold7360 (.A(net262),
     .Y(net7357));
- BUFx2_ASAP7_75t_R hold7361 (.A(_01466_),
+ BUFx2_ASAP7_75t_R hold7361 (.A(_00324_),
     .Y(net7358));
- BUFx2_ASAP7_75t_R hold7362 (.A(_01146_),
+ BUFx2_ASAP7_75t_R hold7362 (.A(net7165),
     .Y(net7359));
- BUFx2_ASAP7_75t_R hold7363 (.A(_02015_),
+ BUFx2_ASAP7_75t_R hold7363 (.A(net7166),
     .Y(net7360));
- BUFx2_ASAP7_75t_R hold7364 (.A(_02349_),
+ BUFx4_ASAP7_75t_R hold7364 (.A(net7011),
     .Y(net7361));
- BUFx2_ASAP7_75t_R hold7365 (.A(_00189_),
+ BUFx4_ASAP7_75t_R hold7365 (.A(net7012),
     .Y(net7362));
- BUFx2_ASAP7_75t_R hold7366 (.A(_01471_),
+ BUFx2_ASAP7_75t_R hold7366 (.A(_02586_),
     .Y(net7363));
- BUFx2_ASAP7_75t_R hold7367 (.A(_00249_),
+ BUFx4_ASAP7_75t_R hold7367 (.A(net4606),
     .Y(net7364));
- BUFx2_ASAP7_75t_R hold7368 (.A(_00193_),
+ BUFx2_ASAP7_75t_R hold7368 (.A(_01170_),
     .Y(net7365));
- BUFx2_ASAP7_75t_R hold7369 (.A(_00211_),
+ BUFx2_ASAP7_75t_R hold7369 (.A(_02887_),
     .Y(net7366));
- BUFx2_ASAP7_75t_R hold7370 (.A(_00210_),
+ BUFx2_ASAP7_75t_R hold7370 (.A(_02020_),
     .Y(net7367));
- BUFx2_ASAP7_75t_R hold7371 (.A(_01137_),
+ BUFx2_ASAP7_75t_R hold7371 (.A(_00398_),
     .Y(net7368));
- BUFx2_ASAP7_75t_R hold7372 (.A(_02768_),
+ BUFx2_ASAP7_75t_R hold7372 (.A(_02895_),
     .Y(net7369));
- BUFx2_ASAP7_75t_R hold7373 (.A(_01102_),
+ BUFx2_ASAP7_75t_R hold7373 (.A(_00370_),
     .Y(net7370));
- BUFx2_ASAP7_75t_R hold7374 (.A(_00373_),
+ BUFx2_ASAP7_75t_R hold7374 (.A(_02583_),
     .Y(net7371));
- BUFx2_ASAP7_75t_R hold7375 (.A(_02138_),
+ BUFx2_ASAP7_75t_R hold7375 (.A(_02579_),
     .Y(net7372));
- BUFx2_ASAP7_75t_R hold7376 (.A(_00339_),
+ BUFx2_ASAP7_75t_R hold7376 (.A(_00221_),
     .Y(net7373));
- BUFx2_ASAP7_75t_R hold7377 (.A(_00320_),
+ BUFx4_ASAP7_75t_R hold7377 (.A(_09968_),
     .Y(net7374));
- BUFx2_ASAP7_75t_R hold7378 (.A(_00481_),
+ BUFx4_ASAP7_75t_R hold7378 (.A(_04688_),
     .Y(net7375));
- BUFx2_ASAP7_75t_R hold7379 (.A(_01932_),
+ BUFx4_ASAP7_75t_R hold7379 (.A(net7026),
     .Y(net7376));
- BUFx2_ASAP7_75t_R hold7380 (.A(_00333_),
+ BUFx4_ASAP7_75t_R hold7380 (.A(net7028),
     .Y(net7377));
- BUFx2_ASAP7_75t_R hold7381 (.A(_00041_),
+ BUFx4_ASAP7_75t_R hold7381 (.A(net7032),
     .Y(net7378));
- BUFx2_ASAP7_75t_R hold7382 (.A(_02300_),
+ BUFx4_ASAP7_75t_R hold7382 (.A(net7036),
     .Y(net7379));
- BUFx2_ASAP7_75t_R hold7383 (.A(_01402_),
+ BUFx4_ASAP7_75t_R hold7383 (.A(net7038),
     .Y(net7380));
- BUFx2_ASAP7_75t_R hold7384 (.A(_00300_),
+ BUFx4_ASAP7_75t_R hold7384 (.A(net7044),
     .Y(net7381));
- BUFx2_ASAP7_75t_R hold7385 (.A(_00349_),
+ BUFx4_ASAP7_75t_R hold7385 (.A(net7050),
     .Y(net7382));
- BUFx2_ASAP7_75t_R hold7386 (.A(_02184_),
+ BUFx4_ASAP7_75t_R hold7386 (.A(net7034),
     .Y(net7383));
- BUFx2_ASAP7_75t_R hold7387 (.A(_00352_),
+ BUFx4_ASAP7_75t_R hold7387 (.A(net7064),
     .Y(net7384));
- BUFx2_ASAP7_75t_R hold7388 (.A(_00381_),
+ BUFx4_ASAP7_75t_R hold7388 (.A(net7056),
     .Y(net7385));
- BUFx2_ASAP7_75t_R hold7389 (.A(_02589_),
+ BUFx4_ASAP7_75t_R hold7389 (.A(net7068),
     .Y(net7386));
- BUFx2_ASAP7_75t_R hold7390 (.A(_00230_),
+ BUFx4_ASAP7_75t_R hold7390 (.A(net7062),
     .Y(net7387));
- BUFx2_ASAP7_75t_R hold7391 (.A(_01149_),
+ BUFx4_ASAP7_75t_R hold7391 (.A(net7070),
     .Y(net7388));
- BUFx2_ASAP7_75t_R hold7392 (.A(_00388_),
+ BUFx4_ASAP7_75t_R hold7392 (.A(net7060),
     .Y(net7389));
- BUFx2_ASAP7_75t_R hold7393 (.A(_00885_),
+ BUFx4_ASAP7_75t_R hold7393 (.A(net7058),
     .Y(net7390));
- BUFx2_ASAP7_75t_R hold7394 (.A(_00235_),
+ BUFx4_ASAP7_75t_R hold7394 (.A(net7046),
     .Y(net7391));
- BUFx2_ASAP7_75t_R hold7395 (.A(_00107_),
+ BUFx4_ASAP7_75t_R hold7395 (.A(net7042),
     .Y(net7392));
- BUFx2_ASAP7_75t_R hold7396 (.A(_00215_),
+ BUFx4_ASAP7_75t_R hold7396 (.A(net7076),
     .Y(net7393));
- BUFx2_ASAP7_75t_R hold7397 (.A(_02623_),
+ BUFx4_ASAP7_75t_R hold7397 (.A(net7080),
     .Y(net7394));
- BUFx2_ASAP7_75t_R hold7398 (.A(_02644_),
+ BUFx4_ASAP7_75t_R hold7398 (.A(net7054),
     .Y(net7395));
- BUFx2_ASAP7_75t_R hold7399 (.A(_00340_),
+ BUFx4_ASAP7_75t_R hold7399 (.A(net7048),
     .Y(net7396));
- BUFx2_ASAP7_75t_R hold7400 (.A(_01211_),
+ BUFx4_ASAP7_75t_R hold7400 (.A(net7084),
     .Y(net7397));
- BUFx2_ASAP7_75t_R hold7401 (.A(_02120_),
+ BUFx2_ASAP7_75t_R hold7401 (.A(net7088),
     .Y(net7398));
- BUFx2_ASAP7_75t_R hold7402 (.A(_00199_),
+ BUFx4_ASAP7_75t_R hold7402 (.A(net7072),
     .Y(net7399));
- BUFx2_ASAP7_75t_R hold7403 (.A(_00229_),
+ BUFx4_ASAP7_75t_R hold7403 (.A(net7078),
     .Y(net7400));
- BUFx2_ASAP7_75t_R hold7404 (.A(_00146_),
+ BUFx4_ASAP7_75t_R hold7404 (.A(net7092),
     .Y(net7401));
- BUFx2_ASAP7_75t_R hold7405 (.A(_02615_),
+ BUFx2_ASAP7_75t_R hold7405 (.A(net7096),
     .Y(net7402));
- BUFx2_ASAP7_75t_R hold7406 (.A(_00236_),
+ BUFx4_ASAP7_75t_R hold7406 (.A(net7066),
     .Y(net7403));
- BUFx2_ASAP7_75t_R hold7407 (.A(_00389_),
+ BUFx4_ASAP7_75t_R hold7407 (.A(net7108),
     .Y(net7404));
- BUFx2_ASAP7_75t_R hold7408 (.A(_02274_),
+ BUFx4_ASAP7_75t_R hold7408 (.A(net7086),
     .Y(net7405));
- BUFx2_ASAP7_75t_R hold7409 (.A(_00355_),
+ BUFx4_ASAP7_75t_R hold7409 (.A(net7074),
     .Y(net7406));
- BUFx2_ASAP7_75t_R hold7410 (.A(_02811_),
+ BUFx4_ASAP7_75t_R hold7410 (.A(net7112),
     .Y(net7407));
- BUFx2_ASAP7_75t_R hold7411 (.A(_00309_),
+ BUFx4_ASAP7_75t_R hold7411 (.A(net7114),
     .Y(net7408));
- BUFx2_ASAP7_75t_R hold7412 (.A(_01062_),
+ BUFx4_ASAP7_75t_R hold7412 (.A(net7104),
     .Y(net7409));
- BUFx2_ASAP7_75t_R hold7413 (.A(_02301_),
+ BUFx4_ASAP7_75t_R hold7413 (.A(net4354),
     .Y(net7410));
- BUFx2_ASAP7_75t_R hold7414 (.A(_00213_),
+ BUFx4_ASAP7_75t_R hold7414 (.A(net7120),
     .Y(net7411));
- BUFx2_ASAP7_75t_R hold7415 (.A(net4840),
+ BUFx4_ASAP7_75t_R hold7415 (.A(net7118),
     .Y(net7412));
- BUFx2_ASAP7_75t_R hold7416 (.A(_00219_),
+ BUFx4_ASAP7_75t_R hold7416 (.A(net7098),
     .Y(net7413));
- BUFx2_ASAP7_75t_R hold7417 (.A(_01406_),
+ BUFx4_ASAP7_75t_R hold7417 (.A(net7090),
     .Y(net7414));
- BUFx2_ASAP7_75t_R hold7418 (.A(_00336_),
+ BUFx4_ASAP7_75t_R hold7418 (.A(net7126),
     .Y(net7415));
- BUFx2_ASAP7_75t_R hold7419 (.A(_00368_),
+ BUFx4_ASAP7_75t_R hold7419 (.A(net7016),
     .Y(net7416));
- BUFx2_ASAP7_75t_R hold7420 (.A(_00345_),
+ BUFx4_ASAP7_75t_R hold7420 (.A(net7132),
     .Y(net7417));
- BUFx2_ASAP7_75t_R hold7421 (.A(_02849_),
+ BUFx4_ASAP7_75t_R hold7421 (.A(net7116),
     .Y(net7418));
- BUFx2_ASAP7_75t_R hold7422 (.A(_00043_),
+ BUFx4_ASAP7_75t_R hold7422 (.A(net7277),
     .Y(net7419));
- BUFx2_ASAP7_75t_R hold7423 (.A(_02886_),
+ BUFx4_ASAP7_75t_R hold7423 (.A(net7024),
     .Y(net7420));
- BUFx2_ASAP7_75t_R hold7424 (.A(_01014_),
+ BUFx4_ASAP7_75t_R hold7424 (.A(net7018),
     .Y(net7421));
- BUFx2_ASAP7_75t_R hold7425 (.A(_02587_),
+ BUFx4_ASAP7_75t_R hold7425 (.A(net5029),
     .Y(net7422));
- BUFx2_ASAP7_75t_R hold7426 (.A(_01855_),
+ BUFx4_ASAP7_75t_R hold7426 (.A(net7030),
     .Y(net7423));
- BUFx2_ASAP7_75t_R hold7427 (.A(_01035_),
+ BUFx4_ASAP7_75t_R hold7427 (.A(_09520_),
     .Y(net7424));
- BUFx2_ASAP7_75t_R hold7428 (.A(_00243_),
+ BUFx4_ASAP7_75t_R hold7428 (.A(_05139_),
     .Y(net7425));
- BUFx2_ASAP7_75t_R hold7429 (.A(_00473_),
+ BUFx4_ASAP7_75t_R hold7429 (.A(_08994_),
     .Y(net7426));
- BUFx2_ASAP7_75t_R hold7430 (.A(_10462_),
+ BUFx2_ASAP7_75t_R hold7430 (.A(_08940_),
     .Y(net7427));
- BUFx2_ASAP7_75t_R hold7431 (.A(_00055_),
+ BUFx2_ASAP7_75t_R hold7431 (.A(_08949_),
     .Y(net7428));
- BUFx2_ASAP7_75t_R hold7432 (.A(_01442_),
+ BUFx2_ASAP7_75t_R hold7432 (.A(_08922_),
     .Y(net7429));
- BUFx2_ASAP7_75t_R hold7433 (.A(_02741_),
+ BUFx2_ASAP7_75t_R hold7433 (.A(_04055_),
     .Y(net7430));
- BUFx2_ASAP7_75t_R hold7434 (.A(_01059_),
+ BUFx4_ASAP7_75t_R hold7434 (.A(net4435),
     .Y(net7431));
- BUFx2_ASAP7_75t_R hold7435 (.A(_02189_),
+ BUFx2_ASAP7_75t_R hold7435 (.A(net7317),
     .Y(net7432));
- BUFx2_ASAP7_75t_R hold7436 (.A(_02828_),
+ BUFx4_ASAP7_75t_R hold7436 (.A(net7320),
     .Y(net7433));
- BUFx2_ASAP7_75t_R hold7437 (.A(_00344_),
+ BUFx2_ASAP7_75t_R hold7437 (.A(net7040),
     .Y(net7434));
- BUFx2_ASAP7_75t_R hold7438 (.A(_00550_),
+ BUFx4_ASAP7_75t_R hold7438 (.A(net4561),
     .Y(net7435));
- BUFx2_ASAP7_75t_R hold7439 (.A(_00350_),
+ BUFx4_ASAP7_75t_R hold7439 (.A(net7321),
     .Y(net7436));
- BUFx2_ASAP7_75t_R hold7440 (.A(_02187_),
+ BUFx4_ASAP7_75t_R hold7440 (.A(net7173),
     .Y(net7437));
- BUFx2_ASAP7_75t_R hold7441 (.A(_01374_),
+ BUFx2_ASAP7_75t_R hold7441 (.A(net7323),
     .Y(net7438));
- BUFx2_ASAP7_75t_R hold7442 (.A(_02876_),
+ BUFx4_ASAP7_75t_R hold7442 (.A(net7179),
     .Y(net7439));
- BUFx2_ASAP7_75t_R hold7443 (.A(_01750_),
+ BUFx2_ASAP7_75t_R hold7443 (.A(net7184),
     .Y(net7440));
- BUFx2_ASAP7_75t_R hold7444 (.A(_01198_),
+ BUFx4_ASAP7_75t_R hold7444 (.A(net7322),
     .Y(net7441));
- BUFx2_ASAP7_75t_R hold7445 (.A(_01057_),
+ BUFx4_ASAP7_75t_R hold7445 (.A(net4656),
     .Y(net7442));
- BUFx2_ASAP7_75t_R hold7446 (.A(net3097),
+ BUFx4_ASAP7_75t_R hold7446 (.A(net7190),
     .Y(net7443));
- BUFx2_ASAP7_75t_R hold7447 (.A(_02267_),
+ BUFx4_ASAP7_75t_R hold7447 (.A(net7191),
     .Y(net7444));
- BUFx2_ASAP7_75t_R hold7448 (.A(_00223_),
+ BUFx4_ASAP7_75t_R hold7448 (.A(_09179_),
     .Y(net7445));
- BUFx2_ASAP7_75t_R hold7449 (.A(_01122_),
+ BUFx2_ASAP7_75t_R hold7449 (.A(net7185),
     .Y(net7446));
- BUFx2_ASAP7_75t_R hold7450 (.A(_02727_),
+ BUFx2_ASAP7_75t_R hold7450 (.A(net7325),
     .Y(net7447));
- BUFx2_ASAP7_75t_R hold7451 (.A(_01689_),
+ BUFx2_ASAP7_75t_R hold7451 (.A(net7183),
     .Y(net7448));
- BUFx2_ASAP7_75t_R hold7452 (.A(_01418_),
+ BUFx2_ASAP7_75t_R hold7452 (.A(net7196),
     .Y(net7449));
- BUFx2_ASAP7_75t_R hold7453 (.A(_01316_),
+ BUFx4_ASAP7_75t_R hold7453 (.A(net7186),
     .Y(net7450));
- BUFx2_ASAP7_75t_R hold7454 (.A(_00465_),
+ BUFx2_ASAP7_75t_R hold7454 (.A(net7193),
     .Y(net7451));
- BUFx2_ASAP7_75t_R hold7455 (.A(_00530_),
+ BUFx2_ASAP7_75t_R hold7455 (.A(net7195),
     .Y(net7452));
- BUFx2_ASAP7_75t_R hold7456 (.A(_00335_),
+ BUFx2_ASAP7_75t_R hold7456 (.A(net7188),
     .Y(net7453));
- BUFx2_ASAP7_75t_R hold7457 (.A(_02065_),
+ BUFx2_ASAP7_75t_R hold7457 (.A(net7194),
     .Y(net7454));
- BUFx2_ASAP7_75t_R hold7458 (.A(_02568_),
+ BUFx2_ASAP7_75t_R hold7458 (.A(net7202),
     .Y(net7455));
- BUFx2_ASAP7_75t_R hold7459 (.A(_00342_),
+ BUFx2_ASAP7_75t_R hold7459 (.A(net7198),
     .Y(net7456));
- BUFx2_ASAP7_75t_R hold7460 (.A(_02200_),
+ BUFx2_ASAP7_75t_R hold7460 (.A(net7203),
     .Y(net7457));
- BUFx2_ASAP7_75t_R hold7461 (.A(_02636_),
+ BUFx2_ASAP7_75t_R hold7461 (.A(net7217),
     .Y(net7458));
- BUFx2_ASAP7_75t_R hold7462 (.A(_02622_),
+ BUFx2_ASAP7_75t_R hold7462 (.A(net7200),
     .Y(net7459));
- BUFx2_ASAP7_75t_R hold7463 (.A(_01092_),
+ BUFx2_ASAP7_75t_R hold7463 (.A(net7199),
     .Y(net7460));
- BUFx2_ASAP7_75t_R hold7464 (.A(_02739_),
+ BUFx2_ASAP7_75t_R hold7464 (.A(net7206),
     .Y(net7461));
- BUFx2_ASAP7_75t_R hold7465 (.A(_00362_),
+ BUFx2_ASAP7_75t_R hold7465 (.A(net7210),
     .Y(net7462));
- BUFx2_ASAP7_75t_R hold7466 (.A(_02581_),
+ BUFx2_ASAP7_75t_R hold7466 (.A(net7205),
     .Y(net7463));
- BUFx2_ASAP7_75t_R hold7467 (.A(_00217_),
+ BUFx2_ASAP7_75t_R hold7467 (.A(net7208),
     .Y(net7464));
- BUFx2_ASAP7_75t_R hold7468 (.A(_00714_),
+ BUFx2_ASAP7_75t_R hold7468 (.A(net7207),
     .Y(net7465));
- BUFx2_ASAP7_75t_R hold7469 (.A(_01228_),
+ BUFx2_ASAP7_75t_R hold7469 (.A(net7215),
     .Y(net7466));
- BUFx2_ASAP7_75t_R hold7470 (.A(_00713_),
+ BUFx2_ASAP7_75t_R hold7470 (.A(net7213),
     .Y(net7467));
- BUFx2_ASAP7_75t_R hold7471 (.A(_01055_),
+ BUFx2_ASAP7_75t_R hold7471 (.A(net4698),
     .Y(net7468));
- BUFx2_ASAP7_75t_R hold7472 (.A(_02371_),
+ BUFx2_ASAP7_75t_R hold7472 (.A(net4588),
     .Y(net7469));
- BUFx2_ASAP7_75t_R hold7473 (.A(_00239_),
+ BUFx2_ASAP7_75t_R hold7473 (.A(net7326),
     .Y(net7470));
- BUFx2_ASAP7_75t_R hold7474 (.A(_00971_),
+ BUFx2_ASAP7_75t_R hold7474 (.A(_10796_),
     .Y(net7471));
- BUFx2_ASAP7_75t_R hold7475 (.A(_00363_),
+ BUFx2_ASAP7_75t_R hold7475 (.A(net7220),
     .Y(net7472));
- BUFx2_ASAP7_75t_R hold7476 (.A(_00258_),
+ BUFx2_ASAP7_75t_R hold7476 (.A(net7212),
     .Y(net7473));
- BUFx2_ASAP7_75t_R hold7477 (.A(_01094_),
+ BUFx2_ASAP7_75t_R hold7477 (.A(net7214),
     .Y(net7474));
- BUFx2_ASAP7_75t_R hold7478 (.A(_02844_),
+ BUFx2_ASAP7_75t_R hold7478 (.A(net7219),
     .Y(net7475));
- BUFx2_ASAP7_75t_R hold7479 (.A(_01099_),
+ BUFx2_ASAP7_75t_R hold7479 (.A(net4676),
     .Y(net7476));
- BUFx2_ASAP7_75t_R hold7480 (.A(_00314_),
+ BUFx2_ASAP7_75t_R hold7480 (.A(net7221),
     .Y(net7477));
- BUFx2_ASAP7_75t_R hold7481 (.A(_01563_),
+ BUFx2_ASAP7_75t_R hold7481 (.A(net7225),
     .Y(net7478));
- BUFx2_ASAP7_75t_R hold7482 (.A(_02099_),
+ BUFx2_ASAP7_75t_R hold7482 (.A(net7211),
     .Y(net7479));
- BUFx2_ASAP7_75t_R hold7483 (.A(net979),
+ BUFx2_ASAP7_75t_R hold7483 (.A(net7222),
     .Y(net7480));
- BUFx2_ASAP7_75t_R hold7484 (.A(_00469_),
+ BUFx2_ASAP7_75t_R hold7484 (.A(net7224),
     .Y(net7481));
- BUFx2_ASAP7_75t_R hold7485 (.A(_01203_),
+ BUFx2_ASAP7_75t_R hold7485 (.A(net7227),
     .Y(net7482));
- BUFx2_ASAP7_75t_R hold7486 (.A(_02266_),
+ BUFx2_ASAP7_75t_R hold7486 (.A(net4591),
     .Y(net7483));
- BUFx2_ASAP7_75t_R hold7487 (.A(_00854_),
+ BUFx2_ASAP7_75t_R hold7487 (.A(net4836),
     .Y(net7484));
- BUFx2_ASAP7_75t_R hold7488 (.A(_01231_),
+ BUFx2_ASAP7_75t_R hold7488 (.A(net7228),
     .Y(net7485));
- BUFx2_ASAP7_75t_R hold7489 (.A(_00279_),
+ BUFx2_ASAP7_75t_R hold7489 (.A(net7232),
     .Y(net7486));
- BUFx2_ASAP7_75t_R hold7490 (.A(_02774_),
+ BUFx2_ASAP7_75t_R hold7490 (.A(net7229),
     .Y(net7487));
- BUFx2_ASAP7_75t_R hold7491 (.A(_00226_),
+ BUFx2_ASAP7_75t_R hold7491 (.A(net7233),
     .Y(net7488));
- BUFx2_ASAP7_75t_R hold7492 (.A(_02183_),
+ BUFx2_ASAP7_75t_R hold7492 (.A(net7231),
     .Y(net7489));
- BUFx2_ASAP7_75t_R hold7493 (.A(_00377_),
+ BUFx2_ASAP7_75t_R hold7493 (.A(net7234),
     .Y(net7490));
- BUFx2_ASAP7_75t_R hold7494 (.A(_02746_),
+ BUFx2_ASAP7_75t_R hold7494 (.A(net7240),
     .Y(net7491));
- BUFx2_ASAP7_75t_R hold7495 (.A(_01034_),
+ BUFx2_ASAP7_75t_R hold7495 (.A(net7235),
     .Y(net7492));
- BUFx2_ASAP7_75t_R hold7496 (.A(_01802_),
+ BUFx2_ASAP7_75t_R hold7496 (.A(net7241),
     .Y(net7493));
- BUFx2_ASAP7_75t_R hold7497 (.A(_00197_),
+ BUFx2_ASAP7_75t_R hold7497 (.A(net7110),
     .Y(net7494));
- BUFx2_ASAP7_75t_R hold7498 (.A(_01024_),
+ BUFx2_ASAP7_75t_R hold7498 (.A(net7230),
     .Y(net7495));
- BUFx2_ASAP7_75t_R hold7499 (.A(net3125),
+ BUFx2_ASAP7_75t_R hold7499 (.A(net7236),
     .Y(net7496));
- BUFx2_ASAP7_75t_R hold7500 (.A(_01846_),
+ BUFx2_ASAP7_75t_R hold7500 (.A(net7239),
     .Y(net7497));
- BUFx2_ASAP7_75t_R hold7501 (.A(_01125_),
+ BUFx2_ASAP7_75t_R hold7501 (.A(net7238),
     .Y(net7498));
- BUFx2_ASAP7_75t_R hold7502 (.A(_02767_),
+ BUFx2_ASAP7_75t_R hold7502 (.A(net7242),
     .Y(net7499));
- BUFx2_ASAP7_75t_R hold7503 (.A(_01741_),
+ BUFx2_ASAP7_75t_R hold7503 (.A(net7247),
     .Y(net7500));
- BUFx2_ASAP7_75t_R hold7504 (.A(_00261_),
+ BUFx2_ASAP7_75t_R hold7504 (.A(net7014),
     .Y(net7501));
- BUFx2_ASAP7_75t_R hold7505 (.A(_00099_),
+ BUFx2_ASAP7_75t_R hold7505 (.A(net4534),
     .Y(net7502));
- BUFx2_ASAP7_75t_R hold7506 (.A(_00617_),
+ BUFx2_ASAP7_75t_R hold7506 (.A(net7122),
     .Y(net7503));
- BUFx2_ASAP7_75t_R hold7507 (.A(_01557_),
+ BUFx2_ASAP7_75t_R hold7507 (.A(net4543),
     .Y(net7504));
- BUFx2_ASAP7_75t_R hold7508 (.A(_01720_),
+ BUFx2_ASAP7_75t_R hold7508 (.A(net7250),
     .Y(net7505));
- BUFx2_ASAP7_75t_R hold7509 (.A(_00250_),
+ BUFx2_ASAP7_75t_R hold7509 (.A(net7254),
     .Y(net7506));
- BUFx2_ASAP7_75t_R hold7510 (.A(_02726_),
+ BUFx2_ASAP7_75t_R hold7510 (.A(net7100),
     .Y(net7507));
- BUFx2_ASAP7_75t_R hold7511 (.A(_02213_),
+ BUFx2_ASAP7_75t_R hold7511 (.A(net7249),
     .Y(net7508));
- BUFx2_ASAP7_75t_R hold7512 (.A(_01319_),
+ BUFx2_ASAP7_75t_R hold7512 (.A(net7255),
     .Y(net7509));
- BUFx2_ASAP7_75t_R hold7513 (.A(_02682_),
+ BUFx2_ASAP7_75t_R hold7513 (.A(net4612),
     .Y(net7510));
- BUFx2_ASAP7_75t_R hold7514 (.A(net3117),
+ BUFx2_ASAP7_75t_R hold7514 (.A(net4841),
     .Y(net7511));
- BUFx2_ASAP7_75t_R hold7515 (.A(_00038_),
+ BUFx2_ASAP7_75t_R hold7515 (.A(net4616),
     .Y(net7512));
- BUFx2_ASAP7_75t_R hold7516 (.A(_00393_),
+ BUFx2_ASAP7_75t_R hold7516 (.A(net7265),
     .Y(net7513));
- BUFx2_ASAP7_75t_R hold7517 (.A(_01243_),
+ BUFx2_ASAP7_75t_R hold7517 (.A(net4027),
     .Y(net7514));
- BUFx2_ASAP7_75t_R hold7518 (.A(_01087_),
+ BUFx2_ASAP7_75t_R hold7518 (.A(net7269),
     .Y(net7515));
- BUFx2_ASAP7_75t_R hold7519 (.A(_02245_),
+ BUFx2_ASAP7_75t_R hold7519 (.A(net7272),
     .Y(net7516));
+ BUFx2_ASAP7_75t_R hold7520 (.A(net7270),
+    .Y(net7517));
+ BUFx2_ASAP7_75t_R hold7521 (.A(net4835),
+    .Y(net7518));
+ BUFx2_ASAP7_75t_R hold7522 (.A(net4674),
+    .Y(net7519));
+ BUFx2_ASAP7_75t_R hold7523 (.A(net4222),
+    .Y(net7520));
+ BUFx2_ASAP7_75t_R hold7524 (.A(_10823_),
+    .Y(net7521));
+ BUFx2_ASAP7_75t_R hold7525 (.A(net4636),
+    .Y(net7522));
+ BUFx2_ASAP7_75t_R hold7526 (.A(net4252),
+    .Y(net7523));
+ BUFx2_ASAP7_75t_R hold7527 (.A(net7020),
+    .Y(net7524));
+ BUFx2_ASAP7_75t_R hold7528 (.A(net7311),
+    .Y(net7525));
+ BUFx2_ASAP7_75t_R hold7529 (.A(net4372),
+    .Y(net7526));
+ BUFx2_ASAP7_75t_R hold7530 (.A(net7312),
+    .Y(net7527));
+ BUFx2_ASAP7_75t_R hold7531 (.A(net7318),
+    .Y(net7528));
+ BUFx2_ASAP7_75t_R hold7532 (.A(net7313),
+    .Y(net7529));
+ BUFx2_ASAP7_75t_R hold7533 (.A(net7170),
+    .Y(net7530));
+ BUFx2_ASAP7_75t_R hold7534 (.A(net7319),
+    .Y(net7531));
+ BUFx2_ASAP7_75t_R hold7535 (.A(net7314),
+    .Y(net7532));
+ BUFx2_ASAP7_75t_R hold7536 (.A(net7315),
+    .Y(net7533));
+ BUFx2_ASAP7_75t_R hold7537 (.A(net7174),
+    .Y(net7534));
+ BUFx2_ASAP7_75t_R hold7538 (.A(net7177),
+    .Y(net7535));
+ BUFx2_ASAP7_75t_R hold7539 (.A(net7171),
+    .Y(net7536));
+ BUFx2_ASAP7_75t_R hold7540 (.A(net7178),
+    .Y(net7537));
+ BUFx2_ASAP7_75t_R hold7541 (.A(net7181),
+    .Y(net7538));
+ BUFx2_ASAP7_75t_R hold7542 (.A(net7176),
+    .Y(net7539));
+ BUFx2_ASAP7_75t_R hold7543 (.A(net7182),
+    .Y(net7540));
+ BUFx2_ASAP7_75t_R hold7544 (.A(net7172),
+    .Y(net7541));
+ BUFx2_ASAP7_75t_R hold7545 (.A(net7187),
+    .Y(net7542));
+ BUFx2_ASAP7_75t_R hold7546 (.A(net7180),
+    .Y(net7543));
+ BUFx2_ASAP7_75t_R hold7547 (.A(net7175),
+    .Y(net7544));
+ BUFx2_ASAP7_75t_R hold7548 (.A(net7052),
+    .Y(net7545));
+ BUFx2_ASAP7_75t_R hold7549 (.A(net7192),
+    .Y(net7546));
+ BUFx2_ASAP7_75t_R hold7550 (.A(net7324),
+    .Y(net7547));
+ BUFx2_ASAP7_75t_R hold7551 (.A(net7189),
+    .Y(net7548));
+ BUFx2_ASAP7_75t_R hold7552 (.A(net4682),
+    .Y(net7549));
+ BUFx2_ASAP7_75t_R hold7553 (.A(net4842),
+    .Y(net7550));
+ BUFx2_ASAP7_75t_R hold7554 (.A(_04239_),
+    .Y(net7551));
+ BUFx2_ASAP7_75t_R hold7555 (.A(_08679_),
+    .Y(net7552));
+ BUFx2_ASAP7_75t_R hold7556 (.A(net7209),
+    .Y(net7553));
+ BUFx2_ASAP7_75t_R hold7557 (.A(net4670),
+    .Y(net7554));
+ BUFx2_ASAP7_75t_R hold7558 (.A(net4746),
+    .Y(net7555));
+ BUFx2_ASAP7_75t_R hold7559 (.A(net7223),
+    .Y(net7556));
+ BUFx2_ASAP7_75t_R hold7560 (.A(_04227_),
+    .Y(net7557));
+ BUFx2_ASAP7_75t_R hold7561 (.A(net4700),
+    .Y(net7558));
+ BUFx2_ASAP7_75t_R hold7562 (.A(net4696),
+    .Y(net7559));
+ BUFx2_ASAP7_75t_R hold7563 (.A(_04312_),
+    .Y(net7560));
+ BUFx2_ASAP7_75t_R hold7564 (.A(net7245),
+    .Y(net7561));
+ BUFx2_ASAP7_75t_R hold7565 (.A(_04224_),
+    .Y(net7562));
+ BUFx2_ASAP7_75t_R hold7566 (.A(_04318_),
+    .Y(net7563));
+ BUFx2_ASAP7_75t_R hold7567 (.A(net7246),
+    .Y(net7564));
+ BUFx2_ASAP7_75t_R hold7568 (.A(_04324_),
+    .Y(net7565));
+ BUFx2_ASAP7_75t_R hold7569 (.A(net7264),
+    .Y(net7566));
+ BUFx2_ASAP7_75t_R hold7570 (.A(net7257),
+    .Y(net7567));
+ BUFx2_ASAP7_75t_R hold7571 (.A(net7261),
+    .Y(net7568));
+ BUFx2_ASAP7_75t_R hold7572 (.A(net4776),
+    .Y(net7569));
+ BUFx2_ASAP7_75t_R hold7573 (.A(net4630),
+    .Y(net7570));
+ BUFx2_ASAP7_75t_R hold7574 (.A(_04349_),
+    .Y(net7571));
+ BUFx2_ASAP7_75t_R hold7575 (.A(_04222_),
+    .Y(net7572));
+ BUFx2_ASAP7_75t_R hold7576 (.A(_04325_),
+    .Y(net7573));
+ BUFx2_ASAP7_75t_R hold7577 (.A(_04306_),
+    .Y(net7574));
+ BUFx2_ASAP7_75t_R hold7578 (.A(net7271),
+    .Y(net7575));
+ BUFx2_ASAP7_75t_R hold7579 (.A(_04355_),
+    .Y(net7576));
+ BUFx2_ASAP7_75t_R hold7580 (.A(net7278),
+    .Y(net7577));
+ BUFx2_ASAP7_75t_R hold7581 (.A(net7275),
+    .Y(net7578));
+ BUFx2_ASAP7_75t_R hold7582 (.A(net4688),
+    .Y(net7579));
+ BUFx2_ASAP7_75t_R hold7583 (.A(_04330_),
+    .Y(net7580));
+ BUFx2_ASAP7_75t_R hold7584 (.A(_04328_),
+    .Y(net7581));
+ BUFx2_ASAP7_75t_R hold7585 (.A(_04344_),
+    .Y(net7582));
+ BUFx2_ASAP7_75t_R hold7586 (.A(_04362_),
+    .Y(net7583));
+ BUFx2_ASAP7_75t_R hold7587 (.A(_04348_),
+    .Y(net7584));
+ BUFx2_ASAP7_75t_R hold7588 (.A(_04313_),
+    .Y(net7585));
+ BUFx2_ASAP7_75t_R hold7589 (.A(_02504_),
+    .Y(net7586));
+ BUFx2_ASAP7_75t_R hold7590 (.A(_04353_),
+    .Y(net7587));
+ BUFx2_ASAP7_75t_R hold7591 (.A(_04314_),
+    .Y(net7588));
+ BUFx2_ASAP7_75t_R hold7592 (.A(_02842_),
+    .Y(net7589));
+ BUFx2_ASAP7_75t_R hold7593 (.A(net4628),
+    .Y(net7590));
+ BUFx2_ASAP7_75t_R hold7594 (.A(_04345_),
+    .Y(net7591));
+ BUFx2_ASAP7_75t_R hold7595 (.A(_04337_),
+    .Y(net7592));
+ BUFx2_ASAP7_75t_R hold7596 (.A(_04339_),
+    .Y(net7593));
+ BUFx2_ASAP7_75t_R hold7597 (.A(net7594),
+    .Y(vox_tdata[16]));
+ BUFx2_ASAP7_75t_R hold7598 (.A(net7595),
+    .Y(net7675));
+ BUFx2_ASAP7_75t_R hold7599 (.A(net7596),
+    .Y(net7667));
+ BUFx2_ASAP7_75t_R hold7600 (.A(net7597),
+    .Y(scan_out[18]));
+ BUFx2_ASAP7_75t_R hold7601 (.A(net7598),
+    .Y(net7676));
+ BUFx2_ASAP7_75t_R hold7602 (.A(net7599),
+    .Y(net7678));
+ BUFx2_ASAP7_75t_R hold7603 (.A(net7600),
+    .Y(net7685));
+ BUFx2_ASAP7_75t_R hold7604 (.A(net7601),
+    .Y(net7686));
+ BUFx2_ASAP7_75t_R hold7605 (.A(net7602),
+    .Y(net7684));
+ BUFx2_ASAP7_75t_R hold7606 (.A(net7603),
+    .Y(vox_tdata[37]));
+ BUFx2_ASAP7_75t_R hold7607 (.A(net7604),
+    .Y(vox_tdata[17]));
+ BUFx2_ASAP7_75t_R hold7608 (.A(net7605),
+    .Y(vox_tdata[47]));
+ BUFx4_ASAP7_75t_R hold7609 (.A(_08053_),
+    .Y(net7606));
+ BUFx2_ASAP7_75t_R hold7610 (.A(net7607),
+    .Y(vox_tdata[25]));
+ BUFx2_ASAP7_75t_R hold7611 (.A(net7608),
+    .Y(scan_out[19]));
+ BUFx4_ASAP7_75t_R hold7612 (.A(_05043_),
+    .Y(net7609));
+ BUFx2_ASAP7_75t_R hold7613 (.A(net4048),
+    .Y(net7610));
+ BUFx2_ASAP7_75t_R hold7614 (.A(_09003_),
+    .Y(net7611));
+ BUFx2_ASAP7_75t_R hold7615 (.A(_04095_),
+    .Y(net7612));
+ BUFx2_ASAP7_75t_R hold7616 (.A(_08993_),
+    .Y(net7613));
+ BUFx2_ASAP7_75t_R hold7617 (.A(_08948_),
+    .Y(net7614));
+ BUFx2_ASAP7_75t_R hold7618 (.A(net4246),
+    .Y(net7615));
+ BUFx2_ASAP7_75t_R hold7619 (.A(net4730),
+    .Y(net7616));
+ BUFx2_ASAP7_75t_R hold7620 (.A(_08939_),
+    .Y(net7617));
+ BUFx2_ASAP7_75t_R hold7621 (.A(_08976_),
+    .Y(net7618));
+ BUFx2_ASAP7_75t_R hold7622 (.A(_04047_),
+    .Y(net7619));
+ BUFx2_ASAP7_75t_R hold7623 (.A(_10832_),
+    .Y(net7620));
+ BUFx2_ASAP7_75t_R hold7624 (.A(_10828_),
+    .Y(net7621));
+ BUFx2_ASAP7_75t_R hold7625 (.A(_09039_),
+    .Y(net7622));
+ BUFx2_ASAP7_75t_R hold7626 (.A(_08921_),
+    .Y(net7623));
+ BUFx2_ASAP7_75t_R hold7627 (.A(_09002_),
+    .Y(net7624));
+ BUFx2_ASAP7_75t_R hold7628 (.A(_08931_),
+    .Y(net7625));
+ BUFx2_ASAP7_75t_R hold7629 (.A(net4604),
+    .Y(net7626));
+ BUFx2_ASAP7_75t_R hold7630 (.A(net7243),
+    .Y(net7627));
+ BUFx2_ASAP7_75t_R hold7631 (.A(net4941),
+    .Y(net7628));
+ BUFx2_ASAP7_75t_R hold7632 (.A(net7151),
+    .Y(net7629));
+ BUFx2_ASAP7_75t_R hold7633 (.A(net7149),
+    .Y(net7630));
+ BUFx2_ASAP7_75t_R hold7634 (.A(net7150),
+    .Y(net7631));
+ BUFx2_ASAP7_75t_R hold7635 (.A(net7152),
+    .Y(net7632));
+ BUFx2_ASAP7_75t_R hold7636 (.A(net4369),
+    .Y(net7633));
+ BUFx2_ASAP7_75t_R hold7637 (.A(net4321),
+    .Y(net7634));
+ BUFx2_ASAP7_75t_R hold7638 (.A(net7280),
+    .Y(net7635));
+ BUFx2_ASAP7_75t_R hold7639 (.A(net7285),
+    .Y(net7636));
+ BUFx2_ASAP7_75t_R hold7640 (.A(net7287),
+    .Y(net7637));
+ BUFx2_ASAP7_75t_R hold7641 (.A(net4300),
+    .Y(net7638));
+ BUFx2_ASAP7_75t_R hold7642 (.A(net4267),
+    .Y(net7639));
+ BUFx2_ASAP7_75t_R hold7643 (.A(net7288),
+    .Y(net7640));
+ BUFx2_ASAP7_75t_R hold7644 (.A(net4309),
+    .Y(net7641));
+ BUFx2_ASAP7_75t_R hold7645 (.A(net4405),
+    .Y(net7642));
+ BUFx2_ASAP7_75t_R hold7646 (.A(net4483),
+    .Y(net7643));
+ BUFx2_ASAP7_75t_R hold7647 (.A(net2923),
+    .Y(net7644));
+ BUFx2_ASAP7_75t_R hold7648 (.A(net4363),
+    .Y(net7645));
+ BUFx2_ASAP7_75t_R hold7649 (.A(net4351),
+    .Y(net7646));
+ BUFx2_ASAP7_75t_R hold7650 (.A(net7273),
+    .Y(net7647));
+ BUFx2_ASAP7_75t_R hold7651 (.A(net7268),
+    .Y(net7648));
+ BUFx2_ASAP7_75t_R hold7652 (.A(_04319_),
+    .Y(net7649));
+ BUFx2_ASAP7_75t_R hold7653 (.A(_04350_),
+    .Y(net7650));
+ BUFx2_ASAP7_75t_R hold7654 (.A(_04333_),
+    .Y(net7651));
+ BUFx2_ASAP7_75t_R hold7655 (.A(net7201),
+    .Y(net7652));
+ BUFx2_ASAP7_75t_R hold7656 (.A(net7204),
+    .Y(net7653));
+ BUFx2_ASAP7_75t_R hold7657 (.A(net4846),
+    .Y(net7654));
+ BUFx2_ASAP7_75t_R hold7658 (.A(net7216),
+    .Y(net7655));
+ BUFx2_ASAP7_75t_R hold7659 (.A(net4658),
+    .Y(net7656));
+ BUFx2_ASAP7_75t_R hold7660 (.A(net7218),
+    .Y(net7657));
+ BUFx2_ASAP7_75t_R hold7661 (.A(net4849),
+    .Y(net7658));
+ BUFx2_ASAP7_75t_R hold7662 (.A(net7259),
+    .Y(net7659));
+ BUFx2_ASAP7_75t_R hold7663 (.A(net7260),
+    .Y(net7660));
+ BUFx2_ASAP7_75t_R hold7664 (.A(net7226),
+    .Y(net7661));
+ BUFx2_ASAP7_75t_R hold7665 (.A(net348),
+    .Y(net7662));
+ BUFx2_ASAP7_75t_R hold7666 (.A(net5294),
+    .Y(net7663));
+ BUFx2_ASAP7_75t_R hold7667 (.A(net334),
+    .Y(net7664));
+ BUFx2_ASAP7_75t_R hold7668 (.A(net7665),
+    .Y(vox_tdata[26]));
+ BUFx2_ASAP7_75t_R hold7669 (.A(net327),
+    .Y(net7666));
+ BUFx2_ASAP7_75t_R hold7670 (.A(net7667),
+    .Y(vox_tdata[48]));
+ BUFx2_ASAP7_75t_R hold7671 (.A(net7668),
+    .Y(vox_tdata[33]));
+ BUFx2_ASAP7_75t_R hold7672 (.A(net7669),
+    .Y(scan_out[17]));
+ BUFx2_ASAP7_75t_R hold7673 (.A(net7670),
+    .Y(vox_tdata[7]));
+ BUFx2_ASAP7_75t_R hold7674 (.A(net7671),
+    .Y(vox_tdata[6]));
+ BUFx2_ASAP7_75t_R hold7675 (.A(net7672),
+    .Y(vox_tdata[53]));
+ BUFx2_ASAP7_75t_R hold7676 (.A(net7673),
+    .Y(vox_tdata[11]));
+ BUFx2_ASAP7_75t_R hold7677 (.A(net7674),
+    .Y(vox_tdata[1]));
+ BUFx2_ASAP7_75t_R hold7678 (.A(net7675),
+    .Y(vox_tdata[46]));
+ BUFx2_ASAP7_75t_R hold7679 (.A(net7676),
+    .Y(vox_tdata[18]));
+ BUFx2_ASAP7_75t_R hold7680 (.A(net7677),
+    .Y(vox_tdata[22]));
+ BUFx2_ASAP7_75t_R hold7681 (.A(net7678),
+    .Y(vox_tdata[14]));
+ BUFx2_ASAP7_75t_R hold7682 (.A(net7679),
+    .Y(vox_tdata[61]));
+ BUFx2_ASAP7_75t_R hold7683 (.A(net7680),
+    .Y(vox_tdata[63]));
+ BUFx2_ASAP7_75t_R hold7684 (.A(net7681),
+    .Y(vox_tdata[42]));
+ BUFx2_ASAP7_75t_R hold7685 (.A(net7682),
+    .Y(vox_tdata[35]));
+ BUFx2_ASAP7_75t_R hold7686 (.A(net7683),
+    .Y(vox_tdata[59]));
+ BUFx2_ASAP7_75t_R hold7687 (.A(net7684),
+    .Y(vox_tdata[20]));
+ BUFx2_ASAP7_75t_R hold7688 (.A(net7685),
+    .Y(vox_tdata[30]));
+ BUFx2_ASAP7_75t_R hold7689 (.A(net7686),
+    .Y(vox_tdata[12]));
+ BUFx2_ASAP7_75t_R hold7690 (.A(net7687),
+    .Y(vox_tdata[44]));
+ BUFx2_ASAP7_75t_R hold7691 (.A(net7688),
+    .Y(vox_tdata[28]));
+ BUFx2_ASAP7_75t_R hold7692 (.A(net7689),
+    .Y(vox_tdata[2]));
+ BUFx2_ASAP7_75t_R hold7693 (.A(net7690),
+    .Y(vox_tdata[5]));
+ BUFx2_ASAP7_75t_R hold7694 (.A(net7691),
+    .Y(vox_tdata[27]));
+ BUFx2_ASAP7_75t_R hold7695 (.A(net7692),
+    .Y(vox_tdata[21]));
+ BUFx2_ASAP7_75t_R hold7696 (.A(net7693),
+    .Y(vox_tdata[34]));
+ BUFx2_ASAP7_75t_R hold7697 (.A(net7694),
+    .Y(vox_tdata[40]));
+ BUFx2_ASAP7_75t_R hold7698 (.A(net7695),
+    .Y(vox_tdata[39]));
+ BUFx2_ASAP7_75t_R hold7699 (.A(net7696),
+    .Y(vox_tdata[13]));
+ BUFx2_ASAP7_75t_R hold7700 (.A(net4050),
+    .Y(net7697));
+ BUFx2_ASAP7_75t_R hold7701 (.A(_04903_),
+    .Y(net7698));
+ BUFx2_ASAP7_75t_R hold7702 (.A(_04876_),
+    .Y(net7699));
+ BUFx2_ASAP7_75t_R hold7703 (.A(net4045),
+    .Y(net7700));
+ BUFx2_ASAP7_75t_R hold7704 (.A(_04981_),
+    .Y(net7701));
+ BUFx2_ASAP7_75t_R hold7705 (.A(_04063_),
+    .Y(net7702));
+ BUFx2_ASAP7_75t_R hold7706 (.A(_08985_),
+    .Y(net7703));
+ BUFx2_ASAP7_75t_R hold7707 (.A(_08975_),
+    .Y(net7704));
+ BUFx2_ASAP7_75t_R hold7708 (.A(_08848_),
+    .Y(net7705));
+ BUFx2_ASAP7_75t_R hold7709 (.A(_08930_),
+    .Y(net7706));
+ BUFx2_ASAP7_75t_R hold7710 (.A(net4053),
+    .Y(net7707));
+ BUFx2_ASAP7_75t_R hold7711 (.A(net4054),
+    .Y(net7708));
+ BUFx2_ASAP7_75t_R hold7712 (.A(net7244),
+    .Y(net7709));
+ BUFx2_ASAP7_75t_R hold7713 (.A(net423),
+    .Y(net7710));
+ BUFx2_ASAP7_75t_R hold7714 (.A(net4652),
+    .Y(net7711));
+ BUFx2_ASAP7_75t_R hold7715 (.A(net4644),
+    .Y(net7712));
+ BUFx2_ASAP7_75t_R hold7716 (.A(net7274),
+    .Y(net7713));
+ BUFx2_ASAP7_75t_R hold7717 (.A(net7248),
+    .Y(net7714));
+ BUFx2_ASAP7_75t_R hold7718 (.A(net7153),
+    .Y(net7715));
+ BUFx2_ASAP7_75t_R hold7719 (.A(net7282),
+    .Y(net7716));
+ BUFx2_ASAP7_75t_R hold7720 (.A(net7154),
+    .Y(net7717));
+ BUFx2_ASAP7_75t_R hold7721 (.A(net7155),
+    .Y(net7718));
+ BUFx2_ASAP7_75t_R hold7722 (.A(net4844),
+    .Y(net7719));
+ BUFx2_ASAP7_75t_R hold7723 (.A(net7281),
+    .Y(net7720));
+ BUFx2_ASAP7_75t_R hold7724 (.A(net7279),
+    .Y(net7721));
+ BUFx2_ASAP7_75t_R hold7725 (.A(_10848_),
+    .Y(net7722));
+ BUFx2_ASAP7_75t_R hold7726 (.A(net7156),
+    .Y(net7723));
+ BUFx2_ASAP7_75t_R hold7727 (.A(net4291),
+    .Y(net7724));
+ BUFx2_ASAP7_75t_R hold7728 (.A(net4273),
+    .Y(net7725));
+ BUFx2_ASAP7_75t_R hold7729 (.A(net7289),
+    .Y(net7726));
+ BUFx2_ASAP7_75t_R hold7730 (.A(net7283),
+    .Y(net7727));
+ BUFx2_ASAP7_75t_R hold7731 (.A(net4922),
+    .Y(net7728));
+ BUFx2_ASAP7_75t_R hold7732 (.A(net4285),
+    .Y(net7729));
+ BUFx2_ASAP7_75t_R hold7733 (.A(net7286),
+    .Y(net7730));
+ BUFx2_ASAP7_75t_R hold7734 (.A(net4357),
+    .Y(net7731));
+ BUFx2_ASAP7_75t_R hold7735 (.A(net7293),
+    .Y(net7732));
+ BUFx2_ASAP7_75t_R hold7736 (.A(net4837),
+    .Y(net7733));
+ BUFx2_ASAP7_75t_R hold7737 (.A(net4264),
+    .Y(net7734));
+ BUFx2_ASAP7_75t_R hold7738 (.A(_00391_),
+    .Y(net7735));
+ BUFx2_ASAP7_75t_R hold7739 (.A(_00010_),
+    .Y(net7736));
+ BUFx2_ASAP7_75t_R hold7740 (.A(_00390_),
+    .Y(net7737));
+ BUFx2_ASAP7_75t_R hold7741 (.A(_02193_),
+    .Y(net7738));
+ BUFx2_ASAP7_75t_R hold7742 (.A(_01739_),
+    .Y(net7739));
+ BUFx2_ASAP7_75t_R hold7743 (.A(_00263_),
+    .Y(net7740));
+ BUFx2_ASAP7_75t_R hold7744 (.A(_00216_),
+    .Y(net7741));
+ BUFx2_ASAP7_75t_R hold7745 (.A(_00209_),
+    .Y(net7742));
+ BUFx2_ASAP7_75t_R hold7746 (.A(_00364_),
+    .Y(net7743));
+ BUFx2_ASAP7_75t_R hold7747 (.A(_00386_),
+    .Y(net7744));
+ BUFx2_ASAP7_75t_R hold7748 (.A(_01436_),
+    .Y(net7745));
+ BUFx2_ASAP7_75t_R hold7749 (.A(_00361_),
+    .Y(net7746));
+ BUFx2_ASAP7_75t_R hold7750 (.A(_02105_),
+    .Y(net7747));
+ BUFx2_ASAP7_75t_R hold7751 (.A(_00224_),
+    .Y(net7748));
+ BUFx2_ASAP7_75t_R hold7752 (.A(_00455_),
+    .Y(net7749));
+ BUFx2_ASAP7_75t_R hold7753 (.A(_02103_),
+    .Y(net7750));
+ BUFx2_ASAP7_75t_R hold7754 (.A(_00267_),
+    .Y(net7751));
+ BUFx2_ASAP7_75t_R hold7755 (.A(_01370_),
+    .Y(net7752));
+ BUFx2_ASAP7_75t_R hold7756 (.A(_02101_),
+    .Y(net7753));
+ BUFx2_ASAP7_75t_R hold7757 (.A(_00036_),
+    .Y(net7754));
+ BUFx2_ASAP7_75t_R hold7758 (.A(_00208_),
+    .Y(net7755));
+ BUFx2_ASAP7_75t_R hold7759 (.A(_00238_),
+    .Y(net7756));
+ BUFx2_ASAP7_75t_R hold7760 (.A(_02906_),
+    .Y(net7757));
+ BUFx2_ASAP7_75t_R hold7761 (.A(_00134_),
+    .Y(net7758));
+ BUFx2_ASAP7_75t_R hold7762 (.A(_02231_),
+    .Y(net7759));
+ BUFx2_ASAP7_75t_R hold7763 (.A(_00431_),
+    .Y(net7760));
+ BUFx2_ASAP7_75t_R hold7764 (.A(_00207_),
+    .Y(net7761));
+ BUFx2_ASAP7_75t_R hold7765 (.A(_00334_),
+    .Y(net7762));
+ BUFx2_ASAP7_75t_R hold7766 (.A(_01466_),
+    .Y(net7763));
+ BUFx2_ASAP7_75t_R hold7767 (.A(_01146_),
+    .Y(net7764));
+ BUFx2_ASAP7_75t_R hold7768 (.A(_02015_),
+    .Y(net7765));
+ BUFx2_ASAP7_75t_R hold7769 (.A(_02349_),
+    .Y(net7766));
+ BUFx2_ASAP7_75t_R hold7770 (.A(_00189_),
+    .Y(net7767));
+ BUFx2_ASAP7_75t_R hold7771 (.A(_01471_),
+    .Y(net7768));
+ BUFx2_ASAP7_75t_R hold7772 (.A(_00249_),
+    .Y(net7769));
+ BUFx2_ASAP7_75t_R hold7773 (.A(_00193_),
+    .Y(net7770));
+ BUFx2_ASAP7_75t_R hold7774 (.A(_00211_),
+    .Y(net7771));
+ BUFx2_ASAP7_75t_R hold7775 (.A(_00210_),
+    .Y(net7772));
+ BUFx2_ASAP7_75t_R hold7776 (.A(_01137_),
+    .Y(net7773));
+ BUFx2_ASAP7_75t_R hold7777 (.A(_02768_),
+    .Y(net7774));
+ BUFx2_ASAP7_75t_R hold7778 (.A(_01102_),
+    .Y(net7775));
+ BUFx2_ASAP7_75t_R hold7779 (.A(_00373_),
+    .Y(net7776));
+ BUFx2_ASAP7_75t_R hold7780 (.A(_02138_),
+    .Y(net7777));
+ BUFx2_ASAP7_75t_R hold7781 (.A(_00339_),
+    .Y(net7778));
+ BUFx2_ASAP7_75t_R hold7782 (.A(_00320_),
+    .Y(net7779));
+ BUFx2_ASAP7_75t_R hold7783 (.A(_01932_),
+    .Y(net7780));
+ BUFx2_ASAP7_75t_R hold7784 (.A(_00333_),
+    .Y(net7781));
+ BUFx2_ASAP7_75t_R hold7785 (.A(_00041_),
+    .Y(net7782));
+ BUFx2_ASAP7_75t_R hold7786 (.A(_02300_),
+    .Y(net7783));
+ BUFx2_ASAP7_75t_R hold7787 (.A(_01402_),
+    .Y(net7784));
+ BUFx2_ASAP7_75t_R hold7788 (.A(_00300_),
+    .Y(net7785));
+ BUFx2_ASAP7_75t_R hold7789 (.A(_00349_),
+    .Y(net7786));
+ BUFx2_ASAP7_75t_R hold7790 (.A(_02184_),
+    .Y(net7787));
+ BUFx2_ASAP7_75t_R hold7791 (.A(_00352_),
+    .Y(net7788));
+ BUFx2_ASAP7_75t_R hold7792 (.A(_00381_),
+    .Y(net7789));
+ BUFx2_ASAP7_75t_R hold7793 (.A(_02589_),
+    .Y(net7790));
+ BUFx2_ASAP7_75t_R hold7794 (.A(_00230_),
+    .Y(net7791));
+ BUFx2_ASAP7_75t_R hold7795 (.A(_01149_),
+    .Y(net7792));
+ BUFx2_ASAP7_75t_R hold7796 (.A(_00388_),
+    .Y(net7793));
+ BUFx2_ASAP7_75t_R hold7797 (.A(_02805_),
+    .Y(net7794));
+ BUFx2_ASAP7_75t_R hold7798 (.A(_00885_),
+    .Y(net7795));
+ BUFx2_ASAP7_75t_R hold7799 (.A(_00235_),
+    .Y(net7796));
+ BUFx2_ASAP7_75t_R hold7800 (.A(_00107_),
+    .Y(net7797));
+ BUFx2_ASAP7_75t_R hold7801 (.A(_00215_),
+    .Y(net7798));
+ BUFx2_ASAP7_75t_R hold7802 (.A(_02623_),
+    .Y(net7799));
+ BUFx2_ASAP7_75t_R hold7803 (.A(_02644_),
+    .Y(net7800));
+ BUFx2_ASAP7_75t_R hold7804 (.A(_00340_),
+    .Y(net7801));
+ BUFx2_ASAP7_75t_R hold7805 (.A(_01211_),
+    .Y(net7802));
+ BUFx2_ASAP7_75t_R hold7806 (.A(_02120_),
+    .Y(net7803));
+ BUFx2_ASAP7_75t_R hold7807 (.A(_00199_),
+    .Y(net7804));
+ BUFx2_ASAP7_75t_R hold7808 (.A(_00229_),
+    .Y(net7805));
+ BUFx2_ASAP7_75t_R hold7809 (.A(_00146_),
+    .Y(net7806));
+ BUFx2_ASAP7_75t_R hold7810 (.A(_02615_),
+    .Y(net7807));
+ BUFx2_ASAP7_75t_R hold7811 (.A(_00236_),
+    .Y(net7808));
+ BUFx2_ASAP7_75t_R hold7812 (.A(_00389_),
+    .Y(net7809));
+ BUFx2_ASAP7_75t_R hold7813 (.A(_02274_),
+    .Y(net7810));
+ BUFx2_ASAP7_75t_R hold7814 (.A(_00355_),
+    .Y(net7811));
+ BUFx2_ASAP7_75t_R hold7815 (.A(_02811_),
+    .Y(net7812));
+ BUFx2_ASAP7_75t_R hold7816 (.A(_00309_),
+    .Y(net7813));
+ BUFx2_ASAP7_75t_R hold7817 (.A(_01062_),
+    .Y(net7814));
+ BUFx2_ASAP7_75t_R hold7818 (.A(_02301_),
+    .Y(net7815));
+ BUFx2_ASAP7_75t_R hold7819 (.A(_00213_),
+    .Y(net7816));
+ BUFx2_ASAP7_75t_R hold7820 (.A(net4840),
+    .Y(net7817));
+ BUFx2_ASAP7_75t_R hold7821 (.A(_00219_),
+    .Y(net7818));
+ BUFx2_ASAP7_75t_R hold7822 (.A(_01406_),
+    .Y(net7819));
+ BUFx2_ASAP7_75t_R hold7823 (.A(_00336_),
+    .Y(net7820));
+ BUFx2_ASAP7_75t_R hold7824 (.A(_00368_),
+    .Y(net7821));
+ BUFx2_ASAP7_75t_R hold7825 (.A(_00345_),
+    .Y(net7822));
+ BUFx2_ASAP7_75t_R hold7826 (.A(_02849_),
+    .Y(net7823));
+ BUFx2_ASAP7_75t_R hold7827 (.A(_00043_),
+    .Y(net7824));
+ BUFx2_ASAP7_75t_R hold7828 (.A(_02886_),
+    .Y(net7825));
+ BUFx2_ASAP7_75t_R hold7829 (.A(_01014_),
+    .Y(net7826));
+ BUFx2_ASAP7_75t_R hold7830 (.A(_02587_),
+    .Y(net7827));
+ BUFx2_ASAP7_75t_R hold7831 (.A(_01855_),
+    .Y(net7828));
+ BUFx2_ASAP7_75t_R hold7832 (.A(_01035_),
+    .Y(net7829));
+ BUFx2_ASAP7_75t_R hold7833 (.A(_00243_),
+    .Y(net7830));
+ BUFx2_ASAP7_75t_R hold7834 (.A(_00473_),
+    .Y(net7831));
+ BUFx2_ASAP7_75t_R hold7835 (.A(_10462_),
+    .Y(net7832));
+ BUFx2_ASAP7_75t_R hold7836 (.A(_00055_),
+    .Y(net7833));
+ BUFx2_ASAP7_75t_R hold7837 (.A(_01442_),
+    .Y(net7834));
+ BUFx2_ASAP7_75t_R hold7838 (.A(_02741_),
+    .Y(net7835));
+ BUFx2_ASAP7_75t_R hold7839 (.A(_01059_),
+    .Y(net7836));
+ BUFx2_ASAP7_75t_R hold7840 (.A(_02189_),
+    .Y(net7837));
+ BUFx2_ASAP7_75t_R hold7841 (.A(_00344_),
+    .Y(net7838));
+ BUFx2_ASAP7_75t_R hold7842 (.A(_00550_),
+    .Y(net7839));
+ BUFx2_ASAP7_75t_R hold7843 (.A(_00350_),
+    .Y(net7840));
+ BUFx2_ASAP7_75t_R hold7844 (.A(_00481_),
+    .Y(net7841));
+ BUFx2_ASAP7_75t_R hold7845 (.A(_02187_),
+    .Y(net7842));
+ BUFx2_ASAP7_75t_R hold7846 (.A(_01374_),
+    .Y(net7843));
+ BUFx2_ASAP7_75t_R hold7847 (.A(_01750_),
+    .Y(net7844));
+ BUFx2_ASAP7_75t_R hold7848 (.A(_02876_),
+    .Y(net7845));
+ BUFx2_ASAP7_75t_R hold7849 (.A(_01198_),
+    .Y(net7846));
+ BUFx2_ASAP7_75t_R hold7850 (.A(_01057_),
+    .Y(net7847));
+ BUFx2_ASAP7_75t_R hold7851 (.A(net3097),
+    .Y(net7848));
+ BUFx2_ASAP7_75t_R hold7852 (.A(_02267_),
+    .Y(net7849));
+ BUFx2_ASAP7_75t_R hold7853 (.A(_00223_),
+    .Y(net7850));
+ BUFx2_ASAP7_75t_R hold7854 (.A(_01122_),
+    .Y(net7851));
+ BUFx2_ASAP7_75t_R hold7855 (.A(_02727_),
+    .Y(net7852));
+ BUFx2_ASAP7_75t_R hold7856 (.A(_01689_),
+    .Y(net7853));
+ BUFx2_ASAP7_75t_R hold7857 (.A(_01418_),
+    .Y(net7854));
+ BUFx2_ASAP7_75t_R hold7858 (.A(_01316_),
+    .Y(net7855));
+ BUFx2_ASAP7_75t_R hold7859 (.A(_00465_),
+    .Y(net7856));
+ BUFx2_ASAP7_75t_R hold7860 (.A(_00530_),
+    .Y(net7857));
+ BUFx2_ASAP7_75t_R hold7861 (.A(_02065_),
+    .Y(net7858));
+ BUFx2_ASAP7_75t_R hold7862 (.A(_00335_),
+    .Y(net7859));
+ BUFx2_ASAP7_75t_R hold7863 (.A(_02828_),
+    .Y(net7860));
+ BUFx2_ASAP7_75t_R hold7864 (.A(_02568_),
+    .Y(net7861));
+ BUFx2_ASAP7_75t_R hold7865 (.A(_00342_),
+    .Y(net7862));
+ BUFx2_ASAP7_75t_R hold7866 (.A(_02200_),
+    .Y(net7863));
+ BUFx2_ASAP7_75t_R hold7867 (.A(_02636_),
+    .Y(net7864));
+ BUFx2_ASAP7_75t_R hold7868 (.A(_02622_),
+    .Y(net7865));
+ BUFx2_ASAP7_75t_R hold7869 (.A(_01092_),
+    .Y(net7866));
+ BUFx2_ASAP7_75t_R hold7870 (.A(_02739_),
+    .Y(net7867));
+ BUFx2_ASAP7_75t_R hold7871 (.A(_00362_),
+    .Y(net7868));
+ BUFx2_ASAP7_75t_R hold7872 (.A(_02581_),
+    .Y(net7869));
+ BUFx2_ASAP7_75t_R hold7873 (.A(_00217_),
+    .Y(net7870));
+ BUFx2_ASAP7_75t_R hold7874 (.A(_00714_),
+    .Y(net7871));
+ BUFx2_ASAP7_75t_R hold7875 (.A(_01228_),
+    .Y(net7872));
+ BUFx2_ASAP7_75t_R hold7876 (.A(_00713_),
+    .Y(net7873));
+ BUFx2_ASAP7_75t_R hold7877 (.A(_01055_),
+    .Y(net7874));
+ BUFx2_ASAP7_75t_R hold7878 (.A(_02371_),
+    .Y(net7875));
+ BUFx2_ASAP7_75t_R hold7879 (.A(_00239_),
+    .Y(net7876));
+ BUFx2_ASAP7_75t_R hold7880 (.A(_00971_),
+    .Y(net7877));
+ BUFx2_ASAP7_75t_R hold7881 (.A(_00363_),
+    .Y(net7878));
+ BUFx2_ASAP7_75t_R hold7882 (.A(_00258_),
+    .Y(net7879));
+ BUFx2_ASAP7_75t_R hold7883 (.A(_01094_),
+    .Y(net7880));
+ BUFx2_ASAP7_75t_R hold7884 (.A(_02844_),
+    .Y(net7881));
+ BUFx2_ASAP7_75t_R hold7885 (.A(_01099_),
+    .Y(net7882));
+ BUFx2_ASAP7_75t_R hold7886 (.A(_02099_),
+    .Y(net7883));
+ BUFx2_ASAP7_75t_R hold7887 (.A(_00314_),
+    .Y(net7884));
+ BUFx2_ASAP7_75t_R hold7888 (.A(_01563_),
+    .Y(net7885));
+ BUFx2_ASAP7_75t_R hold7889 (.A(net979),
+    .Y(net7886));
+ BUFx2_ASAP7_75t_R hold7890 (.A(_00469_),
+    .Y(net7887));
+ BUFx2_ASAP7_75t_R hold7891 (.A(_01203_),
+    .Y(net7888));
+ BUFx2_ASAP7_75t_R hold7892 (.A(_02266_),
+    .Y(net7889));
+ BUFx2_ASAP7_75t_R hold7893 (.A(_00854_),
+    .Y(net7890));
+ BUFx2_ASAP7_75t_R hold7894 (.A(_01231_),
+    .Y(net7891));
+ BUFx2_ASAP7_75t_R hold7895 (.A(_00279_),
+    .Y(net7892));
+ BUFx2_ASAP7_75t_R hold7896 (.A(_02774_),
+    .Y(net7893));
+ BUFx2_ASAP7_75t_R hold7897 (.A(_00226_),
+    .Y(net7894));
+ BUFx2_ASAP7_75t_R hold7898 (.A(_02183_),
+    .Y(net7895));
+ BUFx2_ASAP7_75t_R hold7899 (.A(_02746_),
+    .Y(net7896));
+ BUFx2_ASAP7_75t_R hold7900 (.A(_00377_),
+    .Y(net7897));
+ BUFx2_ASAP7_75t_R hold7901 (.A(_01034_),
+    .Y(net7898));
+ BUFx2_ASAP7_75t_R hold7902 (.A(_01802_),
+    .Y(net7899));
+ BUFx2_ASAP7_75t_R hold7903 (.A(_00197_),
+    .Y(net7900));
+ BUFx2_ASAP7_75t_R hold7904 (.A(_01024_),
+    .Y(net7901));
+ BUFx2_ASAP7_75t_R hold7905 (.A(net3125),
+    .Y(net7902));
+ BUFx2_ASAP7_75t_R hold7906 (.A(_01846_),
+    .Y(net7903));
+ BUFx2_ASAP7_75t_R hold7907 (.A(_01125_),
+    .Y(net7904));
+ BUFx2_ASAP7_75t_R hold7908 (.A(_02767_),
+    .Y(net7905));
+ BUFx2_ASAP7_75t_R hold7909 (.A(_01741_),
+    .Y(net7906));
+ BUFx2_ASAP7_75t_R hold7910 (.A(_00261_),
+    .Y(net7907));
+ BUFx2_ASAP7_75t_R hold7911 (.A(_00099_),
+    .Y(net7908));
+ BUFx2_ASAP7_75t_R hold7912 (.A(_01557_),
+    .Y(net7909));
+ BUFx2_ASAP7_75t_R hold7913 (.A(_01720_),
+    .Y(net7910));
+ BUFx2_ASAP7_75t_R hold7914 (.A(_02726_),
+    .Y(net7911));
+ BUFx2_ASAP7_75t_R hold7915 (.A(_00250_),
+    .Y(net7912));
+ BUFx2_ASAP7_75t_R hold7916 (.A(_02213_),
+    .Y(net7913));
+ BUFx2_ASAP7_75t_R hold7917 (.A(_00617_),
+    .Y(net7914));
+ BUFx2_ASAP7_75t_R hold7918 (.A(_01319_),
+    .Y(net7915));
+ BUFx2_ASAP7_75t_R hold7919 (.A(_02682_),
+    .Y(net7916));
+ BUFx2_ASAP7_75t_R hold7920 (.A(net3117),
+    .Y(net7917));
+ BUFx2_ASAP7_75t_R hold7921 (.A(_00307_),
+    .Y(net7918));
+ BUFx2_ASAP7_75t_R hold7922 (.A(_00038_),
+    .Y(net7919));
+ BUFx2_ASAP7_75t_R hold7923 (.A(_00393_),
+    .Y(net7920));
+ BUFx2_ASAP7_75t_R hold7924 (.A(_01243_),
+    .Y(net7921));
+ BUFx2_ASAP7_75t_R hold7925 (.A(_01087_),
+    .Y(net7922));
+ BUFx2_ASAP7_75t_R hold7926 (.A(_02245_),
+    .Y(net7923));
  BUFx4_ASAP7_75t_R input1 (.A(ch_tdata[0]),
     .Y(net1));
  BUFx4_ASAP7_75t_R input10 (.A(ch_tdata[108]),
     .Y(net10));
  BUFx4_ASAP7_75t_R input100 (.A(ch_tdata[18]),
     .Y(net100));
- BUFx2_ASAP7_75t_R input101 (.A(ch_tdata[190]),
+ BUFx4_ASAP7_75t_R input101 (.A(ch_tdata[190]),
     .Y(net101));
- BUFx2_ASAP7_75t_L input102 (.A(net4843),
+ BUFx4_ASAP7_75t_R input102 (.A(net4843),
     .Y(net102));
  BUFx4_ASAP7_75t_R input103 (.A(ch_tdata[192]),
     .Y(net103));
@@ -57790,7 +59002,7 @@ module bf_top (ch_tlast,
     .Y(net129));
  BUFx4_ASAP7_75t_R input13 (.A(ch_tdata[110]),
     .Y(net13));
- BUFx2_ASAP7_75t_L input130 (.A(ch_tdata[216]),
+ BUFx2_ASAP7_75t_R input130 (.A(ch_tdata[216]),
     .Y(net130));
  BUFx2_ASAP7_75t_L input131 (.A(ch_tdata[217]),
     .Y(net131));
@@ -57800,7 +59012,7 @@ module bf_top (ch_tlast,
     .Y(net133));
  BUFx4_ASAP7_75t_R input134 (.A(ch_tdata[21]),
     .Y(net134));
- BUFx2_ASAP7_75t_R input135 (.A(ch_tdata[220]),
+ BUFx4_ASAP7_75t_R input135 (.A(ch_tdata[220]),
     .Y(net135));
  BUFx4_ASAP7_75t_R input136 (.A(ch_tdata[221]),
     .Y(net136));
@@ -57820,17 +59032,17 @@ module bf_top (ch_tlast,
     .Y(net142));
  BUFx4_ASAP7_75t_R input143 (.A(ch_tdata[228]),
     .Y(net143));
- BUFx2_ASAP7_75t_L input144 (.A(ch_tdata[229]),
+ BUFx2_ASAP7_75t_R input144 (.A(ch_tdata[229]),
     .Y(net144));
  BUFx4_ASAP7_75t_R input145 (.A(ch_tdata[22]),
     .Y(net145));
- BUFx2_ASAP7_75t_R input146 (.A(ch_tdata[230]),
+ BUFx4_ASAP7_75t_R input146 (.A(ch_tdata[230]),
     .Y(net146));
- BUFx2_ASAP7_75t_L input147 (.A(ch_tdata[231]),
+ BUFx2_ASAP7_75t_R input147 (.A(ch_tdata[231]),
     .Y(net147));
  BUFx2_ASAP7_75t_L input148 (.A(ch_tdata[232]),
     .Y(net148));
- BUFx2_ASAP7_75t_R input149 (.A(ch_tdata[233]),
+ BUFx4_ASAP7_75t_R input149 (.A(ch_tdata[233]),
     .Y(net149));
  BUFx4_ASAP7_75t_R input15 (.A(ch_tdata[112]),
     .Y(net15));
@@ -57852,37 +59064,37 @@ module bf_top (ch_tlast,
     .Y(net157));
  BUFx4_ASAP7_75t_R input158 (.A(ch_tdata[241]),
     .Y(net158));
- BUFx4_ASAP7_75t_R input159 (.A(ch_tdata[242]),
+ BUFx2_ASAP7_75t_R input159 (.A(ch_tdata[242]),
     .Y(net159));
  BUFx4_ASAP7_75t_R input16 (.A(ch_tdata[113]),
     .Y(net16));
- BUFx2_ASAP7_75t_L input160 (.A(ch_tdata[243]),
+ BUFx2_ASAP7_75t_R input160 (.A(ch_tdata[243]),
     .Y(net160));
  BUFx2_ASAP7_75t_R input161 (.A(ch_tdata[244]),
     .Y(net161));
  BUFx2_ASAP7_75t_R input162 (.A(ch_tdata[245]),
     .Y(net162));
- BUFx2_ASAP7_75t_L input163 (.A(ch_tdata[246]),
+ BUFx2_ASAP7_75t_R input163 (.A(ch_tdata[246]),
     .Y(net163));
- BUFx4_ASAP7_75t_R input164 (.A(ch_tdata[247]),
+ BUFx2_ASAP7_75t_L input164 (.A(ch_tdata[247]),
     .Y(net164));
- BUFx2_ASAP7_75t_L input165 (.A(ch_tdata[248]),
+ BUFx2_ASAP7_75t_R input165 (.A(ch_tdata[248]),
     .Y(net165));
- BUFx2_ASAP7_75t_R input166 (.A(ch_tdata[249]),
+ BUFx4_ASAP7_75t_R input166 (.A(ch_tdata[249]),
     .Y(net166));
  BUFx4_ASAP7_75t_R input167 (.A(ch_tdata[24]),
     .Y(net167));
  BUFx4_ASAP7_75t_R input168 (.A(ch_tdata[250]),
     .Y(net168));
- BUFx4_ASAP7_75t_R input169 (.A(ch_tdata[251]),
+ BUFx2_ASAP7_75t_R input169 (.A(ch_tdata[251]),
     .Y(net169));
  BUFx4_ASAP7_75t_R input17 (.A(ch_tdata[114]),
     .Y(net17));
- BUFx2_ASAP7_75t_R input170 (.A(ch_tdata[252]),
+ BUFx4_ASAP7_75t_R input170 (.A(ch_tdata[252]),
     .Y(net170));
- BUFx4_ASAP7_75t_R input171 (.A(ch_tdata[253]),
+ BUFx2_ASAP7_75t_L input171 (.A(ch_tdata[253]),
     .Y(net171));
- BUFx2_ASAP7_75t_L input172 (.A(ch_tdata[254]),
+ BUFx2_ASAP7_75t_R input172 (.A(ch_tdata[254]),
     .Y(net172));
  BUFx4_ASAP7_75t_R input173 (.A(ch_tdata[255]),
     .Y(net173));
@@ -58118,7 +59330,7 @@ module bf_top (ch_tlast,
     .Y(net277));
  BUFx4_ASAP7_75t_R input278 (.A(scan_in[19]),
     .Y(net278));
- BUFx2_ASAP7_75t_R input279 (.A(scan_in[1]),
+ BUFx4_ASAP7_75t_R input279 (.A(scan_in[1]),
     .Y(net279));
  BUFx4_ASAP7_75t_R input28 (.A(ch_tdata[124]),
     .Y(net28));
@@ -58172,9 +59384,9 @@ module bf_top (ch_tlast,
     .Y(net300));
  BUFx4_ASAP7_75t_R input301 (.A(sync_tile[3]),
     .Y(net301));
- BUFx2_ASAP7_75t_R input302 (.A(sync_valid),
+ BUFx2_ASAP7_75t_L input302 (.A(sync_valid),
     .Y(net302));
- BUFx3_ASAP7_75t_SL input303 (.A(vox_tready),
+ BUFx2_ASAP7_75t_SL input303 (.A(vox_tready),
     .Y(net303));
  BUFx4_ASAP7_75t_R input31 (.A(ch_tdata[127]),
     .Y(net31));
@@ -58242,7 +59454,7 @@ module bf_top (ch_tlast,
     .Y(net6));
  BUFx4_ASAP7_75t_R input60 (.A(ch_tdata[153]),
     .Y(net60));
- BUFx2_ASAP7_75t_R input61 (.A(ch_tdata[154]),
+ BUFx4_ASAP7_75t_R input61 (.A(ch_tdata[154]),
     .Y(net61));
  BUFx4_ASAP7_75t_R input62 (.A(ch_tdata[155]),
     .Y(net62));
@@ -58262,9 +59474,9 @@ module bf_top (ch_tlast,
     .Y(net69));
  BUFx4_ASAP7_75t_R input7 (.A(ch_tdata[105]),
     .Y(net7));
- BUFx2_ASAP7_75t_L input70 (.A(ch_tdata[162]),
+ BUFx2_ASAP7_75t_R input70 (.A(ch_tdata[162]),
     .Y(net70));
- BUFx2_ASAP7_75t_R input71 (.A(ch_tdata[163]),
+ BUFx4_ASAP7_75t_R input71 (.A(ch_tdata[163]),
     .Y(net71));
  BUFx4_ASAP7_75t_R input72 (.A(ch_tdata[164]),
     .Y(net72));
@@ -58276,15 +59488,15 @@ module bf_top (ch_tlast,
     .Y(net75));
  BUFx2_ASAP7_75t_R input76 (.A(ch_tdata[168]),
     .Y(net76));
- BUFx4_ASAP7_75t_R input77 (.A(ch_tdata[169]),
+ BUFx2_ASAP7_75t_R input77 (.A(ch_tdata[169]),
     .Y(net77));
  BUFx4_ASAP7_75t_R input78 (.A(ch_tdata[16]),
     .Y(net78));
- BUFx2_ASAP7_75t_L input79 (.A(ch_tdata[170]),
+ BUFx2_ASAP7_75t_R input79 (.A(ch_tdata[170]),
     .Y(net79));
  BUFx4_ASAP7_75t_R input8 (.A(ch_tdata[106]),
     .Y(net8));
- BUFx2_ASAP7_75t_R input80 (.A(ch_tdata[171]),
+ BUFx2_ASAP7_75t_L input80 (.A(ch_tdata[171]),
     .Y(net80));
  BUFx2_ASAP7_75t_L input81 (.A(ch_tdata[172]),
     .Y(net81));
@@ -58308,7 +59520,7 @@ module bf_top (ch_tlast,
     .Y(net9));
  BUFx2_ASAP7_75t_R input90 (.A(ch_tdata[180]),
     .Y(net90));
- BUFx4_ASAP7_75t_R input91 (.A(ch_tdata[181]),
+ BUFx2_ASAP7_75t_R input91 (.A(ch_tdata[181]),
     .Y(net91));
  BUFx4_ASAP7_75t_R input92 (.A(ch_tdata[182]),
     .Y(net92));
@@ -58316,7 +59528,7 @@ module bf_top (ch_tlast,
     .Y(net93));
  BUFx2_ASAP7_75t_R input94 (.A(ch_tdata[184]),
     .Y(net94));
- BUFx4_ASAP7_75t_R input95 (.A(ch_tdata[185]),
+ BUFx2_ASAP7_75t_L input95 (.A(ch_tdata[185]),
     .Y(net95));
  BUFx4_ASAP7_75t_R input96 (.A(ch_tdata[186]),
     .Y(net96));
@@ -58482,7 +59694,7 @@ module bf_top (ch_tlast,
     .Y(net3052));
  BUFx3_ASAP7_75t_SL load_slew3056 (.A(_00275_),
     .Y(net3053));
- BUFx3_ASAP7_75t_SL load_slew3057 (.A(net5693),
+ BUFx2_ASAP7_75t_SL load_slew3057 (.A(net5693),
     .Y(net3054));
  BUFx2_ASAP7_75t_L load_slew3058 (.A(_00279_),
     .Y(net3055));
@@ -58504,7 +59716,7 @@ module bf_top (ch_tlast,
     .Y(net3063));
  BUFx3_ASAP7_75t_SL load_slew3067 (.A(net5694),
     .Y(net3064));
- BUFx3_ASAP7_75t_SL load_slew3068 (.A(net5695),
+ BUFx2_ASAP7_75t_SL load_slew3068 (.A(net5695),
     .Y(net3065));
  BUFx2_ASAP7_75t_SL load_slew3069 (.A(_00288_),
     .Y(net3066));
@@ -58554,7 +59766,7 @@ module bf_top (ch_tlast,
     .Y(net3088));
  BUFx2_ASAP7_75t_SL load_slew3092 (.A(net5772),
     .Y(net3089));
- BUFx3_ASAP7_75t_SL load_slew3093 (.A(_00307_),
+ BUFx2_ASAP7_75t_SL load_slew3093 (.A(_00307_),
     .Y(net3090));
  BUFx2_ASAP7_75t_SL load_slew3094 (.A(net5773),
     .Y(net3091));
@@ -58564,7 +59776,7 @@ module bf_top (ch_tlast,
     .Y(net3093));
  BUFx2_ASAP7_75t_SL load_slew3097 (.A(_00310_),
     .Y(net3094));
- BUFx2_ASAP7_75t_SL load_slew3098 (.A(net5777),
+ BUFx3_ASAP7_75t_SL load_slew3098 (.A(net5777),
     .Y(net3095));
  BUFx2_ASAP7_75t_SL load_slew3099 (.A(net3095),
     .Y(net3096));
@@ -58580,7 +59792,7 @@ module bf_top (ch_tlast,
     .Y(net3101));
  BUFx2_ASAP7_75t_SL load_slew3105 (.A(_00313_),
     .Y(net3102));
- BUFx12f_ASAP7_75t_SL load_slew3106 (.A(net5783),
+ BUFx2_ASAP7_75t_SL load_slew3106 (.A(net5783),
     .Y(net3103));
  BUFx3_ASAP7_75t_SL load_slew3107 (.A(_00314_),
     .Y(net3104));
@@ -58602,7 +59814,7 @@ module bf_top (ch_tlast,
     .Y(net3112));
  BUFx12f_ASAP7_75t_SL load_slew3116 (.A(net5788),
     .Y(net3113));
- BUFx6f_ASAP7_75t_SL load_slew3117 (.A(_00319_),
+ BUFx3_ASAP7_75t_SL load_slew3117 (.A(_00319_),
     .Y(net3114));
  BUFx6f_ASAP7_75t_SL load_slew3118 (.A(net5993),
     .Y(net3115));
@@ -58626,7 +59838,7 @@ module bf_top (ch_tlast,
     .Y(net3124));
  BUFx6f_ASAP7_75t_SL load_slew3128 (.A(_00326_),
     .Y(net3125));
- BUFx2_ASAP7_75t_SL load_slew3129 (.A(net5795),
+ BUFx6f_ASAP7_75t_SL load_slew3129 (.A(net5795),
     .Y(net3126));
  BUFx3_ASAP7_75t_SL load_slew3130 (.A(_00327_),
     .Y(net3127));
@@ -58802,7 +60014,7 @@ module bf_top (ch_tlast,
     .Y(net3212));
  BUFx6f_ASAP7_75t_SL load_slew3216 (.A(net533),
     .Y(net3213));
- BUFx12f_ASAP7_75t_SL load_slew3217 (.A(net3213),
+ BUFx6f_ASAP7_75t_SL load_slew3217 (.A(net3213),
     .Y(net3214));
  BUFx6f_ASAP7_75t_SL load_slew3218 (.A(net6624),
     .Y(net3215));
@@ -59626,7 +60838,7 @@ module bf_top (ch_tlast,
     .Y(net3624));
  BUFx2_ASAP7_75t_L load_slew3628 (.A(net2050),
     .Y(net3625));
- BUFx2_ASAP7_75t_SL load_slew3629 (.A(net2057),
+ BUFx6f_ASAP7_75t_SL load_slew3629 (.A(net2057),
     .Y(net3626));
  BUFx2_ASAP7_75t_SL load_slew3630 (.A(net2090),
     .Y(net3627));
@@ -59634,7 +60846,7 @@ module bf_top (ch_tlast,
     .Y(net3628));
  BUFx3_ASAP7_75t_SL load_slew3632 (.A(net2117),
     .Y(net3629));
- BUFx2_ASAP7_75t_SL load_slew3633 (.A(net2123),
+ BUFx6f_ASAP7_75t_SL load_slew3633 (.A(net2123),
     .Y(net3630));
  BUFx2_ASAP7_75t_SL load_slew3634 (.A(net2129),
     .Y(net3631));
@@ -59720,7 +60932,7 @@ module bf_top (ch_tlast,
     .Y(net3671));
  BUFx3_ASAP7_75t_SL load_slew3675 (.A(net6394),
     .Y(net3672));
- BUFx3_ASAP7_75t_SL load_slew3676 (.A(net2880),
+ BUFx2_ASAP7_75t_SL load_slew3676 (.A(net2880),
     .Y(net3673));
  BUFx2_ASAP7_75t_SL load_slew3677 (.A(net2883),
     .Y(net3674));
@@ -59730,7 +60942,7 @@ module bf_top (ch_tlast,
     .Y(net3676));
  BUFx3_ASAP7_75t_SL load_slew3680 (.A(net2894),
     .Y(net3677));
- BUFx2_ASAP7_75t_SL load_slew3681 (.A(net2899),
+ BUFx6f_ASAP7_75t_SL load_slew3681 (.A(net2899),
     .Y(net3678));
  BUFx3_ASAP7_75t_SL load_slew3682 (.A(net6804),
     .Y(net3679));
@@ -60640,7 +61852,7 @@ module bf_top (ch_tlast,
     .Y(net6335));
  BUFx6f_ASAP7_75t_SL load_slew6339 (.A(net1999),
     .Y(net6336));
- BUFx3_ASAP7_75t_SL load_slew6341 (.A(net2023),
+ BUFx4_ASAP7_75t_SL load_slew6341 (.A(net2023),
     .Y(net6338));
  BUFx3_ASAP7_75t_SL load_slew6342 (.A(net2027),
     .Y(net6339));
@@ -60894,7 +62106,7 @@ module bf_top (ch_tlast,
     .Y(net6577));
  BUFx2_ASAP7_75t_SL load_slew6583 (.A(net2000),
     .Y(net6580));
- BUFx2_ASAP7_75t_SL load_slew6586 (.A(net2024),
+ BUFx3_ASAP7_75t_L load_slew6586 (.A(net2024),
     .Y(net6583));
  BUFx3_ASAP7_75t_SL load_slew6590 (.A(net2103),
     .Y(net6587));
@@ -61080,7 +62292,7 @@ module bf_top (ch_tlast,
     .Y(net6792));
  BUFx3_ASAP7_75t_SL load_slew6799 (.A(net2060),
     .Y(net6796));
- BUFx2_ASAP7_75t_SL load_slew6800 (.A(net2075),
+ BUFx3_ASAP7_75t_SL load_slew6800 (.A(net2075),
     .Y(net6797));
  BUFx2_ASAP7_75t_SL load_slew6802 (.A(net2851),
     .Y(net6799));
@@ -61110,9 +62322,9 @@ module bf_top (ch_tlast,
     .Y(net6833));
  BUFx3_ASAP7_75t_SL load_slew6837 (.A(net2079),
     .Y(net6834));
- BUFx2_ASAP7_75t_SL load_slew6839 (.A(net2085),
+ BUFx6f_ASAP7_75t_SL load_slew6839 (.A(net2085),
     .Y(net6836));
- BUFx3_ASAP7_75t_SL load_slew6840 (.A(net6936),
+ BUFx6f_ASAP7_75t_SL load_slew6840 (.A(net6936),
     .Y(net6837));
  BUFx6f_ASAP7_75t_SL load_slew6844 (.A(net2820),
     .Y(net6841));
@@ -61120,7 +62332,7 @@ module bf_top (ch_tlast,
     .Y(net6847));
  BUFx3_ASAP7_75t_SL load_slew6851 (.A(net2891),
     .Y(net6848));
- BUFx2_ASAP7_75t_SL load_slew6852 (.A(net2896),
+ BUFx3_ASAP7_75t_SL load_slew6852 (.A(net2896),
     .Y(net6849));
  BUFx3_ASAP7_75t_SL load_slew6853 (.A(net2897),
     .Y(net6850));
@@ -61128,7 +62340,7 @@ module bf_top (ch_tlast,
     .Y(net6851));
  BUFx3_ASAP7_75t_SL load_slew6856 (.A(net3618),
     .Y(net6853));
- BUFx3_ASAP7_75t_SL load_slew6857 (.A(net3627),
+ BUFx4f_ASAP7_75t_SL load_slew6857 (.A(net3627),
     .Y(net6854));
  BUFx3_ASAP7_75t_SL load_slew6858 (.A(net3631),
     .Y(net6855));
@@ -61144,7 +62356,7 @@ module bf_top (ch_tlast,
     .Y(net6891));
  BUFx2_ASAP7_75t_SL load_slew6897 (.A(net2908),
     .Y(net6894));
- BUFx3_ASAP7_75t_SL load_slew6898 (.A(net3626),
+ BUFx6f_ASAP7_75t_SL load_slew6898 (.A(net3626),
     .Y(net6895));
  BUFx3_ASAP7_75t_SL load_slew6901 (.A(net3683),
     .Y(net6898));
@@ -61190,7 +62402,7 @@ module bf_top (ch_tlast,
     .Y(net5053));
  BUFx2_ASAP7_75t_R max_length5057 (.A(net76),
     .Y(net5054));
- BUFx4_ASAP7_75t_R max_length5058 (.A(net77),
+ BUFx2_ASAP7_75t_R max_length5058 (.A(net77),
     .Y(net5055));
  BUFx2_ASAP7_75t_R max_length5059 (.A(net79),
     .Y(net5056));
@@ -61200,7 +62412,7 @@ module bf_top (ch_tlast,
     .Y(net5058));
  BUFx2_ASAP7_75t_R max_length5062 (.A(net90),
     .Y(net5059));
- BUFx4_ASAP7_75t_R max_length5063 (.A(net91),
+ BUFx2_ASAP7_75t_R max_length5063 (.A(net91),
     .Y(net5060));
  BUFx2_ASAP7_75t_R max_length5064 (.A(net94),
     .Y(net5061));
@@ -61254,17 +62466,17 @@ module bf_top (ch_tlast,
     .Y(net5085));
  BUFx2_ASAP7_75t_R max_length5089 (.A(net166),
     .Y(net5086));
- BUFx4_ASAP7_75t_R max_length5090 (.A(net168),
+ BUFx2_ASAP7_75t_R max_length5090 (.A(net168),
     .Y(net5087));
- BUFx4_ASAP7_75t_R max_length5091 (.A(net169),
+ BUFx2_ASAP7_75t_R max_length5091 (.A(net169),
     .Y(net5088));
  BUFx2_ASAP7_75t_R max_length5092 (.A(net170),
     .Y(net5089));
- BUFx4_ASAP7_75t_R max_length5093 (.A(net171),
+ BUFx2_ASAP7_75t_R max_length5093 (.A(net171),
     .Y(net5090));
  BUFx2_ASAP7_75t_R max_length5094 (.A(net172),
     .Y(net5091));
- BUFx2_ASAP7_75t_R max_length5095 (.A(net173),
+ BUFx4_ASAP7_75t_R max_length5095 (.A(net173),
     .Y(net5092));
  BUFx2_ASAP7_75t_R max_length5096 (.A(net263),
     .Y(net5093));
@@ -61274,7 +62486,7 @@ module bf_top (ch_tlast,
     .Y(net5095));
  BUFx2_ASAP7_75t_R max_length5099 (.A(net268),
     .Y(net5096));
- BUFx2_ASAP7_75t_R max_length5100 (.A(net279),
+ BUFx4_ASAP7_75t_R max_length5100 (.A(net279),
     .Y(net5097));
  BUFx2_ASAP7_75t_R max_length5101 (.A(net283),
     .Y(net5098));
@@ -61294,7 +62506,7 @@ module bf_top (ch_tlast,
     .Y(net5105));
  BUFx2_ASAP7_75t_R max_length5109 (.A(net5105),
     .Y(net5106));
- BUFx2_ASAP7_75t_R max_length5110 (.A(net102),
+ BUFx4_ASAP7_75t_R max_length5110 (.A(net102),
     .Y(net5107));
  BUFx2_ASAP7_75t_R max_length5111 (.A(net274),
     .Y(net5108));
@@ -61330,7 +62542,7 @@ module bf_top (ch_tlast,
     .Y(net5123));
  BUFx2_ASAP7_75t_R max_length5127 (.A(net3976),
     .Y(net5124));
- BUFx4_ASAP7_75t_R max_length5128 (.A(net66),
+ BUFx2_ASAP7_75t_R max_length5128 (.A(net66),
     .Y(net5125));
  BUFx2_ASAP7_75t_R max_length5129 (.A(net3039),
     .Y(net5126));
@@ -61614,14 +62826,14 @@ module bf_top (ch_tlast,
     .Y(net5292));
  BUFx2_ASAP7_75t_R max_length5296 (.A(net312),
     .Y(net5293));
- BUFx2_ASAP7_75t_R max_length5297 (.A(net7254),
+ BUFx2_ASAP7_75t_R max_length5297 (.A(net7663),
     .Y(scan_out[16]));
  BUFx2_ASAP7_75t_R max_length5298 (.A(net5295),
-    .Y(net7260));
+    .Y(net7669));
  BUFx2_ASAP7_75t_R max_length5299 (.A(net5296),
-    .Y(net7197));
+    .Y(net7597));
  BUFx2_ASAP7_75t_R max_length5300 (.A(net5297),
-    .Y(net7208));
+    .Y(net7608));
  BUFx2_ASAP7_75t_R max_length5301 (.A(net587),
     .Y(net5298));
  BUFx2_ASAP7_75t_R max_length5310 (.A(net708),
@@ -62268,7 +63480,7 @@ module bf_top (ch_tlast,
     .Y(net5774));
  BUFx3_ASAP7_75t_SL max_length5778 (.A(net5774),
     .Y(net5775));
- BUFx2_ASAP7_75t_SL max_length5779 (.A(net3094),
+ BUFx3_ASAP7_75t_SL max_length5779 (.A(net3094),
     .Y(net5776));
  BUFx3_ASAP7_75t_SL max_length5780 (.A(net5776),
     .Y(net5777));
@@ -62280,9 +63492,9 @@ module bf_top (ch_tlast,
     .Y(net5780));
  BUFx3_ASAP7_75t_SL max_length5784 (.A(net5780),
     .Y(net5781));
- BUFx6f_ASAP7_75t_SL max_length5785 (.A(net3102),
+ BUFx2_ASAP7_75t_L max_length5785 (.A(net3102),
     .Y(net5782));
- BUFx6f_ASAP7_75t_SL max_length5786 (.A(net5782),
+ BUFx2_ASAP7_75t_SL max_length5786 (.A(net5782),
     .Y(net5783));
  BUFx3_ASAP7_75t_SL max_length5787 (.A(net3104),
     .Y(net5784));
@@ -62320,7 +63532,7 @@ module bf_top (ch_tlast,
     .Y(net5805));
  BUFx2_ASAP7_75t_R max_length5810 (.A(_03312_),
     .Y(net5807));
- BUFx2_ASAP7_75t_L max_length5824 (.A(_03686_),
+ BUFx3_ASAP7_75t_R max_length5824 (.A(_03686_),
     .Y(net5821));
  BUFx2_ASAP7_75t_R max_length5826 (.A(_04813_),
     .Y(net5823));
@@ -62554,7 +63766,7 @@ module bf_top (ch_tlast,
     .Y(net5987));
  BUFx2_ASAP7_75t_SL max_length5991 (.A(net3208),
     .Y(net5988));
- BUFx6f_ASAP7_75t_SL max_length5992 (.A(net3903),
+ BUFx3_ASAP7_75t_SL max_length5992 (.A(net3903),
     .Y(net5989));
  BUFx2_ASAP7_75t_SL max_length5993 (.A(net3909),
     .Y(net5990));
@@ -62562,7 +63774,7 @@ module bf_top (ch_tlast,
     .Y(net5991));
  BUFx2_ASAP7_75t_SL max_length5995 (.A(net3910),
     .Y(net5992));
- BUFx3_ASAP7_75t_SL max_length5996 (.A(net3911),
+ BUFx6f_ASAP7_75t_SL max_length5996 (.A(net3911),
     .Y(net5993));
  BUFx2_ASAP7_75t_SL max_length5997 (.A(net4009),
     .Y(net5994));
@@ -62598,7 +63810,7 @@ module bf_top (ch_tlast,
     .Y(net6014));
  BUFx2_ASAP7_75t_R max_length6018 (.A(net1292),
     .Y(net6015));
- BUFx2_ASAP7_75t_R max_length6019 (.A(net1294),
+ BUFx2_ASAP7_75t_L max_length6019 (.A(net1294),
     .Y(net6016));
  BUFx2_ASAP7_75t_R max_length6020 (.A(net1300),
     .Y(net6017));
@@ -63018,7 +64230,7 @@ module bf_top (ch_tlast,
     .Y(net6444));
  BUFx6f_ASAP7_75t_SL max_length6448 (.A(net3375),
     .Y(net6445));
- BUFx3_ASAP7_75t_SL max_length6450 (.A(net3470),
+ BUFx2_ASAP7_75t_L max_length6450 (.A(net3470),
     .Y(net6447));
  BUFx2_ASAP7_75t_SL max_length6455 (.A(net3511),
     .Y(net6452));
@@ -63064,7 +64276,7 @@ module bf_top (ch_tlast,
     .Y(net6519));
  BUFx2_ASAP7_75t_SL max_length6523 (.A(net3944),
     .Y(net6520));
- BUFx3_ASAP7_75t_SL max_length6524 (.A(net4014),
+ BUFx6f_ASAP7_75t_SL max_length6524 (.A(net4014),
     .Y(net6521));
  BUFx2_ASAP7_75t_SL max_length6525 (.A(_06226_),
     .Y(net6522));
@@ -63210,7 +64422,7 @@ module bf_top (ch_tlast,
     .Y(net6635));
  BUFx2_ASAP7_75t_R max_length6639 (.A(net3432),
     .Y(net6636));
- BUFx2_ASAP7_75t_R max_length6640 (.A(net3433),
+ BUFx2_ASAP7_75t_L max_length6640 (.A(net3433),
     .Y(net6637));
  BUFx2_ASAP7_75t_L max_length6641 (.A(net3434),
     .Y(net6638));
@@ -63280,7 +64492,7 @@ module bf_top (ch_tlast,
     .Y(net6711));
  BUFx6f_ASAP7_75t_SL max_length6715 (.A(net3950),
     .Y(net6712));
- BUFx12f_ASAP7_75t_SL max_length6716 (.A(net3951),
+ BUFx6f_ASAP7_75t_SL max_length6716 (.A(net3951),
     .Y(net6713));
  BUFx6f_ASAP7_75t_SL max_length6717 (.A(net3952),
     .Y(net6714));
@@ -63314,7 +64526,7 @@ module bf_top (ch_tlast,
     .Y(net6737));
  BUFx2_ASAP7_75t_SL max_length6741 (.A(net1948),
     .Y(net6738));
- BUFx3_ASAP7_75t_SL max_length6746 (.A(net2041),
+ BUFx6f_ASAP7_75t_SL max_length6746 (.A(net2041),
     .Y(net6743));
  BUFx3_ASAP7_75t_SL max_length6747 (.A(net2063),
     .Y(net6744));
@@ -63322,7 +64534,7 @@ module bf_top (ch_tlast,
     .Y(net6746));
  BUFx6f_ASAP7_75t_SL max_length6751 (.A(net2100),
     .Y(net6748));
- BUFx2_ASAP7_75t_SL max_length6752 (.A(net2111),
+ BUFx3_ASAP7_75t_SL max_length6752 (.A(net2111),
     .Y(net6749));
  BUFx2_ASAP7_75t_SL max_length6753 (.A(net2195),
     .Y(net6750));
@@ -63430,9 +64642,9 @@ module bf_top (ch_tlast,
     .Y(net6831));
  BUFx2_ASAP7_75t_SL max_length6835 (.A(net2064),
     .Y(net6832));
- BUFx12f_ASAP7_75t_SL max_length6838 (.A(net2082),
+ BUFx6f_ASAP7_75t_SL max_length6838 (.A(net2082),
     .Y(net6835));
- BUFx3_ASAP7_75t_SL max_length6841 (.A(net2434),
+ BUFx2_ASAP7_75t_SL max_length6841 (.A(net2434),
     .Y(net6838));
  BUFx2_ASAP7_75t_R max_length6842 (.A(net2490),
     .Y(net6839));
@@ -63508,13 +64720,13 @@ module bf_top (ch_tlast,
     .Y(net6885));
  BUFx2_ASAP7_75t_SL max_length6889 (.A(net2881),
     .Y(net6886));
- BUFx2_ASAP7_75t_SL max_length6892 (.A(net2900),
+ BUFx3_ASAP7_75t_SL max_length6892 (.A(net2900),
     .Y(net6889));
  BUFx6f_ASAP7_75t_SL max_length6893 (.A(net2903),
     .Y(net6890));
  BUFx6f_ASAP7_75t_SL max_length6895 (.A(net2906),
     .Y(net6892));
- BUFx2_ASAP7_75t_SL max_length6896 (.A(net2907),
+ BUFx6f_ASAP7_75t_SL max_length6896 (.A(net2907),
     .Y(net6893));
  BUFx2_ASAP7_75t_SL max_length6899 (.A(net3680),
     .Y(net6896));
@@ -63526,7 +64738,7 @@ module bf_top (ch_tlast,
     .Y(net6900));
  BUFx2_ASAP7_75t_SL max_length6904 (.A(net1555),
     .Y(net6901));
- BUFx2_ASAP7_75t_SL max_length6905 (.A(net2056),
+ BUFx6f_ASAP7_75t_SL max_length6905 (.A(net2056),
     .Y(net6902));
  BUFx2_ASAP7_75t_SL max_length6906 (.A(net2488),
     .Y(net6903));
@@ -63556,8 +64768,8 @@ module bf_top (ch_tlast,
     .Y(net6915));
  BUFx3_ASAP7_75t_SL max_length6919 (.A(net3142),
     .Y(net6916));
- BUFx2_ASAP7_75t_R max_length7520 (.A(net2134),
-    .Y(net7517));
+ BUFx2_ASAP7_75t_R max_length7927 (.A(net2134),
+    .Y(net7924));
  BUFx2_ASAP7_75t_L output304 (.A(net6915),
     .Y(ch_tready));
  BUFx2_ASAP7_75t_R output305 (.A(net5137),
@@ -63610,92 +64822,92 @@ module bf_top (ch_tlast,
     .Y(net3388));
  BUFx2_ASAP7_75t_R output329 (.A(net326),
     .Y(sync_ready));
- BUFx2_ASAP7_75t_R output330 (.A(net7257),
+ BUFx2_ASAP7_75t_R output330 (.A(net7666),
     .Y(vox_tdata[0]));
  BUFx2_ASAP7_75t_R output331 (.A(net328),
     .Y(vox_tdata[10]));
  BUFx2_ASAP7_75t_R output332 (.A(net329),
-    .Y(net7264));
+    .Y(net7673));
  BUFx2_ASAP7_75t_R output333 (.A(net330),
-    .Y(net7201));
+    .Y(net7601));
  BUFx2_ASAP7_75t_R output334 (.A(net331),
-    .Y(net7287));
+    .Y(net7696));
  BUFx2_ASAP7_75t_R output335 (.A(net332),
-    .Y(net7199));
+    .Y(net7599));
  BUFx2_ASAP7_75t_R output336 (.A(net333),
     .Y(vox_tdata[15]));
- BUFx2_ASAP7_75t_R output337 (.A(net7255),
-    .Y(net7194));
+ BUFx2_ASAP7_75t_R output337 (.A(net7664),
+    .Y(net7594));
  BUFx4_ASAP7_75t_R output338 (.A(net335),
-    .Y(net7204));
+    .Y(net7604));
  BUFx2_ASAP7_75t_R output339 (.A(net336),
-    .Y(net7198));
+    .Y(net7598));
  BUFx2_ASAP7_75t_R output340 (.A(net337),
     .Y(vox_tdata[19]));
  BUFx2_ASAP7_75t_R output341 (.A(net338),
-    .Y(net7265));
+    .Y(net7674));
  BUFx2_ASAP7_75t_R output342 (.A(net339),
-    .Y(net7202));
+    .Y(net7602));
  BUFx2_ASAP7_75t_R output343 (.A(net340),
-    .Y(net7283));
+    .Y(net7692));
  BUFx2_ASAP7_75t_R output344 (.A(net341),
-    .Y(net7268));
+    .Y(net7677));
  BUFx2_ASAP7_75t_R output345 (.A(net342),
     .Y(vox_tdata[23]));
  BUFx2_ASAP7_75t_R output346 (.A(net343),
     .Y(vox_tdata[24]));
  BUFx4_ASAP7_75t_R output347 (.A(net344),
-    .Y(net7207));
+    .Y(net7607));
  BUFx4_ASAP7_75t_R output348 (.A(net345),
-    .Y(net7256));
+    .Y(net7665));
  BUFx2_ASAP7_75t_R output349 (.A(net346),
-    .Y(net7282));
+    .Y(net7691));
  BUFx2_ASAP7_75t_R output350 (.A(net347),
-    .Y(net7279));
- BUFx2_ASAP7_75t_R output351 (.A(net7253),
+    .Y(net7688));
+ BUFx2_ASAP7_75t_R output351 (.A(net7662),
     .Y(vox_tdata[29]));
  BUFx2_ASAP7_75t_R output352 (.A(net349),
-    .Y(net7280));
+    .Y(net7689));
  BUFx2_ASAP7_75t_R output353 (.A(net350),
-    .Y(net7200));
+    .Y(net7600));
  BUFx2_ASAP7_75t_R output354 (.A(net351),
     .Y(vox_tdata[31]));
  BUFx2_ASAP7_75t_R output355 (.A(net352),
     .Y(vox_tdata[32]));
  BUFx4_ASAP7_75t_R output356 (.A(net353),
-    .Y(net7259));
+    .Y(net7668));
  BUFx2_ASAP7_75t_R output357 (.A(net354),
-    .Y(net7284));
+    .Y(net7693));
  BUFx2_ASAP7_75t_R output358 (.A(net355),
-    .Y(net7273));
+    .Y(net7682));
  BUFx2_ASAP7_75t_R output359 (.A(net356),
     .Y(vox_tdata[36]));
  BUFx4_ASAP7_75t_R output360 (.A(net357),
-    .Y(net7203));
+    .Y(net7603));
  BUFx2_ASAP7_75t_R output361 (.A(net358),
     .Y(vox_tdata[38]));
  BUFx2_ASAP7_75t_R output362 (.A(net359),
-    .Y(net7286));
+    .Y(net7695));
  BUFx2_ASAP7_75t_R output363 (.A(net360),
     .Y(vox_tdata[3]));
  BUFx2_ASAP7_75t_R output364 (.A(net361),
-    .Y(net7285));
+    .Y(net7694));
  BUFx2_ASAP7_75t_L output365 (.A(net362),
     .Y(vox_tdata[41]));
  BUFx2_ASAP7_75t_R output366 (.A(net363),
-    .Y(net7272));
+    .Y(net7681));
  BUFx2_ASAP7_75t_R output367 (.A(net364),
     .Y(vox_tdata[43]));
  BUFx2_ASAP7_75t_R output368 (.A(net365),
-    .Y(net7278));
+    .Y(net7687));
  BUFx2_ASAP7_75t_R output369 (.A(net366),
     .Y(vox_tdata[45]));
  BUFx4_ASAP7_75t_R output370 (.A(net367),
-    .Y(net7195));
+    .Y(net7595));
  BUFx4_ASAP7_75t_R output371 (.A(net368),
-    .Y(net7205));
+    .Y(net7605));
  BUFx2_ASAP7_75t_R output372 (.A(net369),
-    .Y(net7196));
+    .Y(net7596));
  BUFx2_ASAP7_75t_R output373 (.A(net370),
     .Y(vox_tdata[49]));
  BUFx2_ASAP7_75t_R output374 (.A(net371),
@@ -63707,7 +64919,7 @@ module bf_top (ch_tlast,
  BUFx4_ASAP7_75t_R output377 (.A(net374),
     .Y(vox_tdata[52]));
  BUFx4_ASAP7_75t_R output378 (.A(net375),
-    .Y(net7263));
+    .Y(net7672));
  BUFx2_ASAP7_75t_R output379 (.A(net376),
     .Y(vox_tdata[54]));
  BUFx2_ASAP7_75t_R output380 (.A(net377),
@@ -63719,21 +64931,21 @@ module bf_top (ch_tlast,
  BUFx2_ASAP7_75t_L output383 (.A(net380),
     .Y(vox_tdata[58]));
  BUFx2_ASAP7_75t_R output384 (.A(net381),
-    .Y(net7274));
+    .Y(net7683));
  BUFx2_ASAP7_75t_R output385 (.A(net382),
-    .Y(net7281));
+    .Y(net7690));
  BUFx2_ASAP7_75t_R output386 (.A(net383),
     .Y(vox_tdata[60]));
  BUFx2_ASAP7_75t_R output387 (.A(net384),
-    .Y(net7270));
+    .Y(net7679));
  BUFx2_ASAP7_75t_R output388 (.A(net385),
     .Y(vox_tdata[62]));
  BUFx2_ASAP7_75t_R output389 (.A(net386),
-    .Y(net7271));
+    .Y(net7680));
  BUFx2_ASAP7_75t_R output390 (.A(net387),
-    .Y(net7262));
+    .Y(net7671));
  BUFx4_ASAP7_75t_R output391 (.A(net388),
-    .Y(net7261));
+    .Y(net7670));
  BUFx2_ASAP7_75t_R output392 (.A(net389),
     .Y(vox_tdata[8]));
  BUFx2_ASAP7_75t_R output393 (.A(net390),
@@ -63782,7 +64994,7 @@ module bf_top (ch_tlast,
     .Y(net1149));
  BUFx2_ASAP7_75t_L rebuffer1153 (.A(_00302_),
     .Y(net1150));
- BUFx3_ASAP7_75t_SL rebuffer1158 (.A(net6242),
+ BUFx6f_ASAP7_75t_SL rebuffer1158 (.A(net6242),
     .Y(net1155));
  BUFx2_ASAP7_75t_R rebuffer1220 (.A(net5799),
     .Y(net1217));
@@ -63874,7 +65086,7 @@ module bf_top (ch_tlast,
     .Y(net1261));
  BUFx2_ASAP7_75t_L rebuffer1265 (.A(_03265_),
     .Y(net1262));
- BUFx2_ASAP7_75t_R rebuffer1266 (.A(_03265_),
+ BUFx2_ASAP7_75t_SL rebuffer1266 (.A(_03265_),
     .Y(net1263));
  BUFx2_ASAP7_75t_L rebuffer1267 (.A(net1263),
     .Y(net1264));
@@ -64356,7 +65568,7 @@ module bf_top (ch_tlast,
     .Y(net1510));
  BUFx2_ASAP7_75t_L rebuffer1514 (.A(net1510),
     .Y(net1511));
- BUFx4_ASAP7_75t_R rebuffer1516 (.A(_03754_),
+ BUFx3_ASAP7_75t_R rebuffer1516 (.A(_03754_),
     .Y(net1513));
  BUFx2_ASAP7_75t_L rebuffer1517 (.A(_03805_),
     .Y(net1514));
@@ -65338,7 +66550,7 @@ module bf_top (ch_tlast,
     .Y(net2006));
  BUFx2_ASAP7_75t_L rebuffer2010 (.A(_03501_),
     .Y(net2007));
- BUFx2_ASAP7_75t_SL rebuffer2011 (.A(net2007),
+ BUFx3_ASAP7_75t_SL rebuffer2011 (.A(net2007),
     .Y(net2008));
  BUFx2_ASAP7_75t_SL rebuffer2012 (.A(net2008),
     .Y(net2009));
@@ -65402,9 +66614,9 @@ module bf_top (ch_tlast,
     .Y(net2039));
  BUFx3_ASAP7_75t_SL rebuffer2043 (.A(_03512_),
     .Y(net2040));
- BUFx2_ASAP7_75t_SL rebuffer2044 (.A(net6711),
+ BUFx6f_ASAP7_75t_SL rebuffer2044 (.A(net6711),
     .Y(net2041));
- BUFx2_ASAP7_75t_SL rebuffer2045 (.A(net6743),
+ BUFx6f_ASAP7_75t_SL rebuffer2045 (.A(net6743),
     .Y(net2042));
  BUFx2_ASAP7_75t_SL rebuffer2046 (.A(net6341),
     .Y(net2043));
@@ -65434,7 +66646,7 @@ module bf_top (ch_tlast,
     .Y(net2055));
  BUFx6f_ASAP7_75t_SL rebuffer2059 (.A(net6941),
     .Y(net2056));
- BUFx3_ASAP7_75t_SL rebuffer2060 (.A(net2055),
+ BUFx6f_ASAP7_75t_SL rebuffer2060 (.A(net2055),
     .Y(net2057));
  BUFx3_ASAP7_75t_SL rebuffer2061 (.A(_03518_),
     .Y(net2058));
@@ -65466,17 +66678,17 @@ module bf_top (ch_tlast,
     .Y(net2071));
  BUFx3_ASAP7_75t_SL rebuffer2075 (.A(net2071),
     .Y(net2072));
- BUFx2_ASAP7_75t_L rebuffer2076 (.A(_03523_),
+ BUFx2_ASAP7_75t_SL rebuffer2076 (.A(_03523_),
     .Y(net2073));
  BUFx3_ASAP7_75t_SL rebuffer2077 (.A(net2073),
     .Y(net2074));
- BUFx2_ASAP7_75t_SL rebuffer2078 (.A(net2074),
+ BUFx3_ASAP7_75t_SL rebuffer2078 (.A(net2074),
     .Y(net2075));
  BUFx3_ASAP7_75t_SL rebuffer2079 (.A(_03524_),
     .Y(net2076));
  BUFx3_ASAP7_75t_SL rebuffer2080 (.A(net6712),
     .Y(net2077));
- BUFx2_ASAP7_75t_SL rebuffer2081 (.A(net6931),
+ BUFx3_ASAP7_75t_SL rebuffer2081 (.A(net6931),
     .Y(net2078));
  BUFx2_ASAP7_75t_SL rebuffer2082 (.A(net6802),
     .Y(net2079));
@@ -65484,19 +66696,19 @@ module bf_top (ch_tlast,
     .Y(net2080));
  BUFx3_ASAP7_75t_SL rebuffer2084 (.A(net2080),
     .Y(net2081));
- BUFx12f_ASAP7_75t_SL rebuffer2085 (.A(net6940),
+ BUFx6f_ASAP7_75t_SL rebuffer2085 (.A(net6940),
     .Y(net2082));
  BUFx6f_ASAP7_75t_SL rebuffer2086 (.A(_03526_),
     .Y(net2083));
- BUFx3_ASAP7_75t_SL rebuffer2087 (.A(net6713),
+ BUFx6f_ASAP7_75t_SL rebuffer2087 (.A(net6713),
     .Y(net2084));
  BUFx3_ASAP7_75t_SL rebuffer2088 (.A(net6928),
     .Y(net2085));
  BUFx2_ASAP7_75t_SL rebuffer2089 (.A(_03527_),
     .Y(net2086));
- BUFx2_ASAP7_75t_SL rebuffer2090 (.A(net2086),
+ BUFx6f_ASAP7_75t_SL rebuffer2090 (.A(net2086),
     .Y(net2087));
- BUFx2_ASAP7_75t_SL rebuffer2091 (.A(net2089),
+ BUFx3_ASAP7_75t_SL rebuffer2091 (.A(net2089),
     .Y(net2088));
  BUFx2_ASAP7_75t_SL rebuffer2092 (.A(_03528_),
     .Y(net2089));
@@ -65522,9 +66734,9 @@ module bf_top (ch_tlast,
     .Y(net2099));
  BUFx6f_ASAP7_75t_SL rebuffer2103 (.A(_03532_),
     .Y(net2100));
- BUFx3_ASAP7_75t_SL rebuffer2104 (.A(net6748),
+ BUFx6f_ASAP7_75t_SL rebuffer2104 (.A(net6748),
     .Y(net2101));
- BUFx2_ASAP7_75t_SL rebuffer2105 (.A(net2101),
+ BUFx6f_ASAP7_75t_SL rebuffer2105 (.A(net2101),
     .Y(net2102));
  BUFx2_ASAP7_75t_SL rebuffer2106 (.A(net2105),
     .Y(net2103));
@@ -65538,11 +66750,11 @@ module bf_top (ch_tlast,
     .Y(net2107));
  BUFx3_ASAP7_75t_SL rebuffer2111 (.A(net6163),
     .Y(net2108));
- BUFx2_ASAP7_75t_SL rebuffer2112 (.A(net6346),
+ BUFx6f_ASAP7_75t_SL rebuffer2112 (.A(net6346),
     .Y(net2109));
  BUFx6f_ASAP7_75t_SL rebuffer2113 (.A(_03535_),
     .Y(net2110));
- BUFx3_ASAP7_75t_SL rebuffer2114 (.A(net6929),
+ BUFx6f_ASAP7_75t_SL rebuffer2114 (.A(net6929),
     .Y(net2111));
  BUFx2_ASAP7_75t_L rebuffer2115 (.A(_03536_),
     .Y(net2112));
@@ -65562,15 +66774,15 @@ module bf_top (ch_tlast,
     .Y(net2119));
  BUFx3_ASAP7_75t_SL rebuffer2123 (.A(net3679),
     .Y(net2120));
- BUFx3_ASAP7_75t_SL rebuffer2124 (.A(_03539_),
+ BUFx6f_ASAP7_75t_SL rebuffer2124 (.A(_03539_),
     .Y(net2121));
- BUFx2_ASAP7_75t_SL rebuffer2125 (.A(net6714),
+ BUFx6f_ASAP7_75t_SL rebuffer2125 (.A(net6714),
     .Y(net2122));
- BUFx2_ASAP7_75t_SL rebuffer2126 (.A(net6930),
+ BUFx6f_ASAP7_75t_SL rebuffer2126 (.A(net6930),
     .Y(net2123));
  BUFx3_ASAP7_75t_SL rebuffer2127 (.A(_03540_),
     .Y(net2124));
- BUFx3_ASAP7_75t_SL rebuffer2128 (.A(net6790),
+ BUFx6f_ASAP7_75t_SL rebuffer2128 (.A(net6790),
     .Y(net2125));
  BUFx6f_ASAP7_75t_SL rebuffer2129 (.A(net2125),
     .Y(net2126));
@@ -65590,7 +66802,7 @@ module bf_top (ch_tlast,
     .Y(net2133));
  BUFx2_ASAP7_75t_L rebuffer2137 (.A(net2133),
     .Y(net2134));
- BUFx2_ASAP7_75t_L rebuffer2138 (.A(net7517),
+ BUFx2_ASAP7_75t_L rebuffer2138 (.A(net7924),
     .Y(net2135));
  BUFx2_ASAP7_75t_L rebuffer2140 (.A(net5907),
     .Y(net2137));
@@ -66094,7 +67306,7 @@ module bf_top (ch_tlast,
     .Y(net2430));
  BUFx2_ASAP7_75t_L rebuffer2434 (.A(net2430),
     .Y(net2431));
- BUFx3_ASAP7_75t_SL rebuffer2435 (.A(net2430),
+ BUFx2_ASAP7_75t_SL rebuffer2435 (.A(net2430),
     .Y(net2432));
  BUFx3_ASAP7_75t_SL rebuffer2437 (.A(net6927),
     .Y(net2434));
@@ -66110,7 +67322,7 @@ module bf_top (ch_tlast,
     .Y(net2439));
  BUFx2_ASAP7_75t_R rebuffer2443 (.A(_04683_),
     .Y(net2440));
- BUFx3_ASAP7_75t_R rebuffer2444 (.A(net7039),
+ BUFx3_ASAP7_75t_R rebuffer2444 (.A(net7375),
     .Y(net2441));
  BUFx3_ASAP7_75t_SL rebuffer2445 (.A(_05375_),
     .Y(net2442));
@@ -66348,7 +67560,7 @@ module bf_top (ch_tlast,
     .Y(net2576));
  BUFx2_ASAP7_75t_L rebuffer2580 (.A(_04739_),
     .Y(net2577));
- BUFx3_ASAP7_75t_SL rebuffer2581 (.A(_05973_),
+ BUFx2_ASAP7_75t_SL rebuffer2581 (.A(_05973_),
     .Y(net2578));
  BUFx2_ASAP7_75t_R rebuffer2582 (.A(_06036_),
     .Y(net2579));
@@ -66788,7 +68000,7 @@ module bf_top (ch_tlast,
     .Y(net2818));
  BUFx6f_ASAP7_75t_SL rebuffer2823 (.A(net2465),
     .Y(net2820));
- BUFx2_ASAP7_75t_L rebuffer2824 (.A(\u_geometry_sequencer.u_isqrt.g_stage[5].u_three.group_generate[4][15] ),
+ BUFx2_ASAP7_75t_SL rebuffer2824 (.A(\u_geometry_sequencer.u_isqrt.g_stage[5].u_three.group_generate[4][15] ),
     .Y(net2821));
  BUFx2_ASAP7_75t_R rebuffer2826 (.A(net2975),
     .Y(net2823));
@@ -66938,7 +68150,7 @@ module bf_top (ch_tlast,
     .Y(net2897));
  BUFx3_ASAP7_75t_SL rebuffer2901 (.A(net2081),
     .Y(net2898));
- BUFx2_ASAP7_75t_SL rebuffer2902 (.A(net2087),
+ BUFx6f_ASAP7_75t_SL rebuffer2902 (.A(net2087),
     .Y(net2899));
  BUFx2_ASAP7_75t_SL rebuffer2903 (.A(net6854),
     .Y(net2900));
@@ -66986,13 +68198,13 @@ module bf_top (ch_tlast,
     .Y(net2921));
  BUFx2_ASAP7_75t_L rebuffer2925 (.A(net6588),
     .Y(net2922));
- BUFx2_ASAP7_75t_SL rebuffer2926 (.A(_11087_),
+ BUFx2_ASAP7_75t_R rebuffer2926 (.A(_11087_),
     .Y(net2923));
  BUFx6f_ASAP7_75t_SL rebuffer2927 (.A(_04609_),
     .Y(net2924));
  BUFx3_ASAP7_75t_SL rebuffer2928 (.A(net2924),
     .Y(net2925));
- BUFx3_ASAP7_75t_SL rebuffer2930 (.A(net6838),
+ BUFx2_ASAP7_75t_L rebuffer2930 (.A(net6838),
     .Y(net2927));
  BUFx6f_ASAP7_75t_SL rebuffer2931 (.A(net2466),
     .Y(net2928));
@@ -67162,7 +68374,7 @@ module bf_top (ch_tlast,
     .Y(net3933));
  BUFx3_ASAP7_75t_SL rebuffer3937 (.A(net3128),
     .Y(net3934));
- BUFx3_ASAP7_75t_SL rebuffer3938 (.A(net1155),
+ BUFx6f_ASAP7_75t_SL rebuffer3938 (.A(net1155),
     .Y(net3935));
  BUFx3_ASAP7_75t_SL rebuffer3939 (.A(net1226),
     .Y(net3936));
@@ -67186,7 +68398,7 @@ module bf_top (ch_tlast,
     .Y(net3945));
  BUFx3_ASAP7_75t_SL rebuffer3949 (.A(_04628_),
     .Y(net3946));
- BUFx3_ASAP7_75t_R rebuffer3950 (.A(_10898_),
+ BUFx6f_ASAP7_75t_R rebuffer3950 (.A(_10898_),
     .Y(net3947));
  BUFx2_ASAP7_75t_L rebuffer3951 (.A(net1370),
     .Y(net3948));
@@ -67196,7 +68408,7 @@ module bf_top (ch_tlast,
     .Y(net3950));
  BUFx6f_ASAP7_75t_SL rebuffer3954 (.A(net2083),
     .Y(net3951));
- BUFx3_ASAP7_75t_SL rebuffer3955 (.A(net2121),
+ BUFx6f_ASAP7_75t_SL rebuffer3955 (.A(net2121),
     .Y(net3952));
  BUFx2_ASAP7_75t_L rebuffer3956 (.A(net2831),
     .Y(net3953));
@@ -67212,7 +68424,7 @@ module bf_top (ch_tlast,
     .Y(net3958));
  BUFx6f_ASAP7_75t_SL rebuffer3962 (.A(net6754),
     .Y(net3959));
- BUFx3_ASAP7_75t_R rebuffer3963 (.A(net6818),
+ BUFx2_ASAP7_75t_R rebuffer3963 (.A(net6818),
     .Y(net3960));
  BUFx2_ASAP7_75t_L rebuffer3964 (.A(net6617),
     .Y(net3961));
@@ -67222,9 +68434,9 @@ module bf_top (ch_tlast,
     .Y(net3963));
  BUFx2_ASAP7_75t_L rebuffer3967 (.A(net2872),
     .Y(net3964));
- BUFx12f_ASAP7_75t_SL rebuffer3968 (.A(net6760),
+ BUFx6f_ASAP7_75t_SL rebuffer3968 (.A(net6760),
     .Y(net3965));
- BUFx6f_ASAP7_75t_SL rebuffer3969 (.A(net3460),
+ BUFx10_ASAP7_75t_SL rebuffer3969 (.A(net3460),
     .Y(net3966));
  BUFx6f_ASAP7_75t_SL rebuffer3970 (.A(net2395),
     .Y(net3967));
@@ -67236,7 +68448,7 @@ module bf_top (ch_tlast,
     .Y(net3970));
  BUFx6f_ASAP7_75t_SL rebuffer3974 (.A(net2911),
     .Y(net3971));
- BUFx6f_ASAP7_75t_R rebuffer3975 (.A(net6905),
+ BUFx4f_ASAP7_75t_R rebuffer3975 (.A(net6905),
     .Y(net3972));
  BUFx3_ASAP7_75t_SL rebuffer3976 (.A(net3686),
     .Y(net3973));
@@ -67502,7 +68714,7 @@ module bf_top (ch_tlast,
     .Y(net524));
  BUFx2_ASAP7_75t_R rebuffer528 (.A(_02781_),
     .Y(net525));
- BUFx2_ASAP7_75t_SL rebuffer535 (.A(_02800_),
+ BUFx6f_ASAP7_75t_SL rebuffer535 (.A(_02800_),
     .Y(net532));
  BUFx6f_ASAP7_75t_SL rebuffer536 (.A(net532),
     .Y(net533));
@@ -67776,11 +68988,11 @@ module bf_top (ch_tlast,
     .Y(net690));
  BUFx6f_ASAP7_75t_SL rebuffer6930 (.A(net2432),
     .Y(net6927));
- BUFx3_ASAP7_75t_SL rebuffer6931 (.A(net3678),
+ BUFx6f_ASAP7_75t_SL rebuffer6931 (.A(net3678),
     .Y(net6928));
- BUFx3_ASAP7_75t_SL rebuffer6932 (.A(net2109),
+ BUFx6f_ASAP7_75t_SL rebuffer6932 (.A(net2109),
     .Y(net6929));
- BUFx3_ASAP7_75t_SL rebuffer6933 (.A(net2122),
+ BUFx6f_ASAP7_75t_SL rebuffer6933 (.A(net2122),
     .Y(net6930));
  BUFx3_ASAP7_75t_SL rebuffer6934 (.A(net2077),
     .Y(net6931));
@@ -67792,13 +69004,13 @@ module bf_top (ch_tlast,
     .Y(net6934));
  BUFx6f_ASAP7_75t_SL rebuffer6938 (.A(net2078),
     .Y(net6935));
- BUFx3_ASAP7_75t_SL rebuffer6939 (.A(net2102),
+ BUFx6f_ASAP7_75t_SL rebuffer6939 (.A(net2102),
     .Y(net6936));
  BUFx2_ASAP7_75t_R rebuffer694 (.A(_02990_),
     .Y(net691));
  BUFx6f_ASAP7_75t_SL rebuffer6940 (.A(net3630),
     .Y(net6937));
- BUFx3_ASAP7_75t_SL rebuffer6941 (.A(net6749),
+ BUFx6f_ASAP7_75t_SL rebuffer6941 (.A(net6749),
     .Y(net6938));
  BUFx6f_ASAP7_75t_SL rebuffer6942 (.A(net3970),
     .Y(net6939));
@@ -67806,7 +69018,7 @@ module bf_top (ch_tlast,
     .Y(net6940));
  BUFx6f_ASAP7_75t_SL rebuffer6944 (.A(net6895),
     .Y(net6941));
- BUFx3_ASAP7_75t_SL rebuffer6945 (.A(net6847),
+ BUFx6f_ASAP7_75t_SL rebuffer6945 (.A(net6847),
     .Y(net6942));
  BUFx6f_ASAP7_75t_SL rebuffer6946 (.A(net6850),
     .Y(net6943));
@@ -68698,17 +69910,17 @@ module bf_top (ch_tlast,
     .SI(_00116_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_tx[3]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00108_),
-    .D(net7222),
+    .D(net7619),
     .SE(net2635),
     .SI(_00109_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_tx[4]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00109_),
-    .D(net7064),
+    .D(net7430),
     .SE(net2635),
-    .SI(net7392));
+    .SI(net7797));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_tx[5]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00110_),
-    .D(net7301),
+    .D(net7702),
     .SE(net2635),
     .SI(_00108_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.geo_tx[6]$_DFFE_PP_  (.CLK(clk_tree_1100001_net),
@@ -68728,7 +69940,7 @@ module bf_top (ch_tlast,
     .SI(_02317_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.geo_tx[9]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00114_),
-    .D(net7212),
+    .D(net7612),
     .SE(net2635),
     .SI(_00105_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_valid$_DFF_P_  (.CLK(clk_tree_0000111_net),
@@ -68755,7 +69967,7 @@ module bf_top (ch_tlast,
     .QN(_00133_),
     .D(_04169_),
     .SE(net2604),
-    .SI(net7352));
+    .SI(net7758));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_x[13]$_DFFE_PP_  (.CLK(clk_tree_0110110_net),
     .QN(_00134_),
     .D(_04171_),
@@ -68885,7 +70097,7 @@ module bf_top (ch_tlast,
     .QN(_00423_),
     .D(_04480_),
     .SE(net2613),
-    .SI(net7441));
+    .SI(net7846));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_z[11]$_DFFE_PP_  (.CLK(clk_tree_0101111_net),
     .QN(_00424_),
     .D(_04482_),
@@ -68940,7 +70152,7 @@ module bf_top (ch_tlast,
     .QN(_00421_),
     .D(_04476_),
     .SE(net2784),
-    .SI(net7376));
+    .SI(net7780));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_z[9]$_DFFE_PP_  (.CLK(clk_tree_0101111_net),
     .QN(_00422_),
     .D(_04478_),
@@ -68985,7 +70197,7 @@ module bf_top (ch_tlast,
     .QN(_02503_),
     .D(_10206_),
     .SE(net2661),
-    .SI(net7184));
+    .SI(net7586));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.magnitude_x[12]$_DFF_P_  (.CLK(clk_tree_0111100_net),
     .QN(_02504_),
     .D(_10207_),
@@ -69156,7 +70368,7 @@ module bf_top (ch_tlast,
     .QN(_02523_),
     .D(_10245_),
     .SE(net2630),
-    .SI(net7446));
+    .SI(net7851));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.magnitude_z[2]$_DFF_P_  (.CLK(clk_tree_0111001_net),
     .QN(_02524_),
     .D(_10248_),
@@ -69286,7 +70498,7 @@ module bf_top (ch_tlast,
     .QN(_01177_),
     .D(_06049_),
     .SE(net3881),
-    .SI(net7492));
+    .SI(net7898));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.pass_step_y[6]$_DFFE_PP_  (.CLK(clk_tree_0110100_net),
     .QN(_01178_),
     .D(_06051_),
@@ -69541,12 +70753,12 @@ module bf_top (ch_tlast,
     .QN(_00669_),
     .D(_05109_),
     .SE(net2634),
-    .SI(net7047));
+    .SI(net7410));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[10][11]$_DFFE_PP_  (.CLK(clk_tree_1100001_net),
     .QN(_00670_),
     .D(_05111_),
     .SE(net2659),
-    .SI(net6952));
+    .SI(net6955));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[10][12]$_DFFE_PP_  (.CLK(clk_tree_1100010_net),
     .QN(_00671_),
     .D(_05113_),
@@ -69689,7 +70901,7 @@ module bf_top (ch_tlast,
     .SI(_00117_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[11][9]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00684_),
-    .D(net7059),
+    .D(net7425),
     .SE(net2632),
     .SI(_00602_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[12][0]$_DFFE_PP_  (.CLK(clk_tree_1000001_net),
@@ -69756,7 +70968,7 @@ module bf_top (ch_tlast,
     .QN(_00697_),
     .D(_05166_),
     .SE(net2636),
-    .SI(net7467));
+    .SI(net7873));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[12][7]$_DFFE_PP_  (.CLK(clk_tree_1000100_net),
     .QN(_00698_),
     .D(_05168_),
@@ -69856,7 +71068,7 @@ module bf_top (ch_tlast,
     .QN(_00723_),
     .D(_05220_),
     .SE(net2663),
-    .SI(net7452));
+    .SI(net7857));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[14][10]$_DFFE_PP_  (.CLK(clk_tree_1000001_net),
     .QN(_00733_),
     .D(_05240_),
@@ -69921,7 +71133,7 @@ module bf_top (ch_tlast,
     .QN(_00730_),
     .D(_05234_),
     .SE(net2637),
-    .SI(net7465));
+    .SI(net7871));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[14][8]$_DFFE_PP_  (.CLK(clk_tree_1000100_net),
     .QN(_00731_),
     .D(_05236_),
@@ -69941,7 +71153,7 @@ module bf_top (ch_tlast,
     .QN(_00749_),
     .D(_05273_),
     .SE(net2662),
-    .SI(net7247));
+    .SI(net7654));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[15][11]$_DFFE_PP_  (.CLK(clk_tree_1000011_net),
     .QN(_00750_),
     .D(_05275_),
@@ -70224,7 +71436,7 @@ module bf_top (ch_tlast,
     .SI(_00555_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[3][4]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00551_),
-    .D(net7290),
+    .D(net7699),
     .SE(net2634),
     .SI(_00621_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[3][5]$_DFFE_PP_  (.CLK(clk_tree_1000101_net),
@@ -70246,12 +71458,12 @@ module bf_top (ch_tlast,
     .QN(_00555_),
     .D(_04884_),
     .SE(net2658),
-    .SI(net7163));
+    .SI(net7570));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[3][9]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00556_),
     .D(_04886_),
     .SE(net2660),
-    .SI(net7435));
+    .SI(net7839));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][0]$_DFFE_PP_  (.CLK(clk_tree_1000010_net),
     .QN(_00563_),
     .D(_04901_),
@@ -70289,9 +71501,9 @@ module bf_top (ch_tlast,
     .SI(_00568_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][1]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00564_),
-    .D(net7289),
+    .D(net7698),
     .SE(net2660),
-    .SI(net7082));
+    .SI(net7483));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][2]$_DFFE_PP_  (.CLK(clk_tree_1000010_net),
     .QN(_00565_),
     .D(_04905_),
@@ -70316,7 +71528,7 @@ module bf_top (ch_tlast,
     .QN(_00569_),
     .D(_04913_),
     .SE(net2660),
-    .SI(net7189));
+    .SI(net7589));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][7]$_DFFE_PP_  (.CLK(clk_tree_1000111_net),
     .QN(_00570_),
     .D(_04915_),
@@ -70419,7 +71631,7 @@ module bf_top (ch_tlast,
     .SI(_02919_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[6][10]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00605_),
-    .D(net7297),
+    .D(net7701),
     .SE(net2632),
     .SI(_00637_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[6][11]$_DFFE_PP_  (.CLK(clk_tree_1100001_net),
@@ -70481,7 +71693,7 @@ module bf_top (ch_tlast,
     .QN(_00602_),
     .D(_04976_),
     .SE(net2632),
-    .SI(net7067));
+    .SI(net7435));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[6][8]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00603_),
     .D(_04978_),
@@ -70501,7 +71713,7 @@ module bf_top (ch_tlast,
     .QN(_00621_),
     .D(_05012_),
     .SE(net2634),
-    .SI(net7215));
+    .SI(net7615));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[7][11]$_DFFE_PP_  (.CLK(clk_tree_1100001_net),
     .QN(_00622_),
     .D(_05014_),
@@ -70561,7 +71773,7 @@ module bf_top (ch_tlast,
     .QN(_00618_),
     .D(_05007_),
     .SE(net2632),
-    .SI(net7313));
+    .SI(net7658));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[7][8]$_DFFE_PP_  (.CLK(clk_tree_1100001_net),
     .QN(_00619_),
     .D(_05009_),
@@ -70579,7 +71791,7 @@ module bf_top (ch_tlast,
     .SI(_00607_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[8][10]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00637_),
-    .D(net7209),
+    .D(net7609),
     .SE(net2632),
     .SI(_00549_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[8][11]$_DFFE_PP_  (.CLK(clk_tree_1100001_net),
@@ -70636,7 +71848,7 @@ module bf_top (ch_tlast,
     .QN(_00633_),
     .D(_05036_),
     .SE(net2596),
-    .SI(net7503));
+    .SI(net7914));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[8][7]$_DFFE_PP_  (.CLK(clk_tree_0111111_net),
     .QN(_00634_),
     .D(_05038_),
@@ -70656,7 +71868,7 @@ module bf_top (ch_tlast,
     .QN(_00643_),
     .D(_05056_),
     .SE(net2634),
-    .SI(net7216));
+    .SI(net7616));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[9][10]$_DFFE_PP_  (.CLK(clk_tree_1100000_net),
     .QN(_00653_),
     .D(_05076_),
@@ -70741,7 +71953,7 @@ module bf_top (ch_tlast,
     .QN(_02802_),
     .D(_10913_),
     .SE(net2618),
-    .SI(_02805_));
+    .SI(net7794));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue_count[2]$_DFF_P_  (.CLK(clk_tree_0111010_net),
     .QN(_02803_),
     .D(_10917_),
@@ -70752,11 +71964,11 @@ module bf_top (ch_tlast,
     .D(_10920_),
     .SE(net2618),
     .SI(_02803_));
- SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue_count[4]$_DFF_P_  (.CLK(clk_tree_0111000_net),
+ SDFHx1_ASAP7_75t_SL \u_geometry_sequencer.queue_count[4]$_DFF_P_  (.CLK(clk_tree_0111000_net),
     .QN(_02805_),
     .D(_10923_),
     .SE(net2618),
-    .SI(net7433));
+    .SI(net7860));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[0]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02168_),
     .D(_08787_),
@@ -70789,14 +72001,14 @@ module bf_top (ch_tlast,
     .SI(_02626_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[15]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_02183_),
-    .D(net7097),
+    .D(net7511),
     .SE(net2718),
     .SI(_02605_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[16]$_DFF_P_  (.CLK(clk_tree_1010001_net),
     .QN(_02184_),
     .D(_08804_),
     .SE(net2715),
-    .SI(net7422));
+    .SI(net7827));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[17]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .QN(_02185_),
     .D(_08806_),
@@ -70866,7 +72078,7 @@ module bf_top (ch_tlast,
     .QN(_02197_),
     .D(_08835_),
     .SE(net2710),
-    .SI(net7510));
+    .SI(net7916));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[2]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02170_),
     .D(_08789_),
@@ -70925,12 +72137,12 @@ module bf_top (ch_tlast,
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[0]$_DFF_P__2939  (.L(net2936));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[10]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02258_),
-    .D(net7213),
+    .D(net7613),
     .SE(net2640),
     .SI(_02250_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[11]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02259_),
-    .D(net7228),
+    .D(net7624),
     .SE(net2649),
     .SI(_02281_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[12]$_DFF_P_  (.CLK(clk_tree_1100101_net),
@@ -70942,7 +72154,7 @@ module bf_top (ch_tlast,
     .QN(_02261_),
     .D(_09020_),
     .SE(net2648),
-    .SI(net7095));
+    .SI(net7626));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[14]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02262_),
     .D(_09029_),
@@ -71031,9 +72243,9 @@ module bf_top (ch_tlast,
     .SI(_02228_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[2]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02250_),
-    .D(net7227),
+    .D(net7623),
     .SE(net2650),
-    .SI(net7098));
+    .SI(net7512));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[30]$_DFF_P_  (.CLK(clk_tree_1010000_net),
     .QN(_02278_),
     .D(_09173_),
@@ -71046,19 +72258,19 @@ module bf_top (ch_tlast,
     .SI(_02422_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[3]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02251_),
-    .D(_08930_),
+    .D(net7706),
     .SE(net2641),
     .SI(_02663_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[4]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02252_),
-    .D(net7218),
+    .D(net7617),
     .SE(net2641),
     .SI(_02204_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[5]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_02253_),
-    .D(net7214),
+    .D(net7614),
     .SE(net2651),
-    .SI(net7075));
+    .SI(net7468));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[6]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02254_),
     .D(_08957_),
@@ -71071,14 +72283,14 @@ module bf_top (ch_tlast,
     .SI(_02441_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[8]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02256_),
-    .D(net7307),
+    .D(net7704),
     .SE(net2651),
     .SI(_02321_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[9]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02257_),
     .D(_08984_),
     .SE(net2640),
-    .SI(net7096));
+    .SI(net7510));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_carry[0]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02232_),
     .D(_08893_),
@@ -71113,7 +72325,7 @@ module bf_top (ch_tlast,
     .QN(_02247_),
     .D(_08908_),
     .SE(net2647),
-    .SI(net7469));
+    .SI(net7875));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_carry[1]$_DFF_P_  (.CLK(clk_tree_1010010_net),
     .QN(_02233_),
     .D(_08894_),
@@ -71158,7 +72370,7 @@ module bf_top (ch_tlast,
     .QN(_02241_),
     .D(_08902_),
     .SE(net2646),
-    .SI(net7405));
+    .SI(net7810));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_sum[0]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02216_),
     .D(_08877_),
@@ -71218,7 +72430,7 @@ module bf_top (ch_tlast,
     .QN(_02221_),
     .D(_08882_),
     .SE(net2715),
-    .SI(net7410));
+    .SI(net7815));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_sum[6]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02222_),
     .D(_08883_),
@@ -71286,9 +72498,9 @@ module bf_top (ch_tlast,
     .SI(_02215_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_low[3]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_02203_),
-    .D(_08848_),
+    .D(net7705),
     .SE(net2641),
-    .SI(net7235));
+    .SI(net7643));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_low[4]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_02204_),
     .D(_08850_),
@@ -71308,7 +72520,7 @@ module bf_top (ch_tlast,
     .QN(_02207_),
     .D(_08857_),
     .SE(net2648),
-    .SI(net7076));
+    .SI(net7469));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_low[8]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02208_),
     .D(_08859_),
@@ -71326,12 +72538,12 @@ module bf_top (ch_tlast,
     .SI(_01111_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[0]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02280_),
-    .D(net7069),
+    .D(net7445),
     .SE(net2648),
     .SI(net4828));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[10]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02290_),
-    .D(net7211),
+    .D(net7611),
     .SE(net2640),
     .SI(_02662_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[11]$_DFF_P_  (.CLK(clk_tree_1100100_net),
@@ -71351,9 +72563,9 @@ module bf_top (ch_tlast,
     .SI(_02355_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[14]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02294_),
-    .D(net7226),
+    .D(net7622),
     .SE(net2648),
-    .SI(net7102));
+    .SI(net7522));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[15]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02295_),
     .D(_09048_),
@@ -71381,7 +72593,7 @@ module bf_top (ch_tlast,
     .SI(_02235_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[1]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02281_),
-    .D(net7063),
+    .D(net7429),
     .SE(net2648),
     .SI(_02210_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[20]$_DFF_P_  (.CLK(clk_tree_1001110_net),
@@ -71436,7 +72648,7 @@ module bf_top (ch_tlast,
     .SI(_02460_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[2]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02282_),
-    .D(net7293),
+    .D(net7625),
     .SE(net2650),
     .SI(_02208_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[30]$_DFF_P_  (.CLK(clk_tree_1010000_net),
@@ -71448,18 +72660,18 @@ module bf_top (ch_tlast,
     .QN(_02311_),
     .D(net2952),
     .SE(net2644),
-    .SI(net7379));
+    .SI(net7783));
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[31]$_DFF_P__2955  (.L(net2952));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[3]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02283_),
-    .D(net7061),
+    .D(net7427),
     .SE(net2641),
     .SI(_02203_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[4]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_02284_),
-    .D(net7062),
+    .D(net7428),
     .SE(net2650),
-    .SI(net7068));
+    .SI(net7442));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[5]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02285_),
     .D(_08958_),
@@ -71472,17 +72684,17 @@ module bf_top (ch_tlast,
     .SI(_02173_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[7]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02287_),
-    .D(net7221),
+    .D(net7618),
     .SE(net2640),
     .SI(_02171_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[8]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02288_),
-    .D(net7305),
+    .D(net7703),
     .SE(net2640),
     .SI(_02287_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[9]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02289_),
-    .D(net7060),
+    .D(net7426),
     .SE(net2640),
     .SI(_02382_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_valid$_DFF_P_  (.CLK(clk_tree_0111010_net),
@@ -71725,7 +72937,7 @@ module bf_top (ch_tlast,
     .QN(_02354_),
     .D(_09286_),
     .SE(net2656),
-    .SI(net7149));
+    .SI(net7554));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[13]$_DFF_P_  (.CLK(clk_tree_1100011_net),
     .QN(_02355_),
     .D(_09507_),
@@ -71886,7 +73098,7 @@ module bf_top (ch_tlast,
     .QN(_02345_),
     .D(net2957),
     .SE(net2652),
-    .SI(net7361));
+    .SI(net7766));
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[3]$_DFF_P__2960  (.L(net2957));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[40]$_DFF_P_  (.CLK(clk_tree_1100011_net),
     .QN(_02442_),
@@ -72083,7 +73295,7 @@ module bf_top (ch_tlast,
     .QN(_02475_),
     .D(_10159_),
     .SE(net2649),
-    .SI(net7078));
+    .SI(net7476));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[74]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02476_),
     .D(_09967_),
@@ -72201,7 +73413,7 @@ module bf_top (ch_tlast,
     .QN(_02324_),
     .D(_09303_),
     .SE(net2653),
-    .SI(net7100));
+    .SI(net7518));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[13]$_DFF_P_  (.CLK(clk_tree_1001001_net),
     .QN(_02325_),
     .D(_09320_),
@@ -72287,7 +73499,7 @@ module bf_top (ch_tlast,
     .QN(_02340_),
     .D(_09220_),
     .SE(net2646),
-    .SI(net7516));
+    .SI(net7923));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[29]$_DFF_P_  (.CLK(clk_tree_1000110_net),
     .QN(_02341_),
     .D(_09498_),
@@ -72300,7 +73512,7 @@ module bf_top (ch_tlast,
     .SI(_02344_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[30]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02372_),
-    .D(net7291),
+    .D(net7700),
     .SE(net2649),
     .SI(_02290_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[31]$_DFF_P_  (.CLK(clk_tree_1010010_net),
@@ -72321,7 +73533,7 @@ module bf_top (ch_tlast,
     .SI(_02437_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[34]$_DFF_P_  (.CLK(clk_tree_1100011_net),
     .QN(_02376_),
-    .D(net7058),
+    .D(net7424),
     .SE(net5459),
     .SI(_02316_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[35]$_DFF_P_  (.CLK(clk_tree_1100011_net),
@@ -72406,7 +73618,7 @@ module bf_top (ch_tlast,
     .SI(_02361_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[4]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02316_),
-    .D(net6998),
+    .D(net6996),
     .SE(net5459),
     .SI(_02345_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[50]$_DFF_P_  (.CLK(clk_tree_1001000_net),
@@ -72477,7 +73689,7 @@ module bf_top (ch_tlast,
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[61]$_DFF_P__2941  (.L(net2938));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[62]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02404_),
-    .D(net7288),
+    .D(net7697),
     .SE(net2648),
     .SI(_02212_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[63]$_DFF_P_  (.CLK(clk_tree_1010010_net),
@@ -72487,7 +73699,7 @@ module bf_top (ch_tlast,
     .SI(_02664_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[64]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02406_),
-    .D(net7210),
+    .D(net7610),
     .SE(net2652),
     .SI(_02377_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[65]$_DFF_P_  (.CLK(clk_tree_1001011_net),
@@ -72537,14 +73749,14 @@ module bf_top (ch_tlast,
     .SI(_02260_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[73]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02415_),
-    .D(net7038),
+    .D(net7374),
     .SE(net2642),
     .SI(_02293_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[74]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02416_),
     .D(_09985_),
     .SE(net2648),
-    .SI(net7457));
+    .SI(net7863));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[75]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02417_),
     .D(_10005_),
@@ -72554,12 +73766,12 @@ module bf_top (ch_tlast,
     .QN(_02418_),
     .D(_10024_),
     .SE(net2649),
-    .SI(net7483));
+    .SI(net7889));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[77]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02419_),
     .D(_10041_),
     .SE(net2649),
-    .SI(net7444));
+    .SI(net7849));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[78]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02420_),
     .D(_10058_),
@@ -72569,7 +73781,7 @@ module bf_top (ch_tlast,
     .QN(_02421_),
     .D(_10073_),
     .SE(net2647),
-    .SI(net7354));
+    .SI(net7759));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[7]$_DFF_P_  (.CLK(clk_tree_1100011_net),
     .QN(_02319_),
     .D(_09236_),
@@ -72634,7 +73846,7 @@ module bf_top (ch_tlast,
     .QN(_02321_),
     .D(_09254_),
     .SE(net2651),
-    .SI(net7084));
+    .SI(net7484));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_valid$_DFF_P_  (.CLK(clk_tree_0111010_net),
     .QN(_02917_),
     .D(_11121_),
@@ -72679,7 +73891,7 @@ module bf_top (ch_tlast,
     .QN(_00054_),
     .D(_03911_),
     .SE(net2752),
-    .SI(net7428));
+    .SI(net7833));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.tag_index[6]$_DFFE_PP_  (.CLK(clk_island0_0_net),
     .QN(_00055_),
     .D(_03913_),
@@ -72784,7 +73996,7 @@ module bf_top (ch_tlast,
     .QN(_02670_),
     .D(_10547_),
     .SE(net2717),
-    .SI(net7508));
+    .SI(net7913));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[12]$_DFF_P_  (.CLK(clk_tree_1101001_net),
     .QN(_02671_),
     .D(_10548_),
@@ -72869,7 +74081,7 @@ module bf_top (ch_tlast,
     .QN(_02686_),
     .D(_10563_),
     .SE(net2715),
-    .SI(net7333));
+    .SI(net7738));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[2]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02661_),
     .D(_10538_),
@@ -72914,7 +74126,7 @@ module bf_top (ch_tlast,
     .QN(_02165_),
     .D(_08781_),
     .SE(net2725),
-    .SI(net7369));
+    .SI(net7774));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.remainder_q[1]$_DFF_P_  (.CLK(clk_tree_1011100_net),
     .QN(_02166_),
     .D(_08783_),
@@ -72994,7 +74206,7 @@ module bf_top (ch_tlast,
     .QN(_02130_),
     .D(_08748_),
     .SE(net2726),
-    .SI(net7372));
+    .SI(net7777));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.more_q[2]$_DFF_P_  (.CLK(clk_tree_1011101_net),
     .QN(_02131_),
     .D(_08751_),
@@ -73019,7 +74231,7 @@ module bf_top (ch_tlast,
     .QN(_02635_),
     .D(_10512_),
     .SE(net2714),
-    .SI(net7402));
+    .SI(net7807));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[10]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_02645_),
     .D(_10522_),
@@ -73104,7 +74316,7 @@ module bf_top (ch_tlast,
     .QN(_02638_),
     .D(_10515_),
     .SE(net2716),
-    .SI(net7025));
+    .SI(net7363));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[4]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02639_),
     .D(_10516_),
@@ -73149,7 +74361,7 @@ module bf_top (ch_tlast,
     .QN(_02768_),
     .D(_10858_),
     .SE(net2726),
-    .SI(net7499));
+    .SI(net7905));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.remainder_q[3]$_DFF_P_  (.CLK(clk_tree_1011101_net),
     .QN(_02769_),
     .D(_10864_),
@@ -73254,7 +74466,7 @@ module bf_top (ch_tlast,
     .QN(_02099_),
     .D(_08704_),
     .SE(net2728),
-    .SI(net7316));
+    .SI(net7711));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.more_q[1]$_DFF_P_  (.CLK(clk_tree_1011110_net),
     .QN(_02100_),
     .D(_08707_),
@@ -73319,7 +74531,7 @@ module bf_top (ch_tlast,
     .QN(_02629_),
     .D(_10506_),
     .SE(net2722),
-    .SI(net7412));
+    .SI(net7817));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[15]$_DFF_P_  (.CLK(clk_tree_1101011_net),
     .QN(_02630_),
     .D(_10507_),
@@ -73334,7 +74546,7 @@ module bf_top (ch_tlast,
     .D(_10509_),
     .QN(_02632_),
     .SE(net2710),
-    .SI(net7432));
+    .SI(net7837));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[18]$_DFF_P_  (.CLK(clk_tree_1011001_net),
     .QN(_02633_),
     .D(_10510_),
@@ -73359,7 +74571,7 @@ module bf_top (ch_tlast,
     .QN(_02618_),
     .D(_10495_),
     .SE(net2717),
-    .SI(net7315));
+    .SI(net7712));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[4]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02619_),
     .D(_10496_),
@@ -73389,25 +74601,25 @@ module bf_top (ch_tlast,
     .QN(_02624_),
     .D(_10501_),
     .SE(net2718),
-    .SI(net7394));
+    .SI(net7799));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[0]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02759_),
-    .D(net7308),
+    .D(net7707),
     .SE(net2731),
     .SI(_02125_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[1]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_02760_),
-    .D(net7224),
+    .D(net7621),
     .SE(net2731),
-    .SI(net4837));
+    .SI(net7733));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[2]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_02761_),
-    .D(net7223),
+    .D(net7620),
     .SE(net2731),
     .SI(_02760_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[3]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02762_),
-    .D(net7230),
+    .D(net7628),
     .SE(net2731),
     .SI(_02759_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[4]$_DFF_P_  (.CLK(clk_tree_1011111_net),
@@ -73417,7 +74629,7 @@ module bf_top (ch_tlast,
     .SI(_02114_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[5]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_02764_),
-    .D(net7326),
+    .D(net7722),
     .SE(net2731),
     .SI(_02126_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[6]$_DFF_P_  (.CLK(clk_tree_1011111_net),
@@ -73477,12 +74689,12 @@ module bf_top (ch_tlast,
     .SI(_02090_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[2].root_q[2]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02125_),
-    .D(net7099),
+    .D(net7514),
     .SE(net2731),
     .SI(net4690));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].root_q[3]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_02126_),
-    .D(net7143),
+    .D(net7552),
     .SE(net2731),
     .SI(net457));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].root_q[4]$_DFF_P_  (.CLK(clk_tree_1011111_net),
@@ -73492,7 +74704,7 @@ module bf_top (ch_tlast,
     .SI(_02148_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].root_q[5]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02128_),
-    .D(net7311),
+    .D(net7708),
     .SE(net2731),
     .SI(_02764_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.less_q[0]$_DFF_P_  (.CLK(clk_tree_1101100_net),
@@ -73559,7 +74771,7 @@ module bf_top (ch_tlast,
     .QN(_02056_),
     .D(_08593_),
     .SE(net2727),
-    .SI(net7250));
+    .SI(net7656));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.more_q[3]$_DFF_P_  (.CLK(clk_tree_1011011_net),
     .QN(_02057_),
     .D(_08597_),
@@ -73569,7 +74781,7 @@ module bf_top (ch_tlast,
     .QN(_02058_),
     .D(_08601_),
     .SE(net2727),
-    .SI(net7349));
+    .SI(net7753));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.more_q[5]$_DFF_P_  (.CLK(clk_tree_1011110_net),
     .QN(_02059_),
     .D(_08605_),
@@ -73629,7 +74841,7 @@ module bf_top (ch_tlast,
     .QN(_02614_),
     .D(_10491_),
     .SE(net2730),
-    .SI(net7454));
+    .SI(net7858));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[1]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .QN(_02600_),
     .D(_10477_),
@@ -73649,7 +74861,7 @@ module bf_top (ch_tlast,
     .QN(_02603_),
     .D(_10480_),
     .SE(net2717),
-    .SI(net7035));
+    .SI(net7371));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[5]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02604_),
     .D(_10481_),
@@ -73659,7 +74871,7 @@ module bf_top (ch_tlast,
     .QN(_02605_),
     .D(_10482_),
     .SE(net2718),
-    .SI(net7395));
+    .SI(net7800));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[7]$_DFF_P_  (.CLK(clk_tree_1010101_net),
     .QN(_02606_),
     .D(_10483_),
@@ -73677,7 +74889,7 @@ module bf_top (ch_tlast,
     .SI(_02821_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[0]$_DFF_P_  (.CLK(clk_tree_1101100_net),
     .QN(_02750_),
-    .D(net7328),
+    .D(net7728),
     .SE(net2728),
     .SI(_02054_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[1]$_DFF_P_  (.CLK(clk_tree_1101101_net),
@@ -73687,12 +74899,12 @@ module bf_top (ch_tlast,
     .SI(_02012_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[2]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02752_),
-    .D(net7312),
+    .D(net4051),
     .SE(net2728),
-    .SI(net7491));
+    .SI(net7896));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[3]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02753_),
-    .D(net7077),
+    .D(net7471),
     .SE(net2727),
     .SI(_02743_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[4]$_DFF_P_  (.CLK(clk_tree_1101101_net),
@@ -73717,9 +74929,9 @@ module bf_top (ch_tlast,
     .SI(_02087_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[8]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02758_),
-    .D(net7101),
+    .D(net7521),
     .SE(net2706),
-    .SI(net7430));
+    .SI(net7835));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.triple_q[0]$_DFF_P_  (.CLK(clk_tree_1101100_net),
     .QN(_02064_),
     .D(_08622_),
@@ -73734,8 +74946,8 @@ module bf_top (ch_tlast,
     .QN(_02066_),
     .D(_08624_),
     .SE(net2728),
-    .SI(net7229));
- SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.triple_q[3]$_DFF_P_  (.CLK(clk_tree_1011011_net),
+    .SI(net4608));
+ SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.triple_q[3]$_DFF_P_  (.CLK(clk_tree_1011011_net),
     .QN(_02067_),
     .D(_08626_),
     .SE(net2728),
@@ -73780,7 +74992,7 @@ module bf_top (ch_tlast,
     .D(net2559),
     .SE(net2730),
     .SI(net5021));
- SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].root_q[2]$_DFF_P_  (.CLK(clk_tree_1101101_net),
+ SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].root_q[2]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02086_),
     .D(_08531_),
     .SE(net2730),
@@ -73854,7 +75066,7 @@ module bf_top (ch_tlast,
     .QN(_01998_),
     .D(_08215_),
     .SE(net2727),
-    .SI(net7342));
+    .SI(net7747));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.less_q[7]$_DFF_P_  (.CLK(clk_tree_1011011_net),
     .QN(_01999_),
     .D(_08216_),
@@ -73919,7 +75131,7 @@ module bf_top (ch_tlast,
     .QN(_01975_),
     .D(_08181_),
     .SE(net2705),
-    .SI(net7398));
+    .SI(net7803));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.more_q[8]$_DFF_P_  (.CLK(clk_tree_1011100_net),
     .QN(_01976_),
     .D(_08183_),
@@ -73934,7 +75146,7 @@ module bf_top (ch_tlast,
     .QN(_02587_),
     .D(_10464_),
     .SE(net2715),
-    .SI(net7463));
+    .SI(net7869));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.pending_q[10]$_DFF_P_  (.CLK(clk_tree_1101011_net),
     .QN(_02597_),
     .D(_10474_),
@@ -73959,7 +75171,7 @@ module bf_top (ch_tlast,
     .QN(_02590_),
     .D(_10467_),
     .SE(net2712),
-    .SI(net7458));
+    .SI(net7864));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.pending_q[4]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_02591_),
     .D(_10468_),
@@ -73977,7 +75189,7 @@ module bf_top (ch_tlast,
     .SI(_02643_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.pending_q[7]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_02594_),
-    .D(net7132),
+    .D(net7549),
     .SE(net2717),
     .SI(_02618_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.pending_q[8]$_DFF_P_  (.CLK(clk_tree_1101011_net),
@@ -74020,7 +75232,7 @@ module bf_top (ch_tlast,
     .D(_10749_),
     .SE(net2730),
     .SI(_02744_));
- SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.remainder_q[5]$_DFF_P_  (.CLK(clk_tree_1101100_net),
+ SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.remainder_q[5]$_DFF_P_  (.CLK(clk_tree_1101100_net),
     .QN(_02744_),
     .D(_10754_),
     .SE(net2730),
@@ -74044,12 +75256,12 @@ module bf_top (ch_tlast,
     .QN(_02748_),
     .D(_10776_),
     .SE(net2728),
-    .SI(net7479));
+    .SI(net7883));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.triple_q[0]$_DFF_P_  (.CLK(clk_tree_1101011_net),
     .QN(_01980_),
     .D(_08190_),
     .SE(net2722),
-    .SI(net7461));
+    .SI(net7867));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.triple_q[10]$_DFF_P_  (.CLK(clk_tree_1011001_net),
     .QN(_01990_),
     .D(_08208_),
@@ -74059,7 +75271,7 @@ module bf_top (ch_tlast,
     .QN(_01991_),
     .D(_08210_),
     .SE(net2705),
-    .SI(net7345));
+    .SI(net7750));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.triple_q[1]$_DFF_P_  (.CLK(clk_tree_1101011_net),
     .QN(_01981_),
     .D(_08165_),
@@ -74135,7 +75347,7 @@ module bf_top (ch_tlast,
     .D(_08067_),
     .SE(net2730),
     .SI(_02010_));
- SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[4].root_q[6]$_DFF_P_  (.CLK(clk_tree_1101100_net),
+ SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].root_q[6]$_DFF_P_  (.CLK(clk_tree_1101100_net),
     .QN(_02010_),
     .D(_08079_),
     .SE(net2730),
@@ -74289,7 +75501,7 @@ module bf_top (ch_tlast,
     .QN(_01438_),
     .D(_06881_),
     .SE(net2723),
-    .SI(net7358));
+    .SI(net7763));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.more_q[9]$_DFF_P_  (.CLK(clk_tree_1011000_net),
     .QN(_01439_),
     .D(_06883_),
@@ -74304,7 +75516,7 @@ module bf_top (ch_tlast,
     .QN(_02580_),
     .D(_10457_),
     .SE(net2714),
-    .SI(net7386));
+    .SI(net7790));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.pending_q[2]$_DFF_P_  (.CLK(clk_tree_1010101_net),
     .QN(_02581_),
     .D(_10458_),
@@ -74327,7 +75539,7 @@ module bf_top (ch_tlast,
     .SI(_02593_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.pending_q[6]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02585_),
-    .D(net7427),
+    .D(net7832),
     .SE(net2718),
     .SI(_02639_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.pending_q[7]$_DFF_P_  (.CLK(clk_tree_1101000_net),
@@ -74364,12 +75576,12 @@ module bf_top (ch_tlast,
     .QN(_02728_),
     .D(_10674_),
     .SE(net2711),
-    .SI(net7447));
+    .SI(net7852));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.remainder_q[3]$_DFF_P_  (.CLK(clk_tree_1101010_net),
     .QN(_02729_),
     .D(_10680_),
     .SE(net2719),
-    .SI(net7507));
+    .SI(net7911));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.remainder_q[4]$_DFF_P_  (.CLK(clk_tree_1101010_net),
     .QN(_02730_),
     .D(_10685_),
@@ -74474,7 +75686,7 @@ module bf_top (ch_tlast,
     .QN(_01472_),
     .D(_06857_),
     .SE(net2719),
-    .SI(net7489));
+    .SI(net7895));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[5].root_q[10]$_DFF_P_  (.CLK(clk_tree_1011010_net),
     .QN(_01482_),
     .D(_06775_),
@@ -74510,7 +75722,7 @@ module bf_top (ch_tlast,
     .D(_06806_),
     .SE(net2709),
     .SI(_02701_));
- SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[5].root_q[6]$_DFF_P_  (.CLK(clk_tree_1101010_net),
+ SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].root_q[6]$_DFF_P_  (.CLK(clk_tree_1101010_net),
     .QN(_01478_),
     .D(_06788_),
     .SE(net2721),
@@ -74519,7 +75731,7 @@ module bf_top (ch_tlast,
     .QN(_01479_),
     .D(_06785_),
     .SE(net2723),
-    .SI(net7340));
+    .SI(net7745));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[5].root_q[8]$_DFF_P_  (.CLK(clk_tree_1011001_net),
     .QN(_01480_),
     .D(_06782_),
@@ -74544,7 +75756,7 @@ module bf_top (ch_tlast,
     .QN(_02773_),
     .D(_10872_),
     .SE(net2715),
-    .SI(net7036));
+    .SI(net7372));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.pending_q[3]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .QN(_02774_),
     .D(_10873_),
@@ -74579,7 +75791,7 @@ module bf_top (ch_tlast,
     .QN(_02725_),
     .D(_10669_),
     .SE(net2720),
-    .SI(net7429));
+    .SI(net7834));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.remainder_q[1]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_02712_),
     .D(_10604_),
@@ -74609,7 +75821,7 @@ module bf_top (ch_tlast,
     .QN(_02717_),
     .D(_10629_),
     .SE(net2719),
-    .SI(net7459));
+    .SI(net7865));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.remainder_q[7]$_DFF_P_  (.CLK(clk_tree_1010111_net),
     .QN(_02718_),
     .D(_10634_),
@@ -74644,7 +75856,7 @@ module bf_top (ch_tlast,
     .QN(_02707_),
     .D(_10593_),
     .SE(net2720),
-    .SI(net7363));
+    .SI(net7768));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.triple_q[13]$_DFF_P_  (.CLK(clk_tree_1010110_net),
     .QN(_02708_),
     .D(_10595_),
@@ -74714,7 +75926,7 @@ module bf_top (ch_tlast,
     .QN(_01260_),
     .D(_05878_),
     .SE(net2719),
-    .SI(net7437));
+    .SI(net7842));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].root_q[11]$_DFF_P_  (.CLK(clk_tree_1010110_net),
     .QN(_01261_),
     .D(_05871_),
@@ -74744,7 +75956,7 @@ module bf_top (ch_tlast,
     .QN(_01253_),
     .D(_05898_),
     .SE(net2717),
-    .SI(net7192));
+    .SI(net7590));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].root_q[4]$_DFF_P_  (.CLK(clk_tree_1010111_net),
     .QN(_01254_),
     .D(_05895_),
@@ -74814,7 +76026,7 @@ module bf_top (ch_tlast,
     .QN(_01107_),
     .D(_05740_),
     .SE(net2719),
-    .SI(net7383));
+    .SI(net7787));
  SDFHx2_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[2]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .D(_05685_),
     .QN(_01108_),
@@ -74839,7 +76051,7 @@ module bf_top (ch_tlast,
     .QN(_01112_),
     .D(_05672_),
     .SE(net2714),
-    .SI(net7487));
+    .SI(net7893));
  SDFHx2_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[7]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .D(_05670_),
     .QN(_01113_),
@@ -74860,11 +76072,11 @@ module bf_top (ch_tlast,
     .D(_04611_),
     .SE(net5460),
     .SI(_00051_));
- SDFHx1_ASAP7_75t_SL \u_geometry_sequencer.u_issue_walker.index[1]$_DFFE_PP_  (.CLK(clk_island0_1_net),
+ SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_issue_walker.index[1]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00482_),
     .D(_04627_),
     .SE(net5460),
-    .SI(net7375));
+    .SI(net7841));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.index[2]$_DFFE_PP_  (.CLK(clk_island2__net),
     .QN(_00483_),
     .D(_04637_),
@@ -74879,12 +76091,12 @@ module bf_top (ch_tlast,
     .D(_04660_),
     .QN(_00485_),
     .SE(net5460),
-    .SI(net6989));
+    .SI(_00482_));
  SDFHx1_ASAP7_75t_SL \u_geometry_sequencer.u_issue_walker.index[5]$_DFFE_PP_  (.CLK(clk_island2__net),
     .QN(_00486_),
     .D(_04664_),
     .SE(net3691),
-    .SI(net6960));
+    .SI(net6963));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.index[6]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00487_),
     .D(_04668_),
@@ -74909,7 +76121,7 @@ module bf_top (ch_tlast,
     .QN(_00759_),
     .D(_05295_),
     .SE(net2599),
-    .SI(net7498));
+    .SI(net7904));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.x[10]$_DFFE_PP_  (.CLK(clk_tree_0110010_net),
     .QN(_00769_),
     .D(_05356_),
@@ -74999,7 +76211,7 @@ module bf_top (ch_tlast,
     .QN(_01042_),
     .D(_05455_),
     .SE(net2617),
-    .SI(net7032));
+    .SI(net7368));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.y[1]$_DFFE_PP_  (.CLK(clk_tree_0110001_net),
     .QN(_01030_),
     .D(_05384_),
@@ -75044,7 +76256,7 @@ module bf_top (ch_tlast,
     .QN(_01038_),
     .D(_05437_),
     .SE(net2618),
-    .SI(net7424));
+    .SI(net7829));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.z[0]$_DFFE_PP_  (.CLK(clk_tree_0101110_net),
     .QN(_01043_),
     .D(_05462_),
@@ -75054,7 +76266,7 @@ module bf_top (ch_tlast,
     .QN(_01053_),
     .D(_05521_),
     .SE(net2613),
-    .SI(net7468));
+    .SI(net7874));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.z[11]$_DFFE_PP_  (.CLK(clk_tree_0110100_net),
     .QN(_01054_),
     .D(_05527_),
@@ -75324,7 +76536,7 @@ module bf_top (ch_tlast,
     .QN(_02577_),
     .D(_10452_),
     .SE(net2620),
-    .SI(net7347));
+    .SI(net7752));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_lead_walker.z[13]$_DFFE_PP_  (.CLK(clk_tree_0110000_net),
     .QN(_02578_),
     .D(_10455_),
@@ -75399,7 +76611,7 @@ module bf_top (ch_tlast,
     .QN(_01136_),
     .D(_05772_),
     .SE(net2626),
-    .SI(net7368));
+    .SI(net7773));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.x_start[10]$_DFFE_PP_  (.CLK(clk_tree_0110000_net),
     .QN(_01146_),
     .D(_05824_),
@@ -75444,7 +76656,7 @@ module bf_top (ch_tlast,
     .QN(_01141_),
     .D(_05798_),
     .SE(net2626),
-    .SI(net7359));
+    .SI(net7764));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.x_start[6]$_DFFE_PP_  (.CLK(clk_tree_0110010_net),
     .QN(_01142_),
     .D(_05803_),
@@ -75459,7 +76671,7 @@ module bf_top (ch_tlast,
     .QN(_01144_),
     .D(_05813_),
     .SE(net2626),
-    .SI(net7388));
+    .SI(net7792));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.x_start[9]$_DFFE_PP_  (.CLK(clk_tree_0101011_net),
     .QN(_01145_),
     .D(_05818_),
@@ -75514,7 +76726,7 @@ module bf_top (ch_tlast,
     .QN(_01163_),
     .D(_05996_),
     .SE(net2619),
-    .SI(net7455));
+    .SI(net7861));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.y_start[6]$_DFFE_PP_  (.CLK(clk_tree_0110100_net),
     .QN(_01164_),
     .D(_06001_),
@@ -75702,252 +76914,252 @@ module bf_top (ch_tlast,
     .SI(_02585_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[0]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00773_),
-    .D(net7054),
+    .D(net7412),
     .SE(net2732),
     .SI(_00774_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[100]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00873_),
-    .D(net4438),
+    .D(net7433),
     .SE(net2694),
     .SI(_00874_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[101]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00874_),
-    .D(net4432),
+    .D(net7437),
     .SE(net2694),
     .SI(_00875_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[102]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00875_),
-    .D(net4462),
+    .D(net7443),
     .SE(net2694),
     .SI(_00876_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[103]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00876_),
-    .D(net4480),
+    .D(net7449),
     .SE(net2694),
     .SI(_00877_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[104]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00877_),
-    .D(net4507),
+    .D(net7481),
     .SE(net2694),
     .SI(_00878_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[105]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00878_),
-    .D(net7114),
+    .D(net7502),
     .SE(net2694),
     .SI(_00907_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[106]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00879_),
-    .D(net4525),
+    .D(net7472),
     .SE(net2672),
     .SI(_00880_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[107]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00880_),
-    .D(net4531),
+    .D(net7256),
     .SE(net2672),
     .SI(_00881_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[108]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00881_),
-    .D(net4546),
+    .D(net7140),
     .SE(net2672),
     .SI(_00964_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[109]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00882_),
-    .D(net4522),
+    .D(net7463),
     .SE(net2672),
     .SI(_00883_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[10]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00783_),
-    .D(net7052),
+    .D(net7408),
     .SE(net2732),
     .SI(net4913));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[110]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00883_),
-    .D(net4513),
+    .D(net7482),
     .SE(net2672),
     .SI(_00932_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[111]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00884_),
-    .D(net4498),
+    .D(net7499),
     .SE(net2672),
     .SI(_00886_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[112]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00885_),
-    .D(net7113),
+    .D(net7504),
     .SE(net2672),
     .SI(_00905_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[113]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00886_),
-    .D(net4519),
+    .D(net7487),
     .SE(net2672),
     .SI(_00887_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[114]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00887_),
-    .D(net4528),
+    .D(net7455),
     .SE(net2673),
     .SI(_00924_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[115]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00888_),
-    .D(net4540),
+    .D(net7525),
     .SE(net2673),
     .SI(_00889_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[116]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00889_),
-    .D(net7127),
+    .D(net7263),
     .SE(net2673),
     .SI(_00890_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[117]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00890_),
-    .D(net4516),
+    .D(net7496),
     .SE(net2673),
     .SI(_00936_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[118]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00891_),
-    .D(net4501),
+    .D(net7253),
     .SE(net2673),
     .SI(_00927_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[119]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00892_),
-    .D(net4489),
+    .D(net7262),
     .SE(net2673),
     .SI(_00942_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[11]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00784_),
-    .D(net7071),
+    .D(net7379),
     .SE(net2669),
     .SI(_00786_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[120]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00893_),
-    .D(net4471),
+    .D(net7478),
     .SE(net2690),
     .SI(_00894_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[121]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00894_),
-    .D(net4477),
+    .D(net7486),
     .SE(net2690),
     .SI(_00910_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[122]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00895_),
-    .D(net4474),
+    .D(net7251),
     .SE(net2690),
     .SI(_00944_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[123]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00896_),
-    .D(net4465),
+    .D(net7493),
     .SE(net2690),
     .SI(_00921_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[124]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00897_),
-    .D(net4450),
+    .D(net7456),
     .SE(net2690),
     .SI(_00931_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[125]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00898_),
-    .D(net4453),
+    .D(net7488),
     .SE(net2690),
     .SI(_00954_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[126]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00899_),
-    .D(net4402),
+    .D(net7542),
     .SE(net2690),
     .SI(_00900_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[127]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00900_),
-    .D(net4396),
+    .D(net7462),
     .SE(net2676),
     .SI(_00923_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[128]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00901_),
-    .D(net4459),
+    .D(net7473),
     .SE(net2690),
     .SI(_00899_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[129]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00902_),
-    .D(net7120),
+    .D(net7348),
     .SE(net2673),
     .SI(_00891_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[12]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00785_),
-    .D(net7086),
+    .D(net7387),
     .SE(net2669),
     .SI(_00787_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[130]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00903_),
-    .D(net7147),
+    .D(net7276),
     .SE(net2690),
     .SI(_00896_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[131]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00904_),
-    .D(net4378),
+    .D(net7640),
     .SE(net2676),
     .SI(_00945_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[132]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00905_),
-    .D(net7190),
+    .D(net7500),
     .SE(net2672),
     .SI(_00884_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[133]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00906_),
-    .D(net4366),
+    .D(net7460),
     .SE(net2676),
     .SI(_00943_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[134]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00907_),
-    .D(net7170),
+    .D(net7130),
     .SE(net2694),
     .SI(_00879_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[135]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00908_),
-    .D(net4381),
+    .D(net7536),
     .SE(net2689),
     .SI(_00930_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[136]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00909_),
-    .D(net4279),
+    .D(net7529),
     .SE(net2689),
     .SI(_00953_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[137]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00910_),
-    .D(net7154),
+    .D(net7362),
     .SE(net2690),
     .SI(_00895_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[138]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00911_),
-    .D(net4420),
+    .D(net7474),
     .SE(net2689),
     .SI(_00908_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[139]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00912_),
-    .D(net4510),
+    .D(net7252),
     .SE(net2676),
     .SI(_00918_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[13]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00786_),
-    .D(net7072),
+    .D(net7419),
     .SE(net2669),
     .SI(_00785_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[140]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00913_),
-    .D(net4357),
+    .D(net7731),
     .SE(net2687),
     .SI(_00915_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[141]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00914_),
-    .D(net4417),
+    .D(net7553),
     .SE(net2689),
     .SI(_00916_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[142]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00915_),
-    .D(net4372),
+    .D(net7526),
     .SE(net2687),
     .SI(_00959_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[143]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00916_),
-    .D(net4456),
+    .D(net7451),
     .SE(net2689),
     .SI(_00922_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[144]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00917_),
-    .D(net4390),
+    .D(net7537),
     .SE(net2685),
     .SI(_00933_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[145]$_DFF_P_  (.CLK(clk_tree_1110110_net),
@@ -75957,42 +77169,42 @@ module bf_top (ch_tlast,
     .SI(_00951_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[146]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00919_),
-    .D(net4564),
+    .D(net7450),
     .SE(net2676),
     .SI(_00939_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[147]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00920_),
-    .D(net7130),
+    .D(net7266),
     .SE(net2689),
     .SI(_00947_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[148]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00921_),
-    .D(net7191),
+    .D(net7508),
     .SE(net2690),
     .SI(_00897_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[149]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00922_),
-    .D(net4504),
+    .D(net7267),
     .SE(net2689),
     .SI(_00960_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[14]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00787_),
-    .D(net7090),
+    .D(net7386),
     .SE(net2669),
     .SI(_00789_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[150]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00923_),
-    .D(net7121),
+    .D(net7347),
     .SE(net2676),
     .SI(_00925_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[151]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00924_),
-    .D(net4694),
+    .D(net7341),
     .SE(net2673),
     .SI(_00935_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[152]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00925_),
-    .D(net7119),
+    .D(net7364),
     .SE(net2676),
     .SI(_00963_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[153]$_DFF_P_  (.CLK(clk_tree_1110110_net),
@@ -76002,37 +77214,37 @@ module bf_top (ch_tlast,
     .SI(_00940_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[154]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00927_),
-    .D(net4686),
+    .D(net7330),
     .SE(net2673),
     .SI(_00892_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[155]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00928_),
-    .D(net7183),
+    .D(net7498),
     .SE(net2690),
     .SI(_00901_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[156]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00929_),
-    .D(net7111),
+    .D(net7492),
     .SE(net2690),
     .SI(_00903_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[157]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00930_),
-    .D(net7133),
+    .D(net7351),
     .SE(net2689),
     .SI(_00946_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[158]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00931_),
-    .D(net7175),
+    .D(net7477),
     .SE(net2690),
     .SI(_00898_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[159]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00932_),
-    .D(net5125),
+    .D(net7237),
     .SE(net2672),
-    .SI(net7390));
+    .SI(net7795));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[15]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00788_),
-    .D(net7089),
+    .D(net7393),
     .SE(net2669),
     .SI(_00790_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[160]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -76042,947 +77254,947 @@ module bf_top (ch_tlast,
     .SI(_00962_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[161]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00934_),
-    .D(net4808),
+    .D(net7345),
     .SE(net2673),
     .SI(_00888_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[162]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00935_),
-    .D(net4812),
+    .D(net7352),
     .SE(net2673),
     .SI(_00934_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[163]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00936_),
-    .D(net4800),
+    .D(net7329),
     .SE(net2673),
     .SI(_00941_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[164]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00937_),
-    .D(net7162),
+    .D(net7452),
     .SE(net2689),
     .SI(_00920_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[165]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00938_),
-    .D(net7136),
+    .D(net7354),
     .SE(net2685),
     .SI(_00965_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[166]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00939_),
-    .D(net7171),
+    .D(net7467),
     .SE(net2676),
     .SI(_00904_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[167]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00940_),
-    .D(net7314),
+    .D(net7441),
     .SE(net2689),
     .SI(_00937_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[168]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00941_),
-    .D(net7152),
+    .D(net7138),
     .SE(net2673),
     .SI(_00902_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[169]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00942_),
-    .D(net7252),
+    .D(net7485),
     .SE(net2673),
     .SI(_00893_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[16]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00789_),
-    .D(net7088),
+    .D(net7384),
     .SE(net2669),
     .SI(_00788_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[170]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00943_),
-    .D(net4632),
+    .D(net7353),
     .SE(net2676),
     .SI(_00926_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[171]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00944_),
-    .D(net4806),
+    .D(net7470),
     .SE(net2690),
     .SI(_00929_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[172]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00945_),
-    .D(net7140),
+    .D(net7434),
     .SE(net2676),
     .SI(_00950_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[173]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00946_),
-    .D(net7159),
+    .D(net7507),
     .SE(net2689),
     .SI(_00948_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[174]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00947_),
-    .D(net7161),
+    .D(net7494),
     .SE(net2689),
     .SI(_00911_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[175]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00948_),
-    .D(net7172),
+    .D(net7136),
     .SE(net2689),
     .SI(_00955_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[176]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00949_),
-    .D(net7151),
+    .D(net7361),
     .SE(net2687),
     .SI(_00952_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[177]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00950_),
-    .D(net7244),
+    .D(net7519),
     .SE(net2676),
     .SI(_00906_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[178]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00951_),
-    .D(net4692),
+    .D(net7332),
     .SE(net2676),
     .SI(_00919_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[179]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00952_),
-    .D(net7178),
+    .D(net7556),
     .SE(net2687),
     .SI(_00956_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[17]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00790_),
-    .D(net7079),
+    .D(net7382),
     .SE(net2669),
     .SI(_00791_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[180]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00953_),
-    .D(net4654),
+    .D(net7447),
     .SE(net2689),
     .SI(_00949_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[181]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00954_),
-    .D(net7329),
+    .D(net7440),
     .SE(net2690),
     .SI(_00958_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[182]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00955_),
-    .D(net7327),
+    .D(net7652),
     .SE(net2689),
     .SI(_00914_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[183]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00956_),
-    .D(net7117),
+    .D(net7566),
     .SE(net2687),
     .SI(_00913_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[184]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00957_),
-    .D(net4672),
+    .D(net7334),
     .SE(net2689),
     .SI(_00909_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[185]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00958_),
-    .D(net7231),
+    .D(net7454),
     .SE(net2690),
     .SI(_00928_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[186]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00959_),
-    .D(net7182),
+    .D(net7134),
     .SE(net2687),
     .SI(_00961_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[187]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00960_),
-    .D(net4680),
+    .D(net7333),
     .SE(net2689),
     .SI(_00957_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[188]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00961_),
-    .D(net7105),
+    .D(net7561),
     .SE(net2687),
     .SI(_00917_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[189]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00962_),
-    .D(net7116),
+    .D(net7567),
     .SE(net2685),
     .SI(_00938_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[18]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00791_),
-    .D(net7018),
+    .D(net7420),
     .SE(net2669),
     .SI(_00792_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[190]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00963_),
-    .D(net7118),
+    .D(net7082),
     .SE(net2676),
     .SI(_00912_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[191]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00964_),
-    .D(net7083),
+    .D(net7709),
     .SE(net2672),
     .SI(_00882_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[192]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00965_),
-    .D(net7248),
+    .D(net7533),
     .SE(net2685),
     .SI(_00966_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[193]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00966_),
-    .D(net7245),
+    .D(net7579),
     .SE(net2685),
     .SI(_00967_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[194]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00967_),
-    .D(net7107),
+    .D(net7559),
     .SE(net2685),
     .SI(_00968_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[195]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00968_),
-    .D(net7108),
+    .D(net7564),
     .SE(net2685),
     .SI(_00970_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[196]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00969_),
-    .D(net7176),
+    .D(net7128),
     .SE(net2687),
     .SI(_00973_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[197]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00970_),
-    .D(net7185),
+    .D(net7558),
     .SE(net2687),
     .SI(_00969_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[198]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00971_),
-    .D(net7160),
+    .D(net7094),
     .SE(net2687),
     .SI(_00975_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[199]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00972_),
-    .D(net7122),
+    .D(net7578),
     .SE(net2687),
-    .SI(net7471));
+    .SI(net7877));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[19]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00792_),
-    .D(net4176),
+    .D(net7417),
     .SE(net2669),
     .SI(_00793_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[1]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00774_),
-    .D(net7045),
+    .D(net7406),
     .SE(net2732),
     .SI(_00775_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[200]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00973_),
-    .D(net7323),
+    .D(net7535),
     .SE(net2687),
     .SI(_00972_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[201]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00974_),
-    .D(net7249),
+    .D(net7528),
     .SE(net2688),
     .SI(_00976_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[202]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00975_),
-    .D(net7123),
+    .D(net7575),
     .SE(net2688),
     .SI(_00974_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[203]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00976_),
-    .D(net7115),
+    .D(net7568),
     .SE(net2688),
     .SI(_00977_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[204]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00977_),
-    .D(net7251),
+    .D(net7531),
     .SE(net2688),
     .SI(_00978_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[205]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00978_),
-    .D(net7321),
+    .D(net7539),
     .SE(net2688),
     .SI(_00979_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[206]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00979_),
-    .D(net7318),
+    .D(net7530),
     .SE(net2688),
     .SI(_00980_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[207]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00980_),
-    .D(net7104),
+    .D(net7555),
     .SE(net2688),
     .SI(_00981_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[208]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00981_),
-    .D(net7322),
+    .D(net7544),
     .SE(net2688),
     .SI(_00982_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[209]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00982_),
-    .D(net7131),
+    .D(net7577),
     .SE(net2688),
     .SI(_00984_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[20]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00793_),
-    .D(net7070),
+    .D(net7378),
     .SE(net2669),
     .SI(_00794_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[210]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00983_),
-    .D(net7320),
+    .D(net7547),
     .SE(net2688),
     .SI(_00985_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[211]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00984_),
-    .D(net7324),
+    .D(net7543),
     .SE(net2688),
     .SI(_00983_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[212]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00985_),
-    .D(net4766),
+    .D(net7655),
     .SE(net2688),
     .SI(_00986_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[213]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00986_),
-    .D(net7246),
+    .D(net7569),
     .SE(net2688),
     .SI(_00987_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[214]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00987_),
-    .D(net4786),
+    .D(net7714),
     .SE(net2688),
     .SI(_00989_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[215]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00988_),
-    .D(net4784),
+    .D(net7657),
     .SE(net2688),
     .SI(_00990_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[216]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00989_),
-    .D(net4810),
+    .D(net7349),
     .SE(net2688),
     .SI(_00988_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[217]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00990_),
-    .D(net4798),
+    .D(net7444),
     .SE(net2688),
     .SI(_00991_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[218]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00991_),
-    .D(net4802),
+    .D(net7653),
     .SE(net2688),
     .SI(_00992_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[219]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00992_),
-    .D(net4728),
+    .D(net7661),
     .SE(net2688),
     .SI(_00993_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[21]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00794_),
-    .D(net7306),
+    .D(net7421),
     .SE(net2669),
     .SI(_00799_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[220]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00993_),
-    .D(net4750),
+    .D(net7328),
     .SE(net2688),
     .SI(_00994_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[221]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00994_),
-    .D(net7110),
+    .D(net7506),
     .SE(net2679),
     .SI(_00995_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[222]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00995_),
-    .D(net7186),
+    .D(net7142),
     .SE(net2679),
     .SI(_00996_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[223]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00996_),
-    .D(net7106),
+    .D(net7505),
     .SE(net2679),
     .SI(_00997_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[224]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00997_),
-    .D(net7112),
+    .D(net7509),
     .SE(net2679),
     .SI(_00998_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[225]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00998_),
-    .D(net4726),
+    .D(net7546),
     .SE(net2679),
     .SI(_00999_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[226]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00999_),
-    .D(net7169),
+    .D(net7503),
     .SE(net2679),
     .SI(_01000_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[227]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01000_),
-    .D(net7125),
+    .D(net7515),
     .SE(net2679),
     .SI(_01001_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[228]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01001_),
-    .D(net7124),
+    .D(net7516),
     .SE(net2679),
     .SI(_01002_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[229]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01002_),
-    .D(net4764),
+    .D(net7336),
     .SE(net2679),
     .SI(_01003_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[22]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00795_),
-    .D(net7217),
+    .D(net7376),
     .SE(net2669),
     .SI(_00796_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[230]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01003_),
-    .D(net4772),
+    .D(net7331),
     .SE(net2679),
     .SI(_01004_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[231]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01004_),
-    .D(net4790),
+    .D(net7346),
     .SE(net2679),
     .SI(_01005_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[232]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01005_),
-    .D(net7319),
+    .D(net7106),
     .SE(net2679),
     .SI(_01006_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[233]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01006_),
-    .D(net4792),
+    .D(net7327),
     .SE(net2679),
     .SI(_01007_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[234]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01007_),
-    .D(net4748),
+    .D(net7343),
     .SE(net2679),
     .SI(_01008_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[235]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01008_),
-    .D(net4758),
+    .D(net7344),
     .SE(net2679),
     .SI(_01009_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[236]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01009_),
-    .D(net4780),
+    .D(net7335),
     .SE(net2679),
     .SI(_01010_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[237]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01010_),
-    .D(net4794),
+    .D(net7342),
     .SE(net2681),
     .SI(_01011_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[238]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01011_),
-    .D(net4804),
+    .D(net7340),
     .SE(net2681),
     .SI(_01012_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[239]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01012_),
-    .D(net4778),
+    .D(net7339),
     .SE(net2681),
     .SI(_01013_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[23]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00796_),
-    .D(net7049),
+    .D(net7405),
     .SE(net2699),
     .SI(_00797_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[240]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01013_),
-    .D(net4774),
+    .D(net7432),
     .SE(net2681),
-    .SI(net7421));
+    .SI(net7826));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[241]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01014_),
-    .D(net4039),
+    .D(net7648),
     .SE(net2680),
     .SI(_01015_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[242]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_01015_),
-    .D(net7240),
+    .D(net7461),
     .SE(net2680),
     .SI(_01021_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[243]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01016_),
-    .D(net4762),
+    .D(net7337),
     .SE(net5697),
     .SI(_01017_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[244]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01017_),
-    .D(net4818),
+    .D(net7438),
     .SE(net5697),
     .SI(_01025_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[245]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01018_),
-    .D(net4740),
+    .D(net7338),
     .SE(net5697),
-    .SI(net7495));
+    .SI(net7901));
  SDFHx2_ASAP7_75t_R \u_ingress.beat_data[246]$_DFF_P_  (.CLK(clk_tree_1111101_net),
-    .D(net7074),
+    .D(net7480),
     .QN(_01019_),
     .SE(net2680),
     .SI(_01020_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[247]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_01020_),
-    .D(net7234),
+    .D(net7464),
     .SE(net2680),
-    .SI(net6947));
+    .SI(net6950));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[248]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01021_),
-    .D(net7073),
+    .D(net7475),
     .SE(net2681),
     .SI(_01016_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[249]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01022_),
-    .D(net7144),
+    .D(net7102),
     .SE(net5697),
     .SI(_01018_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[24]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00797_),
-    .D(net7296),
+    .D(net7400),
     .SE(net2699),
     .SI(_00798_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[250]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01023_),
-    .D(net4037),
+    .D(net7627),
     .SE(net5697),
     .SI(_01026_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[251]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01024_),
-    .D(net7317),
+    .D(net7497),
     .SE(net5697),
     .SI(_01023_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[252]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01025_),
-    .D(net7150),
+    .D(net7124),
     .SE(net5697),
     .SI(_01022_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[253]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01026_),
-    .D(net7237),
+    .D(net7465),
     .SE(net5697),
     .SI(_01027_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[254]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01027_),
-    .D(net7092),
+    .D(net7513),
     .SE(net5697),
     .SI(_01028_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[255]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01028_),
-    .D(net7310),
+    .D(net7647),
     .SE(net2681),
     .SI(net459));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[25]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00798_),
-    .D(net7294),
+    .D(net7395),
     .SE(net2699),
     .SI(_00800_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[26]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00799_),
-    .D(net7057),
+    .D(net7416),
     .SE(net2699),
-    .SI(net6951));
+    .SI(net6954));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[27]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00800_),
-    .D(net7295),
+    .D(net7399),
     .SE(net2699),
     .SI(_00801_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[28]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00801_),
-    .D(net7299),
+    .D(net7414),
     .SE(net2699),
     .SI(_00802_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[29]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00802_),
-    .D(net7303),
+    .D(net7413),
     .SE(net2699),
     .SI(_00803_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[2]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00775_),
-    .D(net7048),
+    .D(net7398),
     .SE(net2732),
     .SI(_00776_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[30]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00803_),
-    .D(net7298),
+    .D(net7402),
     .SE(net2699),
     .SI(_00804_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[31]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00804_),
-    .D(net7300),
+    .D(net7409),
     .SE(net2699),
     .SI(_00806_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[32]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00805_),
-    .D(net7304),
+    .D(net7415),
     .SE(net2700),
     .SI(_00807_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[33]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00806_),
-    .D(net7302),
+    .D(net7407),
     .SE(net2700),
     .SI(_00805_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[34]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00807_),
-    .D(net7085),
+    .D(net7385),
     .SE(net2700),
     .SI(_00808_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[35]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00808_),
-    .D(net7225),
+    .D(net7383),
     .SE(net2700),
     .SI(_00810_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[36]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00809_),
-    .D(net7046),
+    .D(net7403),
     .SE(net2700),
     .SI(_00811_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[37]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00810_),
-    .D(net7056),
+    .D(net7404),
     .SE(net2700),
     .SI(_00809_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[38]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00811_),
-    .D(net7051),
+    .D(net7401),
     .SE(net2700),
     .SI(_00812_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[39]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00812_),
-    .D(net7041),
+    .D(net7381),
     .SE(net2700),
     .SI(_00813_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[3]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00776_),
-    .D(net7055),
+    .D(net7411),
     .SE(net2732),
     .SI(_00777_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[40]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00813_),
-    .D(net7042),
+    .D(net7391),
     .SE(net2700),
     .SI(_00814_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[41]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00814_),
-    .D(net7292),
+    .D(net7392),
     .SE(net2700),
     .SI(_00815_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[42]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00815_),
-    .D(net7050),
+    .D(net7397),
     .SE(net2700),
     .SI(_00816_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[43]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00816_),
-    .D(net7044),
+    .D(net7380),
     .SE(net2700),
     .SI(_00817_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[44]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00817_),
-    .D(net7043),
+    .D(net7396),
     .SE(net2700),
     .SI(_00821_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[45]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00818_),
-    .D(net7219),
+    .D(net7422),
     .SE(net2700),
     .SI(net4919));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[46]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00819_),
-    .D(net4234),
+    .D(net7660),
     .SE(net2698),
     .SI(_00820_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[47]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00820_),
-    .D(net4237),
+    .D(net7716),
     .SE(net2698),
     .SI(_00822_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[48]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00821_),
-    .D(net7220),
+    .D(net7377),
     .SE(net2700),
     .SI(_00818_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[49]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00822_),
-    .D(net4249),
+    .D(net7720),
     .SE(net2698),
     .SI(_00824_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[4]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00777_),
-    .D(net7087),
+    .D(net7388),
     .SE(net2732),
     .SI(_00778_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[50]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00823_),
-    .D(net4252),
+    .D(net7523),
     .SE(net2698),
     .SI(_00826_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[51]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00824_),
-    .D(net7141),
+    .D(net7717),
     .SE(net2698),
     .SI(_00825_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[52]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00825_),
-    .D(net7142),
+    .D(net7718),
     .SE(net2698),
     .SI(_00823_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[53]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00826_),
-    .D(net7139),
+    .D(net7715),
     .SE(net2698),
     .SI(_00827_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[54]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00827_),
-    .D(net4288),
+    .D(net7732),
     .SE(net2698),
     .SI(_00828_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[55]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00828_),
-    .D(net4297),
+    .D(net7541),
     .SE(net2698),
     .SI(_00829_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[56]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00829_),
-    .D(net7145),
+    .D(net7723),
     .SE(net2698),
     .SI(_00831_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[57]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00830_),
-    .D(net4285),
+    .D(net7729),
     .SE(net2698),
     .SI(_00832_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[58]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00831_),
-    .D(net4342),
+    .D(net7730),
     .SE(net2698),
     .SI(_00833_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[59]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00832_),
-    .D(net4327),
+    .D(net7548),
     .SE(net2698),
     .SI(_00834_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[5]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00778_),
-    .D(net7053),
+    .D(net7418),
     .SE(net2732),
     .SI(_00779_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[60]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00833_),
-    .D(net4375),
+    .D(net7726),
     .SE(net2698),
     .SI(_00830_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[61]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00834_),
-    .D(net4345),
+    .D(net7527),
     .SE(net2698),
     .SI(_00835_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[62]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_00835_),
-    .D(net4363),
+    .D(net7645),
     .SE(net2698),
     .SI(_00838_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[63]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00836_),
-    .D(net4243),
+    .D(net7721),
     .SE(net2697),
     .SI(_00837_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[64]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00837_),
-    .D(net4240),
+    .D(net7659),
     .SE(net2697),
     .SI(_00839_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[65]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00838_),
-    .D(net4324),
+    .D(net7636),
     .SE(net2698),
     .SI(_00836_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[66]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00839_),
-    .D(net4255),
+    .D(net7713),
     .SE(net2697),
     .SI(_00840_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[67]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00840_),
-    .D(net4273),
+    .D(net7725),
     .SE(net2697),
     .SI(_00841_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[68]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00841_),
-    .D(net4264),
+    .D(net7734),
     .SE(net2697),
     .SI(_00842_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[69]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00842_),
-    .D(net7148),
+    .D(net7727),
     .SE(net2697),
     .SI(_00843_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[6]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00779_),
-    .D(net7081),
+    .D(net7389),
     .SE(net2732),
     .SI(_00780_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[70]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00843_),
-    .D(net4294),
+    .D(net7532),
     .SE(net2697),
     .SI(_00844_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[71]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00844_),
-    .D(net4291),
+    .D(net7724),
     .SE(net2697),
     .SI(_00846_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[72]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00845_),
-    .D(net4267),
+    .D(net7639),
     .SE(net2697),
     .SI(_00847_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[73]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00846_),
-    .D(net4300),
+    .D(net7638),
     .SE(net2697),
     .SI(_00845_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[74]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00847_),
-    .D(net4309),
+    .D(net7641),
     .SE(net2697),
     .SI(_00848_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[75]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00848_),
-    .D(net4312),
+    .D(net7538),
     .SE(net2696),
     .SI(_00849_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[76]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00849_),
-    .D(net4306),
+    .D(net7637),
     .SE(net2696),
     .SI(_00851_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[77]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00850_),
-    .D(net7138),
+    .D(net7632),
     .SE(net2696),
     .SI(_00852_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[78]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00851_),
-    .D(net7135),
+    .D(net7629),
     .SE(net2696),
     .SI(_00850_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[79]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_00852_),
-    .D(net7146),
+    .D(net7635),
     .SE(net2696),
-    .SI(net7484));
+    .SI(net7890));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[7]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00780_),
-    .D(net7091),
+    .D(net7394),
     .SE(net2732),
     .SI(_00781_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[80]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00853_),
-    .D(net4321),
+    .D(net7634),
     .SE(net2696),
     .SI(_00856_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[81]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00854_),
-    .D(net4333),
+    .D(net7436),
     .SE(net2696),
     .SI(_00853_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[82]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00855_),
-    .D(net7128),
+    .D(net7630),
     .SE(net2696),
     .SI(_00858_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[83]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00856_),
-    .D(net4351),
+    .D(net7646),
     .SE(net2696),
     .SI(_00857_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[84]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00857_),
-    .D(net7129),
+    .D(net7631),
     .SE(net2696),
     .SI(_00855_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[85]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00858_),
-    .D(net4369),
+    .D(net7633),
     .SE(net2696),
     .SI(_00859_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[86]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00859_),
-    .D(net4384),
+    .D(net7540),
     .SE(net2696),
     .SI(_00860_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[87]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00860_),
-    .D(net4387),
+    .D(net7489),
     .SE(net2696),
     .SI(_00862_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[88]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00861_),
-    .D(net4399),
+    .D(net7448),
     .SE(net2694),
     .SI(_00863_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[89]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00862_),
-    .D(net4411),
+    .D(net7457),
     .SE(net2696),
     .SI(_00861_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[8]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00781_),
-    .D(net7080),
+    .D(net7390),
     .SE(net2732),
     .SI(_00782_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[90]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00863_),
-    .D(net4408),
+    .D(net7446),
     .SE(net2694),
     .SI(_00865_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[91]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00864_),
-    .D(net4393),
+    .D(net7534),
     .SE(net2694),
     .SI(_00866_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[92]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00865_),
-    .D(net4405),
+    .D(net7642),
     .SE(net2694),
     .SI(_00864_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[93]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00866_),
-    .D(net4423),
+    .D(net7479),
     .SE(net2694),
     .SI(_00867_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[94]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00867_),
-    .D(net4426),
+    .D(net7439),
     .SE(net2694),
     .SI(_00868_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[95]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00868_),
-    .D(net4435),
+    .D(net7431),
     .SE(net2694),
     .SI(_00870_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[96]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00869_),
-    .D(net4414),
+    .D(net7459),
     .SE(net2694),
     .SI(_00871_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[97]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00870_),
-    .D(net4444),
+    .D(net7490),
     .SE(net2694),
     .SI(_00869_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[98]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00871_),
-    .D(net4429),
+    .D(net7453),
     .SE(net2694),
     .SI(_00872_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[99]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00872_),
-    .D(net4447),
+    .D(net7495),
     .SE(net2694),
     .SI(_00873_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[9]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_00782_),
-    .D(net7066),
+    .D(net7423),
     .SE(net2732),
     .SI(_00783_));
  SDFHx1_ASAP7_75t_L \u_ingress.beat_last$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02905_),
-    .D(net7065),
+    .D(net7517),
     .SE(net2931),
     .SI(net525));
  SDFHx2_ASAP7_75t_R \u_ingress.beat_taken$_DFF_P_  (.CLK(clk_island1__net),
@@ -76992,27 +78204,27 @@ module bf_top (ch_tlast,
     .SI(_02910_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_user[0]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02779_),
-    .D(net7236),
+    .D(net7491),
     .SE(net5662),
     .SI(_02780_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_user[1]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02780_),
-    .D(net7232),
+    .D(net7458),
     .SE(net5697),
     .SI(_01019_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_user[2]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02781_),
-    .D(net7233),
+    .D(net7466),
     .SE(net5662),
     .SI(_02782_));
  SDFHx2_ASAP7_75t_L \u_ingress.beat_user[3]$_DFF_P_  (.CLK(clk_island1__net),
-    .D(net7094),
+    .D(net7520),
     .QN(_02782_),
     .SE(net5662),
     .SI(_02779_));
  SDFHx1_ASAP7_75t_L \u_ingress.beat_valid$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02911_),
-    .D(net2923),
+    .D(net7644),
     .SE(net5662),
     .SI(net4928));
  SDFHx3_ASAP7_75t_R \u_ingress.length_error$_DFF_P_  (.CLK(clk_tree_1010101_net),
@@ -77020,7 +78232,7 @@ module bf_top (ch_tlast,
     .QN(_02898_),
     .SE(net2719),
     .SI(_02606_));
- SDFHx1_ASAP7_75t_SL \u_ingress.load_end$_DFF_P_  (.CLK(clk_tree_0111011_net),
+ SDFHx1_ASAP7_75t_L \u_ingress.load_end$_DFF_P_  (.CLK(clk_tree_0111011_net),
     .QN(_02875_),
     .D(net2569),
     .SE(net2631),
@@ -77030,9 +78242,9 @@ module bf_top (ch_tlast,
     .QN(_02799_),
     .SE(net3696),
     .SI(net6513));
- SDFHx1_ASAP7_75t_SL \u_ingress.mode[1]$_DFFE_PP_  (.CLK(clk_tree_1100011_net),
-    .QN(_02800_),
+ SDFHx4_ASAP7_75t_SL \u_ingress.mode[1]$_DFFE_PP_  (.CLK(clk_tree_1100011_net),
     .D(_10906_),
+    .QN(_02800_),
     .SE(net3695),
     .SI(net534));
  ICGx4_ASAP7_75t_R \u_ingress.u_win_gate.u_icg  (.ENA(net2911),
@@ -77048,17 +78260,17 @@ module bf_top (ch_tlast,
     .D(net4871),
     .QN(_00239_),
     .SE(net2693),
-    .SI(net6970));
+    .SI(net6973));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[101]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00240_),
     .D(net4924),
     .SE(net2693),
-    .SI(net7470));
+    .SI(net7876));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[102]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00241_),
     .D(net4921),
     .SE(net2693),
-    .SI(net7374));
+    .SI(net7779));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[103]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00242_),
     .D(net4889),
@@ -77073,7 +78285,7 @@ module bf_top (ch_tlast,
     .QN(_00244_),
     .D(net4860),
     .SE(net2693),
-    .SI(net7425));
+    .SI(net7830));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[106]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00245_),
     .D(net4932),
@@ -77088,17 +78300,17 @@ module bf_top (ch_tlast,
     .QN(_00247_),
     .D(net4891),
     .SE(net2693),
-    .SI(net6957));
+    .SI(net6960));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[109]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00248_),
     .D(net4955),
     .SE(net2693),
-    .SI(net6953));
+    .SI(net6956));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[10]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .D(net4958),
     .QN(_00149_),
     .SE(net2702),
-    .SI(net7401));
+    .SI(net7806));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[110]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00249_),
     .D(net4927),
@@ -77108,17 +78320,17 @@ module bf_top (ch_tlast,
     .QN(_00250_),
     .D(net4906),
     .SE(net2692),
-    .SI(net7364));
+    .SI(net7769));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[112]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00251_),
     .D(net4870),
     .SE(net2692),
-    .SI(_00307_));
+    .SI(net7918));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[113]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00252_),
     .D(net4850),
     .SE(net2692),
-    .SI(net7408));
+    .SI(net7813));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[114]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00253_),
     .D(net4856),
@@ -77133,7 +78345,7 @@ module bf_top (ch_tlast,
     .QN(_00255_),
     .D(net4845),
     .SE(net2692),
-    .SI(net7004));
+    .SI(net7001));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[117]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00256_),
     .D(net4854),
@@ -77158,7 +78370,7 @@ module bf_top (ch_tlast,
     .QN(_00259_),
     .D(net4875),
     .SE(net2691),
-    .SI(net7473));
+    .SI(net7879));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[121]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00260_),
     .D(net4851),
@@ -77183,7 +78395,7 @@ module bf_top (ch_tlast,
     .QN(_00264_),
     .D(net4847),
     .SE(net2674),
-    .SI(net7496));
+    .SI(net7902));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[126]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00265_),
     .D(net4859),
@@ -77193,7 +78405,7 @@ module bf_top (ch_tlast,
     .D(net4896),
     .QN(_00266_),
     .SE(net2674),
-    .SI(net7443));
+    .SI(net7848));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[128]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .D(net5013),
     .QN(_00267_),
@@ -77203,7 +78415,7 @@ module bf_top (ch_tlast,
     .QN(_00268_),
     .D(_04304_),
     .SE(net2670),
-    .SI(net6997));
+    .SI(net6995));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[12]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(_04187_),
     .QN(_00151_),
@@ -77213,10 +78425,10 @@ module bf_top (ch_tlast,
     .D(net4967),
     .QN(_00269_),
     .SE(net2692),
-    .SI(net7477));
+    .SI(net7884));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[131]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00270_),
-    .D(net7167),
+    .D(net7574),
     .SE(net2691),
     .SI(net3058));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[132]$_DFF_P_  (.CLK(clk_gate0_0101_net),
@@ -77246,17 +78458,17 @@ module bf_top (ch_tlast,
     .SI(_00233_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[137]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00276_),
-    .D(net7155),
+    .D(net7560),
     .SE(net2671),
     .SI(_00246_));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[138]$_DFF_P_  (.CLK(clk_gate0_0110_net),
-    .D(net7181),
+    .D(net7585),
     .QN(_00277_),
     .SE(net2691),
-    .SI(net7017));
+    .SI(net7358));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[139]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00278_),
-    .D(net7188),
+    .D(net7588),
     .SE(net2692),
     .SI(_00269_));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[13]$_DFF_P_  (.CLK(clk_gate0_0001_net),
@@ -77273,7 +78485,7 @@ module bf_top (ch_tlast,
     .QN(_00280_),
     .D(net5016),
     .SE(net2674),
-    .SI(net7511));
+    .SI(net7917));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[142]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00281_),
     .D(_04317_),
@@ -77281,14 +78493,14 @@ module bf_top (ch_tlast,
     .SI(net3099));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[143]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00282_),
-    .D(net7157),
+    .D(net7563),
     .SE(net2674),
     .SI(net3072));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[144]$_DFF_P_  (.CLK(clk_gate0_0111_net),
-    .D(net7241),
+    .D(net7649),
     .QN(_00283_),
     .SE(net2674),
-    .SI(net6949));
+    .SI(net6952));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[145]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .D(_04320_),
     .QN(_00284_),
@@ -77298,7 +78510,7 @@ module bf_top (ch_tlast,
     .QN(_00285_),
     .D(_04321_),
     .SE(net2670),
-    .SI(net6959));
+    .SI(net6962));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[147]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00286_),
     .D(_04322_),
@@ -77308,10 +78520,10 @@ module bf_top (ch_tlast,
     .D(net4971),
     .QN(_00287_),
     .SE(net2692),
-    .SI(net6954));
+    .SI(net6957));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[149]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00288_),
-    .D(net7158),
+    .D(net7565),
     .SE(net2674),
     .SI(net3060));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[14]$_DFF_P_  (.CLK(clk_gate0_0001_net),
@@ -77321,7 +78533,7 @@ module bf_top (ch_tlast,
     .SI(_00152_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[150]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00289_),
-    .D(net7166),
+    .D(net7573),
     .SE(net2692),
     .SI(net1092));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[151]$_DFF_P_  (.CLK(clk_gate0_0101_net),
@@ -77333,12 +78545,12 @@ module bf_top (ch_tlast,
     .QN(_00291_),
     .D(net4954),
     .SE(net2674),
-    .SI(net6962));
+    .SI(net6965));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[153]$_DFF_P_  (.CLK(clk_gate0_0111_net),
-    .D(net7174),
+    .D(net7581),
     .QN(_00292_),
     .SE(net2691),
-    .SI(net6968));
+    .SI(net6971));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[154]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00293_),
     .D(_04329_),
@@ -77346,9 +78558,9 @@ module bf_top (ch_tlast,
     .SI(net1006));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[155]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00294_),
-    .D(net7173),
+    .D(net7580),
     .SE(net2695),
-    .SI(net7464));
+    .SI(net7870));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[156]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .QN(_00295_),
     .D(net1544),
@@ -77361,14 +78573,14 @@ module bf_top (ch_tlast,
     .SI(_00264_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[158]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00297_),
-    .D(net7243),
+    .D(net7651),
     .SE(net2696),
-    .SI(net6958));
+    .SI(net6961));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[159]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00298_),
     .D(_04334_),
     .SE(net2668),
-    .SI(net7399));
+    .SI(net7804));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[15]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .D(_04190_),
     .QN(_00154_),
@@ -77386,9 +78598,9 @@ module bf_top (ch_tlast,
     .SI(_00251_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[162]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00301_),
-    .D(net7238),
+    .D(net7592),
     .SE(net2670),
-    .SI(net7356));
+    .SI(net7761));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[163]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00302_),
     .D(_04338_),
@@ -77396,9 +78608,9 @@ module bf_top (ch_tlast,
     .SI(net994));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[164]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00303_),
-    .D(net7239),
+    .D(net7593),
     .SE(net2692),
-    .SI(net6974));
+    .SI(net6977));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[165]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04340_),
     .QN(_00304_),
@@ -77408,7 +78620,7 @@ module bf_top (ch_tlast,
     .QN(_00305_),
     .D(net5027),
     .SE(net2691),
-    .SI(net7501));
+    .SI(net7907));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[167]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00306_),
     .D(_04342_),
@@ -77418,10 +78630,10 @@ module bf_top (ch_tlast,
     .D(net4951),
     .QN(_00307_),
     .SE(net2692),
-    .SI(net7506));
+    .SI(net7912));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[169]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00308_),
-    .D(net7177),
+    .D(net7582),
     .SE(net2693),
     .SI(_00290_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[16]$_DFF_P_  (.CLK(clk_gate0_0001_net),
@@ -77431,14 +78643,14 @@ module bf_top (ch_tlast,
     .SI(net938));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[170]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00309_),
-    .D(net7193),
+    .D(net7591),
     .SE(net2692),
-    .SI(net7008));
+    .SI(net7005));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[171]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00310_),
     .D(net5012),
     .SE(net2692),
-    .SI(net7381));
+    .SI(net7785));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[172]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .D(net4968),
     .QN(_00311_),
@@ -77446,17 +78658,17 @@ module bf_top (ch_tlast,
     .SI(_00265_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[173]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00312_),
-    .D(net7180),
+    .D(net7584),
     .SE(net2691),
-    .SI(net6980));
+    .SI(net6983));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[174]$_DFF_P_  (.CLK(clk_gate0_0111_net),
-    .D(net7164),
+    .D(net7571),
     .QN(_00313_),
     .SE(net2674),
     .SI(_00266_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[175]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00314_),
-    .D(net7242),
+    .D(net7650),
     .SE(net2692),
     .SI(_00253_));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[176]$_DFF_P_  (.CLK(clk_gate0_0111_net),
@@ -77468,12 +78680,12 @@ module bf_top (ch_tlast,
     .D(_04352_),
     .QN(_00316_),
     .SE(net2693),
-    .SI(net6996));
+    .SI(net6994));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[178]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00317_),
-    .D(net7187),
+    .D(net7587),
     .SE(net2691),
-    .SI(net7001));
+    .SI(net6998));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[179]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04354_),
     .QN(_00318_),
@@ -77485,7 +78697,7 @@ module bf_top (ch_tlast,
     .SE(net2699),
     .SI(net943));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[180]$_DFF_P_  (.CLK(clk_gate0_0111_net),
-    .D(net7168),
+    .D(net7576),
     .QN(_00319_),
     .SE(net2674),
     .SI(net3102));
@@ -77493,12 +78705,12 @@ module bf_top (ch_tlast,
     .QN(_00320_),
     .D(_04356_),
     .SE(net2693),
-    .SI(net6963));
+    .SI(net6966));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[182]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00321_),
     .D(_04357_),
     .SE(net2671),
-    .SI(net7351));
+    .SI(net7756));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[183]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .D(_04358_),
     .QN(_00322_),
@@ -77508,22 +78720,22 @@ module bf_top (ch_tlast,
     .D(net5000),
     .QN(_00323_),
     .SE(net2684),
-    .SI(net7486));
+    .SI(net7892));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[185]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00324_),
     .D(net4969),
     .SE(net2691),
-    .SI(net7346));
+    .SI(net7751));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[186]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .D(_04361_),
     .QN(_00325_),
     .SE(net2691),
     .SI(net3132));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[187]$_DFF_P_  (.CLK(clk_gate0_0111_net),
-    .D(net7179),
+    .D(net7583),
     .QN(_00326_),
     .SE(net2674),
-    .SI(net7335));
+    .SI(net7740));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[188]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04363_),
     .QN(_00327_),
@@ -77568,27 +78780,27 @@ module bf_top (ch_tlast,
     .QN(_00334_),
     .D(_04370_),
     .SE(net2684),
-    .SI(net7377));
+    .SI(net7781));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[196]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00335_),
     .D(net4898),
     .SE(net2685),
-    .SI(net7415));
+    .SI(net7820));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[197]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00336_),
     .D(net4904),
     .SE(net2685),
-    .SI(net7357));
+    .SI(net7762));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[198]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00337_),
     .D(net4935),
     .SE(net2685),
-    .SI(net7453));
+    .SI(net7859));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[199]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00338_),
     .D(net4888),
     .SE(net2685),
-    .SI(net7373));
+    .SI(net7778));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[19]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .QN(_00158_),
     .D(_04194_),
@@ -77603,7 +78815,7 @@ module bf_top (ch_tlast,
     .QN(_00339_),
     .D(net4893),
     .SE(net2685),
-    .SI(net6961));
+    .SI(net6964));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[201]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00340_),
     .D(net4869),
@@ -77618,27 +78830,27 @@ module bf_top (ch_tlast,
     .QN(_00342_),
     .D(net4887),
     .SE(net2686),
-    .SI(net7396));
+    .SI(net7801));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[204]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00343_),
     .D(net4883),
     .SE(net2686),
-    .SI(net7434));
+    .SI(net7838));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[205]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00344_),
     .D(net4897),
     .SE(net2686),
-    .SI(net7456));
+    .SI(net7862));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[206]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00345_),
     .D(net4874),
     .SE(net2686),
-    .SI(net6966));
+    .SI(net6969));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[207]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00346_),
     .D(net4879),
     .SE(net2686),
-    .SI(net7417));
+    .SI(net7822));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[208]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00347_),
     .D(net4877),
@@ -77648,7 +78860,7 @@ module bf_top (ch_tlast,
     .QN(_00348_),
     .D(net4873),
     .SE(net2686),
-    .SI(net6973));
+    .SI(net6976));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[20]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .QN(_00159_),
     .D(_04195_),
@@ -77658,7 +78870,7 @@ module bf_top (ch_tlast,
     .QN(_00349_),
     .D(net4876),
     .SE(net2686),
-    .SI(net7436));
+    .SI(net7840));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[211]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00350_),
     .D(net4886),
@@ -77668,27 +78880,27 @@ module bf_top (ch_tlast,
     .QN(_00351_),
     .D(net4884),
     .SE(net2686),
-    .SI(net7382));
+    .SI(net7786));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[213]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00352_),
     .D(net4881),
     .SE(net2686),
-    .SI(net6969));
+    .SI(net6972));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[214]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00353_),
     .D(net4880),
     .SE(net2686),
-    .SI(net7384));
+    .SI(net7788));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[215]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00354_),
     .D(net4885),
     .SE(net2686),
-    .SI(net7406));
+    .SI(net7811));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[216]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00355_),
     .D(net4890),
     .SE(net2686),
-    .SI(net6972));
+    .SI(net6975));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[217]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00356_),
     .D(net4925),
@@ -77698,12 +78910,12 @@ module bf_top (ch_tlast,
     .QN(_00357_),
     .D(net4937),
     .SE(net2686),
-    .SI(net6991));
+    .SI(net6990));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[219]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00358_),
     .D(net4912),
     .SE(net2686),
-    .SI(net6964));
+    .SI(net6967));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[21]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(_04196_),
     .QN(_00160_),
@@ -77713,37 +78925,37 @@ module bf_top (ch_tlast,
     .QN(_00359_),
     .D(net4987),
     .SE(net2678),
-    .SI(net6975));
+    .SI(net6978));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[221]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00360_),
     .D(_04396_),
     .SE(net2678),
-    .SI(net7006));
+    .SI(net7003));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[222]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00361_),
     .D(_04397_),
     .SE(net2678),
-    .SI(net6993));
+    .SI(net6991));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[223]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00362_),
     .D(_04398_),
     .SE(net2678),
-    .SI(net7341));
+    .SI(net7746));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[224]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00363_),
     .D(_04399_),
     .SE(net2678),
-    .SI(net7462));
+    .SI(net7868));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[225]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00364_),
     .D(_04400_),
     .SE(net2678),
-    .SI(net7472));
+    .SI(net7878));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[226]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00365_),
     .D(_04401_),
     .SE(net2678),
-    .SI(net7338));
+    .SI(net7743));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[227]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00366_),
     .D(net5014),
@@ -77758,7 +78970,7 @@ module bf_top (ch_tlast,
     .QN(_00368_),
     .D(net5018),
     .SE(net2678),
-    .SI(net6965));
+    .SI(net6968));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[22]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(_04197_),
     .QN(_00161_),
@@ -77768,7 +78980,7 @@ module bf_top (ch_tlast,
     .QN(_00369_),
     .D(net5007),
     .SE(net2678),
-    .SI(net7416));
+    .SI(net7821));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[231]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00370_),
     .D(net5005),
@@ -77778,7 +78990,7 @@ module bf_top (ch_tlast,
     .QN(_00371_),
     .D(_04407_),
     .SE(net2678),
-    .SI(net7034));
+    .SI(net7370));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[233]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .D(net5019),
     .QN(_00372_),
@@ -77788,12 +79000,12 @@ module bf_top (ch_tlast,
     .QN(_00373_),
     .D(_04409_),
     .SE(net2678),
-    .SI(net6950));
+    .SI(net6953));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[235]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00374_),
     .D(_04410_),
     .SE(net2678),
-    .SI(net7371));
+    .SI(net7776));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[236]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00375_),
     .D(_04411_),
@@ -77803,17 +79015,17 @@ module bf_top (ch_tlast,
     .D(_04412_),
     .QN(_00376_),
     .SE(net2680),
-    .SI(net6967));
+    .SI(net6970));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[238]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00377_),
     .D(_04413_),
     .SE(net2680),
-    .SI(net6978));
+    .SI(net6981));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[239]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00378_),
     .D(_04414_),
     .SE(net2680),
-    .SI(net7490));
+    .SI(net7897));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[23]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(_04198_),
     .QN(_00162_),
@@ -77828,17 +79040,17 @@ module bf_top (ch_tlast,
     .QN(_00380_),
     .D(_04416_),
     .SE(net2680),
-    .SI(net6981));
+    .SI(net6984));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[242]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00381_),
     .D(_04417_),
     .SE(net2682),
-    .SI(net6977));
+    .SI(net6980));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[243]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00382_),
     .D(_04418_),
     .SE(net2682),
-    .SI(net7385));
+    .SI(net7789));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[244]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00383_),
     .D(_04419_),
@@ -77848,7 +79060,7 @@ module bf_top (ch_tlast,
     .QN(_00384_),
     .D(_04420_),
     .SE(net2680),
-    .SI(net7330));
+    .SI(net7735));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[246]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00385_),
     .D(_04421_),
@@ -77858,7 +79070,7 @@ module bf_top (ch_tlast,
     .QN(_00386_),
     .D(_04422_),
     .SE(net2682),
-    .SI(net6956));
+    .SI(net6959));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[248]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00387_),
     .D(_04423_),
@@ -77868,7 +79080,7 @@ module bf_top (ch_tlast,
     .QN(_00388_),
     .D(_04424_),
     .SE(net2682),
-    .SI(net7339));
+    .SI(net7744));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[24]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .QN(_00163_),
     .D(_04199_),
@@ -77878,32 +79090,32 @@ module bf_top (ch_tlast,
     .QN(_00389_),
     .D(_04425_),
     .SE(net2680),
-    .SI(net6955));
+    .SI(net6958));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[251]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00390_),
     .D(_04426_),
     .SE(net2680),
-    .SI(net7404));
+    .SI(net7809));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[252]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00391_),
     .D(_04427_),
     .SE(net2680),
-    .SI(net7332));
+    .SI(net7737));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[253]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00392_),
     .D(_04428_),
     .SE(net2682),
-    .SI(net7389));
+    .SI(net7793));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[254]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00393_),
     .D(_04429_),
     .SE(net2682),
-    .SI(net7000));
+    .SI(net6997));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[255]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00394_),
     .D(_04430_),
     .SE(net2680),
-    .SI(net7513));
+    .SI(net7920));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[25]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .QN(_00164_),
     .D(_04200_),
@@ -78023,9 +79235,9 @@ module bf_top (ch_tlast,
     .QN(_00185_),
     .D(_04221_),
     .SE(net2701),
-    .SI(net7480));
+    .SI(net7886));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[47]$_DFF_P_  (.CLK(clk_gate0_0010_net),
-    .D(net7165),
+    .D(net7572),
     .QN(_00186_),
     .SE(net2701),
     .SI(_00187_));
@@ -78036,7 +79248,7 @@ module bf_top (ch_tlast,
     .SI(net980));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[49]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00188_),
-    .D(net7156),
+    .D(net7562),
     .SE(net2668),
     .SI(_00186_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[4]$_DFF_P_  (.CLK(clk_gate0_0000_net),
@@ -78056,7 +79268,7 @@ module bf_top (ch_tlast,
     .SI(net989));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[52]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00191_),
-    .D(net7153),
+    .D(net7557),
     .SE(net2668),
     .SI(net984));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[53]$_DFF_P_  (.CLK(clk_gate0_0010_net),
@@ -78068,17 +79280,17 @@ module bf_top (ch_tlast,
     .D(net4945),
     .QN(_00193_),
     .SE(net2668),
-    .SI(net7494));
+    .SI(net7900));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[55]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00194_),
     .D(net4934),
     .SE(net2668),
-    .SI(net7365));
+    .SI(net7770));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[56]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .D(net5001),
     .QN(_00195_),
     .SE(net2668),
-    .SI(net7362));
+    .SI(net7767));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[57]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00196_),
     .D(net4916),
@@ -78108,7 +79320,7 @@ module bf_top (ch_tlast,
     .QN(_00200_),
     .D(net4903),
     .SE(net2670),
-    .SI(net6984));
+    .SI(net6986));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[62]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00201_),
     .D(net4908),
@@ -78121,7 +79333,7 @@ module bf_top (ch_tlast,
     .SI(net1128));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[64]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00203_),
-    .D(net7134),
+    .D(net7551),
     .SE(net2668),
     .SI(net1112));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[65]$_DFF_P_  (.CLK(clk_gate0_0011_net),
@@ -78138,7 +79350,7 @@ module bf_top (ch_tlast,
     .QN(_00206_),
     .D(net4973),
     .SE(net2670),
-    .SI(net6995));
+    .SI(net6993));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[68]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00207_),
     .D(net4923),
@@ -78148,7 +79360,7 @@ module bf_top (ch_tlast,
     .QN(_00208_),
     .D(net4867),
     .SE(net2697),
-    .SI(net7337));
+    .SI(net7742));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[6]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(_04181_),
     .QN(_00145_),
@@ -78163,27 +79375,27 @@ module bf_top (ch_tlast,
     .QN(_00210_),
     .D(net4855),
     .SE(net2697),
-    .SI(net7350));
+    .SI(net7755));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[72]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00211_),
     .D(net4857),
     .SE(net2697),
-    .SI(net7002));
+    .SI(net6999));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[73]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00212_),
     .D(net4861),
     .SE(net2697),
-    .SI(net7367));
+    .SI(net7772));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[74]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00213_),
     .D(net4863),
     .SE(net2695),
-    .SI(net7366));
+    .SI(net7771));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[75]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00214_),
-    .D(net7325),
+    .D(net7719),
     .SE(net2695),
-    .SI(net7411));
+    .SI(net7816));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[76]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00215_),
     .D(net4864),
@@ -78193,17 +79405,17 @@ module bf_top (ch_tlast,
     .QN(_00216_),
     .D(net4872),
     .SE(net2695),
-    .SI(net7393));
+    .SI(net7798));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[78]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00217_),
     .D(net4865),
     .SE(net2695),
-    .SI(net7336));
+    .SI(net7741));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[79]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00218_),
     .D(net4866),
     .SE(net2695),
-    .SI(net6971));
+    .SI(net6974));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[7]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(net4991),
     .QN(_00146_),
@@ -78218,22 +79430,22 @@ module bf_top (ch_tlast,
     .QN(_00220_),
     .D(net4894),
     .SE(net2696),
-    .SI(net7413));
+    .SI(net7818));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[82]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00221_),
     .D(net4920),
     .SE(net2695),
-    .SI(net7005));
+    .SI(net7002));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[83]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00222_),
     .D(net4901),
     .SE(net2695),
-    .SI(net7445));
+    .SI(net7850));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[84]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00223_),
     .D(net4963),
     .SE(net2695),
-    .SI(net7037));
+    .SI(net7373));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[85]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00224_),
     .D(net4953),
@@ -78243,17 +79455,17 @@ module bf_top (ch_tlast,
     .QN(_00225_),
     .D(net4943),
     .SE(net2695),
-    .SI(net7343));
+    .SI(net7748));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[87]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00226_),
     .D(net4942),
     .SE(net2695),
-    .SI(net6994));
+    .SI(net6992));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[88]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00227_),
     .D(net4947),
     .SE(net2671),
-    .SI(net7488));
+    .SI(net7894));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[89]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00228_),
     .D(net4892),
@@ -78273,12 +79485,12 @@ module bf_top (ch_tlast,
     .QN(_00230_),
     .D(net4964),
     .SE(net2671),
-    .SI(net7400));
+    .SI(net7805));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[92]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00231_),
     .D(net4949),
     .SE(net2671),
-    .SI(net7387));
+    .SI(net7791));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[93]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00232_),
     .D(net4915),
@@ -78298,22 +79510,22 @@ module bf_top (ch_tlast,
     .QN(_00235_),
     .D(net4965),
     .SE(net2671),
-    .SI(net6990));
+    .SI(net6989));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[97]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .D(net4938),
     .QN(_00236_),
     .SE(net2671),
-    .SI(net7391));
+    .SI(net7796));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[98]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .D(net4910),
     .QN(_00237_),
     .SE(net2671),
-    .SI(net7403));
+    .SI(net7808));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[99]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00238_),
     .D(net4940),
     .SE(net2671),
-    .SI(net7003));
+    .SI(net7000));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[9]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .D(net4961),
     .QN(_00148_),
@@ -78418,12 +79630,12 @@ module bf_top (ch_tlast,
     .QN(_01097_),
     .D(_05627_),
     .SE(net2755),
-    .SI(net7514));
+    .SI(net7921));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_addr[9]$_SDFFE_PP0P_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_01098_),
     .D(_05629_),
     .SE(net2755),
-    .SI(net7476));
+    .SI(net7882));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01057_),
     .D(_05547_),
@@ -78483,7 +79695,7 @@ module bf_top (ch_tlast,
     .QN(_01058_),
     .D(_05549_),
     .SE(net2737),
-    .SI(net7485));
+    .SI(net7891));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[20]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01077_),
     .D(_05587_),
@@ -78528,12 +79740,12 @@ module bf_top (ch_tlast,
     .QN(_01085_),
     .D(_05603_),
     .SE(net2737),
-    .SI(net7466));
+    .SI(net7872));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[29]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01086_),
     .D(_05605_),
     .SE(net2737),
-    .SI(net7482));
+    .SI(net7888));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[2]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01059_),
     .D(_05551_),
@@ -78548,7 +79760,7 @@ module bf_top (ch_tlast,
     .QN(_01088_),
     .D(_05609_),
     .SE(net2755),
-    .SI(net7515));
+    .SI(net7922));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_9_ring_clk),
     .QN(_01060_),
     .D(_05553_),
@@ -78563,7 +79775,7 @@ module bf_top (ch_tlast,
     .QN(_01062_),
     .D(_05557_),
     .SE(net2774),
-    .SI(net7397));
+    .SI(net7802));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[6]$_SDFFE_PP0P_  (.CLK(clknet_leaf_9_ring_clk),
     .QN(_01063_),
     .D(_05559_),
@@ -78583,7 +79795,7 @@ module bf_top (ch_tlast,
     .QN(_01066_),
     .D(_05565_),
     .SE(net2774),
-    .SI(net7409));
+    .SI(net7814));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_write$_SDFFE_PP0P_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_02893_),
     .D(_11100_),
@@ -78648,7 +79860,7 @@ module bf_top (ch_tlast,
     .QN(_01383_),
     .D(_06691_),
     .SE(net2739),
-    .SI(net7442));
+    .SI(net7847));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[20]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01402_),
     .D(_06729_),
@@ -78663,7 +79875,7 @@ module bf_top (ch_tlast,
     .QN(_01404_),
     .D(_06733_),
     .SE(net2777),
-    .SI(net7414));
+    .SI(net7819));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[23]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01405_),
     .D(_06735_),
@@ -78678,7 +79890,7 @@ module bf_top (ch_tlast,
     .QN(_01407_),
     .D(_06739_),
     .SE(net2777),
-    .SI(net7380));
+    .SI(net7784));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[26]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01408_),
     .D(_06741_),
@@ -78793,7 +80005,7 @@ module bf_top (ch_tlast,
     .QN(_01428_),
     .D(_06770_),
     .SE(net2746),
-    .SI(net7370));
+    .SI(net7775));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[47]$_SDFFE_PP0P_  (.CLK(clknet_leaf_0_ring_clk),
     .QN(_01429_),
     .D(_06771_),
@@ -78803,7 +80015,7 @@ module bf_top (ch_tlast,
     .QN(_01386_),
     .D(_06697_),
     .SE(net2776),
-    .SI(net7431));
+    .SI(net7836));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[5]$_SDFFE_PP0P_  (.CLK(clknet_leaf_8_ring_clk),
     .QN(_01387_),
     .D(_06699_),
@@ -78958,7 +80170,7 @@ module bf_top (ch_tlast,
     .QN(_01234_),
     .D(_06190_),
     .SE(net2758),
-    .SI(net7460));
+    .SI(net7866));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[33]$_SDFF_PP0_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_01235_),
     .D(_06192_),
@@ -78968,7 +80180,7 @@ module bf_top (ch_tlast,
     .QN(_01236_),
     .D(_06194_),
     .SE(net2758),
-    .SI(net7474));
+    .SI(net7880));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[35]$_SDFF_PP0_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01237_),
     .D(_06196_),
@@ -78978,7 +80190,7 @@ module bf_top (ch_tlast,
     .QN(_01238_),
     .D(_06198_),
     .SE(net2758),
-    .SI(net7449));
+    .SI(net7854));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[37]$_SDFF_PP0_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_01239_),
     .D(_06200_),
@@ -79154,7 +80366,7 @@ module bf_top (ch_tlast,
     .QN(_02791_),
     .D(_10884_),
     .SE(net2747),
-    .SI(net6948));
+    .SI(net6951));
  SDFHx1_ASAP7_75t_SL \u_reset_clock.u_core_sync.settle[1]$_DFF_P_  (.CLK(clk_tree_0000011_net),
     .QN(_02792_),
     .D(_10885_),
@@ -79238,7 +80450,7 @@ module bf_top (ch_tlast,
     .QN(_00475_),
     .D(_04598_),
     .SE(net2766),
-    .SI(net7451));
+    .SI(net7856));
  SDFHx1_ASAP7_75t_L \u_ring_core.access_addr[13]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00476_),
     .D(_04601_),
@@ -79273,7 +80485,7 @@ module bf_top (ch_tlast,
     .QN(_00469_),
     .D(_04585_),
     .SE(net2739),
-    .SI(net7355));
+    .SI(net7760));
  SDFHx1_ASAP7_75t_L \u_ring_core.access_addr[7]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_00470_),
     .D(_04587_),
@@ -79288,7 +80500,7 @@ module bf_top (ch_tlast,
     .QN(_00472_),
     .D(_04591_),
     .SE(net2757),
-    .SI(net6979));
+    .SI(net6982));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[0]$_DFFE_PP_  (.CLK(clk_tree_0000110_net),
     .QN(_00431_),
     .D(_04509_),
@@ -79388,7 +80600,7 @@ module bf_top (ch_tlast,
     .QN(_00458_),
     .D(_04563_),
     .SE(net2735),
-    .SI(net7344));
+    .SI(net7749));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[28]$_DFFE_PP_  (.CLK(clk_tree_0010101_net),
     .QN(_00459_),
     .D(_04565_),
@@ -79413,7 +80625,7 @@ module bf_top (ch_tlast,
     .QN(_00462_),
     .D(_04571_),
     .SE(net2755),
-    .SI(net7481));
+    .SI(net7887));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[3]$_DFFE_PP_  (.CLK(clk_tree_0011111_net),
     .QN(_00434_),
     .D(_04515_),
@@ -79576,14 +80788,14 @@ module bf_top (ch_tlast,
     .SI(_01962_));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[30]$_DFFE_PP_  (.CLK(clk_tree_0001111_net),
     .QN(_01966_),
-    .D(net7206),
+    .D(net7606),
     .SE(net2750),
     .SI(_02053_));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[31]$_DFFE_PP_  (.CLK(clk_tree_0001111_net),
     .QN(_01967_),
     .D(_08058_),
     .SE(net2757),
-    .SI(net7512));
+    .SI(net7919));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[3]$_DFFE_PP_  (.CLK(clk_tree_0011010_net),
     .QN(_01939_),
     .D(_07919_),
@@ -79628,7 +80840,7 @@ module bf_top (ch_tlast,
     .QN(_00037_),
     .D(_03871_),
     .SE(net2757),
-    .SI(net7378));
+    .SI(net7782));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_addr[1]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_00038_),
     .D(_03873_),
@@ -79638,7 +80850,7 @@ module bf_top (ch_tlast,
     .QN(_00039_),
     .D(_03875_),
     .SE(net2757),
-    .SI(net7426));
+    .SI(net7831));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_addr[3]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00040_),
     .D(_03877_),
@@ -79818,7 +81030,7 @@ module bf_top (ch_tlast,
     .QN(_00013_),
     .D(_03823_),
     .SE(net2603),
-    .SI(net7007));
+    .SI(net7004));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[9]$_DFFE_PP_  (.CLK(clk_tree_0101101_net),
     .QN(_00014_),
     .D(_03825_),
@@ -79828,7 +81040,7 @@ module bf_top (ch_tlast,
     .QN(_02854_),
     .D(_11053_),
     .SE(net2753),
-    .SI(net7348));
+    .SI(net7754));
  SDFHx1_ASAP7_75t_R \u_ring_core.ctrl_enable$_SDFFE_PP1P_  (.CLK(clk_tree_0001000_net),
     .QN(_02866_),
     .D(_11073_),
@@ -80058,7 +81270,7 @@ module bf_top (ch_tlast,
     .D(_04495_),
     .QN(_00428_),
     .SE(net2753),
-    .SI(net7419));
+    .SI(net7824));
  SDFHx1_ASAP7_75t_R \u_ring_core.slice_cfg_valid[2]$_SDFF_PP0_  (.CLK(clk_tree_0110101_net),
     .QN(_00429_),
     .D(net6823),
@@ -80073,7 +81285,7 @@ module bf_top (ch_tlast,
     .QN(_02018_),
     .D(_08230_),
     .SE(net2750),
-    .SI(net7031));
+    .SI(net7367));
  SDFHx1_ASAP7_75t_R \u_ring_core.slice_read_select[1]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_02019_),
     .D(_08231_),
@@ -80228,7 +81440,7 @@ module bf_top (ch_tlast,
     .QN(_01379_),
     .D(_06676_),
     .SE(net2776),
-    .SI(net7509));
+    .SI(net7915));
  SDFHx1_ASAP7_75t_R \u_ring_core.step_z[6]$_SDFFE_PP0P_  (.CLK(clk_tree_0010101_net),
     .QN(_01380_),
     .D(_06677_),
@@ -80473,7 +81685,7 @@ module bf_top (ch_tlast,
     .QN(_01497_),
     .D(_06959_),
     .SE(net2786),
-    .SI(net7331));
+    .SI(net7736));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[140]$_SDFFE_PP0P_  (.CLK(clk_tree_0000101_net),
     .QN(_01624_),
     .D(_07248_),
@@ -80583,7 +81795,7 @@ module bf_top (ch_tlast,
     .QN(_01499_),
     .D(_06966_),
     .SE(net2744),
-    .SI(net7420));
+    .SI(net7825));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[160]$_SDFFE_PP0P_  (.CLK(clk_tree_0100011_net),
     .QN(_01644_),
     .D(_07290_),
@@ -81013,7 +82225,7 @@ module bf_top (ch_tlast,
     .QN(_01519_),
     .D(_07009_),
     .SE(net2785),
-    .SI(net7029));
+    .SI(net7365));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[36]$_SDFFE_PP0P_  (.CLK(clk_tree_0011110_net),
     .QN(_01520_),
     .D(_07011_),
@@ -81103,7 +82315,7 @@ module bf_top (ch_tlast,
     .QN(_01535_),
     .D(_07043_),
     .SE(net2781),
-    .SI(net7504));
+    .SI(net7909));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[52]$_SDFFE_PP0P_  (.CLK(clk_tree_0100001_net),
     .QN(_01536_),
     .D(_07045_),
@@ -81213,7 +82425,7 @@ module bf_top (ch_tlast,
     .QN(_01555_),
     .D(_07092_),
     .SE(net2765),
-    .SI(net7418));
+    .SI(net7823));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[72]$_SDFFE_PP0P_  (.CLK(clk_tree_0100110_net),
     .QN(_01556_),
     .D(_07094_),
@@ -81298,7 +82510,7 @@ module bf_top (ch_tlast,
     .QN(_01571_),
     .D(_07128_),
     .SE(net2781),
-    .SI(net7478));
+    .SI(net7885));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[88]$_SDFFE_PP0P_  (.CLK(clk_tree_0100110_net),
     .QN(_01572_),
     .D(_07130_),
@@ -81328,7 +82540,7 @@ module bf_top (ch_tlast,
     .QN(_01576_),
     .D(_07138_),
     .SE(net2780),
-    .SI(net7438));
+    .SI(net7843));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[93]$_SDFFE_PP0P_  (.CLK(clk_tree_0011110_net),
     .QN(_01577_),
     .D(_07140_),
@@ -81448,7 +82660,7 @@ module bf_top (ch_tlast,
     .QN(_01821_),
     .D(_07658_),
     .SE(net2768),
-    .SI(net7353));
+    .SI(net7757));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[114]$_SDFFE_PP0P_  (.CLK(clk_tree_0001001_net),
     .QN(_01822_),
     .D(_07660_),
@@ -81473,7 +82685,7 @@ module bf_top (ch_tlast,
     .QN(_01826_),
     .D(_07668_),
     .SE(net2769),
-    .SI(net7493));
+    .SI(net7899));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[119]$_SDFFE_PP0P_  (.CLK(clk_tree_0010010_net),
     .QN(_01827_),
     .D(_07670_),
@@ -81818,7 +83030,7 @@ module bf_top (ch_tlast,
     .QN(_01888_),
     .D(_07792_),
     .SE(net2741),
-    .SI(net7497));
+    .SI(net7903));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[181]$_SDFFE_PP0P_  (.CLK(clk_tree_0010001_net),
     .QN(_01889_),
     .D(_07794_),
@@ -81843,7 +83055,7 @@ module bf_top (ch_tlast,
     .QN(_01893_),
     .D(_07802_),
     .SE(net2771),
-    .SI(net7423));
+    .SI(net7828));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[186]$_SDFFE_PP0P_  (.CLK(clk_tree_0011100_net),
     .QN(_01894_),
     .D(_07804_),
@@ -81923,7 +83135,7 @@ module bf_top (ch_tlast,
     .QN(_01727_),
     .D(_07470_),
     .SE(net2772),
-    .SI(net7500));
+    .SI(net7906));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[1]$_SDFFE_PP0P_  (.CLK(clk_tree_0001101_net),
     .QN(_01709_),
     .D(_07434_),
@@ -82203,7 +83415,7 @@ module bf_top (ch_tlast,
     .QN(_01756_),
     .D(_07528_),
     .SE(net2769),
-    .SI(net7505));
+    .SI(net7910));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[49]$_SDFFE_PP0P_  (.CLK(clk_tree_0010011_net),
     .QN(_01757_),
     .D(_07530_),
@@ -82268,7 +83480,7 @@ module bf_top (ch_tlast,
     .QN(_01713_),
     .D(_07442_),
     .SE(net2772),
-    .SI(net7334));
+    .SI(net7739));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[60]$_SDFFE_PP0P_  (.CLK(clk_tree_0011011_net),
     .QN(_01768_),
     .D(_07552_),
@@ -82403,12 +83615,12 @@ module bf_top (ch_tlast,
     .QN(_01792_),
     .D(_07600_),
     .SE(net2778),
-    .SI(net7448));
+    .SI(net7853));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[85]$_SDFFE_PP0P_  (.CLK(clk_tree_0001100_net),
     .QN(_01793_),
     .D(_07602_),
     .SE(net2744),
-    .SI(net7030));
+    .SI(net7366));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[86]$_SDFFE_PP0P_  (.CLK(clk_tree_0001110_net),
     .QN(_01794_),
     .D(_07604_),
@@ -82423,7 +83635,7 @@ module bf_top (ch_tlast,
     .QN(_01796_),
     .D(_07608_),
     .SE(net2792),
-    .SI(net7440));
+    .SI(net7844));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[89]$_SDFFE_PP0P_  (.CLK(clk_tree_0011000_net),
     .QN(_01797_),
     .D(_07610_),
@@ -82688,7 +83900,7 @@ module bf_top (ch_tlast,
     .QN(_01265_),
     .D(_06248_),
     .SE(net2735),
-    .SI(net7450));
+    .SI(net7855));
  SDFHx1_ASAP7_75t_R \u_ring_core.vsrc[2]$_SDFFE_PP0P_  (.CLK(clk_tree_0101100_net),
     .QN(_01266_),
     .D(_06249_),
@@ -82908,8 +84120,8 @@ module bf_top (ch_tlast,
     .scan_en(net2754),
     .scan_in({net427,
     net426,
-    net7309,
-    net6946}),
+    net7710,
+    net6949}),
     .scan_out({net319,
     net318,
     net317,
@@ -84763,10 +85975,10 @@ module bf_top (ch_tlast,
     .psum3_valid(net3299),
     .rst(net3945),
     .scan_en(net2752),
-    .scan_in({net7137,
-    net7093,
-    net7126,
-    net7109}),
+    .scan_in({net7550,
+    net7501,
+    net7545,
+    net7524}),
     .scan_out({net316,
     net315,
     net314,
@@ -84859,69 +86071,69 @@ module bf_top (ch_tlast,
     .vox_tvalid(net392),
     .zone_free({_02922_,
     _02921_}));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_first$_DFF_P_  (.CLK(clk_tree_0000101_net),
-    .D(net4468),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_first$_DFF_P_  (.CLK(clk_tree_0000101_net),
     .QN(_02880_),
+    .D(net7360),
     .SE(net2764),
     .SI(_00496_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_last$_DFF_P_  (.CLK(clk_tree_0000101_net),
-    .D(net4441),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_last$_DFF_P_  (.CLK(clk_tree_0000101_net),
     .QN(_02879_),
+    .D(net7359),
     .SE(net2767),
     .SI(_01896_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_newacq$_DFF_P_  (.CLK(clk_tree_0001001_net),
-    .D(net4336),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_newacq$_DFF_P_  (.CLK(clk_tree_0001001_net),
     .QN(_02878_),
+    .D(net7158),
     .SE(net2767),
     .SI(_01666_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_seq[0]$_DFF_P_  (.CLK(clk_tree_0001000_net),
-    .D(net4495),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[0]$_DFF_P_  (.CLK(clk_tree_0001000_net),
     .QN(_00491_),
+    .D(net7356),
     .SE(net2767),
     .SI(_01871_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_seq[1]$_DFF_P_  (.CLK(clk_tree_0001001_net),
-    .D(net4348),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[1]$_DFF_P_  (.CLK(clk_tree_0001001_net),
     .QN(_00492_),
+    .D(net7157),
     .SE(net2767),
     .SI(_01885_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_seq[2]$_DFF_P_  (.CLK(clk_tree_0000100_net),
-    .D(net4570),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[2]$_DFF_P_  (.CLK(clk_tree_0000100_net),
     .QN(_00493_),
+    .D(net7161),
     .SE(net2761),
     .SI(_00101_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[3]$_DFF_P_  (.CLK(clk_tree_0000001_net),
     .QN(_00494_),
-    .D(net297),
+    .D(net7168),
     .SE(net2761),
     .SI(_00493_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_tile[0]$_DFF_P_  (.CLK(clk_tree_0000101_net),
-    .D(net4552),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[0]$_DFF_P_  (.CLK(clk_tree_0000101_net),
     .QN(_00495_),
+    .D(net7197),
     .SE(net2767),
     .SI(_01652_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_tile[1]$_DFF_P_  (.CLK(clk_tree_0000100_net),
-    .D(net4579),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[1]$_DFF_P_  (.CLK(clk_tree_0000100_net),
     .QN(_00496_),
+    .D(net7350),
     .SE(net2764),
     .SI(_02879_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_tile[2]$_DFF_P_  (.CLK(clk_tree_0001000_net),
-    .D(net4492),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[2]$_DFF_P_  (.CLK(clk_tree_0001000_net),
     .QN(_00497_),
+    .D(net7355),
     .SE(net2767),
     .SI(_01864_));
- SDFHx2_ASAP7_75t_R \u_tile_control.capture_tile[3]$_DFF_P_  (.CLK(clk_tree_0000101_net),
-    .D(net4567),
+ SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[3]$_DFF_P_  (.CLK(clk_tree_0000101_net),
     .QN(_00498_),
+    .D(net7160),
     .SE(net2767),
     .SI(_01639_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_valid$_DFF_P_  (.CLK(clk_tree_0000110_net),
     .QN(_02876_),
-    .D(net4868),
+    .D(net7159),
     .SE(net2745),
     .SI(_02877_));
  SDFHx1_ASAP7_75t_L \u_tile_control.ch_tready$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02910_),
-    .D(net7021),
+    .D(net7010),
     .SE(net2931),
     .SI(net581));
  SDFHx1_ASAP7_75t_R \u_tile_control.discard_seq[0]$_DFFE_PP_  (.CLK(clk_tree_0000100_net),
@@ -84998,7 +86210,7 @@ module bf_top (ch_tlast,
     .D(_08653_),
     .QN(_02853_),
     .SE(net2756),
-    .SI(net7360));
+    .SI(net7765));
  SDFHx1_ASAP7_75t_R \u_tile_control.fire_zone[0]$_DFFE_PP_  (.CLK(clk_tree_0000011_net),
     .QN(_02014_),
     .D(_08222_),
@@ -85263,7 +86475,7 @@ module bf_top (ch_tlast,
     .QN(_00096_),
     .D(_03980_),
     .SE(net2762),
-    .SI(net7502));
+    .SI(net7908));
  SDFHx1_ASAP7_75t_R \u_tile_control.queue[3][5]$_DFFE_PP_  (.CLK(clk_tree_0000000_net),
     .QN(_00097_),
     .D(_03981_),
@@ -85293,7 +86505,7 @@ module bf_top (ch_tlast,
     .QN(_02843_),
     .D(_11022_),
     .SE(net2745),
-    .SI(net7407));
+    .SI(net7812));
  SDFHx1_ASAP7_75t_L \u_tile_control.queue_count[1]$_DFF_P_  (.CLK(clk_tree_0000011_net),
     .QN(_02844_),
     .D(_11032_),
@@ -85303,20 +86515,20 @@ module bf_top (ch_tlast,
     .QN(_02845_),
     .D(_11035_),
     .SE(net2745),
-    .SI(net7475));
+    .SI(net7881));
  SDFHx2_ASAP7_75t_SL \u_tile_control.read_pointer[0]$_DFFE_PP_  (.CLK(clk_tree_0000010_net),
     .D(_03988_),
     .QN(_00103_),
     .SE(net2745),
-    .SI(net7439));
+    .SI(net7845));
  SDFHx1_ASAP7_75t_SL \u_tile_control.read_pointer[1]$_DFFE_PP_  (.CLK(clk_tree_0000010_net),
     .QN(_00104_),
     .D(_03991_),
     .SE(net2763),
     .SI(_00103_));
- SDFHx2_ASAP7_75t_R \u_tile_control.resync$_DFFE_PP_  (.CLK(clk_tree_0000110_net),
-    .D(_11070_),
+ SDFHx1_ASAP7_75t_R \u_tile_control.resync$_DFFE_PP_  (.CLK(clk_tree_0000110_net),
     .QN(_02865_),
+    .D(_11070_),
     .SE(net2763),
     .SI(_01751_));
  SDFHx1_ASAP7_75t_R \u_tile_control.since_pass[0]$_DFFE_PP_  (.CLK(clk_tree_0000010_net),
@@ -85333,7 +86545,7 @@ module bf_top (ch_tlast,
     .QN(_02813_),
     .D(_10955_),
     .SE(net2756),
-    .SI(net6982));
+    .SI(net6985));
  SDFHx1_ASAP7_75t_R \u_tile_control.since_pass[3]$_DFFE_PP_  (.CLK(clk_tree_0000011_net),
     .QN(_02814_),
     .D(_10958_),
@@ -85343,7 +86555,7 @@ module bf_top (ch_tlast,
     .QN(_02815_),
     .D(_10959_),
     .SE(net2756),
-    .SI(net7033));
+    .SI(net7369));
  SDFHx2_ASAP7_75t_L \u_tile_control.start_discard$_DFF_P_  (.CLK(clk_tree_0001111_net),
     .D(_10889_),
     .QN(_02903_),
@@ -85393,7 +86605,7 @@ module bf_top (ch_tlast,
     .QN(_02863_),
     .D(_11066_),
     .SE(net2756),
-    .SI(net6976));
+    .SI(net6979));
  SDFHx1_ASAP7_75t_R \u_tile_control.zone_count[0]$_DFFE_PP_  (.CLK(clk_tree_0000000_net),
     .QN(_02092_),
     .D(_08654_),

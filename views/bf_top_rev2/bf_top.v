@@ -19214,7 +19214,6 @@ module bf_top (ch_tlast,
  wire net7107;
  wire net7108;
  wire net7109;
- wire net7110;
  wire net7111;
  wire net7112;
  wire net7113;
@@ -19241,6 +19240,415 @@ module bf_top (ch_tlast,
  wire net7134;
  wire net7135;
  wire net7136;
+ wire net7137;
+ wire net7138;
+ wire net7139;
+ wire net7140;
+ wire net7141;
+ wire net7142;
+ wire net7143;
+ wire net7144;
+ wire net7145;
+ wire net7146;
+ wire net7147;
+ wire net7148;
+ wire net7149;
+ wire net7150;
+ wire net7151;
+ wire net7152;
+ wire net7153;
+ wire net7154;
+ wire net7155;
+ wire net7156;
+ wire net7157;
+ wire net7158;
+ wire net7159;
+ wire net7160;
+ wire net7161;
+ wire net7162;
+ wire net7163;
+ wire net7164;
+ wire net7165;
+ wire net7166;
+ wire net7167;
+ wire net7168;
+ wire net7169;
+ wire net7170;
+ wire net7171;
+ wire net7172;
+ wire net7173;
+ wire net7174;
+ wire net7175;
+ wire net7176;
+ wire net7177;
+ wire net7178;
+ wire net7179;
+ wire net7180;
+ wire net7181;
+ wire net7182;
+ wire net7183;
+ wire net7184;
+ wire net7185;
+ wire net7186;
+ wire net7187;
+ wire net7188;
+ wire net7189;
+ wire net7190;
+ wire net7191;
+ wire net7192;
+ wire net7193;
+ wire net7194;
+ wire net7195;
+ wire net7196;
+ wire net7197;
+ wire net7198;
+ wire net7199;
+ wire net7200;
+ wire net7201;
+ wire net7202;
+ wire net7203;
+ wire net7204;
+ wire net7205;
+ wire net7206;
+ wire net7207;
+ wire net7208;
+ wire net7209;
+ wire net7210;
+ wire net7211;
+ wire net7212;
+ wire net7213;
+ wire net7214;
+ wire net7215;
+ wire net7216;
+ wire net7217;
+ wire net7218;
+ wire net7219;
+ wire net7220;
+ wire net7221;
+ wire net7222;
+ wire net7223;
+ wire net7224;
+ wire net7225;
+ wire net7226;
+ wire net7227;
+ wire net7228;
+ wire net7229;
+ wire net7230;
+ wire net7231;
+ wire net7232;
+ wire net7233;
+ wire net7234;
+ wire net7235;
+ wire net7236;
+ wire net7237;
+ wire net7238;
+ wire net7239;
+ wire net7240;
+ wire net7241;
+ wire net7242;
+ wire net7243;
+ wire net7244;
+ wire net7245;
+ wire net7246;
+ wire net7247;
+ wire net7248;
+ wire net7249;
+ wire net7250;
+ wire net7251;
+ wire net7252;
+ wire net7253;
+ wire net7254;
+ wire net7255;
+ wire net7256;
+ wire net7257;
+ wire net7258;
+ wire net7259;
+ wire net7260;
+ wire net7261;
+ wire net7262;
+ wire net7263;
+ wire net7264;
+ wire net7265;
+ wire net7266;
+ wire net7267;
+ wire net7268;
+ wire net7269;
+ wire net7270;
+ wire net7271;
+ wire net7272;
+ wire net7273;
+ wire net7274;
+ wire net7275;
+ wire net7276;
+ wire net7277;
+ wire net7278;
+ wire net7279;
+ wire net7280;
+ wire net7281;
+ wire net7282;
+ wire net7283;
+ wire net7284;
+ wire net7285;
+ wire net7286;
+ wire net7287;
+ wire net7288;
+ wire net7289;
+ wire net7290;
+ wire net7291;
+ wire net7292;
+ wire net7293;
+ wire net7294;
+ wire net7295;
+ wire net7296;
+ wire net7297;
+ wire net7298;
+ wire net7299;
+ wire net7300;
+ wire net7301;
+ wire net7302;
+ wire net7303;
+ wire net7304;
+ wire net7305;
+ wire net7306;
+ wire net7307;
+ wire net7308;
+ wire net7309;
+ wire net7310;
+ wire net7311;
+ wire net7312;
+ wire net7313;
+ wire net7314;
+ wire net7315;
+ wire net7316;
+ wire net7317;
+ wire net7318;
+ wire net7319;
+ wire net7320;
+ wire net7321;
+ wire net7322;
+ wire net7323;
+ wire net7324;
+ wire net7325;
+ wire net7326;
+ wire net7327;
+ wire net7328;
+ wire net7329;
+ wire net7330;
+ wire net7331;
+ wire net7332;
+ wire net7333;
+ wire net7334;
+ wire net7335;
+ wire net7336;
+ wire net7337;
+ wire net7338;
+ wire net7339;
+ wire net7340;
+ wire net7341;
+ wire net7342;
+ wire net7343;
+ wire net7344;
+ wire net7345;
+ wire net7346;
+ wire net7347;
+ wire net7348;
+ wire net7349;
+ wire net7350;
+ wire net7351;
+ wire net7352;
+ wire net7353;
+ wire net7354;
+ wire net7355;
+ wire net7356;
+ wire net7357;
+ wire net7358;
+ wire net7359;
+ wire net7360;
+ wire net7361;
+ wire net7362;
+ wire net7363;
+ wire net7364;
+ wire net7365;
+ wire net7366;
+ wire net7367;
+ wire net7368;
+ wire net7369;
+ wire net7370;
+ wire net7371;
+ wire net7372;
+ wire net7373;
+ wire net7374;
+ wire net7375;
+ wire net7376;
+ wire net7377;
+ wire net7378;
+ wire net7379;
+ wire net7380;
+ wire net7381;
+ wire net7382;
+ wire net7383;
+ wire net7384;
+ wire net7385;
+ wire net7386;
+ wire net7387;
+ wire net7388;
+ wire net7389;
+ wire net7390;
+ wire net7391;
+ wire net7392;
+ wire net7393;
+ wire net7394;
+ wire net7395;
+ wire net7396;
+ wire net7397;
+ wire net7398;
+ wire net7399;
+ wire net7400;
+ wire net7401;
+ wire net7402;
+ wire net7403;
+ wire net7404;
+ wire net7405;
+ wire net7406;
+ wire net7407;
+ wire net7408;
+ wire net7409;
+ wire net7410;
+ wire net7411;
+ wire net7412;
+ wire net7413;
+ wire net7414;
+ wire net7415;
+ wire net7416;
+ wire net7417;
+ wire net7418;
+ wire net7419;
+ wire net7420;
+ wire net7421;
+ wire net7422;
+ wire net7423;
+ wire net7424;
+ wire net7425;
+ wire net7426;
+ wire net7427;
+ wire net7428;
+ wire net7429;
+ wire net7430;
+ wire net7431;
+ wire net7432;
+ wire net7433;
+ wire net7434;
+ wire net7435;
+ wire net7436;
+ wire net7437;
+ wire net7438;
+ wire net7439;
+ wire net7440;
+ wire net7441;
+ wire net7442;
+ wire net7443;
+ wire net7444;
+ wire net7445;
+ wire net7446;
+ wire net7447;
+ wire net7448;
+ wire net7449;
+ wire net7450;
+ wire net7451;
+ wire net7452;
+ wire net7453;
+ wire net7454;
+ wire net7455;
+ wire net7456;
+ wire net7457;
+ wire net7458;
+ wire net7459;
+ wire net7460;
+ wire net7461;
+ wire net7462;
+ wire net7463;
+ wire net7464;
+ wire net7465;
+ wire net7466;
+ wire net7467;
+ wire net7468;
+ wire net7469;
+ wire net7470;
+ wire net7471;
+ wire net7472;
+ wire net7473;
+ wire net7474;
+ wire net7475;
+ wire net7476;
+ wire net7477;
+ wire net7478;
+ wire net7479;
+ wire net7480;
+ wire net7481;
+ wire net7482;
+ wire net7483;
+ wire net7484;
+ wire net7485;
+ wire net7486;
+ wire net7487;
+ wire net7488;
+ wire net7489;
+ wire net7490;
+ wire net7491;
+ wire net7492;
+ wire net7493;
+ wire net7494;
+ wire net7495;
+ wire net7496;
+ wire net7497;
+ wire net7498;
+ wire net7499;
+ wire net7500;
+ wire net7501;
+ wire net7502;
+ wire net7503;
+ wire net7504;
+ wire net7505;
+ wire net7506;
+ wire net7507;
+ wire net7508;
+ wire net7509;
+ wire net7510;
+ wire net7511;
+ wire net7512;
+ wire net7513;
+ wire net7514;
+ wire net7515;
+ wire net7516;
+ wire net7517;
+ wire net7518;
+ wire net7519;
+ wire net7520;
+ wire net7521;
+ wire net7522;
+ wire net7523;
+ wire net7524;
+ wire net7525;
+ wire net7526;
+ wire net7527;
+ wire net7528;
+ wire net7529;
+ wire net7530;
+ wire net7531;
+ wire net7532;
+ wire net7533;
+ wire net7534;
+ wire net7535;
+ wire net7536;
+ wire net7537;
+ wire net7538;
+ wire net7539;
+ wire net7540;
+ wire net7541;
+ wire net7542;
+ wire net7543;
+ wire net7544;
+ wire net7545;
 
  INVx1_ASAP7_75t_R _11131_ (.A(_01249_),
     .Y(net305));
@@ -22837,7 +23245,7 @@ module bf_top (ch_tlast,
     .Y(_04274_));
  INVx1_ASAP7_75t_R _12193_ (.A(_00873_),
     .Y(_04275_));
- INVx1_ASAP7_75t_R _12194_ (.A(net6965),
+ INVx1_ASAP7_75t_R _12194_ (.A(net7373),
     .Y(_04276_));
  INVx1_ASAP7_75t_R _12195_ (.A(_00875_),
     .Y(_04277_));
@@ -53491,7 +53899,7 @@ module bf_top (ch_tlast,
     .B(_03691_),
     .C(net302),
     .Y(_11084_));
- AND2x2_ASAP7_75t_L _19653_ (.A(_11084_),
+ AND2x2_ASAP7_75t_L _19653_ (.A(net6940),
     .B(_06225_),
     .Y(_11085_));
  AO33x2_ASAP7_75t_R _19654_ (.A1(_03987_),
@@ -53502,7 +53910,7 @@ module bf_top (ch_tlast,
     .B3(_04658_),
     .Y(_11086_));
  AND2x2_ASAP7_75t_SL _19655_ (.A(net2989),
-    .B(net262),
+    .B(net7325),
     .Y(_11087_));
  AND2x2_ASAP7_75t_L _19656_ (.A(net304),
     .B(_11087_),
@@ -54355,7 +54763,7 @@ module bf_top (ch_tlast,
     .Y(net3775));
  BUFx4_ASAP7_75t_R hold1560 (.A(net101),
     .Y(net3776));
- BUFx4_ASAP7_75t_R hold1561 (.A(net110),
+ BUFx4_ASAP7_75t_R hold1561 (.A(net6999),
     .Y(net3777));
  BUFx4_ASAP7_75t_R hold1562 (.A(net109),
     .Y(net3778));
@@ -54375,11 +54783,11 @@ module bf_top (ch_tlast,
     .Y(net3785));
  BUFx2_ASAP7_75t_R hold1570 (.A(net4577),
     .Y(net3786));
- BUFx2_ASAP7_75t_R hold1571 (.A(net107),
+ BUFx4_ASAP7_75t_R hold1571 (.A(net107),
     .Y(net3787));
- BUFx4_ASAP7_75t_R hold1572 (.A(net96),
+ BUFx2_ASAP7_75t_R hold1572 (.A(net96),
     .Y(net3788));
- BUFx4_ASAP7_75t_R hold1573 (.A(net297),
+ BUFx2_ASAP7_75t_R hold1573 (.A(net297),
     .Y(net3789));
  BUFx4_ASAP7_75t_R hold1574 (.A(_10604_),
     .Y(net3790));
@@ -54397,7 +54805,7 @@ module bf_top (ch_tlast,
     .Y(net3796));
  BUFx4_ASAP7_75t_R hold1581 (.A(net3796),
     .Y(net3797));
- BUFx4_ASAP7_75t_R hold1582 (.A(net3797),
+ BUFx2_ASAP7_75t_R hold1582 (.A(net3797),
     .Y(net3798));
  BUFx4_ASAP7_75t_R hold1583 (.A(net207),
     .Y(net3799));
@@ -54413,9 +54821,9 @@ module bf_top (ch_tlast,
     .Y(net3804));
  BUFx4_ASAP7_75t_R hold1589 (.A(net3804),
     .Y(net3805));
- BUFx4_ASAP7_75t_R hold1590 (.A(net3805),
+ BUFx2_ASAP7_75t_R hold1590 (.A(net3805),
     .Y(net3806));
- BUFx4_ASAP7_75t_R hold1591 (.A(net198),
+ BUFx4_ASAP7_75t_R hold1591 (.A(net6676),
     .Y(net3807));
  BUFx4_ASAP7_75t_R hold1592 (.A(net3807),
     .Y(net3808));
@@ -54423,7 +54831,7 @@ module bf_top (ch_tlast,
     .Y(net3809));
  BUFx4_ASAP7_75t_R hold1594 (.A(net3809),
     .Y(net3810));
- BUFx4_ASAP7_75t_R hold1595 (.A(net200),
+ BUFx4_ASAP7_75t_R hold1595 (.A(net7105),
     .Y(net3811));
  BUFx4_ASAP7_75t_R hold1596 (.A(net3811),
     .Y(net3812));
@@ -54437,7 +54845,7 @@ module bf_top (ch_tlast,
     .Y(net3816));
  BUFx4_ASAP7_75t_R hold1601 (.A(net3816),
     .Y(net3817));
- BUFx4_ASAP7_75t_R hold1602 (.A(net3817),
+ BUFx2_ASAP7_75t_R hold1602 (.A(net3817),
     .Y(net3818));
  BUFx4_ASAP7_75t_R hold1603 (.A(net205),
     .Y(net3819));
@@ -54445,15 +54853,15 @@ module bf_top (ch_tlast,
     .Y(net3820));
  BUFx4_ASAP7_75t_R hold1605 (.A(net3820),
     .Y(net3821));
- BUFx4_ASAP7_75t_R hold1606 (.A(net3821),
+ BUFx2_ASAP7_75t_R hold1606 (.A(net3821),
     .Y(net3822));
- BUFx4_ASAP7_75t_R hold1607 (.A(net204),
+ BUFx4_ASAP7_75t_R hold1607 (.A(net6680),
     .Y(net3823));
  BUFx4_ASAP7_75t_R hold1608 (.A(net3823),
     .Y(net3824));
  BUFx4_ASAP7_75t_R hold1609 (.A(net3824),
     .Y(net3825));
- BUFx2_ASAP7_75t_R hold1610 (.A(net3825),
+ BUFx4_ASAP7_75t_R hold1610 (.A(net3825),
     .Y(net3826));
  BUFx4_ASAP7_75t_R hold1611 (.A(net197),
     .Y(net3827));
@@ -54461,7 +54869,7 @@ module bf_top (ch_tlast,
     .Y(net3828));
  BUFx4_ASAP7_75t_R hold1613 (.A(net3828),
     .Y(net3829));
- BUFx4_ASAP7_75t_R hold1614 (.A(net3829),
+ BUFx2_ASAP7_75t_R hold1614 (.A(net3829),
     .Y(net3830));
  BUFx4_ASAP7_75t_R hold1615 (.A(net196),
     .Y(net3831));
@@ -54469,7 +54877,7 @@ module bf_top (ch_tlast,
     .Y(net3832));
  BUFx4_ASAP7_75t_R hold1617 (.A(net3832),
     .Y(net3833));
- BUFx4_ASAP7_75t_R hold1618 (.A(net3833),
+ BUFx2_ASAP7_75t_R hold1618 (.A(net3833),
     .Y(net3834));
  BUFx2_ASAP7_75t_R hold1619 (.A(net199),
     .Y(net3835));
@@ -54497,9 +54905,9 @@ module bf_top (ch_tlast,
     .Y(net3846));
  BUFx2_ASAP7_75t_R hold1631 (.A(net3846),
     .Y(net3847));
- BUFx4_ASAP7_75t_R hold1632 (.A(net3847),
+ BUFx2_ASAP7_75t_R hold1632 (.A(net3847),
     .Y(net3848));
- BUFx4_ASAP7_75t_R hold1633 (.A(net3848),
+ BUFx2_ASAP7_75t_R hold1633 (.A(net3848),
     .Y(net3849));
  BUFx2_ASAP7_75t_R hold1634 (.A(net194),
     .Y(net3850));
@@ -54517,17 +54925,17 @@ module bf_top (ch_tlast,
     .Y(net3859));
  BUFx2_ASAP7_75t_R hold1641 (.A(net3859),
     .Y(net3860));
- BUFx4_ASAP7_75t_R hold1642 (.A(net3860),
+ BUFx2_ASAP7_75t_R hold1642 (.A(net3860),
     .Y(net3861));
- BUFx4_ASAP7_75t_R hold1643 (.A(net3861),
+ BUFx2_ASAP7_75t_R hold1643 (.A(net3861),
     .Y(net3862));
- BUFx2_ASAP7_75t_R hold1644 (.A(net189),
+ BUFx2_ASAP7_75t_R hold1644 (.A(net6690),
     .Y(net3863));
  BUFx2_ASAP7_75t_R hold1645 (.A(net3863),
     .Y(net3864));
  BUFx2_ASAP7_75t_R hold1646 (.A(net3864),
     .Y(net3865));
- BUFx4_ASAP7_75t_R hold1647 (.A(net3865),
+ BUFx2_ASAP7_75t_R hold1647 (.A(net3865),
     .Y(net3866));
  BUFx4_ASAP7_75t_R hold1648 (.A(net3866),
     .Y(net3867));
@@ -54541,13 +54949,13 @@ module bf_top (ch_tlast,
     .Y(net3871));
  BUFx2_ASAP7_75t_R hold1653 (.A(net3871),
     .Y(net3872));
- BUFx2_ASAP7_75t_R hold1654 (.A(net192),
+ BUFx2_ASAP7_75t_R hold1654 (.A(net6684),
     .Y(net3873));
  BUFx2_ASAP7_75t_R hold1655 (.A(net3873),
     .Y(net3874));
  BUFx2_ASAP7_75t_R hold1656 (.A(net3874),
     .Y(net3875));
- BUFx4_ASAP7_75t_R hold1657 (.A(net3875),
+ BUFx2_ASAP7_75t_R hold1657 (.A(net3875),
     .Y(net3876));
  BUFx4_ASAP7_75t_R hold1658 (.A(net3876),
     .Y(net3877));
@@ -54559,7 +54967,7 @@ module bf_top (ch_tlast,
     .Y(net3880));
  BUFx2_ASAP7_75t_R hold1662 (.A(net3880),
     .Y(net3881));
- BUFx4_ASAP7_75t_R hold1663 (.A(net3881),
+ BUFx2_ASAP7_75t_R hold1663 (.A(net3881),
     .Y(net3882));
  BUFx2_ASAP7_75t_R hold1664 (.A(net187),
     .Y(net3883));
@@ -54567,9 +54975,9 @@ module bf_top (ch_tlast,
     .Y(net3884));
  BUFx2_ASAP7_75t_R hold1666 (.A(net3884),
     .Y(net3885));
- BUFx4_ASAP7_75t_R hold1667 (.A(net3885),
+ BUFx2_ASAP7_75t_R hold1667 (.A(net3885),
     .Y(net3886));
- BUFx4_ASAP7_75t_R hold1668 (.A(net3886),
+ BUFx2_ASAP7_75t_R hold1668 (.A(net3886),
     .Y(net3887));
  BUFx2_ASAP7_75t_R hold1669 (.A(net186),
     .Y(net3888));
@@ -54577,9 +54985,9 @@ module bf_top (ch_tlast,
     .Y(net3889));
  BUFx2_ASAP7_75t_R hold1671 (.A(net3889),
     .Y(net3890));
- BUFx4_ASAP7_75t_R hold1672 (.A(net3890),
+ BUFx2_ASAP7_75t_R hold1672 (.A(net3890),
     .Y(net3891));
- BUFx4_ASAP7_75t_R hold1673 (.A(net3891),
+ BUFx2_ASAP7_75t_R hold1673 (.A(net3891),
     .Y(net3892));
  BUFx2_ASAP7_75t_R hold1674 (.A(net261),
     .Y(net3893));
@@ -54599,7 +55007,7 @@ module bf_top (ch_tlast,
     .Y(net3900));
  BUFx2_ASAP7_75t_R hold1682 (.A(net3900),
     .Y(net3901));
- BUFx4_ASAP7_75t_R hold1683 (.A(net3901),
+ BUFx2_ASAP7_75t_R hold1683 (.A(net3901),
     .Y(net3902));
  BUFx2_ASAP7_75t_R hold1684 (.A(net185),
     .Y(net3903));
@@ -54619,7 +55027,7 @@ module bf_top (ch_tlast,
     .Y(net3910));
  BUFx2_ASAP7_75t_R hold1692 (.A(net3910),
     .Y(net3911));
- BUFx4_ASAP7_75t_R hold1693 (.A(net3911),
+ BUFx2_ASAP7_75t_R hold1693 (.A(net3911),
     .Y(net3912));
  BUFx2_ASAP7_75t_R hold1694 (.A(net184),
     .Y(net3913));
@@ -54627,9 +55035,9 @@ module bf_top (ch_tlast,
     .Y(net3914));
  BUFx2_ASAP7_75t_R hold1696 (.A(net3914),
     .Y(net3915));
- BUFx4_ASAP7_75t_R hold1697 (.A(net3915),
+ BUFx2_ASAP7_75t_R hold1697 (.A(net3915),
     .Y(net3916));
- BUFx4_ASAP7_75t_R hold1698 (.A(net3916),
+ BUFx2_ASAP7_75t_R hold1698 (.A(net3916),
     .Y(net3917));
  BUFx2_ASAP7_75t_R hold1699 (.A(net229),
     .Y(net3918));
@@ -54639,7 +55047,7 @@ module bf_top (ch_tlast,
     .Y(net3920));
  BUFx2_ASAP7_75t_R hold1702 (.A(net3920),
     .Y(net3921));
- BUFx4_ASAP7_75t_R hold1703 (.A(net3921),
+ BUFx2_ASAP7_75t_R hold1703 (.A(net3921),
     .Y(net3922));
  BUFx2_ASAP7_75t_R hold1704 (.A(net228),
     .Y(net3923));
@@ -54649,7 +55057,7 @@ module bf_top (ch_tlast,
     .Y(net3925));
  BUFx2_ASAP7_75t_R hold1707 (.A(net3925),
     .Y(net3926));
- BUFx4_ASAP7_75t_R hold1708 (.A(net3926),
+ BUFx2_ASAP7_75t_R hold1708 (.A(net3926),
     .Y(net3927));
  BUFx2_ASAP7_75t_R hold1709 (.A(net222),
     .Y(net3928));
@@ -54659,7 +55067,7 @@ module bf_top (ch_tlast,
     .Y(net3930));
  BUFx2_ASAP7_75t_R hold1712 (.A(net3930),
     .Y(net3931));
- BUFx4_ASAP7_75t_R hold1713 (.A(net3931),
+ BUFx2_ASAP7_75t_R hold1713 (.A(net3931),
     .Y(net3932));
  BUFx2_ASAP7_75t_R hold1714 (.A(net209),
     .Y(net3933));
@@ -54669,7 +55077,7 @@ module bf_top (ch_tlast,
     .Y(net3935));
  BUFx2_ASAP7_75t_R hold1717 (.A(net3935),
     .Y(net3936));
- BUFx4_ASAP7_75t_R hold1718 (.A(net3936),
+ BUFx2_ASAP7_75t_R hold1718 (.A(net3936),
     .Y(net3937));
  BUFx2_ASAP7_75t_R hold1719 (.A(net230),
     .Y(net3938));
@@ -54679,7 +55087,7 @@ module bf_top (ch_tlast,
     .Y(net3940));
  BUFx2_ASAP7_75t_R hold1722 (.A(net3940),
     .Y(net3941));
- BUFx4_ASAP7_75t_R hold1723 (.A(net3941),
+ BUFx2_ASAP7_75t_R hold1723 (.A(net3941),
     .Y(net3942));
  BUFx2_ASAP7_75t_R hold1724 (.A(net221),
     .Y(net3943));
@@ -54689,7 +55097,7 @@ module bf_top (ch_tlast,
     .Y(net3945));
  BUFx2_ASAP7_75t_R hold1727 (.A(net3945),
     .Y(net3946));
- BUFx4_ASAP7_75t_R hold1728 (.A(net3946),
+ BUFx2_ASAP7_75t_R hold1728 (.A(net3946),
     .Y(net3947));
  BUFx2_ASAP7_75t_R hold1729 (.A(net220),
     .Y(net3948));
@@ -54699,7 +55107,7 @@ module bf_top (ch_tlast,
     .Y(net3950));
  BUFx2_ASAP7_75t_R hold1732 (.A(net3950),
     .Y(net3951));
- BUFx4_ASAP7_75t_R hold1733 (.A(net3951),
+ BUFx2_ASAP7_75t_R hold1733 (.A(net3951),
     .Y(net3952));
  BUFx2_ASAP7_75t_R hold1734 (.A(net224),
     .Y(net3953));
@@ -54709,7 +55117,7 @@ module bf_top (ch_tlast,
     .Y(net3955));
  BUFx2_ASAP7_75t_R hold1737 (.A(net3955),
     .Y(net3956));
- BUFx4_ASAP7_75t_R hold1738 (.A(net3956),
+ BUFx2_ASAP7_75t_R hold1738 (.A(net3956),
     .Y(net3957));
  BUFx2_ASAP7_75t_R hold1739 (.A(net217),
     .Y(net3958));
@@ -54719,7 +55127,7 @@ module bf_top (ch_tlast,
     .Y(net3960));
  BUFx2_ASAP7_75t_R hold1742 (.A(net3960),
     .Y(net3961));
- BUFx4_ASAP7_75t_R hold1743 (.A(net3961),
+ BUFx2_ASAP7_75t_R hold1743 (.A(net3961),
     .Y(net3962));
  BUFx2_ASAP7_75t_R hold1744 (.A(net219),
     .Y(net3963));
@@ -54729,7 +55137,7 @@ module bf_top (ch_tlast,
     .Y(net3965));
  BUFx2_ASAP7_75t_R hold1747 (.A(net3965),
     .Y(net3966));
- BUFx4_ASAP7_75t_R hold1748 (.A(net3966),
+ BUFx2_ASAP7_75t_R hold1748 (.A(net3966),
     .Y(net3967));
  BUFx2_ASAP7_75t_R hold1749 (.A(net227),
     .Y(net3968));
@@ -54739,7 +55147,7 @@ module bf_top (ch_tlast,
     .Y(net3970));
  BUFx2_ASAP7_75t_R hold1752 (.A(net3970),
     .Y(net3971));
- BUFx4_ASAP7_75t_R hold1753 (.A(net3971),
+ BUFx2_ASAP7_75t_R hold1753 (.A(net3971),
     .Y(net3972));
  BUFx2_ASAP7_75t_R hold1754 (.A(net211),
     .Y(net3973));
@@ -54749,7 +55157,7 @@ module bf_top (ch_tlast,
     .Y(net3975));
  BUFx2_ASAP7_75t_R hold1757 (.A(net3975),
     .Y(net3976));
- BUFx4_ASAP7_75t_R hold1758 (.A(net3976),
+ BUFx2_ASAP7_75t_R hold1758 (.A(net3976),
     .Y(net3977));
  BUFx2_ASAP7_75t_R hold1759 (.A(net232),
     .Y(net3978));
@@ -54759,7 +55167,7 @@ module bf_top (ch_tlast,
     .Y(net3980));
  BUFx2_ASAP7_75t_R hold1762 (.A(net3980),
     .Y(net3981));
- BUFx4_ASAP7_75t_R hold1763 (.A(net3981),
+ BUFx2_ASAP7_75t_R hold1763 (.A(net3981),
     .Y(net3982));
  BUFx2_ASAP7_75t_R hold1764 (.A(net216),
     .Y(net3983));
@@ -54769,7 +55177,7 @@ module bf_top (ch_tlast,
     .Y(net3985));
  BUFx2_ASAP7_75t_R hold1767 (.A(net3985),
     .Y(net3986));
- BUFx4_ASAP7_75t_R hold1768 (.A(net3986),
+ BUFx2_ASAP7_75t_R hold1768 (.A(net3986),
     .Y(net3987));
  BUFx2_ASAP7_75t_R hold1769 (.A(net213),
     .Y(net3988));
@@ -54779,7 +55187,7 @@ module bf_top (ch_tlast,
     .Y(net3990));
  BUFx2_ASAP7_75t_R hold1772 (.A(net3990),
     .Y(net3991));
- BUFx4_ASAP7_75t_R hold1773 (.A(net3991),
+ BUFx2_ASAP7_75t_R hold1773 (.A(net3991),
     .Y(net3992));
  BUFx2_ASAP7_75t_R hold1774 (.A(net214),
     .Y(net3993));
@@ -54789,7 +55197,7 @@ module bf_top (ch_tlast,
     .Y(net3995));
  BUFx2_ASAP7_75t_R hold1777 (.A(net3995),
     .Y(net3996));
- BUFx4_ASAP7_75t_R hold1778 (.A(net3996),
+ BUFx2_ASAP7_75t_R hold1778 (.A(net3996),
     .Y(net3997));
  BUFx2_ASAP7_75t_R hold1779 (.A(net215),
     .Y(net3998));
@@ -54807,9 +55215,9 @@ module bf_top (ch_tlast,
     .Y(net4004));
  BUFx2_ASAP7_75t_R hold1786 (.A(net4004),
     .Y(net4005));
- BUFx4_ASAP7_75t_R hold1787 (.A(net4005),
+ BUFx2_ASAP7_75t_R hold1787 (.A(net4005),
     .Y(net4006));
- BUFx4_ASAP7_75t_R hold1788 (.A(net4006),
+ BUFx2_ASAP7_75t_R hold1788 (.A(net4006),
     .Y(net4007));
  BUFx2_ASAP7_75t_R hold1789 (.A(net210),
     .Y(net4008));
@@ -54819,17 +55227,17 @@ module bf_top (ch_tlast,
     .Y(net4010));
  BUFx2_ASAP7_75t_R hold1792 (.A(net4010),
     .Y(net4011));
- BUFx4_ASAP7_75t_R hold1793 (.A(net4011),
+ BUFx2_ASAP7_75t_R hold1793 (.A(net4011),
     .Y(net4012));
  BUFx2_ASAP7_75t_R hold1794 (.A(net145),
     .Y(net4013));
- BUFx4_ASAP7_75t_R hold1795 (.A(net4013),
+ BUFx2_ASAP7_75t_R hold1795 (.A(net4013),
     .Y(net4014));
  BUFx2_ASAP7_75t_R hold1796 (.A(net4014),
     .Y(net4015));
  BUFx2_ASAP7_75t_R hold1797 (.A(net4015),
     .Y(net4016));
- BUFx4_ASAP7_75t_R hold1798 (.A(net4016),
+ BUFx2_ASAP7_75t_R hold1798 (.A(net4016),
     .Y(net4017));
  BUFx2_ASAP7_75t_R hold1799 (.A(net208),
     .Y(net4018));
@@ -54839,7 +55247,7 @@ module bf_top (ch_tlast,
     .Y(net4020));
  BUFx2_ASAP7_75t_R hold1802 (.A(net4020),
     .Y(net4021));
- BUFx4_ASAP7_75t_R hold1803 (.A(net4021),
+ BUFx2_ASAP7_75t_R hold1803 (.A(net4021),
     .Y(net4022));
  BUFx2_ASAP7_75t_R hold1804 (.A(net218),
     .Y(net4023));
@@ -54849,7 +55257,7 @@ module bf_top (ch_tlast,
     .Y(net4025));
  BUFx2_ASAP7_75t_R hold1807 (.A(net4025),
     .Y(net4026));
- BUFx4_ASAP7_75t_R hold1808 (.A(net4026),
+ BUFx2_ASAP7_75t_R hold1808 (.A(net4026),
     .Y(net4027));
  BUFx2_ASAP7_75t_R hold1809 (.A(net231),
     .Y(net4028));
@@ -54859,7 +55267,7 @@ module bf_top (ch_tlast,
     .Y(net4030));
  BUFx2_ASAP7_75t_R hold1812 (.A(net4030),
     .Y(net4031));
- BUFx4_ASAP7_75t_R hold1813 (.A(net4031),
+ BUFx2_ASAP7_75t_R hold1813 (.A(net4031),
     .Y(net4032));
  BUFx2_ASAP7_75t_R hold1814 (.A(net156),
     .Y(net4033));
@@ -54869,7 +55277,7 @@ module bf_top (ch_tlast,
     .Y(net4035));
  BUFx2_ASAP7_75t_R hold1817 (.A(net4035),
     .Y(net4036));
- BUFx4_ASAP7_75t_R hold1818 (.A(net4036),
+ BUFx2_ASAP7_75t_R hold1818 (.A(net4036),
     .Y(net4037));
  BUFx2_ASAP7_75t_R hold1819 (.A(net233),
     .Y(net4038));
@@ -54879,7 +55287,7 @@ module bf_top (ch_tlast,
     .Y(net4040));
  BUFx2_ASAP7_75t_R hold1822 (.A(net4040),
     .Y(net4041));
- BUFx4_ASAP7_75t_R hold1823 (.A(net4041),
+ BUFx2_ASAP7_75t_R hold1823 (.A(net4041),
     .Y(net4042));
  BUFx2_ASAP7_75t_R hold1824 (.A(net167),
     .Y(net4043));
@@ -54889,7 +55297,7 @@ module bf_top (ch_tlast,
     .Y(net4045));
  BUFx2_ASAP7_75t_R hold1827 (.A(net4045),
     .Y(net4046));
- BUFx4_ASAP7_75t_R hold1828 (.A(net4046),
+ BUFx2_ASAP7_75t_R hold1828 (.A(net4046),
     .Y(net4047));
  BUFx2_ASAP7_75t_R hold1829 (.A(net235),
     .Y(net4048));
@@ -54909,7 +55317,7 @@ module bf_top (ch_tlast,
     .Y(net4055));
  BUFx2_ASAP7_75t_R hold1837 (.A(net4055),
     .Y(net4056));
- BUFx4_ASAP7_75t_R hold1838 (.A(net4056),
+ BUFx2_ASAP7_75t_R hold1838 (.A(net4056),
     .Y(net4057));
  BUFx2_ASAP7_75t_R hold1839 (.A(net174),
     .Y(net4058));
@@ -54939,17 +55347,17 @@ module bf_top (ch_tlast,
     .Y(net4070));
  BUFx2_ASAP7_75t_R hold1852 (.A(net4070),
     .Y(net4071));
- BUFx4_ASAP7_75t_R hold1853 (.A(net4071),
+ BUFx2_ASAP7_75t_R hold1853 (.A(net4071),
     .Y(net4072));
- BUFx2_ASAP7_75t_R hold1854 (.A(net238),
+ BUFx2_ASAP7_75t_R hold1854 (.A(net7000),
     .Y(net4073));
  BUFx2_ASAP7_75t_R hold1855 (.A(net4073),
     .Y(net4074));
  BUFx2_ASAP7_75t_R hold1856 (.A(net4074),
     .Y(net4075));
- BUFx2_ASAP7_75t_R hold1857 (.A(net4075),
+ BUFx4_ASAP7_75t_R hold1857 (.A(net4075),
     .Y(net4076));
- BUFx2_ASAP7_75t_R hold1858 (.A(net4076),
+ BUFx4_ASAP7_75t_R hold1858 (.A(net4076),
     .Y(net4077));
  BUFx2_ASAP7_75t_R hold1859 (.A(net236),
     .Y(net4078));
@@ -54959,7 +55367,7 @@ module bf_top (ch_tlast,
     .Y(net4080));
  BUFx2_ASAP7_75t_R hold1862 (.A(net4080),
     .Y(net4081));
- BUFx4_ASAP7_75t_R hold1863 (.A(net4081),
+ BUFx2_ASAP7_75t_R hold1863 (.A(net4081),
     .Y(net4082));
  BUFx2_ASAP7_75t_R hold1864 (.A(net56),
     .Y(net4083));
@@ -54969,7 +55377,7 @@ module bf_top (ch_tlast,
     .Y(net4085));
  BUFx2_ASAP7_75t_R hold1867 (.A(net4085),
     .Y(net4086));
- BUFx4_ASAP7_75t_R hold1868 (.A(net4086),
+ BUFx2_ASAP7_75t_R hold1868 (.A(net4086),
     .Y(net4087));
  BUFx2_ASAP7_75t_R hold1869 (.A(net241),
     .Y(net4088));
@@ -54989,7 +55397,7 @@ module bf_top (ch_tlast,
     .Y(net4095));
  BUFx2_ASAP7_75t_R hold1877 (.A(net4095),
     .Y(net4096));
- BUFx2_ASAP7_75t_R hold1878 (.A(net4096),
+ BUFx4_ASAP7_75t_R hold1878 (.A(net4096),
     .Y(net4097));
  BUFx2_ASAP7_75t_R hold1879 (.A(net176),
     .Y(net4098));
@@ -55013,25 +55421,25 @@ module bf_top (ch_tlast,
     .Y(net4107));
  BUFx2_ASAP7_75t_R hold1889 (.A(net78),
     .Y(net4108));
- BUFx4_ASAP7_75t_R hold1890 (.A(net4108),
+ BUFx2_ASAP7_75t_R hold1890 (.A(net4108),
     .Y(net4109));
- BUFx4_ASAP7_75t_R hold1891 (.A(net4109),
+ BUFx2_ASAP7_75t_R hold1891 (.A(net4109),
     .Y(net4110));
  BUFx4_ASAP7_75t_R hold1892 (.A(net4110),
     .Y(net4111));
  BUFx2_ASAP7_75t_R hold1893 (.A(net181),
     .Y(net4112));
- BUFx4_ASAP7_75t_R hold1894 (.A(net4112),
+ BUFx2_ASAP7_75t_R hold1894 (.A(net4112),
     .Y(net4113));
- BUFx4_ASAP7_75t_R hold1895 (.A(net4113),
+ BUFx2_ASAP7_75t_R hold1895 (.A(net4113),
     .Y(net4114));
  BUFx4_ASAP7_75t_R hold1896 (.A(net4114),
     .Y(net4115));
  BUFx2_ASAP7_75t_R hold1897 (.A(net242),
     .Y(net4116));
- BUFx4_ASAP7_75t_R hold1898 (.A(net4116),
+ BUFx2_ASAP7_75t_R hold1898 (.A(net4116),
     .Y(net4117));
- BUFx4_ASAP7_75t_R hold1899 (.A(net4117),
+ BUFx2_ASAP7_75t_R hold1899 (.A(net4117),
     .Y(net4118));
  BUFx4_ASAP7_75t_R hold1900 (.A(net4118),
     .Y(net4119));
@@ -55043,19 +55451,19 @@ module bf_top (ch_tlast,
     .Y(net4122));
  BUFx4_ASAP7_75t_R hold1904 (.A(net4122),
     .Y(net4123));
- BUFx2_ASAP7_75t_R hold1905 (.A(ch_tuser[2]),
+ BUFx2_ASAP7_75t_R hold1905 (.A(net7001),
     .Y(net4124));
- BUFx2_ASAP7_75t_R hold1906 (.A(net4124),
+ BUFx4_ASAP7_75t_R hold1906 (.A(net4124),
     .Y(net4125));
- BUFx2_ASAP7_75t_R hold1907 (.A(net4125),
+ BUFx4_ASAP7_75t_R hold1907 (.A(net4125),
     .Y(net4126));
  BUFx4_ASAP7_75t_R hold1908 (.A(net4126),
     .Y(net4127));
  BUFx2_ASAP7_75t_R hold1909 (.A(net243),
     .Y(net4128));
- BUFx4_ASAP7_75t_R hold1910 (.A(net4128),
+ BUFx2_ASAP7_75t_R hold1910 (.A(net4128),
     .Y(net4129));
- BUFx4_ASAP7_75t_R hold1911 (.A(net4129),
+ BUFx2_ASAP7_75t_R hold1911 (.A(net4129),
     .Y(net4130));
  BUFx4_ASAP7_75t_R hold1912 (.A(net4130),
     .Y(net4131));
@@ -55069,15 +55477,15 @@ module bf_top (ch_tlast,
     .Y(net4135));
  BUFx2_ASAP7_75t_R hold1917 (.A(net244),
     .Y(net4136));
- BUFx4_ASAP7_75t_R hold1918 (.A(net4136),
+ BUFx2_ASAP7_75t_R hold1918 (.A(net4136),
     .Y(net4137));
- BUFx4_ASAP7_75t_R hold1919 (.A(net4137),
+ BUFx2_ASAP7_75t_R hold1919 (.A(net4137),
     .Y(net4138));
  BUFx4_ASAP7_75t_R hold1920 (.A(net4138),
     .Y(net4139));
- BUFx2_ASAP7_75t_R hold1921 (.A(net177),
+ BUFx2_ASAP7_75t_R hold1921 (.A(net6668),
     .Y(net4140));
- BUFx4_ASAP7_75t_R hold1922 (.A(net4140),
+ BUFx2_ASAP7_75t_R hold1922 (.A(net4140),
     .Y(net4141));
  BUFx4_ASAP7_75t_R hold1923 (.A(net4141),
     .Y(net4142));
@@ -55085,23 +55493,23 @@ module bf_top (ch_tlast,
     .Y(net4143));
  BUFx2_ASAP7_75t_R hold1925 (.A(net111),
     .Y(net4144));
- BUFx4_ASAP7_75t_R hold1926 (.A(net4144),
+ BUFx2_ASAP7_75t_R hold1926 (.A(net4144),
     .Y(net4145));
- BUFx4_ASAP7_75t_R hold1927 (.A(net4145),
+ BUFx2_ASAP7_75t_R hold1927 (.A(net4145),
     .Y(net4146));
  BUFx4_ASAP7_75t_R hold1928 (.A(net4146),
     .Y(net4147));
  BUFx2_ASAP7_75t_R hold1929 (.A(net252),
     .Y(net4148));
- BUFx4_ASAP7_75t_R hold1930 (.A(net4148),
+ BUFx2_ASAP7_75t_R hold1930 (.A(net4148),
     .Y(net4149));
- BUFx4_ASAP7_75t_R hold1931 (.A(net4149),
+ BUFx2_ASAP7_75t_R hold1931 (.A(net4149),
     .Y(net4150));
  BUFx4_ASAP7_75t_R hold1932 (.A(net4150),
     .Y(net4151));
- BUFx2_ASAP7_75t_R hold1933 (.A(net246),
+ BUFx2_ASAP7_75t_R hold1933 (.A(net6678),
     .Y(net4152));
- BUFx4_ASAP7_75t_R hold1934 (.A(net4152),
+ BUFx2_ASAP7_75t_R hold1934 (.A(net4152),
     .Y(net4153));
  BUFx4_ASAP7_75t_R hold1935 (.A(net4153),
     .Y(net4154));
@@ -55109,71 +55517,71 @@ module bf_top (ch_tlast,
     .Y(net4155));
  BUFx2_ASAP7_75t_R hold1937 (.A(net247),
     .Y(net4156));
- BUFx4_ASAP7_75t_R hold1938 (.A(net4156),
+ BUFx2_ASAP7_75t_R hold1938 (.A(net4156),
     .Y(net4157));
- BUFx4_ASAP7_75t_R hold1939 (.A(net4157),
+ BUFx2_ASAP7_75t_R hold1939 (.A(net4157),
     .Y(net4158));
  BUFx4_ASAP7_75t_R hold1940 (.A(net4158),
     .Y(net4159));
  BUFx2_ASAP7_75t_R hold1941 (.A(net178),
     .Y(net4160));
- BUFx4_ASAP7_75t_R hold1942 (.A(net4160),
+ BUFx2_ASAP7_75t_R hold1942 (.A(net4160),
     .Y(net4161));
- BUFx4_ASAP7_75t_R hold1943 (.A(net4161),
+ BUFx2_ASAP7_75t_R hold1943 (.A(net4161),
     .Y(net4162));
  BUFx4_ASAP7_75t_R hold1944 (.A(net4162),
     .Y(net4163));
  BUFx2_ASAP7_75t_R hold1945 (.A(net248),
     .Y(net4164));
- BUFx4_ASAP7_75t_R hold1946 (.A(net4164),
+ BUFx2_ASAP7_75t_R hold1946 (.A(net4164),
     .Y(net4165));
- BUFx4_ASAP7_75t_R hold1947 (.A(net4165),
+ BUFx2_ASAP7_75t_R hold1947 (.A(net4165),
     .Y(net4166));
  BUFx4_ASAP7_75t_R hold1948 (.A(net4166),
     .Y(net4167));
  BUFx2_ASAP7_75t_R hold1949 (.A(net251),
     .Y(net4168));
- BUFx4_ASAP7_75t_R hold1950 (.A(net4168),
+ BUFx2_ASAP7_75t_R hold1950 (.A(net4168),
     .Y(net4169));
- BUFx4_ASAP7_75t_R hold1951 (.A(net4169),
+ BUFx2_ASAP7_75t_R hold1951 (.A(net4169),
     .Y(net4170));
  BUFx4_ASAP7_75t_R hold1952 (.A(net4170),
     .Y(net4171));
  BUFx2_ASAP7_75t_R hold1953 (.A(net123),
     .Y(net4172));
- BUFx4_ASAP7_75t_R hold1954 (.A(net4172),
+ BUFx2_ASAP7_75t_R hold1954 (.A(net4172),
     .Y(net4173));
- BUFx4_ASAP7_75t_R hold1955 (.A(net4173),
+ BUFx2_ASAP7_75t_R hold1955 (.A(net4173),
     .Y(net4174));
  BUFx4_ASAP7_75t_R hold1956 (.A(net4174),
     .Y(net4175));
  BUFx2_ASAP7_75t_R hold1957 (.A(net89),
     .Y(net4176));
- BUFx4_ASAP7_75t_R hold1958 (.A(net4176),
+ BUFx2_ASAP7_75t_R hold1958 (.A(net4176),
     .Y(net4177));
- BUFx4_ASAP7_75t_R hold1959 (.A(net4177),
+ BUFx2_ASAP7_75t_R hold1959 (.A(net4177),
     .Y(net4178));
  BUFx4_ASAP7_75t_R hold1960 (.A(net4178),
     .Y(net4179));
  BUFx2_ASAP7_75t_R hold1961 (.A(net100),
     .Y(net4180));
- BUFx4_ASAP7_75t_R hold1962 (.A(net4180),
+ BUFx2_ASAP7_75t_R hold1962 (.A(net4180),
     .Y(net4181));
- BUFx4_ASAP7_75t_R hold1963 (.A(net4181),
+ BUFx2_ASAP7_75t_R hold1963 (.A(net4181),
     .Y(net4182));
  BUFx4_ASAP7_75t_R hold1964 (.A(net4182),
     .Y(net4183));
  BUFx2_ASAP7_75t_R hold1965 (.A(net134),
     .Y(net4184));
- BUFx4_ASAP7_75t_R hold1966 (.A(net4184),
+ BUFx2_ASAP7_75t_R hold1966 (.A(net4184),
     .Y(net4185));
- BUFx4_ASAP7_75t_R hold1967 (.A(net4185),
+ BUFx2_ASAP7_75t_R hold1967 (.A(net4185),
     .Y(net4186));
  BUFx4_ASAP7_75t_R hold1968 (.A(net4186),
     .Y(net4187));
  BUFx2_ASAP7_75t_R hold1969 (.A(net253),
     .Y(net4188));
- BUFx4_ASAP7_75t_R hold1970 (.A(net4188),
+ BUFx2_ASAP7_75t_R hold1970 (.A(net4188),
     .Y(net4189));
  BUFx4_ASAP7_75t_R hold1971 (.A(net4189),
     .Y(net4190));
@@ -55181,17 +55589,17 @@ module bf_top (ch_tlast,
     .Y(net4191));
  BUFx2_ASAP7_75t_R hold1973 (.A(net249),
     .Y(net4192));
- BUFx4_ASAP7_75t_R hold1974 (.A(net4192),
+ BUFx2_ASAP7_75t_R hold1974 (.A(net4192),
     .Y(net4193));
- BUFx4_ASAP7_75t_R hold1975 (.A(net4193),
+ BUFx2_ASAP7_75t_R hold1975 (.A(net4193),
     .Y(net4194));
  BUFx4_ASAP7_75t_R hold1976 (.A(net4194),
     .Y(net4195));
  BUFx2_ASAP7_75t_R hold1977 (.A(net2),
     .Y(net4196));
- BUFx4_ASAP7_75t_R hold1978 (.A(net4196),
+ BUFx2_ASAP7_75t_R hold1978 (.A(net4196),
     .Y(net4197));
- BUFx4_ASAP7_75t_R hold1979 (.A(net4197),
+ BUFx2_ASAP7_75t_R hold1979 (.A(net4197),
     .Y(net4198));
  BUFx4_ASAP7_75t_R hold1980 (.A(net4198),
     .Y(net4199));
@@ -55199,15 +55607,15 @@ module bf_top (ch_tlast,
     .Y(net4200));
  BUFx2_ASAP7_75t_R hold1982 (.A(net4200),
     .Y(net4201));
- BUFx4_ASAP7_75t_R hold1983 (.A(net4201),
+ BUFx2_ASAP7_75t_R hold1983 (.A(net4201),
     .Y(net4202));
  BUFx4_ASAP7_75t_R hold1984 (.A(net4202),
     .Y(net4203));
  BUFx2_ASAP7_75t_R hold1985 (.A(net250),
     .Y(net4204));
- BUFx4_ASAP7_75t_R hold1986 (.A(net4204),
+ BUFx2_ASAP7_75t_R hold1986 (.A(net4204),
     .Y(net4205));
- BUFx4_ASAP7_75t_R hold1987 (.A(net4205),
+ BUFx2_ASAP7_75t_R hold1987 (.A(net4205),
     .Y(net4206));
  BUFx4_ASAP7_75t_R hold1988 (.A(net4206),
     .Y(net4207));
@@ -55215,11 +55623,11 @@ module bf_top (ch_tlast,
     .Y(net4208));
  BUFx2_ASAP7_75t_R hold1990 (.A(net4208),
     .Y(net4209));
- BUFx4_ASAP7_75t_R hold1991 (.A(net4209),
+ BUFx2_ASAP7_75t_R hold1991 (.A(net4209),
     .Y(net4210));
  BUFx4_ASAP7_75t_R hold1992 (.A(net4210),
     .Y(net4211));
- BUFx4_ASAP7_75t_R hold1993 (.A(net67),
+ BUFx4_ASAP7_75t_R hold1993 (.A(net6666),
     .Y(net4212));
  BUFx4_ASAP7_75t_R hold1994 (.A(net4212),
     .Y(net4213));
@@ -55259,19 +55667,19 @@ module bf_top (ch_tlast,
     .Y(net4230));
  BUFx4_ASAP7_75t_R hold2012 (.A(net4230),
     .Y(net4231));
- BUFx4_ASAP7_75t_R hold2013 (.A(net3),
+ BUFx2_ASAP7_75t_R hold2013 (.A(net3),
     .Y(net4232));
- BUFx4_ASAP7_75t_R hold2014 (.A(net4232),
+ BUFx2_ASAP7_75t_R hold2014 (.A(net4232),
     .Y(net4233));
  BUFx4_ASAP7_75t_R hold2015 (.A(net4233),
     .Y(net4234));
- BUFx4_ASAP7_75t_R hold2016 (.A(net18),
+ BUFx2_ASAP7_75t_R hold2016 (.A(net18),
     .Y(net4235));
- BUFx4_ASAP7_75t_R hold2017 (.A(net4235),
+ BUFx2_ASAP7_75t_R hold2017 (.A(net4235),
     .Y(net4236));
  BUFx4_ASAP7_75t_R hold2018 (.A(net4236),
     .Y(net4237));
- BUFx4_ASAP7_75t_R hold2019 (.A(net5),
+ BUFx2_ASAP7_75t_R hold2019 (.A(net5),
     .Y(net4238));
  BUFx4_ASAP7_75t_R hold2020 (.A(net4238),
     .Y(net4239));
@@ -55283,51 +55691,51 @@ module bf_top (ch_tlast,
     .Y(net4242));
  BUFx4_ASAP7_75t_R hold2024 (.A(net4242),
     .Y(net4243));
- BUFx4_ASAP7_75t_R hold2025 (.A(net6),
+ BUFx2_ASAP7_75t_R hold2025 (.A(net6),
     .Y(net4244));
- BUFx4_ASAP7_75t_R hold2026 (.A(net4244),
+ BUFx2_ASAP7_75t_R hold2026 (.A(net4244),
     .Y(net4245));
  BUFx4_ASAP7_75t_R hold2027 (.A(net4245),
     .Y(net4246));
  BUFx4_ASAP7_75t_R hold2028 (.A(net4),
     .Y(net4247));
- BUFx4_ASAP7_75t_R hold2029 (.A(net4247),
+ BUFx2_ASAP7_75t_R hold2029 (.A(net4247),
     .Y(net4248));
  BUFx4_ASAP7_75t_R hold2030 (.A(net4248),
     .Y(net4249));
- BUFx4_ASAP7_75t_R hold2031 (.A(net19),
+ BUFx2_ASAP7_75t_R hold2031 (.A(net19),
     .Y(net4250));
- BUFx4_ASAP7_75t_R hold2032 (.A(net4250),
+ BUFx2_ASAP7_75t_R hold2032 (.A(net4250),
     .Y(net4251));
  BUFx4_ASAP7_75t_R hold2033 (.A(net4251),
     .Y(net4252));
- BUFx4_ASAP7_75t_R hold2034 (.A(net8),
+ BUFx2_ASAP7_75t_R hold2034 (.A(net8),
     .Y(net4253));
- BUFx4_ASAP7_75t_R hold2035 (.A(net4253),
+ BUFx2_ASAP7_75t_R hold2035 (.A(net4253),
     .Y(net4254));
  BUFx4_ASAP7_75t_R hold2036 (.A(net4254),
     .Y(net4255));
- BUFx4_ASAP7_75t_R hold2037 (.A(net14),
+ BUFx2_ASAP7_75t_R hold2037 (.A(net14),
     .Y(net4256));
- BUFx4_ASAP7_75t_R hold2038 (.A(net4256),
+ BUFx2_ASAP7_75t_R hold2038 (.A(net4256),
     .Y(net4257));
  BUFx4_ASAP7_75t_R hold2039 (.A(net4257),
     .Y(net4258));
- BUFx4_ASAP7_75t_R hold2040 (.A(net7),
+ BUFx2_ASAP7_75t_R hold2040 (.A(net7),
     .Y(net4259));
  BUFx4_ASAP7_75t_R hold2041 (.A(net4259),
     .Y(net4260));
  BUFx4_ASAP7_75t_R hold2042 (.A(net4260),
     .Y(net4261));
- BUFx4_ASAP7_75t_R hold2043 (.A(net29),
+ BUFx2_ASAP7_75t_R hold2043 (.A(net29),
     .Y(net4262));
- BUFx4_ASAP7_75t_R hold2044 (.A(net4262),
+ BUFx2_ASAP7_75t_R hold2044 (.A(net4262),
     .Y(net4263));
  BUFx4_ASAP7_75t_R hold2045 (.A(net4263),
     .Y(net4264));
- BUFx4_ASAP7_75t_R hold2046 (.A(net28),
+ BUFx2_ASAP7_75t_R hold2046 (.A(net28),
     .Y(net4265));
- BUFx4_ASAP7_75t_R hold2047 (.A(net4265),
+ BUFx2_ASAP7_75t_R hold2047 (.A(net4265),
     .Y(net4266));
  BUFx4_ASAP7_75t_R hold2048 (.A(net4266),
     .Y(net4267));
@@ -55337,9 +55745,9 @@ module bf_top (ch_tlast,
     .Y(net4269));
  BUFx4_ASAP7_75t_R hold2051 (.A(net4269),
     .Y(net4270));
- BUFx4_ASAP7_75t_R hold2052 (.A(net17),
+ BUFx2_ASAP7_75t_R hold2052 (.A(net17),
     .Y(net4271));
- BUFx4_ASAP7_75t_R hold2053 (.A(net4271),
+ BUFx2_ASAP7_75t_R hold2053 (.A(net4271),
     .Y(net4272));
  BUFx4_ASAP7_75t_R hold2054 (.A(net4272),
     .Y(net4273));
@@ -55349,21 +55757,21 @@ module bf_top (ch_tlast,
     .Y(net4275));
  BUFx4_ASAP7_75t_R hold2057 (.A(net4275),
     .Y(net4276));
- BUFx4_ASAP7_75t_R hold2058 (.A(net30),
+ BUFx2_ASAP7_75t_R hold2058 (.A(net30),
     .Y(net4277));
- BUFx4_ASAP7_75t_R hold2059 (.A(net4277),
+ BUFx2_ASAP7_75t_R hold2059 (.A(net4277),
     .Y(net4278));
  BUFx4_ASAP7_75t_R hold2060 (.A(net4278),
     .Y(net4279));
- BUFx4_ASAP7_75t_R hold2061 (.A(net16),
+ BUFx2_ASAP7_75t_R hold2061 (.A(net16),
     .Y(net4280));
- BUFx4_ASAP7_75t_R hold2062 (.A(net4280),
+ BUFx2_ASAP7_75t_R hold2062 (.A(net4280),
     .Y(net4281));
  BUFx4_ASAP7_75t_R hold2063 (.A(net4281),
     .Y(net4282));
- BUFx4_ASAP7_75t_R hold2064 (.A(net31),
+ BUFx2_ASAP7_75t_R hold2064 (.A(net31),
     .Y(net4283));
- BUFx4_ASAP7_75t_R hold2065 (.A(net4283),
+ BUFx2_ASAP7_75t_R hold2065 (.A(net4283),
     .Y(net4284));
  BUFx4_ASAP7_75t_R hold2066 (.A(net4284),
     .Y(net4285));
@@ -55373,27 +55781,27 @@ module bf_top (ch_tlast,
     .Y(net4287));
  BUFx4_ASAP7_75t_R hold2069 (.A(net4287),
     .Y(net4288));
- BUFx4_ASAP7_75t_R hold2070 (.A(net13),
+ BUFx2_ASAP7_75t_R hold2070 (.A(net13),
     .Y(net4289));
- BUFx4_ASAP7_75t_R hold2071 (.A(net4289),
+ BUFx2_ASAP7_75t_R hold2071 (.A(net4289),
     .Y(net4290));
  BUFx4_ASAP7_75t_R hold2072 (.A(net4290),
     .Y(net4291));
  BUFx2_ASAP7_75t_R hold2073 (.A(net41),
     .Y(net4292));
- BUFx2_ASAP7_75t_R hold2074 (.A(net4292),
+ BUFx4_ASAP7_75t_R hold2074 (.A(net4292),
     .Y(net4293));
  BUFx4_ASAP7_75t_R hold2075 (.A(net4293),
     .Y(net4294));
- BUFx4_ASAP7_75t_R hold2076 (.A(net11),
+ BUFx2_ASAP7_75t_R hold2076 (.A(net11),
     .Y(net4295));
- BUFx4_ASAP7_75t_R hold2077 (.A(net4295),
+ BUFx2_ASAP7_75t_R hold2077 (.A(net4295),
     .Y(net4296));
  BUFx4_ASAP7_75t_R hold2078 (.A(net4296),
     .Y(net4297));
- BUFx4_ASAP7_75t_R hold2079 (.A(net15),
+ BUFx2_ASAP7_75t_R hold2079 (.A(net15),
     .Y(net4298));
- BUFx4_ASAP7_75t_R hold2080 (.A(net4298),
+ BUFx2_ASAP7_75t_R hold2080 (.A(net4298),
     .Y(net4299));
  BUFx4_ASAP7_75t_R hold2081 (.A(net4299),
     .Y(net4300));
@@ -55415,21 +55823,21 @@ module bf_top (ch_tlast,
     .Y(net4308));
  BUFx4_ASAP7_75t_R hold2090 (.A(net4308),
     .Y(net4309));
- BUFx4_ASAP7_75t_R hold2091 (.A(net10),
+ BUFx2_ASAP7_75t_R hold2091 (.A(net10),
     .Y(net4310));
- BUFx4_ASAP7_75t_R hold2092 (.A(net4310),
+ BUFx2_ASAP7_75t_R hold2092 (.A(net4310),
     .Y(net4311));
  BUFx4_ASAP7_75t_R hold2093 (.A(net4311),
     .Y(net4312));
- BUFx2_ASAP7_75t_R hold2094 (.A(net40),
+ BUFx4_ASAP7_75t_R hold2094 (.A(net40),
     .Y(net4313));
- BUFx2_ASAP7_75t_R hold2095 (.A(net4313),
+ BUFx4_ASAP7_75t_R hold2095 (.A(net4313),
     .Y(net4314));
  BUFx4_ASAP7_75t_R hold2096 (.A(net4314),
     .Y(net4315));
  BUFx2_ASAP7_75t_R hold2097 (.A(net46),
     .Y(net4316));
- BUFx2_ASAP7_75t_R hold2098 (.A(net4316),
+ BUFx4_ASAP7_75t_R hold2098 (.A(net4316),
     .Y(net4317));
  BUFx4_ASAP7_75t_R hold2099 (.A(net4317),
     .Y(net4318));
@@ -55447,7 +55855,7 @@ module bf_top (ch_tlast,
     .Y(net4324));
  BUFx2_ASAP7_75t_R hold2106 (.A(net50),
     .Y(net4325));
- BUFx2_ASAP7_75t_R hold2107 (.A(net4325),
+ BUFx4_ASAP7_75t_R hold2107 (.A(net4325),
     .Y(net4326));
  BUFx4_ASAP7_75t_R hold2108 (.A(net4326),
     .Y(net4327));
@@ -55457,33 +55865,33 @@ module bf_top (ch_tlast,
     .Y(net4329));
  BUFx4_ASAP7_75t_R hold2111 (.A(net4329),
     .Y(net4330));
- BUFx4_ASAP7_75t_R hold2112 (.A(net43),
+ BUFx2_ASAP7_75t_R hold2112 (.A(net43),
     .Y(net4331));
- BUFx4_ASAP7_75t_R hold2113 (.A(net4331),
+ BUFx2_ASAP7_75t_R hold2113 (.A(net4331),
     .Y(net4332));
  BUFx4_ASAP7_75t_R hold2114 (.A(net4332),
     .Y(net4333));
- BUFx4_ASAP7_75t_R hold2115 (.A(net47),
+ BUFx2_ASAP7_75t_R hold2115 (.A(net47),
     .Y(net4334));
- BUFx4_ASAP7_75t_R hold2116 (.A(net4334),
+ BUFx2_ASAP7_75t_R hold2116 (.A(net4334),
     .Y(net4335));
  BUFx4_ASAP7_75t_R hold2117 (.A(net4335),
     .Y(net4336));
- BUFx2_ASAP7_75t_R hold2118 (.A(net36),
+ BUFx2_ASAP7_75t_R hold2118 (.A(net6994),
     .Y(net4337));
- BUFx2_ASAP7_75t_R hold2119 (.A(net4337),
+ BUFx4_ASAP7_75t_R hold2119 (.A(net4337),
     .Y(net4338));
  BUFx4_ASAP7_75t_R hold2120 (.A(net4338),
     .Y(net4339));
  BUFx2_ASAP7_75t_R hold2121 (.A(net201),
     .Y(net4340));
- BUFx4_ASAP7_75t_R hold2122 (.A(net4340),
+ BUFx2_ASAP7_75t_R hold2122 (.A(net4340),
     .Y(net4341));
  BUFx4_ASAP7_75t_R hold2123 (.A(net4341),
     .Y(net4342));
  BUFx2_ASAP7_75t_R hold2124 (.A(net256),
     .Y(net4343));
- BUFx4_ASAP7_75t_R hold2125 (.A(net4343),
+ BUFx2_ASAP7_75t_R hold2125 (.A(net4343),
     .Y(net4344));
  BUFx4_ASAP7_75t_R hold2126 (.A(net4344),
     .Y(net4345));
@@ -55499,17 +55907,17 @@ module bf_top (ch_tlast,
     .Y(net4350));
  BUFx2_ASAP7_75t_R hold2132 (.A(net4350),
     .Y(net4351));
- BUFx4_ASAP7_75t_R hold2133 (.A(net35),
+ BUFx2_ASAP7_75t_R hold2133 (.A(net35),
     .Y(net4352));
- BUFx4_ASAP7_75t_R hold2134 (.A(net4352),
+ BUFx2_ASAP7_75t_R hold2134 (.A(net4352),
     .Y(net4353));
- BUFx4_ASAP7_75t_R hold2135 (.A(net4353),
+ BUFx2_ASAP7_75t_R hold2135 (.A(net4353),
     .Y(net4354));
  BUFx2_ASAP7_75t_R hold2136 (.A(net245),
     .Y(net4355));
- BUFx4_ASAP7_75t_R hold2137 (.A(net4355),
+ BUFx2_ASAP7_75t_R hold2137 (.A(net4355),
     .Y(net4356));
- BUFx4_ASAP7_75t_R hold2138 (.A(net4356),
+ BUFx2_ASAP7_75t_R hold2138 (.A(net4356),
     .Y(net4357));
  BUFx2_ASAP7_75t_R hold2139 (.A(net234),
     .Y(net4358));
@@ -55539,13 +55947,13 @@ module bf_top (ch_tlast,
     .Y(net4370));
  BUFx2_ASAP7_75t_R hold2152 (.A(net4370),
     .Y(net4371));
- BUFx4_ASAP7_75t_R hold2153 (.A(net4371),
+ BUFx2_ASAP7_75t_R hold2153 (.A(net4371),
     .Y(net4372));
- BUFx2_ASAP7_75t_R hold2154 (.A(net179),
+ BUFx2_ASAP7_75t_R hold2154 (.A(net6616),
     .Y(net4373));
  BUFx2_ASAP7_75t_R hold2155 (.A(net4373),
     .Y(net4374));
- BUFx2_ASAP7_75t_R hold2156 (.A(net4374),
+ BUFx4_ASAP7_75t_R hold2156 (.A(net4374),
     .Y(net4375));
  BUFx2_ASAP7_75t_R hold2157 (.A(net112),
     .Y(net4376));
@@ -55563,37 +55971,37 @@ module bf_top (ch_tlast,
     .Y(net4382));
  BUFx2_ASAP7_75t_R hold2164 (.A(net4382),
     .Y(net4383));
- BUFx4_ASAP7_75t_R hold2165 (.A(net4383),
+ BUFx2_ASAP7_75t_R hold2165 (.A(net4383),
     .Y(net4384));
- BUFx4_ASAP7_75t_R hold2166 (.A(net33),
+ BUFx2_ASAP7_75t_R hold2166 (.A(net33),
     .Y(net4385));
- BUFx4_ASAP7_75t_R hold2167 (.A(net4385),
+ BUFx2_ASAP7_75t_R hold2167 (.A(net4385),
     .Y(net4386));
- BUFx4_ASAP7_75t_R hold2168 (.A(net4386),
+ BUFx2_ASAP7_75t_R hold2168 (.A(net4386),
     .Y(net4387));
- BUFx4_ASAP7_75t_R hold2169 (.A(net44),
+ BUFx2_ASAP7_75t_R hold2169 (.A(net44),
     .Y(net4388));
- BUFx4_ASAP7_75t_R hold2170 (.A(net4388),
+ BUFx2_ASAP7_75t_R hold2170 (.A(net4388),
     .Y(net4389));
- BUFx4_ASAP7_75t_R hold2171 (.A(net4389),
+ BUFx2_ASAP7_75t_R hold2171 (.A(net4389),
     .Y(net4390));
- BUFx2_ASAP7_75t_R hold2172 (.A(net59),
+ BUFx4_ASAP7_75t_R hold2172 (.A(net6991),
     .Y(net4391));
- BUFx2_ASAP7_75t_R hold2173 (.A(net4391),
+ BUFx4_ASAP7_75t_R hold2173 (.A(net4391),
     .Y(net4392));
- BUFx2_ASAP7_75t_R hold2174 (.A(net4392),
+ BUFx4_ASAP7_75t_R hold2174 (.A(net4392),
     .Y(net4393));
- BUFx2_ASAP7_75t_R hold2175 (.A(net55),
+ BUFx4_ASAP7_75t_R hold2175 (.A(net6998),
     .Y(net4394));
  BUFx4_ASAP7_75t_R hold2176 (.A(net4394),
     .Y(net4395));
  BUFx4_ASAP7_75t_R hold2177 (.A(net4395),
     .Y(net4396));
- BUFx4_ASAP7_75t_R hold2178 (.A(net53),
+ BUFx2_ASAP7_75t_R hold2178 (.A(net53),
     .Y(net4397));
- BUFx4_ASAP7_75t_R hold2179 (.A(net4397),
+ BUFx2_ASAP7_75t_R hold2179 (.A(net4397),
     .Y(net4398));
- BUFx4_ASAP7_75t_R hold2180 (.A(net4398),
+ BUFx2_ASAP7_75t_R hold2180 (.A(net4398),
     .Y(net4399));
  BUFx4_ASAP7_75t_R hold2181 (.A(net73),
     .Y(net4400));
@@ -55651,23 +56059,23 @@ module bf_top (ch_tlast,
     .Y(net4426));
  BUFx4_ASAP7_75t_R hold2208 (.A(net4426),
     .Y(net4427));
- BUFx4_ASAP7_75t_R hold2209 (.A(net58),
+ BUFx4_ASAP7_75t_R hold2209 (.A(net6904),
     .Y(net4428));
  BUFx4_ASAP7_75t_R hold2210 (.A(net4428),
     .Y(net4429));
  BUFx4_ASAP7_75t_R hold2211 (.A(net293),
     .Y(net4430));
- BUFx4_ASAP7_75t_R hold2212 (.A(net4430),
+ BUFx2_ASAP7_75t_R hold2212 (.A(net4430),
     .Y(net4431));
- BUFx4_ASAP7_75t_R hold2213 (.A(net61),
+ BUFx2_ASAP7_75t_R hold2213 (.A(net61),
     .Y(net4432));
  BUFx4_ASAP7_75t_R hold2214 (.A(net4432),
     .Y(net4433));
- BUFx2_ASAP7_75t_R hold2215 (.A(net63),
+ BUFx4_ASAP7_75t_R hold2215 (.A(net63),
     .Y(net4434));
  BUFx4_ASAP7_75t_R hold2216 (.A(net4434),
     .Y(net4435));
- BUFx4_ASAP7_75t_R hold2217 (.A(net295),
+ BUFx2_ASAP7_75t_R hold2217 (.A(net295),
     .Y(net4436));
  BUFx4_ASAP7_75t_R hold2218 (.A(net4436),
     .Y(net4437));
@@ -55675,7 +56083,7 @@ module bf_top (ch_tlast,
     .Y(net4438));
  BUFx4_ASAP7_75t_R hold2220 (.A(net4438),
     .Y(net4439));
- BUFx4_ASAP7_75t_R hold2221 (.A(net82),
+ BUFx2_ASAP7_75t_R hold2221 (.A(net82),
     .Y(net4440));
  BUFx4_ASAP7_75t_R hold2222 (.A(net4440),
     .Y(net4441));
@@ -55683,11 +56091,11 @@ module bf_top (ch_tlast,
     .Y(net4442));
  BUFx4_ASAP7_75t_R hold2224 (.A(net4442),
     .Y(net4443));
- BUFx4_ASAP7_75t_R hold2225 (.A(net75),
+ BUFx2_ASAP7_75t_R hold2225 (.A(net75),
     .Y(net4444));
  BUFx4_ASAP7_75t_R hold2226 (.A(net4444),
     .Y(net4445));
- BUFx4_ASAP7_75t_R hold2227 (.A(net85),
+ BUFx2_ASAP7_75t_R hold2227 (.A(net85),
     .Y(net4446));
  BUFx4_ASAP7_75t_R hold2228 (.A(net4446),
     .Y(net4447));
@@ -55695,23 +56103,23 @@ module bf_top (ch_tlast,
     .Y(net4448));
  BUFx4_ASAP7_75t_R hold2230 (.A(net4448),
     .Y(net4449));
- BUFx2_ASAP7_75t_R hold2231 (.A(net83),
+ BUFx4_ASAP7_75t_R hold2231 (.A(net83),
     .Y(net4450));
  BUFx4_ASAP7_75t_R hold2232 (.A(net4450),
     .Y(net4451));
- BUFx4_ASAP7_75t_R hold2233 (.A(net74),
+ BUFx2_ASAP7_75t_R hold2233 (.A(net74),
     .Y(net4452));
  BUFx4_ASAP7_75t_R hold2234 (.A(net4452),
     .Y(net4453));
- BUFx4_ASAP7_75t_R hold2235 (.A(net69),
+ BUFx2_ASAP7_75t_R hold2235 (.A(net69),
     .Y(net4454));
  BUFx4_ASAP7_75t_R hold2236 (.A(net4454),
     .Y(net4455));
- BUFx4_ASAP7_75t_R hold2237 (.A(net84),
+ BUFx2_ASAP7_75t_R hold2237 (.A(net84),
     .Y(net4456));
  BUFx4_ASAP7_75t_R hold2238 (.A(net4456),
     .Y(net4457));
- BUFx4_ASAP7_75t_R hold2239 (.A(net70),
+ BUFx4_ASAP7_75t_R hold2239 (.A(net6931),
     .Y(net4458));
  BUFx4_ASAP7_75t_R hold2240 (.A(net4458),
     .Y(net4459));
@@ -55719,77 +56127,77 @@ module bf_top (ch_tlast,
     .Y(net4460));
  BUFx4_ASAP7_75t_R hold2242 (.A(net4460),
     .Y(net4461));
- BUFx4_ASAP7_75t_R hold2243 (.A(net66),
+ BUFx2_ASAP7_75t_R hold2243 (.A(net66),
     .Y(net4462));
  BUFx4_ASAP7_75t_R hold2244 (.A(net4462),
     .Y(net4463));
- BUFx4_ASAP7_75t_R hold2245 (.A(net90),
+ BUFx2_ASAP7_75t_R hold2245 (.A(net90),
     .Y(net4464));
  BUFx4_ASAP7_75t_R hold2246 (.A(net4464),
     .Y(net4465));
- BUFx2_ASAP7_75t_R hold2247 (.A(net6608),
+ BUFx2_ASAP7_75t_R hold2247 (.A(net277),
     .Y(net4466));
- BUFx2_ASAP7_75t_R hold2248 (.A(net4466),
+ BUFx2_ASAP7_75t_R hold2248 (.A(net6612),
     .Y(net4467));
  BUFx4_ASAP7_75t_R hold2249 (.A(net79),
     .Y(net4468));
  BUFx4_ASAP7_75t_R hold2250 (.A(net4468),
     .Y(net4469));
- BUFx4_ASAP7_75t_R hold2251 (.A(net94),
+ BUFx4_ASAP7_75t_R hold2251 (.A(net6995),
     .Y(net4470));
  BUFx4_ASAP7_75t_R hold2252 (.A(net4470),
     .Y(net4471));
- BUFx2_ASAP7_75t_R hold2253 (.A(net71),
+ BUFx4_ASAP7_75t_R hold2253 (.A(net71),
     .Y(net4472));
  BUFx4_ASAP7_75t_R hold2254 (.A(net4472),
     .Y(net4473));
- BUFx4_ASAP7_75t_R hold2255 (.A(net298),
+ BUFx2_ASAP7_75t_R hold2255 (.A(net298),
     .Y(net4474));
  BUFx4_ASAP7_75t_R hold2256 (.A(net4474),
     .Y(net4475));
- BUFx4_ASAP7_75t_R hold2257 (.A(net88),
+ BUFx2_ASAP7_75t_R hold2257 (.A(net88),
     .Y(net4476));
  BUFx4_ASAP7_75t_R hold2258 (.A(net4476),
     .Y(net4477));
- BUFx2_ASAP7_75t_R hold2259 (.A(ch_tdata[182]),
+ BUFx4_ASAP7_75t_R hold2259 (.A(ch_tdata[182]),
     .Y(net4478));
  BUFx4_ASAP7_75t_R hold2260 (.A(net4478),
     .Y(net4479));
- BUFx4_ASAP7_75t_R hold2261 (.A(net81),
+ BUFx2_ASAP7_75t_R hold2261 (.A(net81),
     .Y(net4480));
  BUFx4_ASAP7_75t_R hold2262 (.A(net4480),
     .Y(net4481));
- BUFx4_ASAP7_75t_R hold2263 (.A(ch_tdata[177]),
+ BUFx2_ASAP7_75t_R hold2263 (.A(ch_tdata[177]),
     .Y(net4482));
  BUFx4_ASAP7_75t_R hold2264 (.A(net4482),
     .Y(net4483));
- BUFx4_ASAP7_75t_R hold2265 (.A(sync_tile[3]),
+ BUFx2_ASAP7_75t_R hold2265 (.A(sync_tile[3]),
     .Y(net4484));
  BUFx4_ASAP7_75t_R hold2266 (.A(net4484),
     .Y(net4485));
  BUFx2_ASAP7_75t_R hold2267 (.A(net80),
     .Y(net4486));
- BUFx4_ASAP7_75t_R hold2268 (.A(net4486),
+ BUFx2_ASAP7_75t_R hold2268 (.A(net4486),
     .Y(net4487));
  BUFx2_ASAP7_75t_R hold2269 (.A(sync_tile[1]),
     .Y(net4488));
  BUFx4_ASAP7_75t_R hold2270 (.A(net4488),
     .Y(net4489));
- BUFx2_ASAP7_75t_R hold2271 (.A(net77),
+ BUFx2_ASAP7_75t_R hold2271 (.A(net6902),
     .Y(net4490));
  BUFx4_ASAP7_75t_R hold2272 (.A(net4490),
     .Y(net4491));
- BUFx4_ASAP7_75t_R hold2273 (.A(sync_tile[2]),
+ BUFx2_ASAP7_75t_R hold2273 (.A(sync_tile[2]),
     .Y(net4492));
  BUFx4_ASAP7_75t_R hold2274 (.A(net4492),
     .Y(net4493));
  BUFx2_ASAP7_75t_R hold2275 (.A(net93),
     .Y(net4494));
- BUFx4_ASAP7_75t_R hold2276 (.A(net4494),
+ BUFx2_ASAP7_75t_R hold2276 (.A(net4494),
     .Y(net4495));
  BUFx2_ASAP7_75t_R hold2277 (.A(net97),
     .Y(net4496));
- BUFx4_ASAP7_75t_R hold2278 (.A(net4496),
+ BUFx2_ASAP7_75t_R hold2278 (.A(net4496),
     .Y(net4497));
  BUFx2_ASAP7_75t_R hold2279 (.A(net105),
     .Y(net4498));
@@ -55797,31 +56205,31 @@ module bf_top (ch_tlast,
     .Y(net4499));
  BUFx2_ASAP7_75t_R hold2281 (.A(net76),
     .Y(net4500));
- BUFx4_ASAP7_75t_R hold2282 (.A(net4500),
+ BUFx2_ASAP7_75t_R hold2282 (.A(net4500),
     .Y(net4501));
- BUFx2_ASAP7_75t_R hold2283 (.A(net98),
+ BUFx4_ASAP7_75t_R hold2283 (.A(net98),
     .Y(net4502));
- BUFx2_ASAP7_75t_R hold2284 (.A(net4502),
+ BUFx4_ASAP7_75t_R hold2284 (.A(net4502),
     .Y(net4503));
  BUFx2_ASAP7_75t_R hold2285 (.A(net87),
     .Y(net4504));
- BUFx4_ASAP7_75t_R hold2286 (.A(net4504),
+ BUFx2_ASAP7_75t_R hold2286 (.A(net4504),
     .Y(net4505));
- BUFx4_ASAP7_75t_R hold2287 (.A(_02601_),
+ BUFx2_ASAP7_75t_R hold2287 (.A(_02601_),
     .Y(net4506));
  BUFx4_ASAP7_75t_R hold2288 (.A(net4506),
     .Y(net4507));
  BUFx2_ASAP7_75t_R hold2289 (.A(net103),
     .Y(net4508));
- BUFx4_ASAP7_75t_R hold2290 (.A(net4508),
+ BUFx2_ASAP7_75t_R hold2290 (.A(net4508),
     .Y(net4509));
- BUFx4_ASAP7_75t_R hold2291 (.A(net108),
+ BUFx2_ASAP7_75t_R hold2291 (.A(net108),
     .Y(net4510));
- BUFx4_ASAP7_75t_R hold2292 (.A(net4510),
+ BUFx2_ASAP7_75t_R hold2292 (.A(net4510),
     .Y(net4511));
- BUFx4_ASAP7_75t_R hold2293 (.A(net95),
+ BUFx2_ASAP7_75t_R hold2293 (.A(net6946),
     .Y(net4512));
- BUFx4_ASAP7_75t_R hold2294 (.A(net4512),
+ BUFx2_ASAP7_75t_R hold2294 (.A(net4512),
     .Y(net4513));
  BUFx4_ASAP7_75t_R hold2295 (.A(_02677_),
     .Y(net4514));
@@ -55833,7 +56241,7 @@ module bf_top (ch_tlast,
     .Y(net4517));
  BUFx2_ASAP7_75t_R hold2299 (.A(net278),
     .Y(net4518));
- BUFx2_ASAP7_75t_R hold2300 (.A(net6612),
+ BUFx2_ASAP7_75t_R hold2300 (.A(net4518),
     .Y(net4519));
  BUFx4_ASAP7_75t_R hold2301 (.A(_02644_),
     .Y(net4520));
@@ -55841,7 +56249,7 @@ module bf_top (ch_tlast,
     .Y(net4521));
  BUFx4_ASAP7_75t_R hold2303 (.A(_02184_),
     .Y(net4522));
- BUFx4_ASAP7_75t_R hold2304 (.A(net4522),
+ BUFx2_ASAP7_75t_R hold2304 (.A(net4522),
     .Y(net4523));
  BUFx2_ASAP7_75t_R hold2305 (.A(_02622_),
     .Y(net4524));
@@ -55875,7 +56283,7 @@ module bf_top (ch_tlast,
     .Y(net4538));
  BUFx4_ASAP7_75t_R hold2320 (.A(net140),
     .Y(net4539));
- BUFx4_ASAP7_75t_R hold2321 (.A(net137),
+ BUFx4_ASAP7_75t_R hold2321 (.A(net7004),
     .Y(net4540));
  BUFx4_ASAP7_75t_R hold2322 (.A(net136),
     .Y(net4541));
@@ -55911,15 +56319,15 @@ module bf_top (ch_tlast,
     .Y(net4556));
  BUFx4_ASAP7_75t_R hold2338 (.A(net151),
     .Y(net4557));
- BUFx4_ASAP7_75t_R hold2339 (.A(net143),
+ BUFx2_ASAP7_75t_R hold2339 (.A(net143),
     .Y(net4558));
- BUFx4_ASAP7_75t_R hold2340 (.A(net148),
+ BUFx2_ASAP7_75t_R hold2340 (.A(net148),
     .Y(net4559));
- BUFx2_ASAP7_75t_R hold2341 (.A(net147),
+ BUFx4_ASAP7_75t_R hold2341 (.A(net147),
     .Y(net4560));
- BUFx2_ASAP7_75t_R hold2342 (.A(net141),
+ BUFx4_ASAP7_75t_R hold2342 (.A(net141),
     .Y(net4561));
- BUFx4_ASAP7_75t_R hold2343 (.A(net146),
+ BUFx2_ASAP7_75t_R hold2343 (.A(net146),
     .Y(net4562));
  BUFx4_ASAP7_75t_R hold2344 (.A(_00259_),
     .Y(net4563));
@@ -55931,39 +56339,39 @@ module bf_top (ch_tlast,
     .Y(net4566));
  BUFx4_ASAP7_75t_R hold2348 (.A(_00384_),
     .Y(net4567));
- BUFx4_ASAP7_75t_R hold2349 (.A(net150),
+ BUFx2_ASAP7_75t_R hold2349 (.A(net150),
     .Y(net4568));
- BUFx4_ASAP7_75t_R hold2350 (.A(net144),
+ BUFx2_ASAP7_75t_R hold2350 (.A(net144),
     .Y(net4569));
  BUFx4_ASAP7_75t_R hold2351 (.A(_10480_),
     .Y(net4570));
  BUFx4_ASAP7_75t_R hold2352 (.A(_10463_),
     .Y(net4571));
- BUFx2_ASAP7_75t_R hold2353 (.A(net6965),
+ BUFx2_ASAP7_75t_R hold2353 (.A(net7373),
     .Y(net4572));
  BUFx2_ASAP7_75t_R hold2354 (.A(_10535_),
     .Y(net4573));
- BUFx4_ASAP7_75t_R hold2355 (.A(net155),
+ BUFx2_ASAP7_75t_R hold2355 (.A(net155),
     .Y(net4574));
  BUFx4_ASAP7_75t_R hold2356 (.A(_00522_),
     .Y(net4575));
- BUFx2_ASAP7_75t_R hold2357 (.A(net157),
+ BUFx4_ASAP7_75t_R hold2357 (.A(net7002),
     .Y(net4576));
  BUFx2_ASAP7_75t_R hold2358 (.A(_02169_),
     .Y(net4577));
- BUFx4_ASAP7_75t_R hold2359 (.A(net153),
+ BUFx2_ASAP7_75t_R hold2359 (.A(net153),
     .Y(net4578));
- BUFx4_ASAP7_75t_R hold2360 (.A(net1073),
+ BUFx4_ASAP7_75t_R hold2360 (.A(net6996),
     .Y(net4579));
- BUFx4_ASAP7_75t_R hold2361 (.A(net152),
+ BUFx2_ASAP7_75t_R hold2361 (.A(net152),
     .Y(net4580));
  BUFx2_ASAP7_75t_R hold2362 (.A(_00471_),
     .Y(net4581));
  BUFx4_ASAP7_75t_R hold2363 (.A(_00711_),
     .Y(net4582));
- BUFx4_ASAP7_75t_R hold2364 (.A(net160),
+ BUFx4_ASAP7_75t_R hold2364 (.A(net6997),
     .Y(net4583));
- BUFx2_ASAP7_75t_R hold2365 (.A(net159),
+ BUFx4_ASAP7_75t_R hold2365 (.A(net159),
     .Y(net4584));
  BUFx4_ASAP7_75t_R hold2366 (.A(net3789),
     .Y(net4585));
@@ -55971,13 +56379,13 @@ module bf_top (ch_tlast,
     .Y(net4586));
  BUFx4_ASAP7_75t_R hold2368 (.A(_02898_),
     .Y(net4587));
- BUFx4_ASAP7_75t_R hold2369 (.A(net154),
+ BUFx2_ASAP7_75t_R hold2369 (.A(net6941),
     .Y(net4588));
- BUFx4_ASAP7_75t_R hold2370 (.A(net158),
+ BUFx2_ASAP7_75t_R hold2370 (.A(net7010),
     .Y(net4589));
- BUFx4_ASAP7_75t_R hold2371 (.A(net161),
+ BUFx2_ASAP7_75t_R hold2371 (.A(net161),
     .Y(net4590));
- BUFx2_ASAP7_75t_R hold2372 (.A(net163),
+ BUFx4_ASAP7_75t_R hold2372 (.A(net163),
     .Y(net4591));
  BUFx4_ASAP7_75t_R hold2373 (.A(net4771),
     .Y(net4592));
@@ -55985,17 +56393,17 @@ module bf_top (ch_tlast,
     .Y(net4593));
  BUFx2_ASAP7_75t_R hold2375 (.A(_00602_),
     .Y(net4594));
- BUFx4_ASAP7_75t_R hold2376 (.A(net162),
+ BUFx4_ASAP7_75t_R hold2376 (.A(net7008),
     .Y(net4595));
  BUFx2_ASAP7_75t_R hold2377 (.A(_00724_),
     .Y(net4596));
- BUFx4_ASAP7_75t_R hold2378 (.A(net1075),
+ BUFx4_ASAP7_75t_R hold2378 (.A(net6992),
     .Y(net4597));
  BUFx2_ASAP7_75t_R hold2379 (.A(_00748_),
     .Y(net4598));
  BUFx2_ASAP7_75t_R hold2380 (.A(_00708_),
     .Y(net4599));
- BUFx2_ASAP7_75t_R hold2381 (.A(net4772),
+ BUFx4_ASAP7_75t_R hold2381 (.A(net4772),
     .Y(net4600));
  BUFx2_ASAP7_75t_R hold2382 (.A(_00466_),
     .Y(net4601));
@@ -56003,7 +56411,7 @@ module bf_top (ch_tlast,
     .Y(net4602));
  BUFx4_ASAP7_75t_R hold2384 (.A(_04184_),
     .Y(net4603));
- BUFx4_ASAP7_75t_R hold2385 (.A(net166),
+ BUFx2_ASAP7_75t_R hold2385 (.A(net166),
     .Y(net4604));
  BUFx2_ASAP7_75t_R hold2386 (.A(_00463_),
     .Y(net4605));
@@ -56011,7 +56419,7 @@ module bf_top (ch_tlast,
     .Y(net4606));
  BUFx4_ASAP7_75t_R hold2388 (.A(_04293_),
     .Y(net4607));
- BUFx4_ASAP7_75t_R hold2389 (.A(net1077),
+ BUFx2_ASAP7_75t_R hold2389 (.A(net1077),
     .Y(net4608));
  BUFx4_ASAP7_75t_R hold2390 (.A(_08802_),
     .Y(net4609));
@@ -56045,15 +56453,15 @@ module bf_top (ch_tlast,
     .Y(net4623));
  BUFx2_ASAP7_75t_R hold2405 (.A(_02182_),
     .Y(net4624));
- BUFx2_ASAP7_75t_R hold2406 (.A(net3775),
+ BUFx4_ASAP7_75t_R hold2406 (.A(net3775),
     .Y(net4625));
  BUFx2_ASAP7_75t_R hold2407 (.A(_00643_),
     .Y(net4626));
  BUFx2_ASAP7_75t_R hold2408 (.A(_04294_),
     .Y(net4627));
- BUFx4_ASAP7_75t_R hold2409 (.A(net3772),
+ BUFx2_ASAP7_75t_R hold2409 (.A(net3772),
     .Y(net4628));
- BUFx4_ASAP7_75t_R hold2410 (.A(net3773),
+ BUFx2_ASAP7_75t_R hold2410 (.A(net3773),
     .Y(net4629));
  BUFx4_ASAP7_75t_R hold2411 (.A(net3774),
     .Y(net4630));
@@ -56091,13 +56499,13 @@ module bf_top (ch_tlast,
     .Y(net4646));
  BUFx2_ASAP7_75t_R hold2428 (.A(_00265_),
     .Y(net4647));
- BUFx4_ASAP7_75t_R hold2429 (.A(net3778),
+ BUFx2_ASAP7_75t_R hold2429 (.A(net7009),
     .Y(net4648));
  BUFx2_ASAP7_75t_R hold2430 (.A(_02776_),
     .Y(net4649));
  BUFx2_ASAP7_75t_R hold2431 (.A(_00476_),
     .Y(net4650));
- BUFx4_ASAP7_75t_R hold2432 (.A(_10608_),
+ BUFx2_ASAP7_75t_R hold2432 (.A(_10608_),
     .Y(net4651));
  BUFx2_ASAP7_75t_R hold2433 (.A(_00264_),
     .Y(net4652));
@@ -56107,7 +56515,7 @@ module bf_top (ch_tlast,
     .Y(net4654));
  BUFx2_ASAP7_75t_R hold2436 (.A(_00322_),
     .Y(net4655));
- BUFx2_ASAP7_75t_R hold2437 (.A(net3779),
+ BUFx4_ASAP7_75t_R hold2437 (.A(net3779),
     .Y(net4656));
  BUFx4_ASAP7_75t_R hold2438 (.A(net3777),
     .Y(net4657));
@@ -56155,7 +56563,7 @@ module bf_top (ch_tlast,
     .Y(net4678));
  BUFx2_ASAP7_75t_R hold2460 (.A(_00013_),
     .Y(net4679));
- BUFx2_ASAP7_75t_R hold2461 (.A(net3780),
+ BUFx4_ASAP7_75t_R hold2461 (.A(net3780),
     .Y(net4680));
  BUFx2_ASAP7_75t_R hold2462 (.A(_00105_),
     .Y(net4681));
@@ -56167,1128 +56575,1944 @@ module bf_top (ch_tlast,
     .Y(net4684));
  BUFx2_ASAP7_75t_R hold2466 (.A(_00464_),
     .Y(net4685));
- BUFx4_ASAP7_75t_R hold2467 (.A(net3776),
+ BUFx2_ASAP7_75t_R hold2467 (.A(net3776),
     .Y(net4686));
  BUFx2_ASAP7_75t_R hold2468 (.A(_00110_),
     .Y(net4687));
  BUFx2_ASAP7_75t_R hold2469 (.A(_00257_),
     .Y(net4688));
- BUFx4_ASAP7_75t_R hold4662 (.A(net4223),
+ BUFx4_ASAP7_75t_R hold4662 (.A(net4600),
     .Y(net6576));
- BUFx4_ASAP7_75t_R hold4663 (.A(net3781),
+ BUFx4_ASAP7_75t_R hold4663 (.A(net4592),
     .Y(net6577));
- BUFx2_ASAP7_75t_R hold4664 (.A(_00023_),
+ BUFx4_ASAP7_75t_R hold4664 (.A(net3782),
     .Y(net6578));
- BUFx2_ASAP7_75t_R hold4665 (.A(net4658),
+ BUFx2_ASAP7_75t_R hold4665 (.A(_11087_),
     .Y(net6579));
- BUFx2_ASAP7_75t_R hold4666 (.A(_00212_),
+ BUFx4_ASAP7_75t_R hold4666 (.A(net4680),
     .Y(net6580));
- BUFx2_ASAP7_75t_R hold4667 (.A(_00337_),
+ BUFx4_ASAP7_75t_R hold4667 (.A(net4656),
     .Y(net6581));
- BUFx2_ASAP7_75t_R hold4668 (.A(_00364_),
+ BUFx2_ASAP7_75t_R hold4668 (.A(_00023_),
     .Y(net6582));
- BUFx2_ASAP7_75t_R hold4669 (.A(_00205_),
+ BUFx2_ASAP7_75t_R hold4669 (.A(net4658),
     .Y(net6583));
- BUFx2_ASAP7_75t_R hold4670 (.A(_00211_),
+ BUFx2_ASAP7_75t_R hold4670 (.A(_00212_),
     .Y(net6584));
- BUFx4_ASAP7_75t_R hold4671 (.A(net3784),
+ BUFx2_ASAP7_75t_R hold4671 (.A(_00337_),
     .Y(net6585));
- BUFx4_ASAP7_75t_R hold4672 (.A(net4405),
+ BUFx2_ASAP7_75t_R hold4672 (.A(_00364_),
     .Y(net6586));
- BUFx2_ASAP7_75t_R hold4673 (.A(_00367_),
+ BUFx2_ASAP7_75t_R hold4673 (.A(_00205_),
     .Y(net6587));
- BUFx2_ASAP7_75t_R hold4674 (.A(_00210_),
+ BUFx2_ASAP7_75t_R hold4674 (.A(_00211_),
     .Y(net6588));
- BUFx2_ASAP7_75t_R hold4675 (.A(_04284_),
+ BUFx2_ASAP7_75t_R hold4675 (.A(_00367_),
     .Y(net6589));
- BUFx2_ASAP7_75t_R hold4676 (.A(_00226_),
+ BUFx2_ASAP7_75t_R hold4676 (.A(_00210_),
     .Y(net6590));
- BUFx2_ASAP7_75t_R hold4677 (.A(_00044_),
+ BUFx2_ASAP7_75t_R hold4677 (.A(_04284_),
     .Y(net6591));
- BUFx2_ASAP7_75t_R hold4678 (.A(_00213_),
+ BUFx2_ASAP7_75t_R hold4678 (.A(_00226_),
     .Y(net6592));
- BUFx4_ASAP7_75t_R hold4679 (.A(net4421),
+ BUFx2_ASAP7_75t_R hold4679 (.A(_00044_),
     .Y(net6593));
- BUFx2_ASAP7_75t_R hold4680 (.A(_00233_),
+ BUFx2_ASAP7_75t_R hold4680 (.A(_00213_),
     .Y(net6594));
- BUFx4_ASAP7_75t_R hold4681 (.A(net4415),
+ BUFx2_ASAP7_75t_R hold4681 (.A(_00233_),
     .Y(net6595));
- BUFx4_ASAP7_75t_R hold4682 (.A(net4413),
+ BUFx2_ASAP7_75t_R hold4682 (.A(_00206_),
     .Y(net6596));
- BUFx2_ASAP7_75t_R hold4683 (.A(_00206_),
+ BUFx2_ASAP7_75t_R hold4683 (.A(_00036_),
     .Y(net6597));
- BUFx4_ASAP7_75t_R hold4684 (.A(net4411),
+ BUFx2_ASAP7_75t_R hold4684 (.A(_04300_),
     .Y(net6598));
- BUFx2_ASAP7_75t_R hold4685 (.A(_00036_),
+ BUFx2_ASAP7_75t_R hold4685 (.A(_01127_),
     .Y(net6599));
- BUFx2_ASAP7_75t_R hold4686 (.A(_04300_),
+ BUFx2_ASAP7_75t_R hold4686 (.A(_00375_),
     .Y(net6600));
- BUFx2_ASAP7_75t_R hold4687 (.A(_01127_),
+ BUFx2_ASAP7_75t_R hold4687 (.A(_00248_),
     .Y(net6601));
- BUFx2_ASAP7_75t_R hold4688 (.A(_00375_),
+ BUFx2_ASAP7_75t_R hold4688 (.A(net3784),
     .Y(net6602));
- BUFx2_ASAP7_75t_R hold4689 (.A(_00248_),
+ BUFx4_ASAP7_75t_R hold4689 (.A(net4417),
     .Y(net6603));
- BUFx2_ASAP7_75t_R hold4690 (.A(net275),
+ BUFx4_ASAP7_75t_R hold4690 (.A(net4423),
     .Y(net6604));
- BUFx2_ASAP7_75t_R hold4691 (.A(net6604),
+ BUFx4_ASAP7_75t_R hold4691 (.A(net4403),
     .Y(net6605));
- BUFx2_ASAP7_75t_R hold4692 (.A(net6605),
+ BUFx4_ASAP7_75t_R hold4692 (.A(net4425),
     .Y(net6606));
- BUFx4_ASAP7_75t_R hold4693 (.A(net277),
+ BUFx4_ASAP7_75t_R hold4693 (.A(net4220),
     .Y(net6607));
- BUFx4_ASAP7_75t_R hold4694 (.A(net6607),
+ BUFx4_ASAP7_75t_R hold4694 (.A(net4401),
     .Y(net6608));
- BUFx4_ASAP7_75t_R hold4695 (.A(net4461),
+ BUFx4_ASAP7_75t_R hold4695 (.A(net4407),
     .Y(net6609));
  BUFx4_ASAP7_75t_R hold4696 (.A(net6609),
     .Y(net6610));
- BUFx4_ASAP7_75t_R hold4697 (.A(net4518),
+ BUFx4_ASAP7_75t_R hold4697 (.A(net4466),
     .Y(net6611));
- BUFx2_ASAP7_75t_R hold4698 (.A(net6611),
+ BUFx4_ASAP7_75t_R hold4698 (.A(net6611),
     .Y(net6612));
- BUFx4_ASAP7_75t_R hold4699 (.A(net268),
+ BUFx4_ASAP7_75t_R hold4699 (.A(net4461),
     .Y(net6613));
- BUFx4_ASAP7_75t_R hold4700 (.A(_00203_),
+ BUFx4_ASAP7_75t_R hold4700 (.A(net6613),
     .Y(net6614));
- BUFx2_ASAP7_75t_R hold4701 (.A(net4375),
+ BUFx2_ASAP7_75t_R hold4701 (.A(net179),
     .Y(net6615));
- BUFx2_ASAP7_75t_R hold4702 (.A(net4123),
+ BUFx4_ASAP7_75t_R hold4702 (.A(net6615),
     .Y(net6616));
- BUFx4_ASAP7_75t_R hold4703 (.A(net4495),
+ BUFx2_ASAP7_75t_R hold4703 (.A(net4123),
     .Y(net6617));
- BUFx2_ASAP7_75t_R hold4704 (.A(net4366),
+ BUFx4_ASAP7_75t_R hold4704 (.A(net6617),
     .Y(net6618));
- BUFx2_ASAP7_75t_R hold4705 (.A(net4369),
+ BUFx4_ASAP7_75t_R hold4705 (.A(net4366),
     .Y(net6619));
- BUFx2_ASAP7_75t_R hold4706 (.A(net4135),
+ BUFx4_ASAP7_75t_R hold4706 (.A(net6619),
     .Y(net6620));
- BUFx2_ASAP7_75t_R hold4707 (.A(net4363),
+ BUFx4_ASAP7_75t_R hold4707 (.A(net4519),
     .Y(net6621));
- BUFx4_ASAP7_75t_R hold4708 (.A(net4491),
+ BUFx2_ASAP7_75t_R hold4708 (.A(net6621),
     .Y(net6622));
- BUFx2_ASAP7_75t_R hold4709 (.A(net4378),
+ BUFx4_ASAP7_75t_R hold4709 (.A(net4369),
     .Y(net6623));
- BUFx4_ASAP7_75t_R hold4710 (.A(net4429),
+ BUFx4_ASAP7_75t_R hold4710 (.A(net6623),
     .Y(net6624));
- BUFx2_ASAP7_75t_R hold4711 (.A(net4360),
+ BUFx2_ASAP7_75t_R hold4711 (.A(net4135),
     .Y(net6625));
- BUFx2_ASAP7_75t_R hold4712 (.A(net3844),
+ BUFx4_ASAP7_75t_R hold4712 (.A(net6625),
     .Y(net6626));
- BUFx2_ASAP7_75t_R hold4713 (.A(net3839),
+ BUFx4_ASAP7_75t_R hold4713 (.A(net4363),
     .Y(net6627));
- BUFx2_ASAP7_75t_R hold4714 (.A(net3857),
+ BUFx4_ASAP7_75t_R hold4714 (.A(net6627),
     .Y(net6628));
- BUFx4_ASAP7_75t_R hold4715 (.A(net279),
+ BUFx4_ASAP7_75t_R hold4715 (.A(net4378),
     .Y(net6629));
- BUFx2_ASAP7_75t_R hold4716 (.A(net4351),
+ BUFx4_ASAP7_75t_R hold4716 (.A(net6629),
     .Y(net6630));
- BUFx2_ASAP7_75t_R hold4717 (.A(net3872),
+ BUFx2_ASAP7_75t_R hold4717 (.A(net4360),
     .Y(net6631));
- BUFx4_ASAP7_75t_R hold4718 (.A(net4501),
+ BUFx4_ASAP7_75t_R hold4718 (.A(net6631),
     .Y(net6632));
- BUFx4_ASAP7_75t_R hold4719 (.A(net4179),
+ BUFx2_ASAP7_75t_R hold4719 (.A(net3844),
     .Y(net6633));
- BUFx2_ASAP7_75t_R hold4720 (.A(net4381),
+ BUFx4_ASAP7_75t_R hold4720 (.A(net6633),
     .Y(net6634));
- BUFx2_ASAP7_75t_R hold4721 (.A(net3802),
+ BUFx2_ASAP7_75t_R hold4721 (.A(net3839),
     .Y(net6635));
- BUFx2_ASAP7_75t_R hold4722 (.A(net3882),
+ BUFx4_ASAP7_75t_R hold4722 (.A(net6635),
     .Y(net6636));
- BUFx4_ASAP7_75t_R hold4723 (.A(net3849),
+ BUFx2_ASAP7_75t_R hold4723 (.A(net3857),
     .Y(net6637));
- BUFx4_ASAP7_75t_R hold4724 (.A(net4115),
+ BUFx4_ASAP7_75t_R hold4724 (.A(net6637),
     .Y(net6638));
- BUFx4_ASAP7_75t_R hold4725 (.A(net3806),
+ BUFx2_ASAP7_75t_R hold4725 (.A(net4351),
     .Y(net6639));
- BUFx4_ASAP7_75t_R hold4726 (.A(net3862),
+ BUFx4_ASAP7_75t_R hold4726 (.A(net6639),
     .Y(net6640));
- BUFx4_ASAP7_75t_R hold4727 (.A(net4357),
+ BUFx2_ASAP7_75t_R hold4727 (.A(net3872),
     .Y(net6641));
- BUFx4_ASAP7_75t_R hold4728 (.A(net4111),
+ BUFx4_ASAP7_75t_R hold4728 (.A(net6641),
     .Y(net6642));
- BUFx4_ASAP7_75t_R hold4729 (.A(net4139),
+ BUFx2_ASAP7_75t_R hold4729 (.A(net4179),
     .Y(net6643));
- BUFx4_ASAP7_75t_R hold4730 (.A(_04180_),
+ BUFx4_ASAP7_75t_R hold4730 (.A(net6643),
     .Y(net6644));
- BUFx4_ASAP7_75t_R hold4731 (.A(net4214),
+ BUFx2_ASAP7_75t_R hold4731 (.A(net4381),
     .Y(net6645));
- BUFx4_ASAP7_75t_R hold4732 (.A(net4487),
+ BUFx4_ASAP7_75t_R hold4732 (.A(net6645),
     .Y(net6646));
- BUFx4_ASAP7_75t_R hold4733 (.A(net4143),
+ BUFx2_ASAP7_75t_R hold4733 (.A(net3802),
     .Y(net6647));
- BUFx4_ASAP7_75t_R hold4734 (.A(net4499),
+ BUFx4_ASAP7_75t_R hold4734 (.A(net6647),
     .Y(net6648));
- BUFx4_ASAP7_75t_R hold4735 (.A(net3822),
+ BUFx2_ASAP7_75t_R hold4735 (.A(net3882),
     .Y(net6649));
- BUFx4_ASAP7_75t_R hold4736 (.A(net3818),
+ BUFx4_ASAP7_75t_R hold4736 (.A(net6649),
     .Y(net6650));
- BUFx4_ASAP7_75t_R hold4737 (.A(net3798),
+ BUFx2_ASAP7_75t_R hold4737 (.A(net3849),
     .Y(net6651));
- BUFx4_ASAP7_75t_R hold4738 (.A(net4630),
+ BUFx4_ASAP7_75t_R hold4738 (.A(net6651),
     .Y(net6652));
- BUFx4_ASAP7_75t_R hold4739 (.A(net3810),
+ BUFx2_ASAP7_75t_R hold4739 (.A(net4115),
     .Y(net6653));
- BUFx4_ASAP7_75t_R hold4740 (.A(net4155),
+ BUFx4_ASAP7_75t_R hold4740 (.A(net6653),
     .Y(net6654));
- BUFx4_ASAP7_75t_R hold4741 (.A(net3826),
+ BUFx2_ASAP7_75t_R hold4741 (.A(net3806),
     .Y(net6655));
- BUFx4_ASAP7_75t_R hold4742 (.A(net3814),
+ BUFx4_ASAP7_75t_R hold4742 (.A(net7096),
     .Y(net6656));
- BUFx4_ASAP7_75t_R hold4743 (.A(net3877),
+ BUFx2_ASAP7_75t_R hold4743 (.A(net3862),
     .Y(net6657));
- BUFx4_ASAP7_75t_R hold4744 (.A(net4187),
+ BUFx4_ASAP7_75t_R hold4744 (.A(net6657),
     .Y(net6658));
- BUFx4_ASAP7_75t_R hold4745 (.A(net4175),
+ BUFx2_ASAP7_75t_R hold4745 (.A(net4357),
     .Y(net6659));
- BUFx4_ASAP7_75t_R hold4746 (.A(net3867),
+ BUFx4_ASAP7_75t_R hold4746 (.A(net6659),
     .Y(net6660));
- BUFx4_ASAP7_75t_R hold4747 (.A(net4207),
+ BUFx2_ASAP7_75t_R hold4747 (.A(net4111),
     .Y(net6661));
- BUFx2_ASAP7_75t_R hold4748 (.A(_04178_),
+ BUFx4_ASAP7_75t_R hold4748 (.A(net6661),
     .Y(net6662));
- BUFx4_ASAP7_75t_R hold4749 (.A(net4131),
+ BUFx2_ASAP7_75t_R hold4749 (.A(net4139),
     .Y(net6663));
- BUFx4_ASAP7_75t_R hold4750 (.A(net3830),
+ BUFx4_ASAP7_75t_R hold4750 (.A(net6663),
     .Y(net6664));
- BUFx4_ASAP7_75t_R hold4751 (.A(_04181_),
+ BUFx2_ASAP7_75t_R hold4751 (.A(net67),
     .Y(net6665));
- BUFx4_ASAP7_75t_R hold4752 (.A(net3907),
+ BUFx4_ASAP7_75t_R hold4752 (.A(net6665),
     .Y(net6666));
- BUFx4_ASAP7_75t_R hold4753 (.A(net4217),
+ BUFx2_ASAP7_75t_R hold4753 (.A(net177),
     .Y(net6667));
- BUFx4_ASAP7_75t_R hold4754 (.A(net3834),
+ BUFx2_ASAP7_75t_R hold4754 (.A(net6667),
     .Y(net6668));
- BUFx4_ASAP7_75t_R hold4755 (.A(net4151),
+ BUFx2_ASAP7_75t_R hold4755 (.A(net3822),
     .Y(net6669));
- BUFx4_ASAP7_75t_R hold4756 (.A(net4419),
+ BUFx4_ASAP7_75t_R hold4756 (.A(net7100),
     .Y(net6670));
- BUFx2_ASAP7_75t_R hold4757 (.A(_00269_),
+ BUFx2_ASAP7_75t_R hold4757 (.A(net3818),
     .Y(net6671));
- BUFx2_ASAP7_75t_R hold4758 (.A(_00374_),
+ BUFx4_ASAP7_75t_R hold4758 (.A(net7106),
     .Y(net6672));
- BUFx4_ASAP7_75t_R hold4759 (.A(net4409),
+ BUFx2_ASAP7_75t_R hold4759 (.A(net7107),
     .Y(net6673));
- BUFx2_ASAP7_75t_R hold4760 (.A(_00277_),
+ BUFx4_ASAP7_75t_R hold4760 (.A(net6673),
     .Y(net6674));
- BUFx2_ASAP7_75t_R hold4761 (.A(_04360_),
+ BUFx2_ASAP7_75t_R hold4761 (.A(net198),
     .Y(net6675));
- BUFx2_ASAP7_75t_R hold4762 (.A(_10549_),
+ BUFx2_ASAP7_75t_R hold4762 (.A(net6675),
     .Y(net6676));
- BUFx2_ASAP7_75t_R hold4763 (.A(_04307_),
+ BUFx2_ASAP7_75t_R hold4763 (.A(net246),
     .Y(net6677));
- BUFx2_ASAP7_75t_R hold4764 (.A(_04353_),
+ BUFx2_ASAP7_75t_R hold4764 (.A(net6677),
     .Y(net6678));
- BUFx2_ASAP7_75t_R hold4765 (.A(_04315_),
+ BUFx2_ASAP7_75t_R hold4765 (.A(net204),
     .Y(net6679));
- BUFx2_ASAP7_75t_R hold4766 (.A(_00262_),
+ BUFx2_ASAP7_75t_R hold4766 (.A(net7120),
     .Y(net6680));
- BUFx2_ASAP7_75t_R hold4767 (.A(_10486_),
+ BUFx2_ASAP7_75t_R hold4767 (.A(net200),
     .Y(net6681));
- BUFx2_ASAP7_75t_R hold4768 (.A(_02202_),
+ BUFx2_ASAP7_75t_R hold4768 (.A(net6681),
     .Y(net6682));
- BUFx2_ASAP7_75t_R hold4769 (.A(_02198_),
+ BUFx2_ASAP7_75t_R hold4769 (.A(net192),
     .Y(net6683));
- BUFx2_ASAP7_75t_R hold4770 (.A(_01053_),
+ BUFx2_ASAP7_75t_R hold4770 (.A(net6683),
     .Y(net6684));
- BUFx2_ASAP7_75t_R hold4771 (.A(_00284_),
+ BUFx2_ASAP7_75t_R hold4771 (.A(net4187),
     .Y(net6685));
- BUFx2_ASAP7_75t_R hold4772 (.A(_04365_),
+ BUFx4_ASAP7_75t_R hold4772 (.A(net6685),
     .Y(net6686));
- BUFx2_ASAP7_75t_R hold4773 (.A(_02614_),
+ BUFx2_ASAP7_75t_R hold4773 (.A(net4175),
     .Y(net6687));
- BUFx2_ASAP7_75t_R hold4774 (.A(_02791_),
+ BUFx4_ASAP7_75t_R hold4774 (.A(net6687),
     .Y(net6688));
- BUFx2_ASAP7_75t_R hold4775 (.A(net4545),
+ BUFx2_ASAP7_75t_R hold4775 (.A(net189),
     .Y(net6689));
- BUFx2_ASAP7_75t_R hold4776 (.A(_00261_),
+ BUFx2_ASAP7_75t_R hold4776 (.A(net6689),
     .Y(net6690));
- BUFx2_ASAP7_75t_R hold4777 (.A(_00385_),
+ BUFx2_ASAP7_75t_R hold4777 (.A(net4207),
     .Y(net6691));
- BUFx4_ASAP7_75t_R hold4778 (.A(_08799_),
+ BUFx4_ASAP7_75t_R hold4778 (.A(net6691),
     .Y(net6692));
- BUFx2_ASAP7_75t_R hold4779 (.A(_00562_),
+ BUFx2_ASAP7_75t_R hold4779 (.A(net4131),
     .Y(net6693));
- BUFx2_ASAP7_75t_R hold4780 (.A(_00022_),
+ BUFx4_ASAP7_75t_R hold4780 (.A(net6693),
     .Y(net6694));
- BUFx2_ASAP7_75t_R hold4781 (.A(_00365_),
+ BUFx2_ASAP7_75t_R hold4781 (.A(net3830),
     .Y(net6695));
- BUFx2_ASAP7_75t_R hold4782 (.A(_00386_),
+ BUFx4_ASAP7_75t_R hold4782 (.A(net7111),
     .Y(net6696));
- BUFx4_ASAP7_75t_R hold4783 (.A(net3917),
+ BUFx2_ASAP7_75t_R hold4783 (.A(net3907),
     .Y(net6697));
- BUFx2_ASAP7_75t_R hold4784 (.A(net6636),
+ BUFx4_ASAP7_75t_R hold4784 (.A(net6697),
     .Y(net6698));
- BUFx4_ASAP7_75t_R hold4785 (.A(net4022),
+ BUFx2_ASAP7_75t_R hold4785 (.A(net4217),
     .Y(net6699));
- BUFx4_ASAP7_75t_R hold4786 (.A(net4211),
+ BUFx4_ASAP7_75t_R hold4786 (.A(net6699),
     .Y(net6700));
- BUFx4_ASAP7_75t_R hold4787 (.A(net3962),
+ BUFx2_ASAP7_75t_R hold4787 (.A(net3834),
     .Y(net6701));
- BUFx4_ASAP7_75t_R hold4788 (.A(net3992),
+ BUFx4_ASAP7_75t_R hold4788 (.A(net7112),
     .Y(net6702));
- BUFx4_ASAP7_75t_R hold4789 (.A(net4042),
+ BUFx2_ASAP7_75t_R hold4789 (.A(net4151),
     .Y(net6703));
- BUFx4_ASAP7_75t_R hold4790 (.A(net3977),
+ BUFx4_ASAP7_75t_R hold4790 (.A(net6703),
     .Y(net6704));
- BUFx4_ASAP7_75t_R hold4791 (.A(net3952),
+ BUFx2_ASAP7_75t_R hold4791 (.A(net4183),
     .Y(net6705));
- BUFx4_ASAP7_75t_R hold4792 (.A(net4012),
+ BUFx4_ASAP7_75t_R hold4792 (.A(net6705),
     .Y(net6706));
- BUFx4_ASAP7_75t_R hold4793 (.A(net4052),
+ BUFx2_ASAP7_75t_R hold4793 (.A(net4147),
     .Y(net6707));
- BUFx4_ASAP7_75t_R hold4794 (.A(net4032),
+ BUFx4_ASAP7_75t_R hold4794 (.A(net6707),
     .Y(net6708));
- BUFx4_ASAP7_75t_R hold4795 (.A(net4027),
+ BUFx2_ASAP7_75t_R hold4795 (.A(net3887),
     .Y(net6709));
- BUFx4_ASAP7_75t_R hold4796 (.A(net3887),
+ BUFx2_ASAP7_75t_R hold4796 (.A(net6709),
     .Y(net6710));
- BUFx4_ASAP7_75t_R hold4797 (.A(net4147),
+ BUFx2_ASAP7_75t_R hold4797 (.A(net4171),
     .Y(net6711));
- BUFx4_ASAP7_75t_R hold4798 (.A(net4183),
+ BUFx2_ASAP7_75t_R hold4798 (.A(net6711),
     .Y(net6712));
- BUFx4_ASAP7_75t_R hold4799 (.A(net4107),
+ BUFx2_ASAP7_75t_R hold4799 (.A(net4119),
     .Y(net6713));
- BUFx4_ASAP7_75t_R hold4800 (.A(net4119),
+ BUFx4_ASAP7_75t_R hold4800 (.A(net6713),
     .Y(net6714));
- BUFx4_ASAP7_75t_R hold4801 (.A(net4171),
+ BUFx2_ASAP7_75t_R hold4801 (.A(net4191),
     .Y(net6715));
- BUFx4_ASAP7_75t_R hold4802 (.A(net4092),
+ BUFx2_ASAP7_75t_R hold4802 (.A(net6715),
     .Y(net6716));
- BUFx4_ASAP7_75t_R hold4803 (.A(net4067),
+ BUFx2_ASAP7_75t_R hold4803 (.A(net86),
     .Y(net6717));
- BUFx4_ASAP7_75t_R hold4804 (.A(net4191),
+ BUFx2_ASAP7_75t_R hold4804 (.A(net6717),
     .Y(net6718));
- BUFx4_ASAP7_75t_R hold4805 (.A(net4082),
+ BUFx2_ASAP7_75t_R hold4805 (.A(net4163),
     .Y(net6719));
- BUFx4_ASAP7_75t_R hold4806 (.A(net3892),
+ BUFx2_ASAP7_75t_R hold4806 (.A(net6719),
     .Y(net6720));
- BUFx4_ASAP7_75t_R hold4807 (.A(net4159),
+ BUFx2_ASAP7_75t_R hold4807 (.A(net4199),
     .Y(net6721));
- BUFx4_ASAP7_75t_R hold4808 (.A(net4002),
+ BUFx4_ASAP7_75t_R hold4808 (.A(net6721),
     .Y(net6722));
- BUFx4_ASAP7_75t_R hold4809 (.A(net4163),
+ BUFx2_ASAP7_75t_R hold4809 (.A(net4159),
     .Y(net6723));
- BUFx4_ASAP7_75t_R hold4810 (.A(net4199),
+ BUFx4_ASAP7_75t_R hold4810 (.A(net6723),
     .Y(net6724));
- BUFx4_ASAP7_75t_R hold4811 (.A(net4062),
+ BUFx2_ASAP7_75t_R hold4811 (.A(net3892),
     .Y(net6725));
- BUFx4_ASAP7_75t_R hold4812 (.A(net4167),
+ BUFx2_ASAP7_75t_R hold4812 (.A(net6725),
     .Y(net6726));
- BUFx4_ASAP7_75t_R hold4813 (.A(net6615),
+ BUFx2_ASAP7_75t_R hold4813 (.A(net4167),
     .Y(net6727));
- BUFx2_ASAP7_75t_R hold4814 (.A(net4195),
+ BUFx2_ASAP7_75t_R hold4814 (.A(net6727),
     .Y(net6728));
- BUFx2_ASAP7_75t_R hold4815 (.A(net4017),
+ BUFx2_ASAP7_75t_R hold4815 (.A(net4195),
     .Y(net6729));
- BUFx4_ASAP7_75t_R hold4816 (.A(net4097),
+ BUFx2_ASAP7_75t_R hold4816 (.A(net6729),
     .Y(net6730));
- BUFx4_ASAP7_75t_R hold4817 (.A(net4203),
+ BUFx2_ASAP7_75t_R hold4817 (.A(net3917),
     .Y(net6731));
- BUFx4_ASAP7_75t_R hold4818 (.A(net4077),
+ BUFx2_ASAP7_75t_R hold4818 (.A(net6731),
     .Y(net6732));
- BUFx4_ASAP7_75t_R hold4819 (.A(net3902),
+ BUFx2_ASAP7_75t_R hold4819 (.A(net4409),
     .Y(net6733));
- BUFx4_ASAP7_75t_R hold4820 (.A(net3927),
+ BUFx2_ASAP7_75t_R hold4820 (.A(net6733),
     .Y(net6734));
- BUFx4_ASAP7_75t_R hold4821 (.A(net3912),
+ BUFx2_ASAP7_75t_R hold4821 (.A(net4017),
     .Y(net6735));
- BUFx4_ASAP7_75t_R hold4822 (.A(net6616),
+ BUFx2_ASAP7_75t_R hold4822 (.A(net6735),
     .Y(net6736));
- BUFx4_ASAP7_75t_R hold4823 (.A(net3922),
+ BUFx2_ASAP7_75t_R hold4823 (.A(net4203),
     .Y(net6737));
- BUFx4_ASAP7_75t_R hold4824 (.A(net3942),
+ BUFx2_ASAP7_75t_R hold4824 (.A(net6737),
     .Y(net6738));
- BUFx4_ASAP7_75t_R hold4825 (.A(net6618),
+ BUFx2_ASAP7_75t_R hold4825 (.A(net4453),
     .Y(net6739));
- BUFx4_ASAP7_75t_R hold4826 (.A(net4345),
+ BUFx2_ASAP7_75t_R hold4826 (.A(net6739),
     .Y(net6740));
- BUFx4_ASAP7_75t_R hold4827 (.A(net6619),
+ BUFx2_ASAP7_75t_R hold4827 (.A(net4372),
     .Y(net6741));
- BUFx4_ASAP7_75t_R hold4828 (.A(net4057),
+ BUFx2_ASAP7_75t_R hold4828 (.A(net6741),
     .Y(net6742));
- BUFx4_ASAP7_75t_R hold4829 (.A(net6621),
+ BUFx2_ASAP7_75t_R hold4829 (.A(net4384),
     .Y(net6743));
- BUFx4_ASAP7_75t_R hold4830 (.A(net4102),
+ BUFx2_ASAP7_75t_R hold4830 (.A(net6743),
     .Y(net6744));
- BUFx4_ASAP7_75t_R hold4831 (.A(net6623),
+ BUFx2_ASAP7_75t_R hold4831 (.A(net4405),
     .Y(net6745));
- BUFx4_ASAP7_75t_R hold4832 (.A(net4037),
+ BUFx2_ASAP7_75t_R hold4832 (.A(net6745),
     .Y(net6746));
- BUFx4_ASAP7_75t_R hold4833 (.A(net3982),
+ BUFx2_ASAP7_75t_R hold4833 (.A(net3902),
     .Y(net6747));
- BUFx4_ASAP7_75t_R hold4834 (.A(net3972),
+ BUFx2_ASAP7_75t_R hold4834 (.A(net6747),
     .Y(net6748));
- BUFx4_ASAP7_75t_R hold4835 (.A(net4072),
+ BUFx2_ASAP7_75t_R hold4835 (.A(net4463),
     .Y(net6749));
- BUFx4_ASAP7_75t_R hold4836 (.A(net6626),
+ BUFx2_ASAP7_75t_R hold4836 (.A(net6749),
     .Y(net6750));
- BUFx4_ASAP7_75t_R hold4837 (.A(net6620),
+ BUFx2_ASAP7_75t_R hold4837 (.A(net4255),
     .Y(net6751));
- BUFx4_ASAP7_75t_R hold4838 (.A(net6625),
+ BUFx2_ASAP7_75t_R hold4838 (.A(net6751),
     .Y(net6752));
- BUFx4_ASAP7_75t_R hold4839 (.A(net6627),
+ BUFx2_ASAP7_75t_R hold4839 (.A(net4433),
     .Y(net6753));
- BUFx4_ASAP7_75t_R hold4840 (.A(net3997),
+ BUFx2_ASAP7_75t_R hold4840 (.A(net6753),
     .Y(net6754));
- BUFx4_ASAP7_75t_R hold4841 (.A(net4087),
+ BUFx2_ASAP7_75t_R hold4841 (.A(net3927),
     .Y(net6755));
- BUFx4_ASAP7_75t_R hold4842 (.A(net4342),
+ BUFx2_ASAP7_75t_R hold4842 (.A(net6755),
     .Y(net6756));
- BUFx4_ASAP7_75t_R hold4843 (.A(net3947),
+ BUFx2_ASAP7_75t_R hold4843 (.A(net3912),
     .Y(net6757));
- BUFx4_ASAP7_75t_R hold4844 (.A(net6628),
+ BUFx2_ASAP7_75t_R hold4844 (.A(net6757),
     .Y(net6758));
- BUFx4_ASAP7_75t_R hold4845 (.A(net3987),
+ BUFx2_ASAP7_75t_R hold4845 (.A(net4387),
     .Y(net6759));
- BUFx4_ASAP7_75t_R hold4846 (.A(net3967),
+ BUFx2_ASAP7_75t_R hold4846 (.A(net6759),
     .Y(net6760));
- BUFx4_ASAP7_75t_R hold4847 (.A(net3932),
+ BUFx2_ASAP7_75t_R hold4847 (.A(net4354),
     .Y(net6761));
- BUFx4_ASAP7_75t_R hold4848 (.A(net3957),
+ BUFx2_ASAP7_75t_R hold4848 (.A(net6761),
     .Y(net6762));
- BUFx4_ASAP7_75t_R hold4849 (.A(net3937),
+ BUFx2_ASAP7_75t_R hold4849 (.A(net4234),
     .Y(net6763));
- BUFx4_ASAP7_75t_R hold4850 (.A(net4047),
+ BUFx2_ASAP7_75t_R hold4850 (.A(net6763),
     .Y(net6764));
- BUFx4_ASAP7_75t_R hold4851 (.A(net6631),
+ BUFx2_ASAP7_75t_R hold4851 (.A(net4421),
     .Y(net6765));
- BUFx4_ASAP7_75t_R hold4852 (.A(net3897),
+ BUFx2_ASAP7_75t_R hold4852 (.A(net6765),
     .Y(net6766));
- BUFx4_ASAP7_75t_R hold4853 (.A(net6630),
+ BUFx2_ASAP7_75t_R hold4853 (.A(net3922),
     .Y(net6767));
- BUFx4_ASAP7_75t_R hold4854 (.A(net6634),
+ BUFx2_ASAP7_75t_R hold4854 (.A(net6767),
     .Y(net6768));
- BUFx4_ASAP7_75t_R hold4855 (.A(net6635),
+ BUFx2_ASAP7_75t_R hold4855 (.A(net4345),
     .Y(net6769));
- BUFx2_ASAP7_75t_R hold4856 (.A(net257),
+ BUFx2_ASAP7_75t_R hold4856 (.A(net6769),
     .Y(net6770));
- BUFx4_ASAP7_75t_R hold4857 (.A(net4417),
+ BUFx2_ASAP7_75t_R hold4857 (.A(net4279),
     .Y(net6771));
- BUFx4_ASAP7_75t_R hold4858 (.A(net4321),
+ BUFx2_ASAP7_75t_R hold4858 (.A(net6771),
     .Y(net6772));
- BUFx4_ASAP7_75t_R hold4859 (.A(net4276),
+ BUFx2_ASAP7_75t_R hold4859 (.A(net3942),
     .Y(net6773));
- BUFx4_ASAP7_75t_R hold4860 (.A(net4243),
+ BUFx2_ASAP7_75t_R hold4860 (.A(net6773),
     .Y(net6774));
- BUFx4_ASAP7_75t_R hold4861 (.A(net4324),
+ BUFx2_ASAP7_75t_R hold4861 (.A(net4237),
     .Y(net6775));
- BUFx2_ASAP7_75t_R hold4862 (.A(net4270),
+ BUFx2_ASAP7_75t_R hold4862 (.A(net6775),
     .Y(net6776));
- BUFx2_ASAP7_75t_R hold4863 (.A(net4303),
+ BUFx2_ASAP7_75t_R hold4863 (.A(net4223),
     .Y(net6777));
- BUFx2_ASAP7_75t_R hold4864 (.A(net4467),
+ BUFx2_ASAP7_75t_R hold4864 (.A(net6777),
     .Y(net6778));
- BUFx2_ASAP7_75t_R hold4865 (.A(net4288),
+ BUFx2_ASAP7_75t_R hold4865 (.A(net4057),
     .Y(net6779));
- BUFx2_ASAP7_75t_R hold4866 (.A(net4330),
+ BUFx2_ASAP7_75t_R hold4866 (.A(net6779),
     .Y(net6780));
- BUFx2_ASAP7_75t_R hold4867 (.A(net86),
+ BUFx2_ASAP7_75t_R hold4867 (.A(net4267),
     .Y(net6781));
- BUFx2_ASAP7_75t_R hold4868 (.A(net4561),
+ BUFx2_ASAP7_75t_R hold4868 (.A(net6781),
     .Y(net6782));
- BUFx2_ASAP7_75t_R hold4869 (.A(net4309),
+ BUFx2_ASAP7_75t_R hold4869 (.A(net4037),
     .Y(net6783));
- BUFx2_ASAP7_75t_R hold4870 (.A(net4584),
+ BUFx2_ASAP7_75t_R hold4870 (.A(net6783),
     .Y(net6784));
- BUFx2_ASAP7_75t_R hold4871 (.A(net4560),
+ BUFx2_ASAP7_75t_R hold4871 (.A(net4415),
     .Y(net6785));
- BUFx2_ASAP7_75t_R hold4872 (.A(net4505),
+ BUFx2_ASAP7_75t_R hold4872 (.A(net6785),
     .Y(net6786));
- BUFx2_ASAP7_75t_R hold4873 (.A(net4425),
+ BUFx2_ASAP7_75t_R hold4873 (.A(net3972),
     .Y(net6787));
- BUFx2_ASAP7_75t_R hold4874 (.A(net6613),
+ BUFx2_ASAP7_75t_R hold4874 (.A(net6787),
     .Y(net6788));
- BUFx2_ASAP7_75t_R hold4875 (.A(net4315),
+ BUFx2_ASAP7_75t_R hold4875 (.A(net4291),
     .Y(net6789));
- BUFx2_ASAP7_75t_R hold4876 (.A(net4441),
+ BUFx2_ASAP7_75t_R hold4876 (.A(net6789),
     .Y(net6790));
- BUFx2_ASAP7_75t_R hold4877 (.A(net260),
+ BUFx2_ASAP7_75t_R hold4877 (.A(net3982),
     .Y(net6791));
- BUFx2_ASAP7_75t_R hold4878 (.A(net4393),
+ BUFx2_ASAP7_75t_R hold4878 (.A(net6791),
     .Y(net6792));
- BUFx2_ASAP7_75t_R hold4879 (.A(net4220),
+ BUFx2_ASAP7_75t_R hold4879 (.A(net4457),
     .Y(net6793));
- BUFx2_ASAP7_75t_R hold4880 (.A(net4339),
+ BUFx2_ASAP7_75t_R hold4880 (.A(net6793),
     .Y(net6794));
- BUFx2_ASAP7_75t_R hold4881 (.A(net4576),
+ BUFx2_ASAP7_75t_R hold4881 (.A(net4273),
     .Y(net6795));
- BUFx2_ASAP7_75t_R hold4882 (.A(net4554),
+ BUFx2_ASAP7_75t_R hold4882 (.A(net6795),
     .Y(net6796));
- BUFx2_ASAP7_75t_R hold4883 (.A(net4294),
+ BUFx2_ASAP7_75t_R hold4883 (.A(net4399),
     .Y(net6797));
- BUFx2_ASAP7_75t_R hold4884 (.A(net4451),
+ BUFx2_ASAP7_75t_R hold4884 (.A(net6797),
     .Y(net6798));
- BUFx2_ASAP7_75t_R hold4885 (.A(net4401),
+ BUFx2_ASAP7_75t_R hold4885 (.A(net4072),
     .Y(net6799));
- BUFx2_ASAP7_75t_R hold4886 (.A(net4453),
+ BUFx2_ASAP7_75t_R hold4886 (.A(net6799),
     .Y(net6800));
- BUFx2_ASAP7_75t_R hold4887 (.A(net4384),
+ BUFx2_ASAP7_75t_R hold4887 (.A(net4413),
     .Y(net6801));
- BUFx2_ASAP7_75t_R hold4888 (.A(net4372),
+ BUFx2_ASAP7_75t_R hold4888 (.A(net6801),
     .Y(net6802));
- BUFx2_ASAP7_75t_R hold4889 (.A(net4327),
+ BUFx2_ASAP7_75t_R hold4889 (.A(net4252),
     .Y(net6803));
- BUFx2_ASAP7_75t_R hold4890 (.A(net4318),
+ BUFx2_ASAP7_75t_R hold4890 (.A(net6803),
     .Y(net6804));
- BUFx2_ASAP7_75t_R hold4891 (.A(net4348),
+ BUFx2_ASAP7_75t_R hold4891 (.A(net4411),
     .Y(net6805));
- BUFx2_ASAP7_75t_R hold4892 (.A(net4463),
+ BUFx2_ASAP7_75t_R hold4892 (.A(net6805),
     .Y(net6806));
- BUFx2_ASAP7_75t_R hold4893 (.A(net4552),
+ BUFx2_ASAP7_75t_R hold4893 (.A(net4342),
     .Y(net6807));
- BUFx2_ASAP7_75t_R hold4894 (.A(net169),
+ BUFx2_ASAP7_75t_R hold4894 (.A(net6807),
     .Y(net6808));
- BUFx2_ASAP7_75t_R hold4895 (.A(net4433),
+ BUFx4_ASAP7_75t_R hold4895 (.A(net4240),
     .Y(net6809));
- BUFx2_ASAP7_75t_R hold4896 (.A(net4537),
+ BUFx4_ASAP7_75t_R hold4896 (.A(net6809),
     .Y(net6810));
- BUFx2_ASAP7_75t_R hold4897 (.A(net3785),
+ BUFx2_ASAP7_75t_R hold4897 (.A(net4246),
     .Y(net6811));
- BUFx2_ASAP7_75t_R hold4898 (.A(net4457),
+ BUFx2_ASAP7_75t_R hold4898 (.A(net6811),
     .Y(net6812));
- BUFx2_ASAP7_75t_R hold4899 (.A(net4459),
+ BUFx4_ASAP7_75t_R hold4899 (.A(net4258),
     .Y(net6813));
- BUFx2_ASAP7_75t_R hold4900 (.A(net4427),
+ BUFx4_ASAP7_75t_R hold4900 (.A(net6813),
     .Y(net6814));
- BUFx2_ASAP7_75t_R hold4901 (.A(net4469),
+ BUFx2_ASAP7_75t_R hold4901 (.A(net4285),
     .Y(net6815));
- BUFx2_ASAP7_75t_R hold4902 (.A(net4536),
+ BUFx2_ASAP7_75t_R hold4902 (.A(net6815),
     .Y(net6816));
- BUFx2_ASAP7_75t_R hold4903 (.A(net4535),
+ BUFx2_ASAP7_75t_R hold4903 (.A(net4087),
     .Y(net6817));
- BUFx2_ASAP7_75t_R hold4904 (.A(_04347_),
+ BUFx2_ASAP7_75t_R hold4904 (.A(net6817),
     .Y(net6818));
- BUFx2_ASAP7_75t_R hold4905 (.A(net4306),
+ BUFx2_ASAP7_75t_R hold4905 (.A(net3997),
     .Y(net6819));
- BUFx2_ASAP7_75t_R hold4906 (.A(net4435),
+ BUFx2_ASAP7_75t_R hold4906 (.A(net6819),
     .Y(net6820));
- BUFx2_ASAP7_75t_R hold4907 (.A(net4423),
+ BUFx4_ASAP7_75t_R hold4907 (.A(net4249),
     .Y(net6821));
- BUFx2_ASAP7_75t_R hold4908 (.A(net6606),
+ BUFx4_ASAP7_75t_R hold4908 (.A(net6821),
     .Y(net6822));
- BUFx2_ASAP7_75t_R hold4909 (.A(net4573),
+ BUFx2_ASAP7_75t_R hold4909 (.A(net3947),
     .Y(net6823));
- BUFx2_ASAP7_75t_R hold4910 (.A(net4403),
+ BUFx2_ASAP7_75t_R hold4910 (.A(net6823),
     .Y(net6824));
- BUFx2_ASAP7_75t_R hold4911 (.A(net3787),
+ BUFx2_ASAP7_75t_R hold4911 (.A(net3987),
     .Y(net6825));
- BUFx2_ASAP7_75t_R hold4912 (.A(_04328_),
+ BUFx2_ASAP7_75t_R hold4912 (.A(net6825),
     .Y(net6826));
- BUFx2_ASAP7_75t_R hold4913 (.A(net4473),
+ BUFx2_ASAP7_75t_R hold4913 (.A(net3967),
     .Y(net6827));
- BUFx2_ASAP7_75t_R hold4914 (.A(net4519),
+ BUFx2_ASAP7_75t_R hold4914 (.A(net6827),
     .Y(net6828));
- BUFx2_ASAP7_75t_R hold4915 (.A(_10537_),
+ BUFx4_ASAP7_75t_R hold4915 (.A(net4300),
     .Y(net6829));
- BUFx2_ASAP7_75t_R hold4916 (.A(net4509),
+ BUFx4_ASAP7_75t_R hold4916 (.A(net6829),
     .Y(net6830));
- BUFx2_ASAP7_75t_R hold4917 (.A(net92),
+ BUFx4_ASAP7_75t_R hold4917 (.A(net4390),
     .Y(net6831));
- BUFx2_ASAP7_75t_R hold4918 (.A(net4503),
+ BUFx4_ASAP7_75t_R hold4918 (.A(net6831),
     .Y(net6832));
- BUFx2_ASAP7_75t_R hold4919 (.A(_08801_),
+ BUFx4_ASAP7_75t_R hold4919 (.A(net4282),
     .Y(net6833));
- BUFx2_ASAP7_75t_R hold4920 (.A(_04359_),
+ BUFx4_ASAP7_75t_R hold4920 (.A(net6833),
     .Y(net6834));
- BUFx2_ASAP7_75t_R hold4921 (.A(_00752_),
+ BUFx2_ASAP7_75t_R hold4921 (.A(net3932),
     .Y(net6835));
- BUFx2_ASAP7_75t_R hold4922 (.A(_04302_),
+ BUFx2_ASAP7_75t_R hold4922 (.A(net6835),
     .Y(net6836));
- BUFx2_ASAP7_75t_R hold4923 (.A(net4447),
+ BUFx4_ASAP7_75t_R hold4923 (.A(net4264),
     .Y(net6837));
- BUFx2_ASAP7_75t_R hold4924 (.A(net4477),
+ BUFx4_ASAP7_75t_R hold4924 (.A(net6837),
     .Y(net6838));
- BUFx2_ASAP7_75t_R hold4925 (.A(net4570),
+ BUFx2_ASAP7_75t_R hold4925 (.A(net3937),
     .Y(net6839));
- BUFx2_ASAP7_75t_R hold4926 (.A(_04313_),
+ BUFx2_ASAP7_75t_R hold4926 (.A(net6839),
     .Y(net6840));
- BUFx2_ASAP7_75t_R hold4927 (.A(net4571),
+ BUFx2_ASAP7_75t_R hold4927 (.A(net3957),
     .Y(net6841));
- BUFx2_ASAP7_75t_R hold4928 (.A(_04175_),
+ BUFx2_ASAP7_75t_R hold4928 (.A(net6841),
     .Y(net6842));
- BUFx2_ASAP7_75t_R hold4929 (.A(net4455),
+ BUFx4_ASAP7_75t_R hold4929 (.A(net4312),
     .Y(net6843));
- BUFx2_ASAP7_75t_R hold4930 (.A(net4566),
+ BUFx4_ASAP7_75t_R hold4930 (.A(net6843),
     .Y(net6844));
- BUFx2_ASAP7_75t_R hold4931 (.A(_04354_),
+ BUFx2_ASAP7_75t_R hold4931 (.A(net4047),
     .Y(net6845));
- BUFx2_ASAP7_75t_R hold4932 (.A(_04301_),
+ BUFx2_ASAP7_75t_R hold4932 (.A(net6845),
     .Y(net6846));
- BUFx2_ASAP7_75t_R hold4933 (.A(_04319_),
+ BUFx2_ASAP7_75t_R hold4933 (.A(net4022),
     .Y(net6847));
- BUFx2_ASAP7_75t_R hold4934 (.A(_00511_),
+ BUFx2_ASAP7_75t_R hold4934 (.A(net6847),
     .Y(net6848));
- BUFx2_ASAP7_75t_R hold4935 (.A(net4515),
+ BUFx2_ASAP7_75t_R hold4935 (.A(net4211),
     .Y(net6849));
- BUFx2_ASAP7_75t_R hold4936 (.A(_04316_),
+ BUFx2_ASAP7_75t_R hold4936 (.A(net6849),
     .Y(net6850));
- BUFx2_ASAP7_75t_R hold4937 (.A(net4521),
+ BUFx2_ASAP7_75t_R hold4937 (.A(net3962),
     .Y(net6851));
- BUFx2_ASAP7_75t_R hold4938 (.A(_02503_),
+ BUFx2_ASAP7_75t_R hold4938 (.A(net6851),
     .Y(net6852));
- BUFx2_ASAP7_75t_R hold4939 (.A(_00501_),
+ BUFx2_ASAP7_75t_R hold4939 (.A(net3992),
     .Y(net6853));
- BUFx2_ASAP7_75t_R hold4940 (.A(_04361_),
+ BUFx4_ASAP7_75t_R hold4940 (.A(net6853),
     .Y(net6854));
- BUFx2_ASAP7_75t_R hold4941 (.A(_04332_),
+ BUFx4_ASAP7_75t_R hold4941 (.A(net4321),
     .Y(net6855));
- BUFx2_ASAP7_75t_R hold4942 (.A(_04363_),
+ BUFx4_ASAP7_75t_R hold4942 (.A(net6855),
     .Y(net6856));
- BUFx2_ASAP7_75t_R hold4943 (.A(_04348_),
+ BUFx4_ASAP7_75t_R hold4943 (.A(net4306),
     .Y(net6857));
- BUFx2_ASAP7_75t_R hold4944 (.A(net6655),
+ BUFx4_ASAP7_75t_R hold4944 (.A(net6857),
     .Y(net6858));
- BUFx2_ASAP7_75t_R hold4945 (.A(net6666),
+ BUFx4_ASAP7_75t_R hold4945 (.A(net4276),
     .Y(net6859));
- BUFx2_ASAP7_75t_R hold4946 (.A(net6645),
+ BUFx4_ASAP7_75t_R hold4946 (.A(net6859),
     .Y(net6860));
- BUFx2_ASAP7_75t_R hold4947 (.A(net6667),
+ BUFx4_ASAP7_75t_R hold4947 (.A(net4243),
     .Y(net6861));
- BUFx2_ASAP7_75t_R hold4948 (.A(net4539),
+ BUFx4_ASAP7_75t_R hold4948 (.A(net6861),
     .Y(net6862));
- BUFx2_ASAP7_75t_R hold4949 (.A(net4540),
+ BUFx2_ASAP7_75t_R hold4949 (.A(net4042),
     .Y(net6863));
- BUFx2_ASAP7_75t_R hold4950 (.A(net4547),
+ BUFx2_ASAP7_75t_R hold4950 (.A(net6863),
     .Y(net6864));
- BUFx2_ASAP7_75t_R hold4951 (.A(net4551),
+ BUFx4_ASAP7_75t_R hold4951 (.A(net4324),
     .Y(net6865));
- BUFx2_ASAP7_75t_R hold4952 (.A(net3783),
+ BUFx4_ASAP7_75t_R hold4952 (.A(net6865),
     .Y(net6866));
- BUFx2_ASAP7_75t_R hold4953 (.A(net4255),
+ BUFx2_ASAP7_75t_R hold4953 (.A(net3952),
     .Y(net6867));
- BUFx2_ASAP7_75t_R hold4954 (.A(net4445),
+ BUFx2_ASAP7_75t_R hold4954 (.A(net6867),
     .Y(net6868));
- BUFx2_ASAP7_75t_R hold4955 (.A(net4279),
+ BUFx2_ASAP7_75t_R hold4955 (.A(net3977),
     .Y(net6869));
- BUFx2_ASAP7_75t_R hold4956 (.A(net4234),
+ BUFx2_ASAP7_75t_R hold4956 (.A(net6869),
     .Y(net6870));
- BUFx2_ASAP7_75t_R hold4957 (.A(net4237),
+ BUFx4_ASAP7_75t_R hold4957 (.A(net4270),
     .Y(net6871));
- BUFx2_ASAP7_75t_R hold4958 (.A(net4267),
+ BUFx4_ASAP7_75t_R hold4958 (.A(net6871),
     .Y(net6872));
- BUFx2_ASAP7_75t_R hold4959 (.A(net4291),
+ BUFx2_ASAP7_75t_R hold4959 (.A(net4012),
     .Y(net6873));
- BUFx2_ASAP7_75t_R hold4960 (.A(net4240),
+ BUFx2_ASAP7_75t_R hold4960 (.A(net6873),
     .Y(net6874));
- BUFx2_ASAP7_75t_R hold4961 (.A(net4273),
+ BUFx4_ASAP7_75t_R hold4961 (.A(net4052),
     .Y(net6875));
- BUFx2_ASAP7_75t_R hold4962 (.A(net4252),
+ BUFx4_ASAP7_75t_R hold4962 (.A(net6875),
     .Y(net6876));
- BUFx2_ASAP7_75t_R hold4963 (.A(net4246),
+ BUFx2_ASAP7_75t_R hold4963 (.A(net4032),
     .Y(net6877));
- BUFx2_ASAP7_75t_R hold4964 (.A(net4285),
+ BUFx2_ASAP7_75t_R hold4964 (.A(net6877),
     .Y(net6878));
- BUFx2_ASAP7_75t_R hold4965 (.A(net4258),
+ BUFx2_ASAP7_75t_R hold4965 (.A(net4027),
     .Y(net6879));
- BUFx2_ASAP7_75t_R hold4966 (.A(net4481),
+ BUFx2_ASAP7_75t_R hold4966 (.A(net6879),
     .Y(net6880));
- BUFx2_ASAP7_75t_R hold4967 (.A(net4249),
+ BUFx4_ASAP7_75t_R hold4967 (.A(net4303),
     .Y(net6881));
- BUFx2_ASAP7_75t_R hold4968 (.A(net4555),
+ BUFx4_ASAP7_75t_R hold4968 (.A(net6881),
     .Y(net6882));
- BUFx2_ASAP7_75t_R hold4969 (.A(net4542),
+ BUFx4_ASAP7_75t_R hold4969 (.A(net4288),
     .Y(net6883));
- BUFx2_ASAP7_75t_R hold4970 (.A(net4557),
+ BUFx4_ASAP7_75t_R hold4970 (.A(net6883),
     .Y(net6884));
- BUFx2_ASAP7_75t_R hold4971 (.A(net4534),
+ BUFx4_ASAP7_75t_R hold4971 (.A(net4107),
     .Y(net6885));
- BUFx2_ASAP7_75t_R hold4972 (.A(net4532),
+ BUFx4_ASAP7_75t_R hold4972 (.A(net6885),
     .Y(net6886));
- BUFx2_ASAP7_75t_R hold4973 (.A(net4550),
+ BUFx4_ASAP7_75t_R hold4973 (.A(net4330),
     .Y(net6887));
- BUFx2_ASAP7_75t_R hold4974 (.A(net4588),
+ BUFx4_ASAP7_75t_R hold4974 (.A(net6887),
     .Y(net6888));
- BUFx2_ASAP7_75t_R hold4975 (.A(net4562),
+ BUFx4_ASAP7_75t_R hold4975 (.A(net4092),
     .Y(net6889));
- BUFx2_ASAP7_75t_R hold4976 (.A(_04299_),
+ BUFx4_ASAP7_75t_R hold4976 (.A(net6889),
     .Y(net6890));
- BUFx2_ASAP7_75t_R hold4977 (.A(_04358_),
+ BUFx4_ASAP7_75t_R hold4977 (.A(net4067),
     .Y(net6891));
- BUFx2_ASAP7_75t_R hold4978 (.A(net4544),
+ BUFx4_ASAP7_75t_R hold4978 (.A(net6891),
     .Y(net6892));
- BUFx2_ASAP7_75t_R hold4979 (.A(net6610),
+ BUFx2_ASAP7_75t_R hold4979 (.A(net4082),
     .Y(net6893));
- BUFx2_ASAP7_75t_R hold4980 (.A(net6894),
-    .Y(vox_tdata[46]));
- BUFx2_ASAP7_75t_R hold4981 (.A(net6895),
-    .Y(vox_tdata[16]));
- BUFx2_ASAP7_75t_R hold4982 (.A(net6896),
-    .Y(vox_tdata[48]));
- BUFx2_ASAP7_75t_R hold4983 (.A(_08053_),
+ BUFx2_ASAP7_75t_R hold4980 (.A(net6893),
+    .Y(net6894));
+ BUFx4_ASAP7_75t_R hold4981 (.A(net4309),
+    .Y(net6895));
+ BUFx4_ASAP7_75t_R hold4982 (.A(net6895),
+    .Y(net6896));
+ BUFx4_ASAP7_75t_R hold4983 (.A(net4002),
     .Y(net6897));
- BUFx2_ASAP7_75t_R hold4984 (.A(net6898),
-    .Y(scan_out[18]));
- BUFx2_ASAP7_75t_R hold4985 (.A(net6899),
-    .Y(vox_tdata[18]));
- BUFx2_ASAP7_75t_R hold4986 (.A(net6900),
-    .Y(vox_tdata[14]));
- BUFx2_ASAP7_75t_R hold4987 (.A(net6901),
-    .Y(vox_tdata[30]));
- BUFx2_ASAP7_75t_R hold4988 (.A(net6902),
-    .Y(vox_tdata[12]));
- BUFx2_ASAP7_75t_R hold4989 (.A(net6903),
-    .Y(vox_tdata[20]));
- BUFx2_ASAP7_75t_R hold4990 (.A(net6904),
-    .Y(scan_out[16]));
- BUFx2_ASAP7_75t_R hold4991 (.A(net6576),
+ BUFx4_ASAP7_75t_R hold4984 (.A(net6897),
+    .Y(net6898));
+ BUFx2_ASAP7_75t_R hold4985 (.A(net4495),
+    .Y(net6899));
+ BUFx4_ASAP7_75t_R hold4986 (.A(net6899),
+    .Y(net6900));
+ BUFx2_ASAP7_75t_R hold4987 (.A(net77),
+    .Y(net6901));
+ BUFx2_ASAP7_75t_R hold4988 (.A(net6901),
+    .Y(net6902));
+ BUFx2_ASAP7_75t_R hold4989 (.A(net58),
+    .Y(net6903));
+ BUFx2_ASAP7_75t_R hold4990 (.A(net6903),
+    .Y(net6904));
+ BUFx2_ASAP7_75t_R hold4991 (.A(net4501),
     .Y(net6905));
- BUFx2_ASAP7_75t_R hold4992 (.A(net6639),
+ BUFx4_ASAP7_75t_R hold4992 (.A(net6905),
     .Y(net6906));
- BUFx2_ASAP7_75t_R hold4993 (.A(net6651),
+ BUFx2_ASAP7_75t_R hold4993 (.A(net4487),
     .Y(net6907));
- BUFx2_ASAP7_75t_R hold4994 (.A(net6653),
+ BUFx4_ASAP7_75t_R hold4994 (.A(net6907),
     .Y(net6908));
- BUFx2_ASAP7_75t_R hold4995 (.A(net6649),
+ BUFx4_ASAP7_75t_R hold4995 (.A(net3781),
     .Y(net6909));
- BUFx2_ASAP7_75t_R hold4996 (.A(net6650),
+ BUFx4_ASAP7_75t_R hold4996 (.A(net6909),
     .Y(net6910));
- BUFx2_ASAP7_75t_R hold4997 (.A(net6656),
+ BUFx4_ASAP7_75t_R hold4997 (.A(net4499),
     .Y(net6911));
- BUFx2_ASAP7_75t_R hold4998 (.A(net6664),
+ BUFx4_ASAP7_75t_R hold4998 (.A(net6911),
     .Y(net6912));
- BUFx2_ASAP7_75t_R hold4999 (.A(net6668),
+ BUFx4_ASAP7_75t_R hold4999 (.A(net4630),
     .Y(net6913));
- BUFx2_ASAP7_75t_R hold5000 (.A(_11087_),
+ BUFx4_ASAP7_75t_R hold5000 (.A(net6913),
     .Y(net6914));
- BUFx2_ASAP7_75t_R hold5001 (.A(net4300),
+ BUFx2_ASAP7_75t_R hold5001 (.A(net4509),
     .Y(net6915));
- BUFx2_ASAP7_75t_R hold5002 (.A(net4559),
+ BUFx2_ASAP7_75t_R hold5002 (.A(net6915),
     .Y(net6916));
- BUFx2_ASAP7_75t_R hold5003 (.A(net4264),
+ BUFx2_ASAP7_75t_R hold5003 (.A(net4419),
     .Y(net6917));
- BUFx2_ASAP7_75t_R hold5004 (.A(net4282),
+ BUFx2_ASAP7_75t_R hold5004 (.A(net6917),
     .Y(net6918));
- BUFx2_ASAP7_75t_R hold5005 (.A(net4556),
+ BUFx2_ASAP7_75t_R hold5005 (.A(net4505),
     .Y(net6919));
- BUFx2_ASAP7_75t_R hold5006 (.A(net4543),
+ BUFx2_ASAP7_75t_R hold5006 (.A(net6919),
     .Y(net6920));
- BUFx2_ASAP7_75t_R hold5007 (.A(net4312),
+ BUFx2_ASAP7_75t_R hold5007 (.A(net4441),
     .Y(net6921));
- BUFx2_ASAP7_75t_R hold5008 (.A(net4578),
+ BUFx2_ASAP7_75t_R hold5008 (.A(net6921),
     .Y(net6922));
- BUFx2_ASAP7_75t_R hold5009 (.A(net4580),
+ BUFx2_ASAP7_75t_R hold5009 (.A(net4447),
     .Y(net6923));
- BUFx2_ASAP7_75t_R hold5010 (.A(net4686),
+ BUFx2_ASAP7_75t_R hold5010 (.A(net6923),
     .Y(net6924));
- BUFx2_ASAP7_75t_R hold5011 (.A(net4628),
+ BUFx2_ASAP7_75t_R hold5011 (.A(net4477),
     .Y(net6925));
- BUFx2_ASAP7_75t_R hold5012 (.A(net4533),
+ BUFx2_ASAP7_75t_R hold5012 (.A(net6925),
     .Y(net6926));
- BUFx2_ASAP7_75t_R hold5013 (.A(net4541),
+ BUFx2_ASAP7_75t_R hold5013 (.A(net4455),
     .Y(net6927));
- BUFx2_ASAP7_75t_R hold5014 (.A(net165),
+ BUFx2_ASAP7_75t_R hold5014 (.A(net6927),
     .Y(net6928));
- BUFx2_ASAP7_75t_R hold5015 (.A(net4538),
+ BUFx2_ASAP7_75t_R hold5015 (.A(net4297),
     .Y(net6929));
- BUFx2_ASAP7_75t_R hold5016 (.A(net173),
+ BUFx2_ASAP7_75t_R hold5016 (.A(net6929),
     .Y(net6930));
- BUFx2_ASAP7_75t_R hold5017 (.A(net4471),
+ BUFx4_ASAP7_75t_R hold5017 (.A(net70),
     .Y(net6931));
- BUFx2_ASAP7_75t_R hold5018 (.A(net4657),
+ BUFx4_ASAP7_75t_R hold5018 (.A(ch_tdata[105]),
     .Y(net6932));
- BUFx2_ASAP7_75t_R hold5019 (.A(net4575),
+ BUFx2_ASAP7_75t_R hold5019 (.A(sync_seq[3]),
     .Y(net6933));
- BUFx2_ASAP7_75t_R hold5020 (.A(net4529),
+ BUFx2_ASAP7_75t_R hold5020 (.A(net4437),
     .Y(net6934));
- BUFx2_ASAP7_75t_R hold5021 (.A(net4587),
+ BUFx2_ASAP7_75t_R hold5021 (.A(net301),
     .Y(net6935));
- BUFx2_ASAP7_75t_R hold5022 (.A(_04324_),
+ BUFx2_ASAP7_75t_R hold5022 (.A(net4475),
     .Y(net6936));
- BUFx2_ASAP7_75t_R hold5023 (.A(_04351_),
+ BUFx2_ASAP7_75t_R hold5023 (.A(net300),
     .Y(net6937));
- BUFx2_ASAP7_75t_R hold5024 (.A(_02533_),
+ BUFx2_ASAP7_75t_R hold5024 (.A(net4431),
     .Y(net6938));
- BUFx2_ASAP7_75t_R hold5025 (.A(_00379_),
+ BUFx4_ASAP7_75t_R hold5025 (.A(net4348),
     .Y(net6939));
- BUFx2_ASAP7_75t_R hold5026 (.A(_00393_),
+ BUFx4_ASAP7_75t_R hold5026 (.A(_11084_),
     .Y(net6940));
- BUFx2_ASAP7_75t_R hold5027 (.A(_01549_),
+ BUFx4_ASAP7_75t_R hold5027 (.A(net154),
     .Y(net6941));
- BUFx2_ASAP7_75t_R hold5028 (.A(_00378_),
+ BUFx4_ASAP7_75t_R hold5028 (.A(net4552),
     .Y(net6942));
- BUFx2_ASAP7_75t_R hold5029 (.A(_02619_),
+ BUFx4_ASAP7_75t_R hold5029 (.A(net4445),
     .Y(net6943));
- BUFx2_ASAP7_75t_R hold5030 (.A(_00383_),
+ BUFx4_ASAP7_75t_R hold5030 (.A(net4336),
     .Y(net6944));
- BUFx2_ASAP7_75t_R hold5031 (.A(_01646_),
+ BUFx4_ASAP7_75t_R hold5031 (.A(net169),
     .Y(net6945));
- BUFx2_ASAP7_75t_R hold5032 (.A(_00029_),
+ BUFx4_ASAP7_75t_R hold5032 (.A(net95),
     .Y(net6946));
- BUFx2_ASAP7_75t_R hold5033 (.A(_01960_),
+ BUFx4_ASAP7_75t_R hold5033 (.A(net4333),
     .Y(net6947));
- BUFx2_ASAP7_75t_R hold5034 (.A(_00380_),
+ BUFx4_ASAP7_75t_R hold5034 (.A(net4537),
     .Y(net6948));
- BUFx2_ASAP7_75t_R hold5035 (.A(_00333_),
+ BUFx4_ASAP7_75t_R hold5035 (.A(net4102),
     .Y(net6949));
- BUFx2_ASAP7_75t_R hold5036 (.A(_00217_),
+ BUFx4_ASAP7_75t_R hold5036 (.A(net4443),
     .Y(net6950));
- BUFx2_ASAP7_75t_R hold5037 (.A(_00569_),
+ BUFx4_ASAP7_75t_R hold5037 (.A(net4469),
     .Y(net6951));
- BUFx2_ASAP7_75t_R hold5038 (.A(_00332_),
+ BUFx4_ASAP7_75t_R hold5038 (.A(net4629),
     .Y(net6952));
- BUFx2_ASAP7_75t_R hold5039 (.A(_02109_),
+ BUFx4_ASAP7_75t_R hold5039 (.A(net4497),
     .Y(net6953));
- BUFx2_ASAP7_75t_R hold5040 (.A(_00389_),
+ BUFx4_ASAP7_75t_R hold5040 (.A(net3785),
     .Y(net6954));
- BUFx2_ASAP7_75t_R hold5041 (.A(_00394_),
+ BUFx4_ASAP7_75t_R hold5041 (.A(net4481),
     .Y(net6955));
- BUFx2_ASAP7_75t_R hold5042 (.A(_00311_),
+ BUFx4_ASAP7_75t_R hold5042 (.A(net173),
     .Y(net6956));
- BUFx2_ASAP7_75t_R hold5043 (.A(_00453_),
+ BUFx4_ASAP7_75t_R hold5043 (.A(net4562),
     .Y(net6957));
- BUFx2_ASAP7_75t_R hold5044 (.A(_00358_),
+ BUFx4_ASAP7_75t_R hold5044 (.A(net4559),
     .Y(net6958));
- BUFx2_ASAP7_75t_R hold5045 (.A(_00392_),
+ BUFx4_ASAP7_75t_R hold5045 (.A(net268),
     .Y(net6959));
- BUFx2_ASAP7_75t_R hold5046 (.A(_02264_),
+ BUFx4_ASAP7_75t_R hold5046 (.A(net4427),
     .Y(net6960));
- BUFx2_ASAP7_75t_R hold5047 (.A(_01231_),
+ BUFx4_ASAP7_75t_R hold5047 (.A(net4558),
     .Y(net6961));
- BUFx2_ASAP7_75t_R hold5048 (.A(_02439_),
+ BUFx4_ASAP7_75t_R hold5048 (.A(net4511),
     .Y(net6962));
- BUFx2_ASAP7_75t_R hold5049 (.A(_00353_),
+ BUFx4_ASAP7_75t_R hold5049 (.A(net3897),
     .Y(net6963));
- BUFx2_ASAP7_75t_R hold5050 (.A(_04430_),
+ BUFx4_ASAP7_75t_R hold5050 (.A(net4435),
     .Y(net6964));
- BUFx2_ASAP7_75t_R hold5051 (.A(_00874_),
+ BUFx4_ASAP7_75t_R hold5051 (.A(net4578),
     .Y(net6965));
- BUFx2_ASAP7_75t_R hold5052 (.A(_00362_),
+ BUFx4_ASAP7_75t_R hold5052 (.A(net4554),
     .Y(net6966));
- BUFx2_ASAP7_75t_R hold5053 (.A(_01123_),
+ BUFx4_ASAP7_75t_R hold5053 (.A(net4007),
     .Y(net6967));
- BUFx2_ASAP7_75t_R hold5054 (.A(_00218_),
+ BUFx4_ASAP7_75t_R hold5054 (.A(net4580),
     .Y(net6968));
- BUFx2_ASAP7_75t_R hold5055 (.A(_02591_),
+ BUFx4_ASAP7_75t_R hold5055 (.A(net3787),
     .Y(net6969));
- BUFx2_ASAP7_75t_R hold5056 (.A(_01438_),
+ BUFx4_ASAP7_75t_R hold5056 (.A(net4536),
     .Y(net6970));
- BUFx2_ASAP7_75t_R hold5057 (.A(_01182_),
+ BUFx4_ASAP7_75t_R hold5057 (.A(net4590),
     .Y(net6971));
- BUFx2_ASAP7_75t_R hold5058 (.A(_04416_),
+ BUFx4_ASAP7_75t_R hold5058 (.A(net4686),
     .Y(net6972));
- BUFx2_ASAP7_75t_R hold5059 (.A(_01846_),
+ BUFx4_ASAP7_75t_R hold5059 (.A(net4473),
     .Y(net6973));
- BUFx2_ASAP7_75t_R hold5060 (.A(_01563_),
+ BUFx4_ASAP7_75t_R hold5060 (.A(net4628),
     .Y(net6974));
- BUFx2_ASAP7_75t_R hold5061 (.A(_04417_),
+ BUFx4_ASAP7_75t_R hold5061 (.A(net4503),
     .Y(net6975));
- BUFx2_ASAP7_75t_R hold5062 (.A(_02546_),
+ BUFx4_ASAP7_75t_R hold5062 (.A(net4439),
     .Y(net6976));
- BUFx2_ASAP7_75t_R hold5063 (.A(_00133_),
+ BUFx4_ASAP7_75t_R hold5063 (.A(net4608),
     .Y(net6977));
- BUFx2_ASAP7_75t_R hold5064 (.A(_04422_),
+ BUFx4_ASAP7_75t_R hold5064 (.A(net4561),
     .Y(net6978));
- BUFx2_ASAP7_75t_R hold5065 (.A(_00584_),
+ BUFx4_ASAP7_75t_R hold5065 (.A(net4544),
     .Y(net6979));
- BUFx2_ASAP7_75t_R hold5066 (.A(_01190_),
+ BUFx4_ASAP7_75t_R hold5066 (.A(net4560),
     .Y(net6980));
- BUFx2_ASAP7_75t_R hold5067 (.A(_02105_),
+ BUFx4_ASAP7_75t_R hold5067 (.A(net92),
     .Y(net6981));
- BUFx2_ASAP7_75t_R hold5068 (.A(_02920_),
+ BUFx4_ASAP7_75t_R hold5068 (.A(net4584),
     .Y(net6982));
- BUFx2_ASAP7_75t_R hold5069 (.A(_01415_),
+ BUFx4_ASAP7_75t_R hold5069 (.A(net4062),
     .Y(net6983));
- BUFx2_ASAP7_75t_R hold5070 (.A(_00707_),
+ BUFx4_ASAP7_75t_R hold5070 (.A(net4535),
     .Y(net6984));
- BUFx2_ASAP7_75t_R hold5071 (.A(_02752_),
+ BUFx4_ASAP7_75t_R hold5071 (.A(net4315),
     .Y(net6985));
- BUFx2_ASAP7_75t_R hold5072 (.A(_00360_),
+ BUFx4_ASAP7_75t_R hold5072 (.A(net4547),
     .Y(net6986));
- BUFx2_ASAP7_75t_R hold5073 (.A(_01170_),
+ BUFx4_ASAP7_75t_R hold5073 (.A(net4517),
     .Y(net6987));
- BUFx2_ASAP7_75t_R hold5074 (.A(_02637_),
+ BUFx4_ASAP7_75t_R hold5074 (.A(net4449),
     .Y(net6988));
- BUFx2_ASAP7_75t_R hold5075 (.A(_01874_),
+ BUFx4_ASAP7_75t_R hold5075 (.A(net4551),
     .Y(net6989));
- BUFx2_ASAP7_75t_R hold5076 (.A(_04423_),
+ BUFx4_ASAP7_75t_R hold5076 (.A(net4097),
     .Y(net6990));
- BUFx2_ASAP7_75t_R hold5077 (.A(_02887_),
+ BUFx4_ASAP7_75t_R hold5077 (.A(net59),
     .Y(net6991));
- BUFx2_ASAP7_75t_R hold5078 (.A(_01031_),
+ BUFx2_ASAP7_75t_R hold5078 (.A(net1075),
     .Y(net6992));
- BUFx2_ASAP7_75t_R hold5079 (.A(_01072_),
+ BUFx4_ASAP7_75t_R hold5079 (.A(net4742),
     .Y(net6993));
- BUFx2_ASAP7_75t_R hold5080 (.A(_01069_),
+ BUFx2_ASAP7_75t_R hold5080 (.A(net36),
     .Y(net6994));
- BUFx2_ASAP7_75t_R hold5081 (.A(_00338_),
+ BUFx4_ASAP7_75t_R hold5081 (.A(net94),
     .Y(net6995));
- BUFx2_ASAP7_75t_R hold5082 (.A(_02206_),
+ BUFx4_ASAP7_75t_R hold5082 (.A(net1073),
     .Y(net6996));
- BUFx2_ASAP7_75t_R hold5083 (.A(_00345_),
+ BUFx2_ASAP7_75t_R hold5083 (.A(net160),
     .Y(net6997));
- BUFx2_ASAP7_75t_R hold5084 (.A(_02343_),
+ BUFx4_ASAP7_75t_R hold5084 (.A(net55),
     .Y(net6998));
- BUFx2_ASAP7_75t_R hold5085 (.A(_00340_),
+ BUFx4_ASAP7_75t_R hold5085 (.A(net110),
     .Y(net6999));
- BUFx2_ASAP7_75t_R hold5086 (.A(_00387_),
+ BUFx2_ASAP7_75t_R hold5086 (.A(net238),
     .Y(net7000));
- BUFx2_ASAP7_75t_R hold5087 (.A(_04415_),
+ BUFx2_ASAP7_75t_R hold5087 (.A(ch_tuser[2]),
     .Y(net7001));
- BUFx2_ASAP7_75t_R hold5088 (.A(_00221_),
+ BUFx4_ASAP7_75t_R hold5088 (.A(net157),
     .Y(net7002));
- BUFx2_ASAP7_75t_R hold5089 (.A(_04429_),
+ BUFx4_ASAP7_75t_R hold5089 (.A(_00203_),
     .Y(net7003));
- BUFx2_ASAP7_75t_R hold5090 (.A(_01940_),
+ BUFx4_ASAP7_75t_R hold5090 (.A(net137),
     .Y(net7004));
- BUFx2_ASAP7_75t_R hold5091 (.A(_00342_),
+ BUFx2_ASAP7_75t_R hold5091 (.A(net4541),
     .Y(net7005));
- BUFx2_ASAP7_75t_R hold5092 (.A(_00585_),
+ BUFx2_ASAP7_75t_R hold5092 (.A(net4294),
     .Y(net7006));
- BUFx2_ASAP7_75t_R hold5093 (.A(_00465_),
+ BUFx2_ASAP7_75t_R hold5093 (.A(net4451),
     .Y(net7007));
- BUFx2_ASAP7_75t_R hold5094 (.A(_01981_),
+ BUFx2_ASAP7_75t_R hold5094 (.A(net162),
     .Y(net7008));
- BUFx2_ASAP7_75t_R hold5095 (.A(_04413_),
+ BUFx2_ASAP7_75t_R hold5095 (.A(net3778),
     .Y(net7009));
- BUFx2_ASAP7_75t_R hold5096 (.A(_02750_),
+ BUFx2_ASAP7_75t_R hold5096 (.A(net158),
     .Y(net7010));
- BUFx2_ASAP7_75t_R hold5097 (.A(_02850_),
+ BUFx2_ASAP7_75t_R hold5097 (.A(net4465),
     .Y(net7011));
- BUFx2_ASAP7_75t_R hold5098 (.A(_00250_),
+ BUFx2_ASAP7_75t_R hold5098 (.A(net4327),
     .Y(net7012));
- BUFx2_ASAP7_75t_R hold5099 (.A(_02670_),
+ BUFx2_ASAP7_75t_R hold5099 (.A(net4318),
     .Y(net7013));
- BUFx2_ASAP7_75t_R hold5100 (.A(_00624_),
+ BUFx4_ASAP7_75t_R hold5100 (.A(net299),
     .Y(net7014));
- BUFx2_ASAP7_75t_R hold5101 (.A(_04290_),
+ BUFx2_ASAP7_75t_R hold5101 (.A(net3783),
     .Y(net7015));
- BUFx2_ASAP7_75t_R hold5102 (.A(_04414_),
+ BUFx2_ASAP7_75t_R hold5102 (.A(net4538),
     .Y(net7016));
- BUFx2_ASAP7_75t_R hold5103 (.A(_00220_),
+ BUFx2_ASAP7_75t_R hold5103 (.A(net4557),
     .Y(net7017));
- BUFx2_ASAP7_75t_R hold5104 (.A(_00368_),
+ BUFx2_ASAP7_75t_R hold5104 (.A(net4542),
     .Y(net7018));
- BUFx2_ASAP7_75t_R hold5105 (.A(_00381_),
+ BUFx4_ASAP7_75t_R hold5105 (.A(net4574),
     .Y(net7019));
- BUFx2_ASAP7_75t_R hold5106 (.A(_02097_),
+ BUFx4_ASAP7_75t_R hold5106 (.A(net4555),
     .Y(net7020));
- BUFx2_ASAP7_75t_R hold5107 (.A(_04281_),
+ BUFx2_ASAP7_75t_R hold5107 (.A(net4532),
     .Y(net7021));
- BUFx2_ASAP7_75t_R hold5108 (.A(_02101_),
+ BUFx4_ASAP7_75t_R hold5108 (.A(net4534),
     .Y(net7022));
- BUFx2_ASAP7_75t_R hold5109 (.A(_00474_),
+ BUFx2_ASAP7_75t_R hold5109 (.A(net4550),
     .Y(net7023));
- BUFx2_ASAP7_75t_R hold5110 (.A(_00355_),
+ BUFx2_ASAP7_75t_R hold5110 (.A(net4568),
     .Y(net7024));
- BUFx2_ASAP7_75t_R hold5111 (.A(_01149_),
+ BUFx2_ASAP7_75t_R hold5111 (.A(net3788),
     .Y(net7025));
- BUFx2_ASAP7_75t_R hold5112 (.A(_00765_),
+ BUFx2_ASAP7_75t_R hold5112 (.A(net4556),
     .Y(net7026));
- BUFx2_ASAP7_75t_R hold5113 (.A(_00042_),
+ BUFx2_ASAP7_75t_R hold5113 (.A(net6602),
     .Y(net7027));
- BUFx2_ASAP7_75t_R hold5114 (.A(_00216_),
+ BUFx2_ASAP7_75t_R hold5114 (.A(net4533),
     .Y(net7028));
- BUFx2_ASAP7_75t_R hold5115 (.A(_02311_),
+ BUFx2_ASAP7_75t_R hold5115 (.A(net4543),
     .Y(net7029));
- BUFx2_ASAP7_75t_R hold5116 (.A(_00354_),
+ BUFx2_ASAP7_75t_R hold5116 (.A(net4569),
     .Y(net7030));
- BUFx2_ASAP7_75t_R hold5117 (.A(_04279_),
+ BUFx4_ASAP7_75t_R hold5117 (.A(net6934),
     .Y(net7031));
- BUFx2_ASAP7_75t_R hold5118 (.A(_00356_),
+ BUFx2_ASAP7_75t_R hold5118 (.A(net4604),
     .Y(net7032));
- BUFx2_ASAP7_75t_R hold5119 (.A(_01618_),
+ BUFx2_ASAP7_75t_R hold5119 (.A(net6935),
     .Y(net7033));
- BUFx2_ASAP7_75t_R hold5120 (.A(_02608_),
+ BUFx4_ASAP7_75t_R hold5120 (.A(net6603),
     .Y(net7034));
- BUFx2_ASAP7_75t_R hold5121 (.A(_01085_),
+ BUFx2_ASAP7_75t_R hold5121 (.A(net6937),
     .Y(net7035));
- BUFx2_ASAP7_75t_R hold5122 (.A(_04412_),
+ BUFx2_ASAP7_75t_R hold5122 (.A(net6936),
     .Y(net7036));
- BUFx2_ASAP7_75t_R hold5123 (.A(_02596_),
+ BUFx4_ASAP7_75t_R hold5123 (.A(net4546),
     .Y(net7037));
- BUFx2_ASAP7_75t_R hold5124 (.A(_04295_),
+ BUFx4_ASAP7_75t_R hold5124 (.A(net6605),
     .Y(net7038));
- BUFx2_ASAP7_75t_R hold5125 (.A(_01655_),
+ BUFx4_ASAP7_75t_R hold5125 (.A(net6604),
     .Y(net7039));
- BUFx2_ASAP7_75t_R hold5126 (.A(_00376_),
+ BUFx4_ASAP7_75t_R hold5126 (.A(net279),
     .Y(net7040));
- BUFx2_ASAP7_75t_R hold5127 (.A(_01203_),
+ BUFx2_ASAP7_75t_R hold5127 (.A(net4539),
     .Y(net7041));
- BUFx2_ASAP7_75t_R hold5128 (.A(_00985_),
+ BUFx2_ASAP7_75t_R hold5128 (.A(net6938),
     .Y(net7042));
- BUFx2_ASAP7_75t_R hold5129 (.A(_04428_),
+ BUFx2_ASAP7_75t_R hold5129 (.A(net4585),
     .Y(net7043));
- BUFx2_ASAP7_75t_R hold5130 (.A(_00207_),
+ BUFx4_ASAP7_75t_R hold5130 (.A(_04180_),
     .Y(net7044));
- BUFx2_ASAP7_75t_R hold5131 (.A(_00215_),
+ BUFx4_ASAP7_75t_R hold5131 (.A(net6606),
     .Y(net7045));
- BUFx2_ASAP7_75t_R hold5132 (.A(_02106_),
+ BUFx4_ASAP7_75t_R hold5132 (.A(net257),
     .Y(net7046));
- BUFx2_ASAP7_75t_R hold5133 (.A(_00339_),
+ BUFx4_ASAP7_75t_R hold5133 (.A(net6607),
     .Y(net7047));
- BUFx2_ASAP7_75t_R hold5134 (.A(_00786_),
+ BUFx2_ASAP7_75t_R hold5134 (.A(_04178_),
     .Y(net7048));
- BUFx2_ASAP7_75t_R hold5135 (.A(_04424_),
+ BUFx4_ASAP7_75t_R hold5135 (.A(_04181_),
     .Y(net7049));
- BUFx2_ASAP7_75t_R hold5136 (.A(_01388_),
+ BUFx4_ASAP7_75t_R hold5136 (.A(net6608),
     .Y(net7050));
- BUFx2_ASAP7_75t_R hold5137 (.A(_00287_),
+ BUFx2_ASAP7_75t_R hold5137 (.A(_00269_),
     .Y(net7051));
- BUFx2_ASAP7_75t_R hold5138 (.A(_00370_),
+ BUFx2_ASAP7_75t_R hold5138 (.A(_00374_),
     .Y(net7052));
- BUFx2_ASAP7_75t_R hold5139 (.A(_04425_),
+ BUFx2_ASAP7_75t_R hold5139 (.A(_00277_),
     .Y(net7053));
- BUFx2_ASAP7_75t_R hold5140 (.A(_04418_),
+ BUFx2_ASAP7_75t_R hold5140 (.A(_04360_),
     .Y(net7054));
- BUFx2_ASAP7_75t_R hold5141 (.A(_00244_),
+ BUFx2_ASAP7_75t_R hold5141 (.A(_10549_),
     .Y(net7055));
- BUFx2_ASAP7_75t_R hold5142 (.A(_01830_),
+ BUFx2_ASAP7_75t_R hold5142 (.A(_04307_),
     .Y(net7056));
- BUFx2_ASAP7_75t_R hold5143 (.A(_01649_),
+ BUFx2_ASAP7_75t_R hold5143 (.A(_04353_),
     .Y(net7057));
- BUFx2_ASAP7_75t_R hold5144 (.A(_00747_),
+ BUFx2_ASAP7_75t_R hold5144 (.A(_04315_),
     .Y(net7058));
- BUFx2_ASAP7_75t_R hold5145 (.A(_04278_),
+ BUFx2_ASAP7_75t_R hold5145 (.A(_00262_),
     .Y(net7059));
- BUFx2_ASAP7_75t_R hold5146 (.A(_01348_),
+ BUFx2_ASAP7_75t_R hold5146 (.A(_10486_),
     .Y(net7060));
- BUFx2_ASAP7_75t_R hold5147 (.A(_00482_),
+ BUFx2_ASAP7_75t_R hold5147 (.A(_02202_),
     .Y(net7061));
- BUFx2_ASAP7_75t_R hold5148 (.A(_04411_),
+ BUFx2_ASAP7_75t_R hold5148 (.A(_02198_),
     .Y(net7062));
- BUFx2_ASAP7_75t_R hold5149 (.A(_04419_),
+ BUFx2_ASAP7_75t_R hold5149 (.A(_01053_),
     .Y(net7063));
- BUFx2_ASAP7_75t_R hold5150 (.A(_02666_),
+ BUFx2_ASAP7_75t_R hold5150 (.A(_00284_),
     .Y(net7064));
- BUFx2_ASAP7_75t_R hold5151 (.A(_04277_),
+ BUFx2_ASAP7_75t_R hold5151 (.A(_04365_),
     .Y(net7065));
- BUFx2_ASAP7_75t_R hold5152 (.A(_02472_),
+ BUFx2_ASAP7_75t_R hold5152 (.A(_02614_),
     .Y(net7066));
- BUFx2_ASAP7_75t_R hold5153 (.A(_04407_),
+ BUFx2_ASAP7_75t_R hold5153 (.A(_02791_),
     .Y(net7067));
- BUFx2_ASAP7_75t_R hold5154 (.A(_01934_),
+ BUFx2_ASAP7_75t_R hold5154 (.A(net4545),
     .Y(net7068));
- BUFx2_ASAP7_75t_R hold5155 (.A(_00546_),
+ BUFx2_ASAP7_75t_R hold5155 (.A(_00261_),
     .Y(net7069));
- BUFx2_ASAP7_75t_R hold5156 (.A(_00363_),
+ BUFx2_ASAP7_75t_R hold5156 (.A(_00385_),
     .Y(net7070));
- BUFx2_ASAP7_75t_R hold5157 (.A(_00451_),
+ BUFx4_ASAP7_75t_R hold5157 (.A(_08799_),
     .Y(net7071));
- BUFx2_ASAP7_75t_R hold5158 (.A(_11085_),
+ BUFx2_ASAP7_75t_R hold5158 (.A(_00562_),
     .Y(net7072));
- BUFx2_ASAP7_75t_R hold5159 (.A(_01573_),
+ BUFx2_ASAP7_75t_R hold5159 (.A(_00022_),
     .Y(net7073));
- BUFx2_ASAP7_75t_R hold5160 (.A(_02755_),
+ BUFx2_ASAP7_75t_R hold5160 (.A(_00365_),
     .Y(net7074));
- BUFx2_ASAP7_75t_R hold5161 (.A(_01126_),
+ BUFx2_ASAP7_75t_R hold5161 (.A(_00386_),
     .Y(net7075));
- BUFx2_ASAP7_75t_R hold5162 (.A(_00388_),
+ BUFx2_ASAP7_75t_R hold5162 (.A(net6710),
     .Y(net7076));
- BUFx2_ASAP7_75t_R hold5163 (.A(_00225_),
+ BUFx2_ASAP7_75t_R hold5163 (.A(net6720),
     .Y(net7077));
- BUFx2_ASAP7_75t_R hold5164 (.A(_00260_),
+ BUFx2_ASAP7_75t_R hold5164 (.A(net6726),
     .Y(net7078));
- BUFx2_ASAP7_75t_R hold5165 (.A(_04404_),
+ BUFx2_ASAP7_75t_R hold5165 (.A(net6618),
     .Y(net7079));
- BUFx2_ASAP7_75t_R hold5166 (.A(_00032_),
+ BUFx4_ASAP7_75t_R hold5166 (.A(net6949),
     .Y(net7080));
- BUFx2_ASAP7_75t_R hold5167 (.A(_04405_),
+ BUFx2_ASAP7_75t_R hold5167 (.A(net6736),
     .Y(net7081));
- BUFx2_ASAP7_75t_R hold5168 (.A(_00343_),
+ BUFx2_ASAP7_75t_R hold5168 (.A(net6634),
     .Y(net7082));
- BUFx2_ASAP7_75t_R hold5169 (.A(_02268_),
+ BUFx2_ASAP7_75t_R hold5169 (.A(net6636),
     .Y(net7083));
- BUFx2_ASAP7_75t_R hold5170 (.A(_00183_),
+ BUFx2_ASAP7_75t_R hold5170 (.A(net6732),
     .Y(net7084));
- BUFx2_ASAP7_75t_R hold5171 (.A(_00540_),
+ BUFx2_ASAP7_75t_R hold5171 (.A(net6638),
     .Y(net7085));
- BUFx2_ASAP7_75t_R hold5172 (.A(_00157_),
+ BUFx2_ASAP7_75t_R hold5172 (.A(net6626),
     .Y(net7086));
- BUFx2_ASAP7_75t_R hold5173 (.A(_02019_),
+ BUFx2_ASAP7_75t_R hold5173 (.A(net6642),
     .Y(net7087));
- BUFx2_ASAP7_75t_R hold5174 (.A(_00481_),
+ BUFx2_ASAP7_75t_R hold5174 (.A(net6648),
     .Y(net7088));
- BUFx2_ASAP7_75t_R hold5175 (.A(_00372_),
+ BUFx2_ASAP7_75t_R hold5175 (.A(net6780),
     .Y(net7089));
- BUFx2_ASAP7_75t_R hold5176 (.A(_02849_),
+ BUFx2_ASAP7_75t_R hold5176 (.A(net6784),
     .Y(net7090));
- BUFx2_ASAP7_75t_R hold5177 (.A(_00331_),
+ BUFx2_ASAP7_75t_R hold5177 (.A(net6650),
     .Y(net7091));
- BUFx2_ASAP7_75t_R hold5178 (.A(_00251_),
+ BUFx4_ASAP7_75t_R hold5178 (.A(net6778),
     .Y(net7092));
- BUFx2_ASAP7_75t_R hold5179 (.A(_00760_),
+ BUFx2_ASAP7_75t_R hold5179 (.A(net6652),
     .Y(net7093));
- BUFx2_ASAP7_75t_R hold5180 (.A(_02751_),
+ BUFx2_ASAP7_75t_R hold5180 (.A(net6644),
     .Y(net7094));
- BUFx2_ASAP7_75t_R hold5181 (.A(_04426_),
+ BUFx2_ASAP7_75t_R hold5181 (.A(net6654),
     .Y(net7095));
- BUFx2_ASAP7_75t_R hold5182 (.A(_02265_),
+ BUFx2_ASAP7_75t_R hold5182 (.A(net6655),
     .Y(net7096));
- BUFx2_ASAP7_75t_R hold5183 (.A(_00323_),
+ BUFx4_ASAP7_75t_R hold5183 (.A(net4214),
     .Y(net7097));
- BUFx2_ASAP7_75t_R hold5184 (.A(_04402_),
+ BUFx2_ASAP7_75t_R hold5184 (.A(net6800),
     .Y(net7098));
- BUFx2_ASAP7_75t_R hold5185 (.A(_02210_),
+ BUFx2_ASAP7_75t_R hold5185 (.A(net6658),
     .Y(net7099));
- BUFx2_ASAP7_75t_R hold5186 (.A(_00346_),
+ BUFx2_ASAP7_75t_R hold5186 (.A(net6669),
     .Y(net7100));
- BUFx2_ASAP7_75t_R hold5187 (.A(_02681_),
+ BUFx2_ASAP7_75t_R hold5187 (.A(net3810),
     .Y(net7101));
- BUFx2_ASAP7_75t_R hold5188 (.A(_01398_),
+ BUFx2_ASAP7_75t_R hold5188 (.A(net6662),
     .Y(net7102));
- BUFx2_ASAP7_75t_R hold5189 (.A(_04406_),
+ BUFx2_ASAP7_75t_R hold5189 (.A(net4143),
     .Y(net7103));
- BUFx2_ASAP7_75t_R hold5190 (.A(_02844_),
+ BUFx2_ASAP7_75t_R hold5190 (.A(net6818),
     .Y(net7104));
- BUFx2_ASAP7_75t_R hold5191 (.A(_00038_),
+ BUFx2_ASAP7_75t_R hold5191 (.A(net6682),
     .Y(net7105));
- BUFx2_ASAP7_75t_R hold5192 (.A(_00037_),
+ BUFx2_ASAP7_75t_R hold5192 (.A(net6671),
     .Y(net7106));
- BUFx2_ASAP7_75t_R hold5193 (.A(_04410_),
+ BUFx2_ASAP7_75t_R hold5193 (.A(net3798),
     .Y(net7107));
- BUFx2_ASAP7_75t_R hold5194 (.A(_01507_),
+ BUFx2_ASAP7_75t_R hold5194 (.A(net3877),
     .Y(net7108));
- BUFx2_ASAP7_75t_R hold5195 (.A(_01837_),
+ BUFx2_ASAP7_75t_R hold5195 (.A(net3867),
     .Y(net7109));
- BUFx2_ASAP7_75t_R hold5196 (.A(_00231_),
-    .Y(net7110));
- BUFx2_ASAP7_75t_R hold5197 (.A(_00783_),
+ BUFx2_ASAP7_75t_R hold5197 (.A(net6695),
     .Y(net7111));
- BUFx2_ASAP7_75t_R hold5198 (.A(_00475_),
+ BUFx2_ASAP7_75t_R hold5198 (.A(net6701),
     .Y(net7112));
- BUFx2_ASAP7_75t_R hold5199 (.A(_04323_),
+ BUFx4_ASAP7_75t_R hold5199 (.A(net6850),
     .Y(net7113));
- BUFx2_ASAP7_75t_R hold5200 (.A(_04409_),
+ BUFx2_ASAP7_75t_R hold5200 (.A(net6983),
     .Y(net7114));
- BUFx2_ASAP7_75t_R hold5201 (.A(_01423_),
+ BUFx2_ASAP7_75t_R hold5201 (.A(net6688),
     .Y(net7115));
- BUFx2_ASAP7_75t_R hold5202 (.A(_04280_),
+ BUFx2_ASAP7_75t_R hold5202 (.A(net6686),
     .Y(net7116));
- BUFx2_ASAP7_75t_R hold5203 (.A(_00234_),
+ BUFx2_ASAP7_75t_R hold5203 (.A(net6706),
     .Y(net7117));
- BUFx2_ASAP7_75t_R hold5204 (.A(_01081_),
+ BUFx2_ASAP7_75t_R hold5204 (.A(net6708),
     .Y(net7118));
- BUFx2_ASAP7_75t_R hold5205 (.A(_00208_),
+ BUFx2_ASAP7_75t_R hold5205 (.A(net6846),
     .Y(net7119));
- BUFx2_ASAP7_75t_R hold5206 (.A(_04420_),
+ BUFx2_ASAP7_75t_R hold5206 (.A(net6679),
     .Y(net7120));
- BUFx2_ASAP7_75t_R hold5207 (.A(_02763_),
+ BUFx4_ASAP7_75t_R hold5207 (.A(net6714),
     .Y(net7121));
- BUFx2_ASAP7_75t_R hold5208 (.A(_00246_),
+ BUFx4_ASAP7_75t_R hold5208 (.A(net6716),
     .Y(net7122));
- BUFx2_ASAP7_75t_R hold5209 (.A(_00369_),
+ BUFx4_ASAP7_75t_R hold5209 (.A(net4595),
     .Y(net7123));
- BUFx2_ASAP7_75t_R hold5210 (.A(_00426_),
+ BUFx4_ASAP7_75t_R hold5210 (.A(net260),
     .Y(net7124));
- BUFx2_ASAP7_75t_R hold5211 (.A(_02626_),
+ BUFx4_ASAP7_75t_R hold5211 (.A(net6712),
     .Y(net7125));
- BUFx2_ASAP7_75t_R hold5212 (.A(net4567),
+ BUFx4_ASAP7_75t_R hold5212 (.A(net6722),
     .Y(net7126));
- BUFx2_ASAP7_75t_R hold5213 (.A(_01425_),
+ BUFx4_ASAP7_75t_R hold5213 (.A(net6628),
     .Y(net7127));
- BUFx2_ASAP7_75t_R hold5214 (.A(_02270_),
+ BUFx4_ASAP7_75t_R hold5214 (.A(net6724),
     .Y(net7128));
- BUFx2_ASAP7_75t_R hold5215 (.A(_02568_),
+ BUFx4_ASAP7_75t_R hold5215 (.A(net6945),
     .Y(net7129));
- BUFx2_ASAP7_75t_R hold5216 (.A(_00359_),
+ BUFx4_ASAP7_75t_R hold5216 (.A(net6630),
     .Y(net7130));
- BUFx2_ASAP7_75t_R hold5217 (.A(_02039_),
+ BUFx4_ASAP7_75t_R hold5217 (.A(net6624),
     .Y(net7131));
- BUFx2_ASAP7_75t_R hold5218 (.A(_00371_),
+ BUFx4_ASAP7_75t_R hold5218 (.A(net7019),
     .Y(net7132));
- BUFx2_ASAP7_75t_R hold5219 (.A(_00281_),
+ BUFx4_ASAP7_75t_R hold5219 (.A(net6620),
     .Y(net7133));
+ BUFx4_ASAP7_75t_R hold5220 (.A(net6632),
+    .Y(net7134));
+ BUFx4_ASAP7_75t_R hold5221 (.A(net7022),
+    .Y(net7135));
+ BUFx4_ASAP7_75t_R hold5222 (.A(net6728),
+    .Y(net7136));
+ BUFx4_ASAP7_75t_R hold5223 (.A(net7020),
+    .Y(net7137));
+ BUFx4_ASAP7_75t_R hold5224 (.A(net6954),
+    .Y(net7138));
+ BUFx4_ASAP7_75t_R hold5225 (.A(net7024),
+    .Y(net7139));
+ BUFx4_ASAP7_75t_R hold5226 (.A(net7023),
+    .Y(net7140));
+ BUFx4_ASAP7_75t_R hold5227 (.A(net6958),
+    .Y(net7141));
+ BUFx4_ASAP7_75t_R hold5228 (.A(net6957),
+    .Y(net7142));
+ BUFx4_ASAP7_75t_R hold5229 (.A(net6738),
+    .Y(net7143));
+ BUFx4_ASAP7_75t_R hold5230 (.A(net6756),
+    .Y(net7144));
+ BUFx4_ASAP7_75t_R hold5231 (.A(net6748),
+    .Y(net7145));
+ BUFx4_ASAP7_75t_R hold5232 (.A(net6730),
+    .Y(net7146));
+ BUFx4_ASAP7_75t_R hold5233 (.A(net6758),
+    .Y(net7147));
+ BUFx4_ASAP7_75t_R hold5234 (.A(net6640),
+    .Y(net7148));
+ BUFx4_ASAP7_75t_R hold5235 (.A(net7028),
+    .Y(net7149));
+ BUFx4_ASAP7_75t_R hold5236 (.A(net6956),
+    .Y(net7150));
+ BUFx4_ASAP7_75t_R hold5237 (.A(net6774),
+    .Y(net7151));
+ BUFx4_ASAP7_75t_R hold5238 (.A(net6963),
+    .Y(net7152));
+ BUFx4_ASAP7_75t_R hold5239 (.A(net6965),
+    .Y(net7153));
+ BUFx4_ASAP7_75t_R hold5240 (.A(net6768),
+    .Y(net7154));
+ BUFx4_ASAP7_75t_R hold5241 (.A(net6646),
+    .Y(net7155));
+ BUFx4_ASAP7_75t_R hold5242 (.A(net6968),
+    .Y(net7156));
+ BUFx4_ASAP7_75t_R hold5243 (.A(net7029),
+    .Y(net7157));
+ BUFx4_ASAP7_75t_R hold5244 (.A(net6788),
+    .Y(net7158));
+ BUFx4_ASAP7_75t_R hold5245 (.A(net6792),
+    .Y(net7159));
+ BUFx4_ASAP7_75t_R hold5246 (.A(net6770),
+    .Y(net7160));
+ BUFx4_ASAP7_75t_R hold5247 (.A(net6967),
+    .Y(net7161));
+ BUFx4_ASAP7_75t_R hold5248 (.A(net7030),
+    .Y(net7162));
+ BUFx4_ASAP7_75t_R hold5249 (.A(net4553),
+    .Y(net7163));
+ BUFx4_ASAP7_75t_R hold5250 (.A(net6808),
+    .Y(net7164));
+ BUFx4_ASAP7_75t_R hold5251 (.A(net6660),
+    .Y(net7165));
+ BUFx4_ASAP7_75t_R hold5252 (.A(net6977),
+    .Y(net7166));
+ BUFx4_ASAP7_75t_R hold5253 (.A(net6836),
+    .Y(net7167));
+ BUFx4_ASAP7_75t_R hold5254 (.A(net6828),
+    .Y(net7168));
+ BUFx4_ASAP7_75t_R hold5255 (.A(net4155),
+    .Y(net7169));
+ BUFx4_ASAP7_75t_R hold5256 (.A(net6824),
+    .Y(net7170));
+ BUFx4_ASAP7_75t_R hold5257 (.A(net6664),
+    .Y(net7171));
+ BUFx4_ASAP7_75t_R hold5258 (.A(net7032),
+    .Y(net7172));
+ BUFx4_ASAP7_75t_R hold5259 (.A(net6840),
+    .Y(net7173));
+ BUFx4_ASAP7_75t_R hold5260 (.A(net4375),
+    .Y(net7174));
+ BUFx4_ASAP7_75t_R hold5261 (.A(net6826),
+    .Y(net7175));
+ BUFx4_ASAP7_75t_R hold5262 (.A(net6870),
+    .Y(net7176));
+ BUFx4_ASAP7_75t_R hold5263 (.A(net6820),
+    .Y(net7177));
+ BUFx4_ASAP7_75t_R hold5264 (.A(net6848),
+    .Y(net7178));
+ BUFx4_ASAP7_75t_R hold5265 (.A(net6852),
+    .Y(net7179));
+ BUFx4_ASAP7_75t_R hold5266 (.A(net6986),
+    .Y(net7180));
+ BUFx2_ASAP7_75t_R hold5267 (.A(net6842),
+    .Y(net7181));
+ BUFx4_ASAP7_75t_R hold5268 (.A(net6694),
+    .Y(net7182));
+ BUFx4_ASAP7_75t_R hold5269 (.A(net6692),
+    .Y(net7183));
+ BUFx4_ASAP7_75t_R hold5270 (.A(net6984),
+    .Y(net7184));
+ BUFx4_ASAP7_75t_R hold5271 (.A(net6878),
+    .Y(net7185));
+ BUFx2_ASAP7_75t_R hold5272 (.A(net6864),
+    .Y(net7186));
+ BUFx4_ASAP7_75t_R hold5273 (.A(net4583),
+    .Y(net7187));
+ BUFx4_ASAP7_75t_R hold5274 (.A(net6880),
+    .Y(net7188));
+ BUFx4_ASAP7_75t_R hold5275 (.A(net4597),
+    .Y(net7189));
+ BUFx2_ASAP7_75t_R hold5276 (.A(net6868),
+    .Y(net7190));
+ BUFx2_ASAP7_75t_R hold5277 (.A(net6854),
+    .Y(net7191));
+ BUFx4_ASAP7_75t_R hold5278 (.A(net6704),
+    .Y(net7192));
+ BUFx2_ASAP7_75t_R hold5279 (.A(net4077),
+    .Y(net7193));
+ BUFx2_ASAP7_75t_R hold5280 (.A(net6990),
+    .Y(net7194));
+ BUFx4_ASAP7_75t_R hold5281 (.A(net6700),
+    .Y(net7195));
+ BUFx2_ASAP7_75t_R hold5282 (.A(net6874),
+    .Y(net7196));
+ BUFx4_ASAP7_75t_R hold5283 (.A(net4591),
+    .Y(net7197));
+ BUFx2_ASAP7_75t_R hold5284 (.A(net6894),
+    .Y(net7198));
+ BUFx4_ASAP7_75t_R hold5285 (.A(net4540),
+    .Y(net7199));
+ BUFx4_ASAP7_75t_R hold5286 (.A(net7041),
+    .Y(net7200));
+ BUFx4_ASAP7_75t_R hold5287 (.A(net4576),
+    .Y(net7201));
+ BUFx4_ASAP7_75t_R hold5288 (.A(net4589),
+    .Y(net7202));
+ BUFx4_ASAP7_75t_R hold5289 (.A(net6916),
+    .Y(net7203));
+ BUFx4_ASAP7_75t_R hold5290 (.A(net4339),
+    .Y(net7204));
+ BUFx4_ASAP7_75t_R hold5291 (.A(net4648),
+    .Y(net7205));
+ BUFx4_ASAP7_75t_R hold5292 (.A(net4588),
+    .Y(net7206));
+ BUFx4_ASAP7_75t_R hold5293 (.A(net7005),
+    .Y(net7207));
+ BUFx4_ASAP7_75t_R hold5294 (.A(net7006),
+    .Y(net7208));
+ BUFx4_ASAP7_75t_R hold5295 (.A(net6939),
+    .Y(net7209));
+ BUFx4_ASAP7_75t_R hold5296 (.A(net6942),
+    .Y(net7210));
+ BUFx4_ASAP7_75t_R hold5297 (.A(net7013),
+    .Y(net7211));
+ BUFx4_ASAP7_75t_R hold5298 (.A(net6922),
+    .Y(net7212));
+ BUFx4_ASAP7_75t_R hold5299 (.A(net7015),
+    .Y(net7213));
+ BUFx4_ASAP7_75t_R hold5300 (.A(net7007),
+    .Y(net7214));
+ BUFx4_ASAP7_75t_R hold5301 (.A(net4513),
+    .Y(net7215));
+ BUFx4_ASAP7_75t_R hold5302 (.A(net7016),
+    .Y(net7216));
+ BUFx4_ASAP7_75t_R hold5303 (.A(net7011),
+    .Y(net7217));
+ BUFx4_ASAP7_75t_R hold5304 (.A(net6918),
+    .Y(net7218));
+ BUFx4_ASAP7_75t_R hold5305 (.A(net6900),
+    .Y(net7219));
+ BUFx4_ASAP7_75t_R hold5306 (.A(net6943),
+    .Y(net7220));
+ BUFx4_ASAP7_75t_R hold5307 (.A(net6944),
+    .Y(net7221));
+ BUFx4_ASAP7_75t_R hold5308 (.A(net4467),
+    .Y(net7222));
+ BUFx4_ASAP7_75t_R hold5309 (.A(net6947),
+    .Y(net7223));
+ BUFx4_ASAP7_75t_R hold5310 (.A(net4491),
+    .Y(net7224));
+ BUFx4_ASAP7_75t_R hold5311 (.A(net7012),
+    .Y(net7225));
+ BUFx4_ASAP7_75t_R hold5312 (.A(net7017),
+    .Y(net7226));
+ BUFx4_ASAP7_75t_R hold5313 (.A(net6948),
+    .Y(net7227));
+ BUFx4_ASAP7_75t_R hold5314 (.A(net7018),
+    .Y(net7228));
+ BUFx4_ASAP7_75t_R hold5315 (.A(net6924),
+    .Y(net7229));
+ BUFx4_ASAP7_75t_R hold5316 (.A(net6952),
+    .Y(net7230));
+ BUFx4_ASAP7_75t_R hold5317 (.A(net7021),
+    .Y(net7231));
+ BUFx4_ASAP7_75t_R hold5318 (.A(net4429),
+    .Y(net7232));
+ BUFx4_ASAP7_75t_R hold5319 (.A(net6926),
+    .Y(net7233));
+ BUFx4_ASAP7_75t_R hold5320 (.A(net4459),
+    .Y(net7234));
+ BUFx2_ASAP7_75t_R hold5321 (.A(net6959),
+    .Y(net7235));
+ BUFx4_ASAP7_75t_R hold5322 (.A(net6953),
+    .Y(net7236));
+ BUFx4_ASAP7_75t_R hold5323 (.A(net4261),
+    .Y(net7237));
+ BUFx2_ASAP7_75t_R hold5324 (.A(net6742),
+    .Y(net7238));
+ BUFx4_ASAP7_75t_R hold5325 (.A(net7027),
+    .Y(net7239));
+ BUFx2_ASAP7_75t_R hold5326 (.A(net6955),
+    .Y(net7240));
+ BUFx4_ASAP7_75t_R hold5327 (.A(net6928),
+    .Y(net7241));
+ BUFx2_ASAP7_75t_R hold5328 (.A(net6734),
+    .Y(net7242));
+ BUFx2_ASAP7_75t_R hold5329 (.A(net6960),
+    .Y(net7243));
+ BUFx2_ASAP7_75t_R hold5330 (.A(net4625),
+    .Y(net7244));
+ BUFx2_ASAP7_75t_R hold5331 (.A(net7025),
+    .Y(net7245));
+ BUFx2_ASAP7_75t_R hold5332 (.A(net6951),
+    .Y(net7246));
+ BUFx2_ASAP7_75t_R hold5333 (.A(net6752),
+    .Y(net7247));
+ BUFx2_ASAP7_75t_R hold5334 (.A(net6762),
+    .Y(net7248));
+ BUFx2_ASAP7_75t_R hold5335 (.A(net6961),
+    .Y(net7249));
+ BUFx2_ASAP7_75t_R hold5336 (.A(net6750),
+    .Y(net7250));
+ BUFx2_ASAP7_75t_R hold5337 (.A(net6744),
+    .Y(net7251));
+ BUFx2_ASAP7_75t_R hold5338 (.A(net6766),
+    .Y(net7252));
+ BUFx2_ASAP7_75t_R hold5339 (.A(net6746),
+    .Y(net7253));
+ BUFx2_ASAP7_75t_R hold5340 (.A(net6764),
+    .Y(net7254));
+ BUFx2_ASAP7_75t_R hold5341 (.A(net7026),
+    .Y(net7255));
+ BUFx2_ASAP7_75t_R hold5342 (.A(net6754),
+    .Y(net7256));
+ BUFx2_ASAP7_75t_R hold5343 (.A(net6786),
+    .Y(net7257));
+ BUFx2_ASAP7_75t_R hold5344 (.A(net6718),
+    .Y(net7258));
+ BUFx2_ASAP7_75t_R hold5345 (.A(net6790),
+    .Y(net7259));
+ BUFx2_ASAP7_75t_R hold5346 (.A(net6740),
+    .Y(net7260));
+ BUFx2_ASAP7_75t_R hold5347 (.A(net6969),
+    .Y(net7261));
+ BUFx2_ASAP7_75t_R hold5348 (.A(net6962),
+    .Y(net7262));
+ BUFx2_ASAP7_75t_R hold5349 (.A(net6760),
+    .Y(net7263));
+ BUFx2_ASAP7_75t_R hold5350 (.A(net6971),
+    .Y(net7264));
+ BUFx2_ASAP7_75t_R hold5351 (.A(net6930),
+    .Y(net7265));
+ BUFx2_ASAP7_75t_R hold5352 (.A(net6798),
+    .Y(net7266));
+ BUFx2_ASAP7_75t_R hold5353 (.A(net6772),
+    .Y(net7267));
+ BUFx2_ASAP7_75t_R hold5354 (.A(net6966),
+    .Y(net7268));
+ BUFx2_ASAP7_75t_R hold5355 (.A(net6974),
+    .Y(net7269));
+ BUFx2_ASAP7_75t_R hold5356 (.A(net6908),
+    .Y(net7270));
+ BUFx2_ASAP7_75t_R hold5357 (.A(net6796),
+    .Y(net7271));
+ BUFx2_ASAP7_75t_R hold5358 (.A(net6776),
+    .Y(net7272));
+ BUFx2_ASAP7_75t_R hold5359 (.A(net6782),
+    .Y(net7273));
+ BUFx2_ASAP7_75t_R hold5360 (.A(net6964),
+    .Y(net7274));
+ BUFx2_ASAP7_75t_R hold5361 (.A(net6906),
+    .Y(net7275));
+ BUFx2_ASAP7_75t_R hold5362 (.A(net6970),
+    .Y(net7276));
+ BUFx2_ASAP7_75t_R hold5363 (.A(net6806),
+    .Y(net7277));
+ BUFx2_ASAP7_75t_R hold5364 (.A(net6794),
+    .Y(net7278));
+ BUFx2_ASAP7_75t_R hold5365 (.A(net6804),
+    .Y(net7279));
+ BUFx2_ASAP7_75t_R hold5366 (.A(net6920),
+    .Y(net7280));
+ BUFx2_ASAP7_75t_R hold5367 (.A(net6816),
+    .Y(net7281));
+ BUFx2_ASAP7_75t_R hold5368 (.A(net6802),
+    .Y(net7282));
+ BUFx2_ASAP7_75t_R hold5369 (.A(net6812),
+    .Y(net7283));
+ BUFx2_ASAP7_75t_R hold5370 (.A(net6973),
+    .Y(net7284));
+ BUFx2_ASAP7_75t_R hold5371 (.A(net6979),
+    .Y(net7285));
+ BUFx2_ASAP7_75t_R hold5372 (.A(net6978),
+    .Y(net7286));
+ BUFx2_ASAP7_75t_R hold5373 (.A(net6972),
+    .Y(net7287));
+ BUFx2_ASAP7_75t_R hold5374 (.A(net6980),
+    .Y(net7288));
+ BUFx2_ASAP7_75t_R hold5375 (.A(net4471),
+    .Y(net7289));
+ BUFx2_ASAP7_75t_R hold5376 (.A(net6982),
+    .Y(net7290));
+ BUFx2_ASAP7_75t_R hold5377 (.A(net6989),
+    .Y(net7291));
+ BUFx2_ASAP7_75t_R hold5378 (.A(net165),
+    .Y(net7292));
+ BUFx2_ASAP7_75t_R hold5379 (.A(net4657),
+    .Y(net7293));
+ BUFx2_ASAP7_75t_R hold5380 (.A(net6981),
+    .Y(net7294));
+ BUFx2_ASAP7_75t_R hold5381 (.A(_04347_),
+    .Y(net7295));
+ BUFx2_ASAP7_75t_R hold5382 (.A(net4573),
+    .Y(net7296));
+ BUFx2_ASAP7_75t_R hold5383 (.A(_04328_),
+    .Y(net7297));
+ BUFx2_ASAP7_75t_R hold5384 (.A(net6622),
+    .Y(net7298));
+ BUFx2_ASAP7_75t_R hold5385 (.A(_10537_),
+    .Y(net7299));
+ BUFx2_ASAP7_75t_R hold5386 (.A(_08801_),
+    .Y(net7300));
+ BUFx2_ASAP7_75t_R hold5387 (.A(_04359_),
+    .Y(net7301));
+ BUFx2_ASAP7_75t_R hold5388 (.A(_00752_),
+    .Y(net7302));
+ BUFx2_ASAP7_75t_R hold5389 (.A(_04302_),
+    .Y(net7303));
+ BUFx2_ASAP7_75t_R hold5390 (.A(net4570),
+    .Y(net7304));
+ BUFx2_ASAP7_75t_R hold5391 (.A(_04313_),
+    .Y(net7305));
+ BUFx2_ASAP7_75t_R hold5392 (.A(net4571),
+    .Y(net7306));
+ BUFx2_ASAP7_75t_R hold5393 (.A(_04175_),
+    .Y(net7307));
+ BUFx2_ASAP7_75t_R hold5394 (.A(net4566),
+    .Y(net7308));
+ BUFx2_ASAP7_75t_R hold5395 (.A(_04354_),
+    .Y(net7309));
+ BUFx2_ASAP7_75t_R hold5396 (.A(net275),
+    .Y(net7310));
+ BUFx2_ASAP7_75t_R hold5397 (.A(_04301_),
+    .Y(net7311));
+ BUFx2_ASAP7_75t_R hold5398 (.A(_04319_),
+    .Y(net7312));
+ BUFx2_ASAP7_75t_R hold5399 (.A(_00511_),
+    .Y(net7313));
+ BUFx2_ASAP7_75t_R hold5400 (.A(net4515),
+    .Y(net7314));
+ BUFx2_ASAP7_75t_R hold5401 (.A(_04316_),
+    .Y(net7315));
+ BUFx2_ASAP7_75t_R hold5402 (.A(net4521),
+    .Y(net7316));
+ BUFx2_ASAP7_75t_R hold5403 (.A(_02503_),
+    .Y(net7317));
+ BUFx2_ASAP7_75t_R hold5404 (.A(_00501_),
+    .Y(net7318));
+ BUFx2_ASAP7_75t_R hold5405 (.A(_04361_),
+    .Y(net7319));
+ BUFx2_ASAP7_75t_R hold5406 (.A(_04332_),
+    .Y(net7320));
+ BUFx2_ASAP7_75t_R hold5407 (.A(_04363_),
+    .Y(net7321));
+ BUFx2_ASAP7_75t_R hold5408 (.A(net4579),
+    .Y(net7322));
+ BUFx2_ASAP7_75t_R hold5409 (.A(net7046),
+    .Y(net7323));
+ BUFx2_ASAP7_75t_R hold5410 (.A(net6578),
+    .Y(net7324));
+ BUFx2_ASAP7_75t_R hold5411 (.A(net262),
+    .Y(net7325));
+ BUFx2_ASAP7_75t_R hold5412 (.A(net6910),
+    .Y(net7326));
+ BUFx2_ASAP7_75t_R hold5413 (.A(net6975),
+    .Y(net7327));
+ BUFx2_ASAP7_75t_R hold5414 (.A(net6985),
+    .Y(net7328));
+ BUFx2_ASAP7_75t_R hold5415 (.A(_04348_),
+    .Y(net7329));
+ BUFx2_ASAP7_75t_R hold5416 (.A(_04299_),
+    .Y(net7330));
+ BUFx2_ASAP7_75t_R hold5417 (.A(_04358_),
+    .Y(net7331));
+ BUFx2_ASAP7_75t_R hold5418 (.A(net7332),
+    .Y(vox_tdata[46]));
+ BUFx2_ASAP7_75t_R hold5419 (.A(net7333),
+    .Y(vox_tdata[16]));
+ BUFx2_ASAP7_75t_R hold5420 (.A(net7334),
+    .Y(vox_tdata[48]));
+ BUFx2_ASAP7_75t_R hold5421 (.A(_08053_),
+    .Y(net7335));
+ BUFx2_ASAP7_75t_R hold5422 (.A(net7336),
+    .Y(scan_out[18]));
+ BUFx2_ASAP7_75t_R hold5423 (.A(net7337),
+    .Y(vox_tdata[18]));
+ BUFx2_ASAP7_75t_R hold5424 (.A(net7338),
+    .Y(vox_tdata[14]));
+ BUFx2_ASAP7_75t_R hold5425 (.A(net7339),
+    .Y(vox_tdata[30]));
+ BUFx2_ASAP7_75t_R hold5426 (.A(net7340),
+    .Y(vox_tdata[12]));
+ BUFx2_ASAP7_75t_R hold5427 (.A(net7341),
+    .Y(vox_tdata[20]));
+ BUFx2_ASAP7_75t_R hold5428 (.A(net7342),
+    .Y(scan_out[16]));
+ BUFx2_ASAP7_75t_R hold5429 (.A(net7037),
+    .Y(net7343));
+ BUFx2_ASAP7_75t_R hold5430 (.A(net4523),
+    .Y(net7344));
+ BUFx2_ASAP7_75t_R hold5431 (.A(net6614),
+    .Y(net7345));
+ BUFx2_ASAP7_75t_R hold5432 (.A(_00379_),
+    .Y(net7346));
+ BUFx2_ASAP7_75t_R hold5433 (.A(_00393_),
+    .Y(net7347));
+ BUFx2_ASAP7_75t_R hold5434 (.A(_01549_),
+    .Y(net7348));
+ BUFx2_ASAP7_75t_R hold5435 (.A(_00378_),
+    .Y(net7349));
+ BUFx2_ASAP7_75t_R hold5436 (.A(_02619_),
+    .Y(net7350));
+ BUFx2_ASAP7_75t_R hold5437 (.A(_00383_),
+    .Y(net7351));
+ BUFx2_ASAP7_75t_R hold5438 (.A(_01646_),
+    .Y(net7352));
+ BUFx2_ASAP7_75t_R hold5439 (.A(_00029_),
+    .Y(net7353));
+ BUFx2_ASAP7_75t_R hold5440 (.A(_01960_),
+    .Y(net7354));
+ BUFx2_ASAP7_75t_R hold5441 (.A(_00380_),
+    .Y(net7355));
+ BUFx2_ASAP7_75t_R hold5442 (.A(_00333_),
+    .Y(net7356));
+ BUFx2_ASAP7_75t_R hold5443 (.A(_00217_),
+    .Y(net7357));
+ BUFx2_ASAP7_75t_R hold5444 (.A(_00569_),
+    .Y(net7358));
+ BUFx2_ASAP7_75t_R hold5445 (.A(_00332_),
+    .Y(net7359));
+ BUFx2_ASAP7_75t_R hold5446 (.A(_02109_),
+    .Y(net7360));
+ BUFx2_ASAP7_75t_R hold5447 (.A(_00389_),
+    .Y(net7361));
+ BUFx2_ASAP7_75t_R hold5448 (.A(_00394_),
+    .Y(net7362));
+ BUFx2_ASAP7_75t_R hold5449 (.A(_00311_),
+    .Y(net7363));
+ BUFx2_ASAP7_75t_R hold5450 (.A(_00453_),
+    .Y(net7364));
+ BUFx2_ASAP7_75t_R hold5451 (.A(_11085_),
+    .Y(net7365));
+ BUFx2_ASAP7_75t_R hold5452 (.A(_00358_),
+    .Y(net7366));
+ BUFx2_ASAP7_75t_R hold5453 (.A(_00392_),
+    .Y(net7367));
+ BUFx2_ASAP7_75t_R hold5454 (.A(_02264_),
+    .Y(net7368));
+ BUFx2_ASAP7_75t_R hold5455 (.A(_01231_),
+    .Y(net7369));
+ BUFx2_ASAP7_75t_R hold5456 (.A(_02439_),
+    .Y(net7370));
+ BUFx2_ASAP7_75t_R hold5457 (.A(_00353_),
+    .Y(net7371));
+ BUFx2_ASAP7_75t_R hold5458 (.A(_04430_),
+    .Y(net7372));
+ BUFx2_ASAP7_75t_R hold5459 (.A(_00874_),
+    .Y(net7373));
+ BUFx2_ASAP7_75t_R hold5460 (.A(_00362_),
+    .Y(net7374));
+ BUFx2_ASAP7_75t_R hold5461 (.A(_01123_),
+    .Y(net7375));
+ BUFx2_ASAP7_75t_R hold5462 (.A(_00218_),
+    .Y(net7376));
+ BUFx2_ASAP7_75t_R hold5463 (.A(_02591_),
+    .Y(net7377));
+ BUFx2_ASAP7_75t_R hold5464 (.A(_01438_),
+    .Y(net7378));
+ BUFx2_ASAP7_75t_R hold5465 (.A(_01182_),
+    .Y(net7379));
+ BUFx2_ASAP7_75t_R hold5466 (.A(_04416_),
+    .Y(net7380));
+ BUFx2_ASAP7_75t_R hold5467 (.A(_01846_),
+    .Y(net7381));
+ BUFx2_ASAP7_75t_R hold5468 (.A(_01563_),
+    .Y(net7382));
+ BUFx2_ASAP7_75t_R hold5469 (.A(_04417_),
+    .Y(net7383));
+ BUFx2_ASAP7_75t_R hold5470 (.A(_02546_),
+    .Y(net7384));
+ BUFx2_ASAP7_75t_R hold5471 (.A(_00133_),
+    .Y(net7385));
+ BUFx2_ASAP7_75t_R hold5472 (.A(_04422_),
+    .Y(net7386));
+ BUFx2_ASAP7_75t_R hold5473 (.A(_00584_),
+    .Y(net7387));
+ BUFx2_ASAP7_75t_R hold5474 (.A(_01190_),
+    .Y(net7388));
+ BUFx2_ASAP7_75t_R hold5475 (.A(_02105_),
+    .Y(net7389));
+ BUFx2_ASAP7_75t_R hold5476 (.A(_02920_),
+    .Y(net7390));
+ BUFx2_ASAP7_75t_R hold5477 (.A(_01415_),
+    .Y(net7391));
+ BUFx2_ASAP7_75t_R hold5478 (.A(_00707_),
+    .Y(net7392));
+ BUFx2_ASAP7_75t_R hold5479 (.A(_02752_),
+    .Y(net7393));
+ BUFx2_ASAP7_75t_R hold5480 (.A(_00360_),
+    .Y(net7394));
+ BUFx2_ASAP7_75t_R hold5481 (.A(_01170_),
+    .Y(net7395));
+ BUFx2_ASAP7_75t_R hold5482 (.A(_02637_),
+    .Y(net7396));
+ BUFx2_ASAP7_75t_R hold5483 (.A(_01874_),
+    .Y(net7397));
+ BUFx2_ASAP7_75t_R hold5484 (.A(_04423_),
+    .Y(net7398));
+ BUFx2_ASAP7_75t_R hold5485 (.A(_02887_),
+    .Y(net7399));
+ BUFx2_ASAP7_75t_R hold5486 (.A(_01031_),
+    .Y(net7400));
+ BUFx2_ASAP7_75t_R hold5487 (.A(_01072_),
+    .Y(net7401));
+ BUFx2_ASAP7_75t_R hold5488 (.A(_01069_),
+    .Y(net7402));
+ BUFx2_ASAP7_75t_R hold5489 (.A(_00338_),
+    .Y(net7403));
+ BUFx2_ASAP7_75t_R hold5490 (.A(_02206_),
+    .Y(net7404));
+ BUFx2_ASAP7_75t_R hold5491 (.A(_00345_),
+    .Y(net7405));
+ BUFx2_ASAP7_75t_R hold5492 (.A(_02343_),
+    .Y(net7406));
+ BUFx2_ASAP7_75t_R hold5493 (.A(_00340_),
+    .Y(net7407));
+ BUFx2_ASAP7_75t_R hold5494 (.A(_00387_),
+    .Y(net7408));
+ BUFx2_ASAP7_75t_R hold5495 (.A(_04415_),
+    .Y(net7409));
+ BUFx2_ASAP7_75t_R hold5496 (.A(_00221_),
+    .Y(net7410));
+ BUFx2_ASAP7_75t_R hold5497 (.A(_04429_),
+    .Y(net7411));
+ BUFx2_ASAP7_75t_R hold5498 (.A(_01940_),
+    .Y(net7412));
+ BUFx2_ASAP7_75t_R hold5499 (.A(_00342_),
+    .Y(net7413));
+ BUFx2_ASAP7_75t_R hold5500 (.A(_00585_),
+    .Y(net7414));
+ BUFx2_ASAP7_75t_R hold5501 (.A(_00465_),
+    .Y(net7415));
+ BUFx2_ASAP7_75t_R hold5502 (.A(_01981_),
+    .Y(net7416));
+ BUFx2_ASAP7_75t_R hold5503 (.A(_04413_),
+    .Y(net7417));
+ BUFx2_ASAP7_75t_R hold5504 (.A(_02750_),
+    .Y(net7418));
+ BUFx2_ASAP7_75t_R hold5505 (.A(_02850_),
+    .Y(net7419));
+ BUFx2_ASAP7_75t_R hold5506 (.A(_00250_),
+    .Y(net7420));
+ BUFx2_ASAP7_75t_R hold5507 (.A(_02670_),
+    .Y(net7421));
+ BUFx2_ASAP7_75t_R hold5508 (.A(_00624_),
+    .Y(net7422));
+ BUFx2_ASAP7_75t_R hold5509 (.A(_04290_),
+    .Y(net7423));
+ BUFx2_ASAP7_75t_R hold5510 (.A(_04414_),
+    .Y(net7424));
+ BUFx2_ASAP7_75t_R hold5511 (.A(_00220_),
+    .Y(net7425));
+ BUFx2_ASAP7_75t_R hold5512 (.A(_00368_),
+    .Y(net7426));
+ BUFx2_ASAP7_75t_R hold5513 (.A(_00381_),
+    .Y(net7427));
+ BUFx2_ASAP7_75t_R hold5514 (.A(_02097_),
+    .Y(net7428));
+ BUFx2_ASAP7_75t_R hold5515 (.A(_04281_),
+    .Y(net7429));
+ BUFx2_ASAP7_75t_R hold5516 (.A(_02101_),
+    .Y(net7430));
+ BUFx2_ASAP7_75t_R hold5517 (.A(_00474_),
+    .Y(net7431));
+ BUFx2_ASAP7_75t_R hold5518 (.A(_00355_),
+    .Y(net7432));
+ BUFx2_ASAP7_75t_R hold5519 (.A(_01149_),
+    .Y(net7433));
+ BUFx2_ASAP7_75t_R hold5520 (.A(_00765_),
+    .Y(net7434));
+ BUFx2_ASAP7_75t_R hold5521 (.A(_00042_),
+    .Y(net7435));
+ BUFx2_ASAP7_75t_R hold5522 (.A(_00216_),
+    .Y(net7436));
+ BUFx2_ASAP7_75t_R hold5523 (.A(_04279_),
+    .Y(net7437));
+ BUFx2_ASAP7_75t_R hold5524 (.A(_02311_),
+    .Y(net7438));
+ BUFx2_ASAP7_75t_R hold5525 (.A(_00354_),
+    .Y(net7439));
+ BUFx2_ASAP7_75t_R hold5526 (.A(_00356_),
+    .Y(net7440));
+ BUFx2_ASAP7_75t_R hold5527 (.A(_01618_),
+    .Y(net7441));
+ BUFx2_ASAP7_75t_R hold5528 (.A(_04295_),
+    .Y(net7442));
+ BUFx2_ASAP7_75t_R hold5529 (.A(_02608_),
+    .Y(net7443));
+ BUFx2_ASAP7_75t_R hold5530 (.A(_01085_),
+    .Y(net7444));
+ BUFx2_ASAP7_75t_R hold5531 (.A(_04412_),
+    .Y(net7445));
+ BUFx2_ASAP7_75t_R hold5532 (.A(_02596_),
+    .Y(net7446));
+ BUFx2_ASAP7_75t_R hold5533 (.A(_01655_),
+    .Y(net7447));
+ BUFx2_ASAP7_75t_R hold5534 (.A(_00376_),
+    .Y(net7448));
+ BUFx2_ASAP7_75t_R hold5535 (.A(_01203_),
+    .Y(net7449));
+ BUFx2_ASAP7_75t_R hold5536 (.A(_00985_),
+    .Y(net7450));
+ BUFx2_ASAP7_75t_R hold5537 (.A(_04428_),
+    .Y(net7451));
+ BUFx2_ASAP7_75t_R hold5538 (.A(_00207_),
+    .Y(net7452));
+ BUFx2_ASAP7_75t_R hold5539 (.A(_00215_),
+    .Y(net7453));
+ BUFx2_ASAP7_75t_R hold5540 (.A(_02106_),
+    .Y(net7454));
+ BUFx2_ASAP7_75t_R hold5541 (.A(_00339_),
+    .Y(net7455));
+ BUFx2_ASAP7_75t_R hold5542 (.A(_00786_),
+    .Y(net7456));
+ BUFx2_ASAP7_75t_R hold5543 (.A(_04424_),
+    .Y(net7457));
+ BUFx2_ASAP7_75t_R hold5544 (.A(_01388_),
+    .Y(net7458));
+ BUFx2_ASAP7_75t_R hold5545 (.A(_00287_),
+    .Y(net7459));
+ BUFx2_ASAP7_75t_R hold5546 (.A(_00370_),
+    .Y(net7460));
+ BUFx2_ASAP7_75t_R hold5547 (.A(_04425_),
+    .Y(net7461));
+ BUFx2_ASAP7_75t_R hold5548 (.A(_04418_),
+    .Y(net7462));
+ BUFx2_ASAP7_75t_R hold5549 (.A(_00244_),
+    .Y(net7463));
+ BUFx2_ASAP7_75t_R hold5550 (.A(_01830_),
+    .Y(net7464));
+ BUFx2_ASAP7_75t_R hold5551 (.A(_01649_),
+    .Y(net7465));
+ BUFx2_ASAP7_75t_R hold5552 (.A(_00747_),
+    .Y(net7466));
+ BUFx2_ASAP7_75t_R hold5553 (.A(_04278_),
+    .Y(net7467));
+ BUFx2_ASAP7_75t_R hold5554 (.A(_01348_),
+    .Y(net7468));
+ BUFx2_ASAP7_75t_R hold5555 (.A(_00482_),
+    .Y(net7469));
+ BUFx2_ASAP7_75t_R hold5556 (.A(_04411_),
+    .Y(net7470));
+ BUFx2_ASAP7_75t_R hold5557 (.A(_04419_),
+    .Y(net7471));
+ BUFx2_ASAP7_75t_R hold5558 (.A(_02666_),
+    .Y(net7472));
+ BUFx2_ASAP7_75t_R hold5559 (.A(_04277_),
+    .Y(net7473));
+ BUFx2_ASAP7_75t_R hold5560 (.A(_02472_),
+    .Y(net7474));
+ BUFx2_ASAP7_75t_R hold5561 (.A(_04407_),
+    .Y(net7475));
+ BUFx2_ASAP7_75t_R hold5562 (.A(_01934_),
+    .Y(net7476));
+ BUFx2_ASAP7_75t_R hold5563 (.A(_00546_),
+    .Y(net7477));
+ BUFx2_ASAP7_75t_R hold5564 (.A(_00363_),
+    .Y(net7478));
+ BUFx2_ASAP7_75t_R hold5565 (.A(_00451_),
+    .Y(net7479));
+ BUFx2_ASAP7_75t_R hold5566 (.A(_01573_),
+    .Y(net7480));
+ BUFx2_ASAP7_75t_R hold5567 (.A(_02755_),
+    .Y(net7481));
+ BUFx2_ASAP7_75t_R hold5568 (.A(_01126_),
+    .Y(net7482));
+ BUFx2_ASAP7_75t_R hold5569 (.A(_00388_),
+    .Y(net7483));
+ BUFx2_ASAP7_75t_R hold5570 (.A(_00225_),
+    .Y(net7484));
+ BUFx2_ASAP7_75t_R hold5571 (.A(_00260_),
+    .Y(net7485));
+ BUFx2_ASAP7_75t_R hold5572 (.A(_04404_),
+    .Y(net7486));
+ BUFx2_ASAP7_75t_R hold5573 (.A(_00032_),
+    .Y(net7487));
+ BUFx2_ASAP7_75t_R hold5574 (.A(_04405_),
+    .Y(net7488));
+ BUFx2_ASAP7_75t_R hold5575 (.A(_00343_),
+    .Y(net7489));
+ BUFx2_ASAP7_75t_R hold5576 (.A(_02268_),
+    .Y(net7490));
+ BUFx2_ASAP7_75t_R hold5577 (.A(_04410_),
+    .Y(net7491));
+ BUFx2_ASAP7_75t_R hold5578 (.A(_00183_),
+    .Y(net7492));
+ BUFx2_ASAP7_75t_R hold5579 (.A(_00540_),
+    .Y(net7493));
+ BUFx2_ASAP7_75t_R hold5580 (.A(_00157_),
+    .Y(net7494));
+ BUFx2_ASAP7_75t_R hold5581 (.A(_02019_),
+    .Y(net7495));
+ BUFx2_ASAP7_75t_R hold5582 (.A(_00481_),
+    .Y(net7496));
+ BUFx2_ASAP7_75t_R hold5583 (.A(_00372_),
+    .Y(net7497));
+ BUFx2_ASAP7_75t_R hold5584 (.A(_02849_),
+    .Y(net7498));
+ BUFx2_ASAP7_75t_R hold5585 (.A(_00331_),
+    .Y(net7499));
+ BUFx2_ASAP7_75t_R hold5586 (.A(_00251_),
+    .Y(net7500));
+ BUFx2_ASAP7_75t_R hold5587 (.A(_00760_),
+    .Y(net7501));
+ BUFx2_ASAP7_75t_R hold5588 (.A(_02751_),
+    .Y(net7502));
+ BUFx2_ASAP7_75t_R hold5589 (.A(_04426_),
+    .Y(net7503));
+ BUFx2_ASAP7_75t_R hold5590 (.A(_02265_),
+    .Y(net7504));
+ BUFx2_ASAP7_75t_R hold5591 (.A(_00323_),
+    .Y(net7505));
+ BUFx2_ASAP7_75t_R hold5592 (.A(_04402_),
+    .Y(net7506));
+ BUFx2_ASAP7_75t_R hold5593 (.A(_02210_),
+    .Y(net7507));
+ BUFx2_ASAP7_75t_R hold5594 (.A(_00346_),
+    .Y(net7508));
+ BUFx2_ASAP7_75t_R hold5595 (.A(_02681_),
+    .Y(net7509));
+ BUFx2_ASAP7_75t_R hold5596 (.A(_01398_),
+    .Y(net7510));
+ BUFx2_ASAP7_75t_R hold5597 (.A(_04406_),
+    .Y(net7511));
+ BUFx2_ASAP7_75t_R hold5598 (.A(_02844_),
+    .Y(net7512));
+ BUFx2_ASAP7_75t_R hold5599 (.A(_00038_),
+    .Y(net7513));
+ BUFx2_ASAP7_75t_R hold5600 (.A(_00037_),
+    .Y(net7514));
+ BUFx2_ASAP7_75t_R hold5601 (.A(_01507_),
+    .Y(net7515));
+ BUFx2_ASAP7_75t_R hold5602 (.A(_01837_),
+    .Y(net7516));
+ BUFx2_ASAP7_75t_R hold5603 (.A(_00231_),
+    .Y(net7517));
+ BUFx2_ASAP7_75t_R hold5604 (.A(_00783_),
+    .Y(net7518));
+ BUFx2_ASAP7_75t_R hold5605 (.A(_00475_),
+    .Y(net7519));
+ BUFx2_ASAP7_75t_R hold5606 (.A(_11126_),
+    .Y(net7520));
+ BUFx2_ASAP7_75t_R hold5607 (.A(_04323_),
+    .Y(net7521));
+ BUFx2_ASAP7_75t_R hold5608 (.A(_04409_),
+    .Y(net7522));
+ BUFx2_ASAP7_75t_R hold5609 (.A(_01423_),
+    .Y(net7523));
+ BUFx2_ASAP7_75t_R hold5610 (.A(_04280_),
+    .Y(net7524));
+ BUFx2_ASAP7_75t_R hold5611 (.A(_00234_),
+    .Y(net7525));
+ BUFx2_ASAP7_75t_R hold5612 (.A(_01081_),
+    .Y(net7526));
+ BUFx2_ASAP7_75t_R hold5613 (.A(_00208_),
+    .Y(net7527));
+ BUFx2_ASAP7_75t_R hold5614 (.A(_04420_),
+    .Y(net7528));
+ BUFx2_ASAP7_75t_R hold5615 (.A(_02763_),
+    .Y(net7529));
+ BUFx2_ASAP7_75t_R hold5616 (.A(_00246_),
+    .Y(net7530));
+ BUFx2_ASAP7_75t_R hold5617 (.A(_00369_),
+    .Y(net7531));
+ BUFx2_ASAP7_75t_R hold5618 (.A(_00426_),
+    .Y(net7532));
+ BUFx2_ASAP7_75t_R hold5619 (.A(_02626_),
+    .Y(net7533));
+ BUFx2_ASAP7_75t_R hold5620 (.A(net4567),
+    .Y(net7534));
+ BUFx2_ASAP7_75t_R hold5621 (.A(_01425_),
+    .Y(net7535));
+ BUFx2_ASAP7_75t_R hold5622 (.A(_02270_),
+    .Y(net7536));
+ BUFx2_ASAP7_75t_R hold5623 (.A(_02568_),
+    .Y(net7537));
+ BUFx2_ASAP7_75t_R hold5624 (.A(_00359_),
+    .Y(net7538));
+ BUFx2_ASAP7_75t_R hold5625 (.A(_02039_),
+    .Y(net7539));
+ BUFx2_ASAP7_75t_R hold5626 (.A(_00371_),
+    .Y(net7540));
+ BUFx2_ASAP7_75t_R hold5627 (.A(_04236_),
+    .Y(net7541));
+ BUFx2_ASAP7_75t_R hold5628 (.A(_00281_),
+    .Y(net7542));
  BUFx4_ASAP7_75t_R input1 (.A(ch_tdata[0]),
     .Y(net1));
  BUFx4_ASAP7_75t_R input10 (.A(ch_tdata[108]),
@@ -57433,17 +58657,17 @@ module bf_top (ch_tlast,
     .Y(net162));
  BUFx4_ASAP7_75t_R input163 (.A(net4739),
     .Y(net163));
- BUFx4_ASAP7_75t_R input165 (.A(net4742),
+ BUFx4_ASAP7_75t_R input165 (.A(net6993),
     .Y(net165));
  BUFx4_ASAP7_75t_R input166 (.A(net4743),
     .Y(net166));
  BUFx4_ASAP7_75t_R input167 (.A(ch_tdata[24]),
     .Y(net167));
- BUFx2_ASAP7_75t_R input169 (.A(net4746),
+ BUFx4_ASAP7_75t_R input169 (.A(net4746),
     .Y(net169));
  BUFx4_ASAP7_75t_R input17 (.A(ch_tdata[114]),
     .Y(net17));
- BUFx4_ASAP7_75t_R input173 (.A(net4751),
+ BUFx2_ASAP7_75t_R input173 (.A(net4751),
     .Y(net173));
  BUFx4_ASAP7_75t_R input174 (.A(ch_tdata[25]),
     .Y(net174));
@@ -57663,7 +58887,7 @@ module bf_top (ch_tlast,
     .Y(net271));
  BUFx2_ASAP7_75t_R input272 (.A(net4807),
     .Y(net272));
- BUFx2_ASAP7_75t_R input275 (.A(net4407),
+ BUFx4_ASAP7_75t_R input275 (.A(net6610),
     .Y(net275));
  BUFx4_ASAP7_75t_R input276 (.A(scan_in[17]),
     .Y(net276));
@@ -57707,7 +58931,7 @@ module bf_top (ch_tlast,
     .Y(net295));
  BUFx4_ASAP7_75t_R input296 (.A(sync_seq[2]),
     .Y(net296));
- BUFx4_ASAP7_75t_R input297 (.A(sync_seq[3]),
+ BUFx4_ASAP7_75t_R input297 (.A(net6933),
     .Y(net297));
  BUFx4_ASAP7_75t_R input298 (.A(sync_tile[0]),
     .Y(net298));
@@ -57809,7 +59033,7 @@ module bf_top (ch_tlast,
     .Y(net68));
  BUFx4_ASAP7_75t_R input69 (.A(ch_tdata[161]),
     .Y(net69));
- BUFx4_ASAP7_75t_R input7 (.A(ch_tdata[105]),
+ BUFx4_ASAP7_75t_R input7 (.A(net6932),
     .Y(net7));
  BUFx4_ASAP7_75t_R input70 (.A(ch_tdata[162]),
     .Y(net70));
@@ -61669,41 +62893,41 @@ module bf_top (ch_tlast,
     .Y(net4698));
  BUFx2_ASAP7_75t_R max_length2480 (.A(ch_tdata[206]),
     .Y(net4699));
- BUFx4_ASAP7_75t_R max_length2481 (.A(ch_tdata[207]),
+ BUFx2_ASAP7_75t_R max_length2481 (.A(ch_tdata[207]),
     .Y(net4700));
  BUFx2_ASAP7_75t_R max_length2482 (.A(ch_tdata[208]),
     .Y(net4701));
- BUFx4_ASAP7_75t_R max_length2483 (.A(ch_tdata[209]),
+ BUFx2_ASAP7_75t_R max_length2483 (.A(ch_tdata[209]),
     .Y(net4702));
  BUFx2_ASAP7_75t_R max_length2484 (.A(ch_tdata[210]),
     .Y(net4703));
- BUFx4_ASAP7_75t_R max_length2485 (.A(ch_tdata[211]),
+ BUFx2_ASAP7_75t_R max_length2485 (.A(ch_tdata[211]),
     .Y(net4704));
- BUFx4_ASAP7_75t_R max_length2486 (.A(ch_tdata[212]),
+ BUFx2_ASAP7_75t_R max_length2486 (.A(ch_tdata[212]),
     .Y(net4705));
  BUFx2_ASAP7_75t_R max_length2487 (.A(ch_tdata[213]),
     .Y(net4706));
- BUFx4_ASAP7_75t_R max_length2488 (.A(ch_tdata[214]),
+ BUFx2_ASAP7_75t_R max_length2488 (.A(ch_tdata[214]),
     .Y(net4707));
- BUFx4_ASAP7_75t_R max_length2489 (.A(ch_tdata[215]),
+ BUFx2_ASAP7_75t_R max_length2489 (.A(ch_tdata[215]),
     .Y(net4708));
- BUFx2_ASAP7_75t_R max_length2490 (.A(ch_tdata[216]),
+ BUFx4_ASAP7_75t_R max_length2490 (.A(ch_tdata[216]),
     .Y(net4709));
- BUFx4_ASAP7_75t_R max_length2491 (.A(ch_tdata[217]),
+ BUFx2_ASAP7_75t_R max_length2491 (.A(ch_tdata[217]),
     .Y(net4710));
- BUFx4_ASAP7_75t_R max_length2492 (.A(ch_tdata[218]),
+ BUFx2_ASAP7_75t_R max_length2492 (.A(ch_tdata[218]),
     .Y(net4711));
  BUFx4_ASAP7_75t_R max_length2493 (.A(ch_tdata[219]),
     .Y(net4712));
- BUFx4_ASAP7_75t_R max_length2494 (.A(ch_tdata[220]),
+ BUFx2_ASAP7_75t_R max_length2494 (.A(ch_tdata[220]),
     .Y(net4713));
- BUFx4_ASAP7_75t_R max_length2495 (.A(ch_tdata[221]),
+ BUFx2_ASAP7_75t_R max_length2495 (.A(ch_tdata[221]),
     .Y(net4714));
  BUFx2_ASAP7_75t_R max_length2496 (.A(ch_tdata[222]),
     .Y(net4715));
  BUFx2_ASAP7_75t_R max_length2497 (.A(ch_tdata[223]),
     .Y(net4716));
- BUFx4_ASAP7_75t_R max_length2498 (.A(ch_tdata[224]),
+ BUFx2_ASAP7_75t_R max_length2498 (.A(ch_tdata[224]),
     .Y(net4717));
  BUFx2_ASAP7_75t_R max_length2499 (.A(ch_tdata[225]),
     .Y(net4718));
@@ -61711,27 +62935,27 @@ module bf_top (ch_tlast,
     .Y(net4719));
  BUFx2_ASAP7_75t_R max_length2501 (.A(ch_tdata[227]),
     .Y(net4720));
- BUFx4_ASAP7_75t_R max_length2502 (.A(ch_tdata[228]),
+ BUFx2_ASAP7_75t_R max_length2502 (.A(ch_tdata[228]),
     .Y(net4721));
  BUFx2_ASAP7_75t_R max_length2503 (.A(ch_tdata[229]),
     .Y(net4722));
- BUFx4_ASAP7_75t_R max_length2504 (.A(ch_tdata[230]),
+ BUFx2_ASAP7_75t_R max_length2504 (.A(ch_tdata[230]),
     .Y(net4723));
  BUFx2_ASAP7_75t_R max_length2505 (.A(ch_tdata[231]),
     .Y(net4724));
- BUFx4_ASAP7_75t_R max_length2506 (.A(ch_tdata[232]),
+ BUFx2_ASAP7_75t_R max_length2506 (.A(ch_tdata[232]),
     .Y(net4725));
- BUFx4_ASAP7_75t_R max_length2507 (.A(ch_tdata[233]),
+ BUFx2_ASAP7_75t_R max_length2507 (.A(ch_tdata[233]),
     .Y(net4726));
  BUFx2_ASAP7_75t_R max_length2508 (.A(ch_tdata[234]),
     .Y(net4727));
- BUFx4_ASAP7_75t_R max_length2509 (.A(ch_tdata[235]),
+ BUFx2_ASAP7_75t_R max_length2509 (.A(ch_tdata[235]),
     .Y(net4728));
  BUFx2_ASAP7_75t_R max_length2510 (.A(ch_tdata[236]),
     .Y(net4729));
  BUFx2_ASAP7_75t_R max_length2511 (.A(ch_tdata[237]),
     .Y(net4730));
- BUFx4_ASAP7_75t_R max_length2512 (.A(ch_tdata[238]),
+ BUFx2_ASAP7_75t_R max_length2512 (.A(ch_tdata[238]),
     .Y(net4731));
  BUFx2_ASAP7_75t_R max_length2513 (.A(ch_tdata[239]),
     .Y(net4732));
@@ -61743,7 +62967,7 @@ module bf_top (ch_tlast,
     .Y(net4735));
  BUFx2_ASAP7_75t_R max_length2517 (.A(ch_tdata[243]),
     .Y(net4736));
- BUFx4_ASAP7_75t_R max_length2518 (.A(ch_tdata[244]),
+ BUFx2_ASAP7_75t_R max_length2518 (.A(ch_tdata[244]),
     .Y(net4737));
  BUFx2_ASAP7_75t_R max_length2519 (.A(ch_tdata[245]),
     .Y(net4738));
@@ -61751,9 +62975,9 @@ module bf_top (ch_tlast,
     .Y(net4739));
  BUFx2_ASAP7_75t_R max_length2521 (.A(ch_tdata[247]),
     .Y(net4740));
- BUFx4_ASAP7_75t_R max_length2522 (.A(ch_tdata[248]),
+ BUFx2_ASAP7_75t_R max_length2522 (.A(ch_tdata[248]),
     .Y(net4741));
- BUFx4_ASAP7_75t_R max_length2523 (.A(net4741),
+ BUFx2_ASAP7_75t_R max_length2523 (.A(net4741),
     .Y(net4742));
  BUFx2_ASAP7_75t_R max_length2524 (.A(ch_tdata[249]),
     .Y(net4743));
@@ -61767,11 +62991,11 @@ module bf_top (ch_tlast,
     .Y(net4747));
  BUFx2_ASAP7_75t_R max_length2529 (.A(ch_tdata[253]),
     .Y(net4748));
- BUFx4_ASAP7_75t_R max_length2530 (.A(ch_tdata[254]),
+ BUFx2_ASAP7_75t_R max_length2530 (.A(ch_tdata[254]),
     .Y(net4749));
- BUFx4_ASAP7_75t_R max_length2531 (.A(ch_tdata[255]),
+ BUFx2_ASAP7_75t_R max_length2531 (.A(ch_tdata[255]),
     .Y(net4750));
- BUFx4_ASAP7_75t_R max_length2532 (.A(net4750),
+ BUFx2_ASAP7_75t_R max_length2532 (.A(net4750),
     .Y(net4751));
  BUFx2_ASAP7_75t_R max_length2533 (.A(scan_in[0]),
     .Y(net4752));
@@ -61789,7 +63013,7 @@ module bf_top (ch_tlast,
     .Y(net4758));
  BUFx4_ASAP7_75t_R max_length2540 (.A(scan_in[1]),
     .Y(net4759));
- BUFx4_ASAP7_75t_R max_length2541 (.A(net4759),
+ BUFx2_ASAP7_75t_R max_length2541 (.A(net4759),
     .Y(net4760));
  BUFx4_ASAP7_75t_R max_length2542 (.A(scan_in[20]),
     .Y(net4761));
@@ -62182,11 +63406,11 @@ module bf_top (ch_tlast,
  BUFx2_ASAP7_75t_R max_length2792 (.A(net5010),
     .Y(net5011));
  BUFx2_ASAP7_75t_R max_length2793 (.A(net5012),
-    .Y(net6904));
+    .Y(net7342));
  BUFx2_ASAP7_75t_R max_length2794 (.A(net5013),
     .Y(scan_out[17]));
  BUFx2_ASAP7_75t_R max_length2795 (.A(net5014),
-    .Y(net6898));
+    .Y(net7336));
  BUFx2_ASAP7_75t_R max_length2796 (.A(net5015),
     .Y(scan_out[19]));
  BUFx2_ASAP7_75t_R max_length2800 (.A(net1167),
@@ -63953,16 +65177,16 @@ module bf_top (ch_tlast,
     .Y(net6560));
  BUFx2_ASAP7_75t_R max_length4647 (.A(net6563),
     .Y(net6561));
- BUFx2_ASAP7_75t_R max_length4649 (.A(net7134),
+ BUFx2_ASAP7_75t_R max_length4649 (.A(net7543),
     .Y(net6563));
  BUFx2_ASAP7_75t_SL max_length4652 (.A(net2406),
     .Y(net6566));
- BUFx2_ASAP7_75t_R max_length5220 (.A(net7135),
-    .Y(net7134));
- BUFx2_ASAP7_75t_R max_length5221 (.A(net7136),
-    .Y(net7135));
- BUFx2_ASAP7_75t_R max_length5222 (.A(net2708),
-    .Y(net7136));
+ BUFx2_ASAP7_75t_R max_length5629 (.A(net7544),
+    .Y(net7543));
+ BUFx2_ASAP7_75t_R max_length5630 (.A(net7545),
+    .Y(net7544));
+ BUFx2_ASAP7_75t_R max_length5631 (.A(net2708),
+    .Y(net7545));
  BUFx2_ASAP7_75t_R output304 (.A(net304),
     .Y(ch_tready));
  BUFx2_ASAP7_75t_R output305 (.A(net1569),
@@ -63996,25 +65220,25 @@ module bf_top (ch_tlast,
  BUFx2_ASAP7_75t_R output332 (.A(net329),
     .Y(vox_tdata[11]));
  BUFx2_ASAP7_75t_R output333 (.A(net330),
-    .Y(net6902));
+    .Y(net7340));
  BUFx2_ASAP7_75t_R output334 (.A(net331),
     .Y(vox_tdata[13]));
  BUFx2_ASAP7_75t_R output335 (.A(net332),
-    .Y(net6900));
+    .Y(net7338));
  BUFx2_ASAP7_75t_R output336 (.A(net333),
     .Y(vox_tdata[15]));
  BUFx2_ASAP7_75t_R output337 (.A(net334),
-    .Y(net6895));
+    .Y(net7333));
  BUFx2_ASAP7_75t_R output338 (.A(net335),
     .Y(vox_tdata[17]));
  BUFx2_ASAP7_75t_R output339 (.A(net336),
-    .Y(net6899));
+    .Y(net7337));
  BUFx2_ASAP7_75t_R output340 (.A(net337),
     .Y(vox_tdata[19]));
  BUFx2_ASAP7_75t_R output341 (.A(net338),
     .Y(vox_tdata[1]));
  BUFx2_ASAP7_75t_R output342 (.A(net339),
-    .Y(net6903));
+    .Y(net7341));
  BUFx2_ASAP7_75t_R output343 (.A(net340),
     .Y(vox_tdata[21]));
  BUFx2_ASAP7_75t_R output344 (.A(net341),
@@ -64036,7 +65260,7 @@ module bf_top (ch_tlast,
  BUFx2_ASAP7_75t_R output352 (.A(net349),
     .Y(vox_tdata[2]));
  BUFx2_ASAP7_75t_R output353 (.A(net350),
-    .Y(net6901));
+    .Y(net7339));
  BUFx2_ASAP7_75t_R output354 (.A(net351),
     .Y(vox_tdata[31]));
  BUFx2_ASAP7_75t_R output355 (.A(net352),
@@ -64070,11 +65294,11 @@ module bf_top (ch_tlast,
  BUFx2_ASAP7_75t_R output369 (.A(net366),
     .Y(vox_tdata[45]));
  BUFx2_ASAP7_75t_R output370 (.A(net367),
-    .Y(net6894));
+    .Y(net7332));
  BUFx2_ASAP7_75t_R output371 (.A(net368),
     .Y(vox_tdata[47]));
  BUFx2_ASAP7_75t_R output372 (.A(net369),
-    .Y(net6896));
+    .Y(net7334));
  BUFx2_ASAP7_75t_R output373 (.A(net370),
     .Y(vox_tdata[49]));
  BUFx2_ASAP7_75t_R output374 (.A(net371),
@@ -66667,7 +67891,7 @@ module bf_top (ch_tlast,
     .Y(net2715));
  BUFx2_ASAP7_75t_R rebuffer2719 (.A(net2737),
     .Y(net2716));
- BUFx2_ASAP7_75t_L rebuffer272 (.A(net4744),
+ BUFx2_ASAP7_75t_R rebuffer272 (.A(net4744),
     .Y(net1074));
  BUFx4_ASAP7_75t_R rebuffer2720 (.A(net2758),
     .Y(net2717));
@@ -68171,7 +69395,7 @@ module bf_top (ch_tlast,
     .QN(_00399_),
     .D(_04440_),
     .SE(net2631),
-    .SI(net6977));
+    .SI(net7385));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_y[5]$_DFFE_PP_  (.CLK(clk_tree_0110111_net),
     .QN(_00400_),
     .D(_04442_),
@@ -68301,7 +69525,7 @@ module bf_top (ch_tlast,
     .QN(_02502_),
     .D(_10205_),
     .SE(net2619),
-    .SI(net7026));
+    .SI(net7434));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.magnitude_x[11]$_DFF_P_  (.CLK(clk_tree_0111100_net),
     .QN(_02503_),
     .D(_10206_),
@@ -68316,7 +69540,7 @@ module bf_top (ch_tlast,
     .D(_10208_),
     .QN(_02505_),
     .SE(net2619),
-    .SI(net6976));
+    .SI(net7384));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.magnitude_x[14]$_DFF_P_  (.CLK(clk_tree_1001001_net),
     .QN(_02506_),
     .D(_11129_),
@@ -68437,7 +69661,7 @@ module bf_top (ch_tlast,
     .D(_10226_),
     .QN(_02515_),
     .SE(net2665),
-    .SI(net6967));
+    .SI(net7375));
  SDFHx2_ASAP7_75t_L \u_geometry_sequencer.magnitude_y[9]$_DFF_P_  (.CLK(clk_tree_0111010_net),
     .D(_10231_),
     .QN(_02516_),
@@ -68472,7 +69696,7 @@ module bf_top (ch_tlast,
     .QN(_02536_),
     .D(_10282_),
     .SE(net2661),
-    .SI(net6848));
+    .SI(net7313));
  SDFHx2_ASAP7_75t_L \u_geometry_sequencer.magnitude_z[1]$_DFF_P_  (.CLK(clk_tree_0111010_net),
     .D(_10245_),
     .QN(_02523_),
@@ -68492,7 +69716,7 @@ module bf_top (ch_tlast,
     .D(_10253_),
     .QN(_02526_),
     .SE(net2597),
-    .SI(net7075));
+    .SI(net7482));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.magnitude_z[5]$_DFF_P_  (.CLK(clk_tree_1001000_net),
     .QN(_02527_),
     .D(_10257_),
@@ -68632,7 +69856,7 @@ module bf_top (ch_tlast,
     .QN(_01196_),
     .D(_06112_),
     .SE(net2628),
-    .SI(net7124));
+    .SI(net7532));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.pass_step_z[3]$_DFFE_PP_  (.CLK(clk_tree_0101111_net),
     .QN(_01197_),
     .D(_06114_),
@@ -68777,7 +70001,7 @@ module bf_top (ch_tlast,
     .QN(_00499_),
     .D(_04690_),
     .SE(net2661),
-    .SI(net6938));
+    .SI(_02533_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[0][10]$_DFFE_PP_  (.CLK(clk_tree_1000010_net),
     .QN(_00509_),
     .D(_04757_),
@@ -68807,7 +70031,7 @@ module bf_top (ch_tlast,
     .QN(_00514_),
     .D(_04783_),
     .SE(net2769),
-    .SI(net7069));
+    .SI(net7477));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[0][1]$_DFFE_PP_  (.CLK(clk_tree_0111100_net),
     .QN(_00500_),
     .D(_04695_),
@@ -68852,7 +70076,7 @@ module bf_top (ch_tlast,
     .QN(_00508_),
     .D(_04747_),
     .SE(net2661),
-    .SI(net7085));
+    .SI(net7493));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[10][0]$_DFFE_PP_  (.CLK(clk_tree_1000110_net),
     .QN(_00659_),
     .D(_05089_),
@@ -68892,7 +70116,7 @@ module bf_top (ch_tlast,
     .QN(_00660_),
     .D(_05091_),
     .SE(net2658),
-    .SI(net7014));
+    .SI(net7422));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[10][2]$_DFFE_PP_  (.CLK(clk_tree_1000111_net),
     .QN(_00661_),
     .D(_05093_),
@@ -69052,7 +70276,7 @@ module bf_top (ch_tlast,
     .QN(_00692_),
     .D(_05156_),
     .SE(net3687),
-    .SI(net6835));
+    .SI(net7302));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[12][2]$_DFFE_PP_  (.CLK(clk_tree_1000010_net),
     .QN(_00693_),
     .D(_05158_),
@@ -69082,7 +70306,7 @@ module bf_top (ch_tlast,
     .QN(_00698_),
     .D(_05168_),
     .SE(net2634),
-    .SI(net7058));
+    .SI(net7466));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[12][8]$_DFFE_PP_  (.CLK(clk_tree_1001000_net),
     .QN(_00699_),
     .D(_05170_),
@@ -69372,12 +70596,12 @@ module bf_top (ch_tlast,
     .QN(_00516_),
     .D(_04793_),
     .SE(net2661),
-    .SI(net6601));
+    .SI(net6599));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[1][2]$_DFFE_PP_  (.CLK(clk_tree_1000000_net),
     .QN(_00517_),
     .D(_04795_),
     .SE(net2742),
-    .SI(net6852));
+    .SI(net7317));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[1][3]$_DFFE_PP_  (.CLK(clk_tree_1000010_net),
     .QN(_00518_),
     .D(_04797_),
@@ -69482,12 +70706,12 @@ module bf_top (ch_tlast,
     .QN(_00538_),
     .D(_04850_),
     .SE(net2742),
-    .SI(net6933));
+    .SI(net4575));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[2][8]$_DFFE_PP_  (.CLK(clk_tree_1001000_net),
     .QN(_00539_),
     .D(_04852_),
     .SE(net2741),
-    .SI(net6984));
+    .SI(net7392));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[2][9]$_DFFE_PP_  (.CLK(clk_tree_0111100_net),
     .QN(_00540_),
     .D(_04854_),
@@ -69522,7 +70746,7 @@ module bf_top (ch_tlast,
     .QN(_00561_),
     .D(_04895_),
     .SE(net2796),
-    .SI(net6693));
+    .SI(net7072));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[3][15]$_DFFE_PP_  (.CLK(clk_tree_1000101_net),
     .QN(_00562_),
     .D(_04897_),
@@ -69617,7 +70841,7 @@ module bf_top (ch_tlast,
     .QN(_00565_),
     .D(_04905_),
     .SE(net3687),
-    .SI(net6951));
+    .SI(net7358));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][3]$_DFFE_PP_  (.CLK(clk_tree_1000101_net),
     .QN(_00566_),
     .D(_04907_),
@@ -69692,7 +70916,7 @@ module bf_top (ch_tlast,
     .QN(_00580_),
     .D(_04935_),
     .SE(net3687),
-    .SI(net7006));
+    .SI(net7414));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[5][2]$_DFFE_PP_  (.CLK(clk_tree_1000001_net),
     .QN(_00581_),
     .D(_04937_),
@@ -69722,7 +70946,7 @@ module bf_top (ch_tlast,
     .QN(_00586_),
     .D(_04947_),
     .SE(net2796),
-    .SI(net6979));
+    .SI(net7387));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[5][8]$_DFFE_PP_  (.CLK(clk_tree_1000101_net),
     .QN(_00587_),
     .D(_04949_),
@@ -70082,7 +71306,7 @@ module bf_top (ch_tlast,
     .QN(_02168_),
     .D(_08787_),
     .SE(net2664),
-    .SI(net6960));
+    .SI(net7368));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[10]$_DFF_P_  (.CLK(clk_tree_1011101_net),
     .QN(_02178_),
     .D(_08797_),
@@ -70095,7 +71319,7 @@ module bf_top (ch_tlast,
     .SI(_02214_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[12]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_02180_),
-    .D(net6692),
+    .D(net7071),
     .SE(net1163),
     .SI(_02674_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[13]$_DFF_P_  (.CLK(clk_tree_1100011_net),
@@ -70105,9 +71329,9 @@ module bf_top (ch_tlast,
     .SI(_02180_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[14]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02182_),
-    .D(net6833),
+    .D(net7300),
     .SE(net3694),
-    .SI(net7125));
+    .SI(net7533));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[15]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02183_),
     .D(net4609),
@@ -70222,7 +71446,7 @@ module bf_top (ch_tlast,
     .QN(_02174_),
     .D(_08793_),
     .SE(net2779),
-    .SI(net6996));
+    .SI(net7404));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[7]$_DFF_P_  (.CLK(clk_tree_1011100_net),
     .QN(_02175_),
     .D(_08794_),
@@ -70263,7 +71487,7 @@ module bf_top (ch_tlast,
     .QN(_02261_),
     .D(_09020_),
     .SE(net2789),
-    .SI(net6682));
+    .SI(net7061));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[14]$_DFF_P_  (.CLK(clk_tree_1010110_net),
     .QN(_02262_),
     .D(_09029_),
@@ -70309,7 +71533,7 @@ module bf_top (ch_tlast,
     .QN(_02269_),
     .D(_09092_),
     .SE(net2778),
-    .SI(net7029));
+    .SI(net7438));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[22]$_DFF_P_  (.CLK(clk_tree_1010010_net),
     .QN(_02270_),
     .D(_09101_),
@@ -70704,7 +71928,7 @@ module bf_top (ch_tlast,
     .QN(_02281_),
     .D(_08922_),
     .SE(net2776),
-    .SI(net7099));
+    .SI(net7507));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[20]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .QN(_02300_),
     .D(_09093_),
@@ -71025,7 +72249,7 @@ module bf_top (ch_tlast,
     .QN(_01105_),
     .D(_05642_),
     .SE(net2627),
-    .SI(net6980));
+    .SI(net7388));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[0]$_DFF_P_  (.CLK(clk_tree_1010111_net),
     .QN(_02342_),
     .D(net2933),
@@ -71168,7 +72392,7 @@ module bf_top (ch_tlast,
     .QN(_02435_),
     .D(net2946),
     .SE(net2779),
-    .SI(net6998));
+    .SI(net7406));
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[33]$_DFF_P__2949  (.L(net2946));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[34]$_DFF_P_  (.CLK(clk_tree_1010111_net),
     .QN(_02436_),
@@ -71218,7 +72442,7 @@ module bf_top (ch_tlast,
     .QN(_02443_),
     .D(_09590_),
     .SE(net2790),
-    .SI(net7066));
+    .SI(net7474));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[42]$_DFF_P_  (.CLK(clk_tree_1001110_net),
     .QN(_02444_),
     .D(_09607_),
@@ -71363,7 +72587,7 @@ module bf_top (ch_tlast,
     .QN(_02468_),
     .D(_10156_),
     .SE(net2659),
-    .SI(net6962));
+    .SI(net7370));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[67]$_DFF_P_  (.CLK(clk_tree_1010101_net),
     .QN(_02469_),
     .D(net2963),
@@ -71491,7 +72715,7 @@ module bf_top (ch_tlast,
     .QN(_02491_),
     .D(net2948),
     .SE(net2778),
-    .SI(net7128));
+    .SI(net7536));
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[89]$_DFF_P__2951  (.L(net2948));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[8]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02350_),
@@ -72113,7 +73337,7 @@ module bf_top (ch_tlast,
     .SI(net3748));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[13]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_02672_),
-    .D(net6676),
+    .D(net7055),
     .SE(net3694),
     .SI(_02818_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[14]$_DFF_P_  (.CLK(clk_tree_1110001_net),
@@ -72135,7 +73359,7 @@ module bf_top (ch_tlast,
     .QN(_02676_),
     .D(_10553_),
     .SE(net3691),
-    .SI(net7101));
+    .SI(net7509));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[18]$_DFF_P_  (.CLK(clk_tree_1011010_net),
     .QN(_02677_),
     .D(_10554_),
@@ -72148,7 +73372,7 @@ module bf_top (ch_tlast,
     .SI(_01261_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[1]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02660_),
-    .D(net6829),
+    .D(net7299),
     .SE(net2643),
     .SI(_01250_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[20]$_DFF_P_  (.CLK(clk_tree_1011001_net),
@@ -72228,7 +73452,7 @@ module bf_top (ch_tlast,
     .SI(_02584_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[9]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02668_),
-    .D(net6689),
+    .D(net7068),
     .SE(net2649),
     .SI(net4549));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.remainder_q[0]$_DFF_P_  (.CLK(clk_tree_1101101_net),
@@ -72360,7 +73584,7 @@ module bf_top (ch_tlast,
     .QN(_02648_),
     .D(_10525_),
     .SE(net3695),
-    .SI(net7008));
+    .SI(net7416));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[14]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_02649_),
     .D(_10526_),
@@ -72390,7 +73614,7 @@ module bf_top (ch_tlast,
     .QN(_02654_),
     .D(_10531_),
     .SE(net2709),
-    .SI(net6683));
+    .SI(net7062));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[1]$_DFF_P_  (.CLK(clk_tree_1011101_net),
     .QN(_02636_),
     .D(_10513_),
@@ -72412,10 +73636,10 @@ module bf_top (ch_tlast,
     .SE(net3691),
     .SI(_02269_));
  SDFHx2_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[23]$_DFF_P_  (.CLK(clk_tree_1100000_net),
-    .D(net6823),
+    .D(net7296),
     .QN(_02658_),
     .SE(net2709),
-    .SI(net6849));
+    .SI(net7314));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[2]$_DFF_P_  (.CLK(clk_tree_1011100_net),
     .QN(_02637_),
     .D(_10514_),
@@ -72555,7 +73779,7 @@ module bf_top (ch_tlast,
     .QN(_02119_),
     .D(_08741_),
     .SE(net2764),
-    .SI(net7046));
+    .SI(net7454));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.less_q[5]$_DFF_P_  (.CLK(clk_tree_1101100_net),
     .QN(_02120_),
     .D(_08742_),
@@ -72645,7 +73869,7 @@ module bf_top (ch_tlast,
     .QN(_02630_),
     .D(_10507_),
     .SE(net2747),
-    .SI(net6687));
+    .SI(net7066));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[16]$_DFF_P_  (.CLK(clk_tree_1101001_net),
     .QN(_02631_),
     .D(_10508_),
@@ -72670,7 +73894,7 @@ module bf_top (ch_tlast,
     .QN(_02616_),
     .D(_10493_),
     .SE(net2643),
-    .SI(net6988));
+    .SI(net7396));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[2]$_DFF_P_  (.CLK(clk_tree_1011011_net),
     .QN(_02617_),
     .D(_10494_),
@@ -72703,7 +73927,7 @@ module bf_top (ch_tlast,
     .SI(_02590_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[8]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02623_),
-    .D(net6844),
+    .D(net7308),
     .SE(net1163),
     .SI(_01459_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[9]$_DFF_P_  (.CLK(clk_tree_1100010_net),
@@ -72720,7 +73944,7 @@ module bf_top (ch_tlast,
     .QN(_02760_),
     .D(_10828_),
     .SE(net2641),
-    .SI(net7121));
+    .SI(net7529));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.remainder_q[2]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_02761_),
     .D(_10832_),
@@ -72800,7 +74024,7 @@ module bf_top (ch_tlast,
     .QN(_02125_),
     .D(_08672_),
     .SE(net2641),
-    .SI(net6953));
+    .SI(net7360));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].root_q[3]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_02126_),
     .D(_08679_),
@@ -72820,7 +74044,7 @@ module bf_top (ch_tlast,
     .QN(_02074_),
     .D(_08581_),
     .SE(net2746),
-    .SI(net7010));
+    .SI(net7418));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.less_q[1]$_DFF_P_  (.CLK(clk_tree_1101010_net),
     .QN(_02075_),
     .D(_08584_),
@@ -72890,7 +74114,7 @@ module bf_top (ch_tlast,
     .QN(_02058_),
     .D(_08601_),
     .SE(net3692),
-    .SI(net7022));
+    .SI(net7430));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.more_q[5]$_DFF_P_  (.CLK(clk_tree_1101001_net),
     .QN(_02059_),
     .D(_08605_),
@@ -72923,7 +74147,7 @@ module bf_top (ch_tlast,
     .SI(_01257_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[10]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_02609_),
-    .D(net6681),
+    .D(net7060),
     .SE(net3695),
     .SI(_02819_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[11]$_DFF_P_  (.CLK(clk_tree_1110000_net),
@@ -72968,19 +74192,19 @@ module bf_top (ch_tlast,
     .SI(_02715_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[4]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02603_),
-    .D(net6839),
+    .D(net7304),
     .SE(net2649),
     .SI(_02583_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[5]$_DFF_P_  (.CLK(clk_tree_1011111_net),
     .QN(_02604_),
     .D(_10481_),
     .SE(net2714),
-    .SI(net6943));
+    .SI(net7350));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[6]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02605_),
     .D(_10482_),
     .SE(net1163),
-    .SI(net6851));
+    .SI(net7316));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[7]$_DFF_P_  (.CLK(clk_tree_1011101_net),
     .QN(_02606_),
     .D(_10483_),
@@ -73020,7 +74244,7 @@ module bf_top (ch_tlast,
     .QN(_02754_),
     .D(_10802_),
     .SE(net3693),
-    .SI(net7074));
+    .SI(net7481));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[5]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_02755_),
     .D(_10807_),
@@ -73175,7 +74399,7 @@ module bf_top (ch_tlast,
     .QN(_01998_),
     .D(_08215_),
     .SE(net3692),
-    .SI(net6981));
+    .SI(net7389));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.less_q[7]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_01999_),
     .D(_08216_),
@@ -73305,7 +74529,7 @@ module bf_top (ch_tlast,
     .QN(_02595_),
     .D(_10472_),
     .SE(net3695),
-    .SI(net7037));
+    .SI(net7446));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.pending_q[9]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_02596_),
     .D(_10473_),
@@ -73390,7 +74614,7 @@ module bf_top (ch_tlast,
     .QN(_01982_),
     .D(_08192_),
     .SE(net2746),
-    .SI(net6985));
+    .SI(net7393));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.triple_q[3]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_01983_),
     .D(_08194_),
@@ -73465,7 +74689,7 @@ module bf_top (ch_tlast,
     .QN(_02011_),
     .D(_08076_),
     .SE(net2680),
-    .SI(net7094));
+    .SI(net7502));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].root_q[8]$_DFF_P_  (.CLK(clk_tree_1101010_net),
     .QN(_02012_),
     .D(_08084_),
@@ -73590,7 +74814,7 @@ module bf_top (ch_tlast,
     .QN(_01434_),
     .D(_06873_),
     .SE(net3696),
-    .SI(net6935));
+    .SI(net4587));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.more_q[5]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_01435_),
     .D(_06875_),
@@ -73653,7 +74877,7 @@ module bf_top (ch_tlast,
     .SI(_02639_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.pending_q[7]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02586_),
-    .D(net6841),
+    .D(net7306),
     .SE(net2649),
     .SI(_01252_));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.remainder_q[0]$_DFF_P_  (.CLK(clk_tree_1100110_net),
@@ -73990,7 +75214,7 @@ module bf_top (ch_tlast,
     .QN(_02697_),
     .D(_10574_),
     .SE(net2715),
-    .SI(net6969));
+    .SI(net7377));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.triple_q[3]$_DFF_P_  (.CLK(clk_tree_1100000_net),
     .QN(_02698_),
     .D(_10575_),
@@ -74035,7 +75259,7 @@ module bf_top (ch_tlast,
     .QN(_01260_),
     .D(_05878_),
     .SE(net2710),
-    .SI(net6934));
+    .SI(net4529));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].root_q[11]$_DFF_P_  (.CLK(clk_tree_1100000_net),
     .QN(_01261_),
     .D(_05871_),
@@ -74060,7 +75284,7 @@ module bf_top (ch_tlast,
     .QN(_01252_),
     .D(_05901_),
     .SE(net2649),
-    .SI(net7013));
+    .SI(net7421));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].root_q[3]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_01253_),
     .D(_05898_),
@@ -74095,7 +75319,7 @@ module bf_top (ch_tlast,
     .QN(_01259_),
     .D(_05875_),
     .SE(net2677),
-    .SI(net6970));
+    .SI(net7378));
  SDFHx2_ASAP7_75t_SL \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[0]$_DFF_P_  (.CLK(clk_tree_1100000_net),
     .D(_05739_),
     .QN(_01106_),
@@ -74110,7 +75334,7 @@ module bf_top (ch_tlast,
     .QN(_01117_),
     .D(_05651_),
     .SE(net2664),
-    .SI(net7083));
+    .SI(net7490));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[12]$_DFF_P_  (.CLK(clk_tree_1001001_net),
     .QN(_01118_),
     .D(_05660_),
@@ -74135,7 +75359,7 @@ module bf_top (ch_tlast,
     .D(_05740_),
     .QN(_01107_),
     .SE(net2710),
-    .SI(net4523));
+    .SI(net7344));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[2]$_DFF_P_  (.CLK(clk_tree_1010110_net),
     .QN(_01108_),
     .D(_05685_),
@@ -74155,7 +75379,7 @@ module bf_top (ch_tlast,
     .D(_05677_),
     .QN(_01111_),
     .SE(net2759),
-    .SI(net7064));
+    .SI(net7472));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[6]$_DFF_P_  (.CLK(clk_tree_1011011_net),
     .QN(_01112_),
     .D(_05672_),
@@ -74170,7 +75394,7 @@ module bf_top (ch_tlast,
     .D(_05666_),
     .QN(_01114_),
     .SE(net2664),
-    .SI(net7096));
+    .SI(net7504));
  SDFHx2_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[9]$_DFF_P_  (.CLK(clk_tree_1011001_net),
     .D(_05664_),
     .QN(_01115_),
@@ -74185,7 +75409,7 @@ module bf_top (ch_tlast,
     .QN(_00482_),
     .D(_04627_),
     .SE(net2752),
-    .SI(net7088));
+    .SI(net7496));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.index[2]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00483_),
     .D(_04637_),
@@ -74200,7 +75424,7 @@ module bf_top (ch_tlast,
     .QN(_00485_),
     .D(_04660_),
     .SE(net2752),
-    .SI(net7061));
+    .SI(net7469));
  SDFHx2_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.index[5]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .D(_04664_),
     .QN(_00486_),
@@ -74240,7 +75464,7 @@ module bf_top (ch_tlast,
     .QN(_00770_),
     .D(_05361_),
     .SE(net2618),
-    .SI(net7093));
+    .SI(net7501));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.x[12]$_DFFE_PP_  (.CLK(clk_tree_0110010_net),
     .QN(_00771_),
     .D(_05366_),
@@ -74370,7 +75594,7 @@ module bf_top (ch_tlast,
     .QN(_01043_),
     .D(_05462_),
     .SE(net2628),
-    .SI(net7068));
+    .SI(net7476));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.z[10]$_DFFE_PP_  (.CLK(clk_tree_0110100_net),
     .QN(_01053_),
     .D(_05521_),
@@ -74495,7 +75719,7 @@ module bf_top (ch_tlast,
     .QN(_02547_),
     .D(_10330_),
     .SE(net2619),
-    .SI(net6853));
+    .SI(net7318));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_lead_walker.x[11]$_DFFE_PP_  (.CLK(clk_tree_0110011_net),
     .QN(_02548_),
     .D(_10335_),
@@ -74780,7 +76004,7 @@ module bf_top (ch_tlast,
     .QN(_01144_),
     .D(_05813_),
     .SE(net2783),
-    .SI(net7025));
+    .SI(net7433));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.x_start[9]$_DFFE_PP_  (.CLK(clk_tree_0110000_net),
     .QN(_01145_),
     .D(_05818_),
@@ -74830,12 +76054,12 @@ module bf_top (ch_tlast,
     .QN(_01162_),
     .D(_05990_),
     .SE(net2620),
-    .SI(net6992));
+    .SI(net7400));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.y_start[5]$_DFFE_PP_  (.CLK(clk_tree_0110100_net),
     .QN(_01163_),
     .D(_05996_),
     .SE(net2620),
-    .SI(net7129));
+    .SI(net7537));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.y_start[6]$_DFFE_PP_  (.CLK(clk_tree_0110100_net),
     .QN(_01164_),
     .D(_06001_),
@@ -74910,7 +76134,7 @@ module bf_top (ch_tlast,
     .QN(_01186_),
     .D(_06067_),
     .SE(net2652),
-    .SI(net6971));
+    .SI(net7379));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.z_start[7]$_DFFE_PP_  (.CLK(clk_tree_0101010_net),
     .QN(_01187_),
     .D(_06069_),
@@ -75000,7 +76224,7 @@ module bf_top (ch_tlast,
     .QN(_02820_),
     .D(_10976_),
     .SE(net3694),
-    .SI(net7034));
+    .SI(net7443));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_count[5]$_DFFE_PP_  (.CLK(clk_tree_1100010_net),
     .QN(_02821_),
     .D(_10978_),
@@ -75023,272 +76247,272 @@ module bf_top (ch_tlast,
     .SI(_02585_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[0]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00773_),
-    .D(net6768),
+    .D(net7155),
     .SE(net2644),
     .SI(_00774_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[100]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00873_),
-    .D(net6724),
+    .D(net7126),
     .SE(net2718),
     .SI(net4572));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[101]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00874_),
-    .D(net6870),
+    .D(net7254),
     .SE(net2718),
     .SI(_00875_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[102]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00875_),
-    .D(net6881),
+    .D(net6822),
     .SE(net2718),
     .SI(_00876_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[103]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00876_),
-    .D(net6874),
+    .D(net6810),
     .SE(net2718),
     .SI(_00877_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[104]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00877_),
-    .D(net6877),
+    .D(net7283),
     .SE(net2718),
     .SI(_00878_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[105]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00878_),
-    .D(net4261),
+    .D(net7237),
     .SE(net2718),
     .SI(_00907_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[106]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00879_),
-    .D(net6867),
+    .D(net7247),
     .SE(net2718),
     .SI(_00880_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[107]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00880_),
-    .D(net6776),
+    .D(net6872),
     .SE(net2718),
     .SI(_00881_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[108]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00881_),
-    .D(net6921),
+    .D(net6844),
     .SE(net2718),
     .SI(_00964_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[109]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00882_),
-    .D(net4297),
+    .D(net7265),
     .SE(net2718),
     .SI(_00883_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[10]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_00783_),
-    .D(net6741),
+    .D(net7131),
     .SE(net2644),
     .SI(net497));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[110]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00883_),
-    .D(net6873),
+    .D(net7259),
     .SE(net2718),
     .SI(_00932_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[111]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00884_),
-    .D(net6879),
+    .D(net6814),
     .SE(net2795),
     .SI(_00886_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[112]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00885_),
-    .D(net6915),
+    .D(net6830),
     .SE(net2795),
     .SI(_00905_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[113]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00886_),
-    .D(net6918),
+    .D(net6834),
     .SE(net2795),
     .SI(_00887_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[114]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00887_),
-    .D(net6875),
+    .D(net7271),
     .SE(net2795),
     .SI(_00924_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[115]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00888_),
-    .D(net6871),
+    .D(net7272),
     .SE(net2795),
     .SI(_00889_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[116]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00889_),
-    .D(net6876),
+    .D(net7279),
     .SE(net2795),
     .SI(_00890_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[117]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00890_),
-    .D(net6773),
+    .D(net6860),
     .SE(net2795),
     .SI(_00936_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[118]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00891_),
-    .D(net6819),
+    .D(net6858),
     .SE(net2713),
     .SI(_00927_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[119]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00892_),
-    .D(net6772),
+    .D(net6856),
     .SE(net2713),
     .SI(_00942_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[11]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00784_),
-    .D(net6698),
+    .D(net7091),
     .SE(net2736),
-    .SI(net7048));
+    .SI(net7456));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[120]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00893_),
-    .D(net6775),
+    .D(net6866),
     .SE(net2713),
     .SI(_00894_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[121]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00894_),
-    .D(net6783),
+    .D(net6896),
     .SE(net2713),
     .SI(_00910_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[122]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00895_),
-    .D(net6777),
+    .D(net6882),
     .SE(net2713),
     .SI(_00944_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[123]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00896_),
-    .D(net6779),
+    .D(net6884),
     .SE(net2713),
     .SI(_00921_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[124]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00897_),
-    .D(net6872),
+    .D(net7273),
     .SE(net2758),
     .SI(_00931_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[125]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00898_),
-    .D(net6917),
+    .D(net6838),
     .SE(net2758),
     .SI(_00954_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[126]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00899_),
-    .D(net6869),
+    .D(net7267),
     .SE(net2758),
     .SI(_00900_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[127]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00900_),
-    .D(net6878),
+    .D(net7281),
     .SE(net2721),
     .SI(_00923_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[128]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00901_),
-    .D(net6774),
+    .D(net6862),
     .SE(net2758),
     .SI(_00899_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[129]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00902_),
-    .D(net4387),
+    .D(net7263),
     .SE(net2713),
     .SI(_00891_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[12]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00785_),
-    .D(net6736),
+    .D(net7079),
     .SE(net2736),
     .SI(_00787_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[130]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00903_),
-    .D(net4354),
+    .D(net7248),
     .SE(net2713),
     .SI(_00896_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[131]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00904_),
-    .D(net6794),
+    .D(net7204),
     .SE(net2689),
     .SI(_00945_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[132]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00905_),
-    .D(net6586),
+    .D(net7253),
     .SE(net2795),
     .SI(_00884_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[133]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00906_),
-    .D(net6802),
+    .D(net7238),
     .SE(net2689),
     .SI(_00943_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[134]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00907_),
-    .D(net6670),
+    .D(net7218),
     .SE(net2718),
     .SI(_00879_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[135]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00908_),
-    .D(net6789),
+    .D(net7328),
     .SE(net2689),
     .SI(_00930_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[136]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00909_),
-    .D(net6797),
+    .D(net7208),
     .SE(net2722),
     .SI(_00953_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[137]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00910_),
-    .D(net6824),
+    .D(net7038),
     .SE(net2713),
     .SI(_00895_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[138]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00911_),
-    .D(net4333),
+    .D(net7223),
     .SE(net2689),
     .SI(_00908_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[139]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00912_),
-    .D(net4390),
+    .D(net6832),
     .SE(net2721),
     .SI(_00918_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[13]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00786_),
-    .D(net6742),
+    .D(net7089),
     .SE(net2736),
     .SI(_00785_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[140]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00913_),
-    .D(net6804),
+    .D(net7211),
     .SE(net2719),
     .SI(_00915_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[141]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00914_),
-    .D(net4336),
+    .D(net7221),
     .SE(net2722),
     .SI(_00916_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[142]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00915_),
-    .D(net6780),
+    .D(net6888),
     .SE(net2719),
     .SI(_00959_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[143]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00916_),
-    .D(net6805),
+    .D(net7209),
     .SE(net2722),
     .SI(_00922_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[144]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00917_),
-    .D(net6803),
+    .D(net7225),
     .SE(net2768),
     .SI(_00933_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[145]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00918_),
-    .D(net6673),
+    .D(net7242),
     .SE(net2689),
     .SI(_00951_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[146]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00919_),
-    .D(net6771),
+    .D(net7034),
     .SE(net2689),
     .SI(_00939_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[147]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00920_),
-    .D(net4399),
+    .D(net7266),
     .SE(net2689),
     .SI(_00947_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[148]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00921_),
-    .D(net6596),
+    .D(net7282),
     .SE(net2758),
     .SI(_00897_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[149]$_DFF_P_  (.CLK(clk_tree_1111100_net),
@@ -75298,1012 +76522,1012 @@ module bf_top (ch_tlast,
     .SI(_00960_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[14]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00787_),
-    .D(net6755),
+    .D(net7104),
     .SE(net2736),
     .SI(_00789_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[150]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00923_),
-    .D(net6598),
+    .D(net7277),
     .SE(net2721),
     .SI(_00925_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[151]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00924_),
-    .D(net6624),
+    .D(net7232),
     .SE(net2795),
     .SI(_00935_));
  SDFHx2_ASAP7_75t_R \u_ingress.beat_data[152]$_DFF_P_  (.CLK(clk_tree_1111011_net),
-    .D(net6792),
+    .D(net4393),
     .QN(_00925_),
     .SE(net2721),
     .SI(_00963_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[153]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00926_),
-    .D(net6821),
+    .D(net7039),
     .SE(net2689),
     .SI(_00940_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[154]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00927_),
-    .D(net6809),
+    .D(net7256),
     .SE(net2713),
     .SI(_00892_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[155]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00928_),
-    .D(net6593),
+    .D(net7252),
     .SE(net2758),
     .SI(_00901_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[156]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00929_),
-    .D(net6820),
+    .D(net7274),
     .SE(net2713),
     .SI(_00903_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[157]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00930_),
-    .D(net6595),
+    .D(net7257),
     .SE(net2689),
     .SI(_00946_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[158]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00931_),
-    .D(net6787),
+    .D(net7045),
     .SE(net2758),
     .SI(_00898_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[159]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00932_),
-    .D(net6806),
+    .D(net7250),
     .SE(net2795),
     .SI(_00885_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[15]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00788_),
-    .D(net6860),
+    .D(net7097),
     .SE(net2736),
     .SI(_00790_));
  SDFHx2_ASAP7_75t_R \u_ingress.beat_data[160]$_DFF_P_  (.CLK(clk_tree_1111101_net),
-    .D(net6801),
+    .D(net7251),
     .QN(_00933_),
     .SE(net2768),
     .SI(_00962_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[161]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00934_),
-    .D(net6843),
+    .D(net7241),
     .SE(net2795),
     .SI(_00888_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[162]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00935_),
-    .D(net6813),
+    .D(net7234),
     .SE(net2795),
     .SI(_00934_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[163]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00936_),
-    .D(net6827),
+    .D(net7284),
     .SE(net2795),
     .SI(_00941_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[164]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00937_),
-    .D(net6814),
+    .D(net7243),
     .SE(net2689),
     .SI(_00920_));
  SDFHx2_ASAP7_75t_R \u_ingress.beat_data[165]$_DFF_P_  (.CLK(clk_tree_1111101_net),
-    .D(net6799),
+    .D(net7050),
     .QN(_00938_),
     .SE(net2768),
     .SI(_00965_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[166]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00939_),
-    .D(net6800),
+    .D(net7260),
     .SE(net2689),
     .SI(_00904_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[167]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00940_),
-    .D(net6868),
+    .D(net7220),
     .SE(net2689),
     .SI(_00937_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[168]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00941_),
-    .D(net6632),
+    .D(net7275),
     .SE(net2713),
     .SI(_00902_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[169]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00942_),
-    .D(net6622),
+    .D(net7224),
     .SE(net2713),
     .SI(_00893_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[16]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00789_),
-    .D(net6642),
+    .D(net7102),
     .SE(net2736),
     .SI(_00788_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[170]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00943_),
-    .D(net6815),
+    .D(net7246),
     .SE(net2689),
     .SI(_00926_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[171]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00944_),
-    .D(net6646),
+    .D(net7270),
     .SE(net2713),
     .SI(_00929_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[172]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00945_),
-    .D(net6880),
+    .D(net7240),
     .SE(net2689),
     .SI(_00950_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[173]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00946_),
-    .D(net6790),
+    .D(net7212),
     .SE(net2689),
     .SI(_00948_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[174]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00947_),
-    .D(net6798),
+    .D(net7214),
     .SE(net2689),
     .SI(_00911_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[175]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00948_),
-    .D(net6812),
+    .D(net7278),
     .SE(net2689),
     .SI(_00955_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[176]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00949_),
-    .D(net6837),
+    .D(net7229),
     .SE(net2719),
     .SI(_00952_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[177]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00950_),
-    .D(net6781),
+    .D(net7258),
     .SE(net2689),
     .SI(_00906_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[178]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00951_),
-    .D(net6786),
+    .D(net7280),
     .SE(net2689),
     .SI(_00919_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[179]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00952_),
-    .D(net6838),
+    .D(net7233),
     .SE(net2719),
     .SI(_00956_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[17]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00790_),
-    .D(net6633),
+    .D(net7094),
     .SE(net2736),
     .SI(_00791_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[180]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00953_),
-    .D(net4465),
+    .D(net7217),
     .SE(net2722),
     .SI(_00949_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[181]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00954_),
-    .D(net6925),
+    .D(net7269),
     .SE(net2758),
     .SI(_00958_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[182]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00955_),
-    .D(net6831),
+    .D(net7294),
     .SE(net2689),
     .SI(_00914_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[183]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00956_),
-    .D(net6617),
+    .D(net7219),
     .SE(net2719),
     .SI(_00913_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[184]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00957_),
-    .D(net6931),
+    .D(net7289),
     .SE(net2722),
     .SI(_00909_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[185]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00958_),
-    .D(net4513),
+    .D(net7215),
     .SE(net2758),
     .SI(_00928_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[186]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00959_),
-    .D(net3788),
+    .D(net7245),
     .SE(net2719),
     .SI(_00961_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[187]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00960_),
-    .D(net4497),
+    .D(net7236),
     .SE(net2722),
     .SI(_00957_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[188]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00961_),
-    .D(net6832),
+    .D(net7327),
     .SE(net2750),
     .SI(_00917_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[189]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00962_),
-    .D(net6652),
+    .D(net6914),
     .SE(net2768),
     .SI(_00938_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[18]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00791_),
-    .D(net6712),
+    .D(net7117),
     .SE(net2736),
     .SI(_00792_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[190]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00963_),
-    .D(net6924),
+    .D(net7287),
     .SE(net2721),
     .SI(_00912_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[191]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00964_),
-    .D(net6892),
+    .D(net7285),
     .SE(net2718),
     .SI(_00882_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[192]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00965_),
-    .D(net6830),
+    .D(net7203),
     .SE(net2768),
     .SI(_00966_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[193]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00966_),
-    .D(net4629),
+    .D(net7230),
     .SE(net2768),
     .SI(_00967_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[194]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00967_),
-    .D(net6648),
+    .D(net6912),
     .SE(net2768),
     .SI(_00968_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[195]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00968_),
-    .D(net4625),
+    .D(net7244),
     .SE(net2768),
     .SI(_00970_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[196]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00969_),
-    .D(net6825),
+    .D(net7261),
     .SE(net2720),
     .SI(_00973_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[197]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00970_),
-    .D(net4511),
+    .D(net7262),
     .SE(net2750),
     .SI(_00969_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[198]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00971_),
-    .D(net4648),
+    .D(net7205),
     .SE(net2720),
     .SI(_00975_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[199]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00972_),
-    .D(net6932),
+    .D(net7293),
     .SE(net2720),
     .SI(_00971_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[19]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00792_),
-    .D(net6711),
+    .D(net7118),
     .SE(net2736),
     .SI(_00793_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[1]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00774_),
-    .D(net6745),
+    .D(net7130),
     .SE(net2644),
     .SI(_00775_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[200]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00973_),
-    .D(net4656),
+    .D(net6581),
     .SE(net2720),
     .SI(_00972_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[201]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00974_),
-    .D(net3782),
+    .D(net7324),
     .SE(net2750),
     .SI(_00976_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[202]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00975_),
-    .D(net4680),
+    .D(net6580),
     .SE(net2720),
     .SI(_00974_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[203]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00976_),
-    .D(net6866),
+    .D(net7213),
     .SE(net2750),
     .SI(_00977_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[204]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00977_),
-    .D(net6577),
+    .D(net7326),
     .SE(net2750),
     .SI(_00978_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[205]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00978_),
-    .D(net6585),
+    .D(net7239),
     .SE(net2750),
     .SI(_00979_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[206]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00979_),
-    .D(net6816),
+    .D(net7276),
     .SE(net2750),
     .SI(_00980_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[207]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00980_),
-    .D(net6886),
+    .D(net7231),
     .SE(net2750),
     .SI(_00981_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[208]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00981_),
-    .D(net6810),
+    .D(net7227),
     .SE(net2758),
     .SI(_00982_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[209]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00982_),
-    .D(net6885),
+    .D(net7135),
     .SE(net2758),
     .SI(_00984_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[20]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00793_),
-    .D(net6659),
+    .D(net7115),
     .SE(net2736),
     .SI(_00794_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[210]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00983_),
-    .D(net6807),
+    .D(net7210),
     .SE(net2758),
-    .SI(net7042));
+    .SI(net7450));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[211]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00984_),
-    .D(net6929),
+    .D(net7216),
     .SE(net2758),
     .SI(_00983_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[212]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00985_),
-    .D(net6817),
+    .D(net7184),
     .SE(net2750),
     .SI(_00986_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[213]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00986_),
-    .D(net6920),
+    .D(net7157),
     .SE(net2750),
     .SI(_00987_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[214]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00987_),
-    .D(net6865),
+    .D(net7291),
     .SE(net2750),
     .SI(_00989_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[215]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00988_),
-    .D(net6883),
+    .D(net7228),
     .SE(net2750),
     .SI(_00990_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[216]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00989_),
-    .D(net6796),
+    .D(net7268),
     .SE(net2750),
     .SI(_00988_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[217]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00990_),
-    .D(net6919),
+    .D(net7255),
     .SE(net2720),
     .SI(_00991_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[218]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00991_),
-    .D(net6882),
+    .D(net7137),
     .SE(net2720),
     .SI(_00992_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[219]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00992_),
-    .D(net4546),
+    .D(net7343),
     .SE(net2720),
     .SI(_00993_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[21]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00794_),
-    .D(net6658),
+    .D(net7116),
     .SE(net2736),
     .SI(_00799_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[220]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00993_),
-    .D(net6864),
+    .D(net7180),
     .SE(net2720),
     .SI(_00994_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[221]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00994_),
-    .D(net6927),
+    .D(net7207),
     .SE(net2720),
     .SI(_00995_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[222]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00995_),
-    .D(net6863),
+    .D(net7199),
     .SE(net2720),
     .SI(_00996_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[223]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00996_),
-    .D(net6811),
+    .D(net7138),
     .SE(net2720),
     .SI(_00997_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[224]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00997_),
-    .D(net6926),
+    .D(net7149),
     .SE(net2720),
     .SI(_00998_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[225]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00998_),
-    .D(net6862),
+    .D(net7200),
     .SE(net2720),
     .SI(_00999_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[226]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00999_),
-    .D(net6782),
+    .D(net7286),
     .SE(net2720),
     .SI(_01000_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[227]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01000_),
-    .D(net4553),
+    .D(net7163),
     .SE(net2722),
     .SI(_01001_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[228]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01001_),
-    .D(net4558),
+    .D(net7249),
     .SE(net2722),
     .SI(_01002_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[229]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01002_),
-    .D(net4569),
+    .D(net7162),
     .SE(net2722),
     .SI(_01003_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[22]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00795_),
-    .D(net6729),
+    .D(net7081),
     .SE(net2736),
     .SI(_00796_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[230]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01003_),
-    .D(net6889),
+    .D(net7142),
     .SE(net2722),
     .SI(_01004_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[231]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01004_),
-    .D(net6785),
+    .D(net7288),
     .SE(net2722),
     .SI(_01005_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[232]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01005_),
-    .D(net6916),
+    .D(net7141),
     .SE(net2722),
     .SI(_01006_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[233]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01006_),
-    .D(net6887),
+    .D(net7140),
     .SE(net2722),
     .SI(_01007_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[234]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01007_),
-    .D(net4568),
+    .D(net7139),
     .SE(net2721),
     .SI(_01008_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[235]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01008_),
-    .D(net6884),
+    .D(net7226),
     .SE(net2721),
     .SI(_01009_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[236]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01009_),
-    .D(net6923),
+    .D(net7156),
     .SE(net2721),
     .SI(_01010_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[237]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01010_),
-    .D(net6922),
+    .D(net7153),
     .SE(net2721),
     .SI(_01011_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[238]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01011_),
-    .D(net6888),
+    .D(net7206),
     .SE(net2721),
     .SI(_01012_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[239]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01012_),
-    .D(net4574),
+    .D(net7132),
     .SE(net2721),
     .SI(_01013_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[23]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00796_),
-    .D(net6746),
+    .D(net7090),
     .SE(net2736),
     .SI(_00797_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[240]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01013_),
-    .D(net6795),
+    .D(net7201),
     .SE(net2719),
     .SI(_01014_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[241]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01014_),
-    .D(net4589),
+    .D(net7202),
     .SE(net2719),
     .SI(_01015_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[242]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01015_),
-    .D(net6784),
+    .D(net7290),
     .SE(net2719),
     .SI(_01021_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[243]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01016_),
-    .D(net4583),
+    .D(net7187),
     .SE(net2721),
     .SI(_01017_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[244]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01017_),
-    .D(net4590),
+    .D(net7264),
     .SE(net2721),
     .SI(_01025_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[245]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01018_),
-    .D(net4595),
+    .D(net7123),
     .SE(net2689),
     .SI(_01024_));
  SDFHx2_ASAP7_75t_R \u_ingress.beat_data[246]$_DFF_P_  (.CLK(clk_tree_1111111_net),
-    .D(net4591),
+    .D(net7197),
     .QN(_01019_),
     .SE(net2719),
     .SI(_01020_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[247]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01020_),
-    .D(net4579),
+    .D(net7322),
     .SE(net2719),
-    .SI(net7126));
+    .SI(net7534));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[248]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01021_),
-    .D(net6928),
+    .D(net7292),
     .SE(net2721),
     .SI(_01016_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[249]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01022_),
-    .D(net4604),
+    .D(net7172),
     .SE(net2689),
     .SI(_01018_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[24]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00797_),
-    .D(net6764),
+    .D(net7119),
     .SE(net2736),
     .SI(_00798_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[250]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01023_),
-    .D(net4592),
+    .D(net6577),
     .SE(net2689),
     .SI(_01026_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[251]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01024_),
-    .D(net6808),
+    .D(net7129),
     .SE(net2689),
     .SI(_01023_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[252]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01025_),
-    .D(net4597),
+    .D(net7189),
     .SE(net2721),
     .SI(_01022_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[253]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01026_),
-    .D(net4600),
+    .D(net6576),
     .SE(net2721),
     .SI(_01027_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[254]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01027_),
-    .D(net4608),
+    .D(net7166),
     .SE(net2721),
     .SI(_01028_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[255]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_01028_),
-    .D(net6930),
+    .D(net7150),
     .SE(net2721),
     .SI(net5641));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[25]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00798_),
-    .D(net6725),
+    .D(net7114),
     .SE(net2736),
     .SI(_00800_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[26]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00799_),
-    .D(net6905),
+    .D(net7092),
     .SE(net2688),
     .SI(net4623));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[27]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00800_),
-    .D(net6744),
+    .D(net7080),
     .SE(net2694),
     .SI(_00801_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[28]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00801_),
-    .D(net6647),
+    .D(net7103),
     .SE(net2694),
     .SI(_00802_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[29]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00802_),
-    .D(net6723),
+    .D(net7077),
     .SE(net2694),
     .SI(_00803_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[2]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00775_),
-    .D(net6727),
+    .D(net7174),
     .SE(net2644),
     .SI(_00776_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[30]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00803_),
-    .D(net6700),
+    .D(net7113),
     .SE(net2694),
     .SI(_00804_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[31]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00804_),
-    .D(net6638),
+    .D(net7095),
     .SE(net2694),
     .SI(_00806_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[32]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00805_),
-    .D(net6749),
+    .D(net7098),
     .SE(net2694),
     .SI(_00807_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[33]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_00806_),
-    .D(net6751),
+    .D(net7086),
     .SE(net2694),
     .SI(_00805_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[34]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00807_),
-    .D(net6697),
+    .D(net7084),
     .SE(net2694),
     .SI(_00808_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[35]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00808_),
-    .D(net6859),
+    .D(net6698),
     .SE(net2724),
     .SI(_00810_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[36]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00809_),
-    .D(net6720),
+    .D(net7078),
     .SE(net2724),
     .SI(_00811_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[37]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00810_),
-    .D(net6710),
+    .D(net7076),
     .SE(net2724),
     .SI(_00809_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[38]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00811_),
-    .D(net6637),
+    .D(net7093),
     .SE(net2724),
     .SI(_00812_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[39]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00812_),
-    .D(net6660),
+    .D(net7109),
     .SE(net2724),
     .SI(_00813_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[3]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00776_),
-    .D(net6743),
+    .D(net7127),
     .SE(net2644),
     .SI(_00777_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[40]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00813_),
-    .D(net6765),
+    .D(net7087),
     .SE(net2724),
     .SI(_00814_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[41]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00814_),
-    .D(net6657),
+    .D(net7108),
     .SE(net2724),
     .SI(_00815_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[42]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00815_),
-    .D(net6640),
+    .D(net7099),
     .SE(net2724),
     .SI(_00816_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[43]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00816_),
-    .D(net6758),
+    .D(net7085),
     .SE(net2724),
     .SI(_00817_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[44]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00817_),
-    .D(net6750),
+    .D(net7082),
     .SE(net2724),
     .SI(_00821_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[45]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00818_),
-    .D(net6913),
+    .D(net6702),
     .SE(net2724),
     .SI(_00819_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[46]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00819_),
-    .D(net6912),
+    .D(net6696),
     .SE(net2724),
     .SI(_00820_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[47]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00820_),
-    .D(net6908),
+    .D(net7101),
     .SE(net2724),
     .SI(_00822_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[48]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00821_),
-    .D(net6753),
+    .D(net7083),
     .SE(net2724),
     .SI(_00818_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[49]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00822_),
-    .D(net6911),
+    .D(net3814),
     .SE(net2737),
     .SI(_00824_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[4]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00777_),
-    .D(net6756),
+    .D(net7164),
     .SE(net2644),
     .SI(_00778_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[50]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00823_),
-    .D(net6907),
+    .D(net6674),
     .SE(net2737),
     .SI(_00826_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[51]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00824_),
-    .D(net6910),
+    .D(net6672),
     .SE(net2737),
     .SI(_00825_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[52]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00825_),
-    .D(net6858),
+    .D(net3826),
     .SE(net2737),
     .SI(_00823_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[53]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00826_),
-    .D(net6909),
+    .D(net6670),
     .SE(net2737),
     .SI(_00827_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[54]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00827_),
-    .D(net6906),
+    .D(net6656),
     .SE(net2737),
     .SI(_00828_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[55]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00828_),
-    .D(net6769),
+    .D(net7088),
     .SE(net2737),
     .SI(net4664));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[56]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00829_),
-    .D(net6699),
+    .D(net7178),
     .SE(net2737),
     .SI(_00831_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[57]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00830_),
-    .D(net6763),
+    .D(net7173),
     .SE(net2737),
     .SI(_00832_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[58]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00831_),
-    .D(net6706),
+    .D(net7196),
     .SE(net2737),
     .SI(_00833_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[59]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00832_),
-    .D(net6704),
+    .D(net7176),
     .SE(net2737),
     .SI(_00834_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[5]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00778_),
-    .D(net6767),
+    .D(net7148),
     .SE(net2644),
     .SI(_00779_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[60]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00833_),
-    .D(net6702),
+    .D(net7191),
     .SE(net2737),
     .SI(_00830_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[61]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00834_),
-    .D(net6754),
+    .D(net7177),
     .SE(net2737),
     .SI(_00835_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[62]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00835_),
-    .D(net6722),
+    .D(net6898),
     .SE(net2737),
     .SI(_00838_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[63]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00836_),
-    .D(net6759),
+    .D(net7175),
     .SE(net2727),
     .SI(_00837_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[64]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00837_),
-    .D(net6701),
+    .D(net7179),
     .SE(net2727),
     .SI(_00839_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[65]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00838_),
-    .D(net6709),
+    .D(net7188),
     .SE(net2727),
     .SI(_00836_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[66]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00839_),
-    .D(net6760),
+    .D(net7168),
     .SE(net2727),
     .SI(_00840_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[67]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00840_),
-    .D(net6705),
+    .D(net7190),
     .SE(net2727),
     .SI(_00841_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[68]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00841_),
-    .D(net6757),
+    .D(net7170),
     .SE(net2727),
     .SI(_00842_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[69]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00842_),
-    .D(net6761),
+    .D(net7167),
     .SE(net2727),
     .SI(_00843_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[6]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00779_),
-    .D(net6739),
+    .D(net7133),
     .SE(net2644),
     .SI(_00780_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[70]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00843_),
-    .D(net6762),
+    .D(net7181),
     .SE(net2727),
     .SI(_00844_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[71]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00844_),
-    .D(net6735),
+    .D(net7147),
     .SE(net2705),
     .SI(_00846_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[72]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00845_),
-    .D(net6733),
+    .D(net7145),
     .SE(net2705),
     .SI(_00847_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[73]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00846_),
-    .D(net6748),
+    .D(net7158),
     .SE(net2705),
     .SI(_00845_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[74]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00847_),
-    .D(net6734),
+    .D(net7144),
     .SE(net2705),
     .SI(_00848_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[75]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00848_),
-    .D(net6737),
+    .D(net7154),
     .SE(net2705),
     .SI(_00849_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[76]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00849_),
-    .D(net6738),
+    .D(net7151),
     .SE(net2705),
     .SI(_00851_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[77]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00850_),
-    .D(net6708),
+    .D(net7185),
     .SE(net2705),
     .SI(_00852_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[78]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00851_),
-    .D(net6747),
+    .D(net7159),
     .SE(net2705),
     .SI(_00850_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[79]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00852_),
-    .D(net6703),
+    .D(net7186),
     .SE(net2705),
     .SI(_00854_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[7]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00780_),
-    .D(net6752),
+    .D(net7134),
     .SE(net2644),
     .SI(_00781_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[80]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00853_),
-    .D(net6707),
+    .D(net6876),
     .SE(net2705),
     .SI(_00856_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[81]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00854_),
-    .D(net6719),
+    .D(net7198),
     .SE(net2705),
     .SI(_00853_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[82]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00855_),
-    .D(net6717),
+    .D(net6892),
     .SE(net2705),
     .SI(_00858_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[83]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00856_),
-    .D(net6732),
+    .D(net7193),
     .SE(net2705),
     .SI(_00857_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[84]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00857_),
-    .D(net6730),
+    .D(net7194),
     .SE(net2705),
     .SI(_00855_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[85]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00858_),
-    .D(net6713),
+    .D(net6886),
     .SE(net2705),
     .SI(_00859_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[86]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00859_),
-    .D(net6716),
+    .D(net6890),
     .SE(net2705),
     .SI(_00860_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[87]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00860_),
-    .D(net6714),
+    .D(net7121),
     .SE(net2705),
     .SI(_00862_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[88]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00861_),
-    .D(net6663),
+    .D(net7182),
     .SE(net2716),
     .SI(_00863_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[89]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00862_),
-    .D(net6643),
+    .D(net7171),
     .SE(net2716),
     .SI(_00861_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[8]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00781_),
-    .D(net6641),
+    .D(net7165),
     .SE(net2644),
     .SI(_00782_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[90]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00863_),
-    .D(net6654),
+    .D(net7169),
     .SE(net2716),
     .SI(_00865_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[91]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00864_),
-    .D(net6721),
+    .D(net7128),
     .SE(net2716),
     .SI(_00866_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[92]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00865_),
-    .D(net6726),
+    .D(net7136),
     .SE(net2716),
     .SI(_00864_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[93]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00866_),
-    .D(net6728),
+    .D(net7146),
     .SE(net2716),
     .SI(_00867_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[94]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00867_),
-    .D(net6661),
+    .D(net7183),
     .SE(net2716),
     .SI(_00868_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[95]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00868_),
-    .D(net6715),
+    .D(net7125),
     .SE(net2716),
     .SI(_00870_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[96]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00869_),
-    .D(net6669),
+    .D(net7192),
     .SE(net2716),
     .SI(_00871_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[97]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00870_),
-    .D(net6718),
+    .D(net7122),
     .SE(net2716),
     .SI(_00869_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[98]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00871_),
-    .D(net6731),
+    .D(net7143),
     .SE(net2716),
     .SI(_00872_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[99]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00872_),
-    .D(net6861),
+    .D(net7195),
     .SE(net2716),
     .SI(_00873_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[9]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_00782_),
-    .D(net6740),
+    .D(net7160),
     .SE(net2644),
-    .SI(net7111));
+    .SI(net7518));
  SDFHx1_ASAP7_75t_SL \u_ingress.beat_last$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02905_),
-    .D(net6770),
+    .D(net7323),
     .SE(net5391),
     .SI(_02781_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_taken$_DFF_P_  (.CLK(clk_island1__net),
@@ -76313,27 +77537,27 @@ module bf_top (ch_tlast,
     .SI(_02910_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_user[0]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02779_),
-    .D(net6793),
+    .D(net7047),
     .SE(net2708),
     .SI(_02780_));
  SDFHx2_ASAP7_75t_L \u_ingress.beat_user[1]$_DFF_P_  (.CLK(clk_island1__net),
-    .D(net4007),
+    .D(net7161),
     .QN(_02780_),
     .SE(net2708),
     .SI(net5650));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_user[2]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02781_),
-    .D(net6791),
+    .D(net7124),
     .SE(net5391),
     .SI(_02782_));
  SDFHx2_ASAP7_75t_L \u_ingress.beat_user[3]$_DFF_P_  (.CLK(clk_island1__net),
-    .D(net6766),
+    .D(net7152),
     .QN(_02782_),
     .SE(net5391),
     .SI(_02779_));
  SDFHx1_ASAP7_75t_L \u_ingress.beat_valid$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02911_),
-    .D(net6914),
+    .D(net6579),
     .SE(net2708),
     .SI(net2830));
  SDFHx1_ASAP7_75t_R \u_ingress.length_error$_DFF_P_  (.CLK(clk_tree_1011101_net),
@@ -76361,7 +77585,7 @@ module bf_top (ch_tlast,
     .SE(net2706),
     .CLK(clk_tree_1_net));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[0]$_DFF_P_  (.CLK(clk_gate0_0001_net),
-    .D(net6842),
+    .D(net7307),
     .QN(_00139_),
     .SE(net2644),
     .SI(_00145_));
@@ -76377,29 +77601,29 @@ module bf_top (ch_tlast,
     .SI(_00239_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[102]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00241_),
-    .D(net7065),
+    .D(net7473),
     .SE(net2726),
     .SI(net1593));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[103]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00242_),
-    .D(net7059),
+    .D(net7467),
     .SE(net2726),
     .SI(_00316_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[104]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00243_),
-    .D(net7031),
+    .D(net7437),
     .SE(net2726),
     .SI(_00242_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[105]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00244_),
-    .D(net7116),
+    .D(net7524),
     .SE(net2726),
     .SI(_00243_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[106]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00245_),
-    .D(net7021),
+    .D(net7429),
     .SE(net2726),
-    .SI(net7055));
+    .SI(net7463));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[107]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00246_),
     .D(net4678),
@@ -76409,10 +77633,10 @@ module bf_top (ch_tlast,
     .QN(_00247_),
     .D(net4684),
     .SE(net2726),
-    .SI(net6603));
+    .SI(net6601));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[109]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00248_),
-    .D(net6589),
+    .D(net6591),
     .SE(net2726),
     .SI(net1330));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[10]$_DFF_P_  (.CLK(clk_gate0_0001_net),
@@ -76447,7 +77671,7 @@ module bf_top (ch_tlast,
     .SI(_00252_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[115]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00254_),
-    .D(net7015),
+    .D(net7423),
     .SE(net2707),
     .SI(net1395));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[116]$_DFF_P_  (.CLK(clk_gate0_1011_net),
@@ -76464,7 +77688,7 @@ module bf_top (ch_tlast,
     .QN(_00257_),
     .D(net4607),
     .SE(net2725),
-    .SI(net6674));
+    .SI(net7053));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[119]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00258_),
     .D(net4627),
@@ -76477,7 +77701,7 @@ module bf_top (ch_tlast,
     .SI(_00148_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[120]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00259_),
-    .D(net7038),
+    .D(net7442),
     .SE(net2725),
     .SI(net4637));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[121]$_DFF_P_  (.CLK(clk_gate0_0101_net),
@@ -76489,42 +77713,42 @@ module bf_top (ch_tlast,
     .QN(_00261_),
     .D(net4643),
     .SE(net2725),
-    .SI(net7078));
+    .SI(net7485));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[123]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00262_),
     .D(net4669),
     .SE(net2725),
     .SI(net1501));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[124]$_DFF_P_  (.CLK(clk_gate0_0100_net),
-    .D(net6890),
+    .D(net7330),
     .QN(_00263_),
     .SE(net2725),
     .SI(_00288_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[125]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00264_),
-    .D(net6600),
+    .D(net6598),
     .SE(net2767),
     .SI(_00326_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[126]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00265_),
-    .D(net6846),
+    .D(net7311),
     .SE(net2767),
     .SI(_00280_));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[127]$_DFF_P_  (.CLK(clk_gate0_0101_net),
-    .D(net6836),
+    .D(net7303),
     .QN(_00266_),
     .SE(net2767),
-    .SI(net6956));
+    .SI(net7363));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[128]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .D(_04303_),
     .QN(_00267_),
     .SE(net2707),
-    .SI(net7051));
+    .SI(net7459));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[129]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04304_),
     .QN(_00268_),
     .SE(net2727),
-    .SI(net6597));
+    .SI(net6596));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[12]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .D(_04187_),
     .QN(_00151_),
@@ -76539,10 +77763,10 @@ module bf_top (ch_tlast,
     .QN(_00270_),
     .D(net1639),
     .SE(net3260),
-    .SI(net7133));
+    .SI(net7542));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[132]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00271_),
-    .D(net6677),
+    .D(net7056),
     .SE(net2726),
     .SI(net4675));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[133]$_DFF_P_  (.CLK(clk_gate0_0101_net),
@@ -76564,14 +77788,14 @@ module bf_top (ch_tlast,
     .D(_04311_),
     .QN(_00275_),
     .SE(net2728),
-    .SI(net6594));
+    .SI(net6595));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[137]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00276_),
     .D(_04312_),
     .SE(net2726),
-    .SI(net7122));
+    .SI(net7530));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[138]$_DFF_P_  (.CLK(clk_gate0_0101_net),
-    .D(net6840),
+    .D(net7305),
     .QN(_00277_),
     .SE(net2725),
     .SI(net1602));
@@ -76579,7 +77803,7 @@ module bf_top (ch_tlast,
     .QN(_00278_),
     .D(_04314_),
     .SE(net2707),
-    .SI(net6671));
+    .SI(net7051));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[13]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .D(_04188_),
     .QN(_00152_),
@@ -76587,11 +77811,11 @@ module bf_top (ch_tlast,
     .SI(_00151_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[140]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00279_),
-    .D(net6679),
+    .D(net7058),
     .SE(net2717),
     .SI(net1614));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[141]$_DFF_P_  (.CLK(clk_gate0_0101_net),
-    .D(net6850),
+    .D(net7315),
     .QN(_00280_),
     .SE(net2767),
     .SI(net4655));
@@ -76607,7 +77831,7 @@ module bf_top (ch_tlast,
     .SI(net4639));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[144]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00283_),
-    .D(net6847),
+    .D(net7312),
     .SE(net2767),
     .SI(net5657));
  SDFHx4_ASAP7_75t_L \u_ingress.win_data[145]$_DFF_P_  (.CLK(clk_gate0_1011_net),
@@ -76619,19 +77843,19 @@ module bf_top (ch_tlast,
     .D(_04321_),
     .QN(_00285_),
     .SE(net2701),
-    .SI(net6579));
+    .SI(net6583));
  SDFHx3_ASAP7_75t_L \u_ingress.win_data[147]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04322_),
     .QN(_00286_),
     .SE(net2701),
     .SI(_00196_));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[148]$_DFF_P_  (.CLK(clk_gate0_1011_net),
-    .D(net7113),
+    .D(net7521),
     .QN(_00287_),
     .SE(net2707),
-    .SI(net6685));
+    .SI(net7064));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[149]$_DFF_P_  (.CLK(clk_gate0_0100_net),
-    .D(net6936),
+    .D(_04324_),
     .QN(_00288_),
     .SE(net3259),
     .SI(net5372));
@@ -76657,7 +77881,7 @@ module bf_top (ch_tlast,
     .SI(net5385));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[153]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00292_),
-    .D(net6826),
+    .D(net7297),
     .SE(net3259),
     .SI(net5655));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[154]$_DFF_P_  (.CLK(clk_gate0_0100_net),
@@ -76669,7 +77893,7 @@ module bf_top (ch_tlast,
     .D(_04330_),
     .QN(_00294_),
     .SE(net2706),
-    .SI(net6950));
+    .SI(net7357));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[156]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00295_),
     .D(_04331_),
@@ -76677,14 +77901,14 @@ module bf_top (ch_tlast,
     .SI(_00172_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[157]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00296_),
-    .D(net6855),
+    .D(net7320),
     .SE(net2767),
     .SI(net4652));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[158]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00297_),
     .D(_04333_),
     .SE(net2705),
-    .SI(net6968));
+    .SI(net7376));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[159]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04334_),
     .QN(_00298_),
@@ -76704,12 +77928,12 @@ module bf_top (ch_tlast,
     .QN(_00300_),
     .D(_04336_),
     .SE(net2707),
-    .SI(net7092));
+    .SI(net7500));
  SDFHx3_ASAP7_75t_L \u_ingress.win_data[162]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04337_),
     .QN(_00301_),
     .SE(net2727),
-    .SI(net7044));
+    .SI(net7452));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[163]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .D(_04338_),
     .QN(_00302_),
@@ -76729,7 +77953,7 @@ module bf_top (ch_tlast,
     .QN(_00305_),
     .D(net4641),
     .SE(net2725),
-    .SI(net6690));
+    .SI(net7069));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[167]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00306_),
     .D(_04342_),
@@ -76739,7 +77963,7 @@ module bf_top (ch_tlast,
     .QN(_00307_),
     .D(_04343_),
     .SE(net2707),
-    .SI(net7012));
+    .SI(net7420));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[169]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00308_),
     .D(_04344_),
@@ -76761,13 +77985,13 @@ module bf_top (ch_tlast,
     .SE(net2707),
     .SI(net1465));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[172]$_DFF_P_  (.CLK(clk_gate0_0101_net),
-    .D(net6818),
+    .D(net7295),
     .QN(_00311_),
     .SE(net2767),
     .SI(net4647));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[173]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00312_),
-    .D(net6857),
+    .D(net7329),
     .SE(net2725),
     .SI(net4563));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[174]$_DFF_P_  (.CLK(clk_gate0_0000_net),
@@ -76781,7 +78005,7 @@ module bf_top (ch_tlast,
     .SE(net2707),
     .SI(_00253_));
  SDFHx3_ASAP7_75t_SL \u_ingress.win_data[176]$_DFF_P_  (.CLK(clk_gate0_0100_net),
-    .D(net6937),
+    .D(_04351_),
     .QN(_00315_),
     .SE(net2725),
     .SI(_00325_));
@@ -76792,19 +78016,19 @@ module bf_top (ch_tlast,
     .SI(_00241_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[178]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00317_),
-    .D(net6678),
+    .D(net7057),
     .SE(net2725),
     .SI(net4688));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[179]$_DFF_P_  (.CLK(clk_gate0_0101_net),
-    .D(net6845),
+    .D(net7309),
     .QN(_00318_),
     .SE(net2717),
-    .SI(net7097));
+    .SI(net7505));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[17]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .D(_04192_),
     .QN(_00156_),
     .SE(net2688),
-    .SI(net7086));
+    .SI(net7494));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[180]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .QN(_00319_),
     .D(net1667),
@@ -76822,21 +78046,21 @@ module bf_top (ch_tlast,
     .SI(_00238_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[183]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00322_),
-    .D(net6891),
+    .D(net7331),
     .SE(net2767),
     .SI(net1451));
  SDFHx4_ASAP7_75t_L \u_ingress.win_data[184]$_DFF_P_  (.CLK(clk_gate0_0101_net),
-    .D(net6834),
+    .D(net7301),
     .QN(_00323_),
     .SE(net2717),
     .SI(net1372));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[185]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00324_),
-    .D(net6675),
+    .D(net7054),
     .SE(net3259),
     .SI(net4565));
  SDFHx3_ASAP7_75t_L \u_ingress.win_data[186]$_DFF_P_  (.CLK(clk_gate0_0101_net),
-    .D(net6854),
+    .D(net7319),
     .QN(_00325_),
     .SE(net2725),
     .SI(net1622));
@@ -76847,7 +78071,7 @@ module bf_top (ch_tlast,
     .SI(_00263_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[188]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00327_),
-    .D(net6856),
+    .D(net7321),
     .SE(net2717),
     .SI(net1338));
  SDFHx4_ASAP7_75t_SL \u_ingress.win_data[189]$_DFF_P_  (.CLK(clk_gate0_0100_net),
@@ -76862,9 +78086,9 @@ module bf_top (ch_tlast,
     .SI(_00795_));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[190]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00329_),
-    .D(net6686),
+    .D(net7065),
     .SE(net3259),
-    .SI(net6680));
+    .SI(net7059));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[191]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04366_),
     .QN(_00330_),
@@ -76879,17 +78103,17 @@ module bf_top (ch_tlast,
     .QN(_00332_),
     .D(_04368_),
     .SE(net2717),
-    .SI(net7091));
+    .SI(net7499));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[194]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00333_),
     .D(_04369_),
     .SE(net2717),
-    .SI(net6952));
+    .SI(net7359));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[195]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00334_),
     .D(_04370_),
     .SE(net2717),
-    .SI(net6949));
+    .SI(net7356));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[196]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00335_),
     .D(_04371_),
@@ -76909,7 +78133,7 @@ module bf_top (ch_tlast,
     .QN(_00338_),
     .D(_04374_),
     .SE(net2712),
-    .SI(net7047));
+    .SI(net7455));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[19]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00158_),
     .D(_04194_),
@@ -76924,7 +78148,7 @@ module bf_top (ch_tlast,
     .QN(_00339_),
     .D(_04375_),
     .SE(net2712),
-    .SI(net6581));
+    .SI(net6585));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[201]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00340_),
     .D(_04376_),
@@ -76934,12 +78158,12 @@ module bf_top (ch_tlast,
     .QN(_00341_),
     .D(_04377_),
     .SE(net2712),
-    .SI(net6995));
+    .SI(net7403));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[203]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00342_),
     .D(_04378_),
     .SE(net2712),
-    .SI(net6999));
+    .SI(net7407));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[204]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00343_),
     .D(_04379_),
@@ -76949,22 +78173,22 @@ module bf_top (ch_tlast,
     .QN(_00344_),
     .D(_04380_),
     .SE(net2712),
-    .SI(net7005));
+    .SI(net7413));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[206]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00345_),
     .D(_04381_),
     .SE(net2712),
-    .SI(net7082));
+    .SI(net7489));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[207]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00346_),
     .D(_04382_),
     .SE(net2712),
-    .SI(net6997));
+    .SI(net7405));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[208]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00347_),
     .D(_04383_),
     .SE(net2767),
-    .SI(net7100));
+    .SI(net7508));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[209]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00348_),
     .D(_04384_),
@@ -77004,27 +78228,27 @@ module bf_top (ch_tlast,
     .QN(_00354_),
     .D(_04390_),
     .SE(net2712),
-    .SI(net7024));
+    .SI(net7432));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[216]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00355_),
     .D(_04391_),
     .SE(net2712),
-    .SI(net6963));
+    .SI(net7371));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[217]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00356_),
     .D(_04392_),
     .SE(net2712),
-    .SI(net7030));
+    .SI(net7439));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[218]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00357_),
     .D(_04393_),
     .SE(net2712),
-    .SI(net6958));
+    .SI(net7366));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[219]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00358_),
     .D(_04394_),
     .SE(net2712),
-    .SI(net7032));
+    .SI(net7440));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[21]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00160_),
     .D(_04196_),
@@ -77039,12 +78263,12 @@ module bf_top (ch_tlast,
     .QN(_00360_),
     .D(_04396_),
     .SE(net2768),
-    .SI(net7130));
+    .SI(net7538));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[222]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00361_),
     .D(_04397_),
     .SE(net2768),
-    .SI(net6986));
+    .SI(net7394));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[223]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00362_),
     .D(_04398_),
@@ -77054,22 +78278,22 @@ module bf_top (ch_tlast,
     .QN(_00363_),
     .D(_04399_),
     .SE(net2768),
-    .SI(net6966));
+    .SI(net7374));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[225]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00364_),
     .D(_04400_),
     .SE(net2768),
-    .SI(net7070));
+    .SI(net7478));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[226]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00365_),
     .D(_04401_),
     .SE(net2768),
-    .SI(net6582));
+    .SI(net6586));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[227]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00366_),
-    .D(net7098),
+    .D(net7506),
     .SE(net2768),
-    .SI(net6695));
+    .SI(net7074));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[228]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00367_),
     .D(_04403_),
@@ -77077,9 +78301,9 @@ module bf_top (ch_tlast,
     .SI(_00366_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[229]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00368_),
-    .D(net7079),
+    .D(net7486),
     .SE(net2768),
-    .SI(net6587));
+    .SI(net6589));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[22]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00161_),
     .D(_04197_),
@@ -77087,52 +78311,52 @@ module bf_top (ch_tlast,
     .SI(_00160_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[230]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00369_),
-    .D(net7081),
+    .D(net7488),
     .SE(net2768),
-    .SI(net7018));
+    .SI(net7426));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[231]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00370_),
-    .D(net7103),
+    .D(net7511),
     .SE(net2768),
-    .SI(net7123));
+    .SI(net7531));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[232]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00371_),
-    .D(net7067),
+    .D(net7475),
     .SE(net2719),
-    .SI(net7052));
+    .SI(net7460));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[233]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00372_),
     .D(net4682),
     .SE(net2719),
-    .SI(net7132));
+    .SI(net7540));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[234]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00373_),
-    .D(net7114),
+    .D(net7522),
     .SE(net2719),
-    .SI(net7089));
+    .SI(net7497));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[235]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00374_),
-    .D(net7107),
+    .D(net7491),
     .SE(net2719),
     .SI(_00373_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[236]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00375_),
-    .D(net7062),
+    .D(net7470),
     .SE(net2711),
-    .SI(net6672));
+    .SI(net7052));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[237]$_DFF_P_  (.CLK(clk_gate0_0111_net),
-    .D(net7036),
+    .D(net7445),
     .QN(_00376_),
     .SE(net2711),
-    .SI(net6602));
+    .SI(net6600));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[238]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00377_),
-    .D(net7009),
+    .D(net7417),
     .SE(net2711),
-    .SI(net7040));
+    .SI(net7448));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[239]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00378_),
-    .D(net7016),
+    .D(net7424),
     .SE(net2711),
     .SI(_00377_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[23]$_DFF_P_  (.CLK(clk_gate0_0010_net),
@@ -77142,54 +78366,54 @@ module bf_top (ch_tlast,
     .SI(_00161_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[240]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00379_),
-    .D(net7001),
+    .D(net7409),
     .SE(net2711),
-    .SI(net6942));
+    .SI(net7349));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[241]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00380_),
-    .D(net6972),
+    .D(net7380),
     .SE(net2711),
-    .SI(net7000));
+    .SI(net7408));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[242]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00381_),
-    .D(net6975),
+    .D(net7383),
     .SE(net2711),
-    .SI(net6948));
+    .SI(net7355));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[243]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00382_),
-    .D(net7054),
+    .D(net7462),
     .SE(net2711),
-    .SI(net7019));
+    .SI(net7427));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[244]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00383_),
-    .D(net7063),
+    .D(net7471),
     .SE(net2711),
     .SI(_00382_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[245]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00384_),
-    .D(net7120),
+    .D(net7528),
     .SE(net2719),
     .SI(_00391_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[246]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00385_),
     .D(_04421_),
     .SE(net2711),
-    .SI(net6944));
+    .SI(net7351));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[247]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00386_),
-    .D(net6978),
+    .D(net7386),
     .SE(net2711),
-    .SI(net6691));
+    .SI(net7070));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[248]$_DFF_P_  (.CLK(clk_gate0_0111_net),
     .QN(_00387_),
-    .D(net6990),
+    .D(net7398),
     .SE(net2711),
-    .SI(net6939));
+    .SI(net7346));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[249]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00388_),
-    .D(net7049),
+    .D(net7457),
     .SE(net2711),
-    .SI(net6696));
+    .SI(net7075));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[24]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .QN(_00163_),
     .D(_04199_),
@@ -77197,14 +78421,14 @@ module bf_top (ch_tlast,
     .SI(_00162_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[250]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00389_),
-    .D(net7053),
+    .D(net7461),
     .SE(net2711),
-    .SI(net6955));
+    .SI(net7362));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[251]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00390_),
-    .D(net7095),
+    .D(net7503),
     .SE(net2711),
-    .SI(net6954));
+    .SI(net7361));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[252]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00391_),
     .D(_04427_),
@@ -77212,19 +78436,19 @@ module bf_top (ch_tlast,
     .SI(net4653));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[253]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00392_),
-    .D(net7043),
+    .D(net7451),
     .SE(net2711),
-    .SI(net7076));
+    .SI(net7483));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[254]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00393_),
-    .D(net7003),
+    .D(net7411),
     .SE(net2711),
-    .SI(net6959));
+    .SI(net7367));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[255]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00394_),
-    .D(net6964),
+    .D(net7372),
     .SE(net2711),
-    .SI(net6940));
+    .SI(net7347));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[25]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00164_),
     .D(_04200_),
@@ -77307,7 +78531,7 @@ module bf_top (ch_tlast,
     .SI(_00177_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[3]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .QN(_00142_),
-    .D(net6662),
+    .D(net7048),
     .SE(net1155),
     .SI(_00139_));
  SDFHx2_ASAP7_75t_SL \u_ingress.win_data[40]$_DFF_P_  (.CLK(clk_gate0_0100_net),
@@ -77344,7 +78568,7 @@ module bf_top (ch_tlast,
     .QN(_00185_),
     .D(_04221_),
     .SE(net2745),
-    .SI(net7084));
+    .SI(net7492));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[47]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .D(_04222_),
     .QN(_00186_),
@@ -77417,7 +78641,7 @@ module bf_top (ch_tlast,
     .SI(_00298_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[5]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .QN(_00144_),
-    .D(net6644),
+    .D(net7044),
     .SE(net1155),
     .SI(_00140_));
  SDFHx3_ASAP7_75t_L \u_ingress.win_data[60]$_DFF_P_  (.CLK(clk_gate0_1000_net),
@@ -77426,10 +78650,10 @@ module bf_top (ch_tlast,
     .SE(net2701),
     .SI(_00302_));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[61]$_DFF_P_  (.CLK(clk_gate0_0100_net),
-    .D(_04236_),
+    .D(net7541),
     .QN(_00200_),
     .SE(net2701),
-    .SI(net6614));
+    .SI(net7003));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[62]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .D(_04237_),
     .QN(_00201_),
@@ -77459,7 +78683,7 @@ module bf_top (ch_tlast,
     .QN(_00206_),
     .D(_04242_),
     .SE(net2701),
-    .SI(net6583));
+    .SI(net6587));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[68]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .QN(_00207_),
     .D(_04243_),
@@ -77472,7 +78696,7 @@ module bf_top (ch_tlast,
     .SI(_00209_));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[6]$_DFF_P_  (.CLK(clk_gate0_0001_net),
     .QN(_00145_),
-    .D(net6665),
+    .D(net7049),
     .SE(net2644),
     .SI(net4614));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[70]$_DFF_P_  (.CLK(clk_gate0_1000_net),
@@ -77484,27 +78708,27 @@ module bf_top (ch_tlast,
     .QN(_00210_),
     .D(_04246_),
     .SE(net2727),
-    .SI(net7119));
+    .SI(net7527));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[72]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .QN(_00211_),
     .D(_04247_),
     .SE(net2727),
-    .SI(net6580));
+    .SI(net6584));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[73]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .QN(_00212_),
     .D(_04248_),
     .SE(net2727),
-    .SI(net6588));
+    .SI(net6590));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[74]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .QN(_00213_),
     .D(_04249_),
     .SE(net2706),
-    .SI(net6584));
+    .SI(net6588));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[75]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00214_),
     .D(_04250_),
     .SE(net2706),
-    .SI(net6592));
+    .SI(net6594));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[76]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00215_),
     .D(_04251_),
@@ -77514,12 +78738,12 @@ module bf_top (ch_tlast,
     .QN(_00216_),
     .D(_04252_),
     .SE(net2706),
-    .SI(net7045));
+    .SI(net7453));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[78]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00217_),
     .D(_04253_),
     .SE(net2706),
-    .SI(net7028));
+    .SI(net7436));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[79]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00218_),
     .D(_04254_),
@@ -77544,7 +78768,7 @@ module bf_top (ch_tlast,
     .QN(_00221_),
     .D(_04257_),
     .SE(net2706),
-    .SI(net7017));
+    .SI(net7425));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[83]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00222_),
     .D(_04258_),
@@ -77554,7 +78778,7 @@ module bf_top (ch_tlast,
     .QN(_00223_),
     .D(_04259_),
     .SE(net2706),
-    .SI(net7002));
+    .SI(net7410));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[85]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00224_),
     .D(_04260_),
@@ -77569,12 +78793,12 @@ module bf_top (ch_tlast,
     .QN(_00226_),
     .D(_04262_),
     .SE(net2728),
-    .SI(net7077));
+    .SI(net7484));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[88]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00227_),
     .D(_04263_),
     .SE(net2728),
-    .SI(net6590));
+    .SI(net6592));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[89]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00228_),
     .D(_04264_),
@@ -77604,7 +78828,7 @@ module bf_top (ch_tlast,
     .QN(_00232_),
     .D(_04268_),
     .SE(net2728),
-    .SI(net7110));
+    .SI(net7517));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[94]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00233_),
     .D(_04269_),
@@ -77619,7 +78843,7 @@ module bf_top (ch_tlast,
     .QN(_00235_),
     .D(_04271_),
     .SE(net2728),
-    .SI(net7117));
+    .SI(net7525));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[97]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00236_),
     .D(_04272_),
@@ -77764,7 +78988,7 @@ module bf_top (ch_tlast,
     .QN(_01069_),
     .D(_05571_),
     .SE(net2642),
-    .SI(net6993));
+    .SI(net7401));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[13]$_SDFFE_PP0P_  (.CLK(clknet_leaf_10_ring_clk),
     .QN(_01070_),
     .D(_05573_),
@@ -77804,7 +79028,7 @@ module bf_top (ch_tlast,
     .QN(_01058_),
     .D(_05549_),
     .SE(net2624),
-    .SI(net6961));
+    .SI(net7369));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[20]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01077_),
     .D(_05587_),
@@ -77839,7 +79063,7 @@ module bf_top (ch_tlast,
     .QN(_01083_),
     .D(_05599_),
     .SE(net2702),
-    .SI(net7035));
+    .SI(net7444));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[27]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01084_),
     .D(_05601_),
@@ -77854,7 +79078,7 @@ module bf_top (ch_tlast,
     .QN(_01086_),
     .D(_05605_),
     .SE(net2616),
-    .SI(net7041));
+    .SI(net7449));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[2]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01059_),
     .D(_05551_),
@@ -77889,7 +79113,7 @@ module bf_top (ch_tlast,
     .QN(_01063_),
     .D(_05559_),
     .SE(net2594),
-    .SI(net7050));
+    .SI(net7458));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[7]$_SDFFE_PP0P_  (.CLK(clknet_leaf_10_ring_clk),
     .QN(_01064_),
     .D(_05561_),
@@ -77929,7 +79153,7 @@ module bf_top (ch_tlast,
     .QN(_01394_),
     .D(_06713_),
     .SE(net2732),
-    .SI(net6994));
+    .SI(net7402));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[13]$_SDFFE_PP0P_  (.CLK(clknet_leaf_9_ring_clk),
     .QN(_01395_),
     .D(_06715_),
@@ -78074,7 +79298,7 @@ module bf_top (ch_tlast,
     .QN(_01421_),
     .D(_06763_),
     .SE(net2757),
-    .SI(net7115));
+    .SI(net7523));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_8_ring_clk),
     .QN(_01385_),
     .D(_06695_),
@@ -78134,7 +79358,7 @@ module bf_top (ch_tlast,
     .QN(_01388_),
     .D(_06701_),
     .SE(net2595),
-    .SI(net7102));
+    .SI(net7510));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[7]$_SDFFE_PP0P_  (.CLK(clknet_leaf_8_ring_clk),
     .QN(_01389_),
     .D(_06703_),
@@ -78304,7 +79528,7 @@ module bf_top (ch_tlast,
     .QN(_01239_),
     .D(_06200_),
     .SE(net2757),
-    .SI(net6983));
+    .SI(net7391));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[38]$_SDFF_PP0_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01240_),
     .D(_06202_),
@@ -78319,7 +79543,7 @@ module bf_top (ch_tlast,
     .QN(_01205_),
     .D(_06132_),
     .SE(net2600),
-    .SI(net7118));
+    .SI(net7526));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[40]$_SDFF_PP0_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01242_),
     .D(_06206_),
@@ -78344,7 +79568,7 @@ module bf_top (ch_tlast,
     .QN(_01246_),
     .D(_06214_),
     .SE(net2744),
-    .SI(net7127));
+    .SI(net7535));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[45]$_SDFF_PP0_  (.CLK(clknet_leaf_0_ring_clk),
     .QN(_01247_),
     .D(_06216_),
@@ -78557,7 +79781,7 @@ module bf_top (ch_tlast,
     .QN(_00475_),
     .D(_04598_),
     .SE(net2603),
-    .SI(net7007));
+    .SI(net7415));
  SDFHx1_ASAP7_75t_SL \u_ring_core.access_addr[13]$_DFFE_PP_  (.CLK(clk_tree_0001100_net),
     .QN(_00476_),
     .D(_04601_),
@@ -78607,7 +79831,7 @@ module bf_top (ch_tlast,
     .QN(_00472_),
     .D(_04591_),
     .SE(net2604),
-    .SI(net7106));
+    .SI(net7514));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[0]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00431_),
     .D(_04509_),
@@ -78727,7 +79951,7 @@ module bf_top (ch_tlast,
     .QN(_00461_),
     .D(_04569_),
     .SE(net2766),
-    .SI(net7023));
+    .SI(net7431));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[31]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00462_),
     .D(_04571_),
@@ -78737,7 +79961,7 @@ module bf_top (ch_tlast,
     .QN(_00434_),
     .D(_04515_),
     .SE(net2642),
-    .SI(net7108));
+    .SI(net7515));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[4]$_DFFE_PP_  (.CLK(clk_tree_0011111_net),
     .QN(_00435_),
     .D(_04517_),
@@ -78842,7 +80066,7 @@ module bf_top (ch_tlast,
     .QN(_01956_),
     .D(_08004_),
     .SE(net2669),
-    .SI(net6947));
+    .SI(net7354));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[21]$_DFFE_PP_  (.CLK(clk_tree_0011101_net),
     .QN(_01957_),
     .D(_08008_),
@@ -78895,14 +80119,14 @@ module bf_top (ch_tlast,
     .SI(_01962_));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[30]$_DFFE_PP_  (.CLK(clk_tree_0001111_net),
     .QN(_01966_),
-    .D(net6897),
+    .D(net7335),
     .SE(net2616),
     .SI(_02053_));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[31]$_DFFE_PP_  (.CLK(clk_tree_0001111_net),
     .QN(_01967_),
     .D(_08058_),
     .SE(net2616),
-    .SI(net7105));
+    .SI(net7513));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[3]$_DFFE_PP_  (.CLK(clk_tree_0011101_net),
     .QN(_01939_),
     .D(_07919_),
@@ -78927,7 +80151,7 @@ module bf_top (ch_tlast,
     .QN(_01943_),
     .D(_07939_),
     .SE(net2595),
-    .SI(net7004));
+    .SI(net7412));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[8]$_DFFE_PP_  (.CLK(clk_tree_0011111_net),
     .QN(_01944_),
     .D(_07944_),
@@ -78937,7 +80161,7 @@ module bf_top (ch_tlast,
     .QN(_01945_),
     .D(_07949_),
     .SE(net2595),
-    .SI(net7131));
+    .SI(net7539));
  SDFHx1_ASAP7_75t_R \u_ring_core.busy$_SDFFE_PP0P_  (.CLK(clk_tree_0000101_net),
     .QN(_02872_),
     .D(_11081_),
@@ -78952,7 +80176,7 @@ module bf_top (ch_tlast,
     .QN(_00038_),
     .D(_03873_),
     .SE(net2738),
-    .SI(net6694));
+    .SI(net7073));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_addr[2]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_00039_),
     .D(_03875_),
@@ -79027,7 +80251,7 @@ module bf_top (ch_tlast,
     .QN(_00022_),
     .D(_03841_),
     .SE(net2738),
-    .SI(net6578));
+    .SI(net6582));
  SDFHx1_ASAP7_75t_L \u_ring_core.cfg_wdata[18]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_00023_),
     .D(_03843_),
@@ -79082,12 +80306,12 @@ module bf_top (ch_tlast,
     .QN(_00032_),
     .D(_03861_),
     .SE(net2739),
-    .SI(net6946));
+    .SI(net7353));
  SDFHx1_ASAP7_75t_L \u_ring_core.cfg_wdata[28]$_DFFE_PP_  (.CLK(clk_tree_0010101_net),
     .QN(_00033_),
     .D(_03863_),
     .SE(net2739),
-    .SI(net7080));
+    .SI(net7487));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[29]$_DFFE_PP_  (.CLK(clk_tree_0010111_net),
     .QN(_00034_),
     .D(_03865_),
@@ -79102,7 +80326,7 @@ module bf_top (ch_tlast,
     .QN(_00035_),
     .D(_03867_),
     .SE(net2766),
-    .SI(net7027));
+    .SI(net7435));
  SDFHx1_ASAP7_75t_L \u_ring_core.cfg_wdata[31]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00036_),
     .D(_03869_),
@@ -79147,7 +80371,7 @@ module bf_top (ch_tlast,
     .QN(_02854_),
     .D(_11053_),
     .SE(net2766),
-    .SI(net6599));
+    .SI(net6597));
  SDFHx1_ASAP7_75t_R \u_ring_core.ctrl_enable$_SDFFE_PP1P_  (.CLK(clk_tree_0000101_net),
     .QN(_02866_),
     .D(_11073_),
@@ -79277,7 +80501,7 @@ module bf_top (ch_tlast,
     .QN(_01334_),
     .D(_06550_),
     .SE(net2668),
-    .SI(net6957));
+    .SI(net7364));
  SDFHx1_ASAP7_75t_R \u_ring_core.origin_y[7]$_SDFFE_PP0P_  (.CLK(clk_tree_0011000_net),
     .QN(_01335_),
     .D(_06551_),
@@ -79427,7 +80651,7 @@ module bf_top (ch_tlast,
     .QN(_02849_),
     .D(_11045_),
     .SE(net3745),
-    .SI(net7011));
+    .SI(net7419));
  SDFHx2_ASAP7_75t_L \u_ring_core.step[1]$_SDFFE_PP0P_  (.CLK(clk_tree_0000101_net),
     .D(_11047_),
     .QN(_02850_),
@@ -79517,12 +80741,12 @@ module bf_top (ch_tlast,
     .QN(_01349_),
     .D(_06566_),
     .SE(net2730),
-    .SI(net7060));
+    .SI(net7468));
  SDFHx1_ASAP7_75t_R \u_ring_core.step_z[0]$_SDFFE_PP0P_  (.CLK(clk_tree_0100100_net),
     .QN(_01374_),
     .D(_06671_),
     .SE(net2703),
-    .SI(net7020));
+    .SI(net7428));
  SDFHx1_ASAP7_75t_R \u_ring_core.step_z[1]$_SDFFE_PP0P_  (.CLK(clk_tree_0001110_net),
     .QN(_01375_),
     .D(_06672_),
@@ -79562,7 +80786,7 @@ module bf_top (ch_tlast,
     .QN(_02859_),
     .D(_11061_),
     .SE(net2604),
-    .SI(net6591));
+    .SI(net6593));
  SDFHx1_ASAP7_75t_R \u_ring_core.stitch_read_select$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_02894_),
     .D(_11101_),
@@ -79767,7 +80991,7 @@ module bf_top (ch_tlast,
     .QN(_01619_),
     .D(_07234_),
     .SE(net2646),
-    .SI(net7057));
+    .SI(net7465));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[136]$_SDFFE_PP0P_  (.CLK(clk_tree_0100001_net),
     .QN(_01620_),
     .D(_07236_),
@@ -79857,7 +81081,7 @@ module bf_top (ch_tlast,
     .QN(_01635_),
     .D(_07270_),
     .SE(net2646),
-    .SI(net6945));
+    .SI(net7352));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[152]$_SDFFE_PP0P_  (.CLK(clk_tree_0100010_net),
     .QN(_01636_),
     .D(_07272_),
@@ -79887,7 +81111,7 @@ module bf_top (ch_tlast,
     .QN(_01641_),
     .D(_07284_),
     .SE(net2646),
-    .SI(net7033));
+    .SI(net7441));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[158]$_SDFFE_PP0P_  (.CLK(clk_tree_0100000_net),
     .QN(_01642_),
     .D(_07286_),
@@ -79992,7 +81216,7 @@ module bf_top (ch_tlast,
     .QN(_01660_),
     .D(_07326_),
     .SE(net2639),
-    .SI(net7039));
+    .SI(net7447));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[177]$_SDFFE_PP0P_  (.CLK(clk_tree_0011010_net),
     .QN(_01661_),
     .D(_07328_),
@@ -80332,7 +81556,7 @@ module bf_top (ch_tlast,
     .QN(_01519_),
     .D(_07009_),
     .SE(net2651),
-    .SI(net6987));
+    .SI(net7395));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[36]$_SDFFE_PP0P_  (.CLK(clk_tree_0011100_net),
     .QN(_01520_),
     .D(_07011_),
@@ -80532,7 +81756,7 @@ module bf_top (ch_tlast,
     .QN(_01555_),
     .D(_07092_),
     .SE(net2605),
-    .SI(net7090));
+    .SI(net7498));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[72]$_SDFFE_PP0P_  (.CLK(clk_tree_0100110_net),
     .QN(_01556_),
     .D(_07094_),
@@ -80617,7 +81841,7 @@ module bf_top (ch_tlast,
     .QN(_01571_),
     .D(_07128_),
     .SE(net2639),
-    .SI(net6974));
+    .SI(net7382));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[88]$_SDFFE_PP0P_  (.CLK(clk_tree_0100011_net),
     .QN(_01572_),
     .D(_07130_),
@@ -80812,7 +82036,7 @@ module bf_top (ch_tlast,
     .QN(_01829_),
     .D(_07674_),
     .SE(net2792),
-    .SI(net6982));
+    .SI(net7390));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[122]$_SDFFE_PP0P_  (.CLK(clk_tree_0001011_net),
     .QN(_01830_),
     .D(_07676_),
@@ -80932,7 +82156,7 @@ module bf_top (ch_tlast,
     .QN(_01851_),
     .D(_07718_),
     .SE(net2675),
-    .SI(net7109));
+    .SI(net7516));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[144]$_SDFFE_PP0P_  (.CLK(clk_tree_0011000_net),
     .QN(_01852_),
     .D(_07720_),
@@ -80967,7 +82191,7 @@ module bf_top (ch_tlast,
     .QN(_01722_),
     .D(_07460_),
     .SE(net2653),
-    .SI(net7073));
+    .SI(net7480));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[150]$_SDFFE_PP0P_  (.CLK(clk_tree_0001011_net),
     .QN(_01858_),
     .D(_07732_),
@@ -81137,7 +82361,7 @@ module bf_top (ch_tlast,
     .QN(_01888_),
     .D(_07792_),
     .SE(net2670),
-    .SI(net6973));
+    .SI(net7381));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[181]$_SDFFE_PP0P_  (.CLK(clk_tree_0010001_net),
     .QN(_01889_),
     .D(_07794_),
@@ -81192,7 +82416,7 @@ module bf_top (ch_tlast,
     .QN(_01898_),
     .D(_07812_),
     .SE(net2670),
-    .SI(net6989));
+    .SI(net7397));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[191]$_SDFFE_PP0P_  (.CLK(clk_tree_0001001_net),
     .QN(_01899_),
     .D(_07814_),
@@ -81372,7 +82596,7 @@ module bf_top (ch_tlast,
     .QN(_01930_),
     .D(_07876_),
     .SE(net2670),
-    .SI(net7056));
+    .SI(net7464));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[223]$_SDFFE_PP0P_  (.CLK(clk_tree_0010110_net),
     .QN(_01931_),
     .D(_07878_),
@@ -81422,7 +82646,7 @@ module bf_top (ch_tlast,
     .QN(_01710_),
     .D(_07436_),
     .SE(net2603),
-    .SI(net7112));
+    .SI(net7519));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[30]$_SDFFE_PP0P_  (.CLK(clk_tree_0001111_net),
     .QN(_01738_),
     .D(_07492_),
@@ -81727,7 +82951,7 @@ module bf_top (ch_tlast,
     .QN(_01793_),
     .D(_07602_),
     .SE(net2760),
-    .SI(net6991));
+    .SI(net7399));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[86]$_SDFFE_PP0P_  (.CLK(clk_tree_0001100_net),
     .QN(_01794_),
     .D(_07604_),
@@ -81882,7 +83106,7 @@ module bf_top (ch_tlast,
     .QN(_02044_),
     .D(_08461_),
     .SE(net2615),
-    .SI(net7071));
+    .SI(net7479));
  SDFHx1_ASAP7_75t_R \u_ring_core.top_read_held[23]$_DFFE_PP_  (.CLK(clk_tree_0011000_net),
     .QN(_02045_),
     .D(_08471_),
@@ -81962,7 +83186,7 @@ module bf_top (ch_tlast,
     .QN(_02030_),
     .D(_08330_),
     .SE(net2703),
-    .SI(net6941));
+    .SI(net7348));
  SDFHx1_ASAP7_75t_R \u_ring_core.top_read_held[9]$_DFFE_PP_  (.CLK(clk_tree_0011100_net),
     .QN(_02031_),
     .D(_08341_),
@@ -81992,7 +83216,7 @@ module bf_top (ch_tlast,
     .QN(_01275_),
     .D(_06258_),
     .SE(net2630),
-    .SI(net6684));
+    .SI(net7063));
  SDFHx1_ASAP7_75t_R \u_ring_core.vsrc[12]$_SDFFE_PP0P_  (.CLK(clk_tree_0101000_net),
     .QN(_01276_),
     .D(_06259_),
@@ -82227,8 +83451,8 @@ module bf_top (ch_tlast,
     .scan_en(net2749),
     .scan_in({net427,
     net426,
-    net6629,
-    net6788}),
+    net7040,
+    net7235}),
     .scan_out({net319,
     net318,
     net317,
@@ -84082,10 +85306,10 @@ module bf_top (ch_tlast,
     .psum3_valid(net5327),
     .rst(net5975),
     .scan_en(net3257),
-    .scan_in({net6828,
-    net6778,
-    net6893,
-    net6822}),
+    .scan_in({net7298,
+    net7222,
+    net7345,
+    net7310}),
     .scan_out({net316,
     net315,
     net314,
@@ -84180,62 +85404,62 @@ module bf_top (ch_tlast,
     _02921_}));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_first$_DFF_P_  (.CLK(clk_tree_0000011_net),
     .QN(_02880_),
-    .D(net4439),
+    .D(net6976),
     .SE(net2786),
     .SI(_00496_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_last$_DFF_P_  (.CLK(clk_tree_0001010_net),
     .QN(_02879_),
-    .D(net4449),
+    .D(net6988),
     .SE(net2788),
     .SI(_01896_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_newacq$_DFF_P_  (.CLK(clk_tree_0001000_net),
     .QN(_02878_),
-    .D(net4431),
+    .D(net7042),
     .SE(net2788),
     .SI(_01666_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[0]$_DFF_P_  (.CLK(clk_tree_0001000_net),
     .QN(_00491_),
-    .D(net4443),
+    .D(net6950),
     .SE(net2788),
     .SI(_01871_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[1]$_DFF_P_  (.CLK(clk_tree_0001000_net),
     .QN(_00492_),
-    .D(net4437),
+    .D(net7031),
     .SE(net2788),
     .SI(_01885_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[2]$_DFF_P_  (.CLK(clk_tree_0000010_net),
     .QN(_00493_),
-    .D(net4517),
+    .D(net6987),
     .SE(net2622),
     .SI(_00101_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[3]$_DFF_P_  (.CLK(clk_tree_0000010_net),
     .QN(_00494_),
-    .D(net4585),
+    .D(net7043),
     .SE(net2622),
     .SI(_00493_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[0]$_DFF_P_  (.CLK(clk_tree_0000011_net),
     .QN(_00495_),
-    .D(net4475),
+    .D(net7036),
     .SE(net2786),
     .SI(_01652_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[1]$_DFF_P_  (.CLK(clk_tree_0000011_net),
     .QN(_00496_),
-    .D(net299),
+    .D(net7014),
     .SE(net2786),
     .SI(_02879_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[2]$_DFF_P_  (.CLK(clk_tree_0001000_net),
     .QN(_00497_),
-    .D(net300),
+    .D(net7035),
     .SE(net2788),
     .SI(_01864_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[3]$_DFF_P_  (.CLK(clk_tree_0000011_net),
     .QN(_00498_),
-    .D(net301),
+    .D(net7033),
     .SE(net2786),
     .SI(_01639_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_valid$_DFF_P_  (.CLK(clk_tree_0000101_net),
     .QN(_02876_),
-    .D(net7072),
+    .D(net7365),
     .SE(net2765),
     .SI(_02877_));
  SDFHx1_ASAP7_75t_R \u_tile_control.ch_tready$_DFF_P_  (.CLK(clk_island1__net),
@@ -84322,7 +85546,7 @@ module bf_top (ch_tlast,
     .QN(_02014_),
     .D(_08222_),
     .SE(net2753),
-    .SI(net6688));
+    .SI(net7067));
  SDFHx1_ASAP7_75t_R \u_tile_control.fire_zone[1]$_DFFE_PP_  (.CLK(clk_tree_0000100_net),
     .QN(_02015_),
     .D(_08224_),
@@ -84622,7 +85846,7 @@ module bf_top (ch_tlast,
     .QN(_02845_),
     .D(_11035_),
     .SE(net2765),
-    .SI(net7104));
+    .SI(net7512));
  SDFHx2_ASAP7_75t_L \u_tile_control.read_pointer[0]$_DFFE_PP_  (.CLK(clk_tree_0000101_net),
     .D(_03988_),
     .QN(_00103_),
@@ -84672,7 +85896,7 @@ module bf_top (ch_tlast,
     .D(_08653_),
     .QN(_02904_),
     .SE(net2738),
-    .SI(net7087));
+    .SI(net7495));
  SDFHx1_ASAP7_75t_R \u_tile_control.state[0]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_02795_),
     .D(_10891_),
@@ -84695,7 +85919,7 @@ module bf_top (ch_tlast,
     .SI(_01801_));
  SDFHx1_ASAP7_75t_L \u_tile_control.sync_ready$_DFF_P_  (.CLK(clk_tree_0000010_net),
     .QN(_02920_),
-    .D(_11126_),
+    .D(net7520),
     .SE(net2622),
     .SI(_00102_));
  SDFHx1_ASAP7_75t_R \u_tile_control.write_pointer[0]$_DFFE_PP_  (.CLK(clk_tree_0000001_net),
