@@ -407,15 +407,14 @@ is a BUFx12f of the LVT flavor except the leaves, and every cell is
   their SLVT twins while each swap brings it nearer. The east column's
   nodes stand at the middle of their halves, so the wire to the channel
   data's registers at its south end runs up and back down the column, and
-  the standard sizes left those registers 34 to 36 ps after the mean at
-  sign-off in release 2.3.
+  no standard leaf size alone brings those registers to the mean.
 
 The tree stage writes ``cts.depth.rpt``, the cells from the clk pin to
 every sink by kind: 7 to each partition pin, 16 to each register (15
 behind the gate) in both revisions.
 
-Figures of the record runs of run record 020 (own clock check, ``make
-check-clock``, on the routed layouts at SS with placement wires, and
+Figures of release 2.4's sign-off run (run record 023; own clock check,
+``make check-clock``, on the routed layouts at SS with placement wires, and
 sign-off's clocks check with extracted wires):
 
 .. list-table::
@@ -428,26 +427,27 @@ sign-off's clocks check with extracted wires):
      - 7, 16 (15 behind the gate)
      - 7, 16 (15 behind the gate)
    * - arrival at the partition pins
-     - 239.4 to 248.4 ps
-     - 238.7 to 247.6 ps
+     - 237.8 to 246.1 ps
+     - 234.4 to 242.9 ps
    * - the top's registers, mean (own check; sign-off at SS)
-     - 451.8 ps (425.1 ps)
-     - 453.7 ps (423.4 ps)
+     - 459.7 ps (440.2 ps)
+     - 449.1 ps (425.6 ps)
    * - port registers from the top's mean (own check; sign-off, limit 41.65)
-     - 32.8 ps (30.1 ps)
-     - 25.2 ps (22.9 ps)
+     - 8.0 ps (10.3 ps)
+     - 16.4 ps (21.4 ps)
    * - insertion and skew across both levels
-     - 491.3 ps, 51.5 ps
-     - 491.3 ps, 51.3 ps
+     - 489.5 ps, 44.0 ps
+     - 487.4 ps, 49.1 ps
    * - margin from the specification's 590 ps and 100 ps
-     - 98.7 ps, 48.5 ps
-     - 98.7 ps, 48.7 ps
+     - 100.5 ps, 56.0 ps
+     - 102.6 ps, 50.9 ps
 
-The latest sink is in the stitch (its own tree ends at 248.3 ps behind a
-pin at about 243 ps), the earliest are the top's ring registers on the
-spine. The port registers come out over the plan's 30 ps in the own check
-(the islands and the east column's beat word are the late ones, see run
-record 020); sign-off's limit of 5% holds with 11.5 and 18.7 ps to spare.
+The latest sink is one of the top's own registers (the geometry
+sequencer's queue) in the first revision and a register of the stitch's
+drain in the second, and the earliest are the top's ring registers on the
+spine.
+The port registers come out within the plan's 30 ps in both checks, the
+channel data's registers in the east column being the latest of them.
 
 The plan's budgets at the slow corner:
 
@@ -479,12 +479,17 @@ comes out about a quarter slower at FF than extracted, while a
 partition's insertion is the one in its view and does not scale with it,
 so the repair saw a partition's scan flops clocked earlier against the
 top's registers than they are. Those ports lost up to 34 ps of hold to
-detailed routing (24 ps on the median) before the offset (runs/012). The
-stream inputs had the same offset in every stage until release 2.0, for
-flat timing's reference (runs/010). At 0.833 ns it padded the sync inputs
-with 200 ps of their 305 ps, so the stream inputs are now repaired
-against the committed constraints, and flat timing across both levels
-(``make check-flat``) judges their hold against its own reference.
+detailed routing (24 ps on the median) before the offset (runs/012).
+
+The same repair counts the stream inputs (``ch_*``, ``sync_*``,
+``vox_tready``) from 13 ps before the top's mean. Flat timing across both
+levels (``make check-flat``) counts their delays from the register nearest
+the mean over the flops of both levels, which comes about that much before
+the top's own at FF, since the top's registers sit after the partitions'.
+The offset is smaller than the partitions' and applies on global routes
+only: 30 ps in every stage padded the sync inputs with 200 ps of their 305
+ps at 0.833 ns (runs/010), while 13 ps takes the sync inputs' setup at SS
+to +9.9 ps (runs/023).
 
 Scan chains
 -----------

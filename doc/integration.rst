@@ -2,7 +2,7 @@ Integration of reefing-bf
 =========================
 
 ``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
-processor, a hard block in ASAP7. Releases 2.0 to 2.3 run at 1.2 GHz, the block's
+processor, a hard block in ASAP7. Releases 2.0 to 2.4 run at 1.2 GHz, the block's
 second speed grade, and meet the specification's 1.06 GHz as well. For each firing it
 takes one tile's channel samples from the channel store at its east edge,
 adds the voxels of a zone coherently across tiles, and streams each finished
@@ -13,13 +13,41 @@ ring and scan.
 Inside, the stitch and four slices stand in a row above a spine of the top's
 own cells, and the 34 SRAM macros sit in those partitions. The protocols
 behind the ports are specified in the interface document (Interface of
-reefing-bf). What releases 2.3, 2.2, 2.1, 2.0 and 1.2 change for the chip is in
+reefing-bf). What releases 2.4, 2.3, 2.2, 2.1, 2.0 and 1.2 change for the chip is in
 the next sections.
 The figures in the later sections are those of release 1.1's release run
 (``make signoff`` at commit 009bc53), whose parts are listed at the end,
-except the clock arrivals under Clocks, which are release 2.2's.
+except the clock arrivals under Clocks, which are release 2.4's.
 They were not read again for release 1.2, whose sign-off figures are in the
 README and in run records 014 and 015.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the resync state mended again. The slice
+and the stitch are release 2.3's layouts; both revisions of the top are laid
+out again in the same outline and on the same pins. What the chip sees
+change:
+
+- In the resync state the new-acquisition head is also dropped when a sync
+  joins behind it with the number of the last firing discarded under it,
+  and at the second misnumbered firing under it while a sync is queued
+  behind it (interface document, Sync stream and pairing). A lost first
+  firing therefore no longer holds ``sync_ready`` low when the next
+  firing's first beat comes before its sync, or when the firings carry
+  wrong numbers. Firings numbered as one of the four syncs before the head
+  are still discarded as late ones, so the sequencer must number its syncs
+  in order, modulo 16.
+- The top's hold repair counts the stream inputs as flat timing does, so
+  they carry more hold buffers. The worst setup at the top is
+  ``sync_seq[1]`` (+9.9 ps at SS) in the first revision and ``ch_tvalid``
+  (+16.6 ps) in the second, and hold is +13.9 / +14.8 ps at FF (+0.4 /
+  +9.3 ps in flat timing). The timing views are new.
+- Port registers sit within 10.3 / 21.4 ps of the top's mean clock arrival
+  at SS, within the plan's 30 ps again.
+- Whole-block power at TT over the traffic window is 163.81 / 163.65 mW.
+
+Run record 023 gives the figures of its sign-off run.
 
 Release 2.3
 -----------
@@ -394,7 +422,7 @@ spine to its own registers and to the partitions. The table gives the mean
 arrival at the top's own registers at each corner, which is the reference of
 the port budgets, and the largest distance of a port register from that
 mean, both from each revision's sign-off with extracted wires (release
-2.2's record runs, run record 021). Sign-off
+2.4's sign-off run, run record 023). Sign-off
 allows 5% of the period at every corner (42 ps at 0.833 ns).
 
 .. list-table::
@@ -407,40 +435,40 @@ allows 5% of the period at every corner (42 ps at 0.833 ns).
      - ``ring_clk`` mean arrival (ps)
    * - SS, 0.63 V, 100 C
      - ``bf_top``
-     - 426.5
-     - 18.3
-     - 108.1
+     - 440.2
+     - 10.3
+     - 118.3
    * -
      - ``bf_top_rev2``
-     - 421.9
-     - 21.9
-     - 109.0
+     - 425.6
+     - 21.4
+     - 108.8
    * - TT, 0.70 V, 25 C
      - ``bf_top``
-     - 323.4
-     - 16.5
-     - 80.8
+     - 336.2
+     - 13.0
+     - 88.0
    * -
      - ``bf_top_rev2``
-     - 319.0
-     - 17.5
+     - 323.1
+     - 20.8
      - 80.9
    * - FF, 0.77 V, 0 C
      - ``bf_top``
-     - 265.7
-     - 15.4
-     - 65.4
+     - 277.6
+     - 15.5
+     - 71.1
    * -
      - ``bf_top_rev2``
-     - 261.4
-     - 15.6
-     - 65.0
+     - 265.4
+     - 21.4
+     - 65.3
 
 Inside the partitions the clock arrives later. The project's clock check
 times every sink of ``clk`` across the levels at SS, with wires estimated
-from placement rather than extracted, and finds the latest at 487.6 ps
-(487.4 ps in the second revision). The skew over all 22,013 sinks is 48.2
-ps in the first revision and 50.5 ps in the second (release 2.2). The specification allows 590 ps and
+from placement rather than extracted, and finds the latest at 489.5 ps
+(487.4 ps in the second revision). The skew over all 22,024 sinks is 44.0
+ps in the first revision and 49.1 ps in the second (release 2.4). The specification allows 590 ps and
 100 ps. The top's tree is placed by script with the same stages in both
 revisions (the floorplan document, Clock tree).
 

@@ -636,3 +636,36 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - 2,465.3 (cell area in sign-off)
+   * - 023
+     - e7e8e8e
+     - all, both revisions
+     - ``make signoff RECORD=1`` from a clean clone: SIGNOFF PASS at every
+       level; own check flat failed (hold -0.2 at ``ch_tdata[217]``, shift FF)
+     - +21.3 / +31.7 / +37.6 / +29.7
+     - 0
+     - +9.3 / +10.1 / +12.9 / +9.7
+     - 0
+     - 0
+     - 4,638.8 / 2,969.3 / 2,531.0 / 2,492.2
+   * - 023
+     - 22f6a1c (trial before it)
+     - ``bf_top``, ``bf_top_rev2``
+     - from global route with the stream hold offset; sign-off slack and
+       clocks, flat timing: flat hold +0.4 / +9.3
+     - +9.9 / +16.6
+     - 0
+     - +13.9 / +14.8
+     - 0
+     - 0
+     -
+   * - 023
+     - 56e37cb
+     - all, both revisions
+     - ``make signoff RECORD=1`` from a clean clone: SIGNOFF PASS at every
+       level, own checks 14 and 12 passed
+     - +21.3 / +31.7 / +9.9 / +16.6
+     - 0
+     - +9.3 / +10.1 / +13.9 / +14.8
+     - 0
+     - 0
+     - 4,638.8 / 2,969.3 / 2,567.0 / 2,521.8
