@@ -306,8 +306,7 @@ class Beamformer:
 
     def clear_discards(self):
         """Forget the firings discarded under the head of the queue."""
-        self.discarded_seq = None
-        self.misnumbered = False
+        self.discarded = set()
 
     def pop_head(self):
         self.queue.pop(0)
@@ -320,7 +319,7 @@ class Beamformer:
         # a firing already discarded under that head shows that the head's
         # own firing was lost, so the head is dropped.
         if (self.resync and len(self.queue) == 2 and self.queue[0]['newacq']
-                and self.queue[1]['seq'] == self.discarded_seq):
+                and self.queue[1]['seq'] in self.discarded):
             self.pop_head()
 
     def firing(self, seq, beats):
@@ -347,18 +346,7 @@ class Beamformer:
                 if behind and self.queue[1]['seq'] == seq:
                     self.pop_head()
                     continue
-
-                # Firings numbered as one of the four syncs before the head
-                # may be late firings of dropped syncs. Any other number is
-                # a misnumbered firing, and the second one under the head,
-                # with a sync behind it, drops the head.
-                late = 1 <= (head['seq'] - seq) % 16 <= 4
-                if not late:
-                    if self.misnumbered and behind:
-                        self.pop_head()
-                        continue
-                    self.misnumbered = True
-                self.discarded_seq = seq
+                self.discarded.add(seq)
                 return None
             # The mismatched sync is dropped and the same firing is judged
             # again under the resync rules.
