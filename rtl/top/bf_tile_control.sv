@@ -5,9 +5,8 @@
 // the zone buffer is free for a first tile. In the resync state, syncs are
 // dropped until one is marked new acquisition, and firings that do not match
 // it are discarded. The head is dropped instead when the firings show that
-// its own firing was lost: a firing numbered as the sync behind it, a sync
-// joining behind it with the number of a firing already discarded, or a
-// second misnumbered firing while a sync waits behind it.
+// its own firing was lost: a firing numbered as the sync behind it, or a
+// sync joining behind it with the number of a firing already discarded.
 module bf_tile_control (
     input  logic       clk,
     input  logic       rst,
@@ -203,48 +202,29 @@ module bf_tile_control (
     logic mismatch;
     logic zone_buffer;
 
-    // firings discarded under the head in the resync state
-    logic [3:0] discard_seq;
-    logic       discard_valid;
-    logic       misnumbered;
-    logic [3:0] seq_gap;
-    logic       late;
-
-    // Firings numbered as one of the four syncs before the head may be late
-    // firings of syncs dropped earlier, so only other numbers count as
-    // misnumbered.
-    assign seq_gap = head.seq - near_user;
-    assign late = (seq_gap >= 4'd1) && (seq_gap <= 4'd4);
+    // numbers of the firings discarded under the head in the resync state
+    logic [15:0] discarded;
 
     assign seq_match = (near_user == head.seq);
     assign head_zone_first = head.first || head.newacq;
     assign next_buffer = head_zone_first ? !zone_buffer : zone_buffer;
     assign buffer_ready = !head_zone_first || zone_free[next_buffer];
     assign drop_stale = (state == WAIT) && resync && head_valid && !head.newacq;
-    assign drop_behind = ctrl_enable && resync && head_valid && head.newacq && discard_valid && behind_valid && (behind.seq == discard_seq);
+    assign drop_behind = ctrl_enable && resync && head_valid && head.newacq && behind_valid && discarded[behind.seq];
     assign can_decide = (state == WAIT) && ctrl_enable && enable_seen && ingress_idle && near_waiting && !near_ready && window_clear && head_valid && !drop_stale && !drop_behind;
     assign take_load = can_decide && seq_match && buffer_ready;
-    assign drop_lost = can_decide && resync && !seq_match && behind_valid && ((near_user == behind.seq) || (misnumbered && !late));
+    assign drop_lost = can_decide && resync && !seq_match && behind_valid && (near_user == behind.seq);
     assign take_discard = can_decide && resync && !seq_match && !drop_lost;
     assign mismatch = can_decide && !resync && !seq_match;
     assign pop = drop_stale || drop_behind || drop_lost || take_load || mismatch;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            discard_valid <= 1'b0;
-            misnumbered <= 1'b0;
+            discarded <= '0;
         end else if (pop || (ctrl_enable && !enable_seen)) begin
-            discard_valid <= 1'b0;
-            misnumbered <= 1'b0;
+            discarded <= '0;
         end else if (take_discard) begin
-            discard_valid <= 1'b1;
-            misnumbered <= misnumbered || !late;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (take_discard) begin
-            discard_seq <= near_user;
+            discarded[near_user] <= 1'b1;
         end
     end
 
