@@ -128,7 +128,8 @@ class Case:
     def issue(self, tile, first, last, newacq, data, set_before=0,
               resume=False, length=bf.BEATS, sync_only=False,
               firing_only=False, burst=False, dropped=False, set_during=0,
-              held=None, renumber=0, early=0, trial=0):
+              held=None, renumber=0, early=0, ahead=None, sync_later=False,
+              trial=0):
         """Add an entry for the sequencer: a sync and its firing.
 
         A sync-only entry has no firing, a firing-only entry no sync. Burst
@@ -138,9 +139,13 @@ class Case:
 
         The firing carries the number index + renumber. An early firing is
         offered 6 cycles after the sync before it, and its own sync follows
-        early cycles after the firing. The model takes that sync only when
-        the caller calls sync(), once the firing has been judged. trial
-        marks the first entry of a pairing trial for the bench.
+        early cycles after the firing. An ahead entry's firing and the next
+        entry's firing are offered from the cycle after the sync before it,
+        and its own sync follows ahead cycles after the next firing's first
+        beat is taken. The model takes the sync of an early or ahead entry,
+        or of a sync_later entry, only when the caller calls sync(), once
+        the firings before it have been judged. trial marks the first entry
+        of a pairing trial for the bench.
 
         A held firing waits in the channel store until the zones before it
         have drained, and the bench then starts its load at a chosen cycle.
@@ -159,11 +164,12 @@ class Case:
                                  set_during=set_during,
                                  held=held or (HELD_NONE, 0, 0),
                                  renumber=renumber, early=early,
-                                 trial=trial))
+                                 ahead=ahead, trial=trial))
         index = len(self.firings) - 1
+        assert ahead is None or 0 <= ahead < 32
         if dropped:
             self.model.sync_drop()
-        elif not firing_only and not early:
+        elif not (firing_only or early or sync_later or ahead is not None):
             self.sync(index)
         return index
 
@@ -277,6 +283,9 @@ class Case:
                 word |= (f['renumber'] & 0xF) << 168
                 word |= f['early'] << 172
                 word |= f['trial'] << 176
+                if f['ahead'] is not None:
+                    word |= 1 << 178
+                    word |= f['ahead'] << 179
                 handle.write('%048x\n' % word)
 
         with open(path('zones'), 'w') as handle:
@@ -300,7 +309,8 @@ HELD_RING_RESET = 4
 
 # Pairing trials, named in the bench's messages
 TRIAL_LOST_FIRST_EARLY = 1
-TRIAL_MISNUMBERED_PAIR = 2
+TRIAL_LOST_MID_ACQUISITION = 2
+TRIAL_EARLY_PAIR = 3
 
 
 # Configurations
@@ -796,12 +806,13 @@ def pairing():
     toggle = case.checkpoint(USED_TILES)
 
     # Trials in the resync state that must end with the next acquisition
-    # taken: syncs A + 2 and A + 3 go as stale syncs, their firings are
-    # late ones under sync A + 4, and A + 4 opens a one-tile zone. STATUS is
-    # read in that tile's voxel pass.
-    def next_acquisition(seed, late):
-        rest = [case.issue(2, False, False, False, random_data(seed + 2)),
-                case.issue(3, False, True, False, random_data(seed + 3))]
+    # taken: the syncs after the trial's own, up to A + 3, go as stale
+    # syncs, their firings are late ones under sync A + 4, and A + 4 opens a
+    # one-tile zone. STATUS is read in that tile's voxel pass.
+    def next_acquisition(seed, late, first_tile=2):
+        rest = [case.issue(tile, False, tile == 3, False,
+                           random_data(seed + tile))
+                for tile in range(first_tile, 4)]
         busy = case.new_set()
         opening = case.issue(2, True, True, True, random_data(seed + 4),
                              set_during=busy)
@@ -830,18 +841,73 @@ def pairing():
         next_acquisition(seed, [])
         toggle = case.new_set()
 
-    # misnumbered_pair: syncs A and B are queued, and their firings carry
-    # numbers 9 too high. The first is discarded, and the second, with B
-    # queued behind A, drops A; B goes as a stale sync, and the firing
-    # waits for sync A + 4, under which it is discarded.
-    enter_resync(toggle)
-    head = case.issue(2, True, False, True, random_data(0xF300),
-                      set_before=toggle, renumber=9,
-                      trial=TRIAL_MISNUMBERED_PAIR)
-    assert not case.deliver(head)
-    behind = case.issue(3, False, False, False, random_data(0xF301),
-                        renumber=9)
-    next_acquisition(0xF300, [behind])
+    # early_pair: the firing of sync A is lost, and firings A + 1 and A + 2
+    # follow at once, before sync A + 1. Both are discarded under A, so sync
+    # A + 1, sent d cycles after firing A + 2's first beat is taken, must
+    # drop A when it is queued. Firing A + 3 is then discarded under A + 4.
+    for delay in (0, 1, 2, 3, 5, 8, 13, 19):
+        enter_resync(toggle)
+        seed = 0xF400 + 32 * delay
+        head = case.issue(2, True, False, True, no_data, set_before=toggle,
+                          sync_only=True, trial=TRIAL_EARLY_PAIR)
+        first = case.issue(3, False, False, False, random_data(seed + 1),
+                           ahead=delay)
+        second = case.issue(2, False, False, False, random_data(seed + 2),
+                            sync_later=True)
+        assert not case.deliver(first) and not case.deliver(second)
+        case.sync(first)
+        assert [entry['seq'] for entry in case.model.queue] == [first & 15]
+        case.sync(second)
+        next_acquisition(seed, [], first_tile=3)
+        toggle = case.new_set()
+    assert case.model.status_sticky == 0
+
+    # lost_mid_acquisition: three acquisitions of three four-tile zones,
+    # where the firing of one of the first four syncs of the first never
+    # comes. The later syncs of that acquisition go as stale syncs while
+    # their firings wait at the port, so six or more firings wait when sync
+    # B, which opens the second acquisition, reaches the head. All are
+    # discarded under B. PAIR_ERROR is read and cleared while the second
+    # acquisition loads, and STATUS is read again while the third loads.
+    acquisition_tiles = USED_TILES * 3
+    for lost in range(4):
+        seed = 0xF600 + 64 * lost
+        broken = []
+        for n, tile in enumerate(acquisition_tiles):
+            broken.append(case.issue(
+                tile, tile == 0, tile == 3, n == 0,
+                no_data if n == lost else random_data(seed + n),
+                sync_only=n == lost,
+                trial=TRIAL_LOST_MID_ACQUISITION if n == 0 else 0))
+        for index in broken[:lost]:
+            assert case.deliver(index)
+
+        # Syncs B and B + 1 of the next acquisition are queued as the
+        # discards under B begin, and no waiting firing carries B + 1.
+        pair_error = case.new_set()
+        opening = case.issue(0, True, False, True, random_data(seed + 12),
+                             set_during=pair_error)
+        behind = case.issue(1, False, False, False, random_data(seed + 13))
+        waiting = broken[lost + 1:]
+        assert len(waiting) >= 6
+        for index in waiting:
+            assert not case.deliver(index)
+        assert case.model.status_sticky == 0x100
+        for index in (opening, behind):
+            assert case.deliver(index)
+        case.read(pair_error, STATUS, case.model.status_sticky)
+        case.write(pair_error, STATUS, 0x100)
+        for n, tile in enumerate(acquisition_tiles[2:], 14):
+            case.fire(tile, tile == 0, tile == 3, False,
+                      random_data(seed + n))
+
+        clean = case.new_set()
+        for n, tile in enumerate(acquisition_tiles, 24):
+            index = case.issue(tile, tile == 0, tile == 3, n == 24,
+                               random_data(seed + n),
+                               set_during=clean if n == 24 else 0)
+            assert case.deliver(index)
+        case.read(clean, STATUS, case.model.status_sticky)
     assert case.model.status_sticky == 0
     finish(case)
     return case

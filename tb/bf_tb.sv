@@ -72,7 +72,7 @@ module bf_tb;
     // Vectors
 
     logic [63:0]  ring_mem   [0:255];
-    logic [191:0] firing_mem [0:127];
+    logic [191:0] firing_mem [0:255];
     logic [63:0]  zone_mem   [0:127];
     logic [63:0]  voxel_mem  [0:1023];
 
@@ -93,9 +93,24 @@ module bf_tb;
     function automatic string pairing_trial_name(int index);
         case (firing(index)[177:176])
             2'd1:    return $sformatf("lost_first_early d=%0d", firing(index + 1)[175:172]);
-            2'd2:    return "misnumbered_pair";
+            2'd2:    return $sformatf("lost_mid_acquisition index=%0d", first_sync_only(index) - index);
+            2'd3:    return $sformatf("early_pair d=%0d", firing(index + 1)[183:179]);
             default: return "";
         endcase
+    endfunction
+
+    function automatic int first_sync_only(int from);
+        for (int i = from; i < firing_count; i++)
+            if (firing(i)[138])
+                return i;
+        return firing_count;
+    endfunction
+
+    function automatic int next_new_acquisition(int from);
+        for (int i = from + 1; i < firing_count; i++)
+            if (firing(i)[102])
+                return i;
+        return firing_count;
     endfunction
 
     function automatic logic [63:0] zone_flags(int index);
@@ -223,16 +238,16 @@ module bf_tb;
     int          store_length = 512;
     int          store_release = -1;
     bit          store_hold = 1'b0;
-    int          beats_accepted[0:127];
-    longint      first_beat_cycle[0:127];
-    bit          store_queued[0:127];
+    int          beats_accepted[0:255];
+    longint      first_beat_cycle[0:255];
+    bit          store_queued[0:255];
     int          store_spare = -1;
     logic [3:0]  store_spare_user;
     bit          store_spare_active = 1'b0;
     logic [3:0]  store_user;
 
     initial
-        for (int i = 0; i < 128; i++) begin
+        for (int i = 0; i < 256; i++) begin
             beats_accepted[i]   = 0;
             first_beat_cycle[i] = -1;
             store_queued[i]     = 1'b0;
@@ -334,11 +349,14 @@ module bf_tb;
     int          end_pause_cycles = 0;
     longint      first_valid_cycle[0:63];
     string       zone_label[0:63];
+    bit          zone_differs[0:63];
     bit          reset_seen = 1'b0;
 
     initial
-        for (int i = 0; i < 64; i++)
+        for (int i = 0; i < 64; i++) begin
             first_valid_cycle[i] = -1;
+            zone_differs[i]      = 1'b0;
+        end
 
     function automatic string zone_name(int zone);
         return zone_label[zone] == "" ? $sformatf("zone %0d", zone)
@@ -374,10 +392,13 @@ module bf_tb;
                     bit either;
                     either = zone_flags(zone_pointer)[2];
                     if (signature !== zone_signature(zone_pointer)
-                        && !(either && signature === zone_signature(zone_pointer + 1)))
+                        && !(either && signature === zone_signature(zone_pointer + 1))) begin
                         fail($sformatf("%s: signature %h, expected %h%s", zone_name(zone_pointer),
                                        signature, zone_signature(zone_pointer),
                                        either ? $sformatf(" or %h", zone_signature(zone_pointer + 1)) : ""));
+                        if (zone_pointer < 64)
+                            zone_differs[zone_pointer] = 1'b1;
+                    end
                     zones_checked++;
                     zone_pointer += either ? 2 : 1;
                     voxel_index = 0;
@@ -502,6 +523,15 @@ module bf_tb;
         ring_unlock();
     endtask
 
+    // A read outside the sets, for a failure message
+    task automatic ring_read(input logic [13:0] addr, output logic [31:0] data);
+        ring_lock();
+        ring_shift({2'b10, addr, 32'd0}, 1'b0);
+        ring_shift(48'd0, 1'b0);
+        data = ring_response[31:0];
+        ring_unlock();
+    endtask
+
     // A set tied to a firing is sent once 100 of its beats are in, so that
     // its writes land while the firing loads or runs its voxel pass.
     task automatic ring_during_loads();
@@ -563,18 +593,22 @@ module bf_tb;
     // of syncs goes out one a cycle, regardless of sync_ready, once the
     // firing before it has loaded. An early entry's firing is offered at the
     // sixth edge after the sync before it, and its own sync follows a set
-    // number of cycles later.
+    // number of cycles later. An ahead entry's firing and the next entry's
+    // are offered from the edge after the sync before it, and its own sync
+    // follows a set number of cycles after the next firing's first beat is
+    // taken.
 
     int     seq_index   = 0;
     bit     seq_hold    = 1'b0;
     int     seq_release = -1;
     int     cadence     = 0;
     longint last_sync_cycle = -100000;
-    bit     set_done[0:127];
-    longint sync_cycle[0:127];
+    longint ahead_cycle = -1;
+    bit     set_done[0:255];
+    longint sync_cycle[0:255];
 
     initial
-        for (int i = 0; i < 128; i++)
+        for (int i = 0; i < 256; i++)
             set_done[i] = 1'b0;
 
     task automatic sequencer();
@@ -625,6 +659,19 @@ module bf_tb;
             if (desc[175:172] != 0 && cycle < last_sync_cycle + 6 + desc[175:172])
                 continue;
 
+            // The take is seen at the rising edge, where the store's flags
+            // are settled and cycle still holds the count before that edge.
+            if (desc[178] && ahead_cycle < 0) begin
+                do
+                    @(posedge clk);
+                while (!(store_taken_snap && store_index == seq_index + 1 && store_beat == 0
+                         && !store_spare_active));
+                ahead_cycle = cycle + 1 + desc[183:179];
+                continue;
+            end
+            if (desc[178] && cycle < ahead_cycle)
+                continue;
+
             if (cadence > 0 && cycle < last_sync_cycle + cadence)
                 continue;
             if (!sync_ready && !desc[140]) begin
@@ -634,6 +681,10 @@ module bf_tb;
             if (desc[175:172] != 0 && cycle != last_sync_cycle + 6 + desc[175:172])
                 fail($sformatf("%s: sync %0d held by sync_ready for %0d cycles", pairing_trial_name(seq_index - 1),
                                seq_index, cycle - last_sync_cycle - 6 - desc[175:172]));
+            if (desc[178] && cycle != ahead_cycle)
+                fail($sformatf("%s: sync %0d held by sync_ready for %0d cycles", pairing_trial_name(seq_index - 1),
+                               seq_index, cycle - ahead_cycle));
+            ahead_cycle = -1;
             sync_tile   = desc[99:96];
             sync_first  = desc[100];
             sync_last   = desc[101];
@@ -648,6 +699,17 @@ module bf_tb;
             last_sync_cycle = cycle;
             syncs_sent++;
             seq_index++;
+
+            if (seq_index + 1 < firing_count && firing(seq_index)[178]) begin
+                if (store_active || store_queue.size() > 0)
+                    fail($sformatf("%s: channel store busy when firings %0d and %0d were due",
+                                   pairing_trial_name(seq_index - 1), seq_index, seq_index + 1));
+                @(posedge clk);
+                for (int i = seq_index; i <= seq_index + 1; i++) begin
+                    store_queue.push_back(i);
+                    store_queued[i] = 1'b1;
+                end
+            end
         end
     endtask
 
@@ -931,7 +993,9 @@ module bf_tb;
             fail($sformatf("firing %0d taken before sync %0d was sent", head + 1, head + 4));
 
         for (int i = head + 5; i < firing_count; i++)
-            if (firing(i)[177:176] != 0)
+            if (firing(i)[177:176] == 2'd2)
+                lost_mid_trial(i);
+            else if (firing(i)[177:176] != 0)
                 pairing_trial(i);
     endtask
 
@@ -940,10 +1004,12 @@ module bf_tb;
     // A trial starts in the resync state with sync A, the entry that names
     // it, and must end with the next acquisition taken: sync A + 4 sent,
     // and firing A + 4 loaded with its zone drained. If sync A + 4 has not
-    // gone within SYNC_CYCLES of sync A, the trial fails, and the bench
-    // offers a spare firing numbered as sync A + 1. The release 2.3 rules
-    // take it for the late firing of the sync queued behind A and drop A,
-    // so the run can go on to the next trial.
+    // gone within SYNC_CYCLES of sync A, the trial fails with STATUS read
+    // back, and the bench offers a spare firing numbered as sync A + 1. The
+    // release 2.3 rules take it for the late firing of the sync queued
+    // behind A and drop A, so the run can go on to the next trial. In an
+    // early_pair trial, sync A + 1 must drop A as soon as it is queued, so
+    // sync A + 2 must go before firing A + 2 has been discarded.
 
     localparam int SYNC_CYCLES = 2000;
     localparam int ZONE_CYCLES = 6000;
@@ -966,8 +1032,12 @@ module bf_tb;
             @(negedge clk);
         end
         if (!store_queued[opening]) begin
-            fail($sformatf("%s: sync %0d not sent %0d cycles after sync %0d, sync_ready low for %0d cycles",
-                           name, opening, SYNC_CYCLES, head, ready_low));
+            string       stuck;
+            logic [31:0] status;
+            stuck = $sformatf("%s: sync %0d not sent %0d cycles after sync %0d, sync_ready low for %0d cycles",
+                              name, opening, SYNC_CYCLES, head, ready_low);
+            ring_read(14'h0002, status);
+            fail($sformatf("%s, STATUS %h", stuck, status));
             store_spare_user = head[3:0] + 4'd1;
             store_spare      = head;
             start            = cycle;
@@ -975,6 +1045,11 @@ module bf_tb;
                 @(negedge clk);
             if (!store_queued[opening])
                 stop_run($sformatf("%s: sync %0d still not sent after a spare firing", name, opening));
+        end else if (firing(head)[177:176] == 2'd3
+                     && sync_cycle[head + 2] >= first_beat_cycle[head + 2] + firing_length(head + 2) - 1) begin
+            fail($sformatf("%s: sync %0d went only after firing %0d had been discarded, %s",
+                           name, head + 2, head + 2,
+                           $sformatf("so sync %0d did not drop sync %0d", head + 1, head)));
         end
 
         start = sync_cycle[opening];
@@ -986,6 +1061,72 @@ module bf_tb;
         $display("%s: sync %0d at cycle %0d, sync %0d %0d cycles later, its first beat taken at %0d, %s drained at %0d",
                  name, head, sync_cycle[head], opening, sync_cycle[opening] - sync_cycle[head],
                  first_beat_cycle[opening], zone_name(zone), cycle);
+        ring_label = "";
+    endtask
+
+    // A lost_mid_acquisition trial starts with sync A, which opens an
+    // acquisition whose firing at the named index never comes. The later
+    // firings of that acquisition must wait at the port, six or more of
+    // them when sync B of the next acquisition is sent, and be discarded
+    // under B. The zones of B's acquisition and of the one after it must
+    // then drain, within LOST_MID_CYCLES of sync A, and match the model's.
+    // Each of those zones is labelled with the trial and its acquisition.
+
+    localparam int LOST_MID_CYCLES = 70000;
+
+    function automatic int next_trial(int from);
+        for (int i = from + 1; i < firing_count; i++)
+            if (firing(i)[177:176] != 0)
+                return i;
+        return firing_count;
+    endfunction
+
+    task automatic lost_mid_trial(int head);
+        string  name       = pairing_trial_name(head);
+        int     lost       = first_sync_only(head);
+        int     opening    = next_new_acquisition(head);
+        int     third      = next_new_acquisition(opening);
+        int     next       = next_trial(head);
+        int     first_zone = int'(firing(opening)[127:120]);
+        int     third_zone = int'(firing(third)[127:120]);
+        int     end_zone   = next < firing_count ? int'(firing(next)[127:120]) : zone_count;
+        int     waiting    = 0;
+        longint start;
+
+        for (int zone = first_zone; zone < end_zone; zone++)
+            zone_label[zone] = $sformatf("%s, acquisition %0d", name, zone < third_zone ? 2 : 3);
+        while (seq_index <= head)
+            @(negedge clk);
+        ring_label = name;
+        start      = sync_cycle[head];
+
+        while (seq_index <= opening && cycle < start + LOST_MID_CYCLES)
+            @(negedge clk);
+        if (seq_index <= opening)
+            stop_run($sformatf("%s: sync %0d not sent %0d cycles after sync %0d", name, opening,
+                               LOST_MID_CYCLES, head));
+        for (int i = lost + 1; i < opening; i++)
+            if (first_beat_cycle[i] < 0 || first_beat_cycle[i] > sync_cycle[opening])
+                waiting++;
+        if (waiting < 6)
+            fail($sformatf("%s: %0d firings waiting when sync %0d was sent, not six or more", name,
+                           waiting, opening));
+
+        // The zones after a wrong pairing are all out of step, so the first
+        // one that differs ends the run.
+        while (zone_pointer < end_zone && cycle < start + LOST_MID_CYCLES) begin
+            @(negedge clk);
+            for (int zone = first_zone; zone < zone_pointer && zone < end_zone; zone++)
+                if (zone_differs[zone])
+                    stop_run($sformatf("%s: zone %0d, of acquisition %0d, differs from the model's", name,
+                                       zone, zone < third_zone ? 2 : 3));
+        end
+        if (zone_pointer < end_zone)
+            stop_run($sformatf("%s: %s not drained %0d cycles after sync %0d", name,
+                               zone_name(zone_pointer), LOST_MID_CYCLES, head));
+        $display("%s: %0d firings waiting at sync %0d (cycle %0d), its first beat taken at %0d, %s",
+                 name, waiting, opening, sync_cycle[opening], first_beat_cycle[opening],
+                 $sformatf("zones %0d to %0d drained at %0d", first_zone, end_zone - 1, cycle));
         ring_label = "";
     endtask
 
@@ -1324,7 +1465,7 @@ module bf_tb;
 
     // Main
 
-    longint watchdog_cycles = 400000;
+    longint watchdog_cycles = 600000;
 
     initial begin
         // The design's assertions hold from the first reset on: before it,
