@@ -236,24 +236,24 @@ new acquisition. Firings whose ``ch_tuser`` differs from that sync's
 resync state ends. Discards in the resync state set neither PAIR_ERROR nor
 LENGTH_ERROR, whatever beat carries ``ch_tlast``.
 
-Three cases show that the head's own firing was lost, and the head is then
+Two cases show that the head's own firing was lost, and the head is then
 dropped instead. A firing numbered as the sync queued behind the head drops
 it and is judged again. A sync that joins the queue behind the head with the
-number of the last firing discarded under that head drops it (that firing
-came before its sync). A firing whose number is neither s nor
-one of s - 1 to s - 4 (modulo 16) is misnumbered, and the second misnumbered
-firing under the head, arriving while a sync is queued behind it, drops the
-head and is judged again. A sync counts as queued from the second ``clk``
-edge after the edge that samples its ``sync_valid``.
+number of any firing discarded under that head drops it (that firing came
+before its sync). A sync counts as queued from the second ``clk`` edge after
+the edge that samples its ``sync_valid``. Other firings are discarded
+whatever their number, so the firings of a broken acquisition that still
+wait in the channel store, a firing cut short by a core reset and the
+firings of syncs that the reset cleared are all discarded under the next
+new acquisition, and its own firing is then loaded.
 
-The sequencer numbers its syncs in order, modulo 16, so numbers s - 1 to
-s - 4 belong to syncs sent before the head, whose firings may still be in
-the channel store. They are discarded without counting. A firing cut short
-by a core reset, and firings whose syncs the reset cleared, are discarded
-in this way, and the new acquisition's first firing is then loaded (a
-single firing is discarded whatever its number). Two firings misnumbered
-as one of s - 1 to s - 4 cannot be told from late firings, so with no
-further firing they leave the head waiting until a core reset.
+A head whose own firing never comes waits for a firing numbered as the sync
+behind it, for a sync joining behind it with the number of a firing
+discarded under it, or for a core reset. If the firing of the sync behind
+is lost as well, only a core reset ends the wait. The sequencer numbers its
+syncs in order, so a firing 15 before the head carries the number of the
+sync behind it and drops the head. At most 14 firings of earlier syncs may
+therefore wait ahead of a new acquisition's first firing.
 
 A sync marked new acquisition is taken as first tile of its zone whether or
 not ``sync_first`` is set.
