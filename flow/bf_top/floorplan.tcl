@@ -177,6 +177,12 @@ proc top_grid {} {
 # broadcast clock gate's enable. Left to the placer, a change of the
 # partitions' views once put the first 200 um west of their flop and the
 # second beside the gate, 176 um south, and cost the top 75 to 220 ps.
+#
+# The ingress's mode and beat count join them. Synthesis shares the clock
+# gate's enable term with the beat counter, so with these flops placed by
+# the spine their paths ran up to the box and back, about 300 um each way,
+# and missed by up to 168 ps after placement. The box's registers form one
+# island of the clock tree, which takes at most 20 on its one leaf.
 proc level_regions {} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block stream_control]
@@ -188,7 +194,7 @@ proc level_regions {} {
   set group [odb::dbGroup_create $region stream_control]
   set members {}
   foreach inst [$block getInsts] {
-    if {[regexp {^u_ingress\.beat_(user|last|valid|taken)|^u_tile_control\.ch_tready} [$inst getName]]} {
+    if {[regexp {^u_ingress\.(beat_(user|last|valid|taken|count)|mode)|^u_tile_control\.ch_tready} [$inst getName]]} {
       lappend members $inst
     }
   }
@@ -204,6 +210,37 @@ proc level_regions {} {
   }
   puts [format "stream control region from x = %.3f um, y = %.3f um: %d flops and %d gates: %s" $::rows_east \
     [expr {$top - $::stream_control_height}] $flops $gates [join [lmap inst $members { $inst getName }]]]
+
+  # Relay box
+  # The flops that pass the box's state on to tile control stand in a small
+  # box in the spine, halfway between the sync pins, by which tile control
+  # sits, and the east column. Their nets span the outline, so wire length
+  # alone let the placer take them to the rows above the partitions, where
+  # each got a clock branch of its own from the tree's root, 400 to 530 um
+  # long. A box over the whole spine would keep every other cell out of it
+  # during global placement.
+  set sync_pin [[$block findBTerm sync_valid] getBBox]
+  set relay_x [expr {([ord::dbu_to_microns [$sync_pin xCenter]] + $::rows_east) / 2.0}]
+  set relay [odb::dbRegion_create $block relay]
+  $relay setRegionType INCLUSIVE
+  odb::dbBox_create $relay \
+    [ord::microns_to_dbu [expr {$relay_x - $::relay_width / 2.0}]] [ord::microns_to_dbu $::relay_y] \
+    [ord::microns_to_dbu [expr {$relay_x + $::relay_width / 2.0}]] [ord::microns_to_dbu [expr {$::relay_y + $::relay_height}]]
+  set group [odb::dbGroup_create $relay relay]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_ingress\.(load_end|length_error|win_first)|^u_tile_control\.near_} [$inst getName]]} {
+      $group addInst $inst
+      lappend members [$inst getName]
+    }
+  }
+  if {[llength $members] != 9} {
+    error "relay box: expected 9 flops, found [llength $members]"
+  }
+  puts [format "relay box at x = %.3f um: %s" $relay_x [join $members]]
 }
 
 set stream_control_height 16.2
+set relay_width 10.8
+set relay_y 8.64
+set relay_height 4.32
