@@ -377,12 +377,13 @@ is a BUFx12f of the LVT flavor except the leaves, and every cell is
   leaves (BUFx8 before sizing) stand at the middle of about 20 registers.
   Every register is 16 cells from the clk pin.
 - Islands: groups of fewer than 60 registers that lie more than 15 um from
-  any other register get a tree of their own: the stream's control flops
-  by the northeast pins, ``beat_taken`` on the strip above the slices and
-  two groups at the spine's west end. A run of stages, one for each 45 um
-  of way, reaches the island from the nearest node at the depth that keeps
-  its registers 16 cells from the clk pin. A way from the spine to the
-  strip above the slices runs up the free column east of them.
+  any other register get a tree of their own: the stream box's 19
+  registers by the northeast pins, a group of 35 at the spine's west end
+  and, in the second revision, two registers in the east column. A run of
+  stages, one for each 45 um of way, reaches the island from the nearest
+  node at the depth that keeps its registers 16 cells from the clk pin. A
+  way from the spine to the strip above the slices runs up the free column
+  east of them.
 - Clock gate: the ingress window's gate moves to the middle of its 256
   registers, becomes an ICGx4, and stands in for the root of their own
   four-level bisection tree. It hangs on the node where its registers are
@@ -490,6 +491,32 @@ The offset is smaller than the partitions' and applies on global routes
 only: 30 ps in every stage padded the sync inputs with 200 ps of their 305
 ps at 0.833 ns (runs/010), while 13 ps takes the sync inputs' setup at SS
 to +9.9 ps (runs/023).
+
+Placement boxes at the top
+--------------------------
+
+Two boxes at the top keep a few named flops where their paths need them.
+During global placement no other cell enters a box, so both are small.
+
+The stream box stands at the northeast corner, 16.2 um high, from the east
+column's rows to the core's edge. It holds the channel stream's control
+registers (``beat_valid``, ``beat_taken``, ``beat_last``, ``beat_user``,
+``ch_tready``), the ingress's mode and beat count, and the gates between
+them, the stream's pins and the window's clock gate. Synthesis shares the
+gate's enable term with the beat counter, so a counter placed by the spine
+ran its paths up to the box and back, about 300 um each way. The box's 19
+registers form one island of the clock tree, whose single leaf takes at
+most 20.
+
+The relay box (10.8 by 4.32 um) stands in the spine, halfway between the
+sync pins, by which tile control sits, and the east column. It holds the
+nine flops that pass the stream's state to tile control: tile control's
+copies (``near_user``, ``near_waiting``, ``near_ready``) and the ingress's
+``load_end``, ``length_error`` and ``win_first``. Their nets span the
+outline, so wire length alone does not choose between the spine and the
+rows above the partitions. Placed freely, four of them went north, where
+each needed a clock branch of 400 to 530 um from the tree's root
+(runs/024).
 
 Scan chains
 -----------
