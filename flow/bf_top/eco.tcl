@@ -34,6 +34,38 @@ set partition_hold_offset 30
 set stream_hold_offset 13
 set stream_inputs {ch_tdata* ch_tuser* ch_tvalid ch_tlast vox_tready sync_valid sync_tile* sync_first sync_last sync_newacq sync_seq*}
 
+# Hold repair on global routes keeps 12 ps of setup in hand at the stream
+# inputs for the same reason. At SS the register nearest the mean of both
+# levels is a slice's, 10.0 ps after the top's, and hold buffers that left
+# sync_seq[3] at +2.8 ps in the second revision's sign-off left it at -7.3
+# ps in flat timing. Setup repair itself keeps the plain delays: with the
+# offset it sped up sync_valid's shared input net, whose hold then came out
+# at -2 ps in flat timing.
+set stream_setup_offset 12
+set stream_setup_delays {
+  {ch_tdata* ch_tuser* ch_tvalid ch_tlast} 425
+  vox_tready 380
+  {sync_valid sync_tile* sync_first sync_last sync_newacq sync_seq*} 500
+}
+
+proc stream_setup_delays {offset} {
+  foreach {ports delay} $::stream_setup_delays {
+    corner_port_delay set_input_delay [list {*}$::core -max [expr {$delay + $offset}] [get_ports $ports]]
+  }
+}
+
+rename repair_timing repair_timing_plain
+proc repair_timing {args} {
+  set guarded [expr {"-hold" in $args && "-setup" ni $args && ![info exists ::extracted_wires]}]
+  if {$guarded} {
+    stream_setup_delays $::stream_setup_offset
+  }
+  repair_timing_plain {*}$args
+  if {$guarded} {
+    stream_setup_delays 0
+  }
+}
+
 rename read_flow_sdc read_stream_sdc
 proc read_flow_sdc {} {
   read_stream_sdc
