@@ -19362,9 +19362,6 @@ module bf_top (ch_tlast,
  wire net7092;
  wire net7093;
  wire net7094;
- wire net7095;
- wire net7096;
- wire net7097;
 
  INVx1_ASAP7_75t_L _11245_ (.A(_01249_),
     .Y(net305));
@@ -54100,7 +54097,7 @@ module bf_top (ch_tlast,
     .Y(_11236_));
  OA21x2_ASAP7_75t_SL _19913_ (.A1(_11102_),
     .A2(_11106_),
-    .B(net302),
+    .B(net6968),
     .Y(_11237_));
  XOR2x2_ASAP7_75t_R _19914_ (.A(_02841_),
     .B(_11105_),
@@ -55123,19 +55120,19 @@ module bf_top (ch_tlast,
     .Y(net3793));
  BUFx4_ASAP7_75t_R hold3797 (.A(net3793),
     .Y(net3794));
- BUFx4_ASAP7_75t_R hold3798 (.A(net3794),
+ BUFx2_ASAP7_75t_R hold3798 (.A(net3794),
     .Y(net3795));
  BUFx4_ASAP7_75t_R hold3799 (.A(net6681),
     .Y(net3796));
  BUFx4_ASAP7_75t_R hold3800 (.A(net3796),
     .Y(net3797));
- BUFx4_ASAP7_75t_R hold3801 (.A(net3797),
+ BUFx2_ASAP7_75t_R hold3801 (.A(net3797),
     .Y(net3798));
  BUFx4_ASAP7_75t_R hold3802 (.A(net6680),
     .Y(net3799));
  BUFx4_ASAP7_75t_R hold3803 (.A(net3799),
     .Y(net3800));
- BUFx4_ASAP7_75t_R hold3804 (.A(net3800),
+ BUFx2_ASAP7_75t_R hold3804 (.A(net3800),
     .Y(net3801));
  BUFx4_ASAP7_75t_R hold3805 (.A(net6690),
     .Y(net3802));
@@ -55953,7 +55950,7 @@ module bf_top (ch_tlast,
     .Y(net4208));
  BUFx2_ASAP7_75t_R hold4212 (.A(ch_tdata[176]),
     .Y(net4209));
- BUFx2_ASAP7_75t_R hold4213 (.A(sync_tile[2]),
+ BUFx2_ASAP7_75t_R hold4213 (.A(net6967),
     .Y(net4210));
  BUFx2_ASAP7_75t_R hold4214 (.A(_00764_),
     .Y(net4211));
@@ -57505,268 +57502,262 @@ module bf_top (ch_tlast,
     .Y(net6965));
  BUFx4_ASAP7_75t_R hold6969 (.A(net1),
     .Y(net6966));
- BUFx2_ASAP7_75t_R hold6970 (.A(vox_tready),
+ BUFx2_ASAP7_75t_R hold6970 (.A(sync_tile[2]),
     .Y(net6967));
- BUFx4_ASAP7_75t_R hold6971 (.A(net4210),
+ BUFx2_ASAP7_75t_R hold6971 (.A(net302),
     .Y(net6968));
- BUFx4_ASAP7_75t_R hold6972 (.A(_11240_),
+ BUFx2_ASAP7_75t_R hold6972 (.A(_01107_),
     .Y(net6969));
- BUFx2_ASAP7_75t_R hold6973 (.A(_01107_),
+ BUFx2_ASAP7_75t_R hold6973 (.A(net4253),
     .Y(net6970));
- BUFx2_ASAP7_75t_R hold6974 (.A(net4253),
+ BUFx2_ASAP7_75t_R hold6974 (.A(net4212),
     .Y(net6971));
- BUFx2_ASAP7_75t_R hold6975 (.A(net4212),
+ BUFx2_ASAP7_75t_R hold6975 (.A(net4219),
     .Y(net6972));
- BUFx2_ASAP7_75t_R hold6976 (.A(net4219),
+ BUFx2_ASAP7_75t_R hold6976 (.A(net4227),
     .Y(net6973));
- BUFx2_ASAP7_75t_R hold6977 (.A(net4227),
+ BUFx2_ASAP7_75t_R hold6977 (.A(net6506),
     .Y(net6974));
- BUFx2_ASAP7_75t_R hold6978 (.A(net3804),
+ BUFx2_ASAP7_75t_R hold6978 (.A(net6515),
     .Y(net6975));
- BUFx2_ASAP7_75t_R hold6979 (.A(net3753),
+ BUFx2_ASAP7_75t_R hold6979 (.A(net6511),
     .Y(net6976));
- BUFx2_ASAP7_75t_R hold6980 (.A(net6506),
+ BUFx2_ASAP7_75t_R hold6980 (.A(net6518),
     .Y(net6977));
- BUFx2_ASAP7_75t_R hold6981 (.A(net6515),
+ BUFx2_ASAP7_75t_R hold6981 (.A(net4164),
     .Y(net6978));
- BUFx2_ASAP7_75t_R hold6982 (.A(net6511),
+ BUFx2_ASAP7_75t_R hold6982 (.A(_00345_),
     .Y(net6979));
- BUFx2_ASAP7_75t_R hold6983 (.A(net6518),
+ BUFx2_ASAP7_75t_R hold6983 (.A(_02806_),
     .Y(net6980));
- BUFx2_ASAP7_75t_R hold6984 (.A(net4164),
+ BUFx2_ASAP7_75t_R hold6984 (.A(_00253_),
     .Y(net6981));
- BUFx2_ASAP7_75t_R hold6985 (.A(_00345_),
+ BUFx2_ASAP7_75t_R hold6985 (.A(net4165),
     .Y(net6982));
- BUFx2_ASAP7_75t_R hold6986 (.A(_02806_),
+ BUFx2_ASAP7_75t_R hold6986 (.A(_01962_),
     .Y(net6983));
- BUFx2_ASAP7_75t_R hold6987 (.A(_00253_),
+ BUFx2_ASAP7_75t_R hold6987 (.A(_02663_),
     .Y(net6984));
- BUFx2_ASAP7_75t_R hold6988 (.A(net4165),
+ BUFx2_ASAP7_75t_R hold6988 (.A(_02652_),
     .Y(net6985));
- BUFx2_ASAP7_75t_R hold6989 (.A(_01962_),
+ BUFx2_ASAP7_75t_R hold6989 (.A(_00202_),
     .Y(net6986));
- BUFx2_ASAP7_75t_R hold6990 (.A(_02663_),
+ BUFx2_ASAP7_75t_R hold6990 (.A(_00040_),
     .Y(net6987));
- BUFx2_ASAP7_75t_R hold6991 (.A(_02652_),
+ BUFx2_ASAP7_75t_R hold6991 (.A(_02180_),
     .Y(net6988));
- BUFx2_ASAP7_75t_R hold6992 (.A(_00202_),
+ BUFx2_ASAP7_75t_R hold6992 (.A(_02802_),
     .Y(net6989));
- BUFx2_ASAP7_75t_R hold6993 (.A(_00040_),
+ BUFx2_ASAP7_75t_R hold6993 (.A(_02711_),
     .Y(net6990));
- BUFx2_ASAP7_75t_R hold6994 (.A(_02180_),
+ BUFx2_ASAP7_75t_R hold6994 (.A(_00214_),
     .Y(net6991));
- BUFx2_ASAP7_75t_R hold6995 (.A(_02802_),
+ BUFx2_ASAP7_75t_R hold6995 (.A(_02213_),
     .Y(net6992));
- BUFx2_ASAP7_75t_R hold6996 (.A(_02711_),
+ BUFx2_ASAP7_75t_R hold6996 (.A(_00484_),
     .Y(net6993));
- BUFx2_ASAP7_75t_R hold6997 (.A(_00214_),
+ BUFx2_ASAP7_75t_R hold6997 (.A(_01902_),
     .Y(net6994));
- BUFx2_ASAP7_75t_R hold6998 (.A(_02213_),
+ BUFx2_ASAP7_75t_R hold6998 (.A(_02309_),
     .Y(net6995));
- BUFx2_ASAP7_75t_R hold6999 (.A(_00484_),
+ BUFx2_ASAP7_75t_R hold6999 (.A(_02642_),
     .Y(net6996));
- BUFx2_ASAP7_75t_R hold7000 (.A(_01902_),
+ BUFx2_ASAP7_75t_R hold7000 (.A(_01832_),
     .Y(net6997));
- BUFx2_ASAP7_75t_R hold7001 (.A(_02309_),
+ BUFx2_ASAP7_75t_R hold7001 (.A(_02052_),
     .Y(net6998));
- BUFx2_ASAP7_75t_R hold7002 (.A(_02642_),
+ BUFx2_ASAP7_75t_R hold7002 (.A(_02270_),
     .Y(net6999));
- BUFx2_ASAP7_75t_R hold7003 (.A(_01832_),
+ BUFx2_ASAP7_75t_R hold7003 (.A(_02368_),
     .Y(net7000));
- BUFx2_ASAP7_75t_R hold7004 (.A(_02052_),
+ BUFx2_ASAP7_75t_R hold7004 (.A(_02371_),
     .Y(net7001));
- BUFx2_ASAP7_75t_R hold7005 (.A(_02270_),
+ BUFx2_ASAP7_75t_R hold7005 (.A(_04191_),
     .Y(net7002));
- BUFx2_ASAP7_75t_R hold7006 (.A(_02368_),
+ BUFx2_ASAP7_75t_R hold7006 (.A(_01126_),
     .Y(net7003));
- BUFx2_ASAP7_75t_R hold7007 (.A(_02371_),
+ BUFx2_ASAP7_75t_R hold7007 (.A(_02179_),
     .Y(net7004));
- BUFx2_ASAP7_75t_R hold7008 (.A(_04191_),
+ BUFx2_ASAP7_75t_R hold7008 (.A(_00250_),
     .Y(net7005));
- BUFx2_ASAP7_75t_R hold7009 (.A(_01126_),
+ BUFx2_ASAP7_75t_R hold7009 (.A(_02741_),
     .Y(net7006));
- BUFx2_ASAP7_75t_R hold7010 (.A(_02179_),
+ BUFx2_ASAP7_75t_R hold7010 (.A(_02671_),
     .Y(net7007));
- BUFx2_ASAP7_75t_R hold7011 (.A(_00250_),
+ BUFx2_ASAP7_75t_R hold7011 (.A(_01079_),
     .Y(net7008));
- BUFx2_ASAP7_75t_R hold7012 (.A(_02741_),
+ BUFx2_ASAP7_75t_R hold7012 (.A(_01146_),
     .Y(net7009));
- BUFx2_ASAP7_75t_R hold7013 (.A(_02671_),
+ BUFx2_ASAP7_75t_R hold7013 (.A(_01776_),
     .Y(net7010));
- BUFx2_ASAP7_75t_R hold7014 (.A(_01079_),
+ BUFx2_ASAP7_75t_R hold7014 (.A(_02271_),
     .Y(net7011));
- BUFx2_ASAP7_75t_R hold7015 (.A(_01146_),
+ BUFx2_ASAP7_75t_R hold7015 (.A(_00486_),
     .Y(net7012));
- BUFx2_ASAP7_75t_R hold7016 (.A(_01776_),
+ BUFx2_ASAP7_75t_R hold7016 (.A(_02930_),
     .Y(net7013));
- BUFx2_ASAP7_75t_R hold7017 (.A(_02271_),
+ BUFx2_ASAP7_75t_R hold7017 (.A(_02269_),
     .Y(net7014));
- BUFx2_ASAP7_75t_R hold7018 (.A(_00486_),
+ BUFx2_ASAP7_75t_R hold7018 (.A(_01094_),
     .Y(net7015));
- BUFx2_ASAP7_75t_R hold7019 (.A(_02930_),
+ BUFx2_ASAP7_75t_R hold7019 (.A(_00248_),
     .Y(net7016));
- BUFx2_ASAP7_75t_R hold7020 (.A(_02269_),
+ BUFx2_ASAP7_75t_R hold7020 (.A(net4197),
     .Y(net7017));
- BUFx2_ASAP7_75t_R hold7021 (.A(_01094_),
+ BUFx2_ASAP7_75t_R hold7021 (.A(_02049_),
     .Y(net7018));
- BUFx2_ASAP7_75t_R hold7022 (.A(_00248_),
+ BUFx2_ASAP7_75t_R hold7022 (.A(_01818_),
     .Y(net7019));
- BUFx2_ASAP7_75t_R hold7023 (.A(net4197),
+ BUFx2_ASAP7_75t_R hold7023 (.A(_01086_),
     .Y(net7020));
- BUFx2_ASAP7_75t_R hold7024 (.A(_02049_),
+ BUFx2_ASAP7_75t_R hold7024 (.A(_00719_),
     .Y(net7021));
- BUFx2_ASAP7_75t_R hold7025 (.A(_01818_),
+ BUFx2_ASAP7_75t_R hold7025 (.A(_01221_),
     .Y(net7022));
- BUFx2_ASAP7_75t_R hold7026 (.A(_01086_),
+ BUFx2_ASAP7_75t_R hold7026 (.A(_01349_),
     .Y(net7023));
- BUFx2_ASAP7_75t_R hold7027 (.A(_00719_),
+ BUFx2_ASAP7_75t_R hold7027 (.A(_01204_),
     .Y(net7024));
- BUFx2_ASAP7_75t_R hold7028 (.A(_01221_),
+ BUFx2_ASAP7_75t_R hold7028 (.A(_00318_),
     .Y(net7025));
- BUFx2_ASAP7_75t_R hold7029 (.A(_01349_),
+ BUFx2_ASAP7_75t_R hold7029 (.A(_00243_),
     .Y(net7026));
- BUFx2_ASAP7_75t_R hold7030 (.A(_01204_),
+ BUFx2_ASAP7_75t_R hold7030 (.A(_00702_),
     .Y(net7027));
- BUFx2_ASAP7_75t_R hold7031 (.A(_00318_),
+ BUFx2_ASAP7_75t_R hold7031 (.A(_00551_),
     .Y(net7028));
- BUFx2_ASAP7_75t_R hold7032 (.A(_00243_),
+ BUFx2_ASAP7_75t_R hold7032 (.A(_02727_),
     .Y(net7029));
- BUFx2_ASAP7_75t_R hold7033 (.A(_00702_),
+ BUFx2_ASAP7_75t_R hold7033 (.A(_02374_),
     .Y(net7030));
- BUFx2_ASAP7_75t_R hold7034 (.A(_00551_),
+ BUFx2_ASAP7_75t_R hold7034 (.A(net4200),
     .Y(net7031));
- BUFx2_ASAP7_75t_R hold7035 (.A(_02727_),
+ BUFx2_ASAP7_75t_R hold7035 (.A(_02678_),
     .Y(net7032));
- BUFx2_ASAP7_75t_R hold7036 (.A(_02374_),
+ BUFx2_ASAP7_75t_R hold7036 (.A(_01916_),
     .Y(net7033));
- BUFx2_ASAP7_75t_R hold7037 (.A(net4200),
+ BUFx2_ASAP7_75t_R hold7037 (.A(_01993_),
     .Y(net7034));
- BUFx2_ASAP7_75t_R hold7038 (.A(_02678_),
+ BUFx2_ASAP7_75t_R hold7038 (.A(_01078_),
     .Y(net7035));
- BUFx2_ASAP7_75t_R hold7039 (.A(_01916_),
+ BUFx2_ASAP7_75t_R hold7039 (.A(_02104_),
     .Y(net7036));
- BUFx2_ASAP7_75t_R hold7040 (.A(_01993_),
+ BUFx2_ASAP7_75t_R hold7040 (.A(_00283_),
     .Y(net7037));
- BUFx2_ASAP7_75t_R hold7041 (.A(_01078_),
+ BUFx2_ASAP7_75t_R hold7041 (.A(_04197_),
     .Y(net7038));
- BUFx2_ASAP7_75t_R hold7042 (.A(_02104_),
+ BUFx2_ASAP7_75t_R hold7042 (.A(_00455_),
     .Y(net7039));
- BUFx2_ASAP7_75t_R hold7043 (.A(_00283_),
+ BUFx2_ASAP7_75t_R hold7043 (.A(_02185_),
     .Y(net7040));
- BUFx2_ASAP7_75t_R hold7044 (.A(_04197_),
+ BUFx2_ASAP7_75t_R hold7044 (.A(_00252_),
     .Y(net7041));
- BUFx2_ASAP7_75t_R hold7045 (.A(_00455_),
+ BUFx2_ASAP7_75t_R hold7045 (.A(_01224_),
     .Y(net7042));
- BUFx2_ASAP7_75t_R hold7046 (.A(_02185_),
+ BUFx2_ASAP7_75t_R hold7046 (.A(_01236_),
     .Y(net7043));
- BUFx2_ASAP7_75t_R hold7047 (.A(_00252_),
+ BUFx2_ASAP7_75t_R hold7047 (.A(_01209_),
     .Y(net7044));
- BUFx2_ASAP7_75t_R hold7048 (.A(_01224_),
+ BUFx2_ASAP7_75t_R hold7048 (.A(_01384_),
     .Y(net7045));
- BUFx2_ASAP7_75t_R hold7049 (.A(_01236_),
+ BUFx2_ASAP7_75t_R hold7049 (.A(_01466_),
     .Y(net7046));
- BUFx2_ASAP7_75t_R hold7050 (.A(_01209_),
+ BUFx2_ASAP7_75t_R hold7050 (.A(_01416_),
     .Y(net7047));
- BUFx2_ASAP7_75t_R hold7051 (.A(_01384_),
+ BUFx2_ASAP7_75t_R hold7051 (.A(_00513_),
     .Y(net7048));
- BUFx2_ASAP7_75t_R hold7052 (.A(_01466_),
+ BUFx2_ASAP7_75t_R hold7052 (.A(_02643_),
     .Y(net7049));
- BUFx2_ASAP7_75t_R hold7053 (.A(_01416_),
+ BUFx2_ASAP7_75t_R hold7053 (.A(_02214_),
     .Y(net7050));
- BUFx2_ASAP7_75t_R hold7054 (.A(_00513_),
+ BUFx2_ASAP7_75t_R hold7054 (.A(_00684_),
     .Y(net7051));
- BUFx2_ASAP7_75t_R hold7055 (.A(_02643_),
+ BUFx2_ASAP7_75t_R hold7055 (.A(_01220_),
     .Y(net7052));
- BUFx2_ASAP7_75t_R hold7056 (.A(_02214_),
+ BUFx2_ASAP7_75t_R hold7056 (.A(_01431_),
     .Y(net7053));
- BUFx2_ASAP7_75t_R hold7057 (.A(_00684_),
+ BUFx2_ASAP7_75t_R hold7057 (.A(_00387_),
     .Y(net7054));
- BUFx2_ASAP7_75t_R hold7058 (.A(_01220_),
+ BUFx2_ASAP7_75t_R hold7058 (.A(_10568_),
     .Y(net7055));
- BUFx2_ASAP7_75t_R hold7059 (.A(_01431_),
+ BUFx2_ASAP7_75t_R hold7059 (.A(_00563_),
     .Y(net7056));
- BUFx2_ASAP7_75t_R hold7060 (.A(_00387_),
+ BUFx2_ASAP7_75t_R hold7060 (.A(_01396_),
     .Y(net7057));
- BUFx2_ASAP7_75t_R hold7061 (.A(_10568_),
+ BUFx2_ASAP7_75t_R hold7061 (.A(_02818_),
     .Y(net7058));
- BUFx2_ASAP7_75t_R hold7062 (.A(_00563_),
+ BUFx2_ASAP7_75t_R hold7062 (.A(_02885_),
     .Y(net7059));
- BUFx2_ASAP7_75t_R hold7063 (.A(_01396_),
+ BUFx2_ASAP7_75t_R hold7063 (.A(_04192_),
     .Y(net7060));
- BUFx2_ASAP7_75t_R hold7064 (.A(_02818_),
+ BUFx2_ASAP7_75t_R hold7064 (.A(_01397_),
     .Y(net7061));
- BUFx2_ASAP7_75t_R hold7065 (.A(_02885_),
+ BUFx2_ASAP7_75t_R hold7065 (.A(_00437_),
     .Y(net7062));
- BUFx2_ASAP7_75t_R hold7066 (.A(_04192_),
+ BUFx2_ASAP7_75t_R hold7066 (.A(_02902_),
     .Y(net7063));
- BUFx2_ASAP7_75t_R hold7067 (.A(_01397_),
+ BUFx2_ASAP7_75t_R hold7067 (.A(_00258_),
     .Y(net7064));
- BUFx2_ASAP7_75t_R hold7068 (.A(_00437_),
+ BUFx2_ASAP7_75t_R hold7068 (.A(_02747_),
     .Y(net7065));
- BUFx2_ASAP7_75t_R hold7069 (.A(_02902_),
+ BUFx2_ASAP7_75t_R hold7069 (.A(_00906_),
     .Y(net7066));
- BUFx2_ASAP7_75t_R hold7070 (.A(_00258_),
+ BUFx2_ASAP7_75t_R hold7070 (.A(net935),
     .Y(net7067));
- BUFx2_ASAP7_75t_R hold7071 (.A(_02747_),
+ BUFx2_ASAP7_75t_R hold7071 (.A(_04208_),
     .Y(net7068));
- BUFx2_ASAP7_75t_R hold7072 (.A(_00906_),
+ BUFx2_ASAP7_75t_R hold7072 (.A(_01067_),
     .Y(net7069));
- BUFx2_ASAP7_75t_R hold7073 (.A(net935),
+ BUFx2_ASAP7_75t_R hold7073 (.A(_01414_),
     .Y(net7070));
- BUFx2_ASAP7_75t_R hold7074 (.A(_04208_),
+ BUFx2_ASAP7_75t_R hold7074 (.A(net473),
     .Y(net7071));
- BUFx2_ASAP7_75t_R hold7075 (.A(_01067_),
+ BUFx2_ASAP7_75t_R hold7075 (.A(_01388_),
     .Y(net7072));
- BUFx2_ASAP7_75t_R hold7076 (.A(_01414_),
+ BUFx2_ASAP7_75t_R hold7076 (.A(_00593_),
     .Y(net7073));
- BUFx2_ASAP7_75t_R hold7077 (.A(net473),
+ BUFx2_ASAP7_75t_R hold7077 (.A(_01227_),
     .Y(net7074));
- BUFx2_ASAP7_75t_R hold7078 (.A(_01388_),
+ BUFx2_ASAP7_75t_R hold7078 (.A(_02701_),
     .Y(net7075));
- BUFx2_ASAP7_75t_R hold7079 (.A(_00593_),
+ BUFx2_ASAP7_75t_R hold7079 (.A(_01206_),
     .Y(net7076));
- BUFx2_ASAP7_75t_R hold7080 (.A(_01227_),
+ BUFx2_ASAP7_75t_R hold7080 (.A(_02826_),
     .Y(net7077));
- BUFx2_ASAP7_75t_R hold7081 (.A(_02701_),
+ BUFx2_ASAP7_75t_R hold7081 (.A(_00963_),
     .Y(net7078));
- BUFx2_ASAP7_75t_R hold7082 (.A(_01206_),
+ BUFx2_ASAP7_75t_R hold7082 (.A(_00289_),
     .Y(net7079));
- BUFx2_ASAP7_75t_R hold7083 (.A(_02826_),
+ BUFx2_ASAP7_75t_R hold7083 (.A(_01134_),
     .Y(net7080));
- BUFx2_ASAP7_75t_R hold7084 (.A(_00963_),
+ BUFx2_ASAP7_75t_R hold7084 (.A(_00316_),
     .Y(net7081));
- BUFx2_ASAP7_75t_R hold7085 (.A(_00289_),
+ BUFx2_ASAP7_75t_R hold7085 (.A(_00291_),
     .Y(net7082));
- BUFx2_ASAP7_75t_R hold7086 (.A(_01134_),
+ BUFx2_ASAP7_75t_R hold7086 (.A(_00256_),
     .Y(net7083));
- BUFx2_ASAP7_75t_R hold7087 (.A(_00316_),
+ BUFx2_ASAP7_75t_R hold7087 (.A(_01945_),
     .Y(net7084));
- BUFx2_ASAP7_75t_R hold7088 (.A(_00291_),
+ BUFx2_ASAP7_75t_R hold7088 (.A(_02691_),
     .Y(net7085));
- BUFx2_ASAP7_75t_R hold7089 (.A(_00256_),
+ BUFx2_ASAP7_75t_R hold7089 (.A(_02884_),
     .Y(net7086));
- BUFx2_ASAP7_75t_R hold7090 (.A(_01945_),
+ BUFx2_ASAP7_75t_R hold7090 (.A(_02219_),
     .Y(net7087));
- BUFx2_ASAP7_75t_R hold7091 (.A(_02691_),
+ BUFx2_ASAP7_75t_R hold7091 (.A(_04193_),
     .Y(net7088));
- BUFx2_ASAP7_75t_R hold7092 (.A(_02884_),
+ BUFx2_ASAP7_75t_R hold7092 (.A(_00618_),
     .Y(net7089));
- BUFx2_ASAP7_75t_R hold7093 (.A(_02219_),
+ BUFx2_ASAP7_75t_R hold7093 (.A(_00342_),
     .Y(net7090));
- BUFx2_ASAP7_75t_R hold7094 (.A(_04193_),
+ BUFx2_ASAP7_75t_R hold7094 (.A(_00379_),
     .Y(net7091));
- BUFx2_ASAP7_75t_R hold7095 (.A(_00618_),
+ BUFx2_ASAP7_75t_R hold7095 (.A(_00132_),
     .Y(net7092));
- BUFx2_ASAP7_75t_R hold7096 (.A(_00342_),
+ BUFx2_ASAP7_75t_R hold7096 (.A(_00609_),
     .Y(net7093));
- BUFx2_ASAP7_75t_R hold7097 (.A(_00379_),
+ BUFx2_ASAP7_75t_R hold7097 (.A(_00353_),
     .Y(net7094));
- BUFx2_ASAP7_75t_R hold7098 (.A(_00132_),
-    .Y(net7095));
- BUFx2_ASAP7_75t_R hold7099 (.A(_00609_),
-    .Y(net7096));
- BUFx2_ASAP7_75t_R hold7100 (.A(_00353_),
-    .Y(net7097));
  BUFx4_ASAP7_75t_R input1 (.A(ch_tdata[0]),
     .Y(net1));
  BUFx4_ASAP7_75t_R input10 (.A(ch_tdata[108]),
@@ -58215,13 +58206,13 @@ module bf_top (ch_tlast,
     .Y(net3));
  BUFx4_ASAP7_75t_R input30 (.A(ch_tdata[126]),
     .Y(net30));
- BUFx2_ASAP7_75t_L input300 (.A(net6968),
+ BUFx2_ASAP7_75t_L input300 (.A(net4210),
     .Y(net300));
  BUFx2_ASAP7_75t_L input301 (.A(sync_tile[3]),
     .Y(net301));
  BUFx2_ASAP7_75t_SL input302 (.A(net4339),
     .Y(net302));
- BUFx2_ASAP7_75t_SL input303 (.A(net6967),
+ BUFx2_ASAP7_75t_SL input303 (.A(vox_tready),
     .Y(net303));
  BUFx4_ASAP7_75t_R input31 (.A(ch_tdata[127]),
     .Y(net31));
@@ -68409,7 +68400,7 @@ module bf_top (ch_tlast,
     .QN(_02808_),
     .D(_11022_),
     .SE(net2518),
-    .SI(net6983));
+    .SI(net6980));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.credit_used[3]$_DFF_P_  (.CLK(clk_tree_1000100_net),
     .QN(_02809_),
     .D(_11025_),
@@ -68926,7 +68917,7 @@ module bf_top (ch_tlast,
     .QN(_02523_),
     .D(net2321),
     .SE(net2483),
-    .SI(net7095));
+    .SI(net7092));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.magnitude_z[2]$_DFF_P_  (.CLK(clk_tree_1000011_net),
     .QN(_02524_),
     .D(_11241_),
@@ -69151,7 +69142,7 @@ module bf_top (ch_tlast,
     .QN(_01135_),
     .D(_05932_),
     .SE(net2491),
-    .SI(net7083));
+    .SI(net7080));
  SDFHx1_ASAP7_75t_SL \u_geometry_sequencer.pass_vsrc[1]$_DFFE_PP_  (.CLK(clk_tree_0111001_net),
     .QN(_01123_),
     .D(_05908_),
@@ -69466,7 +69457,7 @@ module bf_top (ch_tlast,
     .QN(_00691_),
     .D(_05218_),
     .SE(net2623),
-    .SI(net7024));
+    .SI(net7021));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[12][10]$_DFFE_PP_  (.CLK(clk_tree_0000110_net),
     .QN(_00701_),
     .D(_05238_),
@@ -69701,7 +69692,7 @@ module bf_top (ch_tlast,
     .QN(_00732_),
     .D(_05304_),
     .SE(net2641),
-    .SI(net7059));
+    .SI(net7056));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[15][0]$_DFFE_PP_  (.CLK(clk_tree_0001000_net),
     .QN(_00739_),
     .D(_05320_),
@@ -69771,7 +69762,7 @@ module bf_top (ch_tlast,
     .QN(_00746_),
     .D(_05334_),
     .SE(net2634),
-    .SI(net7088));
+    .SI(net7085));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[15][8]$_DFFE_PP_  (.CLK(clk_tree_0001010_net),
     .QN(_00747_),
     .D(_05336_),
@@ -69791,7 +69782,7 @@ module bf_top (ch_tlast,
     .QN(_00525_),
     .D(_04866_),
     .SE(net2635),
-    .SI(net7096));
+    .SI(net7093));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[1][11]$_DFFE_PP_  (.CLK(clk_tree_0000101_net),
     .QN(_00526_),
     .D(_04868_),
@@ -69891,7 +69882,7 @@ module bf_top (ch_tlast,
     .QN(_00545_),
     .D(_04907_),
     .SE(net2633),
-    .SI(net7051));
+    .SI(net7048));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[2][15]$_DFFE_PP_  (.CLK(clk_tree_0001000_net),
     .QN(_00546_),
     .D(_04909_),
@@ -70021,7 +70012,7 @@ module bf_top (ch_tlast,
     .QN(_00556_),
     .D(_04932_),
     .SE(net2641),
-    .SI(net7030));
+    .SI(net7027));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][0]$_DFFE_PP_  (.CLK(clk_tree_0001001_net),
     .QN(_00563_),
     .D(_04948_),
@@ -70051,7 +70042,7 @@ module bf_top (ch_tlast,
     .QN(_00577_),
     .D(_04977_),
     .SE(net2621),
-    .SI(net7076));
+    .SI(net7073));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][15]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_00578_),
     .D(_04979_),
@@ -70076,7 +70067,7 @@ module bf_top (ch_tlast,
     .QN(_00567_),
     .D(_04956_),
     .SE(net2584),
-    .SI(net7031));
+    .SI(net7028));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][5]$_DFFE_PP_  (.CLK(clk_tree_0001111_net),
     .QN(_00568_),
     .D(_04958_),
@@ -70291,7 +70282,7 @@ module bf_top (ch_tlast,
     .QN(_00625_),
     .D(_05076_),
     .SE(net2624),
-    .SI(net7092));
+    .SI(net7089));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[7][15]$_DFFE_PP_  (.CLK(clk_tree_0001100_net),
     .QN(_00626_),
     .D(_05078_),
@@ -70501,7 +70492,7 @@ module bf_top (ch_tlast,
     .QN(_00652_),
     .D(_05134_),
     .SE(net2637),
-    .SI(net7054));
+    .SI(net7051));
  SDFHx2_ASAP7_75t_SL \u_geometry_sequencer.queue_count[0]$_DFF_P_  (.CLK(clk_tree_0010010_net),
     .D(_10999_),
     .QN(_02801_),
@@ -70516,7 +70507,7 @@ module bf_top (ch_tlast,
     .QN(_02803_),
     .D(_11006_),
     .SE(net2583),
-    .SI(net7089));
+    .SI(net7086));
  SDFHx2_ASAP7_75t_SL \u_geometry_sequencer.queue_count[3]$_DFF_P_  (.CLK(clk_tree_0010010_net),
     .D(_11009_),
     .QN(_02804_),
@@ -70556,7 +70547,7 @@ module bf_top (ch_tlast,
     .QN(_02182_),
     .D(_08882_),
     .SE(net2538),
-    .SI(net6995));
+    .SI(net6992));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[15]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_02183_),
     .D(_08883_),
@@ -70808,7 +70799,7 @@ module bf_top (ch_tlast,
     .QN(_02278_),
     .D(_09254_),
     .SE(net2473),
-    .SI(net7002));
+    .SI(net6999));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[31]$_DFF_P_  (.CLK(clk_tree_1010000_net),
     .QN(_02279_),
     .D(_09258_),
@@ -70898,7 +70889,7 @@ module bf_top (ch_tlast,
     .QN(_02235_),
     .D(_08977_),
     .SE(net2473),
-    .SI(net7090));
+    .SI(net7087));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_carry[4]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02236_),
     .D(_08978_),
@@ -70918,7 +70909,7 @@ module bf_top (ch_tlast,
     .QN(_02239_),
     .D(_08981_),
     .SE(net2474),
-    .SI(net7014));
+    .SI(net7011));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_carry[8]$_DFF_P_  (.CLK(clk_tree_1010000_net),
     .QN(_02240_),
     .D(_08982_),
@@ -70978,7 +70969,7 @@ module bf_top (ch_tlast,
     .QN(_02219_),
     .D(_08961_),
     .SE(net2473),
-    .SI(net6970));
+    .SI(net6969));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_sum[4]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02220_),
     .D(_08962_),
@@ -71193,7 +71184,7 @@ module bf_top (ch_tlast,
     .QN(_02307_),
     .D(_09237_),
     .SE(net2474),
-    .SI(net7003));
+    .SI(net7000));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_sum[28]$_DFF_P_  (.CLK(clk_tree_1001110_net),
     .QN(_02308_),
     .D(_09246_),
@@ -71314,7 +71305,7 @@ module bf_top (ch_tlast,
     .QN(_02693_),
     .D(_10660_),
     .SE(net2583),
-    .SI(net7062));
+    .SI(net7059));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.root_valid[7]$_DFF_P_  (.CLK(clk_tree_0010000_net),
     .QN(_02694_),
     .D(_10661_),
@@ -71581,7 +71572,7 @@ module bf_top (ch_tlast,
     .QN(_02370_),
     .D(net2828),
     .SE(net2475),
-    .SI(net7004));
+    .SI(net7001));
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[28]$_DFF_P__2831  (.L(net2828));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[29]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02371_),
@@ -71788,7 +71779,7 @@ module bf_top (ch_tlast,
     .QN(_02464_),
     .D(net2858),
     .SE(net2468),
-    .SI(net7033));
+    .SI(net7030));
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[62]$_DFF_P__2861  (.L(net2858));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[63]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02465_),
@@ -71940,7 +71931,7 @@ module bf_top (ch_tlast,
     .QN(_02491_),
     .D(net2830),
     .SE(net2475),
-    .SI(net7017));
+    .SI(net7014));
  TIELOx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[89]$_DFF_P__2833  (.L(net2830));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[8]$_DFF_P_  (.CLK(clk_tree_1100101_net),
     .QN(_02350_),
@@ -72052,7 +72043,7 @@ module bf_top (ch_tlast,
     .QN(_02339_),
     .D(_09603_),
     .SE(net2479),
-    .SI(net6998));
+    .SI(net6995));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[28]$_DFF_P_  (.CLK(clk_tree_1001111_net),
     .QN(_02340_),
     .D(_09595_),
@@ -72584,7 +72575,7 @@ module bf_top (ch_tlast,
     .QN(_02676_),
     .D(_10642_),
     .SE(net2539),
-    .SI(net7043));
+    .SI(net7040));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[18]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .QN(_02677_),
     .D(_10643_),
@@ -72799,7 +72790,7 @@ module bf_top (ch_tlast,
     .QN(_02646_),
     .D(_10612_),
     .SE(net2541),
-    .SI(net7010));
+    .SI(net7007));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[12]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_02647_),
     .D(net6844),
@@ -72834,12 +72825,12 @@ module bf_top (ch_tlast,
     .QN(_02653_),
     .D(_10619_),
     .SE(net2539),
-    .SI(net6988));
+    .SI(net6985));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[19]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .QN(_02654_),
     .D(_10620_),
     .SE(net2539),
-    .SI(net7035));
+    .SI(net7032));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[1]$_DFF_P_  (.CLK(clk_tree_1101000_net),
     .QN(_02636_),
     .D(_10602_),
@@ -72894,7 +72885,7 @@ module bf_top (ch_tlast,
     .QN(_02642_),
     .D(_10608_),
     .SE(net2537),
-    .SI(net6993));
+    .SI(net6990));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[8]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_02643_),
     .D(_10609_),
@@ -73014,7 +73005,7 @@ module bf_top (ch_tlast,
     .QN(_02121_),
     .D(_08825_),
     .SE(net2548),
-    .SI(net7039));
+    .SI(net7036));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.less_q[7]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_02122_),
     .D(net6928),
@@ -73129,7 +73120,7 @@ module bf_top (ch_tlast,
     .QN(_02618_),
     .D(_10584_),
     .SE(net2537),
-    .SI(net6999));
+    .SI(net6996));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[4]$_DFF_P_  (.CLK(clk_tree_1101001_net),
     .QN(_02619_),
     .D(_10585_),
@@ -73154,7 +73145,7 @@ module bf_top (ch_tlast,
     .QN(_02623_),
     .D(_10589_),
     .SE(net2541),
-    .SI(net7052));
+    .SI(net7049));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[9]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_02624_),
     .D(_10590_),
@@ -73412,7 +73403,7 @@ module bf_top (ch_tlast,
     .SI(_02589_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[3]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_02602_),
-    .D(net7058),
+    .D(net7055),
     .SE(net2537),
     .SI(net6919));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[4]$_DFF_P_  (.CLK(clk_tree_1101000_net),
@@ -73424,7 +73415,7 @@ module bf_top (ch_tlast,
     .QN(_02604_),
     .D(_10570_),
     .SE(net2538),
-    .SI(net6987));
+    .SI(net6984));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[6]$_DFF_P_  (.CLK(clk_tree_1110010_net),
     .QN(_02605_),
     .D(_10571_),
@@ -73434,7 +73425,7 @@ module bf_top (ch_tlast,
     .QN(_02606_),
     .D(_10572_),
     .SE(net2537),
-    .SI(net7053));
+    .SI(net7050));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[8]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_02607_),
     .D(_10573_),
@@ -73544,7 +73535,7 @@ module bf_top (ch_tlast,
     .QN(_02084_),
     .D(_08700_),
     .SE(net2526),
-    .SI(net7068));
+    .SI(net7065));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[3].root_q[1]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02085_),
     .D(_08706_),
@@ -73749,7 +73740,7 @@ module bf_top (ch_tlast,
     .QN(_02594_),
     .D(_10560_),
     .SE(net2540),
-    .SI(net7007));
+    .SI(net7004));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.pending_q[8]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_02595_),
     .D(_10561_),
@@ -73834,7 +73825,7 @@ module bf_top (ch_tlast,
     .QN(_01981_),
     .D(net2424),
     .SE(net2544),
-    .SI(net7037));
+    .SI(net7034));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.triple_q[2]$_DFF_P_  (.CLK(clk_tree_1101100_net),
     .QN(_01982_),
     .D(_08353_),
@@ -73904,7 +73895,7 @@ module bf_top (ch_tlast,
     .QN(_02009_),
     .D(_08263_),
     .SE(net2528),
-    .SI(net7009));
+    .SI(net7006));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].root_q[6]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_02010_),
     .D(_08271_),
@@ -74094,7 +74085,7 @@ module bf_top (ch_tlast,
     .QN(_02584_),
     .D(_10550_),
     .SE(net2540),
-    .SI(net6991));
+    .SI(net6988));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.pending_q[6]$_DFF_P_  (.CLK(clk_tree_1101011_net),
     .QN(_02585_),
     .D(_10551_),
@@ -74139,7 +74130,7 @@ module bf_top (ch_tlast,
     .QN(_02729_),
     .D(_10782_),
     .SE(net2542),
-    .SI(net7056));
+    .SI(net7053));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.remainder_q[4]$_DFF_P_  (.CLK(clk_tree_1101100_net),
     .QN(_02730_),
     .D(_10787_),
@@ -74199,7 +74190,7 @@ module bf_top (ch_tlast,
     .QN(_01445_),
     .D(net3595),
     .SE(net2542),
-    .SI(net7032));
+    .SI(net7029));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.triple_q[2]$_DFF_P_  (.CLK(clk_tree_1010111_net),
     .QN(_01446_),
     .D(_07096_),
@@ -74329,7 +74320,7 @@ module bf_top (ch_tlast,
     .QN(_02721_),
     .D(_10747_),
     .SE(net2530),
-    .SI(net7049));
+    .SI(net7046));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.remainder_q[11]$_DFF_P_  (.CLK(clk_tree_1010110_net),
     .QN(_02722_),
     .D(_10752_),
@@ -74464,7 +74455,7 @@ module bf_top (ch_tlast,
     .QN(_02702_),
     .D(_10678_),
     .SE(net2543),
-    .SI(net7078));
+    .SI(net7075));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.triple_q[8]$_DFF_P_  (.CLK(clk_tree_1010101_net),
     .QN(_02703_),
     .D(_10680_),
@@ -74604,7 +74595,7 @@ module bf_top (ch_tlast,
     .QN(_01111_),
     .D(_05800_),
     .SE(net2533),
-    .SI(net7074));
+    .SI(net7071));
  SDFHx1_ASAP7_75t_SL \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[6]$_DFF_P_  (.CLK(clk_tree_1010101_net),
     .QN(_01112_),
     .D(_05795_),
@@ -74649,7 +74640,7 @@ module bf_top (ch_tlast,
     .QN(_00485_),
     .D(_04691_),
     .SE(net2628),
-    .SI(net7015));
+    .SI(net7012));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_issue_walker.index[5]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00486_),
     .D(_04696_),
@@ -74659,7 +74650,7 @@ module bf_top (ch_tlast,
     .QN(_00487_),
     .D(_04702_),
     .SE(net2628),
-    .SI(net6996));
+    .SI(net6993));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.index[7]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00488_),
     .D(_04704_),
@@ -74899,7 +74890,7 @@ module bf_top (ch_tlast,
     .QN(_02827_),
     .D(_11080_),
     .SE(net2460),
-    .SI(net7080));
+    .SI(net7077));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_lead_walker.index[3]$_DFFE_PP_  (.CLK(clk_tree_1000100_net),
     .QN(_02828_),
     .D(_11081_),
@@ -74964,7 +74955,7 @@ module bf_top (ch_tlast,
     .QN(_02538_),
     .D(_10380_),
     .SE(net2519),
-    .SI(net7012));
+    .SI(net7009));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_lead_walker.x[2]$_DFFE_PP_  (.CLK(clk_tree_1000111_net),
     .QN(_02539_),
     .D(_10384_),
@@ -75334,7 +75325,7 @@ module bf_top (ch_tlast,
     .QN(_01181_),
     .D(_06109_),
     .SE(net2488),
-    .SI(net7006));
+    .SI(net7003));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.z_start[2]$_DFFE_PP_  (.CLK(clk_tree_0111000_net),
     .QN(_01182_),
     .D(_06111_),
@@ -75444,7 +75435,7 @@ module bf_top (ch_tlast,
     .QN(_02819_),
     .D(_11059_),
     .SE(net2818),
-    .SI(net7061));
+    .SI(net7058));
  SDFHx1_ASAP7_75t_L \u_ingress.beat_count[4]$_DFFE_PP_  (.CLK(clk_island1__net),
     .QN(_02820_),
     .D(_11060_),
@@ -75744,7 +75735,7 @@ module bf_top (ch_tlast,
     .QN(_00922_),
     .D(net6450),
     .SE(net2575),
-    .SI(net7081));
+    .SI(net7078));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[14]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00787_),
     .D(net6889),
@@ -75869,7 +75860,7 @@ module bf_top (ch_tlast,
     .QN(_00944_),
     .D(net6834),
     .SE(net2576),
-    .SI(net7069));
+    .SI(net7066));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[172]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00945_),
     .D(net6794),
@@ -76027,7 +76018,7 @@ module bf_top (ch_tlast,
     .SI(_00793_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[1]$_DFF_P_  (.CLK(clk_tree_1011111_net),
     .QN(_00774_),
-    .D(net6978),
+    .D(net6975),
     .SE(net2551),
     .SI(_00773_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[200]$_DFF_P_  (.CLK(clk_tree_1110110_net),
@@ -76209,7 +76200,7 @@ module bf_top (ch_tlast,
     .QN(_01005_),
     .D(net6548),
     .SE(net2570),
-    .SI(net7020));
+    .SI(net7017));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[233]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01006_),
     .D(net6762),
@@ -76362,7 +76353,7 @@ module bf_top (ch_tlast,
     .SI(_00803_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[2]$_DFF_P_  (.CLK(clk_tree_1011111_net),
     .QN(_00775_),
-    .D(net6977),
+    .D(net6974),
     .SE(net2551),
     .SI(_00776_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[30]$_DFF_P_  (.CLK(clk_tree_1110100_net),
@@ -76399,7 +76390,7 @@ module bf_top (ch_tlast,
     .QN(_00809_),
     .D(net6614),
     .SE(net2556),
-    .SI(net7034));
+    .SI(net7031));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[37]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00810_),
     .D(net6802),
@@ -76417,7 +76408,7 @@ module bf_top (ch_tlast,
     .SI(_00813_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[3]$_DFF_P_  (.CLK(clk_tree_1011111_net),
     .QN(_00776_),
-    .D(net6979),
+    .D(net6976),
     .SE(net2551),
     .SI(_00777_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[40]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -76472,7 +76463,7 @@ module bf_top (ch_tlast,
     .SI(_00823_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[4]$_DFF_P_  (.CLK(clk_tree_1011111_net),
     .QN(_00777_),
-    .D(net6980),
+    .D(net6977),
     .SE(net2551),
     .SI(net4311));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[50]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -76679,7 +76670,7 @@ module bf_top (ch_tlast,
     .QN(_00860_),
     .D(net6619),
     .SE(net2560),
-    .SI(net6985));
+    .SI(net6982));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[88]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00861_),
     .D(net6327),
@@ -76714,7 +76705,7 @@ module bf_top (ch_tlast,
     .QN(_00866_),
     .D(net6602),
     .SE(net2560),
-    .SI(net6981));
+    .SI(net6978));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[94]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00867_),
     .D(net6854),
@@ -76883,7 +76874,7 @@ module bf_top (ch_tlast,
     .QN(_00251_),
     .D(_04298_),
     .SE(net2580),
-    .SI(net7008));
+    .SI(net7005));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[113]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00252_),
     .D(_04299_),
@@ -76893,7 +76884,7 @@ module bf_top (ch_tlast,
     .QN(_00253_),
     .D(_04300_),
     .SE(net2580),
-    .SI(net7044));
+    .SI(net7041));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[115]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00254_),
     .D(_04301_),
@@ -76920,7 +76911,7 @@ module bf_top (ch_tlast,
     .SE(net2579),
     .SI(_00257_));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[11]$_DFF_P_  (.CLK(clk_gate0_0010_net),
-    .D(net7041),
+    .D(net7038),
     .QN(_00150_),
     .SE(net2802),
     .SI(_00148_));
@@ -76928,7 +76919,7 @@ module bf_top (ch_tlast,
     .QN(_00259_),
     .D(_04306_),
     .SE(net2578),
-    .SI(net7085));
+    .SI(net7082));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[121]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00260_),
     .D(_04307_),
@@ -77013,12 +77004,12 @@ module bf_top (ch_tlast,
     .QN(_00275_),
     .D(_04322_),
     .SE(net2580),
-    .SI(net7019));
+    .SI(net7016));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[137]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .D(_04323_),
     .QN(_00276_),
     .SE(net2579),
-    .SI(net7086));
+    .SI(net7083));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[138]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00277_),
     .D(_04324_),
@@ -77028,7 +77019,7 @@ module bf_top (ch_tlast,
     .QN(_00278_),
     .D(_04325_),
     .SE(net2578),
-    .SI(net7028));
+    .SI(net7025));
  SDFHx2_ASAP7_75t_R \u_ingress.win_data[13]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(_04199_),
     .QN(_00152_),
@@ -77063,17 +77054,17 @@ module bf_top (ch_tlast,
     .D(_04331_),
     .QN(_00284_),
     .SE(net2578),
-    .SI(net7067));
+    .SI(net7064));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[146]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00285_),
     .D(_04332_),
     .SE(net2580),
-    .SI(net6984));
+    .SI(net6981));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[147]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .D(_04333_),
     .QN(_00286_),
     .SE(net2561),
-    .SI(net7029));
+    .SI(net7026));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[148]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00287_),
     .D(net2737),
@@ -77173,7 +77164,7 @@ module bf_top (ch_tlast,
     .D(net2742),
     .QN(_00304_),
     .SE(net2804),
-    .SI(net7040));
+    .SI(net7037));
  SDFHx2_ASAP7_75t_R \u_ingress.win_data[166]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .D(net2743),
     .QN(_00305_),
@@ -77223,7 +77214,7 @@ module bf_top (ch_tlast,
     .QN(_00313_),
     .D(net2745),
     .SE(net2804),
-    .SI(net7084));
+    .SI(net7081));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[175]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00314_),
     .D(net2746),
@@ -77238,7 +77229,7 @@ module bf_top (ch_tlast,
     .QN(_00316_),
     .D(net2747),
     .SE(net2804),
-    .SI(net7082));
+    .SI(net7079));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[178]$_DFF_P_  (.CLK(clk_gate0_0011_net),
     .QN(_00317_),
     .D(net2748),
@@ -77393,7 +77384,7 @@ module bf_top (ch_tlast,
     .QN(_00343_),
     .D(_04390_),
     .SE(net2573),
-    .SI(net7093));
+    .SI(net7090));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[205]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00344_),
     .D(_04391_),
@@ -77408,7 +77399,7 @@ module bf_top (ch_tlast,
     .QN(_00346_),
     .D(_04393_),
     .SE(net2573),
-    .SI(net6982));
+    .SI(net6979));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[208]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00347_),
     .D(_04394_),
@@ -77453,7 +77444,7 @@ module bf_top (ch_tlast,
     .QN(_00354_),
     .D(_04401_),
     .SE(net2573),
-    .SI(net7097));
+    .SI(net7094));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[216]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00355_),
     .D(_04402_),
@@ -77530,7 +77521,7 @@ module bf_top (ch_tlast,
     .SE(net2817),
     .SI(_00367_));
  SDFHx2_ASAP7_75t_R \u_ingress.win_data[22]$_DFF_P_  (.CLK(clk_gate0_0000_net),
-    .D(net7071),
+    .D(net7068),
     .QN(_00161_),
     .SE(net2802),
     .SI(_00160_));
@@ -77598,7 +77589,7 @@ module bf_top (ch_tlast,
     .QN(_00380_),
     .D(net2759),
     .SE(net2816),
-    .SI(net7094));
+    .SI(net7091));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[242]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00381_),
     .D(net2760),
@@ -77648,7 +77639,7 @@ module bf_top (ch_tlast,
     .D(net2768),
     .QN(_00389_),
     .SE(net2816),
-    .SI(net7057));
+    .SI(net7054));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[251]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00390_),
     .D(net2769),
@@ -77865,7 +77856,7 @@ module bf_top (ch_tlast,
     .SE(net2553),
     .SI(_00195_));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[5]$_DFF_P_  (.CLK(clk_gate0_0010_net),
-    .D(net7005),
+    .D(net7002),
     .QN(_00144_),
     .SE(net2520),
     .SI(net486));
@@ -77873,7 +77864,7 @@ module bf_top (ch_tlast,
     .D(_04246_),
     .QN(_00199_),
     .SE(net2553),
-    .SI(net7070));
+    .SI(net7067));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[61]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .D(_04247_),
     .QN(_00200_),
@@ -77893,7 +77884,7 @@ module bf_top (ch_tlast,
     .QN(_00203_),
     .D(_04250_),
     .SE(net2554),
-    .SI(net6989));
+    .SI(net6986));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[65]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00204_),
     .D(_04251_),
@@ -77920,7 +77911,7 @@ module bf_top (ch_tlast,
     .SE(net2554),
     .SI(_00207_));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[6]$_DFF_P_  (.CLK(clk_gate0_0010_net),
-    .D(net7063),
+    .D(net7060),
     .QN(_00145_),
     .SE(net2551),
     .SI(_00141_));
@@ -77958,7 +77949,7 @@ module bf_top (ch_tlast,
     .QN(_00215_),
     .D(_04262_),
     .SE(net2559),
-    .SI(net6994));
+    .SI(net6991));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[77]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00216_),
     .D(_04263_),
@@ -77975,7 +77966,7 @@ module bf_top (ch_tlast,
     .SE(net2582),
     .SI(_00217_));
  SDFHx2_ASAP7_75t_R \u_ingress.win_data[7]$_DFF_P_  (.CLK(clk_gate0_0000_net),
-    .D(net7091),
+    .D(net7088),
     .QN(_00146_),
     .SE(net2551),
     .SI(_00147_));
@@ -78123,7 +78114,7 @@ module bf_top (ch_tlast,
     .QN(_02900_),
     .D(_11209_),
     .SE(net2645),
-    .SI(net7066));
+    .SI(net7063));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_addr[0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01089_),
     .D(_05734_),
@@ -78143,7 +78134,7 @@ module bf_top (ch_tlast,
     .QN(_01101_),
     .D(_05758_),
     .SE(net2620),
-    .SI(net7073));
+    .SI(net7070));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_addr[13]$_SDFFE_PP0P_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01102_),
     .D(_05760_),
@@ -78198,7 +78189,7 @@ module bf_top (ch_tlast,
     .QN(_01057_),
     .D(_05670_),
     .SE(net2615),
-    .SI(net7079));
+    .SI(net7076));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[10]$_SDFFE_PP0P_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01067_),
     .D(_05690_),
@@ -78213,7 +78204,7 @@ module bf_top (ch_tlast,
     .QN(_01069_),
     .D(_05694_),
     .SE(net2616),
-    .SI(net7023));
+    .SI(net7020));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[13]$_SDFFE_PP0P_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01070_),
     .D(_05696_),
@@ -78238,7 +78229,7 @@ module bf_top (ch_tlast,
     .QN(_01074_),
     .D(_05704_),
     .SE(net2618),
-    .SI(net7047));
+    .SI(net7044));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[18]$_SDFFE_PP0P_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01075_),
     .D(_05706_),
@@ -78248,7 +78239,7 @@ module bf_top (ch_tlast,
     .QN(_01076_),
     .D(_05708_),
     .SE(net2617),
-    .SI(net7072));
+    .SI(net7069));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01058_),
     .D(_05672_),
@@ -78283,7 +78274,7 @@ module bf_top (ch_tlast,
     .QN(_01082_),
     .D(_05720_),
     .SE(net2616),
-    .SI(net7011));
+    .SI(net7008));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[26]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01083_),
     .D(_05722_),
@@ -78343,7 +78334,7 @@ module bf_top (ch_tlast,
     .QN(_01064_),
     .D(_05684_),
     .SE(net2619),
-    .SI(net7025));
+    .SI(net7022));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[8]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01065_),
     .D(_05686_),
@@ -78418,7 +78409,7 @@ module bf_top (ch_tlast,
     .QN(_01383_),
     .D(_06887_),
     .SE(net2586),
-    .SI(net7048));
+    .SI(net7045));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[20]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01402_),
     .D(_06925_),
@@ -78438,7 +78429,7 @@ module bf_top (ch_tlast,
     .QN(_01405_),
     .D(_06931_),
     .SE(net2790),
-    .SI(net7064));
+    .SI(net7061));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[24]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01406_),
     .D(_06933_),
@@ -78503,7 +78494,7 @@ module bf_top (ch_tlast,
     .QN(_01417_),
     .D(_06954_),
     .SE(net2586),
-    .SI(net7046));
+    .SI(net7043));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[36]$_SDFFE_PP0P_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_01418_),
     .D(_06955_),
@@ -78573,7 +78564,7 @@ module bf_top (ch_tlast,
     .QN(_01386_),
     .D(_06893_),
     .SE(net2618),
-    .SI(net7038));
+    .SI(net7035));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[5]$_SDFFE_PP0P_  (.CLK(clknet_leaf_5_ring_clk),
     .QN(_01387_),
     .D(_06895_),
@@ -78583,7 +78574,7 @@ module bf_top (ch_tlast,
     .QN(_01388_),
     .D(_06897_),
     .SE(net2586),
-    .SI(net7060));
+    .SI(net7057));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[7]$_SDFFE_PP0P_  (.CLK(clknet_leaf_5_ring_clk),
     .QN(_01389_),
     .D(_06899_),
@@ -78613,7 +78604,7 @@ module bf_top (ch_tlast,
     .QN(_01213_),
     .D(_06206_),
     .SE(net2619),
-    .SI(net7055));
+    .SI(net7052));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[12]$_SDFF_PP0_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01214_),
     .D(_06208_),
@@ -78623,7 +78614,7 @@ module bf_top (ch_tlast,
     .QN(_01215_),
     .D(_06210_),
     .SE(net2618),
-    .SI(net7075));
+    .SI(net7072));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[14]$_SDFF_PP0_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01216_),
     .D(_06212_),
@@ -78708,12 +78699,12 @@ module bf_top (ch_tlast,
     .QN(_01231_),
     .D(_06246_),
     .SE(net2616),
-    .SI(net7027));
+    .SI(net7024));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[2]$_SDFF_PP0_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01204_),
     .D(_06188_),
     .SE(net2616),
-    .SI(net7077));
+    .SI(net7074));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[30]$_SDFF_PP0_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01232_),
     .D(_06248_),
@@ -78723,7 +78714,7 @@ module bf_top (ch_tlast,
     .QN(_01233_),
     .D(_06250_),
     .SE(net2585),
-    .SI(net7018));
+    .SI(net7015));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[32]$_SDFF_PP0_  (.CLK(clknet_leaf_0_ring_clk),
     .QN(_01234_),
     .D(_06252_),
@@ -78738,7 +78729,7 @@ module bf_top (ch_tlast,
     .QN(_01236_),
     .D(_06256_),
     .SE(net2586),
-    .SI(net7050));
+    .SI(net7047));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[35]$_SDFF_PP0_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_01237_),
     .D(_06258_),
@@ -78828,7 +78819,7 @@ module bf_top (ch_tlast,
     .QN(_01209_),
     .D(_06198_),
     .SE(net2618),
-    .SI(net7045));
+    .SI(net7042));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[8]$_SDFF_PP0_  (.CLK(clknet_leaf_5_ring_clk),
     .QN(_01210_),
     .D(_06200_),
@@ -78893,7 +78884,7 @@ module bf_top (ch_tlast,
     .QN(_00410_),
     .D(_03325_),
     .SE(net2611),
-    .SI(net7021));
+    .SI(net7018));
  SDFHx1_ASAP7_75t_R \u_reset_clock.slice_rst[2]$_DFF_P_  (.CLK(clk_tree_1100001_net),
     .QN(_00411_),
     .D(net2792),
@@ -79078,7 +79069,7 @@ module bf_top (ch_tlast,
     .QN(_00443_),
     .D(_04545_),
     .SE(net2617),
-    .SI(net7065));
+    .SI(net7062));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[13]$_DFFE_PP_  (.CLK(clk_tree_0010100_net),
     .QN(_00444_),
     .D(_04547_),
@@ -79193,7 +79184,7 @@ module bf_top (ch_tlast,
     .QN(_00435_),
     .D(_04529_),
     .SE(net2617),
-    .SI(net7042));
+    .SI(net7039));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[5]$_DFFE_PP_  (.CLK(clk_tree_0010101_net),
     .QN(_00436_),
     .D(_04531_),
@@ -79343,7 +79334,7 @@ module bf_top (ch_tlast,
     .QN(_01938_),
     .D(_08102_),
     .SE(net2588),
-    .SI(net7087));
+    .SI(net7084));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[30]$_DFFE_PP_  (.CLK(clk_tree_0010110_net),
     .QN(_01966_),
     .D(_08245_),
@@ -79493,7 +79484,7 @@ module bf_top (ch_tlast,
     .QN(_00006_),
     .D(_03761_),
     .SE(net2613),
-    .SI(net6990));
+    .SI(net6987));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[20]$_DFFE_PP_  (.CLK(clk_tree_0010111_net),
     .QN(_00025_),
     .D(_03799_),
@@ -79633,7 +79624,7 @@ module bf_top (ch_tlast,
     .QN(_01293_),
     .D(_06562_),
     .SE(net2497),
-    .SI(net7016));
+    .SI(net7013));
  SDFHx1_ASAP7_75t_R \u_ring_core.origin_x[2]$_SDFFE_PP0P_  (.CLK(clk_tree_0110010_net),
     .QN(_01294_),
     .D(_06563_),
@@ -79878,7 +79869,7 @@ module bf_top (ch_tlast,
     .QN(_02845_),
     .D(_11128_),
     .SE(net2583),
-    .SI(net6992));
+    .SI(net6989));
  SDFHx1_ASAP7_75t_R \u_ring_core.step[1]$_SDFFE_PP0P_  (.CLK(clk_tree_0010010_net),
     .QN(_02846_),
     .D(_11130_),
@@ -81163,7 +81154,7 @@ module bf_top (ch_tlast,
     .QN(_01811_),
     .D(_07839_),
     .SE(net2598),
-    .SI(net7000));
+    .SI(net6997));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[104]$_SDFFE_PP0P_  (.CLK(clk_tree_0011100_net),
     .QN(_01812_),
     .D(_07841_),
@@ -81393,7 +81384,7 @@ module bf_top (ch_tlast,
     .QN(_01853_),
     .D(_07923_),
     .SE(net2593),
-    .SI(net6997));
+    .SI(net6994));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[146]$_SDFFE_PP0P_  (.CLK(clk_tree_0011000_net),
     .QN(_01854_),
     .D(_07925_),
@@ -81618,7 +81609,7 @@ module bf_top (ch_tlast,
     .QN(_01894_),
     .D(_08005_),
     .SE(net2593),
-    .SI(net7036));
+    .SI(net7033));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[187]$_SDFFE_PP0P_  (.CLK(clk_tree_0100001_net),
     .QN(_01895_),
     .D(_08007_),
@@ -82103,7 +82094,7 @@ module bf_top (ch_tlast,
     .QN(_01779_),
     .D(_07775_),
     .SE(net2610),
-    .SI(net6986));
+    .SI(net6983));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[72]$_SDFFE_PP0P_  (.CLK(clk_tree_0011101_net),
     .QN(_01780_),
     .D(_07777_),
@@ -82133,7 +82124,7 @@ module bf_top (ch_tlast,
     .QN(_01785_),
     .D(_07787_),
     .SE(net2602),
-    .SI(net7013));
+    .SI(net7010));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[78]$_SDFFE_PP0P_  (.CLK(clk_tree_0100001_net),
     .QN(_01786_),
     .D(_07789_),
@@ -82173,7 +82164,7 @@ module bf_top (ch_tlast,
     .QN(_01792_),
     .D(_07801_),
     .SE(net2594),
-    .SI(net7022));
+    .SI(net7019));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[85]$_SDFFE_PP0P_  (.CLK(clk_tree_0010111_net),
     .QN(_01793_),
     .D(_07803_),
@@ -82183,7 +82174,7 @@ module bf_top (ch_tlast,
     .QN(_01794_),
     .D(_07805_),
     .SE(net2610),
-    .SI(net7001));
+    .SI(net6998));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[87]$_SDFFE_PP0P_  (.CLK(clk_tree_0100111_net),
     .QN(_01795_),
     .D(_07807_),
@@ -82368,7 +82359,7 @@ module bf_top (ch_tlast,
     .QN(_02051_),
     .D(_08646_),
     .SE(net2601),
-    .SI(net7026));
+    .SI(net7023));
  SDFHx1_ASAP7_75t_R \u_ring_core.top_read_held[2]$_DFFE_PP_  (.CLK(clk_tree_0010011_net),
     .QN(_02024_),
     .D(_08440_),
@@ -84629,18 +84620,18 @@ module bf_top (ch_tlast,
     .zone_free({_02932_,
     _02931_}));
  SDFHx2_ASAP7_75t_R \u_tile_control.capture_first$_DFF_P_  (.CLK(clk_tree_0111001_net),
-    .D(net6973),
+    .D(net6972),
     .QN(_02890_),
     .SE(net2515),
     .SI(_00498_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_last$_DFF_P_  (.CLK(clk_tree_0010000_net),
     .QN(_02889_),
-    .D(net6975),
+    .D(net3804),
     .SE(net2636),
     .SI(_00493_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_newacq$_DFF_P_  (.CLK(clk_tree_0111010_net),
     .QN(_02888_),
-    .D(net6971),
+    .D(net6970),
     .SE(net2515),
     .SI(_00083_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[0]$_DFF_P_  (.CLK(clk_tree_0010000_net),
@@ -84650,7 +84641,7 @@ module bf_top (ch_tlast,
     .SI(_02889_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[1]$_DFF_P_  (.CLK(clk_tree_0010001_net),
     .QN(_00492_),
-    .D(net6976),
+    .D(net3753),
     .SE(net2583),
     .SI(net6306));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[2]$_DFF_P_  (.CLK(clk_tree_0010000_net),
@@ -84670,7 +84661,7 @@ module bf_top (ch_tlast,
     .SI(_02890_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[1]$_DFF_P_  (.CLK(clk_tree_0111001_net),
     .QN(_00496_),
-    .D(net6972),
+    .D(net6971),
     .SE(net2515),
     .SI(_00495_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[2]$_DFF_P_  (.CLK(clk_tree_0111001_net),
@@ -84680,7 +84671,7 @@ module bf_top (ch_tlast,
     .SI(_02888_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[3]$_DFF_P_  (.CLK(clk_tree_0111000_net),
     .QN(_00498_),
-    .D(net6974),
+    .D(net6973),
     .SE(net2515),
     .SI(_00497_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_valid$_DFF_P_  (.CLK(clk_tree_1000000_net),
@@ -85194,7 +85185,7 @@ module bf_top (ch_tlast,
     .SE(net2496),
     .SI(_02906_));
  SDFHx3_ASAP7_75t_SL \u_tile_control.sync_ready$_DFF_P_  (.CLK(clk_tree_0111011_net),
-    .D(net6969),
+    .D(_11240_),
     .QN(_02930_),
     .SE(net2515),
     .SI(_00078_));

@@ -19154,9 +19154,6 @@ module bf_top (ch_tlast,
  wire net6761;
  wire net6762;
  wire net6763;
- wire net6764;
- wire net6765;
- wire net6766;
 
  INVx1_ASAP7_75t_R _11245_ (.A(_01249_),
     .Y(net305));
@@ -31569,8 +31566,8 @@ module bf_top (ch_tlast,
     .A2(_02920_),
     .A3(_02920_),
     .B1(_06300_),
-    .B2(net6228),
-    .B3(net257),
+    .B2(net6580),
+    .B3(net6567),
     .C(net3045),
     .Y(_06302_));
  INVx1_ASAP7_75t_R _14656_ (.A(_01480_),
@@ -54577,7 +54574,7 @@ module bf_top (ch_tlast,
     .Y(net3437));
  BUFx4_ASAP7_75t_R hold1887 (.A(net79),
     .Y(net3439));
- BUFx4_ASAP7_75t_R hold1888 (.A(net6503),
+ BUFx4_ASAP7_75t_R hold1888 (.A(net6502),
     .Y(net3440));
  BUFx4_ASAP7_75t_R hold1889 (.A(net88),
     .Y(net3442));
@@ -54607,13 +54604,13 @@ module bf_top (ch_tlast,
     .Y(net3468));
  BUFx4_ASAP7_75t_R hold1902 (.A(net94),
     .Y(net3469));
- BUFx4_ASAP7_75t_R hold1903 (.A(net6511),
+ BUFx4_ASAP7_75t_R hold1903 (.A(net6510),
     .Y(net3491));
  BUFx4_ASAP7_75t_R hold1904 (.A(net118),
     .Y(net3492));
  BUFx4_ASAP7_75t_R hold1905 (.A(net116),
     .Y(net3495));
- BUFx4_ASAP7_75t_R hold1906 (.A(net6512),
+ BUFx4_ASAP7_75t_R hold1906 (.A(net6511),
     .Y(net3496));
  BUFx4_ASAP7_75t_R hold1907 (.A(net117),
     .Y(net3497));
@@ -54817,9 +54814,9 @@ module bf_top (ch_tlast,
     .Y(net3651));
  BUFx2_ASAP7_75t_SL hold2012 (.A(_11231_),
     .Y(net3652));
- BUFx2_ASAP7_75t_R hold2013 (.A(net3652),
+ BUFx2_ASAP7_75t_SL hold2013 (.A(net3652),
     .Y(net3653));
- BUFx2_ASAP7_75t_R hold2014 (.A(net3653),
+ BUFx2_ASAP7_75t_SL hold2014 (.A(net3653),
     .Y(net3654));
  BUFx4_ASAP7_75t_R hold2015 (.A(net191),
     .Y(net3655));
@@ -55169,7 +55166,7 @@ module bf_top (ch_tlast,
     .Y(net3827));
  BUFx4_ASAP7_75t_R hold2188 (.A(net3827),
     .Y(net3828));
- BUFx2_ASAP7_75t_R hold2189 (.A(net6510),
+ BUFx2_ASAP7_75t_R hold2189 (.A(net6509),
     .Y(net3829));
  BUFx4_ASAP7_75t_R hold2190 (.A(net3829),
     .Y(net3830));
@@ -55199,7 +55196,7 @@ module bf_top (ch_tlast,
     .Y(net3842));
  BUFx4_ASAP7_75t_R hold2203 (.A(net3842),
     .Y(net3843));
- BUFx2_ASAP7_75t_R hold2204 (.A(net6514),
+ BUFx2_ASAP7_75t_R hold2204 (.A(net6513),
     .Y(net3844));
  BUFx4_ASAP7_75t_R hold2205 (.A(net3844),
     .Y(net3845));
@@ -55217,7 +55214,7 @@ module bf_top (ch_tlast,
     .Y(net3851));
  BUFx4_ASAP7_75t_R hold2212 (.A(net3851),
     .Y(net3852));
- BUFx2_ASAP7_75t_R hold2213 (.A(net6515),
+ BUFx2_ASAP7_75t_R hold2213 (.A(net6514),
     .Y(net3853));
  BUFx4_ASAP7_75t_R hold2214 (.A(net3853),
     .Y(net3854));
@@ -55305,7 +55302,7 @@ module bf_top (ch_tlast,
     .Y(net3895));
  BUFx2_ASAP7_75t_R hold2256 (.A(net3895),
     .Y(net3896));
- BUFx4_ASAP7_75t_R hold2257 (.A(net6270),
+ BUFx4_ASAP7_75t_R hold2257 (.A(net6269),
     .Y(net3897));
  BUFx4_ASAP7_75t_R hold2258 (.A(net3897),
     .Y(net3898));
@@ -55357,7 +55354,7 @@ module bf_top (ch_tlast,
     .Y(net3921));
  BUFx4_ASAP7_75t_R hold2282 (.A(net78),
     .Y(net3922));
- BUFx4_ASAP7_75t_R hold2283 (.A(net6531),
+ BUFx4_ASAP7_75t_R hold2283 (.A(net6530),
     .Y(net3923));
  BUFx4_ASAP7_75t_R hold2284 (.A(net35),
     .Y(net3924));
@@ -55383,7 +55380,7 @@ module bf_top (ch_tlast,
     .Y(net3934));
  BUFx4_ASAP7_75t_R hold2295 (.A(net3934),
     .Y(net3935));
- BUFx4_ASAP7_75t_R hold2296 (.A(net6269),
+ BUFx4_ASAP7_75t_R hold2296 (.A(net6268),
     .Y(net3936));
  BUFx4_ASAP7_75t_R hold2297 (.A(net3936),
     .Y(net3937));
@@ -55407,7 +55404,7 @@ module bf_top (ch_tlast,
     .Y(net3946));
  BUFx4_ASAP7_75t_R hold2307 (.A(net3946),
     .Y(net3947));
- BUFx4_ASAP7_75t_R hold2308 (.A(net6513),
+ BUFx4_ASAP7_75t_R hold2308 (.A(net6512),
     .Y(net3948));
  BUFx4_ASAP7_75t_R hold2309 (.A(net3948),
     .Y(net3949));
@@ -55467,7 +55464,7 @@ module bf_top (ch_tlast,
     .Y(net3976));
  BUFx4_ASAP7_75t_R hold2337 (.A(net3976),
     .Y(net3977));
- BUFx4_ASAP7_75t_R hold2338 (.A(net6509),
+ BUFx4_ASAP7_75t_R hold2338 (.A(net6508),
     .Y(net3978));
  BUFx4_ASAP7_75t_R hold2339 (.A(net3978),
     .Y(net3979));
@@ -55495,7 +55492,7 @@ module bf_top (ch_tlast,
     .Y(net3990));
  BUFx4_ASAP7_75t_R hold2351 (.A(net3990),
     .Y(net3991));
- BUFx4_ASAP7_75t_R hold2352 (.A(net6508),
+ BUFx4_ASAP7_75t_R hold2352 (.A(net6507),
     .Y(net3992));
  BUFx4_ASAP7_75t_R hold2353 (.A(net3992),
     .Y(net3993));
@@ -55681,7 +55678,7 @@ module bf_top (ch_tlast,
     .Y(net4083));
  BUFx4_ASAP7_75t_R hold2444 (.A(net101),
     .Y(net4084));
- BUFx4_ASAP7_75t_R hold2445 (.A(net6256),
+ BUFx4_ASAP7_75t_R hold2445 (.A(net6254),
     .Y(net4085));
  BUFx4_ASAP7_75t_R hold2446 (.A(net4337),
     .Y(net4086));
@@ -55765,7 +55762,7 @@ module bf_top (ch_tlast,
     .Y(net4125));
  BUFx2_ASAP7_75t_R hold2486 (.A(_10597_),
     .Y(net4126));
- BUFx4_ASAP7_75t_R hold2487 (.A(net6260),
+ BUFx4_ASAP7_75t_R hold2487 (.A(net6258),
     .Y(net4127));
  BUFx4_ASAP7_75t_R hold2488 (.A(net4361),
     .Y(net4128));
@@ -56029,7 +56026,7 @@ module bf_top (ch_tlast,
     .Y(net4257));
  BUFx2_ASAP7_75t_R hold2618 (.A(net4256),
     .Y(net4258));
- BUFx2_ASAP7_75t_R hold2619 (.A(net4258),
+ BUFx4_ASAP7_75t_R hold2619 (.A(net4258),
     .Y(net4259));
  BUFx4_ASAP7_75t_R hold4523 (.A(net4101),
     .Y(net6053));
@@ -56071,9 +56068,9 @@ module bf_top (ch_tlast,
     .Y(net6071));
  BUFx4_ASAP7_75t_R hold4542 (.A(net3496),
     .Y(net6072));
- BUFx4_ASAP7_75t_R hold4543 (.A(net6516),
+ BUFx4_ASAP7_75t_R hold4543 (.A(net6515),
     .Y(net6073));
- BUFx4_ASAP7_75t_R hold4544 (.A(net6517),
+ BUFx4_ASAP7_75t_R hold4544 (.A(net6516),
     .Y(net6074));
  BUFx4_ASAP7_75t_R hold4545 (.A(net3492),
     .Y(net6075));
@@ -56089,11 +56086,11 @@ module bf_top (ch_tlast,
     .Y(net6080));
  BUFx4_ASAP7_75t_R hold4551 (.A(net3961),
     .Y(net6081));
- BUFx4_ASAP7_75t_R hold4552 (.A(net6532),
+ BUFx4_ASAP7_75t_R hold4552 (.A(net6531),
     .Y(net6082));
  BUFx4_ASAP7_75t_R hold4553 (.A(net3923),
     .Y(net6083));
- BUFx4_ASAP7_75t_R hold4554 (.A(net6533),
+ BUFx4_ASAP7_75t_R hold4554 (.A(net6532),
     .Y(net6084));
  BUFx2_ASAP7_75t_R hold4555 (.A(net3933),
     .Y(net6085));
@@ -56141,7 +56138,7 @@ module bf_top (ch_tlast,
     .Y(net6106));
  BUFx4_ASAP7_75t_R hold4577 (.A(net6106),
     .Y(net6107));
- BUFx4_ASAP7_75t_R hold4578 (.A(sync_valid),
+ BUFx2_ASAP7_75t_R hold4578 (.A(sync_valid),
     .Y(net6108));
  BUFx4_ASAP7_75t_R hold4579 (.A(net6108),
     .Y(net6109));
@@ -56213,9 +56210,9 @@ module bf_top (ch_tlast,
     .Y(net6142));
  BUFx4_ASAP7_75t_R hold4613 (.A(net4009),
     .Y(net6143));
- BUFx4_ASAP7_75t_R hold4614 (.A(net6593),
+ BUFx4_ASAP7_75t_R hold4614 (.A(net3717),
     .Y(net6144));
- BUFx4_ASAP7_75t_R hold4615 (.A(net6594),
+ BUFx4_ASAP7_75t_R hold4615 (.A(net3705),
     .Y(net6145));
  BUFx4_ASAP7_75t_R hold4616 (.A(net3876),
     .Y(net6146));
@@ -56331,7 +56328,7 @@ module bf_top (ch_tlast,
     .Y(net6201));
  BUFx2_ASAP7_75t_R hold4672 (.A(net6201),
     .Y(net6202));
- BUFx2_ASAP7_75t_R hold4673 (.A(ch_tlast),
+ BUFx2_ASAP7_75t_R hold4673 (.A(net6070),
     .Y(net6203));
  BUFx2_ASAP7_75t_R hold4674 (.A(net6203),
     .Y(net6204));
@@ -56379,697 +56376,697 @@ module bf_top (ch_tlast,
     .Y(net6225));
  BUFx4_ASAP7_75t_R hold4696 (.A(net6225),
     .Y(net6226));
- BUFx2_ASAP7_75t_R hold4697 (.A(net262),
+ BUFx2_ASAP7_75t_R hold4697 (.A(net3657),
     .Y(net6227));
- BUFx2_ASAP7_75t_R hold4698 (.A(net6227),
+ BUFx4_ASAP7_75t_R hold4698 (.A(net6227),
     .Y(net6228));
- BUFx2_ASAP7_75t_R hold4699 (.A(net3657),
+ BUFx2_ASAP7_75t_R hold4699 (.A(net3573),
     .Y(net6229));
  BUFx4_ASAP7_75t_R hold4700 (.A(net6229),
     .Y(net6230));
- BUFx2_ASAP7_75t_R hold4701 (.A(net3573),
+ BUFx2_ASAP7_75t_R hold4701 (.A(net3582),
     .Y(net6231));
  BUFx4_ASAP7_75t_R hold4702 (.A(net6231),
     .Y(net6232));
- BUFx2_ASAP7_75t_R hold4703 (.A(net3582),
+ BUFx2_ASAP7_75t_R hold4703 (.A(net259),
     .Y(net6233));
- BUFx4_ASAP7_75t_R hold4704 (.A(net6233),
+ BUFx2_ASAP7_75t_R hold4704 (.A(net6233),
     .Y(net6234));
- BUFx2_ASAP7_75t_R hold4705 (.A(net259),
+ BUFx2_ASAP7_75t_R hold4705 (.A(net3621),
     .Y(net6235));
- BUFx2_ASAP7_75t_R hold4706 (.A(net6235),
+ BUFx4_ASAP7_75t_R hold4706 (.A(net6235),
     .Y(net6236));
- BUFx2_ASAP7_75t_R hold4707 (.A(net3621),
+ BUFx2_ASAP7_75t_R hold4707 (.A(net3633),
     .Y(net6237));
  BUFx4_ASAP7_75t_R hold4708 (.A(net6237),
     .Y(net6238));
- BUFx2_ASAP7_75t_R hold4709 (.A(net3633),
+ BUFx2_ASAP7_75t_R hold4709 (.A(net3627),
     .Y(net6239));
  BUFx4_ASAP7_75t_R hold4710 (.A(net6239),
     .Y(net6240));
- BUFx2_ASAP7_75t_R hold4711 (.A(net3627),
+ BUFx2_ASAP7_75t_R hold4711 (.A(net3699),
     .Y(net6241));
  BUFx4_ASAP7_75t_R hold4712 (.A(net6241),
     .Y(net6242));
- BUFx2_ASAP7_75t_R hold4713 (.A(net3699),
+ BUFx2_ASAP7_75t_R hold4713 (.A(net3648),
     .Y(net6243));
  BUFx4_ASAP7_75t_R hold4714 (.A(net6243),
     .Y(net6244));
- BUFx2_ASAP7_75t_R hold4715 (.A(net3648),
+ BUFx2_ASAP7_75t_R hold4715 (.A(net3642),
     .Y(net6245));
- BUFx4_ASAP7_75t_R hold4716 (.A(net6245),
+ BUFx2_ASAP7_75t_R hold4716 (.A(net6245),
     .Y(net6246));
- BUFx2_ASAP7_75t_R hold4717 (.A(net3642),
+ BUFx2_ASAP7_75t_R hold4717 (.A(net3630),
     .Y(net6247));
  BUFx2_ASAP7_75t_R hold4718 (.A(net6247),
     .Y(net6248));
- BUFx2_ASAP7_75t_R hold4719 (.A(net3630),
+ BUFx2_ASAP7_75t_R hold4719 (.A(net3765),
     .Y(net6249));
  BUFx2_ASAP7_75t_R hold4720 (.A(net6249),
     .Y(net6250));
- BUFx2_ASAP7_75t_R hold4721 (.A(net3765),
+ BUFx2_ASAP7_75t_R hold4721 (.A(net4088),
     .Y(net6251));
  BUFx2_ASAP7_75t_R hold4722 (.A(net6251),
     .Y(net6252));
- BUFx2_ASAP7_75t_R hold4723 (.A(net4088),
+ BUFx4_ASAP7_75t_R hold4723 (.A(ch_tdata[210]),
     .Y(net6253));
- BUFx2_ASAP7_75t_R hold4724 (.A(net6253),
+ BUFx4_ASAP7_75t_R hold4724 (.A(net126),
     .Y(net6254));
- BUFx4_ASAP7_75t_R hold4725 (.A(ch_tdata[210]),
+ BUFx4_ASAP7_75t_R hold4725 (.A(ch_tdata[215]),
     .Y(net6255));
- BUFx4_ASAP7_75t_R hold4726 (.A(net126),
+ BUFx2_ASAP7_75t_R hold4726 (.A(net3567),
     .Y(net6256));
- BUFx4_ASAP7_75t_R hold4727 (.A(ch_tdata[215]),
+ BUFx2_ASAP7_75t_R hold4727 (.A(net6256),
     .Y(net6257));
- BUFx2_ASAP7_75t_R hold4728 (.A(net3567),
+ BUFx4_ASAP7_75t_R hold4728 (.A(net4363),
     .Y(net6258));
- BUFx2_ASAP7_75t_R hold4729 (.A(net6258),
+ BUFx4_ASAP7_75t_R hold4729 (.A(net4094),
     .Y(net6259));
- BUFx4_ASAP7_75t_R hold4730 (.A(net4363),
+ BUFx4_ASAP7_75t_R hold4730 (.A(net3462),
     .Y(net6260));
- BUFx4_ASAP7_75t_R hold4731 (.A(net4094),
+ BUFx4_ASAP7_75t_R hold4731 (.A(net4096),
     .Y(net6261));
- BUFx4_ASAP7_75t_R hold4732 (.A(net3462),
+ BUFx4_ASAP7_75t_R hold4732 (.A(net4397),
     .Y(net6262));
- BUFx4_ASAP7_75t_R hold4733 (.A(net4096),
+ BUFx4_ASAP7_75t_R hold4733 (.A(net3542),
     .Y(net6263));
- BUFx4_ASAP7_75t_R hold4734 (.A(net4397),
+ BUFx4_ASAP7_75t_R hold4734 (.A(net6080),
     .Y(net6264));
- BUFx4_ASAP7_75t_R hold4735 (.A(net3542),
+ BUFx4_ASAP7_75t_R hold4735 (.A(net6079),
     .Y(net6265));
- BUFx4_ASAP7_75t_R hold4736 (.A(net6080),
+ BUFx4_ASAP7_75t_R hold4736 (.A(net4259),
     .Y(net6266));
- BUFx4_ASAP7_75t_R hold4737 (.A(net6079),
+ BUFx4_ASAP7_75t_R hold4737 (.A(net6086),
     .Y(net6267));
- BUFx4_ASAP7_75t_R hold4738 (.A(net6086),
+ BUFx4_ASAP7_75t_R hold4738 (.A(net39),
     .Y(net6268));
- BUFx4_ASAP7_75t_R hold4739 (.A(net39),
+ BUFx4_ASAP7_75t_R hold4739 (.A(net33),
     .Y(net6269));
- BUFx4_ASAP7_75t_R hold4740 (.A(net33),
+ BUFx4_ASAP7_75t_R hold4740 (.A(net3864),
     .Y(net6270));
- BUFx4_ASAP7_75t_R hold4741 (.A(net3864),
+ BUFx2_ASAP7_75t_R hold4741 (.A(net6117),
     .Y(net6271));
- BUFx2_ASAP7_75t_R hold4742 (.A(net6117),
+ BUFx4_ASAP7_75t_R hold4742 (.A(net6143),
     .Y(net6272));
- BUFx4_ASAP7_75t_R hold4743 (.A(net6143),
+ BUFx4_ASAP7_75t_R hold4743 (.A(net6147),
     .Y(net6273));
- BUFx4_ASAP7_75t_R hold4744 (.A(net6147),
+ BUFx2_ASAP7_75t_R hold4744 (.A(net6105),
     .Y(net6274));
- BUFx2_ASAP7_75t_R hold4745 (.A(net6105),
+ BUFx4_ASAP7_75t_R hold4745 (.A(net6121),
     .Y(net6275));
- BUFx4_ASAP7_75t_R hold4746 (.A(net6121),
+ BUFx4_ASAP7_75t_R hold4746 (.A(net6097),
     .Y(net6276));
- BUFx4_ASAP7_75t_R hold4747 (.A(net6097),
+ BUFx2_ASAP7_75t_R hold4747 (.A(net4130),
     .Y(net6277));
- BUFx2_ASAP7_75t_R hold4748 (.A(net4130),
+ BUFx2_ASAP7_75t_R hold4748 (.A(net6099),
     .Y(net6278));
- BUFx2_ASAP7_75t_R hold4749 (.A(net6099),
+ BUFx2_ASAP7_75t_R hold4749 (.A(net3999),
     .Y(net6279));
- BUFx2_ASAP7_75t_R hold4750 (.A(net3999),
+ BUFx2_ASAP7_75t_R hold4750 (.A(net4045),
     .Y(net6280));
- BUFx2_ASAP7_75t_R hold4751 (.A(net4045),
+ BUFx2_ASAP7_75t_R hold4751 (.A(net6125),
     .Y(net6281));
- BUFx2_ASAP7_75t_R hold4752 (.A(net6125),
+ BUFx2_ASAP7_75t_R hold4752 (.A(net3509),
     .Y(net6282));
- BUFx2_ASAP7_75t_R hold4753 (.A(net3509),
+ BUFx2_ASAP7_75t_R hold4753 (.A(net6113),
     .Y(net6283));
- BUFx2_ASAP7_75t_R hold4754 (.A(net6113),
+ BUFx2_ASAP7_75t_R hold4754 (.A(net6127),
     .Y(net6284));
- BUFx2_ASAP7_75t_R hold4755 (.A(net6127),
+ BUFx2_ASAP7_75t_R hold4755 (.A(net4083),
     .Y(net6285));
- BUFx2_ASAP7_75t_R hold4756 (.A(net4083),
+ BUFx2_ASAP7_75t_R hold4756 (.A(net6061),
     .Y(net6286));
- BUFx2_ASAP7_75t_R hold4757 (.A(net6061),
+ BUFx2_ASAP7_75t_R hold4757 (.A(net3873),
     .Y(net6287));
- BUFx2_ASAP7_75t_R hold4758 (.A(net3873),
+ BUFx4_ASAP7_75t_R hold4758 (.A(net6287),
     .Y(net6288));
- BUFx4_ASAP7_75t_R hold4759 (.A(net6288),
+ BUFx2_ASAP7_75t_R hold4759 (.A(net4013),
     .Y(net6289));
- BUFx2_ASAP7_75t_R hold4760 (.A(net4013),
+ BUFx4_ASAP7_75t_R hold4760 (.A(net6289),
     .Y(net6290));
- BUFx4_ASAP7_75t_R hold4761 (.A(net6290),
+ BUFx2_ASAP7_75t_R hold4761 (.A(net3905),
     .Y(net6291));
- BUFx2_ASAP7_75t_R hold4762 (.A(net3905),
+ BUFx4_ASAP7_75t_R hold4762 (.A(net6291),
     .Y(net6292));
- BUFx4_ASAP7_75t_R hold4763 (.A(net6292),
+ BUFx2_ASAP7_75t_R hold4763 (.A(net3663),
     .Y(net6293));
- BUFx2_ASAP7_75t_R hold4764 (.A(net3663),
+ BUFx4_ASAP7_75t_R hold4764 (.A(net6293),
     .Y(net6294));
- BUFx4_ASAP7_75t_R hold4765 (.A(net6294),
+ BUFx2_ASAP7_75t_R hold4765 (.A(net3774),
     .Y(net6295));
- BUFx2_ASAP7_75t_R hold4766 (.A(net3774),
+ BUFx4_ASAP7_75t_R hold4766 (.A(net6295),
     .Y(net6296));
- BUFx4_ASAP7_75t_R hold4767 (.A(net6296),
+ BUFx2_ASAP7_75t_R hold4767 (.A(net3927),
     .Y(net6297));
- BUFx2_ASAP7_75t_R hold4768 (.A(net3927),
+ BUFx4_ASAP7_75t_R hold4768 (.A(net6297),
     .Y(net6298));
- BUFx4_ASAP7_75t_R hold4769 (.A(net6298),
+ BUFx2_ASAP7_75t_R hold4769 (.A(net3801),
     .Y(net6299));
- BUFx2_ASAP7_75t_R hold4770 (.A(net3801),
+ BUFx4_ASAP7_75t_R hold4770 (.A(net6299),
     .Y(net6300));
- BUFx4_ASAP7_75t_R hold4771 (.A(net6300),
+ BUFx2_ASAP7_75t_R hold4771 (.A(net4198),
     .Y(net6301));
- BUFx2_ASAP7_75t_R hold4772 (.A(net4198),
+ BUFx4_ASAP7_75t_R hold4772 (.A(net6301),
     .Y(net6302));
- BUFx4_ASAP7_75t_R hold4773 (.A(net6302),
+ BUFx2_ASAP7_75t_R hold4773 (.A(net3945),
     .Y(net6303));
- BUFx2_ASAP7_75t_R hold4774 (.A(net3945),
+ BUFx4_ASAP7_75t_R hold4774 (.A(net6303),
     .Y(net6304));
- BUFx4_ASAP7_75t_R hold4775 (.A(net6304),
+ BUFx2_ASAP7_75t_R hold4775 (.A(net3955),
     .Y(net6305));
- BUFx2_ASAP7_75t_R hold4776 (.A(net3955),
+ BUFx4_ASAP7_75t_R hold4776 (.A(net6305),
     .Y(net6306));
- BUFx4_ASAP7_75t_R hold4777 (.A(net6306),
+ BUFx2_ASAP7_75t_R hold4777 (.A(net3798),
     .Y(net6307));
- BUFx2_ASAP7_75t_R hold4778 (.A(net3798),
+ BUFx4_ASAP7_75t_R hold4778 (.A(net6307),
     .Y(net6308));
- BUFx4_ASAP7_75t_R hold4779 (.A(net6308),
+ BUFx2_ASAP7_75t_R hold4779 (.A(net3795),
     .Y(net6309));
- BUFx2_ASAP7_75t_R hold4780 (.A(net3795),
+ BUFx4_ASAP7_75t_R hold4780 (.A(net6309),
     .Y(net6310));
- BUFx4_ASAP7_75t_R hold4781 (.A(net6310),
+ BUFx2_ASAP7_75t_R hold4781 (.A(net4037),
     .Y(net6311));
- BUFx2_ASAP7_75t_R hold4782 (.A(net4037),
+ BUFx4_ASAP7_75t_R hold4782 (.A(net6311),
     .Y(net6312));
- BUFx4_ASAP7_75t_R hold4783 (.A(net6312),
+ BUFx2_ASAP7_75t_R hold4783 (.A(net4221),
     .Y(net6313));
- BUFx2_ASAP7_75t_R hold4784 (.A(net4221),
+ BUFx4_ASAP7_75t_R hold4784 (.A(net6313),
     .Y(net6314));
- BUFx4_ASAP7_75t_R hold4785 (.A(net6314),
+ BUFx2_ASAP7_75t_R hold4785 (.A(net3624),
     .Y(net6315));
- BUFx2_ASAP7_75t_R hold4786 (.A(net3624),
+ BUFx4_ASAP7_75t_R hold4786 (.A(net6315),
     .Y(net6316));
- BUFx4_ASAP7_75t_R hold4787 (.A(net6316),
+ BUFx2_ASAP7_75t_R hold4787 (.A(net3606),
     .Y(net6317));
- BUFx2_ASAP7_75t_R hold4788 (.A(net3606),
+ BUFx4_ASAP7_75t_R hold4788 (.A(net6317),
     .Y(net6318));
- BUFx4_ASAP7_75t_R hold4789 (.A(net6318),
+ BUFx2_ASAP7_75t_R hold4789 (.A(net3468),
     .Y(net6319));
- BUFx2_ASAP7_75t_R hold4790 (.A(net3468),
+ BUFx4_ASAP7_75t_R hold4790 (.A(net6319),
     .Y(net6320));
- BUFx4_ASAP7_75t_R hold4791 (.A(net6320),
+ BUFx2_ASAP7_75t_R hold4791 (.A(net4051),
     .Y(net6321));
- BUFx2_ASAP7_75t_R hold4792 (.A(net4051),
+ BUFx4_ASAP7_75t_R hold4792 (.A(net6321),
     .Y(net6322));
- BUFx4_ASAP7_75t_R hold4793 (.A(net6322),
+ BUFx2_ASAP7_75t_R hold4793 (.A(net3813),
     .Y(net6323));
- BUFx2_ASAP7_75t_R hold4794 (.A(net3813),
+ BUFx4_ASAP7_75t_R hold4794 (.A(net6323),
     .Y(net6324));
- BUFx4_ASAP7_75t_R hold4795 (.A(net6324),
+ BUFx2_ASAP7_75t_R hold4795 (.A(net3651),
     .Y(net6325));
- BUFx2_ASAP7_75t_R hold4796 (.A(net3651),
+ BUFx4_ASAP7_75t_R hold4796 (.A(net6325),
     .Y(net6326));
- BUFx4_ASAP7_75t_R hold4797 (.A(net6326),
+ BUFx2_ASAP7_75t_R hold4797 (.A(net3500),
     .Y(net6327));
- BUFx2_ASAP7_75t_R hold4798 (.A(net3500),
+ BUFx4_ASAP7_75t_R hold4798 (.A(net6327),
     .Y(net6328));
- BUFx4_ASAP7_75t_R hold4799 (.A(net6328),
+ BUFx2_ASAP7_75t_R hold4799 (.A(net3989),
     .Y(net6329));
- BUFx2_ASAP7_75t_R hold4800 (.A(net3989),
+ BUFx4_ASAP7_75t_R hold4800 (.A(net6329),
     .Y(net6330));
- BUFx4_ASAP7_75t_R hold4801 (.A(net6330),
+ BUFx2_ASAP7_75t_R hold4801 (.A(net3997),
     .Y(net6331));
- BUFx2_ASAP7_75t_R hold4802 (.A(net3997),
+ BUFx4_ASAP7_75t_R hold4802 (.A(net6331),
     .Y(net6332));
- BUFx4_ASAP7_75t_R hold4803 (.A(net6332),
+ BUFx2_ASAP7_75t_R hold4803 (.A(net3995),
     .Y(net6333));
- BUFx2_ASAP7_75t_R hold4804 (.A(net3995),
+ BUFx4_ASAP7_75t_R hold4804 (.A(net6333),
     .Y(net6334));
- BUFx4_ASAP7_75t_R hold4805 (.A(net6334),
+ BUFx2_ASAP7_75t_R hold4805 (.A(net3738),
     .Y(net6335));
- BUFx2_ASAP7_75t_R hold4806 (.A(net3738),
+ BUFx4_ASAP7_75t_R hold4806 (.A(net6335),
     .Y(net6336));
- BUFx4_ASAP7_75t_R hold4807 (.A(net6336),
+ BUFx2_ASAP7_75t_R hold4807 (.A(net3602),
     .Y(net6337));
- BUFx2_ASAP7_75t_R hold4808 (.A(net3602),
+ BUFx4_ASAP7_75t_R hold4808 (.A(net6337),
     .Y(net6338));
- BUFx4_ASAP7_75t_R hold4809 (.A(net6338),
+ BUFx2_ASAP7_75t_R hold4809 (.A(net3783),
     .Y(net6339));
- BUFx2_ASAP7_75t_R hold4810 (.A(net3783),
+ BUFx4_ASAP7_75t_R hold4810 (.A(net6339),
     .Y(net6340));
- BUFx4_ASAP7_75t_R hold4811 (.A(net6340),
+ BUFx2_ASAP7_75t_R hold4811 (.A(net4039),
     .Y(net6341));
- BUFx2_ASAP7_75t_R hold4812 (.A(net4039),
+ BUFx4_ASAP7_75t_R hold4812 (.A(net6341),
     .Y(net6342));
- BUFx4_ASAP7_75t_R hold4813 (.A(net6342),
+ BUFx2_ASAP7_75t_R hold4813 (.A(net3678),
     .Y(net6343));
- BUFx2_ASAP7_75t_R hold4814 (.A(net3678),
+ BUFx2_ASAP7_75t_R hold4814 (.A(net6343),
     .Y(net6344));
- BUFx2_ASAP7_75t_R hold4815 (.A(net6344),
+ BUFx2_ASAP7_75t_R hold4815 (.A(net3981),
     .Y(net6345));
- BUFx2_ASAP7_75t_R hold4816 (.A(net3981),
+ BUFx4_ASAP7_75t_R hold4816 (.A(net6345),
     .Y(net6346));
- BUFx4_ASAP7_75t_R hold4817 (.A(net6346),
+ BUFx2_ASAP7_75t_R hold4817 (.A(net4011),
     .Y(net6347));
- BUFx2_ASAP7_75t_R hold4818 (.A(net4011),
+ BUFx4_ASAP7_75t_R hold4818 (.A(net6347),
     .Y(net6348));
- BUFx4_ASAP7_75t_R hold4819 (.A(net6348),
+ BUFx2_ASAP7_75t_R hold4819 (.A(net3645),
     .Y(net6349));
- BUFx2_ASAP7_75t_R hold4820 (.A(net3645),
+ BUFx4_ASAP7_75t_R hold4820 (.A(net6349),
     .Y(net6350));
- BUFx4_ASAP7_75t_R hold4821 (.A(net6350),
+ BUFx2_ASAP7_75t_R hold4821 (.A(net3750),
     .Y(net6351));
- BUFx2_ASAP7_75t_R hold4822 (.A(net3750),
+ BUFx2_ASAP7_75t_R hold4822 (.A(net6351),
     .Y(net6352));
- BUFx2_ASAP7_75t_R hold4823 (.A(net6352),
+ BUFx2_ASAP7_75t_R hold4823 (.A(net3786),
     .Y(net6353));
- BUFx2_ASAP7_75t_R hold4824 (.A(net3786),
+ BUFx4_ASAP7_75t_R hold4824 (.A(net6353),
     .Y(net6354));
- BUFx4_ASAP7_75t_R hold4825 (.A(net6354),
+ BUFx2_ASAP7_75t_R hold4825 (.A(net3858),
     .Y(net6355));
- BUFx2_ASAP7_75t_R hold4826 (.A(net3858),
+ BUFx2_ASAP7_75t_R hold4826 (.A(net6355),
     .Y(net6356));
- BUFx2_ASAP7_75t_R hold4827 (.A(net6356),
+ BUFx2_ASAP7_75t_R hold4827 (.A(net3517),
     .Y(net6357));
- BUFx2_ASAP7_75t_R hold4828 (.A(net3517),
+ BUFx4_ASAP7_75t_R hold4828 (.A(net6357),
     .Y(net6358));
- BUFx4_ASAP7_75t_R hold4829 (.A(net6358),
+ BUFx2_ASAP7_75t_R hold4829 (.A(net3822),
     .Y(net6359));
- BUFx2_ASAP7_75t_R hold4830 (.A(net3822),
+ BUFx4_ASAP7_75t_R hold4830 (.A(net6359),
     .Y(net6360));
- BUFx4_ASAP7_75t_R hold4831 (.A(net6360),
+ BUFx2_ASAP7_75t_R hold4831 (.A(net3614),
     .Y(net6361));
- BUFx2_ASAP7_75t_R hold4832 (.A(net3614),
+ BUFx4_ASAP7_75t_R hold4832 (.A(net6361),
     .Y(net6362));
- BUFx4_ASAP7_75t_R hold4833 (.A(net6362),
+ BUFx2_ASAP7_75t_R hold4833 (.A(net3618),
     .Y(net6363));
- BUFx2_ASAP7_75t_R hold4834 (.A(net3618),
+ BUFx4_ASAP7_75t_R hold4834 (.A(net6363),
     .Y(net6364));
- BUFx4_ASAP7_75t_R hold4835 (.A(net6364),
+ BUFx2_ASAP7_75t_R hold4835 (.A(net3507),
     .Y(net6365));
- BUFx2_ASAP7_75t_R hold4836 (.A(net3507),
+ BUFx2_ASAP7_75t_R hold4836 (.A(net6365),
     .Y(net6366));
- BUFx2_ASAP7_75t_R hold4837 (.A(net6366),
+ BUFx2_ASAP7_75t_R hold4837 (.A(net3756),
     .Y(net6367));
- BUFx2_ASAP7_75t_R hold4838 (.A(net3756),
+ BUFx4_ASAP7_75t_R hold4838 (.A(net6367),
     .Y(net6368));
- BUFx4_ASAP7_75t_R hold4839 (.A(net6368),
+ BUFx2_ASAP7_75t_R hold4839 (.A(net3929),
     .Y(net6369));
- BUFx2_ASAP7_75t_R hold4840 (.A(net3929),
+ BUFx2_ASAP7_75t_R hold4840 (.A(net6369),
     .Y(net6370));
- BUFx2_ASAP7_75t_R hold4841 (.A(net6370),
+ BUFx2_ASAP7_75t_R hold4841 (.A(net3461),
     .Y(net6371));
- BUFx2_ASAP7_75t_R hold4842 (.A(net3461),
+ BUFx2_ASAP7_75t_R hold4842 (.A(net6371),
     .Y(net6372));
- BUFx2_ASAP7_75t_R hold4843 (.A(net6372),
+ BUFx2_ASAP7_75t_R hold4843 (.A(net3852),
     .Y(net6373));
- BUFx2_ASAP7_75t_R hold4844 (.A(net3852),
+ BUFx4_ASAP7_75t_R hold4844 (.A(net6373),
     .Y(net6374));
- BUFx4_ASAP7_75t_R hold4845 (.A(net6374),
+ BUFx2_ASAP7_75t_R hold4845 (.A(net3675),
     .Y(net6375));
- BUFx2_ASAP7_75t_R hold4846 (.A(net3675),
+ BUFx4_ASAP7_75t_R hold4846 (.A(net6375),
     .Y(net6376));
- BUFx4_ASAP7_75t_R hold4847 (.A(net6376),
+ BUFx2_ASAP7_75t_R hold4847 (.A(net3789),
     .Y(net6377));
- BUFx2_ASAP7_75t_R hold4848 (.A(net3789),
+ BUFx4_ASAP7_75t_R hold4848 (.A(net6377),
     .Y(net6378));
- BUFx4_ASAP7_75t_R hold4849 (.A(net6378),
+ BUFx2_ASAP7_75t_R hold4849 (.A(net3610),
     .Y(net6379));
- BUFx2_ASAP7_75t_R hold4850 (.A(net3610),
+ BUFx2_ASAP7_75t_R hold4850 (.A(net6379),
     .Y(net6380));
- BUFx2_ASAP7_75t_R hold4851 (.A(net6380),
+ BUFx2_ASAP7_75t_R hold4851 (.A(net3825),
     .Y(net6381));
- BUFx2_ASAP7_75t_R hold4852 (.A(net3825),
+ BUFx2_ASAP7_75t_R hold4852 (.A(net6381),
     .Y(net6382));
- BUFx2_ASAP7_75t_R hold4853 (.A(net6382),
+ BUFx2_ASAP7_75t_R hold4853 (.A(net3991),
     .Y(net6383));
- BUFx2_ASAP7_75t_R hold4854 (.A(net3991),
+ BUFx2_ASAP7_75t_R hold4854 (.A(net6383),
     .Y(net6384));
- BUFx2_ASAP7_75t_R hold4855 (.A(net6384),
+ BUFx2_ASAP7_75t_R hold4855 (.A(net3588),
     .Y(net6385));
- BUFx2_ASAP7_75t_R hold4856 (.A(net3588),
+ BUFx2_ASAP7_75t_R hold4856 (.A(net6385),
     .Y(net6386));
- BUFx2_ASAP7_75t_R hold4857 (.A(net6386),
+ BUFx2_ASAP7_75t_R hold4857 (.A(net4027),
     .Y(net6387));
- BUFx2_ASAP7_75t_R hold4858 (.A(net4027),
+ BUFx2_ASAP7_75t_R hold4858 (.A(net6387),
     .Y(net6388));
- BUFx2_ASAP7_75t_R hold4859 (.A(net6388),
+ BUFx2_ASAP7_75t_R hold4859 (.A(net3973),
     .Y(net6389));
- BUFx2_ASAP7_75t_R hold4860 (.A(net3973),
+ BUFx2_ASAP7_75t_R hold4860 (.A(net6389),
     .Y(net6390));
- BUFx2_ASAP7_75t_R hold4861 (.A(net6390),
+ BUFx2_ASAP7_75t_R hold4861 (.A(net4081),
     .Y(net6391));
- BUFx2_ASAP7_75t_R hold4862 (.A(net4081),
+ BUFx4_ASAP7_75t_R hold4862 (.A(net6391),
     .Y(net6392));
- BUFx4_ASAP7_75t_R hold4863 (.A(net6392),
+ BUFx2_ASAP7_75t_R hold4863 (.A(net3747),
     .Y(net6393));
- BUFx2_ASAP7_75t_R hold4864 (.A(net3747),
+ BUFx2_ASAP7_75t_R hold4864 (.A(net6393),
     .Y(net6394));
- BUFx2_ASAP7_75t_R hold4865 (.A(net6394),
+ BUFx2_ASAP7_75t_R hold4865 (.A(net3931),
     .Y(net6395));
- BUFx2_ASAP7_75t_R hold4866 (.A(net3931),
+ BUFx2_ASAP7_75t_R hold4866 (.A(net6395),
     .Y(net6396));
- BUFx2_ASAP7_75t_R hold4867 (.A(net6396),
+ BUFx2_ASAP7_75t_R hold4867 (.A(net3943),
     .Y(net6397));
- BUFx2_ASAP7_75t_R hold4868 (.A(net3943),
+ BUFx2_ASAP7_75t_R hold4868 (.A(net6397),
     .Y(net6398));
- BUFx2_ASAP7_75t_R hold4869 (.A(net6398),
+ BUFx2_ASAP7_75t_R hold4869 (.A(net4031),
     .Y(net6399));
- BUFx2_ASAP7_75t_R hold4870 (.A(net4031),
+ BUFx2_ASAP7_75t_R hold4870 (.A(net6399),
     .Y(net6400));
- BUFx2_ASAP7_75t_R hold4871 (.A(net6400),
+ BUFx2_ASAP7_75t_R hold4871 (.A(net3759),
     .Y(net6401));
- BUFx2_ASAP7_75t_R hold4872 (.A(net3759),
+ BUFx2_ASAP7_75t_R hold4872 (.A(net6401),
     .Y(net6402));
- BUFx2_ASAP7_75t_R hold4873 (.A(net6402),
+ BUFx2_ASAP7_75t_R hold4873 (.A(net4035),
     .Y(net6403));
- BUFx2_ASAP7_75t_R hold4874 (.A(net4035),
+ BUFx2_ASAP7_75t_R hold4874 (.A(net6403),
     .Y(net6404));
- BUFx2_ASAP7_75t_R hold4875 (.A(net6404),
+ BUFx2_ASAP7_75t_R hold4875 (.A(net3771),
     .Y(net6405));
- BUFx2_ASAP7_75t_R hold4876 (.A(net3771),
+ BUFx2_ASAP7_75t_R hold4876 (.A(net6405),
     .Y(net6406));
- BUFx2_ASAP7_75t_R hold4877 (.A(net6406),
+ BUFx2_ASAP7_75t_R hold4877 (.A(net3935),
     .Y(net6407));
- BUFx2_ASAP7_75t_R hold4878 (.A(net3935),
+ BUFx2_ASAP7_75t_R hold4878 (.A(net6407),
     .Y(net6408));
- BUFx2_ASAP7_75t_R hold4879 (.A(net6408),
+ BUFx2_ASAP7_75t_R hold4879 (.A(net4055),
     .Y(net6409));
- BUFx2_ASAP7_75t_R hold4880 (.A(net4055),
+ BUFx2_ASAP7_75t_R hold4880 (.A(net6409),
     .Y(net6410));
- BUFx2_ASAP7_75t_R hold4881 (.A(net6410),
+ BUFx2_ASAP7_75t_R hold4881 (.A(net4015),
     .Y(net6411));
- BUFx2_ASAP7_75t_R hold4882 (.A(net4015),
+ BUFx2_ASAP7_75t_R hold4882 (.A(net6411),
     .Y(net6412));
- BUFx2_ASAP7_75t_R hold4883 (.A(net6412),
+ BUFx2_ASAP7_75t_R hold4883 (.A(net4017),
     .Y(net6413));
- BUFx2_ASAP7_75t_R hold4884 (.A(net4017),
+ BUFx2_ASAP7_75t_R hold4884 (.A(net6413),
     .Y(net6414));
- BUFx2_ASAP7_75t_R hold4885 (.A(net6414),
+ BUFx2_ASAP7_75t_R hold4885 (.A(net4192),
     .Y(net6415));
- BUFx2_ASAP7_75t_R hold4886 (.A(net4192),
+ BUFx2_ASAP7_75t_R hold4886 (.A(net6415),
     .Y(net6416));
- BUFx2_ASAP7_75t_R hold4887 (.A(net6416),
+ BUFx2_ASAP7_75t_R hold4887 (.A(net3684),
     .Y(net6417));
- BUFx2_ASAP7_75t_R hold4888 (.A(net3684),
+ BUFx2_ASAP7_75t_R hold4888 (.A(net6417),
     .Y(net6418));
- BUFx2_ASAP7_75t_R hold4889 (.A(net6418),
+ BUFx2_ASAP7_75t_R hold4889 (.A(net3598),
     .Y(net6419));
- BUFx2_ASAP7_75t_R hold4890 (.A(net3598),
+ BUFx2_ASAP7_75t_R hold4890 (.A(net6419),
     .Y(net6420));
- BUFx2_ASAP7_75t_R hold4891 (.A(net6420),
+ BUFx2_ASAP7_75t_R hold4891 (.A(net3816),
     .Y(net6421));
- BUFx2_ASAP7_75t_R hold4892 (.A(net3816),
+ BUFx2_ASAP7_75t_R hold4892 (.A(net6421),
     .Y(net6422));
- BUFx2_ASAP7_75t_R hold4893 (.A(net6422),
+ BUFx2_ASAP7_75t_R hold4893 (.A(net3983),
     .Y(net6423));
- BUFx2_ASAP7_75t_R hold4894 (.A(net3983),
+ BUFx2_ASAP7_75t_R hold4894 (.A(net6423),
     .Y(net6424));
- BUFx2_ASAP7_75t_R hold4895 (.A(net6424),
+ BUFx2_ASAP7_75t_R hold4895 (.A(net4049),
     .Y(net6425));
- BUFx2_ASAP7_75t_R hold4896 (.A(net4049),
+ BUFx2_ASAP7_75t_R hold4896 (.A(net6425),
     .Y(net6426));
- BUFx2_ASAP7_75t_R hold4897 (.A(net6426),
+ BUFx2_ASAP7_75t_R hold4897 (.A(net4019),
     .Y(net6427));
- BUFx2_ASAP7_75t_R hold4898 (.A(net4019),
+ BUFx2_ASAP7_75t_R hold4898 (.A(net6427),
     .Y(net6428));
- BUFx2_ASAP7_75t_R hold4899 (.A(net6428),
+ BUFx2_ASAP7_75t_R hold4899 (.A(net3762),
     .Y(net6429));
- BUFx2_ASAP7_75t_R hold4900 (.A(net3762),
+ BUFx2_ASAP7_75t_R hold4900 (.A(net6429),
     .Y(net6430));
- BUFx2_ASAP7_75t_R hold4901 (.A(net6430),
+ BUFx2_ASAP7_75t_R hold4901 (.A(net3969),
     .Y(net6431));
- BUFx2_ASAP7_75t_R hold4902 (.A(net3969),
+ BUFx2_ASAP7_75t_R hold4902 (.A(net6431),
     .Y(net6432));
- BUFx2_ASAP7_75t_R hold4903 (.A(net6432),
+ BUFx2_ASAP7_75t_R hold4903 (.A(net176),
     .Y(net6433));
- BUFx2_ASAP7_75t_R hold4904 (.A(net176),
+ BUFx2_ASAP7_75t_R hold4904 (.A(net6433),
     .Y(net6434));
- BUFx2_ASAP7_75t_R hold4905 (.A(net6434),
+ BUFx2_ASAP7_75t_R hold4905 (.A(net3460),
     .Y(net6435));
- BUFx2_ASAP7_75t_R hold4906 (.A(net3460),
+ BUFx2_ASAP7_75t_R hold4906 (.A(net6435),
     .Y(net6436));
- BUFx2_ASAP7_75t_R hold4907 (.A(net6436),
+ BUFx2_ASAP7_75t_R hold4907 (.A(net3890),
     .Y(net6437));
- BUFx2_ASAP7_75t_R hold4908 (.A(net3890),
+ BUFx2_ASAP7_75t_R hold4908 (.A(net6437),
     .Y(net6438));
- BUFx2_ASAP7_75t_R hold4909 (.A(net6438),
+ BUFx2_ASAP7_75t_R hold4909 (.A(net3861),
     .Y(net6439));
- BUFx2_ASAP7_75t_R hold4910 (.A(net3861),
+ BUFx2_ASAP7_75t_R hold4910 (.A(net6439),
     .Y(net6440));
- BUFx2_ASAP7_75t_R hold4911 (.A(net6440),
+ BUFx2_ASAP7_75t_R hold4911 (.A(net3672),
     .Y(net6441));
- BUFx2_ASAP7_75t_R hold4912 (.A(net3672),
+ BUFx2_ASAP7_75t_R hold4912 (.A(net6441),
     .Y(net6442));
- BUFx2_ASAP7_75t_R hold4913 (.A(net6442),
+ BUFx2_ASAP7_75t_R hold4913 (.A(net4053),
     .Y(net6443));
- BUFx2_ASAP7_75t_R hold4914 (.A(net4053),
+ BUFx2_ASAP7_75t_R hold4914 (.A(net6443),
     .Y(net6444));
- BUFx2_ASAP7_75t_R hold4915 (.A(net6444),
+ BUFx2_ASAP7_75t_R hold4915 (.A(net3639),
     .Y(net6445));
- BUFx2_ASAP7_75t_R hold4916 (.A(net3639),
+ BUFx2_ASAP7_75t_R hold4916 (.A(net6445),
     .Y(net6446));
- BUFx2_ASAP7_75t_R hold4917 (.A(net6446),
+ BUFx2_ASAP7_75t_R hold4917 (.A(net4005),
     .Y(net6447));
- BUFx2_ASAP7_75t_R hold4918 (.A(net4005),
+ BUFx2_ASAP7_75t_R hold4918 (.A(net6447),
     .Y(net6448));
- BUFx2_ASAP7_75t_R hold4919 (.A(net6448),
+ BUFx2_ASAP7_75t_R hold4919 (.A(net3941),
     .Y(net6449));
- BUFx2_ASAP7_75t_R hold4920 (.A(net3941),
+ BUFx2_ASAP7_75t_R hold4920 (.A(net6449),
     .Y(net6450));
- BUFx2_ASAP7_75t_R hold4921 (.A(net6450),
+ BUFx2_ASAP7_75t_R hold4921 (.A(net3753),
     .Y(net6451));
- BUFx2_ASAP7_75t_R hold4922 (.A(net3753),
+ BUFx2_ASAP7_75t_R hold4922 (.A(net6451),
     .Y(net6452));
- BUFx2_ASAP7_75t_R hold4923 (.A(net6452),
+ BUFx2_ASAP7_75t_R hold4923 (.A(net3810),
     .Y(net6453));
- BUFx2_ASAP7_75t_R hold4924 (.A(net3810),
+ BUFx2_ASAP7_75t_R hold4924 (.A(net6453),
     .Y(net6454));
- BUFx2_ASAP7_75t_R hold4925 (.A(net6454),
+ BUFx2_ASAP7_75t_R hold4925 (.A(net3987),
     .Y(net6455));
- BUFx2_ASAP7_75t_R hold4926 (.A(net3987),
+ BUFx2_ASAP7_75t_R hold4926 (.A(net6455),
     .Y(net6456));
- BUFx2_ASAP7_75t_R hold4927 (.A(net6456),
+ BUFx2_ASAP7_75t_R hold4927 (.A(net4021),
     .Y(net6457));
- BUFx2_ASAP7_75t_R hold4928 (.A(net4021),
+ BUFx2_ASAP7_75t_R hold4928 (.A(net6457),
     .Y(net6458));
- BUFx2_ASAP7_75t_R hold4929 (.A(net6458),
+ BUFx2_ASAP7_75t_R hold4929 (.A(net3977),
     .Y(net6459));
- BUFx2_ASAP7_75t_R hold4930 (.A(net3977),
+ BUFx2_ASAP7_75t_R hold4930 (.A(net6459),
     .Y(net6460));
- BUFx2_ASAP7_75t_R hold4931 (.A(net6460),
+ BUFx2_ASAP7_75t_R hold4931 (.A(net3959),
     .Y(net6461));
- BUFx2_ASAP7_75t_R hold4932 (.A(net3959),
+ BUFx2_ASAP7_75t_R hold4932 (.A(net6461),
     .Y(net6462));
- BUFx2_ASAP7_75t_R hold4933 (.A(net6462),
+ BUFx2_ASAP7_75t_R hold4933 (.A(net4029),
     .Y(net6463));
- BUFx2_ASAP7_75t_R hold4934 (.A(net4029),
+ BUFx2_ASAP7_75t_R hold4934 (.A(net6463),
     .Y(net6464));
- BUFx2_ASAP7_75t_R hold4935 (.A(net6464),
+ BUFx2_ASAP7_75t_R hold4935 (.A(net3967),
     .Y(net6465));
- BUFx2_ASAP7_75t_R hold4936 (.A(net3967),
+ BUFx2_ASAP7_75t_R hold4936 (.A(net6465),
     .Y(net6466));
- BUFx2_ASAP7_75t_R hold4937 (.A(net6466),
+ BUFx2_ASAP7_75t_R hold4937 (.A(net3939),
     .Y(net6467));
- BUFx2_ASAP7_75t_R hold4938 (.A(net3939),
+ BUFx2_ASAP7_75t_R hold4938 (.A(net6467),
     .Y(net6468));
- BUFx2_ASAP7_75t_R hold4939 (.A(net6468),
+ BUFx2_ASAP7_75t_R hold4939 (.A(net4007),
     .Y(net6469));
- BUFx2_ASAP7_75t_R hold4940 (.A(net4007),
+ BUFx2_ASAP7_75t_R hold4940 (.A(net6469),
     .Y(net6470));
- BUFx2_ASAP7_75t_R hold4941 (.A(net6470),
+ BUFx2_ASAP7_75t_R hold4941 (.A(net4023),
     .Y(net6471));
- BUFx2_ASAP7_75t_R hold4942 (.A(net4023),
+ BUFx2_ASAP7_75t_R hold4942 (.A(net6471),
     .Y(net6472));
- BUFx2_ASAP7_75t_R hold4943 (.A(net6472),
+ BUFx2_ASAP7_75t_R hold4943 (.A(net3953),
     .Y(net6473));
- BUFx2_ASAP7_75t_R hold4944 (.A(net3953),
+ BUFx2_ASAP7_75t_R hold4944 (.A(net6473),
     .Y(net6474));
- BUFx2_ASAP7_75t_R hold4945 (.A(net6474),
+ BUFx2_ASAP7_75t_R hold4945 (.A(net3867),
     .Y(net6475));
- BUFx2_ASAP7_75t_R hold4946 (.A(net3867),
+ BUFx2_ASAP7_75t_R hold4946 (.A(net6475),
     .Y(net6476));
- BUFx2_ASAP7_75t_R hold4947 (.A(net6476),
+ BUFx2_ASAP7_75t_R hold4947 (.A(net3843),
     .Y(net6477));
- BUFx2_ASAP7_75t_R hold4948 (.A(net3843),
+ BUFx2_ASAP7_75t_R hold4948 (.A(net6477),
     .Y(net6478));
- BUFx2_ASAP7_75t_R hold4949 (.A(net6478),
+ BUFx2_ASAP7_75t_R hold4949 (.A(net4033),
     .Y(net6479));
- BUFx2_ASAP7_75t_R hold4950 (.A(net4033),
+ BUFx2_ASAP7_75t_R hold4950 (.A(net6479),
     .Y(net6480));
- BUFx2_ASAP7_75t_R hold4951 (.A(net6480),
+ BUFx4_ASAP7_75t_R hold4951 (.A(ch_tdata[195]),
     .Y(net6481));
- BUFx4_ASAP7_75t_R hold4952 (.A(ch_tdata[195]),
+ BUFx2_ASAP7_75t_R hold4952 (.A(net4025),
     .Y(net6482));
- BUFx2_ASAP7_75t_R hold4953 (.A(net4025),
+ BUFx2_ASAP7_75t_R hold4953 (.A(net6482),
     .Y(net6483));
- BUFx2_ASAP7_75t_R hold4954 (.A(net6483),
+ BUFx2_ASAP7_75t_R hold4954 (.A(net3840),
     .Y(net6484));
- BUFx2_ASAP7_75t_R hold4955 (.A(net3840),
+ BUFx2_ASAP7_75t_R hold4955 (.A(net6484),
     .Y(net6485));
- BUFx2_ASAP7_75t_R hold4956 (.A(net6485),
+ BUFx2_ASAP7_75t_R hold4956 (.A(net3729),
     .Y(net6486));
- BUFx2_ASAP7_75t_R hold4957 (.A(net3729),
+ BUFx2_ASAP7_75t_R hold4957 (.A(net6486),
     .Y(net6487));
- BUFx2_ASAP7_75t_R hold4958 (.A(net6487),
+ BUFx2_ASAP7_75t_R hold4958 (.A(net3549),
     .Y(net6488));
- BUFx2_ASAP7_75t_R hold4959 (.A(net3549),
+ BUFx2_ASAP7_75t_R hold4959 (.A(net6488),
     .Y(net6489));
- BUFx2_ASAP7_75t_R hold4960 (.A(net6489),
+ BUFx2_ASAP7_75t_R hold4960 (.A(net3732),
     .Y(net6490));
- BUFx2_ASAP7_75t_R hold4961 (.A(net3732),
+ BUFx2_ASAP7_75t_R hold4961 (.A(net6490),
     .Y(net6491));
- BUFx2_ASAP7_75t_R hold4962 (.A(net6491),
+ BUFx2_ASAP7_75t_R hold4962 (.A(net3963),
     .Y(net6492));
- BUFx2_ASAP7_75t_R hold4963 (.A(net3963),
+ BUFx2_ASAP7_75t_R hold4963 (.A(net6492),
     .Y(net6493));
- BUFx2_ASAP7_75t_R hold4964 (.A(net6493),
+ BUFx2_ASAP7_75t_R hold4964 (.A(net4043),
     .Y(net6494));
- BUFx2_ASAP7_75t_R hold4965 (.A(net4043),
+ BUFx2_ASAP7_75t_R hold4965 (.A(net6494),
     .Y(net6495));
- BUFx2_ASAP7_75t_R hold4966 (.A(net6495),
+ BUFx2_ASAP7_75t_R hold4966 (.A(net3726),
     .Y(net6496));
- BUFx2_ASAP7_75t_R hold4967 (.A(net3726),
+ BUFx2_ASAP7_75t_R hold4967 (.A(net6496),
     .Y(net6497));
- BUFx2_ASAP7_75t_R hold4968 (.A(net6497),
+ BUFx2_ASAP7_75t_R hold4968 (.A(net3828),
     .Y(net6498));
- BUFx2_ASAP7_75t_R hold4969 (.A(net3828),
+ BUFx2_ASAP7_75t_R hold4969 (.A(net6498),
     .Y(net6499));
- BUFx2_ASAP7_75t_R hold4970 (.A(net6499),
+ BUFx2_ASAP7_75t_R hold4970 (.A(net3951),
     .Y(net6500));
- BUFx2_ASAP7_75t_R hold4971 (.A(net3951),
+ BUFx2_ASAP7_75t_R hold4971 (.A(net6500),
     .Y(net6501));
- BUFx2_ASAP7_75t_R hold4972 (.A(net6501),
+ BUFx4_ASAP7_75t_R hold4972 (.A(net90),
     .Y(net6502));
- BUFx4_ASAP7_75t_R hold4973 (.A(net90),
+ BUFx2_ASAP7_75t_R hold4973 (.A(net3807),
     .Y(net6503));
- BUFx2_ASAP7_75t_R hold4974 (.A(net3807),
+ BUFx2_ASAP7_75t_R hold4974 (.A(net6503),
     .Y(net6504));
- BUFx2_ASAP7_75t_R hold4975 (.A(net6504),
+ BUFx2_ASAP7_75t_R hold4975 (.A(net3804),
     .Y(net6505));
- BUFx2_ASAP7_75t_R hold4976 (.A(net3804),
+ BUFx2_ASAP7_75t_R hold4976 (.A(net6505),
     .Y(net6506));
- BUFx2_ASAP7_75t_R hold4977 (.A(net6506),
+ BUFx4_ASAP7_75t_R hold4977 (.A(net48),
     .Y(net6507));
- BUFx4_ASAP7_75t_R hold4978 (.A(net48),
+ BUFx4_ASAP7_75t_R hold4978 (.A(net189),
     .Y(net6508));
- BUFx4_ASAP7_75t_R hold4979 (.A(net189),
+ BUFx4_ASAP7_75t_R hold4979 (.A(net17),
     .Y(net6509));
- BUFx4_ASAP7_75t_R hold4980 (.A(net17),
+ BUFx4_ASAP7_75t_R hold4980 (.A(net97),
     .Y(net6510));
- BUFx4_ASAP7_75t_R hold4981 (.A(net97),
+ BUFx4_ASAP7_75t_R hold4981 (.A(net103),
     .Y(net6511));
- BUFx4_ASAP7_75t_R hold4982 (.A(net103),
+ BUFx4_ASAP7_75t_R hold4982 (.A(net181),
     .Y(net6512));
- BUFx4_ASAP7_75t_R hold4983 (.A(net181),
+ BUFx4_ASAP7_75t_R hold4983 (.A(net11),
     .Y(net6513));
- BUFx4_ASAP7_75t_R hold4984 (.A(net11),
+ BUFx4_ASAP7_75t_R hold4984 (.A(net24),
     .Y(net6514));
- BUFx4_ASAP7_75t_R hold4985 (.A(net24),
+ BUFx4_ASAP7_75t_R hold4985 (.A(net3446),
     .Y(net6515));
- BUFx4_ASAP7_75t_R hold4986 (.A(net3446),
+ BUFx4_ASAP7_75t_R hold4986 (.A(net4076),
     .Y(net6516));
- BUFx4_ASAP7_75t_R hold4987 (.A(net4076),
+ BUFx4_ASAP7_75t_R hold4987 (.A(net3947),
     .Y(net6517));
- BUFx4_ASAP7_75t_R hold4988 (.A(net3947),
+ BUFx4_ASAP7_75t_R hold4988 (.A(net3849),
     .Y(net6518));
- BUFx4_ASAP7_75t_R hold4989 (.A(net3849),
+ BUFx4_ASAP7_75t_R hold4989 (.A(net6075),
     .Y(net6519));
- BUFx4_ASAP7_75t_R hold4990 (.A(net6075),
+ BUFx4_ASAP7_75t_R hold4990 (.A(net3957),
     .Y(net6520));
- BUFx4_ASAP7_75t_R hold4991 (.A(net3957),
+ BUFx4_ASAP7_75t_R hold4991 (.A(net4041),
     .Y(net6521));
- BUFx4_ASAP7_75t_R hold4992 (.A(net4041),
+ BUFx4_ASAP7_75t_R hold4992 (.A(net4047),
     .Y(net6522));
- BUFx4_ASAP7_75t_R hold4993 (.A(net4047),
+ BUFx4_ASAP7_75t_R hold4993 (.A(net4257),
     .Y(net6523));
- BUFx4_ASAP7_75t_R hold4994 (.A(net4257),
+ BUFx4_ASAP7_75t_R hold4994 (.A(net6076),
     .Y(net6524));
- BUFx4_ASAP7_75t_R hold4995 (.A(net6076),
+ BUFx4_ASAP7_75t_R hold4995 (.A(net3965),
     .Y(net6525));
- BUFx4_ASAP7_75t_R hold4996 (.A(net3965),
+ BUFx4_ASAP7_75t_R hold4996 (.A(net6077),
     .Y(net6526));
- BUFx4_ASAP7_75t_R hold4997 (.A(net6077),
+ BUFx4_ASAP7_75t_R hold4997 (.A(net6078),
     .Y(net6527));
- BUFx4_ASAP7_75t_R hold4998 (.A(net6078),
+ BUFx2_ASAP7_75t_R hold4998 (.A(sync_newacq),
     .Y(net6528));
- BUFx2_ASAP7_75t_R hold4999 (.A(sync_newacq),
+ BUFx2_ASAP7_75t_R hold4999 (.A(ch_tdata[1]),
     .Y(net6529));
- BUFx2_ASAP7_75t_R hold5000 (.A(ch_tdata[1]),
+ BUFx2_ASAP7_75t_R hold5000 (.A(net3922),
     .Y(net6530));
- BUFx2_ASAP7_75t_R hold5001 (.A(net3922),
+ BUFx2_ASAP7_75t_R hold5001 (.A(net3881),
     .Y(net6531));
- BUFx2_ASAP7_75t_R hold5002 (.A(net3881),
+ BUFx2_ASAP7_75t_R hold5002 (.A(net4077),
     .Y(net6532));
- BUFx2_ASAP7_75t_R hold5003 (.A(net4077),
+ BUFx4_ASAP7_75t_R hold5003 (.A(net6089),
     .Y(net6533));
- BUFx4_ASAP7_75t_R hold5004 (.A(net6089),
+ BUFx4_ASAP7_75t_R hold5004 (.A(net6087),
     .Y(net6534));
- BUFx4_ASAP7_75t_R hold5005 (.A(net6087),
+ BUFx4_ASAP7_75t_R hold5005 (.A(net6085),
     .Y(net6535));
- BUFx4_ASAP7_75t_R hold5006 (.A(net6085),
+ BUFx4_ASAP7_75t_R hold5006 (.A(net6090),
     .Y(net6536));
- BUFx4_ASAP7_75t_R hold5007 (.A(net6090),
+ BUFx4_ASAP7_75t_R hold5007 (.A(net6093),
     .Y(net6537));
- BUFx4_ASAP7_75t_R hold5008 (.A(net6093),
+ BUFx4_ASAP7_75t_R hold5008 (.A(net6094),
     .Y(net6538));
- BUFx4_ASAP7_75t_R hold5009 (.A(net6094),
+ BUFx4_ASAP7_75t_R hold5009 (.A(net6091),
     .Y(net6539));
- BUFx4_ASAP7_75t_R hold5010 (.A(net6091),
+ BUFx4_ASAP7_75t_R hold5010 (.A(net3879),
     .Y(net6540));
- BUFx4_ASAP7_75t_R hold5011 (.A(net3879),
+ BUFx4_ASAP7_75t_R hold5011 (.A(net212),
     .Y(net6541));
- BUFx4_ASAP7_75t_R hold5012 (.A(net212),
+ BUFx4_ASAP7_75t_R hold5012 (.A(net23),
     .Y(net6542));
- BUFx4_ASAP7_75t_R hold5013 (.A(net23),
+ BUFx4_ASAP7_75t_R hold5013 (.A(net6115),
     .Y(net6543));
- BUFx4_ASAP7_75t_R hold5014 (.A(net6115),
+ BUFx4_ASAP7_75t_R hold5014 (.A(net3893),
     .Y(net6544));
- BUFx4_ASAP7_75t_R hold5015 (.A(net3893),
+ BUFx2_ASAP7_75t_R hold5015 (.A(net6146),
     .Y(net6545));
- BUFx2_ASAP7_75t_R hold5016 (.A(net6146),
+ BUFx2_ASAP7_75t_R hold5016 (.A(net6148),
     .Y(net6546));
- BUFx2_ASAP7_75t_R hold5017 (.A(net6148),
+ BUFx2_ASAP7_75t_R hold5017 (.A(net6150),
     .Y(net6547));
- BUFx2_ASAP7_75t_R hold5018 (.A(net6150),
+ BUFx2_ASAP7_75t_R hold5018 (.A(net6149),
     .Y(net6548));
- BUFx2_ASAP7_75t_R hold5019 (.A(net6149),
+ BUFx2_ASAP7_75t_R hold5019 (.A(net6151),
     .Y(net6549));
- BUFx2_ASAP7_75t_R hold5020 (.A(net6151),
+ BUFx2_ASAP7_75t_R hold5020 (.A(_01114_),
     .Y(net6550));
- BUFx2_ASAP7_75t_R hold5021 (.A(_01114_),
+ BUFx2_ASAP7_75t_R hold5021 (.A(net6119),
     .Y(net6551));
- BUFx2_ASAP7_75t_R hold5022 (.A(net6119),
+ BUFx2_ASAP7_75t_R hold5022 (.A(_01039_),
     .Y(net6552));
- BUFx2_ASAP7_75t_R hold5023 (.A(_01039_),
+ BUFx2_ASAP7_75t_R hold5023 (.A(net6123),
     .Y(net6553));
- BUFx2_ASAP7_75t_R hold5024 (.A(net6123),
+ BUFx2_ASAP7_75t_R hold5024 (.A(net280),
     .Y(net6554));
- BUFx2_ASAP7_75t_R hold5025 (.A(net280),
+ BUFx2_ASAP7_75t_R hold5025 (.A(_02588_),
     .Y(net6555));
- BUFx2_ASAP7_75t_R hold5026 (.A(_02588_),
+ BUFx2_ASAP7_75t_R hold5026 (.A(net3669),
     .Y(net6556));
- BUFx2_ASAP7_75t_R hold5027 (.A(net3669),
+ BUFx2_ASAP7_75t_R hold5027 (.A(_00125_),
     .Y(net6557));
- BUFx2_ASAP7_75t_R hold5028 (.A(_00125_),
+ BUFx2_ASAP7_75t_R hold5028 (.A(_10697_),
     .Y(net6558));
- BUFx2_ASAP7_75t_R hold5029 (.A(_10697_),
+ BUFx2_ASAP7_75t_R hold5029 (.A(_02655_),
     .Y(net6559));
- BUFx2_ASAP7_75t_R hold5030 (.A(_02655_),
+ BUFx2_ASAP7_75t_R hold5030 (.A(net3993),
     .Y(net6560));
- BUFx2_ASAP7_75t_R hold5031 (.A(net3993),
+ BUFx2_ASAP7_75t_R hold5031 (.A(net3501),
     .Y(net6561));
- BUFx2_ASAP7_75t_R hold5032 (.A(net3501),
+ BUFx2_ASAP7_75t_R hold5032 (.A(net4133),
     .Y(net6562));
- BUFx2_ASAP7_75t_R hold5033 (.A(net4133),
+ BUFx2_ASAP7_75t_R hold5033 (.A(net4099),
     .Y(net6563));
- BUFx2_ASAP7_75t_R hold5034 (.A(net4099),
+ BUFx2_ASAP7_75t_R hold5034 (.A(net4129),
     .Y(net6564));
- BUFx2_ASAP7_75t_R hold5035 (.A(net4129),
+ BUFx2_ASAP7_75t_R hold5035 (.A(net4095),
     .Y(net6565));
- BUFx2_ASAP7_75t_R hold5036 (.A(net4095),
+ BUFx2_ASAP7_75t_R hold5036 (.A(net4135),
     .Y(net6566));
- BUFx2_ASAP7_75t_R hold5037 (.A(net4135),
+ BUFx2_ASAP7_75t_R hold5037 (.A(net257),
     .Y(net6567));
  BUFx2_ASAP7_75t_R hold5038 (.A(net3949),
     .Y(net6568));
  BUFx2_ASAP7_75t_R hold5039 (.A(net3979),
     .Y(net6569));
- BUFx2_ASAP7_75t_R hold5040 (.A(net6518),
+ BUFx2_ASAP7_75t_R hold5040 (.A(net6517),
     .Y(net6570));
  BUFx2_ASAP7_75t_R hold5041 (.A(net4112),
     .Y(net6571));
- BUFx2_ASAP7_75t_R hold5042 (.A(net6521),
+ BUFx2_ASAP7_75t_R hold5042 (.A(net6520),
     .Y(net6572));
  BUFx2_ASAP7_75t_R hold5043 (.A(net6573),
     .Y(vox_tdata[46]));
@@ -57085,380 +57082,374 @@ module bf_top (ch_tlast,
     .Y(net6578));
  BUFx2_ASAP7_75t_R hold5049 (.A(net4205),
     .Y(net6579));
- BUFx2_ASAP7_75t_R hold5050 (.A(net6526),
+ BUFx2_ASAP7_75t_R hold5050 (.A(net262),
     .Y(net6580));
- BUFx2_ASAP7_75t_R hold5051 (.A(net4115),
+ BUFx2_ASAP7_75t_R hold5051 (.A(net6525),
     .Y(net6581));
- BUFx2_ASAP7_75t_R hold5052 (.A(net4114),
+ BUFx2_ASAP7_75t_R hold5052 (.A(net4115),
     .Y(net6582));
- BUFx2_ASAP7_75t_R hold5053 (.A(net4116),
+ BUFx2_ASAP7_75t_R hold5053 (.A(net4114),
     .Y(net6583));
- BUFx2_ASAP7_75t_R hold5054 (.A(net4174),
+ BUFx2_ASAP7_75t_R hold5054 (.A(net4116),
     .Y(net6584));
- BUFx2_ASAP7_75t_R hold5055 (.A(net6584),
+ BUFx2_ASAP7_75t_R hold5055 (.A(net4174),
     .Y(net6585));
- BUFx4_ASAP7_75t_R hold5056 (.A(sync_tile[0]),
+ BUFx2_ASAP7_75t_R hold5056 (.A(net6585),
     .Y(net6586));
- BUFx2_ASAP7_75t_R hold5057 (.A(net4159),
+ BUFx4_ASAP7_75t_R hold5057 (.A(sync_tile[0]),
     .Y(net6587));
- BUFx2_ASAP7_75t_R hold5058 (.A(net6587),
+ BUFx4_ASAP7_75t_R hold5058 (.A(sync_first),
     .Y(net6588));
- BUFx4_ASAP7_75t_R hold5059 (.A(net6155),
+ BUFx2_ASAP7_75t_R hold5059 (.A(sync_seq[2]),
     .Y(net6589));
- BUFx4_ASAP7_75t_R hold5060 (.A(net6156),
+ BUFx2_ASAP7_75t_R hold5060 (.A(sync_seq[1]),
     .Y(net6590));
  BUFx2_ASAP7_75t_R hold5061 (.A(_02930_),
     .Y(net6591));
- BUFx2_ASAP7_75t_R hold5062 (.A(net6154),
+ BUFx2_ASAP7_75t_R hold5062 (.A(_01977_),
     .Y(net6592));
- BUFx2_ASAP7_75t_R hold5063 (.A(net3717),
+ BUFx2_ASAP7_75t_R hold5063 (.A(_00290_),
     .Y(net6593));
- BUFx2_ASAP7_75t_R hold5064 (.A(net3705),
+ BUFx2_ASAP7_75t_R hold5064 (.A(_01902_),
     .Y(net6594));
- BUFx2_ASAP7_75t_R hold5065 (.A(_01977_),
+ BUFx2_ASAP7_75t_R hold5065 (.A(_01349_),
     .Y(net6595));
- BUFx2_ASAP7_75t_R hold5066 (.A(_00290_),
+ BUFx2_ASAP7_75t_R hold5066 (.A(net4059),
     .Y(net6596));
- BUFx2_ASAP7_75t_R hold5067 (.A(_01902_),
+ BUFx2_ASAP7_75t_R hold5067 (.A(_01916_),
     .Y(net6597));
- BUFx2_ASAP7_75t_R hold5068 (.A(_01349_),
+ BUFx2_ASAP7_75t_R hold5068 (.A(_00524_),
     .Y(net6598));
- BUFx2_ASAP7_75t_R hold5069 (.A(net4059),
+ BUFx2_ASAP7_75t_R hold5069 (.A(_01964_),
     .Y(net6599));
- BUFx2_ASAP7_75t_R hold5070 (.A(_01916_),
+ BUFx2_ASAP7_75t_R hold5070 (.A(_00379_),
     .Y(net6600));
- BUFx2_ASAP7_75t_R hold5071 (.A(_00524_),
+ BUFx2_ASAP7_75t_R hold5071 (.A(_00455_),
     .Y(net6601));
- BUFx2_ASAP7_75t_R hold5072 (.A(_01964_),
+ BUFx2_ASAP7_75t_R hold5072 (.A(_00370_),
     .Y(net6602));
- BUFx2_ASAP7_75t_R hold5073 (.A(_00379_),
+ BUFx2_ASAP7_75t_R hold5073 (.A(_00381_),
     .Y(net6603));
- BUFx2_ASAP7_75t_R hold5074 (.A(_00455_),
+ BUFx2_ASAP7_75t_R hold5074 (.A(_02023_),
     .Y(net6604));
- BUFx2_ASAP7_75t_R hold5075 (.A(_00370_),
+ BUFx2_ASAP7_75t_R hold5075 (.A(_00282_),
     .Y(net6605));
- BUFx2_ASAP7_75t_R hold5076 (.A(_00381_),
+ BUFx2_ASAP7_75t_R hold5076 (.A(_00472_),
     .Y(net6606));
- BUFx2_ASAP7_75t_R hold5077 (.A(_02023_),
+ BUFx2_ASAP7_75t_R hold5077 (.A(_00786_),
     .Y(net6607));
- BUFx2_ASAP7_75t_R hold5078 (.A(_00282_),
+ BUFx2_ASAP7_75t_R hold5078 (.A(_00483_),
     .Y(net6608));
- BUFx2_ASAP7_75t_R hold5079 (.A(_00472_),
+ BUFx2_ASAP7_75t_R hold5079 (.A(_00233_),
     .Y(net6609));
- BUFx2_ASAP7_75t_R hold5080 (.A(_00786_),
+ BUFx2_ASAP7_75t_R hold5080 (.A(_00632_),
     .Y(net6610));
- BUFx2_ASAP7_75t_R hold5081 (.A(_00483_),
+ BUFx2_ASAP7_75t_R hold5081 (.A(_00602_),
     .Y(net6611));
- BUFx2_ASAP7_75t_R hold5082 (.A(_00233_),
+ BUFx2_ASAP7_75t_R hold5082 (.A(_00220_),
     .Y(net6612));
- BUFx2_ASAP7_75t_R hold5083 (.A(_00632_),
+ BUFx2_ASAP7_75t_R hold5083 (.A(_00925_),
     .Y(net6613));
- BUFx2_ASAP7_75t_R hold5084 (.A(_00602_),
+ BUFx2_ASAP7_75t_R hold5084 (.A(_00674_),
     .Y(net6614));
- BUFx2_ASAP7_75t_R hold5085 (.A(_00220_),
+ BUFx2_ASAP7_75t_R hold5085 (.A(_00852_),
     .Y(net6615));
- BUFx2_ASAP7_75t_R hold5086 (.A(_00925_),
+ BUFx2_ASAP7_75t_R hold5086 (.A(_02016_),
     .Y(net6616));
- BUFx2_ASAP7_75t_R hold5087 (.A(_00674_),
+ BUFx2_ASAP7_75t_R hold5087 (.A(_02202_),
     .Y(net6617));
- BUFx2_ASAP7_75t_R hold5088 (.A(_00852_),
+ BUFx2_ASAP7_75t_R hold5088 (.A(_00438_),
     .Y(net6618));
- BUFx2_ASAP7_75t_R hold5089 (.A(_02016_),
+ BUFx2_ASAP7_75t_R hold5089 (.A(_02882_),
     .Y(net6619));
- BUFx2_ASAP7_75t_R hold5090 (.A(_02202_),
+ BUFx2_ASAP7_75t_R hold5090 (.A(_00106_),
     .Y(net6620));
- BUFx2_ASAP7_75t_R hold5091 (.A(_00438_),
+ BUFx2_ASAP7_75t_R hold5091 (.A(_01209_),
     .Y(net6621));
- BUFx2_ASAP7_75t_R hold5092 (.A(_02882_),
+ BUFx2_ASAP7_75t_R hold5092 (.A(_00031_),
     .Y(net6622));
- BUFx2_ASAP7_75t_R hold5093 (.A(_00106_),
+ BUFx2_ASAP7_75t_R hold5093 (.A(_00351_),
     .Y(net6623));
- BUFx2_ASAP7_75t_R hold5094 (.A(_01209_),
+ BUFx2_ASAP7_75t_R hold5094 (.A(_01099_),
     .Y(net6624));
- BUFx2_ASAP7_75t_R hold5095 (.A(_00031_),
+ BUFx2_ASAP7_75t_R hold5095 (.A(_00027_),
     .Y(net6625));
- BUFx2_ASAP7_75t_R hold5096 (.A(_00351_),
+ BUFx2_ASAP7_75t_R hold5096 (.A(_01263_),
     .Y(net6626));
- BUFx2_ASAP7_75t_R hold5097 (.A(_01099_),
+ BUFx2_ASAP7_75t_R hold5097 (.A(_00369_),
     .Y(net6627));
- BUFx2_ASAP7_75t_R hold5098 (.A(_00027_),
+ BUFx2_ASAP7_75t_R hold5098 (.A(_00374_),
     .Y(net6628));
- BUFx2_ASAP7_75t_R hold5099 (.A(_01263_),
+ BUFx2_ASAP7_75t_R hold5099 (.A(_01430_),
     .Y(net6629));
- BUFx2_ASAP7_75t_R hold5100 (.A(_00369_),
+ BUFx2_ASAP7_75t_R hold5100 (.A(_01376_),
     .Y(net6630));
- BUFx2_ASAP7_75t_R hold5101 (.A(_00374_),
+ BUFx2_ASAP7_75t_R hold5101 (.A(_02104_),
     .Y(net6631));
- BUFx2_ASAP7_75t_R hold5102 (.A(_01430_),
+ BUFx2_ASAP7_75t_R hold5102 (.A(_00340_),
     .Y(net6632));
- BUFx2_ASAP7_75t_R hold5103 (.A(_01376_),
+ BUFx2_ASAP7_75t_R hold5103 (.A(_00346_),
     .Y(net6633));
- BUFx2_ASAP7_75t_R hold5104 (.A(_02104_),
+ BUFx2_ASAP7_75t_R hold5104 (.A(_02215_),
     .Y(net6634));
- BUFx2_ASAP7_75t_R hold5105 (.A(_00340_),
+ BUFx2_ASAP7_75t_R hold5105 (.A(_00252_),
     .Y(net6635));
- BUFx2_ASAP7_75t_R hold5106 (.A(_00346_),
+ BUFx2_ASAP7_75t_R hold5106 (.A(_02819_),
     .Y(net6636));
- BUFx2_ASAP7_75t_R hold5107 (.A(_02215_),
+ BUFx2_ASAP7_75t_R hold5107 (.A(_00341_),
     .Y(net6637));
- BUFx2_ASAP7_75t_R hold5108 (.A(_00252_),
+ BUFx2_ASAP7_75t_R hold5108 (.A(_00040_),
     .Y(net6638));
- BUFx2_ASAP7_75t_R hold5109 (.A(_02819_),
+ BUFx2_ASAP7_75t_R hold5109 (.A(_02214_),
     .Y(net6639));
- BUFx2_ASAP7_75t_R hold5110 (.A(_00341_),
+ BUFx2_ASAP7_75t_R hold5110 (.A(_00367_),
     .Y(net6640));
- BUFx2_ASAP7_75t_R hold5111 (.A(_00040_),
+ BUFx2_ASAP7_75t_R hold5111 (.A(_02609_),
     .Y(net6641));
- BUFx2_ASAP7_75t_R hold5112 (.A(_02214_),
+ BUFx2_ASAP7_75t_R hold5112 (.A(_00741_),
     .Y(net6642));
- BUFx2_ASAP7_75t_R hold5113 (.A(_00367_),
+ BUFx2_ASAP7_75t_R hold5113 (.A(_01978_),
     .Y(net6643));
- BUFx2_ASAP7_75t_R hold5114 (.A(_02609_),
+ BUFx2_ASAP7_75t_R hold5114 (.A(_01222_),
     .Y(net6644));
- BUFx2_ASAP7_75t_R hold5115 (.A(_00741_),
+ BUFx2_ASAP7_75t_R hold5115 (.A(_00257_),
     .Y(net6645));
- BUFx2_ASAP7_75t_R hold5116 (.A(_01978_),
+ BUFx2_ASAP7_75t_R hold5116 (.A(_00124_),
     .Y(net6646));
- BUFx2_ASAP7_75t_R hold5117 (.A(_01222_),
+ BUFx2_ASAP7_75t_R hold5117 (.A(_01306_),
     .Y(net6647));
- BUFx2_ASAP7_75t_R hold5118 (.A(_00257_),
+ BUFx2_ASAP7_75t_R hold5118 (.A(_02662_),
     .Y(net6648));
- BUFx2_ASAP7_75t_R hold5119 (.A(_00124_),
+ BUFx2_ASAP7_75t_R hold5119 (.A(_01384_),
     .Y(net6649));
- BUFx2_ASAP7_75t_R hold5120 (.A(_01306_),
+ BUFx2_ASAP7_75t_R hold5120 (.A(_00358_),
     .Y(net6650));
- BUFx2_ASAP7_75t_R hold5121 (.A(_02662_),
+ BUFx2_ASAP7_75t_R hold5121 (.A(_02175_),
     .Y(net6651));
- BUFx2_ASAP7_75t_R hold5122 (.A(_01384_),
+ BUFx2_ASAP7_75t_R hold5122 (.A(_00360_),
     .Y(net6652));
- BUFx2_ASAP7_75t_R hold5123 (.A(_00358_),
+ BUFx2_ASAP7_75t_R hold5123 (.A(_02776_),
     .Y(net6653));
- BUFx2_ASAP7_75t_R hold5124 (.A(_02175_),
+ BUFx2_ASAP7_75t_R hold5124 (.A(_00354_),
     .Y(net6654));
- BUFx2_ASAP7_75t_R hold5125 (.A(_00360_),
+ BUFx2_ASAP7_75t_R hold5125 (.A(_02264_),
     .Y(net6655));
- BUFx2_ASAP7_75t_R hold5126 (.A(_02776_),
+ BUFx2_ASAP7_75t_R hold5126 (.A(_00753_),
     .Y(net6656));
- BUFx2_ASAP7_75t_R hold5127 (.A(_00354_),
+ BUFx2_ASAP7_75t_R hold5127 (.A(_02048_),
     .Y(net6657));
- BUFx2_ASAP7_75t_R hold5128 (.A(_02264_),
+ BUFx2_ASAP7_75t_R hold5128 (.A(_01079_),
     .Y(net6658));
- BUFx2_ASAP7_75t_R hold5129 (.A(_00753_),
+ BUFx2_ASAP7_75t_R hold5129 (.A(_01420_),
     .Y(net6659));
- BUFx2_ASAP7_75t_R hold5130 (.A(_02048_),
+ BUFx2_ASAP7_75t_R hold5130 (.A(_00366_),
     .Y(net6660));
- BUFx2_ASAP7_75t_R hold5131 (.A(_01079_),
+ BUFx2_ASAP7_75t_R hold5131 (.A(_00218_),
     .Y(net6661));
- BUFx2_ASAP7_75t_R hold5132 (.A(_01420_),
+ BUFx2_ASAP7_75t_R hold5132 (.A(_01075_),
     .Y(net6662));
- BUFx2_ASAP7_75t_R hold5133 (.A(_00366_),
+ BUFx2_ASAP7_75t_R hold5133 (.A(_01203_),
     .Y(net6663));
- BUFx2_ASAP7_75t_R hold5134 (.A(_00218_),
+ BUFx2_ASAP7_75t_R hold5134 (.A(_01888_),
     .Y(net6664));
- BUFx2_ASAP7_75t_R hold5135 (.A(_01075_),
+ BUFx2_ASAP7_75t_R hold5135 (.A(_00510_),
     .Y(net6665));
- BUFx2_ASAP7_75t_R hold5136 (.A(_01203_),
+ BUFx2_ASAP7_75t_R hold5136 (.A(_01392_),
     .Y(net6666));
- BUFx2_ASAP7_75t_R hold5137 (.A(_01888_),
+ BUFx2_ASAP7_75t_R hold5137 (.A(_02640_),
     .Y(net6667));
- BUFx2_ASAP7_75t_R hold5138 (.A(_00510_),
+ BUFx2_ASAP7_75t_R hold5138 (.A(_00736_),
     .Y(net6668));
- BUFx2_ASAP7_75t_R hold5139 (.A(_01392_),
+ BUFx2_ASAP7_75t_R hold5139 (.A(_00463_),
     .Y(net6669));
- BUFx2_ASAP7_75t_R hold5140 (.A(_02640_),
+ BUFx2_ASAP7_75t_R hold5140 (.A(_02033_),
     .Y(net6670));
- BUFx2_ASAP7_75t_R hold5141 (.A(_00736_),
+ BUFx2_ASAP7_75t_R hold5141 (.A(_01095_),
     .Y(net6671));
- BUFx2_ASAP7_75t_R hold5142 (.A(_00463_),
+ BUFx2_ASAP7_75t_R hold5142 (.A(_00018_),
     .Y(net6672));
- BUFx2_ASAP7_75t_R hold5143 (.A(_02033_),
+ BUFx2_ASAP7_75t_R hold5143 (.A(_00372_),
     .Y(net6673));
- BUFx2_ASAP7_75t_R hold5144 (.A(_01095_),
+ BUFx2_ASAP7_75t_R hold5144 (.A(_01390_),
     .Y(net6674));
- BUFx2_ASAP7_75t_R hold5145 (.A(_00018_),
+ BUFx2_ASAP7_75t_R hold5145 (.A(_00375_),
     .Y(net6675));
- BUFx2_ASAP7_75t_R hold5146 (.A(_00372_),
+ BUFx2_ASAP7_75t_R hold5146 (.A(_00345_),
     .Y(net6676));
- BUFx2_ASAP7_75t_R hold5147 (.A(_01390_),
+ BUFx2_ASAP7_75t_R hold5147 (.A(_02182_),
     .Y(net6677));
- BUFx2_ASAP7_75t_R hold5148 (.A(_00375_),
+ BUFx2_ASAP7_75t_R hold5148 (.A(_01188_),
     .Y(net6678));
- BUFx2_ASAP7_75t_R hold5149 (.A(_00345_),
+ BUFx2_ASAP7_75t_R hold5149 (.A(_00258_),
     .Y(net6679));
- BUFx2_ASAP7_75t_R hold5150 (.A(_02182_),
+ BUFx2_ASAP7_75t_R hold5150 (.A(_00564_),
     .Y(net6680));
- BUFx2_ASAP7_75t_R hold5151 (.A(_01188_),
+ BUFx2_ASAP7_75t_R hold5151 (.A(_01068_),
     .Y(net6681));
- BUFx2_ASAP7_75t_R hold5152 (.A(_00258_),
+ BUFx2_ASAP7_75t_R hold5152 (.A(_02818_),
     .Y(net6682));
- BUFx2_ASAP7_75t_R hold5153 (.A(_00564_),
+ BUFx2_ASAP7_75t_R hold5153 (.A(_00305_),
     .Y(net6683));
- BUFx2_ASAP7_75t_R hold5154 (.A(_01068_),
+ BUFx2_ASAP7_75t_R hold5154 (.A(_00368_),
     .Y(net6684));
- BUFx2_ASAP7_75t_R hold5155 (.A(_02818_),
+ BUFx2_ASAP7_75t_R hold5155 (.A(_02740_),
     .Y(net6685));
- BUFx2_ASAP7_75t_R hold5156 (.A(_00305_),
+ BUFx2_ASAP7_75t_R hold5156 (.A(_01057_),
     .Y(net6686));
- BUFx2_ASAP7_75t_R hold5157 (.A(_00368_),
+ BUFx2_ASAP7_75t_R hold5157 (.A(_02728_),
     .Y(net6687));
- BUFx2_ASAP7_75t_R hold5158 (.A(_02740_),
+ BUFx2_ASAP7_75t_R hold5158 (.A(_01090_),
     .Y(net6688));
- BUFx2_ASAP7_75t_R hold5159 (.A(_01057_),
+ BUFx2_ASAP7_75t_R hold5159 (.A(_00038_),
     .Y(net6689));
- BUFx2_ASAP7_75t_R hold5160 (.A(_02728_),
+ BUFx2_ASAP7_75t_R hold5160 (.A(_10960_),
     .Y(net6690));
- BUFx2_ASAP7_75t_R hold5161 (.A(_01090_),
+ BUFx2_ASAP7_75t_R hold5161 (.A(_00221_),
     .Y(net6691));
- BUFx2_ASAP7_75t_R hold5162 (.A(_00038_),
+ BUFx2_ASAP7_75t_R hold5162 (.A(_00349_),
     .Y(net6692));
- BUFx2_ASAP7_75t_R hold5163 (.A(_10960_),
+ BUFx2_ASAP7_75t_R hold5163 (.A(_01951_),
     .Y(net6693));
- BUFx2_ASAP7_75t_R hold5164 (.A(_00221_),
+ BUFx2_ASAP7_75t_R hold5164 (.A(_00355_),
     .Y(net6694));
- BUFx2_ASAP7_75t_R hold5165 (.A(_00349_),
+ BUFx2_ASAP7_75t_R hold5165 (.A(_00486_),
     .Y(net6695));
- BUFx2_ASAP7_75t_R hold5166 (.A(_01951_),
+ BUFx2_ASAP7_75t_R hold5166 (.A(_00104_),
     .Y(net6696));
- BUFx2_ASAP7_75t_R hold5167 (.A(_00355_),
+ BUFx2_ASAP7_75t_R hold5167 (.A(_01145_),
     .Y(net6697));
- BUFx2_ASAP7_75t_R hold5168 (.A(_00486_),
+ BUFx2_ASAP7_75t_R hold5168 (.A(_00364_),
     .Y(net6698));
- BUFx2_ASAP7_75t_R hold5169 (.A(_00104_),
+ BUFx2_ASAP7_75t_R hold5169 (.A(_00453_),
     .Y(net6699));
- BUFx2_ASAP7_75t_R hold5170 (.A(_01145_),
+ BUFx2_ASAP7_75t_R hold5170 (.A(_01207_),
     .Y(net6700));
- BUFx2_ASAP7_75t_R hold5171 (.A(_00364_),
+ BUFx2_ASAP7_75t_R hold5171 (.A(_01233_),
     .Y(net6701));
- BUFx2_ASAP7_75t_R hold5172 (.A(_00453_),
+ BUFx2_ASAP7_75t_R hold5172 (.A(_01427_),
     .Y(net6702));
- BUFx2_ASAP7_75t_R hold5173 (.A(_01207_),
+ BUFx2_ASAP7_75t_R hold5173 (.A(_00371_),
     .Y(net6703));
- BUFx2_ASAP7_75t_R hold5174 (.A(_01233_),
+ BUFx2_ASAP7_75t_R hold5174 (.A(_00365_),
     .Y(net6704));
- BUFx2_ASAP7_75t_R hold5175 (.A(_01427_),
+ BUFx2_ASAP7_75t_R hold5175 (.A(_02620_),
     .Y(net6705));
- BUFx2_ASAP7_75t_R hold5176 (.A(_00371_),
+ BUFx2_ASAP7_75t_R hold5176 (.A(_02523_),
     .Y(net6706));
- BUFx2_ASAP7_75t_R hold5177 (.A(_00365_),
+ BUFx2_ASAP7_75t_R hold5177 (.A(_00347_),
     .Y(net6707));
- BUFx2_ASAP7_75t_R hold5178 (.A(_02620_),
+ BUFx2_ASAP7_75t_R hold5178 (.A(_01421_),
     .Y(net6708));
- BUFx2_ASAP7_75t_R hold5179 (.A(_02523_),
+ BUFx2_ASAP7_75t_R hold5179 (.A(_01979_),
     .Y(net6709));
- BUFx2_ASAP7_75t_R hold5180 (.A(_00347_),
+ BUFx2_ASAP7_75t_R hold5180 (.A(_01600_),
     .Y(net6710));
- BUFx2_ASAP7_75t_R hold5181 (.A(_01421_),
+ BUFx2_ASAP7_75t_R hold5181 (.A(_00828_),
     .Y(net6711));
- BUFx2_ASAP7_75t_R hold5182 (.A(_01979_),
+ BUFx2_ASAP7_75t_R hold5182 (.A(_01391_),
     .Y(net6712));
- BUFx2_ASAP7_75t_R hold5183 (.A(_01600_),
+ BUFx2_ASAP7_75t_R hold5183 (.A(_00361_),
     .Y(net6713));
- BUFx2_ASAP7_75t_R hold5184 (.A(_00828_),
+ BUFx2_ASAP7_75t_R hold5184 (.A(_00338_),
     .Y(net6714));
- BUFx2_ASAP7_75t_R hold5185 (.A(_01391_),
+ BUFx2_ASAP7_75t_R hold5185 (.A(_00359_),
     .Y(net6715));
- BUFx2_ASAP7_75t_R hold5186 (.A(_00361_),
+ BUFx2_ASAP7_75t_R hold5186 (.A(_01087_),
     .Y(net6716));
- BUFx2_ASAP7_75t_R hold5187 (.A(_00338_),
+ BUFx2_ASAP7_75t_R hold5187 (.A(_01436_),
     .Y(net6717));
- BUFx2_ASAP7_75t_R hold5188 (.A(_00359_),
+ BUFx2_ASAP7_75t_R hold5188 (.A(_01102_),
     .Y(net6718));
- BUFx2_ASAP7_75t_R hold5189 (.A(_01087_),
+ BUFx2_ASAP7_75t_R hold5189 (.A(_00737_),
     .Y(net6719));
- BUFx2_ASAP7_75t_R hold5190 (.A(_01436_),
+ BUFx2_ASAP7_75t_R hold5190 (.A(_02621_),
     .Y(net6720));
- BUFx2_ASAP7_75t_R hold5191 (.A(_01102_),
+ BUFx2_ASAP7_75t_R hold5191 (.A(_01148_),
     .Y(net6721));
- BUFx2_ASAP7_75t_R hold5192 (.A(_00737_),
+ BUFx2_ASAP7_75t_R hold5192 (.A(_00534_),
     .Y(net6722));
- BUFx2_ASAP7_75t_R hold5193 (.A(_02621_),
+ BUFx2_ASAP7_75t_R hold5193 (.A(_00151_),
     .Y(net6723));
- BUFx2_ASAP7_75t_R hold5194 (.A(_01148_),
+ BUFx2_ASAP7_75t_R hold5194 (.A(_01389_),
     .Y(net6724));
- BUFx2_ASAP7_75t_R hold5195 (.A(_00534_),
+ BUFx2_ASAP7_75t_R hold5195 (.A(_02452_),
     .Y(net6725));
- BUFx2_ASAP7_75t_R hold5196 (.A(_00151_),
+ BUFx2_ASAP7_75t_R hold5196 (.A(_00635_),
     .Y(net6726));
- BUFx2_ASAP7_75t_R hold5197 (.A(_01389_),
+ BUFx2_ASAP7_75t_R hold5197 (.A(_02188_),
     .Y(net6727));
- BUFx2_ASAP7_75t_R hold5198 (.A(_02452_),
+ BUFx2_ASAP7_75t_R hold5198 (.A(_00454_),
     .Y(net6728));
- BUFx2_ASAP7_75t_R hold5199 (.A(_00635_),
+ BUFx2_ASAP7_75t_R hold5199 (.A(_00336_),
     .Y(net6729));
- BUFx2_ASAP7_75t_R hold5200 (.A(_02188_),
+ BUFx2_ASAP7_75t_R hold5200 (.A(_01205_),
     .Y(net6730));
- BUFx2_ASAP7_75t_R hold5201 (.A(_00454_),
+ BUFx2_ASAP7_75t_R hold5201 (.A(_02666_),
     .Y(net6731));
- BUFx2_ASAP7_75t_R hold5202 (.A(_00336_),
+ BUFx2_ASAP7_75t_R hold5202 (.A(_01433_),
     .Y(net6732));
- BUFx2_ASAP7_75t_R hold5203 (.A(_01205_),
+ BUFx2_ASAP7_75t_R hold5203 (.A(_01041_),
     .Y(net6733));
- BUFx2_ASAP7_75t_R hold5204 (.A(_02666_),
+ BUFx2_ASAP7_75t_R hold5204 (.A(_01936_),
     .Y(net6734));
- BUFx2_ASAP7_75t_R hold5205 (.A(_01433_),
+ BUFx2_ASAP7_75t_R hold5205 (.A(_00050_),
     .Y(net6735));
- BUFx2_ASAP7_75t_R hold5206 (.A(_01041_),
+ BUFx2_ASAP7_75t_R hold5206 (.A(_04202_),
     .Y(net6736));
- BUFx2_ASAP7_75t_R hold5207 (.A(_01936_),
+ BUFx2_ASAP7_75t_R hold5207 (.A(_00350_),
     .Y(net6737));
- BUFx2_ASAP7_75t_R hold5208 (.A(_00050_),
+ BUFx2_ASAP7_75t_R hold5208 (.A(_02364_),
     .Y(net6738));
- BUFx2_ASAP7_75t_R hold5209 (.A(_04202_),
+ BUFx2_ASAP7_75t_R hold5209 (.A(_02902_),
     .Y(net6739));
- BUFx2_ASAP7_75t_R hold5210 (.A(_00350_),
+ BUFx2_ASAP7_75t_R hold5210 (.A(_01463_),
     .Y(net6740));
- BUFx2_ASAP7_75t_R hold5211 (.A(_02364_),
+ BUFx2_ASAP7_75t_R hold5211 (.A(_00522_),
     .Y(net6741));
- BUFx2_ASAP7_75t_R hold5212 (.A(_02902_),
+ BUFx2_ASAP7_75t_R hold5212 (.A(_01221_),
     .Y(net6742));
- BUFx2_ASAP7_75t_R hold5213 (.A(_01463_),
+ BUFx2_ASAP7_75t_R hold5213 (.A(_00232_),
     .Y(net6743));
- BUFx2_ASAP7_75t_R hold5214 (.A(_00522_),
+ BUFx2_ASAP7_75t_R hold5214 (.A(_01301_),
     .Y(net6744));
- BUFx2_ASAP7_75t_R hold5215 (.A(_01221_),
+ BUFx2_ASAP7_75t_R hold5215 (.A(_00456_),
     .Y(net6745));
- BUFx2_ASAP7_75t_R hold5216 (.A(_00232_),
+ BUFx2_ASAP7_75t_R hold5216 (.A(_02653_),
     .Y(net6746));
- BUFx2_ASAP7_75t_R hold5217 (.A(_01301_),
+ BUFx2_ASAP7_75t_R hold5217 (.A(_01231_),
     .Y(net6747));
- BUFx2_ASAP7_75t_R hold5218 (.A(_00456_),
+ BUFx2_ASAP7_75t_R hold5218 (.A(_00270_),
     .Y(net6748));
- BUFx2_ASAP7_75t_R hold5219 (.A(_02653_),
+ BUFx2_ASAP7_75t_R hold5219 (.A(_00337_),
     .Y(net6749));
- BUFx2_ASAP7_75t_R hold5220 (.A(_01231_),
+ BUFx2_ASAP7_75t_R hold5220 (.A(_00202_),
     .Y(net6750));
- BUFx2_ASAP7_75t_R hold5221 (.A(_00270_),
+ BUFx2_ASAP7_75t_R hold5221 (.A(net4089),
     .Y(net6751));
- BUFx2_ASAP7_75t_R hold5222 (.A(_00337_),
+ BUFx2_ASAP7_75t_R hold5222 (.A(_02200_),
     .Y(net6752));
- BUFx2_ASAP7_75t_R hold5223 (.A(_00202_),
+ BUFx2_ASAP7_75t_R hold5223 (.A(_02245_),
     .Y(net6753));
- BUFx2_ASAP7_75t_R hold5224 (.A(net4089),
+ BUFx2_ASAP7_75t_R hold5224 (.A(_01094_),
     .Y(net6754));
- BUFx2_ASAP7_75t_R hold5225 (.A(_02200_),
+ BUFx2_ASAP7_75t_R hold5225 (.A(_00430_),
     .Y(net6755));
- BUFx2_ASAP7_75t_R hold5226 (.A(_02245_),
+ BUFx2_ASAP7_75t_R hold5226 (.A(_01071_),
     .Y(net6756));
- BUFx2_ASAP7_75t_R hold5227 (.A(_01094_),
+ BUFx2_ASAP7_75t_R hold5227 (.A(_00016_),
     .Y(net6757));
- BUFx2_ASAP7_75t_R hold5228 (.A(_00430_),
+ BUFx2_ASAP7_75t_R hold5228 (.A(_00545_),
     .Y(net6758));
- BUFx2_ASAP7_75t_R hold5229 (.A(_01071_),
+ BUFx2_ASAP7_75t_R hold5229 (.A(_00613_),
     .Y(net6759));
- BUFx2_ASAP7_75t_R hold5230 (.A(_00016_),
+ BUFx2_ASAP7_75t_R hold5230 (.A(_01468_),
     .Y(net6760));
- BUFx2_ASAP7_75t_R hold5231 (.A(_00545_),
+ BUFx2_ASAP7_75t_R hold5231 (.A(_02791_),
     .Y(net6761));
- BUFx2_ASAP7_75t_R hold5232 (.A(_00613_),
+ BUFx2_ASAP7_75t_R hold5232 (.A(_02793_),
     .Y(net6762));
- BUFx2_ASAP7_75t_R hold5233 (.A(_01468_),
+ BUFx2_ASAP7_75t_R hold5233 (.A(_00531_),
     .Y(net6763));
- BUFx2_ASAP7_75t_R hold5234 (.A(_02791_),
-    .Y(net6764));
- BUFx2_ASAP7_75t_R hold5235 (.A(_02793_),
-    .Y(net6765));
- BUFx2_ASAP7_75t_R hold5236 (.A(_00531_),
-    .Y(net6766));
  BUFx4_ASAP7_75t_R input1 (.A(ch_tdata[0]),
     .Y(net1));
  BUFx4_ASAP7_75t_R input10 (.A(ch_tdata[108]),
@@ -57475,7 +57466,7 @@ module bf_top (ch_tlast,
     .Y(net104));
  BUFx4_ASAP7_75t_R input105 (.A(ch_tdata[194]),
     .Y(net105));
- BUFx4_ASAP7_75t_R input106 (.A(net6482),
+ BUFx4_ASAP7_75t_R input106 (.A(net6481),
     .Y(net106));
  BUFx4_ASAP7_75t_R input107 (.A(ch_tdata[196]),
     .Y(net107));
@@ -57489,7 +57480,7 @@ module bf_top (ch_tlast,
     .Y(net110));
  BUFx4_ASAP7_75t_R input111 (.A(ch_tdata[19]),
     .Y(net111));
- BUFx4_ASAP7_75t_R input112 (.A(net6530),
+ BUFx4_ASAP7_75t_R input112 (.A(net6529),
     .Y(net112));
  BUFx4_ASAP7_75t_R input113 (.A(ch_tdata[200]),
     .Y(net113));
@@ -57515,7 +57506,7 @@ module bf_top (ch_tlast,
     .Y(net122));
  BUFx4_ASAP7_75t_R input123 (.A(ch_tdata[20]),
     .Y(net123));
- BUFx2_ASAP7_75t_R input124 (.A(net6255),
+ BUFx2_ASAP7_75t_R input124 (.A(net6253),
     .Y(net124));
  BUFx2_ASAP7_75t_L input125 (.A(ch_tdata[211]),
     .Y(net125));
@@ -57525,7 +57516,7 @@ module bf_top (ch_tlast,
     .Y(net127));
  BUFx4_ASAP7_75t_R input128 (.A(net4269),
     .Y(net128));
- BUFx4_ASAP7_75t_R input129 (.A(net6257),
+ BUFx4_ASAP7_75t_R input129 (.A(net6255),
     .Y(net129));
  BUFx4_ASAP7_75t_R input13 (.A(ch_tdata[110]),
     .Y(net13));
@@ -57809,7 +57800,7 @@ module bf_top (ch_tlast,
     .Y(net255));
  BUFx4_ASAP7_75t_R input256 (.A(ch_tdata[9]),
     .Y(net256));
- BUFx4_ASAP7_75t_R input257 (.A(net6204),
+ BUFx4_ASAP7_75t_R input257 (.A(ch_tlast),
     .Y(net257));
  BUFx4_ASAP7_75t_R input258 (.A(ch_tuser[0]),
     .Y(net258));
@@ -57889,13 +57880,13 @@ module bf_top (ch_tlast,
     .Y(net293));
  BUFx4_ASAP7_75t_R input294 (.A(sync_seq[0]),
     .Y(net294));
- BUFx4_ASAP7_75t_R input295 (.A(sync_seq[1]),
+ BUFx4_ASAP7_75t_R input295 (.A(net6590),
     .Y(net295));
- BUFx4_ASAP7_75t_R input296 (.A(sync_seq[2]),
+ BUFx4_ASAP7_75t_R input296 (.A(net6589),
     .Y(net296));
  BUFx4_ASAP7_75t_R input297 (.A(sync_seq[3]),
     .Y(net297));
- BUFx4_ASAP7_75t_R input298 (.A(net6586),
+ BUFx4_ASAP7_75t_R input298 (.A(net6587),
     .Y(net298));
  BUFx4_ASAP7_75t_R input299 (.A(sync_tile[1]),
     .Y(net299));
@@ -61401,9 +61392,9 @@ module bf_top (ch_tlast,
     .Y(net4326));
  BUFx2_ASAP7_75t_R max_length2687 (.A(net4326),
     .Y(net4327));
- BUFx2_ASAP7_75t_R max_length2688 (.A(sync_first),
+ BUFx4_ASAP7_75t_R max_length2688 (.A(net6588),
     .Y(net4328));
- BUFx2_ASAP7_75t_R max_length2689 (.A(net6529),
+ BUFx2_ASAP7_75t_R max_length2689 (.A(net6528),
     .Y(net4329));
  BUFx2_ASAP7_75t_R max_length2690 (.A(net108),
     .Y(net4330));
@@ -67837,12 +67828,12 @@ module bf_top (ch_tlast,
     .QN(_00106_),
     .D(_04038_),
     .SE(net2614),
-    .SI(net6622));
+    .SI(net6619));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_tx[2]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00107_),
     .D(_04047_),
     .SE(net2614),
-    .SI(net6623));
+    .SI(net6620));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.geo_tx[3]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00108_),
     .D(_04056_),
@@ -67972,7 +67963,7 @@ module bf_top (ch_tlast,
     .QN(_00407_),
     .D(_04467_),
     .SE(net2585),
-    .SI(net6649));
+    .SI(net6646));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.geo_y[13]$_DFFE_PP_  (.CLK(clk_tree_1000111_net),
     .QN(_00408_),
     .D(_04469_),
@@ -68102,7 +68093,7 @@ module bf_top (ch_tlast,
     .QN(_02926_),
     .D(_11234_),
     .SE(net2482),
-    .SI(net6748));
+    .SI(net6745));
  SDFHx1_ASAP7_75t_SL \u_geometry_sequencer.issuing$_DFFE_PP_  (.CLK(clk_tree_0010000_net),
     .QN(_02884_),
     .D(net6020),
@@ -68499,7 +68490,7 @@ module bf_top (ch_tlast,
     .QN(_00479_),
     .D(_04616_),
     .SE(net2628),
-    .SI(net6557));
+    .SI(net6556));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.pass_tile[3]$_DFFE_PP_  (.CLK(clk_island0_0_net),
     .QN(_00480_),
     .D(_04617_),
@@ -68574,7 +68565,7 @@ module bf_top (ch_tlast,
     .D(_05924_),
     .QN(_01131_),
     .SE(net2607),
-    .SI(net6551));
+    .SI(net6550));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.pass_zone[0]$_DFFE_PP_  (.CLK(clk_tree_0111100_net),
     .QN(_01932_),
     .D(_08081_),
@@ -68604,7 +68595,7 @@ module bf_top (ch_tlast,
     .QN(_00499_),
     .D(_04723_),
     .SE(net2641),
-    .SI(net6617));
+    .SI(net6614));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[0][10]$_DFFE_PP_  (.CLK(clk_tree_0000011_net),
     .QN(_00509_),
     .D(_04786_),
@@ -68714,7 +68705,7 @@ module bf_top (ch_tlast,
     .QN(_00674_),
     .D(_05180_),
     .SE(net2641),
-    .SI(net6766));
+    .SI(net6763));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[10][1]$_DFFE_PP_  (.CLK(clk_tree_0000000_net),
     .QN(_00660_),
     .D(_05152_),
@@ -68829,7 +68820,7 @@ module bf_top (ch_tlast,
     .QN(_00682_),
     .D(_05198_),
     .SE(net2586),
-    .SI(net6725));
+    .SI(net6722));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[11][8]$_DFFE_PP_  (.CLK(clk_tree_0001010_net),
     .QN(_00683_),
     .D(_05200_),
@@ -68864,7 +68855,7 @@ module bf_top (ch_tlast,
     .QN(_00704_),
     .D(_05244_),
     .SE(net2625),
-    .SI(net6671));
+    .SI(net6668));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[12][14]$_DFFE_PP_  (.CLK(clk_tree_0001001_net),
     .QN(_00705_),
     .D(_05246_),
@@ -68904,7 +68895,7 @@ module bf_top (ch_tlast,
     .QN(_00697_),
     .D(_05230_),
     .SE(net2626),
-    .SI(net6555));
+    .SI(net6554));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[12][7]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_00698_),
     .D(_05232_),
@@ -68944,7 +68935,7 @@ module bf_top (ch_tlast,
     .QN(_00720_),
     .D(_05278_),
     .SE(net2625),
-    .SI(net6729));
+    .SI(net6726));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[13][14]$_DFFE_PP_  (.CLK(clk_tree_0001100_net),
     .QN(_00721_),
     .D(_05280_),
@@ -69099,7 +69090,7 @@ module bf_top (ch_tlast,
     .QN(_00751_),
     .D(_05344_),
     .SE(net2586),
-    .SI(net6601));
+    .SI(net6598));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[15][13]$_DFFE_PP_  (.CLK(clk_tree_0000101_net),
     .QN(_00752_),
     .D(_05346_),
@@ -69204,7 +69195,7 @@ module bf_top (ch_tlast,
     .QN(_00517_),
     .D(_04850_),
     .SE(net2791),
-    .SI(net6645));
+    .SI(net6642));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[1][3]$_DFFE_PP_  (.CLK(clk_tree_0001010_net),
     .QN(_00518_),
     .D(_04852_),
@@ -69314,7 +69305,7 @@ module bf_top (ch_tlast,
     .QN(_00539_),
     .D(_04896_),
     .SE(net2458),
-    .SI(net6744));
+    .SI(net6741));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[2][9]$_DFFE_PP_  (.CLK(clk_tree_0001000_net),
     .QN(_00540_),
     .D(_04898_),
@@ -69359,12 +69350,12 @@ module bf_top (ch_tlast,
     .QN(_00548_),
     .D(_04916_),
     .SE(net2611),
-    .SI(net6683));
+    .SI(net6680));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[3][2]$_DFFE_PP_  (.CLK(clk_tree_0000111_net),
     .QN(_00549_),
     .D(_04918_),
     .SE(net2611),
-    .SI(net6613));
+    .SI(net6610));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[3][3]$_DFFE_PP_  (.CLK(clk_tree_0001011_net),
     .QN(_00550_),
     .D(_04920_),
@@ -69374,7 +69365,7 @@ module bf_top (ch_tlast,
     .QN(_00551_),
     .D(_04922_),
     .SE(net2621),
-    .SI(net6737));
+    .SI(net6734));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[3][5]$_DFFE_PP_  (.CLK(clk_tree_0001101_net),
     .QN(_00552_),
     .D(_04924_),
@@ -69404,7 +69395,7 @@ module bf_top (ch_tlast,
     .QN(_00563_),
     .D(_04948_),
     .SE(net2590),
-    .SI(net6722));
+    .SI(net6719));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][10]$_DFFE_PP_  (.CLK(clk_tree_0001111_net),
     .QN(_00573_),
     .D(_04968_),
@@ -69414,7 +69405,7 @@ module bf_top (ch_tlast,
     .QN(_00574_),
     .D(_04970_),
     .SE(net2615),
-    .SI(net6764));
+    .SI(net6761));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[4][12]$_DFFE_PP_  (.CLK(clk_tree_0001100_net),
     .QN(_00575_),
     .D(_04972_),
@@ -69639,7 +69630,7 @@ module bf_top (ch_tlast,
     .QN(_00604_),
     .D(_05034_),
     .SE(net2611),
-    .SI(net6668));
+    .SI(net6665));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[7][0]$_DFFE_PP_  (.CLK(clk_tree_0000001_net),
     .QN(_00611_),
     .D(_05049_),
@@ -69649,7 +69640,7 @@ module bf_top (ch_tlast,
     .QN(_00621_),
     .D(_05069_),
     .SE(net2626),
-    .SI(net6762));
+    .SI(net6759));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[7][11]$_DFFE_PP_  (.CLK(clk_tree_0000101_net),
     .QN(_00622_),
     .D(_05071_),
@@ -69829,7 +69820,7 @@ module bf_top (ch_tlast,
     .QN(_00657_),
     .D(_05144_),
     .SE(net2616),
-    .SI(net6761));
+    .SI(net6758));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[9][15]$_DFFE_PP_  (.CLK(clk_tree_0001000_net),
     .QN(_00658_),
     .D(_05146_),
@@ -69859,7 +69850,7 @@ module bf_top (ch_tlast,
     .QN(_00648_),
     .D(_05126_),
     .SE(net2616),
-    .SI(net6659));
+    .SI(net6656));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.queue[9][6]$_DFFE_PP_  (.CLK(clk_tree_0000000_net),
     .QN(_00649_),
     .D(_05128_),
@@ -69919,7 +69910,7 @@ module bf_top (ch_tlast,
     .QN(_02179_),
     .D(_08879_),
     .SE(net2538),
-    .SI(net6654));
+    .SI(net6651));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[12]$_DFF_P_  (.CLK(clk_tree_1100000_net),
     .QN(_02180_),
     .D(net4175),
@@ -70029,7 +70020,7 @@ module bf_top (ch_tlast,
     .QN(_02199_),
     .D(_08922_),
     .SE(net2539),
-    .SI(net6756));
+    .SI(net6753));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand[3]$_DFF_P_  (.CLK(clk_tree_1011010_net),
     .QN(_02171_),
     .D(_08871_),
@@ -70181,7 +70172,7 @@ module bf_top (ch_tlast,
     .QN(_02250_),
     .D(_09002_),
     .SE(net2502),
-    .SI(net6620));
+    .SI(net6617));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_carry[30]$_DFF_P_  (.CLK(clk_tree_1010111_net),
     .QN(_02278_),
     .D(_09254_),
@@ -70266,7 +70257,7 @@ module bf_top (ch_tlast,
     .QN(_02233_),
     .D(_08975_),
     .SE(net2502),
-    .SI(net6656));
+    .SI(net6653));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_high_carry[2]$_DFF_P_  (.CLK(clk_tree_1001101_net),
     .QN(_02234_),
     .D(_08976_),
@@ -70401,7 +70392,7 @@ module bf_top (ch_tlast,
     .QN(_02211_),
     .D(_08948_),
     .SE(net2514),
-    .SI(net6734));
+    .SI(net6731));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.radicand_low[12]$_DFF_P_  (.CLK(clk_tree_1011001_net),
     .QN(_02212_),
     .D(_08950_),
@@ -70657,7 +70648,7 @@ module bf_top (ch_tlast,
     .QN(_00758_),
     .D(_05358_),
     .SE(net2622),
-    .SI(net6614));
+    .SI(net6611));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.root_valid[0]$_DFF_P_  (.CLK(clk_tree_0010101_net),
     .QN(_02687_),
     .D(_10654_),
@@ -70908,7 +70899,7 @@ module bf_top (ch_tlast,
     .QN(_02361_),
     .D(_09504_),
     .SE(net2499),
-    .SI(net6728));
+    .SI(net6725));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_carry[1]$_DFF_P_  (.CLK(clk_tree_1010011_net),
     .QN(_02343_),
     .D(net2835),
@@ -71571,7 +71562,7 @@ module bf_top (ch_tlast,
     .QN(_02394_),
     .D(_09886_),
     .SE(net2495),
-    .SI(net6741));
+    .SI(net6738));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.square_sum[53]$_DFF_P_  (.CLK(clk_tree_1010101_net),
     .QN(_02395_),
     .D(_09902_),
@@ -71892,7 +71883,7 @@ module bf_top (ch_tlast,
     .QN(_02161_),
     .D(_08854_),
     .SE(net2550),
-    .SI(net6595));
+    .SI(net6592));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.less_q[3]$_DFF_P_  (.CLK(clk_tree_1110011_net),
     .QN(_02162_),
     .D(\u_geometry_sequencer.u_isqrt.g_stage[0].u_three.group_generate[3][5] ),
@@ -71922,7 +71913,7 @@ module bf_top (ch_tlast,
     .QN(_02659_),
     .D(_10625_),
     .SE(net2535),
-    .SI(net6755));
+    .SI(net6752));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[10]$_DFF_P_  (.CLK(clk_tree_1011010_net),
     .QN(_02669_),
     .D(_10635_),
@@ -71932,7 +71923,7 @@ module bf_top (ch_tlast,
     .QN(_02670_),
     .D(_10636_),
     .SE(net2541),
-    .SI(net6680));
+    .SI(net6677));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[12]$_DFF_P_  (.CLK(clk_tree_1100000_net),
     .QN(_02671_),
     .D(_10637_),
@@ -71977,7 +71968,7 @@ module bf_top (ch_tlast,
     .QN(_02660_),
     .D(_10626_),
     .SE(net2502),
-    .SI(net6637));
+    .SI(net6634));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[0].g_carry.pending_q[20]$_DFF_P_  (.CLK(clk_tree_1011100_net),
     .QN(_02679_),
     .D(_10645_),
@@ -72197,7 +72188,7 @@ module bf_top (ch_tlast,
     .QN(_02650_),
     .D(_10616_),
     .SE(net2541),
-    .SI(net6651));
+    .SI(net6648));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[16]$_DFF_P_  (.CLK(clk_tree_1011111_net),
     .QN(_02651_),
     .D(_10617_),
@@ -72210,7 +72201,7 @@ module bf_top (ch_tlast,
     .SI(_02677_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[18]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02653_),
-    .D(net6581),
+    .D(net6582),
     .SE(net2543),
     .SI(net4061));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[19]$_DFF_P_  (.CLK(clk_tree_1011100_net),
@@ -72227,7 +72218,7 @@ module bf_top (ch_tlast,
     .QN(_02655_),
     .D(_10621_),
     .SE(net2535),
-    .SI(net6730));
+    .SI(net6727));
  SDFHx2_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.pending_q[21]$_DFF_P_  (.CLK(clk_tree_1011100_net),
     .D(_10622_),
     .QN(_02656_),
@@ -72282,7 +72273,7 @@ module bf_top (ch_tlast,
     .QN(_02644_),
     .D(_10610_),
     .SE(net2542),
-    .SI(net6723));
+    .SI(net6720));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[1].g_carry.remainder_q[0]$_DFF_P_  (.CLK(clk_tree_1110100_net),
     .QN(_02766_),
     .D(_10945_),
@@ -72392,7 +72383,7 @@ module bf_top (ch_tlast,
     .QN(_02121_),
     .D(_08825_),
     .SE(net2472),
-    .SI(net6634));
+    .SI(net6631));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.less_q[7]$_DFF_P_  (.CLK(clk_tree_1101101_net),
     .QN(_02122_),
     .D(_08826_),
@@ -72447,7 +72438,7 @@ module bf_top (ch_tlast,
     .QN(_02625_),
     .D(_10591_),
     .SE(net2538),
-    .SI(net6754));
+    .SI(net6751));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[2].g_carry.pending_q[11]$_DFF_P_  (.CLK(clk_tree_1100001_net),
     .QN(_02626_),
     .D(_10592_),
@@ -72745,7 +72736,7 @@ module bf_top (ch_tlast,
     .SI(_01464_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[0]$_DFF_P_  (.CLK(clk_tree_1100011_net),
     .QN(_02599_),
-    .D(net6583),
+    .D(net6584),
     .SE(net2536),
     .SI(_02773_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[10]$_DFF_P_  (.CLK(clk_tree_1100001_net),
@@ -72807,12 +72798,12 @@ module bf_top (ch_tlast,
     .QN(_02605_),
     .D(_10571_),
     .SE(net2542),
-    .SI(net6670));
+    .SI(net6667));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[7]$_DFF_P_  (.CLK(clk_tree_1011011_net),
     .QN(_02606_),
     .D(_10572_),
     .SE(net2538),
-    .SI(net6642));
+    .SI(net6639));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.pending_q[8]$_DFF_P_  (.CLK(clk_tree_1100100_net),
     .QN(_02607_),
     .D(_10573_),
@@ -72842,7 +72833,7 @@ module bf_top (ch_tlast,
     .QN(_02753_),
     .D(_10893_),
     .SE(net2551),
-    .SI(net6688));
+    .SI(net6685));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[3].g_carry.remainder_q[4]$_DFF_P_  (.CLK(clk_tree_1101110_net),
     .QN(_02754_),
     .D(_10899_),
@@ -73072,7 +73063,7 @@ module bf_top (ch_tlast,
     .QN(_01976_),
     .D(_08344_),
     .SE(net2537),
-    .SI(net6646));
+    .SI(net6643));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.more_q[9]$_DFF_P_  (.CLK(clk_tree_1101010_net),
     .QN(_01977_),
     .D(_08346_),
@@ -73122,7 +73113,7 @@ module bf_top (ch_tlast,
     .QN(_02593_),
     .D(_10559_),
     .SE(net2542),
-    .SI(net6708));
+    .SI(net6705));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.pending_q[7]$_DFF_P_  (.CLK(clk_tree_1011010_net),
     .QN(_02594_),
     .D(_10560_),
@@ -73222,7 +73213,7 @@ module bf_top (ch_tlast,
     .QN(_01983_),
     .D(_08355_),
     .SE(net2531),
-    .SI(net6556));
+    .SI(net6555));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[4].g_carry.triple_q[4]$_DFF_P_  (.CLK(clk_tree_1101010_net),
     .QN(_01984_),
     .D(_08357_),
@@ -73357,7 +73348,7 @@ module bf_top (ch_tlast,
     .QN(_01464_),
     .D(_07126_),
     .SE(net2528),
-    .SI(net6720));
+    .SI(net6717));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.less_q[7]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_01465_),
     .D(_07127_),
@@ -73482,7 +73473,7 @@ module bf_top (ch_tlast,
     .QN(_02586_),
     .D(net4190),
     .SE(net2532),
-    .SI(net6690));
+    .SI(net6687));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.remainder_q[0]$_DFF_P_  (.CLK(clk_tree_1100001_net),
     .QN(_02726_),
     .D(_10768_),
@@ -73552,12 +73543,12 @@ module bf_top (ch_tlast,
     .QN(_01444_),
     .D(_07085_),
     .SE(net2542),
-    .SI(net6644));
+    .SI(net6641));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.triple_q[10]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_01454_),
     .D(_07113_),
     .SE(net2545),
-    .SI(net6763));
+    .SI(net6760));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.triple_q[11]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_01455_),
     .D(_07115_),
@@ -73597,7 +73588,7 @@ module bf_top (ch_tlast,
     .QN(_01449_),
     .D(_07102_),
     .SE(net2531),
-    .SI(net6743));
+    .SI(net6740));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.triple_q[6]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_01450_),
     .D(_07104_),
@@ -73612,7 +73603,7 @@ module bf_top (ch_tlast,
     .QN(_01452_),
     .D(_07108_),
     .SE(net2528),
-    .SI(net6712));
+    .SI(net6709));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].g_carry.triple_q[9]$_DFF_P_  (.CLK(clk_tree_1100111_net),
     .QN(_01453_),
     .D(_07111_),
@@ -73622,7 +73613,7 @@ module bf_top (ch_tlast,
     .QN(_01472_),
     .D(_07050_),
     .SE(net2542),
-    .SI(net6632));
+    .SI(net6629));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[5].root_q[10]$_DFF_P_  (.CLK(clk_tree_1110001_net),
     .QN(_01482_),
     .D(_06970_),
@@ -73685,12 +73676,12 @@ module bf_top (ch_tlast,
     .SI(_01115_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.pending_q[1]$_DFF_P_  (.CLK(clk_tree_1100011_net),
     .QN(_02772_),
-    .D(net6693),
+    .D(net6690),
     .SE(net2536),
     .SI(_02599_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.pending_q[2]$_DFF_P_  (.CLK(clk_tree_1100011_net),
     .QN(_02773_),
-    .D(net6582),
+    .D(net6583),
     .SE(net2536),
     .SI(net475));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.pending_q[3]$_DFF_P_  (.CLK(clk_tree_1011101_net),
@@ -73700,7 +73691,7 @@ module bf_top (ch_tlast,
     .SI(_02170_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.remainder_q[0]$_DFF_P_  (.CLK(clk_tree_1100010_net),
     .QN(_02711_),
-    .D(net6559),
+    .D(net6558),
     .SE(net2541),
     .SI(_01250_));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.remainder_q[10]$_DFF_P_  (.CLK(clk_tree_1100110_net),
@@ -73722,7 +73713,7 @@ module bf_top (ch_tlast,
     .QN(_02724_),
     .D(_10762_),
     .SE(net2536),
-    .SI(net6629));
+    .SI(net6626));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.remainder_q[14]$_DFF_P_  (.CLK(clk_tree_1110000_net),
     .QN(_02725_),
     .D(_10767_),
@@ -73757,7 +73748,7 @@ module bf_top (ch_tlast,
     .QN(_02717_),
     .D(_10727_),
     .SE(net2543),
-    .SI(net6735));
+    .SI(net6732));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_isqrt.g_stage[6].g_carry.remainder_q[7]$_DFF_P_  (.CLK(clk_tree_1100110_net),
     .QN(_02718_),
     .D(_10732_),
@@ -73962,7 +73953,7 @@ module bf_top (ch_tlast,
     .D(_05904_),
     .QN(_01107_),
     .SE(net2535),
-    .SI(net6560));
+    .SI(net6559));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_isqrt.g_stage[7].root_q[2]$_DFF_P_  (.CLK(clk_tree_1000100_net),
     .QN(_01108_),
     .D(net5073),
@@ -74002,7 +73993,7 @@ module bf_top (ch_tlast,
     .QN(_01115_),
     .D(_05787_),
     .SE(net2543),
-    .SI(net6749));
+    .SI(net6746));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_issue_walker.index[0]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00481_),
     .D(_04620_),
@@ -74027,12 +74018,12 @@ module bf_top (ch_tlast,
     .QN(_00485_),
     .D(_04691_),
     .SE(net2457),
-    .SI(net6698));
+    .SI(net6695));
  SDFHx1_ASAP7_75t_L \u_geometry_sequencer.u_issue_walker.index[5]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00486_),
     .D(_04696_),
     .SE(net2457),
-    .SI(net6738));
+    .SI(net6735));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.index[6]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00487_),
     .D(_04702_),
@@ -74047,7 +74038,7 @@ module bf_top (ch_tlast,
     .QN(_00489_),
     .D(_04707_),
     .SE(net2457),
-    .SI(net6611));
+    .SI(net6608));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.index[9]$_DFFE_PP_  (.CLK(clk_island0_1_net),
     .QN(_00490_),
     .D(_04709_),
@@ -74092,7 +74083,7 @@ module bf_top (ch_tlast,
     .QN(_00762_),
     .D(_05384_),
     .SE(net2619),
-    .SI(net6700));
+    .SI(net6697));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.x[4]$_DFFE_PP_  (.CLK(clk_tree_1000011_net),
     .QN(_00763_),
     .D(_05391_),
@@ -74187,7 +74178,7 @@ module bf_top (ch_tlast,
     .QN(_01037_),
     .D(_05501_),
     .SE(net2585),
-    .SI(net6736));
+    .SI(net6733));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.y[9]$_DFFE_PP_  (.CLK(clk_tree_1000101_net),
     .QN(_01038_),
     .D(_05506_),
@@ -74207,12 +74198,12 @@ module bf_top (ch_tlast,
     .QN(_01054_),
     .D(_05640_),
     .SE(net2606),
-    .SI(net6558));
+    .SI(net6557));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.z[12]$_DFFE_PP_  (.CLK(clk_tree_0111111_net),
     .QN(_01055_),
     .D(_05656_),
     .SE(net2606),
-    .SI(net6553));
+    .SI(net6552));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_issue_walker.z[13]$_DFFE_PP_  (.CLK(clk_tree_1000101_net),
     .QN(_01056_),
     .D(_05659_),
@@ -74402,7 +74393,7 @@ module bf_top (ch_tlast,
     .QN(_02563_),
     .D(_10486_),
     .SE(net2610),
-    .SI(net6709));
+    .SI(net6706));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_lead_walker.y[13]$_DFFE_PP_  (.CLK(clk_tree_1001010_net),
     .QN(_02564_),
     .D(_10489_),
@@ -74462,7 +74453,7 @@ module bf_top (ch_tlast,
     .QN(_02575_),
     .D(_10532_),
     .SE(net2588),
-    .SI(net6681));
+    .SI(net6678));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.u_lead_walker.z[11]$_DFFE_PP_  (.CLK(clk_tree_0111111_net),
     .QN(_02576_),
     .D(_10537_),
@@ -74527,7 +74518,7 @@ module bf_top (ch_tlast,
     .QN(_02835_),
     .D(_11095_),
     .SE(net2615),
-    .SI(net6765));
+    .SI(net6762));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.write_pointer[1]$_DFFE_PP_  (.CLK(clk_tree_0001011_net),
     .QN(_02836_),
     .D(_11096_),
@@ -74552,7 +74543,7 @@ module bf_top (ch_tlast,
     .QN(_01146_),
     .D(_05988_),
     .SE(net2568),
-    .SI(net6724));
+    .SI(net6721));
  SDFHx1_ASAP7_75t_R \u_geometry_sequencer.x_start[11]$_DFFE_PP_  (.CLK(clk_tree_1000000_net),
     .QN(_01147_),
     .D(_05993_),
@@ -74822,7 +74813,7 @@ module bf_top (ch_tlast,
     .QN(_02819_),
     .D(_11059_),
     .SE(net3049),
-    .SI(net6685));
+    .SI(net6682));
  SDFHx2_ASAP7_75t_L \u_ingress.beat_count[4]$_DFFE_PP_  (.CLK(clk_island1__net),
     .D(_11060_),
     .QN(_02820_),
@@ -74832,7 +74823,7 @@ module bf_top (ch_tlast,
     .QN(_02821_),
     .D(_11062_),
     .SE(net3049),
-    .SI(net6639));
+    .SI(net6636));
  SDFHx1_ASAP7_75t_L \u_ingress.beat_count[6]$_DFFE_PP_  (.CLK(clk_island1__net),
     .QN(_02822_),
     .D(_11066_),
@@ -74855,47 +74846,47 @@ module bf_top (ch_tlast,
     .SI(_00775_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[100]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00873_),
-    .D(net6311),
+    .D(net6310),
     .SE(net2561),
     .SI(_00874_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[101]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00874_),
-    .D(net6309),
+    .D(net6308),
     .SE(net2561),
     .SI(_00875_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[102]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00875_),
-    .D(net6301),
+    .D(net6300),
     .SE(net2561),
     .SI(_00876_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[103]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00876_),
-    .D(net6505),
+    .D(net6504),
     .SE(net2561),
     .SI(_00877_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[104]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00877_),
-    .D(net6455),
+    .D(net6454),
     .SE(net2561),
     .SI(_00878_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[105]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00878_),
-    .D(net6325),
+    .D(net6324),
     .SE(net2561),
     .SI(_00880_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[106]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00879_),
-    .D(net6383),
+    .D(net6382),
     .SE(net2561),
     .SI(_00881_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[107]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00880_),
-    .D(net6479),
+    .D(net6478),
     .SE(net2561),
     .SI(_00879_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[108]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00881_),
-    .D(net6519),
+    .D(net6518),
     .SE(net3448),
     .SI(_00882_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[109]$_DFF_P_  (.CLK(clk_tree_1111010_net),
@@ -74905,27 +74896,27 @@ module bf_top (ch_tlast,
     .SI(_00883_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[10]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00783_),
-    .D(net6545),
+    .D(net6544),
     .SE(net2478),
     .SI(_00784_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[110]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00883_),
-    .D(net6375),
+    .D(net6374),
     .SE(net3448),
     .SI(_00884_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[111]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00884_),
-    .D(net6361),
+    .D(net6360),
     .SE(net3448),
     .SI(_00886_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[112]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00885_),
-    .D(net6507),
+    .D(net6506),
     .SE(net2804),
     .SI(_00888_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[113]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00886_),
-    .D(net6357),
+    .D(net6356),
     .SE(net3448),
     .SI(_00887_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[114]$_DFF_P_  (.CLK(clk_tree_1111010_net),
@@ -74940,17 +74931,17 @@ module bf_top (ch_tlast,
     .SI(_00889_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[116]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00889_),
-    .D(net6423),
+    .D(net6422),
     .SE(net2804),
     .SI(_00890_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[117]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00890_),
-    .D(net6500),
+    .D(net6499),
     .SE(net2804),
     .SI(_00892_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[118]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00891_),
-    .D(net6486),
+    .D(net6485),
     .SE(net2579),
     .SI(_00893_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[119]$_DFF_P_  (.CLK(clk_tree_1111010_net),
@@ -74960,7 +74951,7 @@ module bf_top (ch_tlast,
     .SI(_00891_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[11]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00784_),
-    .D(net6543),
+    .D(net6542),
     .SE(net2478),
     .SI(_00142_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[120]$_DFF_P_  (.CLK(clk_tree_1111010_net),
@@ -74970,22 +74961,22 @@ module bf_top (ch_tlast,
     .SI(_00894_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[121]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00894_),
-    .D(net6441),
+    .D(net6440),
     .SE(net2579),
     .SI(_00895_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[122]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00895_),
-    .D(net6271),
+    .D(net6270),
     .SE(net2579),
     .SI(_00896_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[123]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00896_),
-    .D(net6477),
+    .D(net6476),
     .SE(net2579),
     .SI(_00897_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[124]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00897_),
-    .D(net6289),
+    .D(net6288),
     .SE(net2579),
     .SI(_00901_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[125]$_DFF_P_  (.CLK(clk_tree_1111011_net),
@@ -75005,7 +74996,7 @@ module bf_top (ch_tlast,
     .SI(_00904_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[128]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00901_),
-    .D(net6268),
+    .D(net6267),
     .SE(net2579),
     .SI(_00898_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[129]$_DFF_P_  (.CLK(clk_tree_1111011_net),
@@ -75015,27 +75006,27 @@ module bf_top (ch_tlast,
     .SI(_00943_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[12]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00785_),
-    .D(net6537),
+    .D(net6536),
     .SE(net937),
-    .SI(net6610));
+    .SI(net6607));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[130]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00903_),
-    .D(net6267),
+    .D(net6265),
     .SE(net2557),
     .SI(_00900_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[131]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00904_),
-    .D(net6371),
+    .D(net6370),
     .SE(net2818),
     .SI(_00944_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[132]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00905_),
-    .D(net6451),
+    .D(net6450),
     .SE(net2557),
     .SI(_00903_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[133]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00906_),
-    .D(net6409),
+    .D(net6408),
     .SE(net2818),
     .SI(_00907_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[134]$_DFF_P_  (.CLK(clk_tree_1111011_net),
@@ -75045,192 +75036,192 @@ module bf_top (ch_tlast,
     .SI(_00934_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[135]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00908_),
-    .D(net6299),
+    .D(net6298),
     .SE(net2818),
     .SI(_00909_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[136]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00909_),
-    .D(net6397),
+    .D(net6396),
     .SE(net2818),
     .SI(_00913_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[137]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00910_),
-    .D(net6469),
+    .D(net6468),
     .SE(net2818),
     .SI(_00908_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[138]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00911_),
-    .D(net6467),
+    .D(net6466),
     .SE(net2557),
     .SI(_00912_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[139]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00912_),
-    .D(net6538),
+    .D(net6537),
     .SE(net2557),
     .SI(_00915_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[13]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00786_),
-    .D(net6549),
+    .D(net6548),
     .SE(net937),
     .SI(_00787_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[140]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00913_),
-    .D(net6305),
+    .D(net6304),
     .SE(net2818),
     .SI(_00952_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[141]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00914_),
-    .D(net6307),
+    .D(net6306),
     .SE(net2818),
     .SI(_00926_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[142]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00915_),
-    .D(net6561),
+    .D(net6560),
     .SE(net2557),
     .SI(_00924_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[143]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00916_),
-    .D(net6461),
+    .D(net6460),
     .SE(net2818),
     .SI(_00946_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[144]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00917_),
-    .D(net6335),
+    .D(net6334),
     .SE(net2557),
     .SI(_00922_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[145]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00918_),
-    .D(net6449),
+    .D(net6448),
     .SE(net2557),
     .SI(_00920_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[146]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00919_),
-    .D(net6471),
+    .D(net6470),
     .SE(net2557),
-    .SI(net6616));
+    .SI(net6613));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[147]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00920_),
-    .D(net6459),
+    .D(net6458),
     .SE(net2557),
     .SI(_00917_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[148]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00921_),
-    .D(net6333),
+    .D(net6332),
     .SE(net2560),
     .SI(_00928_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[149]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00922_),
-    .D(net6429),
+    .D(net6428),
     .SE(net2557),
     .SI(_00963_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[14]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00787_),
-    .D(net6546),
+    .D(net6545),
     .SE(net937),
     .SI(_00788_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[150]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00923_),
-    .D(net6415),
+    .D(net6414),
     .SE(net2557),
     .SI(_00918_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[151]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00924_),
-    .D(net6413),
+    .D(net6412),
     .SE(net2557),
     .SI(_00951_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[152]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00925_),
-    .D(net6484),
+    .D(net6483),
     .SE(net2557),
     .SI(_00923_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[153]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00926_),
-    .D(net6349),
+    .D(net6348),
     .SE(net2818),
     .SI(_00948_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[154]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00927_),
-    .D(net6273),
+    .D(net6272),
     .SE(net2560),
     .SI(_00955_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[155]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00928_),
-    .D(net6473),
+    .D(net6472),
     .SE(net2560),
     .SI(_00949_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[156]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00929_),
-    .D(net6401),
+    .D(net6400),
     .SE(net2560),
     .SI(_00931_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[157]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00930_),
-    .D(net6291),
+    .D(net6290),
     .SE(net2560),
     .SI(_00945_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[158]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00931_),
-    .D(net6389),
+    .D(net6388),
     .SE(net2560),
     .SI(_00964_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[159]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00932_),
-    .D(net6481),
+    .D(net6480),
     .SE(net2560),
     .SI(_00950_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[15]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00788_),
-    .D(net6439),
+    .D(net6438),
     .SE(net937),
     .SI(net4138));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[160]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00933_),
-    .D(net6313),
+    .D(net6312),
     .SE(net2557),
     .SI(_00919_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[161]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00934_),
-    .D(net6343),
+    .D(net6342),
     .SE(net2818),
     .SI(_00910_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[162]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00935_),
-    .D(net6465),
+    .D(net6464),
     .SE(net2805),
     .SI(_00959_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[163]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00936_),
-    .D(net6405),
+    .D(net6404),
     .SE(net2805),
     .SI(_00939_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[164]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00937_),
-    .D(net6323),
+    .D(net6322),
     .SE(net2557),
     .SI(_00921_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[165]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00938_),
-    .D(net6522),
+    .D(net6521),
     .SE(net2805),
     .SI(_00942_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[166]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00939_),
-    .D(net6496),
+    .D(net6495),
     .SE(net2805),
     .SI(_00935_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[167]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00940_),
-    .D(net6427),
+    .D(net6426),
     .SE(net2818),
     .SI(_00916_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[168]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00941_),
-    .D(net6411),
+    .D(net6410),
     .SE(net2560),
     .SI(_00929_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[169]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00942_),
-    .D(net6523),
+    .D(net6522),
     .SE(net2805),
     .SI(_00936_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[16]$_DFF_P_  (.CLK(clk_tree_1110110_net),
@@ -75240,7 +75231,7 @@ module bf_top (ch_tlast,
     .SI(_00790_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[170]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00943_),
-    .D(net6284),
+    .D(net6283),
     .SE(net2579),
     .SI(_00899_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[171]$_DFF_P_  (.CLK(clk_tree_1111011_net),
@@ -75250,7 +75241,7 @@ module bf_top (ch_tlast,
     .SI(_00906_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[172]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00945_),
-    .D(net6303),
+    .D(net6302),
     .SE(net2560),
     .SI(_00960_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[173]$_DFF_P_  (.CLK(clk_tree_1111100_net),
@@ -75260,22 +75251,22 @@ module bf_top (ch_tlast,
     .SI(_00914_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[174]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00947_),
-    .D(net6445),
+    .D(net6444),
     .SE(net2805),
     .SI(_00954_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[175]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00948_),
-    .D(net6554),
+    .D(net6553),
     .SE(net2818),
     .SI(_00911_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[176]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00949_),
-    .D(net6315),
+    .D(net6314),
     .SE(net2560),
     .SI(_00930_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[177]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00950_),
-    .D(net6528),
+    .D(net6527),
     .SE(net2560),
     .SI(_00957_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[178]$_DFF_P_  (.CLK(clk_tree_1111011_net),
@@ -75285,12 +75276,12 @@ module bf_top (ch_tlast,
     .SI(_00933_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[179]$_DFF_P_  (.CLK(clk_tree_1111011_net),
     .QN(_00952_),
-    .D(net6272),
+    .D(net6271),
     .SE(net2818),
     .SI(_00940_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[17]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00790_),
-    .D(net6534),
+    .D(net6533),
     .SE(net937),
     .SI(_00791_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[180]$_DFF_P_  (.CLK(clk_tree_1111101_net),
@@ -75305,7 +75296,7 @@ module bf_top (ch_tlast,
     .SI(_00953_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[182]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00955_),
-    .D(net6373),
+    .D(net6372),
     .SE(net2560),
     .SI(_00961_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[183]$_DFF_P_  (.CLK(clk_tree_1111011_net),
@@ -75315,17 +75306,17 @@ module bf_top (ch_tlast,
     .SI(_00905_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[184]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00957_),
-    .D(net6552),
+    .D(net6551),
     .SE(net2560),
     .SI(_00941_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[185]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00958_),
-    .D(net6417),
+    .D(net6416),
     .SE(net2805),
     .SI(_00965_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[186]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00959_),
-    .D(net6437),
+    .D(net6436),
     .SE(net2805),
     .SI(_00962_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[187]$_DFF_P_  (.CLK(clk_tree_1111101_net),
@@ -75335,27 +75326,27 @@ module bf_top (ch_tlast,
     .SI(_00927_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[188]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00961_),
-    .D(net6544),
+    .D(net6543),
     .SE(net2560),
     .SI(_00932_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[189]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00962_),
-    .D(net6321),
+    .D(net6320),
     .SE(net2805),
     .SI(_00947_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[18]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00791_),
-    .D(net6293),
+    .D(net6292),
     .SE(net937),
     .SI(_00792_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[190]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00963_),
-    .D(net6282),
+    .D(net6281),
     .SE(net2557),
     .SI(_00937_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[191]$_DFF_P_  (.CLK(clk_tree_1111100_net),
     .QN(_00964_),
-    .D(net6393),
+    .D(net6392),
     .SE(net2805),
     .SI(_00938_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[192]$_DFF_P_  (.CLK(clk_tree_1111101_net),
@@ -75365,32 +75356,32 @@ module bf_top (ch_tlast,
     .SI(_00966_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[193]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00966_),
-    .D(net6540),
+    .D(net6539),
     .SE(net2805),
     .SI(_00968_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[194]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00967_),
-    .D(net6329),
+    .D(net6328),
     .SE(net2565),
     .SI(_00969_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[195]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00968_),
-    .D(net6562),
+    .D(net6561),
     .SE(net2805),
     .SI(_00967_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[196]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00969_),
-    .D(net6276),
+    .D(net6275),
     .SE(net2565),
     .SI(_00970_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[197]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00970_),
-    .D(net6359),
+    .D(net6358),
     .SE(net2565),
     .SI(_00971_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[198]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00971_),
-    .D(net6283),
+    .D(net6282),
     .SE(net2565),
     .SI(_00972_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[199]$_DFF_P_  (.CLK(clk_tree_1111101_net),
@@ -75400,7 +75391,7 @@ module bf_top (ch_tlast,
     .SI(_00973_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[19]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00792_),
-    .D(net6539),
+    .D(net6538),
     .SE(net937),
     .SI(_00793_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[1]$_DFF_P_  (.CLK(clk_tree_1101111_net),
@@ -75410,42 +75401,42 @@ module bf_top (ch_tlast,
     .SI(_00773_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[200]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00973_),
-    .D(net6525),
+    .D(net6524),
     .SE(net2565),
     .SI(_00974_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[201]$_DFF_P_  (.CLK(clk_tree_1111101_net),
     .QN(_00974_),
-    .D(net6285),
+    .D(net6284),
     .SE(net2565),
     .SI(_00975_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[202]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00975_),
-    .D(net6262),
+    .D(net6260),
     .SE(net2565),
     .SI(_00976_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[203]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00976_),
-    .D(net6287),
+    .D(net6286),
     .SE(net2565),
     .SI(_00977_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[204]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00977_),
-    .D(net6266),
+    .D(net6264),
     .SE(net2565),
     .SI(_00978_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[205]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00978_),
-    .D(net6520),
+    .D(net6519),
     .SE(net2565),
     .SI(_00979_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[206]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00979_),
-    .D(net6367),
+    .D(net6366),
     .SE(net2565),
     .SI(_00980_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[207]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00980_),
-    .D(net6527),
+    .D(net6526),
     .SE(net2565),
     .SI(_00981_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[208]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75460,7 +75451,7 @@ module bf_top (ch_tlast,
     .SI(_00983_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[20]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00793_),
-    .D(net6536),
+    .D(net6535),
     .SE(net937),
     .SI(_00794_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[210]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75470,7 +75461,7 @@ module bf_top (ch_tlast,
     .SI(_00984_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[211]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00984_),
-    .D(net6275),
+    .D(net6274),
     .SE(net2567),
     .SI(_00985_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[212]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75480,7 +75471,7 @@ module bf_top (ch_tlast,
     .SI(_00986_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[213]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00986_),
-    .D(net6286),
+    .D(net6285),
     .SE(net2567),
     .SI(_00987_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[214]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75500,7 +75491,7 @@ module bf_top (ch_tlast,
     .SI(_00990_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[217]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00990_),
-    .D(net6254),
+    .D(net6252),
     .SE(net2567),
     .SI(_00991_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[218]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75510,12 +75501,12 @@ module bf_top (ch_tlast,
     .SI(_00992_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[219]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00992_),
-    .D(net6263),
+    .D(net6261),
     .SE(net2567),
     .SI(_00993_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[21]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00794_),
-    .D(net6347),
+    .D(net6346),
     .SE(net937),
     .SI(_00795_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[220]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75525,12 +75516,12 @@ module bf_top (ch_tlast,
     .SI(_00994_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[221]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00994_),
-    .D(net6566),
+    .D(net6565),
     .SE(net2567),
     .SI(_00995_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[222]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00995_),
-    .D(net6261),
+    .D(net6259),
     .SE(net2567),
     .SI(_00996_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[223]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75550,7 +75541,7 @@ module bf_top (ch_tlast,
     .SI(_00999_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[226]$_DFF_P_  (.CLK(clk_tree_1111110_net),
     .QN(_00999_),
-    .D(net6264),
+    .D(net6262),
     .SE(net2816),
     .SI(_01001_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[227]$_DFF_P_  (.CLK(clk_tree_1111110_net),
@@ -75570,7 +75561,7 @@ module bf_top (ch_tlast,
     .SI(_01003_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[22]$_DFF_P_  (.CLK(clk_tree_1110101_net),
     .QN(_00795_),
-    .D(net6331),
+    .D(net6330),
     .SE(net2546),
     .SI(_00154_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[230]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75580,7 +75571,7 @@ module bf_top (ch_tlast,
     .SI(_01004_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[231]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01004_),
-    .D(net6564),
+    .D(net6563),
     .SE(net2816),
     .SI(_01005_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[232]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75625,7 +75616,7 @@ module bf_top (ch_tlast,
     .SI(_01014_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[23]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00796_),
-    .D(net6535),
+    .D(net6534),
     .SE(net937),
     .SI(_00797_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[240]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75640,7 +75631,7 @@ module bf_top (ch_tlast,
     .SI(_01015_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[242]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01015_),
-    .D(net6563),
+    .D(net6562),
     .SE(net2797),
     .SI(_01016_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[243]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75650,7 +75641,7 @@ module bf_top (ch_tlast,
     .SI(_01020_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[244]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01017_),
-    .D(net6278),
+    .D(net6277),
     .SE(net2797),
     .SI(_01025_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[245]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75660,7 +75651,7 @@ module bf_top (ch_tlast,
     .SI(_01022_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[246]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01019_),
-    .D(net6565),
+    .D(net6564),
     .SE(net2797),
     .SI(_01018_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[247]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75670,7 +75661,7 @@ module bf_top (ch_tlast,
     .SI(_01017_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[248]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01021_),
-    .D(net6567),
+    .D(net6566),
     .SE(net2797),
     .SI(_01023_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[249]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75680,7 +75671,7 @@ module bf_top (ch_tlast,
     .SI(_01024_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[24]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00797_),
-    .D(net6425),
+    .D(net6424),
     .SE(net937),
     .SI(_00798_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[250]$_DFF_P_  (.CLK(clk_tree_1111111_net),
@@ -75707,7 +75698,7 @@ module bf_top (ch_tlast,
     .D(net6578),
     .QN(_01027_),
     .SE(net2797),
-    .SI(net6599));
+    .SI(net6596));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[255]$_DFF_P_  (.CLK(clk_tree_1111111_net),
     .QN(_01028_),
     .D(net6579),
@@ -75715,22 +75706,22 @@ module bf_top (ch_tlast,
     .SI(net463));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[25]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00798_),
-    .D(net6457),
+    .D(net6456),
     .SE(net937),
     .SI(_00799_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[26]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00799_),
-    .D(net6385),
+    .D(net6384),
     .SE(net937),
     .SI(_00800_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[27]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00800_),
-    .D(net6435),
+    .D(net6434),
     .SE(net937),
     .SI(_00801_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[28]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00801_),
-    .D(net6502),
+    .D(net6501),
     .SE(net2525),
     .SI(_00802_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[29]$_DFF_P_  (.CLK(clk_tree_1110111_net),
@@ -75745,7 +75736,7 @@ module bf_top (ch_tlast,
     .SI(_00776_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[30]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00803_),
-    .D(net6475),
+    .D(net6474),
     .SE(net2525),
     .SI(_00804_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[31]$_DFF_P_  (.CLK(clk_tree_1110111_net),
@@ -75760,32 +75751,32 @@ module bf_top (ch_tlast,
     .SI(_00807_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[33]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00806_),
-    .D(net6399),
+    .D(net6398),
     .SE(net2525),
     .SI(_00808_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[34]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00807_),
-    .D(net6494),
+    .D(net6493),
     .SE(net2525),
     .SI(_00806_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[35]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00808_),
-    .D(net6463),
+    .D(net6462),
     .SE(net2525),
     .SI(_00809_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[36]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00809_),
-    .D(net6580),
+    .D(net6581),
     .SE(net2525),
     .SI(_00810_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[37]$_DFF_P_  (.CLK(clk_tree_1110110_net),
     .QN(_00810_),
-    .D(net6433),
+    .D(net6432),
     .SE(net2525),
     .SI(_00811_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[38]$_DFF_P_  (.CLK(clk_tree_1110111_net),
     .QN(_00811_),
-    .D(net6391),
+    .D(net6390),
     .SE(net2525),
     .SI(_00812_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[39]$_DFF_P_  (.CLK(clk_tree_1110111_net),
@@ -75795,22 +75786,22 @@ module bf_top (ch_tlast,
     .SI(_00813_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[3]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00776_),
-    .D(net6524),
+    .D(net6523),
     .SE(net2478),
     .SI(_00777_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[40]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00813_),
-    .D(net6230),
+    .D(net6228),
     .SE(net2529),
     .SI(_00814_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[41]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00814_),
-    .D(net6248),
+    .D(net6246),
     .SE(net2529),
     .SI(_00816_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[42]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00815_),
-    .D(net6238),
+    .D(net6236),
     .SE(net2529),
     .SI(_00817_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[43]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -75820,32 +75811,32 @@ module bf_top (ch_tlast,
     .SI(_00815_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[44]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00817_),
-    .D(net6242),
+    .D(net6240),
     .SE(net2529),
     .SI(_00818_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[45]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00818_),
-    .D(net6246),
+    .D(net6244),
     .SE(net2529),
     .SI(_00821_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[46]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00819_),
-    .D(net6250),
+    .D(net6248),
     .SE(net2529),
     .SI(_00820_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[47]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00820_),
-    .D(net6319),
+    .D(net6318),
     .SE(net2529),
     .SI(_00822_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[48]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00821_),
-    .D(net6240),
+    .D(net6238),
     .SE(net2529),
     .SI(_00819_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[49]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00822_),
-    .D(net6327),
+    .D(net6326),
     .SE(net2529),
     .SI(_00823_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[4]$_DFF_P_  (.CLK(clk_tree_1101111_net),
@@ -75855,12 +75846,12 @@ module bf_top (ch_tlast,
     .SI(_00779_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[50]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00823_),
-    .D(net6447),
+    .D(net6446),
     .SE(net2529),
     .SI(_00824_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[51]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00824_),
-    .D(net6234),
+    .D(net6232),
     .SE(net2549),
     .SI(_00825_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[52]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -75870,72 +75861,72 @@ module bf_top (ch_tlast,
     .SI(_00827_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[53]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00826_),
-    .D(net6387),
+    .D(net6386),
     .SE(net2549),
     .SI(_00829_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[54]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00827_),
-    .D(net6232),
+    .D(net6230),
     .SE(net2549),
-    .SI(net6714));
+    .SI(net6711));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[55]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00828_),
-    .D(net6317),
+    .D(net6316),
     .SE(net2549),
     .SI(_00826_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[56]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00829_),
-    .D(net6381),
+    .D(net6380),
     .SE(net2549),
     .SI(_00830_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[57]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00830_),
-    .D(net6421),
+    .D(net6420),
     .SE(net2549),
     .SI(_00831_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[58]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00831_),
-    .D(net6363),
+    .D(net6362),
     .SE(net2549),
     .SI(_00832_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[59]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00832_),
-    .D(net6339),
+    .D(net6338),
     .SE(net2549),
     .SI(_00833_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[5]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00778_),
-    .D(net6542),
+    .D(net6541),
     .SE(net2478),
     .SI(_00780_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[60]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00833_),
-    .D(net6365),
+    .D(net6364),
     .SE(net2549),
     .SI(_00834_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[61]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00834_),
-    .D(net6351),
+    .D(net6350),
     .SE(net2549),
     .SI(_00835_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[62]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00835_),
-    .D(net6443),
+    .D(net6442),
     .SE(net2549),
     .SI(_00836_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[63]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00836_),
-    .D(net6377),
+    .D(net6376),
     .SE(net2549),
     .SI(_00837_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[64]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00837_),
-    .D(net6345),
+    .D(net6344),
     .SE(net2549),
     .SI(_00838_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[65]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00838_),
-    .D(net6419),
+    .D(net6418),
     .SE(net2549),
     .SI(_00839_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[66]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -75950,7 +75941,7 @@ module bf_top (ch_tlast,
     .SI(_00842_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[68]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00841_),
-    .D(net6295),
+    .D(net6294),
     .SE(net2549),
     .SI(_00840_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[69]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -75960,7 +75951,7 @@ module bf_top (ch_tlast,
     .SI(_00843_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[6]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00779_),
-    .D(net6541),
+    .D(net6540),
     .SE(net2478),
     .SI(_00778_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[70]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -75990,7 +75981,7 @@ module bf_top (ch_tlast,
     .SI(_00846_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[75]$_DFF_P_  (.CLK(clk_tree_1111000_net),
     .QN(_00848_),
-    .D(net6244),
+    .D(net6242),
     .SE(net2547),
     .SI(_00849_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[76]$_DFF_P_  (.CLK(clk_tree_1111000_net),
@@ -76007,95 +75998,95 @@ module bf_top (ch_tlast,
     .QN(_00851_),
     .D(net6210),
     .SE(net2547),
-    .SI(net6618));
+    .SI(net6615));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[79]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00852_),
-    .D(net6498),
+    .D(net6497),
     .SE(net2547),
     .SI(_00853_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[7]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00780_),
-    .D(net6550),
+    .D(net6549),
     .SE(net2478),
     .SI(_00781_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[80]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00853_),
-    .D(net6488),
+    .D(net6487),
     .SE(net2547),
     .SI(_00854_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[81]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00854_),
-    .D(net6492),
+    .D(net6491),
     .SE(net2547),
     .SI(_00855_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[82]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00855_),
-    .D(net6274),
+    .D(net6273),
     .SE(net2547),
     .SI(_00857_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[83]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00856_),
-    .D(net6337),
+    .D(net6336),
     .SE(net2582),
     .SI(_00858_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[84]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00857_),
-    .D(net6353),
+    .D(net6352),
     .SE(net2547),
     .SI(_00856_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[85]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00858_),
-    .D(net6369),
+    .D(net6368),
     .SE(net2582),
     .SI(_00860_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[86]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00859_),
-    .D(net6395),
+    .D(net6394),
     .SE(net2582),
     .SI(_00861_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[87]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00860_),
-    .D(net6403),
+    .D(net6402),
     .SE(net2582),
     .SI(_00859_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[88]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00861_),
-    .D(net6431),
+    .D(net6430),
     .SE(net2582),
     .SI(_00863_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[89]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00862_),
-    .D(net6453),
+    .D(net6452),
     .SE(net2582),
     .SI(_00864_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[8]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00781_),
-    .D(net6547),
+    .D(net6546),
     .SE(net2478),
     .SI(_00782_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[90]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00863_),
-    .D(net6407),
+    .D(net6406),
     .SE(net2582),
     .SI(_00862_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[91]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00864_),
-    .D(net6297),
+    .D(net6296),
     .SE(net2582),
     .SI(_00865_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[92]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00865_),
-    .D(net6341),
+    .D(net6340),
     .SE(net2582),
     .SI(_00866_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[93]$_DFF_P_  (.CLK(clk_tree_1111001_net),
     .QN(_00866_),
-    .D(net6355),
+    .D(net6354),
     .SE(net2582),
     .SI(_00867_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[94]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00867_),
-    .D(net6252),
+    .D(net6250),
     .SE(net2582),
     .SI(_00868_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[95]$_DFF_P_  (.CLK(clk_tree_1111010_net),
@@ -76115,7 +76106,7 @@ module bf_top (ch_tlast,
     .SI(_00871_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[98]$_DFF_P_  (.CLK(clk_tree_1111010_net),
     .QN(_00871_),
-    .D(net6379),
+    .D(net6378),
     .SE(net2582),
     .SI(_00872_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[99]$_DFF_P_  (.CLK(clk_tree_1111010_net),
@@ -76125,12 +76116,12 @@ module bf_top (ch_tlast,
     .SI(_00873_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_data[9]$_DFF_P_  (.CLK(clk_tree_1101111_net),
     .QN(_00782_),
-    .D(net6548),
+    .D(net6547),
     .SE(net2478),
     .SI(_00783_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_last$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02915_),
-    .D(net4259),
+    .D(net6266),
     .SE(net3049),
     .SI(_02921_));
  SDFHx1_ASAP7_75t_SL \u_ingress.beat_taken$_DFF_P_  (.CLK(clk_island1__net),
@@ -76140,22 +76131,22 @@ module bf_top (ch_tlast,
     .SI(net4222));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_user[0]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02779_),
-    .D(net6490),
+    .D(net6489),
     .SE(net2581),
     .SI(net5167));
  SDFHx2_ASAP7_75t_L \u_ingress.beat_user[1]$_DFF_P_  (.CLK(clk_island1__net),
-    .D(net6236),
+    .D(net6234),
     .QN(_02780_),
     .SE(net3049),
     .SI(_02782_));
  SDFHx1_ASAP7_75t_L \u_ingress.beat_user[2]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02781_),
-    .D(net6265),
+    .D(net6263),
     .SE(net2581),
     .SI(_02779_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_user[3]$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02782_),
-    .D(net6259),
+    .D(net6257),
     .SE(net3049),
     .SI(_02781_));
  SDFHx1_ASAP7_75t_R \u_ingress.beat_valid$_DFF_P_  (.CLK(clk_island1__net),
@@ -76167,7 +76158,7 @@ module bf_top (ch_tlast,
     .QN(_02908_),
     .D(net6032),
     .SE(net2515),
-    .SI(net6658));
+    .SI(net6655));
  SDFHx1_ASAP7_75t_SL \u_ingress.load_end$_DFF_P_  (.CLK(clk_tree_1001011_net),
     .QN(_02886_),
     .D(net3454),
@@ -76271,7 +76262,7 @@ module bf_top (ch_tlast,
     .QN(_00253_),
     .D(_04300_),
     .SE(net2612),
-    .SI(net6638));
+    .SI(net6635));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[115]$_DFF_P_  (.CLK(clk_gate0_1000_net),
     .QN(_00254_),
     .D(_04301_),
@@ -76296,7 +76287,7 @@ module bf_top (ch_tlast,
     .QN(_00258_),
     .D(_04305_),
     .SE(net2561),
-    .SI(net6648));
+    .SI(net6645));
  SDFHx2_ASAP7_75t_R \u_ingress.win_data[11]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(net4180),
     .QN(_00150_),
@@ -76331,12 +76322,12 @@ module bf_top (ch_tlast,
     .QN(_00264_),
     .D(_04311_),
     .SE(net3448),
-    .SI(net6596));
+    .SI(net6593));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[126]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00265_),
     .D(_04312_),
     .SE(net3448),
-    .SI(net6751));
+    .SI(net6748));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[127]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00266_),
     .D(_04313_),
@@ -76401,7 +76392,7 @@ module bf_top (ch_tlast,
     .D(_04324_),
     .QN(_00277_),
     .SE(net2559),
-    .SI(net6694));
+    .SI(net6691));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[139]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .QN(_00278_),
     .D(_04325_),
@@ -76411,7 +76402,7 @@ module bf_top (ch_tlast,
     .D(net4146),
     .QN(_00152_),
     .SE(net2546),
-    .SI(net6726));
+    .SI(net6723));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[140]$_DFF_P_  (.CLK(clk_gate0_1011_net),
     .QN(_00279_),
     .D(_04326_),
@@ -76441,7 +76432,7 @@ module bf_top (ch_tlast,
     .D(_04331_),
     .QN(_00284_),
     .SE(net3448),
-    .SI(net6682));
+    .SI(net6679));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[146]$_DFF_P_  (.CLK(clk_gate0_1001_net),
     .D(_04332_),
     .QN(_00285_),
@@ -76486,7 +76477,7 @@ module bf_top (ch_tlast,
     .D(_04339_),
     .QN(_00292_),
     .SE(net3448),
-    .SI(net6608));
+    .SI(net6605));
  SDFHx3_ASAP7_75t_L \u_ingress.win_data[154]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .D(_04340_),
     .QN(_00293_),
@@ -76511,7 +76502,7 @@ module bf_top (ch_tlast,
     .QN(_00297_),
     .D(_04344_),
     .SE(net2579),
-    .SI(net6686));
+    .SI(net6683));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[159]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .D(_04345_),
     .QN(_00298_),
@@ -76541,7 +76532,7 @@ module bf_top (ch_tlast,
     .D(_04349_),
     .QN(_00302_),
     .SE(net2526),
-    .SI(net6746));
+    .SI(net6743));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[164]$_DFF_P_  (.CLK(clk_gate0_1010_net),
     .QN(_00303_),
     .D(_04350_),
@@ -76573,7 +76564,7 @@ module bf_top (ch_tlast,
     .SE(net2561),
     .SI(_00255_));
  SDFHx2_ASAP7_75t_L \u_ingress.win_data[16]$_DFF_P_  (.CLK(clk_gate0_0010_net),
-    .D(net6739),
+    .D(net6736),
     .QN(_00155_),
     .SE(net2546),
     .SI(_00156_));
@@ -76731,12 +76722,12 @@ module bf_top (ch_tlast,
     .QN(_00337_),
     .D(_04384_),
     .SE(net2805),
-    .SI(net6732));
+    .SI(net6729));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[199]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00338_),
     .D(_04385_),
     .SE(net2564),
-    .SI(net6752));
+    .SI(net6749));
  SDFHx2_ASAP7_75t_R \u_ingress.win_data[19]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .D(net4132),
     .QN(_00158_),
@@ -76751,7 +76742,7 @@ module bf_top (ch_tlast,
     .QN(_00339_),
     .D(_04386_),
     .SE(net2564),
-    .SI(net6717));
+    .SI(net6714));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[201]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00340_),
     .D(_04387_),
@@ -76761,12 +76752,12 @@ module bf_top (ch_tlast,
     .QN(_00341_),
     .D(_04388_),
     .SE(net2564),
-    .SI(net6635));
+    .SI(net6632));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[203]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00342_),
     .D(_04389_),
     .SE(net2564),
-    .SI(net6640));
+    .SI(net6637));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[204]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00343_),
     .D(_04390_),
@@ -76786,17 +76777,17 @@ module bf_top (ch_tlast,
     .QN(_00346_),
     .D(_04393_),
     .SE(net2562),
-    .SI(net6679));
+    .SI(net6676));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[208]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00347_),
     .D(_04394_),
     .SE(net2562),
-    .SI(net6636));
+    .SI(net6633));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[209]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00348_),
     .D(_04395_),
     .SE(net2564),
-    .SI(net6710));
+    .SI(net6707));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[20]$_DFF_P_  (.CLK(clk_gate0_0010_net),
     .QN(_00159_),
     .D(net4145),
@@ -76811,17 +76802,17 @@ module bf_top (ch_tlast,
     .QN(_00350_),
     .D(_04397_),
     .SE(net2564),
-    .SI(net6695));
+    .SI(net6692));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[212]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00351_),
     .D(_04398_),
     .SE(net2564),
-    .SI(net6740));
+    .SI(net6737));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[213]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00352_),
     .D(_04399_),
     .SE(net2562),
-    .SI(net6626));
+    .SI(net6623));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[214]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00353_),
     .D(_04400_),
@@ -76836,12 +76827,12 @@ module bf_top (ch_tlast,
     .QN(_00355_),
     .D(_04402_),
     .SE(net2562),
-    .SI(net6657));
+    .SI(net6654));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[217]$_DFF_P_  (.CLK(clk_gate0_1100_net),
     .QN(_00356_),
     .D(_04403_),
     .SE(net2562),
-    .SI(net6697));
+    .SI(net6694));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[218]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00357_),
     .D(_04404_),
@@ -76861,22 +76852,22 @@ module bf_top (ch_tlast,
     .QN(_00359_),
     .D(_04406_),
     .SE(net2562),
-    .SI(net6653));
+    .SI(net6650));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[221]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00360_),
     .D(_04407_),
     .SE(net2562),
-    .SI(net6718));
+    .SI(net6715));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[222]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00361_),
     .D(_04408_),
     .SE(net2562),
-    .SI(net6655));
+    .SI(net6652));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[223]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00362_),
     .D(_04409_),
     .SE(net2562),
-    .SI(net6716));
+    .SI(net6713));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[224]$_DFF_P_  (.CLK(clk_gate0_1101_net),
     .QN(_00363_),
     .D(_04410_),
@@ -76891,22 +76882,22 @@ module bf_top (ch_tlast,
     .QN(_00365_),
     .D(_04412_),
     .SE(net2571),
-    .SI(net6701));
+    .SI(net6698));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[227]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00366_),
     .D(_04413_),
     .SE(net2571),
-    .SI(net6707));
+    .SI(net6704));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[228]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00367_),
     .D(_04414_),
     .SE(net2571),
-    .SI(net6663));
+    .SI(net6660));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[229]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00368_),
     .D(_04415_),
     .SE(net2571),
-    .SI(net6643));
+    .SI(net6640));
  SDFHx2_ASAP7_75t_R \u_ingress.win_data[22]$_DFF_P_  (.CLK(clk_gate0_0000_net),
     .D(net4176),
     .QN(_00161_),
@@ -76916,27 +76907,27 @@ module bf_top (ch_tlast,
     .QN(_00369_),
     .D(_04416_),
     .SE(net2571),
-    .SI(net6687));
+    .SI(net6684));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[231]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00370_),
     .D(_04417_),
     .SE(net2571),
-    .SI(net6630));
+    .SI(net6627));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[232]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00371_),
     .D(_04418_),
     .SE(net2571),
-    .SI(net6605));
+    .SI(net6602));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[233]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00372_),
     .D(_04419_),
     .SE(net2571),
-    .SI(net6706));
+    .SI(net6703));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[234]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00373_),
     .D(_04420_),
     .SE(net2571),
-    .SI(net6676));
+    .SI(net6673));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[235]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00374_),
     .D(_04421_),
@@ -76946,12 +76937,12 @@ module bf_top (ch_tlast,
     .QN(_00375_),
     .D(_04422_),
     .SE(net2571),
-    .SI(net6631));
+    .SI(net6628));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[237]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00376_),
     .D(_04423_),
     .SE(net2571),
-    .SI(net6678));
+    .SI(net6675));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[238]$_DFF_P_  (.CLK(clk_gate0_1110_net),
     .QN(_00377_),
     .D(_04424_),
@@ -76976,7 +76967,7 @@ module bf_top (ch_tlast,
     .QN(_00380_),
     .D(_04427_),
     .SE(net2571),
-    .SI(net6603));
+    .SI(net6600));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[242]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00381_),
     .D(_04428_),
@@ -76986,7 +76977,7 @@ module bf_top (ch_tlast,
     .QN(_00382_),
     .D(_04429_),
     .SE(net2571),
-    .SI(net6606));
+    .SI(net6603));
  SDFHx1_ASAP7_75t_SL \u_ingress.win_data[244]$_DFF_P_  (.CLK(clk_gate0_1111_net),
     .QN(_00383_),
     .D(_04430_),
@@ -77271,7 +77262,7 @@ module bf_top (ch_tlast,
     .QN(_00203_),
     .D(_04250_),
     .SE(net2548),
-    .SI(net6753));
+    .SI(net6750));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[65]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00204_),
     .D(_04251_),
@@ -77361,7 +77352,7 @@ module bf_top (ch_tlast,
     .QN(_00219_),
     .D(_04266_),
     .SE(net2547),
-    .SI(net6664));
+    .SI(net6661));
  SDFHx1_ASAP7_75t_L \u_ingress.win_data[81]$_DFF_P_  (.CLK(clk_gate0_0100_net),
     .QN(_00220_),
     .D(_04267_),
@@ -77371,7 +77362,7 @@ module bf_top (ch_tlast,
     .QN(_00221_),
     .D(_04268_),
     .SE(net2559),
-    .SI(net6615));
+    .SI(net6612));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[83]$_DFF_P_  (.CLK(clk_gate0_0101_net),
     .QN(_00222_),
     .D(_04269_),
@@ -77441,7 +77432,7 @@ module bf_top (ch_tlast,
     .QN(_00234_),
     .D(_04281_),
     .SE(net2526),
-    .SI(net6612));
+    .SI(net6609));
  SDFHx1_ASAP7_75t_R \u_ingress.win_data[96]$_DFF_P_  (.CLK(clk_gate0_0110_net),
     .QN(_00235_),
     .D(_04282_),
@@ -77501,7 +77492,7 @@ module bf_top (ch_tlast,
     .QN(_02900_),
     .D(_11209_),
     .SE(net2520),
-    .SI(net6742));
+    .SI(net6739));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_addr[0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01089_),
     .D(_05734_),
@@ -77511,7 +77502,7 @@ module bf_top (ch_tlast,
     .QN(_01099_),
     .D(_05754_),
     .SE(net2492),
-    .SI(net6719));
+    .SI(net6716));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_addr[11]$_SDFFE_PP0P_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01100_),
     .D(_05756_),
@@ -77551,7 +77542,7 @@ module bf_top (ch_tlast,
     .QN(_01094_),
     .D(_05744_),
     .SE(net2645),
-    .SI(net6627));
+    .SI(net6624));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_addr[6]$_SDFFE_PP0P_  (.CLK(clknet_leaf_0_ring_clk),
     .QN(_01095_),
     .D(_05746_),
@@ -77581,7 +77572,7 @@ module bf_top (ch_tlast,
     .QN(_01067_),
     .D(_05690_),
     .SE(net2464),
-    .SI(net6727));
+    .SI(net6724));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[11]$_SDFFE_PP0P_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01068_),
     .D(_05692_),
@@ -77611,12 +77602,12 @@ module bf_top (ch_tlast,
     .QN(_01073_),
     .D(_05702_),
     .SE(net2461),
-    .SI(net6759));
+    .SI(net6756));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[17]$_SDFFE_PP0P_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01074_),
     .D(_05704_),
     .SE(net2461),
-    .SI(net6624));
+    .SI(net6621));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[18]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01075_),
     .D(_05706_),
@@ -77636,7 +77627,7 @@ module bf_top (ch_tlast,
     .QN(_01077_),
     .D(_05710_),
     .SE(net2485),
-    .SI(net6684));
+    .SI(net6681));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[21]$_SDFFE_PP0P_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01078_),
     .D(_05712_),
@@ -77661,7 +77652,7 @@ module bf_top (ch_tlast,
     .QN(_01082_),
     .D(_05720_),
     .SE(net2484),
-    .SI(net6661));
+    .SI(net6658));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[26]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01083_),
     .D(_05722_),
@@ -77676,7 +77667,7 @@ module bf_top (ch_tlast,
     .QN(_01085_),
     .D(_05726_),
     .SE(net2618),
-    .SI(net6665));
+    .SI(net6662));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[29]$_SDFFE_PP0P_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01086_),
     .D(_05728_),
@@ -77721,12 +77712,12 @@ module bf_top (ch_tlast,
     .QN(_01064_),
     .D(_05684_),
     .SE(net2461),
-    .SI(net6745));
+    .SI(net6742));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[8]$_SDFFE_PP0P_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01065_),
     .D(_05686_),
     .SE(net2485),
-    .SI(net6647));
+    .SI(net6644));
  SDFHx1_ASAP7_75t_R \u_register_ring.req_wdata[9]$_SDFFE_PP0P_  (.CLK(clknet_leaf_5_ring_clk),
     .QN(_01066_),
     .D(_05688_),
@@ -77786,7 +77777,7 @@ module bf_top (ch_tlast,
     .QN(_01400_),
     .D(_06921_),
     .SE(net2790),
-    .SI(net6715));
+    .SI(net6712));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[19]$_SDFFE_PP0P_  (.CLK(clknet_leaf_5_ring_clk),
     .QN(_01401_),
     .D(_06923_),
@@ -77796,7 +77787,7 @@ module bf_top (ch_tlast,
     .QN(_01383_),
     .D(_06887_),
     .SE(net4413),
-    .SI(net6652));
+    .SI(net6649));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[20]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01402_),
     .D(_06925_),
@@ -77821,7 +77812,7 @@ module bf_top (ch_tlast,
     .QN(_01406_),
     .D(_06933_),
     .SE(net2464),
-    .SI(net6703));
+    .SI(net6700));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[25]$_SDFFE_PP0P_  (.CLK(clknet_leaf_7_ring_clk),
     .QN(_01407_),
     .D(_06935_),
@@ -77911,17 +77902,17 @@ module bf_top (ch_tlast,
     .QN(_01422_),
     .D(_06959_),
     .SE(net2601),
-    .SI(net6674));
+    .SI(net6671));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[41]$_SDFFE_PP0P_  (.CLK(clknet_leaf_0_ring_clk),
     .QN(_01423_),
     .D(_06960_),
     .SE(net2591),
-    .SI(net6711));
+    .SI(net6708));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[42]$_SDFFE_PP0P_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01424_),
     .D(_06961_),
     .SE(net2645),
-    .SI(net6704));
+    .SI(net6701));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[43]$_SDFFE_PP0P_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01425_),
     .D(_06962_),
@@ -77936,7 +77927,7 @@ module bf_top (ch_tlast,
     .QN(_01427_),
     .D(_06964_),
     .SE(net2615),
-    .SI(net6721));
+    .SI(net6718));
  SDFHx1_ASAP7_75t_R \u_register_ring.response[46]$_SDFFE_PP0P_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_01428_),
     .D(_06965_),
@@ -78056,7 +78047,7 @@ module bf_top (ch_tlast,
     .QN(_01225_),
     .D(_06233_),
     .SE(net2464),
-    .SI(net6666));
+    .SI(net6663));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[24]$_SDFF_PP0_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01226_),
     .D(_06235_),
@@ -78071,12 +78062,12 @@ module bf_top (ch_tlast,
     .QN(_01228_),
     .D(_06239_),
     .SE(net2484),
-    .SI(net6689));
+    .SI(net6686));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[27]$_SDFF_PP0_  (.CLK(clknet_leaf_6_ring_clk),
     .QN(_01229_),
     .D(_06242_),
     .SE(net2484),
-    .SI(net6733));
+    .SI(net6730));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[28]$_SDFF_PP0_  (.CLK(clknet_leaf_4_ring_clk),
     .QN(_01230_),
     .D(_06244_),
@@ -78101,7 +78092,7 @@ module bf_top (ch_tlast,
     .QN(_01233_),
     .D(_06250_),
     .SE(net2645),
-    .SI(net6757));
+    .SI(net6754));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[32]$_SDFF_PP0_  (.CLK(clknet_leaf_1_ring_clk),
     .QN(_01234_),
     .D(_06252_),
@@ -78111,7 +78102,7 @@ module bf_top (ch_tlast,
     .QN(_01235_),
     .D(_06254_),
     .SE(net2615),
-    .SI(net6705));
+    .SI(net6702));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[34]$_SDFF_PP0_  (.CLK(clknet_leaf_2_ring_clk),
     .QN(_01236_),
     .D(_06256_),
@@ -78136,7 +78127,7 @@ module bf_top (ch_tlast,
     .QN(_01240_),
     .D(_06264_),
     .SE(net2601),
-    .SI(net6662));
+    .SI(net6659));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[39]$_SDFF_PP0_  (.CLK(clknet_leaf_0_ring_clk),
     .QN(_01241_),
     .D(_06266_),
@@ -78201,7 +78192,7 @@ module bf_top (ch_tlast,
     .QN(_01208_),
     .D(_06196_),
     .SE(net2484),
-    .SI(net6750));
+    .SI(net6747));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[7]$_SDFF_PP0_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_01209_),
     .D(_06198_),
@@ -78211,12 +78202,12 @@ module bf_top (ch_tlast,
     .QN(_01210_),
     .D(_06200_),
     .SE(net2461),
-    .SI(net6677));
+    .SI(net6674));
  SDFHx1_ASAP7_75t_R \u_register_ring.shift[9]$_SDFF_PP0_  (.CLK(clknet_leaf_5_ring_clk),
     .QN(_01211_),
     .D(_06202_),
     .SE(net2461),
-    .SI(net6669));
+    .SI(net6666));
  SDFHx1_ASAP7_75t_R \u_register_ring.u_ack_sync.meta$_DFF_P_  (.CLK(clknet_leaf_3_ring_clk),
     .QN(_02923_),
     .D(_04512_),
@@ -78256,7 +78247,7 @@ module bf_top (ch_tlast,
     .QN(_02894_),
     .D(net3097),
     .SE(net2462),
-    .SI(net6731));
+    .SI(net6728));
  SDFHx1_ASAP7_75t_L \u_reset_clock.sequencer_rst$_DFF_P_  (.CLK(clk_tree_1000000_net),
     .QN(_02899_),
     .D(net2792),
@@ -78359,7 +78350,7 @@ module bf_top (ch_tlast,
     .QN(_02790_),
     .D(_10973_),
     .SE(net2615),
-    .SI(net6691));
+    .SI(net6688));
  AO22x1_ASAP7_75t_R \u_reset_clock.u_ring_sync.u_bypass.u_rst_bypass  (.A1(net4261),
     .A2(net2438),
     .B1(_03324_),
@@ -78409,7 +78400,7 @@ module bf_top (ch_tlast,
     .QN(_00467_),
     .D(_04593_),
     .SE(net2595),
-    .SI(net6621));
+    .SI(net6618));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_addr[5]$_DFFE_PP_  (.CLK(clk_tree_0010010_net),
     .QN(_00468_),
     .D(_04595_),
@@ -78419,7 +78410,7 @@ module bf_top (ch_tlast,
     .QN(_00469_),
     .D(_04597_),
     .SE(net2587),
-    .SI(net6609));
+    .SI(net6606));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_addr[7]$_DFFE_PP_  (.CLK(clk_tree_0001110_net),
     .QN(_00470_),
     .D(_04599_),
@@ -78429,7 +78420,7 @@ module bf_top (ch_tlast,
     .QN(_00471_),
     .D(_04601_),
     .SE(net2587),
-    .SI(net6758));
+    .SI(net6755));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_addr[9]$_DFFE_PP_  (.CLK(clk_tree_0001110_net),
     .QN(_00472_),
     .D(_04603_),
@@ -78569,7 +78560,7 @@ module bf_top (ch_tlast,
     .QN(_00435_),
     .D(_04529_),
     .SE(net2618),
-    .SI(net6604));
+    .SI(net6601));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_wdata[5]$_DFFE_PP_  (.CLK(clk_tree_0010100_net),
     .QN(_00436_),
     .D(_04531_),
@@ -78594,7 +78585,7 @@ module bf_top (ch_tlast,
     .QN(_00440_),
     .D(_04539_),
     .SE(net2485),
-    .SI(net6672));
+    .SI(net6669));
  SDFHx1_ASAP7_75t_R \u_ring_core.access_write$_DFFE_PP_  (.CLK(clk_tree_0001110_net),
     .QN(_02895_),
     .D(_11198_),
@@ -78609,7 +78600,7 @@ module bf_top (ch_tlast,
     .QN(_01936_),
     .D(_08092_),
     .SE(net2492),
-    .SI(net6692));
+    .SI(net6689));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[10]$_DFFE_PP_  (.CLK(clk_tree_0010001_net),
     .QN(_01946_),
     .D(_08145_),
@@ -78624,7 +78615,7 @@ module bf_top (ch_tlast,
     .QN(_01948_),
     .D(_08155_),
     .SE(net2492),
-    .SI(net6696));
+    .SI(net6693));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[13]$_DFFE_PP_  (.CLK(clk_tree_0010010_net),
     .QN(_01949_),
     .D(_08160_),
@@ -78724,7 +78715,7 @@ module bf_top (ch_tlast,
     .QN(_01966_),
     .D(_08245_),
     .SE(net2608),
-    .SI(net6660));
+    .SI(net6657));
  SDFHx1_ASAP7_75t_R \u_ring_core.ack_rdata[31]$_DFFE_PP_  (.CLK(clk_tree_0010001_net),
     .QN(_01967_),
     .D(_08250_),
@@ -78869,12 +78860,12 @@ module bf_top (ch_tlast,
     .QN(_00006_),
     .D(_03761_),
     .SE(net2486),
-    .SI(net6641));
+    .SI(net6638));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[20]$_DFFE_PP_  (.CLK(clk_tree_0010111_net),
     .QN(_00025_),
     .D(_03799_),
     .SE(net2486),
-    .SI(net6625));
+    .SI(net6622));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[21]$_DFFE_PP_  (.CLK(clk_tree_0010011_net),
     .QN(_00026_),
     .D(_03801_),
@@ -78884,7 +78875,7 @@ module bf_top (ch_tlast,
     .QN(_00027_),
     .D(_03803_),
     .SE(net2486),
-    .SI(net6673));
+    .SI(net6670));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[23]$_DFFE_PP_  (.CLK(clk_tree_0010011_net),
     .QN(_00028_),
     .D(_03805_),
@@ -78894,7 +78885,7 @@ module bf_top (ch_tlast,
     .QN(_00029_),
     .D(_03807_),
     .SE(net2486),
-    .SI(net6628));
+    .SI(net6625));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[25]$_DFFE_PP_  (.CLK(clk_tree_0010011_net),
     .QN(_00030_),
     .D(_03809_),
@@ -78939,7 +78930,7 @@ module bf_top (ch_tlast,
     .QN(_00008_),
     .D(_03765_),
     .SE(net2554),
-    .SI(net6760));
+    .SI(net6757));
  SDFHx1_ASAP7_75t_R \u_ring_core.cfg_wdata[4]$_DFFE_PP_  (.CLK(clk_tree_0110111_net),
     .QN(_00009_),
     .D(_03767_),
@@ -79059,7 +79050,7 @@ module bf_top (ch_tlast,
     .QN(_01338_),
     .D(_06724_),
     .SE(net2596),
-    .SI(net6602));
+    .SI(net6599));
  SDFHx1_ASAP7_75t_R \u_ring_core.origin_y[11]$_SDFFE_PP0P_  (.CLK(clk_tree_0011111_net),
     .QN(_01339_),
     .D(_06725_),
@@ -79129,7 +79120,7 @@ module bf_top (ch_tlast,
     .QN(_01360_),
     .D(_06749_),
     .SE(net2629),
-    .SI(net6675));
+    .SI(net6672));
  SDFHx1_ASAP7_75t_R \u_ring_core.origin_z[11]$_SDFFE_PP0P_  (.CLK(clk_tree_0110101_net),
     .QN(_01361_),
     .D(_06750_),
@@ -79159,7 +79150,7 @@ module bf_top (ch_tlast,
     .QN(_01353_),
     .D(_06742_),
     .SE(net3293),
-    .SI(net6747));
+    .SI(net6744));
  SDFHx1_ASAP7_75t_R \u_ring_core.origin_z[4]$_SDFFE_PP0P_  (.CLK(clk_tree_0110010_net),
     .QN(_01354_),
     .D(_06743_),
@@ -79384,7 +79375,7 @@ module bf_top (ch_tlast,
     .QN(_01381_),
     .D(_06863_),
     .SE(net2503),
-    .SI(net6633));
+    .SI(net6630));
  SDFHx1_ASAP7_75t_R \u_ring_core.stitch_cfg_valid$_SDFF_PP0_  (.CLK(clk_tree_0010010_net),
     .QN(_02855_),
     .D(_11144_),
@@ -79549,7 +79540,7 @@ module bf_top (ch_tlast,
     .QN(_01611_),
     .D(_07427_),
     .SE(net2595),
-    .SI(net6702));
+    .SI(net6699));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_x[128]$_SDFFE_PP0P_  (.CLK(clk_tree_0100011_net),
     .QN(_01612_),
     .D(_07429_),
@@ -80769,7 +80760,7 @@ module bf_top (ch_tlast,
     .QN(_01853_),
     .D(_07923_),
     .SE(net2501),
-    .SI(net6597));
+    .SI(net6594));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[146]$_SDFFE_PP0P_  (.CLK(clk_tree_0010101_net),
     .QN(_01854_),
     .D(_07925_),
@@ -80924,7 +80915,7 @@ module bf_top (ch_tlast,
     .QN(_01881_),
     .D(_07979_),
     .SE(net2491),
-    .SI(net6667));
+    .SI(net6664));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[174]$_SDFFE_PP0P_  (.CLK(clk_tree_0011001_net),
     .QN(_01882_),
     .D(_07981_),
@@ -80994,7 +80985,7 @@ module bf_top (ch_tlast,
     .QN(_01894_),
     .D(_08005_),
     .SE(net2491),
-    .SI(net6600));
+    .SI(net6597));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[187]$_SDFFE_PP0P_  (.CLK(clk_tree_0100001_net),
     .QN(_01895_),
     .D(_08007_),
@@ -81624,7 +81615,7 @@ module bf_top (ch_tlast,
     .QN(_01806_),
     .D(_07829_),
     .SE(net2627),
-    .SI(net6713));
+    .SI(net6710));
  SDFHx1_ASAP7_75t_R \u_ring_core.tile_y[99]$_SDFFE_PP0P_  (.CLK(clk_tree_0011011_net),
     .QN(_01807_),
     .D(_07831_),
@@ -81744,12 +81735,12 @@ module bf_top (ch_tlast,
     .QN(_02051_),
     .D(_08646_),
     .SE(net2489),
-    .SI(net6598));
+    .SI(net6595));
  SDFHx1_ASAP7_75t_R \u_ring_core.top_read_held[2]$_DFFE_PP_  (.CLK(clk_tree_0010001_net),
     .QN(_02024_),
     .D(_08440_),
     .SE(net2493),
-    .SI(net6607));
+    .SI(net6604));
  SDFHx1_ASAP7_75t_R \u_ring_core.top_read_held[30]$_DFFE_PP_  (.CLK(clk_tree_0011011_net),
     .QN(_02052_),
     .D(_08647_),
@@ -81829,7 +81820,7 @@ module bf_top (ch_tlast,
     .QN(_01277_),
     .D(_06410_),
     .SE(net2639),
-    .SI(net6650));
+    .SI(net6647));
  SDFHx1_ASAP7_75t_R \u_ring_core.vsrc[1]$_SDFFE_PP0P_  (.CLK(clk_tree_0110010_net),
     .QN(_01265_),
     .D(_06398_),
@@ -83908,10 +83899,10 @@ module bf_top (ch_tlast,
     .psum3_valid(net4929),
     .rst(net5455),
     .scan_en(net2628),
-    .scan_in({net6281,
-    net6280,
-    net6277,
-    net6279}),
+    .scan_in({net6280,
+    net6279,
+    net6276,
+    net6278}),
     .scan_out({net316,
     net315,
     net314,
@@ -84006,12 +83997,12 @@ module bf_top (ch_tlast,
     _02931_}));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_first$_DFF_P_  (.CLK(clk_tree_0111000_net),
     .QN(_02890_),
-    .D(net6588),
+    .D(net4159),
     .SE(net2620),
     .SI(_00498_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_last$_DFF_P_  (.CLK(clk_tree_0010101_net),
     .QN(_02889_),
-    .D(net6592),
+    .D(net6154),
     .SE(net4418),
     .SI(_00493_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_newacq$_DFF_P_  (.CLK(clk_tree_0111000_net),
@@ -84026,12 +84017,12 @@ module bf_top (ch_tlast,
     .SI(net4204));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[1]$_DFF_P_  (.CLK(clk_tree_0010101_net),
     .QN(_00492_),
-    .D(net6590),
+    .D(net6156),
     .SE(net4418),
     .SI(net967));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[2]$_DFF_P_  (.CLK(clk_tree_0010101_net),
     .QN(_00493_),
-    .D(net6589),
+    .D(net6155),
     .SE(net4418),
     .SI(_02690_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_seq[3]$_DFF_P_  (.CLK(clk_tree_0011000_net),
@@ -84046,7 +84037,7 @@ module bf_top (ch_tlast,
     .SI(_02890_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[1]$_DFF_P_  (.CLK(clk_tree_0111000_net),
     .QN(_00496_),
-    .D(net6585),
+    .D(net6586),
     .SE(net2620),
     .SI(_00495_));
  SDFHx1_ASAP7_75t_R \u_tile_control.capture_tile[2]$_DFF_P_  (.CLK(clk_tree_0111000_net),
@@ -84066,7 +84057,7 @@ module bf_top (ch_tlast,
     .SI(_02841_));
  SDFHx1_ASAP7_75t_SL \u_tile_control.ch_tready$_DFF_P_  (.CLK(clk_island1__net),
     .QN(_02920_),
-    .D(net6070),
+    .D(net6204),
     .SE(net3049),
     .SI(_02915_));
  SDFHx1_ASAP7_75t_R \u_tile_control.discarded[0]$_DFFE_PP_  (.CLK(clk_tree_1000000_net),
@@ -84208,7 +84199,7 @@ module bf_top (ch_tlast,
     .QN(_02015_),
     .D(_08389_),
     .SE(net2634),
-    .SI(net6619));
+    .SI(net6616));
  SDFHx1_ASAP7_75t_R \u_tile_control.fire_zone[2]$_DFFE_PP_  (.CLK(clk_tree_0111110_net),
     .QN(_02016_),
     .D(_08391_),
@@ -84403,7 +84394,7 @@ module bf_top (ch_tlast,
     .QN(_00085_),
     .D(_03938_),
     .SE(net2576),
-    .SI(net6699));
+    .SI(net6696));
  SDFHx1_ASAP7_75t_R \u_tile_control.queue[2][5]$_DFFE_PP_  (.CLK(clk_tree_0111010_net),
     .QN(_00086_),
     .D(_03939_),
