@@ -414,7 +414,7 @@ The tree stage writes ``cts.depth.rpt``, the cells from the clk pin to
 every sink by kind: 7 to each partition pin, 16 to each register (15
 behind the gate) in both revisions.
 
-Figures of release 2.4's sign-off run (run record 023; own clock check,
+Figures of release 2.5's sign-off run (run record 024; own clock check,
 ``make check-clock``, on the routed layouts at SS with placement wires, and
 sign-off's clocks check with extracted wires):
 
@@ -428,27 +428,26 @@ sign-off's clocks check with extracted wires):
      - 7, 16 (15 behind the gate)
      - 7, 16 (15 behind the gate)
    * - arrival at the partition pins
-     - 237.8 to 246.1 ps
-     - 234.4 to 242.9 ps
+     - 236.6 to 245.0 ps
+     - 234.6 to 243.0 ps
    * - the top's registers, mean (own check; sign-off at SS)
-     - 459.7 ps (440.2 ps)
-     - 449.1 ps (425.6 ps)
+     - 448.5 ps (428.1 ps)
+     - 446.1 ps (417.7 ps)
    * - port registers from the top's mean (own check; sign-off, limit 41.65)
-     - 8.0 ps (10.3 ps)
-     - 16.4 ps (21.4 ps)
+     - 17.8 ps (21.0 ps)
+     - 9.6 ps (7.4 ps)
    * - insertion and skew across both levels
-     - 489.5 ps, 44.0 ps
-     - 487.4 ps, 49.1 ps
+     - 487.8 ps, 48.5 ps
+     - 487.4 ps, 51.9 ps
    * - margin from the specification's 590 ps and 100 ps
-     - 100.5 ps, 56.0 ps
-     - 102.6 ps, 50.9 ps
+     - 102.2 ps, 51.5 ps
+     - 102.6 ps, 48.1 ps
 
-The latest sink is one of the top's own registers (the geometry
-sequencer's queue) in the first revision and a register of the stitch's
-drain in the second, and the earliest are the top's ring registers on the
-spine.
-The port registers come out within the plan's 30 ps in both checks, the
-channel data's registers in the east column being the latest of them.
+The latest sink is a register of the stitch's drain in both revisions,
+and the earliest are the top's ring registers on the spine. The port
+registers come out within the plan's 30 ps in both checks. In the first
+revision the channel data's registers in the east column are the latest
+of them.
 
 The plan's budgets at the slow corner:
 
@@ -489,8 +488,12 @@ the mean over the flops of both levels, which comes about that much before
 the top's own at FF, since the top's registers sit after the partitions'.
 The offset is smaller than the partitions' and applies on global routes
 only: 30 ps in every stage padded the sync inputs with 200 ps of their 305
-ps at 0.833 ns (runs/010), while 13 ps takes the sync inputs' setup at SS
-to +9.9 ps (runs/023).
+ps at 0.833 ns (runs/010). At SS the same reference register comes about
+10 ps after the top's, so the hold repair keeps 12 ps of setup in hand at
+the stream inputs, counting their maximum delays that much later while it
+runs. Setup repair keeps the plain delays, because with the offset it
+sped up ``sync_valid``'s shared input net and took that input's hold
+(runs/024).
 
 Placement boxes at the top
 --------------------------

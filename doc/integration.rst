@@ -2,7 +2,7 @@ Integration of reefing-bf
 =========================
 
 ``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
-processor, a hard block in ASAP7. Releases 2.0 to 2.4 run at 1.2 GHz, the block's
+processor, a hard block in ASAP7. Releases 2.0 to 2.5 run at 1.2 GHz, the block's
 second speed grade, and meet the specification's 1.06 GHz as well. For each firing it
 takes one tile's channel samples from the channel store at its east edge,
 adds the voxels of a zone coherently across tiles, and streams each finished
@@ -13,13 +13,44 @@ ring and scan.
 Inside, the stitch and four slices stand in a row above a spine of the top's
 own cells, and the 34 SRAM macros sit in those partitions. The protocols
 behind the ports are specified in the interface document (Interface of
-reefing-bf). What releases 2.4, 2.3, 2.2, 2.1, 2.0 and 1.2 change for the chip is in
+reefing-bf). What releases 2.5, 2.4, 2.3, 2.2, 2.1, 2.0 and 1.2 change for the chip is in
 the next sections.
 The figures in the later sections are those of release 1.1's release run
 (``make signoff`` at commit 009bc53), whose parts are listed at the end,
-except the clock arrivals under Clocks, which are release 2.4's.
+except the clock arrivals under Clocks, which are release 2.5's.
 They were not read again for release 1.2, whose sign-off figures are in the
 README and in run records 014 and 015.
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4 with the resync rule mended a third time. The
+slice and the stitch are release 2.4's layouts; both revisions of the top
+are laid out again in the same outline and on the same pins. What the chip
+sees change:
+
+- In the resync state a firing that matches neither the new-acquisition
+  head nor the sync queued behind it is discarded whatever its number, and
+  a sync that joins behind the head with the number of any firing
+  discarded under it drops the head (interface document, Sync stream and
+  pairing). The firings of a broken acquisition that still wait in the
+  channel store are therefore discarded under the next new acquisition,
+  which is then loaded with its own firing. Release 2.4 dropped that
+  acquisition's head once six or more such firings waited, and hung when
+  two firings came before the sync behind a lost first firing.
+- A head whose own firing never comes waits for a firing numbered as the
+  sync behind it, for a sync behind it with a discarded number, or for a
+  core reset. At most 14 firings of earlier syncs may wait ahead of a new
+  acquisition's first firing, since syncs are numbered in order modulo 16.
+- The timing views are new. The worst setup at the top is ``sync_seq[0]``
+  (+25.2 ps at SS) in the first revision and ``sync_newacq`` (+18.5 ps) in
+  the second, and hold is +15.7 / +16.1 ps at FF (+9.3 ps in flat timing in
+  both).
+- Port registers sit within 21.0 / 7.4 ps of the top's mean clock arrival
+  at SS.
+- Whole-block power at TT over the traffic window is 163.58 / 163.46 mW.
+
+Run record 024 gives the figures of its sign-off run.
 
 Release 2.4
 -----------
@@ -422,7 +453,7 @@ spine to its own registers and to the partitions. The table gives the mean
 arrival at the top's own registers at each corner, which is the reference of
 the port budgets, and the largest distance of a port register from that
 mean, both from each revision's sign-off with extracted wires (release
-2.4's sign-off run, run record 023). Sign-off
+2.5's sign-off run, run record 024). Sign-off
 allows 5% of the period at every corner (42 ps at 0.833 ns).
 
 .. list-table::
@@ -435,40 +466,40 @@ allows 5% of the period at every corner (42 ps at 0.833 ns).
      - ``ring_clk`` mean arrival (ps)
    * - SS, 0.63 V, 100 C
      - ``bf_top``
-     - 440.2
-     - 10.3
-     - 118.3
+     - 428.1
+     - 21.0
+     - 113.3
    * -
      - ``bf_top_rev2``
-     - 425.6
-     - 21.4
-     - 108.8
+     - 417.7
+     - 7.4
+     - 107.9
    * - TT, 0.70 V, 25 C
      - ``bf_top``
-     - 336.2
-     - 13.0
-     - 88.0
+     - 325.6
+     - 19.8
+     - 85.0
    * -
      - ``bf_top_rev2``
-     - 323.1
-     - 20.8
-     - 80.9
+     - 317.0
+     - 8.5
+     - 79.9
    * - FF, 0.77 V, 0 C
      - ``bf_top``
-     - 277.6
-     - 15.5
-     - 71.1
+     - 268.1
+     - 20.6
+     - 69.1
    * -
      - ``bf_top_rev2``
-     - 265.4
-     - 21.4
-     - 65.3
+     - 260.8
+     - 12.7
+     - 64.1
 
 Inside the partitions the clock arrives later. The project's clock check
 times every sink of ``clk`` across the levels at SS, with wires estimated
-from placement rather than extracted, and finds the latest at 489.5 ps
-(487.4 ps in the second revision). The skew over all 22,024 sinks is 44.0
-ps in the first revision and 49.1 ps in the second (release 2.4). The specification allows 590 ps and
+from placement rather than extracted, and finds the latest at 487.8 ps
+(487.4 ps in the second revision). The skew over all 22,034 sinks is 48.5
+ps in the first revision and 51.9 ps in the second (release 2.5). The specification allows 590 ps and
 100 ps. The top's tree is placed by script with the same stages in both
 revisions (the floorplan document, Clock tree).
 

@@ -669,3 +669,48 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - 4,638.8 / 2,969.3 / 2,567.0 / 2,521.8
+   * - 024
+     - 0e07caa (trial before 42951a3)
+     - ``bf_top``, ``bf_top_rev2``
+     - the mended tile control on release 2.4's floorplan: placement -168.1
+       / -161.6, the second revision stopped at global route
+     - +2.9 / -83.4 (global route)
+     - 0 / -178.3
+     - +15.6 / +16.1
+     - 0
+     - 0
+     -
+   * - 024
+     - 42951a3
+     - ``bf_top``, ``bf_top_rev2``
+     - counter in the stream box and the relay box, routed; sign-off slack
+       +2.0 / +2.8, flat setup of the second revision -7.3 at
+       ``sync_seq[3]``
+     - +5.4 / +3.7
+     - 0
+     - +16.0 / +17.0
+     - 0
+     - 0
+     -
+   * - 024
+     - 90eb69c (trial before it)
+     - ``bf_top``, ``bf_top_rev2``
+     - stream setup offset in all repair on global routes; sign-off slack
+       +24.5 / +17.0, hold +10.9 at ``sync_valid`` (flat +2.6)
+     - +25.3 / +21.6
+     - 0
+     - +8.8 / +17.2
+     - 0
+     - 0
+     -
+   * - 024
+     - 33f7e81
+     - all, both revisions
+     - ``make signoff RECORD=1`` from a clean clone: SIGNOFF PASS at every
+       level, own checks 14 and 12 passed
+     - +21.3 / +31.7 / +25.2 / +18.5
+     - 0
+     - +9.3 / +10.1 / +15.7 / +16.1
+     - 0
+     - 0
+     - 4,638.8 / 2,969.3 / 2,503.7 / 2,487.1

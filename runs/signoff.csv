@@ -32,32 +32,32 @@ bf_stitch,wire_length_um,222475
 bf_top,bench_traffic_end_ns,46542
 bf_top,bench_traffic_start_ns,30142
 bf_top,bench_zone_cycles,1559
-bf_top,cell_area_um2,2567.03
+bf_top,cell_area_um2,2503.72
 bf_top,core_area_um2,84879.7
 bf_top,die_area_um2,86220.4
 bf_top,excepted_endpoints,548
 bf_top,exceptions,22
-bf_top,hold_slack_ns,0.013859
+bf_top,hold_slack_ns,0.015749
 bf_top,max_delays_ns,0.833
 bf_top,period_ns,0.833
-bf_top,power_mw,163.81
-bf_top,setup_slack_ns,0.009933
-bf_top,synth_cells,11499
-bf_top,timed_endpoints,22725
-bf_top,wire_length_um,297453
+bf_top,power_mw,163.582
+bf_top,setup_slack_ns,0.025209
+bf_top,synth_cells,11616
+bf_top,timed_endpoints,22785
+bf_top,wire_length_um,293452
 bf_top-rev2,bench_traffic_end_ns,46542
 bf_top-rev2,bench_traffic_start_ns,30142
 bf_top-rev2,bench_zone_cycles,1559
-bf_top-rev2,cell_area_um2,2521.82
+bf_top-rev2,cell_area_um2,2487.13
 bf_top-rev2,core_area_um2,80596.8
 bf_top-rev2,die_area_um2,81892.6
 bf_top-rev2,excepted_endpoints,548
 bf_top-rev2,exceptions,22
-bf_top-rev2,hold_slack_ns,0.014787
+bf_top-rev2,hold_slack_ns,0.016125
 bf_top-rev2,max_delays_ns,0.833
 bf_top-rev2,period_ns,0.833
-bf_top-rev2,power_mw,163.645
-bf_top-rev2,setup_slack_ns,0.016607
-bf_top-rev2,synth_cells,11499
-bf_top-rev2,timed_endpoints,22725
-bf_top-rev2,wire_length_um,295672
+bf_top-rev2,power_mw,163.456
+bf_top-rev2,setup_slack_ns,0.018467
+bf_top-rev2,synth_cells,11616
+bf_top-rev2,timed_endpoints,22785
+bf_top-rev2,wire_length_um,288653
