@@ -954,8 +954,85 @@ def tiles():
         zone = probe.load(tile, n == 0, n == len(order) - 1, n == 0,
                           bf.firing_beats(*random_data(0x8000 + n)[:2]))
     assert zone[0].words() != case.zones[0][2]
+
+    # Zones past Z = 8,192 and through its wrap
+    depth_trial(case, all_tiles)
     finish(case, all_tiles)
     return case
+
+
+def depth_reach(case, tile, zone):
+    """Voxels of the firing just loaded that get a contribution from some
+    channel, as two counts: Z of 8,192 or more, and Z wrapped past 16,383."""
+    model = copy.copy(case.model)
+    model.zone_index = zone
+    step_z = (model.step >> 16) & 0xFF
+    deep = wrapped = 0
+    for v in range(bf.VOXELS):
+        x, y, z, tx = model.voxel_geometry(tile, v)
+        if not any(model.channel(s, c, x, y, z, tx) != (0, 0)
+                   for s in range(bf.SLICES) for c in range(bf.CHANNELS)):
+            continue
+        depth = model.origin_z + (16 * zone + (v >> 6)) * step_z
+        deep += z >= 8192
+        wrapped += depth >= 16384
+    return deep, wrapped
+
+
+def depth_acquisition(case, zones, tiles, seed, set_before=0):
+    """Zones of one acquisition, with the reach of each zone's tiles added
+    up."""
+    reach = []
+    for k in range(zones):
+        deep = wrapped = 0
+        for n, tile in enumerate(tiles):
+            case.fire(tile, n == 0, n == len(tiles) - 1, k == 0 and n == 0,
+                      random_data(seed + len(case.firings)),
+                      set_before if k == 0 and n == 0 else 0)
+            counts = depth_reach(case, tile, k)
+            deep += counts[0]
+            wrapped += counts[1]
+        reach.append((deep, wrapped))
+    return reach
+
+
+def depth_trial(case, all_tiles):
+    # Slices 0 to 2 watch 2,048 units of depth from 8,192, 12,288 and
+    # 14,336, and slice 3 the first 2,048 units below the tiles. Every
+    # other run keeps Z below 8,192, so a zone start taken modulo 8,192
+    # shows only here. The geometry goes into checkpoint sets, which wait
+    # for the zones before them to drain and read STATUS.IDLE first.
+    deep = case.checkpoint(all_tiles)
+    case.write(deep, ORIGIN_XY, xy(-840, -840))
+    case.write(deep, ORIGIN_Z, 12300)
+    case.write(deep, STEP, (120 << 16) | (240 << 8) | 240)
+    windows = [(8, 1024), (0, 1536), (16, 1792), (4, 0)]
+    for s, (aperture, win_start) in enumerate(windows):
+        case.write(deep, slice_addr(s, WINDOW), (aperture << 16) | win_start)
+    case.read(deep, ORIGIN_Z)
+
+    # Zones 1,920 units deep from Z = 12,300. The third passes 16,383 after
+    # three layers and goes on from Z = 116.
+    first = depth_acquisition(case, 3, [0, 1], 0x8200, set_before=deep)
+
+    # From ORIGIN_Z = 6,000 at the largest step the zone index alone takes
+    # the second zone's start past 8,192, and the third zone wraps after
+    # nine layers.
+    wrap = case.checkpoint([0, 1, 2])
+    case.write(wrap, ORIGIN_Z, 6000)
+    case.write(wrap, STEP, (255 << 16) | (240 << 8) | 240)
+    case.read(wrap, ORIGIN_Z)
+    later = depth_acquisition(case, 3, [2], 0x8280, set_before=wrap)
+
+    # Every voxel of the first deep zone contributes at Z of 8,192 or more.
+    # At least four layers' worth of voxels contribute in the second
+    # acquisition's second zone, and on each side of the wrap in both third
+    # zones.
+    layers = 4 * 64
+    assert first[0] == (2 * bf.VOXELS, 0), first
+    assert later[1][0] >= layers, later
+    for deep_count, wrapped in (first[2], later[2]):
+        assert deep_count >= layers and wrapped >= layers, (first, later)
 
 
 def strong_echo():
