@@ -2,7 +2,7 @@ Integration of reefing-bf
 =========================
 
 ``bf_top`` is the coherent stitching beamformer of the 3D ultrasound imaging
-processor, a hard block in ASAP7. Releases 2.0 to 2.5 run at 1.2 GHz, the block's
+processor, a hard block in ASAP7. Releases 2.0 to 2.6 run at 1.2 GHz, the block's
 second speed grade, and meet the specification's 1.06 GHz as well. For each firing it
 takes one tile's channel samples from the channel store at its east edge,
 adds the voxels of a zone coherently across tiles, and streams each finished
@@ -13,13 +13,21 @@ ring and scan.
 Inside, the stitch and four slices stand in a row above a spine of the top's
 own cells, and the 34 SRAM macros sit in those partitions. The protocols
 behind the ports are specified in the interface document (Interface of
-reefing-bf). What releases 2.5, 2.4, 2.3, 2.2, 2.1, 2.0 and 1.2 change for the chip is in
+reefing-bf). What releases 2.6, 2.5, 2.4, 2.3, 2.2, 2.1, 2.0 and 1.2 change for the chip is in
 the next sections.
 The figures in the later sections are those of release 1.1's release run
 (``make signoff`` at commit 009bc53), whose parts are listed at the end,
 except the clock arrivals under Clocks, which are release 2.5's.
 They were not read again for release 1.2, whose sign-off figures are in the
 README and in run records 014 and 015.
+
+Release 2.6
+-----------
+
+Release 2.6 changes nothing that the chip sees. Its bench has one more
+trial, which takes the voxel depth past 8,192 and through its wrap, and its
+RTL and layouts are release 2.5's. The hand-off views of both revisions,
+with the GDS and SPEF checksums in their manifests, are the same files.
 
 Release 2.5
 -----------

@@ -714,3 +714,15 @@ in um2 (macros included for the stitch).
      - 0
      - 0
      - 4,638.8 / 2,969.3 / 2,503.7 / 2,487.1
+   * - 025
+     - e356381
+     - all, both revisions
+     - ``make signoff RECORD=1`` from a clean clone, with the depth trial in
+       the bench: SIGNOFF PASS at every level, own checks 14 and 12 passed,
+       layouts as release 2.5's
+     - +21.3 / +31.7 / +25.2 / +18.5
+     - 0
+     - +9.3 / +10.1 / +15.7 / +16.1
+     - 0
+     - 0
+     - 4,638.8 / 2,969.3 / 2,503.7 / 2,487.1
